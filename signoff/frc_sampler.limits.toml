@@ -1,0 +1,79 @@
+# Futtsu-FRC sampler limits
+
+kind = "block"
+kit = "asap7"
+
+# Planned size ceiling, twice the 50,000-cell estimate
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+# Signals on M1 to M7, power on M8 and M9
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Macro power for the static IR drop. The SRAM model already charges each
+# bank about 3.0 mW with its clock running every cycle, so 1.5 mW is added to
+# reach the specified 4.5 mW. The queue macros' model power meets their 1.5 mW.
+[power]
+macro_mw.fakeram7_256x256 = 1.5
+
+# Functional clocks
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 1.882
+uncertainty_ns = [0.008, 0.028]
+
+# Scan shift at 200 MHz on both clocks
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.028]
+
+# Tile fill, north edge
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 0.612]
+output_ns = [0.0, 0.612]
+
+# Kernel input, west edge
+[[timing.port]]
+name = "kern_*"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+# Pixel output, east edge
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+
+# AXI4-Lite on cfg_clk, south edge
+[[timing.port]]
+name = "axil_*"
+modes = ["func"]
+input_ns = [0.0, 0.941]
+output_ns = [0.0, 0.941]
+
+# Sustained throughput of the workload run
+[[goal]]
+figure = "bench_cycles_per_pixel"
+max = 2.0
+
+# Kernel beat to its output beat, from the latency run
+[[goal]]
+figure = "bench_latency_cycles"
+max = 26
