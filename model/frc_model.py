@@ -1,0 +1,718 @@
+# Sampler reference model
+
+from collections import deque
+from dataclasses import dataclass
+
+TILE_WIDTH = 32
+TILE_HEIGHT = 16
+FULL_TILE_BEATS = 468
+SHORT_TILE_BEATS = 396
+TILE_COUNT_MAX = 511
+HALF_WORDS = 128
+PAIR_WORDS = 256
+ROW_PIXELS = 12
+PIXEL_MAX = 1023
+OFFSET_LIMIT = 16
+MAX_WIDTH = 3840
+MAX_HEIGHT = 2160
+
+ERR_FILL_COUNT = 1 << 0
+ERR_FILL_USER = 1 << 1
+ERR_KERN_LAST = 1 << 2
+ERR_KERN_USER = 1 << 3
+ERR_FRAME_NUMBER = 1 << 4
+ERR_CONFIG = 1 << 5
+FLAG_NAMES = {
+    ERR_FILL_COUNT: "ERR_FILL_COUNT",
+    ERR_FILL_USER: "ERR_FILL_USER",
+    ERR_KERN_LAST: "ERR_KERN_LAST",
+    ERR_KERN_USER: "ERR_KERN_USER",
+    ERR_FRAME_NUMBER: "ERR_FRAME_NUMBER",
+    ERR_CONFIG: "ERR_CONFIG",
+}
+
+SIZE_FIELDS = 0x0FF8_0FE0
+SIZE_RESET = (MAX_HEIGHT << 16) | MAX_WIDTH
+
+RESYNC = "RESYNC"
+WAIT_FRAME = "WAIT_FRAME"
+RUN = "RUN"
+
+WRITE_FRAME_SIZE = 1
+CFG_RESET = 2
+CORE_RESET = 3
+CORE_RESET_IN_TRAFFIC = 4
+
+
+def flag_text(flags):
+    names = [name for bit, name in FLAG_NAMES.items() if flags & bit]
+    return "|".join(names) if names else "none"
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def check_signed(value, bits, name):
+    if not -(1 << (bits - 1)) <= value < (1 << (bits - 1)):
+        raise OverflowError(f"{name} = {value} does not fit {bits} signed bits")
+    return value
+
+
+def size_word(width, height):
+    return ((height << 16) | width) & 0xFFFF_FFFF
+
+
+def size_fields(word):
+    return word & 0xFE0, (word >> 16) & 0xFF8
+
+
+# Beats
+
+@dataclass(frozen=True)
+class FillBeat:
+    data: int
+    last: bool
+    user: int
+
+
+@dataclass(frozen=True)
+class KernelBeat:
+    data: int
+    last: bool
+    user: int
+
+    @property
+    def start(self):
+        return bool(self.user & 1)
+
+    @property
+    def frame(self):
+        return (self.user >> 1) & 3
+
+
+@dataclass(frozen=True)
+class OutputBeat:
+    data: int
+    last: bool
+    user: int
+
+    def pixels(self):
+        return [(self.data >> (10 * k)) & PIXEL_MAX for k in range(4)]
+
+
+# Fill beat layout
+
+def pack_rows(upper, lower, spare=0):
+    data = 0
+    for j, pixel in enumerate(upper):
+        data |= (pixel & PIXEL_MAX) << (10 * j)
+    for j, pixel in enumerate(lower):
+        data |= (pixel & PIXEL_MAX) << (120 + 10 * j)
+    return data | ((spare & 0xFFFF) << 240)
+
+
+def unpack_rows(data):
+    upper = [(data >> (10 * j)) & PIXEL_MAX for j in range(ROW_PIXELS)]
+    lower = [(data >> (120 + 10 * j)) & PIXEL_MAX for j in range(ROW_PIXELS)]
+    return upper, lower
+
+
+def fill_location(k, half):
+    frame = k % 2
+    block = (k // 2) % 9
+    row_pair = k // 18
+    return frame, row_pair % 3, HALF_WORDS * half + 9 * (row_pair // 3) + block
+
+
+# Kernel beat layout
+
+@dataclass(frozen=True)
+class Kernel:
+    vertical_a: tuple
+    horizontal_a: tuple
+    vertical_b: tuple
+    horizontal_b: tuple
+    dx_a: int
+    dy_a: int
+    dx_b: int
+    dy_b: int
+    weight: int
+
+
+def encode_kernel(kernel):
+    data = 0
+    for position, taps in enumerate((kernel.vertical_a, kernel.horizontal_a,
+                                     kernel.vertical_b, kernel.horizontal_b)):
+        assert len(taps) == 5
+        for t, tap in enumerate(taps):
+            assert -128 <= tap <= 127, tap
+            data |= (tap & 0xFF) << (40 * position + 8 * t)
+    for position, offset in enumerate((kernel.dx_a, kernel.dy_a, kernel.dx_b, kernel.dy_b)):
+        assert -32 <= offset <= 31, offset
+        data |= (offset & 0x3F) << (160 + 6 * position)
+    assert 0 <= kernel.weight <= 255, kernel.weight
+    return data | (kernel.weight << 184)
+
+
+def decode_kernel(data):
+    taps = [tuple(to_signed(data >> (40 * position + 8 * t), 8) for t in range(5))
+            for position in range(4)]
+    offsets = [to_signed(data >> (160 + 6 * position), 6) for position in range(4)]
+    return Kernel(*taps, *offsets, (data >> 184) & 0xFF)
+
+
+def clamp_offset(offset):
+    return max(-OFFSET_LIMIT, min(OFFSET_LIMIT, offset))
+
+
+# Arithmetic
+
+def filter_window(window, vertical, horizontal, taps):
+    columns = []
+    for j in range(taps):
+        total = sum(vertical[i] * window[i][j] for i in range(taps))
+        columns.append(check_signed(total, 21, "V"))
+    total = sum(horizontal[j] * columns[j] for j in range(taps))
+    return columns, check_signed(total, 32, "H")
+
+
+def blend_frames(frame_a, frame_b, weight):
+    blend = 256 * frame_b + weight * (frame_a - frame_b)
+    return check_signed(blend, 42, "blend")
+
+
+def round_pixel(blend):
+    return max(0, min(PIXEL_MAX, (blend + (1 << 19)) >> 20))
+
+
+# Bank memory
+
+class BankMemory:
+    def __init__(self):
+        self.words = [[[0] * PAIR_WORDS for pair in range(3)] for frame in range(2)]
+        self.writes = 0
+
+    def write(self, frame, pair, address, data):
+        self.words[frame][pair][address] = data
+        self.writes += 1
+
+    def read(self, frame, pair, address):
+        return self.words[frame][pair][address]
+
+
+def read_window(memory, frame, half, x, y, dx, dy, taps):
+    row = y + dy + 16
+    column = x + dx + 22
+    row_pair = row >> 1
+    block = column >> 3
+    shift = column & 7
+
+    # read one word per bank pair and shift both rows
+    shifted = []
+    for pair in range(3):
+        pair_row = row_pair + (pair - row_pair) % 3
+        address = HALF_WORDS * half + 9 * (pair_row // 3) + block
+        upper, lower = unpack_rows(memory.read(frame, pair, address))
+        shifted.append((upper[shift:shift + 5], lower[shift:shift + 5]))
+
+    # rotate into row order and drop the first row when odd
+    rotation = row_pair % 3
+    rows = []
+    for i in range(3):
+        rows.extend(shifted[(rotation + i) % 3])
+    if row & 1:
+        rows = rows[1:]
+    return [line[:taps] for line in rows[:taps]]
+
+
+@dataclass
+class PixelTrace:
+    x: int
+    y: int
+    columns_a: list
+    columns_b: list
+    frame_a: int
+    frame_b: int
+    blend: int
+    pixel: int
+
+
+def sample_pixel(memory, half, x, y, kernel, taps, trace=None):
+    window_a = read_window(memory, 0, half, x, y, clamp_offset(kernel.dx_a),
+                           clamp_offset(kernel.dy_a), taps)
+    window_b = read_window(memory, 1, half, x, y, clamp_offset(kernel.dx_b),
+                           clamp_offset(kernel.dy_b), taps)
+    columns_a, frame_a = filter_window(window_a, kernel.vertical_a, kernel.horizontal_a, taps)
+    columns_b, frame_b = filter_window(window_b, kernel.vertical_b, kernel.horizontal_b, taps)
+    blend = blend_frames(frame_a, frame_b, kernel.weight)
+    pixel = round_pixel(blend)
+    if trace is not None:
+        trace.append(PixelTrace(x, y, columns_a, columns_b, frame_a, frame_b, blend, pixel))
+    return pixel
+
+
+# Frame geometry
+
+@dataclass(frozen=True)
+class Geometry:
+    width: int
+    height: int
+
+    @property
+    def tile_columns(self):
+        return self.width // TILE_WIDTH
+
+    @property
+    def tile_rows(self):
+        return (self.height + TILE_HEIGHT - 1) // TILE_HEIGHT
+
+    @property
+    def tile_count(self):
+        return self.tile_columns * self.tile_rows
+
+    def tile_height(self, tile_row):
+        short = self.height % TILE_HEIGHT == 8 and tile_row == self.tile_rows - 1
+        return 8 if short else TILE_HEIGHT
+
+    def tile_beats(self, tile_row):
+        return SHORT_TILE_BEATS if self.tile_height(tile_row) == 8 else FULL_TILE_BEATS
+
+    def tile_position(self, index):
+        return index % self.tile_columns, index // self.tile_columns
+
+
+def size_in_range(width, height):
+    return 0 < width <= MAX_WIDTH and 0 < height <= MAX_HEIGHT
+
+
+# Tile loader
+
+@dataclass
+class Tile:
+    beats: list
+    first_index: int
+    count: int = 0
+    start: bool = False
+    frame: int = 0
+    half: int = None
+
+    def __post_init__(self):
+        self.count = min(len(self.beats), TILE_COUNT_MAX)
+        self.start = bool(self.beats[0].user & 1)
+        self.frame = (self.beats[0].user >> 1) & 3
+
+
+# Output packer
+
+class OutputPacker:
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.pixels = []
+        self.first = False
+        self.last_of_tile = False
+        self.last_of_frame = False
+
+    def _beat(self, last, last_of_frame):
+        data = 0
+        for k, pixel in enumerate(self.pixels):
+            data |= pixel << (10 * k)
+        beat = OutputBeat(data, last, int(self.first) | (int(last_of_frame) << 1))
+        self.clear()
+        return beat
+
+    def push(self, pixel, first, last_of_tile, last_of_frame):
+        self.pixels.append(pixel)
+        self.first |= first
+        self.last_of_tile |= last_of_tile
+        self.last_of_frame |= last_of_frame
+        if len(self.pixels) == 4:
+            return self._beat(self.last_of_tile, self.last_of_frame)
+        return None
+
+    def terminate(self):
+        while len(self.pixels) < 4:
+            self.pixels.append(0)
+        return self._beat(True, True)
+
+
+# Sequencer and registers
+
+@dataclass
+class ErrorRecord:
+    required: int
+    optional: int
+    output_index: int
+    kernel_index: int
+    fill_index: int
+
+
+class Sampler:
+    def __init__(self, taps=5, trace=None):
+        assert taps in (4, 5)
+        self.taps = taps
+        self.trace = trace
+        self.memory = BankMemory()
+        self.outputs = []
+        self.errors = []
+        self.frame_starts = []
+        self.kernel_pushed = 0
+        self.fill_pushed = 0
+        self.reset_cfg()
+        self.reset_core()
+
+    # Resets
+
+    def reset_cfg(self):
+        self.pending = SIZE_RESET
+        self.dirty = False
+        self.status = 0
+        self.frame_count = 0
+
+    def reset_core(self):
+        self.kernels = deque()
+        self.tiles = deque()
+        self.partial = []
+        self.partial_index = 0
+        self.next_half = 0
+        self.current_tile = None
+        self.state = RESYNC
+        self.active = (MAX_WIDTH, MAX_HEIGHT)
+        self.first_after_reset = True
+        self.packer = OutputPacker()
+        self.geometry = None
+        self.frame_number = 0
+        self.tile_index = 0
+        self.pixel_in_tile = 0
+        self.issued = 0
+        self.tile_check = False
+
+    # Register side
+
+    def write_frame_size(self, data, strobe=0xF):
+        mask = 0
+        for lane in range(4):
+            if strobe >> lane & 1:
+                mask |= 0xFF << (8 * lane)
+        self.pending = ((self.pending & ~mask) | (data & mask)) & SIZE_FIELDS
+        self.dirty = True
+
+    def registers(self):
+        return {
+            "FRAME_SIZE": self.pending,
+            "ACTIVE_SIZE": size_word(*self.active),
+            "STATUS": self.status | (int(self.dirty) << 8),
+            "FRAME_COUNT": self.frame_count,
+        }
+
+    # Input streams
+
+    def push_kernel(self, beats):
+        for beat in beats:
+            self.kernels.append((self.kernel_pushed, beat))
+            self.kernel_pushed += 1
+
+    def push_fill(self, beats):
+        for beat in beats:
+            if not self.partial:
+                self.partial_index = self.fill_pushed
+            self.partial.append(beat)
+            self.fill_pushed += 1
+            if beat.last:
+                self.tiles.append(Tile(self.partial, self.partial_index))
+                self.partial = []
+
+    # Heads
+
+    def _kernel_head(self):
+        if not self.kernels:
+            return None
+        return self.kernels[0][1]
+
+    def _tile_head(self):
+        if not self.tiles:
+            return None
+        tile = self.tiles[0]
+        if tile.half is None:
+            self._load(tile)
+        return tile
+
+    def _load(self, tile):
+        # Write the tile only when the sequencer reaches it, because its half
+        # is free only from then on.
+        tile.half = self.next_half
+        self.next_half ^= 1
+        for k, beat in enumerate(tile.beats[:FULL_TILE_BEATS]):
+            frame, pair, address = fill_location(k, tile.half)
+            self.memory.write(frame, pair, address, beat.data)
+        tile.beats = None
+
+    def _pop_kernel(self):
+        self.kernels.popleft()
+
+    def _release_tile(self):
+        self.tiles.popleft()
+
+    # Events
+
+    def _raise(self, required, optional=0):
+        kernel_index = self.kernels[0][0] if self.kernels else self.kernel_pushed
+        fill_index = self.tiles[0].first_index if self.tiles else self.fill_pushed
+        self.errors.append(ErrorRecord(required, optional, len(self.outputs),
+                                       kernel_index, fill_index))
+        self.status |= required | optional
+
+    def _emit(self, beat):
+        if beat is not None:
+            self.outputs.append(beat)
+
+    def _close_frame(self):
+        if self.issued:
+            self._emit(self.packer.terminate())
+        self.packer.clear()
+        self.current_tile = None
+        self.state = RESYNC
+
+    # Processing
+
+    def run(self):
+        while self._step():
+            pass
+
+    def _step(self):
+        if self.state == RUN:
+            return self._run_step()
+
+        kernel = self._kernel_head()
+        tile = self._tile_head()
+        if self.state == WAIT_FRAME:
+            kernel_bad = kernel is not None and not kernel.start
+            tile_bad = tile is not None and not tile.start
+
+            # Both heads wrong: which check fires first depends on arrival,
+            # so either flag may be raised, and the outcome is the same.
+            if kernel_bad and tile_bad:
+                self._raise(0, ERR_KERN_USER | ERR_FILL_USER)
+                self._pop_kernel()
+                self._release_tile()
+                self.state = RESYNC
+                return True
+            if kernel_bad:
+                self._raise(ERR_KERN_USER)
+                self._pop_kernel()
+                self.state = RESYNC
+                return True
+            if tile_bad:
+                self._raise(ERR_FILL_USER)
+                self._release_tile()
+                self.state = RESYNC
+                return True
+        else:
+            if kernel is not None and not kernel.start:
+                self._pop_kernel()
+                return True
+            if tile is not None and not tile.start:
+                self._release_tile()
+                return True
+
+        if kernel is None or tile is None:
+            return False
+        self._frame_start(kernel, tile)
+        return True
+
+    def _frame_start(self, kernel, tile):
+        # drop the older head on a frame number mismatch
+        if kernel.frame != tile.frame:
+            self._raise(ERR_FRAME_NUMBER)
+            if (tile.frame - kernel.frame) % 4 in (1, 2):
+                self._pop_kernel()
+            else:
+                self._release_tile()
+            self.state = RESYNC
+            return
+
+        # count the start and commit the pending size
+        self.frame_starts.append(len(self.outputs))
+        self.frame_count = min(self.frame_count + 1, 0xFFFF_FFFF)
+        if self.dirty or self.first_after_reset:
+            width, height = size_fields(self.pending)
+            if size_in_range(width, height):
+                self.active = (width, height)
+            else:
+                self._raise(ERR_CONFIG)
+            self.dirty = False
+            self.first_after_reset = False
+
+        # check tile 0 against the new size and pixel 0's kern_tlast
+        # Both heads are dropped on a failure here although they carry the frame
+        # start, because keeping them would fail the same way again.
+        self.geometry = Geometry(*self.active)
+        self.frame_number = kernel.frame
+        flags = 0
+        if tile.count != self.geometry.tile_beats(0):
+            flags |= ERR_FILL_COUNT
+        if kernel.last:
+            flags |= ERR_KERN_LAST
+        if flags:
+            self._raise(flags)
+            self._pop_kernel()
+            self._release_tile()
+            self.state = RESYNC
+            return
+
+        self.current_tile = self.tiles.popleft()
+        self.state = RUN
+        self.tile_index = 0
+        self.pixel_in_tile = 0
+        self.issued = 0
+        self.tile_check = False
+
+    def _run_step(self):
+        geometry = self.geometry
+        tile_column, tile_row = geometry.tile_position(self.tile_index)
+        tile_pixels = TILE_WIDTH * geometry.tile_height(tile_row)
+
+        # wait for the tile at a tile start and for the kernel beat
+        tile = self._tile_head() if self.tile_check else None
+        kernel = self._kernel_head()
+        if kernel is None or (self.tile_check and tile is None):
+            return False
+
+        # check both in one slot
+        first = self.tile_index == 0 and self.pixel_in_tile == 0
+        last_of_tile = self.pixel_in_tile == tile_pixels - 1
+        last_of_frame = last_of_tile and self.tile_index == geometry.tile_count - 1
+        flags = 0
+        if self.tile_check:
+            if tile.count != geometry.tile_beats(tile_row):
+                flags |= ERR_FILL_COUNT
+            if tile.start or tile.frame != self.frame_number:
+                flags |= ERR_FILL_USER
+        if kernel.start != first or kernel.frame != self.frame_number:
+            flags |= ERR_KERN_USER
+        if kernel.last != last_of_tile:
+            flags |= ERR_KERN_LAST
+
+        # close the frame and keep only heads that start a frame
+        if flags:
+            self._raise(flags)
+            self._close_frame()
+            if self.tile_check and not tile.start:
+                self._release_tile()
+            if not kernel.start:
+                self._pop_kernel()
+            return True
+        if self.tile_check:
+            self.current_tile = self.tiles.popleft()
+            self.tile_check = False
+
+        # issue the pixel
+        x = self.pixel_in_tile % TILE_WIDTH
+        y = self.pixel_in_tile // TILE_WIDTH
+        pixel = sample_pixel(self.memory, self.current_tile.half, x, y,
+                             decode_kernel(kernel.data), self.taps, self.trace)
+        self._pop_kernel()
+        self._emit(self.packer.push(pixel, first, last_of_tile, last_of_frame))
+        self.issued += 1
+
+        # advance to the next pixel
+        self.pixel_in_tile += 1
+        if self.pixel_in_tile == tile_pixels:
+            self.current_tile = None
+            self.pixel_in_tile = 0
+            self.tile_index += 1
+            if self.tile_index == geometry.tile_count:
+                self.state = WAIT_FRAME
+            else:
+                self.tile_check = True
+        return True
+
+
+# Cases
+
+@dataclass
+class Event:
+    kind: int
+    kernel_index: int
+    fill_index: int
+    data: int = 0
+    strobe: int = 0
+    output_index: int = 0
+
+
+@dataclass
+class CaseResult:
+    outputs: list
+    errors: list
+    events: list
+    status_required: int
+    status_optional: int
+    frame_count_min: int
+    frame_count_max: int
+    registers: dict
+
+
+def run_case(fill, kernels, events, taps=5, trace=None):
+    sampler = Sampler(taps, trace)
+    kernel_position = 0
+    fill_position = 0
+    errors_counted = 0
+    starts_counted = 0
+    uncertain_errors = set()
+    uncertain_starts = 0
+    segment_errors = 0
+    segment_starts = 0
+    placed = []
+
+    for event in events:
+        assert event.kernel_index >= kernel_position and event.fill_index >= fill_position
+
+        # feed the beats before the event and run dry
+        sampler.push_kernel(kernels[kernel_position:event.kernel_index])
+        sampler.push_fill(fill[fill_position:event.fill_index])
+        kernel_position = event.kernel_index
+        fill_position = event.fill_index
+        sampler.run()
+        placed.append(Event(event.kind, event.kernel_index, event.fill_index,
+                            event.data, event.strobe, len(sampler.outputs)))
+
+        # apply the event
+        if event.kind == WRITE_FRAME_SIZE:
+            sampler.write_frame_size(event.data, event.strobe)
+        elif event.kind == CFG_RESET:
+            sampler.reset_cfg()
+            errors_counted = len(sampler.errors)
+            starts_counted = len(sampler.frame_starts)
+            uncertain_errors.clear()
+            uncertain_starts = 0
+        elif event.kind in (CORE_RESET, CORE_RESET_IN_TRAFFIC):
+            if event.kind == CORE_RESET_IN_TRAFFIC:
+                first_error = max(segment_errors, errors_counted)
+                uncertain_errors.update(range(first_error, len(sampler.errors)))
+                uncertain_starts += len(sampler.frame_starts) - max(segment_starts, starts_counted)
+            sampler.reset_core()
+        else:
+            raise ValueError(f"unknown event kind {event.kind}")
+        segment_errors = len(sampler.errors)
+        segment_starts = len(sampler.frame_starts)
+
+    sampler.push_kernel(kernels[kernel_position:])
+    sampler.push_fill(fill[fill_position:])
+    sampler.run()
+
+    # collect flags and frame starts since the last cfg reset
+    required = 0
+    optional = 0
+    for index in range(errors_counted, len(sampler.errors)):
+        record = sampler.errors[index]
+        if index in uncertain_errors:
+            optional |= record.required | record.optional
+        else:
+            required |= record.required
+            optional |= record.optional
+    starts = len(sampler.frame_starts) - starts_counted
+    return CaseResult(sampler.outputs, sampler.errors, placed, required, optional & ~required,
+                      starts - uncertain_starts, starts, sampler.registers())
