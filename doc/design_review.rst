@@ -1,0 +1,157 @@
+================================
+Futtsu-FRC sampler design review
+================================
+
+The architecture was reviewed before design work against the requirements
+alone, by working concrete cases through it and recomputing its budgets. Rows
+R1 to R11 are the faults found then, and rows S1 to S3 are later cases that
+changed the architecture. Every fault is fixed in the specification, and the
+last column names the testbench run or flow check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - core_rst_n falls between two edges while fill_tready is high. The frame
+       cache hands over a beat at the next edge, and the same edge clears the
+       skid buffer, so the beat is lost. kern_tready, out_tvalid and the
+       AXI4-Lite outputs fail in the same way.
+     - High
+     - Every handshake output is ANDed with a copy of its domain's
+       synchronized reset, so no transfer completes at an edge at which the
+       logic is in reset.
+     - core_reset and cfg_reset runs, with a transfer offered in every cycle
+       around assertion and release
+   * - R2
+     - A 1920 by 1080 frame is followed by a 3840 by 2160 one. The loader
+       works a tile ahead and the packer about 14 cycles behind, yet all of
+       them take the new size at one commit point, so the packer frames the
+       short last tile row as full and omits out_tlast and out_tuser[1].
+       Checking fill_tuser against the sequencer's own position also flags
+       every frame start.
+     - High
+     - Framing flags are computed when a pixel is issued and travel with it.
+       The loader records each tile's beat count and first-beat fill_tuser,
+       and the sequencer checks them when the tile starts.
+     - size_change run
+   * - R3
+     - Once setup, clock-to-output, skew and derates are counted, the fill
+       port has about 210 ps from pin to D and 170 ps from clock to pin, not
+       the 300 ps assumed. Driving the skid entries' clock-gate enables from
+       fill_tvalid adds the enable setup and the gate's earlier clock, with
+       the gates spread along a 270 um row, and misses by 40 to 100 ps.
+     - High
+     - No port input reaches a clock-gate enable. The skid entries load by
+       their write pointer, and fill_tvalid only moves flops beside its pin.
+     - Placed and sign-off port budgets
+   * - R4
+     - The NPU offers a kernel beat in every cycle. Every second queue read
+       then falls on the single-port macro that is being written in the same
+       cycle, the read waits, and the sampler issues fewer than one pixel per
+       two cycles.
+     - Medium
+     - The queue is written only in phase 1 and read only in phase 0, and the
+       kernel port takes at most one beat every two cycles.
+     - kernel_every_cycle and latency runs
+   * - R5
+     - In the last tile row of a 1080-row chroma plane each tile is read in
+       512 cycles, but its fill still has 468 beats. The fill then needs 0.91
+       beats a cycle, and the row is limited by the frame cache.
+     - Medium
+     - A short tile's fill stops after 22 row pairs (396 beats) and is ended
+       by fill_tlast.
+     - workload run, across a short tile row at full fill rate
+   * - R6
+     - With 24 um channels the bank row is 271.5 um wide. Centered in a
+       297 um core, it leaves 12.75 um between pairs, too narrow for rows
+       that keep their tap cells (14 um).
+     - Medium
+     - Channels of 20 um, gaps of about 18.75 um, and a core at least
+       287.5 um wide.
+     - Floorplan check in CI (macro gaps, channel widths, pair 1 centered)
+   * - R7
+     - The stage figure of 780 ps left out the scan flop's clock-to-output
+       (84 to 118 ps at SS) and 5% OCV on data and clock (about 60 ps). Stages
+       cut to it miss by about 60 ps, first the address unit behind the
+       240 ps SRAM read.
+     - Medium
+     - Stages of about 720 ps, about 665 ps into a clock-gate enable. The
+       address unit precomputes its row-pair terms for each bank.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty,
+       and sign-off timing
+   * - R8
+     - The SRAM model already draws about 3.0 mW per macro when its clock
+       runs every cycle, and sign-off adds the configured macro power on top.
+       Configuring the required 4.5 and 1.5 mW would analyze the IR drop with
+       54 mW in the macros where 30 mW is required.
+     - Medium
+     - 1.5 mW is added to each bank macro, whose clock is not gated, and
+       nothing to the queue macros.
+     - Sign-off power and IR run, with a check of each macro's power in its
+       report
+   * - R9
+     - At the fast corner a scan flop that feeds an SRAM input comes about
+       28 ps short of the macro's 50 ps hold. Fixing that with 2 to 5 buffers
+       on each of the 2,124 inputs adds 4,000 to 10,000 cells that the cell
+       budget did not hold.
+     - Medium
+     - The SRAM clock pins are clocked about 50 ps ahead of their channel
+       registers, and hold buffers have their own line in the cell budget.
+     - Hold after the clock tree, and the cell count of the first full run
+   * - R10
+     - The configuration domain is reset alone while video runs. FRAME_SIZE
+       falls back to 3840 by 2160, which cannot suit both the luma and the
+       chroma instance, and the next frame start loads it into the core.
+     - Medium
+     - A frame start commits only a size written since the last commit, and
+       the first frame start after a core reset commits in any case.
+     - cfg_reset run, whose following frames keep their size
+   * - R11
+     - An error flag whose event is a level cannot be cleared. Software
+       writes 1 while the error level is still high, the set wins over the
+       clear, and by the time the level drops no clear is left to act.
+     - Medium
+     - Events cross to cfg_clk as pulses of two core cycles, and all sticky
+       status is kept in the cfg_clk domain.
+     - registers run, which clears a flag while its error repeats and once
+       after it stops
+   * - S1
+     - A core reset comes after tile 0 of frame N+1 has been filled, while the
+       last tile of frame N is read. Afterwards the frame cache goes on with
+       tile 1 of N+1 and the NPU with the rest of N. The first frame start
+       pairs the kernels of N+1 with the pixels of N+2, and every later frame
+       stays paired wrongly.
+     - High
+     - Frame numbers modulo 4 in fill_tuser[2:1] and kern_tuser[2:1]. At a
+       frame start the older stream's head is discarded until the numbers
+       match, and ERR_FRAME_NUMBER is set.
+     - framing run
+   * - S2
+     - With asynchronous assertion, a reset changes fill_tready, kern_tready,
+       out_tvalid and the AXI4-Lite outputs at an untimed moment within the
+       cycle, while the neighbors go on sampling them.
+     - High
+     - Assertion and release are both synchronous, and each handshake output
+       is gated by its own port copy of the final reset flop.
+     - core_reset and cfg_reset runs, and sign-off timing of the port paths
+   * - S3
+     - A FRAME_SIZE write lands at the edge at which the core copies the
+       pending size. The copy takes the older size, the commit then clears
+       PENDING, and the new size is never taken.
+     - Medium
+     - Each write increments a 4-bit sequence number, which the copy and the
+       commit carry. PENDING is cleared only when the commit's number matches.
+     - registers run, with the write moved across the commit edge
+
+Other results of the architecture held up when recomputed: the fill of 468
+beats and the bank words it needs (up to 80 in each half), the windows at the
+tile corners for offsets of −16, 0 and +16 and for odd rows, the widths of the
+arithmetic, the latency of 22 cycles, the frame time of 15.6 ms at 3840 by
+2160, the outline, the macro sizes and pin order, and the pin counts of the
+edges.

@@ -1,0 +1,499 @@
+==================================
+Futtsu-FRC sampler interface
+==================================
+
+The sampler takes tile fills from the frame cache on its north edge and kernel
+beats from the NPU on its west edge, and sends 40-bit beats of four pixels to
+the frame writer on its east edge. These three ports are AXI4-Stream on
+core_clk. Software reaches its registers over a 32-bit AXI4-Lite port on
+cfg_clk at the south edge. This document gives what you see at the ports, in
+enough detail to verify the block from it. The design behind it is described
+in the specification.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 12 42
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - core_clk
+     - in
+     - 1
+     -
+     - 941 ps
+   * - cfg_clk
+     - in
+     - 1
+     -
+     - 1882 ps, divided from core_clk outside the block, rising edges on every
+       second rising edge of core_clk
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - Reset of the core_clk domain, active low
+   * - cfg_rst_n
+     - in
+     - 1
+     - async
+     - Reset of the cfg_clk domain, active low
+   * - fill_tvalid, fill_tready
+     - in, out
+     - 1, 1
+     - core_clk
+     - Tile fill handshake
+   * - fill_tdata
+     - in
+     - 256
+     - core_clk
+     - Block of 2 rows by 12 pixels
+   * - fill_tlast
+     - in
+     - 1
+     - core_clk
+     - Last beat of a tile's fill
+   * - fill_tuser
+     - in
+     - 3
+     - core_clk
+     - [0] first tile of a frame, [2:1] frame number modulo 4, both read on
+       the first beat of each tile only
+   * - kern_tvalid, kern_tready
+     - in, out
+     - 1, 1
+     - core_clk
+     - Kernel handshake
+   * - kern_tdata
+     - in
+     - 192
+     - core_clk
+     - Kernels, offsets and weight of one pixel
+   * - kern_tlast
+     - in
+     - 1
+     - core_clk
+     - Last kernel beat of a tile
+   * - kern_tuser
+     - in
+     - 3
+     - core_clk
+     - [0] first kernel beat of a frame, [2:1] frame number modulo 4, on every
+       beat
+   * - out_tvalid, out_tready
+     - out, in
+     - 1, 1
+     - core_clk
+     - Pixel output handshake
+   * - out_tdata
+     - out
+     - 40
+     - core_clk
+     - Four pixels, pixel 0 (leftmost) in bits 9:0
+   * - out_tlast
+     - out
+     - 1
+     - core_clk
+     - Beat holds the last pixel of a tile
+   * - out_tuser
+     - out
+     - 2
+     - core_clk
+     - [0] beat holds the first pixel of a frame, [1] beat holds the last
+       pixel of a frame
+   * - axil_awvalid, axil_awready, axil_awaddr
+     - in, out, in
+     - 1, 1, 8
+     - cfg_clk
+     - Write address
+   * - axil_wvalid, axil_wready, axil_wdata, axil_wstrb
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - cfg_clk
+     - Write data
+   * - axil_bvalid, axil_bready, axil_bresp
+     - out, in, out
+     - 1, 1, 2
+     - cfg_clk
+     - Write response, always OKAY
+   * - axil_arvalid, axil_arready, axil_araddr
+     - in, out, in
+     - 1, 1, 8
+     - cfg_clk
+     - Read address
+   * - axil_rvalid, axil_rready, axil_rdata, axil_rresp
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - cfg_clk
+     - Read data, always OKAY
+   * - scan_en
+     - in
+     - 1
+     -
+     - Scan enable and clock-gate test enable, 0 in functional mode
+   * - scan_mode
+     - in
+     - 1
+     -
+     - Reset bypass for test, 0 in functional mode
+   * - scan_in, scan_out
+     - in, out
+     - 16, 16
+     -
+     - Scan chains, inserted by the flow (scan_out is 0 in the RTL)
+
+Every output is driven by a flop, or by a flop ANDed with a reset copy, and no
+input reaches an output through logic alone. out_tdata, out_tlast and out_tuser
+are 0 in every cycle in which out_tvalid is 0. axil_rdata and axil_rresp are 0
+in every cycle in which axil_rvalid is 0, and axil_bresp is always 0. The
+testbench checks these rules in every cycle.
+
+
+Beat formats
+============
+
+Fill beats
+----------
+
+A fill beat holds a block of 2 rows by 12 pixels. Pixel j of the upper row is
+in fill_tdata[10j+9:10j] and pixel j of the lower row in
+fill_tdata[120+10j+9:120+10j]. Bits 255:240 are ignored.
+
+The beats of a tile's fill alternate between the frames, frame A first, then
+step through the 9 blocks of a row pair from left to right, then through the
+row pairs from top to bottom. Beat k of the tile whose first pixel is at (X, Y)
+therefore holds:
+
+* frame k mod 2 (0 is frame A),
+* block b = (k / 2) mod 9, covering columns X−24+8b to X−13+8b,
+* row pair p = k / 18, covering rows Y−18+2p and Y−17+2p.
+
+A full tile has 468 beats (row pairs 0 to 25) and a tile of a short tile row
+396 beats (row pairs 0 to 21). fill_tlast marks the last beat of every tile,
+and the beat after it is beat 0 of the next tile. The block reads fill_tuser on
+beat 0 only. A tile with the wrong number of beats is taken whole and reported
+at its start (see Framing errors).
+
+Kernel beats
+------------
+
+The NPU sends one kernel beat for each output pixel, in the order of the
+pixels: tiles in raster order across the frame, pixels in raster order within
+a tile.
+
+============  ========================================================
+Bits          Field
+============  ========================================================
+39:0          Vertical kernel of frame A, tap t in bits 8t+7:8t, tap 0
+              is the top row
+79:40         Horizontal kernel of frame A, tap 0 (left column) in 47:40
+119:80        Vertical kernel of frame B
+159:120       Horizontal kernel of frame B
+165:160       dx of frame A
+171:166       dy of frame A
+177:172       dx of frame B
+183:178       dy of frame B
+191:184       w, the weight of frame A
+============  ========================================================
+
+Taps are signed with 6 fraction bits, offsets are signed and clamped to −16 to
++16, and w is unsigned. kern_tlast marks the beat of a tile's last pixel, and
+kern_tuser[0] the beat of a frame's first pixel.
+
+Output beats
+------------
+
+An output beat holds four consecutive pixels of one tile row (x = 4m to
+4m + 3), with pixel k in out_tdata[10k+9:10k]. Beats follow the order of the
+pixels, so a full tile gives 128 beats and a tile of a short tile row 64.
+out_tlast is 1 on the beat that holds the tile's last pixel, out_tuser[0] on
+the beat that holds the frame's first pixel and out_tuser[1] on the beat that
+holds the frame's last pixel.
+
+
+Stream handshakes
+=================
+
+All stream outputs are registered. fill_tready, kern_tready and out_tvalid are
+each their flop ANDed with the reset copy of their edge, so they are 0 while
+the core is in reset (see Resets). The block keeps an internal phase that is 0
+in the first cycle after a core reset ends and toggles every cycle.
+
+Tile fill
+---------
+
+The fill port is a two-entry skid buffer. fill_tready is 0 in a cycle exactly
+when both entries hold a beat, so the port can take a beat in every cycle while
+the block keeps up. It falls when the loader waits for a free tile buffer, which
+happens when the frame cache runs a whole tile ahead, and briefly when the
+loader waits one cycle to fall into step with the phase.
+
+Tile n+1 is filled while tile n is read, and it must be complete before the
+first pixel of tile n+1 is issued. To keep two cycles per pixel, the frame
+cache must therefore sustain these rates:
+
+==================  ======================================  ==================
+Tile being filled   Beats and time                          Rate
+==================  ======================================  ==================
+Full tile           468 beats in 1,024 cycles               0.46 beats a cycle
+Short tile          396 beats in 512 cycles, less the       0.78 beats a cycle
+                    release and write cycles
+==================  ======================================  ==================
+
+Note that tile 0 of a frame that follows a short tile row is filled while the
+last, short tile of the previous frame is read, so it needs its 468 beats in
+about 512 cycles. A slower fill there only delays the first pixels of the new
+frame.
+
+Kernel
+------
+
+kern_tready is 0 in a cycle exactly when the port register holds a beat at the
+start of that cycle and either the cycle is in phase 0 or the kernel queue
+holds 128 beats. The queue takes the register's beat only in phase-1 cycles.
+As a result, a beat taken at the end of a phase-1 cycle is always followed by a
+cycle with kern_tready low, and the port takes at most one beat in each
+phase-1 cycle and the phase-0 cycle after it. From an idle port, a beat can be
+taken in a phase-0 cycle and another in the next cycle. The sequencer uses one
+beat every two cycles.
+
+Pixel output
+------------
+
+The output packer holds up to four beats and shows the oldest on the port.
+out_tvalid rises in the cycle after the beat's last pixel leaves the blender,
+and it stays high with the beat unchanged until out_tready is high at a rising
+edge. When more beats wait, the next one is shown in the cycle after that edge.
+In steady state a beat leaves every eight cycles. The sequencer issues the first
+pixel of a beat only when one of four credits is free, so every pixel in flight
+has room. While out_tready is low, issue stops and the kernel queue and the tile
+buffers fill, and then kern_tready and fill_tready fall. No data is lost.
+
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 50 18
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset value
+   * - 0x00
+     - ID
+     - RO
+     - Identification
+     - 0x46524301
+   * - 0x04
+     - FRAME_SIZE
+     - RW
+     - WIDTH in bits 11:0 (bits 4:0 read 0), HEIGHT in bits 27:16 (bits 18:16
+       read 0), the size for the next frame start
+     - 0x08700F00 (3840 by 2160)
+   * - 0x08
+     - ACTIVE_SIZE
+     - RO
+     - Size that the running frame took, in the layout of FRAME_SIZE
+     - 0x08700F00 after a core reset
+   * - 0x0C
+     - STATUS
+     - W1C, RO
+     - Sticky flags, write 1 to clear: [0] ERR_FILL_COUNT, [1] ERR_FILL_USER,
+       [2] ERR_KERN_LAST, [3] ERR_KERN_USER, [4] ERR_FRAME_NUMBER,
+       [5] ERR_CONFIG. Read only: [8] PENDING, a FRAME_SIZE write not yet
+       committed
+     - 0
+   * - 0x10
+     - FRAME_COUNT
+     - RW
+     - Number of frame starts, saturating at 2\ :sup:`32` − 1
+     - 0
+
+Unlisted bits read 0. Address bits 1:0 are ignored, and other addresses read 0.
+Writes to them and to read-only registers are ignored. Every access gets OKAY.
+A byte lane whose strobe is 0 is not written, and in STATUS it clears nothing.
+A write to FRAME_SIZE sets PENDING and counts toward the sequence number
+whatever its strobes are. A write to FRAME_COUNT clears it whatever its strobes
+are.
+
+FRAME_SIZE keeps width and height in steps of 32 and 8, so a width written as
+1000 reads back as 992. A frame start takes the size only if the width is 32 to
+3840 and the height 8 to 2160. Otherwise ERR_CONFIG is set and the frame runs
+at the size of the previous one, which ACTIVE_SIZE keeps showing.
+
+Commit and PENDING
+------------------
+
+A frame start happens when the sequencer takes the first kernel beat of a frame
+together with its tile 0. At a frame start the core copies FRAME_SIZE when
+PENDING is 1, and at the first frame start after a core reset in any case.
+ACTIVE_SIZE changes at the copy. PENDING is set at the edge that writes
+FRAME_SIZE and cleared at the cfg_clk edge that sees the commit of the latest
+write, a few cycles after the copy. FRAME_COUNT counts every frame start, also
+one whose pixel 0 then fails a check.
+
+
+AXI4-Lite timing
+================
+
+awready, wready and arready are high while their channel is idle. Write address
+and write data may arrive in either order or together, and each is taken at the
+edge at which its valid and ready are both high. Its ready is then low until
+the write response has been taken. The register is written at the first cfg_clk
+edge after both have been taken, and bvalid rises at that edge.
+
+A read address is taken at the edge at which arvalid and arready are both high,
+and arready is then low until the read data has been taken. At the next edge
+rdata is loaded with the value of the register before that edge, and rvalid
+rises. Reads and writes proceed independently.
+
+=====  ==============================================  ========================================
+Edge   Write                                           Read
+=====  ==============================================  ========================================
+e0     Address and data taken, awready and wready      Address taken, arready falls
+       fall
+e1     Register written, bvalid rises                  rdata loaded, rvalid rises
+e2     Response taken (bready high), bvalid falls,     Data taken (rready high), rvalid falls,
+       awready and wready rise                         arready rises
+e3     Next address and data can be taken              Next address can be taken
+=====  ==============================================  ========================================
+
+A write or a read therefore takes at least three cfg_clk cycles.
+
+
+Requests that meet
+==================
+
+Wherever two requests can meet on one register or resource, the outcome is
+fixed as below, or the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requests
+     - Outcome
+   * - A FRAME_SIZE write at the edge of the frame-start copy, or between the
+       copy and its commit
+     - The copy takes the older size. PENDING stays 1, and the next frame
+       start takes the new size. No write is lost.
+   * - A STATUS clear and the event of the same flag at one cfg_clk edge
+     - The event wins, and the flag stays set.
+   * - A STATUS clear of one flag and the event of another
+     - Independent.
+   * - A read and a write of one register at one edge (the edge that loads
+       rdata is the edge that writes the register)
+     - The read returns the value before the write.
+   * - A read and an event at one edge
+     - The read returns the value before the event.
+   * - A FRAME_COUNT write and a frame start at one edge
+     - FRAME_COUNT becomes 1.
+   * - Write address before, after or with write data
+     - Same outcome, the order is free.
+   * - A read and a write of different registers
+     - Independent, the order is free.
+   * - Fill writes and pixel reads of one bank
+     - Never in one cycle, because each bank is written in one phase and read
+       in the other. A tile buffer is not written before its tile has been
+       released, 4 cycles after its last pixel is issued.
+   * - Kernel queue writes and reads
+     - Never in one cycle, because the queue is written in phase 1 and read in
+       phase 0. A beat written in a phase-1 cycle can be read in the next
+       cycle.
+   * - A fill or kernel beat at the edge at which the core reset reaches the
+       logic
+     - Not taken, because the ready is already 0 (see Resets).
+
+
+Resets
+======
+
+Each reset input passes through a synchronizer of two flops and then into copy
+flops, so both its assertion and its release act three rising edges late on
+their own clock. Call edge 1 the first rising edge of the clock that samples
+the reset input at its new level (the first or second edge after the input
+changes).
+
+* When the reset is asserted, the handshake outputs of that domain are 0 from
+  edge 3 on, and edge 4 is the first edge at which the logic is reset. A
+  transfer at edge 3 or earlier is taken and then dropped by the reset.
+* When the reset is released, the handshake outputs follow their flops again
+  from edge 3. In the cycle after edge 3, the first cycle after the reset,
+  fill_tready and kern_tready are high in the core domain, and awready, wready
+  and arready in the cfg domain. A transfer offered in that cycle is taken at
+  edge 4.
+
+A reset acts only while its clock runs.
+
+Core reset alone
+----------------
+
+fill_tready, kern_tready and out_tvalid are 0 from edge 3 of the assertion to
+edge 3 of the release. A beat that was on the output without being taken is
+withdrawn. Every fill beat, kernel beat and pixel inside the block is dropped.
+The AXI4-Lite port goes on working, and FRAME_SIZE, STATUS and FRAME_COUNT keep
+their values. ACTIVE_SIZE reads 3840 by 2160 from the reset until the first
+frame start after it, which commits FRAME_SIZE even when PENDING is 0.
+
+After the reset the block discards kernel beats and tiles until both streams
+offer the start of a frame. If they offer different frames, the older start is
+discarded and ERR_FRAME_NUMBER is set, and output resumes with the first frame
+that both deliver. No output beat is sent for a frame that began before the
+reset.
+
+Configuration reset alone
+-------------------------
+
+awready, wready, arready, bvalid and rvalid are 0 from edge 3 of the assertion
+to edge 3 of the release, and an access in progress is dropped without a
+response. FRAME_SIZE, STATUS, PENDING and FRAME_COUNT return to their reset
+values. The stream ports keep running, and the frame size in use does not
+change, because no commit follows from the reset. Events during the reset are
+not recorded.
+
+
+Framing errors
+==============
+
+The block checks every tile and every kernel beat against the frame it is
+issuing. An error is seen at the ports in three ways:
+
+* its flag is set in STATUS,
+* if any pixel of the frame has been issued, a closing beat ends it,
+* the rest of the frame is not sent, and the block discards kernel beats and
+  tiles until both streams offer the start of a frame.
+
+The closing beat completes the partial beat with zero pixels, or is four zero
+pixels if no beat was partial. It has out_tlast = 1 and out_tuser[1] = 1, and
+out_tuser[0] = 1 if it holds the frame's first pixel. While discarding, the
+block keeps taking beats, so neither source is held up.
+
+=================  ==============================================================
+STATUS flag        Set when
+=================  ==============================================================
+ERR_FILL_COUNT     A tile does not have 468 beats (396 in a short tile row) when
+                   its first pixel is due
+ERR_FILL_USER      A tile after the first of a frame has fill_tuser[0] = 1 or
+                   another frame number, or the first tile after a frame has
+                   fill_tuser[0] = 0
+ERR_KERN_LAST      kern_tlast differs from "last pixel of the tile"
+ERR_KERN_USER      kern_tuser[0] differs from "first pixel of the frame", or
+                   kern_tuser[2:1] from the frame's number
+ERR_FRAME_NUMBER   At a frame start, the kernel beat and tile 0 carry different
+                   frame numbers
+ERR_CONFIG         A frame start found FRAME_SIZE out of range
+=================  ==============================================================
+
+A beat or tile with the frame-start flag that arrives too early is not
+discarded. It starts the next frame, so a source that starts a frame early
+loses only the rest of the frame before it. The specification, section Framing,
+gives which heads are kept and which are discarded for each error.

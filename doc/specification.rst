@@ -1,0 +1,565 @@
+==============================
+Futtsu-FRC sampler
+==============================
+
+The sampler (``frc_sampler``) computes each pixel of an interpolated frame
+from its two neighbor frames. Frame A is the earlier neighbor and frame B the
+later one. For every output pixel the NPU sends one kernel beat, which holds a
+vertical kernel, a horizontal kernel and an integer offset for each frame, and
+one blend weight. The sampler reads a window of each frame at the pixel's
+position moved by that frame's offset, filters it separably and blends the two
+results into one 10-bit pixel.
+
+The block is hardened flat on ASAP7 with eight SRAM macros. It runs on core_clk
+at 1.0625 GHz (941 ps) and delivers one pixel every two cycles, so a 3840 by
+2160 frame takes 15.6 ms against the input period of 16.7 ms. The picture
+processor carries two instances, one for luma and one for the two quarter-size
+chroma planes in turn. The ports, beat formats and registers are defined in the
+interface document, and the hand-off to the chip in the integration notes.
+
+
+Tiles and the fill
+==================
+
+Output is produced in tiles of 32 columns by 16 rows, with pixels in raster
+order within a tile and tiles in raster order across the frame. The frame
+width is a multiple of 32 from 32 to 3840 and the height a multiple of 8 from 8
+to 2160. When the height is an odd multiple of 8, the last tile row is 8 rows
+tall, so a 1080-row chroma plane has 67 full tile rows and one short one.
+
+Offsets are clamped to ±16 in each direction, so the tile whose first pixel is
+at (X, Y) can read rows Y−18 to Y+33 and columns X−18 to X+49 of each frame.
+The frame cache sends this area as blocks of 2 rows by 12 pixels on an 8-column
+grid. A full tile's fill has 26 row pairs (rows Y−18 to Y+33) by 9 blocks
+(first columns X−24 to X+40) for each of the two frames, which is 468 beats. A
+tile of a short tile row reaches rows Y−18 to Y+25 only, so its fill stops
+after 22 row pairs, which is 396 beats. The order of the beats is given in the
+interface document, section Fill beats. Blocks that lie partly outside the
+picture carry the frame cache's edge extension and are treated like any other
+block.
+
+The sampler keeps two tiles in its banks. Tile n+1 is filled while tile n is
+read, as long as the frame cache keeps up the fill rate given in the interface
+document.
+
+
+Units
+=====
+
+=====================  ========================  ================================================
+Unit                   Module                    Function
+=====================  ========================  ================================================
+Fill port              frc_fill_port             Two-entry skid buffer at the north edge
+Tile loader            frc_tile_loader           Counts fill beats, writes each block into its
+                                                 bank, closes a tile buffer at fill_tlast with its
+                                                 beat count, frame-start flag and frame number
+Bank pairs (3)         frc_bank_pair             Banks Ai and Bi, frame select,
+                                                 column shift and channel register
+Kernel port            frc_kernel_port           Input register and kern_tready at the west edge
+Kernel queue           frc_kernel_queue          128 kernel beats in two 64x256 macros, even
+                                                 entries in one and odd entries in the other
+Sequencer              frc_sequencer             Pixel, tile and frame position, issue of one pixel
+                                                 every two cycles, framing flags and checks, tile
+                                                 release and the configuration commit
+Address unit           frc_address_unit          Clamps the offsets, computes bank addresses, row
+                                                 rotation, row parity and column shift
+Row select             frc_row_select            Rotates the three shifted bank words into row
+                                                 order and keeps the window's rows
+Vertical filter        frc_vertical_filter       One vertical product for each window column
+Horizontal filter      frc_horizontal_filter     One horizontal product of the vertical results
+Blender                frc_blender               Blends the two results, rounds once and clamps
+Output packer          frc_output_packer         Four pixels to a beat with their framing flags,
+                                                 four-beat output FIFO at the east edge
+Registers              frc_registers             AXI4-Lite slave on cfg_clk, pending
+                                                 configuration, status and frame counter
+=====================  ========================  ================================================
+
+The SRAMs, clock gates and reset synchronizers sit behind wrappers:
+frc_sram_256x256 (fakeram7_256x256), frc_sram_64x256 (fakeram7_64x256),
+frc_clock_gate (ICGx1_ASAP7_75t_R) and frc_reset_sync. The parameter TAPS sets
+the taps per direction. It is 5, and 4 is allowed if the first synthesis comes
+nearer 50,000 cells that way. The kernel beat keeps five taps in either case.
+
+The gather is split between the bank pairs and the row select. Each bank pair
+shifts its two rows to the window columns before the data leaves the pair, so
+300 bits reach the center every cycle instead of 768. Rotating after the shift
+gives the same window because all rows share one shift.
+
+
+Number formats and arithmetic
+=============================
+
+Pixels are unsigned 10-bit values. Coefficients are signed 8-bit values with 6
+fraction bits. Offsets dx and dy are signed 6-bit values, clamped to −16 to
++16 (−32 to −17 become −16, and +17 to +31 become +16). The weight w is an
+unsigned 8-bit value and gives frame A the share w/256 and frame B the share
+(256 − w)/256.
+
+For frame F with the clamped offset (dx, dy), the pixel at (x, y) of its tile
+(x from 0 to 31, y from 0 to 15) uses the window whose first row is
+r = y + dy + 16 and whose first column is c = x + dx + 22, counted from the
+first row and column of the tile's fill. The window pixel P[i][j] is fill row
+r + i and fill column c + j, for i and j from 0 to TAPS − 1. With v the
+vertical and h the horizontal kernel of F:
+
+=====================================================  =======  =============
+Value                                                  Width    Largest value
+=====================================================  =======  =============
+V[j] = Σ v[i] · P[i][j], over i                        21 bits  21 bits
+H = Σ h[j] · V[j], over j                              32 bits  30 bits
+blend = 256 · HB + w · (HA − HB)                       42 bits  38 bits
+pixel = clamp((blend + 2\ :sup:`19`) >> 20, 0, 1023)   10 bits
+=====================================================  =======  =============
+
+All values are signed until the clamp, and the shift is arithmetic. The blend
+carries 20 fraction bits (6 from each kernel and 8 from the weight), and
+nothing is rounded or truncated before the final round half up. HA and HB are
+the horizontal results of frames A and B, and the form with one multiplier
+equals w · HA + (256 − w) · HB. With TAPS = 4, tap 4 of each kernel is
+ignored and the window is 4 by 4 at the same origin.
+
+
+Banking and addresses
+=====================
+
+Each frame has three banks of 256 words of 256 bits. Row pair p of a tile's
+fill (0 to 25) is stored in bank p mod 3 of its frame, at word
+128 · h + 9 · (p div 3) + b, where b is the block (0 to 8) and h the tile
+buffer, which alternates from tile to tile. Words 81 to 127 of each half are
+unused. Bits 255:240 of a fill beat are stored but never read.
+
+The window of a pixel covers row pairs r div 2 to r div 2 + 2, one in each
+bank, and block c div 8 of each. Each bank pair shifts both rows of its word by
+c mod 8 pixels, and the row select rotates the three words by (r div 2) mod 3
+and drops the first row when r is odd.
+
+A free-running phase bit splits the cycles. It is 0 in the first cycle after
+the core reset ends and toggles every cycle. The banks of frame A are read in
+phase 0 and written in phase 1, and those of frame B the other way round.
+Because the fill alternates frames, the loader can still write one beat every
+cycle, and no bank is ever read and written in one cycle. The kernel queue is
+written only in phase 1 and read only in phase 0, so its macros see no
+collision either.
+
+A tile buffer is released 4 cycles after the last pixel of its tile is issued
+(or 4 cycles after the sequencer decides to discard it), so no read of it is
+outstanding when the loader writes the next tile into it.
+
+
+Pipeline and latency
+====================
+
+The pipeline never stalls. The sequencer reads the kernel queue in a phase-0
+cycle and issues the pixel in the following cycle when three conditions hold:
+its tile is resident, its kernel beat is at the head of the queue, and, if the
+pixel starts an output beat, one of the four output credits is free. Frame A of
+the pixel enters the banks in one cycle and frame B in the next. The latency is
+counted from the edge that accepts a kernel beat to the edge at which its
+output beat is taken, with the tile resident, the queue empty, kernel beats at
+one every two cycles and out_tready high.
+
+=================================================  ======
+Step                                               Cycles
+=================================================  ======
+Queue write in phase 1, at most                    2
+Queue read in phase 0                              1
+Address unit register                              1
+Bank read                                          1
+Frame select and column shift, channel register    1
+Row rotate and select                              1
+Vertical filter                                    2
+Horizontal filter                                  2
+Frame B, one cycle behind frame A                  1
+Blend, round and clamp                             2
+Output register and handshake edge                 2
+Last pixel of an output beat                       16
+First pixel, which waits for three more            22
+=================================================  ======
+
+The specification's limit is 26 cycles, so 4 cycles are spare. A unit may take
+one of them only with the timing report that calls for it.
+
+
+Framing
+=======
+
+The sequencer computes the framing flags of each pixel when it issues the
+pixel, from the geometry of that pixel's own frame. They mark the first pixel
+of the frame, the last pixel of its tile and the last pixel of the frame. The
+flags travel with the pixel to the packer, which sets out_tlast and out_tuser
+from them. A frame of one size followed by a frame of another is therefore
+framed correctly even though the loader, the sequencer and the packer are at
+different frames. This
+follows the rule of isp_crop: Architecture, section 6, where the packet flags
+are functions of the pixel position.
+
+Frame numbers
+-------------
+
+Both streams carry the frame number modulo 4: fill_tuser[2:1] on the first beat
+of each tile and kern_tuser[2:1] on every kernel beat. The sequencer checks
+every kernel beat and every tile against the number of the running frame. At a
+frame start it compares the number of the kernel beat with that of the tile.
+When they differ, the older stream's head is discarded. With
+d = (tile number − kernel number) mod 4, the kernel beat is discarded when d is
+1 or 2 and the tile when d is 3. The two streams therefore meet again at the
+next frame that both deliver, and after a reset or an error the kernels of one
+frame are not paired with the pixels of another.
+
+Sequencer states
+----------------
+
+The sequencer is in one of three states:
+
+* RUN, while a frame is being issued,
+* WAIT_FRAME, after the last pixel of a frame,
+* RESYNC, after a core reset or an error.
+
+In RUN each kernel beat must have kern_tuser[0] equal to "first pixel of the
+frame", kern_tlast equal to "last pixel of the tile" and the running frame
+number. At the first pixel of every tile after the first, the tile must be
+resident with a beat count of 468 (396 in a short tile row), fill_tuser[0] = 0
+and the running frame number. In WAIT_FRAME the next kernel beat and the next
+tile must each carry the frame-start flag, and each is checked as soon as it is
+present. In RESYNC, kernel beats and tiles without the frame-start flag are
+discarded without an error.
+
+A frame starts, in WAIT_FRAME or RESYNC, when both the kernel head and the tile
+head carry the frame-start flag and an output credit is free. The frame
+numbers are compared first. When they differ, ERR_FRAME_NUMBER is set, the
+older head is discarded and nothing is committed. When they are equal, the
+configuration is committed, the frame counter counts the start, and pixel 0
+is checked and issued in the same slot, with tile 0's beat count checked
+against the new size.
+
+Framing errors
+--------------
+
+Each error sets its sticky flag in STATUS and moves the sequencer to RESYNC.
+When at least one pixel of the frame has been issued, the frame is closed. A
+terminator then goes down the pipeline behind the last pixel, and the packer
+completes the partial output beat with zero pixels (or sends four zero pixels
+when no beat is partial) and sets out_tlast and out_tuser[1] on it. A
+terminator that starts a beat takes an output credit.
+
+================  ==========================================  ===================================
+Flag              Raised when                                 Discarded
+================  ==========================================  ===================================
+ERR_KERN_USER     In RUN, a kernel beat's frame-start flag    The beat, unless it carries the
+                  or frame number is wrong. In WAIT_FRAME,    frame-start flag. In WAIT_FRAME the
+                  the next beat has no frame-start flag.      beat.
+ERR_KERN_LAST     In RUN, kern_tlast is wrong                 The beat, unless it carries the
+                                                              frame-start flag
+ERR_FILL_COUNT    A tile's beat count is wrong at its start   The tile, unless it carries the
+                                                              frame-start flag
+ERR_FILL_USER     A tile after the first of a frame carries   The tile, unless it carries the
+                  the frame-start flag or a wrong frame       frame-start flag. In WAIT_FRAME the
+                  number. In WAIT_FRAME, the next tile has    tile.
+                  no frame-start flag.
+ERR_FRAME_NUMBER  At a frame start, the kernel beat and the   The older head (see Frame numbers)
+                  tile carry different frame numbers
+ERR_CONFIG        A committed frame size is out of range      Nothing. The running size is kept.
+================  ==========================================  ===================================
+
+A kernel beat or tile that carries the frame-start flag is kept as a candidate
+for the next frame start. Two cases are exceptions, because keeping the heads
+there would start the same frame at once and fail again without end:
+
+* When pixel 0 fails in the frame-start slot (tile 0's beat count, or
+  kern_tlast = 1), both the kernel beat and tile 0 are discarded. The commit
+  and the frame start of that slot stand.
+* When an error ends a frame in the middle of a tile, the tile in use is
+  released 4 cycles later, since none of its remaining pixels will be issued.
+
+When a kernel error and a tile error occur in one slot, both flags are set.
+The block is aligned again at the next frame that both sources deliver with
+matching numbers, without a reset.
+
+
+Configuration
+=============
+
+You write the frame size into FRAME_SIZE on cfg_clk at any time. Following the
+rule of isp_crop: Architecture, section 5, the core copies the whole pending
+set at a frame start, in one core_clk cycle over a timed crossing, so a frame
+never sees half of an update. The copy is made when PENDING is set or at the
+first frame start after a core reset. A size with a width or height of 0, a
+width above 3840 or a height above 2160 is not taken. The running size is kept
+and ERR_CONFIG is set.
+
+Sequence number
+---------------
+
+Every write to FRAME_SIZE increments a 4-bit sequence number and sets PENDING.
+The core copies the sequence number together with the size and answers with a
+commit pulse of two core cycles that carries the copied number. PENDING is
+cleared only by a commit whose number equals the current sequence number. A
+write that lands at the edge of the copy, or between the copy and the commit
+pulse, therefore leaves PENDING set, and the next frame start takes it. No
+write is lost.
+
+Events and status
+-----------------
+
+Every event from the core (the six errors, the frame start and the commit) is a
+pulse of exactly two core cycles from a flop, so exactly one cfg_clk edge sees
+it. The event flops change only at the edge that ends a phase-1 cycle. All
+sticky flags, PENDING and the frame counter are kept in the cfg_clk domain,
+where a flag set by an event stays set when a clear arrives at the same edge
+(isp_crop: Architecture, section 7). The frame counter follows the counter rule
+of ocp_mib: Architecture, section 2.
+
+
+Resets
+======
+
+Each clock domain has an active-low reset input that may be asserted at any
+time. frc_reset_sync passes it through two flops, so both assertion and release
+are synchronous, and then into copy flops. The core_clk domain has four copies
+(logic, north, west and east) and the cfg_clk domain two (logic and south), one
+for the logic and one for each edge with handshake outputs. Every other flop
+takes the logic copy as a synchronous reset. Each handshake output is its flop
+ANDed with its edge's copy, so at every edge at which the logic is in reset the
+output shows 0 and no transfer completes. In scan_mode the synchronizer passes
+the reset input straight through.
+
+Core reset alone
+----------------
+
+A core reset drops every tile, queued kernel beat, pixel in flight and output
+beat, and the sequencer restarts in RESYNC. The configuration registers,
+STATUS and FRAME_COUNT keep their values, and the AXI4-Lite port goes on
+working. ACTIVE_SIZE returns to 3840 by 2160 until the first frame start after
+the reset, which commits the pending set whether or not PENDING is set. If the
+sources are at different frames when the reset ends, the frame numbers realign
+them and ERR_FRAME_NUMBER is set.
+
+Configuration reset alone
+-------------------------
+
+A cfg_clk reset returns the registers to their reset values: the pending size,
+the sequence number, PENDING, STATUS and FRAME_COUNT. The core keeps its
+committed size and goes on. The reset causes no commit, because PENDING is
+clear afterwards. Events that arrive during the reset are not recorded. Note
+that a later core reset commits the pending set, so after a configuration reset
+you must write FRAME_SIZE again before the next core reset if the running size
+is not 3840 by 2160.
+
+
+Clocks and modes
+================
+
+cfg_clk is divided from core_clk outside the block and phase-aligned, so its
+rising edges coincide with every second rising edge of core_clk. Both clocks
+are defined on their ports with coincident edges, and every crossing between
+them is a timed single-cycle path. Resets are asynchronous inputs bounded by
+one core_clk period, with no hold check.
+
+=====  =========  =======  ========  =======
+Mode   scan_mode  scan_en  core_clk  cfg_clk
+=====  =========  =======  ========  =======
+func   0          0        941 ps    1882 ps
+shift  1          1        5 ns      5 ns
+=====  =========  =======  ========  =======
+
+Scan is mux-D with 16 chains, stitched by the flow from scan_in[i] to
+scan_out[i]. Chains 0 to 14 are on core_clk and chain 15 on cfg_clk, so no
+chain mixes clocks. No chain ends on the first flop of a reset synchronizer.
+
+Every register of four bits or more that holds its value when not enabled is
+clocked through frc_clock_gate, whose test enable is scan_en. No port input
+reaches a clock-gate enable. One-bit control flops, counters and datapath
+registers that load every cycle use plain next-state logic. The fill port
+loads its skid entries by their write pointer alone and takes fill_tvalid only
+into the pointer and valid flops beside its pins. The clocks of the bank macros
+are not gated.
+
+
+Floorplan
+=========
+
+The core is a rectangle of about 1.6 to 1 with its long side north, sized so
+that cells and macros fill 47% of it at the floorplan.
+
+=============================================  ==============
+Item                                           Area
+=============================================  ==============
+Standard cells, estimated from synthesis       about 6,000 um²
+Six bank macros, 33.25 by 84 um                16,758 um²
+Two queue macros, 33.25 by 46.8 um             3,112 um²
+Core at 47% utilization                        about 55,040 um²
+Core at 1.6 to 1                               about 297 by 186 um
+=============================================  ==============
+
+::
+
+   north: fill pins
+   +--------------------------------------------------------------------+
+   | fill skid buffer and fill registers                        (10 um) |
+   | [A0 >] ch0 [< B0]      [A1 >] ch1 [< B1]      [A2 >] ch2 [< B2]    |
+   |                                                            (84 um) |
+   | kern  [KQ0 >] ch [< KQ1]  address   row select   filters   blend   |
+   | port                      unit      (under ch1)            packer  | out
+   |            registers and AXI4-Lite, clock and scan pins    (92 um) |
+   +--------------------------------------------------------------------+
+   south: AXI4-Lite, clocks, resets, scan
+
+The six bank macros stand in one row under the fill port, in three pairs whose
+pin edges face a 20 um channel (">" marks a pin edge facing east). Each channel
+holds its pair's write data, address and control registers and its channel
+register. The read pins lie on the lower part of the pin edge, so the shifted
+words leave the channels downward into the south band. Pair 1 is placed over
+the row select at the center of the core. A0 and B2 stand against the west and
+east core edges.
+
+The bank row is 3 × (2 × 33.25 + 20) = 259.5 um wide. Rows under 14 um wide
+beside a macro get no tap cells, so the backs of neighboring pairs must stand
+at least 14 um apart, which needs a core at least 259.5 + 2 × 14 = 287.5 um
+wide. In the 297 um core the two gaps are (297 − 259.5) / 2 = 18.75 um each.
+The south band of about 92 um holds the 46.8 um queue macros, which face each
+other across a channel at its west end with the kernel port registers west of
+them. Signals cross over the macros on M5 to M7.
+
+=====  =====================================================  ====
+Edge   Ports                                                  Pins
+=====  =====================================================  ====
+North  fill_*                                                 262
+West   kern_*                                                 198
+East   out_*                                                  45
+South  axil_* (98), clocks and resets (4), scan (34)          136
+=====  =====================================================  ====
+
+
+Clocking
+========
+
+The clock tree matches the insertion delay of cfg_clk to that of core_clk, so
+the crossings see only the skew within the trees. The SRAM clock pins are
+clocked about 50 ps ahead of their channel registers. Each of the 2,124 SRAM
+inputs needs 50 ps of hold at every corner, and the early macro clock covers
+most of it without hold buffers, while the read paths into the channel
+registers gain the same 50 ps.
+
+
+Power grid
+==========
+
+Standard cells are fed by M1 and M2 rails under an M8 and M9 mesh. Straps
+below M8 are added only where the IR analysis needs them. Signals route on M1
+to M7. The block's supply pins (VDD and VSS) are its M9 straps.
+
+
+Budgets and margins
+===================
+
+Stage budget
+------------
+
+At the slow corner (SS, 0.63 V, 100 C) a stage has 941 ps, less about 84 ps of
+scan-flop clock-to-output, 37 ps of setup, 28 ps of setup uncertainty and
+about 60 ps for 5% OCV on data and clock. That leaves about 730 ps, and stages
+are planned at about 720 ps of logic. A path into a clock-gate enable gets
+about 665 ps, because the gate's enable setup is longer than a flop's and the
+gate is clocked ahead of its registers. The address unit's stage starts about
+240 ps late behind the queue SRAM read, so it precomputes the row-pair terms of
+each bank.
+
+The SRAM read takes 218 ps in the kit's typical-only model and 240 ps with its
+10% derate. It ends in a register in the same channel. Figures that rest on
+this model are estimates.
+
+Port budgets
+------------
+
+External delays are counted from the mean clock arrival at the port registers.
+The time left inside the block is the period less the external delay.
+
+=============  ===============  ==============  ==================
+Interface      External delay   Left inside     Clock
+=============  ===============  ==============  ==================
+Tile fill      612 ps           329 ps          core_clk, 941 ps
+Kernel         376 ps           565 ps          core_clk, 941 ps
+Pixel output   424 ps           517 ps          core_clk, 941 ps
+AXI4-Lite      941 ps           941 ps          cfg_clk, 1882 ps
+=============  ===============  ==============  ==================
+
+The fill port is the tight one. Of its 329 ps per side, setup, clock-to-output,
+the skew between port registers and the derates leave about 210 ps from pin to
+D and about 170 ps from the clock pin to the output pin. The fill port
+registers therefore sit at the north edge, no fill input reaches a clock-gate
+enable, and a second stage carries the data to the banks.
+
+Power and IR drop
+-----------------
+
+The specification's static IR drop is 3% of the supply on each rail. The macros
+are counted at 4.5 mW for each bank and 1.5 mW for each queue macro, 30 mW in
+all. The SRAM model already charges each macro about 3.0 mW with its clock
+running every cycle. The bank clocks are not gated, so sign-off adds 1.5 mW to
+each bank macro to reach 4.5 mW. The queue macros get nothing added, because
+their model power in the workload is already 1.5 to 3.0 mW. The logic is
+estimated at about 50 mW until the first power run on the workload replaces
+the figure.
+
+Cells and threshold voltages
+----------------------------
+
+===============================================  ===============
+Part                                             Cells at TAPS 5
+===============================================  ===============
+Vertical filter                                  16,000
+Horizontal filter                                9,000
+Banks, channels and row select                   6,000
+Kernel queue and kernel path                     5,000
+Rest                                             11,000
+Total                                            about 47,000
+Hold buffers on the SRAM inputs, after the tree  up to 4,000
+===============================================  ===============
+
+The specification's ceiling is 100,000 cells. Flops and the clock tree use RVT
+cells, LVT is used where timing needs it, and SLVT cells are at most 28% of all
+cells.
+
+
+Verification
+============
+
+The bit-exact reference model in Python and this specification come before the
+RTL. The self-checking testbench is written from the specification and the
+interface document by someone other than the RTL's author. It checks every
+output beat against its expected value and, in every cycle, the rules of the
+interface document. Its runs together must stay under 40 seconds.
+
+===================  ============================================================
+Run                  Covers
+===================  ============================================================
+workload             At least six tiles of a small frame back to back, across a
+                     short tile row at full fill rate. Prints ``FIGURE
+                     cycles_per_pixel`` from the first output beat of the second
+                     tile to the first output beat of the last one, and gives the
+                     activity for power
+latency              Largest kernel-to-output latency of a tile under the
+                     conditions of Pipeline and latency. The only run that prints
+                     ``FIGURE latency_cycles``
+backpressure         out_tready low for long and short spells, gaps in fill_tvalid
+                     and kern_tvalid
+limits               Offsets and coefficients at and past their limits, weights 0
+                     and 255, results that clamp at 0 and 1023
+size_change          Frame size changed at a frame start in both directions, with
+                     a short tile row, every out_tlast and out_tuser checked
+kernel_every_cycle   kern_tvalid high in every cycle, two cycles per pixel kept
+registers            Every register and strobe, commits, a FRAME_SIZE write moved
+                     across the commit edge, clears against repeating events
+core_reset           core_rst_n alone in mid-traffic, transfers offered in every
+                     cycle around assertion and release, an access in the first
+                     cycle after the reset ends
+cfg_reset            cfg_rst_n alone in mid-traffic, the following frames keep
+                     their size, an access in the first cycle after the reset ends
+framing              Every framing error, the closing beat, a core reset near a
+                     frame boundary and the realignment by frame numbers
+model_case           A case written by the reference model's generator, compared
+                     beat by beat
+===================  ============================================================
+
+Sign-off holds ``cycles_per_pixel`` to at most 2.0 and ``latency_cycles`` to
+at most 26.
