@@ -1,0 +1,29 @@
+# Power grid settings
+
+# Rails along the rows
+set rail_layers {M1 M2}
+set rail_width 0.018
+
+# Straps that join the rails and the SRAMs' M4 pins to the mesh. A stack from M2
+# straight to M9 would have to pass the other net's M8 straps, so it is not used.
+set strap_layer M5
+set strap_width 0.12
+set strap_pitch 5.4
+set strap_offset 1.35
+set sram_pin_layer M4
+
+# Straps over each SRAM, kept about 2 um from its edges so that none runs along the pin edge.
+# The core straps stop at the halo around it.
+set sram_strap_pitch 4.8
+set sram_strap_offset 2.4
+set sram_halo 1.0
+
+# Mesh over the core, pins on the top layer
+set mesh_layers {M8 M9}
+set mesh_width 1.6
+set mesh_pitch 10.8
+set mesh_offset 2.7
+set mesh_pin_layer M9
+
+# Via cut pitch above M5, which the kit's deck needs wider than the default
+set stack_cut_pitch 0.114
