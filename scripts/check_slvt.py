@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+# SLVT share check
+
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LIMIT_PCT = 28.0
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+BAD_INPUTS = [("too many SLVT cells", ROOT / "tests" / "cases" / "bad_inputs" / "slvt_heavy.def"),
+              ("a missing layout", ROOT / "build" / "checks" / "slvt" / "missing.def")]
+
+
+def say(text):
+    print(f"slvt: {text}", flush=True)
+
+
+def def_masters(path):
+    masters = []
+    inside = False
+    declared = None
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields[:1] == ["COMPONENTS"]:
+            inside = True
+            declared = int(fields[1])
+        elif fields[:2] == ["END", "COMPONENTS"]:
+            break
+        elif inside and fields[:1] == ["-"]:
+            masters.append(fields[2])
+    if declared is None:
+        raise ValueError(f"{path} has no COMPONENTS section")
+    if declared != len(masters):
+        raise ValueError(f"{path} declares {declared} components and lists {len(masters)}")
+    return masters
+
+
+def verilog_masters(path):
+    body = re.sub(r"/\*.*?\*/|//[^\n]*", "", Path(path).read_text(), flags=re.S)
+    masters = []
+    for statement in body.split(";"):
+        match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(", statement)
+        if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
+            masters.append(match.group(1))
+    if not masters:
+        raise ValueError(f"{path} holds no instances")
+    return masters
+
+
+def check(path):
+    path = Path(path)
+    say(f"reading {path}")
+    masters = def_masters(path) if path.suffix.lower() == ".def" else verilog_masters(path)
+    # Count by threshold flavor, leaving out physical cells and macros
+    flavors = Counter()
+    excluded = Counter()
+    for master in masters:
+        match = STANDARD_CELL.search(master)
+        if match and not PHYSICAL_ONLY.match(master):
+            flavors[match.group(1)] += 1
+        else:
+            excluded[master] += 1
+    cells = sum(flavors.values())
+    if cells == 0:
+        raise ValueError(f"{path} holds no standard cells")
+    say("counted: standard cells with a logic function; not counted: taps, fillers, decaps and macros")
+    for flavor, name in (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT")):
+        say(f"{name:5s} {flavors[flavor]:7d} cells  {100 * flavors[flavor] / cells:5.1f}%")
+    say(f"not counted: {', '.join(f'{name} {count}' for name, count in sorted(excluded.items())) or 'none'}")
+    share = 100 * flavors["SL"] / cells
+    passed = share <= LIMIT_PCT
+    say(f"SLVT share {share:.1f}% of {cells} cells, limit {LIMIT_PCT:.0f}%")
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="SLVT share of the standard cells of a DEF or a Verilog netlist")
+    parser.add_argument("layout", nargs="?", help="DEF (by its suffix) or Verilog netlist")
+    parser.add_argument("--selftest", action="store_true", help="run the committed bad inputs, which must fail")
+    args = parser.parse_args()
+
+    if args.selftest:
+        caught = True
+        for label, path in BAD_INPUTS:
+            try:
+                passed = check(path)
+            except (OSError, ValueError) as error:
+                say(f"cannot run: {error}")
+                passed = False
+            print(f"SLVT {'PASS' if passed else 'FAIL'} (bad input: {label})")
+            caught &= not passed
+        print("SELFTEST PASS: every bad input fails" if caught else "SELFTEST FAIL: a bad input passed")
+        return 0 if caught else 1
+
+    if not args.layout:
+        parser.error("a DEF or netlist is required")
+    try:
+        passed = check(args.layout)
+    except (OSError, ValueError) as error:
+        say(f"cannot run: {error}")
+        passed = False
+    print("SLVT PASS" if passed else "SLVT FAIL")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

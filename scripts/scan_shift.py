@@ -1,0 +1,294 @@
+#!/usr/bin/env python3
+# Scan shift simulation
+
+import argparse
+import random
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import kit_cells  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+BENCH = ROOT / "tests" / "scan" / "frc_scan_tb.sv"
+BENCH_TOP = "frc_scan_tb"
+MACRO_MODELS = [ROOT / "models" / "fakeram7_256x256.sv", ROOT / "models" / "fakeram7_64x256.sv"]
+CHAIN_COUNT = 16
+HEADER = "0011010111001000"
+SCAN_FLOP = re.compile(r"^SDF")
+BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^INV")
+SELFTEST_BROKEN = 3
+SELFTEST_SHORTENED = 7
+
+
+def say(text):
+    print(f"scan: {text}", flush=True)
+
+
+def plain(name):
+    return name.replace("\\", "").strip()
+
+
+def read_chains(path):
+    chains = {}
+    clocks = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 3 or not fields[0].isdigit():
+            raise ValueError(f"{path} line {number} is not 'chain clock instance': {line!r}")
+        chains.setdefault(int(fields[0]), []).append(plain(fields[2]))
+        clocks[int(fields[0])] = fields[1]
+    if sorted(chains) != list(range(CHAIN_COUNT)):
+        raise ValueError(f"{path} lists chains {sorted(chains)}, expected 0 to {CHAIN_COUNT - 1}")
+    return chains, clocks
+
+
+class Netlist:
+    def __init__(self, path):
+        self.text = Path(path).read_text()
+        self.masters = {}
+        self.pins = {}
+        self.raw_names = {}
+        self.loads = {}
+        self.aliases = {}
+        body = re.sub(r"/\*.*?\*/|//[^\n]*", "", self.text, flags=re.S)
+        instance = re.compile(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", re.S)
+        connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^(){}\s]+)\s*\)")
+        assign = re.compile(r"^assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)$")
+        for statement in body.split(";"):
+            statement = statement.strip()
+            match = assign.match(statement)
+            if match:
+                self.aliases.setdefault(plain(match.group(2)), []).append(plain(match.group(1)))
+                continue
+            match = instance.match(statement)
+            if not match or match.group(1) in ("module", "input", "output", "wire", "inout"):
+                continue
+            name = plain(match.group(2))
+            self.masters[name] = match.group(1)
+            self.raw_names[name] = match.group(2)
+            self.pins[name] = {pin: plain(net) for pin, net in connection.findall(match.group(3))}
+            for pin, net in self.pins[name].items():
+                self.loads.setdefault(net, []).append((name, pin))
+
+    def follow(self, net, end):
+        """Scan inputs and the end port that a net reaches through buffers and inverters."""
+        found = []
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            net, inversions = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net == end:
+                found.append((None, inversions))
+            pending += [(alias, inversions) for alias in self.aliases.get(net, [])]
+            for name, pin in self.loads.get(net, []):
+                master = self.masters[name]
+                if pin == "SI" and SCAN_FLOP.match(master):
+                    found.append((name, inversions))
+                elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)) and "Y" in self.pins[name]:
+                    pending.append((self.pins[name]["Y"], inversions + bool(INVERTER.match(master))))
+        return found
+
+    def trace(self, index):
+        """Flops of a chain from scan_in to scan_out, with the inverters on its links."""
+        flops = []
+        inversions = 0
+        net = f"scan_in[{index}]"
+        end = f"scan_out[{index}]"
+        while True:
+            found = self.follow(net, end)
+            if len(found) != 1:
+                return flops, inversions, f"after {len(flops)} flops the chain reaches {len(found)} scan inputs or ends"
+            flop, count = found[0]
+            inversions += count
+            if flop is None:
+                return flops, inversions, None
+            if flop in flops:
+                return flops, inversions, f"the chain loops at {flop}"
+            flops.append(flop)
+            net = self.pins[flop].get("QN")
+            if net is None:
+                return flops, inversions, f"{flop} has no QN"
+
+
+def break_chain(netlist, chains, path):
+    """Write a copy of the netlist in which one flop of a chain takes the scan input of the flop before it."""
+    flops = chains[SELFTEST_BROKEN]
+    position = len(flops) // 2
+    victim, previous = flops[position], flops[position - 1]
+    source = netlist.pins[previous]["SI"]
+    raw = netlist.raw_names[victim]
+    start = re.search(re.escape(raw) + r"\s*\(", netlist.text).end()
+    pin = re.compile(r"\.SI\s*\(\s*(\\\S+|[^(){}\s]+)\s*\)").search(netlist.text, start)
+    text = netlist.text[:pin.start()] + f".SI({source})" + netlist.text[pin.end():]
+    Path(path).write_text(text)
+    say(f"self-test: {victim} of chain {SELFTEST_BROKEN} now takes the scan input of {previous}")
+
+
+def patterns(chains, bits, seed):
+    generator = random.Random(seed)
+    sequences = {}
+    for index in chains:
+        sequences[index] = HEADER + "".join(generator.choice("01") for _ in range(bits - len(HEADER)))
+    return sequences
+
+
+def simulate(netlist, sequences, cycles, work, timeout):
+    # Write one row of scan_in bits per shift cycle, chain 15 first
+    rows = []
+    for cycle in range(cycles):
+        bits = ["0"] * CHAIN_COUNT
+        for index, sequence in sequences.items():
+            if cycle < len(sequence):
+                bits[index] = sequence[cycle]
+        rows.append("".join(reversed(bits)))
+    pattern_file = work / "patterns.txt"
+    pattern_file.write_text("\n".join(rows) + "\n")
+
+    # Compile the testbench with the netlist and the kit's cell models
+    for program in ("iverilog", "vvp"):
+        if shutil.which(program) is None:
+            raise RuntimeError(f"{program} is not installed")
+    copy = kit_cells.regular_vt_copy(netlist, work / "netlist_rvt.v")
+    files = [BENCH, copy] + kit_cells.model_files() + MACRO_MODELS
+    (work / "files.f").write_text("".join(f"{path}\n" for path in files))
+    compiled = work / "scan.vvp"
+    say(f"compiling {netlist} with the kit's cell models")
+    result = subprocess.run(["iverilog", "-g2012", "-s", BENCH_TOP, "-o", str(compiled), "-c", str(work / "files.f")],
+                            cwd=work, capture_output=True, text=True, timeout=timeout)
+    (work / "compile.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        raise RuntimeError(f"compilation failed, see {work / 'compile.log'}")
+
+    # Run and collect scan_out after each rising edge
+    say(f"simulating {cycles} shift cycles, log in {work / 'simulation.log'}")
+    outputs = {}
+    with open(work / "simulation.log", "w") as log:
+        process = subprocess.Popen(["vvp", "-n", str(compiled), f"+patterns={pattern_file}", f"+cycles={cycles}"],
+                                   cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        try:
+            for line in process.stdout:
+                log.write(line)
+                fields = line.split()
+                if fields[:1] == ["shift"] and len(fields) == 3:
+                    outputs[int(fields[1])] = fields[2]
+                elif line.startswith("scan: "):
+                    print(line, end="", flush=True)
+            status = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            raise RuntimeError(f"the simulation ran past {timeout} s")
+    if status != 0 or len(outputs) != cycles or any(len(value) != CHAIN_COUNT for value in outputs.values()):
+        raise RuntimeError(f"the simulation gave {len(outputs)} of {cycles} cycles (exit {status})")
+    return {index: "".join(outputs[cycle][CHAIN_COUNT - 1 - index] for cycle in range(1, cycles + 1))
+            for index in range(CHAIN_COUNT)}
+
+
+def measure(stream, sequence):
+    """Shift count and polarity at which the sequence first comes out whole."""
+    inverse = sequence.translate(str.maketrans("01", "10"))
+    for delay in range(len(stream) - len(sequence) + 1):
+        window = stream[delay:delay + len(sequence)]
+        if window == sequence:
+            return delay + 1, 0
+        if window == inverse:
+            return delay + 1, 1
+    return None, None
+
+
+def judge(chains, clocks, netlist, streams, sequences):
+    failed = set()
+    say("chain  clock     file  traced  inverters  first known  measured  polarity  result")
+    for index in range(CHAIN_COUNT):
+        expected = len(chains[index])
+        traced, inversions, problem = netlist.trace(index)
+        parity = (len(traced) + inversions) % 2 if problem is None else expected % 2
+        stream = streams[index]
+        first = next((cycle + 1 for cycle, bit in enumerate(stream) if bit in "01"), None)
+        delay, polarity = measure(stream, sequences[index])
+        faults = []
+        if problem:
+            faults.append(f"netlist trace: {problem}")
+        elif traced != chains[index]:
+            faults.append("the chain file differs from the netlist's order")
+        if delay != expected:
+            faults.append(f"pattern not found after {expected} shifts" if delay is None
+                          else f"pattern out after {delay} shifts, {expected} expected")
+        elif polarity != parity:
+            faults.append(f"polarity {'inverted' if polarity else 'true'}, {'inverted' if parity else 'true'} expected")
+        if faults:
+            failed.add(index)
+        polarity_text = "-" if polarity is None else "inverted" if polarity else "true"
+        say(f"{index:5d}  {clocks[index]:9s} {expected:5d}  {len(traced):6d}  {inversions:9d}  "
+            f"{first if first else '-':>11}  {delay if delay else '-':>8}  {polarity_text:8s}  "
+            f"{'pass' if not faults else 'FAIL ' + '; '.join(faults)}")
+    return failed
+
+
+def run_check(netlist_path, chains_path, work, args, selftest=False):
+    work.mkdir(parents=True, exist_ok=True)
+    say(f"chains from {chains_path}")
+    chains, clocks = read_chains(chains_path)
+    say(f"reading {netlist_path}")
+    netlist = Netlist(netlist_path)
+    # Break chain 3 in the netlist and shorten chain 7 in the listing
+    if selftest:
+        broken = work / "netlist_broken.v"
+        break_chain(netlist, chains, broken)
+        dropped = chains[SELFTEST_SHORTENED].pop()
+        say(f"self-test: {dropped} dropped from chain {SELFTEST_SHORTENED} in the chain list")
+        netlist_path = broken
+        netlist = Netlist(broken)
+    lengths = [len(flops) for flops in chains.values()]
+    say(f"{CHAIN_COUNT} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all")
+    sequences = patterns(chains, args.pattern_bits, args.seed)
+    cycles = max(lengths) + args.pattern_bits + 2
+    streams = simulate(netlist_path, sequences, cycles, work, args.timeout)
+    return judge(chains, clocks, netlist, streams, sequences)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist")
+    parser.add_argument("--netlist", default=str(ROOT / "build" / "flow" / "placed.v"))
+    parser.add_argument("--chains", default=str(ROOT / "build" / "flow" / "reports" / "scan_chains.txt"),
+                        help="chain order as the flow writes it, one 'chain clock instance' line per flop")
+    parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "scan"))
+    parser.add_argument("--pattern-bits", type=int, default=128)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--selftest", action="store_true",
+                        help="break one chain in a copy of the netlist and shorten another in the chain list; both must fail")
+    args = parser.parse_args()
+
+    work = Path(args.work).resolve() / ("selftest" if args.selftest else "netlist")
+    try:
+        if args.selftest:
+            failed = run_check(Path(args.netlist).resolve(), Path(args.chains).resolve(), work, args, selftest=True)
+            expected = {SELFTEST_BROKEN, SELFTEST_SHORTENED}
+            print(f"SCAN FAIL (bad input, chains {sorted(failed)} failed)")
+            caught = failed == expected
+            print("SELFTEST PASS: the broken and the shortened chain fail, the others pass" if caught
+                  else f"SELFTEST FAIL: chains {sorted(failed)} failed, {sorted(expected)} expected")
+            return 0 if caught else 1
+        failed = run_check(Path(args.netlist).resolve(), Path(args.chains).resolve(), work, args)
+    except (OSError, RuntimeError, ValueError, KeyError, AttributeError, subprocess.TimeoutExpired) as error:
+        say(f"cannot run: {type(error).__name__}: {error}")
+        print("SCAN FAIL")
+        if args.selftest:
+            print("SELFTEST FAIL: the check did not run, which catches nothing")
+        return 1
+    print("SCAN PASS" if not failed else f"SCAN FAIL (chains {sorted(failed)})")
+    return 0 if not failed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
