@@ -126,7 +126,8 @@ Each frame has three banks of 256 words of 256 bits. Row pair p of a tile's
 fill (0 to 25) is stored in bank p mod 3 of its frame, at word
 128 · h + 9 · (p div 3) + b, where b is the block (0 to 8) and h the tile
 buffer, which alternates from tile to tile. Words 81 to 127 of each half are
-unused. Bits 255:240 of a fill beat are stored but never read.
+unused. Bits 255:240 of a fill beat are dropped at the fill port, and the
+macros' data inputs 255:240 are tied to 0.
 
 The window of a pixel covers row pairs r div 2 to r div 2 + 2, one in each
 bank, and block c div 8 of each. Each bank pair shifts both rows of its word by

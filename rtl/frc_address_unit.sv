@@ -46,6 +46,7 @@ module frc_address_unit (
     logic [1:0]   lane_rotation [2];
     logic         lane_odd [2];
 
+    // Gather the flags
     assign issue_flags = {issue_terminator, issue_last_of_frame, issue_last_of_tile, issue_first_of_frame};
 
     // Hold frame B's set for one cycle
@@ -124,7 +125,8 @@ module frc_address_unit (
         assign pair_row = row[5:1];
         assign block = column[6:3];
 
-        // Bank i holds the first row pair at or after r>>1 that is i mod 3
+        // Look up each bank's word
+        // Bank i holds the first row pair at or after r>>1 that is i mod 3, so its row term is 9 * ((r>>1) + 2 - i) div 3.
         for (genvar bank = 0; bank < 3; bank++) begin : g_bank
             logic [6:0] row_term;
             logic [6:0] word;
@@ -142,6 +144,7 @@ module frc_address_unit (
             assign lane_address[lane][8*bank +: 8] = {lane_half[lane], word};
         end
 
+        // Look up the rotation
         always_comb begin
             lane_rotation[lane] = 2'd0;
             for (int value = 0; value < 24; value++) begin
@@ -151,6 +154,7 @@ module frc_address_unit (
             end
         end
 
+        // Split off the shift and the row parity
         assign lane_shift[lane] = column[2:0];
         assign lane_odd[lane] = row[0];
     end

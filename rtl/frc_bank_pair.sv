@@ -10,7 +10,7 @@ module frc_bank_pair #(
     input  logic [1:0]           write_pair,
     input  logic                 write_frame,
     input  logic [7:0]           write_address,
-    input  logic [255:0]         write_data,
+    input  logic [239:0]         write_data,
     input  logic                 request_valid,
     input  logic                 request_frame,
     input  logic [7:0]           request_address,
@@ -23,7 +23,7 @@ module frc_bank_pair #(
     logic                write_selected;
     logic                write_clock;
     logic [7:0]          channel_address;
-    logic [255:0]        channel_data;
+    logic [239:0]        channel_data;
     logic                write_a;
     logic                write_b;
 
@@ -82,7 +82,7 @@ module frc_bank_pair #(
         .chip_enable  (enable_a),
         .write_enable (write_a),
         .address      (address_a),
-        .write_data   (channel_data),
+        .write_data   ({16'd0, channel_data}),
         .read_data    (read_data_a)
     );
 
@@ -91,7 +91,7 @@ module frc_bank_pair #(
         .chip_enable  (enable_b),
         .write_enable (write_b),
         .address      (address_b),
-        .write_data   (channel_data),
+        .write_data   ({16'd0, channel_data}),
         .read_data    (read_data_b)
     );
 

@@ -26,6 +26,7 @@ module frc_blender (
     logic [3:0]          rounded_flags;
     logic [9:0]          clamped;
 
+    // Widen the operands
     assign value = filtered_value;
     assign value_wide = 42'(value);
     assign weight = {1'b0, filtered_weight};
@@ -35,8 +36,8 @@ module frc_blender (
         weighted_a <= weight * value;
     end
 
-    // Blend with frame B one cycle later and add half an LSB
-    // The sum is w*A + 256*B - w*B, equal to 256*B + w*(A - B) with one product less in the path.
+    // Blend with frame B one cycle later and round
+    // The sum w*A + 256*B - w*B equals 256*B + w*(A - B). Forming w*A a cycle earlier leaves one multiplier in this stage.
     assign blend_next = 42'(weighted_a) + (value_wide <<< 8) - weight * value_wide + 42'sd524288;
 
     always_ff @(posedge clock) begin

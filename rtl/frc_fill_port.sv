@@ -6,11 +6,11 @@ module frc_fill_port (
     input  logic         scan_en,
     input  logic         fill_tvalid,
     output logic         fill_tready,
-    input  logic [255:0] fill_tdata,
+    input  logic [239:0] fill_tdata,
     input  logic         fill_tlast,
     input  logic [2:0]   fill_tuser,
     output logic         head_valid,
-    output logic [255:0] head_data,
+    output logic [239:0] head_data,
     output logic         head_last,
     output logic [2:0]   head_user,
     input  logic         pop
@@ -26,8 +26,8 @@ module frc_fill_port (
     logic         load_1;
     logic         entry_clock_0;
     logic         entry_clock_1;
-    logic [259:0] entry_0;
-    logic [259:0] entry_1;
+    logic [243:0] entry_0;
+    logic [243:0] entry_1;
 
     // Load the free entry while ready is high
     // The port data is taken whether or not fill_tvalid is high, so no input

@@ -96,7 +96,7 @@ module frc_sampler #(
     // Fill path
     logic         phase;
     logic         fill_valid;
-    logic [255:0] fill_data;
+    logic [239:0] fill_data;
     logic         fill_last;
     logic [2:0]   fill_user;
     logic         fill_pop;
@@ -104,7 +104,7 @@ module frc_sampler #(
     logic [1:0]   write_pair;
     logic         write_frame;
     logic [7:0]   write_address;
-    logic [255:0] write_data;
+    logic [239:0] write_data;
     logic         tile_release;
     logic         tile_release_half;
     logic [1:0]   tile_ready;
@@ -121,7 +121,7 @@ module frc_sampler #(
         .scan_en     (scan_en),
         .fill_tvalid (fill_tvalid),
         .fill_tready (fill_tready),
-        .fill_tdata  (fill_tdata),
+        .fill_tdata  (fill_tdata[239:0]),
         .fill_tlast  (fill_tlast),
         .fill_tuser  (fill_tuser),
         .head_valid  (fill_valid),
@@ -195,10 +195,10 @@ module frc_sampler #(
         .count         (queue_count)
     );
 
-    // Scan inputs and the queue fill level are not read
+    // Leave scan inputs, the queue fill level and fill bits 255:240 unread
     logic unused_signals;
 
-    assign unused_signals = ^{scan_in, queue_count};
+    assign unused_signals = ^{scan_in, queue_count, fill_tdata[255:240]};
 
     // Sequencer
     logic        beat_popped;

@@ -19,7 +19,7 @@ module frc_vertical_filter #(
     output logic [3:0]                column_flags
 );
 
-    // Taps are summed two at a time in the first stage
+    // Sum taps in pairs in the first stage
     localparam int GROUPS = (TAPS + 1) / 2;
 
     logic signed [7:0]   coefficient [TAPS];
