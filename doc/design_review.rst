@@ -5,8 +5,10 @@ Futtsu-FRC sampler design review
 The architecture was reviewed before design work against the requirements
 alone, by working concrete cases through it and recomputing its budgets. Rows
 R1 to R11 are the faults found then, and rows S1 to S3 are later cases that
-changed the architecture. Every fault is fixed in the specification, and the
-last column names the testbench run or flow check that covers it.
+changed the architecture. The changed specification was then reviewed again in
+the same way, by reading alone, and rows V1 to V9 are its findings. The last
+column names the testbench run or flow check that covers each row. A row whose
+fix column says "open" is not fixed, and it is listed in the README.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +150,75 @@ last column names the testbench run or flow check that covers it.
      - Each write increments a 4-bit sequence number, which the copy and the
        commit carry. PENDING is cleared only when the commit's number matches.
      - registers run, with the write moved across the commit edge
+   * - V1
+     - Both skid entries are full and fill_tready is low while the frame cache
+       holds the next beat. If an entry loaded by its write pointer alone, the
+       held beat would overwrite the oldest one, with no flag raised.
+     - High
+     - Already handled: an entry loads only when its write pointer selects it
+       and the ready flop is high, and both are internal flops.
+     - backpressure run, with the loader stalled and fill_tvalid held high
+   * - V2
+     - Frame numbers are taken modulo 4. With frames of one tile, a core reset
+       can leave the fill stream three frames ahead of the kernels, which is
+       read as the fill being one frame behind, so kernels of one frame are
+       paired with pixels of a frame four later, with no error.
+     - Medium
+     - Open. Realignment is exact while the two streams are less than three
+       frames apart, which holds for frames of two tiles or more. A wider
+       frame number would remove the limit.
+     - framing run (the case of one-tile frames is not run)
+   * - V3
+     - A tile comes without fill_tlast and runs on past 468 beats into the
+       other tile buffer while it is read.
+     - Medium
+     - Already handled: beats from 468 on are counted but never written, and
+       the 9-bit count saturates at 511, so the tile fails its count check.
+     - framing run
+   * - V4
+     - At reset assertion out_tvalid falls one edge before the output data
+       flops clear, so out_tdata could be nonzero while out_tvalid is 0.
+     - Medium
+     - Already handled: out_tdata, out_tlast and out_tuser are ANDed with
+       out_tvalid itself, and axil_rdata with the same port copy as
+       axil_rvalid.
+     - core_reset and cfg_reset runs, which check the zero rule in every cycle
+   * - V5
+     - A frame start decided one edge before the core logic enters reset gives
+       an event pulse of one cycle, which the next cfg_clk edge may miss, so
+       FRAME_COUNT or an error flag can lose that event.
+     - Low
+     - Accepted and stated in the interface: an event in the last cycle before
+       a core reset may be lost.
+     - none
+   * - V6
+     - A FRAME_SIZE write lands at the cfg_clk edge that takes the commit
+       whose number matches the number before the write.
+     - Low
+     - Already handled: the write wins, so PENDING stays set and the next
+       frame start copies again.
+     - registers run, with the write moved across the commit edge
+   * - V7
+     - All four output credits are taken and a kernel check fails at a pixel
+       that would start a beat, so the closing beat needs a fifth FIFO entry.
+     - Low
+     - Already handled: the issue slot and the tile check of a pixel that
+       starts a beat wait for a free credit.
+     - backpressure run
+   * - V8
+     - Fill bits 255:240 were carried through the skid buffer, the loader and
+       the channel registers into the macros, although no pixel uses them.
+     - Low
+     - Fixed: the bits are dropped at the fill port and the macros' data
+       inputs 255:240 are tied to 0.
+     - synthesis cell count, unread-input list of the structure check
+   * - V9
+     - With kernel beats one every four cycles the first pixel of a beat waits
+       28 cycles, over the 26 allowed.
+     - Low
+     - The latency bound holds for kernel beats at one every two cycles, the
+       condition under which it is specified. The integration notes state it.
+     - latency run
 
 Other results of the architecture held up when recomputed: the fill of 468
 beats and the bank words it needs (up to 80 in each half), the windows at the

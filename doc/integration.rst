@@ -120,7 +120,10 @@ Data rates
 The block delivers one pixel every two core_clk cycles as long as the frame
 cache keeps up the fill rate given in the interface document, section Tile
 fill, and the frame writer takes a beat every eight cycles. The kernel port
-takes one beat every two cycles.
+takes one beat every two cycles. The latency bound of 26 cycles from a kernel
+beat to its output beat holds when the NPU sends kernel beats at that rate. If
+the four beats of one output beat arrive further apart, the first of them waits
+correspondingly longer.
 
 
 Timing budgets

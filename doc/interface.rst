@@ -448,7 +448,12 @@ After the reset the block discards kernel beats and tiles until both streams
 offer the start of a frame. If they offer different frames, the older start is
 discarded and ERR_FRAME_NUMBER is set, and output resumes with the first frame
 that both deliver. No output beat is sent for a frame that began before the
-reset.
+reset. The realignment is exact while the two streams are less than three
+frames apart, which holds for frames of two tiles or more.
+
+An event decided in the last cycle before the core logic enters reset (a frame
+start or a framing error) may be missed by FRAME_COUNT and STATUS, because its
+pulse is cut to one core cycle.
 
 Configuration reset alone
 -------------------------
