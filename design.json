@@ -52,9 +52,24 @@
       "tb/frc_sampler_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=backpressure",
+      "+test=limits",
+      "+test=size_change",
+      "+test=registers",
+      "+test=commit",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=framing",
+      "+test=cases"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/frc_model.py",
