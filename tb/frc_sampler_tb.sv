@@ -1083,7 +1083,7 @@ module frc_sampler_tb;
     end
   end
 
-  // Run helpers
+  // Common run tasks
 
   task automatic tick(int count = 1);
     repeat (count) @(sampled);
