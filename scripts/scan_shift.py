@@ -21,6 +21,8 @@ HEADER = "0011010111001000"
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+AND_GATE = re.compile(r"^AND2")
+SHIFT_ENABLE = "scan_en"
 SELFTEST_BROKEN = 3
 SELFTEST_SHORTENED = 7
 
@@ -96,7 +98,35 @@ class Netlist:
                     found.append((name, inversions))
                 elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)) and "Y" in self.pins[name]:
                     pending.append((self.pins[name]["Y"], inversions + bool(INVERTER.match(master))))
+                elif pin in ("A", "B") and AND_GATE.match(master) and "Y" in self.pins[name]:
+                    other = self.pins[name].get("B" if pin == "A" else "A")
+                    if other is not None and self.comes_from(other, SHIFT_ENABLE):
+                        pending.append((self.pins[name]["Y"], inversions))
         return found
+
+    def comes_from(self, net, port):
+        """Whether a net is the port itself or a buffered copy of it, with no inversion."""
+        drivers = self.drivers()
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if net == port:
+                return True
+            if net in self.alias_sources:
+                net = self.alias_sources[net]
+                continue
+            name = drivers.get(net)
+            if name is None or not BUFFER.match(self.masters[name]):
+                return False
+            net = self.pins[name].get("A")
+        return False
+
+    def drivers(self):
+        """The cell that drives each net, and the source of each assigned net."""
+        if not hasattr(self, "driver_map"):
+            self.driver_map = {pins["Y"]: name for name, pins in self.pins.items() if "Y" in pins}
+            self.alias_sources = {target: source for source, targets in self.aliases.items() for target in targets}
+        return self.driver_map
 
     def trace(self, index):
         """Flops of a chain from scan_in to scan_out, with the inverters on its links."""
