@@ -1,0 +1,17 @@
+# Layout tool hooks
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it
+proc build_clock_trees {buffers root_buffer max_skew} {
+    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew
+}
+
+# Pad only the ends that miss the margin. Without -hold_missed_only laypnr also pads ends that
+# meet it narrowly, which cost about 1,900 buffers at 0 ps.
+proc repair_hold_misses {margin args} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only {*}$args
+}
+
+# Extract the routed wires and hand them to the timer
+proc extract_for_timing {} {
+    extract_parasitics -for_timing
+}
