@@ -6,6 +6,7 @@ SHELL := bash
 .DEFAULT_GOAL := place
 
 NUM_THREADS ?= 4
+LONG_THREADS ?= 8
 BUILD ?= build
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -23,15 +24,18 @@ LAYOUT_RUN ?= $(PNR_EXE) -exit
 # Constraints for the layout steps and for placed timing in func
 FLOW_SDC ?= constraints/frc_sampler.func.sdc
 FUNC_SDC ?= constraints/frc_sampler.func.sdc
+SHIFT_SDC ?= constraints/frc_sampler.shift.sdc
 
 LOG_DIR := $(FLOW_BUILD)/logs
 export FLOW_DIR := flow
 export FLOW_BUILD PLATFORM_DIR NUM_THREADS
 export NETLIST := $(SYNTH_NETLIST)
 export SDC := $(FLOW_SDC)
-export FUNC_SDC
+export FUNC_SDC SHIFT_SDC
 
-.PHONY: synth floorplan place timing picture check-floorplan early equiv docs clean-flow FORCE
+.PHONY: synth floorplan place timing cts route eco gds layout signoff signoff-slack picture check-floorplan early equiv docs \
+	clean-flow checks check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree check-macro-power \
+	check-selftest FORCE
 
 # Kit views that the floorplan script and the check read
 LEF_FILES := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -39,12 +43,18 @@ LEF_FILES := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef as
 TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Flow sources by stage
-COMMON := flow/load.tcl flow/settings/common.tcl
+LAYOUT_HOOKS ?= tools/hooks/layout.tcl
+export LAYOUT_HOOKS
+COMMON := flow/load.tcl flow/settings/common.tcl $(LAYOUT_HOOKS)
 FLOORPLAN_SOURCES := flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
 	flow/settings/floorplan.tcl flow/settings/pdn.tcl flow/settings/scan.tcl $(COMMON)
 PLACE_SOURCES := flow/place.tcl flow/settings/place.tcl $(COMMON)
 STITCH_SOURCES := flow/stitch.tcl flow/scan_stitch.tcl flow/settings/place.tcl flow/settings/scan.tcl $(COMMON)
 TIMING_SOURCES := flow/timing.tcl flow/settings/timing.tcl $(COMMON)
+CTS_SOURCES := flow/cts.tcl flow/sram_clocks.tcl flow/settings/cts.tcl flow/settings/place.tcl $(COMMON)
+ROUTE_SOURCES := flow/route.tcl flow/settings/route.tcl flow/settings/place.tcl $(COMMON)
+ECO_SOURCES := flow/eco.tcl flow/sram_clocks.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/place.tcl flow/scan_listing.tcl \
+	flow/settings/scan.tcl $(COMMON)
 
 # Rewrite a stage's stamp only when its inputs' content or the commands change, so that
 # dates alone never rerun a stage
@@ -54,10 +64,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: $(notdir $(basename $@)) inputs changed"; fi
 endef
 
-# Run one stage in the layout tool, keep its log, and show its progress
+# Run one stage in the layout tool, keep its log, and show its progress. A second argument sets
+# the thread count.
 define layout_stage
 	@echo "make: $(1) stage, log in $(LOG_DIR)/$(1).log"
-	@$(LAYOUT_RUN) flow/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(1).log | { grep --line-buffered -E '^(flow:|Error|\[ERROR)' || true; }
+	@NUM_THREADS=$(or $(2),$(NUM_THREADS)) $(LAYOUT_RUN) flow/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(1).log | \
+		{ grep --line-buffered -E '^(flow:|Error|\[ERROR)' || true; }
 endef
 
 # Synthesis
@@ -105,12 +117,58 @@ floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/reports/placed_timing.txt
 timing: $(FLOW_BUILD)/reports/placed_timing.txt
 
-# Picture of the placed layout
-$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/picture.tcl flow/settings/common.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+# Clock trees, SRAM clocks, cfg_clk matched to core_clk, setup and hold repair
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/placed.odb $(FLOW_SDC) $(SHIFT_SDC) $(CTS_SOURCES) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def &: $(FLOW_BUILD)/cts.stamp
+	$(call layout_stage,cts,$(LONG_THREADS))
+
+# Global route with repair, fill and detailed route
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.odb $(FLOW_SDC) $(ROUTE_SOURCES) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def $(FLOW_BUILD)/route.v &: $(FLOW_BUILD)/route.stamp
+	$(call layout_stage,route,$(LONG_THREADS))
+
+# Timing ECO on the routed design, which gives the final database, netlist and chain listing
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.odb $(FLOW_SDC) $(ECO_SOURCES) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/eco.stamp
+	$(call layout_stage,eco,$(LONG_THREADS))
+
+# Layout stream: the kit's cell layouts merged into the final DEF. The SRAMs have no layout in
+# the kit and stay black boxes.
+GDS_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEF_FILES)
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+	asap7sc7p5t_28_SL_220121a.gds)
+LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.def flow/gds.py FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.stamp
+	@echo "make: gds stage, log in $(LOG_DIR)/gds.log"
+	@$(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW_BUILD)/final.def --lyt $(LAYER_TECH) --lef $(GDS_LEF) --cells $(CELL_GDS) \
+		--black-box fakeram7_256x256 fakeram7_64x256 --out $@ 2>&1 | tee $(LOG_DIR)/gds.log
+
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+layout: $(FLOW_BUILD)/final.gds
+
+# Picture of the final layout for the README
+PICTURE ?= doc/layout.png
+
+$(PICTURE): $(FLOW_BUILD)/final.def flow/picture.tcl flow/settings/common.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 FLOW_DIR=flow QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	@echo "make: picture in $@"
 
-picture: $(FLOW_BUILD)/placed.png
+picture: $(PICTURE)
 
 # Floorplan and scan targets on the placed design and the flow's settings
 check-floorplan: $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/placed.def
@@ -125,6 +183,55 @@ early: $(FLOW_BUILD)/placed.def
 equiv: $(EQUIV_NETLIST)
 	$(EQUIV_COMMAND)
 
+# Project's own checks on the final layout and netlist
+CHECKS := $(BUILD)/checks
+CHAINS := $(FLOW_BUILD)/reports/scan_chains.txt
+
+check-fourstate:
+	$(PYTHON) scripts/fourstate_reset.py --work $(CHECKS)/fourstate
+
+check-fourstate-netlist: $(FLOW_BUILD)/final.v
+	$(PYTHON) scripts/fourstate_reset.py --netlist $< --work $(CHECKS)/fourstate
+
+check-scan: $(FLOW_BUILD)/final.v
+	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(CHAINS) --work $(CHECKS)/scan
+
+check-slvt: $(FLOW_BUILD)/final.def
+	$(PYTHON) scripts/check_slvt.py $<
+
+check-clock-tree: $(FLOW_BUILD)/final.odb
+	$(PYTHON) scripts/check_clock_tree.py --report $(FLOW_BUILD)/reports/clock_tree.txt
+
+check-macro-power:
+	$(PYTHON) scripts/check_macro_power.py --report $(BUILD)/signoff/$(TOP)/power/instances.tsv
+
+# Each check must fail on its committed bad inputs
+check-selftest: $(FLOW_BUILD)/final.v
+	$(PYTHON) scripts/fourstate_reset.py --selftest --work $(CHECKS)/fourstate
+	$(PYTHON) scripts/scan_shift.py --selftest --netlist $(FLOW_BUILD)/final.v --chains $(CHAINS) --work $(CHECKS)/scan
+	$(PYTHON) scripts/check_slvt.py --selftest
+	$(PYTHON) scripts/check_clock_tree.py --selftest
+	$(PYTHON) scripts/check_macro_power.py --selftest
+
+# Checks of the layout, run one after the other so that every result is printed
+checks: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
+	@failed=; for check in check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree \
+		check-selftest; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+		if [ -n "$$failed" ]; then echo "make: failed:$$failed"; exit 1; fi
+
+# Whole sign-off from a clean checkout: every stage to GDS, the sign-off run, then the own checks.
+# The run and the checks both go ahead when the other fails, and the target fails if either did.
+# SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
+	@mkdir -p $(BUILD)/signoff
+	@status=0; signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+		$(MAKE) --no-print-directory -k checks check-macro-power || status=1; exit $$status
+
+# Setup, hold and limits of the final layout alone, between layouts
+signoff-slack: $(FLOW_BUILD)/final.def
+	signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff_slack
+
 # Documents, rendered with warnings as errors
 docs:
 	@mkdir -p $(BUILD)/doc
@@ -135,4 +242,5 @@ docs:
 	done
 
 clean-flow:
-	rm -rf $(LOG_DIR) $(FLOW_BUILD)/reports $(addprefix $(FLOW_BUILD)/,*.stamp *.odb *.def *.v *.png floorplan.json floorplan_plan.tcl)
+	rm -rf $(LOG_DIR) $(FLOW_BUILD)/reports $(addprefix $(FLOW_BUILD)/,*.stamp *.odb *.def *.v *.gds *.png floorplan.json \
+		floorplan_plan.tcl)

@@ -104,5 +104,3 @@ set_output_delay 0 -clock cfg_clk [get_ports scan_out[15]]
 set_max_delay 941 -ignore_clock_latency -from [get_ports scan_in[*]]
 set_false_path -hold -from [get_ports scan_in[*]]
 
-# scan_out is read only while the chains shift, which the shift constraints time.
-set_false_path -to [get_ports scan_out[*]]

@@ -7,14 +7,27 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(NUM_THREADS)
 
-# Read the slow corner of every threshold flavor and of the SRAMs
-foreach flavor $threshold_flavors {
-    foreach pattern $slow_liberty_patterns {
-        read_liberty $platform_dir/[string map [list @ $flavor] $pattern]
-    }
+# Steps that only the layout tool's own commands do
+source $::env(LAYOUT_HOOKS)
+
+# Read every threshold flavor and the SRAMs, at the slow corner unless the stage names more.
+# The cell libraries go first, because the first library read sets the units of the constraints.
+if {![info exists timing_corners]} {
+    set timing_corners slow
 }
-foreach file $macro_slow_liberty {
-    read_liberty $platform_dir/$file
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+    set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach flavor $threshold_flavors {
+        foreach pattern [set ${corner}_liberty_patterns] {
+            read_liberty {*}$corner_option $platform_dir/[string map [list @ $flavor] $pattern]
+        }
+    }
+    foreach file [set macro_${corner}_liberty] {
+        read_liberty {*}$corner_option $platform_dir/$file
+    }
 }
 
 # Read the kit's technology and cell views
@@ -184,4 +197,106 @@ proc check_supply {} {
         check_power_grid -net $net -error_file $report_dir/grid_$net.rpt
     }
     puts "flow: every supply pin is connected and the grid holds together"
+}
+
+# Clock arrival at the registers of a clock, SRAMs left out: count, min, mean and max in ps
+proc clock_arrivals {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+            continue
+        }
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {[llength $arrivals] == 0} {
+        error "no registers on $clock"
+    }
+    set total 0.0
+    foreach value $arrivals {
+        set total [expr {$total + $value}]
+    }
+    set arrivals [lsort -real $arrivals]
+    return [list [llength $arrivals] [lindex $arrivals 0] [expr {$total / [llength $arrivals]}] [lindex $arrivals end]]
+}
+
+# Write the insertion of each clock tree for the clock tree check
+proc write_clock_tree_report {} {
+    global report_dir
+    set report [open $report_dir/clock_tree.txt w]
+    puts $report "# Clock arrival at the registers, slow corner, SRAMs left out"
+    foreach clock {core_clk cfg_clk} {
+        lassign [clock_arrivals $clock] count low mean high
+        puts $report [format "clock %s sinks %d min_ps %.1f mean_ps %.1f max_ps %.1f" $clock $count $low $mean $high]
+        puts [format "flow: %s insertion %.1f to %.1f ps, mean %.1f ps, %d registers" $clock $low $high $mean $count]
+    }
+    close $report
+}
+
+# Report the worst setup and hold slack of each corner and the totals of a stage
+proc report_stage_timing {stage} {
+    global report_dir timing_corners
+    set summary [open $report_dir/${stage}_timing.txt w]
+    foreach corner $timing_corners {
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+            set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+            puts $summary [format "%s %s worst_ps %.1f" $check $corner $worst]
+            puts [format "flow: %s %s worst slack %.1f ps" $corner $check $worst]
+        }
+    }
+    foreach {check delay} {setup max hold min} {
+        set total [expr {[sta::total_negative_slack_cmd $delay] * 1e12}]
+        puts $summary [format "%s tns_ps %.1f" $check $total]
+        puts [format "flow: %s total negative slack %.1f ps" $check $total]
+    }
+    close $summary
+    report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 > $report_dir/${stage}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+        -digits 1 > $report_dir/${stage}_hold.rpt
+}
+
+# Delay or speed up a clock at its root, one buffer at a time, until its mean insertion is within
+# the tolerance of the reference clock's. Buffers are taken out from the port end of the chain.
+# The loop ends where a step would turn back, since the gap then lies within one buffer's delay.
+proc match_clock_insertion {clock reference buffer tolerance update} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $clock] getNet]
+    set added 0
+    set removed 0
+    while {$added + $removed < 40} {
+        set gap [expr {[lindex [clock_arrivals $reference] 2] - [lindex [clock_arrivals $clock] 2]}]
+        if {$gap > $tolerance && $removed == 0} {
+            insert_buffer -buffer_cell $buffer -net [$root getName] -buffer_name ${clock}_delay -net_name ${clock}_delay
+            incr added
+        } elseif {$gap < -$tolerance && $added == 0} {
+            set first ""
+            foreach iterm [$root getITerms] {
+                if {[string match ${clock}_delay* [[$iterm getInst] getName]]} {
+                    set first [$iterm getInst]
+                }
+            }
+            if {$first eq "" || [llength [$root getITerms]] != 1} {
+                puts [format "flow: %s is %.1f ps later than %s and has no delay buffer left to take out" $clock [expr {-$gap}] $reference]
+                break
+            }
+            set output [[$first findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $first} {
+                    $iterm disconnect
+                    $iterm connect $root
+                }
+            }
+            odb::dbInst_destroy $first
+            odb::dbNet_destroy $output
+            incr removed
+        } else {
+            break
+        }
+        eval $update
+    }
+    puts [format "flow: %s delayed by %d more and %d fewer buffers, its mean insertion is %.1f ps from %s's" \
+        $clock $added $removed [expr {-$gap}] $reference]
+    return [expr {$added - $removed}]
 }

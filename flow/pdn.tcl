@@ -19,7 +19,7 @@ add_pdn_stripe -grid core -layer $mesh_lower -width $mesh_width -pitch $mesh_pit
 add_pdn_stripe -grid core -layer $mesh_upper -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers $rail_layers
 add_pdn_connect -grid core -layers [list $rail_upper $strap_layer]
-add_pdn_connect -grid core -layers [list $strap_layer $mesh_lower] -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers [list $strap_layer $mesh_lower] -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 add_pdn_connect -grid core -layers $mesh_layers -cut_pitch $stack_cut_pitch
 
 # Strap the SRAMs' supply pins up to the mesh
@@ -33,7 +33,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo $sram_halo
 add_pdn_stripe -grid sram -layer $strap_layer -width $strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers [list $sram_pin_layer $strap_layer]
-add_pdn_connect -grid sram -layers [list $strap_layer $mesh_lower] -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid sram -layers [list $strap_layer $mesh_lower] -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 
 # Build the grid
 pdngen

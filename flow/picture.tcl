@@ -13,10 +13,13 @@ foreach file $macro_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw the cells and macros alone, which the rails and straps would hide
+# Draw the signal routing in its layer colors over the cells and macros. The supply nets and
+# the M8 and M9 mesh would cover most of it, so they are left out, as are fill and names.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+foreach layer {M8 M9 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-lappend options -display_option {Misc/Instances/Names false}
-save_image -width 1600 {*}$options $::env(PICTURE_PNG)
+foreach item {Nets/Power Nets/Ground Misc/Instances/Names {Instances/Physical/Fill cell}} {
+    lappend options -display_option [list $item false]
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

@@ -104,22 +104,92 @@ if {[llength $chains] != $chain_count} {
     error "[llength $chains] chains planned, $chain_count wanted"
 }
 
-# Move a synchroniser's first stage off the end of its chain, where a capture would take a metastable value
-set reset_first {}
+# Find the flops whose value reset sets. With scan_mode at 1 the synchronizers pass the port
+# resets straight through, so holding the reset ports low shows every D input that reset forces.
+# A flop behind a clock gate counts only if reset also opens the gate.
+set_case_analysis 1 [get_ports $scan_mode_port]
+foreach port $reset_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+proc reset_sets {flop} {
+    global clock_gate_pattern reset_ports
+    if {[source_port [[$flop findITerm D] getNet]] in $reset_ports} {
+        return 0
+    }
+    if {[sta::pin_sim_logic_value [get_pins [$flop getName]/D]] ni {0 1}} {
+        return 0
+    }
+    set clock_net [[$flop findITerm CLK] getNet]
+    foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp $clock_gate_pattern [[$inst getMaster] getName]]} {
+            return [expr {[sta::pin_sim_logic_value [get_pins [$inst getName]/ENA]] eq "1"}]
+        }
+    }
+    return 1
+}
+
+# End each chain on a flop that reset sets, so that scan_out is known after reset. The member
+# nearest to the end of the chain is moved there. A chain without one takes the nearest such flop
+# of another chain on its clock. A synchroniser's first stage never ends a chain, where a capture
+# would take a metastable value.
+sta::find_logic_constants
+set settable [dict create]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    lassign [lindex $chains $index] clock flops
+    dict set settable $index [lmap flop $flops {expr {[reset_sets $flop] ? $flop : [continue]}}]
+}
+proc distance {first second} {
+    set one [$first getBBox]
+    set two [$second getBBox]
+    return [expr {abs([$one xMin] - [$two xMin]) + abs([$one yMin] - [$two yMin])}]
+}
 for {set index 0} {$index < [llength $chains]} {incr index} {
     lassign [lindex $chains $index] clock flops
     set last [lindex $flops end]
-    if {[source_port [[$last findITerm D] getNet]] in $reset_ports} {
-        set flops [linsert [lrange $flops 0 end-1] end-1 $last]
-        lset chains $index [list $clock $flops]
-        lappend reset_first [$last getName]
+    if {$last in [dict get $settable $index]} {
+        set chosen $last
+    } elseif {[llength [dict get $settable $index]] > 0} {
+        set chosen [lindex [dict get $settable $index] end]
+        set position [lsearch -exact $flops $chosen]
+        set flops [lreplace $flops $position $position]
+        lappend flops $chosen
+    } else {
+        set chosen ""
+        set best 0
+        for {set other 0} {$other < [llength $chains]} {incr other} {
+            lassign [lindex $chains $other] other_clock other_flops
+            if {$other_clock ne $clock || [llength [dict get $settable $other]] < 2} {
+                continue
+            }
+            foreach flop [lrange [dict get $settable $other] 0 end-1] {
+                if {$chosen eq "" || [distance $flop $last] < $best} {
+                    set chosen $flop
+                    set best [distance $flop $last]
+                    set donor $other
+                }
+            }
+        }
+        if {$chosen eq ""} {
+            error "chain $index has no flop that reset sets, and no other chain on $clock can give one"
+        }
+        lassign [lindex $chains $donor] donor_clock donor_flops
+        set position [lsearch -exact $donor_flops $chosen]
+        lset chains $donor [list $donor_clock [lreplace $donor_flops $position $position]]
+        dict set settable $donor [lsearch -all -inline -not -exact [dict get $settable $donor] $chosen]
+        lappend flops $chosen
+        puts "flow: chain $index takes [$chosen getName] from chain $donor"
     }
+    lset chains $index [list $clock $flops]
+    puts "flow: chain $index ends on [$chosen getName], which reset sets"
 }
-if {[llength $reset_first] > 0} {
-    puts "flow: moved synchroniser first stages off chain ends: $reset_first"
+unset_case_analysis [get_ports $scan_mode_port]
+foreach port $reset_ports {
+    unset_case_analysis [get_ports $port]
 }
 
 # Stitch scan_in, SI to QN along each chain, and scan_out
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set listing [open $report_dir/scan_chains.txt w]
 set index 0
 foreach chain $chains {
@@ -145,10 +215,19 @@ foreach chain $chains {
         puts $listing "$index $clock [$flop getName]"
     }
 
-    # Hand scan_out over to the last flop and drop the tie and buffers that drove it
+    # Hand scan_out over to the last flop through an AND gate with scan enable, which holds the
+    # port at 0 in functional use as the RTL does, and drop the tie and buffers that drove it
     set old [$out_term getNet]
     $out_term disconnect
-    $out_term connect $net
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$index"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $enable_net
+    set out_net [odb::dbNet_create $block "scan_out_$index"]
+    [$gate findITerm Y] connect $out_net
+    $out_term connect $out_net
+    set pin_box [[lindex [$out_term getBPins] 0] getBBox]
+    $gate setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
+    $gate setPlacementStatus PLACED
     while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
         set loads [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         set drivers [lmap iterm [$old getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]

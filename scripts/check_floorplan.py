@@ -397,7 +397,8 @@ def check_scan(design, masters, settings):
         return None
 
     def through_buffers(net):
-        """Pins that a net reaches directly or behind buffers that repair inserted."""
+        """Pins that a net reaches directly, behind buffers that repair inserted, or behind the
+        scan_out gates, which pass the chain while scan enable is 1."""
         reached = []
         pending = [net]
         seen = set()
@@ -407,7 +408,9 @@ def check_scan(design, masters, settings):
                 continue
             seen.add(current)
             for owner, pin in nets.get(current, []):
-                if owner != "PIN" and buffer_pattern.search(components[owner]["master"].split("_")[0]) and pin == "A":
+                passes = owner != "PIN" and (buffer_pattern.search(components[owner]["master"].split("_")[0])
+                                             or owner.startswith("scan_out_gate_"))
+                if passes and pin == "A":
                     pending.append(net_of.get((owner, "Y")))
                 else:
                     reached.append((owner, pin))

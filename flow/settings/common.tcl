@@ -13,6 +13,10 @@ set slow_liberty_patterns {
     lib/NLDM/asap7sc7p5t_SEQ_@VT_SS_nldm_220123.lib
 }
 set macro_slow_liberty {lib/NLDM/fakeram7_256x256.lib lib/NLDM/fakeram7_64x256.lib}
+set fast_liberty_patterns [string map {_SS_ _FF_} $slow_liberty_patterns]
+
+# The SRAMs have one timing view, which serves both corners
+set macro_fast_liberty $macro_slow_liberty
 set rc_script setRC.tcl
 set tracks_script openRoad/make_tracks.tcl
 
@@ -25,7 +29,25 @@ set ground_net VSS
 # Cells the repairs may not choose
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFASRHQN* DFFL* DHL* DLL*}
 
+# cfg_clk is delayed at its root until its mean insertion is within this much of core_clk's
+set reference_clock core_clk
+set matched_clock cfg_clk
+set match_buffer BUFx4_ASAP7_75t_R
+set match_tolerance 8
+
+# Hold repair may use the kit's delay cells, which the other steps leave alone
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # The SRAMs are clocked ahead of their channel registers, which covers their 50 ps of hold and
 # gives the reads the same time. Until the clock tree is built, ideal latency stands for it.
 set sram_clock_pin clk
 set sram_clock_advance 50
+
+# SRAM clocks, tapped from the register tree through a buffer at the tap and one at the pin. The
+# two buffers' delay is a first guess, which later passes measure. The wire between them is
+# priced as a distributed RC line on M4 and M5 (20 ohm and 0.18 fF a micron), in ps per um2.
+set sram_clock_buffer BUFx8_ASAP7_75t_R
+set sram_buffer_delay 45.0
+set sram_wire_rc 0.0018
+set sram_tap_reach 150.0
+set sram_advance_tolerance 8.0

@@ -27,3 +27,7 @@ set mesh_pin_layer M9
 
 # Via cut pitch above M5, which the kit's deck needs wider than the default
 set stack_cut_pitch 0.114
+
+# Rows of cuts in the stacks from the M5 straps to the M8 mesh. Across the full 1.6 um of an M8
+# strap, the stack leaves M6 pads taller than the deck's 0.64 um limit on M6 width (M6.W.2).
+set stack_max_rows 4

@@ -9,6 +9,9 @@ set clock_layer_max M7
 # Supply layers above the signals
 set supply_layers {M8 M9}
 
+# Buffer for ports that the port buffering leaves out
+set port_buffer BUFx4_ASAP7_75t_R
+
 # Global placement
 set place_density 0.62
 set place_seed 1

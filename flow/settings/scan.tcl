@@ -5,8 +5,10 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sequential_pattern {^(DFF|SDF|DHL|DLL)}
 set scan_flop_pattern {^SDF}
 set scan_enable_port scan_en
+set scan_mode_port scan_mode
 set scan_in_port scan_in
 set scan_out_port scan_out
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # Chains by clock
 set chain_count 16

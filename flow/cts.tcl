@@ -1,0 +1,125 @@
+# Clock tree stage
+
+source $::env(FLOW_DIR)/settings/cts.tcl
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/settings/place.tcl
+
+# Time the tree as built, with clock wires estimated on their layer
+proc time_tree {} {
+    global clock_wire_layer
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC)
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+}
+
+# Read the placed design
+read_db $build_dir/placed.odb
+read_constraints $::env(SDC)
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock net. The tree builder would balance them on a tree of
+# their own, far from their channel registers, so they are hung on the register tree afterwards.
+set detached 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        [$inst findITerm $sram_clock_pin] disconnect
+        incr detached
+    }
+}
+puts "flow: $detached SRAM clock pins taken off the tree"
+
+# Build both trees
+estimate_parasitics -placement
+build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew
+time_tree
+
+# Delay cfg_clk at its root until its insertion matches core_clk's, since every crossing between
+# the two is a single-cycle path
+set match_count [match_clock_insertion $matched_clock $reference_clock $match_buffer $match_tolerance \
+    {estimate_parasitics -placement}]
+
+# Hang each SRAM clock pin on the tree net that clocks it the planned advance ahead of the
+# registers, through a buffer at the tap and one at the pin. Driven from the tap alone, the long
+# wire gave the pin 137 ps of slew at FF and clocked the SRAM after its registers there. Each later
+# pass picks the tap again with the wire delay that the last one measured, until every SRAM is
+# within the tolerance.
+source $::env(FLOW_DIR)/sram_clocks.tcl
+set srams [sram_clock_pins]
+set target [expr {[lindex [clock_arrivals $reference_clock] 2] - $sram_clock_advance}]
+set taps [tree_taps $reference_clock]
+foreach entry $srams {
+    lassign $entry inst x y
+    set name [$inst getName]
+    set tap [nearest_tap $taps $x $y $sram_buffer_delay $target]
+    [$inst findITerm $sram_clock_pin] connect [lindex $tap 0]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/$sram_clock_pin] \
+        -buffer_name sram_clock -net_name sram_clock
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/$sram_clock_pin] \
+        -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
+    join_tap [tap_buffer $inst] $tap
+}
+for {set pass 2} {$pass <= $sram_passes} {incr pass} {
+    estimate_parasitics -placement
+    set figures [measure_sram_clocks $srams $reference_clock]
+    if {[sram_advance_miss $figures] <= $sram_advance_tolerance} {
+        break
+    }
+    retap_sram_clocks $srams $reference_clock $figures
+}
+estimate_parasitics -placement
+
+# Repair slew and load, setup, then hold at both corners, and count the hold buffers
+time_tree
+report_stage_timing cts_built
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+set before [llength [$block getInsts]]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_hold_misses $hold_margin -max_buffer_percent $hold_buffer_percent
+set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+puts "flow: $hold_buffers hold buffers, against a budget of $hold_buffer_budget"
+
+# Legalize and check
+detailed_placement
+check_placement
+check_macros
+global_connect
+check_supply
+estimate_parasitics -placement
+
+# Report
+write_clock_tree_report
+report_sram_advance $reference_clock $report_dir/cts_sram_advance.txt
+report_stage_timing cts
+report_clock_skew -digits 1 > $report_dir/cts_skew.rpt
+report_cts -out_file $report_dir/cts_tree.rpt
+set summary [open $report_dir/cts_timing.txt a]
+puts $summary "hold_buffers $hold_buffers"
+puts $summary "hold_buffer_budget $hold_buffer_budget"
+puts $summary "cfg_delay_buffers $match_count"
+close $summary
+report_design_area
+
+# Repair hold in scan shift, whose constraints replace the functional ones for the rest of the
+# session. Only they time the paths from scan_in to the chain heads.
+set before [llength [$block getInsts]]
+set_mode shift
+read_constraints $shift_sdc
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+report_stage_timing cts_shift
+repair_hold_misses $shift_hold_margin
+set shift_hold_buffers [expr {[llength [$block getInsts]] - $before}]
+detailed_placement
+check_placement
+puts "flow: $shift_hold_buffers hold buffers for scan shift"
+set summary [open $report_dir/cts_timing.txt a]
+puts $summary "shift_hold_buffers $shift_hold_buffers"
+close $summary
+
+# Save
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def

@@ -1,0 +1,96 @@
+# Timing ECO stage
+
+source $::env(FLOW_DIR)/settings/eco.tcl
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/settings/place.tcl
+source $::env(FLOW_DIR)/settings/scan.tcl
+source $::env(FLOW_DIR)/sram_clocks.tcl
+
+# Open an incremental route for a round of edits
+proc open_edits {} {
+    remove_fillers
+    global_route -start_incremental
+}
+
+# Legalize, fill, route the edits and extract them again
+proc route_edits {round} {
+    global filler_cells report_dir signal_layer_min signal_layer_max
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
+    check_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+    detailed_route -output_drc $report_dir/eco_${round}_drc.rpt -bottom_routing_layer $signal_layer_min \
+        -top_routing_layer $signal_layer_max
+    extract_for_timing
+}
+
+# Read the routed design and time it on extracted wires
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set_extraction_rules_file $platform_dir/$extraction_rules
+extract_for_timing
+report_stage_timing eco_before
+set cells_before [llength [$block getInsts]]
+
+# Round 1, clocks. Match cfg_clk's insertion to core_clk's again on extracted wires, which tell
+# the clock wires' delay better than the estimates of the clock tree stage.
+open_edits
+match_clock_insertion $matched_clock $reference_clock $match_buffer $match_tolerance extract_for_timing
+
+# Hang the SRAM clocks again where the extracted wires put them off the planned advance. The
+# estimates of the clock tree stage overstate the long SRAM clock wires more than the tree's.
+# The moved clocks are routed before any repair, which would time them on estimates again.
+set srams [sram_clock_pins]
+set figures [measure_sram_clocks $srams $reference_clock]
+if {[sram_advance_miss $figures] > $sram_advance_tolerance} {
+    retap_sram_clocks $srams $reference_clock $figures
+    puts [format "flow: SRAM clocks tapped again, the worst missed the advance by %.1f ps" [sram_advance_miss $figures]]
+}
+route_edits clocks
+report_stage_timing eco_clocks
+
+# Round 2, timing. Repair slew and load, setup, then hold at both corners. The case analysis
+# on scan_en and scan_mode keeps their nets out of repair, but the sign-off still holds them to
+# the slew limit, so it is lifted for the slew repair and the constraints are read again.
+open_edits
+foreach port [list $scan_enable_port $scan_mode_port] {
+    unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $slew_margin
+read_constraints $::env(SDC)
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_cells]
+repair_hold_misses $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+route_edits timing
+set antennas [check_antennas -report_file $report_dir/antennas.rpt]
+puts "flow: $antennas antenna violations after the ECO"
+puts "flow: the ECO changed the count of cells other than fill by [expr {[llength [$block getInsts]] - $cells_before}]"
+
+# Check
+check_placement
+check_macros
+check_supply
+
+# Save, then time the final layout
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [get_lib_cells $physical_cells] $build_dir/final.v
+source $::env(FLOW_DIR)/scan_listing.tcl
+extract_for_timing
+report_stage_timing final
+write_clock_tree_report
+report_sram_advance $reference_clock $report_dir/final_sram_advance.txt
+report_design_area
+
+# Count the hold buffers of every stage, which the repairs name hold*, against their budget
+set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
+set summary [open $report_dir/final_timing.txt a]
+puts $summary "hold_buffers $hold_buffers"
+puts $summary "hold_buffer_budget $hold_buffer_budget"
+close $summary
+puts "flow: $hold_buffers hold buffers in the final layout, against a budget of $hold_buffer_budget"

@@ -1,0 +1,27 @@
+# Clock tree settings
+
+# Corners that the tree and the repairs time
+set timing_corners {slow fast}
+
+# Tree cells and limits. Clock wires are estimated on M5, whose resistance is far below the
+# platform's single clock value. The router's estimates price the trunks on their own layers.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_max_skew 30
+set clock_wire_layer M5
+
+# Passes that pick the SRAM clock taps
+set sram_passes 5
+
+# Repair margins, slew in percent of each limit and timing in ps. Hold buffers are counted
+# against the cell budget's line for them.
+set slew_margin 10
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_budget 4000
+set hold_buffer_percent 30
+
+# Scan shift constraints, whose hold misses are repaired after the functional repair. The
+# margin is the functional one, since a larger one would pad every port of the block again.
+set shift_sdc $::env(SHIFT_SDC)
+set shift_hold_margin 5

@@ -1,0 +1,137 @@
+# SRAM clock taps on the register tree
+
+# Tree nets of the reference clock with their driver's arrival and place
+proc tree_taps {clock} {
+    set taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_*_$clock [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        set box [$inst getBBox]
+        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        lappend taps [list [$output getNet] $arrival [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+            [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    }
+    return $taps
+}
+
+# Find the instance that drives a net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "net [$net getName] has no driving cell"
+}
+
+# Find the buffer at the tap end of an SRAM's clock, which drives the buffer at its pin
+proc tap_buffer {inst} {
+    global sram_clock_pin
+    set pin_buffer [net_driver [[$inst findITerm $sram_clock_pin] getNet]]
+    return [net_driver [[$pin_buffer findITerm A] getNet]]
+}
+
+# Pick the tap within reach of a point that clocks it nearest to the target. The SRAM's tap
+# buffer stands at the tap, so the delay from the tap to the pin is taken as the buffers' own
+# delay plus that of the wire between them, which grows with the square of its length.
+proc nearest_tap {taps x y buffers target} {
+    global sram_tap_reach sram_wire_rc
+    set best ""
+    set best_error 1e9
+    foreach tap $taps {
+        lassign $tap net arrival tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$distance > $sram_tap_reach} {
+            continue
+        }
+        set error [expr {abs($arrival + $buffers + $sram_wire_rc * $distance * $distance - $target)}]
+        if {$error < $best_error} {
+            set best $tap
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        error "no tree net within $sram_tap_reach um of ($x, $y)"
+    }
+    return $best
+}
+
+# Join an SRAM's tap buffer to a tap, standing beside the tap's driver so that the tap net
+# itself gains no long wire
+proc join_tap {buffer tap} {
+    lassign $tap net arrival x y
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $buffer setPlacementStatus PLACED
+}
+
+# Find the SRAMs, each with the place of its clock pin
+proc sram_clock_pins {} {
+    global sram_clock_pin
+    set srams {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [[$inst findITerm $sram_clock_pin] getBBox]
+            lappend srams [list $inst [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+        }
+    }
+    return $srams
+}
+
+# Measure each SRAM's advance on the register mean and the delay of its two buffers, which is
+# what remains of the delay from the tap to the pin without the wire's share, with the
+# parasitics at hand
+proc measure_sram_clocks {srams clock} {
+    global sram_clock_pin sram_wire_rc
+    set mean [lindex [clock_arrivals $clock] 2]
+    set figures [dict create]
+    foreach entry $srams {
+        lassign $entry inst x y
+        set name [$inst getName]
+        set buffer [tap_buffer $inst]
+        set arrival [get_property [get_pins $name/$sram_clock_pin] arrival_max_rise]
+        set tap_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+        set box [$buffer getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2000.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2000.0 - $y)}]
+        set buffers [expr {$arrival - $tap_arrival - $sram_wire_rc * $distance * $distance}]
+        dict set figures $name [list [expr {$mean - $arrival}] $buffers]
+    }
+    return $figures
+}
+
+# Largest miss of the planned advance among the measured SRAMs
+proc sram_advance_miss {figures} {
+    global sram_clock_advance
+    set worst 0.0
+    dict for {name figure} $figures {
+        set worst [expr {max($worst, abs([lindex $figure 0] - $sram_clock_advance))}]
+    }
+    return $worst
+}
+
+# Move each SRAM's tap buffer to the tap that the measured wire delay puts nearest to the
+# planned advance
+proc retap_sram_clocks {srams clock figures} {
+    global sram_clock_pin sram_clock_advance
+    set target [expr {[lindex [clock_arrivals $clock] 2] - $sram_clock_advance}]
+    set taps [tree_taps $clock]
+    foreach entry $srams {
+        lassign $entry inst x y
+        set buffers [lindex [dict get $figures [$inst getName]] 1]
+        join_tap [tap_buffer $inst] [nearest_tap $taps $x $y $buffers $target]
+    }
+}
+
+# Report how far each SRAM clock pin runs ahead of the register mean of its clock
+proc report_sram_advance {clock file} {
+    set report [open $file w]
+    dict for {name figure} [measure_sram_clocks [sram_clock_pins] $clock] {
+        puts $report [format "%s advance_ps %.1f" $name [lindex $figure 0]]
+        puts [format "flow: SRAM %s clocked %.1f ps ahead of the register mean" $name [lindex $figure 0]]
+    }
+    close $report
+}
