@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is a run of the layout flow that decided something. Timing figures are at the slow corner for
+setup and at the worst corner for hold. Rows marked "flow" are the flow's own extraction, and rows marked
+"sign-off" are the sign-off's. Overflow counts the gcell edges whose global routes exceed their tracks,
+and DRC counts the router's violations and the deck's judged markers. Cell area leaves out the macros,
+fill and decaps.
+
+=======================  =====================  ==========  ========  ==========  ========  ==========  ==========
+Run                      Stage reached          Setup WNS   TNS       Hold WNS    Overflow  DRC         Cell area
+=======================  =====================  ==========  ========  ==========  ========  ==========  ==========
+`cts1`_ first build      clock tree (estimate)  +7.2 ps     0         -76.4 ps    n/a       n/a         n/a
+`cts1`_ as kept          clock tree (estimate)  +8.1 ps     0         +5.4 ps     n/a       n/a         n/a
+`route1`_                detailed route (flow)  +17.2 ps    0         +12.1 ps    0         0 / n/a     n/a
+`eco1`_                  GDS (flow)             +27.7 ps    0         +0.7 ps     0         0 / n/a     3,686 um2
+`signoff1`_              sign-off               +37.5 ps    0         -64.8 ps    0         0 / 363     3,500 um2
+`signoff2`_              sign-off               +4.1 ps     0         +1.4 ps     0         0 / 0       3,646 um2
+`eco2`_                  GDS (flow)             +15.5 ps    0         +5.1 ps     0         0 / n/a     n/a
+`signoff3`_              sign-off               +19.1 ps    0         -0.02 ps    0         0 / 0       3,663 um2
+`eco3`_                  GDS (flow)             +10.8 ps    0         +5.3 ps     0         0 / n/a     n/a
+`signoff4`_              sign-off               +13.2 ps    0         +2.1 ps     0         0 / 0       3,544 um2
+`signoff5`_              sign-off, PASS         +11.4 ps    0         +2.1 ps     0         0 / 0       3,544 um2
+=======================  =====================  ==========  ========  ==========  ========  ==========  ==========
+
+.. _cts1: 2026-12-21_cts1.rst
+.. _route1: 2026-12-21_route1.rst
+.. _eco1: 2026-12-21_eco1.rst
+.. _signoff1: 2026-12-21_signoff1.rst
+.. _signoff2: 2026-12-21_signoff2.rst
+.. _eco2: 2026-12-21_eco2.rst
+.. _signoff3: 2026-12-21_signoff3.rst
+.. _eco3: 2026-12-21_eco3.rst
+.. _signoff4: 2026-12-21_signoff4.rst
+.. _signoff5: 2026-12-21_signoff5.rst
+
+The sign-off's DRC reads a sample of the die's 10 um windows (114 of 570 in each run so far), so a zero
+there covers that sample only.
