@@ -10,6 +10,9 @@ fill and decaps.
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 Run                      Stage reached          Setup WNS   TNS       Hold WNS    Overflow  DRC         Cell area
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
+`place1`_ first          placement (estimate)   -58.2 ps    -512.6    n/a         n/a       n/a         n/a
+`place1`_ second         placement (estimate)   -28.9 ps    -160.7    n/a         n/a       n/a         n/a
+`place1`_ at 7eaa7ef     placement (estimate)   -6.5 ps     -21.3     n/a         n/a       n/a         3,059 um2
 `cts1`_ first build      clock tree (estimate)  +7.2 ps     0         -76.4 ps    n/a       n/a         n/a
 `cts1`_ as kept          clock tree (estimate)  +8.1 ps     0         +5.4 ps     n/a       n/a         n/a
 `route1`_                detailed route (flow)  +17.2 ps    0         +12.1 ps    0         0 / n/a     n/a
@@ -23,6 +26,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `signoff5`_              sign-off, PASS         +11.4 ps    0         +2.1 ps     0         0 / 0       3,544 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
+.. _place1: 2026-12-21_place1.rst
 .. _cts1: 2026-12-21_cts1.rst
 .. _route1: 2026-12-21_route1.rst
 .. _eco1: 2026-12-21_eco1.rst
