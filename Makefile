@@ -244,3 +244,49 @@ docs:
 clean-flow:
 	rm -rf $(LOG_DIR) $(FLOW_BUILD)/reports $(addprefix $(FLOW_BUILD)/,*.stamp *.odb *.def *.v *.gds *.png floorplan.json \
 		floorplan_plan.tcl)
+
+# Hand-off views for chip integration, written from the final database without changing it
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_SDC := $(HANDOFF_WORK)/$(TOP).model.sdc
+HANDOFF_SOURCES := flow/handoff.tcl flow/settings/route.tcl $(COMMON)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef .func.sdc .shift.sdc)
+
+.PHONY: handoff
+
+# Copy the layout, the netlist and each mode's constraints as the sign-off read them
+$(HANDOFF)/$(TOP).gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Drop the inputs' driving cell from the timing models' constraints, because a timing model can
+# count the clock ports' driver into every arc
+$(HANDOFF_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	@! grep -n set_driving_cell $@
+
+# Write one corner's parasitics and timing model in a session of its own, and the abstract with
+# the slow corner. The arguments are the flow's corner, its label and any further settings.
+define handoff_corner
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "make: hand-off views at $(2), log in $(HANDOFF_WORK)/$(2).log"
+	@HANDOFF_CORNER=$(1) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(2).spef \
+		HANDOFF_LIBERTY=$(HANDOFF)/$(TOP)_$(2).lib $(3) $(LAYOUT_RUN) flow/handoff.tcl 2>&1 | \
+		tee $(HANDOFF_WORK)/$(2).log | { grep --line-buffered -E '^(flow:|Error|\[ERROR)' || true; }
+endef
+
+$(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: \
+		$(FLOW_BUILD)/final.odb $(HANDOFF_SDC) $(HANDOFF_SOURCES)
+	$(call handoff_corner,slow,SS,HANDOFF_LEF=$(HANDOFF)/$(TOP).lef HANDOFF_NETLIST=$(HANDOFF)/$(TOP).v)
+
+$(HANDOFF)/$(TOP)_FF.lib $(HANDOFF)/$(TOP)_FF.spef &: $(FLOW_BUILD)/final.odb $(HANDOFF_SDC) $(HANDOFF_SOURCES)
+	$(call handoff_corner,fast,FF)
+
+handoff: $(HANDOFF_VIEWS)
+	@echo "make: hand-off views in $(HANDOFF)"
+	@ls -l $(HANDOFF_VIEWS)

@@ -16,17 +16,29 @@ Views
 
 The Makefile builds every view from a clean checkout of the repository.
 
-=================  ==========================================================
-View               Contents
-=================  ==========================================================
-GDS                Routed layout of the block
-LEF                Abstract with pins, obstructions and the M9 supply pins
-Netlist            Verilog of the routed block, with its 16 scan chains
-Liberty            Timing views at the slow corner (SS, 0.63 V, 100 C) and
-                   the fast corner (FF, 0.77 V, 0 C)
-SPEF               Parasitics of the routed block
-SDC                One file for each mode, func and shift
-=================  ==========================================================
+=======  =====================  ================================================
+View     File in build/handoff  Contents
+=======  =====================  ================================================
+GDS      frc_sampler.gds        Routed layout of the block
+LEF      frc_sampler.lef        Abstract of 299.862 by 189.0 um with the signal
+                                pins on M4 and M5 and the supply pins on M9.
+                                Every layer from M1 to M9 is obstructed over
+                                the whole block.
+Netlist  frc_sampler.v          Verilog of the routed block, with its 16 scan
+                                chains
+Liberty  frc_sampler_SS.lib     Timing view of the func mode at the slow corner
+                                (SS, 0.63 V, 100 C)
+\        frc_sampler_FF.lib     Timing view of the func mode at the fast corner
+                                (FF, 0.77 V, 0 C). Neither view counts a
+                                driving cell on the inputs, so the chip's own
+                                drivers are timed at the top level.
+SPEF     frc_sampler_SS.spef    Parasitics of the routed block, one file for
+                                each corner. The kit's extraction rules have a
+                                single model, which serves both corners.
+\        frc_sampler_FF.spef
+SDC      frc_sampler.func.sdc   Constraints of each mode, as read at sign-off
+\        frc_sampler.shift.sdc
+=======  =====================  ================================================
 
 The SRAMs are the kit's abstract macros (fakeram7_256x256 and fakeram7_64x256),
 whose Liberty is typical-only and for which the kit ships no layout. The

@@ -1,0 +1,51 @@
+# Hand-off views
+
+# Load the libraries of one corner alone. With several corners in a session, the fast model
+# would take the slow corner's clock-to-output.
+set timing_corners [list $::env(HANDOFF_CORNER)]
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/settings/route.tcl
+read_db $build_dir/final.odb
+
+# Write the abstract, which is the same at every corner
+if {[info exists ::env(HANDOFF_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+    puts "flow: abstract written to $::env(HANDOFF_LEF)"
+}
+
+# Extract the final layout. The kit's rules hold a single model, so every corner's parasitics
+# come from the same extraction.
+define_process_corner -ext_model_index 0 $::env(HANDOFF_CORNER)
+extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+write_spef $::env(HANDOFF_SPEF)
+read_spef $::env(HANDOFF_SPEF)
+puts "flow: parasitics written to $::env(HANDOFF_SPEF)"
+
+# Read the constraints of the timing model. Its SDC has no driving cells, which a timing model can
+# count into every arc from the clock ports.
+set ::clock_tree_built 1
+read_constraints $::env(HANDOFF_SDC)
+
+# Report the slack that the model is built on
+foreach {check delay} {setup max hold min} {
+    puts [format "flow: %s worst %s slack %.1f ps" $::env(HANDOFF_CORNER) $check [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
+}
+
+# Write the timing model
+set library [file rootname [file tail $::env(HANDOFF_LIBERTY)]]
+write_timing_model -library_name $library -cell_name $top $::env(HANDOFF_LIBERTY)
+puts "flow: timing model $library written to $::env(HANDOFF_LIBERTY)"
+
+# Write the netlist without fill, decap and tap cells, which have no timing view. They are taken
+# out of this session's copy of the design only.
+if {[info exists ::env(HANDOFF_NETLIST)]} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    write_verilog $::env(HANDOFF_NETLIST)
+    puts "flow: netlist written to $::env(HANDOFF_NETLIST) without $removed fill, decap and tap cells"
+}
