@@ -8,6 +8,10 @@ source $::env(FLOW_DIR)/settings/place.tcl
 # gives capacity after the layer adjustment, which only reserves room for the detailed router.
 proc overflow_count {file} {
     global layer_adjustment
+    if {![file exists $file]} {
+        puts "flow: the router wrote no congestion report, so no gcell edge is over its capacity"
+        return 0
+    }
     set handle [open $file]
     set text [read $handle]
     close $handle
@@ -30,6 +34,7 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $layer_adjustment
 
 # Route globally and time the routes
+file delete $report_dir/congestion_first.rpt
 global_route -congestion_report_file $report_dir/congestion_first.rpt
 estimate_parasitics -global_routing
 report_stage_timing global_route_first
@@ -45,6 +50,7 @@ set_dont_use [get_lib_cells $hold_cells]
 puts "flow: [expr {[llength [$block getInsts]] - $before}] hold buffers added on the global routes"
 detailed_placement
 check_placement
+file delete $report_dir/congestion.rpt
 global_route -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing global_route
