@@ -216,7 +216,7 @@ check-selftest: $(FLOW_BUILD)/final.v
 # Checks of the layout, run one after the other so that every result is printed
 checks: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
 	@failed=; for check in check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree \
-		check-selftest; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+		check-floorplan check-selftest; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 		if [ -n "$$failed" ]; then echo "make: failed:$$failed"; exit 1; fi
 
 # Whole sign-off from a clean checkout: every stage to GDS, the sign-off run, then the own checks.
