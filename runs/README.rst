@@ -24,6 +24,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `eco3`_                  GDS (flow)             +10.8 ps    0         +5.3 ps     0         0 / n/a     n/a
 `signoff4`_              sign-off               +13.2 ps    0         +2.1 ps     0         0 / 0       3,544 um2
 `signoff5`_              sign-off, PASS         +11.4 ps    0         +2.1 ps     0         0 / 0       3,544 um2
+`signoff6`_ clean clone  sign-off, PASS         +11.4 ps    0         +2.1 ps     0         0 / 0       3,544 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -35,6 +36,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _eco2: 2026-12-21_eco2.rst
 .. _signoff3: 2026-12-21_signoff3.rst
 .. _eco3: 2026-12-21_eco3.rst
+.. _signoff6: 2026-12-21_signoff6.rst
 .. _signoff4: 2026-12-21_signoff4.rst
 .. _signoff5: 2026-12-21_signoff5.rst
 
