@@ -2,13 +2,13 @@
 Futtsu-FRC sampler integration notes
 =======================================
 
-The sampler is handed over as one hard block, frc_sampler, on ASAP7. It has a
-core of about 297 by 186 um with eight SRAM macros inside. Its own signals use
-M1 to M7, and its power mesh uses M8 and M9, so plan no chip-level wires across
-it. The picture processor carries two instances, one for luma and one for the
-chroma planes, and each needs its own 256-byte window in the register map. The
-ports and registers are defined in the interface document, and the design in
-the specification.
+The sampler is handed over as one hard block, frc_sampler, on ASAP7, with
+eight SRAM macros inside. Its signals route on M2 to M7, and its power grid
+uses M1 and M2 rails, M5 straps and a mesh on M8 and M9, so plan no
+chip-level wires across it. The picture processor carries two instances, one
+for luma and one for the chroma planes, and each needs its own 256-byte window
+in the register map. The ports and registers are defined in the interface
+document, and the design in the specification.
 
 
 Views
@@ -58,6 +58,17 @@ insertion delay of cfg_clk to that of core_clk. Any skew between the two clock
 pins at the chip level therefore counts against those crossings, and you must
 include it when you time the chip.
 
+Balance the chip's clock tree against the block's own insertion delays below.
+
+===========================================  ==========
+Figure at SS, from sign-off                  Value
+===========================================  ==========
+core_clk insertion, pin to registers         343 ps
+cfg_clk insertion, pin to registers          336 ps
+Clock skew within the block                  34.3 ps
+Skew between the port registers              23.8 ps
+===========================================  ==========
+
 
 Resets
 ======
@@ -101,8 +112,8 @@ func   0          0        Functional rates
 shift  1          1        Both at 5 ns
 =====  =========  =======  ========================================
 
-Tie scan_en and scan_mode to 0 outside test. scan_in and scan_out are timed in
-shift mode only.
+Tie scan_en and scan_mode to 0 outside test, which also holds every scan_out
+at 0. scan_in and scan_out are timed in shift mode only.
 
 
 Pins
@@ -123,7 +134,7 @@ must connect to them. The static IR drop inside the block, from its M9 pins
 with the workload's activity, is held to 3% of the supply on each rail. The
 drop of the chip's grid up to those pins adds to it, so the chip's own budget
 must leave that 3% to the block. The specification, section Budgets and
-margins, gives the power estimate until the first power run replaces it.
+margins, gives the block's power and IR drop in the workload.
 
 
 Data rates
@@ -155,7 +166,10 @@ axil_*           S     cfg_clk     941 ps          941 ps
 ===============  ====  ==========  ==============  ===============
 
 Every input, the clocks included, is assumed to be driven by a
-BUFx4_ASAP7_75t_R cell, and every output to drive 4 fF. The fill budget covers
-the whole route from the frame cache, which has no retiming stage at the top
-level. Check the chip's drivers, loads and delays against these
+BUFx4_ASAP7_75t_R cell, and every output to drive 4 fF. Inside the block
+every signal port that can switch has a BUFx4 at its pin, so each input loads
+the chip's driver with one buffer input and each output is driven by one
+buffer. The fill budget covers the whole route from the frame cache, which
+has no retiming stage at the top level. The block meets all four budgets in
+sign-off. Check the chip's drivers, loads and delays against these
 assumptions.

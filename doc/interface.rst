@@ -146,11 +146,14 @@ Ports
      - in, out
      - 16, 16
      -
-     - Scan chains, inserted by the flow (scan_out is 0 in the RTL)
+     - Scan chains, inserted by the flow. scan_out is 0 while scan_en is 0
 
-Every output is driven by a flop, or by a flop ANDed with a reset copy, and no
-input reaches an output through logic alone. out_tdata, out_tlast and out_tuser
-are 0 in every cycle in which out_tvalid is 0. axil_rdata and axil_rresp are 0
+In functional mode every output is driven by a flop, or by a flop ANDed with a
+reset copy, and no input reaches an output through logic alone. The exceptions
+are test paths. scan_out[i] is the last flop of chain i ANDed with scan_en, and
+with scan_mode at 1 the reset inputs reach the handshake outputs through their
+reset gates. out_tdata, out_tlast and out_tuser are 0 in every cycle in which
+out_tvalid is 0. axil_rdata and axil_rresp are 0
 in every cycle in which axil_rvalid is 0, and axil_bresp is always 0. The
 testbench checks these rules in every cycle.
 
@@ -334,12 +337,16 @@ Commit and PENDING
 ------------------
 
 A frame start happens when the sequencer takes the first kernel beat of a frame
-together with its tile 0. At a frame start the core copies FRAME_SIZE when
-PENDING is 1, and at the first frame start after a core reset in any case.
-ACTIVE_SIZE changes at the copy. PENDING is set at the edge that writes
-FRAME_SIZE and cleared at the cfg_clk edge that sees the commit of the latest
-write, a few cycles after the copy. FRAME_COUNT counts every frame start, also
-one whose pixel 0 then fails a check.
+together with its tile 0 and both carry the same frame number. At a frame
+start the core copies FRAME_SIZE when PENDING is 1, and at the first frame
+start after a core reset in any case. The copy uses FRAME_SIZE and PENDING as
+they stood one core_clk cycle before the frame-start decision. ACTIVE_SIZE
+changes at the copy. PENDING is set at the edge that writes FRAME_SIZE and
+cleared at the cfg_clk edge that sees the commit of the latest write, a few
+cycles after the copy, also when the size is refused. FRAME_COUNT counts every
+frame start, also one whose pixel 0 then fails a check. A start refused with
+ERR_FRAME_NUMBER is not a frame start. It is not counted and does not use up
+the copy after a core reset.
 
 
 AXI4-Lite timing
@@ -382,8 +389,8 @@ fixed as below, or the order is free.
 
    * - Requests
      - Outcome
-   * - A FRAME_SIZE write at the edge of the frame-start copy, or between the
-       copy and its commit
+   * - A FRAME_SIZE write at a cfg_clk edge from one core_clk cycle before
+       the frame-start decision up to the commit
      - The copy takes the older size. PENDING stays 1, and the next frame
        start takes the new size. No write is lost.
    * - A STATUS clear and the event of the same flag at one cfg_clk edge
@@ -486,7 +493,7 @@ block keeps taking beats, so neither source is held up.
 STATUS flag        Set when
 =================  ==============================================================
 ERR_FILL_COUNT     A tile does not have 468 beats (396 in a short tile row) when
-                   its first pixel is due
+                   the block reaches its first pixel
 ERR_FILL_USER      A tile after the first of a frame has fill_tuser[0] = 1 or
                    another frame number, or the first tile after a frame has
                    fill_tuser[0] = 0
@@ -500,5 +507,6 @@ ERR_CONFIG         A frame start found FRAME_SIZE out of range
 
 A beat or tile with the frame-start flag that arrives too early is not
 discarded. It starts the next frame, so a source that starts a frame early
-loses only the rest of the frame before it. The specification, section Framing,
-gives which heads are kept and which are discarded for each error.
+loses only the rest of the frame before it. One error can set several flags.
+The specification, section Framing, gives which flags are set together and
+which heads are kept and which are discarded for each error.

@@ -77,8 +77,8 @@ Registers              frc_registers             AXI4-Lite slave on cfg_clk, pen
 The SRAMs, clock gates and reset synchronizers sit behind wrappers:
 frc_sram_256x256 (fakeram7_256x256), frc_sram_64x256 (fakeram7_64x256),
 frc_clock_gate (ICGx1_ASAP7_75t_R) and frc_reset_sync. The parameter TAPS sets
-the taps per direction. It is 5, and 4 is allowed if the first synthesis comes
-nearer 50,000 cells that way. The kernel beat keeps five taps in either case.
+the taps per direction. The block is built with TAPS = 5, and the RTL also
+supports 4. The kernel beat keeps five taps in either case.
 
 The gather is split between the bank pairs and the row select. Each bank pair
 shifts its two rows to the window columns before the data leaves the pair, so
@@ -125,9 +125,14 @@ Banking and addresses
 Each frame has three banks of 256 words of 256 bits. Row pair p of a tile's
 fill (0 to 25) is stored in bank p mod 3 of its frame, at word
 128 · h + 9 · (p div 3) + b, where b is the block (0 to 8) and h the tile
-buffer, which alternates from tile to tile. Words 81 to 127 of each half are
-unused. Bits 255:240 of a fill beat are dropped at the fill port, and the
-macros' data inputs 255:240 are tied to 0.
+buffer. Words 81 to 127 of each half are unused. Bits 255:240 of a fill beat
+are dropped at the fill port, and the macros' data inputs 255:240 are tied
+to 0.
+
+Every tile that fill_tlast closes takes the next tile buffer, also a tile that
+the sequencer later discards. The loader counts the beats of a tile in 9 bits,
+which saturate at 511, and beats from 468 on are counted but not written, so a
+tile that runs on without fill_tlast cannot overwrite the other buffer.
 
 The window of a pixel covers row pairs r div 2 to r div 2 + 2, one in each
 bank, and block c div 8 of each. Each bank pair shifts both rows of its word by
@@ -177,8 +182,8 @@ Last pixel of an output beat                       16
 First pixel, which waits for three more            22
 =================================================  ======
 
-The specification's limit is 26 cycles, so 4 cycles are spare. A unit may take
-one of them only with the timing report that calls for it.
+The specification's limit is 26 cycles. No unit takes any of the 4 spare
+cycles. The latency that the testbench measures is given in Verification.
 
 
 Framing
@@ -218,20 +223,22 @@ The sequencer is in one of three states:
 
 In RUN each kernel beat must have kern_tuser[0] equal to "first pixel of the
 frame", kern_tlast equal to "last pixel of the tile" and the running frame
-number. At the first pixel of every tile after the first, the tile must be
-resident with a beat count of 468 (396 in a short tile row), fill_tuser[0] = 0
-and the running frame number. In WAIT_FRAME the next kernel beat and the next
-tile must each carry the frame-start flag, and each is checked as soon as it is
-present. In RESYNC, kernel beats and tiles without the frame-start flag are
-discarded without an error.
+number. At the first pixel of every tile after the first, the tile must have a
+beat count of 468 (396 in a short tile row), fill_tuser[0] = 0 and the running
+frame number. The tile is checked as soon as it is resident and an output
+credit is free, whether or not its first kernel beat has arrived. In WAIT_FRAME
+the next kernel beat and the next tile must each carry the frame-start flag,
+and each is checked as soon as it is present. In RESYNC, kernel beats and
+tiles without the frame-start flag are discarded without an error.
 
-A frame starts, in WAIT_FRAME or RESYNC, when both the kernel head and the tile
-head carry the frame-start flag and an output credit is free. The frame
-numbers are compared first. When they differ, ERR_FRAME_NUMBER is set, the
-older head is discarded and nothing is committed. When they are equal, the
-configuration is committed, the frame counter counts the start, and pixel 0
-is checked and issued in the same slot, with tile 0's beat count checked
-against the new size.
+When both the kernel head and the tile head carry the frame-start flag, in
+WAIT_FRAME or RESYNC, their frame numbers are compared. When they differ,
+ERR_FRAME_NUMBER is set and the older head is discarded. This is not a frame
+start, so nothing is committed or counted. When the numbers are equal, the
+frame starts as soon as an output credit is free. The configuration is
+committed, the frame counter counts the start, and pixel 0 is checked and
+issued in the same slot, with tile 0's beat count checked against the new
+size.
 
 Framing errors
 --------------
@@ -272,7 +279,16 @@ there would start the same frame at once and fail again without end:
 * When an error ends a frame in the middle of a tile, the tile in use is
   released 4 cycles later, since none of its remaining pixels will be issued.
 
-When a kernel error and a tile error occur in one slot, both flags are set.
+Every check of a slot sets its own flag, so one slot can set several. At the
+frame start, a wrong beat count of tile 0 and kern_tlast = 1 on pixel 0 set
+ERR_FILL_COUNT and ERR_KERN_LAST together, and ERR_CONFIG can join them. A
+failing tile at a later tile start sets only ERR_FILL_COUNT or ERR_FILL_USER.
+The kernel beat of that position is not checked, and RESYNC discards it unless
+it carries the frame-start flag. In WAIT_FRAME, when neither head carries the
+frame-start flag, the head that is present first is checked first, so
+ERR_KERN_USER, ERR_FILL_USER or both are set. Both heads are discarded in
+either order, and the sequencer ends in RESYNC.
+
 The block is aligned again at the next frame that both sources deliver with
 matching numbers, without a reset.
 
@@ -283,10 +299,12 @@ Configuration
 You write the frame size into FRAME_SIZE on cfg_clk at any time. Following the
 rule of isp_crop: Architecture, section 5, the core copies the whole pending
 set at a frame start, in one core_clk cycle over a timed crossing, so a frame
-never sees half of an update. The copy is made when PENDING is set or at the
-first frame start after a core reset. A size with a width or height of 0, a
-width above 3840 or a height above 2160 is not taken. The running size is kept
-and ERR_CONFIG is set.
+never sees half of an update. The core samples the pending set one core_clk
+cycle before the frame-start decision and copies it at the decision when
+PENDING was set or when this is the first frame start after a core reset. A
+size with a width or height of 0, a width above 3840 or a height above 2160 is
+not taken. The running size is kept and ERR_CONFIG is set, and the commit
+still clears PENDING.
 
 Sequence number
 ---------------
@@ -295,9 +313,9 @@ Every write to FRAME_SIZE increments a 4-bit sequence number and sets PENDING.
 The core copies the sequence number together with the size and answers with a
 commit pulse of two core cycles that carries the copied number. PENDING is
 cleared only by a commit whose number equals the current sequence number. A
-write that lands at the edge of the copy, or between the copy and the commit
-pulse, therefore leaves PENDING set, and the next frame start takes it. No
-write is lost.
+write that lands at the sampling edge or later, up to the commit pulse,
+therefore leaves PENDING set, and the next frame start takes it. No write is
+lost. Every write to FRAME_SIZE counts, also one whose strobes are all 0.
 
 Events and status
 -----------------
@@ -331,9 +349,13 @@ A core reset drops every tile, queued kernel beat, pixel in flight and output
 beat, and the sequencer restarts in RESYNC. The configuration registers,
 STATUS and FRAME_COUNT keep their values, and the AXI4-Lite port goes on
 working. ACTIVE_SIZE returns to 3840 by 2160 until the first frame start after
-the reset, which commits the pending set whether or not PENDING is set. If the
-sources are at different frames when the reset ends, the frame numbers realign
-them and ERR_FRAME_NUMBER is set.
+the reset, which commits the pending set whether or not PENDING is set. If
+that size is out of range, ERR_CONFIG is set and the frame runs at 3840 by
+2160. If the sources are at different frames when the reset ends, the frame
+numbers realign them and ERR_FRAME_NUMBER is set. A start refused in this way
+does not use up the commit after the reset. SRAM contents are kept, which has
+no effect at the ports, because a tile is never read beyond the words it
+wrote.
 
 Configuration reset alone
 -------------------------
@@ -366,6 +388,8 @@ shift  1          1        5 ns      5 ns
 Scan is mux-D with 16 chains, stitched by the flow from scan_in[i] to
 scan_out[i]. Chains 0 to 14 are on core_clk and chain 15 on cfg_clk, so no
 chain mixes clocks. No chain ends on the first flop of a reset synchronizer.
+The last flop of each chain drives scan_out[i] through an AND gate with
+scan_en, which keeps scan_out at 0 in functional mode as in the RTL.
 
 Every register of four bits or more that holds its value when not enabled is
 clocked through frc_clock_gate, whose test enable is scan_en. No port input
@@ -379,18 +403,19 @@ are not gated.
 Floorplan
 =========
 
-The core is a rectangle of about 1.6 to 1 with its long side north, sized so
-that cells and macros fill 47% of it at the floorplan.
+The core is a rectangle of 1.6 to 1 with its long side north. Its width is
+set by the bank row, and at that width cells and macros fill 42.0% of it at
+the floorplan, below the target of 47%.
 
-=============================================  ==============
-Item                                           Area
-=============================================  ==============
-Standard cells, estimated from synthesis       about 6,000 um²
+=============================================  ===================
+Item                                           Size
+=============================================  ===================
+Standard cells after synthesis                 3,059 um²
 Six bank macros, 33.25 by 84 um                16,758 um²
 Two queue macros, 33.25 by 46.8 um             3,112 um²
-Core at 47% utilization                        about 55,040 um²
-Core at 1.6 to 1                               about 297 by 186 um
-=============================================  ==============
+Core                                           295.5 by 184.7 um
+Die, with 2.16 um around the core              299.9 by 189.0 um
+=============================================  ===================
 
 ::
 
@@ -401,7 +426,7 @@ Core at 1.6 to 1                               about 297 by 186 um
    |                                                            (84 um) |
    | kern  [KQ0 >] ch [< KQ1]  address   row select   filters   blend   |
    | port                      unit      (under ch1)            packer  | out
-   |            registers and AXI4-Lite, clock and scan pins    (92 um) |
+   |            registers and AXI4-Lite, clock and scan pins    (91 um) |
    +--------------------------------------------------------------------+
    south: AXI4-Lite, clocks, resets, scan
 
@@ -416,9 +441,12 @@ east core edges.
 The bank row is 3 × (2 × 33.25 + 20) = 259.5 um wide. Rows under 14 um wide
 beside a macro get no tap cells, so the backs of neighboring pairs must stand
 at least 14 um apart, which needs a core at least 259.5 + 2 × 14 = 287.5 um
-wide. In the 297 um core the two gaps are (297 − 259.5) / 2 = 18.75 um each.
-The south band of about 92 um holds the 46.8 um queue macros, which face each
-other across a channel at its west end with the kernel port registers west of
+wide. The core keeps gaps of 18 um and is 259.5 + 2 × 18 = 295.5 um wide. The
+outline was sized for about 6,000 um² of cells, but synthesis gives half of
+that, and the bank row does not allow a narrower core. Even with 14 um gaps the
+utilization would reach only 44.5%, so the target cannot be met. The south
+band of about 91 um holds the 46.8 um queue macros, which face each other
+across a 20 um channel at its west end with the kernel port registers west of
 them. Signals cross over the macros on M5 to M7.
 
 =====  =====================================================  ====
@@ -434,20 +462,33 @@ South  axil_* (98), clocks and resets (4), scan (34)          136
 Clocking
 ========
 
-The clock tree matches the insertion delay of cfg_clk to that of core_clk, so
-the crossings see only the skew within the trees. The SRAM clock pins are
-clocked about 50 ps ahead of their channel registers. Each of the 2,124 SRAM
-inputs needs 50 ps of hold at every corner, and the early macro clock covers
-most of it without hold buffers, while the read paths into the channel
-registers gain the same 50 ps.
+cfg_clk is delayed at its root by
+buffers until its mean insertion delay is within one buffer's delay of
+core_clk's, so the crossings see only the skew within the trees. The
+integration notes give the insertion delays.
+
+The SRAM clock pins are taken off the core_clk tree and hung on the register
+tree through two BUFx8 buffers, one at the tap and one at the pin, so that the
+long wire between them drives a single buffer input. The tap of each SRAM is
+chosen, and chosen again on extracted wires, so that the macro is clocked
+about 50 ps ahead of its channel registers. Each of the 2,124 SRAM inputs
+needs 50 ps of hold at every corner, and the early macro clock covers most of
+it without hold buffers, while the read paths into the channel registers gain
+the same time. The two
+bank macros of pair 0 come out only 19 and 26 ps ahead, because no tap within
+reach of their clock pins gives more, and hold buffers make up the rest.
 
 
 Power grid
 ==========
 
-Standard cells are fed by M1 and M2 rails under an M8 and M9 mesh. Straps
-below M8 are added only where the IR analysis needs them. Signals route on M1
-to M7. The block's supply pins (VDD and VSS) are its M9 straps.
+Standard cells are fed by M1 and M2 rails, which M5 straps join to an M8 and
+M9 mesh. The M5 straps run over the whole core at a pitch of 5.4 um and over
+each SRAM at 4.8 um, where they also pick up the macro's M4 supply pins. The
+via stacks from the M5 straps to the 1.6 um M8 straps have at most four rows
+of cuts, because a stack across the full strap leaves M6 pads wider than the
+kit's M6 width rule allows. Signals route on M2 to M7 and clocks on M4 to M7.
+The block's supply pins (VDD and VSS) are its M9 straps.
 
 
 Budgets and margins
@@ -498,28 +539,40 @@ are counted at 4.5 mW for each bank and 1.5 mW for each queue macro, 30 mW in
 all. The SRAM model already charges each macro about 3.0 mW with its clock
 running every cycle. The bank clocks are not gated, so sign-off adds 1.5 mW to
 each bank macro to reach 4.5 mW. The queue macros get nothing added, because
-their model power in the workload is already 1.5 to 3.0 mW. The logic is
-estimated at about 50 mW until the first power run on the workload replaces
-the figure.
+their model power in the workload is already 1.5 to 3.0 mW. Sign-off gives
+these figures for the workload run in functional mode. The macro figures rest
+on the kit's abstract SRAM model and are estimates.
+
+========================================  ====================
+Figure                                    Sign-off
+========================================  ====================
+Total power                               49.7 mW
+Macros                                    33.4 mW
+Clock tree                                2.5 mW
+Leakage                                   1.06 mW
+Static IR drop, VDD                       0.71% (5.0 mV)
+Static IR drop, VSS                       1.61% (11.3 mV)
+========================================  ====================
 
 Cells and threshold voltages
 ----------------------------
 
+The cell budget was about 47,000 cells at TAPS = 5, with up to 4,000 more
+hold buffers on the SRAM inputs. The built block needs far fewer.
+
 ===============================================  ===============
-Part                                             Cells at TAPS 5
+Netlist                                          Cells
 ===============================================  ===============
-Vertical filter                                  16,000
-Horizontal filter                                9,000
-Banks, channels and row select                   6,000
-Kernel queue and kernel path                     5,000
-Rest                                             11,000
-Total                                            about 47,000
-Hold buffers on the SRAM inputs, after the tree  up to 4,000
+Synthesis at TAPS = 5, as built                  18,054
+Synthesis at TAPS = 4, for comparison            15,286
+Routed block, with scan, clock tree and buffers  23,330
+Hold buffers in the routed block                 2,197
 ===============================================  ===============
 
-The specification's ceiling is 100,000 cells. Flops and the clock tree use RVT
+The specification's ceiling is 100,000 cells. TAPS = 5 is kept because it
+comes nearer the specification's estimate of 50,000 cells. Flops and the clock tree use RVT
 cells, LVT is used where timing needs it, and SLVT cells are at most 28% of all
-cells.
+cells (12.1% in the routed block).
 
 
 Verification
@@ -534,33 +587,52 @@ interface document. Its runs together must stay under 40 seconds.
 ===================  ============================================================
 Run                  Covers
 ===================  ============================================================
-workload             At least six tiles of a small frame back to back, across a
-                     short tile row at full fill rate. Prints ``FIGURE
-                     cycles_per_pixel`` from the first output beat of the second
-                     tile to the first output beat of the last one, and gives the
-                     activity for power
-latency              Largest kernel-to-output latency of a tile under the
-                     conditions of Pipeline and latency. The only run that prints
-                     ``FIGURE latency_cycles``
-backpressure         out_tready low for long and short spells, gaps in fill_tvalid
-                     and kern_tvalid
+workload             Six-tile frames of 96 by 24 back to back, across a short tile
+                     row, with the fill at full rate and kernel beats offered in
+                     every cycle. Prints ``FIGURE cycles_per_pixel`` from the
+                     first output beat of the second tile to the first output
+                     beat of the last one, and gives the activity for power
+latency              Largest kernel-to-output latency of a 64 by 16 frame under
+                     the conditions of Pipeline and latency. The only run that
+                     prints ``FIGURE latency_cycles``
+backpressure         out_tready low for long and short spells and in bursts, gaps
+                     in fill_tvalid and kern_tvalid
 limits               Offsets and coefficients at and past their limits, weights 0
-                     and 255, results that clamp at 0 and 1023
-size_change          Frame size changed at a frame start in both directions, with
+                     and 255, results that clamp at 0 and 1023, edge extension
+                     on every side
+size_change          Frame size changed at frame starts in both directions, with
                      a short tile row, every out_tlast and out_tuser checked
-kernel_every_cycle   kern_tvalid high in every cycle, two cycles per pixel kept
-registers            Every register and strobe, commits, a FRAME_SIZE write moved
-                     across the commit edge, clears against repeating events
-core_reset           core_rst_n alone in mid-traffic, transfers offered in every
-                     cycle around assertion and release, an access in the first
-                     cycle after the reset ends
+registers            Every register and strobe, address and data in either order,
+                     a read and a write in one cycle, refused sizes, clears
+                     against a repeating event
+commit               FRAME_SIZE and FRAME_COUNT writes moved across the frame-start
+                     commit cycle by cycle
+core_reset           core_rst_n alone in mid-traffic, with a full queue and a
+                     stalled output, near a frame start and for a single edge,
+                     transfers offered in every cycle around assertion and
+                     release, an access in the first cycle after the reset ends
 cfg_reset            cfg_rst_n alone in mid-traffic, the following frames keep
-                     their size, an access in the first cycle after the reset ends
-framing              Every framing error, the closing beat, a core reset near a
-                     frame boundary and the realignment by frame numbers
-model_case           A case written by the reference model's generator, compared
-                     beat by beat
+                     their size, an access in the first cycle after the reset
+                     ends, a new size committed after it
+framing              Every framing error, the closing beat, discards under a
+                     stalled output, a core reset near a frame boundary and the
+                     realignment by frame numbers
+cases                The reference model's generated cases (small_frame,
+                     extremes, framing and commit) with their register writes
+                     and resets, compared beat by beat and in the final
+                     registers
 ===================  ============================================================
 
-Sign-off holds ``cycles_per_pixel`` to at most 2.0 and ``latency_cycles`` to
-at most 26.
+Every run passes on the RTL and, in sign-off, on the netlists.
+
+=====================  ===========  ========
+Figure                 Required     Measured
+=====================  ===========  ========
+``cycles_per_pixel``   at most 2.0  2.0
+``latency_cycles``     at most 26   23
+=====================  ===========  ========
+
+The measured latency is one cycle more than the count in Pipeline and latency,
+and the difference has not been traced. No run makes both heads wrong at once
+in WAIT_FRAME, and frames of a single tile, for which the realignment by frame
+numbers is not exact, are not run.
