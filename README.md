@@ -65,6 +65,10 @@ and are estimates.
 - Hold at FF keeps 2.1 ps, against the 5 ps margin the flow aims for.
 - The two SRAMs of bank pair 0 are clocked 19 and 26 ps ahead of their channel
   registers instead of about 50 ps. Hold repair covers the difference.
+- At a tile start inside a frame with a bad tile, the RTL sets only the fill
+  flag and leaves the kernel beat at that position to the realignment, while
+  the reference model also checks that beat and can set a kernel flag too.
+  Only STATUS can differ, and no committed case reaches it.
 - The equivalence proof that CI runs on the placed netlist lets an unknown
   value of the RTL match any value, because the synthesis reference reports an
   index that can leave its range somewhere in the design, which has not been
