@@ -103,15 +103,22 @@ module frc_sampler_tb;
   int error_count = 0;
   string first_error = "";
   bit finished = 0;
+  bit verbose = 0;
   event sampled;
 
   sampler_model model = new();
+
+  function automatic real clock_period();
+    real value = 0.941;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
 
   // Clocks: cfg_clk rises on every second core_clk rising edge
   initial begin : clocks
     real half;
     longint edges;
-    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ns = clock_period();
     half = period_ns / 2.0;
     edges = 0;
     forever begin
@@ -219,14 +226,13 @@ module frc_sampler_tb;
   int out_burst_count = 0;
 
   // Coverage of the limits
-  bit offset_seen [64];
+  bit offset_seen [64] = '{default: 0};
   bit weight_zero_seen = 0;
   bit weight_full_seen = 0;
   bit tap_low_seen = 0;
   bit tap_high_seen = 0;
 
   // Activity
-  longint fill_accepted = 0;
   longint kern_accepted = 0;
   longint beats_taken = 0;
   longint last_activity_edge = 0;
@@ -235,7 +241,6 @@ module frc_sampler_tb;
   int terminators_seen = 0;
   int latency_max = 0;
   int latency_first_max = 0;
-  longint latency_beats = 0;
 
   // Kernel beat for one pixel
   function automatic void smooth_taps(output int taps [5]);
@@ -524,7 +529,6 @@ module frc_sampler_tb;
   bit b_held = 0;
   bit r_held = 0;
   logic [31:0] r_held_data;
-  int core_reset_handshakes = 0;
   int core_resets_seen = 0;
   int cfg_resets_seen = 0;
 
@@ -535,7 +539,6 @@ module frc_sampler_tb;
 
   function automatic void take_fill(longint clock_edge);
     model.add_fill(fill_tdata, fill_tlast, fill_tuser, fill_beat_plan);
-    fill_accepted++;
     last_activity_edge = clock_edge;
     fill_presenting = 0;
     if (replay_mode) begin
@@ -594,14 +597,16 @@ module frc_sampler_tb;
     if (beat.terminator) terminators_seen++;
     if (out_tdata !== beat.data || out_tlast !== beat.last || out_tuser !== beat.user) begin
       string pixels = "";
-      string kind = "";
+      string seen = $sformatf("data %h last %0d user %b", out_tdata, out_tlast, out_tuser);
+      string expected = $sformatf("data %h last %0d user %b", beat.data, beat.last, beat.user);
+      string place = $sformatf("frame %0d tile %0d pixel %0d", beat.frame_serial, beat.tile,
+                               beat.first_pixel);
       for (int k = 0; k < 4; k++) begin
         pixels = {pixels, $sformatf(" %0d/%0d", out_tdata[10 * k +: 10], beat.data[10 * k +: 10])};
       end
-      if (beat.terminator) kind = " (closing beat)";
-      fail($sformatf("output beat of frame %0d tile %0d pixel %0d%s: seen data %h last %0d user %b, expected data %h last %0d user %b (pixels seen/expected%s)",
-                     beat.frame_serial, beat.tile, beat.first_pixel, kind, out_tdata, out_tlast,
-                     out_tuser, beat.data, beat.last, beat.user, pixels));
+      if (beat.terminator) place = {place, " (closing beat)"};
+      fail($sformatf("output beat of %s: seen %s, expected %s (pixels seen/expected%s)", place,
+                     seen, expected, pixels));
     end
     if (beat.first_pixel == 0 && !beat.terminator) begin
       first_beat_edge[1000 * beat.frame_serial + beat.tile] = clock_edge;
@@ -611,7 +616,6 @@ module frc_sampler_tb;
       if (latency > latency_max) latency_max = latency;
       if (k == 0 && latency > latency_first_max) latency_first_max = latency;
     end
-    latency_beats++;
   endfunction
 
   function automatic void apply_switch();
@@ -649,7 +653,6 @@ module frc_sampler_tb;
                      out_tuser));
     end
     if (in_reset && (fill_tready || kern_tready || out_tvalid)) begin
-      core_reset_handshakes++;
       fail($sformatf("core logic in reset but fill_tready %0d kern_tready %0d out_tvalid %0d",
                      fill_tready, kern_tready, out_tvalid));
     end
@@ -673,7 +676,7 @@ module frc_sampler_tb;
 
     // The first edge out of reset takes a transfer
     if (!in_reset && core_was_in_reset && (!fill_tready || !kern_tready || out_tvalid)) begin
-      fail($sformatf("first cycle after the core reset: fill_tready %0d kern_tready %0d out_tvalid %0d",
+      fail($sformatf("after the core reset: fill_tready %0d kern_tready %0d out_tvalid %0d",
                      fill_tready, kern_tready, out_tvalid));
     end
 
@@ -694,6 +697,10 @@ module frc_sampler_tb;
     core_was_in_reset = in_reset;
     model.step();
     while (model.issues.size() > 0) fail({"model: ", model.issues.pop_front()});
+    while (model.notes.size() > 0) begin
+      string text = model.notes.pop_front();
+      if (verbose) note(text);
+    end
   endfunction
 
   // Register values that the cfg domain alone decides
@@ -726,6 +733,11 @@ module frc_sampler_tb;
       ADDR_FRAME_COUNT: model.frame_count = 0;
       default: ;
     endcase
+  endfunction
+
+  function automatic string axil_handshakes();
+    return $sformatf("awready %0d wready %0d arready %0d bvalid %0d rvalid %0d", axil_awready,
+                     axil_wready, axil_arready, axil_bvalid, axil_rvalid);
   endfunction
 
   function automatic bit write_waits_response();
@@ -761,8 +773,7 @@ module frc_sampler_tb;
     end
     if (in_reset && (axil_awready || axil_wready || axil_arready || axil_bvalid ||
                      axil_rvalid)) begin
-      fail($sformatf("cfg logic in reset but awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
-                     axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
+      fail($sformatf("cfg logic in reset but %s", axil_handshakes()));
     end
     if (b_held && !in_reset && !axil_bvalid) fail("axil_bvalid fell before axil_bready");
     if (r_held && !in_reset) begin
@@ -801,7 +812,6 @@ module frc_sampler_tb;
       end
       else begin
         axil_item item = write_active.pop_front();
-        item.response_edge = clock_edge;
         item.done = 1;
       end
     end
@@ -812,7 +822,6 @@ module frc_sampler_tb;
       else begin
         axil_item item = read_active.pop_front();
         item.rdata = axil_rdata;
-        item.response_edge = clock_edge;
         item.done = 1;
         if (item.exact && axil_rdata !== item.expected) begin
           fail($sformatf("read of %h returned %h, expected %h", item.addr, axil_rdata,
@@ -886,8 +895,7 @@ module frc_sampler_tb;
 
     if (!in_reset && cfg_was_in_reset && (!axil_awready || !axil_wready || !axil_arready ||
                                           axil_bvalid || axil_rvalid)) begin
-      fail($sformatf("first cycle after the cfg reset: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d", axil_awready, axil_wready, axil_arready,
-                     axil_bvalid, axil_rvalid));
+      fail($sformatf("after the cfg reset: %s", axil_handshakes()));
     end
 
     // Reset of the cfg logic: registers return to reset values, transfers in flight are lost
@@ -1063,9 +1071,7 @@ module frc_sampler_tb;
 
   // Main schedule: rising edge, drive at 1/4 period, sample at 1/2 period
   initial begin : schedule
-    real quarter;
-    #0;
-    quarter = period_ns / 4.0;
+    real quarter = clock_period() / 4.0;
     forever begin
       @(posedge core_clk);
       cycle++;
@@ -1103,7 +1109,6 @@ module frc_sampler_tb;
   task automatic axil_write(bit [7:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF,
                             int addr_delay = 0, int data_delay = 0);
     axil_item item = new();
-    item.write = 1;
     item.addr = addr;
     item.data = data;
     item.strb = strb;
@@ -1163,10 +1168,13 @@ module frc_sampler_tb;
     begin
       tick();
       if (cycle - start > limit) begin
-        fail($sformatf("%s: no progress, %0d fill jobs, %0d kernel jobs, %0d expected beats left, %0d tiles and %0d kernel beats in the model", what,
-                       fill_jobs.size() + (fill_current != null), kern_jobs.size() +
-                       (kern_current != null), model.beats.size(), model.tiles.size(),
-                       model.kernels.size()));
+        string sources = $sformatf("%0d fill jobs and %0d kernel jobs left",
+                                   fill_jobs.size() + (fill_current != null),
+                                   kern_jobs.size() + (kern_current != null));
+        string internal = $sformatf("%0d expected beats, %0d tiles and %0d kernel beats",
+                                    model.beats.size(), model.tiles.size(),
+                                    model.kernels.size());
+        fail($sformatf("%s: no progress, %s, %s in the model", what, sources, internal));
         finish_run();
       end
     end
@@ -1217,8 +1225,6 @@ module frc_sampler_tb;
       fill_job fill = new();
       kernel_job kernels = new();
       bit short_tile = (t / across == rows - 1) && (plan.height % 16 == 8);
-      fill.number = plan.number;
-      fill.tile = t;
       fill.origin_x = TILE_WIDTH * (t % across);
       fill.origin_y = 16 * (t / across);
       fill.width = plan.width;
@@ -1230,8 +1236,6 @@ module frc_sampler_tb;
       fill.seed = 1000 * run_seed + plan.number;
       fill.plan = (t == 0) ? plan : null;
       frame_fill.push_back(fill);
-      kernels.number = plan.number;
-      kernels.tile = t;
       kernels.pixels = short_tile ? 256 : 512;
       kernels.first_tile = (t == 0);
       kernels.frame_tag = 2'(plan.number);
@@ -1449,7 +1453,6 @@ module frc_sampler_tb;
     note("read and write of FRAME_SIZE in the same cycle");
     axil_write(ADDR_FRAME_SIZE, size_word(32, 16));
     write_item = new();
-    write_item.write = 1;
     write_item.addr = ADDR_FRAME_SIZE;
     write_item.data = size_word(64, 16);
     read_item = new();
@@ -1473,7 +1476,6 @@ module frc_sampler_tb;
     note("read of FRAME_SIZE one cfg cycle behind a write");
     for (int i = 0; i < 2; i++) begin
       write_item = new();
-      write_item.write = 1;
       write_item.addr = ADDR_FRAME_SIZE;
       write_item.data = size_word(96 - 32 * i, 24 + 8 * i);
       read_item = new();
@@ -1588,7 +1590,7 @@ module frc_sampler_tb;
     foreach (measured[i]) begin
       foreach (measured[j]) begin
         if (measured[i] < measured[j] && outcome[i] && !outcome[j]) begin
-          fail($sformatf("%s: a write %0d cycles before the frame start took effect, one %0d cycles before did not",
+          fail($sformatf("%s: a write %0d cycles ahead took effect, one %0d cycles ahead did not",
                          what, measured[i], measured[j]));
         end
       end
@@ -1631,8 +1633,6 @@ module frc_sampler_tb;
       kern_jobs.push_back(first_kernels);
       while (!frame_fill[0].done) tick();
       tick(30);
-
-      item.write = 1;
       item.addr = ADDR_FRAME_SIZE;
       item.data = size_word(widths[next], heights[next]);
       write_near_start(item, first_kernels, deltas[d], delta);
@@ -1698,7 +1698,6 @@ module frc_sampler_tb;
       push_frame();
       while (!frame_fill[0].done) tick();
       tick(30);
-      item.write = 1;
       item.addr = ADDR_FRAME_COUNT;
       item.data = random32();
       write_near_start(item, frame_kernels[0], count_deltas[d], delta);
@@ -1706,8 +1705,12 @@ module frc_sampler_tb;
       axil_read(ADDR_FRAME_COUNT, count);
       note($sformatf("frame start %0d cycles after the write: FRAME_COUNT %0d", delta, count));
       if (count > 1) fail($sformatf("FRAME_COUNT %0d after a write near a frame start", count));
-      if (delta >= 0 && count != 1) fail($sformatf("FRAME_COUNT %0d, but the write came first", count));
-      if (delta <= -26 && count != 0) fail($sformatf("FRAME_COUNT %0d, but the frame start came first", count));
+      if (delta >= 0 && count != 1) begin
+        fail($sformatf("FRAME_COUNT %0d, but the write came first", count));
+      end
+      if (delta <= -26 && count != 0) begin
+        fail($sformatf("FRAME_COUNT %0d, but the frame start came first", count));
+      end
       measured.push_back(delta);
       outcome.push_back(count == 1);
       model.frame_count = count;
@@ -1768,21 +1771,24 @@ module frc_sampler_tb;
     wait_idle("frames after the third core reset", 40000);
     check_quiet_registers("after the third core reset", 0);
 
-    // One edge of reset clears every pipeline stage that holds a pixel
+    // One edge of reset clears every pipeline stage that holds a pixel, in either phase
     note("core reset seen at a single edge while pixels are in flight");
     set_rates(100, 100, 100);
     axil_write(ADDR_FRAME_SIZE, size_word(64, 16));
-    send_frame(10, 64, 16);
-    send_frame(11, 64, 16);
-    wait_frames_begun(frames_begun + 1, "frame 10");
-    tick(301);
-    core_reset_request = 1;
-    tick();
-    core_reset_request = 0;
-    send_frame(12, 64, 16);
-    wait_idle("frames after the single-edge core reset", 40000);
-    check_quiet_registers("after the single-edge core reset", 0);
-    if (core_resets_seen != 4) fail($sformatf("%0d core resets acted, expected 4", core_resets_seen));
+    for (int offset = 0; offset < 2; offset++) begin
+      send_frame(10 + 2 * offset, 64, 16);
+      wait_frames_begun(frames_begun + 1, "frame before the single-edge reset");
+      tick(301 + offset);
+      core_reset_request = 1;
+      tick();
+      core_reset_request = 0;
+      send_frame(11 + 2 * offset, 64, 16);
+      wait_idle("frame after the single-edge core reset", 40000);
+      check_quiet_registers("after the single-edge core reset", 0);
+    end
+    if (core_resets_seen != 5) begin
+      fail($sformatf("%0d core resets acted, expected 5", core_resets_seen));
+    end
   endtask
 
   task automatic run_cfg_reset();
@@ -1804,7 +1810,6 @@ module frc_sampler_tb;
       axil_item write = new();
       read.addr = (i % 2 == 0) ? ADDR_FRAME_SIZE : ADDR_ID;
       read_queue.push_back(read);
-      write.write = 1;
       write.addr = 8'h40;
       write.data = random32();
       write_queue.push_back(write);
@@ -1816,7 +1821,8 @@ module frc_sampler_tb;
     while (read_queue.size() > 0 || write_queue.size() > 0 || read_active.size() > 0 ||
            write_active.size() > 0) tick();
     note("cfg_rst_n released, the core keeps its size");
-    expect_register(ADDR_FRAME_SIZE, size_word(RESET_WIDTH, RESET_HEIGHT), "FRAME_SIZE after the cfg reset");
+    expect_register(ADDR_FRAME_SIZE, size_word(RESET_WIDTH, RESET_HEIGHT),
+                    "FRAME_SIZE after the cfg reset");
     expect_register(ADDR_STATUS, 0, "STATUS after the cfg reset");
     expect_register(ADDR_FRAME_COUNT, 0, "FRAME_COUNT after the cfg reset");
     expect_register(ADDR_ACTIVE_SIZE, size_word(64, 24), "ACTIVE_SIZE after the cfg reset");
@@ -1831,7 +1837,6 @@ module frc_sampler_tb;
       axil_item write = new();
       read.addr = ADDR_FRAME_SIZE;
       read_queue.push_back(read);
-      write.write = 1;
       write.addr = ADDR_FRAME_SIZE;
       write.data = size_word(32 * (i + 1), 8 * (i + 1));
       write_queue.push_back(write);
@@ -2114,8 +2119,12 @@ module frc_sampler_tb;
       for (int f = resume; f < resume + 3; f++) begin
         frame_plan shape = new(f, width, height);
         build_frame(shape);
-        if (!(direction == 0 && f == resume)) foreach (frame_fill[i]) switch_fill.push_back(frame_fill[i]);
-        if (!(direction == 1 && f == resume)) foreach (frame_kernels[i]) switch_kernels.push_back(frame_kernels[i]);
+        if (!(direction == 0 && f == resume)) begin
+          foreach (frame_fill[i]) switch_fill.push_back(frame_fill[i]);
+        end
+        if (!(direction == 1 && f == resume)) begin
+          foreach (frame_kernels[i]) switch_kernels.push_back(frame_kernels[i]);
+        end
       end
       switch_on_reset = 1;
       note($sformatf("core reset near the end of frame %0d, %s stream resumes a frame ahead",
@@ -2134,6 +2143,8 @@ module frc_sampler_tb;
   initial begin : main
     int seed_value = 1;
     void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    period_ns = clock_period();
     if ($value$plusargs("seed=%d", seed_value)) run_seed = seed_value;
     random_state = random_state ^ (64'(run_seed) * 64'h9E37_79B9_7F4A_7C15);
     note($sformatf("core_clk period %0.3f ns, seed %0d", period_ns, run_seed));
@@ -2155,7 +2166,9 @@ module frc_sampler_tb;
       "cases": run_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (model.beats.size() > 0) fail($sformatf("%0d expected beats never came out", model.beats.size()));
+    if (model.beats.size() > 0) begin
+      fail($sformatf("%0d expected beats never came out", model.beats.size()));
+    end
     finish_run();
   end
 

@@ -100,10 +100,10 @@ package frc_tb_pkg;
   // Bookkeeping classes
 
   class frame_plan;
-    int number;
-    int width;
-    int height;
-    bit config_error;
+    int number = 0;
+    int width = 0;
+    int height = 0;
+    bit config_error = 0;
     bit resolved = 1;
 
     function new(int number, int width, int height);
@@ -115,85 +115,79 @@ package frc_tb_pkg;
 
   class tile_record;
     logic [255:0] beat [FULL_FILL];
-    int count;
-    bit start;
-    bit [1:0] frame;
+    int count = 0;
+    bit start = 0;
+    bit [1:0] frame = 0;
     frame_plan plan;
   endclass
 
   class kernel_record;
-    logic [191:0] data;
-    bit last;
-    bit [2:0] user;
-    longint accept_edge;
+    logic [191:0] data = '0;
+    bit last = 0;
+    bit [2:0] user = 0;
+    longint accept_edge = 0;
   endclass
 
   class expected_beat;
-    logic [39:0] data;
-    bit last;
-    bit [1:0] user;
-    int frame_serial;
-    int tile;
-    int first_pixel;
-    int pixels;
-    bit terminator;
-    longint accept_edge [4];
+    logic [39:0] data = '0;
+    bit last = 0;
+    bit [1:0] user = 0;
+    int frame_serial = 0;
+    int tile = 0;
+    int first_pixel = 0;
+    int pixels = 0;
+    bit terminator = 0;
+    longint accept_edge [4] = '{default: 0};
   endclass
 
   class fill_job;
-    int number;
-    int tile;
-    int origin_x;
-    int origin_y;
-    int width;
-    int height;
-    int beats;
-    bit start;
-    bit [1:0] frame_tag;
-    int content;
-    int seed;
+    int origin_x = 0;
+    int origin_y = 0;
+    int width = 0;
+    int height = 0;
+    int beats = 0;
+    bit start = 0;
+    bit [1:0] frame_tag = 0;
+    int content = 0;
+    int seed = 0;
     frame_plan plan;
-    bit hold;
-    int sent;
-    bit done;
+    bit hold = 0;
+    int sent = 0;
+    bit done = 0;
   endclass
 
   class kernel_job;
-    int number;
-    int tile;
-    int pixels;
-    bit first_tile;
-    bit [1:0] frame_tag;
-    int style;
+    int pixels = 0;
+    bit first_tile = 0;
+    bit [1:0] frame_tag = 0;
+    int style = 0;
     int override_pixel = -1;
-    bit override_user_enable;
-    bit [2:0] override_user;
-    bit override_last_enable;
-    bit override_last;
-    bit hold;
-    int sent;
-    bit done;
+    bit override_user_enable = 0;
+    bit [2:0] override_user = 0;
+    bit override_last_enable = 0;
+    bit override_last = 0;
+    bit hold = 0;
+    int sent = 0;
+    bit done = 0;
     longint first_accept_edge = -1;
   endclass
 
   class axil_item;
-    bit write;
-    bit [7:0] addr;
-    bit [31:0] data;
+    bit [7:0] addr = 0;
+    bit [31:0] data = 0;
     bit [3:0] strb = 4'hF;
-    int addr_delay;
-    int data_delay;
-    bit addr_done;
-    bit data_done;
-    bit done;
-    bit lost;
+    int addr_delay = 0;
+    int data_delay = 0;
+    bit addr_done = 0;
+    bit data_done = 0;
+    bit done = 0;
+    bit lost = 0;
     longint addr_edge = -1;
     longint data_edge = -1;
     longint land_edge = -1;
-    longint response_edge = -1;
-    bit [31:0] rdata;
-    bit exact;
-    bit [31:0] expected;
+    bit [31:0] rdata = 0;
+    bit exact = 0;
+    bit [31:0] expected = 0;
   endclass
 
   // Arithmetic
@@ -280,32 +274,31 @@ package frc_tb_pkg;
     int active_height = RESET_HEIGHT;
     frame_plan plan;
     tile_record current;
-    bit [1:0] frame_number;
-    int tile_index;
-    int x;
-    int y;
-    bit tile_checked;
-    int issued;
-    int frame_serial;
+    bit [1:0] frame_number = 0;
+    int tile_index = 0;
+    int x = 0;
+    int y = 0;
+    bit tile_checked = 0;
+    int issued = 0;
+    int frame_serial = 0;
     bit first_after_reset = 1;
-    bit kernel_first_after_frame;
-    bit tile_first_after_frame;
+    bit kernel_first_after_frame = 0;
+    bit tile_first_after_frame = 0;
 
     // Configuration side, used when a frame has no plan
     bit [31:0] pending_size = size_word(RESET_WIDTH, RESET_HEIGHT);
-    bit dirty;
+    bit dirty = 0;
 
     // Registers in the cfg domain
-    bit [5:0] errors;
-    bit [5:0] maybe_errors;
-    longint frame_count;
-    int frame_starts;
+    bit [5:0] errors = 0;
+    bit [5:0] maybe_errors = 0;
+    longint frame_count = 0;
 
     // Statistics
-    int pixels_issued;
-    int clamped_low;
-    int clamped_high;
-    int terminators;
+    int pixels_issued = 0;
+    int clamped_low = 0;
+    int clamped_high = 0;
+    int terminators = 0;
 
     function void core_reset();
       tiles.delete();
@@ -482,7 +475,6 @@ package frc_tb_pkg;
       end
       first_after_reset = 0;
       frame_count++;
-      frame_starts++;
       frame_serial++;
       notes.push_back($sformatf("frame start %0d, frame number %0d, %0dx%0d", frame_serial,
                                 tile.frame, active_width, active_height));
