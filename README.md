@@ -17,10 +17,11 @@ band. Signals route on M2 to M7 and the supply mesh is on M8 and M9.
 
 ## Status
 
-The layout gives **SIGNOFF PASS** in a whole run of the sign-off command, and
-every check of the project's own passes except one open target, the starting
-utilization. The RTL is frozen at commit `21b29d2`; later RTL changes need a
-reason from a report, a review or a failing test.
+A whole run of the sign-off command on the layout gives **SIGNOFF PASS**, and
+every check of the project's own passes but one: the starting utilization is
+42.0% against the target of 47% (see Open). The design is therefore not
+signed off as a whole. The RTL is frozen at commit `21b29d2`, and later RTL
+changes need a reason from a report, a review or a failing test.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
