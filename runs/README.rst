@@ -25,6 +25,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `signoff4`_              sign-off               +13.2 ps    0         +2.1 ps     0         0 / 0       3,544 um2
 `signoff5`_              sign-off, PASS         +11.4 ps    0         +2.1 ps     0         0 / 0       3,544 um2
 `signoff6`_ clean clone  sign-off, PASS         +11.4 ps    0         +2.1 ps     0         0 / 0       3,544 um2
+`util1`_ 47% floorplan    global route (stop)    +23.0 ps    0         +1.3 ps     4         n/a         n/a
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -37,6 +38,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _signoff3: 2026-12-21_signoff3.rst
 .. _eco3: 2026-12-21_eco3.rst
 .. _signoff6: 2026-12-21_signoff6.rst
+.. _util1: 2026-12-21_util1.rst
 .. _signoff4: 2026-12-21_signoff4.rst
 .. _signoff5: 2026-12-21_signoff5.rst
 
