@@ -6,7 +6,8 @@ The architecture was reviewed before design work against the requirements
 alone, by working concrete cases through it and recomputing its budgets. Rows
 R1 to R11 are the faults found then, and rows S1 to S3 are later cases that
 changed the architecture. The changed specification was then reviewed again in
-the same way, by reading alone, and rows V1 to V9 are its findings. The last
+the same way, by reading alone, and rows V1 to V9 are its findings. Row W1 is
+a case found when the floorplan was built. The last
 column names the testbench run or flow check that covers each row. A row whose
 fix column says "open" is not fixed, and it is listed in the README.
 
@@ -219,6 +220,19 @@ fix column says "open" is not fixed, and it is listed in the README.
      - The latency bound holds for kernel beats at one every two cycles, the
        condition under which it is specified. The integration notes state it.
      - latency run
+   * - W1
+     - Synthesis gives 3,059 um² of cells, half of the 6,000 um² the outline
+       was sized for. At 47% and 1.6 to 1 the core is 279.4 um wide, but a
+       bank row with an open gap of at least 14 um between every pair needs
+       287.5 um, so the starting utilization stays at 42% to 44.5%.
+     - Medium
+     - Open. The spacing rule lets pairs abut. Pairs 0 and 1 back to back
+       reached 47% and overflowed at global routing over the abutted macros.
+       Pairs 1 and 2 back to back reached 47%, routed, and met functional
+       timing, but missed shift-mode hold by 12 ps at three scan inputs in
+       sign-off, which the ECO's hold repair did not see. The layout keeps the
+       planned 18 um gaps.
+     - floorplan check in CI (utilization), sign-off slack
 
 Other results of the architecture held up when recomputed: the fill of 468
 beats and the bank words it needs (up to 80 in each half), the windows at the

@@ -56,9 +56,11 @@ and are estimates.
   outline was sized for. The bank row fixes the core width at 287.5 um or
   more, so that neighboring pairs stand at least 14 um apart (review finding
   R6), and at 1.6:1 that core holds 44.5% at best. The outline keeps the
-  planned 18 um gaps, which gives 42.0%. A second floorplan with pairs 0 and
-  1 back to back reached 47.0% but overflowed at global routing over the
-  abutted macros (`runs/2026-12-21_util1.rst`).
+  planned 18 um gaps, which gives 42.0%. Two floorplans with abutted pairs
+  reached 47.0%. With pairs 0 and 1 back to back the layout overflowed at
+  global routing (`runs/2026-12-21_util1.rst`). With pairs 1 and 2 back to
+  back it routed and met functional timing, but missed shift-mode hold by
+  12 ps at three scan inputs in sign-off (`runs/2026-12-21_util2.rst`).
 - **Frame-number realignment** is exact only while the fill and kernel streams
   are less than three frames apart (review finding V2). Frames of two tiles or
   more always meet this.
