@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size ceiling, twice the 50,000-cell estimate
-cells = 100000
+# Planned size, twice the 18,000 cells that synthesis gives at TAPS = 5,
+# the highest setting. The first estimate of 50,000 was not reached.
+cells = 36000
 
 [limits]
 ir_drop_pct = 3
@@ -77,3 +78,10 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 26
+
+# Outline at the specified starting utilization of 47%, 1.6:1. Cells and
+# macros take about 22,900 um2, so the core is about 279 by 175 um and the
+# die about 284 by 179 um.
+[[goal]]
+figure = "die_area_um2"
+max = 51000
