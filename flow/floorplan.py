@@ -307,7 +307,9 @@ def main():
     channel = number(settings, "bank_channel")
     pair_width = 2 * bank["width"] + channel
     row_width = 3 * pair_width
-    least_width = row_width + 2 * number(settings, "pair_gap_target")
+    abutting = {int(pair) for pair in words(settings, "abutting_pairs")}
+    open_gaps = 2 - len(abutting)
+    least_width = row_width + open_gaps * number(settings, "pair_gap_min")
     if width < least_width:
         log(f"core width {width:.2f} um is under the bank row's {least_width:.2f} um, widened at the same aspect ratio")
         width = least_width
@@ -319,23 +321,28 @@ def main():
     log(f"core {width:.3f} x {height:.3f} um, aspect {width / height:.3f}, "
         f"utilization {100 * (cell_area + macro_area) / (width * height):.1f}%")
 
-    # Bank row: A faces east, B faces west, pair 1 over the die center
+    # Bank row: A faces east, B faces west, pair 0 at the west end and pair 2 at the east end.
+    # A pair listed in abutting_pairs stands back to back with the next one, and pair 1 is
+    # otherwise centered.
     fill_band = number(settings, "fill_band")
     bank_y = on_track(core[3] - fill_band - bank["height"], bank, macro_grid, "down")
     center = (core[0] + core[2]) / 2
-    pair_left = [
-        core[0],
-        snap(center - pair_width / 2, SITE_WIDTH, core[0]),
-        None,
-    ]
     b2_x = snap(core[2] - bank["width"], SITE_WIDTH, core[0], "down")
-    pair_left[2] = snap(b2_x - channel - bank["width"], SITE_WIDTH, core[0])
+    pair_left = [core[0], None, snap(b2_x - channel - bank["width"], SITE_WIDTH, core[0])]
+    if 0 in abutting:
+        pair_left[1] = snap(core[0] + pair_width, SITE_WIDTH, core[0])
+    elif 1 in abutting:
+        pair_left[1] = snap(pair_left[2] - pair_width, SITE_WIDTH, core[0])
+    else:
+        pair_left[1] = snap(center - pair_width / 2, SITE_WIDTH, core[0])
     places = []
     for pair in range(3):
         a_x = pair_left[pair]
         b_x = snap(a_x + bank["width"] + channel, SITE_WIDTH, core[0])
         if pair == 2:
             b_x = b2_x
+        if pair == 1 and 1 in abutting:
+            b_x = round(pair_left[2] - bank["width"], 3)
         places.append({"role": f"A{pair}", "name": banks[(pair, "A")], "x": a_x, "y": bank_y,
                        "orient": facing(bank_edge, "E"), "width": bank["width"], "height": bank["height"]})
         places.append({"role": f"B{pair}", "name": banks[(pair, "B")], "x": b_x, "y": bank_y,

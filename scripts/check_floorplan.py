@@ -17,7 +17,7 @@ FILL_BAND_MIN = 9.9
 QUEUE_CHANNEL = (20.0, 0.25)
 KERN_BAND_MIN = 14.0
 EDGE_TOLERANCE = 0.06
-CENTER_TOLERANCE = 0.25
+ROW_SELECT = "u_row_select."
 PIN_SIDES = (
     ("fill_", "N"), ("kern_", "W"), ("out_", "E"), ("axil_", "S"), ("core_clk", "S"), ("cfg_clk", "S"),
     ("core_rst_n", "S"), ("cfg_rst_n", "S"), ("scan_", "S"),
@@ -265,10 +265,17 @@ def check_macros(design, masters, settings, core):
         legal = gap == 0 or (gap >= PAIR_GAP_MIN and within(gap, PAIR_GAP))
         check(f"gap between pairs {pair} and {pair + 1}", legal,
               f"{gap:.3f} um (about {PAIR_GAP[0]}, never under {PAIR_GAP_MIN} unless abutting)")
-    middle = (boxes["A1"][0] + boxes["B1"][2]) / 2
     center = (core[0] + core[2]) / 2
-    check("pair 1 centered", abs(middle - center) <= CENTER_TOLERANCE,
-          f"pair 1 center at x {middle:.3f}, core center at {center:.3f} um")
+    check("pair 1 over the core center", boxes["A1"][0] <= center <= boxes["B1"][2],
+          f"pair 1 from x {boxes['A1'][0]:.3f} to {boxes['B1'][2]:.3f} um, core center at {center:.3f} um")
+
+    # Row select under pair 1, between the pairs that it serves
+    rows = [component["x"] for name, component in components.items()
+            if plain(name).startswith(ROW_SELECT) and component["x"] is not None]
+    mean = sum(rows) / len(rows) if rows else None
+    check("row select under pair 1", mean is not None and boxes["A1"][0] <= mean <= boxes["B1"][2],
+          f"{len(rows)} cells of {ROW_SELECT}, mean x {mean if mean is None else round(mean, 3)} um, "
+          f"pair 1 from x {boxes['A1'][0]:.3f} to {boxes['B1'][2]:.3f} um")
 
     # Queue pair at the west end of the south band, facing each other, kernel port west of it
     queue = {}

@@ -15,8 +15,8 @@ set queue_index_pattern {(?:queue|sram|ram|macro)\D*?(\d)}
 
 # Bank row
 set bank_channel 20.0
-set pair_gap_target 18.0
 set pair_gap_min 14.0
+set abutting_pairs {1}
 set fill_band 10.0
 
 # Queue pair and kernel port
