@@ -53,7 +53,7 @@ STITCH_SOURCES := flow/stitch.tcl flow/scan_stitch.tcl flow/settings/place.tcl f
 TIMING_SOURCES := flow/timing.tcl flow/settings/timing.tcl $(COMMON)
 CTS_SOURCES := flow/cts.tcl flow/sram_clocks.tcl flow/settings/cts.tcl flow/settings/place.tcl $(COMMON)
 ROUTE_SOURCES := flow/route.tcl flow/settings/route.tcl flow/settings/place.tcl $(COMMON)
-ECO_SOURCES := flow/eco.tcl flow/sram_clocks.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/place.tcl flow/scan_listing.tcl \
+ECO_SOURCES := flow/eco.tcl flow/final.tcl flow/sram_clocks.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/place.tcl flow/scan_listing.tcl \
 	flow/settings/scan.tcl $(COMMON)
 
 # Rewrite a stage's stamp only when its inputs' content or the commands change, so that
@@ -132,11 +132,12 @@ $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def $(FLOW_BUILD)/route.v &: $(FLOW_
 	$(call layout_stage,route,$(LONG_THREADS))
 
 # Timing ECO on the routed design, which gives the final database, netlist and chain listing
-$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.odb $(FLOW_SDC) $(ECO_SOURCES) FORCE
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.odb $(FLOW_SDC) $(SHIFT_SDC) $(ECO_SOURCES) FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/eco.stamp
 	$(call layout_stage,eco,$(LONG_THREADS))
+	$(call layout_stage,final)
 
 # Layout stream: the kit's cell layouts merged into the final DEF. The SRAMs have no layout in
 # the kit and stay black boxes.
@@ -200,7 +201,8 @@ check-slvt: $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/check_slvt.py $<
 
 check-clock-tree: $(FLOW_BUILD)/final.odb
-	$(PYTHON) scripts/check_clock_tree.py --report $(FLOW_BUILD)/reports/clock_tree.txt
+	$(PYTHON) scripts/check_clock_tree.py --report $(FLOW_BUILD)/reports/clock_tree.txt \
+		--sram-report $(FLOW_BUILD)/reports/final_sram_advance.txt
 
 check-macro-power:
 	$(PYTHON) scripts/check_macro_power.py --report $(BUILD)/signoff/$(TOP)/power/instances.tsv

@@ -25,14 +25,15 @@ proc route_edits {round} {
     extract_for_timing
 }
 
-# Read the routed design and time it on extracted wires
+# Read the routed design and time it on extracted wires. The constraints are read after the
+# extraction, because the port budgets take the mean clock arrival of the tree as they are read.
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 set_extraction_rules_file $platform_dir/$extraction_rules
 extract_for_timing
+read_constraints $::env(SDC)
 report_stage_timing eco_before
 set cells_before [llength [$block getInsts]]
 
@@ -43,14 +44,21 @@ match_clock_insertion $matched_clock $reference_clock $match_buffer $match_toler
 
 # Hang the SRAM clocks again where the extracted wires put them off the planned advance. The
 # estimates of the clock tree stage overstate the long SRAM clock wires more than the tree's.
-# The moved clocks are routed before any repair, which would time them on estimates again.
-set srams [sram_clock_pins]
-set figures [measure_sram_clocks $srams $reference_clock]
-if {[sram_advance_miss $figures] > $sram_advance_tolerance} {
-    retap_sram_clocks $srams $reference_clock $figures
-    puts [format "flow: SRAM clocks tapped again, the worst missed the advance by %.1f ps" [sram_advance_miss $figures]]
-}
+# The moved clocks are routed before any repair, which would time them on estimates again, and
+# measured again, since each pass prices the new wires with the last pass's buffer delays.
 route_edits clocks
+set srams [sram_clock_pins]
+for {set pass 1} {$pass <= $sram_passes} {incr pass} {
+    set figures [measure_sram_clocks $srams $reference_clock]
+    set miss [sram_advance_miss $figures]
+    if {$miss <= $sram_advance_tolerance} {
+        break
+    }
+    open_edits
+    retap_sram_clocks $srams $reference_clock $figures
+    route_edits sram_$pass
+    puts [format "flow: SRAM clocks tapped again in pass %d, the worst had missed the advance by %.1f ps" $pass $miss]
+}
 report_stage_timing eco_clocks
 
 # Round 2, timing. Repair slew and load, setup, then hold at both corners. The case analysis
@@ -67,6 +75,24 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_hold_misses $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 route_edits timing
+report_stage_timing eco_timing
+
+# Round 3, scan shift. The clock tree stage repaired shift hold on placement estimates, which
+# read the wires from the scan inputs to the chain heads about 30 ps slower than extraction
+# does, so the chain heads are repaired again here on extracted wires. The shift mode takes
+# the place of the functional one, with its corners, for the rest of the session.
+open_edits
+set_mode shift
+read_constraints $shift_sdc
+extract_for_timing
+report_stage_timing eco_shift_before
+set before [llength [$block getInsts]]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_hold_misses $shift_hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+puts "flow: [expr {[llength [$block getInsts]] - $before}] hold buffers added for scan shift"
+route_edits shift
+report_stage_timing eco_shift
 set antennas [check_antennas -report_file $report_dir/antennas.rpt]
 puts "flow: $antennas antenna violations after the ECO"
 puts "flow: the ECO changed the count of cells other than fill by [expr {[llength [$block getInsts]] - $cells_before}]"
@@ -76,21 +102,8 @@ check_placement
 check_macros
 check_supply
 
-# Save, then time the final layout
+# Save. The final layout is timed in a session of its own, with the functional constraints.
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [get_lib_cells $physical_cells] $build_dir/final.v
 source $::env(FLOW_DIR)/scan_listing.tcl
-extract_for_timing
-report_stage_timing final
-write_clock_tree_report
-report_sram_advance $reference_clock $report_dir/final_sram_advance.txt
-report_design_area
-
-# Count the hold buffers of every stage, which the repairs name hold*, against their budget
-set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
-set summary [open $report_dir/final_timing.txt a]
-puts $summary "hold_buffers $hold_buffers"
-puts $summary "hold_buffer_budget $hold_buffer_budget"
-close $summary
-puts "flow: $hold_buffers hold buffers in the final layout, against a budget of $hold_buffer_budget"

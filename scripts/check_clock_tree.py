@@ -8,6 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 REPORT = ROOT / "build" / "flow" / "reports" / "clock_tree.txt"
+SRAM_REPORT = ROOT / "build" / "flow" / "reports" / "final_sram_advance.txt"
 CLOCKS = ("core_clk", "cfg_clk")
 
 # cfg_clk's mean insertion may differ from core_clk's by this much, since every crossing between them is timed
@@ -17,11 +18,21 @@ MATCH_PS = 30.0
 # Skew within each tree, 5% of the core_clk period
 SKEW_PS = 47.0
 
+# Each SRAM clock pin runs ahead of the register mean by the planned 50 ps, within 20 ps, which
+# keeps the SRAM inputs' hold covered and gives their reads the same time
+SRAM_COUNT = 8
+SRAM_ADVANCE_PS = (50.0, 20.0)
+
 BAD_FOLDER = ROOT / "tests" / "cases" / "bad_inputs"
-BAD_INPUTS = [("cfg_clk inserted late", BAD_FOLDER / "clock_tree_late_cfg.txt"),
-              ("cfg_clk missing", BAD_FOLDER / "clock_tree_no_cfg.txt"),
-              ("a missing report", ROOT / "build" / "checks" / "clock_tree" / "missing.txt")]
+GOOD_SRAM = BAD_FOLDER / "sram_advance_reference.txt"
+GOOD_TREE = BAD_FOLDER / "clock_tree_reference.txt"
+BAD_INPUTS = [("cfg_clk inserted late", BAD_FOLDER / "clock_tree_late_cfg.txt", GOOD_SRAM),
+              ("cfg_clk missing", BAD_FOLDER / "clock_tree_no_cfg.txt", GOOD_SRAM),
+              ("a missing report", ROOT / "build" / "checks" / "clock_tree" / "missing.txt", GOOD_SRAM),
+              ("bank pair 0 clocked 19 ps ahead", GOOD_TREE, BAD_FOLDER / "sram_advance_short.txt"),
+              ("an SRAM missing", GOOD_TREE, BAD_FOLDER / "sram_advance_seven.txt")]
 LINE = re.compile(r"^clock\s+(\S+)\s+sinks\s+(\d+)\s+min_ps\s+(\S+)\s+mean_ps\s+(\S+)\s+max_ps\s+(\S+)\s*$")
+SRAM_LINE = re.compile(r"^(\S+)\s+advance_ps\s+(-?[0-9.]+)\s*$")
 
 
 def say(text):
@@ -49,6 +60,31 @@ def read_report(path):
     return trees
 
 
+def read_sram_report(path):
+    advances = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        match = SRAM_LINE.match(line)
+        if not match:
+            raise ValueError(f"{path} line {number} is not 'NAME advance_ps X': {line!r}")
+        advances[match.group(1).replace("\\", "")] = float(match.group(2))
+    if len(advances) != SRAM_COUNT:
+        raise ValueError(f"{path} lists {len(advances)} SRAMs, expected {SRAM_COUNT}")
+    return advances
+
+
+def check_srams(path):
+    say(f"reading {path}")
+    passed = True
+    for name, advance in sorted(read_sram_report(path).items()):
+        fine = abs(advance - SRAM_ADVANCE_PS[0]) <= SRAM_ADVANCE_PS[1]
+        passed &= fine
+        say(f"SRAM {name} clocked {advance:.1f} ps ahead of the register mean "
+            f"({SRAM_ADVANCE_PS[0]:.0f} +- {SRAM_ADVANCE_PS[1]:.0f})  {'pass' if fine else 'FAIL'}")
+    return passed
+
+
 def check(path):
     say(f"reading {path}")
     trees = read_report(path)
@@ -72,14 +108,16 @@ def check(path):
 def main():
     parser = argparse.ArgumentParser(description="Insertion delay and skew of the clock trees, from the flow's report after the tree")
     parser.add_argument("--report", default=str(REPORT))
+    parser.add_argument("--sram-report", default=str(SRAM_REPORT))
     parser.add_argument("--selftest", action="store_true", help="run the committed bad inputs, which must fail")
     args = parser.parse_args()
 
-    inputs = BAD_INPUTS if args.selftest else [("", Path(args.report))]
+    inputs = BAD_INPUTS if args.selftest else [("", Path(args.report), Path(args.sram_report))]
     results = []
-    for label, path in inputs:
+    for label, path, sram_path in inputs:
         try:
             passed = check(path)
+            passed = check_srams(sram_path) and passed
         except (OSError, ValueError) as error:
             say(f"cannot run: {error}")
             passed = False

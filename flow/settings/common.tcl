@@ -49,5 +49,8 @@ set sram_clock_advance 50
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 set sram_buffer_delay 45.0
 set sram_wire_rc 0.0018
-set sram_tap_reach 150.0
+
+# Bank pair 0 stands at the west end, where no tree net within 150 um arrives early enough for
+# the planned advance, so taps are sought up to 200 um away.
+set sram_tap_reach 200.0
 set sram_advance_tolerance 8.0

@@ -4,12 +4,19 @@
 source $::env(FLOW_DIR)/settings/route.tcl
 
 # Repair margins on the extracted layout, in ps. Setup keeps 10 ps for the sign-off's own
-# extraction, which read the fill port paths 1 ps worse than the flow did.
+# extraction, which read the fill port paths 1 ps worse than the flow did. Hold keeps 10 ps, of
+# which the sign-off took 2 to 5 ps at the fast corner and 5 ps stay for the chip's flat timing.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 10
+
+# Scan shift constraints and their hold margin, as in functional mode
+set shift_sdc $::env(SHIFT_SDC)
+set shift_hold_margin 10
 
 # Hold buffers that the cell budget allows
 set hold_buffer_budget 4000
 
-# SRAM clocks are tapped again where extraction puts them this far from the planned advance
-set sram_advance_tolerance 15.0
+# SRAM clocks are tapped again where extraction puts them this far from the planned advance,
+# in up to three passes
+set sram_advance_tolerance 10.0
+set sram_passes 3

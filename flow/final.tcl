@@ -1,0 +1,27 @@
+# Final timing and clock reports
+
+source $::env(FLOW_DIR)/settings/eco.tcl
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/settings/place.tcl
+source $::env(FLOW_DIR)/sram_clocks.tcl
+
+# Read the final layout and time it on extracted wires in functional mode
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set_extraction_rules_file $platform_dir/$extraction_rules
+extract_for_timing
+read_constraints $::env(SDC)
+report_stage_timing final
+write_clock_tree_report
+report_sram_advance $reference_clock $report_dir/final_sram_advance.txt
+report_design_area
+
+# Count the hold buffers of every stage, which the repairs name hold*, against their budget
+set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
+set summary [open $report_dir/final_timing.txt a]
+puts $summary "hold_buffers $hold_buffers"
+puts $summary "hold_buffer_budget $hold_buffer_budget"
+close $summary
+puts "flow: $hold_buffers hold buffers in the final layout, against a budget of $hold_buffer_budget"
