@@ -76,16 +76,8 @@ set_input_delay {*}$cfg_outside -max $tester_delay $axil_inputs
 set_output_delay {*}$cfg_outside -min 0 $axil_outputs
 set_output_delay {*}$cfg_outside -max $tester_delay $axil_outputs
 
-# Resets, on the clocks of their domains
-set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
-
-# core_rst_n is asynchronous, and in test it also passes the synchronizer to the core logic. It is
-# bounded to one core period from the pin and has no hold check.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-
-# cfg_rst_n is asynchronous, and in test it also passes the synchronizer to the registers. It is
-# bounded to one core period from the pin and has no hold check.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports cfg_rst_n]
-set_false_path -hold -from [get_ports cfg_rst_n]
+# Resets
+# Both port resets are held inactive while the chains shift, as the test procedure states, so no
+# path starts at them in this mode.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports cfg_rst_n]
