@@ -48,17 +48,26 @@ match_clock_insertion $matched_clock $reference_clock $match_buffer $match_toler
 # measured again, since each pass prices the new wires with the last pass's buffer delays.
 route_edits clocks
 set srams [sram_clock_pins]
+set best [dict create]
 for {set pass 1} {$pass <= $sram_passes} {incr pass} {
     set figures [measure_sram_clocks $srams $reference_clock]
+    set best [keep_best_sram_taps $srams $figures $best]
     set miss [sram_advance_miss $figures]
     if {$miss <= $sram_advance_tolerance} {
         break
     }
     open_edits
-    retap_sram_clocks $srams $reference_clock $figures
+    retap_sram_clocks $srams $reference_clock $figures $sram_advance_tolerance
     route_edits sram_$pass
     puts [format "flow: SRAM clocks tapped again in pass %d, the worst had missed the advance by %.1f ps" $pass $miss]
 }
+
+# Put back any SRAM that a later pass moved further off
+set figures [measure_sram_clocks $srams $reference_clock]
+open_edits
+set moved [restore_sram_taps $srams $reference_clock $figures $best]
+route_edits sram_best
+puts "flow: $moved SRAM clocks put back on the tap of their best pass"
 report_stage_timing eco_clocks
 
 # Round 2, timing. Repair slew and load, setup, then hold at both corners. The case analysis

@@ -113,17 +113,61 @@ proc sram_advance_miss {figures} {
     return $worst
 }
 
-# Move each SRAM's tap buffer to the tap that the measured wire delay puts nearest to the
-# planned advance
-proc retap_sram_clocks {srams clock figures} {
+# Move the tap buffer of each SRAM that misses the planned advance by more than the tolerance
+# to the tap that the measured wire delay puts nearest to it
+proc retap_sram_clocks {srams clock figures {tolerance 0.0}} {
     global sram_clock_pin sram_clock_advance
     set target [expr {[lindex [clock_arrivals $clock] 2] - $sram_clock_advance}]
     set taps [tree_taps $clock]
     foreach entry $srams {
         lassign $entry inst x y
-        set buffers [lindex [dict get $figures [$inst getName]] 1]
+        lassign [dict get $figures [$inst getName]] advance buffers
+        if {abs($advance - $sram_clock_advance) <= $tolerance} {
+            continue
+        }
         join_tap [tap_buffer $inst] [nearest_tap $taps $x $y $buffers $target]
     }
+}
+
+# Tree net that an SRAM's clock is tapped from
+proc sram_tap_net {inst} {
+    return [[[tap_buffer $inst] findITerm A] getNet]
+}
+
+# Put each SRAM whose advance is now further from the plan than its best back on the tap of
+# its best pass. best holds {miss net} for each SRAM name. Returns the count of SRAMs moved.
+proc restore_sram_taps {srams clock figures best} {
+    global sram_clock_advance
+    set taps [tree_taps $clock]
+    set moved 0
+    foreach entry $srams {
+        set inst [lindex $entry 0]
+        lassign [dict get $best [$inst getName]] miss net
+        set now [expr {abs([lindex [dict get $figures [$inst getName]] 0] - $sram_clock_advance)}]
+        if {$now <= $miss || $net eq [sram_tap_net $inst]} {
+            continue
+        }
+        foreach tap $taps {
+            if {[lindex $tap 0] eq $net} {
+                join_tap [tap_buffer $inst] $tap
+                incr moved
+            }
+        }
+    }
+    return $moved
+}
+
+# Keep each SRAM's best pass so far: the miss of the planned advance and the tap net
+proc keep_best_sram_taps {srams figures best} {
+    global sram_clock_advance
+    foreach entry $srams {
+        set inst [lindex $entry 0]
+        set miss [expr {abs([lindex [dict get $figures [$inst getName]] 0] - $sram_clock_advance)}]
+        if {![dict exists $best [$inst getName]] || $miss < [lindex [dict get $best [$inst getName]] 0]} {
+            dict set best [$inst getName] [list $miss [sram_tap_net $inst]]
+        }
+    }
+    return $best
 }
 
 # Report how far each SRAM clock pin runs ahead of the register mean of its clock
