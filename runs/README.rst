@@ -27,6 +27,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `signoff6`_ clean clone  sign-off, PASS         +11.4 ps    0         +2.1 ps     0         0 / 0       3,544 um2
 `util1`_ 47% floorplan   global route (stop)    +23.0 ps    0         +1.3 ps     4         n/a         n/a
 `util2`_ 47% floorplan   sign-off (shift hold)  +14.9 ps    0         -10.8 ps    0         n/a         n/a
+`util3`_ 47% floorplan   sign-off slack only    +7.9 ps     0         +7.0 ps     0         n/a         n/a
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -41,6 +42,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _signoff6: 2026-12-21_signoff6.rst
 .. _util1: 2026-12-21_util1.rst
 .. _util2: 2026-12-21_util2.rst
+.. _util3: 2026-12-21_util3.rst
 .. _signoff4: 2026-12-21_signoff4.rst
 .. _signoff5: 2026-12-21_signoff5.rst
 
