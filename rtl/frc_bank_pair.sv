@@ -41,6 +41,7 @@ module frc_bank_pair #(
     logic [2:0]          read_shift;
     logic [255:0]        read_word;
     logic [9:0]          word_pixels [2][ROW_PIXELS];
+    logic [10*TAPS-1:0]  shift_windows [2][8];
     logic [20*TAPS-1:0]  shifted_next;
     logic                rows_clock;
 
@@ -120,11 +121,21 @@ module frc_bank_pair #(
         end
     end
 
+    // Form the window of each shift and let the shift pick one
+    // Every pixel index is a constant, so no shift can read past the end of a row.
     always_comb begin
         for (int row = 0; row < 2; row++) begin
-            for (int column = 0; column < TAPS; column++) begin
-                shifted_next[10*(TAPS*row+column) +: 10] = word_pixels[row][4'(read_shift)+4'(column)];
+            for (int shift = 0; shift < 8; shift++) begin
+                for (int column = 0; column < TAPS; column++) begin
+                    shift_windows[row][shift][10*column +: 10] = word_pixels[row][shift+column];
+                end
             end
+        end
+    end
+
+    always_comb begin
+        for (int row = 0; row < 2; row++) begin
+            shifted_next[10*TAPS*row +: 10*TAPS] = shift_windows[row][read_shift];
         end
     end
 
