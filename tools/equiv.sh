@@ -48,18 +48,16 @@ done
 "${SYNTH_EXE:-gatesyn}" ref --top frc_sampler "${lib_options[@]}" --remove-port scan_out \
     --findings "$work/rtl/in/reference.found" -o "$work/rtl/in/reference.v" "${rtl[@]}"
 
-# Let an x of the RTL match any value only where the reference has one
-golden_x=free
+# Name any x of the reference, which the netlist must match whatever value it takes
 if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/rtl/in/reference.found"; then
-    golden_x=dont_care
-    echo "equiv: the reference holds x, so golden_x is dont_care:"
+    echo "equiv: the reference holds x, which the netlist must match for every value:"
     grep -E '^(x|undriven|full_case|parallel_case)\b' "$work/rtl/in/reference.found"
 fi
 
 # Prove the RTL against the synthesized netlist
 cp -r "$stages" "$work/rtl/in/stages"
 python3 tools/remove_ports.py "$synthesized" "$work/rtl/in/netlist.v" --port scan_out
-sed -e "s|@LIBERTY@|${quoted%, }|" -e "s|@GOLDEN_X@|$golden_x|" tools/equiv_rtl.yaml > "$work/rtl/job.yaml"
+sed -e "s|@LIBERTY@|${quoted%, }|" tools/equiv_rtl.yaml > "$work/rtl/job.yaml"
 prove "$work/rtl"
 
 # Prove the synthesized netlist against the flow's netlist
