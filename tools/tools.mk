@@ -28,6 +28,11 @@ FOURSTATE_SIM = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads $(NUM_T
 FOURSTATE_GATE_SIM = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads $(NUM_THREADS) -nospecify
 export FOURSTATE_SIM FOURSTATE_GATE_SIM
 
+# Gate-level simulation and power report of the idle window
+IDLE_POWER_SIM = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads $(NUM_THREADS) -nospecify
+IDLE_POWER_PNR = $(PNR_EXE) -exit {script}
+export IDLE_POWER_SIM IDLE_POWER_PNR
+
 # Equivalence with the RTL, of the synthesized netlist unless the flow names its last one
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR := build/equiv
