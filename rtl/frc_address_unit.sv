@@ -2,6 +2,8 @@
 module frc_address_unit (
     input  logic         clock,
     input  logic         rst_n,
+    input  logic         scan_en,
+    input  logic         issue_allowed,
     input  logic         issue_valid,
     input  logic [4:0]   issue_x,
     input  logic [3:0]   issue_y,
@@ -26,6 +28,9 @@ module frc_address_unit (
     logic [3:0]   issue_flags;
 
     logic         held_valid;
+    logic         held_clock;
+    logic         request_enable;
+    logic         request_clock;
     logic [4:0]   held_x;
     logic [3:0]   held_y;
     logic         held_half;
@@ -58,7 +63,14 @@ module frc_address_unit (
         end
     end
 
-    always_ff @(posedge clock) begin
+    frc_clock_gate u_held_gate (
+        .clock       (clock),
+        .enable      (issue_allowed),
+        .test_enable (scan_en),
+        .gated_clock (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
         held_x <= issue_x;
         held_y <= issue_y;
         held_half <= issue_half;
@@ -168,7 +180,17 @@ module frc_address_unit (
         end
     end
 
-    always_ff @(posedge clock) begin
+    // Load the request while frame A can issue or frame B is held
+    assign request_enable = issue_allowed || held_valid;
+
+    frc_clock_gate u_request_gate (
+        .clock       (clock),
+        .enable      (request_enable),
+        .test_enable (scan_en),
+        .gated_clock (request_clock)
+    );
+
+    always_ff @(posedge request_clock) begin
         request_frame <= held_valid;
         if (held_valid) begin
             request_address <= lane_address[1];
@@ -191,10 +213,11 @@ module frc_address_unit (
         end
     end
 
-    // Check that issues are two cycles apart
+    // Check that issues are two cycles apart and only where the gates are open
     always_ff @(posedge clock) begin
         if (rst_n) begin
             assert (!(issue_valid && held_valid));
+            assert (!issue_valid || issue_allowed);
         end
     end
 

@@ -37,6 +37,7 @@ module frc_bank_pair #(
     logic [255:0]        read_data_b;
 
     logic                read_valid;
+    logic                read_clock;
     logic                read_frame;
     logic [2:0]          read_shift;
     logic [255:0]        read_word;
@@ -105,7 +106,14 @@ module frc_bank_pair #(
         end
     end
 
-    always_ff @(posedge clock) begin
+    frc_clock_gate u_read_gate (
+        .clock       (clock),
+        .enable      (request_valid),
+        .test_enable (scan_en),
+        .gated_clock (read_clock)
+    );
+
+    always_ff @(posedge read_clock) begin
         read_frame <= request_frame;
         read_shift <= request_shift;
     end

@@ -2,6 +2,7 @@
 module frc_blender (
     input  logic         clock,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         filtered_valid,
     input  logic         filtered_frame,
     input  logic [31:0]  filtered_value,
@@ -25,6 +26,11 @@ module frc_blender (
     logic signed [21:0]  rounded;
     logic [3:0]          rounded_flags;
     logic [9:0]          clamped;
+    logic                frame_a;
+    logic                frame_b;
+    logic                weighted_clock;
+    logic                rounded_clock;
+    logic                pixel_clock;
 
     // Widen the operands
     assign value = filtered_value;
@@ -32,7 +38,17 @@ module frc_blender (
     assign weight = {1'b0, filtered_weight};
 
     // Weight frame A in its own cycle
-    always_ff @(posedge clock) begin
+    assign frame_a = filtered_valid && !filtered_frame;
+    assign frame_b = filtered_valid && filtered_frame;
+
+    frc_clock_gate u_weighted_gate (
+        .clock       (clock),
+        .enable      (frame_a),
+        .test_enable (scan_en),
+        .gated_clock (weighted_clock)
+    );
+
+    always_ff @(posedge weighted_clock) begin
         weighted_a <= weight * value;
     end
 
@@ -44,11 +60,18 @@ module frc_blender (
         if (!rst_n) begin
             rounded_valid <= 1'b0;
         end else begin
-            rounded_valid <= filtered_valid && filtered_frame;
+            rounded_valid <= frame_b;
         end
     end
 
-    always_ff @(posedge clock) begin
+    frc_clock_gate u_rounded_gate (
+        .clock       (clock),
+        .enable      (frame_b),
+        .test_enable (scan_en),
+        .gated_clock (rounded_clock)
+    );
+
+    always_ff @(posedge rounded_clock) begin
         rounded <= 22'(blend_next >>> 20);
         rounded_flags <= filtered_flags;
     end
@@ -72,7 +95,14 @@ module frc_blender (
         end
     end
 
-    always_ff @(posedge clock) begin
+    frc_clock_gate u_pixel_gate (
+        .clock       (clock),
+        .enable      (rounded_valid),
+        .test_enable (scan_en),
+        .gated_clock (pixel_clock)
+    );
+
+    always_ff @(posedge pixel_clock) begin
         pixel_value <= clamped;
         pixel_first_of_frame <= rounded_flags[0];
         pixel_last_of_tile <= rounded_flags[1];

@@ -4,6 +4,7 @@ module frc_horizontal_filter #(
 ) (
     input  logic                  clock,
     input  logic                  rst_n,
+    input  logic                  scan_en,
     input  logic                  column_valid,
     input  logic                  column_frame,
     input  logic [21*TAPS-1:0]    column_sums,
@@ -30,6 +31,8 @@ module frc_horizontal_filter #(
     logic                partial_frame;
     logic [7:0]          partial_weight;
     logic [3:0]          partial_flags;
+    logic                partial_clock;
+    logic                filtered_clock;
 
     // Unpack taps and column sums
     always_comb begin
@@ -57,7 +60,14 @@ module frc_horizontal_filter #(
         end
     end
 
-    always_ff @(posedge clock) begin
+    frc_clock_gate u_partial_gate (
+        .clock       (clock),
+        .enable      (column_valid),
+        .test_enable (scan_en),
+        .gated_clock (partial_clock)
+    );
+
+    always_ff @(posedge partial_clock) begin
         group_sum <= group_next;
         partial_frame <= column_frame;
         partial_weight <= column_weight;
@@ -80,7 +90,14 @@ module frc_horizontal_filter #(
         end
     end
 
-    always_ff @(posedge clock) begin
+    frc_clock_gate u_filtered_gate (
+        .clock       (clock),
+        .enable      (partial_valid),
+        .test_enable (scan_en),
+        .gated_clock (filtered_clock)
+    );
+
+    always_ff @(posedge filtered_clock) begin
         filtered_value <= total;
         filtered_frame <= partial_frame;
         filtered_weight <= partial_weight;

@@ -4,6 +4,7 @@ module frc_row_select #(
 ) (
     input  logic                      clock,
     input  logic                      rst_n,
+    input  logic                      scan_en,
     input  logic [20*TAPS-1:0]        rows_pair0,
     input  logic [20*TAPS-1:0]        rows_pair1,
     input  logic [20*TAPS-1:0]        rows_pair2,
@@ -38,6 +39,9 @@ module frc_row_select #(
     logic [20*TAPS-1:0]   ordered_pairs [3];
     logic [ROW_BITS-1:0]  ordered_rows [6];
     logic [10*TAPS*TAPS-1:0] window_next;
+    logic                 delay_enable;
+    logic                 delay_clock;
+    logic                 window_clock;
 
     // Delay the sideband to meet the shifted rows
     always_ff @(posedge clock) begin
@@ -50,7 +54,19 @@ module frc_row_select #(
         end
     end
 
-    always_ff @(posedge clock) begin
+    // Load both delay stages while either holds a request
+    // A stage loaded with no request is never read, because the stage behind it has
+    // already taken the value that it replaces.
+    assign delay_enable = request_valid || valid_delay[0];
+
+    frc_clock_gate u_delay_gate (
+        .clock       (clock),
+        .enable      (delay_enable),
+        .test_enable (scan_en),
+        .gated_clock (delay_clock)
+    );
+
+    always_ff @(posedge delay_clock) begin
         frame_delay[0] <= request_frame;
         rotation_delay[0] <= request_rotation;
         odd_delay[0] <= request_odd;
@@ -115,7 +131,14 @@ module frc_row_select #(
         end
     end
 
-    always_ff @(posedge clock) begin
+    frc_clock_gate u_window_gate (
+        .clock       (clock),
+        .enable      (valid_delay[1]),
+        .test_enable (scan_en),
+        .gated_clock (window_clock)
+    );
+
+    always_ff @(posedge window_clock) begin
         window_frame <= frame_delay[1];
         window_pixels <= window_next;
         window_vertical <= vertical_delay[1];

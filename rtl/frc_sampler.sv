@@ -203,6 +203,7 @@ module frc_sampler #(
     // Sequencer
     logic        beat_popped;
     logic        issue_valid;
+    logic        issue_allowed;
     logic [4:0]  issue_x;
     logic [3:0]  issue_y;
     logic        issue_half;
@@ -241,6 +242,7 @@ module frc_sampler #(
         .tile_release_half  (tile_release_half),
         .beat_popped        (beat_popped),
         .iss_valid          (issue_valid),
+        .iss_allowed        (issue_allowed),
         .iss_x              (issue_x),
         .iss_y              (issue_y),
         .iss_half           (issue_half),
@@ -275,6 +277,8 @@ module frc_sampler #(
     frc_address_unit u_address_unit (
         .clock                (core_clk),
         .rst_n                (core_rst_logic),
+        .scan_en              (scan_en),
+        .issue_allowed        (issue_allowed),
         .issue_valid          (issue_valid),
         .issue_x              (issue_x),
         .issue_y              (issue_y),
@@ -334,6 +338,7 @@ module frc_sampler #(
     ) u_row_select (
         .clock              (core_clk),
         .rst_n              (core_rst_logic),
+        .scan_en            (scan_en),
         .rows_pair0         (shifted_rows[0]),
         .rows_pair1         (shifted_rows[1]),
         .rows_pair2         (shifted_rows[2]),
@@ -372,6 +377,7 @@ module frc_sampler #(
     ) u_vertical_filter (
         .clock             (core_clk),
         .rst_n             (core_rst_logic),
+        .scan_en           (scan_en),
         .window_valid      (window_valid),
         .window_frame      (window_frame),
         .window_pixels     (window_pixels),
@@ -392,6 +398,7 @@ module frc_sampler #(
     ) u_horizontal_filter (
         .clock             (core_clk),
         .rst_n             (core_rst_logic),
+        .scan_en           (scan_en),
         .column_valid      (column_valid),
         .column_frame      (column_frame),
         .column_sums       (column_sums),
@@ -416,6 +423,7 @@ module frc_sampler #(
     frc_blender u_blender (
         .clock                (core_clk),
         .rst_n                (core_rst_logic),
+        .scan_en              (scan_en),
         .filtered_valid       (filtered_valid),
         .filtered_frame       (filtered_frame),
         .filtered_value       (filtered_value),

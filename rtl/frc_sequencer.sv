@@ -27,6 +27,7 @@ module frc_sequencer (
 
     // Issue to the address unit
     output logic       iss_valid,
+    output logic       iss_allowed,
     output logic [4:0] iss_x,
     output logic [3:0] iss_y,
     output logic       iss_half,
@@ -145,6 +146,20 @@ module frc_sequencer (
         end
     end
 
+    // Mark the phase-1 cycles in which a pixel can issue
+    // Every issue needs slot or head_ready_q in phase 1, so this flop holds their next state for
+    // the clock gate of the address unit, which must not wait for the late decision.
+    logic issue_allowed;
+
+    always_ff @(posedge clock) begin
+        if (!rst_n) begin
+            issue_allowed <= 1'b0;
+        end
+        else begin
+            issue_allowed <= queue_rd_en || (!phase && !tile_open && head_free);
+        end
+    end
+
     always_ff @(posedge clock) begin
         head_start_q    <= tile_start[half];
         head_frame_q    <= head_frame;
@@ -179,7 +194,20 @@ module frc_sequencer (
         end
     end
 
-    always_ff @(posedge clock) begin
+    // Sample only ahead of a phase-1 cycle outside RUN, the only cycles that read the samples
+    logic sample_enable;
+    logic sampled_clock;
+
+    assign sample_enable = !phase && (state != RUN);
+
+    frc_clock_gate u_sample_gate (
+        .clock       (clock),
+        .enable      (sample_enable),
+        .test_enable (scan_en),
+        .gated_clock (sampled_clock)
+    );
+
+    always_ff @(posedge sampled_clock) begin
         sampled_size_ok <= cfg_size_ok;
         sampled_width   <= cfg_size_ok ? cfg_width : active_width;
         sampled_height  <= cfg_size_ok ? cfg_height : active_height;
@@ -356,6 +384,7 @@ module frc_sequencer (
 
     // Issue
     assign iss_valid          = issue;
+    assign iss_allowed        = issue_allowed;
     assign iss_x              = pixel_x;
     assign iss_y              = pixel_y;
     assign iss_half           = half;

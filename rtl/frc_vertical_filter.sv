@@ -4,6 +4,7 @@ module frc_vertical_filter #(
 ) (
     input  logic                      clock,
     input  logic                      rst_n,
+    input  logic                      scan_en,
     input  logic                      window_valid,
     input  logic                      window_frame,
     input  logic [10*TAPS*TAPS-1:0]   window_pixels,
@@ -33,6 +34,8 @@ module frc_vertical_filter #(
     logic [8*TAPS-1:0]   partial_horizontal;
     logic [7:0]          partial_weight;
     logic [3:0]          partial_flags;
+    logic                partial_clock;
+    logic                column_clock;
 
     // Unpack taps and pixels
     always_comb begin
@@ -64,7 +67,14 @@ module frc_vertical_filter #(
         end
     end
 
-    always_ff @(posedge clock) begin
+    frc_clock_gate u_partial_gate (
+        .clock       (clock),
+        .enable      (window_valid),
+        .test_enable (scan_en),
+        .gated_clock (partial_clock)
+    );
+
+    always_ff @(posedge partial_clock) begin
         group_sum <= group_next;
         partial_frame <= window_frame;
         partial_horizontal <= window_horizontal;
@@ -90,7 +100,14 @@ module frc_vertical_filter #(
         end
     end
 
-    always_ff @(posedge clock) begin
+    frc_clock_gate u_column_gate (
+        .clock       (clock),
+        .enable      (partial_valid),
+        .test_enable (scan_en),
+        .gated_clock (column_clock)
+    );
+
+    always_ff @(posedge column_clock) begin
         for (int column = 0; column < TAPS; column++) begin
             column_sums[21*column +: 21] <= total[column];
         end
