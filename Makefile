@@ -35,7 +35,7 @@ export FUNC_SDC SHIFT_SDC
 
 .PHONY: synth floorplan place timing cts route eco gds layout signoff signoff-slack picture check-floorplan early equiv docs \
 	clean-flow checks check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree check-macro-power \
-	check-selftest FORCE
+	check-selftest gated-share idle-power FORCE
 
 # Kit views that the floorplan script and the check read
 LEF_FILES := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -204,6 +204,14 @@ check-clock-tree: $(FLOW_BUILD)/final.odb
 	$(PYTHON) scripts/check_clock_tree.py --report $(FLOW_BUILD)/reports/clock_tree.txt \
 		--sram-report $(FLOW_BUILD)/reports/final_sram_advance.txt
 
+# Share of flops behind a clock gate, and power of an idle stretch of the final layout
+gated-share: $(FLOW_BUILD)/final.v
+	$(PYTHON) scripts/gated_share.py $<
+
+idle-power: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.odb
+	$(PYTHON) scripts/idle_power.py --netlist $(FLOW_BUILD)/final.v --odb $(FLOW_BUILD)/final.odb --extract --clock-tree \
+		--work $(CHECKS)/idle_power
+
 check-macro-power:
 	$(PYTHON) scripts/check_macro_power.py --report $(BUILD)/signoff/$(TOP)/power/instances.tsv
 
@@ -214,6 +222,7 @@ check-selftest: $(FLOW_BUILD)/final.v
 	$(PYTHON) scripts/check_slvt.py --selftest
 	$(PYTHON) scripts/check_clock_tree.py --selftest
 	$(PYTHON) scripts/check_macro_power.py --selftest
+	$(PYTHON) scripts/gated_share.py --selftest
 
 # Checks of the layout, run one after the other so that every result is printed
 checks: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
@@ -250,17 +259,20 @@ clean-flow:
 # Hand-off views for chip integration, written from the final database without changing it
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_CHECK := $(HANDOFF)/check
 HANDOFF_SDC := $(HANDOFF_WORK)/$(TOP).model.sdc
 HANDOFF_SOURCES := flow/handoff.tcl flow/settings/route.tcl $(COMMON)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef .func.sdc .shift.sdc)
+MACRO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeram7_64x256.lef)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check integration-figures
 
-# Copy the layout, the netlist and each mode's constraints as the sign-off read them
-$(HANDOFF)/$(TOP).gds: $(FLOW_BUILD)/final.gds
+# Draw the kit's LEF abstract into the SRAM cells, which the layout stream leaves empty
+$(HANDOFF)/$(TOP).gds: $(FLOW_BUILD)/final.gds scripts/handoff_gds.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(KLAYOUT_PYTHON) scripts/handoff_gds.py --gds $< --lyt $(LAYER_TECH) --macro-lef $(MACRO_LEFS) --out $@
 
+# Copy each mode's constraints as the sign-off read them
 $(HANDOFF)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
@@ -292,3 +304,27 @@ $(HANDOFF)/$(TOP)_FF.lib $(HANDOFF)/$(TOP)_FF.spef &: $(FLOW_BUILD)/final.odb $(
 handoff: $(HANDOFF_VIEWS)
 	@echo "make: hand-off views in $(HANDOFF)"
 	@ls -l $(HANDOFF_VIEWS)
+
+# Read every view back with the tool that consumes it, and run each check on bad copies of the
+# views, which must fail. Every check runs even when one before it fails.
+LAYOUT_CHECK = $(KLAYOUT_PYTHON) scripts/handoff_layout.py --def $(FLOW_BUILD)/final.def --lef $(HANDOFF)/$(TOP).lef \
+	--gds $(HANDOFF)/$(TOP).gds --lyt $(LAYER_TECH) --macro-lef $(MACRO_LEFS) --settings flow/settings/floorplan.tcl \
+	--limits signoff/$(TOP).limits.toml
+TIMING_CHECK = $(PYTHON) scripts/handoff_timing.py --layout-run "$(LAYOUT_RUN)" --views $(HANDOFF) --sdc $(FUNC_SDC) \
+	--def $(FLOW_BUILD)/final.def --chains $(CHAINS)
+
+handoff-check: $(HANDOFF_VIEWS) $(FLOW_BUILD)/final.def flow/handoff_readback.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	@status=0; \
+	$(LAYOUT_CHECK) --work $(HANDOFF_CHECK)/layout --json $(HANDOFF_CHECK)/layout.json || status=1; \
+	$(TIMING_CHECK) --work $(HANDOFF_CHECK)/timing --json $(HANDOFF_CHECK)/timing.json || status=1; \
+	$(LAYOUT_CHECK) --work $(HANDOFF_CHECK)/layout_selftest --selftest || status=1; \
+	$(TIMING_CHECK) --work $(HANDOFF_CHECK)/timing_selftest --selftest || status=1; \
+	if [ $$status -ne 0 ]; then echo "make: hand-off check failed"; else echo "make: hand-off check passed"; fi; \
+	exit $$status
+
+# Figures of the integration notes, from the final DEF, the sign-off report and the read-back
+integration-figures: $(FLOW_BUILD)/final.def
+	$(PYTHON) scripts/integration_figures.py --def $(FLOW_BUILD)/final.def --signoff $(BUILD)/signoff/$(TOP) \
+		--readback $(HANDOFF_CHECK) --settings flow/settings --limits signoff/$(TOP).limits.toml \
+		--out doc/integration_figures.rst
