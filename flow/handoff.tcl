@@ -22,9 +22,11 @@ read_spef $::env(HANDOFF_SPEF)
 puts "flow: parasitics written to $::env(HANDOFF_SPEF)"
 
 # Read the constraints of the timing model. Its SDC has no driving cells, which a timing model can
-# count into every arc from the clock ports.
+# count into every arc from the clock ports. The parasitics are read again after it, because a
+# port load set after them is timed wrongly until they are read again.
 set ::clock_tree_built 1
 read_constraints $::env(HANDOFF_SDC)
+read_spef $::env(HANDOFF_SPEF)
 
 # Report the slack that the model is built on
 foreach {check delay} {setup max hold min} {
