@@ -1,0 +1,431 @@
+#!/usr/bin/env python3
+# Hand-off LEF and GDS read-back
+
+import argparse
+import json
+import re
+import shutil
+import sys
+import tomllib
+from pathlib import Path
+
+import klayout.db as db
+
+TOP = "frc_sampler"
+EDGES = {"north": "north_ports", "south": "south_ports", "east": "east_ports", "west": "west_ports"}
+PIN_DATATYPE = 251
+LABEL_DATATYPE = 2
+DIE_LAYER = (235, 0)
+MACRO_TURNS = {"N": 0, "S": 2, "FS": 4, "FN": 6}
+
+results = []
+
+
+def say(text):
+    print(f"handoff layout: {text}", flush=True)
+
+
+def check(name, passed, detail):
+    results.append(bool(passed))
+    say(f"{'pass' if passed else 'FAIL'}  {name}: {detail}")
+
+
+# Inputs
+
+def read_settings(path):
+    text = re.sub(r"\{[^{}]*\}", lambda match: " ".join(match.group(0).split()), Path(path).read_text())
+    settings = {}
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{.*?\}|\S+)\s*$", text, re.M):
+        value = match.group(2)
+        settings[match.group(1)] = value[1:-1].strip() if value.startswith("{") else value
+    for key in list(EDGES.values()) + ["vertical_pin_layer", "horizontal_pin_layer"]:
+        if key not in settings:
+            raise ValueError(f"{path} does not set {key}")
+    return settings
+
+
+def expected_side(name, settings):
+    edges = [edge for edge, key in EDGES.items()
+             if any(name.startswith(prefix) for prefix in settings[key].split())]
+    if len(edges) != 1:
+        raise ValueError(f"port {name} matches {len(edges)} edges of the port table")
+    layer = settings["vertical_pin_layer"] if edges[0] in ("north", "south") else settings["horizontal_pin_layer"]
+    return edges[0], layer
+
+
+def read_def(path):
+    design = {"pins": {}, "macros": {}}
+    section = None
+    pin = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "DIEAREA":
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                design["die"] = tuple(numbers[:4])
+            elif words[0] in ("PINS", "COMPONENTS"):
+                section = words[0]
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                if section == "PINS":
+                    break
+                section = None
+            elif section == "PINS":
+                if words[0] == "-":
+                    use = re.search(r"\+ USE (\w+)", line)
+                    pin = {"name": words[1], "use": use.group(1) if use else "SIGNAL", "shapes": []}
+                    design["pins"].setdefault(words[1], []).append(pin)
+                elif words[:2] == ["+", "LAYER"]:
+                    numbers = [int(value) for value in re.findall(r"-?\d+", line.split(None, 3)[3])]
+                    pin["shapes"].append((words[2], tuple(numbers[:4])))
+                elif words[0] == "+" and words[1] in ("FIXED", "PLACED"):
+                    if words[-2] != "N":
+                        raise ValueError(f"pin {pin['name']} stands {words[-2]}, which the check does not handle")
+                    x, y = [int(value) for value in re.findall(r"-?\d+", line)[:2]]
+                    pin["shapes"] = [(layer, (rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y))
+                                     for layer, rect in pin["shapes"]]
+                elif words[0] == "+" and words[1] == "PORT":
+                    continue
+            elif section == "COMPONENTS" and words[0] == "-":
+                placed = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+                if placed and words[2].startswith("fakeram"):
+                    design["macros"][words[1]] = {"master": words[2], "origin": (int(placed.group(1)), int(placed.group(2))),
+                                                  "orientation": placed.group(3)}
+    if "die" not in design or not design["pins"]:
+        raise ValueError(f"{path} has no DIEAREA or no PINS")
+    return design
+
+
+def layer_map(lyt):
+    technology = db.Technology()
+    technology.load(lyt)
+    text = Path(lyt).read_text()
+    pairs = re.findall(r"'(\w+)(?:\.(\w+))? : (\d+)/(\d+)'", text)
+    layers = {name: int(number) for name, purpose, number, datatype in pairs if not purpose}
+    return technology, layers
+
+
+def read_options(technology):
+    options = technology.load_layout_options.dup()
+    config = options.lefdef_config
+    config.pin_property_name = 1
+    config.produce_obstructions = True
+    config.obstructions_datatype = 4
+    config.macro_resolution_mode = 1
+    config.cell_outline_layer = "BOUNDARY"
+    return options
+
+
+def nm(layout, box):
+    scale = layout.dbu * 1000
+    return (round(box.left * scale), round(box.bottom * scale), round(box.right * scale), round(box.top * scale))
+
+
+def pin_shapes(layout, cell, layers):
+    shapes = {}
+    for name, number in layers.items():
+        index = layout.find_layer(number, PIN_DATATYPE)
+        if index is None:
+            continue
+        for shape in cell.shapes(index).each():
+            shapes.setdefault(shape.property(1), []).append((name, nm(layout, shape.bbox())))
+    return shapes
+
+
+def labels(layout, cell, layers):
+    found = {}
+    for name, number in layers.items():
+        index = layout.find_layer(number, LABEL_DATATYPE)
+        if index is None:
+            continue
+        for shape in cell.shapes(index).each():
+            if shape.is_text():
+                point = shape.text_pos
+                scale = layout.dbu * 1000
+                found.setdefault(shape.text_string, []).append((name, (round(point.x * scale), round(point.y * scale))))
+    return found
+
+
+# Checks
+
+def on_edge(rect, die, edge):
+    return {"north": rect[3] == die[3], "south": rect[1] == die[1],
+            "east": rect[2] == die[2], "west": rect[0] == die[0]}[edge]
+
+
+def check_ports(view, shapes, design, settings, supply_layer):
+    faults = []
+    signals = {name: entries for name, entries in design["pins"].items() if entries[0]["use"] == "SIGNAL"}
+    for name, entries in sorted(signals.items()):
+        edge, layer = expected_side(name, settings)
+        found = shapes.get(name, [])
+        placed = [shape for entry in entries for shape in entry["shapes"]]
+        if len(entries) != 1 or len(placed) != 1:
+            faults.append(f"{name} stands {len(entries)} times with {len(placed)} shapes in the DEF")
+        elif len(found) != 1:
+            faults.append(f"{name} has {len(found)} pin shapes")
+        elif found[0][0] != layer or not on_edge(found[0][1], design["die"], edge):
+            faults.append(f"{name} is on {found[0][0]} at {found[0][1]}, not on {layer} at the {edge} edge")
+        elif found[0] != placed[0]:
+            faults.append(f"{name} is at {found[0]}, the DEF has {placed[0]}")
+    extra = sorted(set(shapes) - set(design["pins"]))
+    if extra:
+        faults.append(f"{len(extra)} pins are not in the DEF: {' '.join(str(name) for name in extra[:5])}")
+    counts = {edge: sum(1 for name in signals if expected_side(name, settings)[0] == edge) for edge in EDGES}
+    check(f"{view} signal pins", not faults,
+          f"{len(signals)} ports, each once on its edge and layer ({', '.join(f'{edge} {count}' for edge, count in counts.items())})"
+          if not faults else f"{len(faults)} faults: " + "; ".join(faults[:6]))
+
+    for net in ("VDD", "VSS"):
+        placed = sorted(shape for entry in design["pins"].get(net, []) for shape in entry["shapes"])
+        found = sorted(shapes.get(net, []))
+        layers = sorted({layer for layer, _ in found})
+        fine = bool(placed) and found == placed and layers == [supply_layer]
+        check(f"{view} supply pin {net}", fine, f"{len(found)} shapes on {', '.join(layers) or 'no layer'}, "
+              f"the DEF has {len(placed)} on {supply_layer}")
+
+
+def check_lef(path, technology, layers, design, settings, supply_layer):
+    text = Path(path).read_text()
+    macros = re.findall(r"^MACRO\s+(\S+)", text, re.M)
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    die = design["die"]
+    width, height = (round(float(size.group(1)) * 1000), round(float(size.group(2)) * 1000)) if size else (0, 0)
+    check("LEF macro and outline", macros == [TOP] and (0, 0, width, height) == die,
+          f"macros {macros}, size {width / 1000} by {height / 1000} um, die of the DEF {die[2] / 1000} by {die[3] / 1000} um")
+    layout = db.Layout()
+    layout.read(str(path), read_options(technology))
+    cell = layout.cell(TOP)
+    if cell is None:
+        check("LEF read by KLayout", False, f"no cell {TOP}")
+        return
+    check_ports("LEF", pin_shapes(layout, cell, layers), design, settings, supply_layer)
+
+
+def macro_abstracts(technology, macro_lefs):
+    abstracts = {}
+    for path in macro_lefs:
+        layout = db.Layout()
+        layout.read(str(path), read_options(technology))
+        for cell in layout.each_cell():
+            shapes = {}
+            for index in layout.layer_indexes():
+                count = cell.shapes(index).size()
+                if count:
+                    info = layout.get_info(index)
+                    shapes[(info.layer, info.datatype)] = count
+            abstracts[cell.name] = {"shapes": shapes, "box": nm(layout, cell.bbox())}
+    return abstracts
+
+
+def check_gds(path, technology, layers, design, settings, supply_layer, abstracts):
+    layout = db.Layout()
+    layout.read(str(path))
+    tops = [cell.name for cell in layout.top_cells()]
+    check("GDS top cell", tops == [TOP], f"top cells {tops}")
+    top = layout.cell(TOP)
+    if top is None:
+        return
+    die = design["die"]
+    index = layout.find_layer(*DIE_LAYER)
+    boxes = [nm(layout, shape.bbox()) for shape in top.shapes(index).each()] if index is not None else []
+    bbox = nm(layout, top.bbox())
+    inside = bbox[0] >= die[0] and bbox[1] >= die[1] and bbox[2] <= die[2] and bbox[3] <= die[3]
+    check("GDS outline", boxes == [die] and inside, f"die area {boxes}, everything within {bbox}, DEF die {die}")
+
+    # Name each pin shape by the label that it holds. The supply straps carry one label for
+    # each net, so the other straps are matched to the DEF's shapes of that net.
+    texts = labels(layout, top, layers)
+    named = {}
+    loose = []
+    for layer, number in layers.items():
+        index = layout.find_layer(number, PIN_DATATYPE)
+        if index is None:
+            continue
+        for shape in top.shapes(index).each():
+            rect = nm(layout, shape.bbox())
+            owners = [name for name, points in texts.items()
+                      if any(where == layer and rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]
+                             for where, (x, y) in points)]
+            if len(owners) == 1:
+                named.setdefault(owners[0], []).append((layer, rect))
+            elif not owners:
+                loose.append((layer, rect))
+            else:
+                named.setdefault(f"shape holding {' '.join(owners)}", []).append((layer, rect))
+    for net in ("VDD", "VSS"):
+        placed = {shape for entry in design["pins"].get(net, []) for shape in entry["shapes"]}
+        if net in named:
+            named[net] += [shape for shape in loose if shape in placed and shape not in named[net]]
+    loose = [shape for shape in loose if not any(shape in shapes for shapes in named.values())]
+    if loose:
+        named["unlabelled shape"] = loose
+    check_ports("GDS", named, design, settings, supply_layer)
+
+    placed = sorted((layout.cell(instance.cell_index).name, nm(layout, instance.bbox()), instance.trans.rot)
+                    for instance in top.each_inst() if layout.cell(instance.cell_index).name in abstracts)
+    expected = []
+    for macro in design["macros"].values():
+        if macro["orientation"] not in MACRO_TURNS:
+            raise ValueError(f"a macro stands {macro['orientation']}, which the check does not handle")
+        box = abstracts.get(macro["master"], {}).get("box", (0, 0, 0, 0))
+        x, y = macro["origin"]
+        expected.append((macro["master"], (x, y, x + box[2] - box[0], y + box[3] - box[1]),
+                         MACRO_TURNS[macro["orientation"]]))
+    check("GDS macro placement", placed == sorted(expected) and bool(placed),
+          f"{len(placed)} macro instances, the DEF has {len(expected)} at the same places and orientations"
+          if placed == sorted(expected) else f"{len(placed)} macro instances differ from the DEF's {len(expected)}")
+    for master, abstract in sorted(abstracts.items()):
+        cell = layout.cell(master)
+        shapes = {}
+        if cell is not None:
+            for index in layout.layer_indexes():
+                count = cell.shapes(index).size()
+                if count:
+                    info = layout.get_info(index)
+                    shapes[(info.layer, info.datatype)] = count
+        pins = sum(count for (layer, datatype), count in shapes.items() if datatype == PIN_DATATYPE)
+        wanted = sum(count for (layer, datatype), count in abstract["shapes"].items() if datatype == PIN_DATATYPE)
+        box = nm(layout, cell.bbox()) if cell is not None else None
+        check(f"GDS abstract of {master}", shapes == abstract["shapes"] and box == abstract["box"],
+              f"{pins} pin shapes on {len(shapes)} layers within {box}, the kit's LEF gives {wanted} on "
+              f"{len(abstract['shapes'])} within {abstract['box']}")
+
+    empty = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_empty()]
+    cells = sum(1 for cell in layout.each_cell()) - 1
+    check("GDS cells merged", not empty, f"{cells} cells below the top, {len(empty)} empty"
+          + (f": {' '.join(sorted(empty)[:5])}" if empty else ""))
+
+
+# Bad inputs
+
+def bad_lef_moved(good, bad):
+    text = Path(good).read_text()
+    block = re.search(r"(  PIN fill_tvalid\n.*?RECT\s+)([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", text, re.S)
+    y0, y1 = float(block.group(3)), float(block.group(5))
+    Path(bad).write_text(text[:block.start(2)] + f"0 {y0 - 100:.3f} 0.084 {y1 - 100:.3f}" + text[block.end(5):])
+    return "fill_tvalid moved to the west edge"
+
+
+def bad_lef_layer(good, bad):
+    text = Path(good).read_text()
+    block = re.search(r"(  PIN kern_tvalid\n.*?LAYER )M4", text, re.S)
+    Path(bad).write_text(text[:block.end(1)] + "M6" + text[block.end():])
+    return "kern_tvalid on M6"
+
+
+def bad_lef_twice(good, bad):
+    text = Path(good).read_text()
+    block = re.search(r"  PIN out_tvalid\n.*?  END out_tvalid\n", text, re.S)
+    Path(bad).write_text(text[:block.end()] + block.group(0).replace("out_tvalid", "out_tvalid_copy") + text[block.end():])
+    return "a pin that the DEF lacks"
+
+
+def bad_lef_size(good, bad):
+    text = Path(good).read_text()
+    Path(bad).write_text(re.sub(r"SIZE ([\d.]+) BY", lambda match: f"SIZE {float(match.group(1)) + 1:.3f} BY", text, count=1))
+    return "the outline 1 um wider"
+
+
+def bad_lef_supply(good, bad):
+    text = Path(good).read_text()
+    block = re.search(r"(  PIN VDD\n.*?LAYER )M9", text, re.S)
+    Path(bad).write_text(text[:block.end(1)] + "M8" + text[block.end():])
+    return "VDD on M8"
+
+
+def bad_gds_macro(good, bad):
+    layout = db.Layout()
+    layout.read(str(good))
+    layout.cell("fakeram7_64x256").clear()
+    layout.write(str(bad))
+    return "fakeram7_64x256 without its abstract"
+
+
+def bad_gds_label(good, bad):
+    layout = db.Layout()
+    layout.read(str(good))
+    top = layout.cell(TOP)
+    index = layout.find_layer(40, LABEL_DATATYPE)
+    for shape in top.shapes(index).each():
+        if shape.is_text() and shape.text_string == "out_tvalid":
+            shape.text_string = "out_tlast"
+            break
+    layout.write(str(bad))
+    return "the out_tvalid label renamed out_tlast"
+
+
+def run(args, lef, gds):
+    results.clear()
+    design = read_def(args.def_file)
+    settings = read_settings(args.settings)
+    limits = tomllib.loads(Path(args.limits).read_text())
+    supply_layer = limits["routing"]["top_supply_layer"]
+    technology, layers = layer_map(args.lyt)
+    say(f"port table from {args.settings}, die and pins from {args.def_file}")
+    if lef is not None:
+        say(f"reading {lef}")
+        check_lef(lef, technology, layers, design, settings, supply_layer)
+    if gds is not None:
+        say(f"reading {gds}")
+        check_gds(gds, technology, layers, design, settings, supply_layer, macro_abstracts(technology, args.macro_lef))
+    return all(results) and bool(results)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Read the hand-off LEF and GDS back and compare them with the final DEF")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--lyt", required=True, help="technology file with the kit's LEF/DEF layer map")
+    parser.add_argument("--macro-lef", nargs="+", required=True, help="the kit's macro LEFs")
+    parser.add_argument("--settings", required=True, help="floorplan settings with the port table")
+    parser.add_argument("--limits", required=True, help="the specification's limits, for the supply layer")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--json", help="results file")
+    parser.add_argument("--selftest", action="store_true", help="run bad copies of the views, which must fail")
+    args = parser.parse_args()
+
+    work = Path(args.work)
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+    try:
+        for path in (args.def_file, args.lef, args.gds, args.lyt, args.settings, args.limits, *args.macro_lef):
+            if not Path(path).exists():
+                raise ValueError(f"{path} is missing")
+        if not args.selftest:
+            passed = run(args, args.lef, args.gds)
+            if args.json:
+                Path(args.json).write_text(json.dumps({"passed": passed, "checks": len(results)}, indent=1) + "\n")
+            print(f"HANDOFF LAYOUT {'PASS' if passed else 'FAIL'}")
+            return 0 if passed else 1
+
+        cases = []
+        for maker in (bad_lef_moved, bad_lef_layer, bad_lef_twice, bad_lef_size, bad_lef_supply):
+            bad = work / f"{maker.__name__}.lef"
+            cases.append((maker(args.lef, bad), bad, None))
+        for maker in (bad_gds_macro, bad_gds_label):
+            bad = work / f"{maker.__name__}.gds"
+            cases.append((maker(args.gds, bad), None, bad))
+        caught = True
+        for text, lef, gds in cases:
+            say(f"bad input: {text}")
+            try:
+                passed = run(args, lef, gds)
+            except (OSError, ValueError, KeyError) as error:
+                say(f"cannot run: {error}")
+                passed = False
+            print(f"HANDOFF LAYOUT {'PASS' if passed else 'FAIL'} (bad input: {text})")
+            caught &= not passed
+        print("SELFTEST PASS: every bad input fails" if caught else "SELFTEST FAIL: a bad input passed")
+        return 0 if caught else 1
+    except (OSError, ValueError, KeyError) as error:
+        say(f"cannot run: {error}")
+        print("HANDOFF LAYOUT FAIL")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
