@@ -4,116 +4,61 @@ Futtsu-FRC sampler integration notes
 
 The sampler is handed over as one hard block, frc_sampler, on ASAP7, with
 eight SRAM macros inside. Its signals route on M2 to M7, and its power grid
-uses M1 and M2 rails, M5 straps and a mesh on M8 and M9, so plan no
-chip-level wires across it. The picture processor carries two instances, one
-for luma and one for the chroma planes, and each needs its own 256-byte window
-in the register map. The ports and registers are defined in the interface
-document, and the design in the specification.
+uses M1 and M2 rails, M5 straps and a mesh on M8 and M9. The picture processor
+carries two instances, one for luma and one for the chroma planes, and each
+needs its own 256-byte window in the register map. The ports and registers are
+defined in the interface document, and the design in the specification.
+
+The figures in these notes that come from the layout are generated into
+``doc/integration_figures.rst`` by ``make integration-figures``, from the final
+DEF, the sign-off report and the hand-off read-back.
+
+.. include:: integration_figures.rst
+   :start-after: .. part outline
+   :end-before: .. part pins
 
 
 Views
 =====
 
-The Makefile builds every view from a clean checkout of the repository.
+``make handoff`` builds every view into ``build/handoff`` from the final
+database, and each file is also a make target of its own. Each Liberty view
+and its SPEF are written in a session that loads only that corner, and the LEF
+and the netlist come from the SS session.
 
-=======  =====================  ================================================
-View     File in build/handoff  Contents
-=======  =====================  ================================================
-GDS      frc_sampler.gds        Routed layout of the block
-LEF      frc_sampler.lef        Abstract of 299.862 by 189.0 um with the signal
-                                pins on M4 and M5 and the supply pins on M9.
-                                Every layer from M1 to M9 is obstructed over
-                                the whole block.
-Netlist  frc_sampler.v          Verilog of the routed block, with its 16 scan
-                                chains
-Liberty  frc_sampler_SS.lib     Timing view of the func mode at the slow corner
-                                (SS, 0.63 V, 100 C)
-\        frc_sampler_FF.lib     Timing view of the func mode at the fast corner
-                                (FF, 0.77 V, 0 C). Neither view counts a
-                                driving cell on the inputs, so the chip's own
-                                drivers are timed at the top level.
-SPEF     frc_sampler_SS.spef    Parasitics of the routed block, one file for
-                                each corner. The kit's extraction rules have a
-                                single model, which serves both corners.
-\        frc_sampler_FF.spef
-SDC      frc_sampler.func.sdc   Constraints of each mode, as read at sign-off
-\        frc_sampler.shift.sdc
-=======  =====================  ================================================
+========  =====================  ================================================
+View      File in build/handoff  Contents
+========  =====================  ================================================
+GDS       frc_sampler.gds        Routed layout with the kit's cell layouts. The
+                                 SRAM cells hold the kit's LEF abstract (pins,
+                                 labels, blockages and outline), because the kit
+                                 has no layout of them.
+LEF       frc_sampler.lef        Abstract with the signal pins on M4 and M5 and
+                                 the supply pins on M9. Every layer from M1 to
+                                 M9 is obstructed over the whole block.
+Netlist   frc_sampler.v          Verilog of the routed block with its 16 scan
+                                 chains, without fill, decap and tap cells
+Liberty   frc_sampler_SS.lib     Timing model of the func mode at the slow
+                                 corner (SS, 0.63 V, 100 C)
+\         frc_sampler_FF.lib     Timing model of the func mode at the fast
+                                 corner (FF, 0.77 V, 0 C)
+SPEF      frc_sampler_SS.spef    Parasitics of the routed block. The kit's
+                                 extraction rules have a single model, so both
+                                 files hold the same wires.
+\         frc_sampler_FF.spef
+SDC       frc_sampler.func.sdc   Constraints of each mode, as read at sign-off
+\         frc_sampler.shift.sdc
+========  =====================  ================================================
 
-The SRAMs are the kit's abstract macros (fakeram7_256x256 and fakeram7_64x256),
-whose Liberty is typical-only and for which the kit ships no layout. The
-macros are therefore empty cells in the GDS, and figures for SRAM timing and
-macro power are estimates.
-
-
-Clocks
-======
-
-core_clk runs at 1.0625 GHz (941 ps). cfg_clk runs at half that rate (1882 ps)
-and must be divided from core_clk outside the block and phase-aligned, so that
-its rising edges coincide with every second rising edge of core_clk. The block
-defines both clocks on their ports with coincident edges and times every
-crossing between them as a single-cycle path, and its clock tree matches the
-insertion delay of cfg_clk to that of core_clk. Any skew between the two clock
-pins at the chip level therefore counts against those crossings, and you must
-include it when you time the chip.
-
-Balance the chip's clock tree against the block's own insertion delays below.
-
-===========================================  ==========
-Figure at SS, from sign-off                  Value
-===========================================  ==========
-core_clk insertion, pin to registers         343 ps
-cfg_clk insertion, pin to registers          336 ps
-Clock skew within the block                  34.3 ps
-Skew between the port registers              23.8 ps
-===========================================  ==========
-
-
-Resets
-======
-
-core_rst_n and cfg_rst_n are asynchronous, active-low inputs. Each is
-synchronized inside the block on its own clock, and both its assertion and its
-release take effect three edges of that clock later. A reset therefore acts
-only while its clock runs, and it must be held low across at least two rising
-edges of that clock. The block bounds its own path from each reset pin to its
-synchronizer to one core_clk period.
-
-The two resets need no order. At power-up, start both clocks, assert both
-resets, and release them in any order. Each reset may also be asserted alone
-at any time:
-
-* A core reset drops all data inside the block. A beat that was on the pixel
-  output without being taken is withdrawn, so the frame writer must accept a
-  beat that disappears when the reset arrives. The registers keep their values.
-* A configuration reset returns the registers to their reset values. The core
-  keeps the frame size it is using.
-
-The first frame start after a core reset takes the size in FRAME_SIZE. Write
-FRAME_SIZE before the sources start the first frame unless that frame is 3840
-by 2160, which is the reset value. After a configuration reset alone, write
-FRAME_SIZE again before the next core reset, or that reset will bring back
-3840 by 2160.
-
-
-Scan
-====
-
-Scan is mux-D with 16 chains from scan_in[i] to scan_out[i]. Chains 0 to 14 are
-on core_clk and chain 15 on cfg_clk. scan_en is also the test enable of every
-clock gate, and scan_mode passes the reset pins straight to the flops,
-bypassing the synchronizers.
-
-=====  =========  =======  ========================================
-Mode   scan_mode  scan_en  Clocks
-=====  =========  =======  ========================================
-func   0          0        Functional rates
-shift  1          1        Both at 5 ns
-=====  =========  =======  ========================================
-
-Tie scan_en and scan_mode to 0 outside test, which also holds every scan_out
-at 0. scan_in and scan_out are timed in shift mode only.
+``make handoff-check`` reads every view back with the tool that consumes it
+and fails on any mismatch. KLayout reads the LEF and the GDS, which must give
+every port once on its edge and layer, both supply nets on their M9 straps,
+the die outline and the eight SRAM abstracts where the DEF places them. The
+layout tool links the netlist with the kit's Liberty, reads the SPEF into it,
+traces the 16 chains and times the block at each corner. It then times each
+model in a netlist of one instance with the same SDC and compares every port's
+setup, hold and clock-to-output with the block's. The target also runs each
+check on bad copies of the views, which must fail.
 
 
 Pins
@@ -122,39 +67,51 @@ Pins
 The fill port stands on the north edge, facing the route from the frame cache
 across the die. The kernel port stands on the west edge beside the NPU buffer,
 and the pixel output on the east edge toward the frame writer. The AXI4-Lite
-port, the clocks, the resets and the scan ports stand on the south edge. The
-specification, section Floorplan, gives the pin count of each edge.
+port, the clocks, the resets and the scan ports stand on the south edge. Pins
+on the north and south edges are vertical M5 pins, and those on the east and
+west edges are horizontal M4 pins. The LEF gives each pin's shape.
+
+.. include:: integration_figures.rst
+   :start-after: .. part pins
+   :end-before: .. part supply
 
 
-Power
-=====
+Clocks
+======
 
-The block's supply pins (VDD and VSS) are its M9 straps, and the chip's grid
-must connect to them. The static IR drop inside the block, from its M9 pins
-with the workload's activity, is held to 3% of the supply on each rail. The
-drop of the chip's grid up to those pins adds to it, so the chip's own budget
-must leave that 3% to the block. The specification, section Budgets and
-margins, gives the block's power and IR drop in the workload.
+core_clk runs at 1.0625 GHz (941 ps). cfg_clk runs at half that rate (1882 ps)
+and must be divided from core_clk outside the block and phase-aligned, so that
+its rising edges coincide with every second rising edge of core_clk. The block
+defines both clocks on their pins with coincident edges, so it assumes no skew
+between the two pins, and it times every crossing between them as a
+single-cycle path. Its clock tree matches the insertion delay of cfg_clk to
+that of core_clk at the slow corner.
 
+Balance the chip's clock tree against the insertion delays below, from each
+clock pin to the block's registers. The mean of all registers is the arrival
+that the port budgets count from.
 
-Data rates
-==========
+.. include:: integration_figures.rst
+   :start-after: .. part clocks
+   :end-before: .. part crossings
 
-The block delivers one pixel every two core_clk cycles as long as the frame
-cache keeps up the fill rate given in the interface document, section Tile
-fill, and the frame writer takes a beat every eight cycles. The kernel port
-takes one beat every two cycles. The latency bound of 26 cycles from a kernel
-beat to its output beat holds when the NPU sends kernel beats at that rate. If
-the four beats of one output beat arrive further apart, the first of them waits
-correspondingly longer.
+Skew between the two clock pins at the chip level counts against the
+crossings. A cfg_clk pin that rises later than the core_clk pin gives the paths
+into cfg_clk more setup slack and less hold slack, and the paths into core_clk
+the reverse. The last column gives the range of that skew that the crossings
+absorb, from the read-back timing on the hand-off SPEF. Keep the skew between
+the pins within the range at every corner.
+
+.. include:: integration_figures.rst
+   :start-after: .. part crossings
+   :end-before: .. part chains
 
 
 Timing budgets
 ==============
 
-The block is constrained with the external delays and electrical conditions
-below. The delays are counted from the mean clock arrival at the block's port
-registers, with 0 ps as the minimum.
+The block is constrained with these external delays, counted from the mean
+clock arrival at the block's registers, with 0 ps as the minimum.
 
 ===============  ====  ==========  ==============  ===============
 Ports            Edge  Clock       Input delay     Output delay
@@ -166,10 +123,172 @@ axil_*           S     cfg_clk     941 ps          941 ps
 ===============  ====  ==========  ==============  ===============
 
 Every input, the clocks included, is assumed to be driven by a
-BUFx4_ASAP7_75t_R cell, and every output to drive 4 fF. Inside the block
-every signal port that can switch has a BUFx4 at its pin, so each input loads
-the chip's driver with one buffer input and each output is driven by one
-buffer. The fill budget covers the whole route from the frame cache, which
-has no retiming stage at the top level. The block meets all four budgets in
-sign-off. Check the chip's drivers, loads and delays against these
-assumptions.
+BUFx4_ASAP7_75t_R cell, and every output to drive 4 fF. Every signal port that
+can switch has a BUFx4 at its pin inside the block, so each input loads the
+chip's driver with one buffer input and each output is driven by one buffer.
+The fill budget covers the whole route from the frame cache, which has no
+retiming stage at the top level.
+
+The sign-off measures this slack in ps against the budgets in the func mode.
+Each input figure is the worst over the block's register inputs whose worst
+path starts at a port of the interface, and each output figure is the worst
+over its output ports.
+
+.. include:: integration_figures.rst
+   :start-after: .. part budgets
+   :end-before: .. part scan_budgets
+
+
+Timing models
+=============
+
+The Liberty views model the func mode only, with scan_en and scan_mode at 0.
+Their arcs count from the block's clock pins and hold the clock tree, so you
+time them with the chip's own clock arrival at those pins. The setup and hold
+tables already hold the block's 5% derates. The clock-to-output tables do not,
+so apply the same 5% cell derates to the block's instance at the chip, as its
+SDC does. No table holds clock uncertainty, which the chip's SDC adds. The read-back times each model that way, with the SDC's driving cell
+and load, and compares it with the block on its SPEF.
+
+.. include:: integration_figures.rst
+   :start-after: .. part models
+   :end-before: .. part end
+
+Note these limits of the models:
+
+* scan_out has no arcs, because it is held at 0 in the func mode. Time the
+  shift mode at the chip with the netlist, the SPEF and the shift-mode SDC.
+* core_rst_n, cfg_rst_n and scan_in carry setup arcs only. The block bounds
+  them with a maximum delay of one core_clk period and no hold check, which a
+  model cannot hold, so give them the same exceptions at the chip.
+* The early arcs of each output stand in timing groups with an sdf_cond of
+  1'b1 next to the late ones. The layout tool's timer takes the smaller for
+  hold and the larger for setup, as the read-back shows. Check that your timer
+  does the same.
+* The SRAMs' Liberty is typical only, so every path through an SRAM rests on an
+  estimate.
+
+
+Data rates and frame numbers
+============================
+
+The block delivers one pixel every two core_clk cycles as long as the frame
+cache keeps up these fill rates and the frame writer takes a beat every eight
+cycles.
+
+=================================================  ================  =============
+Tile being filled                                  Beats and cycles  Beats a cycle
+=================================================  ================  =============
+Full tile                                          468 in 1,024      0.46
+Short tile (last row of a 1080-row chroma plane)   396 in 512        0.78
+Tile 0 of a frame after a short tile row           468 in about 512  0.91
+=================================================  ================  =============
+
+A slower fill of tile 0 after a short row only delays the first pixels of the
+new frame. The kernel port takes one beat every two cycles. The latency bound
+of 26 cycles from a kernel beat to its output beat holds when the NPU sends
+kernel beats at that rate.
+
+Both streams carry the frame number modulo 4, fill_tuser[2:1] on the first beat
+of each tile and kern_tuser[2:1] on every kernel beat. When the two streams
+offer different frames at a frame start, the block discards the older head
+until the numbers match and sets ERR_FRAME_NUMBER. The realignment is exact
+only while the two streams are less than three frames apart. The frame cache
+and the NPU must therefore count frames from the same start and never run
+three or more frames apart, which frames of two tiles or more always meet.
+
+
+Resets
+======
+
+core_rst_n and cfg_rst_n are asynchronous, active-low inputs. Each is
+synchronized inside the block on its own clock, and both its assertion and its
+release take effect three edges of that clock later. A reset therefore acts
+only while its clock runs, and it must be held low across at least two rising
+edges of that clock. The block bounds its own path from each reset pin to its
+synchronizer to one core_clk period. The two resets need no order.
+
+* A core reset alone drops every tile, kernel beat and pixel inside the block.
+  A beat that was on the pixel output without being taken is withdrawn, so the
+  frame writer must accept a beat that disappears when the reset arrives. The
+  registers keep their values, and the AXI4-Lite port goes on working. The
+  first frame start after the reset takes the size in FRAME_SIZE.
+* A configuration reset alone returns the registers to their reset values and
+  drops an access in progress without a response. The stream ports keep
+  running with the frame size in use. Write FRAME_SIZE again before the next
+  core reset, or that reset brings back 3840 by 2160.
+
+
+Test
+====
+
+Scan is mux-D with 16 chains from scan_in[i] to scan_out[i]. scan_en is also
+the test enable of every clock gate, and scan_mode passes the reset pins
+straight to the logic, past the synchronizers.
+
+=====  =========  =======  ==========  ==========  ============
+Mode   scan_mode  scan_en  core_clk    cfg_clk     Resets
+=====  =========  =======  ==========  ==========  ============
+func   0          0        941 ps      1882 ps     in use
+shift  1          1        5 ns        5 ns        both held 1
+=====  =========  =======  ==========  ==========  ============
+
+Tie scan_en and scan_mode to 0 outside test, which also holds every scan_out at
+0. The chains shift at 200 MHz on both clocks with coincident rising edges. The
+tester drives and samples every data port 1.5 ns after the shift edge, counted
+from the mean clock arrival at the registers. Both port resets must be held
+inactive (high) while the chains shift, because the shift mode's constraints
+hold them at 1 by case analysis and no path from them is timed in that mode.
+
+.. include:: integration_figures.rst
+   :start-after: .. part chains
+   :end-before: .. part power
+
+The sign-off gives this slack in ps at the scan ports in the shift mode.
+
+.. include:: integration_figures.rst
+   :start-after: .. part scan_budgets
+   :end-before: .. part clocks
+
+
+Power
+=====
+
+The block's supply pins (VDD and VSS) are its M9 straps, which run over the
+whole height of the block. The chip's grid must connect to every strap.
+
+.. include:: integration_figures.rst
+   :start-after: .. part supply
+   :end-before: .. part budgets
+
+The specification holds the static IR drop to 3% of the supply on each rail,
+and in a hierarchy the drops of the levels add. The block's share of the
+chip's budget is the drop below, measured from its M9 straps, taken as ideal
+supplies, with the workload's activity. The chip's grid must bring each rail
+to the straps within the rest of the chip's budget. The macros are counted at 4.5 mW for each bank macro
+(fakeram7_256x256) and 1.5 mW for each queue macro (fakeram7_64x256).
+
+.. include:: integration_figures.rst
+   :start-after: .. part power
+   :end-before: .. part power_total
+
+.. include:: integration_figures.rst
+   :start-after: .. part power_total
+   :end-before: .. part models
+
+
+Known limitations
+=================
+
+* The SRAMs are the kit's abstract macros, with typical-only Liberty and no
+  layout. Their timing and power, and the IR drop, are estimates, and the GDS
+  holds their LEF abstract. Replace those cells by the real macros' layout by
+  cell name.
+* The SS and FF SPEF hold the same wires, because the kit's extraction rules
+  have a single model. Only the cells differ between the corners.
+* The LEF obstructs every metal layer over the whole block, so no chip-level
+  wire can cross it. The supply straps on M9 are pins within that obstruction.
+* The timing models hold no scan arcs and no reset or scan_in bound (see
+  Timing models), so the shift mode is timed flat.
+* Frame-number realignment is exact only while the fill and kernel streams are
+  less than three frames apart, because the numbers are taken modulo 4.

@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+# Integration figures from the layout, the sign-off and the hand-off read-back
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TOP = "frc_sampler"
+CORNERS = ("SS", "TT", "FF")
+GROUPS = (("fill_*", "fill_"), ("kern_*", "kern_"), ("out_*", "out_"), ("axil_*", "axil_"),
+          ("core_clk", "core_clk"), ("cfg_clk", "cfg_clk"), ("core_rst_n", "core_rst_n"),
+          ("cfg_rst_n", "cfg_rst_n"), ("scan_*", "scan_"))
+INTERFACES = (("Tile fill", "fill_"), ("Kernel", "kern_"), ("Pixel output", "out_"), ("AXI4-Lite", "axil_"))
+EDGE_NAMES = {"north_ports": "North", "west_ports": "West", "east_ports": "East", "south_ports": "South"}
+
+
+def say(text):
+    print(f"integration figures: {text}", flush=True)
+
+
+def um(value):
+    return f"{value / 1000:.3f}"
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+# Layout
+
+def read_settings(folder):
+    text = re.sub(r"\{[^{}]*\}", lambda match: " ".join(match.group(0).split()),
+                  (Path(folder) / "floorplan.tcl").read_text())
+    settings = {}
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{.*?\}|\S+)\s*$", text, re.M):
+        value = match.group(2)
+        settings[match.group(1)] = value[1:-1].strip() if value.startswith("{") else value
+    for key in list(EDGE_NAMES) + ["vertical_pin_layer", "horizontal_pin_layer"]:
+        if key not in settings:
+            raise ValueError(f"{folder}/floorplan.tcl does not set {key}")
+    return settings
+
+
+def read_def(path):
+    pins = {}
+    die = None
+    current = None
+    origin = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "DIEAREA":
+                die = tuple(int(value) for value in re.findall(r"-?\d+", line)[:4])
+            elif words[0] == "PINS":
+                current = {}
+            elif words[0] == "END" and words[1:2] == ["PINS"]:
+                break
+            elif current is not None and words[0] == "-":
+                current = {"name": words[1], "shapes": []}
+                pins[words[1]] = current
+            elif current is not None and words[:2] == ["+", "LAYER"]:
+                numbers = [int(value) for value in re.findall(r"-?\d+", line.split(None, 3)[3])]
+                current["shapes"].append((words[2], numbers[:4]))
+            elif current is not None and words[0] == "+" and words[1] in ("FIXED", "PLACED"):
+                if words[-2] != "N":
+                    raise ValueError(f"pin {current['name']} stands {words[-2]}, which is not handled")
+                origin = [int(value) for value in re.findall(r"-?\d+", line)[:2]]
+                current["shapes"] = [(layer, (rect[0] + origin[0], rect[1] + origin[1], rect[2] + origin[0],
+                                              rect[3] + origin[1])) for layer, rect in current["shapes"]]
+    if die is None or not pins:
+        raise ValueError(f"{path} has no DIEAREA or PINS")
+    return die, pins
+
+
+def pin_rows(die, pins, settings):
+    rows = []
+    for label, prefix in GROUPS:
+        names = [name for name in pins if name.startswith(prefix)]
+        edges = [EDGE_NAMES[key] for key in EDGE_NAMES if any(prefix.startswith(entry) or entry.startswith(prefix)
+                                                               for entry in settings[key].split())]
+        if not names or len(edges) != 1:
+            raise ValueError(f"ports {label} are {len(names)} and stand on {edges}")
+        layers = sorted({layer for name in names for layer, _ in pins[name]["shapes"]})
+        along = 0 if edges[0] in ("North", "South") else 1
+        centers = sorted((rect[along] + rect[along + 2]) / 2 for name in names for _, rect in pins[name]["shapes"])
+        span = f"{um(centers[0])} to {um(centers[-1])}" if len(centers) > 1 else um(centers[0])
+        axis = "x" if along == 0 else "y"
+        rows.append((label, edges[0], ", ".join(layers), str(len(names)), f"{axis} = {span}"))
+    return rows
+
+
+def supply_rows(pins):
+    rows = []
+    for net in ("VDD", "VSS"):
+        shapes = sorted(rect for layer, rect in pins[net]["shapes"])
+        layers = sorted({layer for layer, _ in pins[net]["shapes"]})
+        centers = [(rect[0] + rect[2]) / 2 for rect in shapes]
+        pitches = sorted({round(b - a) for a, b in zip(centers, centers[1:])})
+        widths = sorted({rect[2] - rect[0] for rect in shapes})
+        if len(pitches) != 1 or len(widths) != 1:
+            raise ValueError(f"{net} straps are not evenly spaced: pitches {pitches}, widths {widths}")
+        rows.append((net, ", ".join(layers), str(len(shapes)), um(centers[0]), um(centers[-1]), um(pitches[0]),
+                     um(widths[0]), f"{um(shapes[0][1])} to {um(shapes[0][3])}"))
+    return rows
+
+
+# Sign-off
+
+def read_timing(path):
+    facts = {"reference": {}, "sinks": {}, "slacks": []}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] == "reference" and len(fields) == 4:
+            facts["reference"][fields[1]] = float(fields[3]) * 1000
+        elif fields[0] == "sink" and len(fields) == 4:
+            facts["sinks"][fields[2].rsplit("/", 1)[0]] = (fields[1], float(fields[3]) * 1000)
+        elif fields[0] == "slack":
+            if len(fields) != 7:
+                raise ValueError(f"{path} line {number}: unparsed slack line")
+            facts["slacks"].append({"side": fields[1], "port_end": fields[3] == "1", "slack": float(fields[4]) * 1000,
+                                    "end": fields[5], "start": fields[6]})
+    if not facts["reference"] or not facts["sinks"] or not facts["slacks"]:
+        raise ValueError(f"{path} lacks reference, sink or slack lines")
+    return facts
+
+
+def port_slacks(facts, ports, prefix):
+    found = {}
+    registers = set()
+    for entry in facts["slacks"]:
+        if entry["port_end"] and entry["end"].startswith(prefix):
+            key = ("output", entry["side"])
+            registers.add(entry["start"].rsplit("/", 1)[0])
+        elif entry["start"] in ports and entry["start"].startswith(prefix):
+            key = ("input", entry["side"])
+            registers.add(entry["end"].rsplit("/", 1)[0])
+        else:
+            continue
+        found[key] = min(found.get(key, entry["slack"]), entry["slack"])
+    return found, registers
+
+
+def ir_rows(report, limits_text):
+    limit = re.search(r"^ir_drop_pct\s*=\s*([\d.]+)", limits_text, re.M)
+    if not limit:
+        raise ValueError("the limits give no ir_drop_pct")
+    rows = []
+    for item in report["checks"]["ir"]["items"]:
+        match = re.match(r"([\d.]+) % \(at most [\d.]+\), ([\d.]+) mV", item["text"])
+        if not match:
+            raise ValueError(f"sign-off IR item {item['name']} is unparsed: {item['text']}")
+        rows.append((item["name"].split("/")[-1], f"{float(match.group(1)):.2f}%", f"{float(match.group(2)):.1f} mV",
+                     f"{limit.group(1)}%"))
+    return rows
+
+
+def stale_note(stale, mode):
+    if mode not in stale:
+        return ""
+    return f"\n\nThe sign-off measured these with an earlier {stale[mode]} than the one in the repository."
+
+
+def fmt(value):
+    return "n/a" if value is None else f"{value:+.1f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the integration notes' figures")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--signoff", required=True, help="sign-off report folder")
+    parser.add_argument("--readback", required=True, help="hand-off read-back folder")
+    parser.add_argument("--settings", required=True, help="flow settings folder")
+    parser.add_argument("--limits", required=True, help="the specification's limits")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        signoff = Path(args.signoff)
+        say(f"reading {args.def_file}")
+        digest = hashlib.sha256(Path(args.def_file).read_bytes()).hexdigest()
+        report = json.loads((signoff / "report.json").read_text())
+        signed = [value for key, value in report["inputs"].items() if key.endswith("final.def")]
+        if signed != [digest]:
+            raise ValueError(f"the sign-off report in {signoff} was made on another final DEF")
+        say(f"sign-off verdict {report['verdict']} on this DEF")
+        stale = {}
+        for mode in ("func", "shift"):
+            name = f"constraints/{TOP}.{mode}.sdc"
+            read = [value for key, value in report["inputs"].items() if key.endswith(name)]
+            if read != [hashlib.sha256((ROOT / name).read_bytes()).hexdigest()]:
+                stale[mode] = name
+                say(f"warning: the sign-off read another {name} than the checkout's, and its {mode} figures say so")
+        die, pins = read_def(args.def_file)
+        settings = read_settings(args.settings)
+        readback = json.loads((Path(args.readback) / "timing.json").read_text())
+        layout = json.loads((Path(args.readback) / "layout.json").read_text())
+        if not layout.get("passed"):
+            raise ValueError("the LEF and GDS read-back did not pass")
+
+        parts = {}
+        parts["outline"] = table(("Figure", "Value"), [
+            ("Die", f"{um(die[2] - die[0])} by {um(die[3] - die[1])} um"),
+            ("Signal pins", str(sum(1 for pin in pins.values() if pin["name"] not in ("VDD", "VSS"))))])
+        parts["pins"] = table(("Ports", "Edge", "Layer", "Pins", "Pin centers (um)"), pin_rows(die, pins, settings))
+        parts["supply"] = table(("Net", "Layer", "Straps", "First x (um)", "Last x (um)", "Pitch (um)", "Width (um)",
+                                 "y (um)"), supply_rows(pins))
+
+        timing = {}
+        for mode in ("func", "shift"):
+            for corner in CORNERS:
+                path = signoff / "timing" / mode / corner / "sta.tsv"
+                say(f"reading {path}")
+                timing[(mode, corner)] = read_timing(path)
+        ports = set(pins)
+
+        rows = []
+        clock_rows = []
+        registers = {}
+        for name, prefix in INTERFACES:
+            for corner in CORNERS:
+                found, regs = port_slacks(timing[("func", corner)], ports, prefix)
+                registers.setdefault(corner, set()).update(regs)
+                rows.append((name if corner == "SS" else "", corner, fmt(found.get(("input", "max"))),
+                             fmt(found.get(("input", "min"))), fmt(found.get(("output", "max"))),
+                             fmt(found.get(("output", "min")))))
+        parts["budgets"] = table(("Interface", "Corner", "Input setup", "Input hold", "Output setup", "Output hold"),
+                                 rows) + stale_note(stale, "func")
+
+        rows = []
+        for corner in CORNERS:
+            found, _ = port_slacks(timing[("shift", corner)], ports, "scan_")
+            rows.append((corner, fmt(found.get(("input", "max"))), fmt(found.get(("input", "min"))),
+                         fmt(found.get(("output", "max"))), fmt(found.get(("output", "min")))))
+        parts["scan_budgets"] = table(("Corner", "scan_in setup", "scan_in hold", "scan_out setup", "scan_out hold"),
+                                      rows) + stale_note(stale, "shift")
+
+        crossing_rows = []
+        for corner in CORNERS:
+            facts = timing[("func", corner)]
+            for clock in ("core_clk", "cfg_clk"):
+                arrivals = [facts["sinks"][name][1] for name in registers[corner]
+                            if name in facts["sinks"] and facts["sinks"][name][0] == clock]
+                if not arrivals:
+                    raise ValueError(f"no port register of {clock} at {corner}")
+                clock_rows.append((clock, corner, f"{facts['reference'][clock]:.1f}",
+                                   f"{min(arrivals):.1f} to {max(arrivals):.1f}", str(len(arrivals))))
+
+        # A cfg_clk pin that rises late by s gives the paths into cfg_clk s more setup and s less hold
+        # slack, and the paths out of it the reverse
+        for corner, results in readback["corners"].items():
+            crossing = results.get("crossings", {})
+            keys = ["core_clk cfg_clk max", "core_clk cfg_clk min", "cfg_clk core_clk max", "cfg_clk core_clk min"]
+            if any(key not in crossing for key in keys):
+                raise ValueError(f"the read-back at {corner} has no slack between the clocks in each direction")
+            late = min(crossing["core_clk cfg_clk min"], crossing["cfg_clk core_clk max"])
+            early = min(crossing["core_clk cfg_clk max"], crossing["cfg_clk core_clk min"])
+            facts = timing[("func", corner)]
+            crossing_rows.append((corner, f"{facts['reference']['cfg_clk'] - facts['reference']['core_clk']:+.1f}",
+                                  *(fmt(crossing[key]) for key in keys), f"{-early:.1f} to {late:+.1f}"))
+        parts["clocks"] = table(("Clock", "Corner", "Mean of all registers (ps)", "Port registers (ps)", "Port registers"),
+                                clock_rows)
+        parts["crossings"] = table(("Corner", "cfg_clk less core_clk (ps)", "Into cfg_clk, setup", "Hold",
+                                    "Into core_clk, setup", "Hold", "cfg_clk pin late by (ps)"), crossing_rows)
+
+        chains = readback["corners"][next(iter(readback["corners"]))].get("chains")
+        if not chains or len(chains) != 16:
+            raise ValueError("the read-back traced no 16 chains")
+        parts["chains"] = table(("Chain", "Clock", "Flops"),
+                                [(index, chain["clock"], str(chain["length"])) for index, chain in chains.items()])
+
+        parts["power"] = table(("Rail", "Static IR drop", "Drop", "Limit"), ir_rows(report, Path(args.limits).read_text()))
+        figures = report["figures"]
+        parts["power_total"] = table(("Figure", "Sign-off, workload in func at TT"), [
+            ("Total power (estimate)", f"{figures['power_mw']:.1f} mW"),
+            ("SRAM macros (estimate)", f"{figures['macro_power_mw']:.1f} mW"),
+            ("Clock tree", f"{figures['clock_power_mw']:.1f} mW"),
+            ("Leakage", f"{figures['leakage_power_mw']:.2f} mW")])
+
+        rows = []
+        for corner, results in readback["corners"].items():
+            compared = [row for row in results["rows"] if "difference_ps" in row]
+            for kind in ("setup", "hold", "output"):
+                values = [row["difference_ps"] for row in compared if row["block_kind"] == kind]
+                label = {"setup": "Setup", "hold": "Hold", "output": "Clock to output"}[kind]
+                rows.append((corner, label, str(len(values)), f"{min(values):+.2f} to {max(values):+.2f}"))
+        parts["models"] = table(("Corner", "Arc", "Compared", "Model less block (ps)"), rows) + \
+            f"\n\nThe read-back allows {readback['tolerance_ps']:.1f} ps either way."
+
+        lines = [f".. Generated by scripts/integration_figures.py ('make integration-figures') from the final DEF,",
+                 f"   the sign-off report and the hand-off read-back. Do not edit by hand.",
+                 f"   DEF sha256 {digest}", ""]
+        for name, text in parts.items():
+            lines += [f".. part {name}", "", text, ""]
+        lines += [".. part end", ""]
+        Path(args.out).write_text("\n".join(lines))
+        say(f"wrote {args.out}")
+        return 0
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        say(f"cannot run: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
