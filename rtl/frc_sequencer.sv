@@ -147,8 +147,9 @@ module frc_sequencer (
     end
 
     // Mark the phase-1 cycles in which a pixel can issue
-    // Every issue needs slot or head_ready_q in phase 1, so this flop holds their next state for
-    // the clock gate of the address unit, which must not wait for the late decision.
+    // Every issue needs slot, or head_ready_q with a credit in RUN, in phase 1, so this flop
+    // holds their next state for the clock gate of the address unit, which must not wait for the
+    // late decision. State and tile_open change only in phase 1, and credits fall only then.
     logic issue_allowed;
 
     always_ff @(posedge clock) begin
@@ -156,7 +157,8 @@ module frc_sequencer (
             issue_allowed <= 1'b0;
         end
         else begin
-            issue_allowed <= queue_rd_en || (!phase && !tile_open && head_free);
+            issue_allowed <= queue_rd_en
+                             || (!phase && (state == RUN) && !tile_open && head_free && ((credits != 3'd0) || beat_popped));
         end
     end
 
