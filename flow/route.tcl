@@ -9,7 +9,7 @@ source $::env(FLOW_DIR)/settings/place.tcl
 proc overflow_count {file} {
     global layer_adjustment
     if {![file exists $file]} {
-        puts "flow: the router wrote no congestion report, so no gcell edge is over its capacity"
+        puts "flow: the router wrote no congestion report, which it writes only for a route that keeps overflow"
         return 0
     }
     set handle [open $file]
@@ -35,7 +35,7 @@ set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $layer_a
 
 # Route globally and time the routes
 file delete $report_dir/congestion_first.rpt
-global_route -congestion_report_file $report_dir/congestion_first.rpt
+global_route -verbose -congestion_report_file $report_dir/congestion_first.rpt
 estimate_parasitics -global_routing
 report_stage_timing global_route_first
 overflow_count $report_dir/congestion_first.rpt
@@ -51,11 +51,13 @@ puts "flow: [expr {[llength [$block getInsts]] - $before}] hold buffers added on
 detailed_placement
 check_placement
 file delete $report_dir/congestion.rpt
-global_route -congestion_report_file $report_dir/congestion.rpt
+global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing global_route
 set overflow [overflow_count $report_dir/congestion.rpt]
-puts "flow: congestion map in $report_dir/congestion.rpt"
+if {[file exists $report_dir/congestion.rpt]} {
+    puts "flow: congestion map in $report_dir/congestion.rpt"
+}
 
 # Stop before detailed routing on overflow or a clear setup miss
 set worst [sta::worst_slack_cmd max]
