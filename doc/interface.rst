@@ -505,6 +505,14 @@ ERR_FRAME_NUMBER   At a frame start, the kernel beat and tile 0 carry different
 ERR_CONFIG         A frame start found FRAME_SIZE out of range
 =================  ==============================================================
 
+At the first pixel of a tile after tile 0, the tile is checked first, whether
+or not the kernel beat of that pixel has arrived. A tile that fails sets
+ERR_FILL_COUNT, ERR_FILL_USER or both and ends the frame. The kernel beat of
+that pixel is then not checked, and you see no kernel flag for it even when it
+is wrong as well (kern_tlast = 1, kern_tuser[0] = 1 or another frame number).
+The beat is discarded with the rest of the frame unless it carries the
+frame-start flag.
+
 A beat or tile with the frame-start flag that arrives too early is not
 discarded. It starts the next frame, so a source that starts a frame early
 loses only the rest of the frame before it. One error can set several flags.

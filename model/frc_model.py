@@ -575,39 +575,47 @@ class Sampler:
         tile_column, tile_row = geometry.tile_position(self.tile_index)
         tile_pixels = TILE_WIDTH * geometry.tile_height(tile_row)
 
-        # wait for the tile at a tile start and for the kernel beat
-        tile = self._tile_head() if self.tile_check else None
-        kernel = self._kernel_head()
-        if kernel is None or (self.tile_check and tile is None):
-            return False
-
-        # check both in one slot
-        first = self.tile_index == 0 and self.pixel_in_tile == 0
-        last_of_tile = self.pixel_in_tile == tile_pixels - 1
-        last_of_frame = last_of_tile and self.tile_index == geometry.tile_count - 1
-        flags = 0
+        # check the tile at a tile start, whether or not its kernel beat is there
+        # A failing tile closes the frame before the kernel beat of that pixel is
+        # checked, so only fill flags are raised and RESYNC deals with the beat.
         if self.tile_check:
+            tile = self._tile_head()
+            if tile is None:
+                return False
+            flags = 0
             if tile.count != geometry.tile_beats(tile_row):
                 flags |= ERR_FILL_COUNT
             if tile.start or tile.frame != self.frame_number:
                 flags |= ERR_FILL_USER
+            if flags:
+                self._raise(flags)
+                self._close_frame()
+                if not tile.start:
+                    self._release_tile()
+                return True
+            self.current_tile = self.tiles.popleft()
+            self.tile_check = False
+
+        # wait for the kernel beat and check it against the position
+        kernel = self._kernel_head()
+        if kernel is None:
+            return False
+        first = self.tile_index == 0 and self.pixel_in_tile == 0
+        last_of_tile = self.pixel_in_tile == tile_pixels - 1
+        last_of_frame = last_of_tile and self.tile_index == geometry.tile_count - 1
+        flags = 0
         if kernel.start != first or kernel.frame != self.frame_number:
             flags |= ERR_KERN_USER
         if kernel.last != last_of_tile:
             flags |= ERR_KERN_LAST
 
-        # close the frame and keep only heads that start a frame
+        # close the frame and keep the beat only if it starts a frame
         if flags:
             self._raise(flags)
             self._close_frame()
-            if self.tile_check and not tile.start:
-                self._release_tile()
             if not kernel.start:
                 self._pop_kernel()
             return True
-        if self.tile_check:
-            self.current_tile = self.tiles.popleft()
-            self.tile_check = False
 
         # issue the pixel
         x = self.pixel_in_tile % TILE_WIDTH

@@ -306,13 +306,29 @@ def tile_errors():
     expect(flags_of(result), named(ERR_KERN_LAST), "kern_tlast on pixel 0")
     expect(result.outputs, alone.outputs, "frame after kern_tlast on pixel 0")
 
-    # raise a tile and a kernel error in one slot
+    # raise only the fill flag when the tile and its first kernel beat both fail
     wrong_frame = [replace(beat, user=6) for beat in fill_0[396:]]
     broken = list(kernels_0)
     broken[256] = replace(broken[256], last=True)
     result = run(fill_0[:396] + wrong_frame + fill_1, broken + kernels_1, [write(64, 8)])
-    expect(flags_of(result), named(ERR_FILL_USER | ERR_KERN_LAST), "one slot")
-    expect(result.outputs[65:], alone.outputs, "frame after one slot")
+    expect(flags_of(result), named(ERR_FILL_USER), "tile and kernel beat wrong")
+    expect(result.outputs[65:], alone.outputs, "frame after the failing tile")
+
+    # start the next frame from a tile and a kernel beat that both restart at tile 1
+    result = run(fill_0[:396] + fill_1, kernels_0[:256] + kernels_1, [write(64, 8)])
+    expect(flags_of(result), named(ERR_FILL_USER), "both streams restarted")
+    expect(len(result.outputs), 65 + 128, "beats after both restarts")
+    expect(result.outputs[65:], alone.outputs, "frame from both restarted heads")
+
+    # check the tile before its kernel beat has arrived
+    sampler = Sampler()
+    sampler.write_frame_size(size_word(64, 8))
+    sampler.push_fill(fill_0[:396] + long_tile)
+    sampler.push_kernel(kernels_0[:256])
+    sampler.run()
+    expect([record.required for record in sampler.errors], [ERR_FILL_COUNT],
+           "tile checked without its kernel beat")
+    expect(len(sampler.outputs), 65, "closing beat without the kernel beat")
 
 
 @check

@@ -533,7 +533,8 @@ package frc_tb_pkg;
       bit kernel_user_bad;
       bit kernel_last_bad;
 
-      // Tile start: the tile and the kernel beat of its first pixel are checked in one slot
+      // Tile start: the tile is checked on its own, before the kernel beat of its first pixel
+      // A failing tile closes the frame, so that beat is never checked and sets no flag.
       if (!tile_checked) begin
         tile_record tile;
         int expected_count;
@@ -544,25 +545,18 @@ package frc_tb_pkg;
           active_width = plan.width;
           active_height = plan.height;
         end
-        if (tiles.size() == 0 || kernels.size() == 0) return 0;
+        if (tiles.size() == 0) return 0;
         tile = tiles[0];
-        kernel = kernels[0];
         expected_count = (tile_height(tile_index) == 8) ? SHORT_FILL : FULL_FILL;
         count_bad = tile.count != expected_count;
         user_bad = tile.start || tile.frame != frame_number;
-        kernel_user_bad = kernel.user[0] || kernel.user[2:1] != frame_number;
-        kernel_last_bad = kernel.last;
-        if (count_bad || user_bad || kernel_user_bad || kernel_last_bad) begin
+        if (count_bad || user_bad) begin
           if (count_bad) flag(ERR_FILL_COUNT, $sformatf("tile %0d with %0d beats", tile_index,
                                                         tile.count));
           if (user_bad) flag(ERR_FILL_USER, $sformatf("tile %0d start %0d frame %0d",
                                                       tile_index, tile.start, tile.frame));
-          if (kernel_user_bad) flag(ERR_KERN_USER, $sformatf("tile %0d pixel 0 user %0d",
-                                                             tile_index, kernel.user));
-          if (kernel_last_bad) flag(ERR_KERN_LAST, $sformatf("tile %0d pixel 0 last", tile_index));
           close_frame();
           if (!tile.start) void'(tiles.pop_front());
-          if (!kernel.user[0]) void'(kernels.pop_front());
           return 1;
         end
         void'(tiles.pop_front());
