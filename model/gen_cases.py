@@ -229,6 +229,38 @@ def framing():
     return script
 
 
+def tile_start():
+    script = Script("Failing tiles at tile 1 of 64x8 frames whose first kernel beat is wrong "
+                    "too: a long fill with kern_tlast, two wrong frame numbers, and both "
+                    "streams restarting the next frame")
+    random = Random(5)
+    seed = 55
+    wide = Geometry(64, 8)
+    pictures = frame_pictures(seed, 0)
+    script.write_size(64, 8)
+
+    # send tile 1 of frame 0 with 468 beats and kern_tlast on its first pixel
+    fill, kernels = frame_streams(wide, 0, seed, random)
+    script.fill += fill[:396] + tile_beats(wide, 1, 0, *pictures, count=468)
+    kernels[256] = replace(kernels[256], last=True)
+    script.kernels += kernels
+
+    # give tile 1 of frame 1 and its first kernel beat other frame numbers
+    fill, kernels = frame_streams(wide, 1, seed, random)
+    script.fill += fill[:396] + [replace(beat, user=3 << 1) for beat in fill[396:]]
+    kernels[256] = replace(kernels[256], user=2 << 1)
+    script.kernels += kernels
+
+    # restart both streams with frame 3 at tile 1 of frame 2
+    fill, kernels = frame_streams(wide, 2, seed, random)
+    script.fill += fill[:396]
+    script.kernels += kernels[:256]
+    fill, kernels = frame_streams(wide, 3, seed, random)
+    script.fill += fill
+    script.kernels += kernels
+    return script
+
+
 def commit():
     script = Script("Frame size commits at frame starts in both directions across a short "
                     "tile row, partial strobes, an out-of-range size, each reset alone")
@@ -281,6 +313,7 @@ CASES = {
     "small_frame": small_frame,
     "extremes": extremes,
     "framing": framing,
+    "tile_start": tile_start,
     "commit": commit,
 }
 

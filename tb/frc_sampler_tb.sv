@@ -1065,6 +1065,7 @@ module frc_sampler_tb;
     replay_case("extremes");
     set_rates(80, 70, 60);
     replay_case("framing");
+    replay_case("tile_start");
     set_rates(100, 100, 100);
     replay_case("commit");
   endtask
@@ -1952,6 +1953,57 @@ module frc_sampler_tb;
     send_frame(number++, width, height);
     wait_idle("fill frame number");
     expect_case("tile 1 with a wrong frame number", 6'b000010, 1, terminators_before);
+
+    // Fill count one short on tile 1 and kern_tlast on its first kernel beat
+    terminators_before = model.terminators;
+    plan = new(number++, width, height);
+    build_frame(plan);
+    frame_fill[1].beats = FULL_FILL - 1;
+    frame_kernels[1].override_pixel = 0;
+    frame_kernels[1].override_last_enable = 1;
+    frame_kernels[1].override_last = 1;
+    push_frame();
+    send_frame(number++, width, height);
+    wait_idle("short fill under a wrong kernel beat");
+    expect_case("tile 1 with 467 fill beats and kern_tlast on its first pixel", 6'b000001, 1,
+                terminators_before);
+
+    // Both streams start the next frame at tile 1
+    terminators_before = model.terminators;
+    plan = new(number++, width, height);
+    build_frame(plan);
+    while (frame_fill.size() > 1) void'(frame_fill.pop_back());
+    while (frame_kernels.size() > 1) void'(frame_kernels.pop_back());
+    push_frame();
+    send_frame(number++, width, height);
+    wait_idle("both streams restarted");
+    expect_case("tile 1 and its kernel beat from the next frame", 6'b000010, 1,
+                terminators_before);
+
+    // Fill count one short on tile 1 while its kernel beats are held back
+    terminators_before = model.terminators;
+    plan = new(number++, width, height);
+    build_frame(plan);
+    frame_fill[1].beats = FULL_FILL - 1;
+    frame_kernels[1].hold = 1;
+    push_frame();
+    begin
+      longint start = cycle;
+      while (model.terminators == terminators_before || model.beats.size() > 0) begin
+        tick();
+        if (cycle - start > 20000) begin
+          fail("no closing beat for a short tile checked before its kernel beats");
+          break;
+        end
+      end
+    end
+    note("closing beat out with the kernel beats of tile 1 still held");
+    tick(50);
+    frame_kernels[1].hold = 0;
+    send_frame(number++, width, height);
+    wait_idle("short fill ahead of its kernel beats");
+    expect_case("tile 1 with 467 fill beats before its kernel beats", 6'b000001, 1,
+                terminators_before);
 
     // kern_tuser[0] missing on the first beat
     terminators_before = model.terminators;
