@@ -13,10 +13,12 @@ set strap_offset 1.35
 set sram_pin_layer M4
 
 # Straps over each SRAM, kept about 2 um from its edges so that none runs along the pin edge.
-# The core straps stop at the halo around it.
+# The core straps stop at the halo around it. The halo is half the placement keep-out, so that
+# they reach the top rail of the cells under the bank row. Under the abutted pairs that rail
+# runs 66.5 um between channels, and at a 1 um halo it dropped 2.7% of VDD.
 set sram_strap_pitch 4.8
 set sram_strap_offset 2.4
-set sram_halo 1.0
+set sram_halo 0.5
 
 # Mesh over the core, pins on the top layer
 set mesh_layers {M8 M9}
