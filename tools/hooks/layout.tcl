@@ -15,3 +15,9 @@ proc repair_hold_misses {margin args} {
 proc extract_for_timing {} {
     extract_parasitics -for_timing
 }
+
+# laypnr times the inputs of a gate that carry one signal as switching together unless told
+# otherwise, and its timing models then differ from the sign-off's one-input-at-a-time timing
+proc time_inputs_singly {} {
+    set_joint_inputs 0
+}
