@@ -7,6 +7,10 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/settings/route.tcl
 read_db $build_dir/final.odb
 
+# Time the inputs of a gate one at a time, as the sign-off's timer does. Inputs that carry one
+# signal and switch together gave axil_rready a hold arc 12.6 ps above the block's worst path.
+time_inputs_singly
+
 # Write the abstract, which is the same at every corner
 if {[info exists ::env(HANDOFF_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
