@@ -3,6 +3,10 @@
 # Load one corner's libraries, as the views were written
 set timing_corners [list $::env(HANDOFF_CORNER)]
 source $::env(FLOW_DIR)/load.tcl
+
+# Time the inputs of a gate one at a time, as the sign-off's timer and the model's writer do
+time_inputs_singly
+
 set role $::env(HANDOFF_ROLE)
 set out $::env(HANDOFF_OUT)
 file mkdir $out
@@ -85,6 +89,19 @@ set ::clock_tree_built 1
 read_constraints $::env(HANDOFF_SDC)
 if {$role eq "block"} {
     read_spef $::env(HANDOFF_SPEF)
+}
+
+# Write the load that each input puts on its driving cell, port wire and pins together, which the
+# model must give as its pin capacitance
+if {$role eq "block"} {
+    set loads [open $out/port_loads.txt w]
+    foreach port [all_inputs] {
+        with_output_to_variable text {report_net -digits 4 [get_nets -of_objects $port]}
+        if {[regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+            puts $loads "[get_full_name $port] $low [expr {$high eq "" ? $low : $high}]"
+        }
+    }
+    close $loads
 }
 
 # Trace the scan chains of the netlist into this session's folder

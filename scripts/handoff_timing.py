@@ -19,15 +19,22 @@ PHYSICAL = re.compile(r"^(DECAP|FILLER|TAPCELL)")
 INTERFACES = (("fill", "fill_"), ("kernel", "kern_"), ("output", "out_"), ("AXI4-Lite", "axil_"),
               ("scan", "scan_"), ("resets", "core_rst_n cfg_rst_n"))
 
-# The model may differ from the block by this much at a port, in ps. Measured on fill_tready at
-# SS, the model's linear interpolation between its table points misses the block's own delay by
-# up to 0.35 ps at the SDC's 4 fF (points 9.6 fF apart) and 0.14 ps at a clock slew of 20 ps
-# (points 40 ps apart), and its entries stand 0.62 ps above the block's delay at the points
-# themselves. The SDC's BUFx4 gives the model's lumped pin capacitance and the real port net
-# slews at most SLEW_PS apart, which the tables turn into at most 0.4 ps a ps, 0.2 ps. With the
-# 5% derate on top that is 1.4 ps, rounded up to 2 ps.
+# The model may differ from the block by this much at a port, in ps. Measured at SS on the late
+# clock-to-output of out_tdata[38], among the ports that differ most: at its table's own clock
+# slews and loads the model stands up to 0.71 ps above the block. Linear interpolation adds
+# 0.18 ps in load at the SDC's 4 fF (points 1.39 and 5.76 fF) and takes off 0.37 ps in clock
+# slew at 49.4 ps (points 40 and 80 ps). The SDC's BUFx4 brings the block's clock through
+# core_clk's 9 fF port wire 0.97 ps sooner than a ramp of the slew that it gives into the model's
+# lumped pin capacitance. With the SDC's derates these add up to 1.45 ps, rounded up to 2 ps.
 TOLERANCE_PS = 2.0
-SLEW_PS = 0.5
+
+# The model's pin capacitance may differ from the load of the block's port net, wire and pins, by
+# this much, in fF. The model is indexed by the slew that a driving cell gives into its pin
+# capacitance, so equal loads give model and block the same slew: 0.01 fF moves the BUFx4's slew
+# by 0.04 ps near 11 fF at SS (3.4 ps a fF). The port slews in the block's reports are taken at
+# the driving cell's output into the port wire, which on a long wire stands several ps above the
+# lumped value, so they are not compared.
+CAPACITANCE_FF = 0.01
 
 
 def say(text):
@@ -107,6 +114,38 @@ def liberty_pins(path):
         raise ValueError(f"{path} holds no cell {TOP}")
     names = set(re.findall(r"\bpin\s*\(\s*\"?([^\")]+?)\"?\s*\)", text))
     return names - {"VDD", "VSS"}
+
+
+def liberty_loads(path):
+    text = Path(path).read_text()
+    loads = {}
+    for match in re.finditer(r"\bpin\s*\(\s*\"?([^\")]+?)\"?\s*\)\s*\{", text):
+        depth, end = 1, match.end()
+        while depth and end < len(text):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            end += 1
+        header = text[match.end():end].split("timing()", 1)[0]
+        if not re.search(r"direction\s*:\s*input\s*;", header):
+            continue
+        values = [float(value) for value in re.findall(r"\b(?:rise_|fall_)?capacitance\s*:\s*([\d.]+)", header)]
+        values += [float(value) for value in re.findall(r"capacitance_range\s*\(\s*([\d.]+)\s*,", header)]
+        if values:
+            loads[match.group(1)] = (min(values), max(values))
+    if not loads:
+        raise ValueError(f"{path} gives no input pin capacitance")
+    return loads
+
+
+def read_loads(path):
+    loads = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 3:
+            raise ValueError(f"{path} line {number} is not 'PORT LOW HIGH': {line!r}")
+        loads[fields[0]] = (float(fields[1]), float(fields[2]))
+    if not loads:
+        raise ValueError(f"{path} lists no port loads")
+    return loads
 
 
 def unknown_masters(netlist, masters):
@@ -249,7 +288,7 @@ def run_session(layout_run, role, corner, out, files, sdc, log):
     environment = dict(os.environ, HANDOFF_ROLE=role, HANDOFF_CORNER=corner, HANDOFF_OUT=str(out),
                        HANDOFF_SDC=str(sdc), **{key: str(value) for key, value in files.items()})
     Path(out).mkdir(parents=True, exist_ok=True)
-    for name in ("summary.txt", "paths.txt", "scan_chains.txt", "masters.txt"):
+    for name in ("summary.txt", "paths.txt", "scan_chains.txt", "masters.txt", "port_loads.txt"):
         (Path(out) / name).unlink(missing_ok=True)
     command = shlex.split(layout_run) + [str(READBACK)]
     with open(log, "w") as handle:
@@ -288,9 +327,6 @@ def compare(block, model):
             if abs(row["difference_ps"]) > TOLERANCE_PS:
                 row["state"] = "FAIL"
                 row["reason"] = f"differs by {row['difference_ps']:+.2f} ps"
-            elif row["slew_gap_ps"] > SLEW_PS:
-                row["state"] = "FAIL"
-                row["reason"] = f"slews differ by {row['slew_gap_ps']:.2f} ps, beyond what the tolerance allows for"
         rows.append(row)
     return rows
 
@@ -366,6 +402,19 @@ def check_corner(args, label, files, work):
         + (f", model only {extra[:5]}" if extra else "") + (f", netlist only {lacking[:5]}" if lacking else "")
         + f"  {'pass' if fine else 'FAIL'}")
 
+    model_loads = liberty_loads(files["HANDOFF_LIBERTY"])
+    block_loads = read_loads(block_out / "port_loads.txt")
+    gaps = {name: max(abs(model_loads[name][0] - block_loads[name][0]), abs(model_loads[name][1] - block_loads[name][1]))
+            for name in set(model_loads) & set(block_loads)}
+    unmatched = sorted(set(model_loads) ^ set(block_loads))
+    worst = max(gaps, key=gaps.get)
+    results["load_gap_ff"] = gaps[worst]
+    fine = not unmatched and gaps[worst] <= CAPACITANCE_FF
+    passed &= fine
+    say(f"{label}: {len(gaps)} input pin capacitances against the block's port nets, worst {worst} "
+        f"{model_loads[worst][1]:.4f} against {block_loads[worst][1]:.4f} fF, {gaps[worst]:.4f} fF apart (allowed "
+        f"{CAPACITANCE_FF})" + (f", unmatched {unmatched[:5]}" if unmatched else "") + f"  {'pass' if fine else 'FAIL'}")
+
     rows = compare(read_paths(block_out / "paths.txt"), read_paths(model_out / "paths.txt"))
     results["rows"] = rows
     compared = [row for row in rows if "difference_ps" in row]
@@ -375,6 +424,9 @@ def check_corner(args, label, files, work):
     worst = max((abs(row["difference_ps"]) for row in compared), default=0.0)
     say(f"{label}: {len(compared)} port timings compared, worst difference {worst:.2f} ps (tolerance "
         f"{TOLERANCE_PS:.1f}), {len(failed)} failed  {'pass' if not failed else 'FAIL'}")
+    results["slew_gap_ps"] = max((row["slew_gap_ps"] for row in compared), default=0.0)
+    say(f"{label}: the driving cells' slews at the block's port wires stand up to {results['slew_gap_ps']:.2f} ps "
+        f"from those at the model's pins (not compared)")
     passed &= not failed and len(compared) > 0
     for state in ("no arc", "bound only"):
         names = sorted({row["port"] for row in rows if row["state"] == state})
@@ -387,7 +439,7 @@ def run_checks(args, views, work):
     ports = read_ports(views["netlist"])
     wrapper = work / f"{TOP}_model.v"
     write_wrapper(ports, wrapper)
-    results = {"tolerance_ps": TOLERANCE_PS, "slew_ps": SLEW_PS, "corners": {}}
+    results = {"tolerance_ps": TOLERANCE_PS, "capacitance_ff": CAPACITANCE_FF, "corners": {}}
     passed = True
     for label in args.corners:
         files = {"HANDOFF_NETLIST": views["netlist"], "HANDOFF_SPEF": views[f"spef_{label}"],
@@ -411,6 +463,18 @@ def bad_liberty(good, bad):
     shifted = re.sub(r"-?\d+\.?\d*", lambda number: f"{float(number.group(0)) + 10.0:.2f}", text[values + 7:end])
     Path(bad).write_text(text[:values + 7] + shifted + text[end:])
     return "fill_tvalid's setup tables 10 ps later"
+
+
+def bad_pin_load(good, bad):
+    text = Path(good).read_text()
+    start = text.find('pin("core_clk")')
+    end = text.find("timing()", start)
+    if min(start, end) < 0:
+        raise ValueError(f"{good} has no core_clk pin")
+    header = re.sub(r"(capacitance\s*:\s*|capacitance_range\s*\(\s*|,\s*)([\d.]+)",
+                    lambda number: f"{number.group(1)}{float(number.group(2)) - 9.0:.6f}", text[start:end])
+    Path(bad).write_text(text[:start] + header + text[end:])
+    return "core_clk's pin capacitance without its 9 fF port wire"
 
 
 def bad_netlist(good, bad):
@@ -480,12 +544,13 @@ def main():
         label = args.corners[0]
         args.corners = [label]
         cases = []
-        for name, maker, key in (("liberty", bad_liberty, f"lib_{label}"), ("netlist", bad_netlist, "netlist"),
-                                 ("spef", bad_spef, f"spef_{label}")):
-            bad = work / "bad" / Path(views[key]).name
-            bad.parent.mkdir(exist_ok=True)
+        for name, maker, key in (("liberty", bad_liberty, f"lib_{label}"), ("load", bad_pin_load, f"lib_{label}"),
+                                 ("netlist", bad_netlist, "netlist"), ("spef", bad_spef, f"spef_{label}")):
+            bad = work / "bad" / name / Path(views[key]).name
+            bad.parent.mkdir(parents=True, exist_ok=True)
             cases.append((maker(views[key], bad), dict(views, **{key: bad}), args.chains))
-        bad = work / "bad" / "scan_chains.txt"
+        bad = work / "bad" / "chains" / "scan_chains.txt"
+        bad.parent.mkdir(parents=True, exist_ok=True)
         cases.append((bad_chains(args.chains, bad), views, bad))
         caught = True
         for index, (text, bad_views, chains) in enumerate(cases):
