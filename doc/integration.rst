@@ -124,8 +124,8 @@ axil_*           S     cfg_clk     941 ps          941 ps
 
 Every input, the clocks included, is assumed to be driven by a
 BUFx4_ASAP7_75t_R cell, and every output to drive 4 fF. Every signal port that
-can switch has a BUFx4 at its pin inside the block, so each input loads the
-chip's driver with one buffer input and each output is driven by one buffer.
+can switch has a buffer inside the block, so each input loads the chip's driver
+with one buffer input and its wire, and each output is driven by one buffer.
 The fill budget covers the whole route from the frame cache, which has no
 retiming stage at the top level.
 
@@ -167,6 +167,13 @@ Note these limits of the models:
   does the same.
 * The SRAMs' Liberty is typical only, so every path through an SRAM rests on an
   estimate.
+* A pin's capacitance in the models is the whole load behind the pin, its wire
+  included. core_clk and kern_tvalid reach their first buffer over a long wire,
+  which the models give as one lumped capacitance. A driver is faster into the
+  real wire than into that capacitance, so with a BUFx4 at the chip a timer
+  that reads the models takes core_clk's arrival as much as 3 ps late at SS
+  and FF. That is optimistic for input setup and output hold, so leave that margin at
+  core_clk, or time the block flat with its netlist and SPEF.
 
 
 Data rates and frame numbers
@@ -237,8 +244,12 @@ Tie scan_en and scan_mode to 0 outside test, which also holds every scan_out at
 0. The chains shift at 200 MHz on both clocks with coincident rising edges. The
 tester drives and samples every data port 1.5 ns after the shift edge, counted
 from the mean clock arrival at the registers. Both port resets must be held
-inactive (high) while the chains shift, because the shift mode's constraints
-hold them at 1 by case analysis and no path from them is timed in that mode.
+inactive (high) while the chains shift and through each capture edge, because
+the shift mode's constraints hold them at 1 by case analysis, and with
+scan_mode at 1 a reset reaches the flops straight from its pin, on paths that
+no mode times. To leave test, set scan_mode to 0 first and then hold both
+resets low for at least three rising edges of each clock, because the
+synchronizers hold scanned values until then.
 
 .. include:: integration_figures.rst
    :start-after: .. part chains
