@@ -7,7 +7,10 @@ alone, by working concrete cases through it and recomputing its budgets. Rows
 R1 to R11 are the faults found then, and rows S1 to S3 are later cases that
 changed the architecture. The changed specification was then reviewed again in
 the same way, by reading alone, and rows V1 to V9 are its findings. Row W1 is
-a case found when the floorplan was built. The last
+a case found when the floorplan was built. Rows F1 to F8 are the findings of
+the review of the first full pass, and rows C1 onward come from a review of
+the changes that closed them (the abutted bank pairs and the clock gating of
+the datapath), made by working concrete cases. The last
 column names the testbench run or flow check that covers each row. A row whose
 fix column says "open" is not fixed, and it is listed in the README.
 
@@ -226,13 +229,159 @@ fix column says "open" is not fixed, and it is listed in the README.
        bank row with an open gap of at least 14 um between every pair needs
        287.5 um, so the starting utilization stays at 42% to 44.5%.
      - Medium
-     - Open. The spacing rule lets pairs abut. Pairs 0 and 1 back to back
-       reached 47% and overflowed at global routing over the abutted macros.
-       Pairs 1 and 2 back to back reached 47%, routed, and met functional
-       timing, but missed shift-mode hold by 12 ps at three scan inputs in
-       sign-off, which the ECO's hold repair did not see. The layout keeps the
-       planned 18 um gaps.
+     - Fixed (row F1): the backs of pairs 1 and 2 abut and the one open gap,
+       between pairs 0 and 1, is 19.9 um. Pairs 0 and 1 back to back had
+       overflowed at global routing over the abutted macros.
      - floorplan check in CI (utilization), sign-off slack
+   * - F1
+     - The 47% outline (pairs 1 and 2 back to back) routed and met functional
+       timing but missed shift-mode hold by 10.8 ps at three paths from scan
+       inputs to chain heads, and the ECO's shift hold repair did not reach
+       them. Only the clock tree stage repaired shift hold, on placement
+       estimates, which read the wire from a scan input's port buffer to its
+       chain head about 33 ps slower than extraction.
+     - High
+     - The ECO repairs shift-mode hold on extracted wires after its
+       functional round and reads its constraints after extraction. The
+       floorplan takes the abutting pairs from its settings, and the floorplan
+       check asks for the row select under pair 1.
+     - util3 run record (trace of scan_in[11] in both timers), sign-off slack
+       in both modes, floorplan check
+   * - F2
+     - The datapath stages loaded in every cycle, also between frames, while a
+       tile waits for its fill, under backpressure and for about half of each
+       frame in the chroma instance, against the requirement of clock gating
+       throughout.
+     - Medium
+     - Every datapath stage is clocked through frc_clock_gate by the valid
+       that travels with it, with enables from flops. The issue decision
+       settles late, so a new flop, issue_allowed, opens the address unit's
+       gates one edge ahead.
+     - bench, coverage and mutants on the gated RTL; gated share and idle
+       power of the final layout (signoff7 record)
+   * - F3
+     - One control mutant survived: beat_valid stuck at 1 in the kernel
+       port's valid_next.
+     - Low
+     - No test can reach it. The mutant differs only with ready and
+       beat_valid both 0, a state that no clock edge makes after reset (every
+       edge that clears ready sets beat_valid, and reset sets ready). A proof
+       by induction shows the mutant equal to the design from one reset cycle
+       on. A later control survivor (!tile_open inverted in issue_allowed) is
+       caught by a new framing scenario, a failing tile checked before its
+       kernel beats arrive.
+     - mutants check (20 of 20 control mutants caught), framing run
+   * - F4
+     - The project's equivalence job passed only with the reference's x
+       allowed to match any value. The bank pair read its shifted window as
+       word_pixels[row][read_shift + column], a 4-bit index into 12 entries,
+       which the reference could not bound.
+     - Low
+     - The windows of all eight shifts are formed with constant indices and
+       read_shift picks one. golden_x is free in every equivalence job.
+     - equivalence in CI and in sign-off
+   * - F5
+     - At a tile start in a frame with a bad tile, the reference model could
+       set a kernel flag where the RTL sets only the fill flag.
+     - Low
+     - The RTL's rule is kept and written in the interface document: a tile
+       that fails at a later tile start sets only fill flags, because the
+       tile is checked first and closes the frame, so the kernel beat of that
+       position belongs to no issued pixel. The reference model and the
+       testbench's model follow it.
+     - tile_start case, framing run (a variant that sets the kernel flag fails
+       both)
+   * - F6
+     - Bank pair 0's SRAMs were clocked 19 and 26 ps ahead of their channel
+       registers instead of about 50 ps. At the west end no tree net within
+       the 150 um search reach arrived early enough, and the ECO's one retap
+       pass priced new wires with the old buffer delays.
+     - Medium
+     - Taps are sought up to 200 um away, the ECO retaps in up to three passes
+       and keeps each SRAM's best tap. The clock tree check fails any SRAM
+       outside 50 ± 20 ps.
+     - clock tree check (check-clock-tree), signoff7 record
+   * - F7
+     - Hold at FF kept 2.1 ps (shift) and 2.4 ps (func) in sign-off, under the
+       flow's own 5 ps aim, and a block timed flat in the chip loses a few ps
+       of hold.
+     - Medium
+     - The ECO repairs hold to 10 ps in both modes, of which sign-off reads 2
+       to 5 ps less.
+     - sign-off slack (signoff7 record)
+   * - F8
+     - In shift mode both resets were timed by a 5 ns maximum delay with no
+       hold check at the 784 flops they reach, although in test they pass the
+       synchronizers.
+     - Medium
+     - Both resets are held inactive by case analysis in the shift mode, and
+       the integration notes state that the tester holds them high while the
+       chains shift.
+     - sign-off exceptions and constrained checks in shift mode
+   * - C1
+     - A frame-start tile is resident and no kernel beat has come. The tile
+       head is ready in every phase-1 cycle, so issue_allowed opens the
+       address unit's gates at half rate between frames and under
+       backpressure, and 237 flops keep clocking (idle power 26.46 against
+       26.15 mW in a gate-level run of the trial layout).
+     - Low
+     - issue_allowed takes the tile-head term only in RUN with an output
+       credit free, which still covers every issue.
+     - bench (every output, and the assertion that no pixel issues without
+       issue_allowed). No run measures the gates' activity with a resident
+       tile.
+   * - C2
+     - The request gate is clocked about 190 ps before held_valid, the flop
+       that drives its enable, so its enable has about 550 ps, not the 665 ps
+       of the stage budget.
+     - Low
+     - The specification states the smaller budget. The enable met setup
+       with 260 ps to spare on the trial layout.
+     - sign-off slack, which times every clock-gate enable
+   * - C3
+     - Three sentences of the clock-gating text did not hold in the netlist:
+       the commit gate's enable runs through six cells, STATUS and the error
+       event register are not gated, and commit_take, which settles as late
+       as the issue decision, drives a gate.
+     - Low
+     - The text names the exceptions and gives the reason for issue_allowed
+       as the late decision together with the gates' fanout.
+     - specification, section Clock gating
+   * - C4
+     - Placement puts 90 of pair 2's write-data flops west of B1 and the
+       shifted rows of pairs 0 and 2 under A1 and B1, so 175 wires cross the
+       abutted pair on M6, against the specification's "each channel holds
+       its pair's registers".
+     - Low
+     - The specification says where placement puts them. Timing holds (SRAM
+       read setup and input hold are met), and M6 at the seam uses about 13%
+       of its tracks. No placement region binds the registers to their
+       channel.
+     - sign-off slack and routing, route log
+   * - C5
+     - The route stage took a missing congestion report as the sign of no
+       overflow and printed the path of a file that did not exist.
+     - Low
+     - The router runs verbose, so its usage table by layer stands in the
+       route log, and the path is printed only if the file exists.
+     - route log
+   * - C6
+     - The integration notes held the resets high only while the chains
+       shift. In capture, with scan_mode at 1, a reset edge reaches the flops
+       straight from its pin on paths that no mode times, and after test the
+       synchronizers hold scanned values.
+     - Low
+     - The integration notes hold both resets high through every capture edge
+       and give the way out of test (scan_mode to 0, then both resets low for
+       three edges of each clock).
+     - scan shift check (resets held high)
+   * - C7
+     - The README, the integration figures and row W1 still gave the first
+       outline (die 299.9 by 189.0 um) and its pin positions.
+     - Medium
+     - The figures are generated again from the final DEF and sign-off
+       report, and the README and W1 give the 47% outline.
+     - integration figures from the final layout (make integration-figures)
 
 Other results of the architecture held up when recomputed: the fill of 468
 beats and the bank words it needs (up to 80 in each half), the windows at the

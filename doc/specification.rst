@@ -281,13 +281,16 @@ there would start the same frame at once and fail again without end:
 
 Every check of a slot sets its own flag, so one slot can set several. At the
 frame start, a wrong beat count of tile 0 and kern_tlast = 1 on pixel 0 set
-ERR_FILL_COUNT and ERR_KERN_LAST together, and ERR_CONFIG can join them. A
-failing tile at a later tile start sets only ERR_FILL_COUNT or ERR_FILL_USER.
-The kernel beat of that position is not checked, and RESYNC discards it unless
-it carries the frame-start flag. In WAIT_FRAME, when neither head carries the
-frame-start flag, the head that is present first is checked first, so
-ERR_KERN_USER, ERR_FILL_USER or both are set. Both heads are discarded in
-either order, and the sequencer ends in RESYNC.
+ERR_FILL_COUNT and ERR_KERN_LAST together, and ERR_CONFIG can join them. A tile
+that fails at a later tile start sets ERR_FILL_COUNT, ERR_FILL_USER or both,
+and never a kernel flag. The tile check goes ahead of the kernel beat of that
+pixel and closes the frame, so the beat is not checked even when it is wrong as
+well, and RESYNC discards it unless it carries the frame-start flag. Each flag
+thus names an input that failed a check against the running frame, and the
+flags do not depend on whether the beat arrived before the tile. In WAIT_FRAME,
+when neither head carries the frame-start flag, the head that is present first
+is checked first, so ERR_KERN_USER, ERR_FILL_USER or both are set. Both heads
+are discarded in either order, and the sequencer ends in RESYNC.
 
 The block is aligned again at the next frame that both sources deliver with
 matching numbers, without a reset.
@@ -391,21 +394,80 @@ chain mixes clocks. No chain ends on the first flop of a reset synchronizer.
 The last flop of each chain drives scan_out[i] through an AND gate with
 scan_en, which keeps scan_out at 0 in functional mode as in the RTL.
 
-Every register of four bits or more that holds its value when not enabled is
-clocked through frc_clock_gate, whose test enable is scan_en. No port input
-reaches a clock-gate enable. One-bit control flops, counters and datapath
-registers that load every cycle use plain next-state logic. The fill port
-loads its skid entries by their write pointer alone and takes fill_tvalid only
-into the pointer and valid flops beside its pins. The clocks of the bank macros
-are not gated.
+Clock gating
+------------
+
+Every datapath stage and every multi-bit register that holds its value is
+clocked through frc_clock_gate, whose test enable is scan_en. STATUS and the
+register of error events are the exceptions, because they set single bits. A
+datapath stage is clocked only in the cycles in which it takes a pixel, so it
+holds still between frames, while a tile waits for its fill and while the
+output credits are used up. In the chroma instance that is also the part of
+each frame period that its two quarter-size planes leave free. The registers of
+a stage are read only together with the valid bit that travels beside them, so
+the value that a closed stage holds never reaches an output.
+
+The enable of each datapath stage comes from flops through at most two gates.
+The stage budget gives a clock-gate enable about 665 ps, and less where the
+tree clocks the gate earlier than the flops that drive its enable (about
+550 ps for the address unit's request gate, whose enable fans out over the
+die). The control registers' gates take deeper enables, the deepest being the
+commit gate, whose enable comes from the queue SRAM's read data through six
+cells. No port input reaches an enable. Valid bits and other one-bit control flops, counters,
+pointers and the reset synchronizers have no gate, and the clocks of the SRAM
+macros are not gated.
+
+=================  ===========================  ===================================
+Unit               Registers                    Enable
+=================  ===========================  ===================================
+Fill port          Each skid entry              ready and that entry's write pointer
+Kernel port        Input register               ready
+Tile loader        Bank write                   A beat that is written
+Tile loader        Beat count of each half      The last beat into that half
+Bank pair          Write channel                A write to this pair
+Bank pair          Frame select and shift       request_valid
+Bank pair          Shifted rows                 The read one cycle earlier
+Sequencer          Sampled configuration        Phase 0 outside RUN
+Sequencer          Running configuration        Commit, or core reset
+Address unit       Frame B set                  issue_allowed
+Address unit       Request                      issue_allowed or frame B held
+Row select         Both sideband delays         A request in either delay
+Row select         Window                       The request two cycles earlier
+Vertical filter    Pair sums, column sums       The valid of the stage before
+Horizontal filter  Pair sums, filtered value    The valid of the stage before
+Blender            w · A                        A valid frame A
+Blender            Rounded sum                  A valid frame B
+Blender            Pixel and flags              The rounded pixel's valid
+Output packer      Lanes, spares, head          Its own load conditions
+Registers          Write data, read address     wready, arready
+Registers          Frame size, read data        A write to it, a read, or reset
+=================  ===========================  ===================================
+
+The issue decision settles late in its cycle, after the queue SRAM's read,
+and the address unit's gates drive about 240 flops across the die. The
+sequencer therefore raises issue_allowed one edge ahead of every phase-1 cycle
+in which a pixel can issue, that is when it reads the queue head, or in RUN
+when no tile is open, a tile head is ready and an output credit is free. The address unit loads its frame B set in those
+cycles and its request register also in the cycle after them. The fill port
+and the kernel port take their port data whenever ready is high, also when no
+beat is offered, because the port's valid must not reach an enable. They are
+the largest registers that still clock while the block is idle.
+
+``scripts/gated_share.py`` counts the flops of a netlist that are clocked
+through a gate, and ``scripts/idle_power.py`` gives the power of an idle
+stretch of a layout (clocks running, configured, no pixel in flight) from a
+gate-level simulation of it at the typical corner. In the routed block 3,844 of
+the 4,072 flops (94.4%) are gated, against 2,314 (56.8%) before the datapath
+stages were, and the idle power falls from 28.7 to 25.9 mW (run signoff7). The
+SRAM models charge 23.9 mW of it to their running clocks alone. That share is an
+estimate, because it rests on the kit's abstract SRAM model.
 
 
 Floorplan
 =========
 
-The core is a rectangle of 1.6 to 1 with its long side north. Its width is
-set by the bank row, and at that width cells and macros fill 42.0% of it at
-the floorplan, below the target of 47%.
+The core is a rectangle of 1.6 to 1 with its long side north, sized for a
+starting utilization of 47% of cells and macros.
 
 =============================================  ===================
 Item                                           Size
@@ -413,41 +475,47 @@ Item                                           Size
 Standard cells after synthesis                 3,059 um²
 Six bank macros, 33.25 by 84 um                16,758 um²
 Two queue macros, 33.25 by 46.8 um             3,112 um²
-Core                                           295.5 by 184.7 um
-Die, with 2.16 um around the core              299.9 by 189.0 um
+Core                                           279.6 by 174.7 um
+Die, with 2.16 um around the core              283.9 by 179.0 um
 =============================================  ===================
 
 ::
 
    north: fill pins
-   +--------------------------------------------------------------------+
-   | fill skid buffer and fill registers                        (10 um) |
-   | [A0 >] ch0 [< B0]      [A1 >] ch1 [< B1]      [A2 >] ch2 [< B2]    |
-   |                                                            (84 um) |
-   | kern  [KQ0 >] ch [< KQ1]  address   row select   filters   blend   |
-   | port                      unit      (under ch1)            packer  | out
-   |            registers and AXI4-Lite, clock and scan pins    (91 um) |
-   +--------------------------------------------------------------------+
+   +---------------------------------------------------------------+
+   | fill skid buffer and fill registers                   (10 um) |
+   | [A0 >] ch0 [< B0]   gap   [A1 >] ch1 [< B1][A2 >] ch2 [< B2]  |
+   |                                                       (84 um) |
+   | kern  [KQ0 >] ch [< KQ1]  address  row select  filters  blend  |
+   | port                      unit     (under A1)          packer | out
+   |            registers and AXI4-Lite, clock and scan pins (81 um) |
+   +---------------------------------------------------------------+
    south: AXI4-Lite, clocks, resets, scan
 
 The six bank macros stand in one row under the fill port, in three pairs whose
-pin edges face a 20 um channel (">" marks a pin edge facing east). Each channel
-holds its pair's write data, address and control registers and its channel
-register. The read pins lie on the lower part of the pin edge, so the shifted
-words leave the channels downward into the south band. Pair 1 is placed over
-the row select at the center of the core. A0 and B2 stand against the west and
-east core edges.
+pin edges face a 20 um channel (">" marks a pin edge facing east). The write
+data, address and control registers of each pair and its channel register are
+placed in or beside its channel. Placement is timing driven and puts some of
+them under the neighboring macros, such as part of pair 2's write registers
+west of B1 and the shifted rows of pairs 0 and 2 under A1 and B1, so some nets
+cross the abutted pair on M6. The read pins lie on the lower part of the pin edge, so the shifted
+words leave the channels downward into the south band. A0 and B2 stand against
+the west and east core edges.
 
 The bank row is 3 × (2 × 33.25 + 20) = 259.5 um wide. Rows under 14 um wide
-beside a macro get no tap cells, so the backs of neighboring pairs must stand
-at least 14 um apart, which needs a core at least 259.5 + 2 × 14 = 287.5 um
-wide. The core keeps gaps of 18 um and is 259.5 + 2 × 18 = 295.5 um wide. The
-outline was sized for about 6,000 um² of cells, but synthesis gives half of
-that, and the bank row does not allow a narrower core. Even with 14 um gaps the
-utilization would reach only 44.5%, so the target cannot be met. The south
-band of about 91 um holds the 46.8 um queue macros, which face each other
-across a 20 um channel at its west end with the kernel port registers west of
-them. Signals cross over the macros on M5 to M7.
+beside a macro get no tap cells, so the backs of neighboring pairs either abut
+or stand at least 14 um apart. With both gaps open the core would need
+259.5 + 2 × 14 = 287.5 um, and at 1.6 to 1 that holds at most 44.5%. The backs
+of B1 and A2 therefore abut, and the one open gap, between pairs 0 and 1, takes
+what the 47% core leaves (19.9 um). That gap carries the routes that cross the
+bank row near the west end, where the queue and address unit sit. Abutting
+pairs 0 and 1 instead was tried and overflowed at global routing over the
+abutted macros. Pair 1 still holds the core center, and the row select is
+placed under it.
+
+The south band of about 81 um holds the 46.8 um queue macros, which face each
+other across a 20 um channel at its west end with the kernel port registers
+west of them. Signals cross over the macros on M5 to M7.
 
 =====  =====================================================  ====
 Edge   Ports                                                  Pins
@@ -474,9 +542,11 @@ chosen, and chosen again on extracted wires, so that the macro is clocked
 about 50 ps ahead of its channel registers. Each of the 2,124 SRAM inputs
 needs 50 ps of hold at every corner, and the early macro clock covers most of
 it without hold buffers, while the read paths into the channel registers gain
-the same time. The two
-bank macros of pair 0 come out only 19 and 26 ps ahead, because no tap within
-reach of their clock pins gives more, and hold buffers make up the rest.
+the same time. Taps are sought up to 200 um from the clock pin, because at
+the west end no tree net within 150 um arrives early enough for pair 0. On
+extracted wires the new tap is priced with the last buffer delays, so the
+flow retaps in up to three passes and keeps each macro's best tap. The clock
+tree check fails any macro outside 50 ± 20 ps.
 
 
 Power grid
@@ -485,6 +555,9 @@ Power grid
 Standard cells are fed by M1 and M2 rails, which M5 straps join to an M8 and
 M9 mesh. The M5 straps run over the whole core at a pitch of 5.4 um and over
 each SRAM at 4.8 um, where they also pick up the macro's M4 supply pins. The
+core straps stop 0.5 um from each macro, so that they still reach the top
+rail of the cells under the bank row, which runs 66.5 um under the abutted
+pairs. The
 via stacks from the M5 straps to the 1.6 um M8 straps have at most four rows
 of cuts, because a stack across the full strap leaves M6 pads wider than the
 kit's M6 width rule allows. Signals route on M2 to M7 and clocks on M4 to M7.
@@ -557,22 +630,23 @@ Static IR drop, VSS                       1.61% (11.3 mV)
 Cells and threshold voltages
 ----------------------------
 
-The cell budget was about 47,000 cells at TAPS = 5, with up to 4,000 more
-hold buffers on the SRAM inputs. The built block needs far fewer.
+The planned size is 36,000 cells, twice the 18,054 cells that synthesis gives
+at TAPS = 5. The first estimate of about 50,000 cells is not reached at any
+setting, and TAPS = 5, the highest, comes nearest to it. Up to 4,000 hold
+buffers are budgeted on top.
 
 ===============================================  ===============
 Netlist                                          Cells
 ===============================================  ===============
-Synthesis at TAPS = 5, as built                  18,054
-Synthesis at TAPS = 4, for comparison            15,286
-Routed block, with scan, clock tree and buffers  23,330
-Hold buffers in the routed block                 2,197
+Synthesis at TAPS = 5, as built                  18,471
+Synthesis at TAPS = 4, before the gating         15,286
+Routed block, with scan, clock tree and buffers  22,729
+Hold buffers in the routed block                 1,410
 ===============================================  ===============
 
-The specification's ceiling is 100,000 cells. TAPS = 5 is kept because it
-comes nearer the specification's estimate of 50,000 cells. Flops and the clock tree use RVT
+Flops and the clock tree use RVT
 cells, LVT is used where timing needs it, and SLVT cells are at most 28% of all
-cells (12.1% in the routed block).
+cells (13.2% in the routed block).
 
 
 Verification
@@ -580,7 +654,7 @@ Verification
 
 The bit-exact reference model in Python and this specification come before the
 RTL. The self-checking testbench is written from the specification and the
-interface document by someone other than the RTL's author. It checks every
+interface document, not from the RTL. It checks every
 output beat against its expected value and, in every cycle, the rules of the
 interface document. Its runs together must stay under 40 seconds.
 
@@ -615,12 +689,13 @@ cfg_reset            cfg_rst_n alone in mid-traffic, the following frames keep
                      their size, an access in the first cycle after the reset
                      ends, a new size committed after it
 framing              Every framing error, the closing beat, discards under a
-                     stalled output, a core reset near a frame boundary and the
-                     realignment by frame numbers
+                     stalled output, a core reset near a frame boundary, the
+                     realignment by frame numbers, and failing tile starts
+                     with a wrong first kernel beat or before any kernel beat
 cases                The reference model's generated cases (small_frame,
-                     extremes, framing and commit) with their register writes
-                     and resets, compared beat by beat and in the final
-                     registers
+                     extremes, framing, commit and tile_start) with their
+                     register writes and resets, compared beat by beat and in
+                     the final registers
 ===================  ============================================================
 
 Every run passes on the RTL and, in sign-off, on the netlists.

@@ -10,75 +10,67 @@ AXI4-Lite registers on cfg_clk at half that rate.
 
 ![Routed layout](doc/layout.png)
 
-The routed block is 299.9 by 189.0 um. The six bank macros stand in a row
+The routed block is 283.9 by 179.0 um. The six bank macros stand in a row
 under the fill port on the north edge, in three pairs facing 20 um channels,
-and the two kernel-queue macros face each other at the west end of the south
-band. Signals route on M2 to M7 and the supply mesh is on M8 and M9.
+with pairs 1 and 2 back to back, and the two kernel-queue macros face each
+other at the west end of the south band. Signals route on M2 to M7 and the
+supply mesh is on M8 and M9.
 
 ## Status
 
-A whole run of the sign-off command on the layout gives **SIGNOFF PASS**, and
-every check of the project's own passes but one: the starting utilization is
-42.0% against the target of 47% (see Open). The design is therefore not
-signed off as a whole. The RTL is frozen at commit `21b29d2`, and later RTL
-changes need a reason from a report, a review or a failing test.
+A whole run of the sign-off command gives **SIGNOFF PASS** on the 47%
+outline, and every check of the project's own passes. signoff/pending is
+empty. The RTL was frozen at commit `21b29d2` and changed after that for two
+reasons: clock gating of every datapath stage (requirement: clock gating
+throughout) in `0f76b61` and `f085e1d`, and a constant-index window select in
+the bank pair (`6813a21`), found by the equivalence job. The RTL is frozen
+again at `f085e1d`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, func | >= 0 | +11.4 ps (TNS 0) | signoff6 |
-| Hold at SS / TT / FF, func | >= 0 | +19.8 / +11.7 / +2.4 ps | signoff6 |
-| Setup and hold, shift (5 ns) | >= 0 | +3,044 ps / +2.1 ps | signoff6 |
-| Port budgets (fill 612, kernel 376, output 424, AXI4-Lite 941 ps) | met | met in sign-off timing, port skew 23.8 ps | signoff6 |
-| Sustained throughput | 2 cycles per pixel | 2.0 | bench workload run, signoff6 |
-| Kernel beat to its output beat | <= 26 cycles | 23 | bench latency run, signoff6 |
-| Static IR drop per rail | <= 3% | VDD 0.71%, VSS 1.61% | signoff6 |
-| SLVT share of cells | <= 28% | 12.1% | own check, signoff6 |
-| Outline aspect, long side north | about 1.6:1 | 1.600 (core 295.5 x 184.7 um) | floorplan check |
-| Starting utilization | 47% | 42.0% at floorplan, 43.2% routed | **open**, see below |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply pins on M9 | signoff6 |
-| DRC, LVS, routing, antennas | clean | 0 markers, 0 router violations | signoff6 |
-| Cells (estimate about 50,000) | TAPS 4 to 5, nearest | 18,054 at TAPS = 5 (15,286 at TAPS = 4) | synthesis |
-| Power in the workload | (estimate) | 49.7 mW, 33.4 mW of it in the macros | signoff6 |
-| Coverage of lines and branches | >= 90% | 99.3% / 98.8% | signoff6 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff6 |
+| Setup at SS (0.63 V, 100 C), 5% OCV, func | >= 0 | +19.0 ps (TNS 0) | signoff7 |
+| Hold at SS / TT / FF, func | >= 0 | +29.2 / +17.2 / +5.8 ps | signoff7 |
+| Setup and hold, shift (5 ns) | >= 0 | +2,884 ps / +5.8 ps | signoff7 |
+| Port budgets (fill 612, kernel 376, output 424, AXI4-Lite 941 ps) | met | met in sign-off timing, port skew 13.5 ps | signoff7 |
+| Sustained throughput | 2 cycles per pixel | 2.0 | bench workload run, signoff7 |
+| Kernel beat to its output beat | <= 26 cycles | 23 | bench latency run, signoff7 |
+| Static IR drop per rail | <= 3% | VDD 0.82%, VSS 0.65% | signoff7 |
+| SLVT share of cells | <= 28% | 13.2% | own check, signoff7 |
+| Outline aspect, long side north | about 1.6:1 | 1.601 (core 279.6 x 174.7 um) | floorplan check, signoff7 |
+| Starting utilization | 47% | 47.0% at floorplan, 48.1% routed | floorplan check, signoff7 |
+| Die area | <= 51,000 um2 | 50,827 um2 | signoff7 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply pins on M9 | signoff7 |
+| DRC, LVS, routing, antennas | clean | 0 markers, 0 router violations | signoff7 |
+| Cells (planned 36,000) | TAPS 4 to 5, nearest the estimate | 18,471 at TAPS = 5 | synthesis, signoff7 |
+| Clock gating | throughout | 94.4% of flops behind a gate (56.8% before) | `make gated-share`, signoff7 |
+| Power in the workload | (estimate) | 49.2 mW, 33.4 mW of it in the macros | signoff7 |
+| Power in an idle stretch | (estimate) | 25.9 mW (28.7 mW before the gating), 23.9 mW of it in the macros | `make idle-power`, signoff7 |
+| Coverage of lines and branches | >= 90% | 99.3% / 98.8% | signoff7 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff7 |
 
-"signoff6" is the whole sign-off that `make signoff SIGNOFF_FLAGS=--record`
-ran in a fresh clone of commit `e86d23a` with an empty build folder, recorded
-in `runs/2026-12-21_signoff6.rst`. Its figures equal those of the fifth run in
-the working build to the last digit, and `runs/signoff.csv` holds them.
-Figures of the SRAMs rest on the kit's abstract, typical-only macro models
-and are estimates.
+"signoff7" is the whole sign-off that `make signoff SIGNOFF_FLAGS=--record`
+ran in a clean worktree with an empty build folder, on the RTL and flow of
+commit `189ab86`, recorded in `runs/2026-12-21_signoff7.rst`; `runs/signoff.csv`
+holds its figures. Figures of the SRAMs rest on the kit's abstract,
+typical-only macro models and are estimates. The run table and the records of
+every layout run are in [runs/README.rst](runs/README.rst), and the review
+findings with their fixes in `doc/design_review.rst`.
 
 ### Open
 
-- **Starting utilization (`floorplan_utilization` in `signoff/pending`).**
-  Synthesis gives about 3,100 um2 of cells, half of the 6,000 um2 that the
-  outline was sized for. The bank row fixes the core width at 287.5 um or
-  more, so that neighboring pairs stand at least 14 um apart (review finding
-  R6), and at 1.6:1 that core holds 44.5% at best. The outline keeps the
-  planned 18 um gaps, which gives 42.0%. Two floorplans with abutted pairs
-  reached 47.0%. With pairs 0 and 1 back to back the layout overflowed at
-  global routing (`runs/2026-12-21_util1.rst`). With pairs 1 and 2 back to
-  back it routed and met functional timing, but missed shift-mode hold by
-  12 ps at three scan inputs in sign-off (`runs/2026-12-21_util2.rst`).
 - **Frame-number realignment** is exact only while the fill and kernel streams
   are less than three frames apart (review finding V2). Frames of two tiles or
   more always meet this.
-- The sign-off's DRC reads a sample of 114 of the die's 570 windows of 10 um.
-  Two samples (seeds 1 and 2) were clean, and the rest of the die is
-  unchecked.
-- Hold at FF keeps 2.1 ps, against the 5 ps margin the flow aims for.
-- The two SRAMs of bank pair 0 are clocked 19 and 26 ps ahead of their channel
-  registers instead of about 50 ps. Hold repair covers the difference.
-- At a tile start inside a frame with a bad tile, the RTL sets only the fill
-  flag and leaves the kernel beat at that position to the realignment, while
-  the reference model also checks that beat and can set a kernel flag too.
-  Only STATUS can differ, and no committed case reaches it.
-- The equivalence proof that CI runs on the placed netlist lets an unknown
-  value of the RTL match any value, because the synthesis reference reports an
-  index that can leave its range somewhere in the design, which has not been
-  traced. The sign-off's own equivalence and RTL checks pass without such an
-  allowance.
+- The sign-off's DRC reads a sample of 105 of the die's 522 windows of 10 um,
+  and the rest of the die is unchecked by it.
+- The sign-off's RTL check rests 398 of its 14,450 compare points, among them
+  the address unit's gated request registers, on random simulation instead of
+  a proof. The project's own equivalence job proves the placed netlist.
+- Placement puts some of each pair's channel registers under the neighboring
+  macros (review finding C4), and no region binds them to their channel.
+- The timing models lump the long port wires of core_clk and kern_tvalid into
+  their pin capacitance, so a chip timed with them sees core_clk up to 3 ps
+  late (see the integration notes).
 
 ## Using the repository
 
@@ -95,6 +87,9 @@ listed in [tools/README.rst](tools/README.rst). Build results go to `build/`.
 | `make layout` | Clock tree, routing, ECO and the GDS |
 | `make signoff` | Everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
 | `make handoff` | The views for chip integration in `build/handoff/` |
+| `make handoff-check` | Reads every view back with the tool that consumes it and compares it with the block |
+| `make integration-figures` | Writes the layout's figures into `doc/integration_figures.rst` |
+| `make gated-share`, `make idle-power` | Share of flops behind a clock gate, and power of an idle stretch, of the final layout |
 | `python3 -m model.test_model` | The reference model's self-test |
 
 ## Contents
