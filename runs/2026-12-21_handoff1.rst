@@ -113,11 +113,18 @@ instances against 22,737 components of the final DEF without decap, fill and tap
 out no loaded net, and 218 drivers without a load. The 16 chains traced in the netlist equal the
 flow's listing, 134 to 264 flops.
 
+Release checkout
+----------------
+
+After the release run (runs/2026-12-21_release1.rst), ``make handoff handoff-check
+integration-figures NUM_THREADS=4`` ran in the same clean clone of commit a419d46, on its own
+sign-off report, in 61 s. Both read-backs passed (worst 1.39 ps at SS and 0.58 ps at FF, 0 of 2,272
+comparisons failed at each corner), every bad input failed, and the regenerated
+``doc/integration_figures.rst`` equals the committed one byte for byte.
+
 Not checked
 -----------
 
-* The sign-off report in the build folder is still the one of the DEF before commit 189ab86, so
-  ``make integration-figures`` fails there until the sign-off is run on this DEF.
 * The comparison counts from the pins, so the driving cell's own delay is not compared. A BUFx4
   takes 2.4 ps (early) to 3.0 ps (late) longer into the model's lumped core_clk pin than into the
   block's port wire, at SS and at FF, and 1.7 to 2.0 ps longer at kern_tvalid at SS. A chip timed

@@ -29,6 +29,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `util2`_ 47% floorplan   sign-off (shift hold)  +14.9 ps    0         -10.8 ps    0         n/a         n/a
 `util3`_ 47% floorplan   sign-off slack only    +7.9 ps     0         +7.0 ps     0         n/a         n/a
 `signoff7`_ 47% outline  sign-off, PASS         +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
+`release1`_ clean clone  release, PASS          +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -45,11 +46,12 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _util2: 2026-12-21_util2.rst
 .. _util3: 2026-12-21_util3.rst
 .. _signoff7: 2026-12-21_signoff7.rst
+.. _release1: 2026-12-21_release1.rst
 .. _handoff1: 2026-12-21_handoff1.rst
 .. _signoff4: 2026-12-21_signoff4.rst
 .. _signoff5: 2026-12-21_signoff5.rst
 
 The hand-off views and their read-back are recorded in `handoff1`_.
 
-The sign-off's DRC reads a sample of the die's 10 um windows (114 of 570 in each run so far), so a zero
+The sign-off's DRC reads a sample of the die's 10 um windows (114 of 570 on the first outline, 105 of 522 on the 47% outline), so a zero
 there covers that sample only.

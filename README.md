@@ -72,6 +72,35 @@ findings with their fixes in `doc/design_review.rst`.
   their pin capacitance, so a chip timed with them sees core_clk up to 3 ps
   late (see the integration notes).
 
+## Release 1.0
+
+Release 1.0 is commit `a419d46`. `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of it, with an empty build folder, gave **SIGNOFF PASS** with the
+release bars (29 checks passed, lock and record included), and every own
+check passed (`runs/2026-12-21_release1.rst`). Its figures equal signoff7's:
+setup +19.0 ps at SS, hold +5.8 ps at FF, die 283.932 by 179.010 um
+(50,827 um2), IR drop 0.82% and 0.65%, 49.2 mW on the workload.
+
+The views for chip integration are built from that layout by
+`make handoff` into `build/handoff/` and read back by `make handoff-check`:
+
+| View | File | Size |
+|---|---|---|
+| GDS, with the SRAMs as the kit's abstracts | `frc_sampler.gds` | 43.5 MB |
+| LEF abstract | `frc_sampler.lef` | 104 kB |
+| Scan-stitched netlist without fill and taps | `frc_sampler.v` | 2.9 MB |
+| Liberty timing models, func mode | `frc_sampler_SS.lib`, `frc_sampler_FF.lib` | 1.6 MB each |
+| Parasitics | `frc_sampler_SS.spef`, `frc_sampler_FF.spef` | 32.6 MB each |
+| Constraints of each mode | `frc_sampler.func.sdc`, `frc_sampler.shift.sdc` | 4.5 kB, 3.5 kB |
+
+The read-back found every port once on its edge and layer in the LEF and
+the GDS, the supply pins on M9 and the outline equal to the die, a netlist
+that links with no unknown cell, and every port's setup, hold and
+clock-to-output in the models within 1.39 ps (SS) and 0.58 ps (FF) of the
+block's own timing, against a derived tolerance of 2 ps
+(`runs/2026-12-21_handoff1.rst`). The integration notes are in
+`doc/integration.rst`. What stays open is listed under Open above.
+
 ## Using the repository
 
 You need the sign-off command `signoff` (this project's sign-off; only
