@@ -41,5 +41,7 @@ Coverage, lines / branches     99.3% / 98.8%
 Mutants, all / control         30 of 30 / 20 of 20
 =============================  ==================
 
-The deck's DRC ran on 105 of the die's 522 windows of 10 um, and the rest of the die is unchecked
-by it.
+The deck's DRC ran on 105 of the die's 522 windows of 10 um. Two further draws on the same layout
+(``signoff run ... --only drc --seed 2`` and ``--seed 3``) were clean as well. The draws may
+overlap, so at most 315 of the 522 windows were read, and the rest of the die is unchecked by the
+deck.

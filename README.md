@@ -61,8 +61,9 @@ findings with their fixes in `doc/design_review.rst`.
 - **Frame-number realignment** is exact only while the fill and kernel streams
   are less than three frames apart (review finding V2). Frames of two tiles or
   more always meet this.
-- The sign-off's DRC reads a sample of 105 of the die's 522 windows of 10 um,
-  and the rest of the die is unchecked by it.
+- The sign-off's DRC reads a sample of 105 of the die's 522 windows of 10 um.
+  Three draws (seeds 1 to 3) were clean, which covers at most 315 windows, and
+  the rest of the die is unchecked by it.
 - The sign-off's RTL check rests 398 of its 14,450 compare points, among them
   the address unit's gated request registers, on random simulation instead of
   a proof. The project's own equivalence job proves the placed netlist.
