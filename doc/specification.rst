@@ -164,23 +164,38 @@ counted from the edge that accepts a kernel beat to the edge at which its
 output beat is taken, with the tile resident, the queue empty, kernel beats at
 one every two cycles and out_tready high.
 
-=================================================  ======
-Step                                               Cycles
-=================================================  ======
-Queue write in phase 1, at most                    2
-Queue read in phase 0                              1
-Address unit register                              1
-Bank read                                          1
-Frame select and column shift, channel register    1
-Row rotate and select                              1
-Vertical filter                                    2
-Horizontal filter                                  2
-Frame B, one cycle behind frame A                  1
-Blend, round and clamp                             2
-Output register and handshake edge                 2
-Last pixel of an output beat                       16
-First pixel, which waits for three more            22
-=================================================  ======
+The table gives the edge, counted from the accepting edge, at which the last
+register of each stage takes the last pixel of an output beat. The edges are
+traced from the latency run of the testbench. The queue is written only in
+phase 1, so a beat accepted in a phase-0 cycle is written at the next edge and
+a beat accepted in a phase-1 cycle one edge later. The last two columns give
+the edges for these two cases.
+
+======================================  ===========================  =======  =======
+Stage                                   Register or macro            Phase 0  Phase 1
+======================================  ===========================  =======  =======
+Kernel beat accepted                    Kernel port register         0        0
+Queue write in phase 1                  Kernel queue macro           1        2
+Queue read in phase 0                   Kernel queue macro           2        3
+Issue in phase 1                        Address unit request         3        4
+Bank read of frame A                    Bank macros                  4        5
+Frame select and column shift           Shifted rows of each pair    5        6
+Row rotate and select                   Window register              6        7
+Vertical filter                         Two pipeline registers       8        9
+Horizontal filter of frame A            Two pipeline registers       10       11
+Horizontal filter of frame B            Filtered value               11       12
+Blend and round                         Rounded sum                  12       13
+Clamp                                   Pixel register               13       14
+Pack                                    Output head register         14       15
+Output beat taken                       out_tvalid and out_tready    15       16
+======================================  ===========================  =======  =======
+
+The first pixel of an output beat waits in the packer for the three pixels
+after it, whose kernel beats arrive 2, 4 and 6 cycles after its own. Its
+latency is therefore 21 cycles for beats accepted in phase 0 and 22 for beats
+accepted in phase 1, and the latency of the block is 22 cycles. A kernel beat
+that arrives later than one every two cycles within an output beat adds its
+delay to the first pixel of that beat.
 
 The specification's limit is 26 cycles. No unit takes any of the 4 spare
 cycles. The latency that the testbench measures is given in Verification.
@@ -667,8 +682,11 @@ workload             Six-tile frames of 96 by 24 back to back, across a short ti
                      first output beat of the second tile to the first output
                      beat of the last one, and gives the activity for power
 latency              Largest kernel-to-output latency of a 64 by 16 frame under
-                     the conditions of Pipeline and latency. The only run that
-                     prints ``FIGURE latency_cycles``
+                     the conditions of Pipeline and latency, except for one
+                     extra cycle between kernel beats after the 301st and the
+                     777th beat, which moves the acceptances from one phase to
+                     the other. The only run that prints
+                     ``FIGURE latency_cycles``
 backpressure         out_tready low for long and short spells and in bursts, gaps
                      in fill_tvalid and kern_tvalid
 limits               Offsets and coefficients at and past their limits, weights 0
@@ -707,7 +725,13 @@ Figure                 Required     Measured
 ``latency_cycles``     at most 26   23
 =====================  ===========  ========
 
-The measured latency is one cycle more than the count in Pipeline and latency,
-and the difference has not been traced. No run makes both heads wrong at once
-in WAIT_FRAME, and frames of a single tile, for which the realignment by frame
-numbers is not exact, are not run.
+The measured latency is one cycle more than the 22 cycles of Pipeline and
+latency because the first extra cycle of the latency run falls inside an output
+beat, between pixels 300 and 301 of the frame. Pixel 300 is accepted at edge
+1605 of the run in a phase-0 cycle. Pixel 303, the last of its beat, is
+accepted 7 cycles later instead of 6, at edge 1612 in a phase-1 cycle, and
+takes 16 cycles, so the beat is taken at edge 1628. Every other pixel of the
+run reaches the output within 22 cycles of its kernel beat.
+
+No run makes both heads wrong at once in WAIT_FRAME, and frames of a single
+tile, for which the realignment by frame numbers is not exact, are not run.
