@@ -313,13 +313,19 @@ LAYOUT_CHECK = $(KLAYOUT_PYTHON) scripts/handoff_layout.py --def $(FLOW_BUILD)/f
 TIMING_CHECK = $(PYTHON) scripts/handoff_timing.py --layout-run "$(LAYOUT_RUN)" --views $(HANDOFF) --sdc $(FUNC_SDC) \
 	--def $(FLOW_BUILD)/final.def --chains $(CHAINS)
 
-handoff-check: $(HANDOFF_VIEWS) $(FLOW_BUILD)/final.def flow/handoff_readback.tcl
+handoff-check: HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+handoff-check: SPEF_CHECK = $(PYTHON) scripts/handoff_spef.py --layout-run "$(LAYOUT_RUN)" --netlist $(HANDOFF)/$(TOP).v \
+	--spef SS=$(HANDOFF)/$(TOP)_SS.spef FF=$(HANDOFF)/$(TOP)_FF.spef --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
+	--signoff $(HANDOFF_SIGNOFF) --def $(FLOW_BUILD)/final.def
+handoff-check: $(HANDOFF_VIEWS) $(FLOW_BUILD)/final.def flow/handoff_readback.tcl flow/handoff_spef.tcl
 	@mkdir -p $(HANDOFF_CHECK)
 	@status=0; \
 	$(LAYOUT_CHECK) --work $(HANDOFF_CHECK)/layout --json $(HANDOFF_CHECK)/layout.json || status=1; \
 	$(TIMING_CHECK) --work $(HANDOFF_CHECK)/timing --json $(HANDOFF_CHECK)/timing.json || status=1; \
+	$(SPEF_CHECK) --work $(HANDOFF_CHECK)/spef --json $(HANDOFF_CHECK)/spef.json || status=1; \
 	$(LAYOUT_CHECK) --work $(HANDOFF_CHECK)/layout_selftest --selftest || status=1; \
 	$(TIMING_CHECK) --work $(HANDOFF_CHECK)/timing_selftest --selftest || status=1; \
+	$(SPEF_CHECK) --work $(HANDOFF_CHECK)/spef_selftest --selftest || status=1; \
 	if [ $$status -ne 0 ]; then echo "make: hand-off check failed"; else echo "make: hand-off check passed"; fi; \
 	exit $$status
 
