@@ -30,6 +30,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `util3`_ 47% floorplan   sign-off slack only    +7.9 ps     0         +7.0 ps     0         n/a         n/a
 `signoff7`_ 47% outline  sign-off, PASS         +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
 `release1`_ clean clone  release, PASS          +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
+`signoff8`_ new build    sign-off, PASS          +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -50,8 +51,13 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _handoff1: 2026-12-21_handoff1.rst
 .. _signoff4: 2026-12-21_signoff4.rst
 .. _signoff5: 2026-12-21_signoff5.rst
+.. _signoff8: 2026-12-21_signoff8.rst
+.. _handoff2: 2026-12-21_handoff2.rst
+.. _latency1: 2026-12-21_latency1.rst
 
-The hand-off views and their read-back are recorded in `handoff1`_.
+The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
+parasitics with the sign-off's extraction in `handoff2`_. The latency trace from the bench's latency run
+is in `latency1`_.
 
 The sign-off's DRC reads a sample of the die's 10 um windows (114 of 570 on the first outline, 105 of 522 on the 47% outline), so a zero
 there covers that sample only.

@@ -64,9 +64,10 @@ findings with their fixes in `doc/design_review.rst`.
 - The sign-off's DRC reads a sample of 105 of the die's 522 windows of 10 um.
   Three draws (seeds 1 to 3) were clean, which covers at most 315 windows, and
   the rest of the die is unchecked by it.
-- The sign-off's RTL check rests 398 of its 14,450 compare points, among them
-  the address unit's gated request registers, on random simulation instead of
-  a proof. The project's own equivalence job proves the placed netlist.
+- The sign-off's RTL check rests about 400 of its 14,450 compare points, among
+  them the address unit's gated request registers, on random simulation
+  instead of a proof: 398 in signoff7 and 399 in signoff8, on the same netlist
+  and layout. The project's own equivalence job proves the placed netlist.
 - Placement puts some of each pair's channel registers under the neighboring
   macros (review finding C4), and no region binds them to their channel.
 - The timing models lump the long port wires of core_clk and kern_tvalid into
