@@ -1,0 +1,24 @@
+# Timing of a layout in both modes
+
+source $::env(FLOW_DIR)/eco1/settings.tcl
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/settings/place.tcl
+source $::env(FLOW_DIR)/eco1/edit.tcl
+
+# Read the layout and time it on extracted wires in func
+set label $::env(ECO1_TIMING_LABEL)
+read_db $::env(ECO1_TIMING_DB)
+set ::clock_tree_built 1
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set_extraction_rules_file $platform_dir/$extraction_rules
+extract_for_timing
+read_constraints $::env(SDC)
+report_stage_timing ${label}_func
+write_ends [failing_ends] $report_dir/${label}_func_ends.txt
+
+# Time scan shift, whose constraints take the place of the functional ones
+set_mode shift
+read_constraints $shift_sdc
+extract_for_timing
+report_stage_timing ${label}_shift
+write_ends [failing_ends] $report_dir/${label}_shift_ends.txt
