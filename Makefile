@@ -453,3 +453,59 @@ eco1: $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/figures.json $(ECO1_BUILD)/design.js
 	@for step in $(ECO1_STEPS); do \
 		if [ -f $(ECO1_LOGS)/$$step.seconds ]; then printf 'make: eco1 %-8s %7.1f s\n' $$step $$(cat $(ECO1_LOGS)/$$step.seconds); fi; \
 	done
+
+# Own checks of the ECO's layout, as for 1.0. The four-state and scan checks run from the patched
+# copy, whose design.json, models and benches they read.
+.PHONY: eco1-checks eco1-check-fourstate eco1-check-fourstate-netlist eco1-check-scan eco1-check-slvt \
+	eco1-check-clock-tree eco1-check-floorplan eco1-check-selftest eco1-check-macro-power
+
+ECO1_CHECKS := $(ECO1_BUILD)/checks
+ECO1_REPORTS := $(ECO1_BUILD)/reports
+ECO1_SCRIPTS := $(addprefix $(ECO1_SOURCE)/scripts/,fourstate_reset.py scan_shift.py kit_cells.py)
+
+$(ECO1_SOURCE)/scripts/%.py: scripts/%.py $(ECO1_SOURCE)/patches.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco1-check-fourstate: $(ECO1_SCRIPTS)
+	$(PYTHON) $(ECO1_SOURCE)/scripts/fourstate_reset.py --work $(ECO1_CHECKS)/fourstate
+
+eco1-check-fourstate-netlist: $(ECO1_SCRIPTS) $(ECO1_BUILD)/final.v
+	$(PYTHON) $(ECO1_SOURCE)/scripts/fourstate_reset.py --netlist $(ECO1_BUILD)/final.v --work $(ECO1_CHECKS)/fourstate
+
+eco1-check-scan: $(ECO1_SCRIPTS) $(ECO1_BUILD)/final.v
+	$(PYTHON) $(ECO1_SOURCE)/scripts/scan_shift.py --netlist $(ECO1_BUILD)/final.v --chains $(ECO1_REPORTS)/scan_chains.txt \
+		--work $(ECO1_CHECKS)/scan
+
+eco1-check-slvt: $(ECO1_BUILD)/final.def
+	$(PYTHON) scripts/check_slvt.py $<
+
+eco1-check-clock-tree: $(ECO1_BUILD)/final.odb
+	$(PYTHON) scripts/check_clock_tree.py --report $(ECO1_REPORTS)/clock_tree.txt \
+		--sram-report $(ECO1_REPORTS)/final_sram_advance.txt
+
+# The floorplan check reads connections from a placed DEF, where a routed one would give it wire
+# points as pins, so it gets the ECO's final DEF without its wiring
+eco1-check-floorplan: $(FLOW_BUILD)/floorplan.def $(ECO1_BUILD)/final.def
+	$(PYTHON) scripts/def_placement.py --def $(ECO1_BUILD)/final.def --out $(ECO1_CHECKS)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/floorplan.def --placed $(ECO1_CHECKS)/placed.def \
+		--lef $(LEF_FILES) --settings flow/settings
+
+eco1-check-macro-power:
+	$(PYTHON) scripts/check_macro_power.py --report $(BUILD)/signoff/$(TOP)_eco1/power/instances.tsv \
+		--configuration signoff/$(TOP)_eco1.toml
+
+# The checks that read the patched copy or the ECO's netlist, and the ECO's own scripts, must
+# fail on their bad inputs
+eco1-check-selftest: $(ECO1_SCRIPTS) $(ECO1_BUILD)/final.v
+	$(PYTHON) $(ECO1_SOURCE)/scripts/fourstate_reset.py --selftest --work $(ECO1_CHECKS)/fourstate
+	$(PYTHON) $(ECO1_SOURCE)/scripts/scan_shift.py --selftest --netlist $(ECO1_BUILD)/final.v \
+		--chains $(ECO1_REPORTS)/scan_chains.txt --work $(ECO1_CHECKS)/scan
+	$(PYTHON) scripts/eco_cone.py --selftest --work $(ECO1_CHECKS)/cone
+	$(PYTHON) flow/eco1/figures.py --selftest
+
+eco1-checks: $(ECO1_BUILD)/final.v $(ECO1_BUILD)/final.def
+	@failed=; for check in eco1-check-fourstate eco1-check-fourstate-netlist eco1-check-scan eco1-check-slvt \
+		eco1-check-clock-tree eco1-check-floorplan eco1-check-selftest; do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+		if [ -n "$$failed" ]; then echo "make: failed:$$failed"; exit 1; fi
