@@ -93,3 +93,92 @@ net for each cell added.
 
 Cells moved. Every 1.0 cell is locked while the new cells are legalized, and the stage stops if one
 has moved, so the bound is 0.
+
+Results
+-------
+
+``make eco1`` ran end to end in the working build, and in a fresh clone of the repository with the
+size check patch, where it built 1.0 first (final DEF 59131ce7..., equal to release 1.0) and gave
+the same ECO layout (final DEF d6711c39...) in 3 minutes. The ECO stage itself took 8 s. The
+router's first pass left six M2 spacing faults, the next one two, and the third none. No end of
+either mode failed that had passed on the 1.0 layout, so no repair round ran, and no 1.0 cell
+moved or changed size::
+
+    flow: 34 cells made, 18 changed inputs and ports moved, 0 of them through the buffers in front of them
+    flow: 28 dead cells removed, 0 of them added by the layout
+    flow: scan_en_delay5360 (HB3xp67_ASAP7_75t_R) placed 0.4 um from the port buffer of scan_en
+    flow: scan_en_delay5361 (BUFx4_ASAP7_75t_R) placed 0.3 um from the port buffer of scan_en
+    flow: round change routes 94 nets whose pins changed
+    flow: round change routed with no violation and no antenna violation
+
+The sign-off run (``signoff run signoff/frc_sampler_eco1.toml -j 8``) gave these figures against
+the bounds:
+
+================  =====  =====
+Figure            Run    Bound
+================  =====  =====
+cells_added       36     54
+cells_removed     28     28
+cells_moved       0      0
+cells_resized     0      none
+nets_rerouted     123    194
+================  =====  =====
+
+The stage's own comparison of the two DEFs (build/eco1/figures.txt) splits the 123 nets into 36
+added, 28 removed and 59 rerouted. Of the rerouted ones, 58 changed their pins, which are the 57
+that the cone predicts and the scan_en trunk, and one neighbour (_21014_) had a pin access wire
+moved by 36 nm. Of the fill and decap cells, 123 were placed anew, 118 taken out and 25 kept their
+name at another size.
+
+Timing, worst slack in ps. "Before" is a sign-off run of the timing alone on the 1.0 layout with
+the ECO's constraints, and "after" is the ECO's sign-off run.
+
+=============  ========  ========  ========  ========
+Mode, corner   Setup     Setup     Hold      Hold
+               before    after     before    after
+=============  ========  ========  ========  ========
+func, SS       +19.0     +18.4     +29.2     +29.2
+func, TT       +112.1    +111.7    +17.2     +17.2
+func, FF       +160.1    +160.1    +5.8      +5.8
+shift, SS      +1732.7   +1629.9   -0.2      +29.2
+shift, FF      +1848.3   +1805.5   -1.1      +5.8
+=============  ========  ========  ========  ========
+
+Before the change, shift hold failed only at scan_en::
+
+    fail hold/shift/SS: -0.000178 ns (at least 0), scan_en to u_cfg_reset.meta$_DFF_P_/SE; 2 of 14200 endpoints miss
+    fail hold/shift/FF: -0.001138 ns (at least 0), scan_en to u_cfg_reset.meta$_DFF_P_/SE; 3 of 14200 endpoints miss
+
+After it, the worst shift hold paths are the functional ones. By the flow's extraction the hold at
+u_cfg_reset.meta/SE went from -4.4 to +95.7 ps at SS and from -2.3 to +37.6 ps at FF, and the
+shift setup from scan_en lost about 100 ps of its 1.7 ns at SS.
+
+The sign-off passed 24 checks, the frozen check with the 28 excepted gates, equivalence of the RTL,
+the new netlist and the final layout, every slack and electrical check, DRC, LVS, IR drop and
+power. It failed, and is not signed off, on these:
+
+- bench, gatesim, coverage and mutants. The runs latency, backpressure, size_change, registers,
+  commit, core_reset and cases use frames of one or two tiles, which the changed RTL refuses, and
+  fail on the RTL and both netlists. The bench patch eco/eco1_bench.patch adds the run realign,
+  which fails on the changed RTL as well (``32x8 frames (tiles 1, core resets 1), aligned frame: no
+  progress``), in a run of the design and bench checks alone with both patches. The function group
+  waits for a bench that expects the new refusal.
+- goals, only for bench_latency_cycles, which the failing latency run no longer prints. The four
+  bounds of the ECO passed.
+- record, because runs/signoff.csv has no row for frc_sampler_eco1 yet. It takes a run with
+  ``--record`` once the bench passes.
+
+The project's own checks passed on the ECO layout (``make eco1-checks eco1-check-macro-power``):
+four-state reset on the patched RTL and on build/eco1/final.v, scan shift through all 16 chains,
+SLVT share 13.2% of 22,737 cells, clock trees (skew 27.7 and 6.8 ps) and SRAM advance (44.0 to 59.2
+ps), the floorplan check with 24 of 24 items, and each macro's power. Their self-tests, and those of
+the cone and figure scripts, caught every bad input.
+
+The repair rounds did not run in this ECO. They were tried once on a scratch copy of the stage in
+which hold under 10.5 ps counted as failing: 60 ends got one delay cell each, the round routed with
+no violation, no 1.0 cell moved, and every end then met 10.5 ps.
+
+Not checked: the function group on the changed RTL, as above. The bench opens tests/cases by its
+path from the project root, so it reads the committed cases and not those of the patched copy,
+which are equal today. DRC ran on 105 of the die's 522 windows. Paths through the SRAMs rest on
+their typical timing view and are estimates.
