@@ -2017,6 +2017,69 @@ module frc_sampler_tb;
     wait_idle("missing kernel start");
     expect_case("first kernel beat without kern_tuser[0]", 6'b011000, 0, terminators_before);
 
+    // Both heads without the frame-start flag after a frame
+    // Right behind a frame both heads wait at its end and are checked in one slot, which sets
+    // both flags. Held apart, only the head that comes first sets its flag, and RESYNC drops the
+    // other. The bench's model checks the kernel head first and may only allow the tile's flag.
+    for (int order = 0; order < 3; order++) begin
+      string what;
+      bit [5:0] expected;
+      bit [31:0] status;
+      kernel_job first_kernels;
+      fill_job first_tile;
+      terminators_before = model.terminators;
+      if (order == 0) send_frame(number++, width, height);
+      plan = new(number++, width, height);
+      build_frame(plan);
+      first_tile = frame_fill[0];
+      first_kernels = frame_kernels[0];
+      first_tile.start = 0;
+      first_kernels.override_pixel = 0;
+      first_kernels.override_user_enable = 1;
+      first_kernels.override_user = {2'(plan.number), 1'b0};
+      case (order)
+        0: begin
+          what = "both heads without a frame start, right behind a frame";
+          expected = 6'b001010;
+        end
+        1: begin
+          what = "both heads without a frame start, kernel beat first";
+          expected = 6'b001000;
+          first_tile.hold = 1;
+        end
+        default: begin
+          what = "both heads without a frame start, tile first";
+          expected = 6'b000010;
+          first_kernels.hold = 1;
+        end
+      endcase
+      push_frame();
+      if (order == 1) begin
+        while (first_kernels.sent == 0) tick();
+        tick(100);
+        first_tile.hold = 0;
+      end
+      if (order == 2) begin
+        while (!first_tile.done) tick();
+        tick(100);
+        first_kernels.hold = 0;
+      end
+      send_frame(number++, width, height);
+      wait_idle(what);
+      axil_read(ADDR_STATUS, status);
+      note($sformatf("%s: STATUS %s", what, error_names(status[5:0])));
+      if (status[5:0] != expected) begin
+        fail($sformatf("%s: STATUS %s, expected %s", what, error_names(status[5:0]),
+                       error_names(expected)));
+      end
+      if (model.errors == 0 || (model.errors & ~expected) != 0 ||
+          ((model.errors | model.maybe_errors) & expected) != expected) begin
+        fail($sformatf("%s: the reference raised %s and allows %s", what,
+                       error_names(model.errors), error_names(model.maybe_errors)));
+      end
+      expect_case(what, model.errors, 0, terminators_before);
+    end
+
     // kern_tuser[0] in the middle of tile 1
     terminators_before = model.terminators;
     plan = new(number++, width, height);
