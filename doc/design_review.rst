@@ -10,7 +10,8 @@ the same way, by reading alone, and rows V1 to V9 are its findings. Row W1 is
 a case found when the floorplan was built. Rows F1 to F8 are the findings of
 the review of the first full pass, and rows C1 onward come from a review of
 the changes that closed them (the abutted bank pairs and the clock gating of
-the datapath), made by working concrete cases. The last
+the datapath), made by working concrete cases. Rows E1 onward come from the
+review of release 1.1. The last
 column names the testbench run or flow check that covers each row. A row whose
 fix column says "open" is not fixed, and it is listed in the README.
 
@@ -168,10 +169,10 @@ fix column says "open" is not fixed, and it is listed in the README.
        read as the fill being one frame behind, so kernels of one frame are
        paired with pixels of a frame four later, with no error.
      - Medium
-     - Open. Realignment is exact while the two streams are less than three
-       frames apart, which holds for frames of two tiles or more. A wider
-       frame number would remove the limit.
-     - framing run (the case of one-tile frames is not run)
+     - Fixed in release 1.1 (row E2): a frame start refuses every size of
+       fewer than three tiles, as it refuses a size out of range.
+     - realign run, which fails on release 1.0 for frames of one tile (run
+       record Realignment of small frames on the released RTL)
    * - V3
      - A tile comes without fill_tlast and runs on past 468 beats into the
        other tile buffer while it is read.
@@ -382,6 +383,35 @@ fix column says "open" is not fixed, and it is listed in the README.
      - The figures are generated again from the final DEF and sign-off
        report, and the README and W1 give the 47% outline.
      - integration figures from the final layout (make integration-figures)
+   * - E2
+     - Frames of two tiles, which the fix of V2 took to be safe. A core reset
+       in WAIT_FRAME with the fill ahead makes the block discard the older
+       kernel frame while it holds tiles 0 and 1 of frame T and the first
+       beats of frame T + 1. A second reset then leaves the fill's next frame
+       start at T + 2 and the kernels' at T − 1, three frames ahead, and the
+       kernels of one frame are paired with the pixels of a frame four later.
+     - Medium
+     - Release 1.1 refuses every frame size of fewer than three tiles at the
+       frame start, which sets ERR_CONFIG and keeps the running size. With
+       three tiles or more no core reset moves the streams further apart, so
+       the realignment is exact after any sequence of resets. The RTL change
+       is a patch of the sequencer's size check, and the testbench, the
+       reference model and its cases follow it.
+     - realign run, which fails on release 1.0 for frames of two tiles after
+       two resets (run record Realignment of small frames on the released
+       RTL) and checks every refused size on release 1.1, the model's
+       self-test and the commit case
+   * - E3
+     - No run makes both stream heads wrong at once in WAIT_FRAME, so that
+       after a frame neither the next kernel beat nor the next tile carries
+       the frame-start flag. The flags set and the heads discarded in that
+       case were not checked.
+     - Low
+     - The framing run sends such a frame right behind another, so that both
+       heads wait at its end and both flags are set, and twice with one head
+       held back, so that only the first head's flag is set and RESYNC drops
+       the other. Release 1.0 passes it.
+     - framing run
 
 Other results of the architecture held up when recomputed: the fill of 468
 beats and the bank words it needs (up to 80 in each half), the windows at the

@@ -330,8 +330,12 @@ are.
 
 FRAME_SIZE keeps width and height in steps of 32 and 8, so a width written as
 1000 reads back as 992. A frame start takes the size only if the width is 32 to
-3840 and the height 8 to 2160. Otherwise ERR_CONFIG is set and the frame runs
-at the size of the previous one, which ACTIVE_SIZE keeps showing.
+3840, the height 8 to 2160 and the frame holds at least three tiles of 32 by 16
+(a short last tile row counts as a row of tiles). The rule on tiles was
+introduced in release 1.1. It refuses a width of 32 with a height of 8 to 32
+and a width of 64 with a height of 8 or 16, so the smallest frames taken are
+32 by 40, 64 by 24 and 96 by 8. For a refused size ERR_CONFIG is set and the
+frame runs at the size of the previous one, which ACTIVE_SIZE keeps showing.
 
 Commit and PENDING
 ------------------
@@ -455,8 +459,9 @@ After the reset the block discards kernel beats and tiles until both streams
 offer the start of a frame. If they offer different frames, the older start is
 discarded and ERR_FRAME_NUMBER is set, and output resumes with the first frame
 that both deliver. No output beat is sent for a frame that began before the
-reset. The realignment is exact while the two streams are less than three
-frames apart, which holds for frames of two tiles or more.
+reset. Because every frame that is taken holds at least three tiles (see
+Registers), a core reset cannot leave the two streams three frames apart, so
+the realignment is exact after any sequence of core resets.
 
 An event decided in the last cycle before the core logic enters reset (a frame
 start or a framing error) may be missed by FRAME_COUNT and STATUS, because its
@@ -502,7 +507,7 @@ ERR_KERN_USER      kern_tuser[0] differs from "first pixel of the frame", or
                    kern_tuser[2:1] from the frame's number
 ERR_FRAME_NUMBER   At a frame start, the kernel beat and tile 0 carry different
                    frame numbers
-ERR_CONFIG         A frame start found FRAME_SIZE out of range
+ERR_CONFIG         A frame start refused FRAME_SIZE (see Registers)
 =================  ==============================================================
 
 At the first pixel of a tile after tile 0, the tile is checked first, whether

@@ -24,8 +24,9 @@ Tiles and the fill
 Output is produced in tiles of 32 columns by 16 rows, with pixels in raster
 order within a tile and tiles in raster order across the frame. The frame
 width is a multiple of 32 from 32 to 3840 and the height a multiple of 8 from 8
-to 2160. When the height is an odd multiple of 8, the last tile row is 8 rows
-tall, so a 1080-row chroma plane has 67 full tile rows and one short one.
+to 2160, and Configuration gives the smallest frames that are taken. When the
+height is an odd multiple of 8, the last tile row is 8 rows tall, so a 1080-row
+chroma plane has 67 full tile rows and one short one.
 
 Offsets are clamped to ±16 in each direction, so the tile whose first pixel is
 at (X, Y) can read rows Y−18 to Y+33 and columns X−18 to X+49 of each frame.
@@ -227,6 +228,45 @@ d = (tile number − kernel number) mod 4, the kernel beat is discarded when d i
 next frame that both deliver, and after a reset or an error the kernels of one
 frame are not paired with the pixels of another.
 
+Distance between the streams
+----------------------------
+
+The rule is exact only while the fill's next frame start is at most two frames
+ahead of the kernels' or one frame behind. A fill start three frames ahead reads
+as one behind. Its tile is discarded, and the next one, four frames ahead, is
+paired with the waiting kernels without an error.
+
+The distance is bounded by what the block holds when a core reset drops it. The
+kernel stream can run ahead by 129 beats (128 in the queue and one in the
+kernel port register), fewer than the 256 pixels of the smallest frame, so its
+next start is never more than one frame ahead. The fill stream can run ahead by
+two tiles (both tile buffers, resident or loading) and two beats (the fill
+port's skid buffer). After a reset both sources go on with the beats that
+follow the dropped ones, so a tile whose first beats were dropped is discarded
+in RESYNC and the fill's next start is that of the tile after it.
+
+Take a frame of N tiles, frame F done, and the NPU not yet sending frame F+1
+while the frame cache runs ahead until the block stops taking fill beats. A
+reset at that point leaves the fill's next start at:
+
+============  ======================  =================  ========================
+Tiles (N)     Tile buffers            Skid buffer        Fill's next start
+============  ======================  =================  ========================
+1             F+1 and F+2             F+3                F+4, three ahead of F+1
+2             F+1, tiles 0 and 1      F+2, tile 0        F+3, two ahead
+3 or more     F+1, tiles 0 and 1      F+1, tile 2        F+2, one ahead
+============  ======================  =================  ========================
+
+A second reset can come while the block discards the kernel beats of an older
+frame K and holds tiles 0 and 1 of frame T with the first beats of the next
+tile in the skid. With N = 2 and K = T − 2 the fill's next start is T + 2 and
+the kernels' is K + 1 = T − 1, three ahead. With three tiles or more the fill's
+next start is at most T + 1 while the kernels' is at least K + 1, so no reset
+moves the streams further apart than they were, whichever stream is ahead.
+Release 1.1 therefore takes only frames of three tiles or more. Release 1.0 took
+frames of one and two tiles, and the realign run of Verification shows both
+failures on it.
+
 Sequencer states
 ----------------
 
@@ -281,7 +321,8 @@ ERR_FILL_USER     A tile after the first of a frame carries   The tile, unless i
                   no frame-start flag.
 ERR_FRAME_NUMBER  At a frame start, the kernel beat and the   The older head (see Frame numbers)
                   tile carry different frame numbers
-ERR_CONFIG        A committed frame size is out of range      Nothing. The running size is kept.
+ERR_CONFIG        A committed frame size is refused (see      Nothing. The running size is kept.
+                  Configuration)
 ================  ==========================================  ===================================
 
 A kernel beat or tile that carries the frame-start flag is kept as a candidate
@@ -321,7 +362,10 @@ never sees half of an update. The core samples the pending set one core_clk
 cycle before the frame-start decision and copies it at the decision when
 PENDING was set or when this is the first frame start after a core reset. A
 size with a width or height of 0, a width above 3840 or a height above 2160 is
-not taken. The running size is kept and ERR_CONFIG is set, and the commit
+not taken. From release 1.1 on, a size that holds fewer than three tiles is not
+taken either, which refuses a width of 32 with a height of 8 to 32 and a width
+of 64 with a height of 8 or 16 (see Distance between the streams). For a
+refused size the running size is kept and ERR_CONFIG is set, and the commit
 still clears PENDING.
 
 Sequence number
@@ -368,9 +412,9 @@ beat, and the sequencer restarts in RESYNC. The configuration registers,
 STATUS and FRAME_COUNT keep their values, and the AXI4-Lite port goes on
 working. ACTIVE_SIZE returns to 3840 by 2160 until the first frame start after
 the reset, which commits the pending set whether or not PENDING is set. If
-that size is out of range, ERR_CONFIG is set and the frame runs at 3840 by
-2160. If the sources are at different frames when the reset ends, the frame
-numbers realign them and ERR_FRAME_NUMBER is set. A start refused in this way
+that size is refused, ERR_CONFIG is set and the frame runs at 3840 by 2160. If
+the sources are at different frames when the reset ends, the frame numbers
+realign them and ERR_FRAME_NUMBER is set. A start refused in this way
 does not use up the commit after the reset. SRAM contents are kept, which has
 no effect at the ports, because a tile is never read beyond the words it
 wrote.
@@ -671,7 +715,12 @@ The bit-exact reference model in Python and this specification come before the
 RTL. The self-checking testbench is written from the specification and the
 interface document, not from the RTL. It checks every
 output beat against its expected value and, in every cycle, the rules of the
-interface document. Its runs together must stay under 40 seconds.
+interface document. From release 1.1 on it also checks that the pixels of every
+output beat come from the frame whose kernel beats produced them, because the
+bench's model discards and pairs heads by the same rule as the RTL and would
+follow a wrong pairing. Its runs together must stay under 40 seconds. Every
+frame that a run sends holds at least three tiles, except where a run checks
+that a smaller size is refused.
 
 ===================  ============================================================
 Run                  Covers
@@ -681,7 +730,7 @@ workload             Six-tile frames of 96 by 24 back to back, across a short ti
                      every cycle. Prints ``FIGURE cycles_per_pixel`` from the
                      first output beat of the second tile to the first output
                      beat of the last one, and gives the activity for power
-latency              Largest kernel-to-output latency of a 64 by 16 frame under
+latency              Largest kernel-to-output latency of a 96 by 16 frame under
                      the conditions of Pipeline and latency, except for one
                      extra cycle between kernel beats after the 301st and the
                      777th beat, which moves the acceptances from one phase to
@@ -708,15 +757,27 @@ cfg_reset            cfg_rst_n alone in mid-traffic, the following frames keep
                      ends, a new size committed after it
 framing              Every framing error, the closing beat, discards under a
                      stalled output, a core reset near a frame boundary, the
-                     realignment by frame numbers, and failing tile starts
-                     with a wrong first kernel beat or before any kernel beat
+                     realignment by frame numbers, failing tile starts with a
+                     wrong first kernel beat or before any kernel beat, and
+                     both heads without the frame-start flag after a frame,
+                     checked together and one well ahead of the other
 cases                The reference model's generated cases (small_frame,
                      extremes, framing, commit and tile_start) with their
                      register writes and resets, compared beat by beat and in
                      the final registers
+realign              Core resets in WAIT_FRAME while the NPU holds back the next
+                     frame and the fill runs ahead until the block stops taking
+                     beats, once, and again while the block discards the held
+                     frame's kernel beats. Sizes of one and two tiles are
+                     refused first and the frames go on at the running size,
+                     and a size of three tiles is taken. The other sizes of
+                     fewer than three tiles are refused, and the smallest
+                     sizes of widths 32 and 64 are taken
 ===================  ============================================================
 
-Every run passes on the RTL and, in sign-off, on the netlists.
+Every run passes on the RTL of its release. In sign-off the runs of release
+1.0 also passed on its netlists. For release 1.1 the bench, coverage and mutant
+checks passed on the patched RTL, and no gate-level run of it is recorded yet.
 
 =====================  ===========  ========
 Figure                 Required     Measured
@@ -733,5 +794,11 @@ accepted 7 cycles later instead of 6, at edge 1612 in a phase-1 cycle, and
 takes 16 cycles, so the beat is taken at edge 1628. Every other pixel of the
 run reaches the output within 22 cycles of its kernel beat.
 
-No run makes both heads wrong at once in WAIT_FRAME, and frames of a single
-tile, for which the realignment by frame numbers is not exact, are not run.
+The framing run's case of both heads without the frame-start flag was added
+after release 1.0 and passes on its RTL. When both heads wait at the end of a
+frame, both flags are set. An earlier form of the realign run, without the
+refusal, ran on the RTL of release 1.0 (run record Realignment of small frames
+on the released RTL). It paired the kernels of one frame with the pixels of a
+frame four later, with no flag raised, for frames of one tile after one core
+reset and for frames of two tiles after two. Frames of two tiles after one
+reset and frames of three tiles after two realigned exactly.
