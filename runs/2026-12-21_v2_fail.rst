@@ -18,14 +18,14 @@ set ERR_FRAME_NUMBER and the fill has stalled again, while the NPU still sends t
 frames follow the aligned one. Every output beat is checked against the frame whose kernel beats
 produced it, as well as against the bench's model, and the sources must drain.
 
-The run used the released RTL and the bench patch alone, without the RTL patch of the size check,
-in a copy of the sources:
+The run used the released RTL and the first form of the bench patch alone (commit 16de754),
+without the RTL patch of the size check, in a copy of the sources:
 
 .. code-block:: sh
 
    mkdir -p build/h_v2/fail
-   git archive HEAD rtl tb model models tests tools constraints design.json | tar -x -C build/h_v2/fail
-   patch -p1 -d build/h_v2/fail < eco/eco1_bench.patch
+   git archive 16de754 rtl tb model models tests tools constraints design.json | tar -x -C build/h_v2/fail
+   git show 16de754:eco/eco1_bench.patch | patch -p1 -d build/h_v2/fail
    signoff run build/h_v2/fail.toml -j 4 --only lock,design,bench --out build/h_v2/so_fail
 
 The configuration there includes the sign-off limits, keeps the clock relation, macro models and
