@@ -33,7 +33,7 @@ export NETLIST := $(SYNTH_NETLIST)
 export SDC := $(FLOW_SDC)
 export FUNC_SDC SHIFT_SDC
 
-.PHONY: synth floorplan place timing cts route eco gds layout signoff signoff-slack picture check-floorplan early equiv docs \
+.PHONY: synth floorplan place timing cts route eco gds layout signoff-slack picture check-floorplan early equiv docs \
 	clean-flow checks check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree check-macro-power \
 	check-selftest gated-share idle-power FORCE
 
@@ -230,15 +230,6 @@ checks: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
 		check-floorplan check-selftest; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 		if [ -n "$$failed" ]; then echo "make: failed:$$failed"; exit 1; fi
 
-# Whole sign-off from a clean checkout: every stage to GDS, the sign-off run, then the own checks.
-# The run and the checks both go ahead when the other fails, and the target fails if either did.
-# SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
-SIGNOFF_FLAGS ?=
-signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
-	@mkdir -p $(BUILD)/signoff
-	@status=0; signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-		$(MAKE) --no-print-directory -k checks check-macro-power || status=1; exit $$status
-
 # Setup, hold and limits of the final layout alone, between layouts
 signoff-slack: $(FLOW_BUILD)/final.def
 	signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff_slack
@@ -256,8 +247,15 @@ clean-flow:
 	rm -rf $(LOG_DIR) $(FLOW_BUILD)/reports $(addprefix $(FLOW_BUILD)/,*.stamp *.odb *.def *.v *.gds *.png floorplan.json \
 		floorplan_plan.tcl)
 
-# Hand-off views for chip integration, written from the final database without changing it
-HANDOFF := $(BUILD)/handoff
+# Hand-off views for chip integration, written from the final database without changing it.
+# HANDOFF_LAYOUT names the layout's build folder, whose final database, DEF, GDS and chain
+# listing the views come from.
+HANDOFF_LAYOUT ?= $(FLOW_BUILD)
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_FUNC_SDC ?= $(FUNC_SDC)
+HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_CHAINS := $(HANDOFF_LAYOUT)/reports/scan_chains.txt
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHECK := $(HANDOFF)/check
 HANDOFF_SDC := $(HANDOFF_WORK)/$(TOP).model.sdc
@@ -268,18 +266,22 @@ MACRO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeram7_64x
 .PHONY: handoff handoff-check integration-figures
 
 # Draw the kit's LEF abstract into the SRAM cells, which the layout stream leaves empty
-$(HANDOFF)/$(TOP).gds: $(FLOW_BUILD)/final.gds scripts/handoff_gds.py
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds scripts/handoff_gds.py
 	@mkdir -p $(@D)
 	$(KLAYOUT_PYTHON) scripts/handoff_gds.py --gds $< --lyt $(LAYER_TECH) --macro-lef $(MACRO_LEFS) --out $@
 
 # Copy each mode's constraints as the sign-off read them
-$(HANDOFF)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
+$(HANDOFF)/$(TOP).func.sdc: $(HANDOFF_FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).shift.sdc: $(HANDOFF_SHIFT_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Drop the inputs' driving cell from the timing models' constraints, because a timing model can
 # count the clock ports' driver into every arc
-$(HANDOFF_SDC): $(FUNC_SDC)
+$(HANDOFF_SDC): $(HANDOFF_FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 	@! grep -n set_driving_cell $@
@@ -289,16 +291,16 @@ $(HANDOFF_SDC): $(FUNC_SDC)
 define handoff_corner
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "make: hand-off views at $(2), log in $(HANDOFF_WORK)/$(2).log"
-	@HANDOFF_CORNER=$(1) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(2).spef \
+	@FLOW_BUILD=$(HANDOFF_LAYOUT) HANDOFF_CORNER=$(1) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(2).spef \
 		HANDOFF_LIBERTY=$(HANDOFF)/$(TOP)_$(2).lib $(3) $(LAYOUT_RUN) flow/handoff.tcl 2>&1 | \
 		tee $(HANDOFF_WORK)/$(2).log | { grep --line-buffered -E '^(flow:|Error|\[ERROR)' || true; }
 endef
 
 $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: \
-		$(FLOW_BUILD)/final.odb $(HANDOFF_SDC) $(HANDOFF_SOURCES)
+		$(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SDC) $(HANDOFF_SOURCES)
 	$(call handoff_corner,slow,SS,HANDOFF_LEF=$(HANDOFF)/$(TOP).lef HANDOFF_NETLIST=$(HANDOFF)/$(TOP).v)
 
-$(HANDOFF)/$(TOP)_FF.lib $(HANDOFF)/$(TOP)_FF.spef &: $(FLOW_BUILD)/final.odb $(HANDOFF_SDC) $(HANDOFF_SOURCES)
+$(HANDOFF)/$(TOP)_FF.lib $(HANDOFF)/$(TOP)_FF.spef &: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SDC) $(HANDOFF_SOURCES)
 	$(call handoff_corner,fast,FF)
 
 handoff: $(HANDOFF_VIEWS)
@@ -307,17 +309,16 @@ handoff: $(HANDOFF_VIEWS)
 
 # Read every view back with the tool that consumes it, and run each check on bad copies of the
 # views, which must fail. Every check runs even when one before it fails.
-LAYOUT_CHECK = $(KLAYOUT_PYTHON) scripts/handoff_layout.py --def $(FLOW_BUILD)/final.def --lef $(HANDOFF)/$(TOP).lef \
+LAYOUT_CHECK = $(KLAYOUT_PYTHON) scripts/handoff_layout.py --def $(HANDOFF_LAYOUT)/final.def --lef $(HANDOFF)/$(TOP).lef \
 	--gds $(HANDOFF)/$(TOP).gds --lyt $(LAYER_TECH) --macro-lef $(MACRO_LEFS) --settings flow/settings/floorplan.tcl \
 	--limits signoff/$(TOP).limits.toml
-TIMING_CHECK = $(PYTHON) scripts/handoff_timing.py --layout-run "$(LAYOUT_RUN)" --views $(HANDOFF) --sdc $(FUNC_SDC) \
-	--def $(FLOW_BUILD)/final.def --chains $(CHAINS)
+TIMING_CHECK = $(PYTHON) scripts/handoff_timing.py --layout-run "$(LAYOUT_RUN)" --views $(HANDOFF) --sdc $(HANDOFF_FUNC_SDC) \
+	--def $(HANDOFF_LAYOUT)/final.def --chains $(HANDOFF_CHAINS)
 
-handoff-check: HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 handoff-check: SPEF_CHECK = $(PYTHON) scripts/handoff_spef.py --layout-run "$(LAYOUT_RUN)" --netlist $(HANDOFF)/$(TOP).v \
-	--spef SS=$(HANDOFF)/$(TOP)_SS.spef FF=$(HANDOFF)/$(TOP)_FF.spef --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
-	--signoff $(HANDOFF_SIGNOFF) --def $(FLOW_BUILD)/final.def
-handoff-check: $(HANDOFF_VIEWS) $(FLOW_BUILD)/final.def flow/handoff_readback.tcl flow/handoff_spef.tcl
+	--spef SS=$(HANDOFF)/$(TOP)_SS.spef FF=$(HANDOFF)/$(TOP)_FF.spef --sdc func=$(HANDOFF_FUNC_SDC) shift=$(HANDOFF_SHIFT_SDC) \
+	--signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT)/final.def
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def flow/handoff_readback.tcl flow/handoff_spef.tcl
 	@mkdir -p $(HANDOFF_CHECK)
 	@status=0; \
 	$(LAYOUT_CHECK) --work $(HANDOFF_CHECK)/layout --json $(HANDOFF_CHECK)/layout.json || status=1; \
@@ -330,8 +331,8 @@ handoff-check: $(HANDOFF_VIEWS) $(FLOW_BUILD)/final.def flow/handoff_readback.tc
 	exit $$status
 
 # Figures of the integration notes, from the final DEF, the sign-off report and the read-back
-integration-figures: $(FLOW_BUILD)/final.def
-	$(PYTHON) scripts/integration_figures.py --def $(FLOW_BUILD)/final.def --signoff $(BUILD)/signoff/$(TOP) \
+integration-figures: $(HANDOFF_LAYOUT)/final.def
+	$(PYTHON) scripts/integration_figures.py --def $(HANDOFF_LAYOUT)/final.def --signoff $(HANDOFF_SIGNOFF) \
 		--readback $(HANDOFF_CHECK) --settings flow/settings --limits signoff/$(TOP).limits.toml \
 		--out doc/integration_figures.rst
 
@@ -509,3 +510,50 @@ eco1-checks: $(ECO1_BUILD)/final.v $(ECO1_BUILD)/final.def
 		eco1-check-clock-tree eco1-check-floorplan eco1-check-selftest; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 		if [ -n "$$failed" ]; then echo "make: failed:$$failed"; exit 1; fi
+
+# Hand-off views of release 1.1, from the ECO's layout, and their read-back
+.PHONY: handoff-eco1 handoff-check-eco1 integration-figures-eco1
+
+HANDOFF_ECO1 := HANDOFF_LAYOUT=$(ECO1_BUILD) HANDOFF=$(BUILD)/handoff_eco1 HANDOFF_SHIFT_SDC=$(ECO1_SHIFT_SDC) \
+	HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_eco1
+
+handoff-eco1: $(ECO1_BUILD)/final.odb $(ECO1_BUILD)/final.gds
+	$(MAKE) --no-print-directory handoff $(HANDOFF_ECO1)
+
+handoff-check-eco1: $(ECO1_BUILD)/final.odb $(ECO1_BUILD)/final.gds
+	$(MAKE) --no-print-directory handoff-check $(HANDOFF_ECO1)
+
+integration-figures-eco1: $(ECO1_BUILD)/final.def
+	$(MAKE) --no-print-directory integration-figures $(HANDOFF_ECO1)
+
+# Whole sign-off from a clean checkout: release 1.0 to GDS, the ECO of release 1.1 on it, the
+# sign-off run of each, then the own checks of both layouts. Every run and check goes ahead when
+# another fails, and the target fails if any did. The two runs go side by side, each with half
+# the jobs, except with SIGNOFF_FLAGS=--record, which renews the figures in runs/signoff.csv
+# and runs them one after the other so that each writes the file alone.
+.PHONY: signoff
+
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco1
+
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/final.def \
+		$(ECO1_BUILD)/figures.json $(ECO1_BUILD)/design.json
+	@mkdir -p $(BUILD)/signoff
+	@status=0; pids=; \
+	if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then side=0; jobs=$(SIGNOFF_JOBS); \
+	else side=1; jobs=$$(( ($(SIGNOFF_JOBS) + 1) / 2 )); fi; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		echo "make: sign-off of $$config, log in $(BUILD)/signoff/$$config.log"; \
+		run="signoff run signoff/$$config.toml -j $$jobs $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config"; \
+		if [ $$side -eq 1 ]; then $$run > $(BUILD)/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+		else $$run 2>&1 | tee $(BUILD)/signoff/$$config.log || status=1; fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		echo "make: sign-off of $$config:"; grep -E '^(FAIL|ERROR|SIGNOFF)' $(BUILD)/signoff/$$config.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k checks check-macro-power || status=1; \
+	$(MAKE) --no-print-directory -k eco1-checks eco1-check-macro-power || status=1; \
+	if [ $$status -ne 0 ]; then echo "make: sign-off failed"; else echo "make: sign-off passed for $(SIGNOFF_CONFIGS)"; fi; \
+	exit $$status
