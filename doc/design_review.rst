@@ -10,8 +10,9 @@ the same way, by reading alone, and rows V1 to V9 are its findings. Row W1 is
 a case found when the floorplan was built. Rows F1 to F8 are the findings of
 the review of the first full pass, and rows C1 onward come from a review of
 the changes that closed them (the abutted bank pairs and the clock gating of
-the datapath), made by working concrete cases. Rows E1 onward come from the
-review of release 1.1. The last
+the datapath), made by working concrete cases. Rows E1 to E5 are the findings
+of the review of release 1.0, and row E6 is a case found while the fix of V2
+was derived. The last
 column names the testbench run or flow check that covers each row. A row whose
 fix column says "open" is not fixed, and it is listed in the README.
 
@@ -169,7 +170,7 @@ fix column says "open" is not fixed, and it is listed in the README.
        read as the fill being one frame behind, so kernels of one frame are
        paired with pixels of a frame four later, with no error.
      - Medium
-     - Fixed in release 1.1 (row E2): a frame start refuses every size of
+     - Fixed in release 1.1 (row E6): a frame start refuses every size of
        fewer than three tiles, as it refuses a size out of range.
      - realign run, which fails on release 1.0 for frames of one tile (run
        record Realignment of small frames on the released RTL)
@@ -383,7 +384,63 @@ fix column says "open" is not fixed, and it is listed in the README.
      - The figures are generated again from the final DEF and sign-off
        report, and the README and W1 give the 47% outline.
      - integration figures from the final layout (make integration-figures)
+   * - E1
+     - Both modes hold scan_en by case analysis, so its net to the 4,072 scan
+       flops, the 39 clock gates' test pins and the 16 scan_out gates is never
+       timed, nor the capture edge that follows the last shift. Timed as a
+       tester input, the 1.0 layout misses hold at u_cfg_reset.meta/SE by
+       0.2 ps at SS and 1.1 ps at FF.
+     - Medium
+     - From release 1.1 the shift mode times scan_en as a tester input on
+       both clocks, 0 to 1.5 ns after the shift edge, in place of case
+       analysis, so every SE pin is timed at the 5 ns shift period, the
+       capture edge included. The ECO of release 1.1 puts a delay cell and a
+       buffer behind scan_en's port buffer, which delays the whole tree. The
+       budget is stated in the integration notes, section Scan enable.
+     - sign-off slack of release 1.1, shift mode at SS and FF (run record
+       Functional ECO 1)
    * - E2
+     - The specification counts 22 cycles from kernel beat to output beat and
+       the latency run measures 23. The difference was not traced.
+     - Low
+     - Traced cycle by cycle from the latency run. The count of 22 is right.
+       The run's 23 comes from its stimulus, whose first extra cycle between
+       kernel beats falls inside an output beat and delays that beat's last
+       pixel. The specification gives the traced table for both phases. No
+       RTL changed.
+     - latency run, traced (run record Latency trace)
+   * - E3
+     - No run makes both stream heads wrong at once in WAIT_FRAME, so that
+       after a frame neither the next kernel beat nor the next tile carries
+       the frame-start flag. The flags set and the heads discarded in that
+       case were not checked.
+     - Low
+     - The framing run sends such a frame right behind another, so that both
+       heads wait at its end and both flags are set, and twice with one head
+       held back, so that only the first head's flag is set and RESYNC drops
+       the other. Release 1.0 passes it.
+     - framing run
+   * - E4
+     - The hand-off parasitics were not compared with the sign-off's
+       extraction, so a difference between the two would reach the chip
+       unseen.
+     - Low
+     - The read-back times the block on the hand-off SPEF in both modes at SS
+       and FF and compares worst setup and hold with the sign-off report of
+       the same layout, within tolerances derived from the largest move of
+       any endpoint's slack between the two (16 to 42 ps).
+     - hand-off read-back (make handoff-check and make handoff-check-eco1;
+       run record Hand-off SPEF against the sign-off timing)
+   * - E5
+     - The README gave 398 compare points of the sign-off's RTL check as
+       resting on random simulation, and a later whole run of the same netlist
+       gave 399, so a figure stood without the run that made it.
+     - Low
+     - The README gives each such figure with the run that made it (398 in
+       signoff7, 399 in signoff8).
+     - README, section Open, and run record Sign-off of the 1.0 layout rebuilt
+       in a new build folder
+   * - E6
      - Frames of two tiles, which the fix of V2 took to be safe. A core reset
        in WAIT_FRAME with the fill ahead makes the block discard the older
        kernel frame while it holds tiles 0 and 1 of frame T and the first
@@ -401,17 +458,6 @@ fix column says "open" is not fixed, and it is listed in the README.
        two resets (run record Realignment of small frames on the released
        RTL) and checks every refused size on release 1.1, the model's
        self-test and the commit case
-   * - E3
-     - No run makes both stream heads wrong at once in WAIT_FRAME, so that
-       after a frame neither the next kernel beat nor the next tile carries
-       the frame-start flag. The flags set and the heads discarded in that
-       case were not checked.
-     - Low
-     - The framing run sends such a frame right behind another, so that both
-       heads wait at its end and both flags are set, and twice with one head
-       held back, so that only the first head's flag is set and RESYNC drops
-       the other. Release 1.0 passes it.
-     - framing run
 
 Other results of the architecture held up when recomputed: the fill of 468
 beats and the bank words it needs (up to 80 in each half), the windows at the

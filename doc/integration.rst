@@ -200,9 +200,11 @@ Both streams carry the frame number modulo 4, fill_tuser[2:1] on the first beat
 of each tile and kern_tuser[2:1] on every kernel beat. When the two streams
 offer different frames at a frame start, the block discards the older head
 until the numbers match and sets ERR_FRAME_NUMBER. The realignment is exact
-only while the two streams are less than three frames apart. The frame cache
-and the NPU must therefore count frames from the same start and never run
-three or more frames apart, which frames of two tiles or more always meet.
+only while the fill stream is at most two frames ahead of the kernel stream
+or one frame behind it. The frame cache and the NPU must therefore count
+frames from the same start. Frames of fewer than three tiles can end up three
+frames apart after core resets, so release 1.1 refuses those sizes, as the
+interface document gives under FRAME_SIZE.
 
 
 Resets
