@@ -267,9 +267,9 @@ Scan enable
 -----------
 
 From release 1.1 the shift mode times scan_en as a tester input on both
-clocks, with the same window as the data ports. Release 1.0 held it at 1 in
-both of its modes, so its net was not timed there. The tester may switch it from 0 to 1.5 ns after a
-shift edge, counted from the mean clock arrival at the registers, and it must
+clocks, with the same window as the data ports. Release 1.0 held it by case
+analysis (0 in func, 1 in shift), so its net was not timed there. The tester
+may switch it from 0 to 1.5 ns after a shift edge, counted from the mean clock arrival at the registers, and it must
 settle at every SE pin before the next rising edge, 5 ns later. Drop scan_en
 after the last shift edge so that it settles before the capture edge that
 follows, and raise it after the capture edge so that it settles before the
@@ -277,24 +277,27 @@ next shift edge.
 
 scan_en reaches the SE pins of the 4,072 scan flops and the 39 clock gates,
 and the 16 scan_out gates, through its port buffer, a delay cell and a buffer
-that the 1.1 ECO added, and a tree of 13 levels of buffers and inverters. The delay cell keeps every SE pin
-past its hold time at FF when scan_en switches right at the shift edge.
+that the 1.1 ECO added, and a tree of 13 levels of buffers and inverters. The
+delay cell keeps every SE pin past its hold time at FF when scan_en switches
+right at the shift edge.
 
-The table gives scan_en's arrival at the SE pins, counted from the shift edge,
-and the worst slack over them. The figures come from the layout tool's timing
-on the extracted layout.
+The table gives the worst slack of every path from scan_en in the shift mode
+of release 1.1, from its sign-off run (run record Functional ECO 1). The
+SE pins are those of the scan flops and the clock gates, and the scan_out
+paths run through the scan_out gates to the ports, whose tester window is the
+same 1.5 ns.
 
-======  ================  ===============  ===========  ==========
-Corner  Earliest arrival  Latest arrival   Setup slack  Hold slack
-======  ================  ===============  ===========  ==========
-SS      150.4 ps          2505.0 ps        +2309.4 ps   +95.8 ps
-FF      69.8 ps           2016.6 ps        +2892.9 ps   +37.7 ps
-======  ================  ===============  ===========  ==========
+======  ===============  ==================  =============  ================
+Corner  Setup at SE      Setup at scan_out   Hold at SE     Hold at scan_out
+======  ===============  ==================  =============  ================
+SS      +2,315.7 ps      +1,629.9 ps         +98.3 ps       +210.1 ps
+TT      +2,694.3 ps      +1,743.1 ps         +60.6 ps       +135.3 ps
+FF      +2,901.4 ps      +1,805.5 ps         +38.4 ps       +93.2 ps
+======  ===============  ==================  =============  ================
 
-The worst hold is at the first flops of the cfg_clk reset synchronizer, which
-hang on the first net of the tree. The setup slack leaves more than 2.3 ns of
-the shift period unused at both corners.
-
+The worst hold is at the first flop of the cfg_clk reset synchronizer, which
+hangs on the first net of the tree. The worst setup at an SE pin is at a clock
+gate, whose clock arrives ahead of the flops' clock.
 
 Power
 =====
