@@ -18,49 +18,26 @@ supply mesh is on M8 and M9.
 
 ## Status
 
-A whole run of the sign-off command gives **SIGNOFF PASS** on the 47%
-outline, and every check of the project's own passes. signoff/pending is
-empty. The RTL was frozen at commit `21b29d2` and changed after that for two
-reasons: clock gating of every datapath stage (requirement: clock gating
-throughout) in `0f76b61` and `f085e1d`, and a constant-index window select in
-the bank pair (`6813a21`), found by the equivalence job. The RTL is frozen
-again at `f085e1d`.
+Release 1.1 is the current release. It changes one thing in the RTL, the size
+check, by an ECO on the routed layout of release 1.0, and it takes up the
+findings of the review of release 1.0. `make signoff` builds release 1.0 from
+the committed sources, then the ECO on it, and runs the sign-off of both
+configurations and the project's own checks on both layouts.
 
-| Target | Required | Measured | Source |
+| Configuration | Layout | Verdict | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, func | >= 0 | +19.0 ps (TNS 0) | signoff7 |
-| Hold at SS / TT / FF, func | >= 0 | +29.2 / +17.2 / +5.8 ps | signoff7 |
-| Setup and hold, shift (5 ns) | >= 0 | +2,884 ps / +5.8 ps | signoff7 |
-| Port budgets (fill 612, kernel 376, output 424, AXI4-Lite 941 ps) | met | met in sign-off timing, port skew 13.5 ps | signoff7 |
-| Sustained throughput | 2 cycles per pixel | 2.0 | bench workload run, signoff7 |
-| Kernel beat to its output beat | <= 26 cycles | 23 | bench latency run, signoff7 |
-| Static IR drop per rail | <= 3% | VDD 0.82%, VSS 0.65% | signoff7 |
-| SLVT share of cells | <= 28% | 13.2% | own check, signoff7 |
-| Outline aspect, long side north | about 1.6:1 | 1.601 (core 279.6 x 174.7 um) | floorplan check, signoff7 |
-| Starting utilization | 47% | 47.0% at floorplan, 48.1% routed | floorplan check, signoff7 |
-| Die area | <= 51,000 um2 | 50,827 um2 | signoff7 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply pins on M9 | signoff7 |
-| DRC, LVS, routing, antennas | clean | 0 markers, 0 router violations | signoff7 |
-| Cells (planned 36,000) | TAPS 4 to 5, nearest the estimate | 18,471 at TAPS = 5 | synthesis, signoff7 |
-| Clock gating | throughout | 94.4% of flops behind a gate (56.8% before) | `make gated-share`, signoff7 |
-| Power in the workload | (estimate) | 49.2 mW, 33.4 mW of it in the macros | signoff7 |
-| Power in an idle stretch | (estimate) | 25.9 mW (28.7 mW before the gating), 23.9 mW of it in the macros | `make idle-power`, signoff7 |
-| Coverage of lines and branches | >= 90% | 99.3% / 98.8% | signoff7 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff7 |
+| `signoff/frc_sampler.toml` | release 1.0, `build/flow` | **SIGNOFF PASS**, 29 checks | signoff8 |
+| `signoff/frc_sampler_eco1.toml` | release 1.1, `build/eco1` | **SIGNOFF PASS**, 29 checks, frozen check included | eco1 sign-off |
 
-"signoff7" is the whole sign-off that `make signoff SIGNOFF_FLAGS=--record`
-ran in a clean worktree with an empty build folder, on the RTL and flow of
-commit `189ab86`, recorded in `runs/2026-12-21_signoff7.rst`; `runs/signoff.csv`
-holds its figures. Figures of the SRAMs rest on the kit's abstract,
-typical-only macro models and are estimates. The run table and the records of
+signoff/pending is empty. Release 1.0 is the RTL in `rtl/`, equal to the
+locked copy, and release 1.1 is that RTL with the patches in `eco/`. Figures
+of the SRAMs rest on the kit's abstract, typical-only macro models and are
+estimates. The run table and the records of
 every layout run are in [runs/README.rst](runs/README.rst), and the review
 findings with their fixes in `doc/design_review.rst`.
 
 ### Open
 
-- **Frame-number realignment** is exact only while the fill and kernel streams
-  are less than three frames apart (review finding V2). Frames of two tiles or
-  more always meet this.
 - The sign-off's DRC reads a sample of 105 of the die's 522 windows of 10 um.
   Three draws (seeds 1 to 3) were clean, which covers at most 315 windows, and
   the rest of the die is unchecked by it.
@@ -72,12 +49,81 @@ findings with their fixes in `doc/design_review.rst`.
   macros (review finding C4), and no region binds them to their channel.
 - The timing models lump the long port wires of core_clk and kern_tvalid into
   their pin capacitance, so a chip timed with them sees core_clk up to 3 ps
-  late (see the integration notes).
+  late (see the integration notes). They cover func mode only, at SS and FF,
+  with no scan arcs, and the hand-off GDS had no DRC or LVS of its own.
+- No run measures the address unit's clock-gate activity with a resident
+  frame-start tile (review finding C1, which the bench covers functionally).
+- The sign-off's mutant draw holds no mutant of the new size check. The bench
+  of release 1.1 fails on the release 1.0 RTL (realign run), which shows that
+  it sees the change.
+- The limits run of the bench fails under the project's own simulator
+  (tools/README.rst) with "offset -32 never sent" on both releases, and passes
+  under the sign-off's simulator. Its stimulus depends on the random numbers
+  of the simulator, and this was not looked into further.
+
+## Release 1.1
+
+Release 1.1 is the ECO of one RTL change, made on a copy of the routed 1.0
+database, together with the findings of the release review (rows E1 to E6 of
+`doc/design_review.rst`).
+
+| Change | Why | Where |
+|---|---|---|
+| A frame start refuses every frame size of fewer than three tiles, as it refuses a size out of range (ERR_CONFIG set, the frame runs at the previous size) | With frames of one tile a core reset, and with two tiles a second one, could leave the fill three frames ahead of the kernels, which the 2-bit frame numbers read as one behind, so kernels were paired with the pixels of a frame four later (findings V2 and E6, run record `runs/2026-12-21_v2_fail.rst`) | `eco/eco1_size_check.patch`, with the bench, the model and the cases in `eco/eco1_bench.patch` |
+| scan_en is timed in the shift mode as a tester input, 0 to 1.5 ns on both clocks, in place of case analysis, and a delay cell and a buffer stand behind its port buffer | No mode timed scan_en, and timed it missed hold by 1.1 ps at FF (E1) | `constraints/eco1/`, `flow/eco1/scan_en.tcl` |
+| The latency of 22 cycles is traced, both stream heads are made wrong at once in WAIT_FRAME, the hand-off SPEF is compared with the sign-off's timing, and every figure names its run | Findings E2 to E5 | specification, `tb/` (also in the 1.0 bench), `make handoff-check`, this README |
+
+`make eco1` applies the patches to a copy of the sources in `build/eco1/src`,
+synthesizes it with the 1.0 script, reads the changed cone from the two
+synthesized netlists, and edits a copy of the routed 1.0 database: it adds
+and removes only the cone's cells, places them by the cells they connect to
+with every other cell locked, routes incrementally and fills again, and
+writes DEF, GDS and netlist to `build/eco1`. Its sign-off configuration
+includes the locked limits and freezes ports, pins, pin order, outline,
+clock tree and placement of the 1.0 layout. The bounds of the change were
+derived from the cone before the run (`runs/2026-12-21_eco1_func.rst`).
+
+| ECO figure | Bound | Measured |
+|---|---|---|
+| Cells added | at most 54 | 36 (34 of the cone, 2 behind scan_en) |
+| Cells removed | at most 28 | 28 |
+| Cells moved | 0 | 0 |
+| Cells resized | (not bound) | 0 |
+| Nets rerouted | at most 194 | 123 |
+
+| Target | Required | Release 1.1 | Source |
+|---|---|---|---|
+| Setup at SS, func | >= 0 | +18.4 ps (TNS 0) | eco1 sign-off |
+| Hold at SS / TT / FF, func | >= 0 | +29.2 / +17.2 / +5.8 ps | eco1 sign-off |
+| Setup and hold, shift (5 ns), scan_en timed | >= 0 | +1,630 ps / +5.8 ps | eco1 sign-off |
+| scan_en, worst setup and hold | >= 0 | +1,630 ps at SS / +38.4 ps at FF | eco1 sign-off |
+| Sustained throughput | 2 cycles per pixel | 2.0 | bench workload run, eco1 sign-off |
+| Kernel beat to its output beat | <= 26 cycles | 23 | bench latency run, eco1 sign-off |
+| Static IR drop | <= 3% | 0.82% | eco1 sign-off |
+| SLVT share of cells | <= 28% | 13.2% | own check (`make eco1-checks`) |
+| Die area | <= 51,000 um2 | 50,827 um2 (outline of 1.0, frozen) | eco1 sign-off |
+| DRC, LVS, routing | clean | 0 markers, 0 router violations | eco1 sign-off |
+| Cells | TAPS 4 to 5 | 18,227 synthesized at TAPS = 5 | eco1 sign-off |
+| Power in the workload | (estimate) | 49.2 mW | eco1 sign-off |
+| Coverage of lines and branches | >= 90% | 99.3% / 98.8% | eco1 sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | eco1 sign-off |
+
+"eco1 sign-off" is the whole run of `signoff/frc_sampler_eco1.toml` with
+`--record` on the ECO layout of the working build (DEF sha256 d6711c39),
+recorded in `runs/2026-12-21_eco1_func.rst`. The views of release 1.1 are
+written by `make handoff-eco1` into `build/handoff_eco1/` and read back by
+`make handoff-check-eco1`. What stays open is listed under Open above.
 
 ## Release 1.0
 
-Release 1.0 is commit `a419d46`. `make signoff SIGNOFF_FLAGS=--release` in a
-fresh clone of it, with an empty build folder, gave **SIGNOFF PASS** with the
+Release 1.0 is commit `a419d46`, and it stays buildable from this checkout
+(`make layout`, `make handoff`). Its RTL was frozen at commit `21b29d2` and
+changed after that for two reasons: clock gating of every datapath stage
+(requirement: clock gating throughout) in `0f76b61` and `f085e1d`, and a
+constant-index window select in the bank pair (`6813a21`), found by the
+equivalence job. It was frozen again at `f085e1d`.
+
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of it, with an empty build folder, gave **SIGNOFF PASS** with the
 release bars (29 checks passed, lock and record included), and every own
 check passed (`runs/2026-12-21_release1.rst`). Its figures equal signoff7's:
 setup +19.0 ps at SS, hold +5.8 ps at FF, die 283.932 by 179.010 um
@@ -103,6 +149,34 @@ block's own timing, against a derived tolerance of 2 ps
 (`runs/2026-12-21_handoff1.rst`). The integration notes are in
 `doc/integration.rst`. What stays open is listed under Open above.
 
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Setup at SS (0.63 V, 100 C), 5% OCV, func | >= 0 | +19.0 ps (TNS 0) | signoff7 |
+| Hold at SS / TT / FF, func | >= 0 | +29.2 / +17.2 / +5.8 ps | signoff7 |
+| Setup and hold, shift (5 ns) | >= 0 | +2,884 ps / +5.8 ps | signoff7 |
+| Port budgets (fill 612, kernel 376, output 424, AXI4-Lite 941 ps) | met | met in sign-off timing, port skew 13.5 ps | signoff7 |
+| Sustained throughput | 2 cycles per pixel | 2.0 | bench workload run, signoff7 |
+| Kernel beat to its output beat | <= 26 cycles | 23 | bench latency run, signoff7 |
+| Static IR drop per rail | <= 3% | VDD 0.82%, VSS 0.65% | signoff7 |
+| SLVT share of cells | <= 28% | 13.2% | own check, signoff7 |
+| Outline aspect, long side north | about 1.6:1 | 1.601 (core 279.6 x 174.7 um) | floorplan check, signoff7 |
+| Starting utilization | 47% | 47.0% at floorplan, 48.1% routed | floorplan check, signoff7 |
+| Die area | <= 51,000 um2 | 50,827 um2 | signoff7 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply pins on M9 | signoff7 |
+| DRC, LVS, routing, antennas | clean | 0 markers, 0 router violations | signoff7 |
+| Cells (planned 36,000) | TAPS 4 to 5, nearest the estimate | 18,471 at TAPS = 5 | synthesis, signoff7 |
+| Clock gating | throughout | 94.4% of flops behind a gate (56.8% before) | `make gated-share`, signoff7 |
+| Power in the workload | (estimate) | 49.2 mW, 33.4 mW of it in the macros | signoff7 |
+| Power in an idle stretch | (estimate) | 25.9 mW (28.7 mW before the gating), 23.9 mW of it in the macros | `make idle-power`, signoff7 |
+| Coverage of lines and branches | >= 90% | 99.3% / 98.8% | signoff7 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff7 |
+
+The figures of this table come from signoff7, the whole sign-off that `make
+signoff SIGNOFF_FLAGS=--record` ran in a clean worktree with an empty build
+folder, on the RTL and flow of commit `189ab86`, recorded in
+`runs/2026-12-21_signoff7.rst`. signoff8 gave the same figures on the same
+layout rebuilt at commit `ce743d3` (`runs/2026-12-21_signoff8.rst`).
+
 ## Using the repository
 
 You need the sign-off command `signoff` (this project's sign-off; only
@@ -113,13 +187,14 @@ listed in [tools/README.rst](tools/README.rst). Build results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `bash tests/run.sh` | The test command, which CI runs after installing what it needs: the model self-test and case check, the documents, the sign-off's lock, design, bench, coverage and mutants checks, the four-state reset check, the flow through global placement, equivalence of the placed netlist, the early sign-off on the placed DEF, and the floorplan and scan check |
+| `bash tests/run.sh` | The test command, which CI runs after installing what it needs: the model self-test and case check, the documents, the sign-off's lock, design, bench, coverage and mutants checks, the patched copy of release 1.1 with the lock, design and bench checks of its configuration, the four-state reset check, the flow through global placement, equivalence of the placed netlist, the early sign-off on the placed DEF, and the floorplan and scan check |
 | `make place` | Synthesis, floorplan, global placement, scan stitching and placed timing |
-| `make layout` | Clock tree, routing, ECO and the GDS |
-| `make signoff` | Everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
-| `make handoff` | The views for chip integration in `build/handoff/` |
-| `make handoff-check` | Reads every view back with the tool that consumes it and compares it with the block |
-| `make integration-figures` | Writes the layout's figures into `doc/integration_figures.rst` |
+| `make layout` | Clock tree, routing, ECO and the GDS of release 1.0 |
+| `make eco1` | The patched copy, its synthesis, the changed cone and the ECO of release 1.1 on the 1.0 layout, in `build/eco1/` |
+| `make signoff` | Everything from a clean checkout: both layouts, the sign-off run of both configurations and the project's own checks on both layouts (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make handoff`, `make handoff-eco1` | The views for chip integration of release 1.0 in `build/handoff/`, and of release 1.1 in `build/handoff_eco1/` |
+| `make handoff-check`, `make handoff-check-eco1` | Reads every view back with the tool that consumes it and compares it with the block and its sign-off |
+| `make integration-figures`, `make integration-figures-eco1` | Writes the layout's figures into `doc/integration_figures.rst` |
 | `make gated-share`, `make idle-power` | Share of flops behind a clock gate, and power of an idle stretch, of the final layout |
 | `python3 -m model.test_model` | The reference model's self-test |
 
@@ -130,12 +205,13 @@ listed in [tools/README.rst](tools/README.rst). Build results go to `build/`.
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `models/` | Simulation models of the two SRAM macros |
 | `model/` | Bit-exact Python reference model and the case generator |
-| `tb/` | Self-checking testbench (eleven runs) |
+| `tb/` | Self-checking testbench (eleven runs, twelve with the patch of release 1.1) |
 | `tests/` | Generated cases, benches of the own checks and their bad inputs |
-| `constraints/` | SDC of the func and shift modes |
-| `flow/` | Floorplan, grid, placement, scan, clock tree, routing, ECO and GDS stages |
-| `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, the specification's limits and open items |
+| `constraints/` | SDC of the func and shift modes, and in `eco1/` the shift mode of release 1.1 |
+| `eco/` | Patches of release 1.1 to the RTL, the testbench, the model and the cases |
+| `flow/` | Floorplan, grid, placement, scan, clock tree, routing, ECO and GDS stages, and in `eco1/` the ECO stage of release 1.1 |
+| `scripts/` | The project's own checks, and the changed-cone and design-description scripts of the ECO |
+| `signoff/` | Sign-off configurations of both releases, the specification's limits and open items |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Table and records of the layout runs |
 | `tools/` | Everything that names a particular tool |
