@@ -33,6 +33,11 @@ IDLE_POWER_SIM = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads $(NUM_
 IDLE_POWER_PNR = $(PNR_EXE) -exit {script}
 export IDLE_POWER_SIM IDLE_POWER_PNR
 
+# Equivalence of two gate netlists, for the changed cone of a functional ECO
+ECO_EQUIV = EQUIV_EXE=$(EQUIV_EXE) NUM_THREADS=$(NUM_THREADS) tools/equiv_netlists.sh {golden} {candidate} {work}
+ECO_EQUIV_INPUTS := tools/equiv_netlists.sh tools/equiv_netlists.yaml
+export ECO_EQUIV
+
 # Equivalence with the RTL, of the synthesized netlist unless the flow names its last one
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR := build/equiv
