@@ -399,7 +399,8 @@ eco1-synth: $(ECO1_SYNTH)
 
 # Changed cone between the 1.0 netlist and the patched one
 $(ECO1_BUILD)/cone.json $(ECO1_BUILD)/cone.txt $(ECO1_BUILD)/cone.tcl &: $(ECO1_SYNTH) $(SYNTH_NETLIST) \
-		$(FLOW_BUILD)/final.v scripts/eco_cone.py
+		$(FLOW_BUILD)/final.v scripts/eco_cone.py $(ECO_EQUIV_INPUTS)
+	rm -rf $(ECO1_BUILD)/cone_work
 	$(call eco1_timed,cone,$(PYTHON) scripts/eco_cone.py --start $(SYNTH_NETLIST) --changed $(ECO1_SYNTH) \
 		--layout $(FLOW_BUILD)/final.v --json $(ECO1_BUILD)/cone.json --report $(ECO1_BUILD)/cone.txt \
 		--tcl $(ECO1_BUILD)/cone.tcl --work $(ECO1_BUILD)/cone_work 2>&1 | tee $(ECO1_LOGS)/cone.log)

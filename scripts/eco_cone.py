@@ -6,8 +6,8 @@ import glob
 import gzip
 import json
 import os
-import random
 import re
+import shlex
 import subprocess
 import sys
 import tempfile
@@ -16,16 +16,15 @@ METHOD = (
     "Both netlists are cut at the registers, clock gates, macros and ports, whose names synthesis "
     "keeps. Every net gets a structural signature: a leaf's name, or the truth table of the gate "
     "that drives it with the signatures of its inputs, inputs that the cell's function treats alike "
-    "in sorted order, buffers and inverter pairs passed through. A register input, macro input or "
-    "output port whose driving signature differs between the netlists is compared by function: random "
-    "simulation finds the changed ones, and the equivalence checker proves the rest equal to the 1.0 "
-    "logic, which then stays. The cone of each changed input is the new netlist's gates back to the "
-    "nets whose signature the 1.0 netlist also has, on a driver that the layout still holds. The 1.0 "
-    "gates that nothing live reads once the changed inputs are reconnected are dead. The patched 1.0 "
-    "netlist is then proved equal to the new one at every register input, macro input and output port."
+    "in sorted order, buffers and inverter pairs passed through. The equivalence checker compares "
+    "the two netlists register by register, and the compare points that it finds different are the "
+    "changed inputs. Every other input whose driving signature differs is restructured logic of the "
+    "same function, so the 1.0 logic stays. The cone of each changed input is the new netlist's "
+    "gates back to the nets whose signature the 1.0 netlist also has, on a driver that the layout "
+    "still holds. The 1.0 gates that nothing live reads once the changed inputs are reconnected are "
+    "dead. The 1.0 netlist with the cone applied is written as Verilog, and the equivalence checker "
+    "proves it equal to the new netlist at every register input, macro input and output port."
 )
-
-SIMULATION_WIDTH = 2048
 
 
 class ConeError(Exception):
@@ -121,6 +120,7 @@ class Cell:
         self.outputs = {}
         self.clocks = set()
         self.box = False
+        self.group = None
 
     def finish(self):
         self.inputs.sort()
@@ -164,10 +164,6 @@ class Cell:
                     group_of[second] = group_of[first]
         return group_of
 
-    def simulate(self, pin, inputs, mask):
-        tree = self.outputs[pin]
-        return evaluate(tree, dict(zip(self.inputs, inputs)), mask)
-
 
 def default_liberty():
     root = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
@@ -209,9 +205,12 @@ def read_liberty(paths, wanted):
                     pin = {"name": match.group(2), "direction": None, "function": None, "clock": False,
                            "bus": match.group(1) == "bus"}
                     pin_depth = depth
-                elif re.match(r"(ff|latch|ff_bank|latch_bank|statetable|memory)\s*\(", stripped) or \
-                        stripped.startswith("clock_gating_integrated_cell"):
+                elif stripped.startswith("clock_gating_integrated_cell"):
                     cell.box = True
+                    cell.group = "clock_gate"
+                elif re.match(r"(ff|latch|ff_bank|latch_bank|statetable|memory)\s*\(", stripped):
+                    cell.box = True
+                    cell.group = cell.group or stripped.split("(")[0].strip()
                 elif pin is not None and depth == pin_depth + 1:
                     match = re.match(r"(direction|function|clock)\s*:\s*\"?([^\";]*)\"?\s*;", stripped)
                     if match:
@@ -274,8 +273,10 @@ def tokenize(text):
 class Netlist:
     def __init__(self, path):
         self.path = path
+        self.top = None
         self.ports = {}
         self.widths = {}
+        self.declarations = []
         self.instances = {}
         if not os.path.isfile(path):
             raise ConeError(f"no netlist {path}")
@@ -330,6 +331,7 @@ class Netlist:
         while position < len(tokens):
             kind, value = tokens[position]
             if value == "module":
+                self.top = tokens[position + 1][1]
                 while tokens[position][1] != ";":
                     position += 1
                 position += 1
@@ -339,7 +341,7 @@ class Netlist:
                 position += 1
                 span = None
                 if tokens[position][1] == "[":
-                    span = (int(tokens[position + 3][1]), int(tokens[position + 1][1]))
+                    span = (int(tokens[position + 1][1]), int(tokens[position + 3][1]))
                     position += 5
                 names = []
                 while tokens[position][1] != ";":
@@ -348,6 +350,7 @@ class Netlist:
                     position += 1
                 position += 1
                 for name in names:
+                    self.declarations.append((value, name, span))
                     if span:
                         self.widths[name] = (min(span), max(span))
                     if value in ("input", "output", "inout"):
@@ -495,7 +498,7 @@ class Signatures:
         return self.intern(("gate", len(inputs), cell.tables[pin], tuple(ordered)))
 
 
-# Simulation and proofs
+# Fan-in
 
 def cone_gates(netlist, nets):
     """Gates in the fan-in of some nets, in an order that drives before it reads."""
@@ -525,127 +528,106 @@ def cone_gates(netlist, nets):
     return order
 
 
-def simulate(netlist, sinks, leaf_value, mask):
-    values = {}
+# Equivalence checker
 
-    def value(net):
-        if net in values:
-            return values[net]
-        if net.startswith("const:"):
-            return mask if net == "const:1" else 0
-        driver = netlist.driver.get(net)
-        if driver is None:
-            return leaf_value(("undriven", net))
-        if driver[0] == "port":
-            return leaf_value(("port", driver[1]))
-        if driver[0] == "box":
-            return leaf_value(("box", driver[1], driver[2]))
-        raise ConeError(f"net {net} simulated before its driver")
+def equivalence_template(option):
+    template = option or os.environ.get("ECO_EQUIV", "")
+    if not template.strip():
+        raise ConeError("no equivalence command: set ECO_EQUIV (tools/tools.mk) or pass --equiv-command")
+    for field in ("golden", "candidate", "work"):
+        if "{" + field + "}" not in template:
+            raise ConeError(f"the equivalence command must hold {{{field}}}")
+    return template
 
-    for name in cone_gates(netlist, [netlist.sinks[sink] for sink in sinks]):
-        master, pins = netlist.gates[name]
+
+def compare_netlists(template, golden, candidate, work, label):
+    """Compare two netlists register by register. Returns the exit code and the report of an
+    answer, and stops where the checker gives none."""
+    folder = os.path.join(os.path.abspath(work), label)
+    log = os.path.join(work, f"{label}.log")
+    report_path = os.path.join(folder, "report.json")
+    if os.path.exists(report_path):
+        os.remove(report_path)
+    command = template.format(golden=shlex.quote(os.path.abspath(golden)),
+                              candidate=shlex.quote(os.path.abspath(candidate)), work=shlex.quote(folder))
+    say(f"equivalence check {label}: {golden} against {candidate}")
+    result = subprocess.run(command, shell=True, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    with open(log, "w") as handle:
+        handle.write(f"{command}\n{result.stdout}")
+    if result.returncode not in (0, 1):
+        raise ConeError(f"the equivalence checker gave no answer ({label}, exit {result.returncode}), see {log}")
+    try:
+        with open(report_path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise ConeError(f"no report of the equivalence check {label} ({error}), see {log}")
+    if report.get("exit_code") != result.returncode:
+        raise ConeError(f"the equivalence check {label} exited {result.returncode}, and its report says "
+                        f"{report.get('exit_code')}, see {log}")
+    return result.returncode, report
+
+
+def compare_points(netlist):
+    """The checker's names of the register inputs, clock gate inputs, macro inputs and output
+    ports, each with the sinks that it stands for."""
+    points = {}
+    for sink in sorted(netlist.sinks):
+        if sink.startswith("port:"):
+            points.setdefault(sink[5:], set()).add(sink)
+            continue
+        instance, pin = sink.rsplit("/", 1)
+        master = netlist.instances[instance][0]
         cell = netlist.cells[master]
-        inputs = [value(pins[pin]) for pin in cell.inputs]
-        for pin in cell.outputs:
-            if pin in pins:
-                values[pins[pin]] = cell.simulate(pin, inputs, mask)
-    return {sink: value(netlist.sinks[sink]) for sink in sinks}
+        if cell.group == "ff":
+            data = [name for name in cell.inputs if name not in cell.clocks]
+            if pin in cell.clocks:
+                names = [f"{instance}:clock"]
+            elif data == [pin]:
+                names = [f"{instance}:data"]
+            else:
+                raise ConeError(f"no compare point is known for pin {pin} of the register {master}")
+        elif cell.group == "clock_gate":
+            # The checker reports a clock gate as a whole, whichever input differs
+            names = [f"{instance}:{role}" for role in ("input", "data", "clock")]
+        elif cell.group in ("memory", None):
+            names = [f"{instance}.{pin}"]
+        else:
+            raise ConeError(f"no compare point is known for the {cell.group} cell {master}")
+        for name in names:
+            points.setdefault(name, set()).add(sink)
+    return points
 
 
-class Blif:
-    """Write the logic between leaves and sinks of two netlists as BLIF, with shared names."""
-
-    def __init__(self):
-        self.names = {}
-
-    def name(self, key):
-        if key not in self.names:
-            self.names[key] = f"x{len(self.names)}"
-        return self.names[key]
-
-    def body(self, netlist, sinks):
-        local = {}
-
-        def net_name(net):
-            if net.startswith("const:"):
-                return f"c{net[6:]}"
-            driver = netlist.driver.get(net)
-            if driver is None:
-                return self.name(("undriven", net))
-            if driver[0] == "port":
-                return self.name(("port", driver[1]))
-            if driver[0] == "box":
-                return self.name(("box", driver[1], driver[2]))
-            if net not in local:
-                local[net] = f"n{len(local)}"
-            return local[net]
-
-        lines = []
-        leaves = set()
-        for name in cone_gates(netlist, [netlist.sinks[sink] for sink in sinks]):
-            master, pins = netlist.gates[name]
-            cell = netlist.cells[master]
-            inputs = [net_name(pins[pin]) for pin in cell.inputs]
-            leaves.update(word for word in inputs if word.startswith("x"))
-            for pin in cell.outputs:
-                if pin not in pins:
-                    continue
-                lines.append(".names " + " ".join(inputs + [net_name(pins[pin])]))
-                table = cell.tables[pin]
-                for row in range(1 << len(inputs)):
-                    if table >> row & 1:
-                        lines.append("".join(str(row >> index & 1) for index in range(len(inputs))) + " 1")
-        for sink in sinks:
-            source = net_name(netlist.sinks[sink])
-            if source.startswith("x"):
-                leaves.add(source)
-            lines.append(f".names {source} {self.name(('sink', sink))}\n1 1")
-        return lines, leaves
-
-    def write(self, bodies, sinks, paths):
-        leaves = sorted(set().union(*(leaves for _, leaves in bodies)))
-        outputs = [self.name(("sink", sink)) for sink in sinks]
-        for (lines, _), path in zip(bodies, paths):
-            with open(path, "w") as handle:
-                handle.write(".model cone\n")
-                handle.write(".inputs " + " ".join(leaves) + "\n")
-                handle.write(".outputs " + " ".join(outputs) + "\n")
-                handle.write(".names c0\n.names c1\n1\n")
-                handle.write("\n".join(lines) + "\n.end\n")
-
-
-def prove_equal(first, second, sinks, work, label, abc):
-    """Prove two netlists equal at the sinks. Returns the sinks that differ and the inputs of one
-    counterexample; stops on no answer."""
-    if not sinks:
-        return [], {}
-    blif = Blif()
-    paths = [os.path.join(work, f"{label}_a.blif"), os.path.join(work, f"{label}_b.blif")]
-    blif.write([blif.body(first, sinks), blif.body(second, sinks)], sinks, paths)
-    names = {blif.name(("sink", sink)): sink for sink in sinks}
-    run = subprocess.run([abc, "-c", f"cec -T 600 -C 1000000 {paths[0]} {paths[1]}"],
-                         capture_output=True, text=True)
-    output = run.stdout + run.stderr
-    with open(os.path.join(work, f"{label}.log"), "w") as handle:
-        handle.write(output)
-    if run.returncode != 0:
-        raise ConeError(f"the equivalence checker failed ({label}), see {work}/{label}.log")
-    if re.search(r"Networks are equivalent", output):
-        return [], {}
-    if "NOT EQUIVALENT" in output:
-        match = re.search(r"Verification failed for at least \d+ outputs:\s*(.*)", output)
-        failed = [names[word] for word in (match.group(1).split() if match else []) if word in names]
-        if not failed:
-            raise ConeError(f"the equivalence checker names no differing output ({label})")
-        leaves = {name: key for key, name in blif.names.items()}
-        match = re.search(r"Input pattern:\s*(.*)", output)
-        pattern = {}
-        for word in (match.group(1).split() if match else []):
-            name, _, value = word.partition("=")
-            if name in leaves:
-                pattern[leaves[name]] = int(value)
-        return failed, pattern
-    raise ConeError(f"the equivalence checker gave no answer ({label}), see {work}/{label}.log")
+def differing_points(status, report, points, sinks_count, label):
+    """The compare points that the report finds different, each with its sinks."""
+    comparison = report.get("comparison") or {}
+    compared = comparison.get("compare_points_compared")
+    if compared != sinks_count:
+        raise ConeError(f"the check {label} compared {compared} points, and the netlist has {sinks_count} inputs")
+    if status == 0:
+        if comparison.get("differences_found") != 0:
+            raise ConeError(f"the check {label} passed with {comparison.get('differences_found')} differences")
+        return {}
+    diagnosis = report.get("diagnosis")
+    if not isinstance(diagnosis, dict) or not isinstance(diagnosis.get("failing"), list):
+        raise ConeError(f"the report of {label} lists no differing points")
+    failing = diagnosis["failing"]
+    if diagnosis.get("undecided") != 0:
+        raise ConeError(f"the check {label} left {diagnosis.get('undecided')} compare points undecided")
+    if not failing or diagnosis.get("failing_found") != len(failing):
+        raise ConeError(f"the report of {label} lists {len(failing)} of {diagnosis.get('failing_found')} "
+                        "differing points")
+    if diagnosis.get("unmatched"):
+        raise ConeError(f"the check {label} found no partner for {diagnosis['unmatched'][:3]}")
+    found = {}
+    for entry in failing:
+        golden, candidate = entry.get("golden"), entry.get("candidate")
+        if golden != candidate:
+            raise ConeError(f"the check {label} pairs {golden} with {candidate}")
+        if golden not in points:
+            raise ConeError(f"the check {label} names a compare point that the netlist lacks: {golden}")
+        found[golden] = points[golden]
+    return found
 
 
 # Cone
@@ -682,9 +664,7 @@ def layout_names(path):
     return names
 
 
-def find_cone(start, changed, work, abc, prefix, in_layout=None):
-    report = []
-
+def find_cone(start, changed, template, work, prefix, in_layout=None):
     # Compare names
     start_boxes = start.boxes()
     changed_boxes = changed.boxes()
@@ -707,43 +687,21 @@ def find_cone(start, changed, work, abc, prefix, in_layout=None):
                        if start_signature[start.sinks[sink]] != changed_signature[changed.sinks[sink]])
     say(f"{len(start.sinks)} register inputs, macro inputs and output ports, {len(differing)} with another structure")
 
-    # Changed function, by simulation
-    random.seed(1)
-    mask = (1 << SIMULATION_WIDTH) - 1
-    leaf_values = {}
-
-    def leaf_value(key):
-        if key not in leaf_values:
-            leaf_values[key] = random.getrandbits(SIMULATION_WIDTH)
-        return leaf_values[key]
-
-    start_values = simulate(start, differing, leaf_value, mask)
-    changed_values = simulate(changed, differing, leaf_value, mask)
-    functional = sorted(sink for sink in differing if start_values[sink] != changed_values[sink])
-    suspects = [sink for sink in differing if sink not in functional]
-    say(f"{len(functional)} differ in random simulation, {len(suspects)} to prove equal")
-
-    # Same function, by proof. Each counterexample is simulated again with random values on the
-    # inputs that it leaves free, which finds the other inputs that it tells apart.
-    for attempt in range(40):
-        failed, pattern = prove_equal(start, changed, suspects, work, f"restructured_{attempt}", abc)
-        if not failed:
-            break
-
-        def guided_value(key):
-            if key in pattern:
-                return mask if pattern[key] else 0
-            return leaf_value(key)
-
-        start_values = simulate(start, suspects, guided_value, mask)
-        changed_values = simulate(changed, suspects, guided_value, mask)
-        failed = set(failed) | {sink for sink in suspects if start_values[sink] != changed_values[sink]}
-        functional = sorted(set(functional) | failed)
-        suspects = [sink for sink in suspects if sink not in failed]
-    else:
-        raise ConeError("the restructured inputs were not settled in 40 proofs")
-    restructured = suspects
-    say(f"{len(functional)} with another function, {len(restructured)} restructured with the same function (proved)")
+    # Changed inputs, from the equivalence checker. A compare point stands for the sinks of its
+    # register, clock gate, macro pin or port, and of those the changed ones have another structure.
+    status, result = compare_netlists(template, start.path, changed.path, work, "changed")
+    found = differing_points(status, result, compare_points(start), len(start.sinks), "changed")
+    functional = set()
+    for point, sinks in sorted(found.items()):
+        moved = sinks & set(differing)
+        if not moved:
+            raise ConeError(f"the equivalence checker finds {point} different, and the logic in front of it "
+                            "has the 1.0 structure")
+        functional |= moved
+    functional = sorted(functional)
+    restructured = [sink for sink in differing if sink not in functional]
+    say(f"{len(found)} compare points differ: {len(functional)} inputs with another function, "
+        f"{len(restructured)} restructured with the same function")
     for sink in functional:
         if sink.startswith("port:"):
             continue
@@ -828,6 +786,7 @@ def find_cone(start, changed, work, abc, prefix, in_layout=None):
         "changed": changed.path,
         "counts": {
             "inputs_compared": len(start.sinks),
+            "points_differing": len(found),
             "structure_differs": len(differing),
             "function_differs": len(functional),
             "restructured_same_function": len(restructured),
@@ -879,17 +838,32 @@ def check_closed(cone, start):
         raise ConeError(f"the cone is not closed: {'; '.join(faults[:5])}")
 
 
-def patched_netlist(start, cone):
-    """The start netlist with the cone applied, for the final proof."""
-    patched = Netlist.__new__(Netlist)
-    patched.path = f"{start.path} with the cone"
-    patched.cells = start.cells
-    patched.ports = start.ports
-    patched.instances = {}
+# Patched netlist
+
+VERILOG_KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "begin",
+                    "end", "always", "initial", "supply0", "supply1", "tri", "and", "or", "not", "buf"}
+
+
+def verilog_identifier(name):
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) and name not in VERILOG_KEYWORDS:
+        return name
+    return f"\\{name} "
+
+
+def verilog_net(net, widths):
+    if net.startswith("const:"):
+        return f"1'b{net[6:]}"
+    match = re.fullmatch(r"(.*)\[(\d+)\]", net)
+    if match and match.group(1) in widths:
+        return f"{verilog_identifier(match.group(1))}[{match.group(2)}]"
+    return verilog_identifier(net)
+
+
+def patched_design(start, cone):
+    """The start netlist's instances with the cone applied, and the assigns of changed output ports."""
     dead = {entry["name"] for entry in cone["dead"]}
-    patched.gates = {name: gate for name, gate in start.gates.items() if name not in dead}
-    patched.driver = {net: driver for net, driver in start.driver.items()
-                      if driver[0] != "gate" or driver[1] not in dead}
+    existing = {name for _, name, _ in start.declarations} | set(start.ports)
+    existing |= {net for _, pins in start.instances.values() for net in pins.values()}
 
     def net_of(source):
         if "const" in source:
@@ -898,16 +872,86 @@ def patched_netlist(start, cone):
             return source["boundary"]
         return source["net"]
 
-    for entry in cone["add"]:
-        pins = {pin: net_of(source) for pin, source in entry["inputs"].items()}
-        pins.update(entry["outputs"])
-        patched.gates[entry["name"]] = (entry["master"], pins)
-        for pin, net in entry["outputs"].items():
-            patched.driver[net] = ("gate", entry["name"], pin)
-    patched.sinks = dict(start.sinks)
+    # Move the drivers of changed output ports to nets of their own
+    renamed = {}
     for item in cone["changed_inputs"]:
-        patched.sinks[item["sink"]] = net_of(item["source"])
-    return patched
+        if item["sink"].startswith("port:"):
+            renamed[item["sink"][5:]] = f"{item['sink'][5:]}$released"
+    new_nets = sorted({net for entry in cone["add"] for net in entry["outputs"].values()} | set(renamed.values()))
+    clashes = [net for net in new_nets if net in existing]
+    if clashes:
+        raise ConeError(f"new nets clash with nets of the start netlist: {clashes[:3]}")
+
+    def final(net):
+        return renamed.get(net, net)
+
+    changed = {item["sink"]: final(net_of(item["source"])) for item in cone["changed_inputs"]}
+    instances = {}
+    for name, (master, pins) in start.instances.items():
+        if name in dead:
+            continue
+        instances[name] = (master, {pin: changed.get(f"{name}/{pin}", final(net)) for pin, net in pins.items()})
+    for entry in cone["add"]:
+        if entry["name"] in instances:
+            raise ConeError(f"an added gate takes the name of a start cell: {entry['name']}")
+        pins = {pin: final(net_of(source)) for pin, source in entry["inputs"].items()}
+        pins.update(entry["outputs"])
+        instances[entry["name"]] = (entry["master"], pins)
+    assigns = [(sink[5:], net) for sink, net in changed.items() if sink.startswith("port:")]
+    return instances, assigns, new_nets
+
+
+def write_verilog(start, instances, assigns, new_nets, path):
+    widths = start.widths
+    ports = [name for kind, name, _ in start.declarations if kind in ("input", "output", "inout")]
+    lines = [f"module {verilog_identifier(start.top)}({', '.join(verilog_identifier(port) for port in ports)});"]
+    for kind, name, span in start.declarations:
+        width = f" [{span[0]}:{span[1]}]" if span else ""
+        lines.append(f"  {kind}{width} {verilog_identifier(name)};")
+    for net in new_nets:
+        lines.append(f"  wire {verilog_identifier(net)};")
+    for port, net in assigns:
+        lines.append(f"  assign {verilog_net(port, widths)} = {verilog_net(net, widths)};")
+
+    # Join the bits of bus pins again, the highest first
+    for name, (master, pins) in instances.items():
+        buses = {}
+        order = []
+        for pin, net in pins.items():
+            match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+            base, index = (match.group(1), int(match.group(2))) if match else (pin, None)
+            if base not in buses:
+                buses[base] = {}
+                order.append(base)
+            buses[base][index] = net
+        connections = []
+        for base in order:
+            bits = buses[base]
+            if None in bits:
+                if len(bits) != 1:
+                    raise ConeError(f"{name}/{base} is connected both whole and by bits")
+                connections.append(f".{base}({verilog_net(bits[None], widths)})")
+                continue
+            if sorted(bits) != list(range(len(bits))):
+                raise ConeError(f"{name}/{base} has gaps in its bits")
+            joined = ", ".join(verilog_net(bits[index], widths) for index in range(len(bits) - 1, -1, -1))
+            connections.append(f".{base}({{{joined}}})")
+        lines.append(f"  {master} {verilog_identifier(name)} ({', '.join(connections)});")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def prove_patched(start, changed, cone, template, work, label):
+    """Write the start netlist with the cone applied and prove it equal to the new netlist."""
+    path = os.path.join(work, f"{label}.v")
+    write_verilog(start, *patched_design(start, cone), path)
+    status, report = compare_netlists(template, path, changed.path, work, label)
+    failed = differing_points(status, report, compare_points(start), len(start.sinks), label)
+    if failed:
+        raise ConeError(f"the patched 1.0 netlist differs from the new one at {len(failed)} compare points, "
+                        f"first {min(failed)}")
+    return path
 
 
 # Outputs
@@ -922,10 +966,13 @@ def write_report(cone, path):
         "",
         "Method: " + cone["method"],
         "",
+        f"Proof: {cone['proof']}.",
+        "",
         f"register inputs, macro inputs and output ports compared  {counts['inputs_compared']}",
+        f"points that the equivalence checker finds different      {counts['points_differing']}",
         f"with another structure                                   {counts['structure_differs']}",
         f"  with another function (changed)                        {counts['function_differs']}",
-        f"  restructured, same function (proved, 1.0 logic stays)  {counts['restructured_same_function']}",
+        f"  restructured, same function (1.0 logic stays)          {counts['restructured_same_function']}",
         f"gates to add                                             {counts['gates_added']}",
         f"boundary nets of the 1.0 netlist                         {counts['boundary_nets']}",
         f"1.0 gates that become dead                               {counts['gates_dead']}",
@@ -1006,7 +1053,7 @@ def write_tcl(cone, path):
 
 # Run
 
-def run(start_path, changed_path, liberty, work, abc, prefix, layout=None):
+def run(start_path, changed_path, liberty, template, work, prefix, layout=None):
     in_layout = layout_names(layout) if layout else None
     start = Netlist(start_path)
     changed = Netlist(changed_path)
@@ -1015,29 +1062,26 @@ def run(start_path, changed_path, liberty, work, abc, prefix, layout=None):
     cells = read_liberty(liberty, masters)
     start.bind(cells)
     changed.bind(cells)
-    cone = find_cone(start, changed, work, abc, prefix, in_layout)
+    cone = find_cone(start, changed, template, work, prefix, in_layout)
     if layout:
         cone["layout"] = layout
 
     # Prove the patched 1.0 netlist equal to the new one everywhere
-    patched = patched_netlist(start, cone)
-    failed, _ = prove_equal(patched, changed, sorted(start.sinks), work, "patched", abc)
-    if failed:
-        raise ConeError(f"the patched 1.0 netlist differs from the new one at {len(failed)} inputs, "
-                        f"first {failed[0]}")
-    say("the patched 1.0 netlist is proved equal to the new one at every register input, macro input "
-        "and output port")
-    cone["proof"] = "patched 1.0 netlist equal to the new netlist at every compared input"
+    patched = prove_patched(start, changed, cone, template, work, "patched")
+    cone["patched"] = patched
+    cone["proof"] = (f"{patched}, the 1.0 netlist with the cone, is equal to the new netlist at all "
+                     f"{len(start.sinks)} compare points")
+    say(f"proved: {cone['proof']}")
     return cone
 
 
-def selftest(liberty, work, abc):
+def selftest(liberty, template, work):
     """The script must pass on good netlists and fail on bad ones."""
-    header = ("module top(clock, a, b, c, y);\n  input clock;\n  input a;\n  input b;\n  input c;\n"
-              "  output y;\n  wire n1;\n  wire n2;\n  wire q1;\n  wire q2;\n")
-    flops = ("  DFFHQNx1_ASAP7_75t_R \\first$_DFF_P_  (.QN(q1), .CLK(clock), .D(n1));\n"
-             "  DFFHQNx1_ASAP7_75t_R \\second$_DFF_P_  (.QN(q2), .CLK(clock), .D(n2));\n"
-             "  INVx1_ASAP7_75t_R out (.Y(y), .A(q2));\n")
+    header = ("module frc_sampler(core_clk, cfg_clk, a, b, c, y);\n  input core_clk;\n  input cfg_clk;\n"
+              "  input a;\n  input b;\n  input c;\n  output y;\n  wire n1;\n  wire n2;\n  wire q1;\n  wire q2;\n")
+    flops = ("  DFFHQNx1_ASAP7_75t_R \\first$_DFF_P_  (.QN(q1), .CLK(core_clk), .D(n1));\n"
+             "  DFFHQNx1_ASAP7_75t_R \\second$_DFF_P_  (.QN(q2), .CLK(cfg_clk), .D(n2));\n")
+    output = "  INVx1_ASAP7_75t_R out (.Y(y), .A(q2));\n"
     logic = {
         "start": "  AND2x2_ASAP7_75t_R g1 (.Y(n1), .A(a), .B(b));\n"
                  "  OR2x2_ASAP7_75t_R g2 (.Y(n2), .A(q1), .B(c));\n",
@@ -1061,7 +1105,22 @@ def selftest(liberty, work, abc):
     for label, body in logic.items():
         files[label] = os.path.join(work, f"{label}.v")
         with open(files[label], "w") as handle:
-            handle.write(header + body + flops + "endmodule\n")
+            handle.write(header + body + flops + output + "endmodule\n")
+    files["port"] = os.path.join(work, "port.v")
+    with open(files["port"], "w") as handle:
+        handle.write(header + logic["start"] + flops + "  NAND2xp5_ASAP7_75t_R out (.Y(y), .A(q2), .B(a));\n"
+                     "endmodule\n")
+
+    # Add a clock gate whose enable changes, with a register behind it
+    gated = ("  output z;\n  wire e1;\n  wire gated_clock;\n  wire q3;\n"
+             "  ICGx1_ASAP7_75t_R gate (.GCLK(gated_clock), .CLK(core_clk), .ENA(e1), .SE(b));\n"
+             "  DFFHQNx1_ASAP7_75t_R \\third$_DFF_P_  (.QN(q3), .CLK(gated_clock), .D(q1));\n"
+             "  INVx1_ASAP7_75t_R out_z (.Y(z), .A(q3));\n")
+    for label, enable in (("gated_start", "AND2x2_ASAP7_75t_R"), ("gated_changed", "OR2x2_ASAP7_75t_R")):
+        files[label] = os.path.join(work, f"{label}.v")
+        with open(files[label], "w") as handle:
+            handle.write(header.replace(", y);", ", y, z);") + gated + f"  {enable} ge (.Y(e1), .A(a), .B(c));\n"
+                         + logic["start"] + flops + output + "endmodule\n")
     layouts = {}
     for label, names in (("full", "g1 g2 out"), ("thinned", "g2 out")):
         layouts[label] = os.path.join(work, f"layout_{label}.v")
@@ -1069,7 +1128,7 @@ def selftest(liberty, work, abc):
             handle.write("".join(f"  INVx1_ASAP7_75t_R {name} (.A(a), .Y(y));\n" for name in names.split()))
     renamed = os.path.join(work, "renamed.v")
     with open(renamed, "w") as handle:
-        handle.write(header + logic["start"] + flops.replace("second$", "other$") + "endmodule\n")
+        handle.write(header + logic["start"] + flops.replace("second$", "other$") + output + "endmodule\n")
 
     masters = set()
     for path in list(files.values()) + [renamed]:
@@ -1094,13 +1153,15 @@ def selftest(liberty, work, abc):
             say(f"selftest {label}: FAILED, a bad input passed")
         return result
 
-    def counts(label, expected, layout=None):
-        cone = run(files["start"], files[label], liberty, work, abc, "eco_", layout)
+    def counts(label, expected, layout=None, first="start"):
+        cone = run(files[first], files[label], liberty, template, os.path.join(work, label), "eco_", layout)
         found = {key: cone["counts"][key] for key in expected}
         if found != expected:
             raise ConeError(f"counts {found}, expected {expected}")
         return cone
 
+    for label in list(files) + ["renamed", "none", "no_answer", "no_report"]:
+        os.makedirs(os.path.join(work, label), exist_ok=True)
     expect("identical netlists", True,
            lambda: counts("start", {"structure_differs": 0, "gates_added": 0, "gates_dead": 0}))
     expect("swapped pins and another flavor", True,
@@ -1109,37 +1170,61 @@ def selftest(liberty, work, abc):
            lambda: counts("restructured", {"structure_differs": 1, "function_differs": 0, "gates_added": 0}))
     cone = expect("changed function", True,
                   lambda: counts("changed", {"function_differs": 1, "gates_added": 2, "gates_dead": 1}))
+    expect("changed output port", True,
+           lambda: counts("port", {"function_differs": 1, "gates_added": 1, "gates_dead": 1}))
+    expect("changed clock gate enable", True,
+           lambda: counts("gated_changed", {"points_differing": 1, "function_differs": 1, "gates_added": 1,
+                                            "gates_dead": 1}, first="gated_start"))
     expect("boundary on a gate of the layout", True,
            lambda: counts("reused", {"function_differs": 1, "gates_added": 1}, layouts["full"]))
     expect("boundary gate gone from the layout", True,
            lambda: counts("reused", {"function_differs": 1, "gates_added": 2}, layouts["thinned"]))
-    expect("renamed register", False, lambda: run(files["start"], renamed, liberty, work, abc, "eco_"))
+    expect("renamed register", False,
+           lambda: run(files["start"], renamed, liberty, template, os.path.join(work, "renamed"), "eco_"))
     expect("missing netlist", False,
-           lambda: run(files["start"], os.path.join(work, "none.v"), liberty, work, abc, "eco_"))
+           lambda: run(files["start"], os.path.join(work, "none.v"), liberty, template, os.path.join(work, "none"),
+                       "eco_"))
+    expect("equivalence checker without an answer", False,
+           lambda: run(files["start"], files["changed"], liberty, "false {golden} {candidate} {work} || exit 2",
+                       os.path.join(work, "no_answer"), "eco_"))
+    expect("equivalence checker without a report", False,
+           lambda: run(files["start"], files["changed"], liberty, "false {golden} {candidate} {work}",
+                       os.path.join(work, "no_report"), "eco_"))
+    expect("equivalence check of a netlist that is not there", False,
+           lambda: compare_netlists(template, os.path.join(work, "none.v"), files["start"],
+                                    os.path.join(work, "none"), "missing"))
     if cone is not None:
         start = Netlist(files["start"])
         start.bind(read_liberty(liberty, {master for master, _ in start.instances.values()}))
+        points = compare_points(start)
+        with open(os.path.join(work, "changed", "changed", "report.json")) as handle:
+            report = json.load(handle)
+        doctored = {label: json.loads(json.dumps(report)) for label in ("unknown", "undecided", "cut")}
+        doctored["unknown"]["diagnosis"]["failing"][0].update(golden="none:data", candidate="none:data")
+        doctored["undecided"]["diagnosis"]["undecided"] = 1
+        doctored["cut"]["diagnosis"]["failing_found"] = 2
+        for label, title in (("unknown", "report with an unknown compare point"),
+                             ("undecided", "report with undecided points"),
+                             ("cut", "report with differing points left out")):
+            expect(title, False, lambda: differing_points(1, doctored[label], points, len(start.sinks), "selftest"))
         broken = json.loads(json.dumps(cone))
         broken["add"] = broken["add"][1:]
         expect("cone with a gate left out", False, lambda: check_closed(broken, start))
+        changed = Netlist(files["changed"])
+        changed.bind(start.cells)
         wrong = json.loads(json.dumps(cone))
         wrong["changed_inputs"][0]["source"] = {"boundary": "q1"}
         wrong["boundary"]["q1"] = {"instance": "first$_DFF_P_", "pin": "QN", "net": "q1"}
-        expect("cone with a wrong source", False, lambda: check_patched(start, wrong, work, abc))
+        expect("cone with a wrong source", False,
+               lambda: prove_patched(start, changed, wrong, template, work, "wrong_source"))
+    else:
+        failures.append("the bad cones were not tried, because the changed function case failed")
     if failures:
         for failure in failures:
             say(f"selftest failure: {failure}")
         return 1
     say("selftest passed: good netlists pass, and every bad input is refused")
     return 0
-
-
-def check_patched(start, cone, work, abc):
-    changed = Netlist(os.path.join(work, "changed.v"))
-    changed.bind(start.cells)
-    failed, _ = prove_equal(patched_netlist(start, cone), changed, sorted(start.sinks), work, "selftest_patched", abc)
-    if failed:
-        raise ConeError(f"the patched netlist differs at {failed}")
 
 
 def main():
@@ -1153,8 +1238,9 @@ def main():
     parser.add_argument("--layout", help="netlist of the released layout; boundary nets are taken only from "
                         "gates that it still has")
     parser.add_argument("--liberty", nargs="+", default=None, help="Liberty files of every cell used")
-    parser.add_argument("--work", help="folder for the proofs")
-    parser.add_argument("--abc", default=os.environ.get("ECO_ABC", "yosys-abc"), help="equivalence checker")
+    parser.add_argument("--work", help="folder for the equivalence checks and the patched netlist")
+    parser.add_argument("--equiv-command", help="equivalence checker command with {golden}, {candidate} and "
+                        "{work}; default $ECO_EQUIV")
     parser.add_argument("--prefix", default="eco1_", help="start of the names of added gates and nets")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
@@ -1163,11 +1249,12 @@ def main():
     work = args.work or tempfile.mkdtemp(prefix="eco_cone_")
     os.makedirs(work, exist_ok=True)
     try:
+        template = equivalence_template(args.equiv_command)
         if args.selftest:
-            return selftest(liberty, work, args.abc)
+            return selftest(liberty, template, work)
         if not (args.start and args.changed and args.json and args.report):
             parser.error("--start, --changed, --json and --report are needed")
-        cone = run(args.start, args.changed, liberty, work, args.abc, args.prefix, args.layout)
+        cone = run(args.start, args.changed, liberty, template, work, args.prefix, args.layout)
     except ConeError as error:
         say(f"FAILED: {error}")
         return 1
