@@ -20,14 +20,16 @@ Synthesis names its gates afresh in every run, and the patched copy came out wit
 against 18,471 for 1.0, so the two netlists are not compared by name. Both are cut at the
 registers, clock gates, macros and ports, whose names synthesis keeps. Each net gets a structural
 signature, built from the truth table of the gate that drives it and the signatures of its inputs,
-with buffers and inverter pairs passed through. Where the signature at a register input, macro
-input or output port differs, random simulation of 2,048 patterns finds the inputs whose function
-changed, and an equivalence check proves the others equal to the 1.0 logic, which then stays as it
-is. The cone of each changed input is the new netlist's logic back to the nets whose signature
-the 1.0 netlist also has on a cell that the routed layout still holds. The 1.0 gates that nothing
-reads once the changed inputs are reconnected are dead. Last, the 1.0 netlist with the cone
-applied is proved equal to the new netlist at every register input, macro input and output port.
-The cone is written to build/eco1/cone.txt.
+with buffers and inverter pairs passed through. The equivalence checker then compares the two
+netlists register by register and finds 18 of the 10,496 compare points different, with none left
+undecided. These are the changed inputs. The other inputs whose signature differs are restructured
+logic of the same function, and the 1.0 logic stays as it is. The cone of each changed input is
+the new netlist's logic back to the nets whose signature the 1.0 netlist also has on a cell that
+the routed layout still holds. The 1.0 gates that nothing reads once the changed inputs are
+reconnected are dead. Last, the 1.0 netlist with the cone applied is written as Verilog to
+build/eco1/cone_work/patched.v, and the equivalence checker proves it equal to the new netlist at
+all 10,496 compare points. Each of the two comparisons takes about one second. The cone is written
+to build/eco1/cone.txt.
 
 =====================================================  ======
 Register inputs, macro inputs and output ports         10,496
