@@ -155,20 +155,47 @@ After it, the worst shift hold paths are the functional ones. By the flow's extr
 u_cfg_reset.meta/SE went from -4.4 to +95.7 ps at SS and from -2.3 to +37.6 ps at FF, and the
 shift setup from scan_en lost about 100 ps of its 1.7 ns at SS.
 
-The sign-off passed 24 checks, the frozen check with the 28 excepted gates, equivalence of the RTL,
-the new netlist and the final layout, every slack and electrical check, DRC, LVS, IR drop and
-power. It failed, and is not signed off, on these:
+A first whole sign-off run passed 24 checks, the frozen check with the 28 excepted gates,
+equivalence of the RTL, the new netlist and the final layout, every slack and electrical check,
+DRC, LVS, IR drop and power. It failed on bench, gatesim, coverage and mutants, because seven
+runs of the bench then still used frames of one or two tiles, which the changed RTL refuses, on
+goals for want of the latency figure, and on record, since runs/signoff.csv had no row for
+frc_sampler_eco1.
 
-- bench, gatesim, coverage and mutants. The runs latency, backpressure, size_change, registers,
-  commit, core_reset and cases use frames of one or two tiles, which the changed RTL refuses, and
-  fail on the RTL and both netlists. The bench patch eco/eco1_bench.patch adds the run realign,
-  which fails on the changed RTL as well (``32x8 frames (tiles 1, core resets 1), aligned frame: no
-  progress``), in a run of the design and bench checks alone with both patches. The function group
-  waits for a bench that expects the new refusal.
-- goals, only for bench_latency_cycles, which the failing latency run no longer prints. The four
-  bounds of the ECO passed.
-- record, because runs/signoff.csv has no row for frc_sampler_eco1 yet. It takes a run with
-  ``--record`` once the bench passes.
+The finished bench patch moves every run and generated case to frames of three tiles or more,
+adds the realign run, and lets the bench find its cases beside its own source, so that the
+patched copy replays its own cases. The second whole run, ``signoff run
+signoff/frc_sampler_eco1.toml -j 8 --record``, on the same ECO layout (DEF d6711c39...) gave
+SIGNOFF PASS, and wrote the figures of frc_sampler_eco1 into runs/signoff.csv::
+
+    PASS  frozen       7 of 7 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 89 s
+    PASS  slack        36 of 36 items passed, 93 s
+    PASS  bench        16 of 16 items passed, 468 s
+    PASS  coverage     3 of 3 items passed, 585 s
+    PASS  gatesim      24 of 24 items passed, 676 s
+    PASS  mutants      2 of 2 items passed, 802 s
+    PASS  drc          3 of 3 items passed, 810 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS frc_sampler_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +18.4 ps at SS, hold +29.2 / +17.2 / +5.8 ps at SS / TT / FF in both modes,
+shift setup +1,629.9 ps at SS, 2.0 cycles per pixel, 23 cycles of latency, 18,227 synthesized
+cells, 22,737 placed, IR drop 0.82%, 49.2 mW, coverage 99.3% of lines and 98.8% of branches,
+30 of 30 and 20 of 20 mutants. The timed ends rose from 20,367 to 24,478, because every path
+from scan_en is now timed, and the exceptions fell from 12 to 11 without the case analysis on
+scan_en. Over the paths from scan_en in shift, the worst slacks were:
+
+======  ===========  =================  ==========  ===============
+Corner  Setup at SE  Setup at scan_out  Hold at SE  Hold at scan_out
+======  ===========  =================  ==========  ===============
+SS      +2,315.7     +1,629.9           +98.3       +210.1
+TT      +2,694.3     +1,743.1           +60.6       +135.3
+FF      +2,901.4     +1,805.5           +38.4       +93.2
+======  ===========  =================  ==========  ===============
+
+The figures are in ps, from the sign-off's timing/shift/CORNER/sta.tsv. The worst hold at an SE
+pin is at u_cfg_reset.meta, on the first net of the tree, and the worst setup at a clock gate.
 
 The project's own checks passed on the ECO layout (``make eco1-checks eco1-check-macro-power``):
 four-state reset on the patched RTL and on build/eco1/final.v, scan shift through all 16 chains,
@@ -180,7 +207,7 @@ The repair rounds did not run in this ECO. They were tried once on a scratch cop
 which hold under 10.5 ps counted as failing: 60 ends got one delay cell each, the round routed with
 no violation, no 1.0 cell moved, and every end then met 10.5 ps.
 
-Not checked: the function group on the changed RTL, as above. The bench opens tests/cases by its
-path from the project root, so it reads the committed cases and not those of the patched copy,
-which are equal today. DRC ran on 105 of the die's 522 windows. Paths through the SRAMs rest on
+Not checked: DRC ran on 105 of the die's 522 windows. The sign-off's mutant draw holds no
+mutant of the new size check; the 1.1 bench failing on the 1.0 RTL (run record Realignment of
+small frames on the released RTL) stands in for it. Paths through the SRAMs rest on
 their typical timing view and are estimates.
