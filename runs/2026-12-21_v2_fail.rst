@@ -63,3 +63,21 @@ The fix taken for release 1.1 refuses, at the frame start, every size of fewer t
 in the same way as an out-of-range size. The patched RTL and the bench that expects the refusal
 were not part of this run. Only the bench on the RTL ran here, not coverage, mutants or gate-level
 simulation.
+
+The finished bench on the released RTL
+--------------------------------------
+
+The finished bench patch (all runs at sizes of three tiles or more, the realign run checking each
+refused size, and the commit case with a refused 64x16 write) was run once more on the released
+RTL, without the RTL patch, at commit 0f26d9e, to see that it tells the two RTLs apart. A copy of
+the sources got only eco/eco1_bench.patch, scripts/eco_design.py wrote its design description,
+and a copy of the ECO's configuration pointing at it ran ``--only design,bench`` with 4 jobs. The
+bench failed in the two runs that expect the refusal, and the ten others passed::
+
+    FAIL  bench        14 of 16 items passed, 94 s
+            fail run/test=cases: BENCH FAIL cases: 3 errors, first: [53421] output beat 1599: seen user 10 last 1 data 00060633de, the case expects 100060633de
+            fail run/test=realign: BENCH FAIL realign: 1 errors, first: [63483] 32x8 refused at the start of frame 1: no progress, 0 fill jobs and 0 kernel jobs left, 320 expected beats
+
+The sign-off's mutant draw holds no mutant of the size check, and this run stands in for one. The
+copy and its configuration were made by hand in the build folder, as listed above, and are not a
+make target.

@@ -31,6 +31,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `signoff7`_ 47% outline  sign-off, PASS         +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
 `release1`_ clean clone  release, PASS          +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
 `signoff8`_ new build    sign-off, PASS          +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
+`eco1_func`_ 1.1 ECO     sign-off, PASS          +18.4 ps    0         +5.8 ps     0         0 / 0       3,491 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -52,12 +53,15 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _signoff4: 2026-12-21_signoff4.rst
 .. _signoff5: 2026-12-21_signoff5.rst
 .. _signoff8: 2026-12-21_signoff8.rst
+.. _eco1_func: 2026-12-21_eco1_func.rst
+.. _v2_fail: 2026-12-21_v2_fail.rst
 .. _handoff2: 2026-12-21_handoff2.rst
 .. _latency1: 2026-12-21_latency1.rst
 
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
 parasitics with the sign-off's extraction in `handoff2`_. The latency trace from the bench's latency run
-is in `latency1`_.
+is in `latency1`_. The realign run of the release 1.1 bench on the release 1.0 RTL, which fails as it
+should, is recorded in `v2_fail`_, and the ECO of release 1.1 with its bounds and sign-off in `eco1_func`_.
 
 The sign-off's DRC reads a sample of the die's 10 um windows (114 of 570 on the first outline, 105 of 522 on the 47% outline), so a zero
 there covers that sample only.
