@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/load.tcl
 time_inputs_singly
 
 set out $::env(HANDOFF_OUT)
-file delete $out
+file delete $out $out.ends
 
 # Link the hand-off netlist
 read_views
@@ -98,4 +98,24 @@ foreach {check side} {setup max hold min} {
     puts [format "spef: worst %s slack %.6f ns, %s to %s" $check $slack $start $end]
 }
 close $results
+
+# Write the worst path of every timed end, because the worst slack alone can miss a wire that
+# moves only paths with slack to spare
+set limit 1000000
+set table [open $out.ends.new w]
+foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $side -group_path_count $limit -endpoint_path_count 1]
+    if {[llength $paths] >= $limit} {
+        error "$check: $limit paths or more, some ends may be left out"
+    }
+    foreach path $paths {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        puts $table [format "%s\t%.6f\t%s\t%s" $check [expr {[$path slack] * 1e9}] $end $start]
+    }
+    puts "spef: $check slack of [llength $paths] ends written"
+}
+close $table
+
+file rename -force $out.ends.new $out.ends
 file rename -force $out.new $out

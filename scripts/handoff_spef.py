@@ -9,12 +9,14 @@ import shlex
 import shutil
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SESSION = ROOT / "flow" / "handoff_spef.tcl"
 CORNERS = {"SS": "slow", "FF": "fast"}
 CHECKS = ("setup", "hold")
+SIDES = {"max": "setup", "min": "hold"}
 
 # Allowed difference between the read-back's worst slack and the sign-off's, in ps. Both time the
 # same netlist with the same constraints, derates and uncertainty, so these cancel. The parasitics
@@ -23,7 +25,8 @@ CHECKS = ("setup", "hold")
 # from 0.73 to 2.9 times the sign-off's, and 1.5% less resistance. Both timers count couplings as
 # ground. Timed on the sign-off's own SPEF, every end of the 1.0 layout came within 3.3 ps of the
 # sign-off's slack, and on the hand-off SPEF within the values below, rounded up to the whole ps.
-# The worst slack cannot move further than the end that moves most, wherever the worst path lies.
+# The worst slack cannot move further than the end that moves most, wherever the worst path lies,
+# and every end is held to the same value.
 TOLERANCE_PS = {("setup", "SS"): 42.0, ("hold", "SS"): 34.0, ("setup", "FF"): 18.0, ("hold", "FF"): 16.0}
 
 
@@ -69,28 +72,69 @@ def read_signoff(folder, sdc, def_file):
     return values, strangers
 
 
+def read_signoff_ends(folder, mode, corner):
+    path = Path(folder) / "timing" / mode / corner / "sta.tsv"
+    ends = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.startswith("slack\t"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7 or fields[1] not in SIDES:
+                raise ValueError(f"{path} line {number} is not 'slack max|min TYPE FLAG SLACK END START': {line!r}")
+            key = (SIDES[fields[1]], fields[5])
+            if key in ends:
+                raise ValueError(f"{path} line {number} gives {fields[1]} {fields[5]} a second time")
+            ends[key] = {"ps": float(fields[4]) * 1000.0, "start": fields[6]}
+    if not ends:
+        raise ValueError(f"{path} has no slack rows")
+    return ends
+
+
 # Read-back
+
+def read_ends(path):
+    ends = {}
+    repeated = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[0] not in CHECKS:
+            raise ValueError(f"{path} line {number} is not 'CHECK SLACK END START': {line!r}")
+        key = (fields[0], fields[2])
+        value = float(fields[1]) * 1000.0
+        if key in ends:
+            repeated += 1
+            if value >= ends[key]["ps"]:
+                continue
+        ends[key] = {"ps": value, "start": fields[3]}
+    return ends, repeated
+
 
 def run_session(args, mode, corner, spef, work):
     out = work / f"{mode}_{corner}.txt"
     log = work / f"{mode}_{corner}.log"
     out.unlink(missing_ok=True)
+    Path(f"{out}.ends").unlink(missing_ok=True)
     environment = dict(os.environ, HANDOFF_CORNER=CORNERS[corner], HANDOFF_NETLIST=str(args.netlist),
                        HANDOFF_SPEF=str(spef), HANDOFF_SDC=str(args.sdc[mode]), HANDOFF_OUT=str(out))
     with open(log, "w") as handle:
         status = subprocess.run(shlex.split(args.layout_run) + [str(SESSION)], stdout=handle,
                                 stderr=subprocess.STDOUT, env=environment, cwd=ROOT).returncode
     found = {}
-    if status != 0 or not out.exists():
+    ends_file = Path(f"{out}.ends")
+    if status != 0 or not out.exists() or not ends_file.exists():
         say(f"{mode} {corner}: the session ended with {status} and no results, log in {log}")
-        return found
+        return found, None
     for number, line in enumerate(out.read_text().splitlines(), 1):
         fields = line.split()
         if len(fields) != 4 or fields[0] not in CHECKS:
             raise ValueError(f"{out} line {number} is not 'CHECK SLACK END START': {line!r}")
         found[fields[0]] = {"ps": float(fields[1]) * 1000.0, "end": fields[2], "start": fields[3]}
         say(f"{mode} {corner}: worst {fields[0]} {found[fields[0]]['ps']:.2f} ps, {fields[3]} to {fields[2]}")
-    return found
+    ends, repeated = read_ends(ends_file)
+    counts = ", ".join(f"{sum(1 for check, _ in ends if check == name)} {name}" for name in CHECKS)
+    say(f"{mode} {corner}: {counts} ends" + (f", {repeated} ends found twice, the worst kept" if repeated else ""))
+    return found, ends
 
 
 def read_back(args, spefs, work):
@@ -99,9 +143,10 @@ def read_back(args, spefs, work):
     for mode in args.sdc:
         for corner in CORNERS:
             say(f"{mode} {corner}: timing {args.netlist.name} with {spefs[corner].name} and {args.sdc[mode].name}")
-            found = run_session(args, mode, corner, spefs[corner], work)
+            found, ends = run_session(args, mode, corner, spefs[corner], work)
             for check in CHECKS:
                 values[(mode, corner, check)] = found.get(check)
+            values[(mode, corner, "ends")] = ends
     return values
 
 
@@ -128,6 +173,89 @@ def compare(modes, readback, signoff):
     return rows
 
 
+def ends_text(count):
+    return f"{count} end" + ("" if count == 1 else "s")
+
+
+def compare_ends(modes, readback, signoff_folder, work):
+    rows = []
+    listing = []
+    for mode in modes:
+        for corner in CORNERS:
+            ours = readback.get((mode, corner, "ends"))
+            try:
+                theirs = read_signoff_ends(signoff_folder, mode, corner)
+            except (OSError, ValueError) as error:
+                say(f"{mode} {corner}: cannot read the sign-off's ends: {error}")
+                theirs = None
+            for check in CHECKS:
+                tolerance = TOLERANCE_PS[(check, corner)]
+                row = {"mode": mode, "corner": corner, "check": check, "tolerance_ps": tolerance}
+                rows.append(row)
+                if ours is None or theirs is None:
+                    row["state"] = "FAIL"
+                    row["reason"] = "no read-back ends" if ours is None else "no sign-off ends"
+                    continue
+                mine = {end for name, end in ours if name == check}
+                given = {end for name, end in theirs if name == check}
+                paired = sorted(mine & given)
+                row.update(paired=len(paired), signoff_only=sorted(given - mine), readback_only=sorted(mine - given))
+                moves = []
+                for end in paired:
+                    difference = ours[(check, end)]["ps"] - theirs[(check, end)]["ps"]
+                    moves.append((difference, end))
+                    listing.append(f"{mode}\t{corner}\t{check}\t{end}\t{ours[(check, end)]['ps']:.3f}\t"
+                                   f"{theirs[(check, end)]['ps']:.3f}\t{difference:.3f}\t"
+                                   f"{ours[(check, end)]['start']}\t{theirs[(check, end)]['start']}")
+                over = sorted((move for move in moves if abs(move[0]) > tolerance), key=lambda move: -abs(move[0]))
+                row["over"] = [{"end": end, "difference_ps": difference, "readback_ps": ours[(check, end)]["ps"],
+                                "signoff_ps": theirs[(check, end)]["ps"]} for difference, end in over]
+                if moves:
+                    low, high = min(moves), max(moves)
+                    row.update(lowest_ps=low[0], lowest_end=low[1], highest_ps=high[0], highest_end=high[1])
+                unpaired = len(row["signoff_only"]) + len(row["readback_only"])
+                row["state"] = "pass" if moves and not over and not unpaired else "FAIL"
+                reasons = []
+                if not moves:
+                    reasons.append("no end paired")
+                if over:
+                    reasons.append(f"{ends_text(len(over))} beyond the tolerance")
+                if unpaired:
+                    reasons.append(f"{ends_text(unpaired)} unpaired")
+                if reasons:
+                    row["reason"] = ", ".join(reasons)
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "ends.tsv").write_text("mode\tcorner\tcheck\tend\treadback_ps\tsignoff_ps\tdifference_ps\t"
+                                   "readback_start\tsignoff_start\n"
+                                   + "".join(line + "\n" for line in listing))
+    return rows
+
+
+def print_ends(rows, shown=5):
+    def number(value):
+        return "-" if value is None else f"{value:.2f}"
+
+    say(f"{'mode':6} {'corner':6} {'check':6} {'paired':>6} {'only s/o':>8} {'only r/b':>8} {'lowest':>8} "
+        f"{'highest':>8} {'tolerance':>9}  (ps, every end)")
+    for row in rows:
+        say(f"{row['mode']:6} {row['corner']:6} {row['check']:6} {row.get('paired', 0):>6} "
+            f"{len(row.get('signoff_only', [])):>8} {len(row.get('readback_only', [])):>8} "
+            f"{number(row.get('lowest_ps')):>8} {number(row.get('highest_ps')):>8} {row['tolerance_ps']:>9.1f}  "
+            f"{row['state']}" + (f" ({row['reason']})" if "reason" in row else ""))
+    for row in rows:
+        label = f"{row['mode']} {row['corner']} {row['check']}"
+        for item in row.get("over", [])[:shown]:
+            say(f"{label}: {item['end']} moves {item['difference_ps']:.2f} ps "
+                f"({item['readback_ps']:.2f} against {item['signoff_ps']:.2f})")
+        for side, text in (("signoff_only", "has no read-back figure"), ("readback_only", "has no sign-off figure")):
+            for end in row.get(side, [])[:shown]:
+                say(f"{label}: {end} {text}")
+        hidden = max(len(row.get("over", [])) - shown, 0) + max(len(row.get("signoff_only", [])) - shown, 0) \
+            + max(len(row.get("readback_only", [])) - shown, 0)
+        if hidden:
+            say(f"{label}: {ends_text(hidden)} more not shown")
+
+
 def print_table(rows):
     def number(value):
         return "-" if value is None else f"{value:.2f}"
@@ -149,11 +277,13 @@ def run_check(args, spefs, signoff, work, readback=None):
         readback = read_back(args, spefs, work)
     rows = compare(args.sdc, readback, theirs)
     print_table(rows)
+    end_rows = compare_ends(args.sdc, readback, signoff, work)
+    print_ends(end_rows)
     if strangers:
         say(f"FAIL the sign-off report was not made from {' '.join(strangers)}")
-    passed = not strangers and all(row["state"] == "pass" for row in rows)
+    passed = not strangers and all(row["state"] == "pass" for row in rows + end_rows)
     return passed, {"tolerance_ps": {f"{check} {corner}": value for (check, corner), value in TOLERANCE_PS.items()},
-                    "signoff": str(signoff), "other_inputs": strangers, "rows": rows}, readback
+                    "signoff": str(signoff), "other_inputs": strangers, "rows": rows, "ends": end_rows}, readback
 
 
 # Bad inputs
@@ -177,11 +307,32 @@ def cut_spef(good, bad):
     Path(bad).write_text(text[:len(text) // 2])
 
 
-def bad_report(good, bad, change):
+def bad_report(good, bad, modes, change=None, table=None, rows=None):
     report = json.loads((Path(good) / "report.json").read_text())
-    change(report)
+    if change:
+        change(report)
     Path(bad).mkdir(parents=True, exist_ok=True)
     (Path(bad) / "report.json").write_text(json.dumps(report, indent=1) + "\n")
+
+    # Link the good timing tables, and write the altered one in full
+    for mode in modes:
+        for corner in CORNERS:
+            target = Path(bad) / "timing" / mode / corner / "sta.tsv"
+            target.parent.mkdir(parents=True, exist_ok=True)
+            source = (Path(good) / "timing" / mode / corner / "sta.tsv").resolve()
+            if (mode, corner) == table:
+                lines = source.read_text().splitlines(keepends=True)
+                target.write_text("".join(rows(lines)))
+            else:
+                target.symlink_to(source)
+
+
+def slack_row(lines, side, end):
+    for index, line in enumerate(lines):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "slack" and fields[1] == side and fields[5] == end:
+            return index, fields
+    raise ValueError(f"no {side} row of {end}")
 
 
 def selftest(args, work):
@@ -189,6 +340,17 @@ def selftest(args, work):
     good = read_back(args, args.spef, work / "good")
     first = next(iter(args.sdc))
     layout = digest(args.def_file)
+
+    # Pick the end of the first mode's SS setup that moves least, so that 50 ps more takes it
+    # beyond the tolerance wherever its slack lies
+    ours = good.get((first, "SS", "ends")) or {}
+    theirs = read_signoff_ends(args.signoff, first, "SS")
+    moves = sorted((abs(value["ps"] - theirs[key]["ps"]), key[1]) for key, value in ours.items()
+                   if key[0] == "setup" and key in theirs)
+    if not moves:
+        raise ValueError(f"no {first} SS setup end of the good read-back is in the sign-off")
+    quiet_end = moves[0][1]
+    hold_end = sorted(end for check, end in read_signoff_ends(args.signoff, first, "FF") if check == "hold")[0]
 
     def altered_figure(report):
         report["figures"][f"setup_slack_{first}_SS_ns"] += 0.050
@@ -200,6 +362,22 @@ def selftest(args, work):
         for key, value in report["inputs"].items():
             if value == layout:
                 report["inputs"][key] = hashlib.sha256(value.encode()).hexdigest()
+
+    def higher_end(lines):
+        index, fields = slack_row(lines, "max", quiet_end)
+        fields[4] = f"{float(fields[4]) + 0.050:.6f}"
+        lines[index] = "\t".join(fields) + "\n"
+        return lines
+
+    def missing_end(lines):
+        index, _ = slack_row(lines, "min", hold_end)
+        del lines[index]
+        return lines
+
+    def stranger_end(lines):
+        _, fields = slack_row(lines, "min", hold_end)
+        fields[5] = "u_registers.no_such_register$_DFF_P_/D"
+        return lines + ["\t".join(fields) + "\n"]
 
     cases = []
     bad = work / "bad" / "scaled" / args.spef["SS"].name
@@ -214,8 +392,26 @@ def selftest(args, work):
                                ("missing", f"the sign-off's {first} FF hold slack left out", missing_figure),
                                ("layout", "a sign-off report of another layout", other_layout)):
         folder = work / "bad" / name
-        bad_report(args.signoff, folder, change)
+        bad_report(args.signoff, folder, args.sdc, change)
         cases.append((text, args.spef, folder))
+    for name, text, table, rows in (
+            ("end_slack", f"the sign-off's {first} SS setup slack of {quiet_end} 50 ps higher", "SS", higher_end),
+            ("end_missing", f"the sign-off's {first} FF hold row of {hold_end} left out", "FF", missing_end),
+            ("end_stranger", f"a {first} FF hold row in the sign-off for an end that the netlist lacks", "FF",
+             stranger_end)):
+        folder = work / "bad" / name
+        bad_report(args.signoff, folder, args.sdc, table=(first, table), rows=rows)
+        cases.append((text, args.spef, folder))
+
+    # Check that an unaltered copy of the sign-off passes, so that the copies fail only on their change
+    folder = work / "bad" / "copy"
+    bad_report(args.signoff, folder, args.sdc)
+    say("good inputs with a copy of the sign-off report and its timing tables")
+    passed, _, _ = run_check(args, args.spef, folder, work / "copy", good)
+    print(f"HANDOFF SPEF {'PASS' if passed else 'FAIL'} (good inputs, copied sign-off)")
+    if not passed:
+        print("SELFTEST FAIL: the good inputs fail")
+        return 1
 
     caught = True
     for index, (text, spefs, signoff) in enumerate(cases):
@@ -242,6 +438,7 @@ def main():
     parser.add_argument("--selftest", action="store_true", help="run bad inputs, which must fail")
     args = parser.parse_args()
 
+    started = time.monotonic()
     work = Path(args.work).resolve()
     if work.exists():
         shutil.rmtree(work)
@@ -258,10 +455,13 @@ def main():
             if not Path(path).exists():
                 raise ValueError(f"{path} is missing")
         if args.selftest:
-            return selftest(args, work)
+            status = selftest(args, work)
+            say(f"self-test done in {time.monotonic() - started:.0f} s")
+            return status
         passed, results, _ = run_check(args, args.spef, args.signoff, work)
         if args.json:
             Path(args.json).write_text(json.dumps(results, indent=1) + "\n")
+        say(f"done in {time.monotonic() - started:.0f} s")
         print(f"HANDOFF SPEF {'PASS' if passed else 'FAIL'}")
         return 0 if passed else 1
     except (OSError, ValueError) as error:
