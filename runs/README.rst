@@ -55,11 +55,13 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _signoff8: 2026-12-21_signoff8.rst
 .. _eco1_func: 2026-12-21_eco1_func.rst
 .. _v2_fail: 2026-12-21_v2_fail.rst
+.. _handoff3: 2026-12-21_handoff3.rst
 .. _handoff2: 2026-12-21_handoff2.rst
 .. _latency1: 2026-12-21_latency1.rst
 
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
-parasitics with the sign-off's extraction in `handoff2`_. The latency trace from the bench's latency run
+parasitics with the sign-off's extraction in `handoff2`_, made end by end on the 1.0 and 1.1 views in
+`handoff3`_. The latency trace from the bench's latency run
 is in `latency1`_. The realign run of the release 1.1 bench on the release 1.0 RTL, which fails as it
 should, is recorded in `v2_fail`_, and the ECO of release 1.1 with its bounds and sign-off in `eco1_func`_.
 
