@@ -426,11 +426,13 @@ fix column says "open" is not fixed, and it is listed in the README.
        unseen.
      - Low
      - The read-back times the block on the hand-off SPEF in both modes at SS
-       and FF and compares worst setup and hold with the sign-off report of
-       the same layout, within tolerances derived from the largest move of
-       any endpoint's slack between the two (16 to 42 ps).
-     - hand-off read-back (make handoff-check and make handoff-check-eco1;
-       run record Hand-off SPEF against the sign-off timing)
+       and FF and compares worst setup and hold, and the slack of every end,
+       with the sign-off report of the same layout, within tolerances derived
+       from the largest move of any end's slack between the two (16 to
+       42 ps).
+     - hand-off read-back, end by end on both releases (make handoff-check and
+       make handoff-check-eco1; run records Hand-off SPEF against the sign-off
+       timing and Hand-off SPEF compared end by end)
    * - E5
      - The README gave 398 compare points of the sign-off's RTL check as
        resting on random simulation, and a later whole run of the same netlist

@@ -51,6 +51,11 @@ findings with their fixes in `doc/design_review.rst`.
   their pin capacitance, so a chip timed with them sees core_clk up to 3 ps
   late (see the integration notes). They cover func mode only, at SS and FF,
   with no scan arcs, and the hand-off GDS had no DRC or LVS of its own.
+- The hand-off SPEF comes from another extraction engine than the
+  sign-off's. Its largest moves of an end's slack lie 0.3 to 0.7 ps inside
+  the tolerances derived from them, so an ECO that lengthens those wires can
+  fail the read-back without a faulty SPEF, and the tolerances must then be
+  derived again.
 - No run measures the address unit's clock-gate activity with a resident
   frame-start tile (review finding C1, which the bench covers functionally).
 - The sign-off's mutant draw holds no mutant of the new size check. The bench
@@ -111,8 +116,14 @@ derived from the cone before the run (`runs/2026-12-21_eco1_func.rst`).
 "eco1 sign-off" is the whole run of `signoff/frc_sampler_eco1.toml` with
 `--record` on the ECO layout of the working build (DEF sha256 d6711c39),
 recorded in `runs/2026-12-21_eco1_func.rst`. The views of release 1.1 are
-written by `make handoff-eco1` into `build/handoff_eco1/` and read back by
-`make handoff-check-eco1`. What stays open is listed under Open above.
+written by `make handoff-eco1` into `build/handoff_eco1/` (the same files and
+sizes as those of release 1.0 below) and read back by `make handoff-check-eco1`.
+The read-back passed: ports, supply pins, outline and SRAM abstracts in the LEF
+and the GDS, a netlist that links with its 16 chains, the models within
+1.39 ps (SS) and 0.58 ps (FF) of the block, and the block timed on the
+hand-off SPEF within the derived tolerances of the sign-off's slack at every
+one of its ends, in both modes at SS and FF (`runs/2026-12-21_handoff3.rst`).
+What stays open is listed under Open above.
 
 ## Release 1.0
 
