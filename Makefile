@@ -334,7 +334,7 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def flow/handoff_readbac
 integration-figures: $(HANDOFF_LAYOUT)/final.def
 	$(PYTHON) scripts/integration_figures.py --def $(HANDOFF_LAYOUT)/final.def --signoff $(HANDOFF_SIGNOFF) \
 		--readback $(HANDOFF_CHECK) --settings flow/settings --limits signoff/$(TOP).limits.toml \
-		--out doc/integration_figures.rst
+		--sdc $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC) --out doc/integration_figures.rst
 
 # Functional ECO 1
 # The change is synthesized from a patched copy of the sources and applied to a copy of the

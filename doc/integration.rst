@@ -9,9 +9,12 @@ carries two instances, one for luma and one for the chroma planes, and each
 needs its own 256-byte window in the register map. The ports and registers are
 defined in the interface document, and the design in the specification.
 
-The figures in these notes that come from the layout are generated into
-``doc/integration_figures.rst`` by ``make integration-figures``, from the final
-DEF, the sign-off report and the hand-off read-back.
+These notes describe release 1.1, whose layout is the ECO of release 1.0 with
+the same outline, pins and clock trees. The figures in these notes that come
+from the layout are generated into ``doc/integration_figures.rst`` by
+``make integration-figures-eco1``, from the final DEF of release 1.1, its
+sign-off report and its hand-off read-back (``make integration-figures`` does
+the same for release 1.0).
 
 .. include:: integration_figures.rst
    :start-after: .. part outline
@@ -21,8 +24,10 @@ DEF, the sign-off report and the hand-off read-back.
 Views
 =====
 
-``make handoff`` builds every view into ``build/handoff`` from the final
-database, and each file is also a make target of its own. Each Liberty view
+``make handoff-eco1`` builds every view of release 1.1 into
+``build/handoff_eco1`` from the ECO's final database (``make handoff`` builds
+those of release 1.0 into ``build/handoff``), and each file is also a make
+target of its own. Each Liberty view
 and its SPEF are written in a session that loads only that corner, and the LEF
 and the netlist come from the SS session.
 

@@ -182,6 +182,9 @@ def main():
     parser.add_argument("--readback", required=True, help="hand-off read-back folder")
     parser.add_argument("--settings", required=True, help="flow settings folder")
     parser.add_argument("--limits", required=True, help="the specification's limits")
+    parser.add_argument("--sdc", nargs=2, metavar=("FUNC", "SHIFT"),
+                        default=[f"constraints/{TOP}.func.sdc", f"constraints/{TOP}.shift.sdc"],
+                        help="constraints of the func and shift modes that the sign-off read")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -190,14 +193,14 @@ def main():
         say(f"reading {args.def_file}")
         digest = hashlib.sha256(Path(args.def_file).read_bytes()).hexdigest()
         report = json.loads((signoff / "report.json").read_text())
-        signed = [value for key, value in report["inputs"].items() if key.endswith("final.def")]
+        # A report of an ECO also holds the DEF of the layout that it started from
+        signed = [value for key, value in report["inputs"].items() if Path(key) == Path(args.def_file)]
         if signed != [digest]:
             raise ValueError(f"the sign-off report in {signoff} was made on another final DEF")
         say(f"sign-off verdict {report['verdict']} on this DEF")
         stale = {}
-        for mode in ("func", "shift"):
-            name = f"constraints/{TOP}.{mode}.sdc"
-            read = [value for key, value in report["inputs"].items() if key.endswith(name)]
+        for mode, name in zip(("func", "shift"), args.sdc):
+            read = [value for key, value in report["inputs"].items() if Path(key) == Path(name)]
             if read != [hashlib.sha256((ROOT / name).read_bytes()).hexdigest()]:
                 stale[mode] = name
                 say(f"warning: the sign-off read another {name} than the checkout's, and its {mode} figures say so")
@@ -239,9 +242,11 @@ def main():
 
         rows = []
         for corner in CORNERS:
-            found, _ = port_slacks(timing[("shift", corner)], ports, "scan_")
-            rows.append((corner, fmt(found.get(("input", "max"))), fmt(found.get(("input", "min"))),
-                         fmt(found.get(("output", "max"))), fmt(found.get(("output", "min")))))
+            # Keep scan_en, which the shift mode times as an input too, out of the scan_in columns
+            inputs, _ = port_slacks(timing[("shift", corner)], ports, "scan_in")
+            outputs, _ = port_slacks(timing[("shift", corner)], ports, "scan_out")
+            rows.append((corner, fmt(inputs.get(("input", "max"))), fmt(inputs.get(("input", "min"))),
+                         fmt(outputs.get(("output", "max"))), fmt(outputs.get(("output", "min")))))
         parts["scan_budgets"] = table(("Corner", "scan_in setup", "scan_in hold", "scan_out setup", "scan_out hold"),
                                       rows) + stale_note(stale, "shift")
 
