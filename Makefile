@@ -456,6 +456,26 @@ eco1: $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/figures.json $(ECO1_BUILD)/design.js
 		if [ -f $(ECO1_LOGS)/$$step.seconds ]; then printf 'make: eco1 %-8s %7.1f s\n' $$step $$(cat $(ECO1_LOGS)/$$step.seconds); fi; \
 	done
 
+# The bench of release 1.1 on the RTL of release 1.0, in a copy that gets the bench patch alone.
+# The realign run must fail there, because the 1.0 size check takes frames of one and two tiles,
+# and the target fails if it passes.
+.PHONY: eco1-bench-on-1.0
+
+ECO1_ON10 := $(BUILD)/eco1_on10
+
+eco1-bench-on-1.0: scripts/eco_design.py
+	rm -rf $(ECO1_ON10)
+	mkdir -p $(ECO1_ON10)/src
+	cp -a --parents $(ECO1_COPIED) $(ECO1_ON10)/src/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO1_ON10)/src < eco/eco1_bench.patch
+	$(PYTHON) scripts/eco_design.py --copy $(ECO1_ON10)/src --out $(ECO1_ON10)/design.json
+	@status=0; signoff run signoff/$(TOP)_eco1.toml -D design_json=$(ECO1_ON10)/design.json -j $(NUM_THREADS) \
+		--only design,bench --out $(ECO1_ON10)/signoff > $(ECO1_ON10)/signoff.log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|fail run' $(ECO1_ON10)/signoff.log; \
+		if [ $$status -ne 1 ] || ! grep -q 'fail run/test=realign' $(ECO1_ON10)/signoff.log; then \
+			echo "make: the 1.1 bench did not fail its realign run on the 1.0 RTL"; exit 1; fi; \
+		echo "make: the 1.1 bench fails on the 1.0 RTL, as it must"
+
 # Own checks of the ECO's layout, as for 1.0. The four-state and scan checks run from the patched
 # copy, whose design.json, models and benches they read.
 .PHONY: eco1-checks eco1-check-fourstate eco1-check-fourstate-netlist eco1-check-scan eco1-check-slvt \
@@ -528,7 +548,7 @@ integration-figures-eco1: $(ECO1_BUILD)/final.def
 	$(MAKE) --no-print-directory integration-figures $(HANDOFF_ECO1)
 
 # Whole sign-off from a clean checkout: release 1.0 to GDS, the ECO of release 1.1 on it, the
-# sign-off run of each, then the own checks of both layouts. Every run and check goes ahead when
+# sign-off run of each, then the own checks of both layouts and the 1.1 bench on the 1.0 RTL. Every run and check goes ahead when
 # another fails, and the target fails if any did. The two runs go side by side, each with half
 # the jobs, except with SIGNOFF_FLAGS=--record, which renews the figures in runs/signoff.csv
 # and runs them one after the other so that each writes the file alone.
@@ -556,5 +576,6 @@ signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(ECO1_BUILD)/final.gds
 	done; \
 	$(MAKE) --no-print-directory -k checks check-macro-power || status=1; \
 	$(MAKE) --no-print-directory -k eco1-checks eco1-check-macro-power || status=1; \
+	$(MAKE) --no-print-directory eco1-bench-on-1.0 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make: sign-off failed"; else echo "make: sign-off passed for $(SIGNOFF_CONFIGS)"; fi; \
 	exit $$status

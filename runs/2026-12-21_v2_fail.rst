@@ -79,5 +79,10 @@ bench failed in the two runs that expect the refusal, and the ten others passed:
             fail run/test=realign: BENCH FAIL realign: 1 errors, first: [63483] 32x8 refused at the start of frame 1: no progress, 0 fill jobs and 0 kernel jobs left, 320 expected beats
 
 The sign-off's mutant draw holds no mutant of the size check, and this run stands in for one. The
-copy and its configuration were made by hand in the build folder, as listed above, and are not a
-make target.
+copy and its configuration were made by hand in the build folder for this run. ``make
+eco1-bench-on-1.0`` now does the same in build/eco1_on10, with the ECO's configuration pointed at
+the copy's design description, and fails unless the realign run fails. It gave the same two
+failures. ``make signoff`` and CI run it. Given the patched copy of build/eco1 instead, whose RTL
+holds the size check, the bench passed (16 of 16) and the same test ended with ``make: the 1.1
+bench did not fail its realign run on the 1.0 RTL``, so the target fails when the bench does not
+tell the two RTLs apart.

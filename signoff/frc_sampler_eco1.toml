@@ -1,8 +1,13 @@
 include = "signoff/frc_sampler.limits.toml"
-design = "build/eco1/design.json"
+design = "$design_json"
 
 # core_clk and cfg_clk rise together, since cfg_clk is divided from core_clk outside the block
 related_clocks = [["core_clk", "cfg_clk"]]
+
+# The patched copy's design description, which make writes. The bench of release 1.1 is run on
+# the 1.0 RTL with another one (make eco1-bench-on-1.0).
+[vars]
+design_json = "build/eco1/design.json"
 
 [files]
 synth = "build/eco1/synth/frc_sampler.v"
