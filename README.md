@@ -198,11 +198,12 @@ listed in [tools/README.rst](tools/README.rst). Build results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `bash tests/run.sh` | The test command, which CI runs after installing what it needs: the model self-test and case check, the documents, the sign-off's lock, design, bench, coverage and mutants checks, the patched copy of release 1.1 with the lock, design and bench checks of its configuration, the four-state reset check, the flow through global placement, equivalence of the placed netlist, the early sign-off on the placed DEF, and the floorplan and scan check |
+| `bash tests/run.sh` | The test command, which CI runs after installing what it needs: the model self-test and case check, the documents, the sign-off's lock, design, bench, coverage and mutants checks, the patched copy of release 1.1 with the lock, design and bench checks of its configuration, the 1.1 bench on the 1.0 RTL, the four-state reset check, the flow through global placement, equivalence of the placed netlist, the early sign-off on the placed DEF, and the floorplan and scan check |
 | `make place` | Synthesis, floorplan, global placement, scan stitching and placed timing |
 | `make layout` | Clock tree, routing, ECO and the GDS of release 1.0 |
 | `make eco1` | The patched copy, its synthesis, the changed cone and the ECO of release 1.1 on the 1.0 layout, in `build/eco1/` |
 | `make signoff` | Everything from a clean checkout: both layouts, the sign-off run of both configurations and the project's own checks on both layouts (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make eco1-bench-on-1.0` | The bench of release 1.1 on the RTL of release 1.0, which must fail its realign run |
 | `make handoff`, `make handoff-eco1` | The views for chip integration of release 1.0 in `build/handoff/`, and of release 1.1 in `build/handoff_eco1/` |
 | `make handoff-check`, `make handoff-check-eco1` | Reads every view back with the tool that consumes it and compares it with the block and its sign-off |
 | `make integration-figures`, `make integration-figures-eco1` | Writes the layout's figures into `doc/integration_figures.rst` |
