@@ -532,6 +532,19 @@ eco1-checks: $(ECO1_BUILD)/final.v $(ECO1_BUILD)/final.def
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 		if [ -n "$$failed" ]; then echo "make: failed:$$failed"; exit 1; fi
 
+# Picture of the 1.1 layout for the README
+PICTURE_ECO1 ?= doc/layout_eco1.png
+
+.PHONY: picture-eco1
+
+$(PICTURE_ECO1): $(ECO1_BUILD)/final.def flow/picture.tcl flow/settings/common.tcl
+	@mkdir -p $(@D) $(ECO1_LOGS)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 FLOW_DIR=flow QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+		> $(ECO1_LOGS)/picture.log 2>&1
+	@echo "make: picture in $@"
+
+picture-eco1: $(PICTURE_ECO1)
+
 # Hand-off views of release 1.1, from the ECO's layout, and their read-back
 .PHONY: handoff-eco1 handoff-check-eco1 integration-figures-eco1
 

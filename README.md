@@ -8,13 +8,17 @@ into one 10-bit pixel, at one pixel every two cycles. It is one flat block on
 ASAP7 with eight SRAM macros, running core_clk at 1.0625 GHz (941 ps) and its
 AXI4-Lite registers on cfg_clk at half that rate.
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 1.1](doc/layout_eco1.png)
 
 The routed block is 283.9 by 179.0 um. The six bank macros stand in a row
 under the fill port on the north edge, in three pairs facing 20 um channels,
 with pairs 1 and 2 back to back, and the two kernel-queue macros face each
 other at the west end of the south band. Signals route on M2 to M7 and the
-supply mesh is on M8 and M9.
+supply mesh is on M8 and M9. The picture shows release 1.1 (`make picture-eco1`),
+whose ECO placed its 34 gates within x = 132 to 137 um and y = 3.5 to 11 um of
+the south band, by the cells that they connect to, and its two scan_en cells
+beside the port buffer of scan_en. The picture of release 1.0 (`make picture`)
+is `doc/layout.png`.
 
 ## Status
 
