@@ -32,6 +32,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `release1`_ clean clone  release, PASS          +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
 `signoff8`_ new build    sign-off, PASS          +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
 `eco1_func`_ 1.1 ECO     sign-off, PASS          +18.4 ps    0         +5.8 ps     0         0 / 0       3,491 um2
+`release2`_ 1.0 and 1.1  release, PASS          +18.4 ps    0         +5.8 ps     0         0 / 0       3,491 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -54,6 +55,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _signoff5: 2026-12-21_signoff5.rst
 .. _signoff8: 2026-12-21_signoff8.rst
 .. _eco1_func: 2026-12-21_eco1_func.rst
+.. _release2: 2026-12-21_release2.rst
 .. _v2_fail: 2026-12-21_v2_fail.rst
 .. _handoff3: 2026-12-21_handoff3.rst
 .. _handoff2: 2026-12-21_handoff2.rst

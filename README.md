@@ -22,16 +22,22 @@ is `doc/layout.png`.
 
 ## Status
 
-Release 1.1 is the current release. It changes one thing in the RTL, the size
-check, by an ECO on the routed layout of release 1.0, and it takes up the
-findings of the review of release 1.0. `make signoff` builds release 1.0 from
-the committed sources, then the ECO on it, and runs the sign-off of both
-configurations and the project's own checks on both layouts.
+Release 1.1 is the current release, commit `f3a5529`. It changes one thing in
+the RTL, the size check, by an ECO on the routed layout of release 1.0, and it
+takes up the findings of the review of release 1.0. `make signoff` builds
+release 1.0 from the committed sources, then the ECO on it, and runs the
+sign-off of both configurations and the project's own checks on both layouts.
+In a fresh clone of `f3a5529` with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` gave these verdicts with the release bars, and every
+own check passed on both layouts, in 28 min 46 s (release2,
+`runs/2026-12-21_release2.rst`). The commits after it add records, the
+README's figures and the picture of release 1.1, and change nothing that the
+sign-off reads.
 
 | Configuration | Layout | Verdict | Run |
 |---|---|---|---|
-| `signoff/frc_sampler.toml` | release 1.0, `build/flow` | **SIGNOFF PASS**, 29 checks | signoff8 |
-| `signoff/frc_sampler_eco1.toml` | release 1.1, `build/eco1` | **SIGNOFF PASS**, 29 checks, frozen check included | eco1 sign-off |
+| `signoff/frc_sampler.toml` | release 1.0, `build/flow` | **SIGNOFF PASS**, 29 checks, lock and record included | release2 |
+| `signoff/frc_sampler_eco1.toml` | release 1.1, `build/eco1` | **SIGNOFF PASS**, 30 checks, lock, frozen, goals and record included | release2 |
 
 signoff/pending is empty. Release 1.0 is the RTL in `rtl/`, equal to the
 locked copy, and release 1.1 is that RTL with the patches in `eco/`. Figures
@@ -102,24 +108,26 @@ derived from the cone before the run (`runs/2026-12-21_eco1_func.rst`).
 
 | Target | Required | Release 1.1 | Source |
 |---|---|---|---|
-| Setup at SS, func | >= 0 | +18.4 ps (TNS 0) | eco1 sign-off |
-| Hold at SS / TT / FF, func | >= 0 | +29.2 / +17.2 / +5.8 ps | eco1 sign-off |
-| Setup and hold, shift (5 ns), scan_en timed | >= 0 | +1,630 ps / +5.8 ps | eco1 sign-off |
-| scan_en, worst setup and hold | >= 0 | +1,630 ps at SS / +38.4 ps at FF | eco1 sign-off |
-| Sustained throughput | 2 cycles per pixel | 2.0 | bench workload run, eco1 sign-off |
-| Kernel beat to its output beat | <= 26 cycles | 23 | bench latency run, eco1 sign-off |
-| Static IR drop | <= 3% | 0.82% | eco1 sign-off |
-| SLVT share of cells | <= 28% | 13.2% | own check (`make eco1-checks`) |
-| Die area | <= 51,000 um2 | 50,827 um2 (outline of 1.0, frozen) | eco1 sign-off |
-| DRC, LVS, routing | clean | 0 markers, 0 router violations | eco1 sign-off |
-| Cells | TAPS 4 to 5 | 18,227 synthesized at TAPS = 5 | eco1 sign-off |
-| Power in the workload | (estimate) | 49.2 mW | eco1 sign-off |
-| Coverage of lines and branches | >= 90% | 99.3% / 98.8% | eco1 sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | eco1 sign-off |
+| Setup at SS, func | >= 0 | +18.4 ps (TNS 0) | release2 |
+| Hold at SS / TT / FF, func | >= 0 | +29.2 / +17.2 / +5.8 ps | release2 |
+| Setup and hold, shift (5 ns), scan_en timed | >= 0 | +1,630 ps / +5.8 ps | release2 |
+| scan_en, worst setup and hold | >= 0 | +1,630 ps at SS / +38.4 ps at FF | release2 |
+| Sustained throughput | 2 cycles per pixel | 2.0 | bench workload run, release2 |
+| Kernel beat to its output beat | <= 26 cycles | 23 | bench latency run, release2 |
+| Static IR drop | <= 3% | 0.82% | release2 |
+| SLVT share of cells | <= 28% | 13.2% | own check (`make eco1-checks`), release2 |
+| Die area | <= 51,000 um2 | 50,827 um2 (outline of 1.0, frozen) | release2 |
+| DRC, LVS, routing | clean | 0 markers, 0 router violations | release2 |
+| Cells | TAPS 4 to 5 | 18,227 synthesized at TAPS = 5 | release2 |
+| Power in the workload | (estimate) | 49.2 mW | release2 |
+| Coverage of lines and branches | >= 90% | 99.3% / 98.8% | release2 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | release2 |
 
-"eco1 sign-off" is the whole run of `signoff/frc_sampler_eco1.toml` with
-`--record` on the ECO layout of the working build (DEF sha256 d6711c39),
-recorded in `runs/2026-12-21_eco1_func.rst`. The views of release 1.1 are
+"release2" is the whole `make signoff SIGNOFF_FLAGS=--release` in a fresh
+clone of commit `f3a5529` (`runs/2026-12-21_release2.rst`). The ECO's own
+sign-off with `--record` in the working build, on the same layout (DEF sha256
+d6711c39), gave the same figures, which `runs/signoff.csv` holds
+(`runs/2026-12-21_eco1_func.rst`). The views of release 1.1 are
 written by `make handoff-eco1` into `build/handoff_eco1/` (the same files and
 sizes as those of release 1.0 below) and read back by `make handoff-check-eco1`.
 The read-back passed: ports, supply pins, outline and SRAM abstracts in the LEF
