@@ -32,7 +32,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `release1`_ clean clone  release, PASS          +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
 `signoff8`_ new build    sign-off, PASS          +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
 `eco1_func`_ 1.1 ECO     sign-off, PASS          +18.4 ps    0         +5.8 ps     0         0 / 0       3,491 um2
-`release2`_ 1.0 and 1.1  release, PASS          +18.4 ps    0         +5.8 ps     0         0 / 0       3,491 um2
+`release2`_ 1.1 layout   release, PASS           +18.4 ps    0         +5.8 ps     0         0 / 0       3,491 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -61,6 +61,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _handoff2: 2026-12-21_handoff2.rst
 .. _latency1: 2026-12-21_latency1.rst
 
+The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
 parasitics with the sign-off's extraction in `handoff2`_, made end by end on the 1.0 and 1.1 views in
 `handoff3`_. The latency trace from the bench's latency run
