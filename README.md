@@ -48,6 +48,10 @@ findings with their fixes in `doc/design_review.rst`.
 
 ### Open
 
+- Release 1.0, which stays buildable, keeps what release 1.1 fixed: it takes
+  frames of one and two tiles, which core resets can pair with the pixels of
+  a frame four later (review findings V2 and E6), and its shift mode does not
+  time scan_en (E1). Use release 1.1.
 - The sign-off's DRC reads a sample of 105 of the die's 522 windows of 10 um.
   Three draws (seeds 1 to 3) were clean, which covers at most 315 windows, and
   the rest of the die is unchecked by it.
