@@ -775,9 +775,10 @@ realign              Core resets in WAIT_FRAME while the NPU holds back the next
                      sizes of widths 32 and 64 are taken
 ===================  ============================================================
 
-Every run passes on the RTL of its release. In sign-off the runs of release
-1.0 also passed on its netlists. For release 1.1 the bench, coverage and mutant
-checks passed on the patched RTL, and no gate-level run of it is recorded yet.
+Every run passes on the RTL of its release, and in sign-off also on the
+synthesized and the final netlist of its release (run record Release 1.1
+sign-off). The bench of release 1.1 fails its realign and cases runs on the RTL
+of release 1.0 (``make eco1-bench-on-1.0``), so it tells the two apart.
 
 =====================  ===========  ========
 Figure                 Required     Measured
