@@ -30,9 +30,10 @@ sign-off of both configurations and the project's own checks on both layouts.
 In a fresh clone of `f3a5529` with an empty build folder, `make signoff
 SIGNOFF_FLAGS=--release` gave these verdicts with the release bars, and every
 own check passed on both layouts, in 28 min 46 s (release2,
-`runs/2026-12-21_release2.rst`). The commits after it add records, the
-README's figures and the picture of release 1.1, and change nothing that the
-sign-off reads.
+`runs/2026-12-21_release2.rst`). The commits after it add records, documents,
+the README's figures and the picture of release 1.1 with its make target, and
+none of them changes the RTL, the patches, the constraints, the flow scripts or
+the sign-off configurations.
 
 | Configuration | Layout | Verdict | Run |
 |---|---|---|---|
@@ -42,8 +43,7 @@ sign-off reads.
 signoff/pending is empty. Release 1.0 is the RTL in `rtl/`, equal to the
 locked copy, and release 1.1 is that RTL with the patches in `eco/`. Figures
 of the SRAMs rest on the kit's abstract, typical-only macro models and are
-estimates. The run table and the records of
-every layout run are in [runs/README.rst](runs/README.rst), and the review
+estimates. The run table and the records of every layout run are in [runs/README.rst](runs/README.rst), and the review
 findings with their fixes in `doc/design_review.rst`.
 
 ### Open
@@ -57,8 +57,8 @@ findings with their fixes in `doc/design_review.rst`.
   the rest of the die is unchecked by it.
 - The sign-off's RTL check rests about 400 of its 14,450 compare points, among
   them the address unit's gated request registers, on random simulation
-  instead of a proof: 398 in signoff7 and 399 in signoff8, on the same netlist
-  and layout. The project's own equivalence job proves the placed netlist.
+  instead of a proof: 398 in signoff7, and 399 in signoff8 on the same netlist
+  and layout and in release2 for both configurations. The project's own equivalence job proves the placed netlist.
 - Placement puts some of each pair's channel registers under the neighboring
   macros (review finding C4), and no region binds them to their channel.
 - The timing models lump the long port wires of core_clk and kern_tvalid into
