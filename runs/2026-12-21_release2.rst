@@ -90,6 +90,13 @@ A rehearsal of the same command in a fresh clone of commit 0f26d9e, before the 1
 1.0 RTL and the end-by-end SPEF comparison were added, gave the same verdicts and figures in
 27 min 42 s.
 
-Not checked here: the deck's DRC read 105 of the die's 522 windows on each layout, and the rest of
-each die is unchecked by it. Paths through the SRAMs rest on their typical timing view and are
+Two further DRC draws on the 1.1 layout in the working build (``signoff run
+signoff/frc_sampler_eco1.toml --only drc --seed 2`` and ``--seed 3``, DEF d6711c39...) were clean
+as well::
+
+    PASS  drc          3 of 3 items passed, 1075 s
+            note: the deck ran on 105 of the die's 522 windows; --seed draws others
+
+Not checked here: each DRC draw reads 105 of the die's 522 windows. The draws may overlap, so at
+most 315 windows of the 1.1 layout were read, and the rest of the die is unchecked by the deck. Paths through the SRAMs rest on their typical timing view and are
 estimates. The TT corner has no hand-off SPEF and is not compared.

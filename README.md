@@ -53,8 +53,8 @@ findings with their fixes in `doc/design_review.rst`.
   a frame four later (review findings V2 and E6), and its shift mode does not
   time scan_en (E1). Use release 1.1.
 - The sign-off's DRC reads a sample of 105 of the die's 522 windows of 10 um.
-  Three draws (seeds 1 to 3) were clean, which covers at most 315 windows, and
-  the rest of the die is unchecked by it.
+  Three draws (seeds 1 to 3) were clean on each release's layout, which covers
+  at most 315 windows, and the rest of the die is unchecked by it.
 - The sign-off's RTL check rests about 400 of its 14,450 compare points, among
   them the address unit's gated request registers, on random simulation
   instead of a proof: 398 in signoff7, and 399 in signoff8 on the same netlist
