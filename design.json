@@ -67,7 +67,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=framing",
-      "+test=cases"
+      "+test=cases",
+      "+test=realign"
     ],
     "timescale": "1ns/1ps"
   },

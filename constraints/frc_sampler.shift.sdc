@@ -15,10 +15,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test inputs
-# scan_en is held at 1 while the chains shift, so every scan flop takes its scan input and every
-# clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # scan_mode is held at 1 in test, so the port resets pass the synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -43,6 +39,14 @@ set cfg_outside [at_mean_arrival cfg_clk]
 
 # The tester drives and samples every data port 1.5 ns from the shift edge.
 set tester_delay 1500
+
+# Scan enable
+# scan_en falls after the last shift edge and rises after the capture edge, so it is timed as a
+# tester input. It reaches the scan flops and clock gates of both clocks and is timed against each.
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$core_outside -max $tester_delay [get_ports scan_en]
+set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg_outside -max $tester_delay -add_delay [get_ports scan_en]
 
 # Scan chains, 0 to 14 on core_clk and 15 on cfg_clk
 set core_scan_in {}

@@ -15,6 +15,7 @@ PIXEL_MAX = 1023
 OFFSET_LIMIT = 16
 MAX_WIDTH = 3840
 MAX_HEIGHT = 2160
+MIN_TILES = 3
 
 ERR_FILL_COUNT = 1 << 0
 ERR_FILL_USER = 1 << 1
@@ -283,8 +284,13 @@ class Geometry:
         return index % self.tile_columns, index // self.tile_columns
 
 
-def size_in_range(width, height):
-    return 0 < width <= MAX_WIDTH and 0 < height <= MAX_HEIGHT
+# Frames of fewer than three tiles are refused as well, because two tile
+# buffers and the skid buffer can then hold a frame start that a core reset
+# leaves three frames ahead, which the 2-bit frame numbers cannot tell apart.
+def size_accepted(width, height):
+    if not (0 < width <= MAX_WIDTH and 0 < height <= MAX_HEIGHT):
+        return False
+    return Geometry(width, height).tile_count >= MIN_TILES
 
 
 # Tile loader
@@ -539,7 +545,7 @@ class Sampler:
         self.frame_count = min(self.frame_count + 1, 0xFFFF_FFFF)
         if self.dirty or self.first_after_reset:
             width, height = size_fields(self.pending)
-            if size_in_range(width, height):
+            if size_accepted(width, height):
                 self.active = (width, height)
             else:
                 self._raise(ERR_CONFIG)

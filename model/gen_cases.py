@@ -150,25 +150,25 @@ def extreme_kernel(column, row, x, y):
 
 
 def extremes():
-    script = Script("One 32x24 frame with taps of -128 and +127, weights 0 and 255, "
+    script = Script("One 32x40 frame with taps of -128 and +127, weights 0 and 255, "
                     "pixels of 0, 1 and 1023, clamping at both ends and rounding ties")
-    geometry = Geometry(32, 24)
-    script.write_size(32, 24)
+    geometry = Geometry(32, 40)
+    script.write_size(32, 40)
     script.fill = fill_beats(geometry, 0, extreme_picture_a, extreme_picture_b)
     script.kernels = kernel_beats(geometry, 0, extreme_kernel)
     return script
 
 
 def framing():
-    script = Script("Framing errors on 32x8 and 64x8 frames: early kern_tlast, an extra "
+    script = Script("Framing errors on 96x8 and 128x8 frames: early kern_tlast, an extra "
                     "kernel beat, a kernel stream restarted mid-frame, a frame missing on "
                     "either stream, short and long fills, a fill restarted mid-frame, "
                     "a tile and a kernel error in one slot")
     random = Random(3)
     seed = 33
-    small = Geometry(32, 8)
-    wide = Geometry(64, 8)
-    script.write_size(32, 8)
+    small = Geometry(96, 8)
+    wide = Geometry(128, 8)
+    script.write_size(96, 8)
 
     # set kern_tlast early at pixel 102
     fill, kernels = frame_streams(small, 0, seed, random)
@@ -209,7 +209,7 @@ def framing():
     script.kernels += kernels
 
     # replace tile 1 of frame 9 by tile 0 of frame 10
-    script.write_size(64, 8)
+    script.write_size(128, 8)
     fill, kernels = frame_streams(wide, 9, seed, random)
     script.fill += fill[:396]
     script.kernels += kernels
@@ -222,7 +222,7 @@ def framing():
     script.kernels += kernels
 
     # recover with a normal frame
-    script.write_size(32, 8)
+    script.write_size(96, 8)
     fill, kernels = frame_streams(small, 11, seed, random)
     script.fill += fill
     script.kernels += kernels
@@ -230,14 +230,14 @@ def framing():
 
 
 def tile_start():
-    script = Script("Failing tiles at tile 1 of 64x8 frames whose first kernel beat is wrong "
+    script = Script("Failing tiles at tile 1 of 96x8 frames whose first kernel beat is wrong "
                     "too: a long fill with kern_tlast, two wrong frame numbers, and both "
                     "streams restarting the next frame")
     random = Random(5)
     seed = 55
-    wide = Geometry(64, 8)
+    wide = Geometry(96, 8)
     pictures = frame_pictures(seed, 0)
-    script.write_size(64, 8)
+    script.write_size(96, 8)
 
     # send tile 1 of frame 0 with 468 beats and kern_tlast on its first pixel
     fill, kernels = frame_streams(wide, 0, seed, random)
@@ -263,11 +263,12 @@ def tile_start():
 
 def commit():
     script = Script("Frame size commits at frame starts in both directions across a short "
-                    "tile row, partial strobes, an out-of-range size, each reset alone")
+                    "tile row, partial strobes, an out-of-range size, a size of two tiles, "
+                    "each reset alone")
     random = Random(4)
     seed = 44
-    small = Geometry(32, 8)
-    tall = Geometry(32, 16)
+    small = Geometry(96, 8)
+    tall = Geometry(96, 16)
 
     # send fill_tuser only on the first beat of each tile
     def frame(geometry, number):
@@ -276,11 +277,11 @@ def commit():
         script.kernels += kernels
 
     # commit the first size at the first frame start
-    script.write_size(32, 8)
+    script.write_size(96, 8)
     frame(small, 0)
 
     # grow the frame with two writes of half the strobes each
-    script.write_size(0x3F, 2000, strobe=0x3)
+    script.write_size(0x7F, 2000, strobe=0x3)
     script.write_size(3000, 23, strobe=0xC)
     frame(tall, 1)
 
@@ -292,20 +293,24 @@ def commit():
     script.write_size(3872, 8)
     frame(tall, 3)
 
+    # refuse a size of two tiles
+    script.write_size(64, 16)
+    frame(tall, 4)
+
     # shrink the frame
-    script.write_size(32, 8)
-    frame(small, 4)
+    script.write_size(96, 8)
+    frame(small, 5)
 
     # commit the pending size again after a core reset
     script.event(CORE_RESET)
-    frame(small, 5)
-
-    # reset the core in the middle of frame 6
-    # The repeated write only marks where the segment in traffic begins.
-    script.write_size(32, 8)
     frame(small, 6)
-    script.event(CORE_RESET_IN_TRAFFIC)
+
+    # reset the core in the middle of frame 7
+    # The repeated write only marks where the segment in traffic begins.
+    script.write_size(96, 8)
     frame(small, 7)
+    script.event(CORE_RESET_IN_TRAFFIC)
+    frame(small, 8)
     return script
 
 

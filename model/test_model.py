@@ -228,7 +228,7 @@ def frame_flags():
     expect(result.registers["ACTIVE_SIZE"], 0x0018_0040, "ACTIVE_SIZE")
 
 
-def small_frames(count, geometry=Geometry(32, 8), first=0):
+def small_frames(count, geometry=Geometry(96, 8), first=0):
     random = Random(6)
     streams = []
     for number in range(first, first + count):
@@ -240,12 +240,12 @@ def small_frames(count, geometry=Geometry(32, 8), first=0):
 @check
 def early_kernel_last():
     (fill_0, kernels_0), (fill_1, kernels_1) = small_frames(2)
-    reference = run(fill_0, kernels_0, [write(32, 8)])
+    reference = run(fill_0, kernels_0, [write(96, 8)])
     broken = list(kernels_0)
     broken[102] = replace(broken[102], last=True)
-    result = run(fill_0 + fill_1, broken + kernels_1, [write(32, 8)])
+    result = run(fill_0 + fill_1, broken + kernels_1, [write(96, 8)])
     expect(flags_of(result), named(ERR_KERN_LAST), "errors")
-    expect(len(result.outputs), 26 + 64, "beats")
+    expect(len(result.outputs), 26 + 192, "beats")
     expect(result.outputs[:25], reference.outputs[:25], "beats before the error")
     terminator = result.outputs[25]
     expect(terminator.pixels(), reference.outputs[25].pixels()[:2] + [0, 0], "terminator pixels")
@@ -256,53 +256,53 @@ def early_kernel_last():
 @check
 def kernel_restart():
     (fill_0, kernels_0), (fill_1, kernels_1) = small_frames(2)
-    result = run(fill_0 + fill_1, kernels_0[:150] + kernels_1, [write(32, 8)])
+    result = run(fill_0 + fill_1, kernels_0[:150] + kernels_1, [write(96, 8)])
     expect(flags_of(result), named(ERR_KERN_USER), "errors")
-    expect(len(result.outputs), 38 + 64, "beats")
+    expect(len(result.outputs), 38 + 192, "beats")
     expect(result.outputs[37].pixels()[2:], [0, 0], "terminator padding")
-    alone = run(fill_1, kernels_1, [write(32, 8)])
+    alone = run(fill_1, kernels_1, [write(96, 8)])
     expect(result.outputs[38:], alone.outputs, "held beat starts the next frame")
 
 
 @check
 def frame_number_mismatch():
     (fill_0, kernels_0), (fill_1, kernels_1) = small_frames(2)
-    alone = run(fill_1, kernels_1, [write(32, 8)])
-    missing_fill = run(fill_1, kernels_0 + kernels_1, [write(32, 8)])
+    alone = run(fill_1, kernels_1, [write(96, 8)])
+    missing_fill = run(fill_1, kernels_0 + kernels_1, [write(96, 8)])
     expect(flags_of(missing_fill), named(ERR_FRAME_NUMBER), "kernel older")
     expect(missing_fill.outputs, alone.outputs, "kernel older output")
-    missing_kernels = run(fill_0 + fill_1, kernels_1, [write(32, 8)])
+    missing_kernels = run(fill_0 + fill_1, kernels_1, [write(96, 8)])
     expect(flags_of(missing_kernels), named(ERR_FRAME_NUMBER), "tile older")
     expect(missing_kernels.outputs, alone.outputs, "tile older output")
 
 
 @check
 def tile_errors():
-    geometry = Geometry(64, 8)
+    geometry = Geometry(96, 8)
     (fill_0, kernels_0), (fill_1, kernels_1) = small_frames(2, geometry)
     pictures = (hashed_image(5, 0), hashed_image(5, 1))
     long_tile = tile_beats(geometry, 1, 0, *pictures, count=468)
-    result = run(fill_0[:396] + long_tile + fill_1, kernels_0 + kernels_1, [write(64, 8)])
+    result = run(fill_0[:396] + long_tile + fill_1, kernels_0 + kernels_1, [write(96, 8)])
     expect(flags_of(result), named(ERR_FILL_COUNT), "long tile")
-    expect(len(result.outputs), 65 + 128, "beats")
+    expect(len(result.outputs), 65 + 192, "beats")
     expect(result.outputs[64], replace(result.outputs[64], data=0, last=True, user=2),
            "empty terminator")
 
     # keep a restarted fill as the next frame start
-    result = run(fill_0[:396] + fill_1, kernels_0 + kernels_1, [write(64, 8)])
+    result = run(fill_0[:396] + fill_1, kernels_0 + kernels_1, [write(96, 8)])
     expect(flags_of(result), named(ERR_FILL_USER), "restarted fill")
-    expect(result.outputs[65:], run(fill_1, kernels_1, [write(64, 8)]).outputs,
+    expect(result.outputs[65:], run(fill_1, kernels_1, [write(96, 8)]).outputs,
            "frame after the restart")
 
     # drop a short tile 0 together with its kernel beat
-    alone = run(fill_1, kernels_1, [write(64, 8)])
-    result = run(fill_0[:200] + fill_0[201:] + fill_1, kernels_0 + kernels_1, [write(64, 8)])
+    alone = run(fill_1, kernels_1, [write(96, 8)])
+    result = run(fill_0[:200] + fill_0[201:] + fill_1, kernels_0 + kernels_1, [write(96, 8)])
     expect(flags_of(result), named(ERR_FILL_COUNT), "short tile 0")
     expect(result.outputs, alone.outputs, "frame after a short tile 0")
 
     # drop both heads when pixel 0 has kern_tlast
     broken = [replace(kernels_0[0], last=True)] + kernels_0[1:]
-    result = run(fill_0 + fill_1, broken + kernels_1, [write(64, 8)])
+    result = run(fill_0 + fill_1, broken + kernels_1, [write(96, 8)])
     expect(flags_of(result), named(ERR_KERN_LAST), "kern_tlast on pixel 0")
     expect(result.outputs, alone.outputs, "frame after kern_tlast on pixel 0")
 
@@ -310,19 +310,19 @@ def tile_errors():
     wrong_frame = [replace(beat, user=6) for beat in fill_0[396:]]
     broken = list(kernels_0)
     broken[256] = replace(broken[256], last=True)
-    result = run(fill_0[:396] + wrong_frame + fill_1, broken + kernels_1, [write(64, 8)])
+    result = run(fill_0[:396] + wrong_frame + fill_1, broken + kernels_1, [write(96, 8)])
     expect(flags_of(result), named(ERR_FILL_USER), "tile and kernel beat wrong")
     expect(result.outputs[65:], alone.outputs, "frame after the failing tile")
 
     # start the next frame from a tile and a kernel beat that both restart at tile 1
-    result = run(fill_0[:396] + fill_1, kernels_0[:256] + kernels_1, [write(64, 8)])
+    result = run(fill_0[:396] + fill_1, kernels_0[:256] + kernels_1, [write(96, 8)])
     expect(flags_of(result), named(ERR_FILL_USER), "both streams restarted")
-    expect(len(result.outputs), 65 + 128, "beats after both restarts")
+    expect(len(result.outputs), 65 + 192, "beats after both restarts")
     expect(result.outputs[65:], alone.outputs, "frame from both restarted heads")
 
     # check the tile before its kernel beat has arrived
     sampler = Sampler()
-    sampler.write_frame_size(size_word(64, 8))
+    sampler.write_frame_size(size_word(96, 8))
     sampler.push_fill(fill_0[:396] + long_tile)
     sampler.push_kernel(kernels_0[:256])
     sampler.run()
@@ -335,14 +335,14 @@ def tile_errors():
 def wait_frame_checks():
     (fill_0, kernels_0), (fill_1, kernels_1) = small_frames(2)
     extra = replace(kernels_0[3], user=0)
-    result = run(fill_0 + fill_1, kernels_0 + [extra] + kernels_1, [write(32, 8)])
+    result = run(fill_0 + fill_1, kernels_0 + [extra] + kernels_1, [write(96, 8)])
     expect(flags_of(result), named(ERR_KERN_USER), "extra kernel beat")
-    expect(len(result.outputs), 128, "beats")
+    expect(len(result.outputs), 384, "beats")
 
     # make both streams wrong at once
     stray = replace(fill_1[0], user=fill_1[0].user & ~1)
     bad_tile = [stray] + fill_1[1:]
-    result = run(fill_0 + bad_tile, kernels_0 + [extra], [write(32, 8)])
+    result = run(fill_0 + bad_tile, kernels_0 + [extra], [write(96, 8)])
     expect([(record.required, record.optional) for record in result.errors],
            [(0, ERR_KERN_USER | ERR_FILL_USER)], "race")
     expect((result.status_required, result.status_optional),
@@ -354,14 +354,14 @@ def wait_frame_checks():
 @check
 def commit_rules():
     (fill_0, kernels_0), = small_frames(1)
-    tall = small_frames(3, Geometry(32, 16), first=1)
+    tall = small_frames(3, Geometry(96, 16), first=1)
     (fill_4, kernels_4), (fill_5, kernels_5) = small_frames(2, first=4)
     fill = fill_0
     kernels = kernels_0
-    events = [write(32, 8)]
+    events = [write(96, 8)]
 
     # write before a frame start in two halves
-    events.append(Event(WRITE_FRAME_SIZE, len(kernels), len(fill), 0x07D0_003F, 0x3))
+    events.append(Event(WRITE_FRAME_SIZE, len(kernels), len(fill), 0x07D0_007F, 0x3))
     events.append(Event(WRITE_FRAME_SIZE, len(kernels), len(fill), 0x0017_0BB8, 0xC))
     fill += tall[0][0]
     kernels += tall[0][1]
@@ -375,7 +375,7 @@ def commit_rules():
     kernels += tall[2][1]
 
     # shrink the frame, then reset the core
-    events.append(write(32, 8, len(kernels), len(fill)))
+    events.append(write(96, 8, len(kernels), len(fill)))
     fill += fill_4
     kernels += kernels_4
     events.append(Event(CORE_RESET, len(kernels), len(fill)))
@@ -384,22 +384,56 @@ def commit_rules():
 
     result = run(fill, kernels, events)
     expect(flags_of(result), named(ERR_CONFIG), "errors")
-    expect(len(result.outputs), 64 + 3 * 128 + 2 * 64, "beats")
+    expect(len(result.outputs), 192 + 3 * 384 + 2 * 192, "beats")
     expect([n for n, beat in enumerate(result.outputs) if beat.user & 2],
-           [63, 191, 319, 447, 511, 575], "frame ends")
-    expect([event.output_index for event in result.events], [0, 64, 64, 192, 320, 448, 512],
-           "event output index")
-    expect(result.registers, {"FRAME_SIZE": 0x0008_0020, "ACTIVE_SIZE": 0x0008_0020,
+           [191, 575, 959, 1343, 1535, 1727], "frame ends")
+    expect([event.output_index for event in result.events],
+           [0, 192, 192, 576, 960, 1344, 1536], "event output index")
+    expect(result.registers, {"FRAME_SIZE": 0x0008_0060, "ACTIVE_SIZE": 0x0008_0060,
                               "STATUS": ERR_CONFIG, "FRAME_COUNT": 4}, "registers")
 
     # check strobes and the cfg reset values
     sampler = Sampler()
-    sampler.write_frame_size(0x07D0_003F, 0x3)
+    sampler.write_frame_size(0x07D0_007F, 0x3)
     sampler.write_frame_size(0x0017_0BB8, 0xC)
-    expect(sampler.registers()["FRAME_SIZE"], 0x0010_0020, "strobes")
+    expect(sampler.registers()["FRAME_SIZE"], 0x0010_0060, "strobes")
     sampler.reset_cfg()
     expect(sampler.registers(), {"FRAME_SIZE": 0x0870_0F00, "ACTIVE_SIZE": 0x0870_0F00,
                                  "STATUS": 0, "FRAME_COUNT": 0}, "cfg reset")
+
+
+@check
+def tile_count_rule():
+    # sizes of fewer than three tiles are refused like sizes out of range
+    refused = [(32, 8), (32, 16), (32, 24), (32, 32), (64, 8), (64, 16)]
+    taken = [(32, 40), (64, 24), (96, 8), (3840, 8), (32, 2160)]
+    running = Geometry(96, 16)
+    for width, height in refused + taken:
+        (fill_0, kernels_0), (fill_1, kernels_1) = small_frames(2, running)
+        events = [write(96, 16), write(width, height, len(kernels_0), len(fill_0))]
+        result = run(fill_0 + fill_1, kernels_0 + kernels_1, events)
+        what = f"{width}x{height}"
+        if (width, height) in refused:
+            expect(flags_of(result), named(ERR_CONFIG), what)
+            expect(len(result.outputs), 2 * 384, f"{what} beats")
+            expect(result.registers, {"FRAME_SIZE": size_word(width, height),
+                                      "ACTIVE_SIZE": size_word(96, 16), "STATUS": ERR_CONFIG,
+                                      "FRAME_COUNT": 2}, f"{what} registers")
+        else:
+            expect(result.registers["ACTIVE_SIZE"], size_word(width, height), what)
+            expect(result.registers["STATUS"] & ERR_CONFIG, 0, f"{what} STATUS")
+
+    # a refused size after a core reset leaves the frame at the reset size
+    sampler = Sampler()
+    sampler.write_frame_size(size_word(64, 16))
+    sampler.reset_core()
+    fill, kernels, pictures = frame(Geometry(96, 8), 0, lambda *position: identity_kernel(0))
+    sampler.push_fill(fill)
+    sampler.push_kernel(kernels)
+    sampler.run()
+    expect([record.required for record in sampler.errors], [ERR_CONFIG, ERR_FILL_COUNT],
+           "refused size after a core reset")
+    expect(sampler.registers()["ACTIVE_SIZE"], size_word(3840, 2160), "size after the reset")
 
 
 @check

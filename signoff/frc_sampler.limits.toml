@@ -15,11 +15,13 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Macro power for the static IR drop. The SRAM model already charges each
-# bank about 3.0 mW with its clock running every cycle, so 1.5 mW is added to
-# reach the specified 4.5 mW. The queue macros' model power meets their 1.5 mW.
+# Macro power for the static IR drop. A macro's clock runs only in the cycles
+# that use it. In the workload the model charges a bank about 1.7 mW (clocked
+# in 58% of cycles) and a queue macro about 1.5 mW (50%), so these adders
+# bring each to at least the specified 4.5 and 1.5 mW.
 [power]
-macro_mw.fakeram7_256x256 = 1.5
+macro_mw.fakeram7_256x256 = 3.0
+macro_mw.fakeram7_64x256 = 0.25
 
 # Functional clocks
 [[timing.clock]]

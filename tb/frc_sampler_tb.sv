@@ -196,8 +196,8 @@ module frc_sampler_tb;
   int run_seed = 1;
 
   // Committed cases of the reference model, replayed beat by beat
-  logic [259:0] case_fill [8192];
-  logic [195:0] case_kern [8192];
+  logic [259:0] case_fill [16384];
+  logic [195:0] case_kern [16384];
   logic [43:0] case_out [4096];
   logic [191:0] case_events [64];
   logic [31:0] case_counts [16];
@@ -236,6 +236,8 @@ module frc_sampler_tb;
   longint kern_accepted = 0;
   longint beats_taken = 0;
   longint last_activity_edge = 0;
+  longint last_fill_edge = 0;
+  int mispaired_frame = -1;
   longint first_beat_edge [int];
   int frames_begun = 0;
   int terminators_seen = 0;
@@ -538,8 +540,10 @@ module frc_sampler_tb;
   kernel_job switch_kernels [$];
 
   function automatic void take_fill(longint clock_edge);
-    model.add_fill(fill_tdata, fill_tlast, fill_tuser, fill_beat_plan);
+    model.add_fill(fill_tdata, fill_tlast, fill_tuser, fill_beat_plan,
+                   replay_mode ? -1 : fill_current.source_frame);
     last_activity_edge = clock_edge;
+    last_fill_edge = clock_edge;
     fill_presenting = 0;
     if (replay_mode) begin
       replay_fill_index++;
@@ -553,7 +557,8 @@ module frc_sampler_tb;
   endfunction
 
   function automatic void take_kernel(longint clock_edge);
-    model.add_kernel(kern_tdata, kern_tlast, kern_tuser, clock_edge);
+    model.add_kernel(kern_tdata, kern_tlast, kern_tuser, clock_edge,
+                     replay_mode ? -1 : kern_current.source_frame);
     kern_accepted++;
     last_activity_edge = clock_edge;
     kern_presenting = 0;
@@ -595,6 +600,15 @@ module frc_sampler_tb;
     end
     beat = model.beats.pop_front();
     if (beat.terminator) terminators_seen++;
+
+    // Report a wrong pairing once for each frame of pixels
+    if (beat.mispaired && beat.pixel_frame != mispaired_frame) begin
+      string place = $sformatf("output beat of frame start %0d tile %0d pixel %0d",
+                               beat.frame_serial, beat.tile, beat.first_pixel);
+      mispaired_frame = beat.pixel_frame;
+      fail($sformatf("%s: kernel beats of frame %0d paired with the pixels of frame %0d", place,
+                     beat.kernel_frame, beat.pixel_frame));
+    end
     if (out_tdata !== beat.data || out_tlast !== beat.last || out_tuser !== beat.user) begin
       string pixels = "";
       string seen = $sformatf("data %h last %0d user %b", out_tdata, out_tlast, out_tuser);
@@ -931,9 +945,28 @@ module frc_sampler_tb;
     jump_on_reset = 1;
   endfunction
 
+  // Find the cases beside the bench's own sources
+  // A patched copy of the sources runs from the project root too, and must replay its own cases.
+  function automatic string case_root();
+    string source = `__FILE__;
+    int cut = -1;
+    int slashes = 0;
+    for (int i = source.len() - 1; i >= 0; i--) begin
+      if (source[i] == "/") begin
+        slashes++;
+        if (slashes == 2) begin
+          cut = i;
+          break;
+        end
+      end
+    end
+    if (cut < 0) return "tests/cases/";
+    return {source.substr(0, cut), "/tests/cases/"};
+  endfunction
+
   // Replay of a committed case: the output is checked against the case and the bench's own model
   task automatic replay_case(string name);
-    string folder = {"tests/cases/", name, "/"};
+    string folder = {case_root(), name, "/"};
     int events;
     int previous_out = 0;
     bit [31:0] status;
@@ -1233,6 +1266,7 @@ module frc_sampler_tb;
       fill.beats = short_tile ? SHORT_FILL : FULL_FILL;
       fill.start = (t == 0);
       fill.frame_tag = 2'(plan.number);
+      fill.source_frame = plan.number;
       fill.content = content;
       fill.seed = 1000 * run_seed + plan.number;
       fill.plan = (t == 0) ? plan : null;
@@ -1240,6 +1274,7 @@ module frc_sampler_tb;
       kernels.pixels = short_tile ? 256 : 512;
       kernels.first_tile = (t == 0);
       kernels.frame_tag = 2'(plan.number);
+      kernels.source_frame = plan.number;
       kernels.style = style;
       frame_kernels.push_back(kernels);
     end
@@ -1302,19 +1337,19 @@ module frc_sampler_tb;
 
   task automatic run_latency();
     frame_plan plan;
-    note("64x16 frame resident before its kernels, kernels at one per two cycles");
+    note("96x16 frame, tiles 0 and 1 resident before the kernels, one kernel per two cycles");
     cycle_limit = 30000;
     set_rates(100, 100, 100);
     kern_gap_cycles = 1;
     kern_slip_at = '{301, 777};
-    configure(64, 16);
-    plan = new(0, 64, 16);
+    configure(96, 16);
+    plan = new(0, 96, 16);
     build_frame(plan, CONTENT_RANDOM, KERNEL_SMOOTH);
     frame_kernels[0].hold = 1;
     push_frame();
     while (!frame_fill[1].done) tick();
     tick(40);
-    note("both tiles resident, kernels start");
+    note("tiles 0 and 1 resident, kernels start");
     frame_kernels[0].hold = 0;
     wait_idle("latency frame");
     note($sformatf("largest latency %0d cycles, %0d for the first pixel of a beat", latency_max,
@@ -1336,10 +1371,10 @@ module frc_sampler_tb;
     wait_idle("first frames", 40000);
     check_quiet_registers("after 64x24 frames", 0);
 
-    note("out_tready rarely high, sparse fill, 32x16");
+    note("out_tready rarely high, sparse fill, 32x48");
     set_rates(30, 90, 15);
-    configure(32, 16);
-    send_frame(2, 32, 16);
+    configure(32, 48);
+    send_frame(2, 32, 48);
     wait_idle("sparse frame", 40000);
 
     note("out_tready in bursts, 96x8 short tile row only");
@@ -1351,10 +1386,10 @@ module frc_sampler_tb;
     send_frame(4, 96, 8);
     wait_idle("burst frames", 40000);
 
-    note("kernels sparse, output free, 64x16");
+    note("kernels sparse, output free, 96x16");
     set_rates(100, 35, 100);
-    configure(64, 16);
-    send_frame(5, 64, 16, CONTENT_RAMP, KERNEL_SMOOTH);
+    configure(96, 16);
+    send_frame(5, 96, 16, CONTENT_RAMP, KERNEL_SMOOTH);
     wait_idle("kernel-starved frame", 40000);
     check_quiet_registers("after the backpressure frames", 0);
   endtask
@@ -1389,7 +1424,7 @@ module frc_sampler_tb;
 
   task automatic run_size_change();
     int widths [8] = '{64, 96, 64, 32, 64, 32, 96, 64};
-    int heights [8] = '{24, 32, 24, 8, 40, 16, 8, 24};
+    int heights [8] = '{24, 32, 24, 40, 40, 48, 8, 24};
     note("frame size changes at frame starts, frames back to back");
     cycle_limit = 100000;
     set_rates(100, 100, 100);
@@ -1490,20 +1525,20 @@ module frc_sampler_tb;
         fail("the read was not taken at the edge that writes FRAME_SIZE");
       end
     end
-    axil_write(ADDR_FRAME_SIZE, size_word(64, 16));
+    axil_write(ADDR_FRAME_SIZE, size_word(96, 16));
     expect_register(ADDR_STATUS, 32'h100, "PENDING after the writes");
 
-    note("first frame commits 64x16");
-    send_frame(0, 64, 16);
+    note("first frame commits 96x16");
+    send_frame(0, 96, 16);
     wait_idle("first frame");
     check_quiet_registers("after the first frame", 0);
     axil_write(ADDR_ACTIVE_SIZE, 32'h0);
-    expect_register(ADDR_ACTIVE_SIZE, size_word(64, 16), "ACTIVE_SIZE after a write to it");
+    expect_register(ADDR_ACTIVE_SIZE, size_word(96, 16), "ACTIVE_SIZE after a write to it");
 
     note("out-of-range sizes are refused at the frame start");
     sizes = '{size_word(0, 16), size_word(3872, 16), size_word(64, 0), size_word(64, 2168)};
     for (int i = 0; i < 4; i++) begin
-      frame_plan plan = new(1 + i, 64, 16);
+      frame_plan plan = new(1 + i, 96, 16);
       plan.config_error = 1;
       axil_write(ADDR_FRAME_SIZE, sizes[i]);
       build_frame(plan);
@@ -1517,16 +1552,16 @@ module frc_sampler_tb;
     end
     axil_write(ADDR_FRAME_SIZE, size_word(4064, 16));
     expect_register(ADDR_FRAME_SIZE, size_word(4064, 16), "widest FRAME_SIZE");
-    axil_write(ADDR_FRAME_SIZE, size_word(64, 8));
-    send_frame(5, 64, 8);
+    axil_write(ADDR_FRAME_SIZE, size_word(96, 8));
+    send_frame(5, 96, 8);
     wait_idle("frame after a valid size");
     check_quiet_registers("after the return to a valid size", 0);
 
     note("FRAME_COUNT clears on a write with any strobe and counts frame starts");
     axil_write(ADDR_FRAME_COUNT, 32'hFFFF_FFFF, 4'b0001);
     check_quiet_registers("after clearing FRAME_COUNT", 0);
-    send_frame(6, 64, 8);
-    send_frame(7, 64, 8);
+    send_frame(6, 96, 8);
+    send_frame(7, 96, 8);
     wait_idle("counted frames");
     check_quiet_registers("after two counted frames", 0);
     axil_write(ADDR_FRAME_COUNT, 32'h0, 4'b1000);
@@ -1535,15 +1570,15 @@ module frc_sampler_tb;
 
     note("sticky flag cleared while its error repeats, and after it stops");
     for (int i = 0; i < 4; i++) begin
-      frame_plan plan = new(8 + i, 64, 8);
+      frame_plan plan = new(8 + i, 96, 8);
       build_frame(plan);
       frame_kernels[1].override_pixel = 40;
       frame_kernels[1].override_last_enable = 1;
       frame_kernels[1].override_last = 1;
       push_frame();
     end
-    send_frame(12, 64, 8);
-    send_frame(13, 64, 8);
+    send_frame(12, 96, 8);
+    send_frame(13, 96, 8);
     while (terminators_seen < 2) tick();
     clear_status();
     while (terminators_seen < 3) tick();
@@ -1599,8 +1634,8 @@ module frc_sampler_tb;
   endfunction
 
   task automatic run_commit();
-    int widths [2] = '{32, 64};
-    int heights [2] = '{24, 16};
+    int widths [2] = '{96, 128};
+    int heights [2] = '{8, 8};
     int deltas [$] = '{-40, -26, -14, -12, -11, -10, -9, -8, -7, -6, -5, -4, -3, -2, -1, 0, 1, 2,
                        4};
     int count_deltas [$] = '{-30, -9, -7, -6, -5, -4, -3, -2, -1, 0, 2};
@@ -1609,7 +1644,7 @@ module frc_sampler_tb;
     int current = 0;
     int number = 1;
 
-    note("writes of FRAME_SIZE landing near a frame start, 32x24 and 64x16 in turn");
+    note("writes of FRAME_SIZE landing near a frame start, 96x8 and 128x8 in turn");
     cycle_limit = 300000;
     set_rates(100, 100, 100);
     configure(widths[0], heights[0]);
@@ -1758,8 +1793,8 @@ module frc_sampler_tb;
 
     note("short core reset during the fill of the next frame's tile 0");
     set_rates(100, 100, 100);
-    axil_write(ADDR_FRAME_SIZE, size_word(32, 24));
-    for (int f = 7; f < 9; f++) send_frame(f, 32, 24);
+    axil_write(ADDR_FRAME_SIZE, size_word(96, 8));
+    for (int f = 7; f < 9; f++) send_frame(f, 96, 8);
     wait_frames_begun(frames_begun + 1, "frame 7");
     begin
       longint base = beats_taken;
@@ -1768,22 +1803,22 @@ module frc_sampler_tb;
     core_reset_request = 1;
     tick(3);
     core_reset_request = 0;
-    send_frame(9, 32, 24);
+    send_frame(9, 96, 8);
     wait_idle("frames after the third core reset", 40000);
     check_quiet_registers("after the third core reset", 0);
 
     // One edge of reset clears every pipeline stage that holds a pixel, in either phase
     note("core reset seen at a single edge while pixels are in flight");
     set_rates(100, 100, 100);
-    axil_write(ADDR_FRAME_SIZE, size_word(64, 16));
+    axil_write(ADDR_FRAME_SIZE, size_word(96, 16));
     for (int offset = 0; offset < 2; offset++) begin
-      send_frame(10 + 2 * offset, 64, 16);
+      send_frame(10 + 2 * offset, 96, 16);
       wait_frames_begun(frames_begun + 1, "frame before the single-edge reset");
       tick(301 + offset);
       core_reset_request = 1;
       tick();
       core_reset_request = 0;
-      send_frame(11 + 2 * offset, 64, 16);
+      send_frame(11 + 2 * offset, 96, 16);
       wait_idle("frame after the single-edge core reset", 40000);
       check_quiet_registers("after the single-edge core reset", 0);
     end
@@ -2254,6 +2289,155 @@ module frc_sampler_tb;
     end
   endtask
 
+  // Wait until the fill source offers a beat that the block has not taken for a while
+  task automatic wait_fill_stalled(string what, int quiet = 60, int limit = 20000);
+    longint start = cycle;
+    while (!(fill_current != null && cycle + 1 - last_fill_edge > quiet)) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: the fill never stalled", what));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Refuse a size at the next frame start, which runs at the size before it
+  task automatic refuse_size(int width, int height, ref int number);
+    frame_plan plan = new(number++, model.active_width, model.active_height);
+    string what = $sformatf("%0dx%0d refused at the start of frame %0d", width, height,
+                            plan.number);
+    plan.config_error = 1;
+    axil_write(ADDR_FRAME_SIZE, size_word(width, height));
+    expect_register(ADDR_STATUS, 32'h100, {what, ": PENDING before the frame"});
+    build_frame(plan);
+    push_frame();
+    wait_idle(what);
+    note($sformatf("%s, frame ran at %0dx%0d", what, plan.width, plan.height));
+    check_quiet_registers(what, 0);
+    clear_status();
+  endtask
+
+  // Frames under core resets that leave the fill stream ahead
+  // The NPU holds back the next frame while the frame cache runs ahead until both tile buffers
+  // and the skid buffer are full. The first reset comes there. The second comes while the block
+  // discards the held frame's kernel beats, with the next tiles resident and the skid full again.
+  // A size of fewer than three tiles is refused first, and the frames then keep the size before.
+  task automatic realign_case(int width, int height, int resets, ref int number);
+    int tiles = tile_count(width, height);
+    int held;
+    string what = $sformatf("%0dx%0d frames (tiles %0d, core resets %0d)", width, height, tiles,
+                            resets);
+    kernel_job held_kernels;
+    longint start;
+    int frames_before;
+
+    // Align on one frame
+    if (tiles < MIN_TILES) begin
+      int running_width = model.active_width;
+      int running_height = model.active_height;
+      refuse_size(width, height, number);
+      width = running_width;
+      height = running_height;
+      configure(width, height);
+      note($sformatf("%s: size refused, the frames go on at %0dx%0d", what, width, height));
+    end
+    else begin
+      note($sformatf("%s: frame %0d aligned first", what, number));
+      configure(width, height);
+      send_frame(number++, width, height);
+      wait_idle($sformatf("%s, aligned frame", what));
+    end
+    clear_status();
+    check_quiet_registers($sformatf("%s, before the resets", what), tiles < MIN_TILES);
+
+    // Hold the NPU at the next frame and let the fill run ahead
+    held = number;
+    frames_before = frames_begun;
+    for (int f = 0; f < 6; f++) begin
+      frame_plan plan = new(number++, width, height);
+      build_frame(plan);
+      if (f == 0) begin
+        held_kernels = frame_kernels[0];
+        held_kernels.hold = 1;
+      end
+      push_frame();
+    end
+    wait_fill_stalled(what);
+    note($sformatf("%s: fill stalled while the NPU holds frame %0d, core reset", what, held));
+    pulse_core_reset(8);
+    held_kernels.hold = 0;
+
+    // Reset again while the block discards the held frame's kernel beats
+    if (resets > 1) begin
+      start = cycle;
+      while (!model.errors[ERR_FRAME_NUMBER]) begin
+        tick();
+        if (cycle - start > 20000) begin
+          fail($sformatf("%s: no frame number mismatch after the first reset", what));
+          finish_run();
+        end
+      end
+      wait_fill_stalled(what);
+      if (kern_current == null || kern_current.source_frame != held) begin
+        fail($sformatf("%s: the NPU had left frame %0d before the second reset", what, held));
+      end
+      note($sformatf("%s: fill stalled again while kernel beats of frame %0d are discarded, %s",
+                     what, held, "core reset"));
+      pulse_core_reset(8);
+    end
+
+    // Let both sources drain, or flush them with a reset
+    start = cycle;
+    while (!(sources_empty() && model.beats.size() == 0 && cycle + 1 - last_activity_edge > 400))
+    begin
+      tick();
+      if (cycle - start > 40000) break;
+    end
+    if (!sources_empty() || model.beats.size() > 0) begin
+      fail($sformatf("%s: the sources did not drain, %0d kernel beats in the bench's model", what,
+                     model.kernels.size()));
+      switch_fill.delete();
+      switch_kernels.delete();
+      switch_on_reset = 1;
+      pulse_core_reset(8);
+      tick(400);
+    end
+    else begin
+      check_quiet_registers($sformatf("%s, after the resets", what), 0);
+    end
+    note($sformatf("%s: %0d frames of 6 started at the output after the held one", what,
+                   frames_begun - frames_before));
+    clear_status();
+  endtask
+
+  task automatic run_realign();
+    int number = 0;
+    int widths [2] = '{64, 32};
+    int heights [2] = '{24, 40};
+    note("frames of fewer than three tiles refused, realignment after core resets");
+    cycle_limit = 400000;
+    set_rates(100, 100, 100);
+    configure(32, 40);
+    send_frame(number++, 32, 40);
+    wait_idle("first frame");
+    realign_case(32, 8, 1, number);
+    realign_case(32, 16, 1, number);
+    realign_case(64, 8, 1, number);
+    realign_case(64, 8, 2, number);
+    realign_case(96, 8, 2, number);
+
+    note("the other sizes of fewer than three tiles, and the smallest sizes taken");
+    refuse_size(32, 24, number);
+    refuse_size(32, 32, number);
+    refuse_size(64, 16, number);
+    for (int i = 0; i < 2; i++) begin
+      configure(widths[i], heights[i]);
+      send_frame(number++, widths[i], heights[i]);
+      wait_idle($sformatf("%0dx%0d frame", widths[i], heights[i]));
+      check_quiet_registers($sformatf("after a %0dx%0d frame", widths[i], heights[i]), 0);
+    end
+  endtask
+
   // Main
   initial begin : main
     int seed_value = 1;
@@ -2278,6 +2462,7 @@ module frc_sampler_tb;
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
       "framing": run_framing();
+      "realign": run_realign();
       "cases": run_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

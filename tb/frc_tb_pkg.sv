@@ -49,10 +49,18 @@ package frc_tb_pkg;
     return word;
   endfunction
 
-  function automatic bit size_in_range(bit [31:0] word);
+  localparam int MIN_TILES = 3;
+
+  function automatic int tile_count(int width, int height);
+    return (width / TILE_WIDTH) * ((height + 15) / 16);
+  endfunction
+
+  // A frame start takes a size in range that holds at least three tiles
+  function automatic bit size_accepted(bit [31:0] word);
     int width = int'(word[11:0]);
     int height = int'(word[27:16]);
-    return width != 0 && width <= 3840 && height != 0 && height <= 2160;
+    if (width == 0 || width > 3840 || height == 0 || height > 2160) return 0;
+    return tile_count(width, height) >= MIN_TILES;
   endfunction
 
   function automatic string error_names(bit [5:0] bits);
@@ -118,6 +126,7 @@ package frc_tb_pkg;
     int count = 0;
     bit start = 0;
     bit [1:0] frame = 0;
+    int source_frame = -1;
     frame_plan plan;
   endclass
 
@@ -125,6 +134,7 @@ package frc_tb_pkg;
     logic [191:0] data = '0;
     bit last = 0;
     bit [2:0] user = 0;
+    int source_frame = -1;
     longint accept_edge = 0;
   endclass
 
@@ -137,6 +147,9 @@ package frc_tb_pkg;
     int first_pixel = 0;
     int pixels = 0;
     bit terminator = 0;
+    bit mispaired = 0;
+    int kernel_frame = -1;
+    int pixel_frame = -1;
     longint accept_edge [4] = '{default: 0};
   endclass
 
@@ -148,6 +161,7 @@ package frc_tb_pkg;
     int beats = 0;
     bit start = 0;
     bit [1:0] frame_tag = 0;
+    int source_frame = -1;
     int content = 0;
     int seed = 0;
     frame_plan plan;
@@ -160,6 +174,7 @@ package frc_tb_pkg;
     int pixels = 0;
     bit first_tile = 0;
     bit [1:0] frame_tag = 0;
+    int source_frame = -1;
     int style = 0;
     int override_pixel = -1;
     bit override_user_enable = 0;
@@ -340,11 +355,13 @@ package frc_tb_pkg;
       notes.push_back($sformatf("may see %s: %s", error_names(6'(1 << index)), reason));
     endfunction
 
-    function void add_fill(logic [255:0] data, bit last, bit [2:0] user, frame_plan job_plan);
+    function void add_fill(logic [255:0] data, bit last, bit [2:0] user, frame_plan job_plan,
+                          int source_frame = -1);
       if (filling == null) begin
         filling = new();
         filling.start = user[0];
         filling.frame = user[2:1];
+        filling.source_frame = source_frame;
         filling.plan = job_plan;
         filling.count = 0;
       end
@@ -356,11 +373,13 @@ package frc_tb_pkg;
       end
     endfunction
 
-    function void add_kernel(logic [191:0] data, bit last, bit [2:0] user, longint clock_edge);
+    function void add_kernel(logic [191:0] data, bit last, bit [2:0] user, longint clock_edge,
+                            int source_frame = -1);
       kernel_record record = new();
       record.data = data;
       record.last = last;
       record.user = user;
+      record.source_frame = source_frame;
       record.accept_edge = clock_edge;
       kernels.push_back(record);
     endfunction
@@ -464,7 +483,7 @@ package frc_tb_pkg;
         dirty = 0;
       end
       else if (dirty || first_after_reset) begin
-        if (size_in_range(pending_size)) begin
+        if (size_accepted(pending_size)) begin
           active_width = int'(pending_size[11:0]);
           active_height = int'(pending_size[27:16]);
         end
@@ -624,6 +643,11 @@ package frc_tb_pkg;
         partial.first_pixel = 32 * y + x;
       end
       slot = partial.pixels;
+      if (kernel.source_frame != current.source_frame && !partial.mispaired) begin
+        partial.mispaired = 1;
+        partial.kernel_frame = kernel.source_frame;
+        partial.pixel_frame = current.source_frame;
+      end
       partial.data[10 * slot +: 10] = 10'(clamp_pixel(value));
       partial.accept_edge[slot] = kernel.accept_edge;
       partial.pixels++;

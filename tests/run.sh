@@ -43,11 +43,6 @@ step docs       make docs
 step function   verdict build/ci/function.verdict \
                 signoff run signoff/frc_sampler.toml -j 8 --only lock,design,bench,coverage,mutants \
                 --out build/ci/signoff_function
-step eco1-source make eco1-source
-step eco1-function verdict build/ci/eco1_function.verdict \
-                signoff run signoff/frc_sampler_eco1.toml -j 8 --only lock,design,bench \
-                --out build/ci/signoff_eco1_function
-step eco1-bench-on-1.0 make eco1-bench-on-1.0
 step fourstate  make check-fourstate
 step place      make place
 step equiv      make equiv

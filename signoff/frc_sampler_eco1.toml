@@ -1,112 +1,0 @@
-include = "signoff/frc_sampler.limits.toml"
-design = "$design_json"
-
-# core_clk and cfg_clk rise together, since cfg_clk is divided from core_clk outside the block
-related_clocks = [["core_clk", "cfg_clk"]]
-
-# The patched copy's design description, which make writes. The bench of release 1.1 is run on
-# the 1.0 RTL with another one (make eco1-bench-on-1.0).
-[vars]
-design_json = "build/eco1/design.json"
-
-[files]
-synth = "build/eco1/synth/frc_sampler.v"
-def = "build/eco1/final.def"
-gds = "build/eco1/final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/frc_sampler.func.sdc"]
-
-# scan_en is timed as a tester input while the chains shift
-[[mode]]
-name = "shift"
-sdc = ["constraints/eco1/frc_sampler.shift.sdc"]
-
-# Every input, clocks included, is driven by a BUFx4, and every output drives 4 fF
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# The tester drives and samples the ports 1.5 ns from the shift edge
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 1.5]
-output_ns = [0.0, 1.5]
-
-# SRAMs, with the project's own simulation models
-[[macro]]
-name = "fakeram7_256x256"
-model = ["models/fakeram7_256x256.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "The layout swaps the flops for scan flops and stitches 16 chains between scan_in and scan_out, and scan_en is 0 in functional use"
-
-# Fixed and unused port bits of the configuration port
-[[allow]]
-what = "constant_output"
-names = ["axil_bresp", "axil_rresp"]
-reason = "Every access answers OKAY, so both response codes are always 0"
-
-[[allow]]
-what = "unread_input"
-names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]",
-         "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]",
-         "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]",
-         "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
-reason = "Registers are word aligned, so address bits 1:0 are ignored, and no register field lies in write data bits 18:12 or 31:28"
-
-[[allow]]
-what = "unread_input"
-names = ["fill_tdata[240]", "fill_tdata[241]", "fill_tdata[242]", "fill_tdata[243]", "fill_tdata[244]", "fill_tdata[245]", "fill_tdata[246]", "fill_tdata[247]", "fill_tdata[248]", "fill_tdata[249]", "fill_tdata[250]", "fill_tdata[251]", "fill_tdata[252]", "fill_tdata[253]", "fill_tdata[254]", "fill_tdata[255]"]
-reason = "A fill beat carries 240 bits of pixels, and bits 255:240 are ignored"
-
-# Reset synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "Each port reset enters only the two flops of its domain's frc_reset_sync, whose copies reset the logic synchronously"
-
-# Power and IR drop in functional mode, on the workload run
-[power]
-mode = "func"
-
-# The released layout that the change starts from. The 28 gates are the 1.0 size check and the
-# selection behind it, which the change leaves without loads.
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_35650_", "_35651_", "_35652_", "_35656_", "_35658_", "_35659_", "_35660_", "_35661_",
-          "_35663_", "_35665_", "_35667_", "_35669_", "_35671_", "_35673_", "_35675_", "_35677_",
-          "_35679_", "_35681_", "_35683_", "_35685_", "_35688_", "_35691_", "_35694_", "_35696_",
-          "_36157_", "_36158_", "_36159_", "_36165_"]
-reason = "The size check change leaves these 28 gates of the 1.0 layout dead, and the ECO removes them"
-
-# Size of the change, derived from its cone in the run record
-[[goal]]
-figure = "cells_added"
-max = 54
-
-[[goal]]
-figure = "cells_removed"
-max = 28
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 194

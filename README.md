@@ -22,6 +22,13 @@ is `doc/layout.png`.
 
 ## Status
 
+The main line is moving to release 2.0, whose macro clocks are gated. It now
+holds the RTL, testbench, model and cases of release 1.1, with both patches of
+release 1.1 folded in, and the shift mode of release 1.1 (scan_en timed as a
+tester input). The testbench and cases are locked from here on. Nothing built
+from the main line is signed off yet; releases 1.0 and 1.1 are their release
+commits `a419d46` and `f3a5529`, described below as they were released.
+
 Release 1.1 is the current release, commit `f3a5529`. It changes one thing in
 the RTL, the size check, by an ECO on the routed layout of release 1.0, and it
 takes up the findings of the review of release 1.0. `make signoff` builds
