@@ -11,7 +11,7 @@ NUM_THREADS ?= 4
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Synthesis
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/frc_sampler.v
 SYNTH_REPORT := $(SYNTH_DIR)/report.txt
 SYNTH_STAGES := $(SYNTH_DIR)/stages
@@ -40,5 +40,5 @@ export ECO_EQUIV
 
 # Equivalence with the RTL, of the synthesized netlist unless the flow names its last one
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR := build/equiv
+EQUIV_DIR := $(BUILD)/equiv
 EQUIV_COMMAND = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) tools/equiv.sh $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)
