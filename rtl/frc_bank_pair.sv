@@ -81,6 +81,7 @@ module frc_bank_pair #(
 
     frc_sram_256x256 u_frame_a (
         .clock        (clock),
+        .test_enable  (scan_en),
         .chip_enable  (enable_a),
         .write_enable (write_a),
         .address      (address_a),
@@ -90,6 +91,7 @@ module frc_bank_pair #(
 
     frc_sram_256x256 u_frame_b (
         .clock        (clock),
+        .test_enable  (scan_en),
         .chip_enable  (enable_b),
         .write_enable (write_b),
         .address      (address_b),

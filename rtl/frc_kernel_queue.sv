@@ -2,6 +2,7 @@
 module frc_kernel_queue (
     input  logic         clock,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         phase,
     input  logic         beat_valid,
     input  logic [195:0] beat_data,
@@ -45,6 +46,7 @@ module frc_kernel_queue (
     for (genvar m = 0; m < 2; m++) begin : g_macro
         frc_sram_64x256 u_sram (
             .clock        (clock),
+            .test_enable  (scan_en),
             .chip_enable  (chip_enable[m]),
             .write_enable (write),
             .address      (address),

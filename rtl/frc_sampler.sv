@@ -184,6 +184,7 @@ module frc_sampler #(
     frc_kernel_queue u_kernel_queue (
         .clock         (core_clk),
         .rst_n         (core_rst_logic),
+        .scan_en       (scan_en),
         .phase         (phase),
         .beat_valid    (kernel_valid),
         .beat_data     (kernel_data),
