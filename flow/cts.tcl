@@ -20,16 +20,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 set block [ord::get_db_block]
 
-# Take the SRAM clock pins off the clock net. The tree builder would balance them on a tree of
+# Take the SRAM clock gates off the clock net. The tree builder would balance them on a tree of
 # their own, far from their channel registers, so they are hung on the register tree afterwards.
-set detached 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        [$inst findITerm $sram_clock_pin] disconnect
-        incr detached
-    }
+source $::env(FLOW_DIR)/sram_clocks.tcl
+set srams [sram_clock_pins]
+foreach entry $srams {
+    [[sram_gate [lindex $entry 0]] findITerm $sram_gate_clock_pin] disconnect
 }
-puts "flow: $detached SRAM clock pins taken off the tree"
+puts "flow: [llength $srams] SRAM clock gates taken off the tree"
 
 # Build both trees
 estimate_parasitics -placement
@@ -41,24 +39,23 @@ time_tree
 set match_count [match_clock_insertion $matched_clock $reference_clock $match_buffer $match_tolerance \
     {estimate_parasitics -placement}]
 
-# Hang each SRAM clock pin on the tree net that clocks it the planned advance ahead of the
-# registers, through a buffer at the tap and one at the pin. Driven from the tap alone, the long
-# wire gave the pin 137 ps of slew at FF and clocked the SRAM after its registers there. Each later
-# pass picks the tap again with the wire delay that the last one measured, until every SRAM is
-# within the tolerance.
-source $::env(FLOW_DIR)/sram_clocks.tcl
-set srams [sram_clock_pins]
+# Hang each SRAM clock gate on the tree net that clocks the SRAM the planned advance ahead of the
+# registers, through a buffer at the tap, and stand the gate beside the SRAM's clock pin. Driven
+# from the tap alone, the long wire gave the pin 137 ps of slew at FF and clocked the SRAM after
+# its registers there. Each later pass picks the tap again with the wire delay that the last one
+# measured, until every SRAM is within the tolerance.
 set target [expr {[lindex [clock_arrivals $reference_clock] 2] - $sram_clock_advance}]
 set taps [tree_taps $reference_clock]
 foreach entry $srams {
     lassign $entry inst x y
-    set name [$inst getName]
+    set gate [sram_gate $inst]
+    set gate_name [$gate getName]
     set tap [nearest_tap $taps $x $y $sram_buffer_delay $target]
-    [$inst findITerm $sram_clock_pin] connect [lindex $tap 0]
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/$sram_clock_pin] \
+    [$gate findITerm $sram_gate_clock_pin] connect [lindex $tap 0]
+    replace_cell [get_cells $gate_name] $sram_gate_cell
+    place_beside_pin $gate $inst
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $gate_name/$sram_gate_clock_pin] \
         -buffer_name sram_clock -net_name sram_clock
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/$sram_clock_pin] \
-        -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
     join_tap [tap_buffer $inst] $tap
 }
 for {set pass 2} {$pass <= $sram_passes} {incr pass} {

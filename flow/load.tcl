@@ -98,17 +98,26 @@ proc read_constraints {file} {
     source $platform_dir/$rc_script
 }
 
-# Clock the SRAMs ahead of the registers, as the clock tree will
+# Clock the SRAMs, and their clock gates by the gate's delay more, ahead of the registers, as the
+# clock tree will
 proc advance_sram_clocks {} {
-    global sram_clock_pin sram_clock_advance
+    global sram_clock_pin sram_clock_advance sram_gate_clock_pin sram_gate_delay
     set pins {}
+    set gates {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
             lappend pins [get_pins [$inst getName]/$sram_clock_pin]
+            foreach iterm [[[$inst findITerm $sram_clock_pin] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend gates [get_pins [[$iterm getInst] getName]/$sram_gate_clock_pin]
+                }
+            }
         }
     }
     set_clock_latency [expr {-$sram_clock_advance}] $pins
-    puts "flow: [llength $pins] SRAM clock pins clocked ahead of the registers by $sram_clock_advance ps"
+    set_clock_latency [expr {-$sram_clock_advance - $sram_gate_delay}] $gates
+    puts "flow: [llength $pins] SRAM clock pins clocked ahead of the registers by $sram_clock_advance ps,\
+        [llength $gates] of their gates by [expr {$sram_clock_advance + $sram_gate_delay}] ps"
 }
 
 # Stop on an unconstrained endpoint

@@ -26,16 +26,21 @@ proc net_driver {net} {
     error "net [$net getName] has no driving cell"
 }
 
-# Find the buffer at the tap end of an SRAM's clock, which drives the buffer at its pin
-proc tap_buffer {inst} {
+# Find the clock gate at an SRAM's clock pin
+proc sram_gate {inst} {
     global sram_clock_pin
-    set pin_buffer [net_driver [[$inst findITerm $sram_clock_pin] getNet]]
-    return [net_driver [[$pin_buffer findITerm A] getNet]]
+    return [net_driver [[$inst findITerm $sram_clock_pin] getNet]]
+}
+
+# Find the buffer at the tap end of an SRAM's clock, which drives the gate at its pin
+proc tap_buffer {inst} {
+    global sram_gate_clock_pin
+    return [net_driver [[[sram_gate $inst] findITerm $sram_gate_clock_pin] getNet]]
 }
 
 # Pick the tap within reach of a point that clocks it nearest to the target. The SRAM's tap
-# buffer stands at the tap, so the delay from the tap to the pin is taken as the buffers' own
-# delay plus that of the wire between them, which grows with the square of its length.
+# buffer stands at the tap, so the delay from the tap to the pin is taken as the buffer's and
+# gate's own delay plus that of the wire between them, which grows with the square of its length.
 proc nearest_tap {taps x y buffers target} {
     global sram_tap_reach sram_wire_rc
     set best ""
@@ -82,7 +87,7 @@ proc sram_clock_pins {} {
     return $srams
 }
 
-# Measure each SRAM's advance on the register mean and the delay of its two buffers, which is
+# Measure each SRAM's advance on the register mean and the delay of its buffer and gate, which is
 # what remains of the delay from the tap to the pin without the wire's share, with the
 # parasitics at hand
 proc measure_sram_clocks {srams clock} {
@@ -178,4 +183,22 @@ proc report_sram_advance {clock file} {
         puts [format "flow: SRAM %s clocked %.1f ps ahead of the register mean" $name [lindex $figure 0]]
     }
     close $report
+}
+
+# Stand an SRAM's clock gate in the channel beside its clock pin, on the side that the pin faces
+proc place_beside_pin {gate inst} {
+    global sram_clock_pin sram_gate_gap
+    set pin [[$inst findITerm $sram_clock_pin] getBBox]
+    set macro [$inst getBBox]
+    set width [[$gate getMaster] getWidth]
+    set height [[$gate getMaster] getHeight]
+    set gap [expr {round($sram_gate_gap * 1000)}]
+    if {[$pin xMin] - [$macro xMin] < [$macro xMax] - [$pin xMax]} {
+        set x [expr {[$macro xMin] - $gap - $width}]
+    } else {
+        set x [expr {[$macro xMax] + $gap}]
+    }
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $height / 2}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 }
