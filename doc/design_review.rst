@@ -467,3 +467,93 @@ tile corners for offsets of −16, 0 and +16 and for odd rows, the widths of the
 arithmetic, the latency of 22 cycles, the frame time of 15.6 ms at 3840 by
 2160, the outline, the macro sizes and pin order, and the pin counts of the
 edges.
+
+
+Review of release 1.1
+=====================
+
+Release 1.1 was reviewed after its release, and rows G1 to G4 are the
+findings. Rows P1 to P3 come from the review of the SRAM clock gating of
+release 2.0. The columns are those of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Timed on the hand-off SPEF, the end at channel_data[92] of bank pair 2
+       moves by −41.3 ps (setup, SS) and +33.7 ps (hold) against the
+       sign-off's extraction. The read-back's tolerances (42 and 34 ps) were
+       derived from these same moves, so the read-back cannot fail on this
+       layout.
+     - Medium
+     - Open. The cause is sought on that net in both extractions, and the
+       tolerance is to be derived from a stated model of the extractors'
+       difference, not from the data that it judges.
+     - hand-off read-back, end by end (run handoff3), with a bad input that
+       its self-test must fail
+   * - G2
+     - Figures without a run. The specification's power table gave 49.7 mW
+       and an IR drop of 0.71% and 1.61%, where the release runs gave
+       49.2 mW, 0.82% and 0.65%, and its cell table gave 18,054 synthesized
+       cells beside 18,471 and a count at TAPS = 4 that no recorded run made.
+     - Low
+     - Every figure of the specification and the interface names its run.
+       The figures of releases 1.0 and 1.1 stay, and those that release 2.0
+       replaces are marked for the 2.0 runs. The TAPS = 4 count is dropped.
+       Open until the 2.0 runs fill the marks.
+     - run table and run records, sign-off of release 2.0 (open)
+   * - G3
+     - The limits run fails under the project's simulator with "offset -32
+       never sent" and passes under the sign-off's. The bench records an
+       offset in offset_seen[6'(offset)], whose index keeps the sign of the
+       offset, so every negative offset falls outside the array and the
+       project's simulator drops the write. The stimulus is the same under
+       both simulators.
+     - Low
+     - Open. The bench is locked for release 2.0. The next release that may
+       change it records the offsets by their six bits and sends the extreme
+       offsets, weights and taps as directed beats.
+     - limits run under the project's simulator, seeds 1 to 3 (run
+       limits_sim), and under the sign-off's
+   * - G4
+     - The hand-off timing models cover the functional mode only, so the chip
+       cannot time the block's scan ports and scan_en at the shift period.
+     - Medium
+     - Open. Shift-mode models at SS and FF are added, each corner written in
+       a session of its own, with their budgets in the integration notes.
+     - hand-off read-back of the shift models against the block on its SPEF
+       (planned)
+   * - P1
+     - Adding the specified macro power in full to the model's own power
+       counts each macro twice in the IR run.
+     - Low
+     - The adders are 3.0 mW for each bank and 0.25 mW for each queue macro,
+       derived from the access counts (specification, section Power and IR
+       drop), so that each macro comes to at least its specified power.
+     - macro power check and IR drop on the sign-off of release 2.0 (open)
+   * - P2
+     - A gated macro clock changes nothing at the ports, so the locked
+       testbench cannot see a macro that is clocked in cycles that do not
+       access it, or one that misses its pulses in shift.
+     - Medium
+     - The project's gate-level power run fails a macro clock edge while
+       ce_in and scan_en are low, counts each macro's pulses in the
+       workload's steady state and finds none in an idle stretch. The scan
+       shift simulation checks a pulse on every macro at every shift edge.
+     - gate-level power run and scan shift check on the 2.0 layout (open)
+   * - P3
+     - The gate in front of each SRAM clock needs a test enable. Without one
+       the macro's clock would follow, while the chains shift, chip enables
+       that the shifted flops drive.
+     - Medium
+     - The SRAM wrappers gain a test-enable input, which frc_bank_pair and
+       frc_kernel_queue connect to scan_en. frc_sampler carries scan_en to
+       the kernel queue.
+     - scan shift check on the 2.0 layout (open). The equivalence jobs hold
+       scan_en at 0 and do not cover it.

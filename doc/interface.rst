@@ -136,7 +136,8 @@ Ports
      - in
      - 1
      -
-     - Scan enable and clock-gate test enable, 0 in functional mode
+     - Scan enable and test enable of every clock gate, from release 2.0
+       also of the SRAM clock gates, 0 in functional mode
    * - scan_mode
      - in
      - 1

@@ -77,9 +77,10 @@ Registers              frc_registers             AXI4-Lite slave on cfg_clk, pen
 
 The SRAMs, clock gates and reset synchronizers sit behind wrappers:
 frc_sram_256x256 (fakeram7_256x256), frc_sram_64x256 (fakeram7_64x256),
-frc_clock_gate (ICGx1_ASAP7_75t_R) and frc_reset_sync. The parameter TAPS sets
-the taps per direction. The block is built with TAPS = 5, and the RTL also
-supports 4. The kernel beat keeps five taps in either case.
+frc_clock_gate (ICGx1_ASAP7_75t_R) and frc_reset_sync. From release 2.0 each
+SRAM wrapper also gates its macro's clock (see SRAM clock gating). The
+parameter TAPS sets the taps per direction. The block is built with TAPS = 5,
+and the RTL also supports 4. The kernel beat keeps five taps in either case.
 
 The gather is split between the bank pairs and the row select. Each bank pair
 shifts its two rows to the window columns before the data leaves the pair, so
@@ -167,9 +168,10 @@ one every two cycles and out_tready high.
 
 The table gives the edge, counted from the accepting edge, at which the last
 register of each stage takes the last pixel of an output beat. The edges are
-traced from the latency run of the testbench. The queue is written only in
-phase 1, so a beat accepted in a phase-0 cycle is written at the next edge and
-a beat accepted in a phase-1 cycle one edge later. The last two columns give
+traced from the latency run of the testbench on the RTL of release 1.0 (run
+latency1). The queue is written only in phase 1, so a beat accepted in a
+phase-0 cycle is written at the next edge and a beat accepted in a phase-1
+cycle one edge later. The last two columns give
 the edges for these two cases.
 
 ======================================  ===========================  =======  =======
@@ -470,11 +472,13 @@ The enable of each datapath stage comes from flops through at most two gates.
 The stage budget gives a clock-gate enable about 665 ps, and less where the
 tree clocks the gate earlier than the flops that drive its enable (about
 550 ps for the address unit's request gate, whose enable fans out over the
-die). The control registers' gates take deeper enables, the deepest being the
-commit gate, whose enable comes from the queue SRAM's read data through six
-cells. No port input reaches an enable. Valid bits and other one-bit control flops, counters,
-pointers and the reset synchronizers have no gate, and the clocks of the SRAM
-macros are not gated.
+die, as found in the design review, row C2). The control registers' gates take
+deeper enables, the deepest being the commit gate, whose enable comes from the
+queue SRAM's read data through six cells. No port input reaches an enable.
+Valid bits and other one-bit control flops, counters, pointers and the reset
+synchronizers have no gate. Up to release 1.1 the SRAM macros are clocked in
+every cycle, and from release 2.0 each macro's clock is gated by its chip
+enable (see SRAM clock gating).
 
 =================  ===========================  ===================================
 Unit               Registers                    Enable
@@ -500,6 +504,7 @@ Blender            Pixel and flags              The rounded pixel's valid
 Output packer      Lanes, spares, head          Its own load conditions
 Registers          Write data, read address     wready, arready
 Registers          Frame size, read data        A write to it, a read, or reset
+SRAM wrappers      Macro clock (release 2.0)    The macro's chip enable
 =================  ===========================  ===================================
 
 The issue decision settles late in its cycle, after the queue SRAM's read,
@@ -515,18 +520,83 @@ the largest registers that still clock while the block is idle.
 ``scripts/gated_share.py`` counts the flops of a netlist that are clocked
 through a gate, and ``scripts/idle_power.py`` gives the power of an idle
 stretch of a layout (clocks running, configured, no pixel in flight) from a
-gate-level simulation of it at the typical corner. In the routed block 3,844 of
-the 4,072 flops (94.4%) are gated, against 2,314 (56.8%) before the datapath
-stages were, and the idle power falls from 28.7 to 25.9 mW (run signoff7). The
-SRAM models charge 23.9 mW of it to their running clocks alone. That share is an
-estimate, because it rests on the kit's abstract SRAM model.
+gate-level simulation of it at the typical corner. Run signoff7 gives these
+figures for the routed block of release 1.0, whose clock gates release 1.1
+keeps, and for the first outline of run signoff6, before the datapath stages
+were gated.
+
+============================  ==============  ======================  ================================
+Figure                        First outline   Release 1.0             Release 2.0
+============================  ==============  ======================  ================================
+Flops behind a clock gate     2,314 (56.8%)   3,844 of 4,072 (94.4%)  [2.0: flops behind a clock gate]
+Idle power                    28.7 mW         25.9 mW                 [2.0: idle power]
+SRAM models' share of it      23.9 mW         23.9 mW                 [2.0: SRAM share of idle power]
+============================  ==============  ======================  ================================
+
+With every macro clocked in every cycle, the clock edges alone make 22.9 mW of
+the SRAM models' share (8 × 2.86 mW, see Power and IR drop). No macro is
+accessed in an idle stretch, so in release 2.0 its gate stays closed and that
+part of the idle power goes. These figures are estimates, because they rest on
+the kit's abstract SRAM model.
+
+SRAM clock gating
+-----------------
+
+Release 2.0 gates the clock of every SRAM macro in its wrapper. The SRAM model
+charges energy at every edge of the macro's clock pin, whether or not ce_in is
+high, so in release 1.1 the clocks of the eight macros alone draw 22.9 mW at
+all times, also between frames and while a tile waits for its fill. The
+requirements, section Targets, ask for clock gating throughout. A macro does
+nothing at an edge at which ce_in is low, and its read data hold, so an edge
+that the gate removes changes nothing that the block reads. The gate's enable is the wrapper's
+chip_enable, which is also the macro's ce_in, so the gate opens exactly in the
+cycles that read or write the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Module
+     - Change
+     - Reason
+   * - frc_sram_256x256, frc_sram_64x256
+     - New input test_enable. A frc_clock_gate (u_clock_gate) drives the
+       macro's clk, with enable = chip_enable and test enable = test_enable.
+     - The macro is clocked only in the cycles that access it. The test
+       enable holds the gate open while the chains shift, as for every other
+       gate in the block, so that in shift the macro's clock does not follow
+       chip enables that the shifted flops drive.
+   * - frc_bank_pair
+     - Connects its scan_en input to test_enable of both bank wrappers.
+     - The pair already takes scan_en for its own gates.
+   * - frc_kernel_queue
+     - New input scan_en, connected to test_enable of both queue wrappers.
+     - The queue had no clock gate before, and so no scan_en.
+   * - frc_sampler
+     - Connects the scan_en port to the kernel queue.
+     - The queue's wrappers need the test enable.
+
+The gate cells of the banks are
+g_bank_pair[i].u_bank_pair.u_frame_a.u_clock_gate.u_cell and the same under
+u_frame_b, and those of the queue are
+u_kernel_queue.g_macro[m].u_sram.u_clock_gate.u_cell. Each macro (u_macro in
+the same wrapper) keeps its pins clk and ce_in.
+
+The gating is invisible at the ports, so the testbench cannot see it. It must
+be checked at gate level: no rising edge may reach a macro's clk while its
+ce_in and scan_en are low, each macro must take the clock pulses that its
+accesses give (Power and IR drop), none in an idle stretch, and while the
+chains shift every macro must take a pulse at every shift edge.
 
 
 Floorplan
 =========
 
 The core is a rectangle of 1.6 to 1 with its long side north, sized for a
-starting utilization of 47% of cells and macros.
+starting utilization of 47% of cells and macros. The cell area is that of the
+synthesis that sized the outline (run util1), and the core and die are those of
+the release 1.0 layout (run signoff7). Release 1.1 keeps them, and release 2.0
+must keep them to replace 1.1 in the chip.
 
 =============================================  ===================
 Item                                           Size
@@ -594,18 +664,23 @@ buffers until its mean insertion delay is within one buffer's delay of
 core_clk's, so the crossings see only the skew within the trees. The
 integration notes give the insertion delays.
 
-The SRAM clock pins are taken off the core_clk tree and hung on the register
-tree through two BUFx8 buffers, one at the tap and one at the pin, so that the
-long wire between them drives a single buffer input. The tap of each SRAM is
-chosen, and chosen again on extracted wires, so that the macro is clocked
-about 50 ps ahead of its channel registers. Each of the 2,124 SRAM inputs
+Up to release 1.1 the SRAM clock pins are taken off the core_clk tree and hung
+on the register tree through two BUFx8 buffers, one at the tap and one at the
+pin, so that the long wire between them drives a single buffer input. From
+release 2.0 the SRAM's clock gate takes the place of the pin buffer. The gate
+stands in the channel beside the macro's clock pin, and its clock input is hung
+on the tap through one buffer. The tap of each SRAM is chosen, and chosen again
+on extracted wires, so that the macro is clocked about 50 ps ahead of its
+channel registers. Each of the 2,124 SRAM inputs
 needs 50 ps of hold at every corner, and the early macro clock covers most of
 it without hold buffers, while the read paths into the channel registers gain
 the same time. Taps are sought up to 200 um from the clock pin, because at
 the west end no tree net within 150 um arrives early enough for pair 0. On
 extracted wires the new tap is priced with the last buffer delays, so the
 flow retaps in up to three passes and keeps each macro's best tap. The clock
-tree check fails any macro outside 50 ± 20 ps.
+tree check fails any macro outside 50 ± 20 ps. The macros of release 1.0 and
+1.1 are clocked 44.0 to 59.2 ps ahead (runs signoff7 and eco1_func), and those
+of release 2.0 [2.0: SRAM clock advance].
 
 
 Power grid
@@ -666,46 +741,87 @@ enable, and a second stage carries the data to the banks.
 Power and IR drop
 -----------------
 
-The specification's static IR drop is 3% of the supply on each rail. The macros
-are counted at 4.5 mW for each bank and 1.5 mW for each queue macro, 30 mW in
-all. The SRAM model already charges each macro about 3.0 mW with its clock
-running every cycle. The bank clocks are not gated, so sign-off adds 1.5 mW to
-each bank macro to reach 4.5 mW. The queue macros get nothing added, because
-their model power in the workload is already 1.5 to 3.0 mW. Sign-off gives
-these figures for the workload run in functional mode. The macro figures rest
-on the kit's abstract SRAM model and are estimates.
+The specification's static IR drop is 3% of the supply on each rail. The
+requirements, section Targets, count each bank macro at 4.5 mW and each queue
+macro at 1.5 mW, 30 mW in all. Sign-off takes each macro's power from its
+Liberty model on the activity of the workload run and adds a fixed power per
+macro, which the limits give (power.macro_mw). The adder must bring each macro
+to at least its specified power. Note that adding the specified power in full
+would count the macro twice, once in the model and once in the adder.
 
-========================================  ====================
-Figure                                    Sign-off
-========================================  ====================
-Total power                               49.7 mW
-Macros                                    33.4 mW
-Clock tree                                2.5 mW
-Leakage                                   1.06 mW
-Static IR drop, VDD                       0.71% (5.0 mV)
-Static IR drop, VSS                       1.61% (11.3 mV)
-========================================  ====================
+The SRAM model charges 1.345 pJ at each rising and each falling edge of the
+macro's clock pin, whether or not ce_in is high. A macro clocked in every cycle
+therefore draws 2 × 1.345 pJ × 1.0625 GHz = 2.86 mW. Up to release 1.1 every
+macro is clocked in every cycle, and sign-off adds 1.5 mW to each bank and
+nothing to the queue macros, whose model power already exceeds 1.5 mW.
+
+From release 2.0 a macro is clocked only in the cycles that access it. In the
+steady state of full tiles, 1,024 cycles a tile, the accesses are these:
+
+* Each bank is read once for every pixel, 512 times, because a window covers
+  three row pairs, one in each bank of its frame.
+* The fill writes row pair p into bank p mod 3 of its frame, 9 blocks each.
+  Banks 0 and 1 of each frame (A0, B0, A1, B1) take 9 of the 26 row pairs
+  (81 writes), and bank 2 (A2, B2) takes 8 (72 writes).
+* Each queue macro holds every second kernel beat, so it is written 256 times
+  and read 256 times.
+
+The model power is the clocked share of the 2.86 mW:
+
+==================  ===============  =======  ===========  =======  =======  =========
+Macro               Clocked cycles   Share    Model        Adder    Total    Specified
+==================  ===============  =======  ===========  =======  =======  =========
+A0, B0, A1, B1      512 + 81 = 593   57.9%    1.66 mW      3.0 mW   4.66 mW  4.5 mW
+A2, B2              512 + 72 = 584   57.0%    1.63 mW      3.0 mW   4.63 mW  4.5 mW
+KQ0, KQ1            256 + 256 = 512  50.0%    1.43 mW      0.25 mW  1.68 mW  1.5 mW
+==================  ===============  =======  ===========  =======  =======  =========
+
+The adders are therefore 3.0 mW for each bank and 0.25 mW for each queue
+macro. The eight macros come to 31.2 mW, of which the model's share is
+12.7 mW, against 22.9 mW with every clock running. A bank reaches 4.5 mW only
+while it is clocked in at least (4.5 − 3.0) / 2.86 = 52.5% of the cycles, and a
+queue macro in at least (1.5 − 0.25) / 2.86 = 43.7%. The workload run also
+holds the fill of its first tile, its short tile row and its drain, so the macro
+power check (``make check-macro-power``) judges each macro on the sign-off
+report, not on this steady state. The macro figures rest on the kit's abstract
+SRAM model and are estimates.
+
+Sign-off gives these figures for the workload run in functional mode:
+
+=========================  ===================  =======================
+Figure                     Release 1.1          Release 2.0
+=========================  ===================  =======================
+Total power                49.2 mW              [2.0: total power]
+Macros, with the adders    33.4 mW              [2.0: macro power]
+Clock tree                 2.5 mW               [2.0: clock tree power]
+Leakage                    1.06 mW              [2.0: leakage power]
+Static IR drop, VDD        0.82% (5.7 mV)       [2.0: IR drop VDD]
+Static IR drop, VSS        0.65% (4.5 mV)       [2.0: IR drop VSS]
+=========================  ===================  =======================
+
+The release 1.1 figures are those of run eco1_func. The release 1.0 layout gave
+the same total power and IR drop (run release1).
 
 Cells and threshold voltages
 ----------------------------
 
-The planned size is 36,000 cells, twice the 18,054 cells that synthesis gives
-at TAPS = 5. The first estimate of about 50,000 cells is not reached at any
-setting, and TAPS = 5, the highest, comes nearest to it. Up to 4,000 hold
-buffers are budgeted on top.
+The planned size is 36,000 cells, about twice what synthesis gives at
+TAPS = 5. The first estimate of about 50,000 cells is not reached at any
+setting, because TAPS = 5, the highest, gives the most cells. Up to 4,000 hold
+buffers are budgeted on top. Flops and the clock tree use RVT cells, LVT is
+used where timing needs it, and SLVT cells are at most 28% of all cells.
 
-===============================================  ===============
-Netlist                                          Cells
-===============================================  ===============
-Synthesis at TAPS = 5, as built                  18,471
-Synthesis at TAPS = 4, before the gating         15,286
-Routed block, with scan, clock tree and buffers  22,729
-Hold buffers in the routed block                 1,410
-===============================================  ===============
+===============================================  ===========  ===========  ========================
+Figure                                           Release 1.0  Release 1.1  Release 2.0
+===============================================  ===========  ===========  ========================
+Synthesis at TAPS = 5                            18,471       18,227       [2.0: synthesized cells]
+Routed block, with scan, clock tree and buffers  22,729       22,737       [2.0: placed cells]
+Hold buffers in the routed block                 1,410        not counted  [2.0: hold buffers]
+SLVT share of the routed block                   13.2%        13.2%        [2.0: SLVT share]
+===============================================  ===========  ===========  ========================
 
-Flops and the clock tree use RVT
-cells, LVT is used where timing needs it, and SLVT cells are at most 28% of all
-cells (13.2% in the routed block).
+The release 1.0 figures are those of run signoff7, and the release 1.1 figures
+those of run eco1_func.
 
 
 Verification
@@ -776,16 +892,18 @@ realign              Core resets in WAIT_FRAME while the NPU holds back the next
 ===================  ============================================================
 
 Every run passes on the RTL of its release, and in sign-off also on the
-synthesized and the final netlist of its release (run record Release 1.1
-sign-off). The bench of release 1.1 fails its realign and cases runs on the RTL
-of release 1.0 (``make eco1-bench-on-1.0``), so it tells the two apart.
+synthesized and the final netlist of its release (run release2). The bench of
+release 1.1 fails its realign and cases runs on the RTL of release 1.0
+(``make eco1-bench-on-1.0``), so it tells the two apart.
 
-=====================  ===========  ========
-Figure                 Required     Measured
-=====================  ===========  ========
-``cycles_per_pixel``   at most 2.0  2.0
-``latency_cycles``     at most 26   23
-=====================  ===========  ========
+=====================  ===========  =============  ==========================
+Figure                 Required     Release 1.1    Release 2.0
+=====================  ===========  =============  ==========================
+``cycles_per_pixel``   at most 2.0  2.0            [2.0: cycles_per_pixel]
+``latency_cycles``     at most 26   23             [2.0: latency_cycles]
+=====================  ===========  =============  ==========================
+
+The release 1.1 figures are those of run release2.
 
 The measured latency is one cycle more than the 22 cycles of Pipeline and
 latency because the first extra cycle of the latency run falls inside an output
@@ -793,7 +911,19 @@ beat, between pixels 300 and 301 of the frame. Pixel 300 is accepted at edge
 1605 of the run in a phase-0 cycle. Pixel 303, the last of its beat, is
 accepted 7 cycles later instead of 6, at edge 1612 in a phase-1 cycle, and
 takes 16 cycles, so the beat is taken at edge 1628. Every other pixel of the
-run reaches the output within 22 cycles of its kernel beat.
+run reaches the output within 22 cycles of its kernel beat (run latency1).
+
+These runs pass under the simulator that sign-off uses. Under the project's
+own simulator the limits run fails with ``offset -32 never sent``, although it
+sends each offset that it checks about 1,600 times. The bench records an
+offset as sent in ``offset_seen[6'(offset)]``, and a size cast keeps the sign
+of its operand, so every negative offset indexes outside the array and the
+project's simulator drops the write. The sign-off's simulator takes the six bits as an unsigned
+index. The stimulus comes from the bench's own random generator and is the
+same under both simulators (run limits_sim). The bench is locked for release
+2.0. A later release that may change it must record the offsets by their six
+bits and send the extreme offsets, weights and taps as directed beats, so that
+the limits run covers them under any seed and simulator.
 
 The framing run's case of both heads without the frame-start flag was added
 after release 1.0 and passes on its RTL. When both heads wait at the end of a
