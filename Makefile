@@ -35,7 +35,7 @@ export FUNC_SDC SHIFT_SDC
 
 .PHONY: synth floorplan place timing cts route eco gds layout signoff-slack picture check-floorplan early equiv docs \
 	clean-flow checks check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree check-macro-power \
-	check-selftest gated-share idle-power FORCE
+	check-selftest gated-share idle-power sram-hold FORCE
 
 # Kit views that the floorplan script and the check read
 LEF_FILES := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -204,6 +204,15 @@ check-clock-tree: $(FLOW_BUILD)/final.odb
 	$(PYTHON) scripts/check_clock_tree.py --report $(FLOW_BUILD)/reports/clock_tree.txt \
 		--sram-report $(FLOW_BUILD)/reports/final_sram_advance.txt
 
+# Hold buffers in front of the SRAM inputs of a layout, by default the final one
+SRAM_HOLD_LAYOUT ?= $(FLOW_BUILD)
+
+sram-hold: $(SRAM_HOLD_LAYOUT)/final.odb flow/sram_hold.tcl flow/sram_clocks.tcl
+	@mkdir -p $(BUILD)/sram_hold
+	SRAM_HOLD_DB=$< SRAM_HOLD_REPORT=$(BUILD)/sram_hold/$(notdir $(SRAM_HOLD_LAYOUT)).txt NUM_THREADS=1 \
+		$(LAYOUT_RUN) flow/sram_hold.tcl | grep '^flow:'
+	@cat $(BUILD)/sram_hold/$(notdir $(SRAM_HOLD_LAYOUT)).txt
+
 # Share of flops behind a clock gate, and power of an idle stretch of the final layout
 gated-share: $(FLOW_BUILD)/final.v
 	$(PYTHON) scripts/gated_share.py $<
@@ -249,6 +258,7 @@ clean-flow:
 
 # Hand-off views and their read-back, the ECO machinery, and the rebuilds of earlier releases
 include mk/handoff.mk mk/eco.mk
+include mk/release.mk
 
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off run, then the own checks
 # of the layout. Every check goes ahead when another fails, and the target fails if any did.

@@ -16,6 +16,7 @@ read_constraints $::env(SDC)
 report_stage_timing final
 write_clock_tree_report
 report_sram_advance $reference_clock $report_dir/final_sram_advance.txt
+report_sram_hold_buffers $report_dir/final_sram_hold.txt
 report_design_area
 
 # Count the hold buffers of every stage, which the repairs name hold*, against their budget

@@ -202,3 +202,47 @@ proc place_beside_pin {gate inst} {
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
 }
+
+# Count the hold buffers that the repairs, which name them hold*, put in front of each SRAM's
+# inputs, walking back from every input pin but the clock through the chain of them
+proc report_sram_hold_buffers {file} {
+    global sram_clock_pin
+    set report [open $file w]
+    set total 0
+    set pins 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set count 0
+        set covered 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $sram_clock_pin || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            incr pins
+            set net [$iterm getNet]
+            set chain 0
+            while 1 {
+                set driver ""
+                foreach candidate [$net getITerms] {
+                    if {[$candidate isOutputSignal]} {
+                        set driver [$candidate getInst]
+                    }
+                }
+                if {$driver eq "" || ![string match hold* [$driver getName]]} {
+                    break
+                }
+                incr chain
+                set net [[$driver findITerm A] getNet]
+            }
+            incr count $chain
+            incr covered [expr {$chain > 0}]
+        }
+        puts $report [format "%s hold_buffers %d pins_with_hold %d" [$inst getName] $count $covered]
+        incr total $count
+    }
+    puts $report "total hold_buffers $total input_pins $pins"
+    close $report
+    puts "flow: $total hold buffers in front of $pins SRAM inputs"
+}
