@@ -1,0 +1,37 @@
+# Rebuilds of earlier releases
+.PHONY: release-1.0 release-1.1
+
+RELEASE_COMMIT_1.0 := a419d46
+RELEASE_COMMIT_1.1 := f3a5529
+
+# Layouts of each release, relative to its own build folder
+RELEASE_LAYOUTS_1.0 := flow/final.def
+RELEASE_LAYOUTS_1.1 := flow/final.def eco1/final.def
+
+# Keep these out of the release's make, which must run on its own defaults. Release 1.0 runs its
+# sign-off with eight jobs whatever SIGNOFF_JOBS says.
+RELEASE_UNSET := MAKEFLAGS MFLAGS MAKELEVEL MAKEOVERRIDES FLOW_DIR FLOW_BUILD PLATFORM_DIR NUM_THREADS NETLIST SDC \
+	FUNC_SDC SHIFT_SDC LAYOUT_HOOKS FOURSTATE_SIM FOURSTATE_GATE_SIM IDLE_POWER_SIM IDLE_POWER_PNR ECO_EQUIV
+RELEASE_SETTINGS = BUILD=build NUM_THREADS=$(NUM_THREADS) LONG_THREADS=$(LONG_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	SIGNOFF_FLAGS=--release
+
+# Export the commit into a fresh folder and run its whole sign-off there, from synthesis on, with
+# the stages shown as they start. The target fails when the release's sign-off does.
+release-1.0 release-1.1: release-%:
+	@test -n "$(RELEASE_COMMIT_$*)" || { echo "make: no release $*"; exit 1; }
+	rm -rf $(BUILD)/release-$*
+	mkdir -p $(BUILD)/release-$*/src
+	git archive --format=tar $(RELEASE_COMMIT_$*) | tar -x -C $(BUILD)/release-$*/src
+	@echo "make: sign-off of release $* ($(RELEASE_COMMIT_$*)), log in $(BUILD)/release-$*/signoff.log"
+	@start=$$(date +%s); status=0; \
+	(cd $(BUILD)/release-$*/src && env $(addprefix -u ,$(RELEASE_UNSET)) \
+		$(MAKE) --no-print-directory signoff $(RELEASE_SETTINGS)) 2>&1 | tee $(BUILD)/release-$*/signoff.log | \
+		{ grep --line-buffered -E '^make: .*, log in' || true; } || status=$$?; \
+	echo "make: release $* finished with status $$status after $$(( $$(date +%s) - start )) s"; \
+	grep -E '^(FAIL|ERROR|SIGNOFF)|^make: (sign-off|failed)' $(BUILD)/release-$*/signoff.log || echo "make: no verdict line in the log"; \
+	for layout in $(RELEASE_LAYOUTS_$*); do \
+		def=$(BUILD)/release-$*/src/build/$$layout; \
+		if [ -f $$def ]; then echo "make: $$layout sha256 $$(sha256sum < $$def | cut -d' ' -f1)"; \
+		else echo "make: $$layout missing"; status=1; fi; \
+	done; \
+	exit $$status
