@@ -49,14 +49,14 @@ Macro       ENA setup       ce_in setup
 Q0          +198.7 ps       +320.7 ps
 B0          +211.0 ps       +310.8 ps
 Q1          +219.1 ps       +316.9 ps
-B2          +242.0 ps       n/r
-A2          +271.6 ps       n/r
-A0          +285.4 ps       n/r
-A1          +324.8 ps       n/r
-B1          +337.5 ps       n/r
+B2          +242.0 ps       +365.1 ps
+A2          +271.6 ps       +377.0 ps
+A0          +285.4 ps       +394.2 ps
+A1          +324.8 ps       +421.9 ps
+B1          +337.5 ps       +436.3 ps
 ==========  ==============  ==============
 
-(n/r: not read out here.) Every enable arrives in time, so no enable is registered a cycle ahead.
+The gate's enable is due 97 to 124 ps earlier than ce_in. Every enable arrives in time, so no enable is registered a cycle ahead.
 
 Sign-off
 --------
