@@ -9,12 +9,19 @@ carries two instances, one for luma and one for the chroma planes, and each
 needs its own 256-byte window in the register map. The ports and registers are
 defined in the interface document, and the design in the specification.
 
-These notes describe release 1.1, whose layout is the ECO of release 1.0 with
-the same outline, pins and clock trees. The figures in these notes that come
-from the layout are generated into ``doc/integration_figures.rst`` by
-``make integration-figures-eco1``, from the final DEF of release 1.1, its
-sign-off report and its hand-off read-back (``make integration-figures`` does
-the same for release 1.0).
+These notes describe release 2.0. It replaces release 1.1 at the chip without
+any change to the chip's floorplan or routing, because its LEF keeps the
+outline, the signal pins and the supply pins of release 1.1 exactly. Inside,
+every SRAM macro has its own clock gate, which scan_en opens in test.
+
+Every figure in these notes that comes from a layout is generated into
+``doc/integration_figures.rst`` by ``make integration-figures``. The script
+reads the final DEF, the sign-off report, the hand-off netlist and the
+read-back named here.
+
+.. include:: integration_figures.rst
+   :start-after: .. part source
+   :end-before: .. part outline
 
 .. include:: integration_figures.rst
    :start-after: .. part outline
@@ -24,46 +31,75 @@ the same for release 1.0).
 Views
 =====
 
-``make handoff-eco1`` builds every view of release 1.1 into
-``build/handoff_eco1`` from the ECO's final database (``make handoff`` builds
-those of release 1.0 into ``build/handoff``), and each file is also a make
-target of its own. Each Liberty view
-and its SPEF are written in a session that loads only that corner, and the LEF
-and the netlist come from the SS session.
+``make handoff`` builds every view into ``build/handoff`` from the final
+database in ``build/flow``, and each file is also a make target of its own.
+To build the views of another layout, give its build folder, an output folder
+and its sign-off folder, for example
+``make handoff HANDOFF_LAYOUT=build/eco1 HANDOFF=build/handoff_1.1
+HANDOFF_SIGNOFF=build/signoff/frc_sampler_eco1``.
 
-========  =====================  ================================================
-View      File in build/handoff  Contents
-========  =====================  ================================================
-GDS       frc_sampler.gds        Routed layout with the kit's cell layouts. The
-                                 SRAM cells hold the kit's LEF abstract (pins,
-                                 labels, blockages and outline), because the kit
-                                 has no layout of them.
-LEF       frc_sampler.lef        Abstract with the signal pins on M4 and M5 and
-                                 the supply pins on M9. Every layer from M1 to
-                                 M9 is obstructed over the whole block.
-Netlist   frc_sampler.v          Verilog of the routed block with its 16 scan
-                                 chains, without fill, decap and tap cells
-Liberty   frc_sampler_SS.lib     Timing model of the func mode at the slow
-                                 corner (SS, 0.63 V, 100 C)
-\         frc_sampler_FF.lib     Timing model of the func mode at the fast
-                                 corner (FF, 0.77 V, 0 C)
-SPEF      frc_sampler_SS.spef    Parasitics of the routed block. The kit's
-                                 extraction rules have a single model, so both
-                                 files hold the same wires.
+========  ==========================  ===========================================
+View      File in build/handoff       Contents
+========  ==========================  ===========================================
+GDS       frc_sampler.gds             Routed layout with the kit's cell layouts.
+                                      The SRAM cells hold the kit's LEF abstract
+                                      (pins, labels, blockages and outline),
+                                      because the kit has no layout of them.
+LEF       frc_sampler.lef             Abstract with the signal pins on M4 and M5
+                                      and the supply pins on M9. Every layer
+                                      from M1 to M9 is obstructed over the whole
+                                      block.
+Netlist   frc_sampler.v               Verilog of the routed block with its 16
+                                      scan chains, without fill, decap and tap
+                                      cells
+Liberty   frc_sampler_SS.lib          Timing model of the func mode at the slow
+                                      corner (SS, 0.63 V, 100 C)
+\         frc_sampler_FF.lib          Timing model of the func mode at the fast
+                                      corner (FF, 0.77 V, 0 C)
+\         frc_sampler_shift_SS.lib    Timing model of the shift mode at SS
+\         frc_sampler_shift_FF.lib    Timing model of the shift mode at FF
+SPEF      frc_sampler_SS.spef         Parasitics of the routed block, extracted
+                                      as the sign-off extracts them. The kit's
+                                      extraction rules have a single model, so
+                                      both files hold the same wires.
 \         frc_sampler_FF.spef
-SDC       frc_sampler.func.sdc   Constraints of each mode, as read at sign-off
+SDC       frc_sampler.func.sdc        Constraints of each mode, as read at
+                                      sign-off
 \         frc_sampler.shift.sdc
-========  =====================  ================================================
+========  ==========================  ===========================================
+
+Each timing model is written in a session that loads only its own corner,
+because with several corners loaded the fast model takes the slow delays. The
+LEF and the netlist come from the func session at SS.
+
+The SPEF comes from the sign-off's extractor (``flow/handoff_extract.tcl``),
+with the kit's rules file, its only model and the via resistance of the kit's
+RC script, read from the final DEF. On the 1.1 layout the layout tool's own
+extraction gave single nets 0.73 to 2.2 times the sign-off's capacitance and
+moved the slack of an end by up to 41 ps, so it is not used for the views.
 
 ``make handoff-check`` reads every view back with the tool that consumes it
-and fails on any mismatch. KLayout reads the LEF and the GDS, which must give
-every port once on its edge and layer, both supply nets on their M9 straps,
-the die outline and the eight SRAM abstracts where the DEF places them. The
-layout tool links the netlist with the kit's Liberty, reads the SPEF into it,
-traces the 16 chains and times the block at each corner. It then times each
-model in a netlist of one instance with the same SDC and compares every port's
-setup, hold and clock-to-output with the block's. The target also runs each
-check on bad copies of the views, which must fail.
+and fails on any mismatch:
+
+* KLayout reads the LEF and the GDS, which must give every port once on its
+  edge and layer, both supply nets on their M9 straps, the die outline and the
+  eight SRAM abstracts where the DEF places them.
+* The LEF must equal release 1.1's in its outline and in the name, direction,
+  use, layer and shape of every signal and supply pin. The reference is
+  ``tests/handoff/frc_sampler_1.1.lef``, whose README says how it was made.
+* The layout tool links the netlist with the kit's Liberty, reads the SPEF
+  into it, traces the 16 chains and times the block in each mode at each
+  corner. It then times each model in a netlist of one instance with the same
+  SDC and compares every port's setup, hold, clock-to-output and port-to-port
+  delay with the block's, within 2 ps.
+* The SPEF must equal the sign-off's net by net, in ground, coupling and
+  total capacitance and in resistance, to a share of 1e-4. The block, timed on
+  it in both modes at SS and FF, must give every end's setup and hold slack
+  within 5 ps of the sign-off's. Both timers then read the same netlist,
+  libraries, constraints and wires, so only their arithmetic differs, and
+  5 ps stays under the 8 ps hold uncertainty of both modes.
+
+The target also runs each check on bad copies of the views, which must fail.
 
 
 Pins
@@ -78,7 +114,7 @@ west edges are horizontal M4 pins. The LEF gives each pin's shape.
 
 .. include:: integration_figures.rst
    :start-after: .. part pins
-   :end-before: .. part supply
+   :end-before: .. part port_budgets
 
 
 Clocks
@@ -115,17 +151,12 @@ the pins within the range at every corner.
 Timing budgets
 ==============
 
-The block is constrained with these external delays, counted from the mean
-clock arrival at the block's registers, with 0 ps as the minimum.
+The func SDC constrains the block with these external delays, counted from
+the mean clock arrival at the block's registers, with 0 ps as the minimum.
 
-===============  ====  ==========  ==============  ===============
-Ports            Edge  Clock       Input delay     Output delay
-===============  ====  ==========  ==============  ===============
-fill_*           N     core_clk    612 ps          612 ps
-kern_*           W     core_clk    376 ps          376 ps
-out_*            E     core_clk    424 ps          424 ps
-axil_*           S     cfg_clk     941 ps          941 ps
-===============  ====  ==========  ==============  ===============
+.. include:: integration_figures.rst
+   :start-after: .. part port_budgets
+   :end-before: .. part supply
 
 Every input, the clocks included, is assumed to be driven by a
 BUFx4_ASAP7_75t_R cell, and every output to drive 4 fF. Every signal port that
@@ -147,25 +178,26 @@ over its output ports.
 Timing models
 =============
 
-The Liberty views model the func mode only, with scan_en and scan_mode at 0.
+The func models hold the func mode, with scan_en and scan_mode at 0. The shift
+models hold the shift mode, with scan_mode at 1 and both resets held at 1.
 Their arcs count from the block's clock pins and hold the clock tree, so you
 time them with the chip's own clock arrival at those pins. The setup and hold
 tables already hold the block's 5% derates. The clock-to-output tables do not,
 so apply the same 5% cell derates to the block's instance at the chip, as its
-SDC does. No table holds clock uncertainty, which the chip's SDC adds. The read-back times each model that way, with the SDC's driving cell
-and load, and compares it with the block on its SPEF.
+SDC does. No table holds clock uncertainty, which the chip's SDC adds. The
+read-back times each model that way, with the SDC's driving cell and load, and
+compares it with the block on its SPEF.
 
 .. include:: integration_figures.rst
    :start-after: .. part models
-   :end-before: .. part end
+   :end-before: .. part shift_models
 
 Note these limits of the models:
 
-* scan_out has no arcs, because it is held at 0 in the func mode. Time the
-  shift mode at the chip with the netlist, the SPEF and the shift-mode SDC.
-* core_rst_n, cfg_rst_n and scan_in carry setup arcs only. The block bounds
-  them with a maximum delay of one core_clk period and no hold check, which a
-  model cannot hold, so give them the same exceptions at the chip.
+* core_rst_n, cfg_rst_n and scan_in carry setup arcs only in the func models.
+  The block bounds them with a maximum delay of one core_clk period and no
+  hold check, which a model cannot hold, so give them the same exceptions at
+  the chip.
 * The early arcs of each output stand in timing groups with an sdf_cond of
   1'b1 next to the late ones. The layout tool's timer takes the smaller for
   hold and the larger for setup, as the read-back shows. Check that your timer
@@ -176,17 +208,33 @@ Note these limits of the models:
   included. core_clk and kern_tvalid reach their first buffer over a long wire,
   which the models give as one lumped capacitance. A driver is faster into the
   real wire than into that capacitance, so with a BUFx4 at the chip a timer
-  that reads the models takes core_clk's arrival as much as 3 ps late at SS
-  and FF. That is optimistic for input setup and output hold, so leave that margin at
-  core_clk, or time the block flat with its netlist and SPEF.
+  that reads the models takes core_clk's arrival later than the block does, by
+  the figure under the table above. That is optimistic for input setup and
+  output hold, so leave that margin at core_clk, or time the block flat with
+  its netlist and SPEF.
+
+Shift-mode models
+-----------------
+
+The shift models give scan_in setup and hold against the clock of each chain,
+scan_en setup and hold against both clocks, and scan_out's delay from each
+clock and from scan_en, which reaches scan_out through the scan_out gates. The
+table gives what the models give at the pins under the shift SDC, with its
+derates, driving cell and load. Setup and hold count from the clock pin's
+edge, so a negative setup lets the input arrive after that edge. Budget the
+tester's timing at the chip pins against these figures.
+
+.. include:: integration_figures.rst
+   :start-after: .. part shift_models
+   :end-before: .. part end
 
 
 Data rates and frame numbers
 ============================
 
 The block delivers one pixel every two core_clk cycles as long as the frame
-cache keeps up these fill rates and the frame writer takes a beat every eight
-cycles.
+cache keeps up the fill rates that the interface document gives and the frame
+writer takes a beat every eight cycles.
 
 =================================================  ================  =============
 Tile being filled                                  Beats and cycles  Beats a cycle
@@ -198,8 +246,8 @@ Tile 0 of a frame after a short tile row           468 in about 512  0.91
 
 A slower fill of tile 0 after a short row only delays the first pixels of the
 new frame. The kernel port takes one beat every two cycles. The latency bound
-of 26 cycles from a kernel beat to its output beat holds when the NPU sends
-kernel beats at that rate.
+of 26 cycles from a kernel beat to its output beat, which the specification
+sets, holds when the NPU sends kernel beats at that rate.
 
 Both streams carry the frame number modulo 4, fill_tuser[2:1] on the first beat
 of each tile and kern_tuser[2:1] on every kernel beat. When the two streams
@@ -208,7 +256,7 @@ until the numbers match and sets ERR_FRAME_NUMBER. The realignment is exact
 only while the fill stream is at most two frames ahead of the kernel stream
 or one frame behind it. The frame cache and the NPU must therefore count
 frames from the same start. Frames of fewer than three tiles can end up three
-frames apart after core resets, so release 1.1 refuses those sizes, as the
+frames apart after core resets, so the block refuses those sizes, as the
 interface document gives under FRAME_SIZE.
 
 
@@ -237,8 +285,8 @@ Test
 ====
 
 Scan is mux-D with 16 chains from scan_in[i] to scan_out[i]. scan_en is also
-the test enable of every clock gate, and scan_mode passes the reset pins
-straight to the logic, past the synchronizers.
+the test enable of every clock gate, those of the SRAM macros included, and
+scan_mode passes the reset pins straight to the logic, past the synchronizers.
 
 =====  =========  =======  ==========  ==========  ============
 Mode   scan_mode  scan_en  core_clk    cfg_clk     Resets
@@ -248,15 +296,20 @@ shift  1          1        5 ns        5 ns        both held 1
 =====  =========  =======  ==========  ==========  ============
 
 Tie scan_en and scan_mode to 0 outside test, which also holds every scan_out at
-0. The chains shift at 200 MHz on both clocks with coincident rising edges. The
-tester drives and samples every data port 1.5 ns after the shift edge, counted
-from the mean clock arrival at the registers. Both port resets must be held
-inactive (high) while the chains shift and through each capture edge, because
-the shift mode's constraints hold them at 1 by case analysis, and with
-scan_mode at 1 a reset reaches the flops straight from its pin, on paths that
-no mode times. To leave test, set scan_mode to 0 first and then hold both
-resets low for at least three rising edges of each clock, because the
-synchronizers hold scanned values until then.
+0. The chains shift on both clocks with coincident rising edges. The tester
+drives and samples every data port at the delay below after the shift edge,
+counted from the mean clock arrival at the registers.
+
+.. include:: integration_figures.rst
+   :start-after: .. part shift_window
+   :end-before: .. part scan_tree
+
+Both port resets must be held inactive (high) while the chains shift and
+through each capture edge, because the shift mode's constraints hold them at 1
+by case analysis, and with scan_mode at 1 a reset reaches the flops straight
+from its pin, on paths that no mode times. To leave test, set scan_mode to 0
+first and then hold both resets low for at least three rising edges of each
+clock, because the synchronizers hold scanned values until then.
 
 .. include:: integration_figures.rst
    :start-after: .. part chains
@@ -266,43 +319,36 @@ The sign-off gives this slack in ps at the scan ports in the shift mode.
 
 .. include:: integration_figures.rst
    :start-after: .. part scan_budgets
-   :end-before: .. part clocks
+   :end-before: .. part shift_window
 
 Scan enable
 -----------
 
-From release 1.1 the shift mode times scan_en as a tester input on both
-clocks, with the same window as the data ports. Release 1.0 held it by case
-analysis (0 in func, 1 in shift), so its net was not timed there. The tester
-may switch it from 0 to 1.5 ns after a shift edge, counted from the mean clock arrival at the registers, and it must
-settle at every SE pin before the next rising edge, 5 ns later. Drop scan_en
-after the last shift edge so that it settles before the capture edge that
-follows, and raise it after the capture edge so that it settles before the
-next shift edge.
+The shift mode times scan_en as a tester input on both clocks, with the same
+window as the data ports. The tester may switch it up to the tester delay after
+a shift edge, counted from the mean clock arrival at the registers, and it must
+settle at every SE pin before the next rising edge. Drop scan_en after the last
+shift edge so that it settles before the capture edge that follows, and raise
+it after the capture edge so that it settles before the next shift edge.
 
-scan_en reaches the SE pins of the 4,072 scan flops and the 39 clock gates,
-and the 16 scan_out gates, through its port buffer, a delay cell and a buffer
-that the 1.1 ECO added, and a tree of 13 levels of buffers and inverters. The
-delay cell keeps every SE pin past its hold time at FF when scan_en switches
-right at the shift edge.
+scan_en reaches the SE pins of the scan flops and the clock gates, and the
+scan_out gates, through its port buffer, a delay cell and a tree of buffers
+and inverters. The delay cell keeps every SE pin past its hold time at FF when
+scan_en switches right at the shift edge. The hand-off netlist gives these
+counts.
 
-The table gives the worst slack of every path from scan_en in the shift mode
-of release 1.1, from its sign-off run (run record Functional ECO 1). The
-SE pins are those of the scan flops and the clock gates, and the scan_out
-paths run through the scan_out gates to the ports, whose tester window is the
-same 1.5 ns.
+.. include:: integration_figures.rst
+   :start-after: .. part scan_tree
+   :end-before: .. part scan_enable
 
-======  ===============  ==================  =============  ================
-Corner  Setup at SE      Setup at scan_out   Hold at SE     Hold at scan_out
-======  ===============  ==================  =============  ================
-SS      +2,315.7 ps      +1,629.9 ps         +98.3 ps       +210.1 ps
-TT      +2,694.3 ps      +1,743.1 ps         +60.6 ps       +135.3 ps
-FF      +2,901.4 ps      +1,805.5 ps         +38.4 ps       +93.2 ps
-======  ===============  ==================  =============  ================
+The sign-off gives this worst slack in ps of the paths from scan_en in the
+shift mode. The scan_out paths run through the scan_out gates to the ports,
+whose tester window is the same.
 
-The worst hold is at the first flop of the cfg_clk reset synchronizer, which
-hangs on the first net of the tree. The worst setup at an SE pin is at a clock
-gate, whose clock arrives ahead of the flops' clock.
+.. include:: integration_figures.rst
+   :start-after: .. part scan_enable
+   :end-before: .. part clocks
+
 
 Power
 =====
@@ -318,8 +364,9 @@ The specification holds the static IR drop to 3% of the supply on each rail,
 and in a hierarchy the drops of the levels add. The block's share of the
 chip's budget is the drop below, measured from its M9 straps, taken as ideal
 supplies, with the workload's activity. The chip's grid must bring each rail
-to the straps within the rest of the chip's budget. The macros are counted at 4.5 mW for each bank macro
-(fakeram7_256x256) and 1.5 mW for each queue macro (fakeram7_64x256).
+to the straps within the rest of the chip's budget. The macros are counted at
+the specification's 4.5 mW for each bank macro (fakeram7_256x256) and 1.5 mW
+for each queue macro (fakeram7_64x256).
 
 .. include:: integration_figures.rst
    :start-after: .. part power
@@ -341,7 +388,6 @@ Known limitations
   have a single model. Only the cells differ between the corners.
 * The LEF obstructs every metal layer over the whole block, so no chip-level
   wire can cross it. The supply straps on M9 are pins within that obstruction.
-* The timing models hold no scan arcs and no reset or scan_in bound (see
-  Timing models), so the shift mode is timed flat.
+* The func models hold no reset or scan_in bound (see Timing models).
 * Frame-number realignment is exact only while the fill and kernel streams are
   less than three frames apart, because the numbers are taken modulo 4.

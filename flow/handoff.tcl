@@ -4,7 +4,6 @@
 # would take the slow corner's clock-to-output.
 set timing_corners [list $::env(HANDOFF_CORNER)]
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/settings/route.tcl
 read_db $build_dir/final.odb
 
 # Time the inputs of a gate one at a time, as the sign-off's timer does. Inputs that carry one
@@ -17,15 +16,12 @@ if {[info exists ::env(HANDOFF_LEF)]} {
     puts "flow: abstract written to $::env(HANDOFF_LEF)"
 }
 
-# Extract the final layout. The kit's rules hold a single model, so every corner's parasitics
-# come from the same extraction.
-define_process_corner -ext_model_index 0 $::env(HANDOFF_CORNER)
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules
-write_spef $::env(HANDOFF_SPEF)
+# Read the parasitics of the final layout. The kit's rules hold a single model, so every corner
+# reads the same extraction.
 read_spef $::env(HANDOFF_SPEF)
-puts "flow: parasitics written to $::env(HANDOFF_SPEF)"
+puts "flow: parasitics read from $::env(HANDOFF_SPEF)"
 
-# Read the constraints of the timing model. Its SDC has no driving cells, which a timing model can
+# Read the constraints of the model's mode. Its SDC has no driving cells, which a timing model can
 # count into every arc from the clock ports. The parasitics are read again after it, because a
 # port load set after them is timed wrongly until they are read again.
 set ::clock_tree_built 1
@@ -34,7 +30,8 @@ read_spef $::env(HANDOFF_SPEF)
 
 # Report the slack that the model is built on
 foreach {check delay} {setup max hold min} {
-    puts [format "flow: %s worst %s slack %.1f ps" $::env(HANDOFF_CORNER) $check [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
+    puts [format "flow: %s %s worst %s slack %.1f ps" $::env(HANDOFF_MODE) $::env(HANDOFF_CORNER) $check \
+        [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
 }
 
 # Write the timing model

@@ -123,12 +123,28 @@ if {$role eq "block"} {
     }
 }
 
-# Report the worst path through every port but the clocks, for each edge and side. The
+# Report the worst path through every port but the clocks, for each edge and side, once into or
+# out of the registers and once straight between ports, such as scan_en through the scan_out
+# gates. The two are taken apart because the block counts a port's external delay from the mean
+# clock arrival and the model from its clock pin, which can make either one the worst. The
 # reconvergence credit is turned off, because it differs from register to register behind the
-# reference pin of an output delay, so that the worst path to an output would not always be
-# its longest or shortest one, which the model's arcs give.
+# reference pin of an output delay, so that the worst path to an output would not always be its
+# longest or shortest one, which the model's arcs give.
 set ::sta_crpr_enabled 0
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+        lappend data_inputs $port
+    }
+}
+set launch {}
+foreach pin [all_registers -clock_pins] {
+    foreach clock [get_property $pin clocks] {
+        dict lappend launch [get_full_name $clock] $pin
+    }
+}
+set limit [expr {[llength [all_outputs]] + 1}]
 set paths [open $out/paths.txt w]
 set reported 0
 foreach port [get_ports *] {
@@ -140,11 +156,42 @@ foreach port [get_ports *] {
     foreach edge {rise fall} {
         set option [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
         foreach side {max min} {
-            with_output_to_variable text {report_checks $option $port -path_delay $side \
-                -format full_clock_expanded -fields {slew} -digits 3}
-            puts $paths "readback: path $name $direction $edge $side"
-            puts $paths $text
-            incr reported
+            set format [list -path_delay $side -format full_clock_expanded -fields {slew} -digits 3]
+
+            # From an input, take each capture clock's worst end that is no port, which stands
+            # among one end more than there are outputs. To an output, start at each launch
+            # clock's registers.
+            set routes {}
+            if {$direction eq "input"} {
+                foreach path [find_timing_paths $option $port -path_delay $side -group_path_count $limit \
+                        -endpoint_path_count 1 -sort_by_slack] {
+                    set end [get_property $path endpoint]
+                    set clock [get_property $path endpoint_clock]
+                    set group [expr {[llength $clock] > 0 ? [list -path_group [get_full_name $clock]] : {}}]
+                    set clock [expr {[llength $clock] > 0 ? [get_full_name $clock] : "unclocked"}]
+                    if {[string first / [get_full_name $end]] >= 0 && ![dict exists $routes internal:$clock]} {
+                        dict set routes internal:$clock [list -to $end {*}$group]
+                    }
+                }
+                dict set routes through [list -to [all_outputs]]
+            } else {
+                dict for {clock pins} $launch {
+                    dict set routes internal:$clock [list -from $pins]
+                }
+                dict set routes through [list -from $data_inputs]
+            }
+
+            # Report each route. A path under a maximum delay stands in no clock's group.
+            dict for {route restriction} $routes {
+                with_output_to_variable text {report_checks $option $port {*}$restriction {*}$format}
+                if {[string match "*No paths found*" $text] && "-path_group" in $restriction} {
+                    with_output_to_variable text {report_checks $option $port {*}[lrange $restriction 0 1] \
+                        {*}$format}
+                }
+                puts $paths "readback: path $name $direction $edge $side $route"
+                puts $paths $text
+                incr reported
+            }
         }
     }
 }

@@ -6,12 +6,15 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_FUNC_SDC ?= $(FUNC_SDC)
 HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_REFERENCE_LEF ?= tests/handoff/frc_sampler_1.1.lef
 HANDOFF_CHAINS := $(HANDOFF_LAYOUT)/reports/scan_chains.txt
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHECK := $(HANDOFF)/check
-HANDOFF_SDC := $(HANDOFF_WORK)/$(TOP).model.sdc
-HANDOFF_SOURCES := flow/handoff.tcl flow/settings/route.tcl $(COMMON)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef .func.sdc .shift.sdc)
+HANDOFF_EXTRACTION := $(HANDOFF_WORK)/$(TOP).spef
+HANDOFF_SOURCES := flow/handoff.tcl $(COMMON)
+HANDOFF_EXTRACT_SOURCES := flow/handoff_extract.tcl flow/settings/common.tcl flow/settings/route.tcl
+HANDOFF_MODELS := $(addprefix $(HANDOFF)/$(TOP),_SS.lib _FF.lib _shift_SS.lib _shift_FF.lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _SS.spef _FF.spef .func.sdc .shift.sdc) $(HANDOFF_MODELS)
 MACRO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeram7_64x256.lef)
 
 .PHONY: handoff handoff-check integration-figures
@@ -30,29 +33,62 @@ $(HANDOFF)/$(TOP).shift.sdc: $(HANDOFF_SHIFT_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Drop the inputs' driving cell from the timing models' constraints, because a timing model can
-# count the clock ports' driver into every arc
-$(HANDOFF_SDC): $(HANDOFF_FUNC_SDC)
+# Drop the inputs' driving cell from each mode's constraints for its timing models, because a
+# timing model can count the clock ports' driver into every arc
+define model_sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 	@! grep -n set_driving_cell $@
-
-# Write one corner's parasitics and timing model in a session of its own, and the abstract with
-# the slow corner. The arguments are the flow's corner, its label and any further settings.
-define handoff_corner
-	@mkdir -p $(HANDOFF_WORK)
-	@echo "make: hand-off views at $(2), log in $(HANDOFF_WORK)/$(2).log"
-	@FLOW_BUILD=$(HANDOFF_LAYOUT) HANDOFF_CORNER=$(1) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(2).spef \
-		HANDOFF_LIBERTY=$(HANDOFF)/$(TOP)_$(2).lib $(3) $(LAYOUT_RUN) flow/handoff.tcl 2>&1 | \
-		tee $(HANDOFF_WORK)/$(2).log | { grep --line-buffered -E '^(flow:|Error|\[ERROR)' || true; }
 endef
 
-$(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: \
-		$(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SDC) $(HANDOFF_SOURCES)
-	$(call handoff_corner,slow,SS,HANDOFF_LEF=$(HANDOFF)/$(TOP).lef HANDOFF_NETLIST=$(HANDOFF)/$(TOP).v)
+$(HANDOFF_WORK)/$(TOP).func.model.sdc: $(HANDOFF_FUNC_SDC)
+	$(model_sdc)
 
-$(HANDOFF)/$(TOP)_FF.lib $(HANDOFF)/$(TOP)_FF.spef &: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SDC) $(HANDOFF_SOURCES)
-	$(call handoff_corner,fast,FF)
+$(HANDOFF_WORK)/$(TOP).shift.model.sdc: $(HANDOFF_SHIFT_SDC)
+	$(model_sdc)
+
+# Extract the final layout with the sign-off's extractor, rules and via resistance. The layout
+# tool's own extraction gave single nets of the 1.1 layout 0.73 to 2.2 times the sign-off's
+# capacitance and moved ends by up to 41 ps. The kit's rules hold one model, so both corners get
+# the same file.
+$(HANDOFF_EXTRACTION): $(HANDOFF_LAYOUT)/final.def $(HANDOFF_EXTRACT_SOURCES)
+	@mkdir -p $(@D)
+	@echo "make: extraction of $<, log in $(HANDOFF_WORK)/extract.log"
+	@HANDOFF_DEF=$< HANDOFF_SPEF=$@ $(OPENROAD) -no_splash -no_init -threads $(NUM_THREADS) -exit \
+		flow/handoff_extract.tcl 2>&1 | tee $(HANDOFF_WORK)/extract.log | \
+		{ grep --line-buffered -E '^(extract:|Error|\[ERROR)' || true; }
+	@test -s $@
+
+$(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP)_FF.spef: $(HANDOFF_EXTRACTION)
+	cp $< $@
+
+# Write one mode's timing model at one corner in a session of its own, because with several
+# corners loaded the fast model takes the slow delays. The arguments are the mode, the flow's
+# corner, its label, the model's file and any further settings.
+define handoff_model
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "make: $(1) model at $(3), log in $(HANDOFF_WORK)/$(1)_$(3).log"
+	@FLOW_BUILD=$(HANDOFF_LAYOUT) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_WORK)/$(TOP).$(1).model.sdc \
+		HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(3).spef HANDOFF_LIBERTY=$(4) $(5) $(LAYOUT_RUN) flow/handoff.tcl 2>&1 | \
+		tee $(HANDOFF_WORK)/$(1)_$(3).log | { grep --line-buffered -E '^(flow:|Error|\[ERROR)' || true; }
+endef
+
+# The abstract and the netlist come from the func session at SS
+$(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(HANDOFF_LAYOUT)/final.odb \
+		$(HANDOFF)/$(TOP)_SS.spef $(HANDOFF_WORK)/$(TOP).func.model.sdc $(HANDOFF_SOURCES)
+	$(call handoff_model,func,slow,SS,$(HANDOFF)/$(TOP)_SS.lib,HANDOFF_LEF=$(HANDOFF)/$(TOP).lef HANDOFF_NETLIST=$(HANDOFF)/$(TOP).v)
+
+$(HANDOFF)/$(TOP)_FF.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF)/$(TOP)_FF.spef $(HANDOFF_WORK)/$(TOP).func.model.sdc \
+		$(HANDOFF_SOURCES)
+	$(call handoff_model,func,fast,FF,$@)
+
+$(HANDOFF)/$(TOP)_shift_SS.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF)/$(TOP)_SS.spef \
+		$(HANDOFF_WORK)/$(TOP).shift.model.sdc $(HANDOFF_SOURCES)
+	$(call handoff_model,shift,slow,SS,$@)
+
+$(HANDOFF)/$(TOP)_shift_FF.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF)/$(TOP)_FF.spef \
+		$(HANDOFF_WORK)/$(TOP).shift.model.sdc $(HANDOFF_SOURCES)
+	$(call handoff_model,shift,fast,FF,$@)
 
 handoff: $(HANDOFF_VIEWS)
 	@echo "make: hand-off views in $(HANDOFF)"
@@ -62,14 +98,15 @@ handoff: $(HANDOFF_VIEWS)
 # views, which must fail. Every check runs even when one before it fails.
 LAYOUT_CHECK = $(KLAYOUT_PYTHON) scripts/handoff_layout.py --def $(HANDOFF_LAYOUT)/final.def --lef $(HANDOFF)/$(TOP).lef \
 	--gds $(HANDOFF)/$(TOP).gds --lyt $(LAYER_TECH) --macro-lef $(MACRO_LEFS) --settings flow/settings/floorplan.tcl \
-	--limits signoff/$(TOP).limits.toml
-TIMING_CHECK = $(PYTHON) scripts/handoff_timing.py --layout-run "$(LAYOUT_RUN)" --views $(HANDOFF) --sdc $(HANDOFF_FUNC_SDC) \
-	--def $(HANDOFF_LAYOUT)/final.def --chains $(HANDOFF_CHAINS)
-
-handoff-check: SPEF_CHECK = $(PYTHON) scripts/handoff_spef.py --layout-run "$(LAYOUT_RUN)" --netlist $(HANDOFF)/$(TOP).v \
+	--limits signoff/$(TOP).limits.toml --reference-lef $(HANDOFF_REFERENCE_LEF)
+TIMING_CHECK = $(PYTHON) scripts/handoff_timing.py --layout-run "$(LAYOUT_RUN)" --views $(HANDOFF) \
+	--sdc func=$(HANDOFF_FUNC_SDC) shift=$(HANDOFF_SHIFT_SDC) --def $(HANDOFF_LAYOUT)/final.def --chains $(HANDOFF_CHAINS)
+SPEF_CHECK = $(PYTHON) scripts/handoff_spef.py --layout-run "$(LAYOUT_RUN)" --netlist $(HANDOFF)/$(TOP).v \
 	--spef SS=$(HANDOFF)/$(TOP)_SS.spef FF=$(HANDOFF)/$(TOP)_FF.spef --sdc func=$(HANDOFF_FUNC_SDC) shift=$(HANDOFF_SHIFT_SDC) \
 	--signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT)/final.def
-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def flow/handoff_readback.tcl flow/handoff_spef.tcl
+
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_REFERENCE_LEF) flow/handoff_readback.tcl \
+		flow/handoff_spef.tcl
 	@mkdir -p $(HANDOFF_CHECK)
 	@status=0; \
 	$(LAYOUT_CHECK) --work $(HANDOFF_CHECK)/layout --json $(HANDOFF_CHECK)/layout.json || status=1; \
@@ -81,9 +118,10 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def flow/handoff_readbac
 	if [ $$status -ne 0 ]; then echo "make: hand-off check failed"; else echo "make: hand-off check passed"; fi; \
 	exit $$status
 
-# Figures of the integration notes, from the final DEF, the sign-off report and the read-back
-integration-figures: $(HANDOFF_LAYOUT)/final.def
+# Figures of the integration notes, from the final DEF, the sign-off report, the hand-off
+# netlist and the read-back
+integration-figures: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/$(TOP).v
 	$(PYTHON) scripts/integration_figures.py --def $(HANDOFF_LAYOUT)/final.def --signoff $(HANDOFF_SIGNOFF) \
-		--readback $(HANDOFF_CHECK) --settings flow/settings --limits signoff/$(TOP).limits.toml \
-		--sdc $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC) --out doc/integration_figures.rst
-
+		--netlist $(HANDOFF)/$(TOP).v --readback $(HANDOFF_CHECK) --settings flow/settings \
+		--limits signoff/$(TOP).limits.toml --sdc $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC) \
+		--out doc/integration_figures.rst

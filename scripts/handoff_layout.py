@@ -203,6 +203,85 @@ def check_lef(path, technology, layers, design, settings, supply_layer):
     check_ports("LEF", pin_shapes(layout, cell, layers), design, settings, supply_layer)
 
 
+def read_abstract(path):
+    abstract = {"pins": {}}
+    pin = None
+    layer = None
+    in_obstruction = False
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.replace(";", " ").split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "MACRO":
+            abstract.setdefault("macros", []).append(words[1])
+        elif words[0] == "SIZE" and pin is None and len(words) == 4 and words[2] == "BY":
+            abstract["size"] = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
+        elif words[0] == "ORIGIN" and pin is None:
+            abstract["origin"] = (round(float(words[1]) * 1000), round(float(words[2]) * 1000))
+        elif words[0] == "OBS":
+            in_obstruction = True
+        elif words[0] == "PIN":
+            pin = abstract["pins"].setdefault(words[1], {"direction": None, "use": None, "shapes": []})
+        elif pin is not None and words[0] == "END" and len(words) == 1:
+            layer = None
+        elif pin is not None and words[0] == "END" and len(words) == 2:
+            pin = None
+        elif pin is not None and words[0] == "DIRECTION":
+            pin["direction"] = words[1]
+        elif pin is not None and words[0] == "USE":
+            pin["use"] = words[1]
+        elif pin is not None and words[0] == "LAYER":
+            layer = words[1]
+        elif pin is not None and words[0] == "RECT":
+            if layer is None or len(words) != 5:
+                raise ValueError(f"{path} line {number}: unparsed pin shape {line.strip()!r}")
+            pin["shapes"].append((layer, tuple(round(float(value) * 1000) for value in words[1:])))
+        elif in_obstruction and words[0] == "END" and len(words) == 1:
+            in_obstruction = False
+    if not abstract["pins"] or "size" not in abstract:
+        raise ValueError(f"{path} has no SIZE or no pins")
+    for entry in abstract["pins"].values():
+        entry["shapes"].sort()
+    return abstract
+
+
+def check_reference(lef, reference):
+    built, given = read_abstract(lef), read_abstract(reference)
+    for abstract in (built, given):
+        abstract.setdefault("origin", (0, 0))
+    faults = [f"{name} {built.get(name)} against {given.get(name)}" for name in ("macros", "size", "origin")
+              if built.get(name) != given.get(name)]
+    check("LEF outline against the reference", not faults,
+          f"size {built['size'][0] / 1000} by {built['size'][1] / 1000} um, the same as {reference}" if not faults
+          else "; ".join(faults))
+
+    def kind(entry):
+        return "supply" if entry["use"] in ("POWER", "GROUND") else "signal"
+
+    for label in ("signal", "supply"):
+        mine = {name: entry for name, entry in built["pins"].items() if kind(entry) == label}
+        theirs = {name: entry for name, entry in given["pins"].items() if kind(entry) == label}
+        faults = [f"{name} only in the built LEF" for name in sorted(set(mine) - set(theirs))]
+        faults += [f"{name} only in the reference" for name in sorted(set(theirs) - set(mine))]
+        for name in sorted(set(mine) & set(theirs)):
+            for part in ("direction", "use"):
+                if mine[name][part] != theirs[name][part]:
+                    faults.append(f"{name} {part} {mine[name][part]} against {theirs[name][part]}")
+            built_shapes, reference_shapes = mine[name]["shapes"], theirs[name]["shapes"]
+            if built_shapes != reference_shapes:
+                extra = [shape for shape in built_shapes if shape not in reference_shapes]
+                lacking = [shape for shape in reference_shapes if shape not in built_shapes]
+                faults.append(f"{name} has {len(built_shapes)} shapes against {len(reference_shapes)}"
+                              + (f", first new {extra[0]}" if extra else "")
+                              + (f", first lost {lacking[0]}" if lacking else ""))
+        shapes = sum(len(entry["shapes"]) for entry in mine.values())
+        layers = sorted({layer for entry in mine.values() for layer, _ in entry["shapes"]})
+        check(f"LEF {label} pins against the reference", not faults and bool(mine),
+              f"{len(mine)} pins with {shapes} shapes on {', '.join(layers)}, each the same as in the reference "
+              f"(name, direction, use, layer and shape)" if not faults
+              else f"{len(faults)} differences: " + "; ".join(faults[:6]))
+
+
 def macro_abstracts(technology, macro_lefs):
     abstracts = {}
     for path in macro_lefs:
@@ -335,6 +414,28 @@ def bad_lef_supply(good, bad):
     return "VDD on M8"
 
 
+def bad_reference_pin(good, bad):
+    text = Path(good).read_text()
+    block = re.search(r"(  PIN fill_tvalid\n.*?RECT\s+)([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", text, re.S)
+    x0, x1 = float(block.group(2)), float(block.group(4))
+    Path(bad).write_text(text[:block.start(2)] + f"{x0 + 0.096:.3f} {block.group(3)} {x1 + 0.096:.3f} {block.group(5)}"
+                         + text[block.end(5):])
+    return "the reference's fill_tvalid one M5 track east"
+
+
+def bad_reference_supply(good, bad):
+    text = Path(good).read_text()
+    block = re.search(r"  PIN VSS\n.*?LAYER M9 ;\n(\s+RECT[^\n]*\n)", text, re.S)
+    Path(bad).write_text(text[:block.start(1)] + text[block.end(1):])
+    return "a VSS strap missing from the reference"
+
+
+def bad_reference_size(good, bad):
+    text = Path(good).read_text()
+    Path(bad).write_text(re.sub(r"BY ([\d.]+) ;", lambda match: f"BY {float(match.group(1)) + 1:.3f} ;", text, count=1))
+    return "the reference 1 um taller"
+
+
 def bad_gds_macro(good, bad):
     layout = db.Layout()
     layout.read(str(good))
@@ -356,7 +457,7 @@ def bad_gds_label(good, bad):
     return "the out_tvalid label renamed out_tlast"
 
 
-def run(args, lef, gds):
+def run(args, lef, gds, reference=None):
     results.clear()
     design = read_def(args.def_file)
     settings = read_settings(args.settings)
@@ -367,6 +468,9 @@ def run(args, lef, gds):
     if lef is not None:
         say(f"reading {lef}")
         check_lef(lef, technology, layers, design, settings, supply_layer)
+        if reference is not None:
+            say(f"comparing {lef} with the reference {reference}")
+            check_reference(lef, reference)
     if gds is not None:
         say(f"reading {gds}")
         check_gds(gds, technology, layers, design, settings, supply_layer, macro_abstracts(technology, args.macro_lef))
@@ -382,6 +486,8 @@ def main():
     parser.add_argument("--macro-lef", nargs="+", required=True, help="the kit's macro LEFs")
     parser.add_argument("--settings", required=True, help="floorplan settings with the port table")
     parser.add_argument("--limits", required=True, help="the specification's limits, for the supply layer")
+    parser.add_argument("--reference-lef", required=True,
+                        help="LEF of the release that this one replaces, whose outline and pins it must keep")
     parser.add_argument("--work", required=True)
     parser.add_argument("--json", help="results file")
     parser.add_argument("--selftest", action="store_true", help="run bad copies of the views, which must fail")
@@ -392,28 +498,41 @@ def main():
         shutil.rmtree(work)
     work.mkdir(parents=True)
     try:
-        for path in (args.def_file, args.lef, args.gds, args.lyt, args.settings, args.limits, *args.macro_lef):
+        for path in (args.def_file, args.lef, args.gds, args.lyt, args.settings, args.limits, args.reference_lef,
+                     *args.macro_lef):
             if not Path(path).exists():
                 raise ValueError(f"{path} is missing")
         if not args.selftest:
-            passed = run(args, args.lef, args.gds)
+            passed = run(args, args.lef, args.gds, args.reference_lef)
             if args.json:
                 Path(args.json).write_text(json.dumps({"passed": passed, "checks": len(results)}, indent=1) + "\n")
             print(f"HANDOFF LAYOUT {'PASS' if passed else 'FAIL'}")
             return 0 if passed else 1
 
+        # Check that the good LEF passes against the reference, so that the altered references fail
+        # only on their change
+        say("good LEF against the reference")
+        passed = run(args, args.lef, None, args.reference_lef)
+        print(f"HANDOFF LAYOUT {'PASS' if passed else 'FAIL'} (good LEF and reference)")
+        if not passed:
+            print("SELFTEST FAIL: the good LEF fails against the reference")
+            return 1
+
         cases = []
         for maker in (bad_lef_moved, bad_lef_layer, bad_lef_twice, bad_lef_size, bad_lef_supply):
             bad = work / f"{maker.__name__}.lef"
-            cases.append((maker(args.lef, bad), bad, None))
+            cases.append((maker(args.lef, bad), bad, None, args.reference_lef))
+        for maker in (bad_reference_pin, bad_reference_supply, bad_reference_size):
+            bad = work / f"{maker.__name__}.lef"
+            cases.append((maker(args.reference_lef, bad), args.lef, None, bad))
         for maker in (bad_gds_macro, bad_gds_label):
             bad = work / f"{maker.__name__}.gds"
-            cases.append((maker(args.gds, bad), None, bad))
+            cases.append((maker(args.gds, bad), None, bad, None))
         caught = True
-        for text, lef, gds in cases:
+        for text, lef, gds, reference in cases:
             say(f"bad input: {text}")
             try:
-                passed = run(args, lef, gds)
+                passed = run(args, lef, gds, reference)
             except (OSError, ValueError, KeyError) as error:
                 say(f"cannot run: {error}")
                 passed = False

@@ -18,16 +18,22 @@ CORNERS = {"SS": "slow", "FF": "fast"}
 CHECKS = ("setup", "hold")
 SIDES = {"max": "setup", "min": "hold"}
 
-# Allowed difference between the read-back's worst slack and the sign-off's, in ps. Both time the
-# same netlist with the same constraints, derates and uncertainty, so these cancel. The parasitics
-# differ. The hand-off SPEF comes from another extraction engine with the same rules file, which
-# gives 8% more wire capacitance in all, 44% more to ground and 31% less in couplings, each net
-# from 0.73 to 2.9 times the sign-off's, and 1.5% less resistance. Both timers count couplings as
-# ground. Timed on the sign-off's own SPEF, every end of the 1.0 layout came within 3.3 ps of the
-# sign-off's slack, and on the hand-off SPEF within the values below, rounded up to the whole ps.
-# The worst slack cannot move further than the end that moves most, wherever the worst path lies,
-# and every end is held to the same value.
-TOLERANCE_PS = {("setup", "SS"): 42.0, ("hold", "SS"): 34.0, ("setup", "FF"): 18.0, ("hold", "FF"): 16.0}
+# Allowed difference between an end's slack on the hand-off SPEF and the sign-off's, in ps, at
+# every corner and check. The hand-off SPEF comes from the sign-off's extractor with the same rules,
+# model and via resistance, and it must equal the sign-off's SPEF net by net (below), so both timers
+# read the same netlist, libraries, constraints and wires. What is left is the timers' arithmetic:
+# how each reduces a net's RC tree to a load and a wire delay, and how it interpolates the tables.
+# That is held to 5 ps, under the 8 ps hold uncertainty of both modes, so that a difference which
+# would use up the hold margin fails. The worst slack cannot move further than the end that moves
+# most, so it is held to the same value.
+TOLERANCE_PS = 5.0
+
+# A net's ground, coupling and total capacitance and its resistance may differ from the sign-off's
+# SPEF by this share, or by the floors below for small values. Both files come from one extractor
+# with the same settings, so only the rounding of the printed values is left.
+NET_SHARE = 1e-4
+FLOOR_PF = 1e-6
+FLOOR_OHM = 0.01
 
 
 def say(text):
@@ -89,6 +95,121 @@ def read_signoff_ends(folder, mode, corner):
     if not ends:
         raise ValueError(f"{path} has no slack rows")
     return ends
+
+
+# Parasitics against the sign-off's
+
+NET_PARTS = ("total", "ground", "coupling", "resistance")
+SPEF_CACHE = {}
+
+
+def read_nets(path):
+    path = Path(path).resolve()
+    if path in SPEF_CACHE:
+        return SPEF_CACHE[path]
+    names = {}
+    nets = {}
+    units = {}
+    section = None
+    values = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            head = fields[0]
+            if head in ("*C_UNIT", "*R_UNIT"):
+                units[head] = " ".join(fields[1:])
+            elif head in ("*NAME_MAP", "*PORTS", "*CONN", "*CAP", "*RES"):
+                section = head
+            elif head == "*D_NET":
+                if values is not None or len(fields) != 3:
+                    raise ValueError(f"{path} line {number}: a net starts inside another, or is unparsed: {line!r}")
+                name = names.get(fields[1], fields[1]).replace("\\", "")
+                values = nets[name] = [float(fields[2]), 0.0, 0.0, 0.0]
+                section = None
+            elif head == "*END":
+                values = None
+            elif section == "*NAME_MAP" and values is None and len(fields) == 2:
+                names[head] = fields[1]
+            elif values is not None and section == "*CAP":
+                if len(fields) == 3:
+                    values[1] += float(fields[2])
+                elif len(fields) == 4:
+                    values[2] += float(fields[3])
+                else:
+                    raise ValueError(f"{path} line {number}: unparsed capacitance {line!r}")
+            elif values is not None and section == "*RES":
+                if len(fields) != 4:
+                    raise ValueError(f"{path} line {number}: unparsed resistance {line!r}")
+                values[3] += float(fields[3])
+    if values is not None:
+        raise ValueError(f"{path} ends inside a net")
+    if units != {"*C_UNIT": "1 PF", "*R_UNIT": "1 OHM"}:
+        raise ValueError(f"{path} gives units {units}, not 1 PF and 1 OHM")
+    if not nets:
+        raise ValueError(f"{path} holds no nets")
+    SPEF_CACHE[path] = nets
+    return nets
+
+
+def compare_spef(spefs, signoff_folder):
+    rows = []
+    for corner, path in spefs.items():
+        theirs_path = Path(signoff_folder) / "parasitics" / f"{corner}.spef"
+        row = {"corner": corner, "spef": str(path), "signoff_spef": str(theirs_path), "share": NET_SHARE}
+        rows.append(row)
+        try:
+            ours = read_nets(path)
+            theirs = read_nets(theirs_path)
+        except (OSError, ValueError) as error:
+            row.update(state="FAIL", reason=str(error))
+            continue
+        paired = sorted(set(ours) & set(theirs))
+        row.update(nets=len(paired), signoff_only=sorted(set(theirs) - set(ours)),
+                   handoff_only=sorted(set(ours) - set(theirs)))
+        differing = []
+        worst = {part: (0.0, None) for part in NET_PARTS}
+        for name in paired:
+            for index, part in enumerate(NET_PARTS):
+                mine, given = ours[name][index], theirs[name][index]
+                gap = abs(mine - given)
+                floor = FLOOR_OHM if part == "resistance" else FLOOR_PF
+                share = gap / max(abs(given), floor)
+                if share > worst[part][0]:
+                    worst[part] = (share, name)
+                if gap > max(NET_SHARE * max(abs(mine), abs(given)), floor):
+                    differing.append({"net": name, "part": part, "handoff": mine, "signoff": given})
+        row["worst"] = {part: {"share": share, "net": name} for part, (share, name) in worst.items()}
+        row["differing"] = differing
+        unpaired = len(row["signoff_only"]) + len(row["handoff_only"])
+        row["state"] = "pass" if paired and not differing and not unpaired else "FAIL"
+        reasons = []
+        if differing:
+            reasons.append(f"{len(differing)} values beyond the allowance")
+        if unpaired:
+            reasons.append(f"{unpaired} nets in one file only")
+        if reasons:
+            row["reason"] = ", ".join(reasons)
+    return rows
+
+
+def print_spef(rows, shown=5):
+    say(f"{'corner':6} {'nets':>6} {'only s/o':>8} {'only h/o':>8}  worst share apart: "
+        f"{' '.join(f'{part:>10}' for part in NET_PARTS)}")
+    for row in rows:
+        if "nets" not in row:
+            say(f"{row['corner']:6} FAIL ({row['reason']})")
+            continue
+        shares = " ".join(f"{row['worst'][part]['share']:>10.2e}" for part in NET_PARTS)
+        say(f"{row['corner']:6} {row['nets']:>6} {len(row['signoff_only']):>8} {len(row['handoff_only']):>8}  "
+            f"{'':19}{shares}  {row['state']}" + (f" ({row['reason']})" if "reason" in row else ""))
+        for item in row["differing"][:shown]:
+            say(f"{row['corner']}: {item['net']} {item['part']} {item['handoff']:.6g} against the sign-off's "
+                f"{item['signoff']:.6g}")
+        for side, text in (("signoff_only", "is in the sign-off's SPEF only"), ("handoff_only", "is in the hand-off SPEF only")):
+            for name in row[side][:shown]:
+                say(f"{row['corner']}: {name} {text}")
 
 
 # Read-back
@@ -159,7 +280,7 @@ def compare(modes, readback, signoff):
             for check in CHECKS:
                 ours = readback.get((mode, corner, check))
                 theirs = signoff.get((mode, corner, check))
-                row = {"mode": mode, "corner": corner, "check": check, "tolerance_ps": TOLERANCE_PS[(check, corner)],
+                row = {"mode": mode, "corner": corner, "check": check, "tolerance_ps": TOLERANCE_PS,
                        "readback_ps": None if ours is None else ours["ps"], "signoff_ps": theirs}
                 if ours is not None:
                     row.update(end=ours["end"], start=ours["start"])
@@ -189,7 +310,7 @@ def compare_ends(modes, readback, signoff_folder, work):
                 say(f"{mode} {corner}: cannot read the sign-off's ends: {error}")
                 theirs = None
             for check in CHECKS:
-                tolerance = TOLERANCE_PS[(check, corner)]
+                tolerance = TOLERANCE_PS
                 row = {"mode": mode, "corner": corner, "check": check, "tolerance_ps": tolerance}
                 rows.append(row)
                 if ours is None or theirs is None:
@@ -268,11 +389,14 @@ def print_table(rows):
 
 
 def run_check(args, spefs, signoff, work, readback=None):
+    say(f"hand-off SPEF against the sign-off's in {signoff}/parasitics, net by net")
+    spef_rows = compare_spef(spefs, signoff)
+    print_spef(spef_rows)
     try:
         theirs, strangers = read_signoff(signoff, args.sdc, args.def_file)
     except (OSError, ValueError) as error:
         say(f"cannot read the sign-off: {error}")
-        return False, {"error": str(error)}, readback
+        return False, {"error": str(error), "spef": spef_rows}, readback
     if readback is None:
         readback = read_back(args, spefs, work)
     rows = compare(args.sdc, readback, theirs)
@@ -281,25 +405,47 @@ def run_check(args, spefs, signoff, work, readback=None):
     print_ends(end_rows)
     if strangers:
         say(f"FAIL the sign-off report was not made from {' '.join(strangers)}")
-    passed = not strangers and all(row["state"] == "pass" for row in rows + end_rows)
-    return passed, {"tolerance_ps": {f"{check} {corner}": value for (check, corner), value in TOLERANCE_PS.items()},
-                    "signoff": str(signoff), "other_inputs": strangers, "rows": rows, "ends": end_rows}, readback
+    passed = not strangers and all(row["state"] == "pass" for row in spef_rows + rows + end_rows)
+    return passed, {"tolerance_ps": TOLERANCE_PS, "net_share": NET_SHARE, "signoff": str(signoff),
+                    "other_inputs": strangers, "spef": spef_rows, "rows": rows, "ends": end_rows}, readback
 
 
 # Bad inputs
 
-def scaled_spef(good, bad, factor):
+def scaled_spef(good, bad, factor, only=None):
     section = None
+    inside = only is None
     with open(good) as source, open(bad, "w") as target:
         for line in source:
             fields = line.split()
             if line.startswith("*D_NET") and len(fields) == 3:
-                line = f"{fields[0]} {fields[1]} {float(fields[2]) * factor:.6g}\n"
+                inside = only is None or fields[1] == only
+                if inside:
+                    line = f"{fields[0]} {fields[1]} {float(fields[2]) * factor:.6g}\n"
             elif line.startswith("*"):
                 section = fields[0] if fields else None
-            elif section == "*CAP" and len(fields) in (3, 4):
+            elif inside and section == "*CAP" and len(fields) in (3, 4):
                 line = " ".join(fields[:-1] + [f"{float(fields[-1]) * factor:.6g}"]) + "\n"
             target.write(line)
+
+
+def largest_net(path):
+    names = {}
+    largest = (0.0, None)
+    mapping = False
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if line.startswith("*NAME_MAP") or line.startswith("*PORTS"):
+                mapping = line.startswith("*NAME_MAP")
+            elif mapping and len(fields) == 2:
+                names[fields[0]] = fields[1]
+            elif line.startswith("*D_NET") and len(fields) == 3:
+                mapping = False
+                largest = max(largest, (float(fields[2]), fields[1]))
+    if largest[1] is None:
+        raise ValueError(f"{path} holds no nets")
+    return largest[1], names.get(largest[1], largest[1])
 
 
 def cut_spef(good, bad):
@@ -307,12 +453,14 @@ def cut_spef(good, bad):
     Path(bad).write_text(text[:len(text) // 2])
 
 
-def bad_report(good, bad, modes, change=None, table=None, rows=None):
+def bad_report(good, bad, modes, change=None, table=None, rows=None, parasitics=True):
     report = json.loads((Path(good) / "report.json").read_text())
     if change:
         change(report)
     Path(bad).mkdir(parents=True, exist_ok=True)
     (Path(bad) / "report.json").write_text(json.dumps(report, indent=1) + "\n")
+    if parasitics:
+        (Path(bad) / "parasitics").symlink_to((Path(good) / "parasitics").resolve())
 
     # Link the good timing tables, and write the altered one in full
     for mode in modes:
@@ -340,9 +488,10 @@ def selftest(args, work):
     good = read_back(args, args.spef, work / "good")
     first = next(iter(args.sdc))
     layout = digest(args.def_file)
+    step = TOLERANCE_PS + 1.0
 
-    # Pick the end of the first mode's SS setup that moves least, so that 50 ps more takes it
-    # beyond the tolerance wherever its slack lies
+    # Pick the end of the first mode's SS setup that moves least, so that a step just over the
+    # tolerance takes it beyond the tolerance wherever its slack lies
     ours = good.get((first, "SS", "ends")) or {}
     theirs = read_signoff_ends(args.signoff, first, "SS")
     moves = sorted((abs(value["ps"] - theirs[key]["ps"]), key[1]) for key, value in ours.items()
@@ -352,8 +501,16 @@ def selftest(args, work):
     quiet_end = moves[0][1]
     hold_end = sorted(end for check, end in read_signoff_ends(args.signoff, first, "FF") if check == "hold")[0]
 
+    # Move the sign-off's worst setup away from the read-back's, so that the step adds to their
+    # difference whichever way it lies
+    worst = good.get((first, "SS", "setup"))
+    given = read_signoff(args.signoff, args.sdc, args.def_file)[0].get((first, "SS", "setup"))
+    if worst is None or given is None:
+        raise ValueError(f"the good read-back or the sign-off has no {first} SS setup slack")
+    away = -1.0 if worst["ps"] >= given else 1.0
+
     def altered_figure(report):
-        report["figures"][f"setup_slack_{first}_SS_ns"] += 0.050
+        report["figures"][f"setup_slack_{first}_SS_ns"] += away * step / 1000.0
 
     def missing_figure(report):
         del report["figures"][f"hold_slack_{first}_FF_ns"]
@@ -365,7 +522,7 @@ def selftest(args, work):
 
     def higher_end(lines):
         index, fields = slack_row(lines, "max", quiet_end)
-        fields[4] = f"{float(fields[4]) + 0.050:.6f}"
+        fields[4] = f"{float(fields[4]) + step / 1000.0:.6f}"
         lines[index] = "\t".join(fields) + "\n"
         return lines
 
@@ -388,14 +545,25 @@ def selftest(args, work):
     bad.parent.mkdir(parents=True, exist_ok=True)
     cut_spef(args.spef["FF"], bad)
     cases.append(("the FF SPEF cut off halfway", dict(args.spef, FF=bad), args.signoff))
-    for name, text, change in (("figure", f"the sign-off's {first} SS setup slack 50 ps higher", altered_figure),
+    code, net = largest_net(args.spef["SS"])
+    bad = work / "bad" / "one_net" / args.spef["SS"].name
+    bad.parent.mkdir(parents=True, exist_ok=True)
+    scaled_spef(args.spef["SS"], bad, 1.32, only=code)
+    cases.append((f"the capacitance of {net}, the largest net, 1.32 times in the SS SPEF", dict(args.spef, SS=bad),
+                  args.signoff))
+    folder = work / "bad" / "no_parasitics"
+    bad_report(args.signoff, folder, args.sdc, parasitics=False)
+    cases.append(("a sign-off report without its parasitics", args.spef, folder))
+    figure_text = f"the sign-off's {first} SS setup slack {step:.0f} ps further from the read-back's"
+    for name, text, change in (("figure", figure_text, altered_figure),
                                ("missing", f"the sign-off's {first} FF hold slack left out", missing_figure),
                                ("layout", "a sign-off report of another layout", other_layout)):
         folder = work / "bad" / name
         bad_report(args.signoff, folder, args.sdc, change)
         cases.append((text, args.spef, folder))
     for name, text, table, rows in (
-            ("end_slack", f"the sign-off's {first} SS setup slack of {quiet_end} 50 ps higher", "SS", higher_end),
+            ("end_slack", f"the sign-off's {first} SS setup slack of {quiet_end} {step:.0f} ps higher", "SS",
+             higher_end),
             ("end_missing", f"the sign-off's {first} FF hold row of {hold_end} left out", "FF", missing_end),
             ("end_stranger", f"a {first} FF hold row in the sign-off for an end that the netlist lacks", "FF",
              stranger_end)):
@@ -425,8 +593,9 @@ def selftest(args, work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Time the hand-off netlist with the hand-off SPEF in each mode and "
-                                     "corner, and compare worst setup and hold with the sign-off")
+    parser = argparse.ArgumentParser(description="Compare the hand-off SPEF with the sign-off's net by net, time the "
+                                     "hand-off netlist with it in each mode and corner, and compare every end's "
+                                     "slack with the sign-off's")
     parser.add_argument("--layout-run", required=True, help="command that runs a layout tool script")
     parser.add_argument("--netlist", required=True, type=Path, help="hand-off netlist")
     parser.add_argument("--spef", required=True, nargs="+", help="hand-off SPEF of each corner, as SS=FILE FF=FILE")

@@ -15,6 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 READBACK = ROOT / "flow" / "handoff_readback.tcl"
 TOP = "frc_sampler"
 CORNERS = {"SS": "slow", "FF": "fast"}
+MODES = ("func", "shift")
 PHYSICAL = re.compile(r"^(DECAP|FILLER|TAPCELL)")
 INTERFACES = (("fill", "fill_"), ("kernel", "kern_"), ("output", "out_"), ("AXI4-Lite", "axil_"),
               ("scan", "scan_"), ("resets", "core_rst_n cfg_rst_n"))
@@ -26,6 +27,9 @@ INTERFACES = (("fill", "fill_"), ("kernel", "kern_"), ("output", "out_"), ("AXI4
 # slew at 49.4 ps (points 40 and 80 ps). The SDC's BUFx4 brings the block's clock through
 # core_clk's 9 fF port wire 0.97 ps sooner than a ramp of the slew that it gives into the model's
 # lumped pin capacitance. With the SDC's derates these add up to 1.45 ps, rounded up to 2 ps.
+# These parts were measured on the layout tool's own parasitics. On the sign-off's parasitics of
+# the 1.1 layout the largest difference was 1.84 ps, at scan_out[11] in the shift model at SS,
+# which has not been taken apart.
 TOLERANCE_PS = 2.0
 
 # The model's pin capacitance may differ from the load of the block's port net, wire and pins, by
@@ -39,6 +43,10 @@ CAPACITANCE_FF = 0.01
 
 def say(text):
     print(f"handoff timing: {text}", flush=True)
+
+
+def liberty_name(mode, label):
+    return f"{TOP}_{label}.lib" if mode == "func" else f"{TOP}_{mode}_{label}.lib"
 
 
 def port_interface(name):
@@ -203,7 +211,7 @@ def parse_line(line):
             "text": match.group(2)}
 
 
-def measure(port, direction, side, lines):
+def measure(port, direction, side, route, lines):
     launch, capture = [], []
     part = launch
     for line in lines:
@@ -233,11 +241,21 @@ def measure(port, direction, side, lines):
     exception = find(capture, r"(max|min)_delay")
     if exception:
         return {"kind": "bound", "value": None}
+
+    # A path from an input port to an output port is measured from the input port, whose external
+    # delay the block counts from its mean clock arrival and the model from the clock pin
+    if route == "through":
+        external = [index for index, entry in enumerate(launch) if entry["text"] == "input external delay"]
+        start = find(launch[external[0]:], r"(\S+) \(in\)") if external else []
+        if not start or not find(capture, r"output external delay"):
+            raise ValueError(f"report of {port} between ports lacks its input port or output delay")
+        return {"kind": "through", "value": arrival - start[0]["time"], "slew": start[0]["slew"]}
     if direction == "output":
         clock = clock_pins(launch)
         if not clock:
             raise ValueError(f"report of {port} shows no clock port in the launch path")
-        return {"kind": "output", "value": arrival - clock[0]["time"], "clock_slew": clock[0]["slew"]}
+        return {"kind": "output", "value": arrival - clock[0]["time"], "clock_slew": clock[0]["slew"],
+                "clock_time": clock[0]["time"]}
     check = find(capture, r"library (setup|hold) time")
     pin = find(launch, re.escape(f"{port} (in)"))
     clock = clock_pins(capture)
@@ -248,25 +266,25 @@ def measure(port, direction, side, lines):
     window = required - uncertainty[0]["delay"] - clock[0]["time"]
     value = data - window if side == "max" else window - data
     return {"kind": "setup" if side == "max" else "hold", "value": value,
-            "slew": pin[0]["slew"], "clock_slew": clock[0]["slew"]}
+            "slew": pin[0]["slew"], "clock_slew": clock[0]["slew"], "clock_time": clock[0]["time"]}
 
 
 def read_paths(path):
     paths = {}
-    header = re.compile(r"^readback: path (\S+) (input|output) (rise|fall) (max|min)$")
+    header = re.compile(r"^readback: path (\S+) (input|output) (rise|fall) (max|min) (internal:\S+|through)$")
     current = None
     lines = []
 
     def close():
         if current is None:
             return
-        port, direction, edge, side = current
+        port, direction, edge, side, route = current
         body = "\n".join(lines)
         if "No paths found" in body:
             result = {"kind": "none", "value": None}
         else:
-            result = measure(port, direction, side, lines)
-        paths[(port, edge, side)] = dict(result, direction=direction)
+            result = measure(port, direction, side, route, lines)
+        paths[(port, edge, side, route)] = dict(result, direction=direction)
 
     for line in Path(path).read_text().splitlines():
         match = header.match(line)
@@ -305,10 +323,10 @@ def run_session(layout_run, role, corner, out, files, sdc, log):
 def compare(block, model):
     rows = []
     for key in sorted(set(block) | set(model)):
-        port, edge, side = key
+        port, edge, side, route = key
         left = block.get(key, {"kind": "none", "value": None})
         right = model.get(key, {"kind": "none", "value": None})
-        row = {"port": port, "edge": edge, "side": side, "interface": port_interface(port),
+        row = {"port": port, "edge": edge, "side": side, "route": route, "interface": port_interface(port),
                "block_kind": left["kind"], "model_kind": right["kind"],
                "block_ps": left["value"], "model_ps": right["value"]}
         if left["kind"] == "none" and right["kind"] == "none":
@@ -323,6 +341,8 @@ def compare(block, model):
             gaps = [abs(left[name] - right[name]) for name in ("slew", "clock_slew")
                     if left.get(name) is not None and right.get(name) is not None]
             row["slew_gap_ps"] = max(gaps) if gaps else 0.0
+            if left.get("clock_time") is not None and right.get("clock_time") is not None:
+                row["clock_lag_ps"] = right["clock_time"] - left["clock_time"]
             row["state"] = "pass"
             if abs(row["difference_ps"]) > TOLERANCE_PS:
                 row["state"] = "FAIL"
@@ -331,14 +351,17 @@ def compare(block, model):
     return rows
 
 
-def check_corner(args, label, files, work):
+def check_corner(args, mode, label, files, work):
     corner = CORNERS[label]
-    results = {"corner": label}
+    sdc = args.sdc[mode]
+    results = {"mode": mode, "corner": label}
     passed = True
+    corner_label = label
+    label = f"{mode} {label}"
 
-    say(f"{label}: block from {files['HANDOFF_NETLIST']} with {files['HANDOFF_SPEF']}")
-    block_out = work / f"block_{label}"
-    status = run_session(args.layout_run, "block", corner, block_out, files, args.sdc, work / f"block_{label}.log")
+    say(f"{label}: block from {files['HANDOFF_NETLIST']} with {files['HANDOFF_SPEF']} and {sdc.name}")
+    block_out = work / f"block_{mode}_{corner_label}"
+    status = run_session(args.layout_run, "block", corner, block_out, files, sdc, work / f"block_{mode}_{corner_label}.log")
     unknown = unknown_masters(files["HANDOFF_NETLIST"], block_out / "masters.txt")
     fine = not unknown
     passed &= fine
@@ -375,7 +398,7 @@ def check_corner(args, label, files, work):
     say(f"{label}: SPEF leaves out {results['unannotated_loaded']} loaded nets, and {results['unannotated_unloaded']} "
         f"drivers without a load  {'pass' if fine else 'FAIL'}")
 
-    if label == args.chain_corner:
+    if (mode, corner_label) == args.chain_corner:
         chains = read_chains(block_out / "scan_chains.txt")
         reference = read_chains(args.chains)
         fine = chains == reference and len(chains) == 16
@@ -387,8 +410,8 @@ def check_corner(args, label, files, work):
             f"{'equal to' if chains == reference else 'DIFFERENT FROM'} the flow's listing  {'pass' if fine else 'FAIL'}")
 
     say(f"{label}: model {files['HANDOFF_LIBERTY']} in a netlist of one instance")
-    model_out = work / f"model_{label}"
-    status = run_session(args.layout_run, "model", corner, model_out, files, args.sdc, work / f"model_{label}.log")
+    model_out = work / f"model_{mode}_{corner_label}"
+    status = run_session(args.layout_run, "model", corner, model_out, files, sdc, work / f"model_{mode}_{corner_label}.log")
     if status != 0 or not (model_out / "paths.txt").exists():
         say(f"{label}: FAIL the model does not link or the session stopped")
         return False, dict(results, model="FAIL")
@@ -420,7 +443,7 @@ def check_corner(args, label, files, work):
     compared = [row for row in rows if "difference_ps" in row]
     failed = [row for row in rows if row["state"] == "FAIL"]
     for row in failed[:20]:
-        say(f"{label}: FAIL {row['port']} {row['edge']} {row['side']}: {row['reason']}")
+        say(f"{label}: FAIL {row['port']} {row['edge']} {row['side']} {row['route']}: {row['reason']}")
     worst = max((abs(row["difference_ps"]) for row in compared), default=0.0)
     say(f"{label}: {len(compared)} port timings compared, worst difference {worst:.2f} ps (tolerance "
         f"{TOLERANCE_PS:.1f}), {len(failed)} failed  {'pass' if not failed else 'FAIL'}")
@@ -428,9 +451,15 @@ def check_corner(args, label, files, work):
     say(f"{label}: the driving cells' slews at the block's port wires stand up to {results['slew_gap_ps']:.2f} ps "
         f"from those at the model's pins (not compared)")
     passed &= not failed and len(compared) > 0
+    through = sorted({row["port"] for row in compared if row["route"] == "through"})
+    say(f"{label}: {len(through)} ports with paths straight to or from another port: "
+        f"{' '.join(through[:8])}{' ...' if len(through) > 8 else ''}")
+    states = {}
+    for row in rows:
+        states.setdefault(row["port"], set()).add(row["state"])
     for state in ("no arc", "bound only"):
-        names = sorted({row["port"] for row in rows if row["state"] == state})
-        say(f"{label}: {len(names)} ports with '{state}': {' '.join(names[:8])}{' ...' if len(names) > 8 else ''}")
+        names = sorted(port for port, found in states.items() if found <= {state, "no arc"} and state in found)
+        say(f"{label}: {len(names)} ports with '{state}' only: {' '.join(names[:8])}{' ...' if len(names) > 8 else ''}")
     return passed, results
 
 
@@ -439,30 +468,37 @@ def run_checks(args, views, work):
     ports = read_ports(views["netlist"])
     wrapper = work / f"{TOP}_model.v"
     write_wrapper(ports, wrapper)
-    results = {"tolerance_ps": TOLERANCE_PS, "capacitance_ff": CAPACITANCE_FF, "corners": {}}
+    results = {"tolerance_ps": TOLERANCE_PS, "capacitance_ff": CAPACITANCE_FF, "modes": {}}
     passed = True
-    for label in args.corners:
-        files = {"HANDOFF_NETLIST": views["netlist"], "HANDOFF_SPEF": views[f"spef_{label}"],
-                 "HANDOFF_LIBERTY": views[f"lib_{label}"], "HANDOFF_LEF": views["lef"], "HANDOFF_WRAPPER": wrapper}
-        fine, corner_results = check_corner(args, label, files, work)
-        results["corners"][label] = corner_results
-        passed &= fine
+    for mode in args.sdc:
+        for label in args.corners:
+            files = {"HANDOFF_NETLIST": views["netlist"], "HANDOFF_SPEF": views[f"spef_{label}"],
+                     "HANDOFF_LIBERTY": views[f"lib_{mode}_{label}"], "HANDOFF_LEF": views["lef"],
+                     "HANDOFF_WRAPPER": wrapper}
+            fine, corner_results = check_corner(args, mode, label, files, work)
+            results["modes"].setdefault(mode, {"sdc": str(args.sdc[mode]), "corners": {}})["corners"][label] = \
+                corner_results
+            passed &= fine
     return passed, results
 
 
 # Bad inputs
 
-def bad_liberty(good, bad):
+def bad_liberty(good, bad, pin="fill_tvalid", kind="setup_rising"):
     text = Path(good).read_text()
-    start = text.find('pin("fill_tvalid")')
-    at = text.find("timing_type : setup_rising", start)
+    start = text.find(f'pin("{pin}")')
+    at = text.find(f"timing_type : {kind}", start)
     values = text.find("values(", at)
     end = text.find(");", values)
     if min(start, at, values, end) < 0:
-        raise ValueError(f"{good} has no setup table at fill_tvalid")
+        raise ValueError(f"{good} has no {kind} table at {pin}")
     shifted = re.sub(r"-?\d+\.?\d*", lambda number: f"{float(number.group(0)) + 10.0:.2f}", text[values + 7:end])
     Path(bad).write_text(text[:values + 7] + shifted + text[end:])
-    return "fill_tvalid's setup tables 10 ps later"
+    return f"{pin}'s {kind.split('_')[0]} tables 10 ps later in {Path(good).name}"
+
+
+def bad_scan_liberty(good, bad):
+    return bad_liberty(good, bad, "scan_en", "setup_rising")
 
 
 def bad_pin_load(good, bad):
@@ -510,7 +546,7 @@ def main():
                                      "model against the block")
     parser.add_argument("--layout-run", required=True, help="command that runs a layout tool script")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
-    parser.add_argument("--sdc", required=True, help="constraints that both are timed with")
+    parser.add_argument("--sdc", required=True, nargs="+", help="constraints of each mode, as MODE=FILE")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--chains", required=True, help="the flow's scan chain listing")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
@@ -518,7 +554,6 @@ def main():
     parser.add_argument("--json", help="results file")
     parser.add_argument("--selftest", action="store_true", help="run bad copies of the views, which must fail")
     args = parser.parse_args()
-    args.chain_corner = args.corners[0]
 
     work = Path(args.work).resolve()
     if work.exists():
@@ -526,11 +561,20 @@ def main():
     work.mkdir(parents=True)
     folder = Path(args.views).resolve()
     views = {"netlist": folder / f"{TOP}.v", "lef": folder / f"{TOP}.lef"}
-    for label in CORNERS:
-        views[f"spef_{label}"] = folder / f"{TOP}_{label}.spef"
-        views[f"lib_{label}"] = folder / f"{TOP}_{label}.lib"
     try:
-        for path in list(views.values()) + [Path(args.sdc), Path(args.def_file), Path(args.chains)]:
+        sdc = {}
+        for value in args.sdc:
+            mode, _, path = value.partition("=")
+            if mode not in MODES or not path:
+                raise ValueError(f"'{value}' is not MODE=FILE with MODE one of {' '.join(MODES)}")
+            sdc[mode] = Path(path).resolve()
+        args.sdc = sdc
+        args.chain_corner = (next(iter(args.sdc)), args.corners[0])
+        for label in CORNERS:
+            views[f"spef_{label}"] = folder / f"{TOP}_{label}.spef"
+            for mode in args.sdc:
+                views[f"lib_{mode}_{label}"] = folder / liberty_name(mode, label)
+        for path in list(views.values()) + list(args.sdc.values()) + [Path(args.def_file), Path(args.chains)]:
             if not path.exists():
                 raise ValueError(f"{path} is missing")
         args.logic_components = count_logic_components(args.def_file)
@@ -544,8 +588,11 @@ def main():
         label = args.corners[0]
         args.corners = [label]
         cases = []
-        for name, maker, key in (("liberty", bad_liberty, f"lib_{label}"), ("load", bad_pin_load, f"lib_{label}"),
-                                 ("netlist", bad_netlist, "netlist"), ("spef", bad_spef, f"spef_{label}")):
+        makers = [("liberty", bad_liberty, f"lib_func_{label}"), ("load", bad_pin_load, f"lib_func_{label}"),
+                  ("netlist", bad_netlist, "netlist"), ("spef", bad_spef, f"spef_{label}")]
+        if "shift" in args.sdc:
+            makers.append(("scan", bad_scan_liberty, f"lib_shift_{label}"))
+        for name, maker, key in makers:
             bad = work / "bad" / name / Path(views[key]).name
             bad.parent.mkdir(parents=True, exist_ok=True)
             cases.append((maker(views[key], bad), dict(views, **{key: bad}), args.chains))

@@ -6,6 +6,7 @@ import hashlib
 import json
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -83,9 +84,9 @@ def read_def(path):
     return die, pins
 
 
-def pin_rows(die, pins, settings):
+def pin_rows(die, pins, settings, groups=GROUPS):
     rows = []
-    for label, prefix in GROUPS:
+    for label, prefix in groups:
         names = [name for name in pins if name.startswith(prefix)]
         edges = [EDGE_NAMES[key] for key in EDGE_NAMES if any(prefix.startswith(entry) or entry.startswith(prefix)
                                                                for entry in settings[key].split())]
@@ -113,6 +114,73 @@ def supply_rows(pins):
         rows.append((net, ", ".join(layers), str(len(shapes)), um(centers[0]), um(centers[-1]), um(pitches[0]),
                      um(widths[0]), f"{um(shapes[0][1])} to {um(shapes[0][3])}"))
     return rows
+
+
+# Netlist and constraints
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*?)\);", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
+
+
+def read_netlist(path):
+    text = Path(path).read_text()
+    start = text.find(f"module {TOP} (")
+    header = text.find(");", start)
+    if start < 0 or header < 0:
+        raise ValueError(f"{path} has no module {TOP}")
+    instances = {}
+    for match in INSTANCE.finditer(text, header + 2):
+        master, name, pins = match.groups()
+        instances[name.lstrip("\\")] = (master, {pin: net.lstrip("\\") for pin, net in CONNECTION.findall(pins)})
+    if not instances:
+        raise ValueError(f"{path} holds no instances")
+    return instances
+
+
+def scan_enable_tree(instances):
+    loads = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((name, pin))
+    ends = Counter()
+    depth = 0
+    frontier = [("scan_en", 0)]
+    while frontier:
+        net, level = frontier.pop()
+        depth = max(depth, level)
+        for name, pin in loads.get(net, []):
+            master, pins = instances[name]
+            if BUFFER.match(master):
+                if pin == "A" and "Y" in pins:
+                    frontier.append((pins["Y"], level + 1))
+            elif master.startswith("SDF") and pin == "SE":
+                ends["scan flops"] += 1
+            elif master.startswith("ICG") and pin == "SE":
+                ends["clock gates"] += 1
+            elif name.startswith("scan_out_gate"):
+                ends["scan_out gates"] += 1
+            else:
+                ends[f"{master} pin {pin}"] += 1
+    if not ends:
+        raise ValueError("scan_en reaches no pin in the netlist")
+    return ends, depth
+
+
+def read_sdc(path):
+    text = Path(path).read_text()
+    periods = {name: float(value) for value, name in
+               re.findall(r"create_clock\s+-name\s+\S+\s+-period\s+([\d.]+)\s+\[get_ports\s+(\w+)\]", text)}
+    budgets = {}
+    for kind, outside, value, target in re.findall(
+            r"^set_(input|output)_delay\s+\{\*\}\$(\w+)_outside\s+-max\s+(\$?\w+)\s+(.*)$", text, re.M):
+        for _, prefix in INTERFACES:
+            if prefix in target:
+                budgets[(prefix, kind)] = (f"{outside}_clk", value)
+    variables = dict(re.findall(r"^set\s+(\w+)\s+([\d.]+)\s*$", text, re.M))
+    if not periods:
+        raise ValueError(f"{path} creates no clock with a period")
+    return {"periods": periods, "budgets": budgets, "variables": variables}
 
 
 # Sign-off
@@ -151,6 +219,22 @@ def port_slacks(facts, ports, prefix):
     return found, registers
 
 
+def scan_enable_slacks(facts, instances):
+    found = {}
+    for entry in facts["slacks"]:
+        if entry["start"] != "scan_en":
+            continue
+        if entry["port_end"]:
+            kind = "scan_out"
+        else:
+            master = instances.get(entry["end"].rsplit("/", 1)[0], ("",))[0]
+            kind = "clock gates" if master.startswith("ICG") else "scan flops" if master.startswith("SDF") else "other"
+        key = (kind, entry["side"])
+        if key not in found or entry["slack"] < found[key][0]:
+            found[key] = (entry["slack"], entry["end"])
+    return found
+
+
 def ir_rows(report, limits_text):
     limit = re.search(r"^ir_drop_pct\s*=\s*([\d.]+)", limits_text, re.M)
     if not limit:
@@ -180,6 +264,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--signoff", required=True, help="sign-off report folder")
     parser.add_argument("--readback", required=True, help="hand-off read-back folder")
+    parser.add_argument("--netlist", required=True, help="hand-off netlist")
     parser.add_argument("--settings", required=True, help="flow settings folder")
     parser.add_argument("--limits", required=True, help="the specification's limits")
     parser.add_argument("--sdc", nargs=2, metavar=("FUNC", "SHIFT"),
@@ -198,10 +283,11 @@ def main():
         if signed != [digest]:
             raise ValueError(f"the sign-off report in {signoff} was made on another final DEF")
         say(f"sign-off verdict {report['verdict']} on this DEF")
+        # An SDC is the one that the sign-off read if the report holds its digest under any name,
+        # because a release's constraints can have moved since
         stale = {}
         for mode, name in zip(("func", "shift"), args.sdc):
-            read = [value for key, value in report["inputs"].items() if Path(key) == Path(name)]
-            if read != [hashlib.sha256((ROOT / name).read_bytes()).hexdigest()]:
+            if hashlib.sha256((ROOT / name).read_bytes()).hexdigest() not in report["inputs"].values():
                 stale[mode] = name
                 say(f"warning: the sign-off read another {name} than the checkout's, and its {mode} figures say so")
         die, pins = read_def(args.def_file)
@@ -210,12 +296,34 @@ def main():
         layout = json.loads((Path(args.readback) / "layout.json").read_text())
         if not layout.get("passed"):
             raise ValueError("the LEF and GDS read-back did not pass")
+        modes = readback.get("modes", {})
+        if "func" not in modes or "shift" not in modes:
+            raise ValueError("the read-back holds no func and shift models")
+        say(f"reading {args.netlist}")
+        instances = read_netlist(args.netlist)
+        constraints = {mode: read_sdc(name) for mode, name in zip(("func", "shift"), args.sdc)}
 
         parts = {}
+        parts["source"] = table(("Input", "Where", "Identity"), [
+            ("Final DEF", args.def_file, f"sha256 {digest[:16]}"),
+            ("Sign-off report", str(signoff), f"verdict {report['verdict']}"),
+            ("Hand-off read-back", args.readback, "timing, SPEF and layout checks"),
+            ("Hand-off netlist", args.netlist, f"{len(instances)} instances")])
         parts["outline"] = table(("Figure", "Value"), [
             ("Die", f"{um(die[2] - die[0])} by {um(die[3] - die[1])} um"),
             ("Signal pins", str(sum(1 for pin in pins.values() if pin["name"] not in ("VDD", "VSS"))))])
         parts["pins"] = table(("Ports", "Edge", "Layer", "Pins", "Pin centers (um)"), pin_rows(die, pins, settings))
+        rows = []
+        for label, prefix in INTERFACES:
+            budget = {kind: constraints["func"]["budgets"].get((prefix, kind)) for kind in ("input", "output")}
+            if not any(budget.values()):
+                raise ValueError(f"the func constraints give {prefix}* no port budget")
+            clock = next(value[0] for value in budget.values() if value)
+            edge = pin_rows(die, {name: pin for name, pin in pins.items() if name.startswith(prefix)}, settings,
+                            [(f"{prefix}*", prefix)])[0][1]
+            rows.append((f"{prefix}*", edge, clock, *(f"{budget[kind][1]} ps" if budget[kind] else "none"
+                                                       for kind in ("input", "output"))))
+        parts["port_budgets"] = table(("Ports", "Edge", "Clock", "Input delay", "Output delay"), rows)
         parts["supply"] = table(("Net", "Layer", "Straps", "First x (um)", "Last x (um)", "Pitch (um)", "Width (um)",
                                  "y (um)"), supply_rows(pins))
 
@@ -247,8 +355,35 @@ def main():
             outputs, _ = port_slacks(timing[("shift", corner)], ports, "scan_out")
             rows.append((corner, fmt(inputs.get(("input", "max"))), fmt(inputs.get(("input", "min"))),
                          fmt(outputs.get(("output", "max"))), fmt(outputs.get(("output", "min")))))
+        shift = constraints["shift"]
+        tester = shift["variables"].get("tester_delay")
         parts["scan_budgets"] = table(("Corner", "scan_in setup", "scan_in hold", "scan_out setup", "scan_out hold"),
                                       rows) + stale_note(stale, "shift")
+        parts["shift_window"] = table(("Figure", "Value"), [
+            ("Shift period, core_clk and cfg_clk", f"{shift['periods']['core_clk']:.0f} ps and "
+                                                   f"{shift['periods']['cfg_clk']:.0f} ps"),
+            ("Tester delay of every data port", f"{tester} ps" if tester else "not set")])
+
+        # Trace scan_en's tree in the netlist and take its slack from the sign-off
+        ends, depth = scan_enable_tree(instances)
+        parts["scan_tree"] = table(("Pins that scan_en reaches", "Count"),
+                                   [(kind, f"{count:,}") for kind, count in sorted(ends.items())]
+                                   + [("Buffers, inverters and delay cells on the longest way", str(depth))])
+        rows = []
+        worst = {}
+        for corner in CORNERS:
+            found = scan_enable_slacks(timing[("shift", corner)], instances)
+            rows.append((corner, *(fmt(found.get((kind, side), (None,))[0])
+                                   for side in ("max", "min") for kind in ("scan flops", "clock gates", "scan_out"))))
+            worst[corner] = found
+        parts["scan_enable"] = table(("Corner", "Setup at flops", "At clock gates", "At scan_out", "Hold at flops",
+                                      "At clock gates", "At scan_out"), rows) + stale_note(stale, "shift")
+        pins_only = {key: value for key, value in worst["SS"].items() if key[0] != "scan_out"}
+        setup = min((value for key, value in pins_only.items() if key[1] == "max"), default=None)
+        hold = min((value for key, value in pins_only.items() if key[1] == "min"), default=None)
+        if setup and hold:
+            parts["scan_enable"] += (f"\n\nAt SS the worst setup at an SE pin is at {setup[1]}, and the worst hold "
+                                     f"at {hold[1]}.")
 
         crossing_rows = []
         for corner in CORNERS:
@@ -263,7 +398,7 @@ def main():
 
         # A cfg_clk pin that rises late by s gives the paths into cfg_clk s more setup and s less hold
         # slack, and the paths out of it the reverse
-        for corner, results in readback["corners"].items():
+        for corner, results in modes["func"]["corners"].items():
             crossing = results.get("crossings", {})
             keys = ["core_clk cfg_clk max", "core_clk cfg_clk min", "cfg_clk core_clk max", "cfg_clk core_clk min"]
             if any(key not in crossing for key in keys):
@@ -278,7 +413,7 @@ def main():
         parts["crossings"] = table(("Corner", "cfg_clk less core_clk (ps)", "Into cfg_clk, setup", "Hold",
                                     "Into core_clk, setup", "Hold", "cfg_clk pin late by (ps)"), crossing_rows)
 
-        chains = readback["corners"][next(iter(readback["corners"]))].get("chains")
+        chains = next(iter(modes["func"]["corners"].values())).get("chains")
         if not chains or len(chains) != 16:
             raise ValueError("the read-back traced no 16 chains")
         parts["chains"] = table(("Chain", "Clock", "Flops"),
@@ -293,17 +428,55 @@ def main():
             ("Leakage", f"{figures['leakage_power_mw']:.2f} mW")])
 
         rows = []
-        for corner, results in readback["corners"].items():
-            compared = [row for row in results["rows"] if "difference_ps" in row]
-            for kind in ("setup", "hold", "output"):
-                values = [row["difference_ps"] for row in compared if row["block_kind"] == kind]
-                label = {"setup": "Setup", "hold": "Hold", "output": "Clock to output"}[kind]
-                rows.append((corner, label, str(len(values)), f"{min(values):+.2f} to {max(values):+.2f}"))
-        parts["models"] = table(("Corner", "Arc", "Compared", "Model less block (ps)"), rows) + \
+        lags = []
+        for mode, results_of_mode in modes.items():
+            for corner, results in results_of_mode["corners"].items():
+                compared = [row for row in results["rows"] if "difference_ps" in row]
+                lags += [row["clock_lag_ps"] for row in compared if row.get("clock_lag_ps") is not None]
+                for kind in ("setup", "hold", "output", "through"):
+                    values = [row["difference_ps"] for row in compared if row["block_kind"] == kind]
+                    if not values:
+                        continue
+                    label = {"setup": "Setup", "hold": "Hold", "output": "Clock to output",
+                             "through": "Input to output"}[kind]
+                    rows.append((mode, corner, label, str(len(values)), f"{min(values):+.2f} to {max(values):+.2f}"))
+        parts["models"] = table(("Mode", "Corner", "Arc", "Compared", "Model less block (ps)"), rows) + \
             f"\n\nThe read-back allows {readback['tolerance_ps']:.1f} ps either way."
+        if lags:
+            parts["models"] += (f" With the SDC's driving cell, the models see a clock pin up to {max(lags):.1f} ps "
+                                f"later than the block does.")
+
+        # Budgets of the shift models at their pins, from the models' own timing in the read-back.
+        # Setup and hold count from the clock pin's edge, as the models' checks do.
+        rows = []
+        for corner, results in modes["shift"]["corners"].items():
+            budget = {}
+            for row in results["rows"]:
+                if row.get("model_ps") is None or not row["port"].startswith("scan_"):
+                    continue
+                group = row["port"].split("[")[0]
+                if group != "scan_out" and row["route"] == "through":
+                    continue
+                clock = row["route"].split(":", 1)[1] if row["route"].startswith("internal:") else "scan_en"
+                value = row["model_ps"]
+                entry = budget.setdefault((group, clock), {})
+                key = (row["model_kind"], row["side"])
+                pick = min if row["model_kind"] in ("output", "through") and row["side"] == "min" else max
+                entry[key] = pick(entry.get(key, value), value)
+            for (group, clock), entry in sorted(budget.items()):
+                def cell(kind, side):
+                    value = entry.get((kind, side))
+                    return "-" if value is None else f"{value:.1f}"
+                if group.startswith("scan_out"):
+                    kind = "output" if clock != "scan_en" else "through"
+                    rows.append((corner, group, clock, "-", "-", cell(kind, "min"), cell(kind, "max")))
+                else:
+                    rows.append((corner, group, clock, cell("setup", "max"), cell("hold", "min"), "-", "-"))
+        parts["shift_models"] = table(("Corner", "Ports", "From or to", "Setup (ps)", "Hold (ps)", "Delay, min (ps)",
+                                       "Delay, max (ps)"), rows)
 
         lines = [f".. Generated by scripts/integration_figures.py ('make integration-figures') from the final DEF,",
-                 f"   the sign-off report and the hand-off read-back. Do not edit by hand.",
+                 f"   the sign-off report, the hand-off netlist and its read-back. Do not edit by hand.",
                  f"   DEF sha256 {digest}", ""]
         for name, text in parts.items():
             lines += [f".. part {name}", "", text, ""]
