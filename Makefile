@@ -35,7 +35,7 @@ export FUNC_SDC SHIFT_SDC
 
 .PHONY: synth floorplan place timing cts route eco gds layout signoff-slack picture check-floorplan early equiv docs \
 	clean-flow checks check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree check-macro-power \
-	check-selftest gated-share idle-power sram-hold FORCE
+	check-selftest gated-share sram-hold FORCE
 
 # Kit views that the floorplan script and the check read
 LEF_FILES := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -213,14 +213,11 @@ sram-hold: $(SRAM_HOLD_LAYOUT)/final.odb flow/sram_hold.tcl flow/sram_clocks.tcl
 		$(LAYOUT_RUN) flow/sram_hold.tcl | grep '^flow:'
 	@cat $(BUILD)/sram_hold/$(notdir $(SRAM_HOLD_LAYOUT)).txt
 
-# Share of flops behind a clock gate, and power of an idle stretch of the final layout
+# Share of flops behind a clock gate of the final layout
 gated-share: $(FLOW_BUILD)/final.v
 	$(PYTHON) scripts/gated_share.py $<
 
-idle-power: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.odb
-	$(PYTHON) scripts/idle_power.py --netlist $(FLOW_BUILD)/final.v --odb $(FLOW_BUILD)/final.odb --extract --clock-tree \
-		--work $(CHECKS)/idle_power
-
+# Macro power of the sign-off run, each with its adder, against the specified power
 check-macro-power:
 	$(PYTHON) scripts/check_macro_power.py --report $(BUILD)/signoff/$(TOP)/power/instances.tsv
 
@@ -232,11 +229,12 @@ check-selftest: $(FLOW_BUILD)/final.v
 	$(PYTHON) scripts/check_clock_tree.py --selftest
 	$(PYTHON) scripts/check_macro_power.py --selftest
 	$(PYTHON) scripts/gated_share.py --selftest
+	$(MAKE) --no-print-directory power-run-selftest
 
 # Checks of the layout, run one after the other so that every result is printed
 checks: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
 	@failed=; for check in check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree \
-		check-floorplan check-selftest; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+		check-floorplan gated-share power-run check-selftest; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 		if [ -n "$$failed" ]; then echo "make: failed:$$failed"; exit 1; fi
 
 # Setup, hold and limits of the final layout alone, between layouts
@@ -257,7 +255,7 @@ clean-flow:
 		floorplan_plan.tcl)
 
 # Hand-off views and their read-back, the ECO machinery, and the rebuilds of earlier releases
-include mk/handoff.mk mk/eco.mk
+include mk/handoff.mk mk/eco.mk mk/power.mk
 include mk/release.mk
 
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off run, then the own checks

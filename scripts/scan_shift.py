@@ -7,6 +7,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -25,6 +26,8 @@ AND_GATE = re.compile(r"^AND2")
 SHIFT_ENABLE = "scan_en"
 SELFTEST_BROKEN = 3
 SELFTEST_SHORTENED = 7
+SELFTEST_MACRO = "g_bank_pair[1].u_bank_pair.u_frame_b.u_macro"
+MACRO_MASTER = re.compile(r"^fakeram7_")
 
 
 def say(text):
@@ -150,8 +153,8 @@ class Netlist:
                 return flops, inversions, f"{flop} has no QN"
 
 
-def break_chain(netlist, chains, path):
-    """Write a copy of the netlist in which one flop of a chain takes the scan input of the flop before it."""
+def break_chain(netlist, chains):
+    """Netlist text in which one flop of a chain takes the scan input of the flop before it."""
     flops = chains[SELFTEST_BROKEN]
     position = len(flops) // 2
     victim, previous = flops[position], flops[position - 1]
@@ -160,8 +163,22 @@ def break_chain(netlist, chains, path):
     start = re.search(re.escape(raw) + r"\s*\(", netlist.text).end()
     pin = re.compile(r"\.SI\s*\(\s*(\\\S+|[^(){}\s]+)\s*\)").search(netlist.text, start)
     text = netlist.text[:pin.start()] + f".SI({source})" + netlist.text[pin.end():]
-    Path(path).write_text(text)
     say(f"self-test: {victim} of chain {SELFTEST_BROKEN} now takes the scan input of {previous}")
+    return text
+
+
+def open_gate_in_shift(text, macro):
+    """Tie the test enable of a macro's clock gate low, or give None where the macro has no gate."""
+    gate = macro[:-len("u_macro")] + "u_clock_gate.u_cell"
+    found = re.search(r"^\s*ICG\w*\s+" + re.escape("\\" + gate) + r"\s*\(", text, re.M)
+    if not found:
+        return None
+    end = text.index(";", found.end())
+    connection = re.search(r"\.SE\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", text[found.end():end])
+    if not connection:
+        raise ValueError(f"{gate} has no SE connection")
+    say(f"self-test: {gate} takes its test enable from 1'b0 instead of {connection.group(1).strip()}")
+    return (text[:found.end() + connection.start()] + ".SE(1'b0)" + text[found.end() + connection.end():])
 
 
 def patterns(chains, bits, seed):
@@ -172,7 +189,7 @@ def patterns(chains, bits, seed):
     return sequences
 
 
-def simulate(netlist, sequences, cycles, work, timeout):
+def simulate(netlist, sequences, cycles, work, timeout, macro_count):
     # Write one row of scan_in bits per shift cycle, chain 15 first
     rows = []
     for cycle in range(cycles):
@@ -202,25 +219,46 @@ def simulate(netlist, sequences, cycles, work, timeout):
     # Run and collect scan_out after each rising edge
     say(f"simulating {cycles} shift cycles, log in {work / 'simulation.log'}")
     outputs = {}
+    names = {}
+    clocks = {}
     with open(work / "simulation.log", "w") as log:
         process = subprocess.Popen(["vvp", "-n", str(compiled), f"+patterns={pattern_file}", f"+cycles={cycles}"],
                                    cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        # Kill a run that hangs without printing, which the read below would wait on for ever
+        expired = threading.Event()
+        watchdog = threading.Timer(timeout, lambda: (expired.set(), process.kill()))
+        watchdog.start()
         try:
             for line in process.stdout:
                 log.write(line)
                 fields = line.split()
                 if fields[:1] == ["shift"] and len(fields) == 3:
                     outputs[int(fields[1])] = fields[2]
+                elif fields[:1] == ["clocks"] and len(fields) == 4:
+                    clocks[int(fields[1])] = (fields[2], fields[3])
+                elif fields[:1] == ["macro"] and len(fields) == 3:
+                    names[int(fields[1])] = fields[2]
                 elif line.startswith("scan: "):
                     print(line, end="", flush=True)
             status = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
             process.kill()
             raise RuntimeError(f"the simulation ran past {timeout} s")
+        finally:
+            watchdog.cancel()
+    if expired.is_set():
+        raise RuntimeError(f"the simulation ran past {timeout} s")
     if status != 0 or len(outputs) != cycles or any(len(value) != CHAIN_COUNT for value in outputs.values()):
         raise RuntimeError(f"the simulation gave {len(outputs)} of {cycles} cycles (exit {status})")
-    return {index: "".join(outputs[cycle][CHAIN_COUNT - 1 - index] for cycle in range(1, cycles + 1))
-            for index in range(CHAIN_COUNT)}
+    if len(clocks) != cycles or len(names) != macro_count or \
+            any(len(pulses) != macro_count or len(unknown) != macro_count for pulses, unknown in clocks.values()):
+        raise RuntimeError(f"the simulation gave the macro clocks of {len(clocks)} of {cycles} cycles "
+                           f"for {len(names)} of {macro_count} macros")
+    streams = {index: "".join(outputs[cycle][CHAIN_COUNT - 1 - index] for cycle in range(1, cycles + 1))
+               for index in range(CHAIN_COUNT)}
+    macro_clocks = {names[m]: [(int(clocks[cycle][0][m]), clocks[cycle][1][m] == "x") for cycle in range(1, cycles + 1)]
+                    for m in range(macro_count)}
+    return streams, macro_clocks
 
 
 def measure(stream, sequence):
@@ -264,6 +302,27 @@ def judge(chains, clocks, netlist, streams, sequences):
     return failed
 
 
+def judge_macros(netlist, macro_clocks):
+    """Every macro must see one clean clock pulse at every shift edge."""
+    failed = set()
+    macros = sorted(name for name, master in netlist.masters.items() if MACRO_MASTER.match(master))
+    if sorted(macro_clocks) != macros:
+        raise ValueError(f"the testbench watches {sorted(macro_clocks)}, the netlist has {macros}")
+    say("macro                                         cycles  one pulse  none  more  unknown  result")
+    for name in macros:
+        cycles = macro_clocks[name]
+        single = sum(1 for pulses, unknown in cycles if pulses == 1 and not unknown)
+        none = sum(1 for pulses, _ in cycles if pulses == 0)
+        more = sum(1 for pulses, _ in cycles if pulses > 1)
+        unknown = sum(1 for _, flag in cycles if flag)
+        first = next((number for number, (pulses, flag) in enumerate(cycles, 1) if pulses != 1 or flag), None)
+        if first is not None:
+            failed.add(name)
+        say(f"{name:45s} {len(cycles):6d}  {single:9d}  {none:4d}  {more:4d}  {unknown:7d}  "
+            f"{'pass' if first is None else f'FAIL from shift cycle {first}'}")
+    return failed
+
+
 def run_check(netlist_path, chains_path, work, args, selftest=False):
     work.mkdir(parents=True, exist_ok=True)
     say(f"chains from {chains_path}")
@@ -271,9 +330,18 @@ def run_check(netlist_path, chains_path, work, args, selftest=False):
     say(f"reading {netlist_path}")
     netlist = Netlist(netlist_path)
     # Break chain 3 in the netlist and shorten chain 7 in the listing
+    # and tie one macro clock gate's test enable low where the netlist has the gates
+    gated = None
     if selftest:
         broken = work / "netlist_broken.v"
-        break_chain(netlist, chains, broken)
+        text = break_chain(netlist, chains)
+        opened = open_gate_in_shift(text, SELFTEST_MACRO)
+        if opened is None:
+            say(f"self-test: {SELFTEST_MACRO} has no clock gate in this netlist, so no macro clock fault is made")
+        else:
+            text = opened
+            gated = SELFTEST_MACRO
+        broken.write_text(text)
         dropped = chains[SELFTEST_SHORTENED].pop()
         say(f"self-test: {dropped} dropped from chain {SELFTEST_SHORTENED} in the chain list")
         netlist_path = broken
@@ -282,8 +350,11 @@ def run_check(netlist_path, chains_path, work, args, selftest=False):
     say(f"{CHAIN_COUNT} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all")
     sequences = patterns(chains, args.pattern_bits, args.seed)
     cycles = max(lengths) + args.pattern_bits + 2
-    streams = simulate(netlist_path, sequences, cycles, work, args.timeout)
-    return judge(chains, clocks, netlist, streams, sequences)
+    macro_count = sum(1 for master in netlist.masters.values() if MACRO_MASTER.match(master))
+    streams, macro_clocks = simulate(netlist_path, sequences, cycles, work, args.timeout, macro_count)
+    failed = judge(chains, clocks, netlist, streams, sequences)
+    failed_macros = judge_macros(netlist, macro_clocks)
+    return failed, failed_macros, gated
 
 
 def main():
@@ -296,28 +367,38 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--selftest", action="store_true",
-                        help="break one chain in a copy of the netlist and shorten another in the chain list; both must fail")
+                        help="break one chain and tie one macro clock gate's test enable low in a copy of the netlist, "
+                        "and shorten another chain in the chain list; all three must fail")
     args = parser.parse_args()
 
     work = Path(args.work).resolve() / ("selftest" if args.selftest else "netlist")
     try:
         if args.selftest:
-            failed = run_check(Path(args.netlist).resolve(), Path(args.chains).resolve(), work, args, selftest=True)
+            failed, failed_macros, gated = run_check(Path(args.netlist).resolve(), Path(args.chains).resolve(), work,
+                                                     args, selftest=True)
             expected = {SELFTEST_BROKEN, SELFTEST_SHORTENED}
-            print(f"SCAN FAIL (bad input, chains {sorted(failed)} failed)")
-            caught = failed == expected
-            print("SELFTEST PASS: the broken and the shortened chain fail, the others pass" if caught
-                  else f"SELFTEST FAIL: chains {sorted(failed)} failed, {sorted(expected)} expected")
+            expected_macros = {gated} if gated else set()
+            print(f"SCAN FAIL (bad input, chains {sorted(failed)} and macros {sorted(failed_macros)} failed)")
+            caught = failed == expected and failed_macros == expected_macros
+            if caught:
+                print("SELFTEST PASS: the broken and the shortened chain fail" +
+                      (f", {gated} misses its shift pulses" if gated else "") + ", the others pass")
+            else:
+                print(f"SELFTEST FAIL: chains {sorted(failed)} and macros {sorted(failed_macros)} failed, "
+                      f"{sorted(expected)} and {sorted(expected_macros)} expected")
             return 0 if caught else 1
-        failed = run_check(Path(args.netlist).resolve(), Path(args.chains).resolve(), work, args)
+        failed, failed_macros, _ = run_check(Path(args.netlist).resolve(), Path(args.chains).resolve(), work, args)
     except (OSError, RuntimeError, ValueError, KeyError, AttributeError, subprocess.TimeoutExpired) as error:
         say(f"cannot run: {type(error).__name__}: {error}")
         print("SCAN FAIL")
         if args.selftest:
             print("SELFTEST FAIL: the check did not run, which catches nothing")
         return 1
-    print("SCAN PASS" if not failed else f"SCAN FAIL (chains {sorted(failed)})")
-    return 0 if not failed else 1
+    if failed or failed_macros:
+        print(f"SCAN FAIL (chains {sorted(failed)}, macro clocks {sorted(failed_macros)})")
+        return 1
+    print("SCAN PASS")
+    return 0
 
 
 if __name__ == "__main__":

@@ -52,11 +52,69 @@ module frc_scan_tb;
 
     frc_sampler dut (.*);
 
+    // Macro clock pins, named as in the netlist
+    localparam int MACROS = 8;
+
+    function automatic string macro_name(input int m);
+        case (m)
+            0: return "g_bank_pair[0].u_bank_pair.u_frame_a.u_macro";
+            1: return "g_bank_pair[0].u_bank_pair.u_frame_b.u_macro";
+            2: return "g_bank_pair[1].u_bank_pair.u_frame_a.u_macro";
+            3: return "g_bank_pair[1].u_bank_pair.u_frame_b.u_macro";
+            4: return "g_bank_pair[2].u_bank_pair.u_frame_a.u_macro";
+            5: return "g_bank_pair[2].u_bank_pair.u_frame_b.u_macro";
+            6: return "u_kernel_queue.g_macro[0].u_sram.u_macro";
+            default: return "u_kernel_queue.g_macro[1].u_sram.u_macro";
+        endcase
+    endfunction
+
+    wire [MACROS-1:0] macro_clock = {
+        dut.\u_kernel_queue.g_macro[1].u_sram.u_macro .clk,
+        dut.\u_kernel_queue.g_macro[0].u_sram.u_macro .clk,
+        dut.\g_bank_pair[2].u_bank_pair.u_frame_b.u_macro .clk,
+        dut.\g_bank_pair[2].u_bank_pair.u_frame_a.u_macro .clk,
+        dut.\g_bank_pair[1].u_bank_pair.u_frame_b.u_macro .clk,
+        dut.\g_bank_pair[1].u_bank_pair.u_frame_a.u_macro .clk,
+        dut.\g_bank_pair[0].u_bank_pair.u_frame_b.u_macro .clk,
+        dut.\g_bank_pair[0].u_bank_pair.u_frame_a.u_macro .clk
+    };
+
+    logic [MACROS-1:0] macro_clock_before = '0;
+    int                macro_pulses [MACROS];
+    int                macro_unknown [MACROS];
+
+    // Count the clean rising edges of each macro clock, and the times it is unknown
+    always @(macro_clock) begin
+        for (int m = 0; m < MACROS; m++) begin
+            if (macro_clock_before[m] === 1'b0 && macro_clock[m] === 1'b1) begin
+                macro_pulses[m]++;
+            end
+            if (macro_clock[m] !== 1'b0 && macro_clock[m] !== 1'b1) begin
+                macro_unknown[m]++;
+            end
+        end
+        macro_clock_before = macro_clock;
+    end
+
+    // Print the pulses of each macro in the cycle just shifted, then start the next count
+    task automatic print_macro_clocks(input int cycle);
+        string pulses = "";
+        string unknown = "";
+        for (int m = 0; m < MACROS; m++) begin
+            pulses = {pulses, $sformatf("%0d", macro_pulses[m] > 9 ? 9 : macro_pulses[m])};
+            unknown = {unknown, macro_unknown[m] > 0 ? "x" : "-"};
+            macro_pulses[m] = 0;
+            macro_unknown[m] = 0;
+        end
+        $display("clocks %0d %s %s", cycle, pulses, unknown);
+    endtask
+
     // Shift both clocks at 5 ns with coincident edges
     always #2.5 core_clk = ~core_clk;
     always #2.5 cfg_clk = ~cfg_clk;
 
-    // Drive scan_in at each falling edge and print scan_out as it stands after each rising edge
+    // Drive scan_in at each falling edge and print scan_out and the macro clock pulses as they
+    // stand after each rising edge
     initial begin
         if (!$value$plusargs("patterns=%s", pattern_file) || !$value$plusargs("cycles=%d", cycles)) begin
             $display("scan: +patterns=FILE and +cycles=N are required");
@@ -67,11 +125,15 @@ module frc_scan_tb;
             $finish;
         end
         $readmemb(pattern_file, stimulus);
+        for (int m = 0; m < MACROS; m++) begin
+            $display("macro %0d %s", m, macro_name(m));
+        end
         $display("scan: shifting %0d cycles", cycles);
         scan_in = stimulus[0];
         for (int cycle = 1; cycle <= cycles; cycle++) begin
             @(negedge core_clk);
             $display("shift %0d %b", cycle, scan_out);
+            print_macro_clocks(cycle);
             if (cycle < cycles) begin
                 scan_in = stimulus[cycle];
             end

@@ -1,10 +1,11 @@
-// Idle power testbench
+// Idle stretch after reset and configuration
 `timescale 1ns/1ps
 
-module frc_idle_power_tb;
+module frc_idle_tb;
 
     localparam int RESET_CYCLES = 8;
     localparam int SETTLE_CYCLES = 64;
+    localparam real PERIOD = 0.941;
     localparam logic [31:0] FRAME_SIZE = 32'h0438_0780;
 
     logic         core_clk = 1'b1;
@@ -51,8 +52,19 @@ module frc_idle_power_tb;
     frc_sampler dut (.*);
 
     // Run cfg_clk at half the rate, its rising edges on every second core_clk rising edge
-    always #0.4705 core_clk = ~core_clk;
-    always #0.941 cfg_clk = ~cfg_clk;
+    // Each edge is placed from its count, because 470.5 ps does not fit the 1 ps step and a
+    // fixed delay would stretch every period by 1 ps.
+    initial begin
+        longint edges = 0;
+        forever begin
+            edges++;
+            #(edges * PERIOD / 2.0 - $realtime);
+            core_clk = ~core_clk;
+            if (edges % 2 == 0) begin
+                cfg_clk = ~cfg_clk;
+            end
+        end
+    end
 
     // Write one register on cfg_clk and wait for the response
     task automatic write_register(input logic [7:0] address, input logic [31:0] value);
@@ -67,7 +79,7 @@ module frc_idle_power_tb;
             @(negedge cfg_clk);
         end
         if (!(axil_awready && axil_wready)) begin
-            $error("idle_power: the write to 0x%02h was not taken", address);
+            $error("power_run: the write to 0x%02h was not taken", address);
         end
         @(negedge cfg_clk);
         axil_awvalid = 1'b0;
@@ -76,7 +88,7 @@ module frc_idle_power_tb;
             @(negedge cfg_clk);
         end
         if (!axil_bvalid) begin
-            $error("idle_power: the write to 0x%02h got no response", address);
+            $error("power_run: the write to 0x%02h got no response", address);
         end
         @(negedge cfg_clk);
         axil_bready = 1'b0;
@@ -95,28 +107,33 @@ module frc_idle_power_tb;
             dump = "idle.vcd";
         end
 
-        $display("idle_power: both resets low for %0d core cycles", RESET_CYCLES);
+        $display("power_run: both resets low for %0d core cycles", RESET_CYCLES);
         repeat (RESET_CYCLES) @(negedge core_clk);
         core_rst_n = 1'b1;
         cfg_rst_n = 1'b1;
         repeat (8) @(negedge core_clk);
 
-        $display("idle_power: writing FRAME_SIZE 0x%08h", FRAME_SIZE);
+        $display("power_run: writing FRAME_SIZE 0x%08h", FRAME_SIZE);
         write_register(8'h04, FRAME_SIZE);
         repeat (SETTLE_CYCLES) @(negedge core_clk);
 
+        // Open the window a quarter period after a falling edge, clear of every clock edge
+        @(negedge core_clk);
+        #(PERIOD / 4.0);
         $dumpfile(dump);
         $dumpvars(0, dut);
         start = $realtime;
         repeat (cycles) begin
             @(negedge core_clk);
             if (out_tvalid !== 1'b0 || fill_tready !== 1'b1 || kern_tready !== 1'b1) begin
-                $error("idle_power: not idle at %0t: out_tvalid=%b fill_tready=%b kern_tready=%b",
+                $error("power_run: not idle at %0t: out_tvalid=%b fill_tready=%b kern_tready=%b",
                        $realtime, out_tvalid, fill_tready, kern_tready);
             end
         end
-        $display("idle_power: window %0d ps to %0d ps, %0d core cycles", longint'(start * 1000.0),
+        #(PERIOD / 4.0);
+        $display("power_run: window %0d ps to %0d ps, %0d core cycles", longint'(start * 1000.0),
                  longint'($realtime * 1000.0), cycles);
+        #(PERIOD);
         $dumpflush;
         $finish;
     end

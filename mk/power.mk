@@ -1,0 +1,25 @@
+# Gate-level power of a layout and the checks of its macro clocks
+# The targets take the layout folder as POWER_LAYOUT and never rebuild it, so that a layout from
+# an earlier release can be measured as it stands.
+.PHONY: power-run power-run-selftest
+
+POWER_LAYOUT ?= $(FLOW_BUILD)
+POWER_OUT ?= $(POWER_LAYOUT)/power
+POWER_MODE ?= judge
+POWER_REFERENCE ?=
+POWER_TIMEOUT ?= 1200
+POWER_SIM ?= $(IDLE_POWER_SIM)
+POWER_PNR ?= $(IDLE_POWER_PNR)
+export POWER_SIM POWER_PNR
+
+POWER_ARGS = --netlist $(POWER_LAYOUT)/final.v --odb $(POWER_LAYOUT)/final.odb --out $(POWER_OUT) \
+	--timeout $(POWER_TIMEOUT)
+
+# Steady state of the workload and an idle stretch; POWER_MODE=measure for a layout without
+# macro clock gates
+power-run:
+	$(PYTHON) scripts/power_run.py $(POWER_ARGS) --mode $(POWER_MODE) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE))
+
+# The checks must fail on a copy with one macro clock gate always enabled
+power-run-selftest:
+	$(PYTHON) scripts/power_run.py $(POWER_ARGS) --selftest
