@@ -230,6 +230,9 @@ check-selftest: $(FLOW_BUILD)/final.v
 	$(PYTHON) scripts/check_macro_power.py --selftest
 	$(PYTHON) scripts/gated_share.py --selftest
 	$(MAKE) --no-print-directory power-run-selftest
+	$(PYTHON) scripts/channel_registers.py --selftest
+	$(PYTHON) scripts/check_floorplan.py --selftest --floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def \
+		--lef $(LEF_FILES) --settings flow/settings
 
 # Checks of the layout, run one after the other so that every result is printed
 checks: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def

@@ -315,6 +315,19 @@ def main():
         width = least_width
     width = snap(width, SITE_WIDTH, mode="up")
     height = snap(width / aspect, ROW_HEIGHT, mode="nearest")
+
+    # Keep a released outline where the settings fix it, so that the block stays a drop-in
+    # replacement whatever its cell area
+    if "core_size" in settings:
+        fixed_width, fixed_height = (float(value) for value in words(settings, "core_size"))
+        log(f"core fixed at {fixed_width:.3f} x {fixed_height:.3f} um, against {width:.3f} x {height:.3f} um "
+            f"at the target utilization")
+        if fixed_width < least_width:
+            fail(f"the fixed core width {fixed_width:.3f} um is under the bank row's {least_width:.3f} um")
+        width = snap(fixed_width, SITE_WIDTH, mode="nearest")
+        height = snap(fixed_height, ROW_HEIGHT, mode="nearest")
+        if abs(width - fixed_width) > 1e-6 or abs(height - fixed_height) > 1e-6:
+            fail(f"the fixed core {fixed_width} x {fixed_height} um is off the site grid")
     margin = number(settings, "core_margin")
     core = [margin, margin, round(margin + width, 4), round(margin + height, 4)]
     die = [0.0, 0.0, round(core[2] + margin, 4), round(core[3] + margin, 4)]

@@ -45,6 +45,93 @@ if {[llength $unplaced] > 0} {
 # Build the grid and swap the flops
 source $::env(FLOW_DIR)/pdn.tcl
 source $::env(FLOW_DIR)/scan_swap.tcl
+
+# Find the bank pairs by their macros
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pairs [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master && [regexp -nocase -- $bank_pair_pattern [$inst getName] -> pair]} {
+        dict lappend pairs $pair $inst
+    }
+}
+if {[dict size $pairs] != 3} {
+    error "bank macros found in [dict size $pairs] pairs, expected 3"
+}
+
+# Bind each pair's channel registers and clock gates to a region in the channel between its macros.
+# The placer keeps every other cell out of a region, so the region stands back from the macros'
+# keep-outs and leaves the logic on the macro pins room beside them.
+foreach pair [lsort -integer [dict keys $pairs]] {
+    set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $pairs $pair]]
+    if {[llength $macros] != 2} {
+        error "bank pair $pair has [llength $macros] macros"
+    }
+    lassign $macros west east
+    set halo [expr {round($macro_halo * $dbu)}]
+    set inset [expr {round(($macro_halo + $channel_inset) * $dbu)}]
+    set reach [expr {round($clock_gate_reach * $dbu)}]
+    set west_edge [[$west getBBox] xMax]
+    set east_edge [[$east getBBox] xMin]
+    set bottom [expr {max([[$west getBBox] yMin], [[$east getBBox] yMin])}]
+    set top [expr {min([[$west getBBox] yMax], [[$east getBBox] yMax])}]
+    if {$east_edge - $west_edge - 2 * $inset < $channel_min_width * $dbu} {
+        error "bank pair $pair leaves [expr {($east_edge - $west_edge - 2 * $inset) / double($dbu)}] um of its channel to its registers"
+    }
+    set boxes [list [list [expr {$west_edge + $inset}] $bottom [expr {$east_edge - $inset}] $top]]
+
+    # Open the strip beside each macro's clock pin for its clock gate
+    foreach macro $macros {
+        set pin [[$macro findITerm $sram_clock_pin] getBBox]
+        set middle [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set low [expr {max($bottom, $middle - $reach)}]
+        set high [expr {min($top, $middle + $reach)}]
+        if {$macro eq $west} {
+            lappend boxes [list [expr {$west_edge + $halo}] $low [expr {$west_edge + $inset}] $high]
+        } else {
+            lappend boxes [list [expr {$east_edge - $inset}] $low [expr {$east_edge - $halo}] $high]
+        }
+    }
+    set region [odb::dbRegion_create $block channel_$pair]
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
+
+    # Find the pair's cells by name under the scope that its two macros share
+    set west_name [string map {\\ {}} [$west getName]]
+    set east_name [string map {\\ {}} [$east getName]]
+    set length 0
+    while {[string index $west_name $length] eq [string index $east_name $length]} {
+        incr length
+    }
+    set scope [string range $west_name 0 [string last . [string range $west_name 0 [expr {$length - 1}]]]]
+    set group [odb::dbGroup_create $region channel_$pair]
+    set bound 0
+    set found {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string first $scope $name] != 0} {
+            continue
+        }
+        set rest [string range $name [string length $scope] end]
+        foreach base $channel_cells {
+            if {$rest eq $base || ([string first $base $rest] == 0 && [string index $rest [string length $base]] in {[ $ .})} {
+                $group addInst $inst
+                incr bound
+                lappend found $base
+                break
+            }
+        }
+    }
+    set missing [lmap base $channel_cells {expr {$base in $found ? [continue] : $base}}]
+    if {[llength $missing] > 0} {
+        error "bank pair $pair has no cells named $missing under $scope"
+    }
+    set microns [lmap box $boxes {lmap value $box {format %.3f [expr {$value / double($dbu)}]}}]
+    puts "flow: pair $pair binds $bound cells of $scope to its channel, boxes $microns um"
+}
+
+# Check the grid
 check_supply
 report_design_area
 

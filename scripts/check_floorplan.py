@@ -4,8 +4,11 @@
 import argparse
 import re
 import sys
+import tempfile
 import tomllib
 from pathlib import Path
+
+import channel_registers
 
 # Targets of the specification's sections Floorplan and Clocks and modes
 UTILIZATION = (0.47, 0.015)
@@ -16,6 +19,7 @@ PAIR_GAP_MIN = 14.0
 FILL_BAND_MIN = 9.9
 QUEUE_CHANNEL = (20.0, 0.25)
 KERN_BAND_MIN = 14.0
+CLOCK_GATE_REACH = 10.0
 EDGE_TOLERANCE = 0.06
 ROW_SELECT = "u_row_select."
 PIN_SIDES = (
@@ -325,6 +329,62 @@ def check_keepouts(design, masters, settings):
     check("macro keep-outs", not inside, f"{len(inside)} cells within {halo} um of a macro {inside[:5]}")
 
 
+def check_channels(floorplan, placed, masters, settings):
+    """Each bank pair's channel cells bound to a region in their channel, placed there, and each
+    macro's clock gate beside its clock pin. The designs and masters are those of channel_registers."""
+    names = settings["channel_cells"].split()
+    halo = float(settings["macro_halo"])
+    passed = {}
+
+    # Region and group of each pair in the floorplan
+    problems = []
+    summary = []
+    for pair in channel_registers.find_pairs(floorplan, masters):
+        cells = set(channel_registers.pair_cells(floorplan, pair, names))
+        channel = pair["channel"]
+        keep = (channel[0] + halo, channel[1], channel[2] - halo, channel[3])
+        groups = [name for name, group in floorplan["groups"].items() if cells & set(group["members"])]
+        if not cells or len(groups) != 1 or not cells <= set(floorplan["groups"][groups[0]]["members"]):
+            problems.append(f"pair {pair['index']}: {len(cells)} cells in groups {groups or 'none'}")
+            continue
+        region = floorplan["regions"].get(floorplan["groups"][groups[0]]["region"])
+        if region is None or not region["boxes"]:
+            problems.append(f"pair {pair['index']}: group {groups[0]} has no region")
+            continue
+        stray = [box for box in region["boxes"] if not channel_registers.inside(box, keep)]
+        if stray:
+            problems.append(f"pair {pair['index']}: region box {stray[0]} leaves the channel or enters a keep-out")
+            continue
+        area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in region["boxes"])
+        summary.append(f"pair {pair['index']} {len(cells)} cells, {len(region['boxes'])} boxes of {area:.0f} um2")
+    passed["channel regions"] = not problems
+    check("channel regions", not problems, "; ".join(problems or summary))
+
+    # Channel cells placed in their channels
+    results = channel_registers.judge_pairs(placed, masters, names)
+    outside = [name for result in results for name, _, _ in result["outside"]]
+    empty = [result["pair"]["index"] for result in results if not result["cells"]]
+    passed["channel registers"] = not outside and not empty
+    check("channel registers", passed["channel registers"],
+          f"{sum(len(result['cells']) for result in results)} cells in {len(results)} pairs, {len(outside)} outside "
+          f"their channel {outside[:3]}" + (f", pairs {empty} without cells" if empty else ""))
+
+    # Clock gate of each macro beside its clock pin
+    faults = []
+    worst = 0.0
+    for result in results:
+        for macro, gate, distance in channel_registers.clock_gates(placed, masters, result["pair"], settings["sram_clock_pin"]):
+            if distance is None or distance > CLOCK_GATE_REACH:
+                faults.append(f"{macro} gate {gate}" + (f" {distance:.1f} um away" if distance is not None else ""))
+            else:
+                worst = max(worst, distance)
+    passed["macro clock gates"] = not faults
+    check("macro clock gates", not faults,
+          f"{'; '.join(faults[:3]) or f'every bank gate within {worst:.1f} um of its clock pin'} "
+          f"(at most {CLOCK_GATE_REACH} um)")
+    return passed
+
+
 def check_pins(design, core):
     die = design["die"]
     signal = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -467,6 +527,76 @@ def check_scan(design, masters, settings):
     check("every scan flop chained", not missing, f"{len(missing)} scan flops in no chain {[plain(name) for name in list(missing)[:5]]}")
 
 
+def moved(text, name, x, y, units):
+    """DEF text with one component placed elsewhere."""
+    lines = text.split("\n")
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) > 2 and fields[0] == "-" and plain(fields[1]) == name:
+            lines[index] = re.sub(r"(\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \))",
+                                  lambda match: f"{match.group(1)}{round(x * units)} {round(y * units)}{match.group(2)}", line)
+            return "\n".join(lines)
+    raise ValueError(f"no component {name} to move")
+
+
+def selftest(args):
+    """Run the channel checks on the given layout and on bad copies of it, each of which must fail."""
+    settings = read_settings(args.settings)
+    masters = channel_registers.read_lef(args.lef)
+    floorplan_text = Path(args.floorplan).read_text()
+    placed_text = Path(args.placed).read_text()
+    floorplan = channel_registers.read_def(args.floorplan)
+    placed = channel_registers.read_def(args.placed)
+    units = placed["units"]
+
+    # Pick a register and a macro clock gate of the west pair, and the region of its group
+    pair = channel_registers.find_pairs(placed, masters)[0]
+    cells = channel_registers.pair_cells(placed, pair, settings["channel_cells"].split())
+    register = sorted(name for name, base in cells.items() if "gate" not in base)[0]
+    gate = sorted(name for name, base in cells.items() if base.endswith("u_clock_gate"))[0]
+    west = pair["west"]
+    group = [group for group in floorplan["groups"].values() if register in group["members"]]
+    region = group[0]["region"] if group else None
+    gate_place = placed["components"][gate]
+    groups = re.compile(r"^GROUPS .*?^END GROUPS\n", flags=re.S | re.M)
+    region_line = re.compile(rf"^(\s*- {re.escape(region or '')} )\( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)", flags=re.M)
+    on_macro = f"( {round(west[0] * units)} {round(west[1] * units)} ) ( {round(west[2] * units)} {round(west[3] * units)} )"
+    cases = [
+        ("a channel register under its neighbouring macro", "channel registers", floorplan_text,
+         moved(placed_text, register, (west[0] + west[2]) / 2, (west[1] + west[3]) / 2, units)),
+        ("a macro clock gate 30 um down its channel", "macro clock gates", floorplan_text,
+         moved(placed_text, gate, gate_place["x"], gate_place["y"] - 30.0, units)),
+        ("a floorplan without groups", "channel regions", groups.sub("", floorplan_text), placed_text),
+        ("a region box on a macro", "channel regions",
+         region_line.sub(lambda match: match.group(1) + on_macro, floorplan_text, count=1), placed_text),
+        ("a missing floorplan", "inputs readable", None, placed_text),
+    ]
+
+    print("check: the given layout, which must pass the channel checks", flush=True)
+    good = check_channels(floorplan, placed, masters, settings)
+    caught = all(good.values())
+    with tempfile.TemporaryDirectory(prefix="check_floorplan_") as folder:
+        for index, (label, name, floorplan_copy, placed_copy) in enumerate(cases):
+            print(f"check: bad input: {label}", flush=True)
+            floorplan_path = Path(folder) / f"floorplan_{index}.def"
+            placed_path = Path(folder) / f"placed_{index}.def"
+            if floorplan_copy is not None:
+                floorplan_path.write_text(floorplan_copy)
+            placed_path.write_text(placed_copy)
+            try:
+                found = check_channels(channel_registers.read_def(floorplan_path), channel_registers.read_def(placed_path),
+                                       masters, settings)
+            except (OSError, ValueError) as error:
+                check("inputs readable", False, f"{type(error).__name__}: {error}")
+                found = {"inputs readable": False}
+            missed = found.get(name, True)
+            print(f"check: {'caught' if not missed else 'MISSED'}: {label}", flush=True)
+            caught &= not missed
+    print("SELFTEST PASS: the layout passes the channel checks and every bad input fails" if caught
+          else "SELFTEST FAIL: the layout fails a channel check or a bad input passed")
+    return 0 if caught else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed design and the flow settings to the floorplan and scan targets")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
@@ -475,7 +605,16 @@ def main():
     parser.add_argument("--settings", required=True, help="folder of the flow's settings")
     parser.add_argument("--limits", default="signoff/frc_sampler.limits.toml")
     parser.add_argument("--pending", default="signoff/pending", help="open items, one row each")
+    parser.add_argument("--selftest", action="store_true", help="run the channel checks on bad copies of the layout")
     args = parser.parse_args()
+
+    if args.selftest:
+        try:
+            return selftest(args)
+        except (OSError, KeyError, ValueError, IndexError) as error:
+            print(f"check: cannot run the self-test: {type(error).__name__}: {error}")
+            print("SELFTEST FAIL")
+            return 1
 
     try:
         pending.update(read_pending(args.pending))
@@ -493,6 +632,9 @@ def main():
         core = check_utilization(floorplan, masters)
         check_macros(placed, masters, settings, core_box(placed))
         check_keepouts(placed, masters, settings)
+        lef_views = channel_registers.read_lef(args.lef)
+        check_channels(channel_registers.read_def(args.floorplan), channel_registers.read_def(args.placed), lef_views,
+                       settings)
         signal = check_pins(placed, core)
         check_layers(placed, settings, signal, limits)
         check_scan(placed, masters, settings)

@@ -1,8 +1,11 @@
 # Floorplan settings
 
 # Outline
+# Release 2.0 replaces release 1.1 in place, so its core keeps the size that release 1.1 reached
+# at 47% utilization and aspect ratio 1.6, in um.
 set utilization 0.47
 set aspect_ratio 1.6
+set core_size {279.612 174.690}
 set core_margin 2.16
 
 # Macro queries
@@ -18,6 +21,18 @@ set bank_channel 20.0
 set pair_gap_min 14.0
 set abutting_pairs {1}
 set fill_band 10.0
+
+# Registers and clock gates of each bank pair that stand in its channel, by name within the pair.
+# Their region stands channel_inset um inside the macros' keep-outs, and reaches out to the
+# keep-out for clock_gate_reach um above and below each macro's clock pin, for its clock gate.
+# The floorplan stops on a region narrower than channel_min_width um.
+set channel_cells {
+    channel_address channel_data write_a write_b read_valid read_frame read_shift shifted_rows
+    u_write_gate u_read_gate u_rows_gate u_frame_a.u_clock_gate u_frame_b.u_clock_gate
+}
+set channel_inset 3.0
+set clock_gate_reach 4.0
+set channel_min_width 10.0
 
 # Queue pair and kernel port
 set kern_band 16.0
