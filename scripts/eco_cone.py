@@ -19,10 +19,10 @@ METHOD = (
     "in sorted order, buffers and inverter pairs passed through. The equivalence checker compares "
     "the two netlists register by register, and the compare points that it finds different are the "
     "changed inputs. Every other input whose driving signature differs is restructured logic of the "
-    "same function, so the 1.0 logic stays. The cone of each changed input is the new netlist's "
-    "gates back to the nets whose signature the 1.0 netlist also has, on a driver that the layout "
-    "still holds. The 1.0 gates that nothing live reads once the changed inputs are reconnected are "
-    "dead. The 1.0 netlist with the cone applied is written as Verilog, and the equivalence checker "
+    "same function, so the start logic stays. The cone of each changed input is the new netlist's "
+    "gates back to the nets whose signature the start netlist also has, on a driver that the layout "
+    "still holds. The start gates that nothing live reads once the changed inputs are reconnected are "
+    "dead. The start netlist with the cone applied is written as Verilog, and the equivalence checker "
     "proves it equal to the new netlist at every register input, macro input and output port."
 )
 
@@ -696,7 +696,7 @@ def find_cone(start, changed, template, work, prefix, in_layout=None):
         moved = sinks & set(differing)
         if not moved:
             raise ConeError(f"the equivalence checker finds {point} different, and the logic in front of it "
-                            "has the 1.0 structure")
+                            "has the start structure")
         functional |= moved
     functional = sorted(functional)
     restructured = [sink for sink in differing if sink not in functional]
@@ -771,7 +771,7 @@ def find_cone(start, changed, template, work, prefix, in_layout=None):
             if pin in pins and new_net_name(prefix, pins[pin]) in read:
                 entry["outputs"][pin] = new_net_name(prefix, pins[pin])
 
-    # Dead 1.0 gates
+    # Dead start gates
     def live_gates(nets):
         return set(cone_gates(start, nets))
 
@@ -779,6 +779,17 @@ def find_cone(start, changed, template, work, prefix, in_layout=None):
     kept_sinks = [start.sinks[sink] for sink in start.sinks if sink not in sources]
     after = live_gates(kept_sinks + list(boundary))
     dead = sorted(before - after)
+
+    # Start nets that gain or lose a pin: the boundary nets, the nets that the changed inputs leave,
+    # and the inputs of the dead gates, without the nets that the dead gates drive
+    repinned = set(boundary) | {start.sinks[sink] for sink in functional}
+    removed = set()
+    for name in dead:
+        master, pins = start.gates[name]
+        cell = start.cells[master]
+        repinned |= {pins[pin] for pin in cell.inputs if pin in pins}
+        removed |= {pins[pin] for pin in cell.outputs if pin in pins}
+    repinned = {net for net in repinned - removed if not net.startswith("const:")}
 
     cone = {
         "method": METHOD,
@@ -793,6 +804,7 @@ def find_cone(start, changed, template, work, prefix, in_layout=None):
             "gates_added": len(added),
             "boundary_nets": len(boundary),
             "gates_dead": len(dead),
+            "nets_repinned": len(repinned),
             "undriven_nets": len(start_undriven | changed_undriven),
         },
         "changed_inputs": [{"sink": sink, "source": sources[sink]} for sink in functional],
@@ -949,7 +961,7 @@ def prove_patched(start, changed, cone, template, work, label):
     status, report = compare_netlists(template, path, changed.path, work, label)
     failed = differing_points(status, report, compare_points(start), len(start.sinks), label)
     if failed:
-        raise ConeError(f"the patched 1.0 netlist differs from the new one at {len(failed)} compare points, "
+        raise ConeError(f"the patched start netlist differs from the new one at {len(failed)} compare points, "
                         f"first {min(failed)}")
     return path
 
@@ -972,10 +984,11 @@ def write_report(cone, path):
         f"points that the equivalence checker finds different      {counts['points_differing']}",
         f"with another structure                                   {counts['structure_differs']}",
         f"  with another function (changed)                        {counts['function_differs']}",
-        f"  restructured, same function (1.0 logic stays)          {counts['restructured_same_function']}",
+        f"  restructured, same function (start logic stays)        {counts['restructured_same_function']}",
         f"gates to add                                             {counts['gates_added']}",
-        f"boundary nets of the 1.0 netlist                         {counts['boundary_nets']}",
-        f"1.0 gates that become dead                               {counts['gates_dead']}",
+        f"boundary nets of the start netlist                       {counts['boundary_nets']}",
+        f"start gates that become dead                             {counts['gates_dead']}",
+        f"start nets that gain or lose a pin                       {counts['nets_repinned']}",
         "",
         "Changed inputs and their new source",
     ]
@@ -993,7 +1006,7 @@ def write_report(cone, path):
         inputs = ", ".join(f"{pin}={describe(source, cone)}" for pin, source in entry["inputs"].items())
         outputs = ", ".join(f"{pin}={net}" for pin, net in entry["outputs"].items())
         lines.append(f"  {entry['name']} {entry['master']} ({inputs}) -> ({outputs})")
-    lines += ["", "Dead 1.0 gates"]
+    lines += ["", "Dead start gates"]
     for entry in cone["dead"]:
         lines.append(f"  {entry['name']} {entry['master']}")
     with open(path, "w") as handle:
@@ -1066,10 +1079,10 @@ def run(start_path, changed_path, liberty, template, work, prefix, layout=None):
     if layout:
         cone["layout"] = layout
 
-    # Prove the patched 1.0 netlist equal to the new one everywhere
+    # Prove the patched start netlist equal to the new one everywhere
     patched = prove_patched(start, changed, cone, template, work, "patched")
     cone["patched"] = patched
-    cone["proof"] = (f"{patched}, the 1.0 netlist with the cone, is equal to the new netlist at all "
+    cone["proof"] = (f"{patched}, the start netlist with the cone, is equal to the new netlist at all "
                      f"{len(start.sinks)} compare points")
     say(f"proved: {cone['proof']}")
     return cone
@@ -1241,7 +1254,7 @@ def main():
     parser.add_argument("--work", help="folder for the equivalence checks and the patched netlist")
     parser.add_argument("--equiv-command", help="equivalence checker command with {golden}, {candidate} and "
                         "{work}; default $ECO_EQUIV")
-    parser.add_argument("--prefix", default="eco1_", help="start of the names of added gates and nets")
+    parser.add_argument("--prefix", default="eco_", help="start of the names of added gates and nets")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
 
@@ -1265,7 +1278,7 @@ def main():
         write_tcl(cone, args.tcl)
     counts = cone["counts"]
     say(f"{counts['function_differs']} inputs change, {counts['restructured_same_function']} restructured ones "
-        f"keep the 1.0 logic; {counts['gates_added']} gates to add, {counts['gates_dead']} 1.0 gates dead, "
+        f"keep the start logic; {counts['gates_added']} gates to add, {counts['gates_dead']} start gates dead, "
         f"{counts['boundary_nets']} boundary nets")
     say(f"cone in {args.json}, report in {args.report}")
     return 0

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-# Design description of a patched copy
+# Design description and sign-off configuration of a functional ECO
 
 import argparse
 import json
 import os
+import re
 import sys
 
 
@@ -21,11 +22,98 @@ def in_copy(copy, value, moved):
     return value
 
 
+# Cells and nets that the optional scan_en delay adds
+SCAN_EN_CELLS = 2
+SCAN_EN_NETS = 3
+
+
+def main_configuration(path):
+    """The main line's configuration without its include, design and files, which the ECO's own."""
+    with open(path) as handle:
+        blocks = handle.read().strip().split("\n\n")
+    kept = []
+    dropped = {"include": 0, "design": 0, "[files]": 0}
+    for block in blocks:
+        if block.startswith("[files]"):
+            dropped["[files]"] += 1
+            continue
+        lines = []
+        for line in block.split("\n"):
+            key = line.split("=")[0].strip()
+            if key in ("include", "design") and not line.startswith(" "):
+                dropped[key] += 1
+                continue
+            lines.append(line)
+        if lines:
+            kept.append("\n".join(lines))
+    odd = [key for key, count in dropped.items() if count != 1]
+    if odd:
+        raise ValueError(f"{path} should hold exactly one of each of {', '.join(odd)}")
+    return "\n\n".join(kept)
+
+
+def write_configuration(args):
+    if os.path.exists(args.out):
+        say(f"FAILED: {args.out} is there already; it is never written over")
+        return 1
+    try:
+        with open(args.cone) as handle:
+            cone = json.load(handle)
+        counts = cone["counts"]
+        main = main_configuration(args.main)
+        with open(args.template) as handle:
+            text = handle.read()
+    except (OSError, ValueError, KeyError) as error:
+        say(f"FAILED: {error}")
+        return 1
+
+    # Bounds of the change from its cone
+    scan_en = 1 if args.scan_en_delay else 0
+    cells_added = counts["gates_added"] + counts["function_differs"] + scan_en * SCAN_EN_CELLS
+    nets_rerouted = (counts["gates_added"] + counts["gates_dead"] + counts["nets_repinned"] + counts["function_differs"]
+                     + scan_en * SCAN_EN_NETS + cells_added)
+    names = [f'"{entry["name"]}"' for entry in cone["dead"]]
+    rows = [", ".join(names[index:index + 8]) for index in range(0, len(names), 8)]
+    values = {
+        "ECO": args.eco,
+        "MAIN": main,
+        "EXCEPT": ",\n          ".join(rows),
+        "DEAD": str(len(names)),
+        "CELLS_ADDED": str(cells_added),
+        "CELLS_REMOVED": str(counts["gates_dead"]),
+        "NETS_REROUTED": str(nets_rerouted),
+    }
+    for key, value in values.items():
+        text = text.replace(f"@{key}@", value)
+    left = sorted(set(re.findall(r"@[A-Z_]+@", text)))
+    if left:
+        say(f"FAILED: {args.template} holds {' '.join(left)}, which nothing fills")
+        return 1
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    say(f"{len(names)} dead gates excepted, bounds cells_added {cells_added}, cells_removed {counts['gates_dead']}, "
+        f"nets_rerouted {nets_rerouted}, written to {args.out}")
+    return 0
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write a patched copy's design.json with paths from the project root.")
-    parser.add_argument("--copy", required=True, help="folder of the patched copy, relative to the project root")
+    parser = argparse.ArgumentParser(description="Write a patched copy's design.json with paths from the project root, "
+                                     "or the change's sign-off configuration from a template and its cone.")
+    parser.add_argument("--copy", help="folder of the patched copy, relative to the project root")
+    parser.add_argument("--template", help="sign-off configuration with @NAME@ fields")
+    parser.add_argument("--main", default="signoff/frc_sampler.toml", help="the main line's configuration")
+    parser.add_argument("--cone", help="cone.json of the change")
+    parser.add_argument("--eco", help="name of the change")
+    parser.add_argument("--scan-en-delay", action="store_true", help="the change also delays scan_en")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    if args.template:
+        if not (args.cone and args.eco):
+            parser.error("--template needs --cone and --eco")
+        return write_configuration(args)
+    if not args.copy:
+        parser.error("--copy or --template is needed")
 
     source = os.path.join(args.copy, "design.json")
     if not os.path.isfile(source):

@@ -89,7 +89,7 @@ proc port_net {name} {
     return $net
 }
 
-# Database net of a source of the cone: a new net, a 1.0 cell's output pin or an input port
+# Database net of a source of the cone: a new net, a start cell's output pin or an input port
 proc source_net {source new_nets} {
     lassign $source kind value
     set block [ord::get_db_block]
@@ -413,7 +413,7 @@ proc open_round {} {
 # Legalize the cells that the round added with every other cell locked, fill the rows again
 # and route the nets whose pins changed
 proc close_round {round} {
-    global round_cells round_pins filler_cells report_dir signal_layer_min signal_layer_max
+    global round_cells round_pins filler_cells report_dir signal_layer_min signal_layer_max eco_name
     set block [ord::get_db_block]
     set added {}
     foreach inst [$block getInsts] {
@@ -440,16 +440,16 @@ proc close_round {round} {
         }
     }
     puts "flow: round $round routes [llength $changed] nets whose pins changed"
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco1.rpt
-    detailed_route -output_drc $report_dir/eco1_${round}_drc.rpt -bottom_routing_layer $signal_layer_min \
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_${eco_name}.rpt
+    detailed_route -output_drc $report_dir/${eco_name}_${round}_drc.rpt -bottom_routing_layer $signal_layer_min \
         -top_routing_layer $signal_layer_max
-    set violations [route_violations $report_dir/eco1_${round}_drc.rpt]
+    set violations [route_violations $report_dir/${eco_name}_${round}_drc.rpt]
     if {$violations > 0} {
-        error "the router left $violations violations in round $round, listed in $report_dir/eco1_${round}_drc.rpt"
+        error "the router left $violations violations in round $round, listed in $report_dir/${eco_name}_${round}_drc.rpt"
     }
-    set antennas [check_antennas -report_file $report_dir/eco1_${round}_antennas.rpt]
+    set antennas [check_antennas -report_file $report_dir/${eco_name}_${round}_antennas.rpt]
     if {$antennas > 0} {
-        error "$antennas antenna violations after round $round, listed in $report_dir/eco1_${round}_antennas.rpt"
+        error "$antennas antenna violations after round $round, listed in $report_dir/${eco_name}_${round}_antennas.rpt"
     }
     puts "flow: round $round routed with no violation and no antenna violation"
 
@@ -528,20 +528,20 @@ proc repair_broken {broken label} {
 # Mend the ends of the current mode that fail now and passed before the change, in a round of
 # their own, and stop on any that the repair leaves
 proc mend_broken_ends {before label} {
-    global report_dir
+    global report_dir eco_name
     set broken [broken_ends $before [failing_ends]]
     puts "flow: [dict size $broken] ends fail in $label that passed before the change"
     if {[dict size $broken] == 0} {
         return
     }
     open_round
-    repair_broken $broken eco1_$label
+    repair_broken $broken ${eco_name}_$label
     close_round $label
     extract_for_timing
-    report_stage_timing eco1_${label}_repaired
+    report_stage_timing ${eco_name}_${label}_repaired
     set broken [broken_ends $before [failing_ends]]
     if {[dict size $broken] > 0} {
-        write_ends $broken $report_dir/eco1_${label}_unmended.txt
-        error "[dict size $broken] ends still fail in $label after the repair, listed in $report_dir/eco1_${label}_unmended.txt"
+        write_ends $broken $report_dir/${eco_name}_${label}_unmended.txt
+        error "[dict size $broken] ends still fail in $label after the repair, listed in $report_dir/${eco_name}_${label}_unmended.txt"
     }
 }

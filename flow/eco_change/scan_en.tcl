@@ -5,11 +5,11 @@
 # port buffer and every other cell keeps its place. The fillers must be out, and the caller routes
 # the nets that this returns.
 #
-# The default chain gives the first flops of the cfg_clk reset synchronizer, which hang on the
-# trunk, 37.7 ps of shift hold at FF instead of -2.3 ps. That covers the 10 ps shift hold margin and
-# the 23.5 ps by which the cfg_clk register that the port budget counts from can still move within
-# the tree. The delay cell drives only the buffer, because an HB1xp67 that drove the trunk alone
-# reached 331 ps of slew at SS, over the 320 ps limit.
+# On the 1.0 layout the default chain gives the first flops of the cfg_clk reset synchronizer,
+# which hang on the trunk, 37.7 ps of shift hold at FF instead of -2.3 ps. That covers the 10 ps
+# shift hold margin and the 23.5 ps by which the cfg_clk register that the port budget counts from
+# can still move within the tree. The delay cell drives only the buffer, because an HB1xp67 that
+# drove the trunk alone reached 331 ps of slew at SS, over the 320 ps limit.
 proc delay_scan_enable {port {cells {HB3xp67_ASAP7_75t_R BUFx4_ASAP7_75t_R}} {reach 10}} {
     set block [ord::get_db_block]
 

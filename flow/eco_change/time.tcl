@@ -1,13 +1,13 @@
 # Timing of a layout in both modes
 
-source $::env(FLOW_DIR)/eco1/settings.tcl
+source $::env(FLOW_DIR)/eco_change/settings.tcl
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/settings/place.tcl
-source $::env(FLOW_DIR)/eco1/edit.tcl
+source $::env(FLOW_DIR)/eco_change/edit.tcl
 
 # Read the layout and time it on extracted wires in func
-set label $::env(ECO1_TIMING_LABEL)
-read_db $::env(ECO1_TIMING_DB)
+set label ${eco_name}_$::env(ECO_TIMING_LABEL)
+read_db $::env(ECO_TIMING_DB)
 set ::clock_tree_built 1
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 set_extraction_rules_file $platform_dir/$extraction_rules

@@ -1,22 +1,22 @@
-# Functional ECO 1 stage
+# Functional ECO stage
 
-source $::env(FLOW_DIR)/eco1/settings.tcl
+source $::env(FLOW_DIR)/eco_change/settings.tcl
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/settings/place.tcl
 source $::env(FLOW_DIR)/settings/scan.tcl
-source $::env(FLOW_DIR)/eco1/edit.tcl
-source $::env(ECO1_CONE)
+source $::env(FLOW_DIR)/eco_change/edit.tcl
+source $::env(ECO_CONE)
 
-# Read the routed 1.0 layout and the ends that failed there
-read_db $::env(ECO1_START)
+# Read the routed start layout and the ends that failed there
+read_db $::env(ECO_START)
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 set_extraction_rules_file $platform_dir/$extraction_rules
 read_constraints $::env(SDC)
 set start_cells [cell_snapshot]
-set before_func [read_ends $report_dir/eco1_before_func_ends.txt]
-set before_shift [read_ends $report_dir/eco1_before_shift_ends.txt]
+set before_func [read_ends $report_dir/${eco_name}_before_func_ends.txt]
+set before_shift [read_ends $report_dir/${eco_name}_before_shift_ends.txt]
 
 # Round 1, the change. Resolve every source of the cone before any edit, make the new cells
 # and nets, and move the changed inputs to their new sources.
@@ -109,17 +109,20 @@ set names [lmap gate $eco_add {lindex $gate 0}]
 place_at_targets [new_cell_targets $names]
 legalize_new $names
 
-# Delay scan_en behind its port buffer
-source $::env(FLOW_DIR)/eco1/scan_en.tcl
-set before [llength [$block getInsts]]
-delay_scan_enable $scan_enable_port
-puts "flow: scan_en delay added [expr {[llength [$block getInsts]] - $before}] cells"
+# Delay scan_en behind its port buffer only when ECO_SCAN_EN_DELAY is set. Release 1.1 took this
+# step to mend the shift hold of its start layout, and another change need not.
+if {[info exists ::env(ECO_SCAN_EN_DELAY)] && $::env(ECO_SCAN_EN_DELAY) ne ""} {
+    source $::env(FLOW_DIR)/eco_change/scan_en.tcl
+    set before [llength [$block getInsts]]
+    delay_scan_enable $scan_enable_port
+    puts "flow: scan_en delay added [expr {[llength [$block getInsts]] - $before}] cells"
+}
 close_round change
 
 # Time func on extracted wires and mend what the change broke
 extract_for_timing
 read_constraints $::env(SDC)
-report_stage_timing eco1_func
+report_stage_timing ${eco_name}_func
 mend_broken_ends $before_func func
 
 # Time scan shift, whose constraints take the place of the functional ones, and mend what the
@@ -127,14 +130,14 @@ mend_broken_ends $before_func func
 set_mode shift
 read_constraints $shift_sdc
 extract_for_timing
-report_stage_timing eco1_shift
+report_stage_timing ${eco_name}_shift
 mend_broken_ends $before_shift shift
 
 # Check
 lassign [moved_cells $start_cells] moved resized
-puts "flow: [llength $moved] cells of the 1.0 layout moved, [llength $resized] resized"
+puts "flow: [llength $moved] cells of the start layout moved, [llength $resized] resized"
 if {[llength $moved] > 0} {
-    error "[llength $moved] cells of the 1.0 layout moved"
+    error "[llength $moved] cells of the start layout moved"
 }
 check_placement
 check_macros

@@ -17,7 +17,7 @@ class FigureError(Exception):
 
 
 def say(text):
-    print(f"eco1 figures: {text}", flush=True)
+    print(f"eco figures: {text}", flush=True)
 
 
 def sections(path):
@@ -190,22 +190,23 @@ def main():
     parser = argparse.ArgumentParser(description="Compare an ECO's layout with its start and gather its timing.")
     parser.add_argument("--start", help="DEF of the start layout")
     parser.add_argument("--final", help="DEF after the ECO")
-    parser.add_argument("--reports", help="folder of the timing summaries eco1_before_* and eco1_after_*")
+    parser.add_argument("--reports", help="folder of the timing summaries LABEL_before_* and LABEL_after_*")
+    parser.add_argument("--label", help="name of the change, which starts the names of the timing summaries")
     parser.add_argument("--json")
     parser.add_argument("--text")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
 
     if args.selftest:
-        return selftest(tempfile.mkdtemp(prefix="eco1_figures_"))
-    if not (args.start and args.final and args.reports and args.json and args.text):
-        parser.error("--start, --final, --reports, --json and --text are needed")
+        return selftest(tempfile.mkdtemp(prefix="eco_figures_"))
+    if not (args.start and args.final and args.reports and args.label and args.json and args.text):
+        parser.error("--start, --final, --reports, --label, --json and --text are needed")
     try:
         figures, lists = compare(args.start, args.final)
         slack = {}
         for stage in ("before", "after"):
             for mode in ("func", "shift"):
-                slack[f"{stage}_{mode}"] = timing(os.path.join(args.reports, f"eco1_{stage}_{mode}_timing.txt"))
+                slack[f"{stage}_{mode}"] = timing(os.path.join(args.reports, f"{args.label}_{stage}_{mode}_timing.txt"))
     except FigureError as error:
         say(f"FAILED: {error}")
         return 1
