@@ -16,7 +16,8 @@ RELEASE_SETTINGS = BUILD=build NUM_THREADS=$(NUM_THREADS) LONG_THREADS=$(LONG_TH
 	SIGNOFF_FLAGS=--release
 
 # Export the commit into a fresh folder and run its whole sign-off there, from synthesis on, with
-# the stages shown as they start. The target fails when the release's sign-off does.
+# the stages shown as they start. The verdicts are printed from the first sign-off run on. The
+# target fails when the release's sign-off does.
 release-1.0 release-1.1: release-%:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "make: no release $*"; exit 1; }
 	rm -rf $(BUILD)/release-$*
@@ -28,7 +29,8 @@ release-1.0 release-1.1: release-%:
 		$(MAKE) --no-print-directory signoff $(RELEASE_SETTINGS)) 2>&1 | tee $(BUILD)/release-$*/signoff.log | \
 		{ grep --line-buffered -E '^make: .*, log in' || true; } || status=$$?; \
 	echo "make: release $* finished with status $$status after $$(( $$(date +%s) - start )) s"; \
-	grep -E '^(FAIL|ERROR|SIGNOFF)|^make: (sign-off|failed)' $(BUILD)/release-$*/signoff.log || echo "make: no verdict line in the log"; \
+	awk '/^make: sign-off of [^,]*:$$/ || /^signoff [^ ]*: / {on = 1} on && /^(FAIL|ERROR|SIGNOFF)|^make: /' \
+		$(BUILD)/release-$*/signoff.log | grep . || echo "make: no verdict line in the log"; \
 	for layout in $(RELEASE_LAYOUTS_$*); do \
 		def=$(BUILD)/release-$*/src/build/$$layout; \
 		if [ -f $$def ]; then echo "make: $$layout sha256 $$(sha256sum < $$def | cut -d' ' -f1)"; \
