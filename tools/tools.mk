@@ -28,10 +28,10 @@ FOURSTATE_SIM = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads $(NUM_T
 FOURSTATE_GATE_SIM = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads $(NUM_THREADS) -nospecify
 export FOURSTATE_SIM FOURSTATE_GATE_SIM
 
-# Gate-level simulation and power report of the idle window
-IDLE_POWER_SIM = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads $(NUM_THREADS) -nospecify
-IDLE_POWER_PNR = $(PNR_EXE) -exit {script}
-export IDLE_POWER_SIM IDLE_POWER_PNR
+# Gate-level simulation and power report of the power run windows
+POWER_SIM = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads $(NUM_THREADS) -nospecify
+POWER_PNR = $(PNR_EXE) -exit {script}
+export POWER_SIM POWER_PNR
 
 # Equivalence of two gate netlists, for the changed cone of a functional ECO
 ECO_EQUIV = EQUIV_EXE=$(EQUIV_EXE) NUM_THREADS=$(NUM_THREADS) tools/equiv_netlists.sh {golden} {candidate} {work}
