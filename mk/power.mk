@@ -8,9 +8,6 @@ POWER_OUT ?= $(POWER_LAYOUT)/power
 POWER_MODE ?= judge
 POWER_REFERENCE ?=
 POWER_TIMEOUT ?= 1200
-POWER_SIM ?= $(IDLE_POWER_SIM)
-POWER_PNR ?= $(IDLE_POWER_PNR)
-export POWER_SIM POWER_PNR
 
 POWER_ARGS = --netlist $(POWER_LAYOUT)/final.v --odb $(POWER_LAYOUT)/final.odb --out $(POWER_OUT) \
 	--timeout $(POWER_TIMEOUT)
