@@ -1,5 +1,5 @@
-Power plan for the macro clock gates (draft)
-============================================
+Power plan for the macro clock gates
+====================================
 
 Release 2.0 gates the clock of each SRAM macro with a clock gate in its wrapper. The gate's
 enable is the macro's chip enable, the same signal as ce_in, and its test enable is scan_en. The
