@@ -34,7 +34,7 @@ Against the bounds: the 2.0 macros drew 14.374 mW against 14.007 mW expected (ba
 15.207 mW), each macro within its own band (banks 1.836 to 1.904 mW, queue macros 1.591 and
 1.600 mW); the saving is 9.375 mW (bound 8.0) in the workload and 22.592 mW (bound 20.0) idle. The
 clock tree draws 0.22 and 0.27 mW more than in 1.1. It now holds the eight ICGx4 gates and their
-tap buffers, and its tree differs from 1.1's. The logic draws 0.54 mW more, with 1,007 more hold
+tap buffers, and its tree differs from 1.1's. The logic draws 0.54 mW more, with 1,004 more hold
 buffers in the layout.
 
 Every macro was clocked exactly as counted: 1,833, 1,806 and 1,797 pulses on the banks of pairs
