@@ -355,11 +355,14 @@ fix column says "open" is not fixed, and it is listed in the README.
        abutted pair on M6, against the specification's "each channel holds
        its pair's registers".
      - Low
-     - The specification says where placement puts them. Timing holds (SRAM
-       read setup and input hold are met), and M6 at the seam uses about 13%
-       of its tracks. No placement region binds the registers to their
-       channel.
-     - sign-off slack and routing, route log
+     - Fixed in release 2.0. A placement region in each channel binds the
+       pair's channel registers, its clock gates and its two macro clock
+       gates, and none of the 1,080 cells lies outside its channel. Up to
+       release 1.1 the specification said where placement put them. With the
+       regions 240 nets cross the abutted pairs 1 and 2, against 130, because
+       each write-data bit loads channel registers on both sides.
+     - floorplan check of the channel cells, sign-off slack and routing (run
+       signoff9)
    * - C5
      - The route stage took a missing congestion report as the sign of no
        overflow and printed the path of a file that did not exist.
@@ -431,8 +434,9 @@ fix column says "open" is not fixed, and it is listed in the README.
        from the largest move of any end's slack between the two (16 to
        42 ps).
      - hand-off read-back, end by end on both releases (make handoff-check and
-       make handoff-check-eco1; run records Hand-off SPEF against the sign-off
-       timing and Hand-off SPEF compared end by end)
+       make handoff-check-eco1 at the commit of release 1.1; run records
+       Hand-off SPEF against the sign-off timing and Hand-off SPEF compared
+       end by end)
    * - E5
      - The README gave 398 compare points of the sign-off's RTL check as
        resting on random simulation, and a later whole run of the same netlist
@@ -474,7 +478,8 @@ Review of release 1.1
 
 Release 1.1 was reviewed after its release, and rows G1 to G4 are the
 findings. Rows P1 to P3 come from the review of the SRAM clock gating of
-release 2.0. The columns are those of the table above.
+release 2.0. The columns are those of the table above, and the fix and
+coverage columns give the state of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -492,22 +497,31 @@ release 2.0. The columns are those of the table above.
        derived from these same moves, so the read-back cannot fail on this
        layout.
      - Medium
-     - Open. The cause is sought on that net in both extractions, and the
-       tolerance is to be derived from a stated model of the extractors'
-       difference, not from the data that it judges.
-     - hand-off read-back, end by end (run handoff3), with a bad input that
-       its self-test must fail
+     - Fixed. The layout tool's own extractor gave that net 6.88 fF against
+       the sign-off's 5.20 fF. The hand-off SPEF now comes from the
+       sign-off's extractor with its rules, model and via resistance. The
+       read-back wants every net equal to the sign-off's within a share of
+       1e-4 and every end's slack within a fixed 5 ps of the sign-off's,
+       which stays under the 8 ps hold uncertainty and no longer comes from
+       the data it judges.
+     - hand-off read-back (make handoff-check), which passed on release 2.0
+       with all 27,585 nets equal and every end within 3.6 ps. Its self-test
+       fails on altered SPEFs and sign-off tables. The 1.1 hand-off SPEF
+       fails the read-back at 3,493 ends of func setup at SS alone.
    * - G2
      - Figures without a run. The specification's power table gave 49.7 mW
        and an IR drop of 0.71% and 1.61%, where the release runs gave
        49.2 mW, 0.82% and 0.65%, and its cell table gave 18,054 synthesized
        cells beside 18,471 and a count at TAPS = 4 that no recorded run made.
      - Low
-     - Every figure of the specification and the interface names its run.
-       The figures of releases 1.0 and 1.1 stay, and those that release 2.0
-       replaces are marked for the 2.0 runs. The TAPS = 4 count is dropped.
-       Open until the 2.0 runs fill the marks.
-     - run table and run records, sign-off of release 2.0 (open)
+     - Fixed. Every figure of the specification names its run. The figures
+       of releases 1.0 and 1.1 stay beside those of release 2.0, which come
+       from the sign-off (run signoff9) and the power run (run power1). The
+       integration notes' layout figures are generated from the final DEF,
+       the sign-off report and the read-back (make integration-figures). The
+       TAPS = 4 count is dropped.
+     - run table and run records (signoff9, power1), generated integration
+       figures
    * - G3
      - The limits run fails under the project's simulator with "offset -32
        never sent" and passes under the sign-off's. The bench records an
@@ -516,44 +530,61 @@ release 2.0. The columns are those of the table above.
        project's simulator drops the write. The stimulus is the same under
        both simulators.
      - Low
-     - Open. The bench is locked for release 2.0. The next release that may
-       change it records the offsets by their six bits and sends the extreme
-       offsets, weights and taps as directed beats.
-     - limits run under the project's simulator, seeds 1 to 3 (run
-       limits_sim), and under the sign-off's
+     - Open, and listed in the README. The bench is locked for release 2.0.
+       The next release that may change it records each offset by its six
+       bits (offset & 63) and sends the extreme offsets, weights and taps as
+       directed beats in a frame of their own. A copy of the bench with the
+       record changed alone passed seeds 1 to 3 under the project's
+       simulator.
+     - limits run under the project's simulator, which fails with seeds 1 to
+       3 (run limits_sim), and under the sign-off's, which passes
    * - G4
      - The hand-off timing models cover the functional mode only, so the chip
        cannot time the block's scan ports and scan_en at the shift period.
      - Medium
-     - Open. Shift-mode models at SS and FF are added, each corner written in
-       a session of its own, with their budgets in the integration notes.
-     - hand-off read-back of the shift models against the block on its SPEF
-       (planned)
+     - Fixed. Shift-mode models at SS and FF give the scan_in and scan_en
+       setup and hold and the scan_out delays. Each corner is written in a
+       session of its own, and the integration notes give their figures.
+     - hand-off read-back, which times each shift model against the block on
+       its SPEF: on release 2.0 all 2,476 arcs of each corner lie within the
+       2 ps allowed, the worst 1.24 ps at SS and 0.53 ps at FF. Its self-test
+       fails when scan_en's setup tables in the SS shift model are 10 ps late.
    * - P1
      - Adding the specified macro power in full to the model's own power
        counts each macro twice in the IR run.
      - Low
-     - The adders are 3.0 mW for each bank and 0.25 mW for each queue macro,
-       derived from the access counts (specification, section Power and IR
-       drop), so that each macro comes to at least its specified power.
-     - macro power check and IR drop on the sign-off of release 2.0 (open)
+     - Fixed. The adders are 3.0 mW for each bank and 0.25 mW for each queue
+       macro, derived from the access counts (specification, section Power
+       and IR drop), so that each macro comes to at least its specified
+       power.
+     - macro power check and IR drop on the sign-off of release 2.0 (run
+       signoff9): each bank's model power is 1.835 to 1.901 mW and 4.835 to
+       4.901 mW with its adder, each queue macro's 1.591 and 1.599 mW and
+       1.841 and 1.849 mW with its adder. The macros come to 32.86 mW, of
+       which the model gives 14.36 mW.
    * - P2
      - A gated macro clock changes nothing at the ports, so the locked
        testbench cannot see a macro that is clocked in cycles that do not
        access it, or one that misses its pulses in shift.
      - Medium
-     - The project's gate-level power run fails a macro clock edge while
-       ce_in and scan_en are low, counts each macro's pulses in the
+     - Fixed. The project's gate-level power run fails a macro clock edge
+       while ce_in and scan_en are low, counts each macro's pulses in the
        workload's steady state and finds none in an idle stretch. The scan
        shift simulation checks a pulse on every macro at every shift edge.
-     - gate-level power run and scan shift check on the 2.0 layout (open)
+     - power run and scan shift check on the 2.0 layout (run power1). Every
+       macro took exactly its counted pulses, none with ce_in and scan_en
+       low, none while idle, and one clean pulse at each of the 394 shift
+       edges. Both checks fail on their self-test netlists. The power band
+       and the match of the report with the counted edges have no self-test
+       of their own.
    * - P3
      - The gate in front of each SRAM clock needs a test enable. Without one
        the macro's clock would follow, while the chains shift, chip enables
        that the shifted flops drive.
      - Medium
-     - The SRAM wrappers gain a test-enable input, which frc_bank_pair and
-       frc_kernel_queue connect to scan_en. frc_sampler carries scan_en to
-       the kernel queue.
-     - scan shift check on the 2.0 layout (open). The equivalence jobs hold
-       scan_en at 0 and do not cover it.
+     - Fixed. The SRAM wrappers gained a test_enable input, which
+       frc_bank_pair and frc_kernel_queue connect to scan_en. frc_sampler
+       carries scan_en to the kernel queue.
+     - scan shift simulation on the 2.0 layout, with its self-test (run
+       power1), and the four-state reset run on the RTL and the netlist (run
+       signoff9). The equivalence jobs hold scan_en at 0 and do not cover it.

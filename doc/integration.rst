@@ -363,10 +363,12 @@ whole height of the block. The chip's grid must connect to every strap.
 The specification holds the static IR drop to 3% of the supply on each rail,
 and in a hierarchy the drops of the levels add. The block's share of the
 chip's budget is the drop below, measured from its M9 straps, taken as ideal
-supplies, with the workload's activity. The chip's grid must bring each rail
-to the straps within the rest of the chip's budget. The macros are counted at
-the specification's 4.5 mW for each bank macro (fakeram7_256x256) and 1.5 mW
-for each queue macro (fakeram7_64x256).
+supplies, with the activity of the workload's steady state. The chip's grid
+must bring each rail to the straps within the rest of the chip's budget. Each
+macro's clock is gated by its chip enable, so its model power follows its
+accesses. Each macro is counted at that power plus a fixed adder, 3.0 mW for a
+bank macro (fakeram7_256x256) and 0.25 mW for a queue macro (fakeram7_64x256),
+which brings it to at least the specification's 4.5 mW and 1.5 mW.
 
 .. include:: integration_figures.rst
    :start-after: .. part power

@@ -517,27 +517,43 @@ and the kernel port take their port data whenever ready is high, also when no
 beat is offered, because the port's valid must not reach an enable. They are
 the largest registers that still clock while the block is idle.
 
-``scripts/gated_share.py`` counts the flops of a netlist that are clocked
-through a gate, and ``scripts/idle_power.py`` gives the power of an idle
-stretch of a layout (clocks running, configured, no pixel in flight) from a
-gate-level simulation of it at the typical corner. Run signoff7 gives these
-figures for the routed block of release 1.0, whose clock gates release 1.1
-keeps, and for the first outline of run signoff6, before the datapath stages
-were gated.
+``scripts/gated_share.py`` (``make gated-share``) counts the flops of a
+netlist that are clocked through a gate. Run signoff7 gives the share for the
+routed block of release 1.0, whose clock gates release 1.1 keeps, and for the
+first outline of run signoff6, before the datapath stages were gated. Run
+signoff9 gives it for release 2.0. The macro clock gates do not change it,
+because a macro is not counted as a flop.
 
-============================  ==============  ======================  ================================
-Figure                        First outline   Release 1.0             Release 2.0
-============================  ==============  ======================  ================================
-Flops behind a clock gate     2,314 (56.8%)   3,844 of 4,072 (94.4%)  [2.0: flops behind a clock gate]
-Idle power                    28.7 mW         25.9 mW                 [2.0: idle power]
-SRAM models' share of it      23.9 mW         23.9 mW                 [2.0: SRAM share of idle power]
-============================  ==============  ======================  ================================
+=========================  ==============  ======================  ======================
+Figure                     First outline   Release 1.0             Release 2.0
+=========================  ==============  ======================  ======================
+Flops behind a clock gate  2,314 (56.8%)   3,844 of 4,072 (94.4%)  3,844 of 4,072 (94.4%)
+=========================  ==============  ======================  ======================
+
+The power run (``scripts/power_run.py``, ``make power-run``) simulates the
+final netlist of a layout and reports its power at the typical corner on
+extracted wires in two windows. The workload window is the steady state of the
+testbench's workload run (3,072 cycles). The idle window is 256 cycles after
+both resets, a FRAME_SIZE write and 64 settling cycles, with the clocks running
+and no pixel in flight. Run power1 measured releases 1.1 and 2.0 in this way.
+
+=========================  ==============  ==============  ==============  ==============
+Group                      1.1 workload    2.0 workload    1.1 idle        2.0 idle
+=========================  ==============  ==============  ==============  ==============
+Macros                     24.485 mW       14.374 mW       23.900 mW       1.031 mW
+Clock tree                 2.687 mW        2.910 mW        1.136 mW        1.409 mW
+Total                      41.595 mW       32.221 mW       25.947 mW       3.355 mW
+=========================  ==============  ==============  ==============  ==============
 
 With every macro clocked in every cycle, the clock edges alone make 22.9 mW of
-the SRAM models' share (8 × 2.86 mW, see Power and IR drop). No macro is
-accessed in an idle stretch, so in release 2.0 its gate stays closed and that
-part of the idle power goes. These figures are estimates, because they rest on
-the kit's abstract SRAM model.
+the macros' power (8 × 2.86 mW, see Power and IR drop). No macro is accessed in
+the idle window, so in release 2.0 every macro gate stays closed and the macros
+draw only their leakage (8 × 128.9 uW). The clock tree of release 2.0 draws a
+little more. It holds the eight macro clock gates and their tap buffers, and
+its tree differs from that of release 1.1. Before the power run, run signoff7
+measured the idle power of the first outline at 28.7 mW and of release 1.0 at
+25.9 mW with an earlier script, of which the macros drew 23.9 mW in both. These
+figures are estimates, because they rest on the kit's abstract SRAM model.
 
 SRAM clock gating
 -----------------
@@ -586,7 +602,13 @@ The gating is invisible at the ports, so the testbench cannot see it. It must
 be checked at gate level: no rising edge may reach a macro's clk while its
 ce_in and scan_en are low, each macro must take the clock pulses that its
 accesses give (Power and IR drop), none in an idle stretch, and while the
-chains shift every macro must take a pulse at every shift edge.
+chains shift every macro must take a pulse at every shift edge. The power run
+checks the first three on the final netlist against the access counts of run
+power_plan, and the scan shift check (``make check-scan``) checks the last. On
+release 2.0 every macro took exactly its counted pulses and none while idle,
+and each took one clean pulse at each of the 394 shift edges. The power run
+fails on a copy of the netlist with one gate's enable tied high, and the scan
+shift check on a copy with one gate's test enable tied low (run power1).
 
 
 Floorplan
@@ -596,7 +618,10 @@ The core is a rectangle of 1.6 to 1 with its long side north, sized for a
 starting utilization of 47% of cells and macros. The cell area is that of the
 synthesis that sized the outline (run util1), and the core and die are those of
 the release 1.0 layout (run signoff7). Release 1.1 keeps them, and release 2.0
-must keep them to replace 1.1 in the chip.
+must keep them to replace 1.1 in the chip. At the target utilization the
+smaller synthesis of release 2.0 would have made the core 0.162 um narrower and
+moved four bank macros and 400 pins, so the floorplan of release 2.0 takes the
+core size of release 1.1 as fixed (run signoff9).
 
 =============================================  ===================
 Item                                           Size
@@ -622,14 +647,30 @@ Die, with 2.16 um around the core              283.9 by 179.0 um
    south: AXI4-Lite, clocks, resets, scan
 
 The six bank macros stand in one row under the fill port, in three pairs whose
-pin edges face a 20 um channel (">" marks a pin edge facing east). The write
-data, address and control registers of each pair and its channel register are
-placed in or beside its channel. Placement is timing driven and puts some of
-them under the neighboring macros, such as part of pair 2's write registers
-west of B1 and the shifted rows of pairs 0 and 2 under A1 and B1, so some nets
-cross the abutted pair on M6. The read pins lie on the lower part of the pin edge, so the shifted
-words leave the channels downward into the south band. A0 and B2 stand against
-the west and east core edges.
+pin edges face a 20 um channel (">" marks a pin edge facing east). The read
+pins lie on the lower part of the pin edge, so the shifted words leave the
+channels downward into the south band. A0 and B2 stand against the west and
+east core edges.
+
+In release 2.0 a placement region in each channel holds the pair's write data,
+address and control registers, its read and shifted-row registers, its three
+clock gates and the clock gates of its two macros, 360 cells for each pair. The
+region stands 3 um inside the macros' 1 um keep-outs, with a strip to each
+macro's clock pin for its gate. In releases 1.0 and 1.1 placement was free to
+move these cells, and it put part of pair 2's write registers west of B1 and
+the shifted rows of pairs 0 and 2 under A1 and B1. Each write-data bit loads
+the channel registers of all three pairs, so with the regions more nets cross
+the abutment of pairs 1 and 2:
+
+=======  ======================================  ==================================
+Release  Channel cells outside their channel     Nets across the abutment of 1 and 2
+=======  ======================================  ==================================
+1.1      506 of 1,074 (up to 96.5 um away)       130
+2.0      0 of 1,080                              240
+=======  ======================================  ==================================
+
+The figures are those of ``scripts/channel_registers.py`` on the final layouts
+(run signoff9).
 
 The bank row is 3 × (2 × 33.25 + 20) = 259.5 um wide. Rows under 14 um wide
 beside a macro get no tap cells, so the backs of neighboring pairs either abut
@@ -667,12 +708,13 @@ integration notes give the insertion delays.
 Up to release 1.1 the SRAM clock pins are taken off the core_clk tree and hung
 on the register tree through two BUFx8 buffers, one at the tap and one at the
 pin, so that the long wire between them drives a single buffer input. From
-release 2.0 the SRAM's clock gate takes the place of the pin buffer. The gate
-stands in the channel beside the macro's clock pin, and its clock input is hung
-on the tap through one buffer. The tap of each SRAM is chosen, and chosen again
-on extracted wires, so that the macro is clocked about 50 ps ahead of its
-channel registers. Each of the 2,124 SRAM inputs
-needs 50 ps of hold at every corner, and the early macro clock covers most of
+release 2.0 the SRAM's clock gate takes the place of the pin buffer. The flow
+sizes the gate up to ICGx4_ASAP7_75t_R and places it in the channel beside the
+macro's clock pin (1.8 to 6.7 um from it in run signoff9), and its clock input
+is hung on the tap through one BUFx8. The tap of each SRAM is chosen, and
+chosen again on extracted wires, so that the macro is clocked about 50 ps ahead
+of its channel registers. Each of the 2,124 SRAM inputs needs 50 ps of hold at
+every corner, and the early macro clock covers most of
 it without hold buffers, while the read paths into the channel registers gain
 the same time. Taps are sought up to 200 um from the clock pin, because at
 the west end no tree net within 150 um arrives early enough for pair 0. On
@@ -680,7 +722,10 @@ extracted wires the new tap is priced with the last buffer delays, so the
 flow retaps in up to three passes and keeps each macro's best tap. The clock
 tree check fails any macro outside 50 ± 20 ps. The macros of release 1.0 and
 1.1 are clocked 44.0 to 59.2 ps ahead (runs signoff7 and eco1_func), and those
-of release 2.0 [2.0: SRAM clock advance].
+of release 2.0 44.7 to 68.0 ps ahead (run signoff9). The hold buffers in front
+of the SRAM inputs (``make sram-hold``) number 325 in release 1.1 and 544 in
+release 2.0, most of the increase in front of the queue macros, whose advance
+is the smallest (44.7 and 47.6 ps).
 
 
 Power grid
@@ -780,27 +825,41 @@ The adders are therefore 3.0 mW for each bank and 0.25 mW for each queue
 macro. The eight macros come to 31.2 mW, of which the model's share is
 12.7 mW, against 22.9 mW with every clock running. A bank reaches 4.5 mW only
 while it is clocked in at least (4.5 − 3.0) / 2.86 = 52.5% of the cycles, and a
-queue macro in at least (1.5 − 0.25) / 2.86 = 43.7%. The workload run also
-holds the fill of its first tile, its short tile row and its drain, so the macro
+queue macro in at least (1.5 − 0.25) / 2.86 = 43.7%.
+
+From release 2.0 the sign-off takes the power over the workload run's steady
+state, from the first output beat of tile 1 of frame 1 to that of tile 5
+(3,072 cycles, the window of ``cycles_per_pixel``). The window holds one full
+tile and three short ones, which carry more fill for each pixel read, so each
+bank is clocked in 58.5% to 59.7% of the cycles (run power_plan). The macro
 power check (``make check-macro-power``) judges each macro on the sign-off
-report, not on this steady state. The macro figures rest on the kit's abstract
-SRAM model and are estimates.
+report. On release 2.0 the model gives each bank 1.835 to 1.901 mW and each
+queue macro 1.591 and 1.599 mW, which with the adders come to 4.835 to
+4.901 mW and 1.841 and 1.849 mW (run signoff9). These figures hold the macro's
+leakage of 0.13 mW and its pin and data switching on top of the clock. The
+macro figures rest on the kit's abstract SRAM model and are estimates.
 
 Sign-off gives these figures for the workload run in functional mode:
 
 =========================  ===================  =======================
 Figure                     Release 1.1          Release 2.0
 =========================  ===================  =======================
-Total power                49.2 mW              [2.0: total power]
-Macros, with the adders    33.4 mW              [2.0: macro power]
-Clock tree                 2.5 mW               [2.0: clock tree power]
-Leakage                    1.06 mW              [2.0: leakage power]
-Static IR drop, VDD        0.82% (5.7 mV)       [2.0: IR drop VDD]
-Static IR drop, VSS        0.65% (4.5 mV)       [2.0: IR drop VSS]
+Total power                49.2 mW              50.4 mW
+Macros, with the adders    33.4 mW              32.9 mW
+Clock tree                 2.5 mW               2.9 mW
+Leakage                    1.06 mW              1.07 mW
+Static IR drop, VDD        0.82% (5.7 mV)       0.94% (6.6 mV)
+Static IR drop, VSS        0.65% (4.5 mV)       0.91% (6.3 mV)
 =========================  ===================  =======================
 
-The release 1.1 figures are those of run eco1_func. The release 1.0 layout gave
-the same total power and IR drop (run release1).
+The release 1.1 figures are those of run eco1_func, and the release 2.0
+figures those of run signoff9. The release 1.0 layout gave the same total power
+and IR drop as release 1.1 (run release1). Release 1.1 was signed off over the
+whole workload run and release 2.0 over its steady state. Release 1.1 adds
+1.5 mW to each bank and release 2.0 adds 3.0 mW, so the totals are close
+although the macros' model power fell from 24.4 to 14.4 mW. The power run
+compares the two releases on the same windows and without adders (see Clock
+gating).
 
 Cells and threshold voltages
 ----------------------------
@@ -814,14 +873,16 @@ used where timing needs it, and SLVT cells are at most 28% of all cells.
 ===============================================  ===========  ===========  ========================
 Figure                                           Release 1.0  Release 1.1  Release 2.0
 ===============================================  ===========  ===========  ========================
-Synthesis at TAPS = 5                            18,471       18,227       [2.0: synthesized cells]
-Routed block, with scan, clock tree and buffers  22,729       22,737       [2.0: placed cells]
-Hold buffers in the routed block                 1,410        not counted  [2.0: hold buffers]
-SLVT share of the routed block                   13.2%        13.2%        [2.0: SLVT share]
+Synthesis at TAPS = 5                            18,471       18,227       18,151
+Routed block, with scan, clock tree and buffers  22,729       22,737       23,699
+Hold buffers in the routed block                 1,410        1,410        2,414
+SLVT share of the routed block                   13.2%        13.2%        17.2%
 ===============================================  ===========  ===========  ========================
 
-The release 1.0 figures are those of run signoff7, and the release 1.1 figures
-those of run eco1_func.
+The release 1.0 figures are those of run signoff7, the release 1.1 figures
+those of run eco1_func, and the release 2.0 figures those of run signoff9. The
+release 1.1 count is taken from its final netlist, which holds the same 1,410
+hold buffers as that of release 1.0.
 
 
 Verification
@@ -892,18 +953,20 @@ realign              Core resets in WAIT_FRAME while the NPU holds back the next
 ===================  ============================================================
 
 Every run passes on the RTL of its release, and in sign-off also on the
-synthesized and the final netlist of its release (run release2). The bench of
-release 1.1 fails its realign and cases runs on the RTL of release 1.0
-(``make eco1-bench-on-1.0``), so it tells the two apart.
+synthesized and the final netlist of its release (runs release2 and signoff9).
+The bench of release 1.1 fails its realign and cases runs on the RTL of release
+1.0, so it tells the two apart. ``make release-1.1`` rebuilds release 1.1 from
+its commit and runs that check with its sign-off (run rebuild11).
 
 =====================  ===========  =============  ==========================
 Figure                 Required     Release 1.1    Release 2.0
 =====================  ===========  =============  ==========================
-``cycles_per_pixel``   at most 2.0  2.0            [2.0: cycles_per_pixel]
-``latency_cycles``     at most 26   23             [2.0: latency_cycles]
+``cycles_per_pixel``   at most 2.0  2.0            2.0
+``latency_cycles``     at most 26   23             23
 =====================  ===========  =============  ==========================
 
-The release 1.1 figures are those of run release2.
+The release 1.1 figures are those of run release2, and the release 2.0 figures
+those of run signoff9.
 
 The measured latency is one cycle more than the 22 cycles of Pipeline and
 latency because the first extra cycle of the latency run falls inside an output

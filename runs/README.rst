@@ -33,6 +33,8 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `signoff8`_ new build    sign-off, PASS          +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
 `eco1_func`_ 1.1 ECO     sign-off, PASS          +18.4 ps    0         +5.8 ps     0         0 / 0       3,491 um2
 `release2`_ 1.1 layout   release, PASS           +18.4 ps    0         +5.8 ps     0         0 / 0       3,491 um2
+`gated1`_ first gated    sign-off, FAIL record  +9.5 ps     0         +6.1 ps     0         0 / 0       3,503 um2
+`signoff9`_ 2.0 layout   sign-off, PASS         +2.1 ps     0         +5.1 ps     0         0 / 0       3,585 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -60,6 +62,14 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _handoff3: 2026-12-21_handoff3.rst
 .. _handoff2: 2026-12-21_handoff2.rst
 .. _latency1: 2026-12-21_latency1.rst
+.. _fold: 2026-12-22_fold.rst
+.. _gated1: 2026-12-22_gated1.rst
+.. _signoff9: 2026-12-22_signoff9.rst
+.. _power_plan: 2026-12-22_power_plan.rst
+.. _power1: 2026-12-22_power1.rst
+.. _rebuild11: 2026-12-22_rebuild11.rst
+.. _limits_sim: 2026-12-22_limits_sim.rst
+.. _handoff4: 2026-12-22_handoff4.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -67,6 +77,14 @@ parasitics with the sign-off's extraction in `handoff2`_, made end by end on the
 `handoff3`_. The latency trace from the bench's latency run
 is in `latency1`_. The realign run of the release 1.1 bench on the release 1.0 RTL, which fails as it
 should, is recorded in `v2_fail`_, and the ECO of release 1.1 with its bounds and sign-off in `eco1_func`_.
+
+The fold of release 1.1 into the main line is recorded in `fold`_, and the rebuild and sign-off of release
+1.1 from its commit in `rebuild11`_. The first layout with gated macro clocks, `gated1`_, failed only the
+record check, whose figures were still those of release 1.0, and `signoff9`_ is the sign-off of the release
+2.0 layout. The bounds of the power run were fixed in `power_plan`_ before any 2.0 layout was measured, and
+`power1`_ measures releases 1.1 and 2.0 by that run. The limits run of the bench under the project's
+simulator is recorded in `limits_sim`_, and the cause of the hand-off SPEF's moves (G1), its fix and the
+hand-off views of release 2.0 in `handoff4`_.
 
 The sign-off's DRC reads a sample of the die's 10 um windows (114 of 570 on the first outline, 105 of 522 on the 47% outline), so a zero
 there covers that sample only.
