@@ -21,12 +21,16 @@ and M9. The picture shows release 2.0 (`make picture`). That of release 1.1 is
 
 ## Status
 
-Release 2.0 is the main line. `make signoff SIGNOFF_FLAGS=--record` on its
-layout (DEF sha256 4fca67a1) gave **SIGNOFF PASS** for `signoff/frc_sampler.toml`
-(28 checks) and every own check passed (signoff9,
-`runs/2026-12-22_signoff9.rst`); the figures below come from that run.
-tb/pending is empty. The release run from a fresh clone is recorded once it
-has been made.
+Release 2.0 is the current release, commit `3dc5f25`. `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of it beside the lock, with an empty
+build folder, built the layout from the committed sources (DEF sha256
+4fca67a1) and gave **SIGNOFF PASS** for `signoff/frc_sampler.toml` (29 checks,
+lock and record included), and every own check passed, in 20 min 42 s
+(release3, `runs/2026-12-22_release3.rst`). CI passed 9 of 9 steps on the same
+commit. tb/pending is empty. The figures below come from signoff9
+(`runs/2026-12-22_signoff9.rst`), the `--record` run on the same layout, whose
+figures release3 reproduced. The commits after `3dc5f25` add records and the
+README only.
 
 Releases 1.0 and 1.1 are rebuilt from their release commits by `make
 release-1.0` and `make release-1.1`, which export the commit with `git archive`
@@ -131,8 +135,8 @@ of the block. The integration notes are in `doc/integration.rst`.
   locked in this release; the next release that may change it should record
   the offsets by their six bits and send the extremes as directed beats.
 - The sign-off's DRC reads a sample of 105 of the die's 522 windows a draw.
-  The default draw was clean on the 2.0 layout (signoff9), and the rest of
-  the die is unchecked by it.
+  Three draws (seeds 1 to 3) were clean on the 2.0 layout, which covers at
+  most 315 windows, and the rest of the die is unchecked by it (release3).
 - The sign-off's RTL check rests 400 of its 14,458 compare points, among them
   the address unit's gated request registers, on 20,000 random cycles instead
   of a proof (signoff9). The project's own equivalence job proves the placed
