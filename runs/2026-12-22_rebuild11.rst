@@ -36,11 +36,8 @@ fail there. No check of either configuration failed. Both reports give ``release
 check left out. Every own check passed on both layouts (four-state on RTL and netlist, scan,
 SLVT, clock tree, floorplan, macro power and the self-tests).
 
-The lock check did not fail but was not applicable in both runs::
-
-    N/A   lock         there is no ../shared/lock, so nothing was compared
-
-The export has no lock beside it, so neither configuration was compared with the current lock.
+The lock check did not fail but was not applicable in both runs, because it found no lock folder
+beside the export and so compared nothing. The export has no lock beside it, so neither configuration was compared with the current lock.
 Note that the lock has changed since f3a5529 (the testbench is now locked, and the macro adders
 differ), and this run says nothing about how release 1.1 stands against it.
 
