@@ -72,6 +72,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _limits_sim: 2026-12-22_limits_sim.rst
 .. _handoff4: 2026-12-22_handoff4.rst
 .. _release3: 2026-12-22_release3.rst
+.. _trace: 2026-12-22_trace.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -87,6 +88,9 @@ record check, whose figures were still those of release 1.0, and `signoff9`_ is 
 `power1`_ measures releases 1.1 and 2.0 by that run. The limits run of the bench under the project's
 simulator is recorded in `limits_sim`_, and the cause of the hand-off SPEF's moves (G1), its fix and the
 hand-off views of release 2.0 in `handoff4`_.
+
+The loss of setup margin, insertion and hold buffers from release 1.1 to release 2.0 is traced in
+`trace`_, with tree-stage probes on the 2.0 placement that show which change returns each share.
 
 The sign-off's DRC reads a sample of the die's 10 um windows (114 of 570 on the first outline, 105 of 522 on the 47% outline), so a zero
 there covers that sample only.
