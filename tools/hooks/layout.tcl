@@ -1,8 +1,9 @@
 # Layout tool hooks
 
-# laypnr's tree builder spends skew on timing unless -max_skew bounds it
-proc build_clock_trees {buffers root_buffer max_skew} {
-    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. Its -load_ratio scales
+# the leaves' slew aim by the ratio over 0.6.
+proc build_clock_trees {buffers root_buffer max_skew slew_ratio} {
+    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -load_ratio $slew_ratio
 }
 
 # Pad only the ends that miss the margin. Without -hold_missed_only laypnr also pads ends that
