@@ -51,9 +51,9 @@ FLOORPLAN_SOURCES := flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan
 PLACE_SOURCES := flow/place.tcl flow/settings/place.tcl $(COMMON)
 STITCH_SOURCES := flow/stitch.tcl flow/scan_stitch.tcl flow/settings/place.tcl flow/settings/scan.tcl $(COMMON)
 TIMING_SOURCES := flow/timing.tcl flow/settings/timing.tcl $(COMMON)
-CTS_SOURCES := flow/cts.tcl flow/sram_clocks.tcl flow/settings/cts.tcl flow/settings/place.tcl $(COMMON)
-ROUTE_SOURCES := flow/route.tcl flow/settings/route.tcl flow/settings/place.tcl $(COMMON)
-ECO_SOURCES := flow/eco.tcl flow/final.tcl flow/sram_clocks.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/place.tcl flow/scan_listing.tcl \
+CTS_SOURCES := flow/cts.tcl flow/sram_clocks.tcl flow/channel_regions.tcl flow/settings/cts.tcl flow/settings/place.tcl $(COMMON)
+ROUTE_SOURCES := flow/route.tcl flow/channel_regions.tcl flow/settings/route.tcl flow/settings/place.tcl $(COMMON)
+ECO_SOURCES := flow/eco.tcl flow/final.tcl flow/sram_clocks.tcl flow/channel_regions.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/place.tcl flow/scan_listing.tcl \
 	flow/settings/scan.tcl $(COMMON)
 
 # Rewrite a stage's stamp only when its inputs' content or the commands change, so that

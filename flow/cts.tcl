@@ -29,9 +29,12 @@ foreach entry $srams {
 }
 puts "flow: [llength $srams] SRAM clock gates taken off the tree"
 
-# Build both trees
+# Build both trees with the channel regions lifted, so that a channel's clock and hold buffers can
+# stand in its strip. They are put back before legalization.
+source $::env(FLOW_DIR)/channel_regions.tcl
+set channel_regions [lift_channel_regions]
 estimate_parasitics -placement
-build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew
+build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_slew_ratio
 time_tree
 
 # Delay cfg_clk at its root until its insertion matches core_clk's, since every crossing between
@@ -78,6 +81,7 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_hold_misses $hold_margin -max_buffer_percent $hold_buffer_percent
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 puts "flow: $hold_buffers hold buffers, against a budget of $hold_buffer_budget"
+puts "flow: [restore_channel_regions $channel_regions] tree and repair cells joined to a channel"
 
 # Legalize and check
 detailed_placement

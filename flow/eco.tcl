@@ -5,16 +5,20 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/settings/place.tcl
 source $::env(FLOW_DIR)/settings/scan.tcl
 source $::env(FLOW_DIR)/sram_clocks.tcl
+source $::env(FLOW_DIR)/channel_regions.tcl
 
-# Open an incremental route for a round of edits
+# Open an incremental route for a round of edits, with the channel regions lifted as in the clock
+# tree stage
 proc open_edits {} {
     remove_fillers
     global_route -start_incremental
+    set ::channel_regions [lift_channel_regions]
 }
 
 # Legalize, fill, route the edits and extract them again
 proc route_edits {round} {
     global filler_cells report_dir signal_layer_min signal_layer_max
+    puts "flow: [restore_channel_regions $::channel_regions] cells of round $round joined to a channel"
     detailed_placement
     filler_placement $filler_cells
     global_connect

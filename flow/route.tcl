@@ -40,7 +40,10 @@ estimate_parasitics -global_routing
 report_stage_timing global_route_first
 overflow_count $report_dir/congestion_first.rpt
 
-# Repair on the routes, legalize and route again
+# Repair on the routes, legalize and route again. The channel regions are lifted for the repairs,
+# as in the clock tree stage.
+source $::env(FLOW_DIR)/channel_regions.tcl
+set channel_regions [lift_channel_regions]
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
@@ -48,6 +51,7 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_hold_misses $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 puts "flow: [expr {[llength [$block getInsts]] - $before}] hold buffers added on the global routes"
+puts "flow: [restore_channel_regions $channel_regions] repair cells joined to a channel"
 detailed_placement
 check_placement
 file delete $report_dir/congestion.rpt

@@ -7,8 +7,14 @@ set timing_corners {slow fast}
 # platform's single clock value. The router's estimates price the trunks on their own layers.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_root_buffer BUFx24_ASAP7_75t_R
-set clock_max_skew 30
 set clock_wire_layer M5
+
+# The tree builder keeps about 57 ps of its skew limit back for routing. Under a 30 ps limit that
+# reserve used the whole limit, and the builder fell back to a deep tree rooted at the clock pin,
+# 8 to 12 levels and about 40 ps later than under a 70 ps limit. The leaves aim at 2.5 times the
+# libraries' slew (up to 80 ps at a register), which takes one to two levels off the tree.
+set clock_max_skew 70
+set clock_slew_ratio 1.5
 
 # Passes that pick the SRAM clock taps
 set sram_passes 5
