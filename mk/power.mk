@@ -7,16 +7,20 @@ POWER_LAYOUT ?= $(FLOW_BUILD)
 POWER_OUT ?= $(POWER_LAYOUT)/power
 POWER_MODE ?= judge
 POWER_REFERENCE ?=
+POWER_BOUNDS ?=
+POWER_SPARE_PREFIX ?= spare_
 POWER_TIMEOUT ?= 1200
 
 POWER_ARGS = --netlist $(POWER_LAYOUT)/final.v --odb $(POWER_LAYOUT)/final.odb --out $(POWER_OUT) \
-	--timeout $(POWER_TIMEOUT)
+	--timeout $(POWER_TIMEOUT) --spare-prefix $(POWER_SPARE_PREFIX)
 
 # Steady state of the workload and an idle stretch; POWER_MODE=measure for a layout without
 # macro clock gates
 power-run:
-	$(PYTHON) scripts/power_run.py $(POWER_ARGS) --mode $(POWER_MODE) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE))
+	$(PYTHON) scripts/power_run.py $(POWER_ARGS) --mode $(POWER_MODE) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) \
+		$(if $(POWER_BOUNDS),--bounds $(POWER_BOUNDS))
 
 # The checks must fail on a copy with one macro clock gate always enabled
 power-run-selftest:
 	$(PYTHON) scripts/power_run.py $(POWER_ARGS) --selftest
+

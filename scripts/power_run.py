@@ -32,6 +32,29 @@ GROUPS = [
     ("total", "whole block"),
 ]
 
+# Classes of cells, each cell in the first that takes it. The clock classes split the report's
+# clock group, and every class sums with the others to the report's total.
+CLASSES = [
+    ("macros", "the eight SRAM macros"),
+    ("spares", "spare cells, by their name prefix"),
+    ("fill", "decap, fill and tap cells"),
+    ("sram_gates", "clock gates that drive a macro clock"),
+    ("sram_taps", "buffers from the tree to an SRAM clock gate"),
+    ("other_gates", "the design's other clock gates"),
+    ("tree", "other cells that drive a clock"),
+    ("registers", "registers and latches, their clock pins included"),
+    ("sram_holds", "hold buffers in front of the macro inputs"),
+    ("holds", "other hold buffers"),
+    ("logic", "logic gates and ties"),
+]
+CLOCK_CLASSES = ("sram_gates", "sram_taps", "other_gates", "tree")
+FILL = re.compile(r"^(DECAP|FILLER|TAPCELL)")
+SPLIT_TOLERANCE = 1e-5
+SPLIT_FLOOR_W = 1e-9
+CELLS_TCL = Path(__file__).resolve().parent / "power_cells.tcl"
+MACRO_CLOCK_PIN = "clk"
+GATE_CLOCK_PIN = "CLK"
+
 # Workload and idle benches
 WINDOWS = {
     "workload": {
@@ -62,8 +85,10 @@ QUEUE = re.compile(r"^u_kernel_queue\.g_macro\[(\d)\]\.u_sram\.u_macro$")
 # Agreement of the report with the pulses and pin edges counted in the dump
 # The layout tool was seen to charge nothing for the bus pins addr_in and wd_in, although the
 # Liberty gives them 0.013 pJ an edge, so only the clock and the one-bit pins are counted.
-MODEL_TOLERANCE = 0.002
-MODEL_FLOOR_W = 0.1e-6
+# One clock edge is 0.47 uW and one ce_in edge 4.5 nW over the workload window, and the report
+# was seen to agree with the count within 0.4 nW, so the tolerance stays far below one edge.
+MODEL_TOLERANCE = 1e-6
+MODEL_FLOOR_W = 1e-9
 COUNTED_PINS = ("ce_in", "we_in")
 
 # Band of the macro power above the expected pulses and leakage, for the one-bit pins and the
@@ -424,11 +449,11 @@ def report_power(args, work, name, window, spef, masters, macros):
     begin = round(window["begin_ps"] / step)
     end = round(window["end_ps"] / step)
     result = work / f"{name}_power.json"
-    instances = work / f"{name}_macros.txt"
-    for path in (result, instances):
+    instances = work / f"{name}_instances.txt"
+    cells = work / f"{name}_cells.tsv"
+    for path in (result, instances, cells):
         path.unlink(missing_ok=True)
     scope = "/".join(WINDOWS[name]["scope"])
-    cells = " ".join("{" + macro + "}" for macro in sorted(macros))
     lines = tool_head(args, masters)
     lines.append(f"read_spef {spef}")
     lines.append("report_parasitic_annotation")
@@ -438,14 +463,18 @@ def report_power(args, work, name, window, spef, masters, macros):
     lines.append("report_activity_annotation")
     lines.append(f"report_power -digits 6 -format json > {result}")
     lines.append("report_power -digits 4")
-    lines.append(f"report_power -digits 6 -instances [get_cells [list {cells}]] > {instances}")
+    lines.append(f"report_power -digits 8 -instances [get_cells *] > {instances}")
+
+    # Note the facts that place each cell in its class
+    lines.append(f"source {CELLS_TCL}")
+    lines.append(f"write_power_cells {cells} {args.hold_prefix} {MACRO_CLOCK_PIN} {GATE_CLOCK_PIN}")
     script = work / f"{name}_power.tcl"
     script.write_text("\n".join(lines) + "\n")
     template = command_template(args.pnr_command, "POWER_PNR", ["script"])
     output = run_logged(template.format(script=shlex.quote(str(script))), work, f"{name}_power.log",
                         args.timeout, lambda line: line.startswith(("[ERROR", "Error")))
     check_annotation(output)
-    return read_groups(result), read_instances(instances, macros)
+    return read_groups(result), read_instances(instances, macros), read_cells(cells)
 
 
 def check_annotation(lines):
@@ -476,18 +505,86 @@ def read_groups(result):
 
 
 def read_instances(path, macros):
+    """Power of every cell of the instance report."""
     rows = {}
     number = r"([-+\d.eE]+)"
     for line in Path(path).read_text().splitlines():
         match = re.match(r"^\s*" + r"\s+".join([number] * 4) + r"\s+(\S+)\s*$", line)
         if match:
-            name = plain(match.group(5))
-            if name in macros:
-                rows[name] = dict(zip(("internal", "switching", "leakage", "total"),
-                                      (float(value) for value in match.groups()[:4])))
-    if set(rows) != set(macros):
-        raise RuntimeError(f"the instance report {path} gives {len(rows)} of the {len(macros)} macros")
+            rows[plain(match.group(5))] = dict(zip(("internal", "switching", "leakage", "total"),
+                                                   (float(value) for value in match.groups()[:4])))
+    found = set(rows) & set(macros)
+    if found != set(macros):
+        raise RuntimeError(f"the instance report {path} gives {len(found)} of the {len(macros)} macros")
     return rows
+
+
+def read_cells(path):
+    facts = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 6 or fields[5] not in ("none", "sram_gate", "sram_tap", "sram_hold"):
+            raise RuntimeError(f"{path} line {number} cannot be read: {line!r}")
+        name, master, clock, sequential, gate, role = fields
+        facts[plain(name)] = {"master": master, "clock": clock == "1", "sequential": sequential == "1",
+                              "gate": gate == "1", "role": role}
+    if not facts:
+        raise RuntimeError(f"{path} lists no cells")
+    return facts
+
+
+# Classes
+
+def cell_class(name, facts, macros, args):
+    if name in macros:
+        return "macros"
+    if name.startswith(args.spare_prefix):
+        return "spares"
+    if FILL.match(facts["master"]):
+        return "fill"
+    if facts["role"] == "sram_gate":
+        return "sram_gates"
+    if facts["role"] == "sram_tap":
+        return "sram_taps"
+    if facts["clock"]:
+        return "other_gates" if facts["gate"] else "tree"
+    if facts["sequential"]:
+        return "registers"
+    if re.match(re.escape(args.hold_prefix) + r"\d+$", name):
+        return "sram_holds" if facts["role"] == "sram_hold" else "holds"
+    return "logic"
+
+
+def split_classes(rows, facts, macros, args):
+    """Power and count of each class, and the faults of the split against the report's groups."""
+    kinds = ("internal", "switching", "leakage", "total")
+    classes = {key: {"cells": 0, **{kind: 0.0 for kind in kinds}} for key, _ in CLASSES}
+    faults = []
+    unlisted = sorted(set(rows) - set(facts))
+    unreported = sorted(set(facts) - set(rows))
+    if unlisted or unreported:
+        faults.append(f"{len(unlisted)} reported cells without facts and {len(unreported)} cells without power, "
+                      f"such as {(unlisted + unreported)[:3]}")
+    for name, cell in facts.items():
+        entry = classes[cell_class(name, cell, macros, args)]
+        entry["cells"] += 1
+        for kind in kinds:
+            entry[kind] += rows.get(name, {}).get(kind, 0.0)
+    return classes, faults
+
+
+def check_split(name, classes, groups):
+    """The classes must add up to the report's total and clock group."""
+    faults = []
+    pairs = [("total", sum(entry["total"] for entry in classes.values())),
+             ("clock", sum(classes[key]["total"] for key in CLOCK_CLASSES)),
+             ("macro", classes["macros"]["total"])]
+    for group, value in pairs:
+        reported = groups[group]["total"]
+        if abs(value - reported) > max(SPLIT_TOLERANCE * reported, SPLIT_FLOOR_W):
+            faults.append((group, f"{name}: the classes give {1e3 * value:.6f} mW for the {group} group, "
+                                  f"the report {1e3 * reported:.6f} mW"))
+    return faults
 
 
 # Checks
@@ -534,8 +631,9 @@ def judge_window(name, window, core_edges, stats, energies, macros, instances):
         counted_w += sum(edges * energy["pin_pj"][pin] * 1e-12 for pin, edges in record["pin_edges"].items()) / seconds
         reported = instances[macro]
         if abs(reported["internal"] - counted_w) > max(MODEL_TOLERANCE * counted_w, MODEL_FLOOR_W):
-            model.append(f"reported internal power {1e3 * reported['internal']:.4f} mW, "
-                         f"{1e3 * counted_w:.4f} mW from the dump's edges")
+            model.append(f"reported internal power {1e3 * reported['internal']:.6f} mW, "
+                         f"{1e3 * counted_w:.6f} mW from the dump's edges, "
+                         f"{1e9 * (reported['internal'] - counted_w):+.1f} nW apart")
         if abs(reported["leakage"] - energy["leakage_w"]) > 1e-9:
             model.append(f"leakage {1e6 * reported['leakage']:.2f} uW, {1e6 * energy['leakage_w']:.2f} uW in the Liberty")
 
@@ -563,6 +661,12 @@ def table(summary):
         for key, meaning in GROUPS:
             value = groups[key]["total"]
             lines.append(f"  {key:14s} {1e3 * value:9.3f} {100.0 * value / total:6.1f}%  {meaning}")
+        lines.append(f"  {'class':14s} {'mW':>9s} {'share':>7s} {'cells':>7s} {'uW/cell':>9s}  meaning")
+        for key, meaning in CLASSES:
+            entry = window["classes"][key]
+            mean = f"{1e6 * entry['total'] / entry['cells']:9.3f}" if entry["cells"] else f"{'-':>9s}"
+            lines.append(f"  {key:14s} {1e3 * entry['total']:9.3f} {100.0 * entry['total'] / total:6.1f}% "
+                         f"{entry['cells']:7d} {mean}  {meaning}")
         lines.append(f"  {'macro':46s} {'pulses':>6s} {'expect':>6s} {'reads':>5s} {'writes':>6s} "
                      f"{'ungated':>7s} {'missing':>7s} {'mW':>7s} {'band mW':>15s}")
         for macro, entry in sorted(window["macros"].items()):
@@ -583,6 +687,7 @@ def summarize(args, windows, energies):
               for macro, entry in sorted(window["macros"].items()) for fault in entry["gating_faults"]]
     model = [f"{name} {macro}: {fault}" for name, window in windows.items()
              for macro, entry in sorted(window["macros"].items()) for fault in entry["model_faults"]]
+    model += [fault for window in windows.values() for fault in window.get("split_faults", [])]
     summary["gating_faults"] = gating
     summary["model_faults"] = model
     return summary
@@ -604,6 +709,34 @@ def compare(summary, reference_path):
             faults.append(f"{name} saving {1e3 * (before - after):.3f} mW, at least {1e3 * least:.1f} mW")
     summary["savings"] = savings
     summary["reference"] = str(Path(reference_path).resolve())
+    return faults, lines
+
+
+def check_bounds(summary, bounds_path):
+    """Each class at most its bound, and each bounded total below its limit."""
+    bounds = json.loads(Path(bounds_path).read_text())
+    faults = []
+    lines = []
+    for name, window in bounds.get("windows", {}).items():
+        if name not in summary["windows"]:
+            raise RuntimeError(f"{bounds_path} bounds a window {name} that the run does not have")
+        classes = summary["windows"][name]["classes"]
+        total = summary["windows"][name]["groups"]["total"]["total"]
+        for key, bound in window.get("classes_w", {}).items():
+            if key not in classes:
+                raise RuntimeError(f"{bounds_path} bounds a class {key} that the run does not have")
+            value = classes[key]["total"]
+            lines.append(f"{name} {key}: {1e3 * value:.3f} mW, bound {1e3 * bound:.3f} mW")
+            if value > bound:
+                faults.append((name, key, f"{name} {key} {1e3 * value:.4f} mW above its bound of {1e3 * bound:.4f} mW"))
+        if "total_below_w" in window:
+            limit = window["total_below_w"]
+            lines.append(f"{name} total: {1e3 * total:.4f} mW, limit below {1e3 * limit:.4f} mW")
+            if total >= limit:
+                faults.append((name, "total", f"{name} total {1e3 * total:.4f} mW, not below {1e3 * limit:.4f} mW"))
+    if not lines:
+        raise RuntimeError(f"{bounds_path} bounds nothing")
+    summary["bounds"] = str(Path(bounds_path).resolve())
     return faults, lines
 
 
@@ -655,9 +788,15 @@ def run(args, out):
     # Report the power of each window on the extracted layout
     spef = extract(args, work, masters)
     for name, window in windows.items():
-        groups, instances = report_power(args, work, name, window, spef, masters, macros)
+        groups, instances, facts = report_power(args, work, name, window, spef, masters, macros)
         window["groups"] = groups
+        window["core_edges"] = counts[name][0]
         window["macros"] = judge_window(name, window, *counts[name], energies, macros, instances)
+        for macro, entry in window["macros"].items():
+            entry["master"] = macros[macro]
+        classes, faults = split_classes(instances, facts, macros, args)
+        window["classes"] = classes
+        window["split_faults"] = faults + [fault for _, fault in check_split(name, classes, groups)]
         dump = window.pop("dump")
         if args.keep_dumps:
             window["dump"] = str(dump)
@@ -669,15 +808,18 @@ def run(args, out):
 def main():
     parser = argparse.ArgumentParser(description="Power of the workload's steady state and of an idle stretch "
                                      "of a gate-level netlist, with checks of the macro clocks")
-    parser.add_argument("--netlist", required=True, help="final netlist of the layout")
-    parser.add_argument("--odb", required=True, help="final database of the layout, read only")
+    parser.add_argument("--netlist", help="final netlist of the layout")
+    parser.add_argument("--odb", help="final database of the layout, read only")
     parser.add_argument("--spef", help="parasitics of the layout; by default they are extracted")
-    parser.add_argument("--out", required=True, help="folder of the results")
+    parser.add_argument("--out", help="folder of the results")
     parser.add_argument("--mode", choices=["judge", "measure"], default="judge",
                         help="judge the macro clock gating, or measure the power alone (a layout without the gates)")
     parser.add_argument("--reference", help="power_run.json of the layout before the gating, for the saving")
     parser.add_argument("--selftest", action="store_true",
                         help=f"tie the clock gate enable of {SELFTEST_MACRO} high in a copy; its checks must fail")
+    parser.add_argument("--bounds", help="bounds of the classes and totals, judged with the gating")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--hold-prefix", default="hold", help="name prefix of the hold buffers")
     parser.add_argument("--keep-dumps", action="store_true", help="keep the value change dumps")
     parser.add_argument("--sim-command", help="simulator command with {files} and {top}; default $POWER_SIM")
     parser.add_argument("--pnr-command", help="layout tool command with {script}; default $POWER_PNR")
@@ -686,10 +828,14 @@ def main():
                         help="threads of the layout tool; the simulator takes its own from its command")
     args = parser.parse_args()
 
+    for option in ("netlist", "odb", "out"):
+        if not getattr(args, option):
+            parser.error(f"--{option} is needed")
+
     out = Path(args.out).resolve() / ("selftest" if args.selftest else "")
     out.mkdir(parents=True, exist_ok=True)
     try:
-        for path in [args.netlist, args.odb] + [path for path in (args.spef, args.reference) if path]:
+        for path in [args.netlist, args.odb] + [path for path in (args.spef, args.reference, args.bounds) if path]:
             if not Path(path).is_file():
                 raise RuntimeError(f"no file {path}")
         say(f"netlist {args.netlist}, layout {args.odb}, results in {out}")
@@ -700,6 +846,13 @@ def main():
         else:
             say(mode)
             summary = run(args, out)
+
+            # Compare with the layout before the gating, and with the bounds of the classes
+            saving_faults, saving_lines = compare(summary, args.reference) if args.reference else ([], [])
+            if args.bounds:
+                bound_faults, bound_lines = check_bounds(summary, args.bounds)
+                saving_faults += [fault for _, _, fault in bound_faults]
+                saving_lines += bound_lines
     except (OSError, RuntimeError, ValueError, KeyError, json.JSONDecodeError) as error:
         say(f"cannot run: {type(error).__name__}: {error}")
         print("POWER RUN FAIL")
@@ -718,9 +871,6 @@ def main():
         print(f"SELFTEST PASS: {SELFTEST_MACRO} fails in both windows, the other macros pass" if caught
               else f"SELFTEST FAIL: failed {sorted(failed)}, expected {sorted(expected)}")
         return 0 if caught else 1
-
-    # Compare with the layout before the gating
-    saving_faults, saving_lines = compare(summary, args.reference) if args.reference else ([], [])
 
     lines = [mode, ""] + table(summary) + saving_lines
     for line in lines:
