@@ -726,7 +726,7 @@ def check_bounds(summary, bounds_path):
             if key not in classes:
                 raise RuntimeError(f"{bounds_path} bounds a class {key} that the run does not have")
             value = classes[key]["total"]
-            lines.append(f"{name} {key}: {1e3 * value:.3f} mW, bound {1e3 * bound:.3f} mW")
+            lines.append(f"{name} {key}: {1e3 * value:.4f} mW, bound {1e3 * bound:.4f} mW")
             if value > bound:
                 faults.append((name, key, f"{name} {key} {1e3 * value:.4f} mW above its bound of {1e3 * bound:.4f} mW"))
         if "total_below_w" in window:
@@ -738,6 +738,122 @@ def check_bounds(summary, bounds_path):
         raise RuntimeError(f"{bounds_path} bounds nothing")
     summary["bounds"] = str(Path(bounds_path).resolve())
     return faults, lines
+
+
+# Self-test of the checks on a fixture of a passing run
+
+def fixture_faults(fixture, energies, bounds_path):
+    """The checks that fail on a fixture, as (check, window, subject), with their messages."""
+    caught = set()
+    messages = []
+    summary = {"windows": {}}
+    for name, window in fixture["windows"].items():
+        macros = {macro: entry["master"] for macro, entry in window["macros"].items()}
+        stats = {macro: {key: value for key, value in entry.items() if key not in ("master", "reported")}
+                 for macro, entry in window["macros"].items()}
+        instances = {macro: entry["reported"] for macro, entry in window["macros"].items()}
+        results = judge_window(name, window, window["core_edges"], stats, energies, macros, instances)
+        for macro, entry in sorted(results.items()):
+            for fault in entry["gating_faults"]:
+                caught.add(("band" if fault.startswith("macro power") else "pulses", name, macro))
+                messages.append(f"{name} {macro}: {fault}")
+            for fault in entry["model_faults"]:
+                caught.add(("report", name, macro))
+                messages.append(f"{name} {macro}: {fault}")
+        for group, fault in check_split(name, window["classes"], window["groups"]):
+            caught.add(("split", name, group))
+            messages.append(fault)
+        summary["windows"][name] = {"classes": window["classes"], "groups": window["groups"]}
+    if bounds_path:
+        faults, _ = check_bounds(summary, bounds_path)
+        for name, subject, fault in faults:
+            caught.add(("bounds", name, subject))
+            messages.append(fault)
+    return caught, messages
+
+
+def move_class(window, key, watts):
+    window["classes"][key]["total"] += watts
+    window["groups"]["total"]["total"] += watts
+    if key in CLOCK_CLASSES:
+        window["groups"]["clock"]["total"] += watts
+
+
+def check_selftest(args):
+    """Each check must fail on its doctored copy of the fixture, and on nothing else."""
+    fixture = json.loads(Path(args.check_selftest).read_text())
+    masters = {entry["master"] for window in fixture["windows"].values() for entry in window["macros"].values()}
+    energies = {master: macro_energies(liberty_folder() / f"{master}.lib") for master in masters}
+    workload = "workload"
+    first, second = sorted(fixture["windows"][workload]["macros"])[:2]
+    seconds = lambda window: (window["end_ps"] - window["begin_ps"]) * 1e-12
+
+    def band_high(copy):
+        window = copy["windows"][workload]
+        entry = window["macros"][first]
+        energy = energies[entry["master"]]
+        top = (entry["pulses"] * 2 * energy["clock_pj"] * 1e-12 / seconds(window) + energy["leakage_w"]
+               + BAND_ABOVE_W)
+        entry["reported"]["total"] = top + 1e-6
+
+    def band_low(copy):
+        entry = copy["windows"]["idle"]["macros"][second]
+        entry["reported"]["total"] = energies[entry["master"]]["leakage_w"] - 1e-6
+
+    def pulse_short(copy):
+        entry = copy["windows"][workload]["macros"][first]
+        entry["pulses"] -= 1
+        entry["clock_edges"] -= 2
+
+    def toggle_added(copy):
+        window = copy["windows"][workload]
+        entry = window["macros"][second]
+        entry["reported"]["internal"] += energies[entry["master"]]["pin_pj"]["ce_in"] * 1e-12 / seconds(window)
+
+    def cell_dropped(copy):
+        copy["windows"][workload]["classes"]["tree"]["total"] -= 10e-6
+
+    # Bring the hold buffers to their 2.1 bounds, as a layout within every bound
+    def within_bounds(copy):
+        window = copy["windows"][workload]
+        limits = json.loads(Path(args.bounds).read_text())["windows"][workload]["classes_w"]
+        for key in ("sram_holds", "holds"):
+            move_class(window, key, limits[key] - window["classes"][key]["total"])
+
+    def total_over(copy):
+        within_bounds(copy)
+        move_class(copy["windows"][workload], "logic", 0.2e-3)
+
+    def tree_over(copy):
+        within_bounds(copy)
+        window = copy["windows"][workload]
+        limits = json.loads(Path(args.bounds).read_text())["windows"][workload]["classes_w"]
+        move_class(window, "tree", limits["tree"] + 1e-6 - window["classes"]["tree"]["total"])
+
+    cases = [
+        ("clean fixture", None, False, set()),
+        ("one macro above its band", band_high, False, {("band", workload, first)}),
+        ("one idle macro below its band", band_low, False, {("band", "idle", second)}),
+        ("one pulse fewer counted", pulse_short, False, {("pulses", workload, first), ("report", workload, first)}),
+        ("one ce_in toggle more reported", toggle_added, False, {("report", workload, second)}),
+        ("a tree cell left out of the classes", cell_dropped, False,
+         {("split", workload, "total"), ("split", workload, "clock")}),
+        ("hold buffers at their 2.1 bounds", within_bounds, True, set()),
+        ("0.2 mW more logic, every class in bounds", total_over, True, {("bounds", workload, "total")}),
+        ("tree above its bound", tree_over, True, {("bounds", workload, "tree"), ("bounds", workload, "total")}),
+    ]
+    passed = True
+    for label, change, bounded, expected in cases:
+        copy = json.loads(json.dumps(fixture))
+        if change:
+            change(copy)
+        caught, messages = fixture_faults(copy, energies, args.bounds if bounded else None)
+        for message in messages:
+            say(f"check self-test, {label}: {message}")
+        verdict = "as expected" if caught == expected else f"expected {sorted(expected)}"
+        say(f"check self-test, {label}: {len(caught)} checks failed, {verdict}")
+        passed &= caught == expected
+    return passed
 
 
 def run(args, out):
@@ -818,6 +934,8 @@ def main():
     parser.add_argument("--selftest", action="store_true",
                         help=f"tie the clock gate enable of {SELFTEST_MACRO} high in a copy; its checks must fail")
     parser.add_argument("--bounds", help="bounds of the classes and totals, judged with the gating")
+    parser.add_argument("--check-selftest", metavar="FIXTURE",
+                        help="run the band, report, split and bound checks on doctored copies of a fixture")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     parser.add_argument("--hold-prefix", default="hold", help="name prefix of the hold buffers")
     parser.add_argument("--keep-dumps", action="store_true", help="keep the value change dumps")
@@ -828,6 +946,18 @@ def main():
                         help="threads of the layout tool; the simulator takes its own from its command")
     args = parser.parse_args()
 
+    if args.check_selftest:
+        try:
+            if not args.bounds:
+                raise RuntimeError("the check self-test needs --bounds")
+            passed = check_selftest(args)
+        except (OSError, RuntimeError, ValueError, KeyError, json.JSONDecodeError) as error:
+            say(f"cannot run: {type(error).__name__}: {error}")
+            print("SELFTEST FAIL: the check self-test did not finish, which catches nothing")
+            return 1
+        print("SELFTEST PASS: every doctored fixture failed its own checks and no other, the clean one passed"
+              if passed else "SELFTEST FAIL: a check missed its doctored fixture or failed a good one")
+        return 0 if passed else 1
     for option in ("netlist", "odb", "out"):
         if not getattr(args, option):
             parser.error(f"--{option} is needed")
