@@ -555,6 +555,11 @@ measured the idle power of the first outline at 28.7 mW and of release 1.0 at
 25.9 mW with an earlier script, of which the macros drew 23.9 mW in both. These
 figures are estimates, because they rest on the kit's abstract SRAM model.
 
+The run also splits each window by class of cell (run power2). In the 2.0
+workload the eight macro clock gates draw 0.073 mW and their tap buffers
+0.097 mW of the clock tree's 2.910 mW, the other 39 clock gates 0.059 mW and
+the tree buffers 2.681 mW. The 2,414 hold buffers draw 0.409 mW.
+
 SRAM clock gating
 -----------------
 
@@ -608,7 +613,10 @@ power_plan, and the scan shift check (``make check-scan``) checks the last. On
 release 2.0 every macro took exactly its counted pulses and none while idle,
 and each took one clean pulse at each of the 394 shift edges. The power run
 fails on a copy of the netlist with one gate's enable tied high, and the scan
-shift check on a copy with one gate's test enable tied low (run power1).
+shift check on a copy with one gate's test enable tied low (run power1). Its
+macro band, its match of the report with the counted edges, its split by cell
+class and its bounds each fail on a doctored copy of the 2.0 run's figures
+(``make power-check-selftest``, run power2).
 
 
 Floorplan

@@ -53,7 +53,7 @@ Tree buffers               320     2.681 mW      8.38 uW       1.288 mW
 Registers                  4,072   5.752 mW      1.413 uW      0.862 mW
 Hold buffers, SRAM inputs  473     0.186 mW      0.393 uW      0.001 mW
 Hold buffers, other        1,941   0.223 mW      0.115 uW      0.002 mW
-Logic                      16,838  8.776 mW      0.521 uW      0.050 mW
+Logic                      16,838  8.775 mW      0.521 uW      0.050 mW
 Spares                     0       0             n/a           0
 Total                      23,707  32.221 mW                   3.355 mW
 =========================  ======  ============  ============  ==========
@@ -75,7 +75,7 @@ Class                      1.1          2.0          Change
 Tree buffers               2.400 mW     2.681 mW     +11.7%
 Other clock gates          0.058 mW     0.059 mW     +0.9%
 Registers (4,072)          5.779 mW     5.752 mW     -0.5%
-Logic                      8.458 mW     8.776 mW     +3.8%
+Logic                      8.458 mW     8.775 mW     +3.8%
 Hold buffers               1,410        2,414
 Hold buffers, SRAM inputs  325          473
 Hold buffer power          0.186 mW     0.409 mW
@@ -97,7 +97,7 @@ Registers                  5.752 mW    6.040 mW    the same 4,072 registers, 2.0
 Hold buffers, SRAM inputs  0.186 mW    0.128 mW    325 at 2.0's mean of 0.393 uW
 Hold buffers, other        0.223 mW    0.124 mW    1,085 (1,410 less 325) at 2.0's mean of 0.115 uW
 Spares                     0           0.0004 mW   300 cells at 1.476 nW, leakage only
-Logic                      8.776 mW    9.214 mW    2.0 plus 5%
+Logic                      8.775 mW    9.214 mW    2.0 plus 5%
 Total                      32.221 mW   33.968 mW   sum of the classes
 =========================  ==========  ==========  =====================================================
 
@@ -142,5 +142,6 @@ The idle window has no bound of its own here beyond the macro bands of Power pla
 against 1.1.
 
 The bands of 5%, 10% and 12% rest on one pair of layouts, 1.1 and 2.0, and are judgement. The
-split was computed outside the power run, from its per-instance report, and no 2.1 layout was
-measured.
+split was first computed outside the power run, from its per-instance report, and the power run
+now gives the same split of 2.0 itself (record Power run of release 2.0 by cell class), with these
+bounds in ``tests/power/bounds_2.1.json``. No 2.1 layout was measured.

@@ -69,6 +69,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _power_plan: 2026-12-22_power_plan.rst
 .. _power1: 2026-12-22_power1.rst
 .. _power_plan21: 2026-12-22_power_plan21.rst
+.. _power2: 2026-12-22_power2.rst
 .. _rebuild11: 2026-12-22_rebuild11.rst
 .. _limits_sim: 2026-12-22_limits_sim.rst
 .. _handoff4: 2026-12-22_handoff4.rst
@@ -86,7 +87,8 @@ The fold of release 1.1 into the main line is recorded in `fold`_, and the rebui
 record check, whose figures were still those of release 1.0, and `signoff9`_ is the sign-off of the release
 2.0 layout, which `release3`_ rebuilt and signed off with the release bars from a fresh clone. The bounds of the power run were fixed in `power_plan`_ before any 2.0 layout was measured, and
 `power1`_ measures releases 1.1 and 2.0 by that run. The power bounds of release 2.1, derived from the
-cells of 2.0 counted by class, are in `power_plan21`_. The limits run of the bench under the project's
+cells of 2.0 counted by class, are in `power_plan21`_, and `power2`_ gives the power run's own split of 2.0
+by class with the self-tests of its checks. The limits run of the bench under the project's
 simulator is recorded in `limits_sim`_, and the cause of the hand-off SPEF's moves (G1), its fix and the
 hand-off views of release 2.0 in `handoff4`_.
 
