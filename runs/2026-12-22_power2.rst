@@ -9,7 +9,8 @@ clock, the buffers that feed them from the tree, and the design's other clock ga
 from the tree buffers. Spares are found by their name prefix (``spare_``, set by
 ``POWER_SPARE_PREFIX``) ahead of every other class, and hold buffers by the prefix that the
 repairs give them (``hold``). The run fails when the classes differ from the report's total, clock
-group or macro group by more than 0.001%.
+group or macro group by more than 0.001%, and when a spare drives a clock, because a spare's bound
+holds its leakage only.
 
 With ``POWER_BOUNDS`` the run also judges each class against its bound and the workload total
 against its limit. The bounds of release 2.1 are in ``tests/power/bounds_2.1.json``, from the record
@@ -66,7 +67,8 @@ Self-tests
 
 ``make power-check-selftest`` needs no layout. It reads ``tests/power/fixture_2.0.json``, the counts,
 macro rows, groups and classes of this run (made by ``tests/power/make_fixture.py``), and runs the
-band, report, split and bound checks on doctored copies. Each copy must fail its own check and
+band, report, split and bound checks on doctored copies. The spare check runs on a split of three
+made-up cells. Each copy must fail its own check and
 no other, and the clean copy must pass. ``make power-run-selftest`` runs it ahead of the netlist
 self-test.
 
@@ -83,6 +85,7 @@ a tree cell left out of the classes     the classes give 2.900223 mW for the clo
                                         2.910223 mW (and the same for the total)
 0.2 mW more logic, every class within   workload total 32.2640 mW, not below 32.2206 mW
 tree above its bound                    workload tree 3.0040 mW above its bound of 3.0030 mW
+a spare clock gate on a clock            spare spare_island_0 drives a clock
 ======================================  =============================================================
 
 The 2.0 figures with the hold buffers moved to their 2.1 bounds pass every bound. The first draft

@@ -565,11 +565,18 @@ def split_classes(rows, facts, macros, args):
     if unlisted or unreported:
         faults.append(f"{len(unlisted)} reported cells without facts and {len(unreported)} cells without power, "
                       f"such as {(unlisted + unreported)[:3]}")
+    classes["spares"]["on_clock"] = 0.0
     for name, cell in facts.items():
-        entry = classes[cell_class(name, cell, macros, args)]
+        key = cell_class(name, cell, macros, args)
+        entry = classes[key]
         entry["cells"] += 1
         for kind in kinds:
             entry[kind] += rows.get(name, {}).get(kind, 0.0)
+
+        # Keep a spare that drives a clock in the clock group's sum, and name it
+        if key == "spares" and cell["clock"]:
+            entry["on_clock"] += rows.get(name, {}).get("total", 0.0)
+            faults.append(f"spare {name} drives a clock")
     return classes, faults
 
 
@@ -577,7 +584,7 @@ def check_split(name, classes, groups):
     """The classes must add up to the report's total and clock group."""
     faults = []
     pairs = [("total", sum(entry["total"] for entry in classes.values())),
-             ("clock", sum(classes[key]["total"] for key in CLOCK_CLASSES)),
+             ("clock", sum(classes[key]["total"] for key in CLOCK_CLASSES) + classes["spares"].get("on_clock", 0.0)),
              ("macro", classes["macros"]["total"])]
     for group, value in pairs:
         reported = groups[group]["total"]
@@ -853,6 +860,20 @@ def check_selftest(args):
         verdict = "as expected" if caught == expected else f"expected {sorted(expected)}"
         say(f"check self-test, {label}: {len(caught)} checks failed, {verdict}")
         passed &= caught == expected
+
+    # A spare clock gate hung on a clock, in a split of three cells
+    rows = {name: {"internal": watts, "switching": 0.0, "leakage": 0.0, "total": watts}
+            for name, watts in ((args.spare_prefix + "island_0", 1e-6), ("clkbuf_0", 2e-6), ("hold_0", 1e-7))}
+    facts = {args.spare_prefix + "island_0": {"master": "ICGx1", "clock": True, "sequential": True, "gate": True,
+                                              "role": "none"},
+             "clkbuf_0": {"master": "BUFx4", "clock": True, "sequential": False, "gate": False, "role": "none"},
+             "hold_0": {"master": "HB1xp67", "clock": False, "sequential": False, "gate": False, "role": "none"}}
+    _, faults = split_classes(rows, facts, {}, args)
+    for fault in faults:
+        say(f"check self-test, a spare on a clock: {fault}")
+    say(f"check self-test, a spare on a clock: {len(faults)} faults, "
+        f"{'as expected' if len(faults) == 1 else 'expected 1'}")
+    passed &= len(faults) == 1
     return passed
 
 
