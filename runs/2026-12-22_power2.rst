@@ -21,7 +21,7 @@ Run on release 2.0
 
 ::
 
-    make power-run POWER_LAYOUT=/var/cache/frc_build/layout_20 POWER_OUT=build/run20b \
+    make power-run POWER_LAYOUT=/var/cache/frc_build/layout_20 POWER_OUT=build/run20c \
         POWER_REFERENCE=/var/cache/frc_build/power_11/power_run.json
     workload total: 41.595 mW in .../power_11/power_run.json, 32.221 mW here, saving 9.375 mW (at least 8.0 mW)
     idle total: 25.947 mW in .../power_11/power_run.json, 3.355 mW here, saving 22.592 mW (at least 20.0 mW)

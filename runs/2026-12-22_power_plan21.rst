@@ -30,8 +30,8 @@ Class                      Rule                                                 
 =========================  ==================================================================  =============
 Macros                     the eight fakeram7 instances                                        Macro
 Spares                     name begins with ``spare_`` (none in 2.0)                           any
-SRAM clock gates           clock gate ``u_clock_gate.u_cell`` of a bank or queue wrapper       Clock
-SRAM tap buffers           buffers named ``sram_clock*``, from a tree tap to an SRAM gate      Clock
+SRAM clock gates           the clock gate that drives a macro's clk pin                        Clock
+SRAM tap buffers           the buffer that alone drives an SRAM gate's CLK (``sram_clock*``)   Clock
 Other clock gates          any other clock gate cell                                           Clock
 Tree buffers               any other cell whose output carries a clock                         Clock
 Registers                  sequential cells                                                    Sequential
@@ -98,7 +98,7 @@ Hold buffers, SRAM inputs  0.186 mW    0.128 mW    325 at 2.0's mean of 0.393 uW
 Hold buffers, other        0.223 mW    0.124 mW    1,085 (1,410 less 325) at 2.0's mean of 0.115 uW
 Spares                     0           0.0004 mW   300 cells at 1.476 nW, leakage only
 Logic                      8.775 mW    9.214 mW    2.0 plus 5%
-Total                      32.221 mW   33.968 mW   sum of the classes
+Total                      32.221 mW   33.969 mW   sum of the classes
 =========================  ==========  ==========  =====================================================
 
 An SRAM input hold buffer draws more than another, so putting all 325 allowed ones on the SRAM
@@ -106,11 +106,11 @@ inputs gives the highest figure for any split of 1,410. The 1.1 layout, with exa
 drew 0.186 mW in its hold buffers against the 0.252 mW bound.
 
 The spares' inputs are tied, so they do not switch and draw leakage only. The power run reports
-at the typical corner (25 C), whose RVT Liberty gives leakage by input state. The layout tool takes the
-state that the tie cells set, and the largest state value bounds it. The largest of any RVT master
-of the mix's kinds is 1.476 nW (BUFx24), so 300 spare and tie cells draw at most 0.44 uW. For a
-mix of 240 cells of the masters below, it is under 0.1 uW. A spare clock gate's CLK pin
-must be tied too, or it draws internal power on every edge.
+at the typical corner (25 C), whose RVT Liberty gives leakage by input state. The layout tool
+takes the state that the tie cells set, and the largest state value bounds it. The largest of any
+RVT master of the mix's kinds is 1.476 nW (BUFx24), so 300 spare and tie cells draw at most
+0.44 uW. For a mix of 240 cells of the masters below, it is under 0.1 uW. A spare clock gate's CLK
+pin must be tied too, or it draws internal power on every edge.
 
 =============  ===========  ======================================
 Master (RVT)   Largest      Liberty (typical)
@@ -130,16 +130,16 @@ ICGx1          393.9 pW     asap7sc7p5t_SEQ_RVT_TT_nldm_220123
 SDFHx1         326.9 pW     asap7sc7p5t_SEQ_RVT_TT_nldm_220123
 =============  ===========  ======================================
 
-The class bounds sum to 33.968 mW, which is above 32.221 mW, so they cannot show on their own that
+The class bounds sum to 33.969 mW, which is above 32.221 mW, so they cannot show on their own that
 2.1 draws less than 2.0. The rule therefore stands apart from them, and 2.1 fails if its workload
-total is 32.221 mW or more, even with every class inside its bound. With 2.0's other classes and
+total is 32.2206 mW (2.0's total unrounded) or more, even with every class inside its bound. With 2.0's other classes and
 the hold buffers at their bounds, 2.1 would draw 32.064 mW, 0.157 mW below the limit. That margin
-is all that the cut in hold buffers brings (0.223 mW at 1.1's hold power), and every other class
-together must grow by less. The macro band alone is 0.833 mW above 2.0's macros, and the tree band
+is all that the cut in hold buffers brings (0.223 mW if they draw what 1.1's did), and every
+other class together must grow by less. The macro band alone is 0.833 mW above 2.0's macros, and the tree band
 0.322 mW above 2.0's tree, so only a cheaper tree can widen the margin.
 
-The idle window has no bound of its own here beyond the macro bands of Power plan for the macro clock gates and its saving
-against 1.1.
+The idle window has no bound of its own here beyond the macro bands of Power plan for the macro
+clock gates and its saving against 1.1.
 
 The bands of 5%, 10% and 12% rest on one pair of layouts, 1.1 and 2.0, and are judgement. The
 split was first computed outside the power run, from its per-instance report, and the power run
