@@ -23,11 +23,15 @@ set sram_passes 5
 # against the cell budget's line for them.
 set slew_margin 10
 set setup_margin 10
-set hold_margin 5
+
+# Hold is repaired here only where it misses. The placement estimates read the fill band's clock
+# about 14 ps later against the reference at FF than extraction does, and a 5 ps margin gave each
+# fill input a second delay cell. The ECO stage repairs hold on extracted wires with its own margin.
+set hold_margin 0
 set hold_buffer_budget 4000
 set hold_buffer_percent 30
 
 # Scan shift constraints, whose hold misses are repaired after the functional repair. The
 # margin is the functional one, since a larger one would pad every port of the block again.
 set shift_sdc $::env(SHIFT_SDC)
-set shift_hold_margin 5
+set shift_hold_margin 0
