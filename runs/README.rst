@@ -30,12 +30,14 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `util3`_ 47% floorplan   sign-off slack only    +7.9 ps     0         +7.0 ps     0         n/a         n/a
 `signoff7`_ 47% outline  sign-off, PASS         +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
 `release1`_ clean clone  release, PASS          +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
-`signoff8`_ new build    sign-off, PASS          +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
-`eco1_func`_ 1.1 ECO     sign-off, PASS          +18.4 ps    0         +5.8 ps     0         0 / 0       3,491 um2
-`release2`_ 1.1 layout   release, PASS           +18.4 ps    0         +5.8 ps     0         0 / 0       3,491 um2
+`signoff8`_ new build    sign-off, PASS         +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
+`eco1_func`_ 1.1 ECO     sign-off, PASS         +18.4 ps    0         +5.8 ps     0         0 / 0       3,491 um2
+`release2`_ 1.1 layout   release, PASS          +18.4 ps    0         +5.8 ps     0         0 / 0       3,491 um2
 `gated1`_ first gated    sign-off, FAIL record  +9.5 ps     0         +6.1 ps     0         0 / 0       3,503 um2
 `signoff9`_ 2.0 layout   sign-off, PASS         +2.1 ps     0         +5.1 ps     0         0 / 0       3,585 um2
 `release3`_ clean clone  release, PASS          +2.1 ps     0         +5.1 ps     0         0 / 0       3,585 um2
+`tree1`_ a 2.0 places    sign-off slack only    +24.8 ps    0         +6.9 ps     0         0 / n/a     3,477 um2
+`tree1`_ b 2.0 places    sign-off slack only    +26.4 ps    0         +8.3 ps     0         0 / n/a     3,448 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -75,6 +77,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _handoff4: 2026-12-22_handoff4.rst
 .. _release3: 2026-12-22_release3.rst
 .. _trace: 2026-12-22_trace.rst
+.. _tree1: 2026-12-22_tree1.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -94,7 +97,8 @@ simulator is recorded in `limits_sim`_, and the cause of the hand-off SPEF's mov
 hand-off views of release 2.0 in `handoff4`_.
 
 The loss of setup margin, insertion and hold buffers from release 1.1 to release 2.0 is traced in
-`trace`_, with tree-stage probes on the 2.0 placement that show which change returns each share.
+`trace`_, with tree-stage probes on the 2.0 placement that show which change returns each share. The first
+layouts of release 2.1 on that placement, with the new tree and hold repair, are in `tree1`_.
 
 The sign-off's DRC reads a sample of the die's 10 um windows (114 of 570 on the first outline, 105 of 522 on the 47% outline), so a zero
 there covers that sample only.
