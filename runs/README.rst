@@ -36,6 +36,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `gated1`_ first gated    sign-off, FAIL record  +9.5 ps     0         +6.1 ps     0         0 / 0       3,503 um2
 `signoff9`_ 2.0 layout   sign-off, PASS         +2.1 ps     0         +5.1 ps     0         0 / 0       3,585 um2
 `release3`_ clean clone  release, PASS          +2.1 ps     0         +5.1 ps     0         0 / 0       3,585 um2
+`rebuild20`_ 2.0 commit  release, PASS          +2.1 ps     0         +5.1 ps     0         0 / 0       3,585 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -72,6 +73,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _limits_sim: 2026-12-22_limits_sim.rst
 .. _handoff4: 2026-12-22_handoff4.rst
 .. _release3: 2026-12-22_release3.rst
+.. _rebuild20: 2026-12-22_rebuild20.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -83,8 +85,9 @@ should, is recorded in `v2_fail`_, and the ECO of release 1.1 with its bounds an
 The fold of release 1.1 into the main line is recorded in `fold`_, and the rebuild and sign-off of release
 1.1 from its commit in `rebuild11`_. The first layout with gated macro clocks, `gated1`_, failed only the
 record check, whose figures were still those of release 1.0, and `signoff9`_ is the sign-off of the release
-2.0 layout, which `release3`_ rebuilt and signed off with the release bars from a fresh clone. The bounds of the power run were fixed in `power_plan`_ before any 2.0 layout was measured, and
-`power1`_ measures releases 1.1 and 2.0 by that run. The limits run of the bench under the project's
+2.0 layout, which `release3`_ rebuilt and signed off with the release bars from a fresh clone.
+`rebuild20`_ rebuilt release 2.0 from its commit with ``make release-2.0``, to the same DEF. The bounds
+of the power run were fixed in `power_plan`_ before any 2.0 layout was measured, and `power1`_ measures releases 1.1 and 2.0 by that run. The limits run of the bench under the project's
 simulator is recorded in `limits_sim`_, and the cause of the hand-off SPEF's moves (G1), its fix and the
 hand-off views of release 2.0 in `handoff4`_.
 
