@@ -1,0 +1,595 @@
+=================================
+Futtsu-FRC sampler release notes
+=================================
+
+The sampler has kept one outline, 283.932 by 179.010 um, through three
+releases. Release 1.0 is the first full layout. Release 1.1 is an ECO of one
+RTL change on the routed 1.0 database. Release 2.0 is a new layout of the 1.1
+function in which every SRAM macro has its own clock gate. Every figure below
+names the run that made it, and each run name links to its record.
+
+Each release can be rebuilt and signed off from its release commit with
+``make release-1.0``, ``make release-1.1`` or ``make release-2.0``. The export
+does not stand beside the lock, so its lock check has nothing to compare.
+
+Release 2.0
+===========
+
+Status
+------
+
+Release 2.0 is commit ``3dc5f25``. ``make signoff SIGNOFF_FLAGS=--release`` in
+a fresh clone of it beside the lock, with an empty build folder, built the
+layout from the committed sources (DEF sha256 4fca67a1) and gave **SIGNOFF
+PASS** for ``signoff/frc_sampler.toml`` (29 checks, lock and record included).
+Every own check passed, and the run took 20 min 42 s (run `release3`_). CI passed 9 of 9
+steps on the same commit, and tb/pending was empty. The figures below come
+from run `signoff9`_, the ``--record`` run on the same layout, whose figures
+release3 reproduced. ``make release-2.0`` rebuilt the release from its commit
+with the same DEF and gave SIGNOFF PASS, with the lock check not applicable
+(run `rebuild20`_).
+
+Changes
+-------
+
+Up to release 1.1 every macro clock ran in every cycle. The SRAM model charges
+1.345 pJ for each clock edge whether the macro is enabled or not, and that was
+23.9 of the 25.9 mW that the block drew in an idle stretch. In release 2.0 a
+macro is clocked only in the cycles that access it. The testbench and cases of
+release 1.1 are locked, so the function is checked by exactly the runs of
+release 1.1. Review rows G1 to G4 and P1 to P3 of the design review give each
+finding with the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Change
+     - Why
+     - Where
+   * - The size check and bench of release 1.1 folded into the main line
+     - The main line holds the released function (run `fold`_)
+     - ``rtl/frc_sequencer.sv``, ``tb/``, ``model/``, ``tests/cases/``
+   * - frc_sram_256x256 and frc_sram_64x256 put frc_clock_gate in front of
+       the macro's clock pin, enabled by the chip enable that drives ce_in,
+       with a new test_enable input
+     - A macro with ce_in low does nothing at an edge, so its clock need not
+       run. The gate is open while the chains shift.
+     - ``rtl/frc_sram_*.sv``
+   * - frc_bank_pair connects scan_en to both wrappers' test_enable.
+       frc_kernel_queue gains a scan_en input for its two wrappers, which
+       frc_sampler connects.
+     - An unconnected test enable leaves the gate following the scanned chip
+       enable in shift, and unknown in the four-state run (P3)
+     - ``rtl/frc_bank_pair.sv``, ``rtl/frc_kernel_queue.sv``,
+       ``rtl/frc_sampler.sv``
+   * - The tree builder takes each gate, not the SRAM pin, off the clock net,
+       then joins it to the tap net that gives the SRAM its 50 ps advance
+       through one buffer at the tap. The gate, sized to ICGx4, stands beside
+       the clock pin.
+     - Two cells stay between tap and pin, and the SRAM inputs keep their hold
+       cover
+     - ``flow/cts.tcl``, ``flow/sram_clocks.tcl``
+   * - Each bank pair's write data, address, control and channel registers and
+       its macro clock gates are bound to a region in their channel, found by
+       query
+     - Placement put 506 of 1,074 of them outside their channel in release 1.1
+       (C4)
+     - ``flow/floorplan.tcl``
+   * - The core is fixed at release 1.1's 279.612 x 174.690 um
+     - The block replaces release 1.1 in place. The new cell area would have
+       moved four macros and 400 pins.
+     - ``flow/settings/floorplan.tcl``
+   * - The power and IR run uses the workload's steady state, edges 1542 to
+       4614 (1,450.55 to 4,341.30 ns), the window of cycles_per_pixel. The
+       locked limits add 3.0 mW to a bank and 0.25 mW to a queue macro.
+     - The gated macros draw their steady-state power only there (P1)
+     - ``signoff/frc_sampler.toml``
+   * - The hand-off SPEF is extracted with the sign-off's rules, shift-mode
+       timing models are added, and the LEF is compared with release 1.1's
+     - G1, G4 and the drop-in rule
+     - ``mk/handoff.mk``, ``flow/handoff*.tcl``, ``tests/handoff/``
+   * - The project's own power run and scan shift simulation check the macro
+       clocks
+     - The locked bench cannot see the gating (P2)
+     - ``scripts/power_run.py``, ``scripts/scan_shift.py``
+
+No gate's enable is registered a cycle ahead, because every enable arrives in
+time. The enable setup slack at SS is 184.6 ps or more (run signoff9).
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 38 12
+
+   * - Target
+     - Required
+     - Release 2.0
+     - Run
+   * - Setup at SS (0.63 V, 100 C), 5% OCV, func
+     - >= 0
+     - +2.1 ps (TNS 0), TT +110.0 ps, FF +156.1 ps
+     - signoff9
+   * - Hold at SS / TT / FF, func
+     - >= 0
+     - +21.6 / +14.6 / +5.1 ps
+     - signoff9
+   * - Setup at SS / TT / FF, shift (5 ns), scan_en timed
+     - >= 0
+     - +1,697 / +1,775 / +1,818 ps
+     - signoff9
+   * - Hold at SS / TT / FF, shift
+     - >= 0
+     - +21.6 / +14.6 / +5.1 ps
+     - signoff9
+   * - Port budgets (fill 612, kernel 376, output 424, AXI4-Lite 941 ps)
+     - met
+     - met in sign-off timing, port skew 20.0 ps at SS (at most 47.1)
+     - signoff9
+   * - Sustained throughput
+     - 2 cycles per pixel
+     - 2.0 (cycles_per_pixel, bench workload run)
+     - signoff9
+   * - Kernel beat to its output beat
+     - <= 26 cycles
+     - 23 (latency_cycles, bench latency run)
+     - signoff9
+   * - Static IR drop per rail
+     - <= 3%
+     - VDD 0.94%, VSS 0.91%
+     - signoff9
+   * - SLVT share of cells
+     - <= 28%
+     - 17.2% (own check)
+     - signoff9
+   * - Outline
+     - 47% at the start, aspect about 1.6, die <= 51,000 um2
+     - 47.0% at the floorplan, 48.3% routed, aspect 1.601, die 283.932 x
+       179.010 um = 50,827 um2 (release 1.1's), by the floorplan check
+     - signoff9
+   * - Routing layers
+     - signals M1 to M7, power M8 and M9
+     - signals M2 to M7, supply pins on M9
+     - signoff9
+   * - DRC, LVS, routing
+     - clean
+     - 0 judged markers in the sampled windows, 0 router violations, LVS
+       clean
+     - signoff9
+   * - Cells
+     - TAPS 4 to 5, nearest the estimate
+     - 18,151 synthesized at TAPS = 5, 23,699 placed
+     - signoff9
+   * - SRAM clock advance on the register mean
+     - 50 +- 20 ps
+     - 44.7 to 68.0 ps (clock tree check)
+     - signoff9
+   * - Hold buffers
+     - <= 4,000
+     - 2,414, 544 of them on SRAM inputs (1.1: 1,410 and 325), by ``make
+       sram-hold``
+     - signoff9
+   * - Coverage of lines and branches
+     - >= 90%
+     - 99.3% / 98.8%
+     - signoff9
+   * - Mutants caught on the locked bench, all and control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 20 of 20
+     - signoff9
+
+Power
+-----
+
+Both final layouts were measured by one method, the project's gate-level power
+run (``make power-run``) at the typical corner. The bounds were derived from
+the access counts before the 2.0 layout was measured (runs `power_plan`_ and
+`power1`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 11 11 11 34
+
+   * - Window
+     - 1.1 total
+     - 2.0 total
+     - 1.1 macros
+     - 2.0 macros
+     - Bound
+   * - Workload steady state, 3,072 cycles
+     - 41.60 mW
+     - 32.22 mW
+     - 24.49 mW
+     - 14.37 mW
+     - macros 14.01 to 15.21 mW, saving >= 8.0 mW: 9.38 mW
+   * - Idle, 256 cycles
+     - 25.95 mW
+     - 3.36 mW
+     - 23.90 mW
+     - 1.03 mW
+     - macros 1.03 to 2.23 mW, saving >= 20.0 mW: 22.59 mW
+
+The run also judges what the locked bench cannot see. Every macro was clocked
+exactly in its access cycles (1,833, 1,806 and 1,797 pulses on the banks of
+pairs 0 to 2 and 1,536 on each queue macro), never with ce_in and scan_en low,
+and never while idle. The scan shift simulation saw one clean pulse on every
+macro at each of the 394 shift edges. Each check failed on its self-test
+netlist (a gate's enable tied to 1, a test enable tied to 0).
+
+In the sign-off's IR run (run signoff9) each bank's model power on the steady
+state is 1.835 to 1.901 mW, or 4.835 to 4.901 mW with its adder, and each queue
+macro's is 1.591 and 1.599 mW, or 1.841 and 1.849 mW with its adder. Every
+macro is therefore counted at no less than the specification's 4.5 or 1.5 mW.
+The SRAM figures rest on the kit's abstract, typical-only macro models and are
+estimates.
+
+Hand-off views
+--------------
+
+The hand-off views of release 2.0 are built by ``make handoff`` and read back
+by ``make handoff-check``, which passed on this layout (run `handoff4`_). The
+LEF equals release 1.1's in outline and in every signal and supply pin. The
+SPEF equals the sign-off's extraction net by net, and every end lies within
+5 ps of the sign-off's slack. The func and shift timing models lie within
+1.24 ps (SS) and 0.53 ps (FF) of the block. The integration notes describe the
+views.
+
+Open at release 2.0
+-------------------
+
+- The SRAM inputs carry 544 hold buffers against 325 in release 1.1, most in
+  front of the queue macros, whose advance is 44.7 and 47.6 ps. The tree
+  spends its 30 ps skew bound, and the layout holds 2,414 hold buffers against
+  1,410.
+- Setup at SS closes with 2.1 ps (run signoff9). The worst paths are the fill
+  port's inputs, which carry two hold cells each.
+- 240 nets cross the edge of the abutted pairs 1 and 2 within the macros'
+  height, against 130 in release 1.1, because each write-data bit now loads
+  channel registers on both sides.
+- The kernel-queue macros and their logic are not bound to a region.
+- The limits run of the bench fails under the project's own simulator with
+  "offset -32 never sent" and passes under the sign-off's (run
+  `limits_sim`_, G3). The bench records an offset at
+  ``offset_seen[6'(offset)]``, an index that keeps the sign, so the project's
+  simulator drops the record of every negative offset. The stimulus is the
+  same in both. The bench is locked in this release. The next release that
+  may change it should record the offsets by their six bits and send the
+  extremes as directed beats.
+- The sign-off's DRC reads a sample of 105 of the die's 522 windows a draw.
+  Three draws (seeds 1 to 3) were clean on the 2.0 layout, which covers at
+  most 315 windows, and the rest of the die is unchecked by it (run release3).
+- The sign-off's RTL check rests 400 of its 14,458 compare points, among them
+  the address unit's gated request registers, on 20,000 random cycles instead
+  of a proof (run signoff9). The project's own equivalence job proves the
+  placed netlist in CI.
+- The power run's band and its match of the report with the counted edges
+  have no self-test of their own. They were seen to fail on the 1.1 layout and
+  on a first draft of the run. The clock gates' own power is not shown apart
+  from the rest of the clock tree.
+- The timing models lump the long port wires of core_clk and kern_tvalid into
+  their pin capacitance (see the integration notes), and there is no TT model.
+- No run measures the address unit's clock-gate activity with a resident
+  frame-start tile (review finding C1, which the bench covers functionally).
+- The rebuilds of releases 1.0 and 1.1 from their commits cannot compare the
+  lock. Release 1.0 keeps the findings that release 1.1 fixed (V2, E6, E1).
+
+Release 1.1
+===========
+
+Status
+------
+
+Release 1.1 is commit ``f3a5529``. ``make signoff SIGNOFF_FLAGS=--release`` in
+a fresh clone of it beside the lock gave **SIGNOFF PASS** for both
+configurations, 1.0 and its ECO, and the figures below (run `release2`_). The ECO's own
+sign-off with ``--record`` in the working build, on the same layout (DEF
+sha256 d6711c39), gave the same figures, which ``runs/signoff.csv`` held at
+that commit (run `eco1_func`_).
+
+``make release-1.1`` gave SIGNOFF PASS for both of its configurations, with
+the same DEFs as at its release (run `rebuild11`_). Its lock check had nothing
+to compare, and the lock has changed since.
+
+The picture below shows the routed layout of release 1.1, drawn by ``make
+picture-eco1`` at that commit.
+
+.. image:: layout_eco1.png
+   :alt: Routed layout of release 1.1
+
+Changes
+-------
+
+Release 1.1 is the ECO of one RTL change, made on a copy of the routed 1.0
+database, together with the findings of the release review (rows E1 to E6 of
+the design review).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Change
+     - Why
+     - Where
+   * - A frame start refuses every frame size of fewer than three tiles, as it
+       refuses a size out of range (ERR_CONFIG set, the frame runs at the
+       previous size)
+     - With frames of one tile a core reset, and with two tiles a second one,
+       could leave the fill three frames ahead of the kernels, which the 2-bit
+       frame numbers read as one behind. Kernels were then paired with the
+       pixels of a frame four later (findings V2 and E6, run `v2_fail`_).
+     - ``eco/eco1_size_check.patch``, with the bench, the model and the cases
+       in ``eco/eco1_bench.patch`` (folded into ``rtl/``, ``tb/``, ``model/``
+       and ``tests/cases/`` since)
+   * - scan_en is timed in the shift mode as a tester input, 0 to 1.5 ns on
+       both clocks, in place of case analysis, and a delay cell and a buffer
+       stand behind its port buffer
+     - No mode timed scan_en, and timed it missed hold by 1.1 ps at FF (E1)
+     - ``constraints/eco1/``, ``flow/eco1/scan_en.tcl`` at that commit (the
+       shift constraints are the main line's since)
+   * - The latency of 22 cycles is traced, both stream heads are made wrong at
+       once in WAIT_FRAME, the hand-off SPEF is compared with the sign-off's
+       timing, and every figure names its run
+     - Findings E2 to E5
+     - specification, ``tb/`` (also in the 1.0 bench), ``make
+       handoff-check``, the README
+
+At commit ``f3a5529``, ``make eco1`` applied the patches to a copy of the
+sources in ``build/eco1/src`` and synthesized it with the 1.0 script. It read
+the changed cone from the two synthesized netlists and edited a copy of the
+routed 1.0 database. It added and removed only the cone's cells, placed them
+by the cells they connect to with every other cell locked, routed
+incrementally and filled again, and wrote DEF, GDS and netlist to
+``build/eco1``. The same machinery, made generic, is ``make eco-change`` on the
+main line (Functional ECO, in ``flow/eco_change/``). Its sign-off configuration
+included the locked limits of that time and froze ports, pins, pin order,
+outline, clock tree and placement of the 1.0 layout. The bounds of the change
+were derived from the cone before the run (run eco1_func).
+
+============================  ==============  ======================================
+ECO figure                    Bound           Measured
+============================  ==============  ======================================
+Cells added                   at most 54      36 (34 of the cone, 2 behind scan_en)
+Cells removed                 at most 28      28
+Cells moved                   0               0
+Cells resized                 (not bound)     0
+Nets rerouted                 at most 194     123
+============================  ==============  ======================================
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 32 12
+
+   * - Target
+     - Required
+     - Release 1.1
+     - Run
+   * - Setup at SS, func
+     - >= 0
+     - +18.4 ps (TNS 0)
+     - release2
+   * - Hold at SS / TT / FF, func
+     - >= 0
+     - +29.2 / +17.2 / +5.8 ps
+     - release2
+   * - Setup and hold, shift (5 ns), scan_en timed
+     - >= 0
+     - +1,630 ps / +5.8 ps
+     - release2
+   * - scan_en, worst setup and hold
+     - >= 0
+     - +1,630 ps at SS / +38.4 ps at FF
+     - release2
+   * - Sustained throughput
+     - 2 cycles per pixel
+     - 2.0 (bench workload run)
+     - release2
+   * - Kernel beat to its output beat
+     - <= 26 cycles
+     - 23 (bench latency run)
+     - release2
+   * - Static IR drop
+     - <= 3%
+     - 0.82%
+     - release2
+   * - SLVT share of cells
+     - <= 28%
+     - 13.2% (own check)
+     - release2
+   * - Die area
+     - <= 51,000 um2
+     - 50,827 um2 (outline of 1.0, frozen)
+     - release2
+   * - DRC, LVS, routing
+     - clean
+     - 0 markers, 0 router violations
+     - release2
+   * - Cells
+     - TAPS 4 to 5
+     - 18,227 synthesized at TAPS = 5
+     - release2
+   * - Power in the workload
+     - (estimate)
+     - 49.2 mW
+     - release2
+   * - Coverage of lines and branches
+     - >= 90%
+     - 99.3% / 98.8%
+     - release2
+   * - Mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 20 of 20
+     - release2
+
+Hand-off views
+--------------
+
+The views of release 1.1 were written by ``make handoff-eco1`` at that commit
+into ``build/handoff_eco1/`` (the same files and sizes as those of release 1.0)
+and read back by ``make handoff-check-eco1``. The read-back passed (run
+`handoff3`_). It found ports, supply pins, outline and SRAM abstracts in the
+LEF and the GDS, a netlist that links with its 16 chains, and the models within
+1.39 ps (SS) and 0.58 ps (FF) of the block. The block timed on the hand-off
+SPEF lay within the derived tolerances of the sign-off's slack at every one of
+its ends, in both modes at SS and FF.
+
+Release 1.0
+===========
+
+Status
+------
+
+Release 1.0 is commit ``a419d46``. Its RTL was frozen at commit ``21b29d2``
+and changed after that for two reasons: clock gating of every datapath stage
+(the specification's requirement of clock gating throughout) in ``0f76b61``
+and ``f085e1d``, and a constant-index window select in the bank pair
+(``6813a21``), found by the equivalence job. It was frozen again at
+``f085e1d``.
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of it, with an empty
+build folder, gave **SIGNOFF PASS** with the release bars (29 checks passed,
+lock and record included), and every own check passed (run `release1`_). Its
+figures equal signoff7's: setup +19.0 ps at SS, hold +5.8 ps at FF, die
+283.932 by 179.010 um (50,827 um2), IR drop 0.82% and 0.65%, 49.2 mW on the
+workload. ``make release-1.0`` has not been run. Release 1.0 runs its sign-off
+with 8 jobs whatever ``SIGNOFF_JOBS`` says.
+
+Targets
+-------
+
+The figures of this table come from run `signoff7`_, the whole sign-off that
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean worktree with an empty
+build folder, on the RTL and flow of commit ``189ab86``. Run `signoff8`_ gave
+the same figures on the same layout rebuilt at commit ``ce743d3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 32 12
+
+   * - Target
+     - Required
+     - Measured
+     - Run
+   * - Setup at SS (0.63 V, 100 C), 5% OCV, func
+     - >= 0
+     - +19.0 ps (TNS 0)
+     - signoff7
+   * - Hold at SS / TT / FF, func
+     - >= 0
+     - +29.2 / +17.2 / +5.8 ps
+     - signoff7
+   * - Setup and hold, shift (5 ns)
+     - >= 0
+     - +2,884 ps / +5.8 ps
+     - signoff7
+   * - Port budgets (fill 612, kernel 376, output 424, AXI4-Lite 941 ps)
+     - met
+     - met in sign-off timing, port skew 13.5 ps
+     - signoff7
+   * - Sustained throughput
+     - 2 cycles per pixel
+     - 2.0 (bench workload run)
+     - signoff7
+   * - Kernel beat to its output beat
+     - <= 26 cycles
+     - 23 (bench latency run)
+     - signoff7
+   * - Static IR drop per rail
+     - <= 3%
+     - VDD 0.82%, VSS 0.65%
+     - signoff7
+   * - SLVT share of cells
+     - <= 28%
+     - 13.2% (own check)
+     - signoff7
+   * - Outline aspect, long side north
+     - about 1.6:1
+     - 1.601 (core 279.6 x 174.7 um, floorplan check)
+     - signoff7
+   * - Starting utilization
+     - 47%
+     - 47.0% at floorplan, 48.1% routed (floorplan check)
+     - signoff7
+   * - Die area
+     - <= 51,000 um2
+     - 50,827 um2
+     - signoff7
+   * - Routing layers
+     - signals M1 to M7, power M8 and M9
+     - signals M2 to M7, supply pins on M9
+     - signoff7
+   * - DRC, LVS, routing, antennas
+     - clean
+     - 0 markers, 0 router violations
+     - signoff7
+   * - Cells (planned 36,000)
+     - TAPS 4 to 5, nearest the estimate
+     - 18,471 at TAPS = 5 (synthesis)
+     - signoff7
+   * - Clock gating
+     - throughout
+     - 94.4% of flops behind a gate (56.8% before), by ``make gated-share``
+     - signoff7
+   * - Power in the workload
+     - (estimate)
+     - 49.2 mW, 33.4 mW of it in the macros
+     - signoff7
+   * - Power in an idle stretch
+     - (estimate)
+     - 25.9 mW (28.7 mW before the gating), 23.9 mW of it in the macros, by
+       the idle power run of that commit
+     - signoff7
+   * - Coverage of lines and branches
+     - >= 90%
+     - 99.3% / 98.8%
+     - signoff7
+   * - Mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 20 of 20
+     - signoff7
+
+Hand-off views
+--------------
+
+The views for chip integration were built from the 1.0 layout by ``make
+handoff`` into ``build/handoff/`` and read back by ``make handoff-check``
+(run `handoff1`_).
+
+===========================================  ===================================================  ==============
+View                                         File                                                 Size
+===========================================  ===================================================  ==============
+GDS, with the SRAMs as the kit's abstracts   ``frc_sampler.gds``                                  43.5 MB
+LEF abstract                                 ``frc_sampler.lef``                                  104 kB
+Scan-stitched netlist without fill and taps  ``frc_sampler.v``                                    2.9 MB
+Liberty timing models, func mode             ``frc_sampler_SS.lib``, ``frc_sampler_FF.lib``       1.6 MB each
+Parasitics                                   ``frc_sampler_SS.spef``, ``frc_sampler_FF.spef``     32.6 MB each
+Constraints of each mode                     ``frc_sampler.func.sdc``, ``frc_sampler.shift.sdc``  4.5 kB, 3.5 kB
+===========================================  ===================================================  ==============
+
+The read-back found every port once on its edge and layer in the LEF and the
+GDS, the supply pins on M9 and the outline equal to the die, and a netlist
+that links with no unknown cell. Every port's setup, hold and clock-to-output
+in the models lay within 1.39 ps (SS) and 0.58 ps (FF) of the block's own
+timing, against a derived tolerance of 2 ps.
+
+.. _release1: ../runs/2026-12-21_release1.rst
+.. _release2: ../runs/2026-12-21_release2.rst
+.. _release3: ../runs/2026-12-22_release3.rst
+.. _rebuild11: ../runs/2026-12-22_rebuild11.rst
+.. _rebuild20: ../runs/2026-12-22_rebuild20.rst
+.. _signoff7: ../runs/2026-12-21_signoff7.rst
+.. _signoff8: ../runs/2026-12-21_signoff8.rst
+.. _signoff9: ../runs/2026-12-22_signoff9.rst
+.. _eco1_func: ../runs/2026-12-21_eco1_func.rst
+.. _v2_fail: ../runs/2026-12-21_v2_fail.rst
+.. _handoff1: ../runs/2026-12-21_handoff1.rst
+.. _handoff3: ../runs/2026-12-21_handoff3.rst
+.. _handoff4: ../runs/2026-12-22_handoff4.rst
+.. _fold: ../runs/2026-12-22_fold.rst
+.. _power_plan: ../runs/2026-12-22_power_plan.rst
+.. _power1: ../runs/2026-12-22_power1.rst
+.. _limits_sim: ../runs/2026-12-22_limits_sim.rst
