@@ -49,7 +49,8 @@ COMMON := flow/load.tcl flow/settings/common.tcl $(LAYOUT_HOOKS)
 FLOORPLAN_SOURCES := flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
 	flow/settings/floorplan.tcl flow/settings/pdn.tcl flow/settings/scan.tcl $(COMMON)
 PLACE_SOURCES := flow/place.tcl flow/settings/place.tcl $(COMMON)
-STITCH_SOURCES := flow/stitch.tcl flow/scan_stitch.tcl flow/settings/place.tcl flow/settings/scan.tcl $(COMMON)
+STITCH_SOURCES := flow/stitch.tcl flow/scan_stitch.tcl flow/spares.tcl flow/settings/place.tcl flow/settings/scan.tcl \
+	flow/settings/spares.tcl flow/settings/floorplan.tcl $(COMMON)
 TIMING_SOURCES := flow/timing.tcl flow/settings/timing.tcl $(COMMON)
 CTS_SOURCES := flow/cts.tcl flow/sram_clocks.tcl flow/settings/cts.tcl flow/settings/place.tcl $(COMMON)
 ROUTE_SOURCES := flow/route.tcl flow/settings/route.tcl flow/settings/place.tcl $(COMMON)

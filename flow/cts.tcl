@@ -99,6 +99,7 @@ puts $summary "hold_buffer_budget $hold_buffer_budget"
 puts $summary "cfg_delay_buffers $match_count"
 close $summary
 report_design_area
+report_spares
 
 # Repair hold in scan shift, whose constraints replace the functional ones for the rest of the
 # session. Only they time the paths from scan_in to the chain heads.

@@ -18,11 +18,14 @@ write_clock_tree_report
 report_sram_advance $reference_clock $report_dir/final_sram_advance.txt
 report_sram_hold_buffers $report_dir/final_sram_hold.txt
 report_design_area
+lassign [report_spares] spare_count spare_area
 
 # Count the hold buffers of every stage, which the repairs name hold*, against their budget
 set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
 set summary [open $report_dir/final_timing.txt a]
 puts $summary "hold_buffers $hold_buffers"
 puts $summary "hold_buffer_budget $hold_buffer_budget"
+puts $summary "spare_cells $spare_count"
+puts $summary [format "spare_area_um2 %.2f" $spare_area]
 close $summary
 puts "flow: $hold_buffers hold buffers in the final layout, against a budget of $hold_buffer_budget"

@@ -242,6 +242,33 @@ proc write_clock_tree_report {} {
     close $report
 }
 
+# Count the spare cells and their area apart from the design's own
+proc report_spares {} {
+    global spare_prefix
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set spares 0
+    set cell_area 0.0
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
+        set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match ${spare_prefix}* [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $area}]
+        }
+    }
+    puts [format "flow: %d spare cells of %d placed cells (%.2f%%), %.2f of %.2f um2 of cell area" \
+        $spares $cells [expr {100.0 * $spares / max($cells, 1)}] $spare_area $cell_area]
+    return [list $spares $spare_area]
+}
+
 # Report the worst setup and hold slack of each corner and the totals of a stage
 proc report_stage_timing {stage} {
     global report_dir timing_corners

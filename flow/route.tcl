@@ -95,3 +95,4 @@ extract_for_timing
 report_stage_timing route
 write_clock_tree_report
 report_design_area
+report_spares

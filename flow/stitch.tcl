@@ -30,15 +30,54 @@ repair_design
 read_constraints $::env(SDC)
 advance_sram_clocks
 
+# Add the spare islands, after the stitch so that no spare flop joins a chain
+source $::env(FLOW_DIR)/spares.tcl
+global_connect
+
 # Legalize and check
 detailed_placement
 check_placement
 check_macros
 check_supply
+
+# Lock the spares where legalization put them, and stop on an island that it spread out
+set spread [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        set box [$inst getBBox]
+        set island [lindex [split [string range [$inst getName] [string length $spare_prefix] end] _] 0]
+        if {![dict exists $spread $island]} {
+            dict set spread $island [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
+        }
+        lassign [dict get $spread $island] left bottom right top count
+        dict set spread $island [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+            [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}] [incr count]]
+    }
+}
+set report [open $report_dir/spares.txt w]
+set wide {}
+dict for {island box} $spread {
+    lassign $box left bottom right top count
+    set across [expr {max($right - $left, $top - $bottom) / 1000.0}]
+    set line [format "island %s cells %d x_um %.3f y_um %.3f width_um %.3f height_um %.3f" $island $count \
+        [expr {($left + $right) / 2000.0}] [expr {($bottom + $top) / 2000.0}] [expr {($right - $left) / 1000.0}] \
+        [expr {($top - $bottom) / 1000.0}]]
+    puts $report $line
+    puts "flow: $line"
+    if {$across > $spare_spread} {
+        lappend wide $island
+    }
+}
+close $report
+if {[llength $wide] > 0} {
+    error "legalization spread the spare islands $wide over more than $spare_spread um"
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_design_area
+report_spares
 
 # Save
 write_db $build_dir/placed.odb

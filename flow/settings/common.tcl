@@ -29,6 +29,9 @@ set ground_net VSS
 # Cells the repairs may not choose
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFASRHQN* DFFL* DHL* DLL*}
 
+# Spare cells and their ties are named with this prefix, and the island after it
+set spare_prefix spare_
+
 # cfg_clk is delayed at its root until its mean insertion is within this much of core_clk's
 set reference_clock core_clk
 set matched_clock cfg_clk
