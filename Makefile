@@ -35,7 +35,7 @@ export FUNC_SDC SHIFT_SDC
 
 .PHONY: synth floorplan place timing cts route eco gds layout signoff-slack picture check-floorplan early equiv docs \
 	clean-flow checks check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree check-macro-power \
-	check-selftest gated-share sram-hold FORCE
+	check-selftest check-spares gated-share sram-hold FORCE
 
 # Kit views that the floorplan script and the check read
 LEF_FILES := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -201,6 +201,10 @@ check-scan: $(FLOW_BUILD)/final.v
 check-slvt: $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/check_slvt.py $<
 
+# Spare islands of the final layout: mix, ties, places and the reach of every logic cell
+check-spares: $(FLOW_BUILD)/final.def
+	$(PYTHON) scripts/check_spares.py --def $< --lef $(LEF_FILES)
+
 check-clock-tree: $(FLOW_BUILD)/final.odb
 	$(PYTHON) scripts/check_clock_tree.py --report $(FLOW_BUILD)/reports/clock_tree.txt \
 		--sram-report $(FLOW_BUILD)/reports/final_sram_advance.txt
@@ -223,7 +227,7 @@ check-macro-power:
 	$(PYTHON) scripts/check_macro_power.py --report $(BUILD)/signoff/$(TOP)/power/instances.tsv
 
 # Each check must fail on its committed bad inputs
-check-selftest: $(FLOW_BUILD)/final.v
+check-selftest: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/fourstate_reset.py --selftest --work $(CHECKS)/fourstate
 	$(PYTHON) scripts/scan_shift.py --selftest --netlist $(FLOW_BUILD)/final.v --chains $(CHAINS) --work $(CHECKS)/scan
 	$(PYTHON) scripts/check_slvt.py --selftest
@@ -232,13 +236,14 @@ check-selftest: $(FLOW_BUILD)/final.v
 	$(PYTHON) scripts/gated_share.py --selftest
 	$(MAKE) --no-print-directory power-run-selftest
 	$(PYTHON) scripts/channel_registers.py --selftest
+	$(PYTHON) scripts/check_spares.py --selftest --def $(FLOW_BUILD)/final.def --lef $(LEF_FILES)
 	$(PYTHON) scripts/check_floorplan.py --selftest --floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def \
 		--lef $(LEF_FILES) --settings flow/settings
 
 # Checks of the layout, run one after the other so that every result is printed
 checks: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
 	@failed=; for check in check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree \
-		check-floorplan gated-share power-run check-selftest; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+		check-floorplan check-spares gated-share power-run check-selftest; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 		if [ -n "$$failed" ]; then echo "make: failed:$$failed"; exit 1; fi
 
 # Setup, hold and limits of the final layout alone, between layouts
