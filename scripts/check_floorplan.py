@@ -483,11 +483,24 @@ def check_scan(design, masters, settings):
                     reached.append((owner, pin))
         return reached
 
+    # Set aside the spare flops, which stand by their name in an island with clock and scan input
+    # on tie cells. A spare whose clock or scan input is driven otherwise is counted as the
+    # design's own.
+    tie_pattern = re.compile(settings["tie_pattern"])
+
+    def tied(owner, pin):
+        found = driver(net_of.get((owner, pin)))
+        return found is not None and found[0] != "PIN" and bool(tie_pattern.search(components[found[0]]["master"]))
+
     flops = {name for name, component in components.items() if scan_pattern.search(component["master"])}
+    spares = {name for name in flops if plain(name).startswith(settings["spare_prefix"]) and tied(name, "CLK")
+              and tied(name, "SI")}
+    flops -= spares
     sequential = re.compile(settings["sequential_pattern"])
     plain_flops = [plain(name) for name, component in components.items()
-                   if sequential.search(component["master"]) and name not in flops]
-    check("full scan", not plain_flops, f"{len(flops)} scan flops, {len(plain_flops)} other flops {plain_flops[:5]}")
+                   if sequential.search(component["master"]) and name not in flops and name not in spares]
+    check("full scan", not plain_flops, f"{len(flops)} scan flops, {len(plain_flops)} other flops {plain_flops[:5]}, "
+          f"{len(spares)} unclocked spare flops set aside")
 
     chained = set()
     count = int(settings["chain_count"])
@@ -537,6 +550,21 @@ def moved(text, name, x, y, units):
                                   lambda match: f"{match.group(1)}{round(x * units)} {round(y * units)}{match.group(2)}", line)
             return "\n".join(lines)
     raise ValueError(f"no component {name} to move")
+
+
+def rewired(text, owner, pin, net):
+    """DEF text in which one pin leaves its net for another, both named as read (without escapes)."""
+    escaped = r"\\?".join(re.escape(part) for part in re.split(r"(?=[\[\]])", owner))
+    text, count = re.subn(r"\(\s*" + escaped + r"\s+" + re.escape(pin) + r"\s*\)", "", text)
+    if count != 1:
+        raise ValueError(f"{owner}/{pin} is on {count} nets")
+    escaped = r"\\?".join(re.escape(part) for part in re.split(r"(?=[\[\]])", net))
+    head = re.compile(r"^(\s*- " + escaped + r")(\s|$)", flags=re.M)
+    start = text.find("\nNETS ")
+    nets, count = head.subn(lambda match: f"{match.group(1)} ( {owner} {pin} ){match.group(2)}", text[start:], count=1)
+    if start < 0 or count != 1:
+        raise ValueError(f"no net {net}")
+    return text[:start] + nets
 
 
 def selftest(args):
@@ -592,6 +620,22 @@ def selftest(args):
             missed = found.get(name, True)
             print(f"check: {'caught' if not missed else 'MISSED'}: {label}", flush=True)
             caught &= not missed
+
+        # Clock a spare flop, which the scan check must then count as the design's own and unchained
+        flop = sorted(name for name, component in placed["components"].items()
+                      if name.startswith(settings["spare_prefix"]) and re.search(settings["scan_flop_pattern"], component["master"]))
+        clock = next(net for net, connections in placed["nets"].items() if any(
+            pin == "CLK" and not owner.startswith(settings["spare_prefix"])
+            and re.search(settings["scan_flop_pattern"], placed["components"].get(owner, {}).get("master", "")) for owner, pin in connections))
+        label = f"spare flop {flop[0]} on clock net {clock}"
+        print(f"check: bad input: {label}", flush=True)
+        clocked_path = Path(folder) / "placed_clocked.def"
+        clocked_path.write_text(rewired(placed_text, flop[0], "CLK", clock))
+        start = len(results)
+        check_scan(read_def(clocked_path), read_lef(args.lef), settings)
+        missed = "FAIL" not in results[start:]
+        print(f"check: {'caught' if not missed else 'MISSED'}: {label}", flush=True)
+        caught &= not missed
     print("SELFTEST PASS: the layout passes the channel checks and every bad input fails" if caught
           else "SELFTEST FAIL: the layout fails a channel check or a bad input passed")
     return 0 if caught else 1
