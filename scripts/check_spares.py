@@ -35,6 +35,15 @@ def say(text):
     print(f"spares: {text}", flush=True)
 
 
+def spare_prefix(folder=SETTINGS):
+    """The name prefix of the spare cells and their ties, from the flow's settings."""
+    for path in sorted(Path(folder).glob("*.tcl")):
+        match = re.search(r"^\s*set\s+spare_prefix\s+(\S+)\s*$", path.read_text(), flags=re.M)
+        if match:
+            return match.group(1)
+    raise ValueError(f"the settings in {folder} set no spare_prefix")
+
+
 def read_settings(folder):
     """The spare prefix, the mix of every island by master, the widest spread of an island and the
     narrowest gap between bank pairs that holds one, from the flow's settings."""

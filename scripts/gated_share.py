@@ -7,10 +7,13 @@ import sys
 import tempfile
 from pathlib import Path
 
+from check_spares import spare_prefix
+
 FLOP = re.compile(r"^(ASYNC_DFF|DFF|SDF)")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+TIE = re.compile(r"^TIE")
 TOKEN = re.compile(r"""
     (?P<space>\s+)
   | (?P<escaped>\\\S+)
@@ -242,7 +245,7 @@ def trace(module, flop_name, net, drivers):
         net = source
 
 
-def measure(text, top_name=None):
+def measure(text, top_name=None, prefix="spare_"):
     modules = parse(text)
     module = top_module(modules, top_name)
     say(f"module {module.name}: {len(module.instances)} instances, {len(module.inputs)} input bits")
@@ -250,8 +253,11 @@ def measure(text, top_name=None):
     # Map the output net of each buffer, inverter and clock gate to its input net
     drivers = {}
     flops = []
+    tied = set()
     for cell, name, pins in module.instances:
-        if CLOCK_GATE.match(cell):
+        if TIE.match(cell):
+            tied.update(net for net in pins.values() if net is not None)
+        elif CLOCK_GATE.match(cell):
             drivers[pins.get("GCLK")] = ("gate", cell, pins.get("CLK"))
         elif BUFFER.match(cell) or INVERTER.match(cell):
             drivers[pins.get("Y")] = ("buffer", cell, pins.get("A"))
@@ -262,13 +268,20 @@ def measure(text, top_name=None):
         raise NetlistError("no flops found")
     say(f"tracing the clocks of {len(flops)} flops")
 
+    # Set aside the spare flops, which carry the spare prefix and have their clock pin on a tie.
+    # Any other flop is traced to its clock port.
     counts = {}
+    spares = 0
     for name, clock_net in flops:
         if clock_net is None:
             raise NetlistError(f"flop {name} has no clock net")
+        if name.startswith(prefix) and clock_net in tied:
+            spares += 1
+            continue
         port, gates = trace(module, name, clock_net, drivers)
         total, gated = counts.get(port, (0, 0))
         counts[port] = (total + 1, gated + (gates > 0))
+    say(f"{spares} unclocked spare flops set aside")
     return counts
 
 
@@ -289,11 +302,13 @@ module top (clock, data, result);
   input clock;
   input data;
   output result;
-  wire tree, gated, enable;
+  wire tree, gated, enable, tied;
   BUFx2_ASAP7_75t_R tree_buffer (.A(clock), .Y(tree));
   ICGx1_ASAP7_75t_R gate (.CLK(tree), .ENA(enable), .SE(1'b0), .GCLK(gated));
   DFFHQNx1_ASAP7_75t_R free_flop (.CLK(tree), .D(data), .QN(enable));
   SDFHx1_ASAP7_75t_R gated_flop (.CLK(gated), .D(data), .SE(1'b0), .SI(1'b0), .QN(result));
+  TIELOx1_ASAP7_75t_R spare_north1_tie_0 (.L(tied));
+  SDFHx1_ASAP7_75t_R spare_north1_8 (.CLK(tied), .D(tied), .SE(tied), .SI(tied), .QN());
 endmodule
 """
 
@@ -305,9 +320,10 @@ def selftest():
             "NAND2xp5_ASAP7_75t_R tree_buffer (.A(clock), .B(data), .Y(tree));"),
         "a netlist that cannot be read": GOOD_NETLIST.replace(".Y(tree));", ".Y(tree) ?"),
         "a netlist without flops": re.sub(r"\s+(DFFHQN|SDFH)x1.*?;", "", GOOD_NETLIST),
+        "an unclocked flop that is no spare": GOOD_NETLIST.replace("spare_north1_8", "lone_flop"),
     }
     failures = 0
-    say("self-test on a good netlist with one of two flops behind a clock gate")
+    say("self-test on a good netlist with one of two flops behind a clock gate and a spare flop")
     try:
         counts = measure(GOOD_NETLIST)
         if counts != {"clock": (2, 1)}:
@@ -337,8 +353,8 @@ def run(path, top):
     try:
         say(f"reading {path}")
         text = Path(path).read_text()
-        counts = measure(text, top)
-    except (OSError, UnicodeDecodeError, NetlistError) as error:
+        counts = measure(text, top, spare_prefix())
+    except (OSError, UnicodeDecodeError, ValueError, NetlistError) as error:
         say(f"FAIL: {error}")
         return 1
     report(counts)
