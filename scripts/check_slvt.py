@@ -4,8 +4,11 @@
 import argparse
 import re
 import sys
+import tempfile
 from collections import Counter
 from pathlib import Path
+
+from check_spares import spare_prefix
 
 ROOT = Path(__file__).resolve().parent.parent
 LIMIT_PCT = 28.0
@@ -20,6 +23,7 @@ def say(text):
 
 
 def def_masters(path):
+    """Name and master of every component."""
     masters = []
     inside = False
     declared = None
@@ -31,7 +35,7 @@ def def_masters(path):
         elif fields[:2] == ["END", "COMPONENTS"]:
             break
         elif inside and fields[:1] == ["-"]:
-            masters.append(fields[2])
+            masters.append((fields[1].replace("\\", ""), fields[2]))
     if declared is None:
         raise ValueError(f"{path} has no COMPONENTS section")
     if declared != len(masters):
@@ -40,37 +44,55 @@ def def_masters(path):
 
 
 def verilog_masters(path):
+    """Name and master of every instance."""
     body = re.sub(r"/\*.*?\*/|//[^\n]*", "", Path(path).read_text(), flags=re.S)
     masters = []
     for statement in body.split(";"):
         match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(", statement)
         if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
-            masters.append(match.group(1))
+            masters.append((match.group(2).lstrip("\\"), match.group(1)))
     if not masters:
         raise ValueError(f"{path} holds no instances")
     return masters
 
 
-def check(path):
+def with_spares(text, prefix, count):
+    """DEF text with RVT inverters named as spares added to its components."""
+    lines = [f"    - {prefix}{index} INVx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;" for index in range(count)]
+    declared = re.search(r"^COMPONENTS (\d+) ;", text, flags=re.M)
+    if not declared or "END COMPONENTS" not in text:
+        raise ValueError("the DEF has no COMPONENTS section")
+    text = text.replace(declared.group(0), f"COMPONENTS {int(declared.group(1)) + count} ;", 1)
+    return text.replace("END COMPONENTS", "\n".join(lines) + "\nEND COMPONENTS", 1)
+
+
+def check(path, prefix):
     path = Path(path)
     say(f"reading {path}")
     masters = def_masters(path) if path.suffix.lower() == ".def" else verilog_masters(path)
-    # Count by threshold flavor, leaving out physical cells and macros
+    # Count by threshold flavor, leaving out physical cells, macros and the spare cells, which are
+    # all RVT and would dilute the share of the design's own cells
     flavors = Counter()
     excluded = Counter()
-    for master in masters:
+    spares = Counter()
+    for name, master in masters:
         match = STANDARD_CELL.search(master)
         if match and not PHYSICAL_ONLY.match(master):
-            flavors[match.group(1)] += 1
+            if name.startswith(prefix):
+                spares[match.group(1)] += 1
+            else:
+                flavors[match.group(1)] += 1
         else:
             excluded[master] += 1
     cells = sum(flavors.values())
     if cells == 0:
         raise ValueError(f"{path} holds no standard cells")
-    say("counted: standard cells with a logic function; not counted: taps, fillers, decaps and macros")
+    say("counted: standard cells with a logic function; not counted: taps, fillers, decaps, macros and spares")
     for flavor, name in (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT")):
         say(f"{name:5s} {flavors[flavor]:7d} cells  {100 * flavors[flavor] / cells:5.1f}%")
     say(f"not counted: {', '.join(f'{name} {count}' for name, count in sorted(excluded.items())) or 'none'}")
+    say(f"spare cells set aside: {sum(spares.values())}, of them "
+        f"{', '.join(f'{count} {flavor}VT' for flavor, count in sorted(spares.items())) or 'none'}")
     share = 100 * flavors["SL"] / cells
     passed = share <= LIMIT_PCT
     say(f"SLVT share {share:.1f}% of {cells} cells, limit {LIMIT_PCT:.0f}%")
@@ -85,21 +107,25 @@ def main():
 
     if args.selftest:
         caught = True
-        for label, path in BAD_INPUTS:
-            try:
-                passed = check(path)
-            except (OSError, ValueError) as error:
-                say(f"cannot run: {error}")
-                passed = False
-            print(f"SLVT {'PASS' if passed else 'FAIL'} (bad input: {label})")
-            caught &= not passed
+        with tempfile.TemporaryDirectory(prefix="check_slvt_") as folder:
+            padded = Path(folder) / "slvt_heavy_spares.def"
+            padded.write_text(with_spares(BAD_INPUTS[0][1].read_text(), "spare_selftest_", 12))
+            inputs = BAD_INPUTS + [("too many SLVT cells beside 12 RVT spares", padded)]
+            for label, path in inputs:
+                try:
+                    passed = check(path, "spare_")
+                except (OSError, ValueError) as error:
+                    say(f"cannot run: {error}")
+                    passed = False
+                print(f"SLVT {'PASS' if passed else 'FAIL'} (bad input: {label})")
+                caught &= not passed
         print("SELFTEST PASS: every bad input fails" if caught else "SELFTEST FAIL: a bad input passed")
         return 0 if caught else 1
 
     if not args.layout:
         parser.error("a DEF or netlist is required")
     try:
-        passed = check(args.layout)
+        passed = check(args.layout, spare_prefix())
     except (OSError, ValueError) as error:
         say(f"cannot run: {error}")
         passed = False
