@@ -24,9 +24,9 @@ set spare_port_prefixes {fill_ kern_ out_ axil_}
 set spare_gap_min 5.0
 
 # Islands are planned to reach every logic cell of the global placement within this many um.
-# The spare check allows 40 um on the final layout, and the 3 um between them are left to
+# The spare check allows 40 um on the final layout, and the 2.5 um between them are left to
 # legalization and the later repairs, which still move and add cells.
-set spare_plan_reach 37.0
+set spare_plan_reach 37.5
 
 # An island is packed into this many rows at the least crowded spot within spare_search um of
 # its target, and legalization may spread it to at most spare_spread um across
