@@ -446,11 +446,13 @@ foreach island $islands {
             lappend cells [odb::dbInst_create $block $master ${spare_prefix}${name}_[llength $cells]]
         }
     }
+    # Name each tie's net apart from the tie, because a Verilog netlist keeps nets and instances
+    # in one name space
     set ties {}
     set nets {}
     for {set index 0} {$index < $tie_count} {incr index} {
         set tie [odb::dbInst_create $block $tie_master ${spare_prefix}${name}_tie_$index]
-        set net [odb::dbNet_create $block ${spare_prefix}${name}_tie_$index]
+        set net [odb::dbNet_create $block ${spare_prefix}${name}_low_$index]
         foreach iterm [$tie getITerms] {
             if {[$iterm isOutputSignal]} {
                 $iterm connect $net
