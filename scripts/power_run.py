@@ -15,6 +15,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import kit_cells  # noqa: E402
+from check_spares import spare_prefix  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 SDC = ROOT / "constraints" / "frc_sampler.func.sdc"
@@ -425,7 +426,8 @@ def report_power(args, work, name, window, spef, masters, macros):
     end = round(window["end_ps"] / step)
     result = work / f"{name}_power.json"
     instances = work / f"{name}_macros.txt"
-    for path in (result, instances):
+    spares = work / f"{name}_spares.txt"
+    for path in (result, instances, spares):
         path.unlink(missing_ok=True)
     scope = "/".join(WINDOWS[name]["scope"])
     cells = " ".join("{" + macro + "}" for macro in sorted(macros))
@@ -439,13 +441,18 @@ def report_power(args, work, name, window, spef, masters, macros):
     lines.append(f"report_power -digits 6 -format json > {result}")
     lines.append("report_power -digits 4")
     lines.append(f"report_power -digits 6 -instances [get_cells [list {cells}]] > {instances}")
+
+    # Report the spare cells apart, and write an empty report for a layout without them
+    lines.append(f"set spares [get_cells -quiet {spare_prefix()}*]")
+    lines.append(f"if {{[llength $spares] > 0}} {{report_power -digits 6 -instances $spares > {spares}}} "
+                 f"else {{close [open {spares} w]}}")
     script = work / f"{name}_power.tcl"
     script.write_text("\n".join(lines) + "\n")
     template = command_template(args.pnr_command, "POWER_PNR", ["script"])
     output = run_logged(template.format(script=shlex.quote(str(script))), work, f"{name}_power.log",
                         args.timeout, lambda line: line.startswith(("[ERROR", "Error")))
     check_annotation(output)
-    return read_groups(result), read_instances(instances, macros)
+    return read_groups(result), read_instances(instances, macros), read_spares(spares)
 
 
 def check_annotation(lines):
@@ -488,6 +495,22 @@ def read_instances(path, macros):
     if set(rows) != set(macros):
         raise RuntimeError(f"the instance report {path} gives {len(rows)} of the {len(macros)} macros")
     return rows
+
+
+def read_spares(path):
+    """Count and summed power of the spare cells, which the groups count as well."""
+    if not Path(path).is_file():
+        raise RuntimeError(f"the layout tool wrote no spare report {path}")
+    prefix = spare_prefix()
+    number = r"([-+\d.eE]+)"
+    found = {"cells": 0, "internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": 0.0}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^\s*" + r"\s+".join([number] * 4) + r"\s+(\S+)\s*$", line)
+        if match and plain(match.group(5)).startswith(prefix):
+            found["cells"] += 1
+            for key, value in zip(("internal", "switching", "leakage", "total"), match.groups()[:4]):
+                found[key] += float(value)
+    return found
 
 
 # Checks
@@ -563,6 +586,10 @@ def table(summary):
         for key, meaning in GROUPS:
             value = groups[key]["total"]
             lines.append(f"  {key:14s} {1e3 * value:9.3f} {100.0 * value / total:6.1f}%  {meaning}")
+        spares = window["spares"]
+        lines.append(f"  {'spares':14s} {1e3 * spares['total']:9.3f} {100.0 * spares['total'] / total:6.1f}%  "
+                     f"{spares['cells']} spare cells, {1e6 * spares['total']:.3f} uW, {1e6 * spares['leakage']:.3f} uW "
+                     "of it leakage, within the groups above")
         lines.append(f"  {'macro':46s} {'pulses':>6s} {'expect':>6s} {'reads':>5s} {'writes':>6s} "
                      f"{'ungated':>7s} {'missing':>7s} {'mW':>7s} {'band mW':>15s}")
         for macro, entry in sorted(window["macros"].items()):
@@ -655,8 +682,9 @@ def run(args, out):
     # Report the power of each window on the extracted layout
     spef = extract(args, work, masters)
     for name, window in windows.items():
-        groups, instances = report_power(args, work, name, window, spef, masters, macros)
+        groups, instances, spares = report_power(args, work, name, window, spef, masters, macros)
         window["groups"] = groups
+        window["spares"] = spares
         window["macros"] = judge_window(name, window, *counts[name], energies, macros, instances)
         dump = window.pop("dump")
         if args.keep_dumps:
