@@ -36,6 +36,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `gated1`_ first gated    sign-off, FAIL record  +9.5 ps     0         +6.1 ps     0         0 / 0       3,503 um2
 `signoff9`_ 2.0 layout   sign-off, PASS         +2.1 ps     0         +5.1 ps     0         0 / 0       3,585 um2
 `release3`_ clean clone  release, PASS          +2.1 ps     0         +5.1 ps     0         0 / 0       3,585 um2
+`spares1`_ 252 spares    sign-off, 7 groups     +20.6 ps    0         +7.5 ps     0         0 / n/a     3,562 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -72,6 +73,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _limits_sim: 2026-12-22_limits_sim.rst
 .. _handoff4: 2026-12-22_handoff4.rst
 .. _release3: 2026-12-22_release3.rst
+.. _spares1: 2026-12-22_spares1.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -86,7 +88,8 @@ record check, whose figures were still those of release 1.0, and `signoff9`_ is 
 2.0 layout, which `release3`_ rebuilt and signed off with the release bars from a fresh clone. The bounds of the power run were fixed in `power_plan`_ before any 2.0 layout was measured, and
 `power1`_ measures releases 1.1 and 2.0 by that run. The limits run of the bench under the project's
 simulator is recorded in `limits_sim`_, and the cause of the hand-off SPEF's moves (G1), its fix and the
-hand-off views of release 2.0 in `handoff4`_.
+hand-off views of release 2.0 in `handoff4`_. The first layout with spare cell islands, its checks and the
+sensitivity of its SRAM clock taps to the island plan are recorded in `spares1`_.
 
 The sign-off's DRC reads a sample of the die's 10 um windows (114 of 570 on the first outline, 105 of 522 on the 47% outline), so a zero
 there covers that sample only.

@@ -289,10 +289,10 @@ results go to `build/`.
 | Command | What it does |
 |---|---|
 | `bash tests/run.sh` | The test command, which CI runs after installing what it needs: the model self-test and case check, the documents, the sign-off's lock, design, bench, coverage and mutants checks, the four-state reset check, the flow through global placement, equivalence of the placed netlist, the early sign-off on the placed DEF, and the floorplan and scan check |
-| `make place` | Synthesis, floorplan, global placement, scan stitching and placed timing |
+| `make place` | Synthesis, floorplan, global placement, scan stitching, spare cell islands and placed timing |
 | `make layout` | Clock tree, routing, ECO and the GDS of the main line's layout in `build/flow/` |
 | `make signoff` | Everything from a clean checkout: the layout, its sign-off run and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to renew `runs/signoff.csv`) |
-| `make checks` | The own checks of the final layout: four-state reset, scan shift with the macro clock check, SLVT, clock trees, floorplan, gated share, power run and every self-test |
+| `make checks` | The own checks of the final layout: four-state reset, scan shift with the macro clock check, SLVT, clock trees, floorplan, spare islands, gated share, power run and every self-test |
 | `make power-run` | Gate-level power of a layout (`POWER_LAYOUT`) in the workload's steady state and an idle stretch, with the macro clock checks; `POWER_MODE=measure` for a layout without macro clock gates, `POWER_REFERENCE` for the saving against another run |
 | `make sram-hold` | Hold buffers in front of the SRAM inputs of a layout (`SRAM_HOLD_LAYOUT`) |
 | `make handoff`, `make handoff-check` | The views for chip integration in `build/handoff/`, and their read-back against the block, its sign-off and release 1.1's LEF |
@@ -311,7 +311,7 @@ results go to `build/`.
 | `tb/` | Self-checking testbench (twelve runs, locked) and the open list `tb/pending` |
 | `tests/` | Generated cases (locked), benches of the own checks, the power run's benches, the hand-off reference LEF of release 1.1 and the checks' bad inputs |
 | `constraints/` | SDC of the func and shift modes |
-| `flow/` | Floorplan, grid, placement, scan, clock tree, routing, ECO and GDS stages, hand-off views, and in `eco_change/` the functional ECO |
+| `flow/` | Floorplan, grid, placement, scan, spare islands, clock tree, routing, ECO and GDS stages, hand-off views, and in `eco_change/` the functional ECO |
 | `mk/` | Make fragments of the hand-off views, the ECO, the power run and the release rebuilds |
 | `scripts/` | The project's own checks, the power run, and the changed-cone and design-description scripts of the ECO |
 | `signoff/` | Sign-off configuration, the specification's limits and the template of an ECO's configuration |
