@@ -138,8 +138,10 @@ check-scan            needed no change, once the tie nets were named apart from 
 ====================  ==================================================================
 
 Four-state reset on RTL and netlist, the clock tree check and the channel checks needed no
-change. The sign-off groups placement, structure, equiv, clocks and constrained passed on this
-layout (run so_spares), as did slack and electrical (run so_slack).
+change. Of the steps that CI runs on the placed layout, ``make equiv`` proved placed.v equal to the
+RTL with the spares in it, and ``make early`` passed. The sign-off groups placement, structure,
+equiv, clocks and constrained passed on the final layout (run so_spares), as did slack and
+electrical (run so_slack), with 24,502 timed endpoints as in release 2.0.
 
 Not run
 -------
