@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Fence regions, which only their own group's cells may enter
+# Collect the fence regions, which only their own group's cells may enter
 set fences {}
 foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
@@ -101,7 +101,7 @@ foreach region [$block getRegions] {
     }
 }
 
-# Do rows cover a footprint whole
+# Check that rows cover a footprint whole
 proc rows_cover {x0 y0 x1} {
     global row_spans spare_rows row_pitch
     for {set index 0} {$index < $spare_rows} {incr index} {
@@ -122,8 +122,8 @@ proc rows_cover {x0 y0 x1} {
     return 1
 }
 
-# Does a footprint stand whole in rows, and inside a box if one is given or clear of every fence
-# by 1 um otherwise
+# Check that a footprint stands whole in rows, and inside a box if one is given or clear of every
+# fence by 1 um otherwise
 proc fits {x0 y0 inside} {
     global fences dbu footprint_width footprint_height
     set x1 [expr {$x0 + $footprint_width}]
@@ -298,7 +298,7 @@ proc uncovered {} {
     return $left
 }
 
-# Can an island stand centred on a point
+# Check that an island can stand centred on a point
 proc placeable {x y inside} {
     global block row_pitch site_width footprint_width footprint_height
     set core [$block getCoreArea]
@@ -399,9 +399,9 @@ while {[llength $left] > 0} {
 }
 
 # Move each added island in turn to the point that best reaches the cells that only it reached,
-# and keep the move where it still reaches them all. Then drop each added island, latest first,
-# whose cells the others reach as well. Two rounds of this take out the islands that the order
-# of the greedy choice left over.
+# and keep the move where it still reaches them all. An added island whose cells the others reach
+# as well is dropped. Two rounds of this take out the islands that the order of the greedy choice
+# left over, and the added islands are then named by their band.
 for {set round 0} {$round < 2} {incr round} {
     for {set index 0} {$index < [llength $islands]} {incr index} {
         if {[lindex $islands $index 0] ne ""} {
