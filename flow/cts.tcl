@@ -41,6 +41,8 @@ time_tree
 # the two is a single-cycle path
 set match_count [match_clock_insertion $matched_clock $reference_clock $match_buffer $match_tolerance \
     {estimate_parasitics -placement}]
+trim_clock_insertion $matched_clock $reference_clock $match_trim_cells $match_tolerance \
+    {estimate_parasitics -placement}
 
 # Hang each SRAM clock gate on the tree net that clocks the SRAM the planned advance ahead of the
 # registers, through a buffer at the tap, and stand the gate beside the SRAM's clock pin. Driven

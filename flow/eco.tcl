@@ -45,6 +45,7 @@ set cells_before [llength [$block getInsts]]
 # the clock wires' delay better than the estimates of the clock tree stage.
 open_edits
 match_clock_insertion $matched_clock $reference_clock $match_buffer $match_tolerance extract_for_timing
+trim_clock_insertion $matched_clock $reference_clock $match_trim_cells $match_tolerance extract_for_timing
 
 # Hang the SRAM clocks again where the extracted wires put them off the planned advance. The
 # estimates of the clock tree stage overstate the long SRAM clock wires more than the tree's.

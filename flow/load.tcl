@@ -302,30 +302,15 @@ proc match_clock_insertion {clock reference buffer tolerance update} {
     set added 0
     set removed 0
     while {$added + $removed < 40} {
-        set gap [expr {[lindex [clock_arrivals $reference] 2] - [lindex [clock_arrivals $clock] 2]}]
+        set gap [insertion_gap $clock $reference]
         if {$gap > $tolerance && $removed == 0} {
             insert_buffer -buffer_cell $buffer -net [$root getName] -buffer_name ${clock}_delay -net_name ${clock}_delay
             incr added
         } elseif {$gap < -$tolerance && $added == 0} {
-            set first ""
-            foreach iterm [$root getITerms] {
-                if {[string match ${clock}_delay* [[$iterm getInst] getName]]} {
-                    set first [$iterm getInst]
-                }
-            }
-            if {$first eq "" || [llength [$root getITerms]] != 1} {
+            if {![remove_delay_buffer $clock]} {
                 puts [format "flow: %s is %.1f ps later than %s and has no delay buffer left to take out" $clock [expr {-$gap}] $reference]
                 break
             }
-            set output [[$first findITerm Y] getNet]
-            foreach iterm [$output getITerms] {
-                if {[$iterm getInst] ne $first} {
-                    $iterm disconnect
-                    $iterm connect $root
-                }
-            }
-            odb::dbInst_destroy $first
-            odb::dbNet_destroy $output
             incr removed
         } else {
             break
@@ -335,4 +320,96 @@ proc match_clock_insertion {clock reference buffer tolerance update} {
     puts [format "flow: %s delayed by %d more and %d fewer buffers, its mean insertion is %.1f ps from %s's" \
         $clock $added $removed [expr {-$gap}] $reference]
     return [expr {$added - $removed}]
+}
+
+# Mean insertion of the reference clock less that of the clock
+proc insertion_gap {clock reference} {
+    return [expr {[lindex [clock_arrivals $reference] 2] - [lindex [clock_arrivals $clock] 2]}]
+}
+
+# Take out the delay buffer at the port end of a clock's chain. Returns 0 if there is none.
+proc remove_delay_buffer {clock} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $clock] getNet]
+    set first ""
+    foreach iterm [$root getITerms] {
+        if {[string match ${clock}_delay* [[$iterm getInst] getName]]} {
+            set first [$iterm getInst]
+        }
+    }
+    if {$first eq "" || [llength [$root getITerms]] != 1} {
+        return 0
+    }
+    set output [[$first findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $first} {
+            $iterm disconnect
+            $iterm connect $root
+        }
+    }
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $output
+    return 1
+}
+
+# Trim what the whole buffers of the delay chain leave of the gap. The chain's steps are as long as
+# one buffer's delay, about 40 ps at SS, so a clock can stay 20 ps off. A clock that is late loses
+# one more buffer, and then the chain's buffers are sized one at a time, and one more buffer of the
+# trim cells may join it, whichever brings the gap nearest to zero.
+proc trim_clock_insertion {clock reference cells tolerance update} {
+    set block [ord::get_db_block]
+    set gap [insertion_gap $clock $reference]
+    if {abs($gap) <= $tolerance} {
+        return
+    }
+    if {$gap < 0 && [remove_delay_buffer $clock]} {
+        eval $update
+        set gap [insertion_gap $clock $reference]
+    }
+
+    # Try one more buffer of each trim cell
+    set root [[$block findBTerm $clock] getNet]
+    set best ""
+    foreach cell $cells {
+        insert_buffer -buffer_cell $cell -net [$root getName] -buffer_name ${clock}_delay -net_name ${clock}_delay
+        eval $update
+        set trial [insertion_gap $clock $reference]
+        if {abs($trial) < abs($gap)} {
+            set gap $trial
+            set best $cell
+        }
+        remove_delay_buffer $clock
+    }
+    if {$best ne ""} {
+        insert_buffer -buffer_cell $best -net [$root getName] -buffer_name ${clock}_delay -net_name ${clock}_delay
+    }
+    eval $update
+    set gap [insertion_gap $clock $reference]
+
+    # Size the chain's buffers one at a time
+    foreach inst [$block getInsts] {
+        if {abs($gap) <= $tolerance} {
+            break
+        }
+        if {![string match ${clock}_delay* [$inst getName]]} {
+            continue
+        }
+        set kept [[$inst getMaster] getName]
+        foreach cell $cells {
+            if {$cell eq [[$inst getMaster] getName]} {
+                continue
+            }
+            replace_cell [get_cells [$inst getName]] $cell
+            eval $update
+            set trial [insertion_gap $clock $reference]
+            if {abs($trial) < abs($gap)} {
+                set gap $trial
+                set kept $cell
+            }
+        }
+        replace_cell [get_cells [$inst getName]] $kept
+        eval $update
+        set gap [insertion_gap $clock $reference]
+    }
+    puts [format "flow: %s trimmed to %.1f ps from %s's" $clock [expr {-$gap}] $reference]
 }

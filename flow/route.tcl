@@ -32,6 +32,7 @@ read_constraints $::env(SDC)
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $layer_adjustment
+set_global_routing_layer_adjustment $upper_layers $upper_layer_adjustment
 
 # Route globally and time the routes
 file delete $report_dir/congestion_first.rpt

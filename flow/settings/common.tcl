@@ -37,6 +37,7 @@ set reference_clock core_clk
 set matched_clock cfg_clk
 set match_buffer BUFx4_ASAP7_75t_R
 set match_tolerance 8
+set match_trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 
 # Hold repair may use the kit's delay cells, which the other steps leave alone
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

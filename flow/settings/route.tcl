@@ -2,8 +2,12 @@
 
 set timing_corners {slow fast}
 
-# Capacity kept back on the signal layers for the detailed router
+# Capacity kept back on the signal layers for the detailed router. M6 is the only horizontal
+# signal layer over the bank macros, which block M1 to M4, and carries the write data that the
+# abutted pairs 1 and 2 share across them. It holds no cell pins, so it keeps back less.
 set layer_adjustment 0.25
+set upper_layers M6-M7
+set upper_layer_adjustment 0.10
 
 # Detailed routing starts only from a global route without overflow and with setup within this
 # much of met, in ps
