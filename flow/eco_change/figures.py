@@ -86,6 +86,28 @@ def timing(path):
     return figures
 
 
+def failing_ends(path):
+    """Ends below zero slack in a timing stage's list, by check, corner and pin."""
+    if not os.path.isfile(path):
+        raise FigureError(f"no list of failing ends {path}")
+    ends = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 4:
+                raise FigureError(f"{path} line {number} is not 'check corner slack pin'")
+            ends[(words[0], words[1], words[3])] = float(words[2])
+    return ends
+
+
+def broken_ends(before, after):
+    """Ends that fail after the change and passed before it, or fail by a picosecond more."""
+    return sorted(f"{check} {corner} {slack:.1f} {pin}" for (check, corner, pin), slack in after.items()
+                  if (check, corner, pin) not in before or slack < before[(check, corner, pin)] - 1.0)
+
+
 def compare(start_path, final_path):
     start = sections(start_path)
     final = sections(final_path)
@@ -174,6 +196,30 @@ def selftest(work):
     expect("added cell and rerouted net", True, counted)
     expect("moved cell", False, lambda: check(compare(start, moved)[0]))
     expect("layout without cells", False, lambda: compare(start, empty))
+
+    # A metal-only change keeps every cell, fill too, and breaks no end
+    refilled = write("refilled.def", [cells[0], cells[1].replace("FILLER_", "FILLERxp5_")], [net])
+    expect("metal-only, wires alone", True, lambda: check(compare(start, same)[0], metal_only=True))
+    expect("metal-only, added cell", False, lambda: check(compare(start, rerouted)[0], metal_only=True))
+    expect("metal-only, resized fill", False, lambda: check(compare(start, refilled)[0], metal_only=True))
+    ends = os.path.join(work, "ends.txt")
+    with open(ends, "w") as handle:
+        handle.write("hold fast -3.0 u_a/D\n")
+    worse = os.path.join(work, "worse.txt")
+    with open(worse, "w") as handle:
+        handle.write("hold fast -3.0 u_a/D\nsetup slow -0.5 u_b/D\n")
+
+    def unbroken():
+        if broken_ends(failing_ends(ends), failing_ends(ends)):
+            raise FigureError("an unchanged end counts as broken")
+
+    def broken():
+        found = broken_ends(failing_ends(ends), failing_ends(worse))
+        if found:
+            raise FigureError(f"broken ends {found}")
+
+    expect("ends unchanged", True, unbroken)
+    expect("end broken", False, broken)
     if failures:
         say(f"selftest failed: {', '.join(failures)}")
         return 1
@@ -181,9 +227,14 @@ def selftest(work):
     return 0
 
 
-def check(figures):
+def check(figures, metal_only=False):
     if figures["logic_moved"] > 0:
         raise FigureError(f"{figures['logic_moved']} cells of the start layout moved")
+    if metal_only:
+        changed = [f"{figures[key]} {key.replace('_', ' ')}" for key in sorted(figures)
+                   if key.split("_")[0] in ("logic", "fill") and figures[key] > 0]
+        if changed:
+            raise FigureError(f"a metal-only change altered cells: {', '.join(changed)}")
 
 
 def main():
@@ -194,6 +245,9 @@ def main():
     parser.add_argument("--label", help="name of the change, which starts the names of the timing summaries")
     parser.add_argument("--json")
     parser.add_argument("--text")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="fail on any cell added, removed, resized or moved, fill included, and on any end "
+                        "that fails after the change and passed before")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
 
@@ -207,6 +261,13 @@ def main():
         for stage in ("before", "after"):
             for mode in ("func", "shift"):
                 slack[f"{stage}_{mode}"] = timing(os.path.join(args.reports, f"{args.label}_{stage}_{mode}_timing.txt"))
+        broken = []
+        if args.metal_only:
+            for mode in ("func", "shift"):
+                broken += [f"{mode} {end}" for end in broken_ends(
+                    failing_ends(os.path.join(args.reports, f"{args.label}_before_{mode}_ends.txt")),
+                    failing_ends(os.path.join(args.reports, f"{args.label}_after_{mode}_ends.txt")))]
+            lists["ends_broken"] = broken
     except FigureError as error:
         say(f"FAILED: {error}")
         return 1
@@ -226,13 +287,17 @@ def main():
     lines += ["", "Logic cells added:"] + [f"  {name}" for name in lists["logic_added"]]
     lines += ["", "Logic cells removed:"] + [f"  {name}" for name in lists["logic_removed"]]
     lines += ["", "Nets rerouted:"] + [f"  {name}" for name in lists["nets_rerouted"]]
+    if args.metal_only:
+        lines += ["", "Ends broken by the change:"] + [f"  {end}" for end in broken]
     with open(args.text, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(args.json, "w") as handle:
         json.dump({"figures": figures, "slack_ps": slack, "lists": lists}, handle, indent=1)
     print("\n".join(lines[:lines.index("Logic cells added:") - 1]))
     try:
-        check(figures)
+        check(figures, args.metal_only)
+        if args.metal_only and broken:
+            raise FigureError(f"{len(broken)} ends fail that passed before the change, first {broken[0]}")
     except FigureError as error:
         say(f"FAILED: {error}")
         return 1
