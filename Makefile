@@ -263,8 +263,9 @@ clean-flow:
 	rm -rf $(LOG_DIR) $(FLOW_BUILD)/reports $(addprefix $(FLOW_BUILD)/,*.stamp *.odb *.def *.v *.gds *.png floorplan.json \
 		floorplan_plan.tcl)
 
-# Hand-off views and their read-back, the ECO machinery, and the rebuilds of earlier releases
-include mk/handoff.mk mk/eco.mk mk/power.mk
+# Hand-off views and their read-back, the ECO machinery, the metal-only change, and the rebuilds of
+# earlier releases
+include mk/handoff.mk mk/eco.mk mk/power.mk mk/metal.mk
 include mk/release.mk
 
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off run, then the own checks
