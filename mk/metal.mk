@@ -2,16 +2,17 @@
 # A patch that only reconnects pins of the cells that are there, spares among them, is applied to
 # a copy of a routed layout, and the changed nets are routed again. Every cell, fill included,
 # keeps its master and place. Nothing here runs as part of the main flow or its sign-off.
-.PHONY: metal-change metal-change-selftest
+.PHONY: metal-change metal-change-config metal-change-selftest
 
 METAL_BASE ?=
 METAL_PATCH ?=
 METAL_OUT ?=
 METAL_NAME ?= $(notdir $(abspath $(METAL_OUT)))
 METAL_LOGS := $(METAL_OUT)/logs
+METAL_CONFIG := $(METAL_OUT)/signoff.toml
 
 # Stop before anything is built when the change lacks its patch or folders
-ifneq ($(filter metal-change,$(MAKECMDGOALS)),)
+ifneq ($(filter metal-change metal-change-config,$(MAKECMDGOALS)),)
 ifeq ($(strip $(METAL_PATCH)),)
 $(error METAL_PATCH names no patch, so there is no metal-only change to make)
 endif
@@ -81,6 +82,19 @@ metal-change: $(METAL_OUT)/final.gds $(METAL_OUT)/figures.json
 	@for step in $(METAL_STEPS); do \
 		if [ -f $(METAL_LOGS)/$$step.seconds ]; then printf 'make: $(METAL_NAME) %-8s %7.1f s\n' $$step $$(cat $(METAL_LOGS)/$$step.seconds); fi; \
 	done
+
+# Sign-off configuration of the change, rendered for its folders. METAL_DESIGN and METAL_SYNTH
+# name the patched copy's design description and netlist for a functional change.
+METAL_DESIGN ?= design.json
+METAL_SYNTH ?= $(SYNTH_NETLIST)
+
+$(METAL_CONFIG): $(METAL_OUT)/patch.json signoff/metal_template.toml.in signoff/$(TOP).toml scripts/metal_config.py
+	$(PYTHON) scripts/metal_config.py --summary $(METAL_OUT)/patch.json --name $(METAL_NAME) --base $(METAL_BASE) \
+		--folder $(METAL_OUT) --design $(METAL_DESIGN) --synth $(METAL_SYNTH) --out $@
+	signoff validate $@
+
+metal-change-config: $(METAL_CONFIG)
+	@echo "make: sign-off configuration of $(METAL_NAME) in $(METAL_CONFIG)"
 
 # The patch check and the figures must refuse their bad inputs
 METAL_SELFTEST_DEF ?= $(FLOW_BUILD)/final.def
