@@ -40,6 +40,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `tree1`_ b 2.0 places    sign-off slack only    +26.4 ps    0         +8.3 ps     0         0 / n/a     3,448 um2
 `rebuild20`_ 2.0 commit  release, PASS          +2.1 ps     0         +5.1 ps     0         0 / 0       3,585 um2
 `spares1`_ 252 spares    sign-off, 7 groups     +20.6 ps    0         +7.5 ps     0         0 / n/a     3,562 um2
+`metal1`_ spare trial    sign-off, 4 groups     +18.4 ps    0         +8.0 ps     n/a       0 / n/a     3,500 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -82,6 +83,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _tree1: 2026-12-22_tree1.rst
 .. _rebuild20: 2026-12-22_rebuild20.rst
 .. _spares1: 2026-12-22_spares1.rst
+.. _metal1: 2026-12-22_metal1.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -101,7 +103,9 @@ by class, are in `power_plan21`_, and `power2`_ gives the power run's own split 
 self-tests of its checks. The limits run of the bench under the project's
 simulator is recorded in `limits_sim`_, and the cause of the hand-off SPEF's moves (G1), its fix and the
 hand-off views of release 2.0 in `handoff4`_. The first layout with spare cell islands, its checks and the
-sensitivity of its SRAM clock taps to the island plan are recorded in `spares1`_.
+sensitivity of its SRAM clock taps to the island plan are recorded in `spares1`_. The first metal-only change, a
+trial on a copy of the 2.1 layout that puts spares of one island to use and never ships, is recorded with
+the frozen check of its sign-off configuration in `metal1`_.
 
 The loss of setup margin, insertion and hold buffers from release 1.1 to release 2.0 is traced in
 `trace`_, with tree-stage probes on the 2.0 placement that show which change returns each share. The first
