@@ -89,7 +89,8 @@ fill        0      0        0        0
 Ten nets were routed, the 3 new ones and the 7 whose pins changed: ``_03162_``, ``_03163_``,
 ``_03990_``, ``clknet_leaf_39_core_clk`` and the three tie nets of the island. No other net's wire
 changed, so the router moved no neighbour and no clock trunk. The new nets run on M2 and M3
-inside the island. The trial DEF is bbfb8c63....
+inside the island. The trial DEF is bbfb8c63..., and a second run of the committed stage into
+another folder gave the same DEF in 35 s.
 
 Timing by the flow's extraction did not move at any corner of either mode (worst setup +15.7 ps
 at SS, hold +10.1 ps at FF, shift setup +1,527.7 ps), and no end failed after the change that
