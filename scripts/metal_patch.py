@@ -144,7 +144,7 @@ def apply(edits, design, masters):
             touched_pins.add((cell, pin))
             freed_inputs.discard((cell, pin))
 
-    # Every changed net keeps one driver for its loads, and no input is left floating
+    # Check that every changed net keeps one driver for its loads and that no input is left floating
     faults = []
     for net in sorted(touched_nets):
         drivers, loads = [], []

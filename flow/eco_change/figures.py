@@ -197,7 +197,7 @@ def selftest(work):
     expect("moved cell", False, lambda: check(compare(start, moved)[0]))
     expect("layout without cells", False, lambda: compare(start, empty))
 
-    # A metal-only change keeps every cell, fill too, and breaks no end
+    # Check that a metal-only change keeps every cell, fill too, and breaks no end
     refilled = write("refilled.def", [cells[0], cells[1].replace("FILLER_", "FILLERxp5_")], [net])
     expect("metal-only, wires alone", True, lambda: check(compare(start, same)[0], metal_only=True))
     expect("metal-only, added cell", False, lambda: check(compare(start, rerouted)[0], metal_only=True))
