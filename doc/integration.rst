@@ -9,10 +9,15 @@ carries two instances, one for luma and one for the chroma planes, and each
 needs its own 256-byte window in the register map. The ports and registers are
 defined in the interface document, and the design in the specification.
 
-These notes describe release 2.0. It replaces release 1.1 at the chip without
-any change to the chip's floorplan or routing, because its LEF keeps the
-outline, the signal pins and the supply pins of release 1.1 exactly. Inside,
-every SRAM macro has its own clock gate, which scan_en opens in test.
+These notes describe release 2.1, a new layout of the release 2.0 RTL. Like
+release 2.0, it replaces release 1.1 at the chip without any change to the
+chip's floorplan or routing, because its LEF keeps the outline, the signal
+pins and the supply pins of release 1.1 exactly. Inside, every SRAM macro has
+its own clock gate, which scan_en opens in test. The clock tree of release 2.1
+reaches the registers earlier than that of release 2.0, so balance the chip's
+clock tree against the insertion delays given here (see Clocks). The block
+also holds islands of spare cells for later changes in the metal layers alone
+(see Spare cells).
 
 Every figure in these notes that comes from a layout is generated into
 ``doc/integration_figures.rst`` by ``make integration-figures``. The script
@@ -285,8 +290,9 @@ Test
 ====
 
 Scan is mux-D with 16 chains from scan_in[i] to scan_out[i]. scan_en is also
-the test enable of every clock gate, those of the SRAM macros included, and
-scan_mode passes the reset pins straight to the logic, past the synchronizers.
+the test enable of every clock gate in use, those of the SRAM macros included,
+and scan_mode passes the reset pins straight to the logic, past the
+synchronizers. The spare clock gates have their test enable tied low.
 
 =====  =========  =======  ==========  ==========  ============
 Mode   scan_mode  scan_en  core_clk    cfg_clk     Resets
@@ -313,7 +319,7 @@ clock, because the synchronizers hold scanned values until then.
 
 .. include:: integration_figures.rst
    :start-after: .. part chains
-   :end-before: .. part power
+   :end-before: .. part spares
 
 The sign-off gives this slack in ps at the scan ports in the shift mode.
 
@@ -377,6 +383,23 @@ which brings it to at least the specification's 4.5 mW and 1.5 mW.
 .. include:: integration_figures.rst
    :start-after: .. part power_total
    :end-before: .. part models
+
+
+Spare cells
+===========
+
+The block holds islands of spare cells for later changes in the metal layers
+alone. Every island has the same mix of RVT cells: an inverter, a buffer, NAND2,
+NOR2, AOI21, OAI21 and XOR2 gates, a clock gate (ICGx1) and a scan flop (SDFHx1),
+with three tie cells that hold every spare input low. Their outputs are open.
+The spare flops take no clock and stand in no scan chain, so the chain lengths
+and the clock tree above leave them out. Every logic cell stands within 40 um
+of an island. The spares are part of the hand-off netlist, LEF and GDS, and
+they draw leakage only.
+
+.. include:: integration_figures.rst
+   :start-after: .. part spares
+   :end-before: .. part power
 
 
 Known limitations

@@ -84,6 +84,21 @@ def read_def(path):
     return die, pins
 
 
+def read_spares(path, prefix):
+    """Spare cells of a DEF by island, with their places."""
+    islands = {}
+    pattern = re.compile(r"^\s*-\s+(" + re.escape(prefix) + r"(\w+?)_(?:tie_)?\d+)\s+(\S+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                name, island, master, x, y = match.groups()
+                islands.setdefault(island, []).append((master, int(x), int(y)))
+    if not islands:
+        raise ValueError(f"{path} holds no cell named {prefix}*")
+    return islands
+
+
 def pin_rows(die, pins, settings, groups=GROUPS):
     rows = []
     for label, prefix in groups:
@@ -418,6 +433,25 @@ def main():
             raise ValueError("the read-back traced no 16 chains")
         parts["chains"] = table(("Chain", "Clock", "Flops"),
                                 [(index, chain["clock"], str(chain["length"])) for index, chain in chains.items()])
+
+        # Spare islands, each with its centre and mix
+        found = re.search(r"^\s*set\s+spare_prefix\s+(\S+)\s*$", (Path(args.settings) / "common.tcl").read_text(), re.M)
+        if not found:
+            raise ValueError(f"{args.settings}/common.tcl sets no spare_prefix")
+        spare_prefix = found.group(1)
+        islands = read_spares(args.def_file, spare_prefix)
+        rows = []
+        for island, cells in sorted(islands.items(), key=lambda item: (min(c[2] for c in item[1]), min(c[1] for c in item[1]))):
+            mix = {}
+            for master, _, _ in cells:
+                kind = master.split("_ASAP7")[0]
+                mix[kind] = mix.get(kind, 0) + 1
+            x = sum(c[1] for c in cells) / len(cells)
+            y = sum(c[2] for c in cells) / len(cells)
+            rows.append((island, f"{um(x)}, {um(y)}", str(len(cells)),
+                         ", ".join(f"{count} {kind}" if count > 1 else kind for kind, count in sorted(mix.items()))))
+        parts["spares"] = table(("Island", "Centre (um)", "Cells", "Mix"), rows) + \
+            f"\n\n{sum(len(cells) for cells in islands.values())} spare and tie cells stand in {len(islands)} islands."
 
         parts["power"] = table(("Rail", "Static IR drop", "Drop", "Limit"), ir_rows(report, Path(args.limits).read_text()))
         figures = report["figures"]
