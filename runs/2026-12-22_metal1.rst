@@ -182,3 +182,18 @@ ties and the 3 outputs that now drive a net, the floorplan check fails ``spare_f
 share counts it (3,766 of 3,939 core_clk flops gated). The floorplan check's macro clock gate item
 fails on the 2.1 layout's final DEF as well, so it does not come from the change. The power run,
 scan shift and four-state checks were not run.
+
+On the release layout
+---------------------
+
+The same patch was applied once more to a copy of the release 2.1 layout (tree2d, final DEF
+c5892ec6), whose island fill stands 3.4 um from the same core_clk leaf net::
+
+    make metal-change METAL_BASE=<copy of the release layout> METAL_PATCH=metal1.patch METAL_OUT=build/metal21
+    signoff run build/metal21/signoff.toml --only frozen --out build/so_metal21
+    PASS  frozen       10 of 10 items passed, 58 s
+
+No cell was added, removed, resized or moved, logic and fill alike. Three nets were added and 7
+rerouted, none of them a neighbour, and the flow's worst slacks stayed as they were in every mode
+and corner (func setup at SS +14.6 ps, hold at FF +10.1 ps). The stage took 43 s with two threads.
+Nothing of this trial is in the release layout.

@@ -39,6 +39,9 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `tree1`_ a 2.0 places    sign-off slack only    +24.8 ps    0         +6.9 ps     0         0 / n/a     3,477 um2
 `tree1`_ b 2.0 places    sign-off slack only    +26.4 ps    0         +8.3 ps     0         0 / n/a     3,448 um2
 `rebuild20`_ 2.0 commit  release, PASS          +2.1 ps     0         +5.1 ps     0         0 / 0       3,585 um2
+`tree2`_ a with spares   sign-off slack only    +19.5 ps    0         +8.0 ps     0         0 / n/a     3,500 um2
+`tree2`_ d 2.1 layout    sign-off slack only    +17.3 ps    0         +2.3 ps     0         0 / n/a     3,514 um2
+`signoff10`_ 2.1 layout  sign-off, PASS         +17.3 ps    0         +2.3 ps     0         0 / 0       3,514 um2
 `spares1`_ 252 spares    sign-off, 7 groups     +20.6 ps    0         +7.5 ps     0         0 / n/a     3,562 um2
 `metal1`_ spare trial    sign-off, 4 groups     +18.4 ps    0         +8.0 ps     n/a       0 / n/a     3,500 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
@@ -82,6 +85,11 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _trace: 2026-12-22_trace.rst
 .. _tree1: 2026-12-22_tree1.rst
 .. _rebuild20: 2026-12-22_rebuild20.rst
+.. _tree2: 2026-12-22_tree2.rst
+.. _power3: 2026-12-22_power3.rst
+.. _signoff10: 2026-12-22_signoff10.rst
+.. _handoff5: 2026-12-22_handoff5.rst
+.. _drc21: 2026-12-22_drc21.rst
 .. _spares1: 2026-12-22_spares1.rst
 .. _metal1: 2026-12-22_metal1.rst
 
@@ -113,3 +121,8 @@ layouts of release 2.1 on that placement, with the new tree and hold repair, are
 
 The sign-off's DRC reads a sample of the die's 10 um windows (114 of 570 on the first outline, 105 of 522 on the 47% outline), so a zero
 there covers that sample only.
+
+The layouts of release 2.1 with the spare islands are in `tree2`_, and `signoff10`_ signs off the
+release layout with the record renewed. `power3`_ measures it by the power run against the bounds of
+`power_plan21`_, `handoff5`_ builds and reads back its hand-off views, and `drc21`_ gives ten further
+DRC draws on it.
