@@ -588,3 +588,133 @@ coverage columns give the state of release 2.0.
      - scan shift simulation on the 2.0 layout, with its self-test (run
        power1), and the four-state reset run on the RTL and the netlist (run
        signoff9). The equivalence jobs hold scan_en at 0 and do not cover it.
+
+
+Review of release 2.0
+=====================
+
+Release 2.0 was reviewed after its release. Rows H1 to H6 are the findings,
+and rows Q1 to Q4 come from the review of the plan for release 2.1. The fix
+and coverage columns give the state of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The SRAM clock gates and the channel regions cost the layout its
+       margins: setup at SS fell from +18.4 to +2.1 ps, the mean register
+       insertion at SS rose from 308.4 to 373.4 ps, and the hold buffers rose
+       from 1,410 to 2,414 (325 to 544 on SRAM inputs).
+     - High
+     - Fixed in release 2.1. The tree is built with the channel regions
+       lifted and a 70 ps skew limit, which its routing reserve no longer
+       uses up, and the tree and repair cells that then stand in a channel
+       join it. The clock tree stage repairs func hold only where it misses,
+       and the ECO stage repairs it on extracted wires.
+     - sign-off of the 2.1 layout (run signoff10): mean insertion at SS
+       306.2 ps (cfg_clk 309.1 ps), setup at SS +17.3 ps, 1,315 hold
+       buffers, 33 of them on SRAM inputs; the trace and layout records
+       (runs trace, tree1, tree2)
+   * - H2
+     - The worst setup paths of release 2.0 run from fill_tdata through two
+       HB3 cells that the same inputs need for hold at FF, so min and max are
+       fought on the same inputs.
+     - Medium
+     - Traced (run trace). At FF a fill register is clocked 37 ps after
+       the budgets' reference in release 2.0, so each input needs a delay
+       cell for hold, and the later tree's OCV tipped the worst ones to a
+       second. The earlier tree takes the fill inputs from 622 delay cells to
+       415 and gives setup at SS back. The worst setup path of release 2.1
+       still runs from fill_tdata[208] through two HB3 cells, with +17.3 ps.
+     - sign-off's worst paths at SS (setup) and FF (hold), excerpted in
+       runs trace and tree2
+   * - H3
+     - The README carried the tables of three releases and was no longer
+       short.
+     - Low
+     - Fixed. The README gives the design, the picture, the current
+       release's targets with its run and commit, how to build, what is
+       open and the commands for earlier releases. The history of releases
+       1.0, 1.1 and 2.0 moved to the release notes with their runs.
+     - README and release notes, rendered by make docs
+   * - H4
+     - The sign-off's DRC reads a sample of 105 of the 522 windows a draw,
+       and three draws read at most 315 of them.
+     - Medium
+     - Partly fixed. Ten draws with the seeds 11 to 20 ran on the release 2.1
+       layout beside the sign-off's own draw, and all passed. The report
+       does not name a draw's windows, so how many the eleven read together
+       is not known. The windows that none read stay unchecked, and the
+       sign-off's sampling rule is kept.
+     - DRC draws on the 2.1 layout (run drc21)
+   * - H5
+     - The power run's band and its match of the report with the counted
+       edges had no self-test, and the clock gates' power was not shown apart
+       from the tree.
+     - Low
+     - Fixed. The power run splits the layout's power into classes of
+       counted cells, the SRAM clock gates, their tap buffers, the other
+       clock gates and the tree each apart, and judges a release against
+       bounds fixed before its first layout. Self-tests on doctored copies of
+       the release 2.0 figures fail the band, the report match (one pulse or
+       one ce_in edge off), the class sum, the limit and a spare on a clock.
+     - power run self-tests (make power-check-selftest, run power2), the
+       bounds record (run power_plan21) and the 2.1 power run against those bounds (run power3), which misses the
+       bound of the hold buffers off the SRAM inputs by 2.5 uW while the
+       total is 1.179 mW below release 2.0's
+   * - H6
+     - The limits run fails under the project's simulator (G3).
+     - Low
+     - Open. The bench stays locked in release 2.1. The fix, offsets recorded
+       by their six bits and the extremes sent as directed beats, waits for
+       the next release that may change the bench.
+     - limits run under the project's simulator (run limits_sim)
+   * - Q1
+     - The plan put the whole loss on the regions, but the first gated
+       layout without regions already had +9.5 ps against release 1.1's
+       +18.4 ps, and the plan compared the sign-off's mean insertion with the
+       flow's register range, two different measures.
+     - High
+     - Fixed. Both steps were traced by one measure before any 2.1 layout:
+       the gates cost 25.1 ps of mean insertion and the regions 39.9 ps. The
+       regions kept every tree cell out of the channels and the tree builder
+       took its deep form from the clock pin. The tree is built with the
+       regions lifted and a skew limit that its routing reserve does not use
+       up, which returns the regions' share, and a larger leaf slew aim
+       returns the gates' level.
+     - trace record (run trace) and the sign-off of the 2.1 layout (run signoff10)
+   * - Q2
+     - Spare flops fixed against every optimization stop the clock tree
+       builder.
+     - Medium
+     - Fixed. The spare gates, clock gates and tie cells are dont_touch. The
+       spare flops are locked in place after the stitch stage's legalization
+       and carry no dont_touch. Their clock pins are tied, so no tree reaches
+       them.
+     - the clock tree stage of every 2.1 layout with spares (runs spares1,
+       tree2), and the spare check, which fails a spare flop on a clock net
+   * - Q3
+     - The 40 um rule fails in the gap between pairs 0 and 1 and in a strip
+       without an island.
+     - Low
+     - Fixed. Islands stand beside each port's registers, in each channel
+       strip, halfway up the gap between pairs 0 and 1, and wherever else
+       global placement left logic more than 37.5 um from an island.
+     - spare check (make check-spares) on the 2.1 layout, worst distance
+       37.6 um, and its self-test, which fails a copy of the layout without
+       the gap's island (26 cells beyond 40 um, the farthest at 53.3 um)
+   * - Q4
+     - The mix had no clock gate, so a metal-only change that adds a register
+       with a load enable could not gate its clock.
+     - Low
+     - Fixed. Each island holds an ICGx1 with its enable and test enable
+       tied low.
+     - the metal-only trial on a scratch copy of the 2.1 layout (run metal1),
+       whose change clocks a spare flop through a spare clock gate; its
+       frozen check passed with no cell added, removed, moved or resized

@@ -2,15 +2,412 @@
 Futtsu-FRC sampler release notes
 =================================
 
-The sampler has kept one outline, 283.932 by 179.010 um, through three
+The sampler has kept one outline, 283.932 by 179.010 um, through four
 releases. Release 1.0 is the first full layout. Release 1.1 is an ECO of one
 RTL change on the routed 1.0 database. Release 2.0 is a new layout of the 1.1
-function in which every SRAM macro has its own clock gate. Every figure below
-names the run that made it, and each run name links to its record.
+function in which every SRAM macro has its own clock gate. Release 2.1 is a
+new layout of the 2.0 RTL with a shallower clock tree and islands of spare
+cells. Every figure below names the run that made it, and each run name links
+to its record.
 
 Each release can be rebuilt and signed off from its release commit with
 ``make release-1.0``, ``make release-1.1`` or ``make release-2.0``. The export
 does not stand beside the lock, so its lock check has nothing to compare.
+
+Release 2.1
+===========
+
+Status
+------
+
+Release 2.1 is the commit tagged ``release-2.1``. It is a new layout of the release
+2.0 RTL, built by the flow of commit ``27abe9d`` (layout tree2d of run
+`tree2`_). Two builds of that commit gave the same final DEF, sha256
+c5892ec6. ``make signoff SIGNOFF_FLAGS=--record`` on it gave **SIGNOFF PASS**
+with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not
+applicable), and every own check passed (run `signoff10`_). The figures below
+come from that run unless another is named. The release run of the release
+commit is recorded in run `release4`_.
+
+The RTL, the testbench, the cases and the locked limits are those of release
+2.0, so the function is checked by exactly the runs of release 2.0. The
+synthesis and floorplan are kept as well, so the outline, the signal and
+supply pins and the macro places are release 2.0's.
+
+Changes
+-------
+
+Release 2.0 lost most of its setup margin, 65 ps of clock insertion and a
+thousand hold buffers against release 1.1. Run `trace`_ measured the loss on
+three layouts by the sign-off's measure before any 2.1 layout was built. The
+SRAM clock gates cost 25.1 ps of mean insertion, one more trunk level. The
+channel regions cost another 39.9 ps, because they kept every tree cell out of
+the channels and the tree builder fell back to a deep tree from the clock pin.
+Tree-stage probes on the 2.0 placement showed which change returns each share,
+and runs `tree1`_ and `tree2`_ built the layouts. Review rows H1 to H6 and Q1
+to Q4 of the design review give each finding with its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Change
+     - Why
+     - Where
+   * - The tree is built with the channel regions lifted and a skew limit of
+       70 ps instead of 30 ps, and the leaves aim at a larger slew
+     - The tree builder keeps about 57 ps of its limit back for routing, so
+       under 30 ps it built its deep form, 8 to 12 levels from the pin. The
+       mean depth is now 5.1 buffers against 8.9 (run tree2).
+     - ``flow/cts.tcl``, ``flow/settings/cts.tcl``,
+       ``flow/channel_regions.tcl``
+   * - The tree and repair cells that stand in a channel strip after the
+       repairs are joined to that channel's region before legalization
+     - Of the tree buffers that feed channel registers, 32 of 36 leaf and 12
+       of 28 upper buffers now stand in their strip (0 of 105 in 2.0)
+     - ``flow/channel_regions.tcl``
+   * - The clock tree stage repairs func hold only where it misses, and the
+       ECO stage repairs it on extracted wires with its 10 ps margin. Shift
+       hold keeps a 5 ps margin at the clock tree stage.
+     - The placement estimates read the fill band's clock about 14 ps later at
+       FF than extraction does, and a 5 ps margin gave each fill input a
+       second delay cell (tree1). Without the shift margin a late shift
+       repair put a delay cell on a func setup path (tree2).
+     - ``flow/settings/cts.tcl``
+   * - cfg_clk's delay chain is trimmed after the whole-buffer steps, by one
+       buffer more or less and by sizing the chain's buffers
+     - Whole BUFx4 steps of about 40 ps left cfg_clk 19.8 ps ahead of core_clk
+       at SS by the sign-off's measure. It is now 2.9 ps behind (tree2).
+     - ``flow/load.tcl``, ``flow/cts.tcl``, ``flow/eco.tcl``
+   * - The router keeps back 10% of the tracks of M6 and M7 instead of 25%
+     - One gcell edge over bank A2, where the write data of pairs 1 and 2
+       cross on M6, overflowed in global routing (tree2)
+     - ``flow/settings/route.tcl``
+   * - 21 islands of spare cells are placed in the stitch stage, after the
+       scan chains and before legalization
+     - Spares let a later fix go in with new metal masks alone (see Spare
+       cells)
+     - ``flow/stitch.tcl``, ``flow/spares.tcl``,
+       ``flow/settings/spares.tcl``
+   * - ``make check-spares`` checks the islands, and the own checks set the
+       spares aside or count them apart
+     - A spare is not part of the design's function, and a spare flop is in
+       no chain and takes no clock
+     - ``scripts/check_spares.py`` and the other checks
+   * - The power run splits the power into classes of cells and judges each
+       against bounds fixed before the first 2.1 layout
+     - Review finding H5. The clock gates' power is shown apart from the
+       tree (runs `power_plan21`_ and `power2`_).
+     - ``scripts/power_run.py``, ``tests/power/``
+   * - ``make metal-change`` and ``make metal-change-config`` add a
+       metal-only change stage and its sign-off template
+     - A change that only reconnects existing cells must leave the base
+       layers as they are (see Metal-only changes)
+     - ``mk/metal.mk``, ``flow/metal_change.tcl``,
+       ``scripts/metal_patch.py``, ``signoff/metal_template.toml.in``
+
+No gate's enable is registered a cycle ahead, because every enable arrives in
+time. The enable setup slack at SS is 168.8 ps or more.
+
+=========  =======  =======  =======  =======  =======  =======  =======  =======
+Figure     A0       B0       A1       B1       A2       B2       Q0       Q1
+=========  =======  =======  =======  =======  =======  =======  =======  =======
+Advance    34.8     47.9     40.2     41.5     43.9     47.6     37.9     42.1
+ENA setup  +317.8   +304.2   +386.3   +398.8   +303.0   +279.0   +168.8   +190.5
+=========  =======  =======  =======  =======  =======  =======  =======  =======
+
+The advance is each SRAM's clock ahead of the register mean in ps, from the
+flow's final report, and the enable setup is the sign-off's slack at SS in ps
+at the gate's ENA pin.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 24 14 14 12
+
+   * - Target
+     - Required
+     - Release 2.1
+     - Release 2.0
+     - Release 1.1
+     - Run
+   * - Setup at SS (0.63 V, 100 C), 5% OCV, func
+     - >= 0, and +15 ps for this release
+     - +17.3 ps (TNS 0), TT +112.6 ps, FF +161.3 ps
+     - +2.1 ps
+     - +18.4 ps
+     - signoff10
+   * - Hold at SS / TT / FF, func
+     - >= 0
+     - +24.9 / +17.6 / +2.3 ps
+     - +21.6 / +14.6 / +5.1 ps
+     - +29.2 / +17.2 / +5.8 ps
+     - signoff10
+   * - Setup at SS / TT / FF, shift (5 ns), scan_en timed
+     - >= 0
+     - +1,650.4 / +1,749.8 / +1,801.0 ps
+     - +1,697 / +1,775 / +1,818 ps
+     - +1,630 ps at SS
+     - signoff10
+   * - Hold at SS / TT / FF, shift
+     - >= 0
+     - +24.9 / +17.6 / +2.3 ps
+     - +21.6 / +14.6 / +5.1 ps
+     - +5.8 ps at FF
+     - signoff10
+   * - Port budgets (fill 612, kernel 376, output 424, AXI4-Lite 941 ps)
+     - met
+     - met, port skew 15.3 ps at SS
+     - met, 20.0 ps
+     - met
+     - signoff10
+   * - Mean register insertion of core_clk at SS (cfg_clk)
+     - <= 330 ps for this release
+     - 306.2 ps (309.1 ps)
+     - 373.4 ps (368.4 ps)
+     - 308.4 ps (305.3 ps)
+     - signoff10, trace
+   * - Hold buffers, all and on SRAM inputs (``make sram-hold``)
+     - <= 1,410 and 325 for this release
+     - 1,315 and 33
+     - 2,414 and 544
+     - 1,410 and 325
+     - signoff10
+   * - SRAM clock advance on the register mean
+     - 50 +- 20 ps
+     - 34.8 to 47.9 ps
+     - 44.7 to 68.0 ps
+     - 44.0 to 59.2 ps
+     - signoff10
+   * - Sustained throughput
+     - 2 cycles per pixel
+     - 2.0
+     - 2.0
+     - 2.0
+     - signoff10
+   * - Kernel beat to its output beat
+     - <= 26 cycles
+     - 23
+     - 23
+     - 23
+     - signoff10
+   * - Static IR drop, VDD and VSS
+     - <= 3%
+     - 1.12% and 0.76%
+     - 0.94% and 0.91%
+     - 0.82% and 0.65%
+     - signoff10
+   * - SLVT share of cells
+     - <= 28%
+     - 9.6% (own check, spares left out)
+     - 17.2%
+     - 13.2%
+     - signoff10
+   * - Die area and routed utilization
+     - die <= 51,000 um2
+     - 50,827 um2, 48.2%
+     - 50,827 um2, 48.3%
+     - 50,827 um2
+     - signoff10
+   * - DRC, LVS, routing
+     - clean
+     - 0 judged markers in the sampled windows, 0 router violations, LVS
+       clean
+     - clean
+     - clean
+     - signoff10
+   * - Cells, synthesized and placed
+     - TAPS 4 to 5, nearest the estimate
+     - 18,151 and 22,736, of which 252 spares and ties
+     - 18,151 and 23,699
+     - 18,227 and 22,737
+     - signoff10
+   * - Channel cells outside their channel
+     - 0
+     - 0 of 1,080
+     - 0 of 1,080
+     - 506 of 1,074
+     - signoff10
+   * - Spare cells within reach of every logic cell
+     - <= 40 um
+     - 37.6 um (``make check-spares``)
+     - no spares
+     - no spares
+     - signoff10
+   * - Power, workload steady state (power run)
+     - below release 2.0
+     - 31.042 mW
+     - 32.221 mW
+     - 41.595 mW
+     - power3, power1
+   * - Coverage of lines and branches
+     - >= 90%
+     - 99.3% / 98.8%
+     - 99.3% / 98.8%
+     - 99.3% / 98.8%
+     - signoff10
+   * - Mutants caught on the locked bench, all and control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - signoff10
+
+The release 2.0 figures are those of run `signoff9`_ and the release 1.1
+figures those of runs `release2`_ and `eco1_func`_. The insertion delays of
+both come from run trace and the power figures of both from run `power1`_.
+The worst setup path of release 2.1 runs from fill_tdata[208] through the port
+buffer and two HB3 delay cells into the fill port, and the worst hold at FF
+ends at the write data input wd_in[40] of bank A0.
+
+Power
+-----
+
+The project's power run measured the release layout at the typical corner
+against the bounds that run power_plan21 fixed before any 2.1 layout, with the
+class split of run power2 (run `power3`_).
+
+=========================  ======  ============  ============  ===============
+Class                      Cells   2.0 workload  2.1 workload  Bound
+=========================  ======  ============  ============  ===============
+Macros                     8       14.374 mW     14.374 mW     15.207 mW
+SRAM clock gates           8       0.073 mW      0.075 mW      0.081 mW
+SRAM tap buffers           8       0.097 mW      0.081 mW      0.107 mW
+Other clock gates          39      0.059 mW      0.057 mW      0.065 mW
+Tree buffers               221     2.681 mW      1.880 mW      3.003 mW
+Registers                  4,072   5.752 mW      5.731 mW      6.040 mW
+Hold buffers, SRAM inputs  33      0.186 mW      0.006 mW      0.128 mW
+Hold buffers, other        1,282   0.223 mW      0.127 mW      0.124 mW
+Spares                     252     none          0.03 uW       0.4 uW
+Logic                      16,821  8.775 mW      8.711 mW      9.214 mW
+Total                              32.221 mW     31.042 mW     below 32.221 mW
+=========================  ======  ============  ============  ===============
+
+The cell counts are those of release 2.1, and the 2.0 figures those of run
+power2. The workload's steady state draws 1.179 mW less than in release 2.0,
+most of it in the tree (221 buffers against 320) and the hold buffers
+(0.133 mW against 0.409 mW). The idle window draws 2.904 mW against
+3.355 mW. Every macro took exactly its counted pulses, none ungated and none
+while idle.
+
+One class bound is missed. The bound record split the 1,410 allowed hold
+buffers into 325 on SRAM inputs and 1,085 others and bounded each class alone,
+although the argument for that split holds for their sum only. Release 2.1
+has 33 and 1,282, so the other hold buffers draw 0.1265 mW against their
+bound of 0.1240 mW, while both classes together draw 0.133 mW against
+0.252 mW. The bounds stay as they were fixed, and the miss is listed under
+Open.
+
+In the sign-off's power run each bank's model power on the steady state is
+1.835 to 1.902 mW, or 4.835 to 4.902 mW with its adder, and each queue macro's
+1.591 and 1.599 mW, or 1.841 and 1.849 mW. The sign-off gives 49.3 mW for the
+block with the adders, of which the macros are 32.86 mW. The SRAM figures rest
+on the kit's abstract, typical-only macro models and are estimates.
+
+Spare cells
+-----------
+
+The stitch stage places 21 islands of 12 cells each, all RVT, after the scan
+chains are stitched and before legalization (run `spares1`_).
+
+========  =================================================================
+Cells     In every island
+========  =================================================================
+Spares    INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1, ICGx1
+          and SDFHx1
+Ties      three TIELOx1, which hold every spare input low
+========  =================================================================
+
+The 252 cells (189 spares and 63 ties) are 1.11% of the placed cells and take
+30.6 um2 of cell area. Islands stand beside the fill, kernel, output and
+AXI4-Lite port registers, one in each channel strip, one halfway up the gap
+between pairs 0 and 1, and 13 more in the south and fill bands where
+placement left logic out of reach. The farthest logic cell stands 37.6 um from
+an island (``make check-spares``, at most 40 um). The spare gates, clock gates
+and ties are dont_touch. The spare flops are locked in place, take no clock
+and stand outside the chains. The floorplan and scan check and the gated
+share set the spare flops aside, and the SLVT check, the power run and the
+flow's area report count the spares apart. The spares draw 0.03 uW (run
+power3).
+
+Metal-only changes
+------------------
+
+``make metal-change METAL_BASE=... METAL_PATCH=... METAL_OUT=...`` applies a
+patch of pin reconnections to a copy of a routed layout and routes again only
+the nets whose pins change. It stops on any cell, fill included, that is not
+exactly as it was. ``make metal-change-config`` renders its sign-off
+configuration from ``signoff/metal_template.toml.in``, whose frozen check
+keeps the base layers, placement, ports, pins, pin order, outline and supply
+layers of the start layout. The ECO guide (Functional ECO, section
+Metal-only changes) describes the patch and the steps.
+
+A throw-away trial gave the spare flop of island fill a load enable, clocked
+through the island's spare clock gate, and never ships (run `metal1`_). It ran
+on a copy of an earlier 2.1 layout and again on a copy of the release layout.
+Each time it reconnected 10 pins of 4 cells and added, removed, resized or
+moved no cell, fill included. The 10 nets that it changed or made, 3 of them
+new, were routed again and no neighbour moved. ``signoff run ... --only frozen``
+passed 10 of 10 items on both, and failed on a copy with one cell moved by one
+site.
+
+Hand-off views
+--------------
+
+The hand-off views of release 2.1 were built and read back (run `handoff5`_).
+The LEF equals release 1.1's pin by pin, as release 2.0's does, and the GDS
+holds the macros at release 2.0's places. Each timing model matches the block
+on the hand-off SPEF within 1.23 ps at SS and 0.46 ps at FF in both modes, and
+every net of the SPEF equals the sign-off's. Two ends of the shift mode at SS
+move 5.01 ps against the read-back's 5 ps budget, so the read-back fails (see
+Open at release 2.1). The integration notes describe the views and list the
+spare islands.
+
+Open at release 2.1
+-------------------
+
+- Setup at SS closes with 17.3 ps, 2.3 ps above this release's bound, on
+  fill_tdata[208] through two HB3 delay cells. Review finding H2 is traced,
+  and the cells are those that the fill inputs need for hold at FF, but they
+  are not removed.
+- Hold at FF closes with 2.3 ps, at the write data of bank A0.
+- The power run's bound for the hold buffers off the SRAM inputs is missed by
+  2.5 uW, while the total is met (run power3).
+- The SRAM clock taps are sensitive to small changes of placement. In run
+  tree2 two tries moved SRAMs out of the 50 +- 20 ps band. The clock gates of
+  banks A1 and B1 stand 10.4 and 8.4 um from the edge of their macro, and
+  those of the queue macros 16.1 and 12.0 um, against 1.1 to 2.3 um in
+  release 2.0. Their enables meet setup with 168.8 ps or more.
+- 243 nets cross the edge of the abutted pairs 1 and 2, against 240 in
+  release 2.0 and 130 in release 1.1.
+- The kernel-queue macros and their logic are not bound to a region.
+- The limits run of the bench fails under the project's own simulator (run
+  limits_sim, G3 and H6). The bench stays locked in this release.
+- The sign-off's DRC reads 105 of the die's 522 windows a draw and does not
+  name them. Ten draws with the seeds 11 to 20 and the sign-off's own draw
+  passed on the release layout (run `drc21`_). The windows that none read are
+  unchecked by it.
+- The hand-off read-back fails on two ends of the shift mode at SS
+  (u_output_packer.spare_read[0] and [1]), whose slack on the hand-off SPEF
+  is 5.01 ps from the sign-off's against its fixed 5 ps budget, on paths with
+  3.08 ns of slack. Every net of the SPEF equals the sign-off's (run
+  `handoff5`_).
+- The sign-off's RTL check rests 401 of its 14,458 compare points on random
+  cycles instead of a proof. The project's own equivalence job proves the
+  placed netlist in CI.
+- The timing models lump the long port wires of core_clk and kern_tvalid into
+  their pin capacitance, and there is no TT model.
+- No run measures the address unit's clock-gate activity with a resident
+  frame-start tile (review finding C1).
+- The release rebuilds cannot compare the lock. Release 1.0 keeps the
+  findings that release 1.1 fixed (V2, E6, E1).
+- The SRAM figures rest on the kit's typical-only abstract models and are
+  estimates.
+- The own checks take every spare as unused. A metal-only change that puts
+  spares to use must also tell them which spares it used.
+
 
 Release 2.0
 ===========
@@ -579,6 +976,18 @@ timing, against a derived tolerance of 2 ps.
 .. _release1: ../runs/2026-12-21_release1.rst
 .. _release2: ../runs/2026-12-21_release2.rst
 .. _release3: ../runs/2026-12-22_release3.rst
+.. _release4: ../runs/2026-12-22_release4.rst
+.. _signoff10: ../runs/2026-12-22_signoff10.rst
+.. _trace: ../runs/2026-12-22_trace.rst
+.. _tree1: ../runs/2026-12-22_tree1.rst
+.. _tree2: ../runs/2026-12-22_tree2.rst
+.. _spares1: ../runs/2026-12-22_spares1.rst
+.. _power_plan21: ../runs/2026-12-22_power_plan21.rst
+.. _power2: ../runs/2026-12-22_power2.rst
+.. _power3: ../runs/2026-12-22_power3.rst
+.. _metal1: ../runs/2026-12-22_metal1.rst
+.. _drc21: ../runs/2026-12-22_drc21.rst
+.. _handoff5: ../runs/2026-12-22_handoff5.rst
 .. _rebuild11: ../runs/2026-12-22_rebuild11.rst
 .. _rebuild20: ../runs/2026-12-22_rebuild20.rst
 .. _signoff7: ../runs/2026-12-21_signoff7.rst

@@ -504,7 +504,7 @@ Blender            Pixel and flags              The rounded pixel's valid
 Output packer      Lanes, spares, head          Its own load conditions
 Registers          Write data, read address     wready, arready
 Registers          Frame size, read data        A write to it, a read, or reset
-SRAM wrappers      Macro clock (release 2.0)    The macro's chip enable
+SRAM wrappers      Macro clock (from 2.0)       The macro's chip enable
 =================  ===========================  ===================================
 
 The issue decision settles late in its cycle, after the queue SRAM's read,
@@ -521,44 +521,62 @@ the largest registers that still clock while the block is idle.
 netlist that are clocked through a gate. Run signoff7 gives the share for the
 routed block of release 1.0, whose clock gates release 1.1 keeps, and for the
 first outline of run signoff6, before the datapath stages were gated. Run
-signoff9 gives it for release 2.0. The macro clock gates do not change it,
-because a macro is not counted as a flop.
+signoff9 gives it for release 2.0 and run signoff10 for release 2.1. The macro
+clock gates do not change it, because a macro is not counted as a flop, and
+the 21 spare flops of release 2.1 are set aside because their clock pins are
+tied.
 
-=========================  ==============  ======================  ======================
-Figure                     First outline   Release 1.0             Release 2.0
-=========================  ==============  ======================  ======================
-Flops behind a clock gate  2,314 (56.8%)   3,844 of 4,072 (94.4%)  3,844 of 4,072 (94.4%)
-=========================  ==============  ======================  ======================
+=========================  ==============  ======================  ======================  ======================
+Figure                     First outline   Release 1.0             Release 2.0             Release 2.1
+=========================  ==============  ======================  ======================  ======================
+Flops behind a clock gate  2,314 (56.8%)   3,844 of 4,072 (94.4%)  3,844 of 4,072 (94.4%)  3,844 of 4,072 (94.4%)
+=========================  ==============  ======================  ======================  ======================
 
 The power run (``scripts/power_run.py``, ``make power-run``) simulates the
 final netlist of a layout and reports its power at the typical corner on
 extracted wires in two windows. The workload window is the steady state of the
 testbench's workload run (3,072 cycles). The idle window is 256 cycles after
 both resets, a FRAME_SIZE write and 64 settling cycles, with the clocks running
-and no pixel in flight. Run power1 measured releases 1.1 and 2.0 in this way.
+and no pixel in flight. Run power1 measured releases 1.1 and 2.0 in this way,
+and run power3 release 2.1.
 
-=========================  ==============  ==============  ==============  ==============
-Group                      1.1 workload    2.0 workload    1.1 idle        2.0 idle
-=========================  ==============  ==============  ==============  ==============
-Macros                     24.485 mW       14.374 mW       23.900 mW       1.031 mW
-Clock tree                 2.687 mW        2.910 mW        1.136 mW        1.409 mW
-Total                      41.595 mW       32.221 mW       25.947 mW       3.355 mW
-=========================  ==============  ==============  ==============  ==============
+==========  ============  ============  ============  ============  ============  ============
+Group       1.1 workload  2.0 workload  2.1 workload  1.1 idle      2.0 idle      2.1 idle
+==========  ============  ============  ============  ============  ============  ============
+Macros      24.485 mW     14.374 mW     14.374 mW     23.900 mW     1.031 mW      1.031 mW
+Clock tree  2.687 mW      2.910 mW      2.093 mW      1.136 mW      1.409 mW      0.973 mW
+Total       41.595 mW     32.221 mW     31.042 mW     25.947 mW     3.355 mW      2.904 mW
+==========  ============  ============  ============  ============  ============  ============
 
 With every macro clocked in every cycle, the clock edges alone make 22.9 mW of
 the macros' power (8 × 2.86 mW, see Power and IR drop). No macro is accessed in
 the idle window, so in release 2.0 every macro gate stays closed and the macros
 draw only their leakage (8 × 128.9 uW). The clock tree of release 2.0 draws a
 little more. It holds the eight macro clock gates and their tap buffers, and
-its tree differs from that of release 1.1. Before the power run, run signoff7
-measured the idle power of the first outline at 28.7 mW and of release 1.0 at
-25.9 mW with an earlier script, of which the macros drew 23.9 mW in both. These
-figures are estimates, because they rest on the kit's abstract SRAM model.
+its tree differs from that of release 1.1. The shallower tree of release 2.1
+draws 0.817 mW less than that of release 2.0 in the workload (see Clocking).
+Before the power run, run signoff7 measured the idle power of the first outline
+at 28.7 mW and of release 1.0 at 25.9 mW with an earlier script, of which the
+macros drew 23.9 mW in both. These figures are estimates, because they rest on
+the kit's abstract SRAM model.
 
 The run also splits each window by class of cell (run power2). In the 2.0
 workload the eight macro clock gates draw 0.073 mW and their tap buffers
 0.097 mW of the clock tree's 2.910 mW, the other 39 clock gates 0.059 mW and
-the tree buffers 2.681 mW. The 2,414 hold buffers draw 0.409 mW.
+the tree buffers 2.681 mW. The 2,414 hold buffers draw 0.409 mW. In the 2.1
+workload the macro clock gates draw 0.075 mW, their tap buffers 0.081 mW, the
+other clock gates 0.057 mW and the 221 tree buffers 1.880 mW. The 1,315 hold
+buffers draw 0.133 mW, and the 252 spare and tie cells 0.03 uW (run power3).
+
+From release 2.1 the power run also judges each class against a bound
+(``POWER_BOUNDS``). The bounds of release 2.1 were derived from the classes
+of release 2.0 before any 2.1 layout was measured (run power_plan21), and the
+workload total must stay below release 2.0's 32.221 mW. Release 2.1 meets the
+total with 1.179 mW to spare and misses one class bound. The bounds gave the
+1,410 allowed hold buffers a share of 325 on the SRAM inputs and 1,085 others
+and bounded each class alone, so the 1,282 other hold buffers of release 2.1
+draw 0.1265 mW against a bound of 0.1240 mW, while both classes together draw
+0.133 mW against 0.252 mW.
 
 SRAM clock gating
 -----------------
@@ -610,13 +628,14 @@ accesses give (Power and IR drop), none in an idle stretch, and while the
 chains shift every macro must take a pulse at every shift edge. The power run
 checks the first three on the final netlist against the access counts of run
 power_plan, and the scan shift check (``make check-scan``) checks the last. On
-release 2.0 every macro took exactly its counted pulses and none while idle,
-and each took one clean pulse at each of the 394 shift edges. The power run
-fails on a copy of the netlist with one gate's enable tied high, and the scan
-shift check on a copy with one gate's test enable tied low (run power1). Its
-macro band, its match of the report with the counted edges, its split by cell
-class and its bounds each fail on a doctored copy of the 2.0 run's figures
-(``make power-check-selftest``, run power2).
+releases 2.0 and 2.1 every macro took exactly its counted pulses and none while
+idle, and each took one clean pulse at each of the 394 shift edges (runs
+power1, power3 and signoff10). The power run fails on a copy of the netlist
+with one gate's enable tied high, and the scan shift check on a copy with one
+gate's test enable tied low (run power1). Its macro band, its match of the
+report with the counted edges, its split by cell class and its bounds each fail
+on a doctored copy of the 2.0 run's figures (``make power-check-selftest``, run
+power2).
 
 
 Floorplan
@@ -629,7 +648,8 @@ the release 1.0 layout (run signoff7). Release 1.1 keeps them, and release 2.0
 must keep them to replace 1.1 in the chip. At the target utilization the
 smaller synthesis of release 2.0 would have made the core 0.162 um narrower and
 moved four bank macros and 400 pins, so the floorplan of release 2.0 takes the
-core size of release 1.1 as fixed (run signoff9).
+core size of release 1.1 as fixed (run signoff9). Release 2.1 keeps the
+floorplan of release 2.0 unchanged.
 
 =============================================  ===================
 Item                                           Size
@@ -670,15 +690,23 @@ the shifted rows of pairs 0 and 2 under A1 and B1. Each write-data bit loads
 the channel registers of all three pairs, so with the regions more nets cross
 the abutment of pairs 1 and 2:
 
-=======  ======================================  ==================================
+=======  ======================================  ===================================
 Release  Channel cells outside their channel     Nets across the abutment of 1 and 2
-=======  ======================================  ==================================
+=======  ======================================  ===================================
 1.1      506 of 1,074 (up to 96.5 um away)       130
 2.0      0 of 1,080                              240
-=======  ======================================  ==================================
+2.1      0 of 1,080                              243
+=======  ======================================  ===================================
 
 The figures are those of ``scripts/channel_registers.py`` on the final layouts
-(run signoff9).
+(runs signoff9 and signoff10).
+
+In release 2.0 the regions also kept every clock tree and hold buffer out of
+the channels, so the channel registers were clocked over long wires from
+outside. From release 2.1 the regions are lifted while the clock tree is built
+and repaired, and put back before legalization. Every tree or repair cell that
+then stands in a channel's strip is joined to that channel's region, so that
+legalization keeps it beside the registers it serves (see Clocking).
 
 The bank row is 3 × (2 × 33.25 + 20) = 259.5 um wide. Rows under 14 um wide
 beside a macro get no tap cells, so the backs of neighboring pairs either abut
@@ -708,10 +736,61 @@ South  axil_* (98), clocks and resets (4), scan (34)          136
 Clocking
 ========
 
-cfg_clk is delayed at its root by
-buffers until its mean insertion delay is within one buffer's delay of
-core_clk's, so the crossings see only the skew within the trees. The
-integration notes give the insertion delays.
+Each clock has its own tree, which the tree builder balances from the clock
+pin to the registers. cfg_clk is then delayed at its root by a chain of
+buffers until its mean insertion delay matches core_clk's, so the crossings
+see only the skew within the trees. The integration notes give the insertion
+delays.
+
+Clock tree
+----------
+
+The tree builder keeps about 57 ps of its skew limit back for routing. Under
+the 30 ps limit of release 2.0 that reserve used up the whole limit, and the
+builder fell back to a deep tree rooted at the clock pin. The channel regions
+also kept every tree cell out of the channels. Together with the SRAM clock
+gates this raised the mean register insertion at SS from 308.4 ps in release
+1.1 to 373.4 ps, of which the gates cost 25.1 ps and the regions 39.9 ps (run
+trace). The later tree cost setup margin at the fill port through OCV and
+raised the hold buffers from 1,410 to 2,414.
+
+From release 2.1 the tree is built with a skew limit of 70 ps, and its leaves
+aim at a larger slew, up to 80 ps at a register, which takes one to two
+levels off the tree. The channel regions are lifted while the tree is built
+and repaired (see Floorplan). The clock tree stage repairs func hold only
+where it misses, because the placement estimates read the fill band's clock
+about 14 ps later at FF than extraction does, and a margin there gave each
+fill input a second delay cell (run tree1). The ECO stage repairs hold on
+extracted wires with a 10 ps margin. Shift hold keeps a 5 ps margin at the
+clock tree stage, so that the later func repairs still see its delay cells.
+
+The chain that delays cfg_clk is built from whole BUFx4 cells of about 40 ps
+at SS. In release 2.1 the flow then trims it, at the clock tree stage and
+again on extracted wires at the ECO stage. A late clock loses one more buffer,
+then one more buffer of five sizes may join the chain, and the chain's buffers
+are sized one at a time, whichever brings the two means closest. The whole
+buffers alone had left cfg_clk 19.8 ps ahead of core_clk on a first 2.1 layout
+by the sign-off's measure (run tree2).
+
+============================================  ===================  ===================
+Figure                                        Release 2.0          Release 2.1
+============================================  ===================  ===================
+Mean register insertion, core_clk / cfg_clk
+at SS                                         373.4 / 368.4 ps     306.2 / 309.1 ps
+at TT                                         270.4 / 256.7 ps     223.5 / 215.8 ps
+at FF                                         211.6 / 192.7 ps     176.5 / 162.2 ps
+Mean depth from the clock pin                 8.9 buffers          5.1 buffers
+Channel tree buffers in their strip           0 of 105             32 of 36 leaf and 12 of 28 upper
+Clock skew between registers                  39.1 ps              27.8 ps
+Largest clock slew                            28.4 ps              43.7 ps
+Hold buffers, all / on SRAM inputs            2,414 / 544          1,315 / 33
+============================================  ===================  ===================
+
+The release 2.0 figures are those of runs signoff9 and trace, and the release
+2.1 figures those of runs signoff10 and tree2.
+
+SRAM clocks
+-----------
 
 Up to release 1.1 the SRAM clock pins are taken off the core_clk tree and hung
 on the register tree through two BUFx8 buffers, one at the tap and one at the
@@ -728,12 +807,26 @@ the same time. Taps are sought up to 200 um from the clock pin, because at
 the west end no tree net within 150 um arrives early enough for pair 0. On
 extracted wires the new tap is priced with the last buffer delays, so the
 flow retaps in up to three passes and keeps each macro's best tap. The clock
-tree check fails any macro outside 50 ± 20 ps. The macros of release 1.0 and
-1.1 are clocked 44.0 to 59.2 ps ahead (runs signoff7 and eco1_func), and those
-of release 2.0 44.7 to 68.0 ps ahead (run signoff9). The hold buffers in front
-of the SRAM inputs (``make sram-hold``) number 325 in release 1.1 and 544 in
-release 2.0, most of the increase in front of the queue macros, whose advance
-is the smallest (44.7 and 47.6 ps).
+tree check fails any macro outside 50 ± 20 ps.
+
+=========  =================  ==============================  ===================
+Release    Advance            Hold buffers on SRAM inputs     Runs
+=========  =================  ==============================  ===================
+1.0, 1.1   44.0 to 59.2 ps    325 in release 1.1              signoff7, eco1_func
+2.0        44.7 to 68.0 ps    544, most at the queue macros   signoff9
+2.1        34.8 to 47.9 ps    33                              signoff10
+=========  =================  ==============================  ===================
+
+The hold buffers are counted by ``make sram-hold``. In release 2.0 the queue
+macros had the smallest advance (44.7 and 47.6 ps) and most of the hold
+buffers. In release 2.1 the joined tree and hold buffers and a spare island
+share the spot beside the clock pins, and legalization moved four gates from
+it. The gates of A1 and B1 stand 10.4 and 8.4 um from the edge of their macro
+and those of the queue macros 16.1 and 12.0 um, against 1.1 to 2.3 um in
+release 2.0 by the same measure (run tree2). Their enables still meet setup
+at SS with 168.8 ps or more. The taps are sensitive to small changes of
+placement. In run tree2 two tries that moved the islands or added delay in
+front of early gates each moved SRAMs out of the band.
 
 
 Power grid
@@ -749,6 +842,100 @@ via stacks from the M5 straps to the 1.6 um M8 straps have at most four rows
 of cuts, because a stack across the full strap leaves M6 pads wider than the
 kit's M6 width rule allows. Signals route on M2 to M7 and clocks on M4 to M7.
 The block's supply pins (VDD and VSS) are its M9 straps.
+
+
+Spare cells and metal-only changes
+==================================
+
+Spare cells
+-----------
+
+From release 2.1 the block holds islands of spare cells, so that a later fix
+can go in with new masks for the metal layers alone. The stitch stage places
+them after the scan chains are stitched and before legalization, so no spare
+flop joins a chain. Every island holds the same 12 RVT cells.
+
+===========  =====  ================================================
+Cell         Count  Inputs tied low
+===========  =====  ================================================
+INVx1        1      A
+BUFx2        1      A
+NAND2x1      1      A, B
+NOR2x1       1      A, B
+AOI21x1      1      A1, A2, B
+OAI21x1      1      A1, A2, B
+XOR2x1       1      A, B
+ICGx1        1      CLK, ENA, SE
+SDFHx1       1      CLK, D, SE, SI
+TIELOx1      3      each drives at most 8 of the inputs above
+===========  =====  ================================================
+
+Every spare output is open. The gates, the clock gate and the ties are
+dont_touch. The flops are locked in place after legalization instead, because
+a dont_touch instance refuses any change to its pins, and their clock pins are
+tied, so no clock tree reaches them. A spare clock gate's clock pin must be
+tied as well, or it draws power at every edge.
+
+An island stands beside the registers of each port (fill, kernel, output and
+AXI4-Lite), one in each channel strip, and one halfway up the gap between
+pairs 0 and 1. Each further island goes to the point that reaches the most
+logic cells still farther than 37.5 um from every island, and two rounds of
+moving and dropping islands then take out those that the order of this choice
+left over. The spare check (``make check-spares``) fails a layout in which a
+logic cell's centre stands more than 40 um from the centre of the nearest
+island cell, and the 2.5 um between the two leave room for legalization.
+
+========================================  ======================================
+Figure                                    Release 2.1
+========================================  ======================================
+Islands                                   21 (4 at the ports, 3 in the
+                                          channels, 1 in the gap and 13 more
+                                          in the fill and south bands)
+Spare and tie cells                       252 (189 spares, 63 ties), 1.11% of
+                                          the placed cells
+Cell area of the spares                   30.6 of 3,513.8 um²
+Farthest logic cell from an island        37.6 um
+Power in the workload                     0.03 uW, leakage only
+========================================  ======================================
+
+The figures are those of run signoff10, and the power that of run power3.
+
+The project's own checks take every spare as unused. The floorplan and scan
+check and the gated share set aside the spare flops whose clock and scan
+inputs are tied, and the SLVT share, the power run and the flow's area report
+count the spares apart. The spare check fails a spare input that is off its
+ties and a spare output that drives a net. A change that puts spares to use
+must therefore tell these checks which spares it used.
+
+Metal-only changes
+------------------
+
+A metal-only change reconnects pins of the cells that are already placed,
+usually spares, and leaves every cell, fill included, where it is. You make it
+with ``make metal-change``, which takes a routed layout folder with
+``final.odb`` and ``final.def`` (``METAL_BASE``), a patch (``METAL_PATCH``)
+and a folder of its own for the result (``METAL_OUT``). The patch holds only
+three edits (``net``, ``disconnect`` and ``connect``), and it is checked
+against the start DEF before the layout tool starts. The stage reconnects the
+pins on a copy of the routed database, routes again only the nets whose pins
+changed, and stops on a router violation or on any cell that is not exactly
+as it was. No repair runs, so an end that the change breaks must be mended by
+the patch itself. The stage times both modes before and after the change and
+fails on an end that fails after it and passed before.
+
+``make metal-change-config`` renders ``signoff/metal_template.toml.in`` into
+the change's sign-off configuration. Its frozen check keeps the start
+layout's base layers, placement, ports, pins, pin order and outline and the
+supply layers above M7. Its goals allow no cell change and at most one
+rerouted net for each net that the patch changes or makes, and one more for
+each pin that it reconnects. The ECO guide (Functional ECO, section
+Metal-only changes) gives the patch's format and the stage's steps.
+
+The stage was tried on a copy of the release 2.1 layout with a change that
+never ships. It gave the spare flop of island fill a load enable through the
+island's spare clock gate, reconnected 10 pins of 4 cells, changed no cell,
+routed 10 nets again without moving a neighbour, and left the flow's worst
+slacks as they were. Its frozen check passed 10 of 10 items (run metal1).
 
 
 Budgets and margins
@@ -836,38 +1023,40 @@ while it is clocked in at least (4.5 − 3.0) / 2.86 = 52.5% of the cycles, and 
 queue macro in at least (1.5 − 0.25) / 2.86 = 43.7%.
 
 From release 2.0 the sign-off takes the power over the workload run's steady
-state, from the first output beat of tile 1 of frame 1 to that of tile 5
-(3,072 cycles, the window of ``cycles_per_pixel``). The window holds one full
-tile and three short ones, which carry more fill for each pixel read, so each
-bank is clocked in 58.5% to 59.7% of the cycles (run power_plan). The macro
-power check (``make check-macro-power``) judges each macro on the sign-off
-report. On release 2.0 the model gives each bank 1.835 to 1.901 mW and each
-queue macro 1.591 and 1.599 mW, which with the adders come to 4.835 to
-4.901 mW and 1.841 and 1.849 mW (run signoff9). These figures hold the macro's
-leakage of 0.13 mW and its pin and data switching on top of the clock. The
-macro figures rest on the kit's abstract SRAM model and are estimates.
+state, from the first output beat of tile 1 of frame 1 to that of tile 5 (3,072
+cycles, the window of ``cycles_per_pixel``). The window holds one full tile and
+three short ones, which carry more fill for each pixel read, so each bank is
+clocked in 58.5% to 59.7% of the cycles (run power_plan). The macro power check
+(``make check-macro-power``) judges each macro on the sign-off report. On
+release 2.0 the model gives each bank 1.835 to 1.901 mW and each queue macro
+1.591 and 1.599 mW, which with the adders come to 4.835 to 4.901 mW and 1.841
+and 1.849 mW (run signoff9). On release 2.1 it gives each bank 1.835 to 1.902
+mW and the queue macros the same, 4.835 to 4.902 mW and 1.841 and 1.849 mW with
+the adders (run signoff10). These figures hold the macro's leakage of 0.13 mW
+and its pin and data switching on top of the clock. The macro figures rest on
+the kit's abstract SRAM model and are estimates.
 
 Sign-off gives these figures for the workload run in functional mode:
 
-=========================  ===================  =======================
-Figure                     Release 1.1          Release 2.0
-=========================  ===================  =======================
-Total power                49.2 mW              50.4 mW
-Macros, with the adders    33.4 mW              32.9 mW
-Clock tree                 2.5 mW               2.9 mW
-Leakage                    1.06 mW              1.07 mW
-Static IR drop, VDD        0.82% (5.7 mV)       0.94% (6.6 mV)
-Static IR drop, VSS        0.65% (4.5 mV)       0.91% (6.3 mV)
-=========================  ===================  =======================
+=========================  ===================  ===================  ===================
+Figure                     Release 1.1          Release 2.0          Release 2.1
+=========================  ===================  ===================  ===================
+Total power                49.2 mW              50.4 mW              49.3 mW
+Macros, with the adders    33.4 mW              32.9 mW              32.9 mW
+Clock tree                 2.5 mW               2.9 mW               2.1 mW
+Leakage                    1.06 mW              1.07 mW              1.05 mW
+Static IR drop, VDD        0.82% (5.7 mV)       0.94% (6.6 mV)       1.12% (7.8 mV)
+Static IR drop, VSS        0.65% (4.5 mV)       0.91% (6.3 mV)       0.76% (5.3 mV)
+=========================  ===================  ===================  ===================
 
-The release 1.1 figures are those of run eco1_func, and the release 2.0
-figures those of run signoff9. The release 1.0 layout gave the same total power
-and IR drop as release 1.1 (run release1). Release 1.1 was signed off over the
-whole workload run and release 2.0 over its steady state. Release 1.1 adds
-1.5 mW to each bank and release 2.0 adds 3.0 mW, so the totals are close
-although the macros' model power fell from 24.4 to 14.4 mW. The power run
-compares the two releases on the same windows and without adders (see Clock
-gating).
+The release 1.1 figures are those of run eco1_func, the release 2.0 figures
+those of run signoff9, and the release 2.1 figures those of run signoff10. The
+release 1.0 layout gave the same total power and IR drop as release 1.1 (run
+release1). Release 1.1 was signed off over the whole workload run and releases
+2.0 and 2.1 over its steady state. Release 1.1 adds 1.5 mW to each bank and
+release 2.0 adds 3.0 mW, so the totals are close although the macros' model
+power fell from 24.4 to 14.4 mW. The power run compares the releases on the
+same windows and without adders (see Clock gating).
 
 Cells and threshold voltages
 ----------------------------
@@ -878,19 +1067,21 @@ setting, because TAPS = 5, the highest, gives the most cells. Up to 4,000 hold
 buffers are budgeted on top. Flops and the clock tree use RVT cells, LVT is
 used where timing needs it, and SLVT cells are at most 28% of all cells.
 
-===============================================  ===========  ===========  ========================
-Figure                                           Release 1.0  Release 1.1  Release 2.0
-===============================================  ===========  ===========  ========================
-Synthesis at TAPS = 5                            18,471       18,227       18,151
-Routed block, with scan, clock tree and buffers  22,729       22,737       23,699
-Hold buffers in the routed block                 1,410        1,410        2,414
-SLVT share of the routed block                   13.2%        13.2%        17.2%
-===============================================  ===========  ===========  ========================
+===============================================  ===========  ===========  ===========  ===========
+Figure                                           Release 1.0  Release 1.1  Release 2.0  Release 2.1
+===============================================  ===========  ===========  ===========  ===========
+Synthesis at TAPS = 5                            18,471       18,227       18,151       18,151
+Routed block, with scan, clock tree and buffers  22,729       22,737       23,699       22,736
+Hold buffers in the routed block                 1,410        1,410        2,414        1,315
+SLVT share of the routed block                   13.2%        13.2%        17.2%        9.6%
+===============================================  ===========  ===========  ===========  ===========
 
 The release 1.0 figures are those of run signoff7, the release 1.1 figures
-those of run eco1_func, and the release 2.0 figures those of run signoff9. The
-release 1.1 count is taken from its final netlist, which holds the same 1,410
-hold buffers as that of release 1.0.
+those of run eco1_func, the release 2.0 figures those of run signoff9 and the
+release 2.1 figures those of run signoff10. The release 1.1 count is taken
+from its final netlist, which holds the same 1,410 hold buffers as that of
+release 1.0. The release 2.1 count includes its 252 spare and tie cells,
+which the SLVT share leaves out (see Spare cells).
 
 
 Verification
@@ -961,20 +1152,21 @@ realign              Core resets in WAIT_FRAME while the NPU holds back the next
 ===================  ============================================================
 
 Every run passes on the RTL of its release, and in sign-off also on the
-synthesized and the final netlist of its release (runs release2 and signoff9).
+synthesized and the final netlist of its release (runs release2, signoff9 and
+signoff10).
 The bench of release 1.1 fails its realign and cases runs on the RTL of release
 1.0, so it tells the two apart. ``make release-1.1`` rebuilds release 1.1 from
 its commit and runs that check with its sign-off (run rebuild11).
 
-=====================  ===========  =============  ==========================
-Figure                 Required     Release 1.1    Release 2.0
-=====================  ===========  =============  ==========================
-``cycles_per_pixel``   at most 2.0  2.0            2.0
-``latency_cycles``     at most 26   23             23
-=====================  ===========  =============  ==========================
+=====================  ===========  =============  =============  =============
+Figure                 Required     Release 1.1    Release 2.0    Release 2.1
+=====================  ===========  =============  =============  =============
+``cycles_per_pixel``   at most 2.0  2.0            2.0            2.0
+``latency_cycles``     at most 26   23             23             23
+=====================  ===========  =============  =============  =============
 
-The release 1.1 figures are those of run release2, and the release 2.0 figures
-those of run signoff9.
+The release 1.1 figures are those of run release2, the release 2.0 figures
+those of run signoff9 and the release 2.1 figures those of run signoff10.
 
 The measured latency is one cycle more than the 22 cycles of Pipeline and
 latency because the first extra cycle of the latency run falls inside an output
@@ -984,17 +1176,18 @@ accepted 7 cycles later instead of 6, at edge 1612 in a phase-1 cycle, and
 takes 16 cycles, so the beat is taken at edge 1628. Every other pixel of the
 run reaches the output within 22 cycles of its kernel beat (run latency1).
 
-These runs pass under the simulator that sign-off uses. Under the project's
-own simulator the limits run fails with ``offset -32 never sent``, although it
-sends each offset that it checks about 1,600 times. The bench records an
-offset as sent in ``offset_seen[6'(offset)]``, and a size cast keeps the sign
-of its operand, so every negative offset indexes outside the array and the
-project's simulator drops the write. The sign-off's simulator takes the six bits as an unsigned
-index. The stimulus comes from the bench's own random generator and is the
-same under both simulators (run limits_sim). The bench is locked for release
-2.0. A later release that may change it must record the offsets by their six
-bits and send the extreme offsets, weights and taps as directed beats, so that
-the limits run covers them under any seed and simulator.
+These runs pass under the simulator that sign-off uses. Under the project's own
+simulator the limits run fails with ``offset -32 never sent``, although it
+sends each offset that it checks about 1,600 times. The bench records an offset
+as sent in ``offset_seen[6'(offset)]``, and a size cast keeps the sign of its
+operand, so every negative offset indexes outside the array and the project's
+simulator drops the write. The sign-off's simulator takes the six bits as an
+unsigned index. The stimulus comes from the bench's own random generator and is
+the same under both simulators (run limits_sim). The bench is locked for
+releases 2.0 and 2.1. A later release that may change it must record the
+offsets by their six bits and send the extreme offsets, weights and taps as
+directed beats, so that the limits run covers them under any seed and
+simulator.
 
 The framing run's case of both heads without the frame-start flag was added
 after release 1.0 and passes on its RTL. When both heads wait at the end of a
