@@ -20,14 +20,17 @@ Release 2.1
 Status
 ------
 
-Release 2.1 is the commit tagged ``release-2.1``. It is a new layout of the release
+Release 2.1 is commit ``f1f4201`` (tag ``release-2.1``). It is a new layout of the release
 2.0 RTL, built by the flow of commit ``27abe9d`` (layout tree2d of run
 `tree2`_). Two builds of that commit gave the same final DEF, sha256
 c5892ec6. ``make signoff SIGNOFF_FLAGS=--record`` on it gave **SIGNOFF PASS**
 with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not
 applicable), and every own check passed (run `signoff10`_). The figures below
-come from that run unless another is named. The release run of the release
-commit is recorded in run `release4`_.
+come from that run unless another is named. A fresh clone of the release commit
+beside the lock, with an empty build folder, gave **SIGNOFF PASS** with the
+release bars (29 checks, lock and record included) and the same DEF in
+19 min 35 s, every own check passed, and CI passed 9 of 9 steps (run
+`release4`_).
 
 The RTL, the testbench, the cases and the locked limits are those of release
 2.0, so the function is checked by exactly the runs of release 2.0. The

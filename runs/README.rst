@@ -42,6 +42,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `tree2`_ a with spares   sign-off slack only    +19.5 ps    0         +8.0 ps     0         0 / n/a     3,500 um2
 `tree2`_ d 2.1 layout    sign-off slack only    +17.3 ps    0         +2.3 ps     0         0 / n/a     3,514 um2
 `signoff10`_ 2.1 layout  sign-off, PASS         +17.3 ps    0         +2.3 ps     0         0 / 0       3,514 um2
+`release4`_ clean clone  release, PASS          +17.3 ps    0         +2.3 ps     0         0 / 0       3,514 um2
 `spares1`_ 252 spares    sign-off, 7 groups     +20.6 ps    0         +7.5 ps     0         0 / n/a     3,562 um2
 `metal1`_ spare trial    sign-off, 4 groups     +18.4 ps    0         +8.0 ps     n/a       0 / n/a     3,500 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
@@ -90,6 +91,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _signoff10: 2026-12-22_signoff10.rst
 .. _handoff5: 2026-12-22_handoff5.rst
 .. _drc21: 2026-12-22_drc21.rst
+.. _release4: 2026-12-22_release4.rst
 .. _spares1: 2026-12-22_spares1.rst
 .. _metal1: 2026-12-22_metal1.rst
 
@@ -125,4 +127,5 @@ there covers that sample only.
 The layouts of release 2.1 with the spare islands are in `tree2`_, and `signoff10`_ signs off the
 release layout with the record renewed. `power3`_ measures it by the power run against the bounds of
 `power_plan21`_, `handoff5`_ builds and reads back its hand-off views, and `drc21`_ gives ten further
-DRC draws on it.
+DRC draws on it. `release4`_ rebuilt the
+release commit from a fresh clone and signed it off with the release bars.

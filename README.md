@@ -22,13 +22,15 @@ draws the picture from the final DEF.
 
 ## Current release
 
-Release 2.1 is the commit tagged `release-2.1`. It is a new layout of the release 2.0
+Release 2.1 is commit `f1f4201` (tag `release-2.1`). It is a new layout of the release 2.0
 RTL. A shallower clock tree gives back the setup margin, clock insertion and
 hold buffers that release 2.0 lost, and 21 islands of spare cells are placed
 for later changes in the metal layers alone. The sign-off of its layout, final
 DEF sha256 c5892ec6, gave **SIGNOFF PASS** with the record renewed (run
-[signoff10](runs/2026-12-22_signoff10.rst)). The release run of the release
-commit is recorded in run [release4](runs/2026-12-22_release4.rst). The
+[signoff10](runs/2026-12-22_signoff10.rst)). A fresh clone of the release
+commit beside the lock gave **SIGNOFF PASS** with the release bars (29
+checks, lock and record included) and the same DEF, every own check passed,
+and CI passed 9 of 9 steps (run [release4](runs/2026-12-22_release4.rst)). The
 changes, every target and the earlier releases are in the
 [release notes](doc/release_notes.rst).
 
