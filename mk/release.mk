@@ -1,14 +1,16 @@
 # Rebuilds of earlier releases
-.PHONY: release-1.0 release-1.1 release-2.0
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1
 
 RELEASE_COMMIT_1.0 := a419d46
 RELEASE_COMMIT_1.1 := f3a5529
 RELEASE_COMMIT_2.0 := 3dc5f25
+RELEASE_COMMIT_2.1 := f1f4201
 
 # Layouts of each release, relative to its own build folder
 RELEASE_LAYOUTS_1.0 := flow/final.def
 RELEASE_LAYOUTS_1.1 := flow/final.def eco1/final.def
 RELEASE_LAYOUTS_2.0 := flow/final.def
+RELEASE_LAYOUTS_2.1 := flow/final.def
 
 # Keep these out of the release's make, which must run on its own defaults. Release 1.0 runs its
 # sign-off with eight jobs whatever SIGNOFF_JOBS says.
@@ -20,7 +22,7 @@ RELEASE_SETTINGS = BUILD=build NUM_THREADS=$(NUM_THREADS) LONG_THREADS=$(LONG_TH
 # Export the commit into a fresh folder and run its whole sign-off there, from synthesis on, with
 # the stages shown as they start. The verdicts are printed from the first sign-off run on. The
 # target fails when the release's sign-off does.
-release-1.0 release-1.1 release-2.0: release-%:
+release-1.0 release-1.1 release-2.0 release-2.1: release-%:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "make: no release $*"; exit 1; }
 	rm -rf $(BUILD)/release-$*
 	mkdir -p $(BUILD)/release-$*/src
