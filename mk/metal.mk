@@ -44,7 +44,8 @@ define metal_stage
 endef
 
 # Check the patch against the start layout and write its edits
-$(METAL_OUT)/patch.tcl $(METAL_OUT)/patch.json &: $(METAL_PATCH) $(METAL_BASE)/final.def scripts/metal_patch.py
+$(METAL_OUT)/patch.tcl $(METAL_OUT)/patch.json &: $(METAL_PATCH) $(METAL_BASE)/final.def scripts/metal_patch.py \
+		$(METAL_BASE_CHECK)
 	@mkdir -p $(METAL_OUT)
 	$(call metal_timed,patch,$(PYTHON) scripts/metal_patch.py --patch $(METAL_PATCH) --def $(METAL_BASE)/final.def \
 		--lef $(LEF_FILES) --tcl $(METAL_OUT)/patch.tcl --json $(METAL_OUT)/patch.json)
