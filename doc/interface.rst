@@ -295,8 +295,9 @@ Registers
    * - 0x00
      - ID
      - RO
-     - Identification
-     - 0x46524301
+     - Identification, with 0x465243 in bits 31:8 and the metal revision
+       in bits 7:0
+     - 0x46524302
    * - 0x04
      - FRAME_SIZE
      - RW
@@ -313,8 +314,8 @@ Registers
      - W1C, RO
      - Sticky flags, write 1 to clear: [0] ERR_FILL_COUNT, [1] ERR_FILL_USER,
        [2] ERR_KERN_LAST, [3] ERR_KERN_USER, [4] ERR_FRAME_NUMBER,
-       [5] ERR_CONFIG. Read only: [8] PENDING, a FRAME_SIZE write not yet
-       committed
+       [5] ERR_CONFIG, [9] FRAME_DONE. Read only: [8] PENDING, a
+       FRAME_SIZE write not yet committed
      - 0
    * - 0x10
      - FRAME_COUNT
@@ -322,9 +323,13 @@ Registers
      - Number of frame starts, saturating at 2\ :sup:`32` − 1
      - 0
 
+Release 2.1 reads ID as 0x46524301 and has no FRAME_DONE, so its STATUS bit 9
+reads 0.
+
 Unlisted bits read 0. Address bits 1:0 are ignored, and other addresses read 0.
 Writes to them and to read-only registers are ignored. Every access gets OKAY.
-A byte lane whose strobe is 0 is not written, and in STATUS it clears nothing.
+A byte lane whose strobe is 0 is not written, and in STATUS it clears nothing,
+so the error flags are cleared with wstrb[0] and FRAME_DONE with wstrb[1].
 A write to FRAME_SIZE sets PENDING and counts toward the sequence number
 whatever its strobes are. A write to FRAME_COUNT clears it whatever its strobes
 are.
@@ -337,6 +342,36 @@ introduced in release 1.1. It refuses a width of 32 with a height of 8 to 32
 and a width of 64 with a height of 8 or 16, so the smallest frames taken are
 32 by 40, 64 by 24 and 96 by 8. For a refused size ERR_CONFIG is set and the
 frame runs at the size of the previous one, which ACTIVE_SIZE keeps showing.
+
+Frame done
+----------
+
+FRAME_DONE is set by the last beat of every frame, the beat with
+out_tuser[1] = 1, at the core_clk edge at which out_tvalid and out_tready are
+both 1. The closing beat of a frame that an error ends sets it too (see Framing
+errors). A frame that an error ends before any of its pixels is issued sends
+no closing beat and leaves FRAME_DONE as it was.
+
+The flag follows the beat by one or two core_clk cycles. Call edge t the
+core_clk edge that takes the beat.
+
+=====  ===================================================================
+Edge   Event
+=====  ===================================================================
+t      The beat is taken, and the block registers the handshake
+t + 1  FRAME_DONE is set if t + 1 is a cfg_clk edge
+t + 2  FRAME_DONE is set if t + 2 is a cfg_clk edge
+=====  ===================================================================
+
+FRAME_DONE is therefore set at the first cfg_clk edge after edge t, and a read
+that loads rdata at that edge still returns the value before it. No frame end
+is lost, whichever core_clk cycle of a cfg_clk cycle takes the beat, and a
+clear written in the same cfg_clk cycle as the beat leaves the flag set.
+
+FRAME_DONE is a cfg_clk flag like the error flags. A configuration reset clears
+it, and a frame end during that reset is not recorded. A core reset leaves it
+as it was, and a last beat that the port took before the core reset still sets
+it.
 
 Commit and PENDING
 ------------------
@@ -402,6 +437,9 @@ fixed as below, or the order is free.
      - The event wins, and the flag stays set.
    * - A STATUS clear of one flag and the event of another
      - Independent.
+   * - A FRAME_DONE clear and a last beat of a frame taken in either core_clk
+       cycle of the cfg_clk cycle that writes the clear
+     - The beat wins, and FRAME_DONE stays set (see Frame done).
    * - A read and a write of one register at one edge (the edge that loads
        rdata is the edge that writes the register)
      - The read returns the value before the write.
@@ -466,7 +504,9 @@ the realignment is exact after any sequence of core resets.
 
 An event decided in the last cycle before the core logic enters reset (a frame
 start or a framing error) may be missed by FRAME_COUNT and STATUS, because its
-pulse is cut to one core cycle.
+pulse is cut to one core cycle. FRAME_DONE is not affected, because the
+registers that carry its event have no reset and the port takes no beat while
+the core is in reset.
 
 Configuration reset alone
 -------------------------
@@ -492,8 +532,9 @@ issuing. An error is seen at the ports in three ways:
 
 The closing beat completes the partial beat with zero pixels, or is four zero
 pixels if no beat was partial. It has out_tlast = 1 and out_tuser[1] = 1, and
-out_tuser[0] = 1 if it holds the frame's first pixel. While discarding, the
-block keeps taking beats, so neither source is held up.
+out_tuser[0] = 1 if it holds the frame's first pixel, and it sets FRAME_DONE
+like the last beat of a whole frame. While discarding, the block keeps taking
+beats, so neither source is held up.
 
 =================  ==============================================================
 STATUS flag        Set when

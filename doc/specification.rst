@@ -70,7 +70,8 @@ Vertical filter        frc_vertical_filter       One vertical product for each w
 Horizontal filter      frc_horizontal_filter     One horizontal product of the vertical results
 Blender                frc_blender               Blends the two results, rounds once and clamps
 Output packer          frc_output_packer         Four pixels to a beat with their framing flags,
-                                                 four-beat output FIFO at the east edge
+                                                 four-beat output FIFO at the east edge, frame-end
+                                                 event
 Registers              frc_registers             AXI4-Lite slave on cfg_clk, pending
                                                  configuration, status and frame counter
 =====================  ========================  ================================================
@@ -391,6 +392,46 @@ sticky flags, PENDING and the frame counter are kept in the cfg_clk domain,
 where a flag set by an event stays set when a clear arrives at the same edge
 (isp_crop: Architecture, section 7). The frame counter follows the counter rule
 of ocp_mib: Architecture, section 2.
+
+Frame done
+----------
+
+From release 2.2 STATUS bit 9, FRAME_DONE, records that the last beat of a
+frame has left the output port. Its event is the port handshake itself,
+out_tuser[1] with out_tready, because only the port knows when the beat is
+taken, and that can happen at any core_clk edge, not only at the end of a
+phase-1 cycle. out_tuser[1] already carries out_tvalid. The closing beat of a
+frame that an error ends therefore counts like any other last beat, and a frame
+that an error ends before any pixel is issued sets nothing.
+
+The output packer registers the handshake beside the port in frame_end,
+because out_tready arrives late in the cycle, and copies it one cycle later into
+frame_end_held. The event is the OR of the two flops, so it lasts the two
+core_clk cycles after the edge that takes the beat, and a cfg_clk edge sees it
+whichever of the two core_clk cycles of a cfg_clk cycle the beat falls in.
+FRAME_DONE is a cfg_clk flop beside the other sticky flags. At each cfg_clk
+edge it is set by the event, or else keeps its value unless a STATUS write
+clears it with wstrb[1] and data bit 9.
+
+=================================  ==========================================
+core_clk cycle                     State
+=================================  ==========================================
+c                                  out_tvalid, out_tready and out_tuser[1]
+                                   are 1, and the edge that ends the cycle
+                                   takes the beat
+c + 1                              frame_end is 1
+c + 2                              frame_end_held is 1
+=================================  ==========================================
+
+FRAME_DONE is set at the cfg_clk edge that ends cycle c + 1 or c + 2, whichever
+of the two is a cfg_clk edge, so it follows the beat by one or two core_clk
+cycles. A clear and a frame end in one cfg_clk cycle leave the flag set.
+
+FRAME_DONE takes the logic copy of the cfg_clk reset like the other flags, so a
+configuration reset clears it and a core reset leaves it. frame_end and
+frame_end_held have no reset, because out_tvalid is 0 while the core is in
+reset. A beat that the port takes just before a core reset therefore still
+sets the flag, whereas the pulses of the other events can be cut to one cycle.
 
 
 Resets
@@ -936,6 +977,36 @@ never ships. It gave the spare flop of island fill a load enable through the
 island's spare clock gate, reconnected 10 pins of 4 cells, changed no cell,
 routed 10 nets again without moving a neighbour, and left the flow's worst
 slacks as they were. Its frozen check passed 10 of 10 items (run metal1).
+
+Release 2.2
+-----------
+
+Release 2.2 is a metal-only change of the release 2.1 layout that uses its
+spares. It changes two registers:
+
+========  ====  ==========================  ==================================
+Register  Bits  Release 2.1                 Release 2.2
+========  ====  ==========================  ==================================
+ID        7:0   0x01 (ID reads 0x46524301)  0x02, the metal revision (ID reads
+                                            0x46524302)
+STATUS    9     Reads 0                     FRAME_DONE (see Frame done)
+========  ====  ==========================  ==================================
+
+The main line keeps the RTL of release 2.1, so that make still rebuilds the
+released layout. The RTL of release 2.2 is a patch that ``make
+eco-change-source ECO=eco2`` applies to a copy. Before the change is applied,
+``make base-check`` compares the rebuilt final DEF with that of release 2.1
+(sha256 c5892ec6) and stops on any other sum. The change is signed off with a
+configuration of its own, which keeps the limits of the block and adds the
+frozen table of a metal-only change.
+
+Two parts of the change do not follow the RTL cell for cell. Synthesis folded
+the ID constant into the read data logic, so no cell holds it that a new
+connection could change. The change therefore corrects bits 1:0 of the read
+data register's next value while the ID is read, and reads of the other
+registers keep their values. The FRAME_DONE flop is clocked straight from a
+cfg_clk leaf net. A spare clock gate in front of it would stop its reset and
+its scan shift, because the gate's enable and test enable are tied low.
 
 
 Budgets and margins
