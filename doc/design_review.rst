@@ -718,3 +718,115 @@ and coverage columns give the state of release 2.1.
      - the metal-only trial on a scratch copy of the 2.1 layout (run metal1),
        whose change clocks a spare flop through a spare clock gate; its
        frozen check passed with no cell added, removed, moved or resized
+
+
+Review of release 2.2
+=====================
+
+The plan for release 2.2, the frame-done flag and the ID's metal revision as a
+metal-only change of the release 2.1 layout, was reviewed before the change was
+made, and rows K1 to K4 are its findings. Rows J1 to J4 come from the review of
+release 2.1. The fix column gives what release 2.2 does, or what waits for the
+next new layout, and the last column names the run that covers each row. A row
+stays open until that run is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The output port takes a frame's last beat at any core_clk edge. A
+       FRAME_DONE flop on cfg_clk that samples the handshake misses a beat
+       taken at the core_clk edge between two cfg_clk edges. A flop on
+       core_clk instead sees a STATUS clear at both core_clk edges of its
+       cfg_clk cycle, so a frame end at the first edge is cleared at the
+       second.
+     - High
+     - The handshake is registered beside the output port and held for a
+       second core_clk cycle, and the OR of the two flops sets FRAME_DONE, a
+       cfg_clk flop with the other STATUS flags. The flag is set at the first
+       cfg_clk edge after the beat, and a clear in the same cfg_clk cycle
+       leaves it set.
+     - the 2.2 bench, with a clear against a frame end in each core_clk cycle
+       of a cfg_clk cycle (run bench22), and the equivalence of the changed
+       netlist with the patched RTL (run eco2_patch). Open until both runs
+       are recorded.
+   * - K2
+     - Synthesis folded the ID constant into the read data logic of the 2.1
+       netlist, so no tie or flop holds 0x46524301 that a new connection
+       could change.
+     - High
+     - Bits 1:0 of the read data register's next value are corrected while
+       the ID is read, qualified by the decode of address 0 as the register
+       loads. Reads of STATUS and FRAME_COUNT keep their values, and the read
+       data still clears after the handshake.
+     - the changed netlist proved equal to the patched RTL (run eco2_patch),
+       and reads of ID, STATUS and FRAME_COUNT with every other bit checked in
+       the 2.2 bench (run bench22). Open until both runs are recorded.
+   * - K3
+     - A spare clock gate in front of the FRAME_DONE flop would stop its
+       reset, which is synchronous, and its scan shift, because the gate's
+       enable and test enable are tied low.
+     - Medium
+     - The flop is clocked straight from a cfg_clk leaf net, and its reset is
+       the cfg_clk logic reset copy in front of D, as for the other STATUS
+       flags.
+     - the metal-only patch and its timing, equivalence and sign-off items
+       (run eco2_patch). Open until the run is recorded.
+   * - K4
+     - The metal-only stage and its frozen check had run on an earlier copy
+       of the 2.1 layout, not on the released database, so a difference
+       between the two would have gone unseen.
+     - Medium
+     - The stage and its frozen check are run on the release base first.
+       The base is rebuilt from the 2.1 sources, which stay as they are on the
+       main line, and make base-check stops the change unless its final DEF
+       equals release 2.1's (c5892ec6).
+     - run record Release 2.1 base and the metal-only stage on it (run
+       base22). The rebuild from a clean checkout is open until the release
+       run of 2.2.
+   * - J1
+     - The hand-off read-back of release 2.1 fails two setup ends of the
+       shift mode at SS (u_output_packer.spare_read[0] and [1]) by 0.01 ps
+       against its fixed 5 ps, on paths with 3.08 ns of slack, while every
+       net of the hand-off SPEF equals the sign-off's (run handoff5).
+     - Medium
+     - Both ends are traced in both timings to the first arc whose delay or
+       slew differs, and that cause is fixed in the hand-off scripts or
+       constraints. The budget changes only from a stated cause, the check
+       must still fail on a doctored SPEF, and the read-back also runs on the
+       2.2 layout.
+     - hand-off read-back of releases 2.1 and 2.2 (run handoff6). Open until
+       the run is recorded, and a miss stays listed.
+   * - J2
+     - The SRAM clock gates of A1, B1, KQ0 and KQ1 stand 8 to 16 um from
+       their macro (10.4, 8.4, 16.1 and 12.0 um), against 1.1 to 2.3 um in
+       release 2.0, although the clock tree stage places each beside its
+       clock pin (run tree2).
+     - Medium
+     - Open. The step that moved them, and its cause, are found from the 2.1
+       databases of every stage. Release 2.2 moves no cell, so the fix goes
+       into the next new layout.
+     - SRAM gate record (run sram_gates). Open until the run is recorded, and
+       the fix until the next new layout.
+   * - J3
+     - The worst setup path at SS of release 2.1 still runs from
+       fill_tdata[208] through two HB3 cells, with +17.3 ps (H2, runs
+       signoff10 and trace).
+     - Medium
+     - Open. It is the first item of the next new layout, because release 2.2
+       keeps every cell of 2.1.
+     - next-layout items of the SRAM gate record (run sram_gates)
+   * - J4
+     - Hold at FF closes with +2.3 ps at bank A0's wd_in[40], and the
+       sign-off reads SRAM-input hold 7.8 ps below the flow's extraction
+       (run signoff10).
+     - Medium
+     - Open. The next new layout repairs SRAM-input hold with a margin that
+       covers the measured gap.
+     - next-layout items of the SRAM gate record (run sram_gates)
