@@ -94,6 +94,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _release4: 2026-12-22_release4.rst
 .. _spares1: 2026-12-22_spares1.rst
 .. _metal1: 2026-12-22_metal1.rst
+.. _sram_gates: 2026-12-22_sram_gates.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -128,4 +129,6 @@ The layouts of release 2.1 with the spare islands are in `tree2`_, and `signoff1
 release layout with the record renewed. `power3`_ measures it by the power run against the bounds of
 `power_plan21`_, `handoff5`_ builds and reads back its hand-off views, and `drc21`_ gives ten further
 DRC draws on it. `release4`_ rebuilt the
-release commit from a fresh clone and signed it off with the release bars.
+release commit from a fresh clone and signed it off with the release bars. Which step moved the SRAM clock
+gates of the 2.1 layout away from their pins, and the first items of the next new layout, are
+recorded in `sram_gates`_.
