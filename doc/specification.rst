@@ -860,11 +860,13 @@ Release    Advance            Hold buffers on SRAM inputs     Runs
 
 The hold buffers are counted by ``make sram-hold``. In release 2.0 the queue
 macros had the smallest advance (44.7 and 47.6 ps) and most of the hold
-buffers. In release 2.1 the joined tree and hold buffers and a spare island
-share the spot beside the clock pins, and legalization moved four gates from
-it. The gates of A1 and B1 stand 10.4 and 8.4 um from the edge of their macro
-and those of the queue macros 16.1 and 12.0 um, against 1.1 to 2.3 um in
-release 2.0 by the same measure (run tree2). Their enables still meet setup
+buffers. In release 2.1 the setup repair of the clock tree stage moved six
+gates 5.0 to 15.9 um from their spot beside the clock pin, and legalization
+did not, as replays of that stage show (run sram_gates). The gates of A1 and
+B1 stand 10.4 and 8.4 um from the edge of their macro and those of the queue
+macros 16.1 and 12.0 um, against 1.1 to 2.3 um in release 2.0 by the same
+measure (run tree2). Locking the gates through that repair keeps all eight
+within 1.65 um at equal stage timing, and waits for the next new layout. Their enables still meet setup
 at SS with 168.8 ps or more. The taps are sensitive to small changes of
 placement. In run tree2 two tries that moved the islands or added delay in
 front of early gates each moved SRAMs out of the band.
