@@ -10,6 +10,7 @@ from collections import Counter
 from pathlib import Path
 
 import channel_registers
+import used_spares
 from check_floorplan import read_lef
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -98,14 +99,15 @@ def sort_cells(design, masters, prefix):
     return islands, logic, placed
 
 
-def check_islands(design, masters, islands, settings):
-    """Mix, flavor, ties, open outputs and span of every island. Gives the faults."""
+def check_islands(design, masters, islands, settings, used=()):
+    """Mix, flavor, ties, open outputs and span of every island. Gives the faults. The listed spares
+    in use keep their master and place, and their pins are free."""
     faults = []
     nets = pin_nets(design)
     components = design["components"]
     prefix = settings["prefix"]
     wanted = Counter(settings["mix"])
-    say(f"{'island':10s} {'x_um':>8s} {'y_um':>8s} {'span_um':>8s} {'cells':>5s}  mix")
+    say(f"{'island':10s} {'x_um':>8s} {'y_um':>8s} {'span_um':>8s} {'cells':>5s} {'used':>4s}  mix")
     for island, cells in sorted(islands.items()):
         kinds = Counter(components[name]["master"] for name in cells)
         xs = [point[0] for point in cells.values()]
@@ -113,7 +115,9 @@ def check_islands(design, masters, islands, settings):
         span = max(max(xs) - min(xs), max(ys) - min(ys))
         listed = ", ".join(f"{KINDS.match(master).group(1) if KINDS.match(master) else master} {count}"
                            for master, count in sorted(kinds.items()))
-        say(f"{island:10s} {(max(xs) + min(xs)) / 2:8.2f} {(max(ys) + min(ys)) / 2:8.2f} {span:8.2f} {len(cells):5d}  {listed}")
+        taken = sum(1 for name in cells if name in used)
+        say(f"{island:10s} {(max(xs) + min(xs)) / 2:8.2f} {(max(ys) + min(ys)) / 2:8.2f} {span:8.2f} {len(cells):5d} "
+            f"{taken:4d}  {listed}")
         missing = [f"{master} {count - kinds[master]}" for master, count in wanted.items() if kinds[master] < count]
         if missing:
             faults.append(f"island {island} lacks {', '.join(missing)} of the mix")
@@ -125,7 +129,7 @@ def check_islands(design, masters, islands, settings):
             master = components[name]["master"]
             if not RVT.search(master):
                 faults.append(f"{name} is {master}, not RVT")
-            if TIE.match(master):
+            if TIE.match(master) or name in used:
                 continue
 
             # Every input on a tie of its own island, every output open
@@ -202,7 +206,7 @@ def check_reach(logic, islands):
     return faults
 
 
-def check(layout, lef, folder):
+def check(layout, lef, folder, used_path=None):
     settings = read_settings(folder)
     prefix = settings["prefix"]
     masters = read_lef(lef)
@@ -213,9 +217,15 @@ def check(layout, lef, folder):
         raise Failed(f"no cell named {prefix}* in {layout}")
     if not logic:
         raise Failed(f"no logic cells in {layout}")
-    say("measure: distance from each logic cell's centre to the centre of the nearest cell of an island, "
-        "ties included, in a straight line; logic cells are the standard cells other than spares, taps, fill, "
-        "decaps and ties")
+    # Hold the list of used spares to the layout
+    listed = used_spares.read_list(used_path, prefix)
+    say(f"used spares listed in {used_path}: {len(listed)}" if used_path else "no used spares listed")
+    masters_of = {name: component["master"] for name, component in design["components"].items()}
+    used, list_faults = used_spares.judge(listed, masters_of, design["nets"], prefix, layout, speak=say)
+    taken = set(used) & set(listed)
+    say("measure: distance from each logic cell's centre to the centre of the nearest unused cell of an island, "
+        "ties included, in a straight line; logic cells are the standard cells other than unused spares, taps, "
+        "fill, decaps and ties")
 
     # Count and area of the spares apart from the design's own
     spare_names = [name for cells in islands.values() for name in cells]
@@ -229,9 +239,19 @@ def check(layout, lef, folder):
     say(f"mix of every island: {', '.join(f'{master} {count}' for master, count in settings['mix'].items())}, "
         "with their ties")
 
-    faults = check_islands(design, masters, islands, settings)
+    # Reach from the unused cells, with the used spares as logic
+    unused = {island: {name: point for name, point in cells.items() if name not in taken}
+              for island, cells in islands.items()}
+    unused = {island: cells for island, cells in unused.items() if cells}
+    logic.update({name: point for cells in islands.values() for name, point in cells.items()
+                  if name in taken and not TIE.match(design["components"][name]["master"])})
+    if taken:
+        say(f"{len(taken)} used spares count as logic, and {sum(len(cells) for cells in unused.values())} unused "
+            f"cells in {len(unused)} islands give the reach")
+
+    faults = list_faults + check_islands(design, masters, islands, settings, taken)
     faults += check_places(design, masters, islands, settings["gap_min"])
-    faults += check_reach(logic, islands)
+    faults += check_reach(logic, unused)
     for fault in faults[:20]:
         say(f"FAIL {fault}")
     if len(faults) > 20:
@@ -264,7 +284,7 @@ def clocked(text, flop, clock_net):
     return head.sub(lambda match: f"{match.group(1)} ( {flop} CLK ){match.group(2)}", text, count=1)
 
 
-def selftest(layout, lef, settings):
+def selftest(layout, lef, settings, used_path=None):
     prefix = read_settings(settings)["prefix"]
     masters = read_lef(lef)
     text = Path(layout).read_text()
@@ -277,7 +297,9 @@ def selftest(layout, lef, settings):
         raise ValueError(f"{layout} has no gap island to drop")
     island = sorted(islands)[0]
     xor = [name for name in islands[island] if design["components"][name]["master"].startswith("XOR2")]
-    flop = sorted(name for cells in islands.values() for name in cells if FLOP.match(design["components"][name]["master"]))
+    listed = used_spares.read_list(used_path, prefix)
+    flop = sorted(name for cells in islands.values() for name in cells
+                  if FLOP.match(design["components"][name]["master"]) and name not in listed)
     clock_net = next(net for net, connections in design["nets"].items()
                      if any(pin == "CLK" and owner in design["components"] and not owner.startswith(prefix)
                             and FLOP.match(design["components"][owner]["master"]) for owner, pin in connections))
@@ -293,17 +315,39 @@ def selftest(layout, lef, settings):
         ("a missing layout", None),
     ]
 
+    # Lists of used spares that do not match the layout
+    header = "# instance master island use\n"
+    rows = {name: f"{name} {entry['master']} {entry['island']} {entry['use']}\n" for name, entry in listed.items()}
+    idle = sorted(name for cells in islands.values() for name in cells if name not in listed
+                  and not TIE.match(design["components"][name]["master"]))
+    if not idle:
+        raise ValueError(f"{layout} has no unused spare to list")
+    extra = f"{idle[0]} {design['components'][idle[0]]['master']} {idle[0][len(prefix):].split('_')[0]} not in use\n"
+    lists = [(f"a list that also names the unused {idle[0]}", header + "".join(rows.values()) + extra)]
+    if listed:
+        first = sorted(listed)[0]
+        lists.append((f"a list without {first}", header + "".join(row for name, row in rows.items() if name != first)))
+        lists.append((f"a list with {first} as another master",
+                      header + "".join(row.replace(listed[first]["master"], "INVx1_ASAP7_75t_R", 1) if name == first else row
+                                       for name, row in rows.items())))
+
     say(f"self-test on {layout}, which must pass")
-    caught = check(layout, lef, settings)
+    caught = check(layout, lef, settings, used_path)
     print(f"SPARES {'PASS' if caught else 'FAIL'} (the given layout)")
     with tempfile.TemporaryDirectory(prefix="check_spares_") as folder:
-        for index, (label, copy) in enumerate(cases):
+        for index, (label, copy, list_text) in enumerate([(label, copy, None) for label, copy in cases]
+                                                          + [(label, None, list_text) for label, list_text in lists]):
             path = Path(folder) / f"bad_{index}.def"
-            if copy is not None:
+            list_path = used_path
+            if list_text is not None:
+                path = Path(layout)
+                list_path = Path(folder) / f"used_{index}.txt"
+                list_path.write_text(list_text)
+            elif copy is not None:
                 path.write_text(copy)
             say(f"self-test on {label}")
             try:
-                passed = check(path, lef, settings)
+                passed = check(path, lef, settings, list_path)
             except (OSError, ValueError, KeyError, Failed) as error:
                 say(f"cannot run: {error}")
                 passed = False
@@ -319,14 +363,17 @@ def main():
     parser.add_argument("--def", dest="layout", default=str(LAYOUT))
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of the cells and macros")
     parser.add_argument("--settings", default=str(SETTINGS), help="folder of the flow's settings")
+    parser.add_argument("--used-spares", help="spares that a metal-only change put to use, one "
+                        "'instance master island use' line each")
     parser.add_argument("--selftest", action="store_true",
                         help="check bad copies of the layout, without the gap island, with an island short of its "
-                        "mix and with a clocked spare flop, each of which must fail")
+                        "mix and with a clocked spare flop, and lists of used spares that do not match it, each of "
+                        "which must fail")
     args = parser.parse_args()
     try:
         if args.selftest:
-            return selftest(args.layout, args.lef, args.settings)
-        passed = check(args.layout, args.lef, args.settings)
+            return selftest(args.layout, args.lef, args.settings, args.used_spares)
+        passed = check(args.layout, args.lef, args.settings, args.used_spares)
     except (OSError, ValueError, KeyError, IndexError, StopIteration, Failed) as error:
         say(f"cannot run: {type(error).__name__}: {error}")
         print("SELFTEST FAIL: the check did not run" if args.selftest else "SPARES FAIL")
