@@ -9,6 +9,7 @@ import tomllib
 from pathlib import Path
 
 import channel_registers
+import used_spares
 
 # Targets of the specification's sections Floorplan and Clocks and modes
 UTILIZATION = (0.47, 0.015)
@@ -423,7 +424,7 @@ def check_layers(design, settings, signal, limits):
           f"settings {supply}, mesh {mesh}, supply pins on {sorted(pins)}, the specification's top supply layer {supply_layer}")
 
 
-def check_scan(design, masters, settings):
+def check_scan(design, masters, settings, listed=None):
     components = design["components"]
     nets = design["nets"]
     scan_pattern = re.compile(settings["scan_flop_pattern"])
@@ -496,6 +497,15 @@ def check_scan(design, masters, settings):
     spares = {name for name in flops if plain(name).startswith(settings["spare_prefix"]) and tied(name, "CLK")
               and tied(name, "SI")}
     flops -= spares
+
+    # Hold the list of used spares to the layout. A listed spare flop is the design's own, and its
+    # clock and its place outside the chains are expected.
+    listed = listed or {}
+    used, faults = used_spares.judge(listed, {name: component["master"] for name, component in components.items()},
+                                     nets, settings["spare_prefix"], "the placed design",
+                                     speak=lambda text: print(f"check: {text}", flush=True))
+    check("used spares", not faults, "; ".join(faults[:5]) or f"{len(used)} spare and tie cells in use, as listed")
+    used_flops = flops & set(used_spares.flops(listed))
     sequential = re.compile(settings["sequential_pattern"])
     plain_flops = [plain(name) for name, component in components.items()
                    if sequential.search(component["master"]) and name not in flops and name not in spares]
@@ -536,8 +546,10 @@ def check_scan(design, masters, settings):
             problems.append(f"chain {index} ends on the synchroniser first stage {plain(chain[-1])}")
     check("scan chains", count == 16 and not problems,
           f"{count} chains of {min(lengths)} to {max(lengths)} flops, {'; '.join(problems[:5]) or 'clocks unmixed, no chain ends on a synchroniser'}")
-    missing = flops - chained
-    check("every scan flop chained", not missing, f"{len(missing)} scan flops in no chain {[plain(name) for name in list(missing)[:5]]}")
+    missing = flops - chained - used_flops
+    outside = sorted(plain(name) for name in used_flops - chained)
+    check("every scan flop chained", not missing, f"{len(missing)} scan flops in no chain {[plain(name) for name in list(missing)[:5]]}"
+          + (f", and {len(outside)} used spare flops outside the chains as listed {outside[:5]}" if outside else ""))
 
 
 def moved(text, name, x, y, units):
@@ -622,8 +634,10 @@ def selftest(args):
             caught &= not missed
 
         # Clock a spare flop, which the scan check must then count as the design's own and unchained
+        listed = used_spares.read_list(args.used_spares, settings["spare_prefix"])
         flop = sorted(name for name, component in placed["components"].items()
-                      if name.startswith(settings["spare_prefix"]) and re.search(settings["scan_flop_pattern"], component["master"]))
+                      if name.startswith(settings["spare_prefix"]) and name not in listed
+                      and re.search(settings["scan_flop_pattern"], component["master"]))
         clock = next(net for net, connections in placed["nets"].items() if any(
             pin == "CLK" and not owner.startswith(settings["spare_prefix"])
             and re.search(settings["scan_flop_pattern"], placed["components"].get(owner, {}).get("master", "")) for owner, pin in connections))
@@ -632,10 +646,28 @@ def selftest(args):
         clocked_path = Path(folder) / "placed_clocked.def"
         clocked_path.write_text(rewired(placed_text, flop[0], "CLK", clock))
         start = len(results)
-        check_scan(read_def(clocked_path), read_lef(args.lef), settings)
+        check_scan(read_def(clocked_path), read_lef(args.lef), settings, listed)
         missed = "FAIL" not in results[start:]
         print(f"check: {'caught' if not missed else 'MISSED'}: {label}", flush=True)
         caught &= not missed
+
+        # List a spare flop that the layout leaves unused, and drop a listed one
+        design = read_def(args.placed)
+        lef_masters = read_lef(args.lef)
+        master = placed["components"][flop[1]]["master"]
+        island = flop[1][len(settings["spare_prefix"]):].split("_")[0]
+        bad_lists = [(f"a list that also names the unused {flop[1]}",
+                      {**listed, flop[1]: {"master": master, "island": island, "use": "not in use", "line": 0}})]
+        if listed:
+            first = sorted(listed)[0]
+            bad_lists.append((f"a list without {first}", {name: entry for name, entry in listed.items() if name != first}))
+        for label, bad in bad_lists:
+            print(f"check: bad input: {label}", flush=True)
+            start = len(results)
+            check_scan(design, lef_masters, settings, bad)
+            missed = "FAIL" not in results[start:]
+            print(f"check: {'caught' if not missed else 'MISSED'}: {label}", flush=True)
+            caught &= not missed
     print("SELFTEST PASS: the layout passes the channel checks and every bad input fails" if caught
           else "SELFTEST FAIL: the layout fails a channel check or a bad input passed")
     return 0 if caught else 1
@@ -649,7 +681,10 @@ def main():
     parser.add_argument("--settings", required=True, help="folder of the flow's settings")
     parser.add_argument("--limits", default="signoff/frc_sampler.limits.toml")
     parser.add_argument("--pending", default="signoff/pending", help="open items, one row each")
-    parser.add_argument("--selftest", action="store_true", help="run the channel checks on bad copies of the layout")
+    parser.add_argument("--used-spares", help="spares that a metal-only change put to use, one "
+                        "'instance master island use' line each")
+    parser.add_argument("--selftest", action="store_true", help="run the channel checks on bad copies of the layout, "
+                        "and the scan check on a clocked spare flop and on lists of used spares that do not match")
     args = parser.parse_args()
 
     if args.selftest:
@@ -681,7 +716,7 @@ def main():
                        settings)
         signal = check_pins(placed, core)
         check_layers(placed, settings, signal, limits)
-        check_scan(placed, masters, settings)
+        check_scan(placed, masters, settings, used_spares.read_list(args.used_spares, settings["spare_prefix"]))
     except (OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         check("inputs readable", False, f"{type(error).__name__}: {error}")
 

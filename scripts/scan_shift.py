@@ -12,6 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import kit_cells  # noqa: E402
+import used_spares  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "scan" / "frc_scan_tb.sv"
@@ -323,6 +324,43 @@ def judge_macros(netlist, macro_clocks):
     return failed
 
 
+def judge_spares(netlist_path, chains_path, listed, prefix):
+    """Faults of the used spares' list against the netlist, and the listed flops outside the chains."""
+    masters, nets = used_spares.from_verilog(Path(netlist_path).read_text())
+    used, faults = used_spares.judge(listed, masters, nets, prefix, Path(netlist_path).name, speak=say)
+    chained = {flop for flops in read_chains(chains_path)[0].values() for flop in flops}
+    outside = [name for name in used_spares.flops(listed) if name not in chained]
+    if outside:
+        say(f"used spare flops outside the chains, as listed: {', '.join(outside)}")
+    for fault in faults:
+        say(f"FAIL {fault}")
+    return faults
+
+
+def spares_selftest(netlist_path, chains_path, listed, prefix):
+    """The given list must match the netlist, and a list that also names an unused spare flop or
+    leaves out a listed spare must not. Gives whether every case came out as expected."""
+    masters, nets = used_spares.from_verilog(Path(netlist_path).read_text())
+    used = used_spares.find_used(masters, nets, prefix)
+    idle = sorted(name for name, master in masters.items() if name.startswith(prefix) and name not in used
+                  and SCAN_FLOP.match(master))
+    if not idle:
+        raise ValueError(f"{netlist_path} has no unused spare flop")
+    extra = {"master": masters[idle[0]], "island": used_spares.island_of(idle[0], prefix), "use": "not in use", "line": 0}
+    cases = [("the given list", listed, False), (f"a list that also names the unused {idle[0]}", {**listed, idle[0]: extra}, True)]
+    if listed:
+        first = sorted(listed)[0]
+        cases.append((f"a list without {first}", {name: entry for name, entry in listed.items() if name != first}, True))
+    caught = True
+    for label, case, bad in cases:
+        say(f"self-test, used spares: {label}")
+        faults = judge_spares(netlist_path, chains_path, case, prefix)
+        fine = bool(faults) == bad
+        say(f"self-test, used spares: {label}: {len(faults)} faults, {'as expected' if fine else 'NOT as expected'}")
+        caught &= fine
+    return caught
+
+
 def run_check(netlist_path, chains_path, work, args, selftest=False):
     work.mkdir(parents=True, exist_ok=True)
     say(f"chains from {chains_path}")
@@ -369,24 +407,32 @@ def main():
     parser.add_argument("--selftest", action="store_true",
                         help="break one chain and tie one macro clock gate's test enable low in a copy of the netlist, "
                         "and shorten another chain in the chain list; all three must fail")
+    parser.add_argument("--used-spares", help="spares that a metal-only change put to use, one "
+                        "'instance master island use' line each")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     args = parser.parse_args()
 
     work = Path(args.work).resolve() / ("selftest" if args.selftest else "netlist")
     try:
+        listed = used_spares.read_list(args.used_spares, args.spare_prefix)
         if args.selftest:
+            spares_caught = spares_selftest(Path(args.netlist).resolve(), Path(args.chains).resolve(), listed,
+                                            args.spare_prefix)
             failed, failed_macros, gated = run_check(Path(args.netlist).resolve(), Path(args.chains).resolve(), work,
                                                      args, selftest=True)
             expected = {SELFTEST_BROKEN, SELFTEST_SHORTENED}
             expected_macros = {gated} if gated else set()
             print(f"SCAN FAIL (bad input, chains {sorted(failed)} and macros {sorted(failed_macros)} failed)")
-            caught = failed == expected and failed_macros == expected_macros
+            caught = failed == expected and failed_macros == expected_macros and spares_caught
             if caught:
                 print("SELFTEST PASS: the broken and the shortened chain fail" +
                       (f", {gated} misses its shift pulses" if gated else "") + ", the others pass")
             else:
                 print(f"SELFTEST FAIL: chains {sorted(failed)} and macros {sorted(failed_macros)} failed, "
-                      f"{sorted(expected)} and {sorted(expected_macros)} expected")
+                      f"{sorted(expected)} and {sorted(expected_macros)} expected"
+                      + ("" if spares_caught else ", and a list of used spares came out wrong"))
             return 0 if caught else 1
+        spare_faults = judge_spares(Path(args.netlist).resolve(), Path(args.chains).resolve(), listed, args.spare_prefix)
         failed, failed_macros, _ = run_check(Path(args.netlist).resolve(), Path(args.chains).resolve(), work, args)
     except (OSError, RuntimeError, ValueError, KeyError, AttributeError, subprocess.TimeoutExpired) as error:
         say(f"cannot run: {type(error).__name__}: {error}")
@@ -394,8 +440,9 @@ def main():
         if args.selftest:
             print("SELFTEST FAIL: the check did not run, which catches nothing")
         return 1
-    if failed or failed_macros:
-        print(f"SCAN FAIL (chains {sorted(failed)}, macro clocks {sorted(failed_macros)})")
+    if failed or failed_macros or spare_faults:
+        print(f"SCAN FAIL (chains {sorted(failed)}, macro clocks {sorted(failed_macros)}, "
+              f"{len(spare_faults)} faults of the used spares)")
         return 1
     print("SCAN PASS")
     return 0
