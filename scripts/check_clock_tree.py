@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+import used_spares
+
 ROOT = Path(__file__).resolve().parent.parent
 REPORT = ROOT / "build" / "flow" / "reports" / "clock_tree.txt"
 SRAM_REPORT = ROOT / "build" / "flow" / "reports" / "final_sram_advance.txt"
@@ -105,12 +107,68 @@ def check(path):
     return passed
 
 
+def check_sinks(base_path, path, added):
+    """The registers of both trees together rise from the start layout's by the used spare flops."""
+    base = read_report(base_path)
+    trees = read_report(path)
+    before = sum(base[name]["sinks"] for name in CLOCKS)
+    after = sum(trees[name]["sinks"] for name in CLOCKS)
+    for name in CLOCKS:
+        say(f"{name:8s} {base[name]['sinks']:6d} register clock pins in {base_path}, {trees[name]['sinks']} here")
+    fine = after - before == added
+    say(f"register clock pins rose by {after - before}, the used spare flops are {added}  {'pass' if fine else 'FAIL'}")
+    return fine
+
+
+def check_list(netlist, list_path, prefix, listed=None):
+    """Faults of the used spares' list against the netlist, and the number of listed flops."""
+    listed = used_spares.read_list(list_path, prefix) if listed is None else listed
+    masters, nets = used_spares.from_verilog(Path(netlist).read_text())
+    used, faults = used_spares.judge(listed, masters, nets, prefix, Path(netlist).name, speak=say)
+    for fault in faults:
+        say(f"FAIL {fault}")
+    return not faults, len(used_spares.flops(listed))
+
+
+def list_selftest(netlist, list_path, prefix):
+    """The given list passes, and a list that also names an unused spare flop fails, as does a
+    listed flop without its register in the report."""
+    listed = used_spares.read_list(list_path, prefix)
+    masters, nets = used_spares.from_verilog(Path(netlist).read_text())
+    used = used_spares.find_used(masters, nets, prefix)
+    idle = sorted(name for name, master in masters.items() if name.startswith(prefix) and name not in used
+                  and used_spares.FLOP.match(master))
+    if not idle:
+        raise ValueError(f"{netlist} has no unused spare flop")
+    extra = {"master": masters[idle[0]], "island": used_spares.island_of(idle[0], prefix), "use": "not in use", "line": 0}
+    results = []
+    passed, _ = check_list(netlist, list_path, prefix, listed)
+    print(f"CLOCK TREE {'PASS' if passed else 'FAIL'} (the list of used spares)")
+    caught = passed
+    passed, _ = check_list(netlist, list_path, prefix, {**listed, idle[0]: extra})
+    print(f"CLOCK TREE {'PASS' if passed else 'FAIL'} (bad input: a list that also names the unused {idle[0]})")
+    results.append(passed)
+    passed = check_sinks(GOOD_TREE, GOOD_TREE, 1)
+    print(f"CLOCK TREE {'PASS' if passed else 'FAIL'} (bad input: one used spare flop and no register more)")
+    results.append(passed)
+    return caught and not any(results)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Insertion delay and skew of the clock trees, from the flow's report after the tree")
     parser.add_argument("--report", default=str(REPORT))
     parser.add_argument("--sram-report", default=str(SRAM_REPORT))
-    parser.add_argument("--selftest", action="store_true", help="run the committed bad inputs, which must fail")
+    parser.add_argument("--netlist", help="netlist of the layout, which the list of used spares is held to")
+    parser.add_argument("--used-spares", help="spares that a metal-only change put to use, one "
+                        "'instance master island use' line each")
+    parser.add_argument("--base-report", help="the start layout's report, whose register count must rise by the "
+                        "used spare flops")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--selftest", action="store_true", help="run the committed bad inputs, which must fail, and "
+                        "with a netlist, a list of used spares that does not match it")
     args = parser.parse_args()
+    if args.used_spares and not args.selftest and not (args.netlist and args.base_report):
+        parser.error("--used-spares needs --netlist and --base-report")
 
     inputs = BAD_INPUTS if args.selftest else [("", Path(args.report), Path(args.sram_report))]
     results = []
@@ -118,6 +176,9 @@ def main():
         try:
             passed = check(path)
             passed = check_srams(sram_path) and passed
+            if args.used_spares and not args.selftest:
+                matched, added = check_list(args.netlist, args.used_spares, args.spare_prefix)
+                passed = check_sinks(args.base_report, path, added) and matched and passed
         except (OSError, ValueError) as error:
             say(f"cannot run: {error}")
             passed = False
@@ -125,6 +186,12 @@ def main():
         print(f"CLOCK TREE {'PASS' if passed else 'FAIL'}" + (f" (bad input: {label})" if label else ""))
     if args.selftest:
         caught = not any(results)
+        if args.netlist:
+            try:
+                caught = list_selftest(args.netlist, args.used_spares, args.spare_prefix) and caught
+            except (OSError, ValueError) as error:
+                say(f"cannot run: {error}")
+                caught = False
         print("SELFTEST PASS: every bad input fails" if caught else "SELFTEST FAIL: a bad input passed")
         return 0 if caught else 1
     return 0 if results[0] else 1

@@ -7,6 +7,7 @@ import sys
 import tempfile
 from pathlib import Path
 
+import used_spares
 from check_spares import spare_prefix
 
 FLOP = re.compile(r"^(ASYNC_DFF|DFF|SDF)")
@@ -245,7 +246,7 @@ def trace(module, flop_name, net, drivers):
         net = source
 
 
-def measure(text, top_name=None, prefix="spare_"):
+def measure(text, top_name=None, prefix="spare_", listed=None):
     modules = parse(text)
     module = top_module(modules, top_name)
     say(f"module {module.name}: {len(module.instances)} instances, {len(module.inputs)} input bits")
@@ -268,8 +269,15 @@ def measure(text, top_name=None, prefix="spare_"):
         raise NetlistError("no flops found")
     say(f"tracing the clocks of {len(flops)} flops")
 
+    # Hold the list of used spares to the netlist
+    listed = listed or {}
+    masters, nets = used_spares.from_verilog(text)
+    used, faults = used_spares.judge(listed, masters, nets, prefix, f"module {module.name}", speak=say)
+    if faults:
+        raise NetlistError("; ".join(faults))
+
     # Set aside the spare flops, which carry the spare prefix and have their clock pin on a tie.
-    # Any other flop is traced to its clock port.
+    # Any other flop, a used spare flop among them, is traced to its clock port.
     counts = {}
     spares = 0
     for name, clock_net in flops:
@@ -281,7 +289,7 @@ def measure(text, top_name=None, prefix="spare_"):
         port, gates = trace(module, name, clock_net, drivers)
         total, gated = counts.get(port, (0, 0))
         counts[port] = (total + 1, gated + (gates > 0))
-    say(f"{spares} unclocked spare flops set aside")
+    say(f"{spares} unclocked spare flops set aside, {len(used_spares.flops(listed))} used spare flops counted")
     return counts
 
 
@@ -313,6 +321,9 @@ endmodule
 """
 
 
+CLOCKED_SPARE = GOOD_NETLIST.replace("spare_north1_8 (.CLK(tied), .D(tied)", "spare_north1_8 (.CLK(gated), .D(data)")
+
+
 def selftest():
     bad_inputs = {
         "a flop clocked by a logic gate": GOOD_NETLIST.replace(
@@ -321,7 +332,9 @@ def selftest():
         "a netlist that cannot be read": GOOD_NETLIST.replace(".Y(tree));", ".Y(tree) ?"),
         "a netlist without flops": re.sub(r"\s+(DFFHQN|SDFH)x1.*?;", "", GOOD_NETLIST),
         "an unclocked flop that is no spare": GOOD_NETLIST.replace("spare_north1_8", "lone_flop"),
+        "a clocked spare flop that is not listed": CLOCKED_SPARE,
     }
+    listed = {"spare_north1_8": {"master": "SDFHx1_ASAP7_75t_R", "island": "north1", "use": "flop", "line": 1}}
     failures = 0
     say("self-test on a good netlist with one of two flops behind a clock gate and a spare flop")
     try:
@@ -340,20 +353,37 @@ def selftest():
             failures += 1
         except NetlistError as error:
             say(f"caught as expected: {error}")
+    say("self-test on a listed spare flop behind the clock gate, which counts as gated")
+    try:
+        counts = measure(CLOCKED_SPARE, listed=listed)
+        if counts != {"clock": (3, 2)}:
+            say(f"wrong count with the listed spare: {counts}")
+            failures += 1
+    except NetlistError as error:
+        say(f"the listed spare failed: {error}")
+        failures += 1
+    say("self-test on a listed spare flop that is still unclocked")
+    try:
+        measure(GOOD_NETLIST, listed=listed)
+        say("a listed spare that is not in use was not caught")
+        failures += 1
+    except NetlistError as error:
+        say(f"caught as expected: {error}")
     with tempfile.TemporaryDirectory() as folder:
         missing = Path(folder) / "missing.v"
         say("self-test on a missing file")
-        if run(missing, None) == 0:
+        if run(missing, None, None) == 0:
             failures += 1
     print("SELFTEST PASS" if failures == 0 else f"SELFTEST FAIL: {failures} cases")
     return 0 if failures == 0 else 1
 
 
-def run(path, top):
+def run(path, top, list_path):
     try:
         say(f"reading {path}")
         text = Path(path).read_text()
-        counts = measure(text, top, spare_prefix())
+        prefix = spare_prefix()
+        counts = measure(text, top, prefix, used_spares.read_list(list_path, prefix))
     except (OSError, UnicodeDecodeError, ValueError, NetlistError) as error:
         say(f"FAIL: {error}")
         return 1
@@ -365,13 +395,15 @@ def main():
     parser = argparse.ArgumentParser(description="Count the flops clocked through a clock gate, per clock")
     parser.add_argument("netlist", nargs="?", help="flat gate-level Verilog netlist")
     parser.add_argument("--top", help="top module, if the file holds several")
-    parser.add_argument("--selftest", action="store_true", help="show that bad netlists fail")
+    parser.add_argument("--used-spares", help="spares that a metal-only change put to use, one "
+                        "'instance master island use' line each")
+    parser.add_argument("--selftest", action="store_true", help="show that bad netlists and lists fail")
     args = parser.parse_args()
     if args.selftest:
         return selftest()
     if not args.netlist:
         parser.error("give a netlist or --selftest")
-    return run(args.netlist, args.top)
+    return run(args.netlist, args.top, args.used_spares)
 
 
 if __name__ == "__main__":
