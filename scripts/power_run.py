@@ -9,12 +9,14 @@ import shlex
 import signal
 import subprocess
 import sys
+import tempfile
 import threading
 import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import kit_cells  # noqa: E402
+import used_spares  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 SDC = ROOT / "constraints" / "frc_sampler.func.sdc"
@@ -538,7 +540,7 @@ def read_cells(path):
 def cell_class(name, facts, macros, args):
     if name in macros:
         return "macros"
-    if name.startswith(args.spare_prefix):
+    if name.startswith(args.spare_prefix) and name not in args.used:
         return "spares"
     if FILL.match(facts["master"]):
         return "fill"
@@ -736,6 +738,12 @@ def check_bounds(summary, bounds_path):
             lines.append(f"{name} {key}: {1e3 * value:.4f} mW, bound {1e3 * bound:.4f} mW")
             if value > bound:
                 faults.append((name, key, f"{name} {key} {1e3 * value:.4f} mW above its bound of {1e3 * bound:.4f} mW"))
+        if "total_within_w" in window:
+            target, tolerance = window["total_within_w"]
+            lines.append(f"{name} total: {1e3 * total:.4f} mW, target {1e3 * target:.3f} +- {1e3 * tolerance:.3f} mW")
+            if abs(total - target) > tolerance:
+                faults.append((name, "total", f"{name} total {1e3 * total:.4f} mW, {1e3 * (total - target):+.4f} mW "
+                                              f"from its target of {1e3 * target:.3f} mW (within {1e3 * tolerance:.3f})"))
         if "total_below_w" in window:
             limit = window["total_below_w"]
             lines.append(f"{name} total: {1e3 * total:.4f} mW, limit below {1e3 * limit:.4f} mW")
@@ -868,12 +876,45 @@ def check_selftest(args):
                                               "role": "none"},
              "clkbuf_0": {"master": "BUFx4", "clock": True, "sequential": False, "gate": False, "role": "none"},
              "hold_0": {"master": "HB1xp67", "clock": False, "sequential": False, "gate": False, "role": "none"}}
+    listed = args.used
+    args.used = set()
     _, faults = split_classes(rows, facts, {}, args)
     for fault in faults:
         say(f"check self-test, a spare on a clock: {fault}")
     say(f"check self-test, a spare on a clock: {len(faults)} faults, "
         f"{'as expected' if len(faults) == 1 else 'expected 1'}")
     passed &= len(faults) == 1
+
+    # The same gate listed as used is one of the design's clock gates
+    args.used = {args.spare_prefix + "island_0"}
+    classes, faults = split_classes(rows, facts, {}, args)
+    found = classes["other_gates"]["cells"] == 1 and classes["spares"]["cells"] == 0
+    say(f"check self-test, a used spare on a clock: {len(faults)} faults, counted with the other clock gates: "
+        f"{'yes' if found else 'no'}, {'as expected' if found and not faults else 'expected no fault'}")
+    passed &= found and not faults
+    args.used = listed
+
+    # A workload total off the target of a band
+    for label, offset, expected in (("a total at its target", 0.0, set()),
+                                    ("a total 0.15 mW above its target", 0.15e-3, {("bounds", workload, "total")}),
+                                    ("a total 0.15 mW below its target", -0.15e-3, {("bounds", workload, "total")})):
+        copy = json.loads(json.dumps(fixture))
+        within_bounds(copy)
+        window = copy["windows"][workload]
+        target = window["groups"]["total"]["total"] - 0.5e-3
+        move_class(window, "logic", -0.5e-3 + offset)
+        bounds = json.loads(Path(args.bounds).read_text())
+        bounds["windows"][workload].pop("total_below_w", None)
+        bounds["windows"][workload]["total_within_w"] = [target, 0.1e-3]
+        with tempfile.TemporaryDirectory(prefix="power_band_") as folder:
+            band = Path(folder) / "bounds.json"
+            band.write_text(json.dumps(bounds))
+            caught, messages = fixture_faults(copy, energies, band)
+        for message in messages:
+            say(f"check self-test, {label}: {message}")
+        verdict = "as expected" if caught == expected else f"expected {sorted(expected)}"
+        say(f"check self-test, {label}: {len(caught)} checks failed, {verdict}")
+        passed &= caught == expected
     return passed
 
 
@@ -958,6 +999,8 @@ def main():
     parser.add_argument("--check-selftest", metavar="FIXTURE",
                         help="run the band, report, split and bound checks on doctored copies of a fixture")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--used-spares", help="spares that a metal-only change put to use, one "
+                        "'instance master island use' line each; they count in the class of what they do")
     parser.add_argument("--hold-prefix", default="hold", help="name prefix of the hold buffers")
     parser.add_argument("--keep-dumps", action="store_true", help="keep the value change dumps")
     parser.add_argument("--sim-command", help="simulator command with {files} and {top}; default $POWER_SIM")
@@ -966,6 +1009,7 @@ def main():
     parser.add_argument("--threads", type=int, default=int(os.environ.get("NUM_THREADS", "4")),
                         help="threads of the layout tool; the simulator takes its own from its command")
     args = parser.parse_args()
+    args.used = set()
 
     if args.check_selftest:
         try:
@@ -990,6 +1034,16 @@ def main():
             if not Path(path).is_file():
                 raise RuntimeError(f"no file {path}")
         say(f"netlist {args.netlist}, layout {args.odb}, results in {out}")
+
+        # Hold the list of used spares to the netlist before anything runs
+        listed = used_spares.read_list(args.used_spares, args.spare_prefix)
+        masters, nets = used_spares.from_verilog(Path(args.netlist).read_text())
+        used, faults = used_spares.judge(listed, masters, nets, args.spare_prefix, args.netlist, speak=say)
+        for fault in faults:
+            say(f"used spares: {fault}")
+        if faults:
+            raise RuntimeError(f"{len(faults)} faults of the used spares against the netlist")
+        args.used = set(used)
         mode = ("mode: judge, the macro clock checks decide the verdict" if args.mode == "judge" else
                 "mode: measure, the macro clock checks are shown and not judged")
         if args.selftest:
