@@ -635,6 +635,10 @@ def selftest(args):
 
         # Clock a spare flop, which the scan check must then count as the design's own and unchained
         listed = used_spares.read_list(args.used_spares, settings["spare_prefix"])
+        scan_path = args.scan_def or args.placed
+        if args.scan_def:
+            placed_text = Path(scan_path).read_text()
+            placed = channel_registers.read_def(scan_path)
         flop = sorted(name for name, component in placed["components"].items()
                       if name.startswith(settings["spare_prefix"]) and name not in listed
                       and re.search(settings["scan_flop_pattern"], component["master"]))
@@ -652,7 +656,7 @@ def selftest(args):
         caught &= not missed
 
         # List a spare flop that the layout leaves unused, and drop a listed one
-        design = read_def(args.placed)
+        design = read_def(scan_path)
         lef_masters = read_lef(args.lef)
         master = placed["components"][flop[1]]["master"]
         island = flop[1][len(settings["spare_prefix"]):].split("_")[0]
@@ -683,6 +687,8 @@ def main():
     parser.add_argument("--pending", default="signoff/pending", help="open items, one row each")
     parser.add_argument("--used-spares", help="spares that a metal-only change put to use, one "
                         "'instance master island use' line each")
+    parser.add_argument("--scan-def", help="placed DEF whose connections the scan check reads instead, such as a "
+                        "metal-only change's, whose cells stand where they stood")
     parser.add_argument("--selftest", action="store_true", help="run the channel checks on bad copies of the layout, "
                         "and the scan check on a clocked spare flop and on lists of used spares that do not match")
     args = parser.parse_args()
@@ -716,7 +722,10 @@ def main():
                        settings)
         signal = check_pins(placed, core)
         check_layers(placed, settings, signal, limits)
-        check_scan(placed, masters, settings, used_spares.read_list(args.used_spares, settings["spare_prefix"]))
+        if args.scan_def:
+            print(f"check: reading {args.scan_def} for the scan check", flush=True)
+        check_scan(read_def(args.scan_def) if args.scan_def else placed, masters, settings,
+                   used_spares.read_list(args.used_spares, settings["spare_prefix"]))
     except (OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         check("inputs readable", False, f"{type(error).__name__}: {error}")
 
