@@ -230,8 +230,8 @@ check-macro-power:
 check-selftest: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/fourstate_reset.py --selftest --work $(CHECKS)/fourstate
 	$(PYTHON) scripts/scan_shift.py --selftest --netlist $(FLOW_BUILD)/final.v --chains $(CHAINS) --work $(CHECKS)/scan
-	$(PYTHON) scripts/check_slvt.py --selftest
-	$(PYTHON) scripts/check_clock_tree.py --selftest
+	$(PYTHON) scripts/check_slvt.py --selftest $(FLOW_BUILD)/final.def
+	$(PYTHON) scripts/check_clock_tree.py --selftest --netlist $(FLOW_BUILD)/final.v
 	$(PYTHON) scripts/check_macro_power.py --selftest
 	$(PYTHON) scripts/gated_share.py --selftest
 	$(MAKE) --no-print-directory power-run-selftest
