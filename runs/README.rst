@@ -94,6 +94,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _release4: 2026-12-22_release4.rst
 .. _spares1: 2026-12-22_spares1.rst
 .. _metal1: 2026-12-22_metal1.rst
+.. _checks22: 2026-12-22_checks22.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -115,7 +116,8 @@ simulator is recorded in `limits_sim`_, and the cause of the hand-off SPEF's mov
 hand-off views of release 2.0 in `handoff4`_. The first layout with spare cell islands, its checks and the
 sensitivity of its SRAM clock taps to the island plan are recorded in `spares1`_. The first metal-only change, a
 trial on a copy of the 2.1 layout that puts spares of one island to use and never ships, is recorded with
-the frozen check of its sign-off configuration in `metal1`_.
+the frozen check of its sign-off configuration in `metal1`_. The own checks that take a list of the spares
+a change used, and the power run of a changed layout, were tried on that trial in `checks22`_.
 
 The loss of setup margin, insertion and hold buffers from release 1.1 to release 2.0 is traced in
 `trace`_, with tree-stage probes on the 2.0 placement that show which change returns each share. The first
