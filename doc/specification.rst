@@ -900,12 +900,24 @@ Power in the workload                     0.03 uW, leakage only
 
 The figures are those of run signoff10, and the power that of run power3.
 
-The project's own checks take every spare as unused. The floorplan and scan
-check and the gated share set aside the spare flops whose clock and scan
-inputs are tied, and the SLVT share, the power run and the flow's area report
-count the spares apart. The spare check fails a spare input that is off its
-ties and a spare output that drives a net. A change that puts spares to use
-must therefore tell these checks which spares it used.
+The project's own checks take every spare as unused unless a metal-only change
+lists it. The floorplan and scan check and the gated share set aside the spare
+flops whose clock and scan inputs are tied, and the SLVT share, the power run
+and the flow's area report count the spares apart. The spare check fails a
+spare input that is off its ties and a spare output that drives a net.
+
+A change that puts spares to use lists them, one line for each cell with its
+instance, master, island and use (``eco/eco2_spares.txt`` for release 2.2).
+A listed spare keeps its master and place, and its reconnected pins are
+expected. It counts as the design's own cell: as logic in the spare check and
+the SLVT share, as a register in the gated share and in the clock tree's count,
+and in the power class of what it does. A listed spare flop may be clocked and
+stand outside the scan chains. The reach of the islands is then measured to
+their unused cells. Every one of these checks fails when a listed spare is not
+in use or has another master, and when a spare is in use and not listed. The
+clock tree check also requires the register count to rise from the start
+layout's by exactly the listed flops. ``make eco2-checks`` runs the own checks
+on the release 2.2 layout with its list (run checks22).
 
 Metal-only changes
 ------------------

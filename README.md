@@ -69,6 +69,7 @@ and scan check.
 | `make signoff` | Everything from a clean checkout: the layout, its sign-off run and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to renew `runs/signoff.csv`) |
 | `make checks` | The own checks of the final layout: four-state reset, scan shift with the macro clock check, SLVT, clock trees, floorplan, spares, gated share, power run and every self-test |
 | `make power-run` | Gate-level power of a layout (`POWER_LAYOUT`) in the workload's steady state and an idle stretch, with the macro clock checks. `POWER_MODE=measure` measures a layout without macro clock gates, `POWER_REFERENCE` gives the saving against another run, and `POWER_BOUNDS` judges each class of cells against its bound. |
+| `make eco2-checks` | The own checks of the release 2.2 layout in `build/eco2/layout` with its used spares (`eco/eco2_spares.txt`), the four-state, scan and power checks from the patched copy |
 | `make check-spares` | The spare islands of the final layout, with their mix and ties, and the distance from every logic cell to the nearest island (at most 40 um) |
 | `make sram-hold` | Hold buffers in front of the SRAM inputs of a layout (`SRAM_HOLD_LAYOUT`) |
 | `make handoff`, `make handoff-check` | The views for chip integration in `build/handoff/`, and their read-back against the block, its sign-off and release 1.1's LEF |
@@ -116,8 +117,10 @@ and scan check.
   slack on the hand-off SPEF is 5.01 ps from the sign-off's, against its
   fixed 5 ps budget, on paths with 3.08 ns of slack. Every net of the SPEF
   equals the sign-off's (run [handoff5](runs/2026-12-22_handoff5.rst)).
-- The own checks take every spare as unused, so a metal-only change that
-  puts spares to use must also tell them which spares it used.
+- A spare flop clocked behind a spare clock gate is the last register of
+  core_clk. On the trial metal-only change it raised core_clk's skew from
+  24.7 ps to 50.6 ps, above the own check's 47 ps (run
+  [checks22](runs/2026-12-22_checks22.rst)).
 
 The release notes give each item with its figures and runs.
 
