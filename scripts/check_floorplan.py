@@ -548,8 +548,9 @@ def check_scan(design, masters, settings, listed=None):
           f"{count} chains of {min(lengths)} to {max(lengths)} flops, {'; '.join(problems[:5]) or 'clocks unmixed, no chain ends on a synchroniser'}")
     missing = flops - chained - used_flops
     outside = sorted(plain(name) for name in used_flops - chained)
-    check("every scan flop chained", not missing, f"{len(missing)} scan flops in no chain {[plain(name) for name in list(missing)[:5]]}"
-          + (f", and {len(outside)} used spare flops outside the chains as listed {outside[:5]}" if outside else ""))
+    check("every scan flop chained", not missing and not outside,
+          f"{len(missing)} scan flops in no chain {[plain(name) for name in list(missing)[:5]]}"
+          + f", {len(outside)} used spare flops in no chain {outside[:5]}")
 
 
 def moved(text, name, x, y, units):

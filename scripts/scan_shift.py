@@ -325,13 +325,12 @@ def judge_macros(netlist, macro_clocks):
 
 
 def judge_spares(netlist_path, chains_path, listed, prefix):
-    """Faults of the used spares' list against the netlist, and the listed flops outside the chains."""
+    """Faults of the used spares' list against the netlist, a listed flop in no chain among them."""
     masters, nets = used_spares.from_verilog(Path(netlist_path).read_text())
     used, faults = used_spares.judge(listed, masters, nets, prefix, Path(netlist_path).name, speak=say)
     chained = {flop for flops in read_chains(chains_path)[0].values() for flop in flops}
     outside = [name for name in used_spares.flops(listed) if name not in chained]
-    if outside:
-        say(f"used spare flops outside the chains, as listed: {', '.join(outside)}")
+    faults = faults + [f"used spare flop {name} is in no chain" for name in outside]
     for fault in faults:
         say(f"FAIL {fault}")
     return faults
