@@ -64,7 +64,7 @@ prove "$work/rtl"
 if [ "$netlist" != "$synthesized" ]; then
     python3 tools/remove_ports.py "$synthesized" "$work/gates/in/synthesized.v" --port scan_out
     python3 tools/remove_ports.py "$netlist" "$work/gates/in/netlist.v" --port scan_out
-    sed -e "s|@LIBERTY@|${quoted%, }|" tools/equiv_gates.yaml > "$work/gates/job.yaml"
+    sed -e "s|@LIBERTY@|${quoted%, }|" "${EQUIV_GATES_JOB:-tools/equiv_gates.yaml}" > "$work/gates/job.yaml"
     prove "$work/gates"
 fi
 echo "equiv: PASS, $netlist equals the RTL"

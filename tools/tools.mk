@@ -42,3 +42,9 @@ export ECO_EQUIV
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_COMMAND = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) tools/equiv.sh $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)
+
+# Equivalence of a metal-only change with its patched RTL: the RTL against the patched copy's
+# synthesized netlist, then that netlist against the changed layout's, with the registers free
+METAL_EQUIV_COMMAND = DESIGN_JSON=$(METAL_DESIGN) EQUIV_GATES_JOB=tools/equiv_metal.yaml SYNTH_EXE=$(SYNTH_EXE) \
+	EQUIV_EXE=$(EQUIV_EXE) tools/equiv.sh $(METAL_OUT)/final.v $(METAL_SYNTH) $(dir $(METAL_SYNTH))stages $(METAL_EQUIV_DIR)
+METAL_EQUIV_INPUTS := tools/equiv.sh tools/equiv_rtl.yaml tools/equiv_metal.yaml tools/remove_ports.py
