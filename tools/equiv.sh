@@ -30,6 +30,9 @@ prove() {
     "${EQUIV_EXE:-eqcheck}" --config job.yaml > eqcheck.out 2>&1 || status=$?
     cd "$root"
     grep -h 'Verdict' "$folder/eqcheck.out" || tail -n 20 "$folder/eqcheck.out"
+    if [ $status -eq 1 ]; then
+        echo "equiv: DIFFERENT in $folder"
+    fi
     if [ $status -ne 0 ]; then
         echo "equiv: FAIL in $folder, exit $status (0 is a proof; 1 not equivalent, 2 no answer, 3-5 refused or could not run)"
         exit 1
