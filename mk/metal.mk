@@ -2,7 +2,7 @@
 # A patch that only reconnects pins of the cells that are there, spares among them, is applied to
 # a copy of a routed layout, and the changed nets are routed again. Every cell, fill included,
 # keeps its master and place. Nothing here runs as part of the main flow or its sign-off.
-.PHONY: metal-change metal-change-config metal-change-selftest
+.PHONY: metal-change metal-change-config metal-change-selftest metal-equiv eco2-equiv eco2-equiv-selftest
 
 METAL_BASE ?=
 METAL_PATCH ?=
@@ -102,3 +102,37 @@ METAL_SELFTEST_DEF ?= $(FLOW_BUILD)/final.def
 metal-change-selftest:
 	$(PYTHON) scripts/metal_patch.py --selftest --def $(METAL_SELFTEST_DEF) --lef $(LEF_FILES)
 	$(PYTHON) flow/eco_change/figures.py --selftest
+
+# Equivalence of a changed layout's netlist with the patched RTL, through the patched copy's
+# synthesized netlist. A pass is a proof alone.
+METAL_EQUIV_DIR = $(METAL_OUT)/equiv
+
+metal-equiv:
+	@test -f $(METAL_OUT)/final.v || { echo "make: no changed netlist $(METAL_OUT)/final.v"; exit 1; }
+	@test -f $(METAL_DESIGN) -a -f $(METAL_SYNTH) || { echo "make: no $(METAL_DESIGN) or $(METAL_SYNTH)"; exit 1; }
+	$(METAL_EQUIV_COMMAND)
+
+# Release 2.2, the frame-done change on the release 2.1 layout, in build/eco2/layout
+ECO2_BUILD := $(BUILD)/eco2
+
+eco2-equiv: METAL_OUT = $(ECO2_BUILD)/layout
+eco2-equiv: METAL_DESIGN = $(ECO2_BUILD)/design.json
+eco2-equiv: METAL_SYNTH = $(ECO2_BUILD)/synth/$(TOP).v
+eco2-equiv: $(ECO2_BUILD)/design.json $(ECO2_BUILD)/synth/$(TOP).v
+	$(MAKE) --no-print-directory metal-equiv METAL_OUT=$(METAL_OUT) METAL_DESIGN=$(METAL_DESIGN) METAL_SYNTH=$(METAL_SYNTH)
+
+# The job must find a difference in the change with one pin on the wrong net, read data bit 0
+# taken from bit 1. METAL_BASE names a copy of the release 2.1 layout.
+ECO2_BAD_PATCH := tests/metal/eco2_wrong_bit.metal
+ECO2_BAD := $(ECO2_BUILD)/bad_bit
+
+eco2-equiv-selftest: $(ECO2_BUILD)/design.json $(ECO2_BUILD)/synth/$(TOP).v
+	@test -n "$(METAL_BASE)" || { echo "make: METAL_BASE names no copy of the release 2.1 layout"; exit 1; }
+	$(MAKE) --no-print-directory metal-change METAL_BASE=$(METAL_BASE) METAL_PATCH=$(ECO2_BAD_PATCH) METAL_OUT=$(ECO2_BAD)
+	@if $(MAKE) --no-print-directory metal-equiv METAL_OUT=$(ECO2_BAD) METAL_DESIGN=$(ECO2_BUILD)/design.json \
+		METAL_SYNTH=$(ECO2_BUILD)/synth/$(TOP).v > $(ECO2_BAD)/equiv.log 2>&1; then \
+		echo "make: eco2 equivalence selftest FAILED, $(ECO2_BAD_PATCH) passed"; exit 1; fi
+	@tail -n 3 $(ECO2_BAD)/equiv.log
+	@grep -q '^equiv: DIFFERENT in .*/gates$$' $(ECO2_BAD)/equiv.log || \
+		{ echo "make: eco2 equivalence selftest FAILED, the job found no difference"; exit 1; }
+	@echo "make: eco2 equivalence selftest passed, $(ECO2_BAD_PATCH) is not equivalent"
