@@ -45,6 +45,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `release4`_ clean clone  release, PASS          +17.3 ps    0         +2.3 ps     0         0 / 0       3,514 um2
 `spares1`_ 252 spares    sign-off, 7 groups     +20.6 ps    0         +7.5 ps     0         0 / n/a     3,562 um2
 `metal1`_ spare trial    sign-off, 4 groups     +18.4 ps    0         +8.0 ps     n/a       0 / n/a     3,500 um2
+`eco2_patch`_ 2.2 patch  sign-off, 5 groups     +16.9 ps    0         +2.3 ps     n/a       0 / n/a     3,514 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -94,6 +95,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _release4: 2026-12-22_release4.rst
 .. _spares1: 2026-12-22_spares1.rst
 .. _metal1: 2026-12-22_metal1.rst
+.. _eco2_patch: 2026-12-22_eco2_patch.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -115,7 +117,9 @@ simulator is recorded in `limits_sim`_, and the cause of the hand-off SPEF's mov
 hand-off views of release 2.0 in `handoff4`_. The first layout with spare cell islands, its checks and the
 sensitivity of its SRAM clock taps to the island plan are recorded in `spares1`_. The first metal-only change, a
 trial on a copy of the 2.1 layout that puts spares of one island to use and never ships, is recorded with
-the frozen check of its sign-off configuration in `metal1`_.
+the frozen check of its sign-off configuration in `metal1`_. The patch of release 2.2, which puts 17
+spares of four islands to use for the frame-done flag and the new ID, is recorded with its timing,
+five sign-off groups and its equivalence job in `eco2_patch`_.
 
 The loss of setup margin, insertion and hold buffers from release 1.1 to release 2.0 is traced in
 `trace`_, with tree-stage probes on the 2.0 placement that show which change returns each share. The first
