@@ -28,7 +28,6 @@ endif
 METAL_BASE ?= $(FLOW_BUILD)
 METAL_PATCH ?= eco/eco2.metal
 METAL_BASE_CHECK ?= $(if $(filter $(abspath $(FLOW_BUILD)),$(abspath $(METAL_BASE))),$(BASE_CHECKED))
-USED_SPARES ?= eco/eco2_spares.txt
 
 eco2-layout: $(METAL_OUT)/final.gds $(METAL_OUT)/final.def
 

@@ -30,6 +30,9 @@ prove() {
     "${EQUIV_EXE:-eqcheck}" --config job.yaml > eqcheck.out 2>&1 || status=$?
     cd "$root"
     grep -h 'Verdict' "$folder/eqcheck.out" || tail -n 20 "$folder/eqcheck.out"
+    if [ $status -eq 1 ]; then
+        echo "equiv: DIFFERENT in $folder"
+    fi
     if [ $status -ne 0 ]; then
         echo "equiv: FAIL in $folder, exit $status (0 is a proof; 1 not equivalent, 2 no answer, 3-5 refused or could not run)"
         exit 1
@@ -64,7 +67,7 @@ prove "$work/rtl"
 if [ "$netlist" != "$synthesized" ]; then
     python3 tools/remove_ports.py "$synthesized" "$work/gates/in/synthesized.v" --port scan_out
     python3 tools/remove_ports.py "$netlist" "$work/gates/in/netlist.v" --port scan_out
-    sed -e "s|@LIBERTY@|${quoted%, }|" tools/equiv_gates.yaml > "$work/gates/job.yaml"
+    sed -e "s|@LIBERTY@|${quoted%, }|" "${EQUIV_GATES_JOB:-tools/equiv_gates.yaml}" > "$work/gates/job.yaml"
     prove "$work/gates"
 fi
 echo "equiv: PASS, $netlist equals the RTL"
