@@ -28,6 +28,10 @@ FOURSTATE_SIM = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads $(NUM_T
 FOURSTATE_GATE_SIM = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads $(NUM_THREADS) -nospecify
 export FOURSTATE_SIM FOURSTATE_GATE_SIM
 
+# Testbench runs of a design description, one simulation each
+BENCH_SIM = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads 1 --timescale {timescale} {plusargs}
+export BENCH_SIM
+
 # Gate-level simulation and power report of the power run windows
 POWER_SIM = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads $(NUM_THREADS) -nospecify
 POWER_PNR = $(PNR_EXE) -exit {script}
