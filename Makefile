@@ -270,6 +270,7 @@ clean-flow:
 # earlier releases
 include mk/handoff.mk mk/eco.mk mk/power.mk mk/eco2.mk mk/metal.mk
 include mk/release.mk
+include mk/bench.mk
 
 # Sign-off of the main flow's layout, the release 2.1 base: the layout to GDS, the sign-off run,
 # then the own checks of the layout. Every check goes ahead when another fails, and the target

@@ -76,6 +76,7 @@ and scan check.
 | `make integration-figures` | Writes the layout's figures into `doc/integration_figures.rst` |
 | `make eco-change` | A functional ECO on the routed layout from the patches `eco/$(ECO)_*.patch` (see Functional ECO in `flow/eco_change/`) |
 | `make metal-change` | Applies the pin reconnections of a metal-only change (`METAL_PATCH`) to a copy of a routed layout (`METAL_BASE`) in `METAL_OUT`, with no cell added, removed, moved or resized. `make metal-change-config` writes its sign-off configuration from `signoff/metal_template.toml.in`. |
+| `make bench-sim`, `make eco-change-bench-sim` | The testbench's runs in the project's simulator, from the main line's sources or from the patched copy of a change (`ECO`), with `make bench-sim-selftest` for the check's bad inputs |
 | `make docs` | Renders the documents in `doc/`, with warnings as errors |
 | `python3 -m model.test_model` | The reference model's self-test |
 
