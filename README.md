@@ -58,6 +58,8 @@ are listed in [tools/](tools/README.rst). Build results go to `build/`.
 The test command is `bash tests/run.sh`, which CI (`.ci/run`) calls after
 installing what it needs. It runs the model self-test and case check, the
 documents, the sign-off's lock, design, bench, coverage and mutants checks,
+the release 2.2 model and bench from the patched copy, in the sign-off and
+in the project's simulator, with the self-test of the simulator runs,
 the four-state reset check, the flow through global placement, equivalence of
 the placed netlist, the early sign-off on the placed DEF, and the floorplan
 and scan check.
