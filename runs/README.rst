@@ -94,6 +94,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _release4: 2026-12-22_release4.rst
 .. _spares1: 2026-12-22_spares1.rst
 .. _metal1: 2026-12-22_metal1.rst
+.. _bench22: 2026-12-22_bench22.rst
 .. _sram_gates: 2026-12-22_sram_gates.rst
 .. _checks22: 2026-12-22_checks22.rst
 
@@ -131,6 +132,9 @@ The layouts of release 2.1 with the spare islands are in `tree2`_, and `signoff1
 release layout with the record renewed. `power3`_ measures it by the power run against the bounds of
 `power_plan21`_, `handoff5`_ builds and reads back its hand-off views, and `drc21`_ gives ten further
 DRC draws on it. `release4`_ rebuilt the
-release commit from a fresh clone and signed it off with the release bars. Which step moved the SRAM clock
+release commit from a fresh clone and signed it off with the release bars.
+
+The bench and model of release 2.2, with the repair of the limits run under the project's
+simulator, are recorded in `bench22`_. Which step moved the SRAM clock
 gates of the 2.1 layout away from their pins, and the first items of the next new layout, are
 recorded in `sram_gates`_.
