@@ -58,6 +58,8 @@ are listed in [tools/](tools/README.rst). Build results go to `build/`.
 The test command is `bash tests/run.sh`, which CI (`.ci/run`) calls after
 installing what it needs. It runs the model self-test and case check, the
 documents, the sign-off's lock, design, bench, coverage and mutants checks,
+the release 2.2 model and bench from the patched copy, in the sign-off and
+in the project's simulator, with the self-test of the simulator runs,
 the four-state reset check, the flow through global placement, equivalence of
 the placed netlist, the early sign-off on the placed DEF, and the floorplan
 and scan check.
@@ -76,6 +78,7 @@ and scan check.
 | `make integration-figures` | Writes the layout's figures into `doc/integration_figures.rst` |
 | `make eco-change` | A functional ECO on the routed layout from the patches `eco/$(ECO)_*.patch` (see Functional ECO in `flow/eco_change/`) |
 | `make metal-change` | Applies the pin reconnections of a metal-only change (`METAL_PATCH`) to a copy of a routed layout (`METAL_BASE`) in `METAL_OUT`, with no cell added, removed, moved or resized. `make metal-change-config` writes its sign-off configuration from `signoff/metal_template.toml.in`. |
+| `make bench-sim`, `make eco-change-bench-sim` | The testbench's runs in the project's simulator, from the main line's sources or from the patched copy of a change (`ECO`), with `make bench-sim-selftest` for the check's bad inputs |
 | `make docs` | Renders the documents in `doc/`, with warnings as errors |
 | `python3 -m model.test_model` | The reference model's self-test |
 
