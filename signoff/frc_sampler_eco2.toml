@@ -114,3 +114,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Every net whose pins the patch changes or that it makes (49), and one neighbouring net for each
+# reconnected pin (63), whose wire the router may move to reach it
+[[goal]]
+figure = "nets_rerouted"
+max = 112
