@@ -46,6 +46,8 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `spares1`_ 252 spares    sign-off, 7 groups     +20.6 ps    0         +7.5 ps     0         0 / n/a     3,562 um2
 `metal1`_ spare trial    sign-off, 4 groups     +18.4 ps    0         +8.0 ps     n/a       0 / n/a     3,500 um2
 `eco2_patch`_ 2.2 patch  sign-off, 5 groups     +16.9 ps    0         +2.3 ps     n/a       0 / n/a     3,514 um2
+`base22`_ 2.1 trial      sign-off, frozen only  +14.6 flow  0         +10.1 flow  n/a       0 / n/a     3,514 um2
+`rebuild21`_ 2.1 commit  release, PASS          +17.3 ps    0         +2.3 ps     0         0 / 0       3,514 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -97,6 +99,8 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _metal1: 2026-12-22_metal1.rst
 .. _bench22: 2026-12-22_bench22.rst
 .. _sram_gates: 2026-12-22_sram_gates.rst
+.. _rebuild21: 2026-12-22_rebuild21.rst
+.. _base22: 2026-12-22_base22.rst
 .. _checks22: 2026-12-22_checks22.rst
 .. _eco2_patch: 2026-12-22_eco2_patch.rst
 
@@ -111,7 +115,7 @@ The fold of release 1.1 into the main line is recorded in `fold`_, and the rebui
 1.1 from its commit in `rebuild11`_. The first layout with gated macro clocks, `gated1`_, failed only the
 record check, whose figures were still those of release 1.0, and `signoff9`_ is the sign-off of the release
 2.0 layout, which `release3`_ rebuilt and signed off with the release bars from a fresh clone.
-`rebuild20`_ rebuilt release 2.0 from its commit with ``make release-2.0``, to the same DEF. The bounds
+`rebuild20`_ rebuilt release 2.0 from its commit with ``make release-2.0``, to the same DEF, and `rebuild21`_ release 2.1 with ``make release-2.1``. The base of release 2.2, its check and the 2.1 trial patch on it are in `base22`_. The bounds
 of the power run were fixed in `power_plan`_ before any 2.0 layout was measured, and `power1`_ measures
 releases 1.1 and 2.0 by that run. The power bounds of release 2.1, derived from the cells of 2.0 counted
 by class, are in `power_plan21`_, and `power2`_ gives the power run's own split of 2.0 by class with the
