@@ -50,16 +50,16 @@ Seconds       1.3     6.0     3.3     2.7     4.4     17.9    2.6
 
 The flow's own worst slacks did not move in either mode at either corner:
 
-=============  ========  ========
-Worst slack    Before    After
-=============  ========  ========
-func setup SS  +14.6 ps  +14.6 ps
-func hold SS   +25.8 ps  +25.8 ps
-func setup FF  +157.3    +157.3
-func hold FF   +10.1 ps  +10.1 ps
-shift setup SS +1,597.8  +1,597.8
-shift hold FF  +10.1 ps  +10.1 ps
-=============  ========  ========
+==============  ===========  ===========
+Worst slack     Before       After
+==============  ===========  ===========
+func setup SS   +14.6 ps     +14.6 ps
+func hold SS    +25.8 ps     +25.8 ps
+func setup FF   +157.3 ps    +157.3 ps
+func hold FF    +10.1 ps     +10.1 ps
+shift setup SS  +1,597.8 ps  +1,597.8 ps
+shift hold FF   +10.1 ps     +10.1 ps
+==============  ===========  ===========
 
 Only the frozen check was run on the trial; the rest of the sign-off and the own checks were not.
 The trial is not part of any release.
