@@ -1,5 +1,5 @@
 Trace of the clock tree loss from release 1.1 to release 2.0
-===========================================================
+============================================================
 
 Release 2.0 closed setup at SS with +2.1 ps against +18.4 ps in release 1.1, and its layout holds
 2,414 hold buffers against 1,410. This record traces the loss on three routed layouts by one
@@ -72,16 +72,16 @@ The port budgets count from the mean register arrival (the reference register's 
 the 5% OCV applies to the reference's clock path and the capture clock path each, with no common
 path credited. The worst fill_tdata paths:
 
-========  ============  ===========================  ==============  ==============  ==========
-Layout    Check         Cells between port and flop  Reference clock Capture clock   Slack
-========  ============  ===========================  ==============  ==============  ==========
-1.1       setup, SS     HB1 input buffer, 2 x HB2    333.7 ps late   280.9 ps early  +25.3 ps
-gated1    setup, SS     HB3, HB2, BUFx4              360.7 ps late   304.5 ps early  +45.1 ps
-2.0       setup, SS     2 x HB3, BUFx4               402.6 ps late   333.4 ps early  +2.1 ps
-1.1       hold, FF      BUFx4, HB3                   155.4 ps early  183.9 ps late   +11.8 ps
-gated1    hold, FF      BUFx4, HB3                   169.7 ps early  198.4 ps late   +11.0 ps
-2.0       hold, FF      BUFx4, HB3                   194.4 ps early  231.4 ps late   +12.4 ps
-========  ============  ===========================  ==============  ==============  ==========
+======  =========  ===========================  ===============  ==============  ========
+Layout  Check      Cells between port and flop  Reference clock  Capture clock   Slack
+======  =========  ===========================  ===============  ==============  ========
+1.1     setup, SS  HB1 input buffer, 2 x HB2    333.7 ps late    280.9 ps early  +25.3 ps
+gated1  setup, SS  HB3, HB2, BUFx4              360.7 ps late    304.5 ps early  +45.1 ps
+2.0     setup, SS  2 x HB3, BUFx4               402.6 ps late    333.4 ps early  +2.1 ps
+1.1     hold, FF   BUFx4, HB3                   155.4 ps early   183.9 ps late   +11.8 ps
+gated1  hold, FF   BUFx4, HB3                   169.7 ps early   198.4 ps late   +11.0 ps
+2.0     hold, FF   BUFx4, HB3                   194.4 ps early   231.4 ps late   +12.4 ps
+======  =========  ===========================  ===============  ==============  ========
 
 The fill registers stand in the fill band, the farthest registers from the clock pin, so their
 clock is early against the reference at SS and late against it at FF, where cell delays weigh

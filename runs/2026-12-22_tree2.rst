@@ -6,15 +6,16 @@ the chains, so the placement and everything after it changed. Each layout below 
 ``make layout`` with 4 and 8 threads and, where it reached the end, judged by ``signoff run
 signoff/frc_sampler.toml --only slack,electrical,clocks``.
 
-====================================  ==========  ==========  ===============  ============  =============  ===========
-Layout                                Setup SS    Hold FF     core / cfg SS    Hold buffers  SRAM advance   Final DEF
-                                                                               all / SRAM
-====================================  ==========  ==========  ===============  ============  =============  ===========
-tree2a, spares on commit 921d5dc      +19.5 ps    +8.0 ps     308.0 / 288.2    1,311 / 21    36.0 to 47.0   332a4299
-tree2b, cfg_clk trimmed               -15.6 ps    (flow)      flow: 0.1 apart  1,252 / 11    37.0 to 48.0   not judged
-tree2c, shift margin 5 at the tree    route stopped: 1 gcell edge over its tracks, over bank A2
-tree2d, commit 27abe9d (so21_4)       +17.3 ps    +2.3 ps     306.2 / 309.1    1,315 / 33    34.8 to 47.9   c5892ec6
-====================================  ==========  ==========  ===============  ============  =============  ===========
+==================================  ========  =======  ===============  =======================  ============  ==========
+Layout                              Setup SS  Hold FF  core / cfg SS    Hold buffers all / SRAM  SRAM advance  Final DEF
+==================================  ========  =======  ===============  =======================  ============  ==========
+tree2a, spares on commit 921d5dc    +19.5 ps  +8.0 ps  308.0 / 288.2    1,311 / 21               36.0 to 47.0  332a4299
+tree2b, cfg_clk trimmed             -15.6 ps  (flow)   flow: 0.1 apart  1,252 / 11               37.0 to 48.0  not judged
+tree2c, shift margin 5 at the tree  stopped                                                                    none
+tree2d, commit 27abe9d (so21_4)     +17.3 ps  +2.3 ps  306.2 / 309.1    1,315 / 33               34.8 to 47.9  c5892ec6
+==================================  ========  =======  ===============  =======================  ============  ==========
+
+tree2c stopped in routing: 1 gcell edge over its tracks, over bank A2.
 
 Every check of the three groups passed on tree2a and tree2d. tree2d is the release 2.1 layout,
 and a second build of the same commit gave the same DEF.
