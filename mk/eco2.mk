@@ -47,3 +47,22 @@ signoff-eco2 signoff: $(METAL_OUT)/final.gds $(METAL_OUT)/final.def $(BUILD)/eco
 	$(MAKE) --no-print-directory -k eco2-equiv eco2-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make: sign-off failed"; else echo "make: sign-off passed for $(TOP)_eco2"; fi; \
 	exit $$status
+
+# Pictures of the changed layout: the whole of it, and the change alone, with the macros, the used
+# spares and the nets that the patch made
+.PHONY: picture-eco2
+
+doc/layout_eco2.png: $(METAL_OUT)/final.def flow/picture.tcl flow/settings/common.tcl
+	@mkdir -p $(LOG_DIR)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 FLOW_DIR=flow QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit \
+		flow/picture.tcl > $(LOG_DIR)/picture_eco2.log 2>&1
+	@echo "make: picture in $@"
+
+doc/layout_eco2_change.png: $(METAL_OUT)/final.def eco/eco2_spares.txt flow/picture.tcl flow/settings/common.tcl
+	@mkdir -p $(LOG_DIR)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 PICTURE_KEEP_CELLS=eco/eco2_spares.txt PICTURE_KEEP_NETS=eco2_ \
+		FLOW_DIR=flow QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(LOG_DIR)/picture_eco2_change.log 2>&1
+	@grep '^picture:' $(LOG_DIR)/picture_eco2_change.log
+	@echo "make: picture in $@"
+
+picture-eco2: doc/layout_eco2.png doc/layout_eco2_change.png
