@@ -327,8 +327,9 @@ def selftest(layout, lef, settings, used_path=None):
     if listed:
         first = sorted(listed)[0]
         lists.append((f"a list without {first}", header + "".join(row for name, row in rows.items() if name != first)))
+        other = "BUFx2_ASAP7_75t_R" if listed[first]["master"].startswith("INVx1") else "INVx1_ASAP7_75t_R"
         lists.append((f"a list with {first} as another master",
-                      header + "".join(row.replace(listed[first]["master"], "INVx1_ASAP7_75t_R", 1) if name == first else row
+                      header + "".join(row.replace(listed[first]["master"], other, 1) if name == first else row
                                        for name, row in rows.items())))
 
     say(f"self-test on {layout}, which must pass")
