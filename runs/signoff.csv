@@ -14,3 +14,18 @@ frc_sampler,setup_slack_ns,0.017337
 frc_sampler,synth_cells,18151
 frc_sampler,timed_endpoints,24502
 frc_sampler,wire_length_um,260256
+frc_sampler_eco2,bench_cycles_per_pixel,2
+frc_sampler_eco2,bench_latency_cycles,23
+frc_sampler_eco2,cell_area_um2,3513.79
+frc_sampler_eco2,core_area_um2,48845.4
+frc_sampler_eco2,die_area_um2,50826.7
+frc_sampler_eco2,excepted_endpoints,46
+frc_sampler_eco2,exceptions,11
+frc_sampler_eco2,hold_slack_ns,0.002254
+frc_sampler_eco2,max_delays_ns,0.941
+frc_sampler_eco2,period_ns,0.941
+frc_sampler_eco2,power_mw,49.2606
+frc_sampler_eco2,setup_slack_ns,0.016909
+frc_sampler_eco2,synth_cells,18246
+frc_sampler_eco2,timed_endpoints,24517
+frc_sampler_eco2,wire_length_um,260757
