@@ -3,7 +3,6 @@
 # Load one corner's libraries and the SRAMs' views
 set timing_corners [list $::env(HANDOFF_CORNER)]
 source $::env(FLOW_DIR)/load.tcl
-time_inputs_singly
 
 set out $::env(HANDOFF_OUT)
 file delete $out $out.ends
@@ -18,21 +17,12 @@ puts "spef: [llength [get_cells *]] instances linked"
 # arrival at the registers, which the wires move
 read_spef $::env(HANDOFF_SPEF)
 
-# Read the mode's constraints on the built tree. Output delays with a reference pin are held
-# back and set again below.
+# Read the mode's constraints on the built tree as they stand, so that each port budget takes the
+# reference register that the sign-off's timer picks. The layout tool picked another register near
+# the mean arrival, which the clock reached 1.8 ps sooner at SS, and most ends at the ports moved by
+# that much.
 set ::clock_tree_built 1
-set referenced {}
-rename ::set_output_delay ::given_output_delay
-proc ::set_output_delay {args} {
-    if {"-reference_pin" in $args} {
-        lappend ::referenced $args
-    } else {
-        ::given_output_delay {*}$args
-    }
-}
 read_constraints $::env(HANDOFF_SDC)
-rename ::set_output_delay {}
-rename ::given_output_delay ::set_output_delay
 
 # Time the block as the sign-off does, with on-chip variation, reconvergence credit and the
 # recovery, removal and clock gating checks
@@ -44,54 +34,16 @@ set ::sta_gated_clock_checks_enabled 1
 # Read the parasitics again, because a port load set after them is timed wrongly until then
 read_spef $::env(HANDOFF_SPEF)
 
-# Time each held-back output delay from its reference pin's clock arrival on the side of the
-# check, late for setup and early for hold, as the sign-off's timer does. The layout tool takes
-# the other side with reconvergence credit, which put the outputs 10 to 40 ps below the
-# sign-off's on its own parasitics.
-foreach call $referenced {
-    set options {}
-    set values {}
-    set sides {max min}
-    for {set index 0} {$index < [llength $call]} {incr index} {
-        set word [lindex $call $index]
-        switch -- $word {
-            -reference_pin {
-                set pin [lindex $call [incr index]]
-            }
-            -clock {
-                lappend options $word [lindex $call [incr index]]
-            }
-            -max - -min {
-                set sides [string range $word 1 end]
-            }
-            -rise - -fall - -add_delay {
-                lappend options $word
-            }
-            default {
-                if {[string index $word 0] eq "-" && ![string is double -strict $word]} {
-                    error "set_output_delay $word is not supported with -reference_pin here"
-                }
-                lappend values $word
-            }
-        }
-    }
-    lassign $values delay ports
-    foreach side $sides {
-        set arrival [get_property -object_type pin $pin arrival_${side}_rise]
-        set_output_delay -$side {*}$options [expr {$delay - $arrival}] $ports
-    }
-}
-puts "spef: [llength $referenced] output delays timed from their reference pins' arrival"
-
-# Write the worst setup and hold slack with the ends of their paths
+# Write the worst setup and hold slack with the ends of their paths. The worst slack is asked for
+# first, because asking for it can free the paths that a search found before.
 set results [open $out.new w]
 foreach {check side} {setup max hold min} {
+    set slack [expr {[sta::worst_slack_cmd $side] * 1e9}]
     set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
         error "no $check path found"
     }
     set path [lindex $paths 0]
-    set slack [expr {[sta::worst_slack_cmd $side] * 1e9}]
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
     puts $results [format "%s %.6f %s %s" $check $slack $end $start]

@@ -101,7 +101,14 @@ LAYOUT_CHECK = $(KLAYOUT_PYTHON) scripts/handoff_layout.py --def $(HANDOFF_LAYOU
 	--limits signoff/$(TOP).limits.toml --reference-lef $(HANDOFF_REFERENCE_LEF)
 TIMING_CHECK = $(PYTHON) scripts/handoff_timing.py --layout-run "$(LAYOUT_RUN)" --views $(HANDOFF) \
 	--sdc func=$(HANDOFF_FUNC_SDC) shift=$(HANDOFF_SHIFT_SDC) --def $(HANDOFF_LAYOUT)/final.def --chains $(HANDOFF_CHAINS)
-SPEF_CHECK = $(PYTHON) scripts/handoff_spef.py --layout-run "$(LAYOUT_RUN)" --netlist $(HANDOFF)/$(TOP).v \
+
+# Time the block on the hand-off SPEF with the sign-off's timer. The layout tool's timer gives a net
+# that a mode holds constant no slew at its driver, where the sign-off's carries the driver's slew
+# into the gate that the net meets. On the 2.1 layout a NOR2 whose other input scan_mode holds gave
+# 29.7 ps of output slew against the sign-off's 40.3 ps, and the shift setup of spare_read[0] and
+# [1] 3.2 ps more slack.
+HANDOFF_TIMER_RUN ?= $(OPENROAD) -no_splash -no_init -threads $(NUM_THREADS) -exit
+SPEF_CHECK = $(PYTHON) scripts/handoff_spef.py --timer-run "$(HANDOFF_TIMER_RUN)" --netlist $(HANDOFF)/$(TOP).v \
 	--spef SS=$(HANDOFF)/$(TOP)_SS.spef FF=$(HANDOFF)/$(TOP)_FF.spef --sdc func=$(HANDOFF_FUNC_SDC) shift=$(HANDOFF_SHIFT_SDC) \
 	--signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT)/final.def
 

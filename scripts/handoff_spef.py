@@ -20,12 +20,12 @@ SIDES = {"max": "setup", "min": "hold"}
 
 # Allowed difference between an end's slack on the hand-off SPEF and the sign-off's, in ps, at
 # every corner and check. The hand-off SPEF comes from the sign-off's extractor with the same rules,
-# model and via resistance, and it must equal the sign-off's SPEF net by net (below), so both timers
-# read the same netlist, libraries, constraints and wires. What is left is the timers' arithmetic:
-# how each reduces a net's RC tree to a load and a wire delay, and how it interpolates the tables.
-# That is held to 5 ps, under the 8 ps hold uncertainty of both modes, so that a difference which
-# would use up the hold margin fails. The worst slack cannot move further than the end that moves
-# most, so it is held to the same value.
+# model and via resistance, and it must equal the sign-off's SPEF net by net (below). The block is
+# timed on it by the sign-off's timer with the same constraints, so an end moves only where the
+# netlist or the wires differ. The 5 ps were set when the layout tool's timer did this, and they
+# stay under the 8 ps hold uncertainty of both modes, so that a difference which would use up the
+# hold margin fails. The worst slack cannot move further than the end that moves most, so it is
+# held to the same value.
 TOLERANCE_PS = 5.0
 
 # A net's ground, coupling and total capacitance and its resistance may differ from the sign-off's
@@ -239,7 +239,7 @@ def run_session(args, mode, corner, spef, work):
     environment = dict(os.environ, HANDOFF_CORNER=CORNERS[corner], HANDOFF_NETLIST=str(args.netlist),
                        HANDOFF_SPEF=str(spef), HANDOFF_SDC=str(args.sdc[mode]), HANDOFF_OUT=str(out))
     with open(log, "w") as handle:
-        status = subprocess.run(shlex.split(args.layout_run) + [str(SESSION)], stdout=handle,
+        status = subprocess.run(shlex.split(args.timer_run) + [str(SESSION)], stdout=handle,
                                 stderr=subprocess.STDOUT, env=environment, cwd=ROOT).returncode
     found = {}
     ends_file = Path(f"{out}.ends")
@@ -596,7 +596,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off SPEF with the sign-off's net by net, time the "
                                      "hand-off netlist with it in each mode and corner, and compare every end's "
                                      "slack with the sign-off's")
-    parser.add_argument("--layout-run", required=True, help="command that runs a layout tool script")
+    parser.add_argument("--timer-run", required=True, help="command that runs a timing script in the sign-off's timer")
     parser.add_argument("--netlist", required=True, type=Path, help="hand-off netlist")
     parser.add_argument("--spef", required=True, nargs="+", help="hand-off SPEF of each corner, as SS=FILE FF=FILE")
     parser.add_argument("--sdc", required=True, nargs="+", help="constraints of each mode, as MODE=FILE")
