@@ -2,10 +2,15 @@
 # HANDOFF_LAYOUT names the layout's build folder, whose final database, DEF, GDS and chain
 # listing the views come from.
 HANDOFF_LAYOUT ?= $(FLOW_BUILD)
-HANDOFF ?= $(BUILD)/handoff
+
+# Name the views of another layout after its folder, or after the folder above for the layout of a
+# change (build/eco2/layout is eco2), and read them back against that layout's sign-off
+HANDOFF_NAME ?= $(if $(filter $(abspath $(FLOW_BUILD)),$(abspath $(HANDOFF_LAYOUT))),,$(notdir \
+	$(patsubst %/layout,%,$(abspath $(HANDOFF_LAYOUT)))))
+HANDOFF ?= $(BUILD)/handoff$(HANDOFF_NAME:%=_%)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)$(HANDOFF_NAME:%=_%)
 HANDOFF_FUNC_SDC ?= $(FUNC_SDC)
 HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC)
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 HANDOFF_REFERENCE_LEF ?= tests/handoff/frc_sampler_1.1.lef
 HANDOFF_CHAINS := $(HANDOFF_LAYOUT)/reports/scan_chains.txt
 HANDOFF_WORK := $(HANDOFF)/work
