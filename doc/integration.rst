@@ -98,13 +98,24 @@ and fails on any mismatch:
   SDC and compares every port's setup, hold, clock-to-output and port-to-port
   delay with the block's, within 2 ps.
 * The SPEF must equal the sign-off's net by net, in ground, coupling and
-  total capacitance and in resistance, to a share of 1e-4. The block, timed on
-  it in both modes at SS and FF, must give every end's setup and hold slack
-  within 5 ps of the sign-off's. Both timers then read the same netlist,
-  libraries, constraints and wires, so only their arithmetic differs, and
-  5 ps stays under the 8 ps hold uncertainty of both modes.
+  total capacitance and in resistance, to a share of 1e-4. OpenROAD's timer,
+  which the sign-off also uses, times the block on it in both modes at SS and
+  FF, and every end's setup and hold slack must lie within 5 ps of the
+  sign-off's. The 5 ps stay under the 8 ps hold uncertainty of both modes. The
+  layout tool's timer is not used for this, because it gives a net that a mode
+  holds constant no slew and picks another reference register for the port
+  budgets, which moved two shift ends of release 2.1 by 5.01 ps.
 
 The target also runs each check on bad copies of the views, which must fail.
+
+To read back the views of another layout, such as the metal-only change of
+release 2.2, give make its folder::
+
+   make handoff handoff-check HANDOFF_LAYOUT=build/eco2/layout
+
+The views then go to ``build/handoff_eco2/`` and are read back against the
+sign-off in ``build/signoff/frc_sampler_eco2/``, which ``make signoff``
+writes. The LEF must still equal release 1.1's.
 
 
 Pins

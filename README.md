@@ -74,7 +74,7 @@ and scan check.
 | `make eco2-checks` | The own checks of the release 2.2 layout in `build/eco2/layout` with its used spares (`eco/eco2_spares.txt`), the four-state, scan and power checks from the patched copy |
 | `make check-spares` | The spare islands of the final layout, with their mix and ties, and the distance from every logic cell to the nearest island (at most 40 um) |
 | `make sram-hold` | Hold buffers in front of the SRAM inputs of a layout (`SRAM_HOLD_LAYOUT`) |
-| `make handoff`, `make handoff-check` | The views for chip integration in `build/handoff/`, and their read-back against the block, its sign-off and release 1.1's LEF |
+| `make handoff`, `make handoff-check` | The views for chip integration in `build/handoff/`, and their read-back against the block, its sign-off and release 1.1's LEF. `HANDOFF_LAYOUT=build/eco2/layout` takes the views of the release 2.2 layout into `build/handoff_eco2/`. |
 | `make integration-figures` | Writes the layout's figures into `doc/integration_figures.rst` |
 | `make eco-change` | A functional ECO on the routed layout from the patches `eco/$(ECO)_*.patch` (see Functional ECO in `flow/eco_change/`) |
 | `make metal-change` | Applies the pin reconnections of a metal-only change (`METAL_PATCH`) to a copy of a routed layout (`METAL_BASE`) in `METAL_OUT`, with no cell added, removed, moved or resized. `make metal-change-config` writes its sign-off configuration from `signoff/metal_template.toml.in`. |
@@ -116,10 +116,6 @@ and scan check.
   the findings that release 1.1 fixed (V2, E6, E1).
 - The SRAM figures rest on the kit's typical-only abstract models and are
   estimates.
-- The hand-off read-back fails on two ends of the shift mode at SS, whose
-  slack on the hand-off SPEF is 5.01 ps from the sign-off's, against its
-  fixed 5 ps budget, on paths with 3.08 ns of slack. Every net of the SPEF
-  equals the sign-off's (run [handoff5](runs/2026-12-22_handoff5.rst)).
 - A spare flop clocked behind a spare clock gate is the last register of
   core_clk. On the trial metal-only change it raised core_clk's skew from
   24.7 ps to 50.6 ps, above the own check's 47 ps (run
