@@ -2,10 +2,15 @@
 # HANDOFF_LAYOUT names the layout's build folder, whose final database, DEF, GDS and chain
 # listing the views come from.
 HANDOFF_LAYOUT ?= $(FLOW_BUILD)
-HANDOFF ?= $(BUILD)/handoff
+
+# Name the views of another layout after its folder, or after the folder above for the layout of a
+# change (build/eco2/layout is eco2), and read them back against that layout's sign-off
+HANDOFF_NAME ?= $(if $(filter $(abspath $(FLOW_BUILD)),$(abspath $(HANDOFF_LAYOUT))),,$(notdir \
+	$(patsubst %/layout,%,$(abspath $(HANDOFF_LAYOUT)))))
+HANDOFF ?= $(BUILD)/handoff$(HANDOFF_NAME:%=_%)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)$(HANDOFF_NAME:%=_%)
 HANDOFF_FUNC_SDC ?= $(FUNC_SDC)
 HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC)
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 HANDOFF_REFERENCE_LEF ?= tests/handoff/frc_sampler_1.1.lef
 HANDOFF_CHAINS := $(HANDOFF_LAYOUT)/reports/scan_chains.txt
 HANDOFF_WORK := $(HANDOFF)/work
@@ -101,7 +106,14 @@ LAYOUT_CHECK = $(KLAYOUT_PYTHON) scripts/handoff_layout.py --def $(HANDOFF_LAYOU
 	--limits signoff/$(TOP).limits.toml --reference-lef $(HANDOFF_REFERENCE_LEF)
 TIMING_CHECK = $(PYTHON) scripts/handoff_timing.py --layout-run "$(LAYOUT_RUN)" --views $(HANDOFF) \
 	--sdc func=$(HANDOFF_FUNC_SDC) shift=$(HANDOFF_SHIFT_SDC) --def $(HANDOFF_LAYOUT)/final.def --chains $(HANDOFF_CHAINS)
-SPEF_CHECK = $(PYTHON) scripts/handoff_spef.py --layout-run "$(LAYOUT_RUN)" --netlist $(HANDOFF)/$(TOP).v \
+
+# Time the block on the hand-off SPEF with the sign-off's timer. The layout tool's timer gives a net
+# that a mode holds constant no slew at its driver, where the sign-off's carries the driver's slew
+# into the gate that the net meets. On the 2.1 layout a NOR2 whose other input scan_mode holds gave
+# 29.7 ps of output slew against the sign-off's 40.3 ps, and the shift setup of spare_read[0] and
+# [1] 3.2 ps more slack.
+HANDOFF_TIMER_RUN ?= $(OPENROAD) -no_splash -no_init -threads $(NUM_THREADS) -exit
+SPEF_CHECK = $(PYTHON) scripts/handoff_spef.py --timer-run "$(HANDOFF_TIMER_RUN)" --netlist $(HANDOFF)/$(TOP).v \
 	--spef SS=$(HANDOFF)/$(TOP)_SS.spef FF=$(HANDOFF)/$(TOP)_FF.spef --sdc func=$(HANDOFF_FUNC_SDC) shift=$(HANDOFF_SHIFT_SDC) \
 	--signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT)/final.def
 
