@@ -720,15 +720,14 @@ and coverage columns give the state of release 2.1.
        frozen check passed with no cell added, removed, moved or resized
 
 
-Review of release 2.2
+Review of release 2.1
 =====================
 
-The plan for release 2.2, the frame-done flag and the ID's metal revision as a
-metal-only change of the release 2.1 layout, was reviewed before the change was
-made, and rows K1 to K4 are its findings. Rows J1 to J4 come from the review of
-release 2.1. The fix column gives what release 2.2 does, or what waits for the
-next new layout, and the last column names the run that covers each row. A row
-stays open until that run is recorded.
+Release 2.1 was reviewed after its release, and rows J1 to J4 are the
+findings. Rows K1 to K4 come from the review of the plan for release 2.2, the
+frame-done flag and the ID's metal revision as a metal-only change of the
+release 2.1 layout, made before the change. The fix and coverage columns give
+the state of release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -752,10 +751,11 @@ stays open until that run is recorded.
        cfg_clk flop with the other STATUS flags. The flag is set at the first
        cfg_clk edge after the beat, and a clear in the same cfg_clk cycle
        leaves it set.
-     - the 2.2 bench, with a clear against a frame end in each core_clk cycle
-       of a cfg_clk cycle (run bench22), and the equivalence of the changed
-       netlist with the patched RTL (run eco2_patch). Open until both runs
-       are recorded.
+     - Fixed. The 2.2 bench puts a clear against a frame end in each core_clk
+       cycle of a cfg_clk cycle and checks every STATUS read against a
+       cycle-exact copy of the flag (run bench22). The changed netlist is
+       proved equal to the patched RTL, and the new paths meet setup and hold
+       in the sign-off (run signoff11).
    * - K2
      - Synthesis folded the ID constant into the read data logic of the 2.1
        netlist, so no tie or flop holds 0x46524301 that a new connection
@@ -765,9 +765,10 @@ stays open until that run is recorded.
        the ID is read, qualified by the decode of address 0 as the register
        loads. Reads of STATUS and FRAME_COUNT keep their values, and the read
        data still clears after the handshake.
-     - the changed netlist proved equal to the patched RTL (run eco2_patch),
-       and reads of ID, STATUS and FRAME_COUNT with every other bit checked in
-       the 2.2 bench (run bench22). Open until both runs are recorded.
+     - Fixed. Two XOR2 spares flip bits 1:0 on the ID load (run
+       eco2_patch). The changed netlist is proved equal to the patched RTL
+       (run signoff11), and the bench reads ID, STATUS and FRAME_COUNT with
+       every other bit checked (run bench22).
    * - K3
      - A spare clock gate in front of the FRAME_DONE flop would stop its
        reset, which is synchronous, and its scan shift, because the gate's
@@ -776,8 +777,10 @@ stays open until that run is recorded.
      - The flop is clocked straight from a cfg_clk leaf net, and its reset is
        the cfg_clk logic reset copy in front of D, as for the other STATUS
        flags.
-     - the metal-only patch and its timing, equivalence and sign-off items
-       (run eco2_patch). Open until the run is recorded.
+     - Fixed. The flag's spare flop is on clknet_leaf_7_cfg_clk with its reset
+       in front of D (run eco2_patch), chain 15 shifts through it, and the
+       bench clears the flag with a configuration reset (runs signoff11 and
+       bench22).
    * - K4
      - The metal-only stage and its frozen check had run on an earlier copy
        of the 2.1 layout, not on the released database, so a difference
@@ -787,9 +790,10 @@ stays open until that run is recorded.
        The base is rebuilt from the 2.1 sources, which stay as they are on the
        main line, and make base-check stops the change unless its final DEF
        equals release 2.1's (c5892ec6).
-     - run record Release 2.1 base and the metal-only stage on it (run
-       base22). The rebuild from a clean checkout is open until the release
-       run of 2.2.
+     - Fixed. The trial patch on the release base passed the frozen check
+       10 of 10 (run base22), and make signoff checks the rebuilt base before
+       it applies the change (run signoff11). The rebuild from a clean
+       checkout is recorded with the release run.
    * - J1
      - The hand-off read-back of release 2.1 fails two setup ends of the
        shift mode at SS (u_output_packer.spare_read[0] and [1]) by 0.01 ps
@@ -801,19 +805,24 @@ stays open until that run is recorded.
        constraints. The budget changes only from a stated cause, the check
        must still fail on a doctored SPEF, and the read-back also runs on the
        2.2 layout.
-     - hand-off read-back of releases 2.1 and 2.2 (run handoff6). Open until
-       the run is recorded, and a miss stays listed.
+     - Fixed. The layout tool's timer gave a net that scan_mode holds no
+       slew (a NOR2 at 29.7 against 40.3 ps) and picked another reference
+       register for the port budgets (1.77 ps sooner). The read-back now
+       times on the sign-off's timer, every end of 2.1 and 2.2 equals the
+       sign-off to 0.01 ps, the budget stays 5 ps, and a doctored SPEF still
+       fails (run handoff6).
    * - J2
      - The SRAM clock gates of A1, B1, KQ0 and KQ1 stand 8 to 16 um from
        their macro (10.4, 8.4, 16.1 and 12.0 um), against 1.1 to 2.3 um in
        release 2.0, although the clock tree stage places each beside its
        clock pin (run tree2).
      - Medium
-     - Open. The step that moved them, and its cause, are found from the 2.1
-       databases of every stage. Release 2.2 moves no cell, so the fix goes
-       into the next new layout.
-     - SRAM gate record (run sram_gates). Open until the run is recorded, and
-       the fix until the next new layout.
+     - Found, fix open. The setup repair of the clock tree stage moved six
+       gates 5.0 to 15.9 um, and legalization did not. Locking the gates
+       through that repair kept all eight within 1.65 um at equal stage
+       timing. Release 2.2 moves no cell, so the fix goes into the next new
+       layout.
+     - replays of the clock tree stage (run sram_gates)
    * - J3
      - The worst setup path at SS of release 2.1 still runs from
        fill_tdata[208] through two HB3 cells, with +17.3 ps (H2, runs

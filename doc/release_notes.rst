@@ -2,17 +2,218 @@
 Futtsu-FRC sampler release notes
 =================================
 
-The sampler has kept one outline, 283.932 by 179.010 um, through four
+The sampler has kept one outline, 283.932 by 179.010 um, through five
 releases. Release 1.0 is the first full layout. Release 1.1 is an ECO of one
 RTL change on the routed 1.0 database. Release 2.0 is a new layout of the 1.1
 function in which every SRAM macro has its own clock gate. Release 2.1 is a
 new layout of the 2.0 RTL with a shallower clock tree and islands of spare
-cells. Every figure below names the run that made it, and each run name links
+cells. Release 2.2 adds a frame-done flag and a new ID in the metal layers of
+the 2.1 layout alone. Every figure below names the run that made it, and each run name links
 to its record.
 
 Each release can be rebuilt and signed off from its release commit with
-``make release-1.0``, ``make release-1.1`` or ``make release-2.0``. The export
+``make release-1.0``, ``make release-1.1``, ``make release-2.0`` or
+``make release-2.1``. The export
 does not stand beside the lock, so its lock check has nothing to compare.
+
+Release 2.2
+===========
+
+Status
+------
+
+Release 2.2 is tagged ``release-2.2``. It adds the frame-done flag in STATUS
+bit 9 and reads ID 0x46524302, and it is made in the metal layers of the
+release 2.1 layout alone, on 17 of its 252 spare and tie cells.
+``make signoff`` rebuilds the release 2.1 layout from the release 2.1 sources,
+which stay as they are on the main line, stops unless its final DEF equals
+release 2.1's (c5892ec6), applies the patch to a copy and signs that off with
+its own configuration, ``signoff/frc_sampler_eco2.toml``. With
+``SIGNOFF_FLAGS=--record`` it gave **SIGNOFF PASS frc_sampler_eco2** with 29
+checks passed, the frozen check among them (antenna, rebuilt, levels, faults
+and record not applicable), the project's equivalence job proved the changed
+netlist equal to the patched RTL, and every own check passed (run
+`signoff11`_). The changed layout's final DEF is af9faee4. The figures below
+come from that run unless another is named.
+
+The new RTL, bench and model are patches in ``eco/`` that make applies to a
+copy of the sources (``eco/eco2_rtl.patch``, ``eco/eco2_bench.patch``), and
+the change itself is the metal-only patch ``eco/eco2.metal`` with its list of
+used spares ``eco/eco2_spares.txt``. The interface document gives the flag and
+the ID, and the specification gives how the change is built.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Change
+     - Why
+     - Where
+   * - STATUS[9] FRAME_DONE, sticky and cleared by writing 1 with wstrb[1],
+       set by the output beat with out_tuser[1] = 1
+     - Software learns when a frame's last beat has left the block
+     - ``eco/eco2_rtl.patch``, interface
+   * - The handshake is registered beside the output port in island out, held
+       a second core_clk cycle in island south3, and the flag is a spare flop
+       on a cfg_clk leaf in island axil with its clear and reset in front of D
+     - A frame end in either core_clk cycle of a cfg_clk cycle is never lost,
+       and a clear in the same cfg_clk cycle leaves the flag set (K1, K3)
+     - ``eco/eco2.metal``, run `eco2_patch`_
+   * - ID 0x46524302: two spare XOR2 gates flip read data bits 1:0 as the ID
+       is read
+     - Synthesis folded the ID constant into the read logic, so no net holds
+       it (K2)
+     - ``eco/eco2.metal``
+   * - The three used spare flops join scan chains 14, 11 and 15 by
+       reconnection
+     - Test coverage of release 2.1 is kept, and every chain shifts
+     - ``eco/eco2.metal``, run `signoff11`_
+   * - ``make signoff`` checks the rebuilt base before it applies the change,
+       and the 2.1 trial patch was run on the release base first
+     - The change must be made on the released database (K4)
+     - ``mk/eco2.mk``, run `base22`_
+   * - The own checks of spares, scan, clock tree, SLVT, gated share and power
+       read the list of used spares
+     - A used spare is no fault and counts as design logic, and the distance
+       figure is given to the unused islands
+     - ``scripts/used_spares.py``, run `checks22`_
+   * - The 2.2 bench checks the flag and the ID in every run, and the limits
+       run records the fields of each beat as sent
+     - The new function is tested, and the limits run now passes under the
+       project's simulator as well (G3, H6)
+     - ``eco/eco2_bench.patch``, run `bench22`_
+   * - The hand-off read-back times the block on the sign-off's timer
+     - The layout tool's timer gave a net held by scan_mode no slew and chose
+       another reference register, so two ends parted by 5.01 ps (J1)
+     - ``flow/handoff_spef.tcl``, run `handoff6`_
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 14 10
+
+   * - Target
+     - Required
+     - Release 2.2
+     - Release 2.1
+     - Run
+   * - Cells added, removed, moved or resized against 2.1
+     - 0, fill included, frozen check passing
+     - 0, frozen 10 of 10 (17 nets added, 34 rerouted)
+     - -
+     - signoff11
+   * - Setup at SS, func, OCV and uncertainty
+     - >= +15 ps
+     - +16.9 ps (TNS 0), TT +113.4, FF +159.7 ps
+     - +17.3 ps
+     - signoff11
+   * - Hold at SS / TT / FF, func
+     - >= 0
+     - +24.9 / +17.6 / +2.3 ps
+     - the same
+     - signoff11
+   * - Setup at SS / TT / FF, shift
+     - >= 0
+     - +1,650.2 / +1,750.5 / +1,799.3 ps
+     - +1,650.4 / +1,749.8 / +1,801.0 ps
+     - signoff11
+   * - Hold at SS / TT / FF, shift
+     - >= 0
+     - +24.9 / +17.6 / +2.3 ps
+     - the same
+     - signoff11
+   * - Scan
+     - every used spare flop in a chain, every chain shifts
+     - 3 flops in chains 14, 11, 15; 16 chains shift
+     - 16 chains
+     - signoff11
+   * - Workload power (project's power run)
+     - within 0.1 mW of 31.042 mW
+     - 31.027 mW (idle 2.909 mW)
+     - 31.042 mW
+     - signoff11
+   * - Signal pins and LEF
+     - equal to 2.1's
+     - LEF the same file, pins unchanged
+     - -
+     - handoff6
+   * - Throughput, latency
+     - 2 cycles per pixel, <= 26 cycles
+     - 2.0, 23
+     - 2.0, 23
+     - signoff11
+   * - Mean register insertion of core_clk at SS (cfg_clk)
+     - <= 330 ps
+     - 306.2 ps (308.9 ps)
+     - 306.2 ps (309.1 ps)
+     - signoff11
+   * - Static IR drop, die area
+     - <= 3%, <= 51,000 um2
+     - 1.12%, 50,827 um2
+     - the same
+     - signoff11
+
+The spare check's worst distance from a logic cell to an unused spare is
+37.6 um (limit 40), SLVT is 9.6%, and 3,844 of 4,075 flops are behind a clock
+gate (94.3%). Coverage is 99.3% of lines and 98.9% of branches, and every
+drawn mutant was caught.
+
+Hand-off
+--------
+
+The hand-off views of release 2.2 come from the changed layout
+(``make handoff HANDOFF_LAYOUT=build/eco2/layout``) and were read back against
+its sign-off. The LEF is the same as release 2.1's, and every end of the block
+on the hand-off SPEF equals the sign-off's slack (run `handoff6`_). The
+integration notes give the new flag, the ID, the used spares and the islands
+that remain.
+
+Open at release 2.2
+-------------------
+
+- Setup at SS closes with 16.9 ps, 1.9 ps above the bound, on fill_tdata[208]
+  through two HB3 delay cells (J3). It is the first item of the next new
+  layout (run `sram_gates`_).
+- Hold at FF closes with 2.3 ps at bank A0's wd_in[40], and the sign-off
+  reads SRAM-input hold 8.1 ps below the flow at that pin (J4, run
+  sram_gates).
+- The SRAM clock gates of A1, B1 and the queue macros stand 8 to 16 um from
+  their macro. The clock tree stage's setup repair moved them, and locking
+  them waits for the next new layout (J2, run sram_gates).
+- By the bounds of release 2.1, the hold buffers off the SRAM inputs draw
+  0.126 mW against a class bound of 0.124 mW. The target of release 2.2 is the
+  total alone, which is met.
+- 243 nets cross the edge of the abutted pairs 1 and 2, and the kernel-queue
+  macros and their logic are not bound to a region.
+- The sign-off's mutant draw holds no mutant of the new logic. Ten hand-made
+  faults of it were each caught by the bench, but they are not kept as
+  fault entries of the sign-off (run bench22).
+- The main line keeps the locked bench of release 2.1, whose limits run still
+  fails under the project's simulator (``make bench-sim``). The bench of
+  release 2.2 passes there.
+- The equivalence job's second step matches registers by the proof, not by
+  name, because the used spare flops keep their spare names.
+- A spare flop clocked behind a spare clock gate becomes the last register of
+  core_clk, and on the 2.1 trial it raised core_clk's skew from 24.7 to
+  50.6 ps, over the clock tree check's 47 ps (run checks22). Release 2.2 uses
+  no spare clock gate.
+- The sign-off's DRC reads 105 of the die's 522 windows a draw and does not
+  name them, so the windows that no draw read are unchecked by it.
+- The sign-off's RTL check rests 401 of its 14,467 compare points on random
+  cycles. The project's equivalence job proves the changed netlist.
+- The timing models lump the long port wires of core_clk and kern_tvalid into
+  their pin capacitance, and there is no TT model.
+- No run measures the address unit's clock-gate activity with a resident
+  frame-start tile (C1).
+- The release rebuilds cannot compare the lock. Release 1.0 keeps the
+  findings that release 1.1 fixed (V2, E6, E1).
+- The SRAM figures rest on the kit's typical-only abstract models and are
+  estimates.
 
 Release 2.1
 ===========
@@ -1005,3 +1206,11 @@ timing, against a derived tolerance of 2 ps.
 .. _power_plan: ../runs/2026-12-22_power_plan.rst
 .. _power1: ../runs/2026-12-22_power1.rst
 .. _limits_sim: ../runs/2026-12-22_limits_sim.rst
+.. _signoff11: ../runs/2026-12-22_signoff11.rst
+.. _eco2_patch: ../runs/2026-12-22_eco2_patch.rst
+.. _base22: ../runs/2026-12-22_base22.rst
+.. _checks22: ../runs/2026-12-22_checks22.rst
+.. _bench22: ../runs/2026-12-22_bench22.rst
+.. _handoff6: ../runs/2026-12-22_handoff6.rst
+.. _sram_gates: ../runs/2026-12-22_sram_gates.rst
+.. _rebuild21: ../runs/2026-12-22_rebuild21.rst
