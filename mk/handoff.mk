@@ -131,9 +131,12 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_REFERENCE_
 	exit $$status
 
 # Figures of the integration notes, from the final DEF, the sign-off report, the hand-off
-# netlist and the read-back
-integration-figures: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/$(TOP).v
+# netlist, the read-back and the spares that a metal-only change put to use. The figures stop
+# when the list does not match the DEF, so give the list of any other changed layout.
+INTEGRATION_USED_SPARES ?= $(if $(filter eco2,$(HANDOFF_NAME)),eco/eco2_spares.txt)
+
+integration-figures: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/$(TOP).v $(INTEGRATION_USED_SPARES)
 	$(PYTHON) scripts/integration_figures.py --def $(HANDOFF_LAYOUT)/final.def --signoff $(HANDOFF_SIGNOFF) \
 		--netlist $(HANDOFF)/$(TOP).v --readback $(HANDOFF_CHECK) --settings flow/settings \
 		--limits signoff/$(TOP).limits.toml --sdc $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC) \
-		--out doc/integration_figures.rst
+		$(INTEGRATION_USED_SPARES:%=--used-spares %) --out doc/integration_figures.rst

@@ -9,6 +9,8 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+import used_spares
+
 ROOT = Path(__file__).resolve().parent.parent
 TOP = "frc_sampler"
 CORNERS = ("SS", "TT", "FF")
@@ -285,6 +287,8 @@ def main():
     parser.add_argument("--sdc", nargs=2, metavar=("FUNC", "SHIFT"),
                         default=[f"constraints/{TOP}.func.sdc", f"constraints/{TOP}.shift.sdc"],
                         help="constraints of the func and shift modes that the sign-off read")
+    parser.add_argument("--used-spares", help="spares that a metal-only change put to use, one "
+                        "'instance master island use' line each, which must match the DEF")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -319,11 +323,13 @@ def main():
         constraints = {mode: read_sdc(name) for mode, name in zip(("func", "shift"), args.sdc)}
 
         parts = {}
-        parts["source"] = table(("Input", "Where", "Identity"), [
-            ("Final DEF", args.def_file, f"sha256 {digest[:16]}"),
-            ("Sign-off report", str(signoff), f"verdict {report['verdict']}"),
-            ("Hand-off read-back", args.readback, "timing, SPEF and layout checks"),
-            ("Hand-off netlist", args.netlist, f"{len(instances)} instances")])
+        sources = [("Final DEF", args.def_file, f"sha256 {digest[:16]}"),
+                   ("Sign-off report", str(signoff), f"verdict {report['verdict']}"),
+                   ("Hand-off read-back", args.readback, "timing, SPEF and layout checks"),
+                   ("Hand-off netlist", args.netlist, f"{len(instances)} instances")]
+        if args.used_spares:
+            sources.append(("Used spares", args.used_spares, "checked against the DEF"))
+        parts["source"] = table(("Input", "Where", "Identity"), sources)
         parts["outline"] = table(("Figure", "Value"), [
             ("Die", f"{um(die[2] - die[0])} by {um(die[3] - die[1])} um"),
             ("Signal pins", str(sum(1 for pin in pins.values() if pin["name"] not in ("VDD", "VSS"))))])
@@ -434,24 +440,45 @@ def main():
         parts["chains"] = table(("Chain", "Clock", "Flops"),
                                 [(index, chain["clock"], str(chain["length"])) for index, chain in chains.items()])
 
-        # Spare islands, each with its centre and mix
+        # Spare islands, each with its centre, the cells in use and the cells left
         found = re.search(r"^\s*set\s+spare_prefix\s+(\S+)\s*$", (Path(args.settings) / "common.tcl").read_text(), re.M)
         if not found:
             raise ValueError(f"{args.settings}/common.tcl sets no spare_prefix")
         spare_prefix = found.group(1)
         islands = read_spares(args.def_file, spare_prefix)
+
+        # Hold the list of used spares to the DEF, and stop on any fault of the list
+        listed = used_spares.read_list(args.used_spares, spare_prefix)
+        masters, nets = used_spares.from_def(args.def_file)
+        used, faults = used_spares.judge(listed, masters, nets, spare_prefix, Path(args.def_file).name, speak=say)
+        for fault in faults:
+            say(f"FAIL {fault}")
+        if faults:
+            raise ValueError(f"the list of used spares ({args.used_spares or 'none'}) does not match the layout")
+
+        def mix(names):
+            counts = Counter(masters[name].split("_ASAP7")[0] for name in names)
+            return ", ".join(f"{count} {kind}" if count > 1 else kind for kind, count in sorted(counts.items())) or "-"
+
         rows = []
         for island, cells in sorted(islands.items(), key=lambda item: (min(c[2] for c in item[1]), min(c[1] for c in item[1]))):
-            mix = {}
-            for master, _, _ in cells:
-                kind = master.split("_ASAP7")[0]
-                mix[kind] = mix.get(kind, 0) + 1
+            names = sorted(name for name in masters if name.startswith(spare_prefix)
+                           and used_spares.island_of(name, spare_prefix) == island)
+            if len(names) != len(cells):
+                raise ValueError(f"island {island} holds {len(cells)} placed cells and {len(names)} components")
             x = sum(c[1] for c in cells) / len(cells)
             y = sum(c[2] for c in cells) / len(cells)
-            rows.append((island, f"{um(x)}, {um(y)}", str(len(cells)),
-                         ", ".join(f"{count} {kind}" if count > 1 else kind for kind, count in sorted(mix.items()))))
-        parts["spares"] = table(("Island", "Centre (um)", "Cells", "Mix"), rows) + \
-            f"\n\n{sum(len(cells) for cells in islands.values())} spare and tie cells stand in {len(islands)} islands."
+            rows.append((island, f"{um(x)}, {um(y)}", str(len(cells)), mix(n for n in names if n in used),
+                         mix(n for n in names if n not in used)))
+        total = sum(len(cells) for cells in islands.values())
+        whole = sum(1 for island in islands if not any(used_spares.island_of(name, spare_prefix) == island for name in used))
+        parts["spares"] = table(("Island", "Centre (um)", "Cells", "In use", "Left"), rows) + \
+            (f"\n\n{total} spare and tie cells stand in {len(islands)} islands. {len(used)} are in use and "
+             f"{total - len(used)} are left, and {whole} islands have every cell left.")
+        parts["spares_used"] = table(("Instance", "Cell", "Island", "Use"),
+                                     [(name, entry["master"], entry["island"], entry["use"])
+                                      for name, entry in sorted(listed.items(), key=lambda item: item[1]["line"])]) \
+            if listed else "No spare cell is in use."
 
         parts["power"] = table(("Rail", "Static IR drop", "Drop", "Limit"), ir_rows(report, Path(args.limits).read_text()))
         figures = report["figures"]
@@ -510,7 +537,8 @@ def main():
                                        "Delay, max (ps)"), rows)
 
         lines = [f".. Generated by scripts/integration_figures.py ('make integration-figures') from the final DEF,",
-                 f"   the sign-off report, the hand-off netlist and its read-back. Do not edit by hand.",
+                 f"   the sign-off report, the hand-off netlist and its read-back"
+                 f"{', and the list of used spares' if args.used_spares else ''}. Do not edit by hand.",
                  f"   DEF sha256 {digest}", ""]
         for name, text in parts.items():
             lines += [f".. part {name}", "", text, ""]
