@@ -9,20 +9,21 @@ carries two instances, one for luma and one for the chroma planes, and each
 needs its own 256-byte window in the register map. The ports and registers are
 defined in the interface document, and the design in the specification.
 
-These notes describe release 2.1, a new layout of the release 2.0 RTL. Like
-release 2.0, it replaces release 1.1 at the chip without any change to the
-chip's floorplan or routing, because its LEF keeps the outline, the signal
-pins and the supply pins of release 1.1 exactly. Inside, every SRAM macro has
-its own clock gate, which scan_en opens in test. The clock tree of release 2.1
-reaches the registers earlier than that of release 2.0, so balance the chip's
-clock tree against the insertion delays given here (see Clocks). The block
-also holds islands of spare cells for later changes in the metal layers alone
-(see Spare cells).
+These notes describe release 2.2, which adds a frame-done flag for software.
+Release 2.2 is a change in the metal layers alone of the release 2.1 layout,
+made with spare cells that release 2.1 placed for the purpose, so no cell was
+added, removed, moved or resized. It replaces release 2.1, or release 1.1,
+at the chip without any change to the chip's floorplan or routing,
+because its LEF keeps the outline, the signal pins and the supply pins of
+release 1.1 exactly. Inside, every SRAM macro has its own clock gate, which
+scan_en opens in test. Balance the chip's clock tree against the insertion
+delays given here (see Clocks).
 
 Every figure in these notes that comes from a layout is generated into
 ``doc/integration_figures.rst`` by ``make integration-figures``. The script
-reads the final DEF, the sign-off report, the hand-off netlist and the
-read-back named here.
+reads the final DEF, the sign-off report, the hand-off netlist, the read-back
+and the list of used spares named here. For release 2.2 you run it as
+``make integration-figures HANDOFF_LAYOUT=build/eco2/layout``.
 
 .. include:: integration_figures.rst
    :start-after: .. part source
@@ -33,18 +34,54 @@ read-back named here.
    :end-before: .. part pins
 
 
+Release 2.2
+===========
+
+Software sees two changes, which the interface document describes under
+Registers and Frame done:
+
+=======  ======  ===============  ================  ========================================
+Address  Name    Release 2.1      Release 2.2       Change
+=======  ======  ===============  ================  ========================================
+0x00     ID      0x46524301       0x46524302        Metal revision in bits 7:0 is 0x02
+0x0C     STATUS  Bit 9 reads 0    Bit 9 FRAME_DONE  Set by the closing beat of every frame,
+                                                    cleared by writing 1 with wstrb[1]
+=======  ======  ===============  ================  ========================================
+
+Read ID bits 7:0 to tell the releases apart before you use FRAME_DONE. The
+other registers, the ports and the stream protocols are those of release 2.1.
+
+The views of release 2.2 come from the changed layout. Its outline, pins,
+placement and base layers are those of release 2.1, so the LEF and the place
+of every cell are unchanged. The new connections change the netlist, the
+SPEF, the timing models and the metal layers of the GDS.
+
+=====================  ==========================================================
+View                   Release 2.2 against release 2.1
+=====================  ==========================================================
+LEF                    Unchanged (outline, signal and supply pins)
+GDS                    Base layers and placement unchanged, routing changed
+Netlist                17 spare cells connected, three spare flops in scan chains
+SPEF                   Extracted again from the changed routing
+Timing models          Written again from the changed netlist and SPEF
+SDC                    Unchanged
+=====================  ==========================================================
+
+
 Views
 =====
 
-``make handoff`` builds every view into ``build/handoff`` from the final
-database in ``build/flow``, and each file is also a make target of its own.
-To build the views of another layout, give its build folder, an output folder
-and its sign-off folder, for example
-``make handoff HANDOFF_LAYOUT=build/eco1 HANDOFF=build/handoff_1.1
+``make handoff HANDOFF_LAYOUT=build/eco2/layout`` builds every view of
+release 2.2 into ``build/handoff_eco2`` from the changed layout's final
+database, and each file is also a make target of its own. Without
+``HANDOFF_LAYOUT``, the views of the main line's layout, release 2.1, go to
+``build/handoff``. For any other layout, give its build folder, an output
+folder and its sign-off folder, for example ``make handoff
+HANDOFF_LAYOUT=build/eco1 HANDOFF=build/handoff_1.1
 HANDOFF_SIGNOFF=build/signoff/frc_sampler_eco1``.
 
 ========  ==========================  ===========================================
-View      File in build/handoff       Contents
+View      File                        Contents
 ========  ==========================  ===========================================
 GDS       frc_sampler.gds             Routed layout with the kit's cell layouts.
                                       The SRAM cells hold the kit's LEF abstract
@@ -108,14 +145,13 @@ and fails on any mismatch:
 
 The target also runs each check on bad copies of the views, which must fail.
 
-To read back the views of another layout, such as the metal-only change of
-release 2.2, give make its folder::
+The views of release 2.2 are built and read back with::
 
    make handoff handoff-check HANDOFF_LAYOUT=build/eco2/layout
 
-The views then go to ``build/handoff_eco2/`` and are read back against the
-sign-off in ``build/signoff/frc_sampler_eco2/``, which ``make signoff``
-writes. The LEF must still equal release 1.1's.
+They are read back against the sign-off in
+``build/signoff/frc_sampler_eco2/``, which ``make signoff`` writes. The LEF
+must still equal release 1.1's.
 
 
 Pins
@@ -399,18 +435,36 @@ which brings it to at least the specification's 4.5 mW and 1.5 mW.
 Spare cells
 ===========
 
-The block holds islands of spare cells for later changes in the metal layers
-alone. Every island has the same mix of RVT cells: an inverter, a buffer, NAND2,
-NOR2, AOI21, OAI21 and XOR2 gates, a clock gate (ICGx1) and a scan flop (SDFHx1),
-with three tie cells that hold every spare input low. Their outputs are open.
-The spare flops take no clock and stand in no scan chain, so the chain lengths
-and the clock tree above leave them out. Every logic cell stands within 40 um
-of an island. The spares are part of the hand-off netlist, LEF and GDS, and
-they draw leakage only.
+The block holds 21 islands of spare cells for changes in the metal layers
+alone. Every island was placed with the same mix of RVT cells: an inverter, a
+buffer, NAND2, NOR2, AOI21, OAI21 and XOR2 gates, a clock gate (ICGx1) and a
+scan flop (SDFHx1), with three tie cells that hold every spare input low. An
+unused spare has its inputs tied and its outputs open, takes no clock, stands
+in no scan chain and draws leakage only. The spares are part of the hand-off
+netlist, LEF and GDS.
+
+Release 2.2 uses these spares of four islands. The three used flops take
+their clock from a leaf of the tree beside them and stand in scan chains 11,
+14 and 15 between two flops of the same clock, so they are counted in the
+chain lengths and the clock figures above.
+
+.. include:: integration_figures.rst
+   :start-after: .. part spares_used
+   :end-before: .. part power
+
+These cells remain for later changes, island by island. Every logic cell, the
+used spares included, still stands within 40 um of an unused spare.
 
 .. include:: integration_figures.rst
    :start-after: .. part spares
-   :end-before: .. part power
+   :end-before: .. part spares_used
+
+The list of used spares is ``eco/eco2_spares.txt``, one line for each cell
+with its master, island and use. The project's own checks of the changed
+layout (``make eco2-checks``) and ``make integration-figures`` read it and
+hold it to the layout, and each fails when the list names a spare that is not
+in use or leaves out one that is. A later change must therefore add its cells
+to a list of its own that also holds these 17.
 
 
 Known limitations

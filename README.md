@@ -75,7 +75,7 @@ and scan check.
 | `make check-spares` | The spare islands of the final layout, with their mix and ties, and the distance from every logic cell to the nearest island (at most 40 um) |
 | `make sram-hold` | Hold buffers in front of the SRAM inputs of a layout (`SRAM_HOLD_LAYOUT`) |
 | `make handoff`, `make handoff-check` | The views for chip integration in `build/handoff/`, and their read-back against the block, its sign-off and release 1.1's LEF. `HANDOFF_LAYOUT=build/eco2/layout` takes the views of the release 2.2 layout into `build/handoff_eco2/`. |
-| `make integration-figures` | Writes the layout's figures into `doc/integration_figures.rst` |
+| `make integration-figures` | Writes the layout's figures into `doc/integration_figures.rst`, with the spares in use and left. With `HANDOFF_LAYOUT=build/eco2/layout` it reads the list of used spares `eco/eco2_spares.txt` (`INTEGRATION_USED_SPARES`) and stops when the list does not match the layout. |
 | `make eco-change` | A functional ECO on the routed layout from the patches `eco/$(ECO)_*.patch` (see Functional ECO in `flow/eco_change/`) |
 | `make metal-change` | Applies the pin reconnections of a metal-only change (`METAL_PATCH`) to a copy of a routed layout (`METAL_BASE`) in `METAL_OUT`, with no cell added, removed, moved or resized. `make metal-change-config` writes its sign-off configuration from `signoff/metal_template.toml.in`. |
 | `make bench-sim`, `make eco-change-bench-sim` | The testbench's runs in the project's simulator, from the main line's sources or from the patched copy of a change (`ECO`), with `make bench-sim-selftest` for the check's bad inputs |
