@@ -108,8 +108,24 @@ Total, idle        2.904        2.909
 The used spares count as registers and logic. The pulse counts of every macro are those of 2.1,
 none ungated and none missing.
 
+Hand-off
+--------
+
+``make handoff-check HANDOFF_LAYOUT=build/eco2/layout`` wrote the views of release 2.2 into
+``build/handoff_eco2`` from this layout and read them back against this sign-off::
+
+   handoff layout: pass  LEF signal pins against the reference: 641 pins with 641 shapes on M4, M5,
+   each the same as in the reference (name, direction, use, layer and shape)
+   SELFTEST PASS: every bad input fails
+   make: hand-off check passed
+
+Every end of the block on the hand-off SPEF equals this sign-off's slack (worst difference
+0.00 ps in both modes at both corners). The read-back on the sign-off's timer is described in
+`handoff6 <2026-12-22_handoff6.rst>`_, and the integration figures were written from these
+views.
+
 Not run
 -------
 
-The hand-off views of 2.2 are recorded apart. Gate-level simulation of the flag's timing beyond the
-sign-off's gatesim runs was not done here.
+No gate-level simulation beyond the sign-off's gatesim runs was made of the new logic. The
+hand-off LEF of 2.2 is byte for byte the LEF of the 2.1 views in ``build/handoff``.
