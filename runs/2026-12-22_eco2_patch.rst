@@ -4,9 +4,10 @@ Release 2.2 patch on the 2.1 layout
 Release 2.2 adds the frame-done flag in STATUS bit 9 and reads ID 0x46524302. It is a metal-only
 change of the release 2.1 layout (final DEF c5892ec6...), made by the patch ``eco/eco2.metal`` on
 17 spare cells of four islands, with no cell added, removed, moved or resized. The spares in use
-are listed in ``eco/eco2_spares.txt``. This is a draft of the change's record: the patch, the
-stage's timing, six sign-off groups and part of the goals, the scan shift and the equivalence job
-were run, and the rest of the sign-off was not.
+are listed in ``eco/eco2_spares.txt``. This record gives the patch, the stage's timing, six
+sign-off groups and part of the goals, the scan shift and the equivalence job, run while the patch
+was made. The whole sign-off of the changed layout, with the own checks, is recorded in
+`signoff11 <2026-12-22_signoff11.rst>`_.
 
 The base was a copy of the release layout in ``build/base21``, and every result lies in the
 worktree's build folder::
