@@ -792,8 +792,8 @@ the state of release 2.2.
        equals release 2.1's (c5892ec6).
      - Fixed. The trial patch on the release base passed the frozen check
        10 of 10 (run base22), and make signoff checks the rebuilt base before
-       it applies the change (run signoff11). The rebuild from a clean
-       checkout is recorded with the release run.
+       it applies the change (run signoff11). The release run from a clean
+       checkout repeated the base check and passed (run release5).
    * - J1
      - The hand-off read-back of release 2.1 fails two setup ends of the
        shift mode at SS (u_output_packer.spare_read[0] and [1]) by 0.01 ps

@@ -33,8 +33,13 @@ its own configuration, ``signoff/frc_sampler_eco2.toml``. With
 checks passed, the frozen check among them (antenna, rebuilt, levels, faults
 and record not applicable), the project's equivalence job proved the changed
 netlist equal to the patched RTL, and every own check passed (run
-`signoff11`_). The changed layout's final DEF is af9faee4. The figures below
-come from that run unless another is named.
+`signoff11`_). The changed layout's final DEF is af9faee4. Release 2.2 is
+commit ``a5a86a1``: a fresh clone of it beside the lock, with an empty build
+folder, gave **SIGNOFF PASS frc_sampler_eco2** with
+``make signoff SIGNOFF_FLAGS=--release`` (30 checks passed, lock, record and
+frozen among them), the same final DEF, the equivalence job and every own check
+passing, in 22 min 38 s, and CI passed 14 of 14 steps (run `release5`_). The
+figures below come from signoff11 unless another run is named.
 
 The new RTL, bench and model are patches in ``eco/`` that make applies to a
 copy of the sources (``eco/eco2_rtl.patch``, ``eco/eco2_bench.patch``), and
@@ -1181,6 +1186,7 @@ timing, against a derived tolerance of 2 ps.
 .. _release2: ../runs/2026-12-21_release2.rst
 .. _release3: ../runs/2026-12-22_release3.rst
 .. _release4: ../runs/2026-12-22_release4.rst
+.. _release5: ../runs/2026-12-22_release5.rst
 .. _signoff10: ../runs/2026-12-22_signoff10.rst
 .. _trace: ../runs/2026-12-22_trace.rst
 .. _tree1: ../runs/2026-12-22_tree1.rst

@@ -50,6 +50,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `rebuild21`_ 2.1 commit  release, PASS          +17.3 ps    0         +2.3 ps     0         0 / 0       3,514 um2
 `signoff11`_ 2.2 layout  sign-off, PASS         +16.9 ps    0         +2.3 ps     0         0 / 0       3,514 um2
 `drc22`_ 2.2, 4 draws     DRC only, PASS         n/a         n/a       n/a         n/a       n/a / 0     3,514 um2
+`release5`_ clean clone  release, PASS          +16.9 ps    0         +2.3 ps     0         0 / 0       3,514 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -106,6 +107,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _checks22: 2026-12-22_checks22.rst
 .. _signoff11: 2026-12-22_signoff11.rst
 .. _handoff6: 2026-12-22_handoff6.rst
+.. _release5: 2026-12-22_release5.rst
 .. _drc22: 2026-12-22_drc22.rst
 .. _eco2_patch: 2026-12-22_eco2_patch.rst
 
@@ -134,7 +136,8 @@ a change used, and the power run of a changed layout, were tried on that trial i
 of release 2.2, which puts 17 spares of four islands to use for the frame-done flag and the new ID, is
 recorded with its timing, five sign-off groups and its equivalence job in `eco2_patch`_, and the whole
 sign-off of the changed layout, with the record renewed, in `signoff11`_. The hand-off read-back on the
-sign-off's timer, which closes the two ends that release 2.1 missed, is in `handoff6`_, and four more DRC draws on the changed layout in `drc22`_.
+sign-off's timer, which closes the two ends that release 2.1 missed, is in `handoff6`_, and four more DRC draws on the changed layout in `drc22`_. `release5`_ rebuilt the release 2.2
+commit from a fresh clone and signed it off with the release bars.
 
 The loss of setup margin, insertion and hold buffers from release 1.1 to release 2.0 is traced in
 `trace`_, with tree-stage probes on the 2.0 placement that show which change returns each share. The first

@@ -33,8 +33,13 @@ its sources, which stay as they are, stops unless its final DEF equals release
 off. It gave **SIGNOFF PASS** for `frc_sampler_eco2` with the frozen check and
 the record renewed, the project's equivalence job proved the changed netlist
 equal to the patched RTL, and every own check passed (run
-[signoff11](runs/2026-12-22_signoff11.rst), final DEF af9faee4). The release
-run from a fresh clone is recorded apart. The changes, every target and the
+[signoff11](runs/2026-12-22_signoff11.rst), final DEF af9faee4). Release 2.2
+is commit `a5a86a1`: a fresh clone of it beside the lock, with an empty build
+folder, gave SIGNOFF PASS with `make signoff SIGNOFF_FLAGS=--release` (30
+checks passed), the same final DEF, the equivalence job and every own check
+passing, and CI passed 14 of 14 steps (run
+[release5](runs/2026-12-22_release5.rst)). The figures below come from
+signoff11 on that commit's sources. The changes, every target and the
 earlier releases are in the [release notes](doc/release_notes.rst).
 
 | Target | Required | Release 2.2 | Run |
