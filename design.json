@@ -24,13 +24,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "cfg_clk",
-      "period_ns": 1.882,
-      "target_ns": 1.882
+      "period_ns": 1.666,
+      "target_ns": 1.666
     }
   ],
   "reset": {

@@ -1,11 +1,11 @@
 # Sampler constraints, functional mode
 
 # Clocks
-create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name core_clk -period 833 [get_ports core_clk]
 
 # cfg_clk is divided from core_clk outside the block with coincident rising edges, so every
 # crossing between the two is an ordinary single-cycle path and the clocks stay related.
-create_clock -name cfg_clk -period 1882 [get_ports cfg_clk]
+create_clock -name cfg_clk -period 1666 [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -78,12 +78,12 @@ set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 
 # core_rst_n is asynchronous and only enters its two-flop synchronizer, so it is bounded to one
 # core period from the pin and has no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # cfg_rst_n is asynchronous and only enters its two-flop synchronizer, so it is bounded to one
 # core period from the pin and has no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # Scan ports, on the clocks of their chains
@@ -101,6 +101,6 @@ set_output_delay 0 -clock cfg_clk [get_ports scan_out[15]]
 # scan_in only reaches the first scan input of each chain, which nothing takes while scan_en is
 # 0. It is bounded to one core period from the pin and has no hold check, so that no scan input
 # is left untimed.
-set_max_delay 941 -ignore_clock_latency -from [get_ports scan_in[*]]
+set_max_delay 833 -ignore_clock_latency -from [get_ports scan_in[*]]
 set_false_path -hold -from [get_ports scan_in[*]]
 

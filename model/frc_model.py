@@ -23,6 +23,8 @@ ERR_KERN_LAST = 1 << 2
 ERR_KERN_USER = 1 << 3
 ERR_FRAME_NUMBER = 1 << 4
 ERR_CONFIG = 1 << 5
+PENDING = 1 << 8
+FRAME_DONE = 1 << 9
 FLAG_NAMES = {
     ERR_FILL_COUNT: "ERR_FILL_COUNT",
     ERR_FILL_USER: "ERR_FILL_USER",
@@ -376,6 +378,7 @@ class Sampler:
         self.pending = SIZE_RESET
         self.dirty = False
         self.status = 0
+        self.frame_done = False
         self.frame_count = 0
 
     def reset_core(self):
@@ -406,11 +409,19 @@ class Sampler:
         self.pending = ((self.pending & ~mask) | (data & mask)) & SIZE_FIELDS
         self.dirty = True
 
+    # Write 1 to clear, the error flags with lane 0 and FRAME_DONE with lane 1
+    def write_status(self, data, strobe=0xF):
+        if strobe & 1:
+            self.status &= ~data & 0x3F
+        if strobe & 2 and data & FRAME_DONE:
+            self.frame_done = False
+
     def registers(self):
         return {
             "FRAME_SIZE": self.pending,
             "ACTIVE_SIZE": size_word(*self.active),
-            "STATUS": self.status | (int(self.dirty) << 8),
+            "STATUS": self.status | (PENDING if self.dirty else 0)
+                      | (FRAME_DONE if self.frame_done else 0),
             "FRAME_COUNT": self.frame_count,
         }
 
@@ -471,9 +482,12 @@ class Sampler:
                                        kernel_index, fill_index))
         self.status |= required | optional
 
+    # The beat that closes a frame sets FRAME_DONE, a closing beat after an error included
     def _emit(self, beat):
         if beat is not None:
             self.outputs.append(beat)
+            if beat.user & 2:
+                self.frame_done = True
 
     def _close_frame(self):
         if self.issued:

@@ -33,8 +33,8 @@ import sys
 from dataclasses import replace
 from pathlib import Path
 
-from model.frc_model import (CFG_RESET, CORE_RESET, CORE_RESET_IN_TRAFFIC, PIXEL_MAX,
-                             WRITE_FRAME_SIZE, Event, Geometry, Kernel, flag_text,
+from model.frc_model import (CFG_RESET, CORE_RESET, CORE_RESET_IN_TRAFFIC, PENDING,
+                             PIXEL_MAX, WRITE_FRAME_SIZE, Event, Geometry, Kernel, flag_text,
                              run_case, size_word)
 from model.stimulus import (IDENTITY, ZERO_TAPS, Random, fill_beats, hashed_image,
                             identity_kernel, kernel_beats, random_kernel, smooth_taps,
@@ -361,7 +361,7 @@ def case_files(script, trace=None):
             len(result.errors), result.status_required, result.status_optional,
             result.frame_count_min, result.frame_count_max,
             result.registers["ACTIVE_SIZE"], result.registers["FRAME_SIZE"],
-            result.registers["STATUS"] >> 8], 8),
+            (result.registers["STATUS"] & PENDING) >> 8], 8),
     }
     for taps in (5, 4):
         files[f"out_taps{taps}.hex"] = hex_lines(

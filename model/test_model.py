@@ -6,7 +6,7 @@ from dataclasses import replace
 from model import gen_cases
 from model.frc_model import (CFG_RESET, CORE_RESET, ERR_CONFIG, ERR_FILL_COUNT,
                              ERR_FILL_USER, ERR_FRAME_NUMBER, ERR_KERN_LAST, ERR_KERN_USER,
-                             WRITE_FRAME_SIZE, BankMemory, Event, Geometry, Kernel, Sampler,
+                             FRAME_DONE, WRITE_FRAME_SIZE, BankMemory, Event, Geometry, Kernel, Sampler,
                              blend_frames, clamp_offset, decode_kernel, encode_kernel,
                              fill_location, filter_window, flag_text, pack_rows, read_window,
                              round_pixel, run_case, sample_pixel, size_word, to_signed)
@@ -390,7 +390,7 @@ def commit_rules():
     expect([event.output_index for event in result.events],
            [0, 192, 192, 576, 960, 1344, 1536], "event output index")
     expect(result.registers, {"FRAME_SIZE": 0x0008_0060, "ACTIVE_SIZE": 0x0008_0060,
-                              "STATUS": ERR_CONFIG, "FRAME_COUNT": 4}, "registers")
+                              "STATUS": ERR_CONFIG | FRAME_DONE, "FRAME_COUNT": 4}, "registers")
 
     # check strobes and the cfg reset values
     sampler = Sampler()
@@ -417,8 +417,9 @@ def tile_count_rule():
             expect(flags_of(result), named(ERR_CONFIG), what)
             expect(len(result.outputs), 2 * 384, f"{what} beats")
             expect(result.registers, {"FRAME_SIZE": size_word(width, height),
-                                      "ACTIVE_SIZE": size_word(96, 16), "STATUS": ERR_CONFIG,
-                                      "FRAME_COUNT": 2}, f"{what} registers")
+                                      "ACTIVE_SIZE": size_word(96, 16),
+                                      "STATUS": ERR_CONFIG | FRAME_DONE, "FRAME_COUNT": 2},
+                   f"{what} registers")
         else:
             expect(result.registers["ACTIVE_SIZE"], size_word(width, height), what)
             expect(result.registers["STATUS"] & ERR_CONFIG, 0, f"{what} STATUS")
@@ -434,6 +435,53 @@ def tile_count_rule():
     expect([record.required for record in sampler.errors], [ERR_CONFIG, ERR_FILL_COUNT],
            "refused size after a core reset")
     expect(sampler.registers()["ACTIVE_SIZE"], size_word(3840, 2160), "size after the reset")
+
+
+@check
+def frame_done_flag():
+    (fill_0, kernels_0), (fill_1, kernels_1) = small_frames(2)
+
+    # set by the closing beat of a frame, kept by a core reset, cleared by a cfg reset
+    sampler = Sampler()
+    sampler.write_frame_size(size_word(96, 8))
+    sampler.push_fill(fill_0)
+    sampler.push_kernel(kernels_0[:-1])
+    sampler.run()
+    expect(sampler.registers()["STATUS"] & FRAME_DONE, 0, "before the last pixel")
+    sampler.push_kernel(kernels_0[-1:])
+    sampler.run()
+    expect(sampler.registers()["STATUS"] & FRAME_DONE, FRAME_DONE, "after the closing beat")
+    sampler.reset_core()
+    expect(sampler.registers()["STATUS"] & FRAME_DONE, FRAME_DONE, "after a core reset")
+    sampler.reset_cfg()
+    expect(sampler.registers()["STATUS"], 0, "after a cfg reset")
+
+    # write 1 to clear with lane 1, and the error flags with lane 0 alone
+    sampler = Sampler()
+    sampler.push_fill(fill_0[:396] + fill_0[397:])
+    sampler.push_kernel(kernels_0)
+    sampler.write_frame_size(size_word(96, 8))
+    sampler.run()
+    expect(sampler.registers()["STATUS"], ERR_FILL_COUNT | FRAME_DONE, "closing beat")
+    for data, strobe in ((FRAME_DONE, 0xD), (~FRAME_DONE & 0xFFFF_FFC0, 0xF)):
+        sampler.write_status(data, strobe)
+        expect(sampler.registers()["STATUS"], ERR_FILL_COUNT | FRAME_DONE,
+               f"write of {data:#x} with strobes {strobe:#x}")
+    sampler.write_status(FRAME_DONE, 0x2)
+    expect(sampler.registers()["STATUS"], ERR_FILL_COUNT, "FRAME_DONE cleared")
+    sampler.write_status(0x3F, 0x1)
+    expect(sampler.registers()["STATUS"], 0, "errors cleared")
+
+    # an error before any pixel sends no closing beat and leaves the flag as it was
+    for before in (False, True):
+        sampler = Sampler()
+        sampler.frame_done = before
+        sampler.push_fill(fill_0)
+        sampler.push_kernel([replace(kernels_0[0], last=True)])
+        sampler.write_frame_size(size_word(96, 8))
+        sampler.run()
+        expect(len(sampler.outputs), 0, "no closing beat")
+        expect(bool(sampler.registers()["STATUS"] & FRAME_DONE), before, "flag as it was")
 
 
 @check

@@ -15,7 +15,8 @@ module frc_output_packer (
     output logic [39:0] out_tdata,
     output logic        out_tlast,
     output logic [1:0]  out_tuser,
-    output logic        beat_popped
+    output logic        beat_popped,
+    output logic        event_frame_end
 );
 
     localparam int BEAT_BITS = 43;
@@ -187,5 +188,18 @@ module frc_output_packer (
     assign out_tdata = head[39:0] & {40{out_tvalid}};
     assign out_tlast = head[40] & out_tvalid;
     assign out_tuser = head[42:41] & {2{out_tvalid}};
+
+    // Hold each frame end for both core_clk cycles of a cfg_clk cycle
+    // The handshake is registered here first, beside the port, because out_tready arrives late.
+    // Neither flop needs a reset, since out_tvalid is low while the core is in reset.
+    logic frame_end;
+    logic frame_end_held;
+
+    always_ff @(posedge clock) begin
+        frame_end      <= out_tuser[1] & out_tready;
+        frame_end_held <= frame_end;
+    end
+
+    assign event_frame_end = frame_end | frame_end_held;
 
 endmodule

@@ -36,6 +36,7 @@ module frc_registers (
     input  logic [3:0]  commit_seq,
     input  logic        event_commit,
     input  logic        event_frame_start,
+    input  logic        event_frame_end,
     input  logic [5:0]  event_error
 );
 
@@ -44,7 +45,7 @@ module frc_registers (
     localparam logic [5:0]  ADDR_ACTIVE_SIZE = 6'h02;
     localparam logic [5:0]  ADDR_STATUS      = 6'h03;
     localparam logic [5:0]  ADDR_FRAME_COUNT = 6'h04;
-    localparam logic [31:0] ID_VALUE         = 32'h4652_4301;
+    localparam logic [31:0] ID_VALUE         = 32'h4652_4302;
 
     // Address bits 1:0 and the empty fields are never read
     logic unused_bits;
@@ -215,6 +216,21 @@ module frc_registers (
         end
     end
 
+    // Sticky frame-done flag
+    logic frame_done;
+    logic frame_done_clear;
+
+    assign frame_done_clear = write_status && wstrb_q[1] && wdata_low[9];
+
+    always_ff @(posedge clock) begin
+        if (!rst_n) begin
+            frame_done <= 1'b0;
+        end
+        else begin
+            frame_done <= event_frame_end | (frame_done & ~frame_done_clear);
+        end
+    end
+
     // Frame counter
     logic [31:0] frame_count;
 
@@ -277,7 +293,7 @@ module frc_registers (
             ADDR_ID:          read_value = ID_VALUE;
             ADDR_FRAME_SIZE:  read_value = {4'd0, pending_height, 3'd0, 4'd0, pending_width, 5'd0};
             ADDR_ACTIVE_SIZE: read_value = {4'd0, active_height, 3'd0, 4'd0, active_width, 5'd0};
-            ADDR_STATUS:      read_value = {23'd0, dirty, 2'd0, status};
+            ADDR_STATUS:      read_value = {22'd0, frame_done, dirty, 2'd0, status};
             ADDR_FRAME_COUNT: read_value = frame_count;
             default:          read_value = '0;
         endcase

@@ -221,6 +221,7 @@ module frc_sampler #(
     logic [3:0]  commit_seq;
     logic        event_commit;
     logic        event_frame_start;
+    logic        event_frame_end;
     logic [5:0]  event_error;
 
     frc_sequencer u_sequencer (
@@ -454,7 +455,8 @@ module frc_sampler #(
         .out_tdata            (out_tdata),
         .out_tlast            (out_tlast),
         .out_tuser            (out_tuser),
-        .beat_popped          (beat_popped)
+        .beat_popped          (beat_popped),
+        .event_frame_end      (event_frame_end)
     );
 
     // Registers
@@ -489,6 +491,7 @@ module frc_sampler #(
         .commit_seq        (commit_seq),
         .event_commit      (event_commit),
         .event_frame_start (event_frame_start),
+        .event_frame_end   (event_frame_end),
         .event_error       (event_error)
     );
 

@@ -15,25 +15,26 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Macro power for the static IR drop. A macro's clock runs only in the cycles
-# that use it. In the workload the model charges a bank about 1.7 mW (clocked
-# in 58% of cycles) and a queue macro about 1.5 mW (50%), so these adders
-# bring each to at least the specified 4.5 and 1.5 mW.
+# Macro power for the static IR drop. The specified 4.5 and 1.5 mW hold at
+# 1.0625 GHz, so at 1.2 GHz they are 5.08 and 1.69 mW. A macro's clock runs
+# only in the cycles that use it, and at 1.0625 GHz the workload charged a
+# bank 1.84 to 1.90 mW and a queue macro about 1.6 mW in the model. These
+# adders bring each to at least the scaled figure.
 [power]
-macro_mw.fakeram7_256x256 = 3.0
+macro_mw.fakeram7_256x256 = 3.2
 macro_mw.fakeram7_64x256 = 0.25
 
-# Functional clocks
+# Functional clocks of the 1.2 GHz speed grade
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.941
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
 name = "cfg_clk"
 modes = ["func"]
-period_ns = 1.882
+period_ns = 1.666
 uncertainty_ns = [0.008, 0.028]
 
 # Scan shift at 200 MHz on both clocks
@@ -42,6 +43,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.028]
+
+# Port delays stay those of release 2.2 in picoseconds, since the
+# neighbours and the routes to them do not speed up with the clock
 
 # Tile fill, north edge
 [[timing.port]]

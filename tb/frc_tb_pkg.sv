@@ -14,7 +14,7 @@ package frc_tb_pkg;
   localparam bit [7:0] ADDR_ACTIVE_SIZE = 8'h08;
   localparam bit [7:0] ADDR_STATUS = 8'h0C;
   localparam bit [7:0] ADDR_FRAME_COUNT = 8'h10;
-  localparam bit [31:0] ID_VALUE = 32'h4652_4301;
+  localparam bit [31:0] ID_VALUE = 32'h4652_4302;
   localparam bit [31:0] SIZE_MASK = 32'h0FF8_0FE0;
   localparam int RESET_WIDTH = 3840;
   localparam int RESET_HEIGHT = 2160;
@@ -27,6 +27,8 @@ package frc_tb_pkg;
   localparam int ERR_FRAME_NUMBER = 4;
   localparam int ERR_CONFIG = 5;
   localparam int PENDING_BIT = 8;
+  localparam int FRAME_DONE_BIT = 9;
+  localparam bit [31:0] STATUS_FIELDS = 32'h0000_033F;
 
   // Picture contents
   localparam int CONTENT_RANDOM = 0;
@@ -203,6 +205,7 @@ package frc_tb_pkg;
     bit [31:0] rdata = 0;
     bit exact = 0;
     bit [31:0] expected = 0;
+    bit frame_done = 0;
   endclass
 
   // Arithmetic
