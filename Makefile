@@ -268,16 +268,16 @@ clean-flow:
 
 # Hand-off views and their read-back, the ECO machinery, the metal-only change, and the rebuilds of
 # earlier releases
-include mk/handoff.mk mk/eco.mk mk/power.mk mk/eco2.mk mk/metal.mk
+include mk/handoff.mk mk/eco.mk mk/power.mk mk/metal.mk
 include mk/release.mk
 include mk/bench.mk
 
-# Sign-off of the main flow's layout, the release 2.1 base: the layout to GDS, the sign-off run,
-# then the own checks of the layout. Every check goes ahead when another fails, and the target
-# fails if any did. make signoff signs off release 2.2 (mk/eco2.mk).
-.PHONY: signoff signoff-base
+# Sign-off of the main flow's layout: the layout to GDS, the sign-off run, then the own checks of
+# the layout. Every check goes ahead when another fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
+.PHONY: signoff
 
-signoff-base: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	echo "make: sign-off of $(TOP), log in $(BUILD)/signoff/$(TOP).log"; \

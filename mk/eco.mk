@@ -6,7 +6,7 @@
 .PHONY: eco-change-patches eco-change-source eco-change-synth eco-change-cone eco-change eco-change-config \
 	eco-change-signoff
 
-ECO ?= eco2
+ECO ?=
 ECO_PATCH_DIR ?= eco
 ECO_BUILD := $(BUILD)/$(ECO)
 ECO_COPY := $(ECO_BUILD)/src

@@ -4,7 +4,7 @@
 HANDOFF_LAYOUT ?= $(FLOW_BUILD)
 
 # Name the views of another layout after its folder, or after the folder above for the layout of a
-# change (build/eco2/layout is eco2), and read them back against that layout's sign-off
+# change (build/NAME/layout is NAME), and read them back against that layout's sign-off
 HANDOFF_NAME ?= $(if $(filter $(abspath $(FLOW_BUILD)),$(abspath $(HANDOFF_LAYOUT))),,$(notdir \
 	$(patsubst %/layout,%,$(abspath $(HANDOFF_LAYOUT)))))
 HANDOFF ?= $(BUILD)/handoff$(HANDOFF_NAME:%=_%)
@@ -133,7 +133,7 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_REFERENCE_
 # Figures of the integration notes, from the final DEF, the sign-off report, the hand-off
 # netlist, the read-back and the spares that a metal-only change put to use. The figures stop
 # when the list does not match the DEF, so give the list of any other changed layout.
-INTEGRATION_USED_SPARES ?= $(if $(filter eco2,$(HANDOFF_NAME)),eco/eco2_spares.txt)
+INTEGRATION_USED_SPARES ?=
 
 integration-figures: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/$(TOP).v $(INTEGRATION_USED_SPARES)
 	$(PYTHON) scripts/integration_figures.py --def $(HANDOFF_LAYOUT)/final.def --signoff $(HANDOFF_SIGNOFF) \

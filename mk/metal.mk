@@ -2,7 +2,7 @@
 # A patch that only reconnects pins of the cells that are there, spares among them, is applied to
 # a copy of a routed layout, and the changed nets are routed again. Every cell, fill included,
 # keeps its master and place. Nothing here runs as part of the main flow or its sign-off.
-.PHONY: metal-change metal-change-config metal-change-selftest metal-equiv eco2-equiv eco2-equiv-selftest
+.PHONY: metal-change metal-change-config metal-change-selftest metal-equiv
 
 METAL_BASE ?=
 METAL_PATCH ?=
@@ -104,117 +104,6 @@ metal-change-selftest:
 	$(PYTHON) scripts/metal_patch.py --selftest --def $(METAL_SELFTEST_DEF) --lef $(LEF_FILES)
 	$(PYTHON) flow/eco_change/figures.py --selftest
 
-# Own checks of the release 2.2 layout
-# The checks of the main line, run on the layout that the metal-only change wrote, with the spares
-# that it used. The four-state and scan checks and the power run read the patched copy of the
-# sources, whose benches and models they simulate. The start layout's floorplan, listing and
-# clock report are read as they are, and nothing here rebuilds it.
-.PHONY: eco2-checks eco2-check-source eco2-check-fourstate eco2-check-fourstate-netlist eco2-check-scan \
-	eco2-check-slvt eco2-check-clock-tree eco2-check-floorplan eco2-check-spares eco2-gated-share eco2-power-run \
-	eco2-check-macro-power eco2-check-selftest
-
-ECO2_LAYOUT ?= $(BUILD)/eco2/layout
-ECO2_BASE ?= $(FLOW_BUILD)
-ECO2_SPARES ?= eco/eco2_spares.txt
-ECO2_COPY := $(BUILD)/eco2/src
-ECO2_CHECKS ?= $(ECO2_LAYOUT)/checks
-ECO2_POWER_OUT ?= $(ECO2_LAYOUT)/power
-ECO2_POWER_BOUNDS ?= tests/power/bounds_2.2.json
-ECO2_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_eco2
-ECO2_CONFIG := signoff/$(TOP)_eco2.toml
-ECO2_COPIED_SCRIPTS := fourstate_reset.py scan_shift.py kit_cells.py used_spares.py power_run.py power_cells.tcl
-ECO2_SPARES_ARG = --used-spares $(ECO2_SPARES)
-
-# Stop when the changed layout or the list of used spares is missing
-define eco2_inputs
-	@test -f $(ECO2_LAYOUT)/final.def -a -f $(ECO2_LAYOUT)/final.v || { echo "make: no changed layout in $(ECO2_LAYOUT), \
-		which make metal-change METAL_OUT=$(ECO2_LAYOUT) writes"; exit 1; }
-	@test -f $(ECO2_SPARES) || { echo "make: no list of used spares $(ECO2_SPARES)"; exit 1; }
-endef
-
-# Patch a copy of the sources and put the current checks beside it
-eco2-check-source:
-	@$(MAKE) --no-print-directory eco-change-source ECO=eco2
-	@mkdir -p $(ECO2_COPY)/scripts
-	cp $(addprefix scripts/,$(ECO2_COPIED_SCRIPTS)) $(ECO2_COPY)/scripts/
-
-eco2-check-fourstate: eco2-check-source
-	$(PYTHON) $(ECO2_COPY)/scripts/fourstate_reset.py --work $(ECO2_CHECKS)/fourstate
-
-eco2-check-fourstate-netlist: eco2-check-source
-	$(eco2_inputs)
-	$(PYTHON) $(ECO2_COPY)/scripts/fourstate_reset.py --netlist $(ECO2_LAYOUT)/final.v --work $(ECO2_CHECKS)/fourstate
-
-eco2-check-scan: eco2-check-source
-	$(eco2_inputs)
-	$(PYTHON) $(ECO2_COPY)/scripts/scan_shift.py --netlist $(ECO2_LAYOUT)/final.v \
-		--chains $(ECO2_LAYOUT)/reports/scan_chains.txt --work $(ECO2_CHECKS)/scan $(ECO2_SPARES_ARG)
-
-eco2-check-slvt:
-	$(eco2_inputs)
-	$(PYTHON) scripts/check_slvt.py $(ECO2_LAYOUT)/final.def $(ECO2_SPARES_ARG)
-
-eco2-check-clock-tree:
-	$(eco2_inputs)
-	$(PYTHON) scripts/check_clock_tree.py --report $(ECO2_LAYOUT)/reports/clock_tree.txt \
-		--sram-report $(ECO2_LAYOUT)/reports/final_sram_advance.txt --netlist $(ECO2_LAYOUT)/final.v \
-		--base-report $(ECO2_BASE)/reports/clock_tree.txt $(ECO2_SPARES_ARG)
-
-# The floorplan items judge the start layout's placed design, as for the main line, because the
-# change moves no cell. The scan items read the changed DEF without its wiring, since a routed
-# DEF would give the check wire points as pins.
-eco2-check-floorplan:
-	$(eco2_inputs)
-	$(PYTHON) scripts/def_placement.py --def $(ECO2_LAYOUT)/final.def --out $(ECO2_CHECKS)/placed.def
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(ECO2_BASE)/floorplan.def --placed $(ECO2_BASE)/placed.def \
-		--scan-def $(ECO2_CHECKS)/placed.def --lef $(LEF_FILES) --settings flow/settings $(ECO2_SPARES_ARG)
-
-eco2-check-spares:
-	$(eco2_inputs)
-	$(PYTHON) scripts/check_spares.py --def $(ECO2_LAYOUT)/final.def --lef $(LEF_FILES) $(ECO2_SPARES_ARG)
-
-eco2-gated-share:
-	$(eco2_inputs)
-	$(PYTHON) scripts/gated_share.py $(ECO2_LAYOUT)/final.v $(ECO2_SPARES_ARG)
-
-# Power of the workload and the idle stretch, judged against the release's target
-ECO2_POWER_ARGS = --netlist $(ECO2_LAYOUT)/final.v --odb $(ECO2_LAYOUT)/final.odb --out $(ECO2_POWER_OUT) \
-	--timeout $(POWER_TIMEOUT) --spare-prefix $(POWER_SPARE_PREFIX) $(ECO2_SPARES_ARG)
-
-eco2-power-run: eco2-check-source
-	$(eco2_inputs)
-	$(PYTHON) $(ECO2_COPY)/scripts/power_run.py $(ECO2_POWER_ARGS) --mode judge --bounds $(ECO2_POWER_BOUNDS)
-
-eco2-check-macro-power:
-	$(PYTHON) scripts/check_macro_power.py --report $(ECO2_SIGNOFF)/power/instances.tsv --configuration $(ECO2_CONFIG)
-
-# Each check must fail on its bad inputs, the lists of used spares that do not match the layout among them
-eco2-check-selftest: eco2-check-source
-	$(eco2_inputs)
-	$(PYTHON) $(ECO2_COPY)/scripts/fourstate_reset.py --selftest --work $(ECO2_CHECKS)/fourstate
-	$(PYTHON) $(ECO2_COPY)/scripts/scan_shift.py --selftest --netlist $(ECO2_LAYOUT)/final.v \
-		--chains $(ECO2_LAYOUT)/reports/scan_chains.txt --work $(ECO2_CHECKS)/scan $(ECO2_SPARES_ARG)
-	$(PYTHON) scripts/check_slvt.py --selftest $(ECO2_LAYOUT)/final.def $(ECO2_SPARES_ARG)
-	$(PYTHON) scripts/check_clock_tree.py --selftest --netlist $(ECO2_LAYOUT)/final.v $(ECO2_SPARES_ARG)
-	$(PYTHON) scripts/check_macro_power.py --selftest
-	$(PYTHON) scripts/gated_share.py --selftest
-	$(PYTHON) $(ECO2_COPY)/scripts/power_run.py $(ECO2_POWER_ARGS) --selftest
-	$(PYTHON) $(ECO2_COPY)/scripts/power_run.py --check-selftest $(POWER_FIXTURE) --bounds tests/power/bounds_2.1.json
-	$(PYTHON) scripts/channel_registers.py --selftest
-	$(PYTHON) scripts/check_spares.py --selftest --def $(ECO2_LAYOUT)/final.def --lef $(LEF_FILES) $(ECO2_SPARES_ARG)
-	$(PYTHON) scripts/def_placement.py --def $(ECO2_LAYOUT)/final.def --out $(ECO2_CHECKS)/placed.def
-	$(PYTHON) scripts/check_floorplan.py --selftest --floorplan $(ECO2_BASE)/floorplan.def --placed $(ECO2_BASE)/placed.def \
-		--scan-def $(ECO2_CHECKS)/placed.def --lef $(LEF_FILES) --settings flow/settings $(ECO2_SPARES_ARG)
-	$(PYTHON) scripts/metal_patch.py --selftest --def $(ECO2_BASE)/final.def --lef $(LEF_FILES)
-	$(PYTHON) flow/eco_change/figures.py --selftest
-
-# Checks of the changed layout, one after the other so that every result is printed
-eco2-checks:
-	@failed=; for check in eco2-check-fourstate eco2-check-fourstate-netlist eco2-check-scan eco2-check-slvt \
-		eco2-check-clock-tree eco2-check-floorplan eco2-check-spares eco2-gated-share eco2-power-run \
-		eco2-check-macro-power eco2-check-selftest; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-		if [ -n "$$failed" ]; then echo "make: failed:$$failed"; exit 1; fi
-
 # Equivalence of a changed layout's netlist with the patched RTL, through the patched copy's
 # synthesized netlist. A pass is a proof alone.
 METAL_EQUIV_DIR = $(METAL_OUT)/equiv
@@ -223,28 +112,3 @@ metal-equiv:
 	@test -f $(METAL_OUT)/final.v || { echo "make: no changed netlist $(METAL_OUT)/final.v"; exit 1; }
 	@test -f $(METAL_DESIGN) -a -f $(METAL_SYNTH) || { echo "make: no $(METAL_DESIGN) or $(METAL_SYNTH)"; exit 1; }
 	$(METAL_EQUIV_COMMAND)
-
-# Release 2.2, the frame-done change on the release 2.1 layout, in build/eco2/layout
-ECO2_BUILD := $(BUILD)/eco2
-
-eco2-equiv: METAL_OUT = $(ECO2_BUILD)/layout
-eco2-equiv: METAL_DESIGN = $(ECO2_BUILD)/design.json
-eco2-equiv: METAL_SYNTH = $(ECO2_BUILD)/synth/$(TOP).v
-eco2-equiv: $(ECO2_BUILD)/design.json $(ECO2_BUILD)/synth/$(TOP).v
-	$(MAKE) --no-print-directory metal-equiv METAL_OUT=$(METAL_OUT) METAL_DESIGN=$(METAL_DESIGN) METAL_SYNTH=$(METAL_SYNTH)
-
-# The job must find a difference in the change with one pin on the wrong net, read data bit 0
-# taken from bit 1. METAL_BASE names a copy of the release 2.1 layout.
-ECO2_BAD_PATCH := tests/metal/eco2_wrong_bit.metal
-ECO2_BAD := $(ECO2_BUILD)/bad_bit
-
-eco2-equiv-selftest: $(ECO2_BUILD)/design.json $(ECO2_BUILD)/synth/$(TOP).v
-	@test -n "$(METAL_BASE)" || { echo "make: METAL_BASE names no copy of the release 2.1 layout"; exit 1; }
-	$(MAKE) --no-print-directory metal-change METAL_BASE=$(METAL_BASE) METAL_PATCH=$(ECO2_BAD_PATCH) METAL_OUT=$(ECO2_BAD)
-	@if $(MAKE) --no-print-directory metal-equiv METAL_OUT=$(ECO2_BAD) METAL_DESIGN=$(ECO2_BUILD)/design.json \
-		METAL_SYNTH=$(ECO2_BUILD)/synth/$(TOP).v > $(ECO2_BAD)/equiv.log 2>&1; then \
-		echo "make: eco2 equivalence selftest FAILED, $(ECO2_BAD_PATCH) passed"; exit 1; fi
-	@tail -n 3 $(ECO2_BAD)/equiv.log
-	@grep -q '^equiv: DIFFERENT in .*/gates$$' $(ECO2_BAD)/equiv.log || \
-		{ echo "make: eco2 equivalence selftest FAILED, the job found no difference"; exit 1; }
-	@echo "make: eco2 equivalence selftest passed, $(ECO2_BAD_PATCH) is not equivalent"

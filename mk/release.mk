@@ -1,16 +1,23 @@
 # Rebuilds of earlier releases
-.PHONY: release-1.0 release-1.1 release-2.0 release-2.1
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2
 
 RELEASE_COMMIT_1.0 := a419d46
 RELEASE_COMMIT_1.1 := f3a5529
 RELEASE_COMMIT_2.0 := 3dc5f25
 RELEASE_COMMIT_2.1 := f1f4201
+RELEASE_COMMIT_2.2 := a5a86a1
 
 # Layouts of each release, relative to its own build folder
 RELEASE_LAYOUTS_1.0 := flow/final.def
 RELEASE_LAYOUTS_1.1 := flow/final.def eco1/final.def
 RELEASE_LAYOUTS_2.0 := flow/final.def
 RELEASE_LAYOUTS_2.1 := flow/final.def
+RELEASE_LAYOUTS_2.2 := flow/final.def eco2/layout/final.def
+
+# Final DEFs that a release must give again, where its record names them. Release 2.2 is the
+# release 2.1 layout with its metal-only change.
+RELEASE_SHA256_2.2 := c5892ec67840630589c689aaba2acf7527f4b2aa7f311785b4b2f619999e282f \
+	af9faee4dae6eb316886b76b290c0a18f77c4569696b99580f0fc70fb48e2654
 
 # Keep these out of the release's make, which must run on its own defaults. Release 1.0 runs its
 # sign-off with eight jobs whatever SIGNOFF_JOBS says.
@@ -22,7 +29,7 @@ RELEASE_SETTINGS = BUILD=build NUM_THREADS=$(NUM_THREADS) LONG_THREADS=$(LONG_TH
 # Export the commit into a fresh folder and run its whole sign-off there, from synthesis on, with
 # the stages shown as they start. The verdicts are printed from the first sign-off run on. The
 # target fails when the release's sign-off does.
-release-1.0 release-1.1 release-2.0 release-2.1: release-%:
+release-1.0 release-1.1 release-2.0 release-2.1 release-2.2: release-%:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "make: no release $*"; exit 1; }
 	rm -rf $(BUILD)/release-$*
 	mkdir -p $(BUILD)/release-$*/src
@@ -35,9 +42,15 @@ release-1.0 release-1.1 release-2.0 release-2.1: release-%:
 	echo "make: release $* finished with status $$status after $$(( $$(date +%s) - start )) s"; \
 	awk '/^make: sign-off of [^,]*:$$/ || /^signoff [^ ]*: / {on = 1} on && /^(FAIL|ERROR|SIGNOFF)|^make: /' \
 		$(BUILD)/release-$*/signoff.log | grep . || echo "make: no verdict line in the log"; \
+	expected=($(RELEASE_SHA256_$*)); index=0; \
 	for layout in $(RELEASE_LAYOUTS_$*); do \
 		def=$(BUILD)/release-$*/src/build/$$layout; \
-		if [ -f $$def ]; then echo "make: $$layout sha256 $$(sha256sum < $$def | cut -d' ' -f1)"; \
+		if [ -f $$def ]; then \
+			sum=$$(sha256sum < $$def | cut -d' ' -f1); echo "make: $$layout sha256 $$sum"; \
+			want=$${expected[$$index]:-}; \
+			if [ -n "$$want" ] && [ "$$sum" != "$$want" ]; then echo "make: $$layout differs from the released $$want"; status=1; \
+			elif [ -n "$$want" ]; then echo "make: $$layout equals the released DEF"; fi; \
 		else echo "make: $$layout missing"; status=1; fi; \
+		index=$$((index + 1)); \
 	done; \
 	exit $$status

@@ -57,14 +57,16 @@ CELLS_TCL = Path(__file__).resolve().parent / "power_cells.tcl"
 MACRO_CLOCK_PIN = "clk"
 GATE_CLOCK_PIN = "CLK"
 
-# Workload and idle benches
+# Workload and idle benches, the workload at the core clock of the design description
+CORE_PERIOD_NS = json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
+
 WINDOWS = {
     "workload": {
         "top": "frc_power_tb",
         "files": [ROOT / "tb" / "frc_tb_pkg.sv", ROOT / "tb" / "frc_sampler_tb.sv",
                   ROOT / "tests" / "power" / "frc_power_tb.sv"],
         "scope": ["frc_power_tb", "bench", "dut"],
-        "plusargs": ["+test=workload"],
+        "plusargs": ["+test=workload", f"+period_ns={CORE_PERIOD_NS}"],
     },
     "idle": {
         "top": "frc_idle_tb",

@@ -75,9 +75,9 @@ reason = "Each port reset enters only the two flops of its domain's frc_reset_sy
 
 # Power and IR drop in functional mode, on the workload run's steady state: the window from the
 # first beat of frame 1 tile 1 (edge 1542) to that of tile 5 (edge 4614), the same 3,072 cycles
-# that give cycles_per_pixel. Rising edge n comes at (n - 0.5) x 0.941 ns.
+# that give cycles_per_pixel. Rising edge n comes at (n - 0.5) x 0.833 ns.
 [power]
 mode = "func"
 workload = "+test=workload"
-from_ns = 1450.55
-to_ns = 4341.30
+from_ns = 1284.09
+to_ns = 3843.05

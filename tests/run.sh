@@ -43,12 +43,6 @@ step docs       make docs
 step function   verdict build/ci/function.verdict \
                 signoff run signoff/frc_sampler.toml -j 8 --only lock,design,bench,coverage,mutants \
                 --out build/ci/signoff_function
-step eco2-source make eco-change-source ECO=eco2
-step eco2-model  bash -c 'cd build/eco2/src && python3 -m model.test_model && python3 -m model.gen_cases --check'
-step eco2-bench  verdict build/ci/eco2-bench.verdict \
-                 signoff run signoff/frc_sampler_eco2.toml -j 4 --only lock,design,bench \
-                 --out build/ci/signoff_eco2_bench
-step eco2-sim    make eco-change-bench-sim ECO=eco2
 step bench-sim   make bench-sim-selftest
 step fourstate  make check-fourstate
 step place      make place

@@ -50,8 +50,8 @@ module frc_fourstate_tb;
     frc_sampler dut (.*);
 
     // Run cfg_clk at half the rate, its rising edges on every second core_clk rising edge
-    always #0.4705 core_clk = ~core_clk;
-    always #0.941 cfg_clk = ~cfg_clk;
+    always #0.4165 core_clk = ~core_clk;
+    always #0.833 cfg_clk = ~cfg_clk;
 
     task automatic report(input string phase, input int cycle);
         $display("sample %s %0d fill_tready=%b kern_tready=%b out_tvalid=%b out_tlast=%b out_tuser=%b axil_awready=%b axil_wready=%b axil_bvalid=%b axil_arready=%b axil_rvalid=%b scan_out=%b",

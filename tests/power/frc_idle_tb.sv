@@ -5,7 +5,7 @@ module frc_idle_tb;
 
     localparam int RESET_CYCLES = 8;
     localparam int SETTLE_CYCLES = 64;
-    localparam real PERIOD = 0.941;
+    localparam real PERIOD = 0.833;
     localparam logic [31:0] FRAME_SIZE = 32'h0438_0780;
 
     logic         core_clk = 1'b1;
