@@ -81,3 +81,54 @@ mode = "func"
 workload = "+test=workload"
 from_ns = 1450.55
 to_ns = 4341.30
+
+# Faults of the frame-done flag
+# frame_end_held left out of the event
+[[fault]]
+patch = "tests/faults/frame_done_no_held.patch"
+fails = "bench:run/test=framing"
+
+# Frame end without out_tready
+[[fault]]
+patch = "tests/faults/frame_done_no_ready.patch"
+fails = "bench:run/test=framing"
+
+# Frame end on out_tlast
+[[fault]]
+patch = "tests/faults/frame_done_on_last.patch"
+fails = "bench:run/test=workload"
+
+# Event a core_clk cycle late
+[[fault]]
+patch = "tests/faults/frame_done_late.patch"
+fails = "bench:run/test=workload"
+
+# Clear wins over a frame end
+[[fault]]
+patch = "tests/faults/frame_done_clear_wins.patch"
+fails = "bench:run/test=framing"
+
+# Clear without wstrb[1]
+[[fault]]
+patch = "tests/faults/frame_done_clear_any_lane.patch"
+fails = "bench:run/test=registers"
+
+# Clear without data bit 9
+[[fault]]
+patch = "tests/faults/frame_done_clear_any_bit.patch"
+fails = "bench:run/test=registers"
+
+# Clear at any address
+[[fault]]
+patch = "tests/faults/frame_done_clear_any_address.patch"
+fails = "bench:run/test=registers"
+
+# No cfg reset of FRAME_DONE
+[[fault]]
+patch = "tests/faults/frame_done_no_cfg_reset.patch"
+fails = "bench:run/test=cfg_reset"
+
+# Frame end cut by the core reset
+[[fault]]
+patch = "tests/faults/frame_end_core_reset.patch"
+fails = "bench:run/test=core_reset"
