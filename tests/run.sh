@@ -43,6 +43,7 @@ step docs       make docs
 step function   verdict build/ci/function.verdict \
                 signoff run signoff/frc_sampler.toml -j 8 --only lock,design,bench,coverage,mutants \
                 --out build/ci/signoff_function
+step bench-runs  make bench-sim NUM_THREADS=8
 step bench-sim   make bench-sim-selftest
 step fourstate  make check-fourstate
 step place      make place
