@@ -31,19 +31,15 @@ module frc_address_unit (
     logic         held_clock;
     logic         request_enable;
     logic         request_clock;
-    logic [4:0]   held_x;
-    logic [3:0]   held_y;
-    logic         held_half;
-    logic [5:0]   held_dx;
-    logic [5:0]   held_dy;
+    logic [23:0]  held_address;
+    logic [2:0]   held_shift;
+    logic [1:0]   held_rotation;
+    logic         held_odd;
     logic [39:0]  held_vertical;
     logic [39:0]  held_horizontal;
     logic [7:0]   held_weight;
     logic [3:0]   held_flags;
 
-    logic [4:0]   lane_x [2];
-    logic [3:0]   lane_y [2];
-    logic         lane_half [2];
     logic [5:0]   lane_dx [2];
     logic [5:0]   lane_dy [2];
     logic [23:0]  lane_address [2];
@@ -54,45 +50,11 @@ module frc_address_unit (
     // Gather the flags
     assign issue_flags = {issue_terminator, issue_last_of_frame, issue_last_of_tile, issue_first_of_frame};
 
-    // Hold frame B's set for one cycle
-    always_ff @(posedge clock) begin
-        if (!rst_n) begin
-            held_valid <= 1'b0;
-        end else begin
-            held_valid <= issue_valid;
-        end
-    end
-
-    frc_clock_gate u_held_gate (
-        .clock       (clock),
-        .enable      (issue_allowed),
-        .test_enable (scan_en),
-        .gated_clock (held_clock)
-    );
-
-    always_ff @(posedge held_clock) begin
-        held_x <= issue_x;
-        held_y <= issue_y;
-        held_half <= issue_half;
-        held_dx <= kernel_beat[177:172];
-        held_dy <= kernel_beat[183:178];
-        held_vertical <= kernel_beat[119:80];
-        held_horizontal <= kernel_beat[159:120];
-        held_weight <= kernel_beat[191:184];
-        held_flags <= issue_flags;
-    end
-
-    // Take frame A from the beat and frame B from the held set
-    assign lane_x[0] = issue_x;
-    assign lane_y[0] = issue_y;
-    assign lane_half[0] = issue_half;
+    // Place both frames from the beat at issue
     assign lane_dx[0] = kernel_beat[165:160];
     assign lane_dy[0] = kernel_beat[171:166];
-    assign lane_x[1] = held_x;
-    assign lane_y[1] = held_y;
-    assign lane_half[1] = held_half;
-    assign lane_dx[1] = held_dx;
-    assign lane_dy[1] = held_dy;
+    assign lane_dx[1] = kernel_beat[177:172];
+    assign lane_dy[1] = kernel_beat[183:178];
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
         logic       dx_below;
@@ -114,21 +76,21 @@ module frc_address_unit (
 
         // Place the window and pick the clamped place in parallel
         // The clamped rows and columns depend on x and y only, so the offset reaches just the adders and one mux.
-        assign row_free = {2'b01, lane_y[lane]} + lane_dy[lane];
-        assign column_free = {2'b00, lane_x[lane]} + 7'd22 + {lane_dx[lane][5], lane_dx[lane]};
+        assign row_free = {2'b01, issue_y} + lane_dy[lane];
+        assign column_free = {2'b00, issue_x} + 7'd22 + {lane_dx[lane][5], lane_dx[lane]};
 
         always_comb begin
             if (dy_below) begin
-                row = {2'b00, lane_y[lane]};
+                row = {2'b00, issue_y};
             end else if (dy_above) begin
-                row = {2'b10, lane_y[lane]};
+                row = {2'b10, issue_y};
             end else begin
                 row = row_free;
             end
             if (dx_below) begin
-                column = {2'b00, lane_x[lane]} + 7'd6;
+                column = {2'b00, issue_x} + 7'd6;
             end else if (dx_above) begin
-                column = {2'b00, lane_x[lane]} + 7'd38;
+                column = {2'b00, issue_x} + 7'd38;
             end else begin
                 column = column_free;
             end
@@ -153,7 +115,7 @@ module frc_address_unit (
             end
 
             assign word = row_term + {3'b000, block};
-            assign lane_address[lane][8*bank +: 8] = {lane_half[lane], word};
+            assign lane_address[lane][8*bank +: 8] = {issue_half, word};
         end
 
         // Look up the rotation
@@ -169,6 +131,35 @@ module frc_address_unit (
         // Split off the shift and the row parity
         assign lane_shift[lane] = column[2:0];
         assign lane_odd[lane] = row[0];
+    end
+
+    // Hold frame B's request for one cycle
+    // Frame B's address is formed at issue beside frame A's, so the request register only
+    // chooses between the two.
+    always_ff @(posedge clock) begin
+        if (!rst_n) begin
+            held_valid <= 1'b0;
+        end else begin
+            held_valid <= issue_valid;
+        end
+    end
+
+    frc_clock_gate u_held_gate (
+        .clock       (clock),
+        .enable      (issue_allowed),
+        .test_enable (scan_en),
+        .gated_clock (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+        held_address <= lane_address[1];
+        held_shift <= lane_shift[1];
+        held_rotation <= lane_rotation[1];
+        held_odd <= lane_odd[1];
+        held_vertical <= kernel_beat[119:80];
+        held_horizontal <= kernel_beat[159:120];
+        held_weight <= kernel_beat[191:184];
+        held_flags <= issue_flags;
     end
 
     // Register the request stream
@@ -193,10 +184,10 @@ module frc_address_unit (
     always_ff @(posedge request_clock) begin
         request_frame <= held_valid;
         if (held_valid) begin
-            request_address <= lane_address[1];
-            request_shift <= lane_shift[1];
-            request_rotation <= lane_rotation[1];
-            request_odd <= lane_odd[1];
+            request_address <= held_address;
+            request_shift <= held_shift;
+            request_rotation <= held_rotation;
+            request_odd <= held_odd;
             request_vertical <= held_vertical;
             request_horizontal <= held_horizontal;
             request_weight <= held_weight;

@@ -6,7 +6,7 @@ module frc_blender (
     input  logic         filtered_valid,
     input  logic         filtered_frame,
     input  logic [31:0]  filtered_value,
-    input  logic [7:0]   filtered_weight,
+    input  logic [8:0]   filtered_factor,
     input  logic [3:0]   filtered_flags,
     output logic         pixel_valid,
     output logic [9:0]   pixel_value,
@@ -18,7 +18,7 @@ module frc_blender (
 
     logic signed [31:0]  value;
     logic signed [41:0]  value_wide;
-    logic signed [8:0]   weight;
+    logic signed [9:0]   factor;
     logic signed [39:0]  weighted_a;
     logic signed [41:0]  blend_next;
 
@@ -35,7 +35,7 @@ module frc_blender (
     // Widen the operands
     assign value = filtered_value;
     assign value_wide = 42'(value);
-    assign weight = {1'b0, filtered_weight};
+    assign factor = {1'b0, filtered_factor};
 
     // Weight frame A in its own cycle
     assign frame_a = filtered_valid && !filtered_frame;
@@ -49,12 +49,12 @@ module frc_blender (
     );
 
     always_ff @(posedge weighted_clock) begin
-        weighted_a <= weight * value;
+        weighted_a <= factor * value;
     end
 
     // Blend with frame B one cycle later and round
-    // The sum w*A + 256*B - w*B equals 256*B + w*(A - B). Forming w*A a cycle earlier leaves one multiplier in this stage.
-    assign blend_next = 42'(weighted_a) + (value_wide <<< 8) - weight * value_wide + 42'sd524288;
+    // Frame B arrives with 256 - w as its factor, so this stage adds one product to w*A and the rounding constant.
+    assign blend_next = 42'(weighted_a) + factor * value_wide + 42'sd524288;
 
     always_ff @(posedge clock) begin
         if (!rst_n) begin

@@ -14,17 +14,14 @@ module frc_horizontal_filter #(
     output logic                  filtered_valid,
     output logic                  filtered_frame,
     output logic [31:0]           filtered_value,
-    output logic [7:0]            filtered_weight,
+    output logic [8:0]            filtered_factor,
     output logic [3:0]            filtered_flags
 );
 
-    // Sum taps in pairs in the first stage
-    localparam int GROUPS = (TAPS + 1) / 2;
-
     logic signed [7:0]   coefficient [TAPS];
     logic signed [20:0]  column [TAPS];
-    logic signed [29:0]  group_next [GROUPS];
-    logic signed [29:0]  group_sum [GROUPS];
+    logic signed [28:0]  product_next [TAPS];
+    logic signed [28:0]  product [TAPS];
     logic signed [31:0]  total;
 
     logic                partial_valid;
@@ -42,13 +39,10 @@ module frc_horizontal_filter #(
         end
     end
 
-    // Sum the products in pairs
+    // Form each product alone in the first stage
     always_comb begin
-        for (int group = 0; group < GROUPS; group++) begin
-            group_next[group] = '0;
-            for (int tap = 2 * group; tap < 2 * group + 2 && tap < TAPS; tap++) begin
-                group_next[group] = group_next[group] + coefficient[tap] * column[tap];
-            end
+        for (int tap = 0; tap < TAPS; tap++) begin
+            product_next[tap] = coefficient[tap] * column[tap];
         end
     end
 
@@ -68,17 +62,17 @@ module frc_horizontal_filter #(
     );
 
     always_ff @(posedge partial_clock) begin
-        group_sum <= group_next;
+        product <= product_next;
         partial_frame <= column_frame;
         partial_weight <= column_weight;
         partial_flags <= column_flags;
     end
 
-    // Add the pairs
+    // Add the taps
     always_comb begin
         total = '0;
-        for (int group = 0; group < GROUPS; group++) begin
-            total = total + 32'(group_sum[group]);
+        for (int tap = 0; tap < TAPS; tap++) begin
+            total = total + 32'(product[tap]);
         end
     end
 
@@ -97,10 +91,11 @@ module frc_horizontal_filter #(
         .gated_clock (filtered_clock)
     );
 
+    // Pass frame A its weight w and frame B the blender's factor 256 - w
     always_ff @(posedge filtered_clock) begin
         filtered_value <= total;
         filtered_frame <= partial_frame;
-        filtered_weight <= partial_weight;
+        filtered_factor <= partial_frame ? 9'd256 - 9'(partial_weight) : 9'(partial_weight);
         filtered_flags <= partial_flags;
     end
 

@@ -371,7 +371,7 @@ module frc_sampler #(
     logic               filtered_valid;
     logic               filtered_frame;
     logic [31:0]        filtered_value;
-    logic [7:0]         filtered_weight;
+    logic [8:0]         filtered_factor;
     logic [3:0]         filtered_flags;
 
     frc_vertical_filter #(
@@ -410,7 +410,7 @@ module frc_sampler #(
         .filtered_valid    (filtered_valid),
         .filtered_frame    (filtered_frame),
         .filtered_value    (filtered_value),
-        .filtered_weight   (filtered_weight),
+        .filtered_factor   (filtered_factor),
         .filtered_flags    (filtered_flags)
     );
 
@@ -429,7 +429,7 @@ module frc_sampler #(
         .filtered_valid       (filtered_valid),
         .filtered_frame       (filtered_frame),
         .filtered_value       (filtered_value),
-        .filtered_weight      (filtered_weight),
+        .filtered_factor      (filtered_factor),
         .filtered_flags       (filtered_flags),
         .pixel_valid          (pixel_valid),
         .pixel_value          (pixel_value),

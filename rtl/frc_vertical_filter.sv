@@ -20,13 +20,10 @@ module frc_vertical_filter #(
     output logic [3:0]                column_flags
 );
 
-    // Sum taps in pairs in the first stage
-    localparam int GROUPS = (TAPS + 1) / 2;
-
     logic signed [7:0]   coefficient [TAPS];
     logic signed [10:0]  pixel [TAPS][TAPS];
-    logic signed [18:0]  group_next [GROUPS][TAPS];
-    logic signed [18:0]  group_sum [GROUPS][TAPS];
+    logic signed [17:0]  product_next [TAPS][TAPS];
+    logic signed [17:0]  product [TAPS][TAPS];
     logic signed [20:0]  total [TAPS];
 
     logic                partial_valid;
@@ -47,14 +44,11 @@ module frc_vertical_filter #(
         end
     end
 
-    // Sum the products in pairs of rows
+    // Form each product alone in the first stage
     always_comb begin
-        for (int group = 0; group < GROUPS; group++) begin
+        for (int row = 0; row < TAPS; row++) begin
             for (int column = 0; column < TAPS; column++) begin
-                group_next[group][column] = '0;
-                for (int row = 2 * group; row < 2 * group + 2 && row < TAPS; row++) begin
-                    group_next[group][column] = group_next[group][column] + coefficient[row] * pixel[row][column];
-                end
+                product_next[row][column] = coefficient[row] * pixel[row][column];
             end
         end
     end
@@ -75,19 +69,19 @@ module frc_vertical_filter #(
     );
 
     always_ff @(posedge partial_clock) begin
-        group_sum <= group_next;
+        product <= product_next;
         partial_frame <= window_frame;
         partial_horizontal <= window_horizontal;
         partial_weight <= window_weight;
         partial_flags <= window_flags;
     end
 
-    // Add the pairs
+    // Add the rows of each column
     always_comb begin
         for (int column = 0; column < TAPS; column++) begin
             total[column] = '0;
-            for (int group = 0; group < GROUPS; group++) begin
-                total[column] = total[column] + 21'(group_sum[group][column]);
+            for (int row = 0; row < TAPS; row++) begin
+                total[column] = total[column] + 21'(product[row][column]);
             end
         end
     end
