@@ -6,7 +6,7 @@ module frc_blender (
     input  logic         filtered_valid,
     input  logic         filtered_frame,
     input  logic [31:0]  filtered_value,
-    input  logic [8:0]   filtered_factor,
+    input  logic [14:0]  filtered_digits,
     input  logic [3:0]   filtered_flags,
     output logic         pixel_valid,
     output logic [9:0]   pixel_value,
@@ -17,8 +17,6 @@ module frc_blender (
 );
 
     logic signed [31:0]  value;
-    logic signed [41:0]  value_wide;
-    logic signed [9:0]   factor;
     logic signed [39:0]  weighted_a;
     logic signed [41:0]  blend_next;
 
@@ -32,10 +30,32 @@ module frc_blender (
     logic                rounded_clock;
     logic                pixel_clock;
 
-    // Widen the operands
+    // Multiply by a factor that arrives as five radix-4 digits
+    // The digits come from registers, so each row is one choice and an inversion. The
+    // negation bits and an added constant share one row of the adder tree.
+    function automatic logic signed [41:0] booth_product(input logic [14:0] digits,
+                                                         input logic signed [31:0] multiplicand,
+                                                         input logic signed [41:0] addend);
+        logic signed [32:0] chosen;
+        logic [41:0]        negations;
+        booth_product = addend;
+        negations = '0;
+        for (int digit = 0; digit < 5; digit++) begin
+            if (digits[3*digit]) begin
+                chosen = 33'(multiplicand);
+            end else if (digits[3*digit+1]) begin
+                chosen = 33'(multiplicand) <<< 1;
+            end else begin
+                chosen = '0;
+            end
+            chosen = chosen ^ {33{digits[3*digit+2]}};
+            booth_product = booth_product + (42'(chosen) <<< (2*digit));
+            negations[2*digit] = digits[3*digit+2];
+        end
+        booth_product = booth_product + negations;
+    endfunction
+
     assign value = filtered_value;
-    assign value_wide = 42'(value);
-    assign factor = {1'b0, filtered_factor};
 
     // Weight frame A in its own cycle
     assign frame_a = filtered_valid && !filtered_frame;
@@ -49,12 +69,12 @@ module frc_blender (
     );
 
     always_ff @(posedge weighted_clock) begin
-        weighted_a <= factor * value;
+        weighted_a <= 40'(booth_product(filtered_digits, value, 42'sd0));
     end
 
     // Blend with frame B one cycle later and round
     // Frame B arrives with 256 - w as its factor, so this stage adds one product to w*A and the rounding constant.
-    assign blend_next = 42'(weighted_a) + factor * value_wide + 42'sd524288;
+    assign blend_next = booth_product(filtered_digits, value, 42'(weighted_a) + 42'sd524288);
 
     always_ff @(posedge clock) begin
         if (!rst_n) begin

@@ -365,13 +365,13 @@ module frc_sampler #(
     logic               column_valid;
     logic               column_frame;
     logic [21*TAPS-1:0] column_sums;
-    logic [8*TAPS-1:0]  column_horizontal;
+    logic [12*TAPS-1:0] column_digits;
     logic [7:0]         column_weight;
     logic [3:0]         column_flags;
     logic               filtered_valid;
     logic               filtered_frame;
     logic [31:0]        filtered_value;
-    logic [8:0]         filtered_factor;
+    logic [14:0]        filtered_digits;
     logic [3:0]         filtered_flags;
 
     frc_vertical_filter #(
@@ -390,7 +390,7 @@ module frc_sampler #(
         .column_valid      (column_valid),
         .column_frame      (column_frame),
         .column_sums       (column_sums),
-        .column_horizontal (column_horizontal),
+        .column_digits     (column_digits),
         .column_weight     (column_weight),
         .column_flags      (column_flags)
     );
@@ -404,13 +404,13 @@ module frc_sampler #(
         .column_valid      (column_valid),
         .column_frame      (column_frame),
         .column_sums       (column_sums),
-        .column_horizontal (column_horizontal),
+        .column_digits     (column_digits),
         .column_weight     (column_weight),
         .column_flags      (column_flags),
         .filtered_valid    (filtered_valid),
         .filtered_frame    (filtered_frame),
         .filtered_value    (filtered_value),
-        .filtered_factor   (filtered_factor),
+        .filtered_digits   (filtered_digits),
         .filtered_flags    (filtered_flags)
     );
 
@@ -429,7 +429,7 @@ module frc_sampler #(
         .filtered_valid       (filtered_valid),
         .filtered_frame       (filtered_frame),
         .filtered_value       (filtered_value),
-        .filtered_factor      (filtered_factor),
+        .filtered_digits      (filtered_digits),
         .filtered_flags       (filtered_flags),
         .pixel_valid          (pixel_valid),
         .pixel_value          (pixel_value),
