@@ -202,7 +202,19 @@ that arrives later than one every two cycles within an output beat adds its
 delay to the first pixel of that beat.
 
 The specification's limit is 26 cycles. No unit takes any of the 4 spare
-cycles. The latency that the testbench measures is given in Verification.
+cycles. For the 1.2 GHz core clock the address unit, both filters and the
+blender were re-timed within their stages and no register stage was added, so
+the edges in the table still hold and the latency run measures 23 cycles, as
+before. The latency that the testbench measures is given in Verification.
+
+Each filter registers its products alone in its first stage and adds all taps
+in its second. The vertical filter multiplies each pixel by the low and the high
+four bits of its tap, and the second stage adds both halves. The horizontal
+taps and the blender's factor reach their multipliers as radix-4 digits, which
+the stage before recodes. The blender's factor is w for frame A and 256 − w for
+frame B, so the rounded sum adds one product and the rounding constant to
+w · HA. The address unit forms the addresses of both frames when the pixel
+issues and holds frame B's for one cycle.
 
 
 Framing
@@ -537,8 +549,8 @@ Address unit       Frame B set                  issue_allowed
 Address unit       Request                      issue_allowed or frame B held
 Row select         Both sideband delays         A request in either delay
 Row select         Window                       The request two cycles earlier
-Vertical filter    Pair sums, column sums       The valid of the stage before
-Horizontal filter  Pair sums, filtered value    The valid of the stage before
+Vertical filter    Products, column sums        The valid of the stage before
+Horizontal filter  Products, filtered value     The valid of the stage before
 Blender            w · A                        A valid frame A
 Blender            Rounded sum                  A valid frame B
 Blender            Pixel and flags              The rounded pixel's valid
