@@ -73,6 +73,9 @@ for {set pass 2} {$pass <= $sram_passes} {incr pass} {
 }
 estimate_parasitics -placement
 
+# Lock the SRAM clock gates beside their pins while the repairs run
+set_sram_gate_status $srams LOCKED
+
 # Repair slew and load, setup, then hold at both corners, and count the hold buffers
 time_tree
 report_stage_timing cts_built
@@ -85,8 +88,12 @@ set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 puts "flow: $hold_buffers hold buffers, against a budget of $hold_buffer_budget"
 puts "flow: [restore_channel_regions $channel_regions] tree and repair cells joined to a channel"
 
-# Legalize and check
+# Free the SRAM clock gates for legalization alone, then lock them again for the rest of the flow
+set_sram_gate_status $srams PLACED
 detailed_placement
+set_sram_gate_status $srams LOCKED
+
+# Check the placement
 check_placement
 check_macros
 global_connect
@@ -123,6 +130,10 @@ puts "flow: $shift_hold_buffers hold buffers for scan shift"
 set summary [open $report_dir/cts_timing.txt a]
 puts $summary "shift_hold_buffers $shift_hold_buffers"
 close $summary
+
+# Measure the SRAM clock gates against their pins
+set far_gates [report_sram_gates $srams $report_dir/cts_sram_gates.txt]
+puts "flow: $far_gates SRAM clock gates beyond $sram_gate_reach um of their clock pin"
 
 # Save
 write_db $build_dir/cts.odb

@@ -1,5 +1,8 @@
 # SRAM clock taps on the register tree
 
+# Farthest an SRAM clock gate may stand from its macro's clock pin, centre to centre, in um
+set sram_gate_reach 3.0
+
 # Tree nets of the reference clock with their driver's arrival and place
 proc tree_taps {clock} {
     set taps {}
@@ -245,4 +248,43 @@ proc report_sram_hold_buffers {file} {
     puts $report "total hold_buffers $total input_pins $pins"
     close $report
     puts "flow: $total hold buffers in front of $pins SRAM inputs"
+}
+
+# Lock each SRAM clock gate where it stands, or free it for legalization. The setup repair moves
+# unlocked cells along late paths and off sagging rails, and took six gates 5 to 16 um from their
+# pins in release 2.1. A gate under set_dont_touch is still moved.
+proc set_sram_gate_status {srams status} {
+    foreach entry $srams {
+        [sram_gate [lindex $entry 0]] setPlacementStatus $status
+    }
+    puts "flow: [llength $srams] SRAM clock gates [string tolower $status]"
+}
+
+# Write each SRAM clock gate's distance from its macro's clock pin (centres, Manhattan) and from
+# the macro's edge, and count the gates beyond the reach
+proc report_sram_gates {srams file} {
+    global sram_gate_reach
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set report [open $file w]
+    set far 0
+    foreach entry [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
+        lassign $entry inst x y
+        set gate [sram_gate $inst]
+        set box [$gate getBBox]
+        set gate_x [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+        set gate_y [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+        set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+        set macro [$inst getBBox]
+        set gap_x [expr {max(0, [$macro xMin] - [$box xMax], [$box xMin] - [$macro xMax])}]
+        set gap_y [expr {max(0, [$macro yMin] - [$box yMax], [$box yMin] - [$macro yMax])}]
+        set within [expr {$distance <= $sram_gate_reach}]
+        incr far [expr {!$within}]
+        puts $report [format "%s gate %s x_um %.3f y_um %.3f pin_um %.2f edge_um %.2f status %s %s" [$inst getName] \
+            [$gate getName] $gate_x $gate_y $distance [expr {($gap_x + $gap_y) / double($dbu)}] \
+            [$gate getPlacementStatus] [expr {$within ? "pass" : "FAIL"}]]
+        puts [format "flow: SRAM %s clock gate %.2f um from its clock pin" [$inst getName] $distance]
+    }
+    puts $report "reach_um $sram_gate_reach gates [llength $srams] beyond $far"
+    close $report
+    return $far
 }
