@@ -35,7 +35,7 @@ export FUNC_SDC SHIFT_SDC
 
 .PHONY: synth floorplan place timing cts route eco gds layout signoff-slack picture check-floorplan early equiv docs \
 	clean-flow checks check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree check-macro-power \
-	check-selftest check-spares gated-share sram-hold FORCE
+	check-selftest check-spares gated-share sram-hold sram-gates FORCE
 
 # Kit views that the floorplan script and the check read
 LEF_FILES := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -53,7 +53,7 @@ STITCH_SOURCES := flow/stitch.tcl flow/scan_stitch.tcl flow/spares.tcl flow/sett
 	flow/settings/spares.tcl flow/settings/floorplan.tcl $(COMMON)
 TIMING_SOURCES := flow/timing.tcl flow/settings/timing.tcl $(COMMON)
 CTS_SOURCES := flow/cts.tcl flow/sram_clocks.tcl flow/channel_regions.tcl flow/settings/cts.tcl flow/settings/place.tcl $(COMMON)
-ROUTE_SOURCES := flow/route.tcl flow/channel_regions.tcl flow/settings/route.tcl flow/settings/place.tcl $(COMMON)
+ROUTE_SOURCES := flow/route.tcl flow/sram_clocks.tcl flow/channel_regions.tcl flow/settings/route.tcl flow/settings/place.tcl $(COMMON)
 ECO_SOURCES := flow/eco.tcl flow/final.tcl flow/sram_clocks.tcl flow/channel_regions.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/place.tcl flow/scan_listing.tcl \
 	flow/settings/scan.tcl $(COMMON)
 
@@ -218,6 +218,14 @@ sram-hold: $(SRAM_HOLD_LAYOUT)/final.odb flow/sram_hold.tcl flow/sram_clocks.tcl
 		$(LAYOUT_RUN) flow/sram_hold.tcl | grep '^flow:'
 	@cat $(BUILD)/sram_hold/$(notdir $(SRAM_HOLD_LAYOUT)).txt
 
+# Distance of each SRAM clock gate from its macro's clock pin, by default in the final layout
+SRAM_GATES_DB ?= $(FLOW_BUILD)/final.odb
+
+sram-gates: $(SRAM_GATES_DB) flow/sram_gates.tcl flow/sram_clocks.tcl
+	SRAM_GATES_DB=$< SRAM_GATES_REPORT=$(FLOW_BUILD)/reports/sram_gates.txt NUM_THREADS=1 \
+		$(LAYOUT_RUN) flow/sram_gates.tcl | grep '^flow:'
+	@cat $(FLOW_BUILD)/reports/sram_gates.txt
+
 # Share of flops behind a clock gate of the final layout
 gated-share: $(FLOW_BUILD)/final.v
 	$(PYTHON) scripts/gated_share.py $<
@@ -242,7 +250,7 @@ check-selftest: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
 
 # Checks of the layout, run one after the other so that every result is printed
 checks: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
-	@failed=; for check in check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree \
+	@failed=; for check in check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree sram-gates \
 		check-floorplan check-spares gated-share power-run check-selftest; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 		if [ -n "$$failed" ]; then echo "make: failed:$$failed"; exit 1; fi
 

@@ -41,6 +41,9 @@ read_constraints $::env(SDC)
 report_stage_timing eco_before
 set cells_before [llength [$block getInsts]]
 
+# Keep the SRAM clock gates locked beside their pins through the repairs
+set_sram_gate_status [sram_clock_pins] LOCKED
+
 # Round 1, clocks. Match cfg_clk's insertion to core_clk's again on extracted wires, which tell
 # the clock wires' delay better than the estimates of the clock tree stage.
 open_edits
@@ -84,6 +87,7 @@ foreach port [list $scan_enable_port $scan_mode_port] {
 }
 repair_design -slew_margin $slew_margin
 read_constraints $::env(SDC)
+
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_hold_misses $hold_margin
@@ -99,6 +103,7 @@ open_edits
 set_mode shift
 read_constraints $shift_sdc
 extract_for_timing
+
 report_stage_timing eco_shift_before
 set before [llength [$block getInsts]]
 unset_dont_use [get_lib_cells $hold_cells]
@@ -115,6 +120,9 @@ puts "flow: the ECO changed the count of cells other than fill by [expr {[llengt
 check_placement
 check_macros
 check_supply
+
+# Measure the SRAM clock gates against their pins
+puts "flow: [report_sram_gates [sram_clock_pins] $report_dir/eco_sram_gates.txt] SRAM clock gates beyond $sram_gate_reach um of their clock pin"
 
 # Save. The final layout is timed in a session of its own, with the functional constraints.
 write_db $build_dir/final.odb

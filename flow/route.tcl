@@ -34,6 +34,11 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $layer_adjustment
 set_global_routing_layer_adjustment $upper_layers $upper_layer_adjustment
 
+# Keep the SRAM clock gates locked beside their pins through the repairs
+source $::env(FLOW_DIR)/sram_clocks.tcl
+set srams [sram_clock_pins]
+set_sram_gate_status $srams LOCKED
+
 # Route globally and time the routes
 file delete $report_dir/congestion_first.rpt
 global_route -verbose -congestion_report_file $report_dir/congestion_first.rpt
@@ -88,6 +93,9 @@ puts "flow: $antennas antenna violations after detailed routing"
 check_placement
 check_macros
 check_supply
+
+# Measure the SRAM clock gates against their pins
+puts "flow: [report_sram_gates $srams $report_dir/route_sram_gates.txt] SRAM clock gates beyond $sram_gate_reach um of their clock pin"
 
 # Save before extraction, which drops the router's patches
 write_db $build_dir/route.odb

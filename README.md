@@ -79,11 +79,12 @@ and scan check.
 | `make signoff-base` | The sign-off and own checks of the main flow's layout alone, the release 2.1 base |
 | `make base-check`, `make eco2-layout` | The check of the rebuilt base's final DEF, and the release 2.2 layout in `build/eco2/layout` |
 | `make eco2-equiv` | Equivalence of the release 2.2 netlist with the patched RTL, with `make eco2-equiv-selftest METAL_BASE=...` for a bad patch |
-| `make checks` | The own checks of the final layout: four-state reset, scan shift with the macro clock check, SLVT, clock trees, floorplan, spares, gated share, power run and every self-test |
+| `make checks` | The own checks of the final layout: four-state reset, scan shift with the macro clock check, SLVT, clock trees, SRAM clock gates, floorplan, spares, gated share, power run and every self-test |
 | `make power-run` | Gate-level power of a layout (`POWER_LAYOUT`) in the workload's steady state and an idle stretch, with the macro clock checks. `POWER_MODE=measure` measures a layout without macro clock gates, `POWER_REFERENCE` gives the saving against another run, and `POWER_BOUNDS` judges each class of cells against its bound. |
 | `make eco2-checks` | The own checks of the release 2.2 layout in `build/eco2/layout` with its used spares (`eco/eco2_spares.txt`), the four-state, scan and power checks from the patched copy |
 | `make check-spares` | The spare islands of the final layout, with their mix and ties, and the distance from every logic cell to the nearest island (at most 40 um) |
 | `make sram-hold` | Hold buffers in front of the SRAM inputs of a layout (`SRAM_HOLD_LAYOUT`) |
+| `make sram-gates` | The distance of each SRAM clock gate from its macro's clock pin in `build/flow/reports/sram_gates.txt`, failing beyond 3 um (`SRAM_GATES_DB` for another database than the final one) |
 | `make handoff`, `make handoff-check` | The views for chip integration in `build/handoff/`, and their read-back against the block, its sign-off and release 1.1's LEF. `HANDOFF_LAYOUT=build/eco2/layout` takes the views of the release 2.2 layout into `build/handoff_eco2/`. |
 | `make integration-figures` | Writes the layout's figures into `doc/integration_figures.rst`, with the spares in use and left. With `HANDOFF_LAYOUT=build/eco2/layout` it reads the list of used spares `eco/eco2_spares.txt` (`INTEGRATION_USED_SPARES`) and stops when the list does not match the layout. |
 | `make eco-change` | A functional ECO on the routed layout from the patches `eco/$(ECO)_*.patch` (see Functional ECO in `flow/eco_change/`) |
