@@ -35,7 +35,7 @@ export FUNC_SDC SHIFT_SDC
 
 .PHONY: synth floorplan place timing cts route eco gds layout signoff-slack picture check-floorplan early equiv docs \
 	clean-flow checks check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree check-macro-power \
-	check-selftest check-spares gated-share sram-hold sram-gates FORCE
+	check-selftest check-spares gated-share sram-hold sram-hold-gap sram-gates FORCE
 
 # Kit views that the floorplan script and the check read
 LEF_FILES := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -209,14 +209,23 @@ check-clock-tree: $(FLOW_BUILD)/final.odb
 	$(PYTHON) scripts/check_clock_tree.py --report $(FLOW_BUILD)/reports/clock_tree.txt \
 		--sram-report $(FLOW_BUILD)/reports/final_sram_advance.txt
 
-# Hold buffers in front of the SRAM inputs of a layout, by default the final one
+# Hold buffers in front of the SRAM inputs of a layout, by default the final one, and the hold slack
+# of each SRAM input at FF on the flow's extraction
 SRAM_HOLD_LAYOUT ?= $(FLOW_BUILD)
 
 sram-hold: $(SRAM_HOLD_LAYOUT)/final.odb flow/sram_hold.tcl flow/sram_clocks.tcl
 	@mkdir -p $(BUILD)/sram_hold
-	SRAM_HOLD_DB=$< SRAM_HOLD_REPORT=$(BUILD)/sram_hold/$(notdir $(SRAM_HOLD_LAYOUT)).txt NUM_THREADS=1 \
+	SRAM_HOLD_DB=$< SRAM_HOLD_REPORT=$(BUILD)/sram_hold/$(notdir $(SRAM_HOLD_LAYOUT)).txt \
+		SRAM_HOLD_SLACK=$(BUILD)/sram_hold/$(notdir $(SRAM_HOLD_LAYOUT))_slack.txt \
 		$(LAYOUT_RUN) flow/sram_hold.tcl | grep '^flow:'
 	@cat $(BUILD)/sram_hold/$(notdir $(SRAM_HOLD_LAYOUT)).txt
+
+# SRAM input hold of the flow against the sign-off's at FF, pin by pin, after make sram-hold and make
+# signoff-slack. It fails where the gap takes more of the SRAM hold margin than the chip's share leaves.
+sram-hold-gap:
+	@mkdir -p $(BUILD)/sram_hold
+	$(PYTHON) scripts/sram_hold_gap.py --flow $(BUILD)/sram_hold/$(notdir $(SRAM_HOLD_LAYOUT))_slack.txt \
+		--signoff $(BUILD)/signoff_slack/timing/func/FF/sta.tsv --out $(BUILD)/sram_hold/gap.txt
 
 # Distance of each SRAM clock gate from its macro's clock pin, by default in the final layout
 SRAM_GATES_DB ?= $(FLOW_BUILD)/final.odb

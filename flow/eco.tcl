@@ -88,6 +88,9 @@ foreach port [list $scan_enable_port $scan_mode_port] {
 repair_design -slew_margin $slew_margin
 read_constraints $::env(SDC)
 
+# Give the SRAM inputs their own hold margin
+widen_sram_hold_margin $hold_margin
+
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_hold_misses $hold_margin
@@ -103,6 +106,9 @@ open_edits
 set_mode shift
 read_constraints $shift_sdc
 extract_for_timing
+
+# Give the SRAM inputs their own hold margin in shift too
+widen_sram_hold_margin $shift_hold_margin
 
 report_stage_timing eco_shift_before
 set before [llength [$block getInsts]]

@@ -3,6 +3,11 @@
 # Farthest an SRAM clock gate may stand from its macro's clock pin, centre to centre, in um
 set sram_gate_reach 3.0
 
+# Hold margin of the SRAM inputs in the ECO stage's repairs, in ps. The sign-off's extraction reads the
+# SRAM inputs up to 8.1 ps (release 2.1) and 6.8 ps (first 1.2 GHz layout) below the flow's, more than
+# the 5 ps that the stage's own margin leaves for it. Another 5 ps stay for the chip's flat timing.
+set sram_hold_margin 14.0
+
 # Tree nets of the reference clock with their driver's arrival and place
 proc tree_taps {clock} {
     set taps {}
@@ -287,4 +292,69 @@ proc report_sram_gates {srams file} {
     puts $report "reach_um $sram_gate_reach gates [llength $srams] beyond $far"
     close $report
     return $far
+}
+
+# Aim the repairs at the SRAM hold margin on the SRAM inputs and at the stage's own margin elsewhere,
+# by raising the hold uncertainty at the SRAM clock pins by the difference. A pin's uncertainty
+# replaces its clock's and outlives a new reading of the constraints, so the pins' own is taken
+# off and the clock's is read off an input's slack with the pins' set to 0.
+proc widen_sram_hold_margin {stage_margin} {
+    global sram_clock_pin sram_hold_margin
+    set clock_pins {}
+    set probe ""
+    foreach entry [sram_clock_pins] {
+        set inst [lindex $entry 0]
+        lappend clock_pins [get_pins [$inst getName]/$sram_clock_pin]
+        foreach iterm [$inst getITerms] {
+            if {$probe eq "" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne $sram_clock_pin
+                    && [$iterm getNet] ne "NULL"} {
+                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                if {abs([get_property $pin slack_min]) < 1e6} {
+                    set probe $pin
+                }
+            }
+        }
+    }
+    if {$probe eq ""} {
+        error "no timed SRAM input to read the hold uncertainty from"
+    }
+    set extra [expr {$sram_hold_margin - $stage_margin}]
+    unset_clock_uncertainty -hold $clock_pins
+    set slack [get_property $probe slack_min]
+    set_clock_uncertainty -hold 0 $clock_pins
+    set uncertainty [expr {[get_property $probe slack_min] - $slack}]
+    set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $clock_pins
+    set change [expr {$slack - [get_property $probe slack_min]}]
+    if {abs($change - $extra) > 0.01} {
+        error [format "SRAM hold uncertainty moved [get_full_name $probe] by %.2f ps, not %.2f" $change $extra]
+    }
+    puts [format "flow: SRAM inputs repaired to %.1f ps of hold, their clock pins' uncertainty raised from %.1f to %.1f ps" \
+        $sram_hold_margin $uncertainty [expr {$uncertainty + $extra}]]
+}
+
+# Write the hold slack of every timed SRAM input at one corner, worst first
+proc report_sram_input_hold {corner file} {
+    global sram_clock_pin
+    set pins {}
+    foreach entry [sram_clock_pins] {
+        set inst [lindex $entry 0]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne $sram_clock_pin && [$iterm getNet] ne "NULL"} {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    set paths [find_timing_paths -path_delay min -corner $corner -to $pins -group_path_count [llength $pins] \
+        -endpoint_path_count 1 -sort_by_slack]
+    set report [open $file w]
+    foreach path $paths {
+        puts $report [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    close $report
+    if {[llength $paths] == 0} {
+        error "no hold path ends at an SRAM input"
+    }
+    set worst [lindex $paths 0]
+    puts [format "flow: %d of %d SRAM inputs timed for hold at %s, worst %.2f ps at %s" [llength $paths] [llength $pins] \
+        $corner [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
 }

@@ -83,7 +83,8 @@ and scan check.
 | `make power-run` | Gate-level power of a layout (`POWER_LAYOUT`) in the workload's steady state and an idle stretch, with the macro clock checks. `POWER_MODE=measure` measures a layout without macro clock gates, `POWER_REFERENCE` gives the saving against another run, and `POWER_BOUNDS` judges each class of cells against its bound. |
 | `make eco2-checks` | The own checks of the release 2.2 layout in `build/eco2/layout` with its used spares (`eco/eco2_spares.txt`), the four-state, scan and power checks from the patched copy |
 | `make check-spares` | The spare islands of the final layout, with their mix and ties, and the distance from every logic cell to the nearest island (at most 40 um) |
-| `make sram-hold` | Hold buffers in front of the SRAM inputs of a layout (`SRAM_HOLD_LAYOUT`) |
+| `make sram-hold` | Hold buffers in front of the SRAM inputs of a layout (`SRAM_HOLD_LAYOUT`), and the hold slack of each SRAM input at FF on the flow's extraction in `build/sram_hold/` |
+| `make sram-hold-gap` | The hold slack of each SRAM input at FF in the flow against the sign-off's (`make sram-hold`, then `make signoff-slack`), failing where the gap exceeds the SRAM hold margin less the 5 ps kept for the chip |
 | `make sram-gates` | The distance of each SRAM clock gate from its macro's clock pin in `build/flow/reports/sram_gates.txt`, failing beyond 3 um (`SRAM_GATES_DB` for another database than the final one) |
 | `make handoff`, `make handoff-check` | The views for chip integration in `build/handoff/`, and their read-back against the block, its sign-off and release 1.1's LEF. `HANDOFF_LAYOUT=build/eco2/layout` takes the views of the release 2.2 layout into `build/handoff_eco2/`. |
 | `make integration-figures` | Writes the layout's figures into `doc/integration_figures.rst`, with the spares in use and left. With `HANDOFF_LAYOUT=build/eco2/layout` it reads the list of used spares `eco/eco2_spares.txt` (`INTEGRATION_USED_SPARES`) and stops when the list does not match the layout. |
