@@ -52,6 +52,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `drc22`_ 2.2, 4 draws     DRC only, PASS         n/a         n/a       n/a         n/a       n/a / 0     3,514 um2
 `release5`_ clean clone  release, PASS          +16.9 ps    0         +2.3 ps     0         0 / 0       3,514 um2
 `faults1`_ 10 faults     bench, faults, PASS    n/a         n/a       n/a         n/a       n/a         n/a
+`rebuild22`_ 2.2 commit  release, PASS          +16.9 ps    0         +2.3 ps     0         0 / 0       3,514 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -112,6 +113,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _drc22: 2026-12-22_drc22.rst
 .. _eco2_patch: 2026-12-22_eco2_patch.rst
 .. _faults1: 2026-12-22_faults1.rst
+.. _rebuild22: 2026-12-22_rebuild22.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -156,6 +158,6 @@ release commit from a fresh clone and signed it off with the release bars.
 
 The bench and model of release 2.2, with the repair of the limits run under the project's
 simulator, are recorded in `bench22`_. Its ten hand-made faults of the frame-done flag are kept as
-fault entries of the sign-off, each caught by the bench in both simulators, in `faults1`_. Which
+fault entries of the sign-off, each caught by the bench in both simulators, in `faults1`_. `rebuild22`_ rebuilt release 2.2 from its commit with ``make release-2.2``, to both released DEFs. Which
 step moved the SRAM clock gates of the 2.1 layout away from their pins, and the first items of the
 next new layout, are recorded in `sram_gates`_.
