@@ -865,11 +865,24 @@ gates 5.0 to 15.9 um from their spot beside the clock pin, and legalization
 did not, as replays of that stage show (run sram_gates). The gates of A1 and
 B1 stand 10.4 and 8.4 um from the edge of their macro and those of the queue
 macros 16.1 and 12.0 um, against 1.1 to 2.3 um in release 2.0 by the same
-measure (run tree2). Locking the gates through that repair keeps all eight
-within 1.65 um at equal stage timing, and waits for the next new layout. Their enables still meet setup
-at SS with 168.8 ps or more. The taps are sensitive to small changes of
-placement. In run tree2 two tries that moved the islands or added delay in
-front of early gates each moved SRAMs out of the band.
+measure (run tree2). Their enables still meet setup at SS with 168.8 ps or
+more. The taps are sensitive to small changes of placement. In run tree2 two
+tries that moved the islands or added delay in front of early gates each moved
+SRAMs out of the band.
+
+From the 1.2 GHz main line the flow locks each gate once it stands beside its
+pin and keeps it locked through every repair of the clock tree, routing and
+ECO stages. Only the clock tree stage's legalization moves it. A gate must
+stand within 3 um of its macro's clock pin, centre to centre, which ``make
+sram-gates`` checks on the final layout. On the first 1.2 GHz layout the eight
+gates stand 1.74 to 2.38 um from their pins after every stage (run sram_lock).
+
+The sign-off's extraction reads the SRAM inputs' hold below the flow's, up to
+8.1 ps in release 2.1 and 6.78 ps on the first 1.2 GHz layout. At the worst
+inputs most of it lies in the clock gate's delay into the macro's clock pin.
+The ECO stage therefore repairs the SRAM inputs to 14 ps of hold, the widest
+gap allowed being 9 ps once 5 ps are kept for the chip's flat timing. ``make
+sram-hold-gap`` compares the two pin by pin.
 
 
 Power grid

@@ -51,6 +51,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `signoff11`_ 2.2 layout  sign-off, PASS         +16.9 ps    0         +2.3 ps     0         0 / 0       3,514 um2
 `drc22`_ 2.2, 4 draws     DRC only, PASS         n/a         n/a       n/a         n/a       n/a / 0     3,514 um2
 `release5`_ clean clone  release, PASS          +16.9 ps    0         +2.3 ps     0         0 / 0       3,514 um2
+`sram_lock`_ 833 ps      sign-off slack only    -70.9 ps    -12,250   +5.5 ps     0         0 / n/a     3,736 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -110,6 +111,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _release5: 2026-12-22_release5.rst
 .. _drc22: 2026-12-22_drc22.rst
 .. _eco2_patch: 2026-12-22_eco2_patch.rst
+.. _sram_lock: 2026-12-22_sram_lock.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -155,4 +157,5 @@ release commit from a fresh clone and signed it off with the release bars.
 The bench and model of release 2.2, with the repair of the limits run under the project's
 simulator, are recorded in `bench22`_. Which step moved the SRAM clock
 gates of the 2.1 layout away from their pins, and the first items of the next new layout, are
-recorded in `sram_gates`_.
+recorded in `sram_gates`_. The first 1.2 GHz layout, with the gates locked through every repair and the
+SRAM inputs repaired to their own hold margin, is recorded in `sram_lock`_.
