@@ -53,6 +53,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `release5`_ clean clone  release, PASS          +16.9 ps    0         +2.3 ps     0         0 / 0       3,514 um2
 `faults1`_ 10 faults     bench, faults, PASS    n/a         n/a       n/a         n/a       n/a         n/a
 `rebuild22`_ 2.2 commit  release, PASS          +16.9 ps    0         +2.3 ps     0         0 / 0       3,514 um2
+`sram_lock`_ 833 ps      sign-off slack only    -70.9 ps    -12,250   +5.5 ps     0         0 / n/a     3,736 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -114,6 +115,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _eco2_patch: 2026-12-22_eco2_patch.rst
 .. _faults1: 2026-12-22_faults1.rst
 .. _rebuild22: 2026-12-22_rebuild22.rst
+.. _sram_lock: 2026-12-22_sram_lock.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -161,3 +163,7 @@ simulator, are recorded in `bench22`_. Its ten hand-made faults of the frame-don
 fault entries of the sign-off, each caught by the bench in both simulators, in `faults1`_. `rebuild22`_ rebuilt release 2.2 from its commit with ``make release-2.2``, to both released DEFs. Which
 step moved the SRAM clock gates of the 2.1 layout away from their pins, and the first items of the
 next new layout, are recorded in `sram_gates`_.
+simulator, are recorded in `bench22`_. Which step moved the SRAM clock
+gates of the 2.1 layout away from their pins, and the first items of the next new layout, are
+recorded in `sram_gates`_. The first 1.2 GHz layout, with the gates locked through every repair and the
+SRAM inputs repaired to their own hold margin, is recorded in `sram_lock`_.
