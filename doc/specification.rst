@@ -10,12 +10,14 @@ one blend weight. The sampler reads a window of each frame at the pixel's
 position moved by that frame's offset, filters it separably and blends the two
 results into one 10-bit pixel.
 
-The block is hardened flat on ASAP7 with eight SRAM macros. It runs on core_clk
-at 1.0625 GHz (941 ps) and delivers one pixel every two cycles, so a 3840 by
-2160 frame takes 15.6 ms against the input period of 16.7 ms. The picture
-processor carries two instances, one for luma and one for the two quarter-size
-chroma planes in turn. The ports, beat formats and registers are defined in the
-interface document, and the hand-off to the chip in the integration notes.
+The block is hardened flat on ASAP7 with eight SRAM macros. Release 3.0 runs on
+core_clk at 1.2 GHz (833 ps) and delivers one pixel every two cycles, so a 3840
+by 2160 frame takes 13.8 ms against the input period of 16.7 ms. It is the
+faster speed grade of release 2.2, which runs at 1.0625 GHz (see Speed grades).
+The picture processor carries two instances, one for luma and one for the two
+quarter-size chroma planes in turn. The ports, beat formats and registers are
+defined in the interface document, and the hand-off to the chip in the
+integration notes.
 
 
 Tiles and the fill
@@ -493,20 +495,50 @@ cfg_clk is divided from core_clk outside the block and phase-aligned, so its
 rising edges coincide with every second rising edge of core_clk. Both clocks
 are defined on their ports with coincident edges, and every crossing between
 them is a timed single-cycle path. Resets are asynchronous inputs bounded by
-one core_clk period, with no hold check.
+one core_clk period (833 ps), with no hold check.
 
-=====  =========  =======  ========  =======
+=====  =========  =======  ========  ========
 Mode   scan_mode  scan_en  core_clk  cfg_clk
-=====  =========  =======  ========  =======
-func   0          0        941 ps    1882 ps
+=====  =========  =======  ========  ========
+func   0          0        833 ps    1,666 ps
 shift  1          1        5 ns      5 ns
-=====  =========  =======  ========  =======
+=====  =========  =======  ========  ========
 
 Scan is mux-D with 16 chains, stitched by the flow from scan_in[i] to
 scan_out[i]. Chains 0 to 14 are on core_clk and chain 15 on cfg_clk, so no
 chain mixes clocks. No chain ends on the first flop of a reset synchronizer.
 The last flop of each chain drives scan_out[i] through an AND gate with
 scan_en, which keeps scan_out at 0 in functional mode as in the RTL.
+
+Speed grades
+------------
+
+The block comes in two speed grades for the processor's two bins. Release 2.2
+is the 1.0625 GHz part and release 3.0 the 1.2 GHz part. Both have the same
+function, registers and ID (0x46524302), the same ports on the same edges in
+the same order, and the same outline of 283.9 by 179.0 um, so either fits the
+same slot of the chip. Release 3.0 is laid out anew, with the filters, the
+blender and the address unit re-timed within their stages (see Pipeline and
+latency). Release 2.2 is a metal-only change of the release 2.1 layout, and
+``make release-2.2`` rebuilds it from its commit a5a86a1.
+
+==================================  ===================  ===================
+Figure                              Release 2.2          Release 3.0
+==================================  ===================  ===================
+core_clk                            941 ps (1.0625 GHz)  833 ps (1.2 GHz)
+cfg_clk                             1,882 ps             1,666 ps
+Clock uncertainty, setup and hold   28 and 8 ps          28 and 8 ps
+Scan shift, both clocks             5 ns                 5 ns
+A 3840 by 2160 frame                15.6 ms              13.8 ms
+Latency bound and latency run       26 and 23 cycles     26 and 23 cycles
+Macro power for the IR drop         4.5 and 1.5 mW       5.08 and 1.69 mW
+==================================  ===================  ===================
+
+The external delays of the ports are the same in picoseconds in both parts
+(see Port budgets). The frame cache, the NPU buffer, the frame writer and the
+routes to them are the same silicon in either bin, and jitter and uncertainty
+do not shrink with the period, so the block absorbs the whole 108 ps by which
+the period shrinks.
 
 Clock gating
 ------------
@@ -522,10 +554,11 @@ a stage are read only together with the valid bit that travels beside them, so
 the value that a closed stage holds never reaches an output.
 
 The enable of each datapath stage comes from flops through at most two gates.
-The stage budget gives a clock-gate enable about 665 ps, and less where the
-tree clocks the gate earlier than the flops that drive its enable (about
-550 ps for the address unit's request gate, whose enable fans out over the
-die, as found in the design review, row C2). The control registers' gates take
+The stage budget gives a clock-gate enable about 565 ps at 833 ps (665 ps at
+941 ps), and less where the tree clocks the gate earlier than the flops that
+drive its enable. The address unit's request gate, whose enable fans out over
+the die, had about 550 ps at 941 ps (design review, row C2), which is about
+440 ps at 833 ps. The control registers' gates take
 deeper enables, the deepest being the commit gate, whose enable comes from the
 queue SRAM's read data through six cells. No port input reaches an enable.
 Valid bits and other one-bit control flops, counters, pointers and the reset
@@ -702,7 +735,8 @@ must keep them to replace 1.1 in the chip. At the target utilization the
 smaller synthesis of release 2.0 would have made the core 0.162 um narrower and
 moved four bank macros and 400 pins, so the floorplan of release 2.0 takes the
 core size of release 1.1 as fixed (run signoff9). Release 2.1 keeps the
-floorplan of release 2.0 unchanged.
+floorplan of release 2.0 unchanged. Release 3.0 keeps the core, the die and
+the pins of release 2.2, and its cells are placed anew.
 
 =============================================  ===================
 Item                                           Size
@@ -792,8 +826,9 @@ Clocking
 Each clock has its own tree, which the tree builder balances from the clock
 pin to the registers. cfg_clk is then delayed at its root by a chain of
 buffers until its mean insertion delay matches core_clk's, so the crossings
-see only the skew within the trees. The integration notes give the insertion
-delays.
+see only the skew within the trees. From release 3.0 the registers of the fill,
+kernel and pixel output ports take branches of their own (see Port budgets).
+The integration notes give the insertion delays.
 
 Clock tree
 ----------
@@ -1018,8 +1053,10 @@ ID        7:0   0x01 (ID reads 0x46524301)  0x02, the metal revision (ID reads
 STATUS    9     Reads 0                     FRAME_DONE (see Frame done)
 ========  ====  ==========================  ==================================
 
-The main line keeps the RTL of release 2.1, so that make still rebuilds the
-released layout. The RTL of release 2.2 is a patch that ``make
+The main line of release 2.2 kept the RTL of release 2.1, so that make still
+rebuilt the released layout, and ``make release-2.2`` rebuilds it that way from
+commit a5a86a1. From release 3.0 the main line holds the function of release
+2.2 in its RTL. In release 2.2 that RTL is a patch that ``make
 eco-change-source ECO=eco2`` applies to a copy. Before the change is applied,
 ``make base-check`` compares the rebuilt final DEF with that of release 2.1
 (sha256 c5892ec6) and stops on any other sum. The change is signed off with a
@@ -1041,56 +1078,79 @@ Budgets and margins
 Stage budget
 ------------
 
-At the slow corner (SS, 0.63 V, 100 C) a stage has 941 ps, less about 84 ps of
+At the slow corner (SS, 0.63 V, 100 C) a stage has 833 ps, less about 84 ps of
 scan-flop clock-to-output, 37 ps of setup, 28 ps of setup uncertainty and
-about 60 ps for 5% OCV on data and clock. That leaves about 730 ps, and stages
-are planned at about 720 ps of logic. A path into a clock-gate enable gets
-about 665 ps, because the gate's enable setup is longer than a flop's and the
-gate is clocked ahead of its registers. The address unit's stage starts about
-240 ps late behind the queue SRAM read, so it precomputes the row-pair terms of
-each bank.
+about 55 ps for 5% OCV on data and clock. That leaves about 630 ps, and stages
+are planned at about 620 ps of logic. Release 2.2 had 941 ps, which left about
+730 ps and a plan of 720 ps, so the filters, the blender and the address unit
+were re-timed to fit 100 ps less (see Pipeline and latency). A path into a
+clock-gate enable gets about 565 ps, because the gate's enable setup is longer
+than a flop's and the gate is clocked ahead of its registers. The address
+unit's stage starts about 240 ps late behind the queue SRAM read, so it
+precomputes the row-pair terms of each bank.
 
 The SRAM read takes 218 ps in the kit's typical-only model and 240 ps with its
-10% derate. It ends in a register in the same channel. Figures that rest on
+10% derate. It ends in a register in the same channel, which leaves about
+390 ps of the stage for the wire and the shift behind it. Figures that rest on
 this model are estimates.
 
 Port budgets
 ------------
 
 External delays are counted from the mean clock arrival at the port registers.
-The time left inside the block is the period less the external delay.
+They are the same in picoseconds as in release 2.2, so the time left inside
+the block, the period less the external delay, is 108 ps shorter on core_clk
+and 216 ps shorter on cfg_clk. The last column takes off the 28 ps of setup
+uncertainty.
 
-=============  ===============  ==============  ==================
-Interface      External delay   Left inside     Clock
-=============  ===============  ==============  ==================
-Tile fill      612 ps           329 ps          core_clk, 941 ps
-Kernel         376 ps           565 ps          core_clk, 941 ps
-Pixel output   424 ps           517 ps          core_clk, 941 ps
-AXI4-Lite      941 ps           941 ps          cfg_clk, 1882 ps
-=============  ===============  ==============  ==================
+=============  ==============  ===========  ================  ===================
+Interface      External delay  Left inside  Less uncertainty  Clock
+=============  ==============  ===========  ================  ===================
+Tile fill      612 ps          221 ps       193 ps            core_clk, 833 ps
+Kernel         376 ps          457 ps       429 ps            core_clk, 833 ps
+Pixel output   424 ps          409 ps       381 ps            core_clk, 833 ps
+AXI4-Lite      941 ps          725 ps       697 ps            cfg_clk, 1,666 ps
+=============  ==============  ===========  ================  ===================
 
-The fill port is the tight one. Of its 329 ps per side, setup, clock-to-output,
-the skew between port registers and the derates leave about 210 ps from pin to
-D and about 170 ps from the clock pin to the output pin. The fill port
-registers therefore sit at the north edge, no fill input reaches a clock-gate
-enable, and a second stage carries the data to the banks.
+The fill port is the tight one. Of its 221 ps per side, the uncertainty leaves
+193 ps for the input buffer, the wire and setup, counted from the reference
+register nearest the mean clock arrival, and the same for clock-to-output, the
+wire and the output buffer of fill_tready. The fill port registers therefore
+sit at the north edge, no fill input reaches a clock-gate enable, and a second
+stage carries the data to the banks.
+
+The fill input flops, the ready flop and the north copy of the core reset with
+the fill_tready gate take a branch of the clock tree of their own. It is
+balanced to the mean register arrival at SS and at FF, and a little early, by
+about 5 to 10 ps. A port flop clocked later than the mean would need hold delay
+cells on its input, because the minimum input delay is 0, and each delay cell
+would eat into the 193 ps. Clocked slightly early, no fill input carries a hold
+delay cell, at the cost of those few picoseconds of setup. The reset copy's
+flop drives the fill_tready AND gate directly beside the pin, so that neither
+input of the gate crosses the die on its way to the output. The kernel and pixel
+output ports are built the same way at their edges, with kern_tready and
+out_tvalid.
 
 Power and IR drop
 -----------------
 
 The specification's static IR drop is 3% of the supply on each rail. The
 requirements, section Targets, count each bank macro at 4.5 mW and each queue
-macro at 1.5 mW, 30 mW in all. Sign-off takes each macro's power from its
-Liberty model on the activity of the workload run and adds a fixed power per
-macro, which the limits give (power.macro_mw). The adder must bring each macro
-to at least its specified power. Note that adding the specified power in full
+macro at 1.5 mW, 30 mW in all. These figures hold at 1.0625 GHz, so release
+3.0 scales them by 1.2 / 1.0625 to 5.08 and 1.69 mW, 33.9 mW in all. Sign-off
+takes each macro's power from its Liberty model on the activity of the workload
+run and adds a fixed power per macro, which the limits give (power.macro_mw).
+The adder must bring each macro to at least its specified power, scaled to the
+clock. Note that adding the specified power in full
 would count the macro twice, once in the model and once in the adder.
 
 The SRAM model charges 1.345 pJ at each rising and each falling edge of the
 macro's clock pin, whether or not ce_in is high. A macro clocked in every cycle
-therefore draws 2 × 1.345 pJ × 1.0625 GHz = 2.86 mW. Up to release 1.1 every
-macro is clocked in every cycle, and sign-off adds 1.5 mW to each bank and
-nothing to the queue macros, whose model power already exceeds 1.5 mW.
+therefore draws 2 × 1.345 pJ × 1.2 GHz = 3.23 mW in release 3.0, and
+2 × 1.345 pJ × 1.0625 GHz = 2.86 mW in the releases before it. Up to release
+1.1 every macro is clocked in every cycle, and sign-off adds 1.5 mW to each
+bank and nothing to the queue macros, whose model power already exceeds
+1.5 mW.
 
 From release 2.0 a macro is clocked only in the cycles that access it. In the
 steady state of full tiles, 1,024 cycles a tile, the accesses are these:
@@ -1103,7 +1163,7 @@ steady state of full tiles, 1,024 cycles a tile, the accesses are these:
 * Each queue macro holds every second kernel beat, so it is written 256 times
   and read 256 times.
 
-The model power is the clocked share of the 2.86 mW:
+At 1.0625 GHz the model power is the clocked share of the 2.86 mW:
 
 ==================  ===============  =======  ===========  =======  =======  =========
 Macro               Clocked cycles   Share    Model        Adder    Total    Specified
@@ -1113,11 +1173,21 @@ A2, B2              512 + 72 = 584   57.0%    1.63 mW      3.0 mW   4.63 mW  4.5
 KQ0, KQ1            256 + 256 = 512  50.0%    1.43 mW      0.25 mW  1.68 mW  1.5 mW
 ==================  ===============  =======  ===========  =======  =======  =========
 
-The adders are therefore 3.0 mW for each bank and 0.25 mW for each queue
-macro. The eight macros come to 31.2 mW, of which the model's share is
-12.7 mW, against 22.9 mW with every clock running. A bank reaches 4.5 mW only
-while it is clocked in at least (4.5 − 3.0) / 2.86 = 52.5% of the cycles, and a
+The adders of releases 2.0 to 2.2 are therefore 3.0 mW for each bank and
+0.25 mW for each queue macro. The eight macros come to 31.2 mW, of which the
+model's share is 12.7 mW, against 22.9 mW with every clock running. A bank
+reaches 4.5 mW only while it is clocked in at least (4.5 − 3.0) / 2.86 = 52.5% of the cycles, and a
 queue macro in at least (1.5 − 0.25) / 2.86 = 43.7%.
+
+Release 3.0 keeps the accesses and scales the clock charge. The same shares of
+3.23 mW give each bank 1.87 or 1.84 mW and each queue macro 1.61 mW. The limits
+add 3.2 mW to each bank and 0.25 mW to each queue macro, so a bank reaches
+5.08 mW while it is clocked in at least (5.08 − 3.2) / 3.23 = 58.2% of the
+cycles, and a queue macro in at least (1.69 − 0.25) / 3.23 = 44.6%. A bank of
+the full-tile steady state is clocked in 57.0% or 57.9% of the cycles, just
+under that share, and its leakage of 0.13 mW and its pin switching make up the
+difference. The sign-off window clocks each bank in more of the cycles (see
+below).
 
 From release 2.0 the sign-off takes the power over the workload run's steady
 state, from the first output beat of tile 1 of frame 1 to that of tile 5 (3,072
@@ -1154,6 +1224,12 @@ release1). Release 1.1 was signed off over the whole workload run and releases
 release 2.0 adds 3.0 mW, so the totals are close although the macros' model
 power fell from 24.4 to 14.4 mW. The power run compares the releases on the
 same windows and without adders (see Clock gating).
+
+The dynamic power rises with the clock. The power run's workload total of
+release 2.1, 31.042 mW, scales to an estimated 35 mW at 1.2 GHz. Release 3.0
+is signed off with each macro counted at its model power plus the adders
+above, so at least 5.08 and 1.69 mW, and the release notes give its measured
+power and IR drop.
 
 Cells and threshold voltages
 ----------------------------
