@@ -10,6 +10,9 @@ cfg_clk at the south edge. This document gives what you see at the ports, in
 enough detail to verify the block from it. The design behind it is described
 in the specification.
 
+Everything here holds for both speed grades, release 3.0 at 1.2 GHz and release
+2.2 at 1.0625 GHz. They differ only in their clock periods.
+
 
 Ports
 =====
@@ -27,13 +30,13 @@ Ports
      - in
      - 1
      -
-     - 941 ps
+     - 833 ps (1.2 GHz), 941 ps (1.0625 GHz) in release 2.2
    * - cfg_clk
      - in
      - 1
      -
-     - 1882 ps, divided from core_clk outside the block, rising edges on every
-       second rising edge of core_clk
+     - 1,666 ps, 1,882 ps in release 2.2, divided from core_clk outside the
+       block, rising edges on every second rising edge of core_clk
    * - core_rst_n
      - in
      - 1
@@ -324,7 +327,8 @@ Registers
      - 0
 
 Release 2.1 reads ID as 0x46524301 and has no FRAME_DONE, so its STATUS bit 9
-reads 0.
+reads 0. Releases 2.2 and 3.0 read the same ID, so software cannot tell the
+speed grades apart by it.
 
 Unlisted bits read 0. Address bits 1:0 are ignored, and other addresses read 0.
 Writes to them and to read-only registers are ignored. Every access gets OKAY.
