@@ -9,21 +9,22 @@ carries two instances, one for luma and one for the chroma planes, and each
 needs its own 256-byte window in the register map. The ports and registers are
 defined in the interface document, and the design in the specification.
 
-These notes describe release 2.2, which adds a frame-done flag for software.
-Release 2.2 is a change in the metal layers alone of the release 2.1 layout,
-made with spare cells that release 2.1 placed for the purpose, so no cell was
-added, removed, moved or resized. It replaces release 2.1, or release 1.1,
-at the chip without any change to the chip's floorplan or routing,
-because its LEF keeps the outline, the signal pins and the supply pins of
-release 1.1 exactly. Inside, every SRAM macro has its own clock gate, which
-scan_en opens in test. Balance the chip's clock tree against the insertion
-delays given here (see Clocks).
+These notes describe release 3.0, the 1.2 GHz speed grade of release 2.2 for
+the processor's faster bin. It has the function, registers, ID, ports and
+outline of release 2.2 and is laid out anew with core_clk at 1.2 GHz, and it
+takes the slot of release 2.2 at the chip (see Swapping release 2.2 for
+release 3.0). Release 2.2 remains the 1.0625 GHz part, and ``make
+release-2.2`` rebuilds it from its commit a5a86a1. Inside, every SRAM macro has
+its own clock gate, which scan_en opens in test. Balance the chip's clock tree
+against the insertion delays given here (see Clocks).
 
 Every figure in these notes that comes from a layout is generated into
 ``doc/integration_figures.rst`` by ``make integration-figures``. The script
 reads the final DEF, the sign-off report, the hand-off netlist, the read-back
-and the list of used spares named here. For release 2.2 you run it as
-``make integration-figures HANDOFF_LAYOUT=build/eco2/layout``.
+and the list of used spares of a metal-only change. For release 3.0, the main
+line's layout, you run it as ``make integration-figures``. The first table
+below names the layout and the sign-off that the figures come from, so check
+that it is the release you integrate.
 
 .. include:: integration_figures.rst
    :start-after: .. part source
@@ -34,21 +35,78 @@ and the list of used spares named here. For release 2.2 you run it as
    :end-before: .. part pins
 
 
+Swapping release 2.2 for release 3.0
+====================================
+
+Release 3.0 drops into the slot of release 2.2 without any change to the
+chip's floorplan or routing. The hand-off read-back fails unless its LEF
+equals release 1.1's, as for release 2.2. These stay as they are:
+
+* the function, the registers and the ID (0x46524302), so software needs no
+  change and cannot tell the two parts apart by the ID,
+* the pins, their order on each edge, their layers and shapes, and the outline
+  of 283.9 by 179.0 um,
+* the supply pins, which are the M9 straps, and the supply mesh on M8 and M9,
+* the scan ports, the 16 chains on their clocks and the shift mode at 5 ns,
+* the external delays of the ports in picoseconds, the clock uncertainty, the
+  driving cell and the load.
+
+These change, and you must take them up at the chip:
+
+* core_clk runs at 833 ps and cfg_clk at 1,666 ps. Run the chip's clock
+  divider at the new rate, still dividing core_clk by two with rising edges
+  on every second rising edge of core_clk.
+* The block keeps less of each period behind the same external delays, as the
+  table below gives. The fill port keeps 193 ps once the uncertainty is taken
+  off (see Timing budgets).
+* Every view but the LEF is new: the GDS, the netlist, the SPEF, the timing
+  models and the SDC, which holds the new periods. Time the chip again with
+  the new timing models or with the netlist and SPEF.
+* The insertion delays, the skew range between the clock pins and the scan
+  chain lengths come from the new views. Balance the chip's clock tree against
+  the figures that ``make integration-figures`` writes from the release 3.0
+  layout (see Clocks). The registers of the fill, kernel and pixel output
+  ports take branches of the block's clock tree of their own, clocked a little
+  ahead of the mean arrival.
+* The power rises with the clock. Release 2.2 draws 31.03 mW in the power
+  run's workload, which scales to an estimated 35 mW at 1.2 GHz. The release
+  notes give the measured power of release 3.0.
+* The static IR drop of the block is measured with each macro counted at no
+  less than 5.08 mW for a bank and 1.69 mW for a queue macro, the
+  specification's figures scaled to 1.2 GHz (see Power).
+* No spare cell is in use, because the frame-done flag is in the RTL, and the
+  spare islands are placed anew.
+
+=============  ==============  ===========  ===========
+Interface      External delay  Release 2.2  Release 3.0
+=============  ==============  ===========  ===========
+Tile fill      612 ps          329 ps       221 ps
+Kernel         376 ps          565 ps       457 ps
+Pixel output   424 ps          517 ps       409 ps
+AXI4-Lite      941 ps          941 ps       725 ps
+=============  ==============  ===========  ===========
+
+The two release columns give the time left inside the block, the period less
+the external delay.
+
+
 Release 2.2
 ===========
 
-Software sees two changes, which the interface document describes under
+Release 2.2 brought the two changes that software sees against release 2.1,
+and release 3.0 keeps them. The interface document describes them under
 Registers and Frame done:
 
-=======  ======  ===============  ================  ========================================
-Address  Name    Release 2.1      Release 2.2       Change
-=======  ======  ===============  ================  ========================================
-0x00     ID      0x46524301       0x46524302        Metal revision in bits 7:0 is 0x02
-0x0C     STATUS  Bit 9 reads 0    Bit 9 FRAME_DONE  Set by the closing beat of every frame,
-                                                    cleared by writing 1 with wstrb[1]
-=======  ======  ===============  ================  ========================================
+=======  ======  ===============  =================  ========================================
+Address  Name    Release 2.1      Releases 2.2, 3.0  Change
+=======  ======  ===============  =================  ========================================
+0x00     ID      0x46524301       0x46524302         Metal revision in bits 7:0 is 0x02
+0x0C     STATUS  Bit 9 reads 0    Bit 9 FRAME_DONE   Set by the closing beat of every frame,
+                                                     cleared by writing 1 with wstrb[1]
+=======  ======  ===============  =================  ========================================
 
-Read ID bits 7:0 to tell the releases apart before you use FRAME_DONE. The
+Read ID bits 7:0 to tell release 2.1 from the later ones before you use
+FRAME_DONE. The
 other registers, the ports and the stream protocols are those of release 2.1.
 
 The views of release 2.2 come from the changed layout. Its outline, pins,
@@ -71,11 +129,12 @@ SDC                    Unchanged
 Views
 =====
 
-``make handoff HANDOFF_LAYOUT=build/eco2/layout`` builds every view of
-release 2.2 into ``build/handoff_eco2`` from the changed layout's final
-database, and each file is also a make target of its own. Without
-``HANDOFF_LAYOUT``, the views of the main line's layout, release 2.1, go to
-``build/handoff``. For any other layout, give its build folder, an output
+``make handoff`` builds every view of release 3.0, the main line's layout,
+into ``build/handoff`` from its final database, and each file is also a make
+target of its own. The views of release 2.2 come from its rebuild. ``make
+release-2.2`` rebuilds it in ``build/release-2.2/src``, where ``make handoff
+HANDOFF_LAYOUT=build/eco2/layout`` builds them into ``build/handoff_eco2``
+from the changed layout. For any other layout, give its build folder, an output
 folder and its sign-off folder, for example ``make handoff
 HANDOFF_LAYOUT=build/eco1 HANDOFF=build/handoff_1.1
 HANDOFF_SIGNOFF=build/signoff/frc_sampler_eco1``.
@@ -145,13 +204,12 @@ and fails on any mismatch:
 
 The target also runs each check on bad copies of the views, which must fail.
 
-The views of release 2.2 are built and read back with::
+The views of release 3.0 are built and read back with::
 
-   make handoff handoff-check HANDOFF_LAYOUT=build/eco2/layout
+   make handoff handoff-check
 
-They are read back against the sign-off in
-``build/signoff/frc_sampler_eco2/``, which ``make signoff`` writes. The LEF
-must still equal release 1.1's.
+They are read back against the sign-off in ``build/signoff/frc_sampler/``,
+which ``make signoff`` writes. The LEF must still equal release 1.1's.
 
 
 Pins
@@ -172,9 +230,11 @@ west edges are horizontal M4 pins. The LEF gives each pin's shape.
 Clocks
 ======
 
-core_clk runs at 1.0625 GHz (941 ps). cfg_clk runs at half that rate (1882 ps)
-and must be divided from core_clk outside the block and phase-aligned, so that
-its rising edges coincide with every second rising edge of core_clk. The block
+core_clk runs at 1.2 GHz (833 ps) in release 3.0 and at 1.0625 GHz (941 ps) in
+release 2.2. cfg_clk runs at half that rate (1,666 ps, or 1,882 ps in release
+2.2) and must be divided from core_clk outside the block and phase-aligned, so
+that its rising edges coincide with every second rising edge of core_clk. The
+block
 defines both clocks on their pins with coincident edges, so it assumes no skew
 between the two pins, and it times every crossing between them as a
 single-cycle path. Its clock tree matches the insertion delay of cfg_clk to
@@ -205,6 +265,11 @@ Timing budgets
 
 The func SDC constrains the block with these external delays, counted from
 the mean clock arrival at the block's registers, with 0 ps as the minimum.
+They are those of release 2.2 in picoseconds, so the block keeps 108 ps less
+of each core_clk period and 216 ps less of each cfg_clk period. After the
+28 ps of setup uncertainty the fill port keeps 193 ps, the kernel port 429 ps,
+the pixel output 381 ps and the AXI4-Lite port 697 ps (the specification,
+section Port budgets).
 
 .. include:: integration_figures.rst
    :start-after: .. part port_budgets
@@ -344,7 +409,7 @@ synchronizers. The spare clock gates have their test enable tied low.
 =====  =========  =======  ==========  ==========  ============
 Mode   scan_mode  scan_en  core_clk    cfg_clk     Resets
 =====  =========  =======  ==========  ==========  ============
-func   0          0        941 ps      1882 ps     in use
+func   0          0        833 ps      1,666 ps    in use
 shift  1          1        5 ns        5 ns        both held 1
 =====  =========  =======  ==========  ==========  ============
 
@@ -419,9 +484,11 @@ chip's budget is the drop below, measured from its M9 straps, taken as ideal
 supplies, with the activity of the workload's steady state. The chip's grid
 must bring each rail to the straps within the rest of the chip's budget. Each
 macro's clock is gated by its chip enable, so its model power follows its
-accesses. Each macro is counted at that power plus a fixed adder, 3.0 mW for a
+accesses. Each macro is counted at that power plus a fixed adder, 3.2 mW for a
 bank macro (fakeram7_256x256) and 0.25 mW for a queue macro (fakeram7_64x256),
-which brings it to at least the specification's 4.5 mW and 1.5 mW.
+which brings it to at least 5.08 mW and 1.69 mW. These are the specification's
+4.5 mW and 1.5 mW, which hold at 1.0625 GHz, scaled to 1.2 GHz. Release 2.2
+is signed off with an adder of 3.0 mW for a bank, against 4.5 mW.
 
 .. include:: integration_figures.rst
    :start-after: .. part power
@@ -435,36 +502,36 @@ which brings it to at least the specification's 4.5 mW and 1.5 mW.
 Spare cells
 ===========
 
-The block holds 21 islands of spare cells for changes in the metal layers
-alone. Every island was placed with the same mix of RVT cells: an inverter, a
-buffer, NAND2, NOR2, AOI21, OAI21 and XOR2 gates, a clock gate (ICGx1) and a
-scan flop (SDFHx1), with three tie cells that hold every spare input low. An
-unused spare has its inputs tied and its outputs open, takes no clock, stands
-in no scan chain and draws leakage only. The spares are part of the hand-off
-netlist, LEF and GDS.
+The block holds islands of spare cells for changes in the metal layers alone.
+Every island is placed with the same mix of RVT cells: an inverter, a buffer,
+NAND2, NOR2, AOI21, OAI21 and XOR2 gates, a clock gate (ICGx1) and a scan flop
+(SDFHx1), with three tie cells that hold every spare input low. An unused
+spare has its inputs tied and its outputs open, takes no clock, stands in no
+scan chain and draws leakage only. The spares are part of the hand-off
+netlist, LEF and GDS. Every logic cell stands within 40 um of an unused spare.
 
-Release 2.2 uses these spares of four islands. The three used flops take
-their clock from a leaf of the tree beside them and stand in scan chains 11,
-14 and 15 between two flops of the same clock, so they are counted in the
-chain lengths and the clock figures above.
+Release 3.0 holds the frame-done flag in its RTL, so none of its spares is in
+use. Release 2.2 is a metal-only change of release 2.1 that uses 17 spares of
+four islands. Its three used flops take their clock from a leaf of the tree
+beside them and stand in scan chains 11, 14 and 15 between two flops of the
+same clock. The first table below lists the used spares of the layout that the
+figures come from, and the second every island with the cells left in it.
 
 .. include:: integration_figures.rst
    :start-after: .. part spares_used
    :end-before: .. part power
 
-These cells remain for later changes, island by island. Every logic cell, the
-used spares included, still stands within 40 um of an unused spare.
-
 .. include:: integration_figures.rst
    :start-after: .. part spares
    :end-before: .. part spares_used
 
-The list of used spares is ``eco/eco2_spares.txt``, one line for each cell
-with its master, island and use. The project's own checks of the changed
-layout (``make eco2-checks``) and ``make integration-figures`` read it and
-hold it to the layout, and each fails when the list names a spare that is not
-in use or leaves out one that is. A later change must therefore add its cells
-to a list of its own that also holds these 17.
+A metal-only change lists the spares that it uses, one line for each cell with
+its master, island and use (``eco/eco2_spares.txt`` in release 2.2). The
+project's own checks of the changed layout and ``make integration-figures``
+read the list and hold it to the layout, and each fails when the list names a
+spare that is not in use or leaves out one that is. Give the list to ``make
+integration-figures`` with ``INTEGRATION_USED_SPARES``. A metal-only change of
+release 3.0 starts a list of its own.
 
 
 Known limitations
