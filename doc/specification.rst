@@ -1091,7 +1091,7 @@ precomputes the row-pair terms of each bank.
 
 The SRAM read takes 218 ps in the kit's typical-only model and 240 ps with its
 10% derate. It ends in a register in the same channel, which leaves about
-390 ps of the stage for the wire and the shift behind it. Figures that rest on
+390 ps of the stage for the frame select and the column shift. Figures that rest on
 this model are estimates.
 
 Port budgets
@@ -1124,7 +1124,7 @@ the fill_tready gate take a branch of the clock tree of their own. It is
 balanced to the mean register arrival at SS and at FF, and a little early, by
 about 5 to 10 ps. A port flop clocked later than the mean would need hold delay
 cells on its input, because the minimum input delay is 0, and each delay cell
-would eat into the 193 ps. Clocked slightly early, no fill input carries a hold
+would take from the 193 ps. Clocked slightly early, no fill input carries a hold
 delay cell, at the cost of those few picoseconds of setup. The reset copy's
 flop drives the fill_tready AND gate directly beside the pin, so that neither
 input of the gate crosses the die on its way to the output. The kernel and pixel
