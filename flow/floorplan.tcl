@@ -131,6 +131,135 @@ foreach pair [lsort -integer [dict keys $pairs]] {
     puts "flow: pair $pair binds $bound cells of $scope to its channel, boxes $microns um"
 }
 
+# Trace the logic cells that a net's driver reaches back from, up to registers and ports
+proc cone_back {net} {
+    global sequential_pattern
+    set cells {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] || $inst in $cells || [regexp $sequential_pattern [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend cells $inst
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# Trace the logic cells that a net reaches forward, up to registers and ports
+proc cone_forward {net} {
+    global sequential_pattern
+    set cells {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || $inst in $cells || [regexp $sequential_pattern [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# Bind each port's handshake registers, its reset copy and the gates between them and the pins to
+# a small region at the pins, so that the pins' short budgets are not spent on wire
+set core [$block getCoreArea]
+foreach entry $port_regions {
+    lassign $entry name pins bases width depth
+    set members {}
+    foreach inst [$block getInsts] {
+        set inst_name [string map {\\ {}} [$inst getName]]
+        foreach base $bases {
+            if {$inst_name eq $base || ([string first $base $inst_name] == 0 && [string index $inst_name [string length $base]] in {[ $ .})} {
+                lappend members $inst
+                break
+            }
+        }
+    }
+    if {[llength $members] < [llength $bases]} {
+        error "port region $name found [llength $members] registers for [llength $bases] names"
+    }
+
+    # Take the gates that lie between the registers and the pins
+    set register_outputs {}
+    set register_inputs {}
+    foreach inst $members {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                lappend register_outputs {*}[cone_forward [$iterm getNet]]
+            } elseif {[[$iterm getMTerm] getName] eq "D"} {
+                lappend register_inputs {*}[cone_back [$iterm getNet]]
+            }
+        }
+    }
+    set gates {}
+    set x 0
+    set y 0
+    foreach pin $pins {
+        set term [$block findBTerm $pin]
+        set box [$term getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+        if {[$term getIoType] eq "OUTPUT"} {
+            set cone [cone_back [$term getNet]]
+            set between $register_outputs
+        } else {
+            set cone [cone_forward [$term getNet]]
+            set between $register_inputs
+        }
+        foreach inst $cone {
+            if {$inst in $between && $inst ni $gates} {
+                lappend gates $inst
+            }
+        }
+    }
+    if {[llength $gates] > $port_gate_limit} {
+        error "port region $name would take [llength $gates] gates, more than $port_gate_limit"
+    }
+
+    # Stand the box on the core edge nearest the pins, centred on them
+    set half [expr {round($width * $dbu / 2)}]
+    set inward [expr {round($depth * $dbu)}]
+    set edges [list [expr {$y - [$core yMin]}] south [expr {[$core yMax] - $y}] north \
+        [expr {$x - [$core xMin]}] west [expr {[$core xMax] - $x}] east]
+    set edge [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+    set x [expr {round($x)}]
+    set y [expr {round($y)}]
+    switch $edge {
+        north {set box [list [expr {$x - $half}] [expr {[$core yMax] - $inward}] [expr {$x + $half}] [$core yMax]]}
+        south {set box [list [expr {$x - $half}] [$core yMin] [expr {$x + $half}] [expr {[$core yMin] + $inward}]]}
+        west {set box [list [$core xMin] [expr {$y - $half}] [expr {[$core xMin] + $inward}] [expr {$y + $half}]]}
+        east {set box [list [expr {[$core xMax] - $inward}] [expr {$y - $half}] [$core xMax] [expr {$y + $half}]]}
+    }
+    set region [odb::dbRegion_create $block port_$name]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region port_$name]
+    foreach inst [concat $members $gates] {
+        $group addInst $inst
+    }
+    set microns [lmap value $box {format %.3f [expr {$value / double($dbu)}]}]
+    puts "flow: port $name binds [llength $members] registers and [llength $gates] gates to its $edge edge, box $microns um"
+}
+
 # Check the grid
 check_supply
 report_design_area

@@ -366,6 +366,9 @@ proc best_point {cells box inside} {
 # the most of the cells left in the bank row and the fill band above it. The south band is left
 # to the islands added below.
 foreach region [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getRegions]] {
+    if {![string match channel_* [$region getName]]} {
+        continue
+    }
     set largest ""
     foreach box [$region getBoundaries] {
         if {$largest eq "" || [$box dx] * double([$box dy]) > [$largest dx] * double([$largest dy])} {

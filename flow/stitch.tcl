@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/settings/place.tcl
+source $::env(FLOW_DIR)/settings/floorplan.tcl
 
 # Read the global placement
 read_db $build_dir/place.odb
@@ -23,6 +24,21 @@ buffer_ports -buffer_cell $port_buffer
 set mode_net [[[ord::get_db_block] findBTerm $scan_mode_port] getNet]
 insert_buffer -buffer_cell $port_buffer -net [$mode_net getName] -buffer_name ${scan_mode_port}_buffer \
     -net_name ${scan_mode_port}_buffered
+
+# Join each port buffer whose pin has a region to it, so that it stands between the pin and the
+# region's gates
+set port_buffers 0
+foreach entry $port_regions {
+    lassign $entry name pins
+    set group [[ord::get_db_block] findGroup port_$name]
+    foreach pin $pins {
+        foreach iterm [[[[ord::get_db_block] findBTerm $pin] getNet] getITerms] {
+            $group addInst [$iterm getInst]
+            incr port_buffers
+        }
+    }
+}
+puts "flow: $port_buffers port buffers joined to their port regions"
 
 # Repair slew and load
 estimate_parasitics -placement

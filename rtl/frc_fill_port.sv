@@ -20,8 +20,10 @@ module frc_fill_port (
     logic         write_pointer;
     logic         read_pointer;
     logic [1:0]   valid;
-    logic [1:0]   valid_next;
-    logic         push;
+    logic [1:0]   keep;
+    logic [1:0]   beat_valid;
+    logic [3:0]   beat_state;
+    logic [3:0]   idle_state;
     logic         load_0;
     logic         load_1;
     logic         entry_clock_0;
@@ -58,23 +60,27 @@ module frc_fill_port (
     end
 
     // Track occupancy
-    assign push = fill_tvalid & ready;
+    // fill_tvalid arrives late, so the next state is formed from flops for a beat and for no
+    // beat, reset included, and the port pin only selects between the two.
+    assign keep[0] = valid[0] & ~(pop & ~read_pointer);
+    assign keep[1] = valid[1] & ~(pop & read_pointer);
 
-    assign valid_next[0] = (push & ~write_pointer) | (valid[0] & ~(pop & ~read_pointer));
-    assign valid_next[1] = (push & write_pointer) | (valid[1] & ~(pop & read_pointer));
+    assign beat_valid[0] = (ready & ~write_pointer) | keep[0];
+    assign beat_valid[1] = (ready & write_pointer) | keep[1];
+
+    assign beat_state = rst_n ? {~(beat_valid[0] & beat_valid[1]), write_pointer ^ ready, beat_valid} : 4'b1000;
+    assign idle_state = rst_n ? {~(keep[0] & keep[1]), write_pointer, keep} : 4'b1000;
+
+    always_ff @(posedge clock) begin
+        {ready, write_pointer, valid} <= fill_tvalid ? beat_state : idle_state;
+    end
 
     always_ff @(posedge clock) begin
         if (!rst_n) begin
-            ready         <= 1'b1;
-            write_pointer <= 1'b0;
-            read_pointer  <= 1'b0;
-            valid         <= 2'b00;
+            read_pointer <= 1'b0;
         end
         else begin
-            ready         <= ~(valid_next[0] & valid_next[1]);
-            write_pointer <= write_pointer ^ push;
-            read_pointer  <= read_pointer ^ pop;
-            valid         <= valid_next;
+            read_pointer <= read_pointer ^ pop;
         end
     end
 
