@@ -35,7 +35,7 @@ export FUNC_SDC SHIFT_SDC
 
 .PHONY: synth floorplan place timing cts route eco gds layout signoff-slack picture check-floorplan early equiv docs \
 	clean-flow checks check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree check-macro-power \
-	check-selftest check-spares gated-share sram-hold FORCE
+	check-selftest check-spares gated-share sram-hold port-branches FORCE
 
 # Kit views that the floorplan script and the check read
 LEF_FILES := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -52,7 +52,7 @@ PLACE_SOURCES := flow/place.tcl flow/settings/place.tcl $(COMMON)
 STITCH_SOURCES := flow/stitch.tcl flow/scan_stitch.tcl flow/spares.tcl flow/settings/place.tcl flow/settings/scan.tcl \
 	flow/settings/spares.tcl flow/settings/floorplan.tcl $(COMMON)
 TIMING_SOURCES := flow/timing.tcl flow/settings/timing.tcl $(COMMON)
-CTS_SOURCES := flow/cts.tcl flow/sram_clocks.tcl flow/channel_regions.tcl flow/settings/cts.tcl flow/settings/place.tcl $(COMMON)
+CTS_SOURCES := flow/cts.tcl flow/sram_clocks.tcl flow/port_clocks.tcl flow/channel_regions.tcl flow/settings/cts.tcl flow/settings/place.tcl $(COMMON)
 ROUTE_SOURCES := flow/route.tcl flow/channel_regions.tcl flow/settings/route.tcl flow/settings/place.tcl $(COMMON)
 ECO_SOURCES := flow/eco.tcl flow/final.tcl flow/sram_clocks.tcl flow/channel_regions.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/place.tcl flow/scan_listing.tcl \
 	flow/settings/scan.tcl $(COMMON)
@@ -217,6 +217,16 @@ sram-hold: $(SRAM_HOLD_LAYOUT)/final.odb flow/sram_hold.tcl flow/sram_clocks.tcl
 	SRAM_HOLD_DB=$< SRAM_HOLD_REPORT=$(BUILD)/sram_hold/$(notdir $(SRAM_HOLD_LAYOUT)).txt NUM_THREADS=1 \
 		$(LAYOUT_RUN) flow/sram_hold.tcl | grep '^flow:'
 	@cat $(BUILD)/sram_hold/$(notdir $(SRAM_HOLD_LAYOUT)).txt
+
+# Port registers' clock against the register mean at SS, TT and FF, the hold cells on the port
+# inputs and the port slacks, of the tree stage's layout unless another is named
+PORT_DB ?= $(FLOW_BUILD)/cts.odb
+
+port-branches: $(PORT_DB) flow/port_branches.tcl flow/port_clocks.tcl
+	@mkdir -p $(LOG_DIR)
+	PORT_DB=$(PORT_DB) $(LAYOUT_RUN) flow/port_branches.tcl 2>&1 | tee $(LOG_DIR)/port_branches.log | \
+		{ grep -E '^(flow:|Error)' || true; }
+	@cat $(FLOW_BUILD)/reports/port_branches.txt
 
 # Share of flops behind a clock gate of the final layout
 gated-share: $(FLOW_BUILD)/final.v

@@ -73,6 +73,10 @@ for {set pass 2} {$pass <= $sram_passes} {incr pass} {
 }
 estimate_parasitics -placement
 
+# Give each port's registers a branch of their own a little ahead of the register mean
+source $::env(FLOW_DIR)/port_clocks.tcl
+build_port_branches
+
 # Repair slew and load, setup, then hold at both corners, and count the hold buffers
 time_tree
 report_stage_timing cts_built

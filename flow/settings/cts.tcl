@@ -37,3 +37,25 @@ set hold_buffer_percent 30
 # repaired for setup again.
 set shift_sdc $::env(SHIFT_SDC)
 set shift_hold_margin 5
+
+# Port branches: for each port, the clock gates and the registers that take its pins. Each group
+# gets a buffer of its own, tried on the port_tap_trials tree nets that a first guess of the
+# buffer's delay at each corner ranks first and in every tree cell, and kept where it puts its
+# latest register nearest its advance ahead of the register mean at both corners. The buffer's
+# wire is priced as for the SRAM taps.
+set port_branches {
+    fill {u_fill_port.u_gate_0 u_fill_port.u_gate_1} {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_core_reset.copy[1]}
+    kern {u_kernel_port.u_gate} {u_kernel_port.ready u_kernel_port.beat_valid u_core_reset.copy[2]}
+    out {u_output_packer.u_head_gate} {u_output_packer.head_valid u_core_reset.copy[3]}
+}
+set port_clock_advance 8.0
+
+# The gated data registers take their pin through the input buffer alone, 17 ps at FF, against
+# 8 ps of uncertainty, a 7.5 ps hold time and about 18 ps between the reference's early and their
+# own late arrival, so they need about 20 ps. A branch from the root through one buffer puts the
+# fill band's latest register no more than 3 ps ahead at FF, and 20 ps chose the same tap.
+set port_gate_advance 8.0
+set port_tap_trials 8
+set port_buffer_delay {slow 45.0 fast 22.0}
+set port_wire_rc 0.0018
+set port_tap_reach 200.0
