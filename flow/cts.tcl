@@ -73,6 +73,10 @@ for {set pass 2} {$pass <= $sram_passes} {incr pass} {
 }
 estimate_parasitics -placement
 
+# Give each port's registers a branch of their own a little ahead of the register mean
+source $::env(FLOW_DIR)/port_clocks.tcl
+build_port_branches
+
 # Lock the SRAM clock gates beside their pins while the repairs run
 set_sram_gate_status $srams LOCKED
 
