@@ -30,6 +30,7 @@ module frc_kernel_queue (
     logic [255:0] write_data;
     logic [255:0] read_data [2];
     logic         framing_select;
+    logic         offset_select;
     logic         data_select;
 
     // Write in phase 1, read in phase 0
@@ -59,14 +60,18 @@ module frc_kernel_queue (
     // The select flops copy the read pointer one edge late, which is still
     // the head in the data cycle because pop only moves the pointer at the
     // end of that cycle. The framing bits get a copy of their own, so the
-    // sequencer's late checks on them do not wait for the wide data select.
+    // sequencer's late checks on them do not wait for the wide data select,
+    // and so do the offsets, which start the address unit's adders.
     always_ff @(posedge clock) begin
         framing_select <= read_pointer[0];
+        offset_select  <= read_pointer[0];
         data_select    <= read_pointer[0];
     end
 
     assign rd_data[195:192] = framing_select ? read_data[1][195:192] : read_data[0][195:192];
-    assign rd_data[191:0] = data_select ? read_data[1][191:0] : read_data[0][191:0];
+    assign rd_data[191:184] = data_select ? read_data[1][191:184] : read_data[0][191:184];
+    assign rd_data[183:160] = offset_select ? read_data[1][183:160] : read_data[0][183:160];
+    assign rd_data[159:0] = data_select ? read_data[1][159:0] : read_data[0][159:0];
 
     // Count entries
     // pop settles late in its cycle, so the count takes it one edge later,
