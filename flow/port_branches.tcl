@@ -93,9 +93,9 @@ dict for {corner mean} $means {
     puts $report [format "mean %s %.1f" $corner $mean]
 }
 puts $report "reference [get_full_name [lindex [at_mean_arrival $reference_clock] end]]"
-foreach {port gates registers} $port_branches {
+foreach {port gates registers gate_advance register_advance} $port_branches {
     set groups [dict create]
-    foreach gate [port_instances $gates] {
+    foreach gate [port_instances [concat {*}$gates]] {
         dict lappend groups gated {*}[registers_below $gate]
     }
     dict set groups direct [lmap inst [port_instances $registers] {get_pins [$inst getName]/CLK}]

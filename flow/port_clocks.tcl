@@ -155,14 +155,18 @@ proc rank_port_taps {taps x y buffer below targets} {
 }
 
 # Hang a branch's buffer on a tap, standing beside the tap's driver so that the tap net gains no
-# long wire
-proc join_port_tap {buffer tap} {
+# long wire, and stand its repeater, if any, halfway to the sinks
+proc join_port_tap {buffer tap {repeater ""} {sink_x 0} {sink_y 0}} {
     lassign $tap net arrivals x y
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    if {$repeater ne ""} {
+        $repeater setLocation [expr {round(($x + $sink_x) / 2.0)}] [expr {round(($y + $sink_y) / 2.0)}]
+        $repeater setPlacementStatus PLACED
+    }
 }
 
 # Largest miss of the advance among the corners, and the offsets, of the latest measured register.
@@ -175,17 +179,23 @@ proc port_miss {measured means advance} {
     dict for {corner mean} $means {
         set offset [expr {[tcl::mathfunc::max {*}[lmap pin $measured {port_arrival $pin $corner}]] - $mean}]
         dict set offsets $corner $offset
-        set miss [expr {max($miss, abs($offset + $advance))}]
+        set miss [expr {max($miss, abs($offset + [dict get $advance $corner]))}]
     }
     return [list $miss $offsets]
 }
 
 # Build one branch: take the sinks off their tree nets onto a buffer of their own, try the buffer
 # on the taps ranked first and in each of the tree's cells, and keep the pair that puts the
-# latest measured register nearest the advance ahead of the register mean at every corner
-proc build_port_branch {name sinks measured cell advance} {
-    global port_tap_trials port_buffer_delay timing_corners clock_buffers
+# latest measured register nearest the advance ahead of the register mean at every corner. A
+# branch whose sinks lie far from the root gets a repeater of the given cell.
+proc build_port_branch {name sinks measured cell advance {repeater_cell ""}} {
+    global port_tap_trials port_buffer_delay timing_corners clock_buffers port_repeater_distance
     set block [ord::get_db_block]
+
+    # Take one advance for every corner unless each is given
+    if {[llength $advance] == 1} {
+        set advance [dict create {*}[concat {*}[lmap corner $timing_corners {list $corner $advance}]]]
+    }
 
     # Measure the delay from the sinks' clock pins to the registers below them
     set sink_pins [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
@@ -209,13 +219,30 @@ proc build_port_branch {name sinks measured cell advance} {
         $iterm connect $net
     }
 
+    # Split a long branch halfway with a repeater, when the sinks lie far from the root
+    set repeater ""
+    set taps [port_taps]
+    set root [lindex [lsort -real -index {1 1} $taps] 0]
+    set dbu [$block getDbUnitsPerMicron]
+    set root_distance [expr {(abs([lindex $root 2] - $x) + abs([lindex $root 3] - $y)) / double($dbu)}]
+    if {$repeater_cell ne "" && $root_distance > $port_repeater_distance} {
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_cell] port_clock_${name}_repeater]
+        set trunk [odb::dbNet_create $block port_clock_${name}_trunk]
+        $trunk setSigType CLOCK
+        [$buffer findITerm Y] disconnect
+        [$buffer findITerm Y] connect $trunk
+        [$repeater findITerm A] connect $trunk
+        [$repeater findITerm Y] connect $net
+    }
+
     # Try the first ranked taps with every tree cell
     set means [port_means]
-    set targets [dict map {corner mean} $means {expr {$mean - $advance}}]
+    set targets [dict map {corner mean} $means {expr {$mean - [dict get $advance $corner]}}]
     set best ""
     set best_miss 1e9
-    foreach tap [lrange [rank_port_taps [port_taps] $x $y $port_buffer_delay $below $targets] 0 [expr {$port_tap_trials - 1}]] {
-        join_port_tap $buffer $tap
+    set ranked [rank_port_taps $taps $x $y $port_buffer_delay $below $targets]
+    foreach tap [lrange $ranked 0 [expr {$port_tap_trials - 1}]] {
+        join_port_tap $buffer $tap $repeater $x $y
         foreach master $clock_buffers {
             replace_cell [get_cells port_clock_$name] $master
             lassign [port_miss $measured $means $advance] miss offsets
@@ -226,7 +253,7 @@ proc build_port_branch {name sinks measured cell advance} {
         }
     }
     lassign $best tap master
-    join_port_tap $buffer $tap
+    join_port_tap $buffer $tap $repeater $x $y
     replace_cell [get_cells port_clock_$name] $master
     lassign [port_miss $measured [port_means] $advance] miss offsets
     puts "flow: port branch $name on [[lindex $tap 0] getName] through $master, latest register against the mean:\
@@ -234,11 +261,59 @@ proc build_port_branch {name sinks measured cell advance} {
     return $miss
 }
 
-# Build the branches of every port: one for its clock gates and one for its registers. The buffers
-# copy the reference register's own path: the gates hang on the kind of cell that drives the
-# reference's gate, or its leaf if it has none, and the registers on the kind of its leaf.
+# Take the tree's buffers out from under a clock gate, so that the gate drives its registers
+# itself, give the gate and the registers their cells and stand the gate amid the registers
+proc drive_registers_from_gate {gate cell register_cell} {
+    set block [ord::get_db_block]
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set nets [list $gate_net]
+    set buffers {}
+    set x 0.0
+    set y 0.0
+    set count 0
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm Y] getNet]
+                lappend buffers $load
+            } elseif {$net ne $gate_net} {
+                $iterm disconnect
+                $iterm connect $gate_net
+            }
+            if {![regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+                replace_cell [get_cells [$load getName]] $register_cell
+                set box [$load getBBox]
+                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr count
+            }
+        }
+    }
+    foreach buffer $buffers {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        if {$output ne "NULL" && $output ne $gate_net && [llength [$output getITerms]] == 0} {
+            odb::dbNet_destroy $output
+        }
+    }
+    replace_cell [get_cells [$gate getName]] $cell
+    $gate setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+    $gate setPlacementStatus PLACED
+    return [llength $buffers]
+}
+
+# Build the branches of every port: one for each group of its clock gates and one for its
+# registers. The buffers copy the reference register's own path: the gates hang on the kind of
+# cell that drives the reference's gate, or its leaf if it has none, and the registers on the kind
+# of its leaf. The gates of an unbuffered port drive their registers without a tree below them.
 proc build_port_branches {} {
-    global reference_clock port_branches port_gate_advance port_clock_advance
+    global reference_clock port_branches port_unbuffered_gates port_unbuffered_gate_cell port_unbuffered_register_cell
+    global port_repeater_cell
     set reference [lindex [at_mean_arrival $reference_clock] end]
     set path [clock_path_cells $reference]
     set leaf_cell [[[lindex $path end] getMaster] getName]
@@ -249,15 +324,34 @@ proc build_port_branches {} {
         }
     }
     puts "flow: reference register [get_full_name $reference], path [join [lmap inst $path {[$inst getMaster] getName}] { > }]"
-    foreach {port gates registers} $port_branches {
-        set gate_insts [port_instances $gates]
-        set measured {}
-        foreach gate $gate_insts {
-            lappend measured {*}[registers_below $gate]
+    foreach {port groups registers gate_advance register_advance} $port_branches {
+        set index 0
+        foreach group $groups {
+            set gate_insts [port_instances $group]
+            set repeater_cell ""
+            if {$port in $port_unbuffered_gates} {
+                set repeater_cell $port_repeater_cell
+                set removed 0
+                foreach gate $gate_insts {
+                    incr removed [drive_registers_from_gate $gate $port_unbuffered_gate_cell $port_unbuffered_register_cell]
+                }
+                puts "flow: $removed tree buffers taken from under $group"
+            }
+            set measured {}
+            foreach gate $gate_insts {
+                lappend measured {*}[registers_below $gate]
+            }
+            build_port_branch ${port}_gates_$index [lmap gate $gate_insts {$gate findITerm CLK}] $measured $gate_cell $gate_advance \
+                $repeater_cell
+            incr index
         }
-        build_port_branch ${port}_gates [lmap gate $gate_insts {$gate findITerm CLK}] $measured $gate_cell $port_gate_advance
         set register_insts [port_instances $registers]
         set register_pins [lmap inst $register_insts {get_pins [$inst getName]/CLK}]
-        build_port_branch ${port}_registers [lmap inst $register_insts {$inst findITerm CLK}] $register_pins $leaf_cell $port_clock_advance
+        set repeater_cell ""
+        if {$port in $port_unbuffered_gates} {
+            set repeater_cell $port_repeater_cell
+        }
+        build_port_branch ${port}_registers [lmap inst $register_insts {$inst findITerm CLK}] $register_pins $leaf_cell $register_advance \
+            $repeater_cell
     }
 }

@@ -16,6 +16,10 @@ module frc_fill_port (
     input  logic         pop
 );
 
+    localparam int SLICES = 8;
+    localparam int SLICE_BITS = 30;
+    localparam int SIDE_SLICE = 4;
+
     logic         ready;
     logic         write_pointer;
     logic         read_pointer;
@@ -26,8 +30,8 @@ module frc_fill_port (
     logic [3:0]   idle_state;
     logic         load_0;
     logic         load_1;
-    logic         entry_clock_0;
-    logic         entry_clock_1;
+    logic [SLICES-1:0] entry_clock_0;
+    logic [SLICES-1:0] entry_clock_1;
     logic [243:0] entry_0;
     logic [243:0] entry_1;
 
@@ -37,26 +41,41 @@ module frc_fill_port (
     assign load_0 = ready & ~write_pointer;
     assign load_1 = ready & write_pointer;
 
-    frc_clock_gate u_gate_0 (
-        .clock       (clock),
-        .enable      (load_0),
-        .test_enable (scan_en),
-        .gated_clock (entry_clock_0)
-    );
+    // Clock each entry in slices along the pins
+    // The fill pins stand in bit order along the edge, so each gate clocks a short run of
+    // registers beside its pins and drives them with no buffer below it. A deep tree under two
+    // gates put the entries 12 to 16 ps apart and late against the input hold.
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+        frc_clock_gate u_gate_0 (
+            .clock       (clock),
+            .enable      (load_0),
+            .test_enable (scan_en),
+            .gated_clock (entry_clock_0[slice])
+        );
 
-    frc_clock_gate u_gate_1 (
-        .clock       (clock),
-        .enable      (load_1),
-        .test_enable (scan_en),
-        .gated_clock (entry_clock_1)
-    );
+        frc_clock_gate u_gate_1 (
+            .clock       (clock),
+            .enable      (load_1),
+            .test_enable (scan_en),
+            .gated_clock (entry_clock_1[slice])
+        );
 
-    always_ff @(posedge entry_clock_0) begin
-        entry_0 <= {fill_tuser, fill_tlast, fill_tdata};
+        always_ff @(posedge entry_clock_0[slice]) begin
+            entry_0[slice * SLICE_BITS +: SLICE_BITS] <= fill_tdata[slice * SLICE_BITS +: SLICE_BITS];
+        end
+
+        always_ff @(posedge entry_clock_1[slice]) begin
+            entry_1[slice * SLICE_BITS +: SLICE_BITS] <= fill_tdata[slice * SLICE_BITS +: SLICE_BITS];
+        end
     end
 
-    always_ff @(posedge entry_clock_1) begin
-        entry_1 <= {fill_tuser, fill_tlast, fill_tdata};
+    // Take tlast and tuser with the middle slice, whose pins they stand among
+    always_ff @(posedge entry_clock_0[SIDE_SLICE]) begin
+        entry_0[243:240] <= {fill_tuser, fill_tlast};
+    end
+
+    always_ff @(posedge entry_clock_1[SIDE_SLICE]) begin
+        entry_1[243:240] <= {fill_tuser, fill_tlast};
     end
 
     // Track occupancy

@@ -38,24 +38,40 @@ set hold_buffer_percent 30
 set shift_sdc $::env(SHIFT_SDC)
 set shift_hold_margin 5
 
-# Port branches: for each port, the clock gates and the registers that take its pins. Each group
+# Port branches: for each port, the groups of clock gates, the registers that take its pins and
+# the advance of each ahead of the register mean, at both corners or at each, in ps. Each group
 # gets a buffer of its own, tried on the port_tap_trials tree nets that a first guess of the
 # buffer's delay at each corner ranks first and in every tree cell, and kept where it puts its
-# latest register nearest its advance ahead of the register mean at both corners. The buffer's
-# wire is priced as for the SRAM taps.
+# latest register nearest its advance. The buffer's wire is priced as for the SRAM taps.
 set port_branches {
-    fill {u_fill_port.u_gate_0 u_fill_port.u_gate_1} {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_core_reset.copy[1]}
-    kern {u_kernel_port.u_gate} {u_kernel_port.ready u_kernel_port.beat_valid u_core_reset.copy[2]}
-    out {u_output_packer.u_head_gate} {u_output_packer.head_valid u_core_reset.copy[3]}
+    fill {
+        {u_fill_port.g_slice[0]} {u_fill_port.g_slice[1]} {u_fill_port.g_slice[2]} {u_fill_port.g_slice[3]}
+        {u_fill_port.g_slice[4]} {u_fill_port.g_slice[5]} {u_fill_port.g_slice[6]} {u_fill_port.g_slice[7]}
+    } {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_core_reset.copy[1]} {slow 60.0 fast 35.0} {slow 40.0 fast 20.0}
+    kern {u_kernel_port.u_gate} {u_kernel_port.ready u_kernel_port.beat_valid u_core_reset.copy[2]} 8.0 8.0
+    out {u_output_packer.u_head_gate} {u_output_packer.head_valid u_core_reset.copy[3]} 8.0 8.0
 }
-set port_clock_advance 8.0
 
-# The gated data registers take their pin through the input buffer alone, 17 ps at FF, against
-# 8 ps of uncertainty, a 7.5 ps hold time and about 18 ps between the reference's early and their
-# own late arrival, so they need about 20 ps. A branch from the root through one buffer puts the
-# fill band's latest register no more than 3 ps ahead at FF, and 20 ps chose the same tap.
-set port_gate_advance 8.0
+# The fill entries take their pins through the input buffer alone, about 18 ps at FF, and the
+# timer credits no common clock path between the reference pin and a register. With 8 ps of
+# uncertainty, the hold time and the 5 ps shift hold margin, an entry register needs about 26 ps
+# ahead of the mean at FF to go without a hold cell. Setup at SS allows about 70 ps ahead. The
+# advances ask for more at both corners than the taps can give, so each branch lands as early as
+# they allow.
+# Each slice's gates drive their 31 registers with no tree below them, through the strongest gate.
+# SDFHx4 holds about 6 ps less than SDFHx1 at the entries' slews.
+set port_unbuffered_gates {fill}
+set port_unbuffered_gate_cell ICGx8DC_ASAP7_75t_R
+set port_unbuffered_register_cell SDFHx4_ASAP7_75t_R
+
+# Branches of the unbuffered ports whose sinks lie more than port_repeater_distance um from the
+# tree's root take a repeater halfway. From the root to the band's ends the wire alone cost 72 ps
+# at FF.
+set port_repeater_cell BUFx16f_ASAP7_75t_R
+set port_repeater_distance 115.0
+
+# Taps and wire
 set port_tap_trials 8
 set port_buffer_delay {slow 45.0 fast 22.0}
 set port_wire_rc 0.0018
-set port_tap_reach 200.0
+set port_tap_reach 260.0
