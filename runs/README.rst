@@ -54,6 +54,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `faults1`_ 10 faults     bench, faults, PASS    n/a         n/a       n/a         n/a       n/a         n/a
 `rebuild22`_ 2.2 commit  release, PASS          +16.9 ps    0         +2.3 ps     0         0 / 0       3,514 um2
 `sram_lock`_ 833 ps      sign-off slack only    -70.9 ps    -12,250   +5.5 ps     0         0 / n/a     3,736 um2
+`fill_branch`_ slices    clock tree (estimate)  +0.5 ps     0         -8.7 ps     n/a       n/a         n/a
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -116,6 +117,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _faults1: 2026-12-22_faults1.rst
 .. _rebuild22: 2026-12-22_rebuild22.rst
 .. _sram_lock: 2026-12-22_sram_lock.rst
+.. _fill_branch: 2026-12-22_fill_branch.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -166,4 +168,6 @@ next new layout, are recorded in `sram_gates`_.
 simulator, are recorded in `bench22`_. Which step moved the SRAM clock
 gates of the 2.1 layout away from their pins, and the first items of the next new layout, are
 recorded in `sram_gates`_. The first 1.2 GHz layout, with the gates locked through every repair and the
-SRAM inputs repaired to their own hold margin, is recorded in `sram_lock`_.
+SRAM inputs repaired to their own hold margin, is recorded in `sram_lock`_. How far the fill entries' own clock
+branches take the fill inputs' hold at FF, and why they stop short of the sign-off's port register
+bound, is recorded in `fill_branch`_.
