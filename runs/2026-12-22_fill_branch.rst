@@ -8,7 +8,8 @@ branch of commit 2cc1e32, which left 509 hold cells on the fill inputs, through 
 the entries' clock gates in commit 474fbfe. Every new layout was built by ``make cts NUM_THREADS=4
 LONG_THREADS=4`` on one placement of the RTL of 474fbfe and measured by ``make port-branches``
 on the tree stage's estimates. The first row of the table is the older build of the flow of
-2cc1e32. Routing and sign-off were not run.
+2cc1e32. The last build was then routed by ``make route`` and measured again on the flow's
+extraction. Sign-off was not run.
 
 Cause
 -----
@@ -82,6 +83,25 @@ setup at SS is +9.3 ps (fill_tdata[230]) and their worst hold at FF +2.5 ps. fil
 SS, and the SRAM clock gates stand 1.74 to 2.38 um from their pins. ``make bench-sim`` passed 12
 of 12 and ``make equiv`` proved the placed netlist of the sliced RTL.
 
+Routed
+------
+
+``make route`` on 474fbfe finished with no router or antenna violation and added 15 hold buffers.
+On the flow's extraction (``make port-branches PORT_DB=build/flow/route.odb``) the entries stand
+-64.0 / -53.5 / -37.0 ps at SS, -41.8 / -35.2 / -28.2 at TT and -30.9 / -25.0 / -16.9 at FF, and
+the handshake registers -53.2 at SS and -31.0 at FF. The fill inputs carry 89 hold cells:
+
+::
+
+   slack fill_tready_from_ready setup_slow 58.5 hold_fast 9.7
+   slack fill_tready_from_reset setup_slow 51.4 hold_fast 12.5
+   slack fill_tvalid setup_slow 18.6 hold_fast 2.9
+   slack fill_data setup_slow 8.9 hold_fast -4.9
+
+The stage ends at -1.1 ps of setup at SS (TNS -2.1 ps) and -2.8 ps of hold, with the core_clk
+insertion at 313.5 ps mean at SS. The fill data hold miss at FF is left to the ECO stage, which
+was not run.
+
 Open
 ----
 
@@ -96,5 +116,5 @@ Open
   traced.
 - The tap reach was raised to 260 um for every port. The kernel and output ports have 125 and 1
   hold cells on the last build.
-- Routing, extraction, sign-off, leakage and the area of the larger registers and gates were not
+- The ECO stage, sign-off, leakage and the area of the larger registers and gates were not
   checked.

@@ -54,7 +54,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `faults1`_ 10 faults     bench, faults, PASS    n/a         n/a       n/a         n/a       n/a         n/a
 `rebuild22`_ 2.2 commit  release, PASS          +16.9 ps    0         +2.3 ps     0         0 / 0       3,514 um2
 `sram_lock`_ 833 ps      sign-off slack only    -70.9 ps    -12,250   +5.5 ps     0         0 / n/a     3,736 um2
-`fill_branch`_ slices    clock tree (estimate)  +0.5 ps     0         -8.7 ps     n/a       n/a         n/a
+`fill_branch`_ slices    detailed route (flow)  -1.1 ps     -2.1      -2.8 ps     0         0 / n/a     n/a
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
