@@ -206,7 +206,7 @@ proc build_port_branch {name sinks measured cell advance {repeater_cell ""}} {
 
     # Put the sinks on a net of their own, driven by the branch buffer
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] port_clock_$name]
-    set net [odb::dbNet_create $block port_clock_$name]
+    set net [odb::dbNet_create $block port_clknet_$name]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     set x 0.0

@@ -47,7 +47,7 @@ set port_branches {
     fill {
         {u_fill_port.g_slice[0]} {u_fill_port.g_slice[1]} {u_fill_port.g_slice[2]} {u_fill_port.g_slice[3]}
         {u_fill_port.g_slice[4]} {u_fill_port.g_slice[5]} {u_fill_port.g_slice[6]} {u_fill_port.g_slice[7]}
-    } {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_core_reset.copy[1]} {slow 60.0 fast 35.0} {slow 40.0 fast 20.0}
+    } {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_core_reset.copy[1]} {slow 10.0 fast 5.0} {slow 20.0 fast 10.0}
     kern {u_kernel_port.u_gate} {u_kernel_port.ready u_kernel_port.beat_valid u_core_reset.copy[2]} 8.0 8.0
     out {u_output_packer.u_head_gate} {u_output_packer.head_valid u_core_reset.copy[3]} 8.0 8.0
 }
@@ -55,9 +55,10 @@ set port_branches {
 # The fill entries take their pins through the input buffer alone, about 18 ps at FF, and the
 # timer credits no common clock path between the reference pin and a register. With 8 ps of
 # uncertainty, the hold time and the 5 ps shift hold margin, an entry register needs about 26 ps
-# ahead of the mean at FF to go without a hold cell. Setup at SS allows about 70 ps ahead. The
-# advances ask for more at both corners than the taps can give, so each branch lands as early as
-# they allow.
+# ahead of the mean at FF to go without a hold cell. A branch that is earlier by fewer cells is
+# about twice as early at SS, where the sign-off bounds every port register to 5% of the period
+# (41.7 ps) from the mean. The entries' latest register is therefore aimed at 10 ps ahead at SS,
+# which keeps the band's earliest inside the bound, and hold repair covers the rest.
 # Each slice's gates drive their 31 registers with no tree below them, through the strongest gate.
 # SDFHx4 holds about 6 ps less than SDFHx1 at the entries' slews.
 set port_unbuffered_gates {fill}
