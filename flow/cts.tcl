@@ -87,6 +87,7 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
 unset_dont_use [get_lib_cells $hold_cells]
+set_false_path -hold -from [get_ports $late_hold_inputs -filter "direction == input"]
 repair_hold_misses $hold_margin -max_buffer_percent $hold_buffer_percent
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 puts "flow: $hold_buffers hold buffers, against a budget of $hold_buffer_budget"
@@ -126,6 +127,7 @@ read_constraints $shift_sdc
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_stage_timing cts_shift
+set_false_path -hold -from [get_ports $late_hold_inputs -filter "direction == input"]
 repair_hold_misses $shift_hold_margin
 set shift_hold_buffers [expr {[llength [$block getInsts]] - $before}]
 detailed_placement

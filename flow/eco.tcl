@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/settings/place.tcl
 source $::env(FLOW_DIR)/settings/scan.tcl
 source $::env(FLOW_DIR)/sram_clocks.tcl
 source $::env(FLOW_DIR)/channel_regions.tcl
+source $::env(FLOW_DIR)/port_hold.tcl
 
 # Open an incremental route for a round of edits, with the channel regions lifted as in the clock
 # tree stage
@@ -88,12 +89,15 @@ foreach port [list $scan_enable_port $scan_mode_port] {
 repair_design -slew_margin $slew_margin
 read_constraints $::env(SDC)
 
-# Give the SRAM inputs their own hold margin
+# Give the SRAM inputs and the late-repaired inputs their own hold margins
 widen_sram_hold_margin $hold_margin
+narrow_port_hold_margin $hold_margin
 
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
+puts "flow: [hold_port_input_buffers 1] input buffers kept at their size"
 repair_hold_misses $hold_margin
+hold_port_input_buffers 0
 set_dont_use [get_lib_cells $hold_cells]
 route_edits timing
 report_stage_timing eco_timing
@@ -107,13 +111,16 @@ set_mode shift
 read_constraints $shift_sdc
 extract_for_timing
 
-# Give the SRAM inputs their own hold margin in shift too
+# Give the SRAM inputs and the late-repaired inputs their own hold margins in shift too
 widen_sram_hold_margin $shift_hold_margin
+narrow_port_hold_margin $shift_hold_margin
 
 report_stage_timing eco_shift_before
 set before [llength [$block getInsts]]
 unset_dont_use [get_lib_cells $hold_cells]
+hold_port_input_buffers 1
 repair_hold_misses $shift_hold_margin
+hold_port_input_buffers 0
 set_dont_use [get_lib_cells $hold_cells]
 puts "flow: [expr {[llength [$block getInsts]] - $before}] hold buffers added for scan shift"
 route_edits shift

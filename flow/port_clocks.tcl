@@ -172,14 +172,27 @@ proc join_port_tap {buffer tap {repeater ""} {sink_x 0} {sink_y 0}} {
 # Largest miss of the advance among the corners, and the offsets, of the latest measured register.
 # The latest register binds hold on the port inputs at FF, where the input buffer alone must
 # cover it.
-proc port_miss {measured means advance} {
+proc port_miss {measured means advance {early 0}} {
+    global port_early_limit
     estimate_parasitics -placement
     set miss 0.0
+    set over 0.0
+    set gain 0.0
     set offsets [dict create]
     dict for {corner mean} $means {
-        set offset [expr {[tcl::mathfunc::max {*}[lmap pin $measured {port_arrival $pin $corner}]] - $mean}]
+        set arrivals [lmap pin $measured {port_arrival $pin $corner}]
+        set offset [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
         dict set offsets $corner $offset
-        set miss [expr {max($miss, abs($offset + [dict get $advance $corner]))}]
+        if {$early} {
+            set miss [expr {max($miss, $offset + [dict get $advance $corner])}]
+            set over [expr {max($over, $mean - [tcl::mathfunc::min {*}$arrivals] - $port_early_limit)}]
+            set gain [expr {$gain - $offset}]
+        } else {
+            set miss [expr {max($miss, abs($offset + [dict get $advance $corner]))}]
+        }
+    }
+    if {$early} {
+        set miss [expr {max(0.0, $miss) + 10.0 * max(0.0, $over) - 0.01 * $gain}]
     }
     return [list $miss $offsets]
 }
@@ -188,7 +201,7 @@ proc port_miss {measured means advance} {
 # on the taps ranked first and in each of the tree's cells, and keep the pair that puts the
 # latest measured register nearest the advance ahead of the register mean at every corner. A
 # branch whose sinks lie far from the root gets a repeater of the given cell.
-proc build_port_branch {name sinks measured cell advance {repeater_cell ""}} {
+proc build_port_branch {name sinks measured cell advance {repeater_cell ""} {early 0}} {
     global port_tap_trials port_buffer_delay timing_corners clock_buffers port_repeater_distance
     set block [ord::get_db_block]
 
@@ -245,7 +258,7 @@ proc build_port_branch {name sinks measured cell advance {repeater_cell ""}} {
         join_port_tap $buffer $tap $repeater $x $y
         foreach master $clock_buffers {
             replace_cell [get_cells port_clock_$name] $master
-            lassign [port_miss $measured $means $advance] miss offsets
+            lassign [port_miss $measured $means $advance $early] miss offsets
             if {$miss < $best_miss} {
                 set best [list $tap $master $offsets]
                 set best_miss $miss
@@ -313,7 +326,7 @@ proc drive_registers_from_gate {gate cell register_cell} {
 # of its leaf. The gates of an unbuffered port drive their registers without a tree below them.
 proc build_port_branches {} {
     global reference_clock port_branches port_unbuffered_gates port_unbuffered_gate_cell port_unbuffered_register_cell
-    global port_repeater_cell
+    global port_repeater_cell port_swapped_registers port_early_gates
     set reference [lindex [at_mean_arrival $reference_clock] end]
     set path [clock_path_cells $reference]
     set leaf_cell [[[lindex $path end] getMaster] getName]
@@ -341,8 +354,13 @@ proc build_port_branches {} {
             foreach gate $gate_insts {
                 lappend measured {*}[registers_below $gate]
             }
+            if {$port in $port_swapped_registers} {
+                foreach pin $measured {
+                    replace_cell [get_cells [[[sta::sta_to_db_pin $pin] getInst] getName]] $port_unbuffered_register_cell
+                }
+            }
             build_port_branch ${port}_gates_$index [lmap gate $gate_insts {$gate findITerm CLK}] $measured $gate_cell $gate_advance \
-                $repeater_cell
+                $repeater_cell [expr {$port in $port_early_gates}]
             incr index
         }
         set register_insts [port_instances $registers]

@@ -54,6 +54,7 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
 unset_dont_use [get_lib_cells $hold_cells]
+set_false_path -hold -from [get_ports $late_hold_inputs -filter "direction == input"]
 repair_hold_misses $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 puts "flow: [expr {[llength [$block getInsts]] - $before}] hold buffers added on the global routes"

@@ -2,6 +2,7 @@
 # Macro power check
 
 import argparse
+import json
 import sys
 import tomllib
 from pathlib import Path
@@ -10,12 +11,16 @@ ROOT = Path(__file__).resolve().parent.parent
 CONFIGURATION = ROOT / "signoff" / "frc_sampler.toml"
 REPORT = ROOT / "build" / "signoff" / "frc_sampler" / "power" / "instances.tsv"
 
-# Power that the IR drop must assume for each macro, and how many the block holds
-TARGETS = {"fakeram7_256x256": (4.5, 6), "fakeram7_64x256": (1.5, 2)}
+# Power that the IR drop must assume for each macro, and how many the block holds. The specified
+# 4.5 and 1.5 mW hold at 941 ps and scale with the clock of the design description.
+SPECIFIED_PERIOD_NS = 0.941
+PERIOD_NS = json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
+SCALE = SPECIFIED_PERIOD_NS / PERIOD_NS
+TARGETS = {"fakeram7_256x256": (4.5 * SCALE, 6), "fakeram7_64x256": (1.5 * SCALE, 2)}
 
 BAD_FOLDER = ROOT / "tests" / "cases" / "bad_inputs"
 BAD_INPUTS = [("a bank macro row missing", BAD_FOLDER / "power_bank_missing.tsv"),
-              ("a queue macro below 1.5 mW", BAD_FOLDER / "power_queue_low.tsv"),
+              ("a queue macro below its specified power", BAD_FOLDER / "power_queue_low.tsv"),
               ("a missing report", ROOT / "build" / "checks" / "macro_power" / "missing.tsv")]
 
 

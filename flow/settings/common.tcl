@@ -42,6 +42,12 @@ set match_trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx
 # Hold repair may use the kit's delay cells, which the other steps leave alone
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Inputs whose hold is repaired only on the extracted layout. A delay cell on a fill input costs
+# about twice its hold gain at FF in setup at SS, where these inputs have little to spare, and the
+# cells that the earlier stages place on estimates are never taken out again.
+set late_hold_inputs {fill_*}
+set late_hold_units {u_fill_port}
+
 # The SRAMs are clocked ahead of their channel registers, which covers their 50 ps of hold and
 # gives the reads the same time. Until the clock tree is built, ideal latency stands for it.
 set sram_clock_pin clk

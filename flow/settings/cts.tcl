@@ -47,7 +47,7 @@ set port_branches {
     fill {
         {u_fill_port.g_slice[0]} {u_fill_port.g_slice[1]} {u_fill_port.g_slice[2]} {u_fill_port.g_slice[3]}
         {u_fill_port.g_slice[4]} {u_fill_port.g_slice[5]} {u_fill_port.g_slice[6]} {u_fill_port.g_slice[7]}
-    } {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_core_reset.copy[1]} {slow 10.0 fast 5.0} {slow 20.0 fast 10.0}
+    } {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_core_reset.copy[1]} {slow 10.0 fast 15.0} 15.0
     kern {u_kernel_port.u_gate} {u_kernel_port.ready u_kernel_port.beat_valid u_core_reset.copy[2]} 8.0 8.0
     out {u_output_packer.u_head_gate} {u_output_packer.head_valid u_core_reset.copy[3]} 8.0 8.0
 }
@@ -57,11 +57,21 @@ set port_branches {
 # uncertainty, the hold time and the 5 ps shift hold margin, an entry register needs about 26 ps
 # ahead of the mean at FF to go without a hold cell. A branch that is earlier by fewer cells is
 # about twice as early at SS, where the sign-off bounds every port register to 5% of the period
-# (41.7 ps) from the mean. The entries' latest register is therefore aimed at 10 ps ahead at SS,
+# (41.7 ps) from the mean. The entries' latest register is therefore aimed at 22 ps ahead at SS,
 # which keeps the band's earliest inside the bound, and hold repair covers the rest.
 # Each slice's gates drive their 31 registers with no tree below them, through the strongest gate.
 # SDFHx4 holds about 6 ps less than SDFHx1 at the entries' slews.
-set port_unbuffered_gates {fill}
+set port_unbuffered_gates {}
+
+# Ports whose gated registers take that register cell, below a gate of any kind
+set port_swapped_registers {}
+
+# Ports whose gate branches take their advance as the least one: the branch is kept that is at
+# least that early at every corner, keeps every register within port_early_limit ps of the mean,
+# and among those is the earliest. A branch early by wire more than by cells gains nearly as much
+# at FF as at SS, which is what hold at FF needs within the sign-off's bound at SS.
+set port_early_gates {fill}
+set port_early_limit 34.0
 set port_unbuffered_gate_cell ICGx8DC_ASAP7_75t_R
 set port_unbuffered_register_cell SDFHx4_ASAP7_75t_R
 
@@ -72,7 +82,7 @@ set port_repeater_cell BUFx16f_ASAP7_75t_R
 set port_repeater_distance 115.0
 
 # Taps and wire
-set port_tap_trials 8
+set port_tap_trials 24
 set port_buffer_delay {slow 45.0 fast 22.0}
 set port_wire_rc 0.0018
 set port_tap_reach 260.0
