@@ -10,9 +10,9 @@ set setup_margin 10
 set hold_margin 10
 
 # Hold margin of the late-repaired inputs (settings/common.tcl), in ps. Their setup at SS pays
-# for each delay cell, so they keep only a little more than the 3 ps by which the sign-off read
-# their hold below the flow's with a margin of 2 ps.
-set port_hold_margin 4
+# for each delay cell, so they keep only a little more than the 4 ps by which the sign-off read
+# their hold below the flow's.
+set port_hold_margin 5
 
 # Scan shift constraints and their hold margin, as in functional mode
 set shift_sdc $::env(SHIFT_SDC)
