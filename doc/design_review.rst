@@ -839,3 +839,97 @@ the state of release 2.2.
      - Open. The next new layout repairs SRAM-input hold with a margin that
        covers the measured gap.
      - next-layout items of the SRAM gate record (run sram_gates)
+
+
+Findings of release 2.2 and review of release 3.0
+=================================================
+
+Rows L1 to L3 are the findings of the release 2.2 layout as released. Rows M1 to M3 come from the
+review of the plan for release 3.0, the 1.2 GHz speed grade, made before the work. The fix and
+coverage columns give the state of release 3.0, and the last table gives what release 3.0 made
+of the findings J2 to J4 of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - rtl/, tb/ and model/ hold release 2.1's function, and release 2.2's
+       exists only as patches applied to a copy, so the main flow lays out a
+       function that is no longer released.
+     - Medium
+     - Fixed. Both patches of release 2.2 are folded into the sources, the
+       bench equals the locked one, and ``make release-2.2`` rebuilds release
+       2.2 from its commit with its metal-only change.
+     - The bench and equivalence on the main line (run signoff12), and
+       ``make release-2.2`` to both released DEFs (run rebuild22)
+   * - L2
+     - The sign-off's mutant draw holds no mutant of the frame-done logic, and
+       ten hand-made faults were each caught but not kept.
+     - Low
+     - Fixed. The ten faults are patches under tests/faults/ with a fault
+       entry each, and each turns a passing bench run into a failing one.
+     - The faults check of the sign-off, 10 of 10 (runs faults1 and signoff12)
+   * - L3
+     - The main line's bench fails its limits run under the project's
+       simulator, and only the patched copy passes.
+     - Low
+     - Fixed by folding the release 2.2 bench into the main line.
+     - ``make bench-sim`` on the main line, 12 of 12, also in CI (run faults1)
+   * - M1
+     - fill_tready is the ready flop ANDed with the north copy of the core
+       reset. It had +58.6 ps at 941 ps, so -49.4 ps at 833 ps, and a reset
+       copy away from the pin or behind the reset tree misses by more.
+     - High
+     - Fixed. The ready flop, the north reset copy and the gate stand in a
+       region at the pin, the copy drives the gate directly, and both ride
+       the fill port's own clock branch.
+     - Placed and signed-off timing of fill_tready from both launch points
+       (runs fill_branch and signoff12)
+   * - M2
+     - A register between the kernel queue's read and the bank read moves
+       frame A's read into phase 1 and costs two cycles, so one more stage in
+       each filter would make the latency 27 cycles.
+     - Medium
+     - Fixed by adding no stage. The filters, the blender and the address
+       unit were re-timed within their stages, the queue's offset bits got a
+       read select of their own, and the latency stays 23 cycles.
+     - The latency run on the locked bench, 23 cycles and 2.0 cycles per
+       pixel (run signoff12), and the specification's pipeline table
+   * - M3
+     - Carrying every check of release 2.2 over would bring the frozen check,
+       the +15 ps setup bound and the 0.1 mW power bound to a new layout,
+       which cannot pass them.
+     - Low
+     - Fixed. The configuration of release 3.0 freezes nothing, and the power
+       run is reported without bounds.
+     - The sign-off configuration (frozen not applicable in run signoff12)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - ID
+     - Release 3.0
+     - Covered by
+   * - J2
+     - Fixed. The tree, routing and ECO stages keep the eight SRAM clock gates
+       locked, and each stands 1.74 to 2.38 um from its macro's clock pin.
+     - ``make sram-gates`` in the own checks (runs sram_lock and signoff12)
+   * - J3
+     - Open. The fill band's entries have branches of their own and no hold
+       cell comes from the tree or routing stages, but hold at FF still needs
+       delay cells on the fill inputs, and their setup at SS misses (see
+       the release notes).
+     - Runs fill_branch and closure3
+   * - J4
+     - Fixed by margin. The ECO stage repairs SRAM inputs to 14 ps of hold,
+       which covers the widest gap of 6.78 ps measured between the flow and
+       the sign-off. The gap's cause is the flow's own extraction, which was
+       not removed.
+     - ``make sram-hold-gap`` (run sram_lock) and the sign-off's hold at FF

@@ -8,13 +8,118 @@ RTL change on the routed 1.0 database. Release 2.0 is a new layout of the 1.1
 function in which every SRAM macro has its own clock gate. Release 2.1 is a
 new layout of the 2.0 RTL with a shallower clock tree and islands of spare
 cells. Release 2.2 adds a frame-done flag and a new ID in the metal layers of
-the 2.1 layout alone. Every figure below names the run that made it, and each run name links
+the 2.1 layout alone. Release 3.0 is a new layout of the 2.2 function for
+core_clk at 1.2 GHz. Every figure below names the run that made it, and each run name links
 to its record.
 
 Each release can be rebuilt and signed off from its release commit with
-``make release-1.0``, ``make release-1.1``, ``make release-2.0`` or
-``make release-2.1``. The export
+``make release-1.0``, ``make release-1.1``, ``make release-2.0``,
+``make release-2.1`` or ``make release-2.2``. The export
 does not stand beside the lock, so its lock check has nothing to compare.
+
+Release 3.0
+===========
+
+Status
+------
+
+Release 3.0 is the part of the processor's faster bin: the function,
+registers, ID (0x46524302), ports, pin order and outline of release 2.2, laid
+out anew with core_clk at 833 ps and cfg_clk at 1,666 ps, with the port delays
+kept in picoseconds. It is **not signed off**. ``make signoff`` with
+``SIGNOFF_FLAGS=--record`` gave **SIGNOFF OPEN frc_sampler** with 28 checks
+passed and slack open, because setup at SS misses by 22.0 ps on the fill
+inputs alone, and the own clock tree check failed (run `signoff12`_, final
+DEF cb3a7428). A fresh clone rebuilt the same final DEF. Both misses and the
+hold cells on the fill inputs stand in ``tb/pending`` with their cause, so the
+release bars of ``--release``, which allow nothing open, cannot pass.
+
+Release 2.2 stays the 1.0625 GHz part. ``make release-2.2`` exported its
+commit, rebuilt both its layouts and gave SIGNOFF PASS for frc_sampler_eco2,
+with both final DEFs equal to the released ones (run `rebuild22`_).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Change
+     - Why
+     - Where
+   * - Release 2.2's frame-done flag, ID and bench folded into the sources
+     - The main line lays out the released function (L1, L3)
+     - rtl/, model/, tb/
+   * - Ten faults of the frame-done logic kept as fault entries
+     - The mutant draw holds none there (L2)
+     - tests/faults/, faults check 10 of 10
+   * - Vertical filter registers split products and sums every tap in its
+       second stage, the horizontal filter and blender take radix-4 digits a
+       stage early, the address unit forms frame B's address at issue
+     - 833 ps with no added cycle (M2), latency 23 cycles
+     - rtl/, specification
+   * - The queue's offset bits get a read select of their own
+     - The address unit's paths started behind the wide data select
+     - frc_kernel_queue
+   * - Handshake registers, reset copies and their gates in regions at the
+       fill, kern and out pins, fill_tvalid only selecting between two next
+       states, and the fill entries clocked by eight gates each
+     - fill_tready and the port budgets at 833 ps (M1)
+     - rtl/frc_fill_port.sv, flow/
+   * - Port clock branches, fill hold repaired on extracted wires only with a
+       margin of its own
+     - The fill inputs' hold and setup window (J3)
+     - flow/port_clocks.tcl, flow/port_hold.tcl
+   * - SRAM clock gates locked through every repair, SRAM inputs repaired to
+       14 ps of hold
+     - J2, J4
+     - flow/sram_clocks.tcl
+
+Targets
+-------
+
+The figures are those of signoff12 unless the table names another run.
+
+==========================================  =======================  ==========================================
+Target                                      Bound                    Release 3.0
+==========================================  =======================  ==========================================
+Setup WNS at SS, func                       at least 0               -22.0 ps, fill inputs only (missed)
+Setup at TT and FF, func                    at least 0               +48.2 ps, +82.2 ps
+Setup in shift, SS / TT / FF                at least 0               +1,575.0, +1,702.8, +1,776.4 ps
+Hold WNS at SS, TT, FF, both modes          at least 0               +23.7, +13.0, +1.6 ps
+Hold cells on fill input paths              none                     332 (missed)
+fill_tready at SS, both launch points       at least 0               +39.9 and +38.3 ps (flow's extraction)
+Latency, throughput                         26 cycles, 2.0           23 cycles, 2.0 cycles per pixel
+SLVT share                                  at most 28%              14.0%
+Static IR drop, macros at 5.08 / 1.69 mW    at most 3%               1.34%
+Die, outline, pins                          release 2.2's            50,826.7 um2, the same outline and pins
+SRAM clock gates                            within 3 um              1.74 to 2.38 um
+Insertion delay, skew                       330 ps, 47 ps            289.3 ps, 73.2 ps (missed)
+Workload power at 1.2 GHz                   reported                 37.400 mW, idle 3.443 mW
+==========================================  =======================  ==========================================
+
+The block has 20,338 synthesized and 26,089 placed cells, 4,581 registers
+(4,072 in release 2.2), 3,949.4 um2 of cells and 49.1% utilization.
+
+Open
+----
+
+* Setup at SS on the fill inputs and the hold cells on them. A fill input's
+  hold at FF is timed from the reference register's early arrival with no
+  credit for the clock path they share, and a delay cell or a branch that is
+  earlier by fewer cells buys hold at FF at about twice its cost in setup at
+  SS, within a sign-off bound of 41.7 ps on every port register. The best
+  layout of 14 (runs `fill_branch`_ and `closure3`_) missed by 14.2 ps with
+  a 2 ps hold margin on the fill inputs, which the sign-off read 1 ps short
+  of hold, and the kept one keeps 5 ps.
+* The own clock tree check: skew 73.2 ps against 47 ps, from the port
+  branches, and the SRAM clocks of A0, A1, B1 and Q0 outside the advance band.
+* The flow-to-sign-off gap at the SRAM inputs is covered by margin, its cause
+  in the flow's extraction not removed (run `sram_lock`_).
+* The hand-off views, their read-back and the integration figures were not
+  made for release 3.0, and the trial metal-only change ran only its frozen
+  check (run `trial30`_).
 
 Release 2.2
 ===========
@@ -1220,3 +1325,10 @@ timing, against a derived tolerance of 2 ps.
 .. _handoff6: ../runs/2026-12-22_handoff6.rst
 .. _sram_gates: ../runs/2026-12-22_sram_gates.rst
 .. _rebuild21: ../runs/2026-12-22_rebuild21.rst
+
+.. _signoff12: ../runs/2026-12-22_signoff12.rst
+.. _closure3: ../runs/2026-12-22_closure3.rst
+.. _fill_branch: ../runs/2026-12-22_fill_branch.rst
+.. _sram_lock: ../runs/2026-12-22_sram_lock.rst
+.. _trial30: ../runs/2026-12-22_trial30.rst
+.. _rebuild22: ../runs/2026-12-22_rebuild22.rst

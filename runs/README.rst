@@ -55,6 +55,9 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `rebuild22`_ 2.2 commit  release, PASS          +16.9 ps    0         +2.3 ps     0         0 / 0       3,514 um2
 `sram_lock`_ 833 ps      sign-off slack only    -70.9 ps    -12,250   +5.5 ps     0         0 / n/a     3,736 um2
 `fill_branch`_ slices    detailed route (flow)  -1.1 ps     -2.1      -2.8 ps     0         0 / n/a     n/a
+`closure3`_ 833 ps        ECO (flow), 14 runs    -22.9 ps    n/a       +4.0 ps     0         0 / n/a     n/a
+`trial30`_ 3.0 trial     metal-only, frozen     -22.9 ps    n/a       +4.0 ps     0         n/a         n/a
+`signoff12`_ 3.0 layout  sign-off, OPEN         -22.0 ps    -1,461    +1.6 ps     0         0 / 0       3,949 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -116,6 +119,9 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _eco2_patch: 2026-12-22_eco2_patch.rst
 .. _faults1: 2026-12-22_faults1.rst
 .. _rebuild22: 2026-12-22_rebuild22.rst
+.. _closure3: 2026-12-22_closure3.rst
+.. _trial30: 2026-12-22_trial30.rst
+.. _signoff12: 2026-12-22_signoff12.rst
 .. _sram_lock: 2026-12-22_sram_lock.rst
 .. _fill_branch: 2026-12-22_fill_branch.rst
 
@@ -171,3 +177,7 @@ recorded in `sram_gates`_. The first 1.2 GHz layout, with the gates locked throu
 SRAM inputs repaired to their own hold margin, is recorded in `sram_lock`_. How far the fill entries' own clock
 branches take the fill inputs' hold at FF, and why they stop short of the sign-off's port register
 bound, is recorded in `fill_branch`_.
+
+Release 3.0, the 1.2 GHz speed grade: the fill port's branches are in `fill_branch`_, the closure of
+the layout on the fill inputs in `closure3`_, the trial metal-only change on the new layout in
+`trial30`_, and its sign-off with the record renewed in `signoff12`_.
