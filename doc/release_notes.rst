@@ -32,7 +32,11 @@ passed and slack open, because setup at SS misses by 22.0 ps on the fill
 inputs alone, and the own clock tree check failed (run `signoff12`_, final
 DEF cb3a7428). A fresh clone rebuilt the same final DEF. Both misses and the
 hold cells on the fill inputs stand in ``tb/pending`` with their cause, so the
-release bars of ``--release``, which allow nothing open, cannot pass.
+release bars of ``--release``, which allow nothing open, cannot pass. Release
+3.0 is commit ``9d2a46b``. A fresh clone of it beside the lock, with an empty
+build folder, gave **SIGNOFF FAIL** with ``make signoff SIGNOFF_FLAGS=--release``
+(29 passed, lock and record among them, slack failed), the same final DEF and
+the same own checks, and CI passed 11 of 11 steps (run `release6`_).
 
 Release 2.2 stays the 1.0625 GHz part. ``make release-2.2`` exported its
 commit, rebuilt both its layouts and gave SIGNOFF PASS for frc_sampler_eco2,
@@ -117,9 +121,10 @@ Open
   branches, and the SRAM clocks of A0, A1, B1 and Q0 outside the advance band.
 * The flow-to-sign-off gap at the SRAM inputs is covered by margin, its cause
   in the flow's extraction not removed (run `sram_lock`_).
-* The hand-off views, their read-back and the integration figures were not
-  made for release 3.0, and the trial metal-only change ran only its frozen
-  check (run `trial30`_).
+* The hand-off views read back equal to the sign-off at every mode and corner
+  (run `handoff7`_), but the integration figures were not renewed and still
+  give release 2.2's. The trial metal-only change ran only its frozen check
+  (run `trial30`_).
 
 Release 2.2
 ===========
@@ -1332,3 +1337,5 @@ timing, against a derived tolerance of 2 ps.
 .. _sram_lock: ../runs/2026-12-22_sram_lock.rst
 .. _trial30: ../runs/2026-12-22_trial30.rst
 .. _rebuild22: ../runs/2026-12-22_rebuild22.rst
+.. _handoff7: ../runs/2026-12-22_handoff7.rst
+.. _release6: ../runs/2026-12-22_release6.rst

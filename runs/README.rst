@@ -58,6 +58,8 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `closure3`_ 833 ps        ECO (flow), 14 runs    -22.9 ps    n/a       +4.0 ps     0         0 / n/a     n/a
 `trial30`_ 3.0 trial     metal-only, frozen     -22.9 ps    n/a       +4.0 ps     0         n/a         n/a
 `signoff12`_ 3.0 layout  sign-off, OPEN         -22.0 ps    -1,461    +1.6 ps     0         0 / 0       3,949 um2
+`handoff7`_ 3.0 views     hand-off read-back     -22.0 ps    n/a       +1.6 ps     n/a       n/a         n/a
+`release6`_ clean clone  release, FAIL          -22.0 ps    -1,461    +1.6 ps     0         0 / 0       3,949 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -122,6 +124,8 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _closure3: 2026-12-22_closure3.rst
 .. _trial30: 2026-12-22_trial30.rst
 .. _signoff12: 2026-12-22_signoff12.rst
+.. _handoff7: 2026-12-22_handoff7.rst
+.. _release6: 2026-12-22_release6.rst
 .. _sram_lock: 2026-12-22_sram_lock.rst
 .. _fill_branch: 2026-12-22_fill_branch.rst
 
@@ -180,4 +184,4 @@ bound, is recorded in `fill_branch`_.
 
 Release 3.0, the 1.2 GHz speed grade: the fill port's branches are in `fill_branch`_, the closure of
 the layout on the fill inputs in `closure3`_, the trial metal-only change on the new layout in
-`trial30`_, and its sign-off with the record renewed in `signoff12`_.
+`trial30`_, its sign-off with the record renewed in `signoff12`_, its hand-off views in `handoff7`_, and the release run of a fresh clone in `release6`_.

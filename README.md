@@ -31,9 +31,13 @@ from the committed sources and signs it off. With `SIGNOFF_FLAGS=--record` it
 gave **SIGNOFF OPEN**: 28 checks passed and slack is open, because setup at SS
 misses by 22.0 ps on the fill inputs (run
 [signoff12](runs/2026-12-22_signoff12.rst), final DEF cb3a7428). The release
-is therefore not signed off. The figures below come from signoff12 on commit
-19fd94a, whose sources are those of the release commit; the release run of
-that commit is recorded in the release notes.
+is therefore not signed off. Release 3.0 is commit `9d2a46b`. A fresh clone of it beside the lock, with
+an empty build folder, gave **SIGNOFF FAIL** with `make signoff
+SIGNOFF_FLAGS=--release` (29 passed, record and lock among them, slack
+failed because the release bars allow nothing open), the same final DEF, and
+every own check but the clock tree check passing; CI passed 11 of 11 steps
+(run [release6](runs/2026-12-22_release6.rst)). The figures below come from
+signoff12 on the sources of 9d2a46b.
 
 | Target | Required | Release 3.0 | Run |
 |---|---|---|---|
@@ -109,8 +113,10 @@ and scan check.
 - The SRAM-input hold margin of 14 ps covers the widest gap of 6.78 ps measured
   between the flow and the sign-off, whose cause is the flow's own extraction
   and was not removed (run [sram_lock](runs/2026-12-22_sram_lock.rst)).
-- The hand-off views and the integration figures were not made for release 3.0.
-  `doc/integration_figures.rst` still holds release 2.2's figures.
+- The hand-off views of release 3.0 read back equal to its sign-off (run
+  [handoff7](runs/2026-12-22_handoff7.rst)), but `make integration-figures`
+  was not run, so `doc/integration_figures.rst` still holds release 2.2's
+  figures.
 - The sign-off's DRC reads a sample of the die's windows, so a zero covers that
   sample only. The timing models of earlier releases lumped long port wires.
   The SRAM figures rest on the kit's typical-only abstract models and are
