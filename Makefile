@@ -295,7 +295,7 @@ clean-flow:
 
 # Hand-off views and their read-back, the ECO machinery, the metal-only change, and the rebuilds of
 # earlier releases
-include mk/handoff.mk mk/eco.mk mk/power.mk mk/metal.mk
+include mk/handoff.mk mk/eco.mk mk/power.mk mk/metal.mk mk/window.mk
 include mk/release.mk
 include mk/bench.mk
 
