@@ -89,16 +89,19 @@ foreach port [list $scan_enable_port $scan_mode_port] {
 repair_design -slew_margin $slew_margin
 read_constraints $::env(SDC)
 
-# Give the SRAM inputs and the late-repaired inputs their own hold margins
+# Give the SRAM inputs their own hold margin
 widen_sram_hold_margin $hold_margin
-narrow_port_hold_margin $hold_margin
-
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair hold everywhere but on the late-repaired inputs
+set_false_path -hold -from [get_ports $late_hold_inputs -filter "direction == input"]
 unset_dont_use [get_lib_cells $hold_cells]
-puts "flow: [hold_port_input_buffers 1] input buffers kept at their size"
 repair_hold_misses $hold_margin
-hold_port_input_buffers 0
 set_dont_use [get_lib_cells $hold_cells]
+
+# Repair the late-repaired inputs with their own delay cell and margin
+read_constraints $::env(SDC)
+repair_port_hold
 route_edits timing
 report_stage_timing eco_timing
 
@@ -111,17 +114,17 @@ set_mode shift
 read_constraints $shift_sdc
 extract_for_timing
 
-# Give the SRAM inputs and the late-repaired inputs their own hold margins in shift too
+# Give the SRAM inputs their own hold margin in shift too, and repair the late-repaired inputs
+# as in functional mode
 widen_sram_hold_margin $shift_hold_margin
-narrow_port_hold_margin $shift_hold_margin
-
 report_stage_timing eco_shift_before
 set before [llength [$block getInsts]]
+set_false_path -hold -from [get_ports $late_hold_inputs -filter "direction == input"]
 unset_dont_use [get_lib_cells $hold_cells]
-hold_port_input_buffers 1
 repair_hold_misses $shift_hold_margin
-hold_port_input_buffers 0
 set_dont_use [get_lib_cells $hold_cells]
+read_constraints $shift_sdc
+repair_port_hold
 puts "flow: [expr {[llength [$block getInsts]] - $before}] hold buffers added for scan shift"
 route_edits shift
 report_stage_timing eco_shift

@@ -47,18 +47,16 @@ set port_branches {
     fill {
         {u_fill_port.g_slice[0]} {u_fill_port.g_slice[1]} {u_fill_port.g_slice[2]} {u_fill_port.g_slice[3]}
         {u_fill_port.g_slice[4]} {u_fill_port.g_slice[5]} {u_fill_port.g_slice[6]} {u_fill_port.g_slice[7]}
-    } {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_core_reset.copy[1]} {slow 10.0 fast 15.0} 15.0
+    } {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_core_reset.copy[1]} 0.0 {slow 30.0 fast 16.0}
     kern {u_kernel_port.u_gate} {u_kernel_port.ready u_kernel_port.beat_valid u_core_reset.copy[2]} 8.0 8.0
     out {u_output_packer.u_head_gate} {u_output_packer.head_valid u_core_reset.copy[3]} 8.0 8.0
 }
 
-# The fill entries take their pins through the input buffer alone, about 18 ps at FF, and the
-# timer credits no common clock path between the reference pin and a register. With 8 ps of
-# uncertainty, the hold time and the 5 ps shift hold margin, an entry register needs about 26 ps
-# ahead of the mean at FF to go without a hold cell. A branch that is earlier by fewer cells is
-# about twice as early at SS, where the sign-off bounds every port register to 5% of the period
-# (41.7 ps) from the mean. The entries' latest register is therefore aimed at 22 ps ahead at SS,
-# which keeps the band's earliest inside the bound, and hold repair covers the rest.
+# The fill entries stand at the register mean, where their hold is repaired with delay cells of
+# the least SS to FF ratio: an earlier branch costs about as much setup at SS as such a cell and
+# moves the registers from the mean. The fill handshake registers stand early, about 30 ps at SS
+# and 16 ps at FF, where fill_tready has its setup and the path from fill_tvalid through the
+# ready logic holds at FF without a delay cell, which would cost more setup than it has.
 # Each slice's gates drive their 31 registers with no tree below them, through the strongest gate.
 # SDFHx4 holds about 6 ps less than SDFHx1 at the entries' slews.
 set port_unbuffered_gates {}
@@ -70,7 +68,7 @@ set port_swapped_registers {}
 # least that early at every corner, keeps every register within port_early_limit ps of the mean,
 # and among those is the earliest. A branch early by wire more than by cells gains nearly as much
 # at FF as at SS, which is what hold at FF needs within the sign-off's bound at SS.
-set port_early_gates {fill}
+set port_early_gates {}
 set port_early_limit 34.0
 set port_unbuffered_gate_cell ICGx8DC_ASAP7_75t_R
 set port_unbuffered_register_cell SDFHx4_ASAP7_75t_R

@@ -9,10 +9,15 @@ source $::env(FLOW_DIR)/settings/route.tcl
 set setup_margin 10
 set hold_margin 10
 
-# Hold margin of the late-repaired inputs (settings/common.tcl), in ps. Their setup at SS pays
-# for each delay cell, so they keep only a little more than the 4 ps by which the sign-off read
-# their hold below the flow's.
-set port_hold_margin 5
+# Hold of the late-repaired inputs. With the entries at the register mean and the input buffer
+# alone, release 3.0's layout was 24.5 ps short of hold at FF and 27.6 ps at SS, with 58.6 ps of
+# setup to spare at SS, and the flow's extraction read these ends within 1.2 ps of the sign-off's
+# (fill window record). The kit's SLVT buffers have the least SS to FF delay ratio, 1.5 to 1.6 at
+# 1.5 to 5 fF. BUFx6f_ASAP7_75t_SL adds about 10.7 ps at FF for 16.6 at SS, a step small enough
+# for the handshake registers, and three of them cover the worst entry. The margin is the
+# measured gap and a little more, since every picosecond of it costs 1.7 in setup at SS.
+set port_hold_cell BUFx6f_ASAP7_75t_SL
+set port_hold_margin 2
 
 # Scan shift constraints and their hold margin, as in functional mode
 set shift_sdc $::env(SHIFT_SDC)
