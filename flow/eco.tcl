@@ -100,7 +100,7 @@ repair_hold_misses $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 
 # Repair the late-repaired inputs with their own delay cell and margin
-read_constraints $::env(SDC)
+unset_path_exceptions -hold -from [get_ports $late_hold_inputs -filter "direction == input"]
 repair_port_hold
 route_edits timing
 report_stage_timing eco_timing
@@ -123,7 +123,7 @@ set_false_path -hold -from [get_ports $late_hold_inputs -filter "direction == in
 unset_dont_use [get_lib_cells $hold_cells]
 repair_hold_misses $shift_hold_margin
 set_dont_use [get_lib_cells $hold_cells]
-read_constraints $shift_sdc
+unset_path_exceptions -hold -from [get_ports $late_hold_inputs -filter "direction == input"]
 repair_port_hold
 puts "flow: [expr {[llength [$block getInsts]] - $before}] hold buffers added for scan shift"
 route_edits shift
