@@ -1,9 +1,18 @@
 # Final timing and clock reports
 
 source $::env(FLOW_DIR)/settings/eco.tcl
+
+# Time TT as well, for the clock tree report, the SRAMs' one view serving all three corners
+source $::env(FLOW_DIR)/settings/common.tcl
+set timing_corners {slow typical fast}
+set typical_liberty_patterns [string map {_SS_ _TT_} $slow_liberty_patterns]
+set macro_typical_liberty $macro_slow_liberty
+
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/settings/place.tcl
 source $::env(FLOW_DIR)/sram_clocks.tcl
+source $::env(FLOW_DIR)/port_clocks.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
 
 # Read the final layout and time it on extracted wires in functional mode
 read_db $build_dir/final.odb
@@ -15,6 +24,17 @@ extract_for_timing
 read_constraints $::env(SDC)
 report_stage_timing final
 write_clock_tree_report
+
+# Write the clock tree by branch for the clock tree check. A fault here goes into the report, where
+# the check fails on it, instead of stopping the stage, whose failure would delete the ECO stage's
+# layout.
+set clock_tree_file $report_dir/final_clock_tree.txt
+if {[catch {report_clock_branches $clock_tree_file} message]} {
+    set report [open $clock_tree_file w]
+    puts $report "failed: $message"
+    close $report
+    puts "flow: clock tree report failed: $message"
+}
 report_sram_advance $reference_clock $report_dir/final_sram_advance.txt
 report_sram_hold_buffers $report_dir/final_sram_hold.txt
 report_design_area

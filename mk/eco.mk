@@ -88,7 +88,8 @@ eco-change-cone: $(ECO_BUILD)/cone.json
 ECO_START := $(FLOW_BUILD)/final.odb
 ECO_SCAN_EN_DELAY ?=
 ECO_STAGE_SOURCES := $(wildcard flow/eco_change/*.tcl) flow/final.tcl flow/scan_listing.tcl flow/sram_clocks.tcl \
-	flow/settings/eco.tcl flow/settings/route.tcl flow/settings/place.tcl flow/settings/scan.tcl $(COMMON)
+	flow/settings/eco.tcl flow/settings/route.tcl flow/settings/place.tcl flow/settings/scan.tcl flow/clock_tree.tcl \
+	flow/port_clocks.tcl flow/settings/cts.tcl $(COMMON)
 
 # Run one step of the ECO in the layout tool with its own settings
 define eco_stage

@@ -54,7 +54,8 @@ $(METAL_OUT)/patch.tcl $(METAL_OUT)/patch.json &: $(METAL_PATCH) $(METAL_BASE)/f
 # change in both modes
 METAL_STAGE_SOURCES := flow/metal_change.tcl flow/eco_change/settings.tcl flow/eco_change/edit.tcl \
 	flow/eco_change/time.tcl flow/final.tcl flow/scan_listing.tcl flow/sram_clocks.tcl flow/settings/eco.tcl \
-	flow/settings/route.tcl flow/settings/place.tcl flow/settings/scan.tcl $(COMMON)
+	flow/settings/route.tcl flow/settings/place.tcl flow/settings/scan.tcl flow/clock_tree.tcl flow/port_clocks.tcl \
+	flow/settings/cts.tcl $(COMMON)
 
 $(METAL_OUT)/final.odb $(METAL_OUT)/final.def $(METAL_OUT)/final.v &: $(METAL_OUT)/patch.tcl $(METAL_BASE)/final.odb \
 		$(FLOW_SDC) $(SHIFT_SDC) $(METAL_STAGE_SOURCES)
