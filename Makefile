@@ -205,8 +205,10 @@ check-slvt: $(FLOW_BUILD)/final.def
 check-spares: $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/check_spares.py --def $< --lef $(LEF_FILES)
 
+# Clock trees outside the port branches, each port branch against its advance, and the SRAM clocks,
+# at every corner of the final stage's report
 check-clock-tree: $(FLOW_BUILD)/final.odb
-	$(PYTHON) scripts/check_clock_tree.py --report $(FLOW_BUILD)/reports/clock_tree.txt \
+	$(PYTHON) scripts/check_clock_tree.py --report $(FLOW_BUILD)/reports/final_clock_tree.txt \
 		--sram-report $(FLOW_BUILD)/reports/final_sram_advance.txt
 
 # Hold buffers in front of the SRAM inputs of a layout, by default the final one, and the hold slack
@@ -258,6 +260,7 @@ check-selftest: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/fourstate_reset.py --selftest --work $(CHECKS)/fourstate
 	$(PYTHON) scripts/scan_shift.py --selftest --netlist $(FLOW_BUILD)/final.v --chains $(CHAINS) --work $(CHECKS)/scan
 	$(PYTHON) scripts/check_slvt.py --selftest $(FLOW_BUILD)/final.def
+	$(PYTHON) scripts/clock_tree_cases.py --check
 	$(PYTHON) scripts/check_clock_tree.py --selftest --netlist $(FLOW_BUILD)/final.v
 	$(PYTHON) scripts/check_macro_power.py --selftest
 	$(PYTHON) scripts/gated_share.py --selftest

@@ -188,7 +188,7 @@ eco-change-check-slvt: $(ECO_BUILD)/final.def
 	$(PYTHON) scripts/check_slvt.py $<
 
 eco-change-check-clock-tree: $(ECO_BUILD)/final.odb
-	$(PYTHON) scripts/check_clock_tree.py --report $(ECO_REPORTS)/clock_tree.txt \
+	$(PYTHON) scripts/check_clock_tree.py --report $(ECO_REPORTS)/final_clock_tree.txt \
 		--sram-report $(ECO_REPORTS)/final_sram_advance.txt
 
 # The floorplan check reads connections from a placed DEF, where a routed one would give it wire

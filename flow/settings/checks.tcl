@@ -1,0 +1,6 @@
+# Bounds of the own checks
+
+# Advance of each SRAM clock pin on the core_clk register mean that the clock tree check allows,
+# as the centre of the band and the most a pin may miss it by, in ps. No stage reads this file,
+# so a change here reruns no part of the flow.
+set sram_advance_band {50.0 20.0}
