@@ -105,11 +105,15 @@ and scan check.
   and a smaller hold margin trades it for hold (runs
   [fill_branch](runs/2026-12-22_fill_branch.rst) and
   [closure3](runs/2026-12-22_closure3.rst)). Every other path meets setup at SS.
-- The own clock tree check fails. Skew is 73.2 ps against release 2.1's 47 ps,
-  because the port branches stand the port registers up to 38 ps ahead of the
-  mean on purpose, and the SRAM clocks of banks A0, A1, B1 and queue Q0 stand
-  outside the 50 +- 20 ps advance band (-2.6 to 78.2 ps). The sign-off's clock
-  checks pass.
+- The own clock tree check fails. It now judges the registers outside the port
+  branches apart from the branches, at SS, TT and FF. Outside the branches the
+  skew is still 73.2 ps at SS and 48.0 ps at TT against release 2.1's 47 ps,
+  from the tree itself. The fill, kern and out register branches stand 34 to
+  35 ps ahead of the mean at SS against advances of 15, 8 and 8 ps, a fill gate
+  register is 42.1 ps ahead by its late arrival, past the 41.7 ps bound, and the
+  SRAM clocks of banks A0, A1, B1 and queue Q0 stand outside the 50 +- 20 ps
+  advance band (-2.6 to 78.2 ps) (run [clockcheck](runs/2026-12-22_clockcheck.rst)).
+  The sign-off's clock checks pass.
 - The SRAM-input hold margin of 14 ps covers the widest gap of 6.78 ps measured
   between the flow and the sign-off, whose cause is the flow's own extraction
   and was not removed (run [sram_lock](runs/2026-12-22_sram_lock.rst)).
