@@ -510,6 +510,40 @@ chain mixes clocks. No chain ends on the first flop of a reset synchronizer.
 The last flop of each chain drives scan_out[i] through an AND gate with
 scan_en, which keeps scan_out at 0 in functional mode as in the RTL.
 
+Test procedure
+--------------
+
+The chains shift with scan_mode and scan_en at 1. Both port resets are held
+high while the chains shift and through each capture edge, because with
+scan_mode at 1 a reset reaches the flops straight from its pin. scan_en falls
+after the last shift edge and rises after the capture edge.
+
+The tester drives every data input 1.5 ns after the rising edge of the port's
+shift clock and strobes every output 3.5 ns after it, which is 1.5 ns before
+the next edge. Times count from the mean clock arrival at the registers. The
+tester places each of its edges within ±0.25 ns of the nominal time, which
+gives the window below. The shift constraints take the external delays of
+every data port from it, scan_in and scan_out included.
+
+==============  =======  ===============  ===============  ===============
+Tester edge     Nominal  Window           Input delay      Output delay
+==============  =======  ===============  ===============  ===============
+Input drive     1.5 ns   1.25 to 1.75 ns  1.25 to 1.75 ns
+Output strobe   3.5 ns   3.25 to 3.75 ns                   1.25 to 1.75 ns
+scan_en switch           0 to 1.75 ns     0 to 1.75 ns
+==============  =======  ===============  ===============  ===============
+
+An output delay counts back from the next shift edge over the 5 ns period. The
+value launched at an edge must be valid at the earliest strobe, 1.75 ns before
+the next edge, and the value before it must last until the latest strobe,
+1.25 ns before the edge that replaces it. scan_en has no nominal edge. The
+tester may switch it right at a shift edge or as late as the latest input
+drive, so its minimum input delay stays 0.
+
+No data input needs hold delay in shift, because none changes earlier than
+1.25 ns after the edge. The delay cells on the fill inputs are still needed in
+functional mode, whose minimum input delay is 0 (see Port budgets).
+
 Speed grades
 ------------
 
