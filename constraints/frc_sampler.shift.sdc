@@ -37,16 +37,22 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
-# The tester drives and samples every data port 1.5 ns from the shift edge.
-set tester_delay 1500
+# Tester window
+# Inputs change 1.25 to 1.75 ns after the shift edge. Outputs are strobed 3.25 to 3.75 ns after it,
+# which is 1.75 to 1.25 ns before the next edge.
+set tester_input_min 1250
+set tester_input_max 1750
+set tester_output_min 1250
+set tester_output_max 1750
 
 # Scan enable
 # scan_en falls after the last shift edge and rises after the capture edge, so it is timed as a
-# tester input. It reaches the scan flops and clock gates of both clocks and is timed against each.
+# tester input. The tester may switch it right at a shift edge, so its minimum stays 0. It reaches
+# the scan flops and clock gates of both clocks and is timed against each.
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$core_outside -max $tester_delay [get_ports scan_en]
+set_input_delay {*}$core_outside -max $tester_input_max [get_ports scan_en]
 set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$cfg_outside -max $tester_delay -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg_outside -max $tester_input_max -add_delay [get_ports scan_en]
 
 # Scan chains, 0 to 14 on core_clk and 15 on cfg_clk
 set core_scan_in {}
@@ -55,30 +61,30 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in [get_ports scan_in[$chain]]
     lappend core_scan_out [get_ports scan_out[$chain]]
 }
-set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_input_delay {*}$core_outside -max $tester_delay $core_scan_in
-set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_output_delay {*}$core_outside -max $tester_delay $core_scan_out
-set_input_delay {*}$cfg_outside -min 0 [get_ports scan_in[15]]
-set_input_delay {*}$cfg_outside -max $tester_delay [get_ports scan_in[15]]
-set_output_delay {*}$cfg_outside -min 0 [get_ports scan_out[15]]
-set_output_delay {*}$cfg_outside -max $tester_delay [get_ports scan_out[15]]
+set_input_delay {*}$core_outside -min $tester_input_min $core_scan_in
+set_input_delay {*}$core_outside -max $tester_input_max $core_scan_in
+set_output_delay {*}$core_outside -min $tester_output_min $core_scan_out
+set_output_delay {*}$core_outside -max $tester_output_max $core_scan_out
+set_input_delay {*}$cfg_outside -min $tester_input_min [get_ports scan_in[15]]
+set_input_delay {*}$cfg_outside -max $tester_input_max [get_ports scan_in[15]]
+set_output_delay {*}$cfg_outside -min $tester_output_min [get_ports scan_out[15]]
+set_output_delay {*}$cfg_outside -max $tester_output_max [get_ports scan_out[15]]
 
 # Functional ports on core_clk
 set core_inputs [get_ports {fill_* kern_* out_*} -filter "direction == input"]
 set core_outputs [get_ports {fill_* kern_* out_*} -filter "direction == output"]
-set_input_delay {*}$core_outside -min 0 $core_inputs
-set_input_delay {*}$core_outside -max $tester_delay $core_inputs
-set_output_delay {*}$core_outside -min 0 $core_outputs
-set_output_delay {*}$core_outside -max $tester_delay $core_outputs
+set_input_delay {*}$core_outside -min $tester_input_min $core_inputs
+set_input_delay {*}$core_outside -max $tester_input_max $core_inputs
+set_output_delay {*}$core_outside -min $tester_output_min $core_outputs
+set_output_delay {*}$core_outside -max $tester_output_max $core_outputs
 
 # Configuration port on cfg_clk
 set axil_inputs [get_ports axil_* -filter "direction == input"]
 set axil_outputs [get_ports axil_* -filter "direction == output"]
-set_input_delay {*}$cfg_outside -min 0 $axil_inputs
-set_input_delay {*}$cfg_outside -max $tester_delay $axil_inputs
-set_output_delay {*}$cfg_outside -min 0 $axil_outputs
-set_output_delay {*}$cfg_outside -max $tester_delay $axil_outputs
+set_input_delay {*}$cfg_outside -min $tester_input_min $axil_inputs
+set_input_delay {*}$cfg_outside -max $tester_input_max $axil_inputs
+set_output_delay {*}$cfg_outside -min $tester_output_min $axil_outputs
+set_output_delay {*}$cfg_outside -max $tester_output_max $axil_outputs
 
 # Resets
 # Both port resets are held inactive while the chains shift, as the test procedure states, so no

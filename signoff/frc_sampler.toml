@@ -24,12 +24,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# The tester drives and samples the ports 1.5 ns from the shift edge
+# The tester drives inputs 1.25 to 1.75 ns after the shift edge and strobes outputs 1.75 to
+# 1.25 ns before the next one. scan_en, which may switch right at the edge, keeps a minimum of 0.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 1.5]
-output_ns = [0.0, 1.5]
+input_ns = [1.25, 1.75]
+output_ns = [1.25, 1.75]
 
 # SRAMs, with the project's own simulation models
 [[macro]]
