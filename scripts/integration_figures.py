@@ -377,13 +377,18 @@ def main():
             rows.append((corner, fmt(inputs.get(("input", "max"))), fmt(inputs.get(("input", "min"))),
                          fmt(outputs.get(("output", "max"))), fmt(outputs.get(("output", "min")))))
         shift = constraints["shift"]
-        tester = shift["variables"].get("tester_delay")
+        window = {name: shift["variables"].get(f"tester_{name}")
+                  for name in ("input_min", "input_max", "output_min", "output_max")}
+        if None in window.values():
+            raise ValueError(f"{args.sdc[1]} does not set the tester window "
+                             f"({', '.join(f'tester_{name}' for name, value in window.items() if value is None)})")
         parts["scan_budgets"] = table(("Corner", "scan_in setup", "scan_in hold", "scan_out setup", "scan_out hold"),
                                       rows) + stale_note(stale, "shift")
         parts["shift_window"] = table(("Figure", "Value"), [
             ("Shift period, core_clk and cfg_clk", f"{shift['periods']['core_clk']:.0f} ps and "
                                                    f"{shift['periods']['cfg_clk']:.0f} ps"),
-            ("Tester delay of every data port", f"{tester} ps" if tester else "not set")])
+            ("Input delay of every data input", f"{window['input_min']} to {window['input_max']} ps"),
+            ("Output delay of every output", f"{window['output_min']} to {window['output_max']} ps")])
 
         # Trace scan_en's tree in the netlist and take its slack from the sign-off
         ends, depth = scan_enable_tree(instances)
