@@ -415,8 +415,10 @@ shift  1          1        5 ns        5 ns        both held 1
 
 Tie scan_en and scan_mode to 0 outside test, which also holds every scan_out at
 0. The chains shift on both clocks with coincident rising edges. The tester
-drives and samples every data port at the delay below after the shift edge,
-counted from the mean clock arrival at the registers.
+drives the data inputs and strobes the outputs in the window that the
+specification gives under Test procedure, counted from the mean clock arrival
+at the registers. The shift constraints turn it into the external delays
+below, where an output delay counts back from the next shift edge.
 
 .. include:: integration_figures.rst
    :start-after: .. part shift_window
@@ -442,10 +444,10 @@ The sign-off gives this slack in ps at the scan ports in the shift mode.
 Scan enable
 -----------
 
-The shift mode times scan_en as a tester input on both clocks, with the same
-window as the data ports. The tester may switch it up to the tester delay after
-a shift edge, counted from the mean clock arrival at the registers, and it must
-settle at every SE pin before the next rising edge. Drop scan_en after the last
+The shift mode times scan_en as a tester input on both clocks. The tester may
+switch it at any time from a shift edge to the latest drive of the data inputs,
+counted from the mean clock arrival at the registers, and it must settle at
+every SE pin before the next rising edge. Drop scan_en after the last
 shift edge so that it settles before the capture edge that follows, and raise
 it after the capture edge so that it settles before the next shift edge.
 
@@ -461,7 +463,7 @@ counts.
 
 The sign-off gives this worst slack in ps of the paths from scan_en in the
 shift mode. The scan_out paths run through the scan_out gates to the ports,
-whose tester window is the same.
+which have the output delay of every other output.
 
 .. include:: integration_figures.rst
    :start-after: .. part scan_enable
