@@ -60,6 +60,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `signoff12`_ 3.0 layout  sign-off, OPEN         -22.0 ps    -1,461    +1.6 ps     0         0 / 0       3,949 um2
 `handoff7`_ 3.0 views     hand-off read-back     -22.0 ps    n/a       +1.6 ps     n/a       n/a         n/a
 `release6`_ clean clone  release, FAIL          -22.0 ps    -1,461    +1.6 ps     0         0 / 0       3,949 um2
+`window`_ shift window   sign-off, 4 checks     -22.0 ps    -1,461    +1.6 ps     n/a       n/a         3,949 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -128,6 +129,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _release6: 2026-12-22_release6.rst
 .. _sram_lock: 2026-12-22_sram_lock.rst
 .. _fill_branch: 2026-12-22_fill_branch.rst
+.. _window: 2026-12-22_window.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -184,4 +186,5 @@ bound, is recorded in `fill_branch`_.
 
 Release 3.0, the 1.2 GHz speed grade: the fill port's branches are in `fill_branch`_, the closure of
 the layout on the fill inputs in `closure3`_, the trial metal-only change on the new layout in
-`trial30`_, its sign-off with the record renewed in `signoff12`_, its hand-off views in `handoff7`_, and the release run of a fresh clone in `release6`_.
+`trial30`_, its sign-off with the record renewed in `signoff12`_, its hand-off views in `handoff7`_, and the release run of a fresh clone in `release6`_. The tester's window in scan shift, judged on that layout with the
+new shift constraints, is in `window`_.
