@@ -102,6 +102,9 @@ set_dont_use [get_lib_cells $hold_cells]
 # Repair the late-repaired inputs with their own delay cell and margin
 unset_path_exceptions -hold -from [get_ports $late_hold_inputs -filter "direction == input"]
 repair_port_hold
+
+# Repair slew once more, since a delay cell on a long net can miss the limit
+repair_design -slew_margin $slew_margin
 route_edits timing
 report_stage_timing eco_timing
 

@@ -53,10 +53,10 @@ set port_branches {
 }
 
 # The fill entries stand at the register mean, where their hold is repaired with delay cells of
-# the least SS to FF ratio: an earlier branch costs about as much setup at SS as such a cell and
-# moves the registers from the mean. The fill handshake registers stand early, about 30 ps at SS
-# and 16 ps at FF, where fill_tready has its setup and the path from fill_tvalid through the
-# ready logic holds at FF without a delay cell, which would cost more setup than it has.
+# the least SS to FF ratio. The handshake registers stand early, about 30 ps at SS and 16 ps at FF.
+# Ungated, their branch runs ahead of the gated registers' mean by 2 to 3 times as much at SS as
+# at FF, so at the mean at SS it is late at FF, and fill_tvalid's paths then need more delay
+# cells at FF than their setup at SS pays for (run a1c of the window31 record).
 # Each slice's gates drive their 31 registers with no tree below them, through the strongest gate.
 # SDFHx4 holds about 6 ps less than SDFHx1 at the entries' slews.
 set port_unbuffered_gates {}
