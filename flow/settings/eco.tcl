@@ -21,7 +21,6 @@ set shift_hold_margin 10
 # Hold buffers that the cell budget allows
 set hold_buffer_budget 4000
 
-# SRAM clocks are tapped again where extraction puts them this far from the planned advance,
-# in up to three passes
-set sram_advance_tolerance 10.0
+# SRAM clocks are tapped again where extraction puts them further from the planned advance than
+# the tolerance (settings/common.tcl), in up to three passes
 set sram_passes 3
