@@ -55,7 +55,7 @@ foreach entry $srams {
     lassign $entry inst x y
     set gate [sram_gate $inst]
     set gate_name [$gate getName]
-    set tap [nearest_tap $taps $x $y $sram_buffer_delay $target]
+    set tap [nearest_tap $taps $x $y $sram_tap_delay $target]
     [$gate findITerm $sram_gate_clock_pin] connect [lindex $tap 0]
     replace_cell [get_cells $gate_name] $sram_gate_cell
     place_beside_pin $gate $inst

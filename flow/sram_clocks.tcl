@@ -46,11 +46,18 @@ proc tap_buffer {inst} {
     return [net_driver [[[sram_gate $inst] findITerm $sram_gate_clock_pin] getNet]]
 }
 
+# Delay that the wire from the tap buffer to the gate adds, with the gate's slower response to
+# the wire's slew, in ps
+proc sram_wire_delay {distance} {
+    global sram_wire_slope sram_wire_rc
+    return [expr {$sram_wire_slope * $distance + $sram_wire_rc * $distance * $distance}]
+}
+
 # Pick the tap within reach of a point that clocks it nearest to the target. The SRAM's tap
 # buffer stands at the tap, so the delay from the tap to the pin is taken as the buffer's and
-# gate's own delay plus that of the wire between them, which grows with the square of its length.
+# gate's own delay plus the wire's.
 proc nearest_tap {taps x y buffers target} {
-    global sram_tap_reach sram_wire_rc
+    global sram_tap_reach
     set best ""
     set best_error 1e9
     foreach tap $taps {
@@ -59,7 +66,7 @@ proc nearest_tap {taps x y buffers target} {
         if {$distance > $sram_tap_reach} {
             continue
         }
-        set error [expr {abs($arrival + $buffers + $sram_wire_rc * $distance * $distance - $target)}]
+        set error [expr {abs($arrival + $buffers + [sram_wire_delay $distance] - $target)}]
         if {$error < $best_error} {
             set best $tap
             set best_error $error
@@ -99,7 +106,7 @@ proc sram_clock_pins {} {
 # what remains of the delay from the tap to the pin without the wire's share, with the
 # parasitics at hand
 proc measure_sram_clocks {srams clock} {
-    global sram_clock_pin sram_wire_rc
+    global sram_clock_pin
     set mean [lindex [clock_arrivals $clock] 2]
     set figures [dict create]
     foreach entry $srams {
@@ -110,7 +117,7 @@ proc measure_sram_clocks {srams clock} {
         set tap_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
         set box [$buffer getBBox]
         set distance [expr {abs(([$box xMin] + [$box xMax]) / 2000.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2000.0 - $y)}]
-        set buffers [expr {$arrival - $tap_arrival - $sram_wire_rc * $distance * $distance}]
+        set buffers [expr {$arrival - $tap_arrival - [sram_wire_delay $distance]}]
         dict set figures $name [list [expr {$mean - $arrival}] $buffers]
     }
     return $figures

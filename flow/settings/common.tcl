@@ -54,17 +54,14 @@ set sram_clock_pin clk
 set sram_clock_advance 50
 
 # SRAM clocks, tapped from the register tree through a buffer at the tap and the SRAM's clock
-# gate at the pin. The delay of the two is a first guess, which later passes measure. The wire
-# between them is priced as a distributed RC line on M4 and M5 (20 ohm and 0.18 fF a micron), in
-# ps per um2. The gate is sized up from the synthesized one and stands in the channel, the gap
-# from the macro's edge.
+# gate at the pin. The gate is sized up from the synthesized one and stands in the channel, the gap
+# from the macro's edge. Until the tree is built, the gate's clock is taken sram_gate_delay ahead of
+# the SRAM's.
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 set sram_gate_cell ICGx4_ASAP7_75t_R
 set sram_gate_clock_pin CLK
 set sram_gate_gap 0.5
-set sram_buffer_delay 60.0
 set sram_gate_delay 35.0
-set sram_wire_rc 0.0018
 
 # Bank pair 0 stands at the west end, where no tree net within 150 um arrives early enough for
 # the planned advance, so taps are sought up to 200 um away.

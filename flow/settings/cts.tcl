@@ -16,8 +16,14 @@ set clock_wire_layer M5
 set clock_max_skew 70
 set clock_slew_ratio 1.5
 
-# Passes that pick the SRAM clock taps
+# Passes that pick the SRAM clock taps, with a first guess of the delay from the tap buffer's input
+# to the SRAM's clock pin at SS, wire aside. The placement estimates price the wire from the tap
+# buffer, with the gate's slower response to its slew, at about 0.40 ps a micron (in ps/um and
+# ps/um2 below), within 1.3 ps on the eight SRAM clocks of the release 3.0 tree.
 set sram_passes 5
+set sram_tap_delay 121.0
+set sram_wire_slope 0.40
+set sram_wire_rc 0.0001
 
 # Repair margins, slew in percent of each limit and timing in ps. Hold buffers are counted
 # against the cell budget's line for them.
