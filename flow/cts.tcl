@@ -45,23 +45,23 @@ trim_clock_insertion $matched_clock $reference_clock $match_trim_cells $match_to
     {estimate_parasitics -placement}
 
 # Hang each SRAM clock gate on the tree net that clocks the SRAM the planned advance ahead of the
-# registers, through a buffer at the tap, and stand the gate beside the SRAM's clock pin. Driven
-# from the tap alone, the long wire gave the pin 137 ps of slew at FF and clocked the SRAM after
-# its registers there. Each later pass picks the tap again with the wire delay that the last one
-# measured, until every SRAM is within the tolerance.
+# registers, through a buffer at the tap and as many delay buffers as that needs, and stand the
+# gate beside the SRAM's clock pin. Driven from the tap alone, the long wire gave the pin 137 ps of
+# slew at FF and clocked the SRAM after its registers there. Each later pass picks the tap again
+# with the delays that the last one measured, until every SRAM is within the tolerance.
 set target [expr {[lindex [clock_arrivals $reference_clock] 2] - $sram_clock_advance}]
 set taps [tree_taps $reference_clock]
 foreach entry $srams {
     lassign $entry inst x y
     set gate [sram_gate $inst]
     set gate_name [$gate getName]
-    set tap [nearest_tap $taps $x $y $sram_tap_delay $target]
+    lassign [nearest_tap $taps $x $y $sram_tap_delay $target] tap count
     [$gate findITerm $sram_gate_clock_pin] connect [lindex $tap 0]
     replace_cell [get_cells $gate_name] $sram_gate_cell
     place_beside_pin $gate $inst
     insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $gate_name/$sram_gate_clock_pin] \
         -buffer_name sram_clock -net_name sram_clock
-    join_tap [tap_buffer $inst] $tap
+    join_tap $inst $tap $count
 }
 for {set pass 2} {$pass <= $sram_passes} {incr pass} {
     estimate_parasitics -placement

@@ -53,11 +53,12 @@ proc sram_wire_delay {distance} {
     return [expr {$sram_wire_slope * $distance + $sram_wire_rc * $distance * $distance}]
 }
 
-# Pick the tap within reach of a point that clocks it nearest to the target. The SRAM's tap
-# buffer stands at the tap, so the delay from the tap to the pin is taken as the buffer's and
-# gate's own delay plus the wire's.
+# Pick the tap within reach, and the count of delay buffers in front of the tap buffer, that clock
+# a point nearest to the target. The SRAM's tap buffer and delay buffers stand at the tap, so the
+# delay from the tap to the pin is taken as the buffers' and gate's own delay plus the wire's.
+# Returns the tap and the count.
 proc nearest_tap {taps x y buffers target} {
-    global sram_tap_reach
+    global sram_tap_reach sram_delay_limit sram_delay_step
     set best ""
     set best_error 1e9
     foreach tap $taps {
@@ -66,10 +67,12 @@ proc nearest_tap {taps x y buffers target} {
         if {$distance > $sram_tap_reach} {
             continue
         }
-        set error [expr {abs($arrival + $buffers + [sram_wire_delay $distance] - $target)}]
-        if {$error < $best_error} {
-            set best $tap
-            set best_error $error
+        for {set count 0} {$count <= $sram_delay_limit} {incr count} {
+            set error [expr {abs($arrival + $count * $sram_delay_step + $buffers + [sram_wire_delay $distance] - $target)}]
+            if {$error < $best_error} {
+                set best [list $tap $count]
+                set best_error $error
+            }
         }
     }
     if {$best eq ""} {
@@ -78,15 +81,59 @@ proc nearest_tap {taps x y buffers target} {
     return $best
 }
 
-# Join an SRAM's tap buffer to a tap, standing beside the tap's driver so that the tap net
-# itself gains no long wire
-proc join_tap {buffer tap} {
+# Find the delay buffers between an SRAM's tap and its tap buffer, tap end first
+proc sram_delay_buffers {inst} {
+    set chain {}
+    set net [[[tap_buffer $inst] findITerm A] getNet]
+    while 1 {
+        set driver [net_driver $net]
+        if {![string match sram_delay* [$driver getName]]} {
+            return $chain
+        }
+        set chain [linsert $chain 0 $driver]
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Add or take out delay buffers at the tap end of an SRAM's clock until it has the count
+proc set_sram_delay {inst count} {
+    global sram_delay_cell
+    set chain [sram_delay_buffers $inst]
+    while {[llength $chain] > $count} {
+        set cell [lindex $chain 0]
+        set input [[$cell findITerm A] getNet]
+        set output [[$cell findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $cell} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+        set chain [lrange $chain 1 end]
+    }
+    while {[llength $chain] < $count} {
+        set first [lindex [concat $chain [tap_buffer $inst]] 0]
+        insert_buffer -buffer_cell $sram_delay_cell -load_pins [get_pins [$first getName]/A] -buffer_name sram_delay \
+            -net_name sram_delay
+        set chain [sram_delay_buffers $inst]
+    }
+}
+
+# Join an SRAM's clock to a tap through a count of delay buffers. They and the tap buffer stand
+# beside the tap's driver, so that the tap net itself gains no long wire.
+proc join_tap {inst tap count} {
     lassign $tap net arrival x y
-    set input [$buffer findITerm A]
+    set_sram_delay $inst $count
+    set cells [concat [sram_delay_buffers $inst] [tap_buffer $inst]]
+    set input [[lindex $cells 0] findITerm A]
     $input disconnect
     $input connect $net
-    $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
-    $buffer setPlacementStatus PLACED
+    foreach cell $cells {
+        $cell setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+        $cell setPlacementStatus PLACED
+    }
 }
 
 # Find the SRAMs, each with the place of its clock pin
@@ -102,22 +149,24 @@ proc sram_clock_pins {} {
     return $srams
 }
 
-# Measure each SRAM's advance on the register mean and the delay of its buffer and gate, which is
-# what remains of the delay from the tap to the pin without the wire's share, with the
-# parasitics at hand
+# Measure each SRAM's advance on the register mean and the delay of its buffers and gate, which is
+# what remains of the delay from the tap to the pin without the wire's share and the delay
+# buffers' planned steps, with the parasitics at hand
 proc measure_sram_clocks {srams clock} {
-    global sram_clock_pin
+    global sram_clock_pin sram_delay_step
     set mean [lindex [clock_arrivals $clock] 2]
     set figures [dict create]
     foreach entry $srams {
         lassign $entry inst x y
         set name [$inst getName]
         set buffer [tap_buffer $inst]
+        set chain [sram_delay_buffers $inst]
+        set head [lindex [concat $chain $buffer] 0]
         set arrival [get_property [get_pins $name/$sram_clock_pin] arrival_max_rise]
-        set tap_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+        set tap_arrival [get_property [get_pins [$head getName]/A] arrival_max_rise]
         set box [$buffer getBBox]
         set distance [expr {abs(([$box xMin] + [$box xMax]) / 2000.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2000.0 - $y)}]
-        set buffers [expr {$arrival - $tap_arrival - [sram_wire_delay $distance]}]
+        set buffers [expr {$arrival - $tap_arrival - [llength $chain] * $sram_delay_step - [sram_wire_delay $distance]}]
         dict set figures $name [list [expr {$mean - $arrival}] $buffers]
     }
     return $figures
@@ -134,10 +183,11 @@ proc sram_advance_miss {figures} {
 }
 
 # Move the tap buffer of each SRAM that misses the planned advance by more than the tolerance
-# to the tap that the measured wire delay puts nearest to it
+# to the tap and count of delay buffers that the measured delays put nearest to it
 proc retap_sram_clocks {srams clock figures {tolerance 0.0}} {
-    global sram_clock_pin sram_clock_advance
-    set target [expr {[lindex [clock_arrivals $clock] 2] - $sram_clock_advance}]
+    global sram_clock_pin sram_clock_advance sram_delay_step
+    set mean [lindex [clock_arrivals $clock] 2]
+    set target [expr {$mean - $sram_clock_advance}]
     set taps [tree_taps $clock]
     foreach entry $srams {
         lassign $entry inst x y
@@ -145,31 +195,42 @@ proc retap_sram_clocks {srams clock figures {tolerance 0.0}} {
         if {abs($advance - $sram_clock_advance) <= $tolerance} {
             continue
         }
-        join_tap [tap_buffer $inst] [nearest_tap $taps $x $y $buffers $target]
+        lassign [nearest_tap $taps $x $y $buffers $target] tap count
+        lassign $tap net arrival tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        set aim [expr {$mean - $arrival - $count * $sram_delay_step - $buffers - [sram_wire_delay $distance]}]
+        if {$net eq [sram_tap_net $inst] && $count == [llength [sram_delay_buffers $inst]]} {
+            puts [format "flow: SRAM %s, %.1f ps ahead, kept on its tap, the nearest at %.1f ps" [$inst getName] $advance $aim]
+            continue
+        }
+        join_tap $inst $tap $count
+        puts [format "flow: SRAM %s, %.1f ps ahead, tapped on %s through %d delay buffer%s %.0f um away, aimed at %.1f ps" \
+            [$inst getName] $advance [$net getName] $count [expr {$count == 1 ? "" : "s"}] $distance $aim]
     }
 }
 
 # Tree net that an SRAM's clock is tapped from
 proc sram_tap_net {inst} {
-    return [[[tap_buffer $inst] findITerm A] getNet]
+    return [[[lindex [concat [sram_delay_buffers $inst] [tap_buffer $inst]] 0] findITerm A] getNet]
 }
 
-# Put each SRAM whose advance is now further from the plan than its best back on the tap of
-# its best pass. best holds {miss net} for each SRAM name. Returns the count of SRAMs moved.
+# Put each SRAM whose advance is now further from the plan than its best back on the tap and delay
+# buffers of its best pass. best holds {miss net count} for each SRAM name. Returns the count of
+# SRAMs moved.
 proc restore_sram_taps {srams clock figures best} {
     global sram_clock_advance
     set taps [tree_taps $clock]
     set moved 0
     foreach entry $srams {
         set inst [lindex $entry 0]
-        lassign [dict get $best [$inst getName]] miss net
+        lassign [dict get $best [$inst getName]] miss net count
         set now [expr {abs([lindex [dict get $figures [$inst getName]] 0] - $sram_clock_advance)}]
-        if {$now <= $miss || $net eq [sram_tap_net $inst]} {
+        if {$now <= $miss || ($net eq [sram_tap_net $inst] && $count == [llength [sram_delay_buffers $inst]])} {
             continue
         }
         foreach tap $taps {
             if {[lindex $tap 0] eq $net} {
-                join_tap [tap_buffer $inst] $tap
+                join_tap $inst $tap $count
                 incr moved
             }
         }
@@ -177,14 +238,15 @@ proc restore_sram_taps {srams clock figures best} {
     return $moved
 }
 
-# Keep each SRAM's best pass so far: the miss of the planned advance and the tap net
+# Keep each SRAM's best pass so far: the miss of the planned advance, the tap net and the count of
+# delay buffers
 proc keep_best_sram_taps {srams figures best} {
     global sram_clock_advance
     foreach entry $srams {
         set inst [lindex $entry 0]
         set miss [expr {abs([lindex [dict get $figures [$inst getName]] 0] - $sram_clock_advance)}]
         if {![dict exists $best [$inst getName]] || $miss < [lindex [dict get $best [$inst getName]] 0]} {
-            dict set best [$inst getName] [list $miss [sram_tap_net $inst]]
+            dict set best [$inst getName] [list $miss [sram_tap_net $inst] [llength [sram_delay_buffers $inst]]]
         }
     }
     return $best

@@ -63,7 +63,16 @@ set sram_gate_clock_pin CLK
 set sram_gate_gap 0.5
 set sram_gate_delay 35.0
 
-# Bank pair 0 stands at the west end, where no tree net within 150 um arrives early enough for
-# the planned advance, so taps are sought up to 200 um away.
-set sram_tap_reach 200.0
+# Delay buffers at the tap, in front of the tap buffer. The tree's taps arrive at about 85 ps (the
+# root net) and 140 to 150 ps (the first leaves), and the tap buffer, wire and gate take 130 to
+# 185 ps at SS, so without them no tap clocks the SRAMs 105 to 110 um from the root within the
+# band. Each delay buffer clocked the pin 34 to 36 ps later at SS on extraction: its own 45 ps,
+# less the 10 ps by which the tap buffer got faster on the sharper slew.
+set sram_delay_cell BUFx4_ASAP7_75t_R
+set sram_delay_step 35.0
+set sram_delay_limit 2
+
+# Bank pair 0 stands at the west end. No tree net within 150 um arrives early enough for the
+# planned advance, and A0 stands 214 um from the root net, so taps are sought up to 220 um away.
+set sram_tap_reach 220.0
 set sram_advance_tolerance 8.0
