@@ -48,7 +48,7 @@ trim_clock_insertion $matched_clock $reference_clock $match_trim_cells $match_to
 # registers, through a buffer at the tap and as many delay buffers as that needs, and stand the
 # gate beside the SRAM's clock pin. Driven from the tap alone, the long wire gave the pin 137 ps of
 # slew at FF and clocked the SRAM after its registers there. Each later pass picks the tap again
-# with the delays that the last one measured, until every SRAM is within the tolerance.
+# for the SRAMs outside the tolerance, with the delays that the last one measured.
 set target [expr {[lindex [clock_arrivals $reference_clock] 2] - $sram_clock_advance}]
 set taps [tree_taps $reference_clock]
 foreach entry $srams {
@@ -63,14 +63,23 @@ foreach entry $srams {
         -buffer_name sram_clock -net_name sram_clock
     join_tap $inst $tap $count
 }
+set best [dict create]
 for {set pass 2} {$pass <= $sram_passes} {incr pass} {
     estimate_parasitics -placement
     set figures [measure_sram_clocks $srams $reference_clock]
+    set best [keep_best_sram_taps $srams $figures $best]
     if {[sram_advance_miss $figures] <= $sram_advance_tolerance} {
         break
     }
-    retap_sram_clocks $srams $reference_clock $figures
+    if {[retap_sram_clocks $srams $reference_clock $figures $sram_advance_tolerance] == 0} {
+        break
+    }
 }
+
+# Put back any SRAM that the last pass moved further off
+estimate_parasitics -placement
+set moved [restore_sram_taps $srams $reference_clock [measure_sram_clocks $srams $reference_clock] $best]
+puts "flow: $moved SRAM clocks put back on the tap of their best pass"
 estimate_parasitics -placement
 
 # Give each port's registers a branch of their own a little ahead of the register mean

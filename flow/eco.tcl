@@ -66,9 +66,12 @@ for {set pass 1} {$pass <= $sram_passes} {incr pass} {
         break
     }
     open_edits
-    retap_sram_clocks $srams $reference_clock $figures $sram_advance_tolerance
+    set moved [retap_sram_clocks $srams $reference_clock $figures $sram_advance_tolerance]
     route_edits sram_$pass
-    puts [format "flow: SRAM clocks tapped again in pass %d, the worst had missed the advance by %.1f ps" $pass $miss]
+    puts [format "flow: %d SRAM clocks tapped again in pass %d, the worst had missed the advance by %.1f ps" $moved $pass $miss]
+    if {$moved == 0} {
+        break
+    }
 }
 
 # Put back any SRAM that a later pass moved further off

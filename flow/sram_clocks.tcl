@@ -183,12 +183,14 @@ proc sram_advance_miss {figures} {
 }
 
 # Move the tap buffer of each SRAM that misses the planned advance by more than the tolerance
-# to the tap and count of delay buffers that the measured delays put nearest to it
+# to the tap and count of delay buffers that the measured delays put nearest to it. Returns the
+# count of SRAMs moved.
 proc retap_sram_clocks {srams clock figures {tolerance 0.0}} {
     global sram_clock_pin sram_clock_advance sram_delay_step
     set mean [lindex [clock_arrivals $clock] 2]
     set target [expr {$mean - $sram_clock_advance}]
     set taps [tree_taps $clock]
+    set moved 0
     foreach entry $srams {
         lassign $entry inst x y
         lassign [dict get $figures [$inst getName]] advance buffers
@@ -204,9 +206,11 @@ proc retap_sram_clocks {srams clock figures {tolerance 0.0}} {
             continue
         }
         join_tap $inst $tap $count
+        incr moved
         puts [format "flow: SRAM %s, %.1f ps ahead, tapped on %s through %d delay buffer%s %.0f um away, aimed at %.1f ps" \
             [$inst getName] $advance [$net getName] $count [expr {$count == 1 ? "" : "s"}] $distance $aim]
     }
+    return $moved
 }
 
 # Tree net that an SRAM's clock is tapped from
