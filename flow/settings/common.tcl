@@ -65,9 +65,9 @@ set sram_gate_delay 35.0
 
 # Delay buffers at the tap, in front of the tap buffer. The tree's taps arrive at about 85 ps (the
 # root net) and 140 to 150 ps (the first leaves), and the tap buffer, wire and gate take 130 to
-# 185 ps at SS, so without them no tap clocks the SRAMs 105 to 110 um from the root within the
-# band. Each delay buffer clocked the pin 34 to 36 ps later at SS on extraction: its own 45 ps,
-# less the 10 ps by which the tap buffer got faster on the sharper slew.
+# 186 ps at SS, so without them no tap clocks the SRAMs 105 to 110 um from the root within the
+# band. One delay buffer clocked the pin 34 to 37 ps later at SS on extraction, its own 45 ps less
+# the 10 ps by which the tap buffer got faster on the sharper slew.
 set sram_delay_cell BUFx4_ASAP7_75t_R
 set sram_delay_step 35.0
 set sram_delay_limit 2
