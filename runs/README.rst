@@ -60,6 +60,8 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `signoff12`_ 3.0 layout  sign-off, OPEN         -22.0 ps    -1,461    +1.6 ps     0         0 / 0       3,949 um2
 `handoff7`_ 3.0 views     hand-off read-back     -22.0 ps    n/a       +1.6 ps     n/a       n/a         n/a
 `release6`_ clean clone  release, FAIL          -22.0 ps    -1,461    +1.6 ps     0         0 / 0       3,949 um2
+`sram_taps`_ 3.0 route   sign-off, 3 groups     -31.4 ps    -1,675    +1.8 ps     0         0 / n/a     3,936 um2
+`sram_taps`_ rebuild     sign-off, 3 groups     -20.3 ps    -1,406    +1.8 ps     0         0 / n/a     3,885 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -126,6 +128,8 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _signoff12: 2026-12-22_signoff12.rst
 .. _handoff7: 2026-12-22_handoff7.rst
 .. _release6: 2026-12-22_release6.rst
+.. _sram_taps: 2026-12-22_sram_taps.rst
+.. _sram_band: 2026-12-22_sram_band.rst
 .. _sram_lock: 2026-12-22_sram_lock.rst
 .. _fill_branch: 2026-12-22_fill_branch.rst
 
@@ -185,3 +189,7 @@ bound, is recorded in `fill_branch`_.
 Release 3.0, the 1.2 GHz speed grade: the fill port's branches are in `fill_branch`_, the closure of
 the layout on the fill inputs in `closure3`_, the trial metal-only change on the new layout in
 `trial30`_, its sign-off with the record renewed in `signoff12`_, its hand-off views in `handoff7`_, and the release run of a fresh clone in `release6`_.
+
+Why the SRAM clock taps of release 3.0 left A0, A1, B1 and Q0 outside their band, and the delay
+buffers at the tap that bring all eight into it, are recorded in `sram_taps`_. The band of advance
+that the sign-off timing of release 3.0 allows each SRAM is derived in `sram_band`_.
