@@ -931,6 +931,18 @@ The ECO stage therefore repairs the SRAM inputs to 14 ps of hold, the widest
 gap allowed being 9 ps once 5 ps are kept for the chip's flat timing. ``make
 sram-hold-gap`` compares the two pin by pin.
 
+At 833 ps the tree offers taps at about 85 ps (its root net) and 140 to 150
+ps (its first leaves), and the tap buffer, wire and gate take 130 to 186 ps at
+SS. In release 3.0 no tap within reach put A0, A1, B1 or Q0 in the band, so
+the passes picked the same taps each time (run sram_taps). The flow therefore
+picks, with the tap, up to two BUFx4 delay buffers in front of the tap buffer,
+each of which clocks the pin about 35 ps later, and seeks taps up to 220 um
+away, where A0 reaches the root net. Rebuilt from the release 3.0 placement,
+the eight SRAMs are clocked 38.9 to 52.8 ps ahead. From the sign-off timing of
+release 3.0, setup with its 10 ps margin allows an advance of -6.7 to 128.6 ps.
+Below about 55 ps the ECO stage's hold repair adds delay cells in front of the
+inputs of some banks, which their input setup covers (run sram_band).
+
 
 Power grid
 ==========
