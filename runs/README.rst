@@ -62,6 +62,8 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `release6`_ clean clone  release, FAIL          -22.0 ps    -1,461    +1.6 ps     0         0 / 0       3,949 um2
 `clockcheck`_ 3.0 final  final stage report     -24.6 flow  -1,969    +5.0 flow   n/a       n/a         3,949 um2
 `shift_window`_ tester  sign-off, 4 checks     -22.0 ps    -1,461    +1.6 ps     n/a       n/a         3,949 um2
+`sram_taps`_ 3.0 route   sign-off, 3 groups     -31.4 ps    -1,675    +1.8 ps     0         0 / n/a     3,936 um2
+`sram_taps`_ rebuild     sign-off, 3 groups     -20.3 ps    -1,406    +1.8 ps     0         0 / n/a     3,885 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -128,6 +130,8 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _signoff12: 2026-12-22_signoff12.rst
 .. _handoff7: 2026-12-22_handoff7.rst
 .. _release6: 2026-12-22_release6.rst
+.. _sram_taps: 2026-12-22_sram_taps.rst
+.. _sram_band: 2026-12-22_sram_band.rst
 .. _sram_lock: 2026-12-22_sram_lock.rst
 .. _fill_branch: 2026-12-22_fill_branch.rst
 .. _clockcheck: 2026-12-22_clockcheck.rst
@@ -195,3 +199,6 @@ Release 3.1, the fill port at 833 ps: the fill input window measured on the rele
 first attempt's budget are in `window31`_, the clock tree check by branch and its figures on the
 release 3.0 layout in `clockcheck`_, and the tester's window in scan shift, judged on that layout with
 the new shift constraints, in `shift_window`_.
+Why the SRAM clock taps of release 3.0 left A0, A1, B1 and Q0 outside their band, and the delay
+buffers at the tap that bring all eight into it, are recorded in `sram_taps`_. The band of advance
+that the sign-off timing of release 3.0 allows each SRAM is derived in `sram_band`_.
