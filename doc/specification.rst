@@ -883,8 +883,9 @@ and repaired (see Floorplan). The clock tree stage repairs func hold only
 where it misses, because the placement estimates read the fill band's clock
 about 14 ps later at FF than extraction does, and a margin there gave each
 fill input a second delay cell (run tree1). The ECO stage repairs hold on
-extracted wires with a 10 ps margin. Shift hold keeps a 5 ps margin at the
-clock tree stage, so that the later func repairs still see its delay cells.
+extracted wires with a 10 ps margin. In scan shift the tester drives the data
+inputs no earlier than 1.25 ns after the shift edge (see Test procedure), so
+shift hold is repaired only on the chains' scan inputs and on scan_en.
 
 The chain that delays cfg_clk is built from whole BUFx4 cells of about 40 ps
 at SS. In release 2.1 the flow then trims it, at the clock tree stage and

@@ -136,7 +136,6 @@ read_constraints $shift_sdc
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_stage_timing cts_shift
-set_false_path -hold -from [get_ports $late_hold_inputs -filter "direction == input"]
 repair_hold_misses $shift_hold_margin
 set shift_hold_buffers [expr {[llength [$block getInsts]] - $before}]
 detailed_placement

@@ -111,26 +111,26 @@ repair_design -slew_margin $slew_margin
 route_edits timing
 report_stage_timing eco_timing
 
-# Round 3, scan shift. The clock tree stage repaired shift hold on placement estimates, which
-# read the wires from the scan inputs to the chain heads about 30 ps slower than extraction
-# does, so the chain heads are repaired again here on extracted wires. The shift mode takes
-# the place of the functional one, with its corners, for the rest of the session.
+# Trim the late-repaired inputs' ends that the sign-off may read under their hold margin
+open_edits
+puts "flow: [trim_port_hold] cells on the late-repaired inputs trimmed"
+route_edits trim
+
+# Round 3, scan shift. The clock tree stage repaired shift hold on placement estimates, so the
+# chains are repaired again here on extracted wires. The shift mode takes the place of the
+# functional one, with its corners, for the rest of the session.
 open_edits
 set_mode shift
 read_constraints $shift_sdc
 extract_for_timing
 
-# Give the SRAM inputs their own hold margin in shift too, and repair the late-repaired inputs
-# as in functional mode
+# Give the SRAM inputs their own hold margin in shift too
 widen_sram_hold_margin $shift_hold_margin
 report_stage_timing eco_shift_before
 set before [llength [$block getInsts]]
-set_false_path -hold -from [get_ports $late_hold_inputs -filter "direction == input"]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_hold_misses $shift_hold_margin
 set_dont_use [get_lib_cells $hold_cells]
-unset_path_exceptions -hold -from [get_ports $late_hold_inputs -filter "direction == input"]
-repair_port_hold
 puts "flow: [expr {[llength [$block getInsts]] - $before}] hold buffers added for scan shift"
 route_edits shift
 report_stage_timing eco_shift

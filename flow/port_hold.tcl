@@ -37,3 +37,68 @@ proc hold_port_input_buffers {hold} {
     }
     return [llength $buffers]
 }
+
+# Worst slack of the paths that end at a pin, hold or setup, over the corners
+proc end_slack {pin delay} {
+    set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
+    if {[llength $paths] == 0} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Trim the late-repaired inputs' ends whose hold is under the trim margin on extracted wires. The
+# single-load cell that drives such an end takes the variant of its function, in drive and
+# threshold voltage, that leaves the most of the lesser of its hold over the margin and its setup
+# over the floor. This steps finer than a delay cell.
+proc trim_port_hold {} {
+    global late_hold_inputs port_trim_margin port_trim_setup
+    set ends {}
+    foreach path [find_timing_paths -from [get_ports $late_hold_inputs -filter "direction == input"] -path_delay min \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[get_property $path slack] < $port_trim_margin} {
+            lappend ends [get_property $path endpoint]
+        }
+    }
+    set trimmed 0
+    foreach pin $ends {
+        set name [get_full_name $pin]
+        set net [get_nets -of_objects $pin]
+        set drivers [get_pins -of_objects $net -filter "direction == output"]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {[llength $drivers] != 1 || [llength $loads] != 1} {
+            puts "flow: $name kept, its driver has more than one load"
+            continue
+        }
+        set cell [get_cells -of_objects $drivers]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.+?)x(p?[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> base drive flavor]} {
+            puts "flow: $name kept, its driver $master has no variants"
+            continue
+        }
+        set before [list [end_slack $pin min] [end_slack $pin max]]
+        set best $master
+        set best_score [expr {min([lindex $before 0] - $port_trim_margin, [lindex $before 1] - $port_trim_setup)}]
+        foreach candidate [get_lib_cells *${base}x*_ASAP7_75t_*] {
+            set variant [get_name $candidate]
+            if {![regexp "^${base}x(p?\[0-9\]+f?)_ASAP7_75t_(R|L|SL)\$" $variant]} {
+                continue
+            }
+            replace_cell $cell $variant
+            set hold [end_slack $pin min]
+            set setup [end_slack $pin max]
+            set score [expr {min($hold - $port_trim_margin, $setup - $port_trim_setup)}]
+            if {$score > $best_score} {
+                set best $variant
+                set best_score $score
+            }
+        }
+        replace_cell $cell $best
+        puts [format "flow: %s hold %.1f setup %.1f ps, %s %s to %s, now hold %.1f setup %.1f ps" $name {*}$before \
+            [get_full_name $cell] $master $best [end_slack $pin min] [end_slack $pin max]]
+        if {$best ne $master} {
+            incr trimmed
+        }
+    }
+    return $trimmed
+}

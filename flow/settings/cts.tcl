@@ -37,10 +37,9 @@ set hold_margin 0
 set hold_buffer_budget 4000
 set hold_buffer_percent 30
 
-# Scan shift constraints, whose hold misses are repaired after the functional repair. Shift hold
-# keeps a 5 ps margin here, because the repairs of the later stages then still see its delay cells
-# in func setup. A cell that the ECO stage's last round puts on a func path for shift hold is never
-# repaired for setup again.
+# Scan shift constraints, whose hold misses are repaired after the functional repair. The tester
+# drives the data inputs no earlier than 1.25 ns after the shift edge, so in shift only the
+# chains' scan inputs and scan_en miss hold, and func does not time either.
 set shift_sdc $::env(SHIFT_SDC)
 set shift_hold_margin 5
 

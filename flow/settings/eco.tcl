@@ -19,7 +19,14 @@ set hold_margin 10
 set port_hold_cell BUFx6f_ASAP7_75t_SL
 set port_hold_margin 2
 
-# Scan shift constraints and their hold margin, as in functional mode
+# The sign-off read fill_tvalid's ends 1.4 ps below the flow's hold at the ready register and 2.5
+# ps above it at the write pointer (runs a1d, a1e). Ends under the hold margin on extracted wires
+# take the variant of the cell that drives them which leaves the most of the lesser of their hold
+# over the margin and their setup at SS over the floor.
+set port_trim_margin 2
+set port_trim_setup 3
+
+# Scan shift constraints and the hold margin of the chains and scan_en
 set shift_sdc $::env(SHIFT_SDC)
 set shift_hold_margin 10
 
