@@ -13,6 +13,12 @@ proc time_tree {} {
     estimate_parasitics -placement
 }
 
+# Mean and latest clock arrival of a group of register clock pins
+proc group_arrival {pins} {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    return [list [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 # Read the placed design
 read_db $build_dir/placed.odb
 read_constraints $::env(SDC)
@@ -76,6 +82,77 @@ estimate_parasitics -placement
 # Give each port's registers a branch of their own a little ahead of the register mean
 source $::env(FLOW_DIR)/port_clocks.tcl
 build_port_branches
+
+# Group the registers outside the port branches by the tree net at their clock pins
+set leaves [dict create]
+foreach pin [all_registers -clock $reference_clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+        continue
+    }
+    set path [lmap inst [clock_path_cells $pin] {$inst getName}]
+    if {[lsearch -glob $path port_clock_*] < 0} {
+        dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+}
+
+# Delay the leaf groups that the tree left early. The builder balances the gated branches against
+# the ungated registers only within its skew limit, and a tighter limit makes it fall back to a
+# deep tree. Each early group gets a buffer level above its registers, of the cell that brings its
+# mean nearest the aim, and another while it is still early. A cell that would make the group one
+# of the latest is refused, and the level is taken out again.
+set mean [lindex [clock_arrivals $reference_clock] 2]
+set target [expr {$mean - $clock_delay_aim}]
+set delayed_leaves 0
+set delay_buffers 0
+dict for {leaf pins} $leaves {
+    lassign [group_arrival $pins] start
+    set group_mean $start
+    for {set level 1} {$level <= $clock_delay_levels && $group_mean < $mean - $clock_early_limit} {incr level} {
+        set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        set name [get_full_name [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
+            -buffer_name clock_delay -net_name clock_delay]]
+        set buffer [$block findInst $name]
+        set delay_net [[$buffer findITerm Y] getNet]
+        $delay_net setSigType CLOCK
+        set best ""
+        set best_error 1e9
+        foreach master $clock_buffers {
+            replace_cell [get_cells $name] $master
+            estimate_parasitics -placement
+            lassign [group_arrival $pins] group_mean group_latest
+            set error [expr {abs($group_mean - $target)}]
+            if {$group_latest <= $mean + $clock_late_limit && $error < $best_error} {
+                set best $master
+                set best_error $error
+            }
+        }
+        if {$best eq ""} {
+            foreach pin $pins {
+                set iterm [sta::sta_to_db_pin $pin]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delay_net
+            estimate_parasitics -placement
+            lassign [group_arrival $pins] group_mean
+            break
+        }
+        replace_cell [get_cells $name] $best
+        estimate_parasitics -placement
+        lassign [group_arrival $pins] group_mean
+        incr delay_buffers
+    }
+    if {$group_mean > $start} {
+        incr delayed_leaves
+        puts [format "flow: leaf %s, %d registers, mean %.1f to %.1f ps against the register mean %.1f ps" $leaf \
+            [llength $pins] $start $group_mean $mean]
+    }
+}
+lassign [clock_arrivals $reference_clock] count low balanced_mean high
+puts [format "flow: %d delay buffers above %d early leaves, register mean %.1f to %.1f ps" $delay_buffers $delayed_leaves \
+    $mean $balanced_mean]
 
 # Lock the SRAM clock gates beside their pins while the repairs run
 set_sram_gate_status $srams LOCKED

@@ -16,6 +16,17 @@ set clock_wire_layer M5
 set clock_max_skew 70
 set clock_slew_ratio 1.5
 
+# Early leaves, in ps against the register mean at SS on placement estimates. A group of registers
+# on one tree net whose mean is more than clock_early_limit ahead gets up to clock_delay_levels
+# buffer levels, aimed clock_delay_aim ahead of the mean. A level that would put the group's latest
+# register more than clock_late_limit after the mean is not kept. The latest registers of the tree
+# stand about 24 ps after the mean here, and the routed layout reads the ungated BUFx4 leaves
+# about 10 ps further ahead than these estimates.
+set clock_early_limit 10.0
+set clock_delay_aim 5.0
+set clock_late_limit 20.0
+set clock_delay_levels 3
+
 # Passes that pick the SRAM clock taps
 set sram_passes 5
 
