@@ -13,10 +13,100 @@ proc time_tree {} {
     estimate_parasitics -placement
 }
 
-# Mean and latest clock arrival of a group of register clock pins
+# Mean and latest arrival at clock pins
 proc group_arrival {pins} {
     set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
     return [list [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Register clock pins of the port branches, by name
+proc port_branch_registers {} {
+    global port_branches
+    set names [dict create]
+    foreach {port groups registers gate_advance register_advance} $port_branches {
+        foreach group $groups {
+            foreach gate [port_instances $group] {
+                foreach pin [registers_below $gate] {
+                    dict set names [get_full_name $pin] $port
+                }
+            }
+        }
+        foreach inst [port_instances $registers] {
+            dict set names [get_full_name [get_pins [$inst getName]/CLK]] $port
+        }
+    }
+    return $names
+}
+
+# Delay the registers of each tree net that arrive early, by a buffer level above them of the cell
+# that brings them nearest the aim, and another level while they are still early. A level whose
+# every cell makes them late is taken out again. Returns the buffers, the nets and the register
+# mean before and after.
+proc delay_early_leaves {skipped} {
+    global reference_clock clock_buffers clock_early_limit clock_delay_aim clock_late_limit clock_delay_levels
+    set block [ord::get_db_block]
+
+    # Group registers by clock net
+    set leaves [dict create]
+    foreach pin [all_registers -clock $reference_clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_macro] || [dict exists $skipped [get_full_name $pin]]} {
+            continue
+        }
+        dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+
+    # Stack levels on early groups
+    set mean [lindex [clock_arrivals $reference_clock] 2]
+    set target [expr {$mean - $clock_delay_aim}]
+    set delayed_leaves 0
+    set delay_buffers 0
+    dict for {leaf pins} $leaves {
+        lassign [group_arrival $pins] start
+        set group_mean $start
+        for {set level 1} {$level <= $clock_delay_levels && $group_mean < $mean - $clock_early_limit} {incr level} {
+            set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+            set name [get_full_name [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
+                -buffer_name clock_delay -net_name clock_delay]]
+            set buffer [$block findInst $name]
+            set delay_net [[$buffer findITerm Y] getNet]
+            $delay_net setSigType CLOCK
+            set best ""
+            set best_error 1e9
+            foreach master $clock_buffers {
+                replace_cell [get_cells $name] $master
+                estimate_parasitics -placement
+                lassign [group_arrival $pins] group_mean group_latest
+                set error [expr {abs($group_mean - $target)}]
+                if {$group_latest <= $mean + $clock_late_limit && $error < $best_error} {
+                    set best $master
+                    set best_error $error
+                }
+            }
+            if {$best eq ""} {
+                foreach pin $pins {
+                    set iterm [sta::sta_to_db_pin $pin]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $delay_net
+                estimate_parasitics -placement
+                lassign [group_arrival $pins] group_mean
+                break
+            }
+            replace_cell [get_cells $name] $best
+            estimate_parasitics -placement
+            lassign [group_arrival $pins] group_mean
+            incr delay_buffers
+        }
+        if {$group_mean > $start} {
+            incr delayed_leaves
+            puts [format "flow: leaf %s, %d registers, mean %.1f to %.1f ps against the register mean %.1f ps" $leaf \
+                [llength $pins] $start $group_mean $mean]
+        }
+    }
+    return [list $delay_buffers $delayed_leaves $mean [lindex [clock_arrivals $reference_clock] 2]]
 }
 
 # Read the placed design
@@ -42,6 +132,15 @@ set channel_regions [lift_channel_regions]
 estimate_parasitics -placement
 build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_slew_ratio
 time_tree
+
+# Delay the leaves that the tree left early, before anything is aimed at the register mean. The
+# builder balances the gated branches against the ungated registers only within its skew limit,
+# and a tighter limit makes it fall back to a deep tree.
+source $::env(FLOW_DIR)/port_clocks.tcl
+set port_registers [port_branch_registers]
+lassign [delay_early_leaves $port_registers] buffers leaves mean balanced_mean
+puts [format "flow: %d delay buffers above %d early leaves, register mean %.1f to %.1f ps" $buffers $leaves \
+    $mean $balanced_mean]
 
 # Delay cfg_clk at its root until its insertion matches core_clk's, since every crossing between
 # the two is a single-cycle path
@@ -80,78 +179,11 @@ for {set pass 2} {$pass <= $sram_passes} {incr pass} {
 estimate_parasitics -placement
 
 # Give each port's registers a branch of their own a little ahead of the register mean
-source $::env(FLOW_DIR)/port_clocks.tcl
 build_port_branches
 
-# Group the registers outside the port branches by the tree net at their clock pins
-set leaves [dict create]
-foreach pin [all_registers -clock $reference_clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
-        continue
-    }
-    set path [lmap inst [clock_path_cells $pin] {$inst getName}]
-    if {[lsearch -glob $path port_clock_*] < 0} {
-        dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
-    }
-}
-
-# Delay the leaf groups that the tree left early. The builder balances the gated branches against
-# the ungated registers only within its skew limit, and a tighter limit makes it fall back to a
-# deep tree. Each early group gets a buffer level above its registers, of the cell that brings its
-# mean nearest the aim, and another while it is still early. A cell that would make the group one
-# of the latest is refused, and the level is taken out again.
-set mean [lindex [clock_arrivals $reference_clock] 2]
-set target [expr {$mean - $clock_delay_aim}]
-set delayed_leaves 0
-set delay_buffers 0
-dict for {leaf pins} $leaves {
-    lassign [group_arrival $pins] start
-    set group_mean $start
-    for {set level 1} {$level <= $clock_delay_levels && $group_mean < $mean - $clock_early_limit} {incr level} {
-        set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-        set name [get_full_name [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
-            -buffer_name clock_delay -net_name clock_delay]]
-        set buffer [$block findInst $name]
-        set delay_net [[$buffer findITerm Y] getNet]
-        $delay_net setSigType CLOCK
-        set best ""
-        set best_error 1e9
-        foreach master $clock_buffers {
-            replace_cell [get_cells $name] $master
-            estimate_parasitics -placement
-            lassign [group_arrival $pins] group_mean group_latest
-            set error [expr {abs($group_mean - $target)}]
-            if {$group_latest <= $mean + $clock_late_limit && $error < $best_error} {
-                set best $master
-                set best_error $error
-            }
-        }
-        if {$best eq ""} {
-            foreach pin $pins {
-                set iterm [sta::sta_to_db_pin $pin]
-                $iterm disconnect
-                $iterm connect $net
-            }
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $delay_net
-            estimate_parasitics -placement
-            lassign [group_arrival $pins] group_mean
-            break
-        }
-        replace_cell [get_cells $name] $best
-        estimate_parasitics -placement
-        lassign [group_arrival $pins] group_mean
-        incr delay_buffers
-    }
-    if {$group_mean > $start} {
-        incr delayed_leaves
-        puts [format "flow: leaf %s, %d registers, mean %.1f to %.1f ps against the register mean %.1f ps" $leaf \
-            [llength $pins] $start $group_mean $mean]
-    }
-}
-lassign [clock_arrivals $reference_clock] count low balanced_mean high
-puts [format "flow: %d delay buffers above %d early leaves, register mean %.1f to %.1f ps" $delay_buffers $delayed_leaves \
+# Catch the groups that the SRAM taps and the port branches left early
+lassign [delay_early_leaves $port_registers] buffers leaves mean balanced_mean
+puts [format "flow: %d more delay buffers above %d early leaves, register mean %.1f to %.1f ps" $buffers $leaves \
     $mean $balanced_mean]
 
 # Lock the SRAM clock gates beside their pins while the repairs run
