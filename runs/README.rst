@@ -62,6 +62,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `release6`_ clean clone  release, FAIL          -22.0 ps    -1,461    +1.6 ps     0         0 / 0       3,949 um2
 `clockcheck`_ 3.0 final  final stage report     -24.6 flow  -1,969    +5.0 flow   n/a       n/a         3,949 um2
 `shift_window`_ tester  sign-off, 4 checks     -22.0 ps    -1,461    +1.6 ps     n/a       n/a         3,949 um2
+`skew31`_ tree levels    ECO stage (flow)       +3.3 flow   0         +3.6 flow   0         0 / n/a     4,075 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -133,6 +134,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _clockcheck: 2026-12-22_clockcheck.rst
 .. _shift_window: 2026-12-22_shift_window.rst
 .. _window31: 2026-12-22_window31.rst
+.. _skew31: 2026-12-22_skew31.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -194,4 +196,6 @@ the layout on the fill inputs in `closure3`_, the trial metal-only change on the
 Release 3.1, the fill port at 833 ps: the fill input window measured on the release 3.0 layout and the
 first attempt's budget are in `window31`_, the clock tree check by branch and its figures on the
 release 3.0 layout in `clockcheck`_, and the tester's window in scan shift, judged on that layout with
-the new shift constraints, in `shift_window`_.
+the new shift constraints, in `shift_window`_. The buffer levels that the clock tree stage adds above the
+early leaves, which bring the skew outside the port branches within 47 ps at every corner, are in
+`skew31`_.
