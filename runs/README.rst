@@ -64,6 +64,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `shift_window`_ tester  sign-off, 4 checks     -22.0 ps    -1,461    +1.6 ps     n/a       n/a         3,949 um2
 `sram_taps`_ 3.0 route   sign-off, 3 groups     -31.4 ps    -1,675    +1.8 ps     0         0 / n/a     3,936 um2
 `sram_taps`_ rebuild     sign-off, 3 groups     -20.3 ps    -1,406    +1.8 ps     0         0 / n/a     3,885 um2
+`skew31`_ tree levels    ECO stage (flow)       +3.3 flow   0         +3.6 flow   0         0 / n/a     4,075 um2
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -137,6 +138,7 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _clockcheck: 2026-12-22_clockcheck.rst
 .. _shift_window: 2026-12-22_shift_window.rst
 .. _window31: 2026-12-22_window31.rst
+.. _skew31: 2026-12-22_skew31.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -202,3 +204,6 @@ the new shift constraints, in `shift_window`_.
 Why the SRAM clock taps of release 3.0 left A0, A1, B1 and Q0 outside their band, and the delay
 buffers at the tap that bring all eight into it, are recorded in `sram_taps`_. The band of advance
 that the sign-off timing of release 3.0 allows each SRAM is derived in `sram_band`_.
+the new shift constraints, in `shift_window`_. The buffer levels that the clock tree stage adds above the
+early leaves, which bring the skew outside the port branches within 47 ps at every corner, are in
+`skew31`_.
