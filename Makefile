@@ -54,7 +54,7 @@ STITCH_SOURCES := flow/stitch.tcl flow/scan_stitch.tcl flow/spares.tcl flow/sett
 TIMING_SOURCES := flow/timing.tcl flow/settings/timing.tcl $(COMMON)
 CTS_SOURCES := flow/cts.tcl flow/sram_clocks.tcl flow/port_clocks.tcl flow/channel_regions.tcl flow/settings/cts.tcl flow/settings/place.tcl $(COMMON)
 ROUTE_SOURCES := flow/route.tcl flow/sram_clocks.tcl flow/channel_regions.tcl flow/settings/route.tcl flow/settings/place.tcl $(COMMON)
-ECO_SOURCES := flow/eco.tcl flow/port_hold.tcl flow/final.tcl flow/sram_clocks.tcl flow/channel_regions.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/place.tcl flow/scan_listing.tcl \
+ECO_SOURCES := flow/eco.tcl flow/port_hold.tcl flow/port_aim.tcl flow/final.tcl flow/sram_clocks.tcl flow/channel_regions.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/place.tcl flow/scan_listing.tcl \
 	flow/settings/scan.tcl flow/clock_tree.tcl flow/port_clocks.tcl flow/settings/cts.tcl $(COMMON)
 
 # Rewrite a stage's stamp only when its inputs' content or the commands change, so that

@@ -887,6 +887,17 @@ extracted wires with a 10 ps margin. In scan shift the tester drives the data
 inputs no earlier than 1.25 ns after the shift edge (see Test procedure), so
 shift hold is repaired only on the chains' scan inputs and on scan_en.
 
+The tree builder balances gated branches against ungated registers only as far
+as its 70 ps limit asks. In release 3.0 the registers outside the port branches
+spread over 73.2 ps at SS, with ungated registers on leaves four buffers from
+the pin up to 56 ps ahead of the mean. From release 3.1 the registers of each
+tree net whose mean arrival at SS is more than 10 ps ahead of the register mean
+take up to three buffer levels above them, each of the tree cell that brings
+them nearest 5 ps ahead of the mean, once after the tree is built and once
+after the port branches (run skew31). The skew outside the port branches is
+held to 47 ps and the mean insertion to 330 ps at every corner, as in release
+2.1.
+
 The chain that delays cfg_clk is built from whole BUFx4 cells of about 40 ps
 at SS. In release 2.1 the flow then trims it, at the clock tree stage and
 again on extracted wires at the ECO stage. A late clock loses one more buffer,
@@ -1180,16 +1191,43 @@ sit at the north edge, no fill input reaches a clock-gate enable, and a second
 stage carries the data to the banks.
 
 The fill input flops, the ready flop and the north copy of the core reset with
-the fill_tready gate take a branch of the clock tree of their own. It is
-balanced to the mean register arrival at SS and at FF, and a little early, by
-about 5 to 10 ps. A port flop clocked later than the mean would need hold delay
-cells on its input, because the minimum input delay is 0, and each delay cell
-would take from the 193 ps. Clocked slightly early, no fill input carries a hold
-delay cell, at the cost of those few picoseconds of setup. The reset copy's
-flop drives the fill_tready AND gate directly beside the pin, so that neither
-input of the gate crosses the die on its way to the output. The kernel and pixel
-output ports are built the same way at their edges, with kern_tready and
-out_tvalid.
+the fill_tready gate take branches of the clock tree of their own, one for the
+clock gates of each of the eight entry slices and one for the handshake
+registers. The timer gives a fill input no credit for the clock path that an
+entry shares with the reference register. With an entry at the mean and the
+input buffer alone, release 3.0's layout was 24.5 ps short of hold at FF and
+27.6 ps short at SS on the data, with 58.6 ps of setup to spare at SS (run
+window31). The entries therefore stand at the mean, and the flow repairs the
+fill inputs' hold last, on extracted wires, with BUFx6f_ASAP7_75t_SL alone. Of
+the kit's buffers it has about the least SS to FF delay ratio at its load, so
+it costs about 2 ps of setup at SS for each ps of hold at FF, against about 2.7
+for an earlier branch. The margin is 2 ps, the measured gap between the flow's
+extraction and the sign-off's on these ends. An end left under the margin
+takes the variant of its driving cell that best balances its hold and setup.
+The reset copy's flop drives the fill_tready AND gate directly beside the pin,
+so that neither input of the gate crosses the die on its way to the output.
+The kernel and pixel output ports are built the same way at their edges, with
+kern_tready and out_tvalid.
+
+Each branch is designed to put its latest register at an offset from the mean
+register arrival. The handshake registers are ungated, so their branch runs
+ahead of the gated mean by more at SS than at FF, and they stand early for
+fill_tready. Every port register must stand within 5% of the period (41.7 ps)
+of the mean at every corner, and each branch's latest register within 15 ps of
+its offset. The tree stage aims the branches on placement estimates, and the
+ECO stage delays a branch that extraction puts more than 10 ps further ahead
+than its offset, by a tree buffer at the input of its branch buffer.
+
+=========================================  ================  ================
+Branch                                     Offset at SS      Offset at FF
+=========================================  ================  ================
+Fill entry slices (8)                      0 ps              0 ps
+Fill handshake registers and reset copy    26 ps ahead       14 ps ahead
+Kernel beat register gate                  8 ps ahead        8 ps ahead
+Kernel handshake registers                 8 ps ahead        8 ps ahead
+Pixel output head gate                     8 ps ahead        8 ps ahead
+Pixel output handshake registers           8 ps ahead        8 ps ahead
+=========================================  ================  ================
 
 Power and IR drop
 -----------------

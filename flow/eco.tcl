@@ -7,6 +7,9 @@ source $::env(FLOW_DIR)/settings/scan.tcl
 source $::env(FLOW_DIR)/sram_clocks.tcl
 source $::env(FLOW_DIR)/channel_regions.tcl
 source $::env(FLOW_DIR)/port_hold.tcl
+source $::env(FLOW_DIR)/port_clocks.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
+source $::env(FLOW_DIR)/port_aim.tcl
 
 # Open an incremental route for a round of edits, with the channel regions lifted as in the clock
 # tree stage
@@ -80,6 +83,20 @@ open_edits
 set moved [restore_sram_taps $srams $reference_clock $figures $best]
 route_edits sram_best
 puts "flow: $moved SRAM clocks put back on the tap of their best pass"
+
+# Delay the port branches that the extracted wires put ahead of their advance. The tree stage
+# aims them on estimates, which read the ungated register branches 10 to 30 ps later at SS than
+# extraction does.
+for {set pass 1} {$pass <= $port_aim_passes && [port_branches_off $port_aim_tolerance] > 0} {incr pass} {
+    open_edits
+    set delayed [aim_port_branches $port_aim_tolerance]
+    puts "flow: $delayed port branches delayed in pass $pass"
+    route_edits port_$pass
+    if {$delayed == 0} {
+        break
+    }
+}
+report_port_aim
 report_stage_timing eco_clocks
 
 # Round 2, timing. Repair slew and load, setup, then hold at both corners. The case analysis

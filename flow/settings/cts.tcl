@@ -63,16 +63,17 @@ set port_branches {
     fill {
         {u_fill_port.g_slice[0]} {u_fill_port.g_slice[1]} {u_fill_port.g_slice[2]} {u_fill_port.g_slice[3]}
         {u_fill_port.g_slice[4]} {u_fill_port.g_slice[5]} {u_fill_port.g_slice[6]} {u_fill_port.g_slice[7]}
-    } {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_core_reset.copy[1]} 0.0 {slow 30.0 fast 16.0}
+    } {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_core_reset.copy[1]} 0.0 {slow 26.0 fast 14.0}
     kern {u_kernel_port.u_gate} {u_kernel_port.ready u_kernel_port.beat_valid u_core_reset.copy[2]} 8.0 8.0
     out {u_output_packer.u_head_gate} {u_output_packer.head_valid u_core_reset.copy[3]} 8.0 8.0
 }
 
 # The fill entries stand at the register mean, where their hold is repaired with delay cells of
-# the least SS to FF ratio. The handshake registers stand early, about 30 ps at SS and 16 ps at FF.
-# Ungated, their branch runs ahead of the gated registers' mean by 2 to 3 times as much at SS as
-# at FF, so at the mean at SS it is late at FF, and fill_tvalid's paths then need more delay
-# cells at FF than their setup at SS pays for (run a1c of the window31 record).
+# the least SS to FF ratio. The handshake registers stand early, 26 ps at SS and 14 ps at FF, for
+# fill_tready. Ungated, their branch runs ahead of the gated registers' mean by 2 to 3 times as much
+# at SS as at FF, so at the mean at SS it is late at FF, and fill_tvalid's paths then need more
+# delay cells at FF than their setup at SS pays for (run a1c of the cells31 record). Aimed at 30
+# ps, it landed 42 ps ahead at SS once routed, past the sign-off's 41.7 ps (run a1i).
 # Each slice's gates drive their 31 registers with no tree below them, through the strongest gate.
 # SDFHx4 holds about 6 ps less than SDFHx1 at the entries' slews.
 set port_unbuffered_gates {}

@@ -41,3 +41,8 @@ set hold_buffer_budget 4000
 set sram_passes 3
 set sram_wire_slope 0.10
 set sram_wire_rc 0.00098
+
+# Port branches are delayed where extraction puts their latest register further ahead of its
+# advance than this, in up to this many passes
+set port_aim_tolerance 10.0
+set port_aim_passes 3
