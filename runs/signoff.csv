@@ -1,19 +1,19 @@
 name,figure,value
 frc_sampler,bench_cycles_per_pixel,2
 frc_sampler,bench_latency_cycles,23
-frc_sampler,cell_area_um2,3949.39
+frc_sampler,cell_area_um2,4048.82
 frc_sampler,core_area_um2,48845.4
 frc_sampler,die_area_um2,50826.7
 frc_sampler,excepted_endpoints,52
 frc_sampler,exceptions,11
-frc_sampler,hold_slack_ns,0.001624
+frc_sampler,hold_slack_ns,0.001795
 frc_sampler,max_delays_ns,0.833
 frc_sampler,period_ns,0.833
-frc_sampler,power_mw,56.7835
-frc_sampler,setup_slack_ns,-0.021991
+frc_sampler,power_mw,57.9519
+frc_sampler,setup_slack_ns,0.001201
 frc_sampler,synth_cells,20338
 frc_sampler,timed_endpoints,27088
-frc_sampler,wire_length_um,269387
+frc_sampler,wire_length_um,270328
 frc_sampler_eco2,bench_cycles_per_pixel,2
 frc_sampler_eco2,bench_latency_cycles,23
 frc_sampler_eco2,cell_area_um2,3513.79
