@@ -7,65 +7,70 @@ setup and at the worst corner for hold. Rows marked "flow" are the flow's own ex
 and DRC counts the router's violations and the deck's judged markers. Cell area leaves out the macros,
 fill and decaps.
 
-=======================  =====================  ==========  ========  ==========  ========  ==========  ==========
-Run                      Stage reached          Setup WNS   TNS       Hold WNS    Overflow  DRC         Cell area
-=======================  =====================  ==========  ========  ==========  ========  ==========  ==========
-`place1`_ first          placement (estimate)   -58.2 ps    -512.6    n/a         n/a       n/a         n/a
-`place1`_ second         placement (estimate)   -28.9 ps    -160.7    n/a         n/a       n/a         n/a
-`place1`_ at 7eaa7ef     placement (estimate)   -6.5 ps     -21.3     n/a         n/a       n/a         3,059 um2
-`cts1`_ first build      clock tree (estimate)  +7.2 ps     0         -76.4 ps    n/a       n/a         n/a
-`cts1`_ as kept          clock tree (estimate)  +8.1 ps     0         +5.4 ps     n/a       n/a         n/a
-`route1`_                detailed route (flow)  +17.2 ps    0         +12.1 ps    0         0 / n/a     n/a
-`eco1`_                  GDS (flow)             +27.7 ps    0         +0.7 ps     0         0 / n/a     3,686 um2
-`signoff1`_              sign-off               +37.5 ps    0         -64.8 ps    0         0 / 363     3,500 um2
-`signoff2`_              sign-off               +4.1 ps     0         +1.4 ps     0         0 / 0       3,646 um2
-`eco2`_                  GDS (flow)             +15.5 ps    0         +5.1 ps     0         0 / n/a     n/a
-`signoff3`_              sign-off               +19.1 ps    0         -0.02 ps    0         0 / 0       3,663 um2
-`eco3`_                  GDS (flow)             +10.8 ps    0         +5.3 ps     0         0 / n/a     n/a
-`signoff4`_              sign-off               +13.2 ps    0         +2.1 ps     0         0 / 0       3,544 um2
-`signoff5`_              sign-off, PASS         +11.4 ps    0         +2.1 ps     0         0 / 0       3,544 um2
-`signoff6`_ clean clone  sign-off, PASS         +11.4 ps    0         +2.1 ps     0         0 / 0       3,544 um2
-`util1`_ 47% floorplan   global route (stop)    +23.0 ps    0         +1.3 ps     4         n/a         n/a
-`util2`_ 47% floorplan   sign-off (shift hold)  +14.9 ps    0         -10.8 ps    0         n/a         n/a
-`util3`_ 47% floorplan   sign-off slack only    +7.9 ps     0         +7.0 ps     0         n/a         n/a
-`signoff7`_ 47% outline  sign-off, PASS         +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
-`release1`_ clean clone  release, PASS          +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
-`signoff8`_ new build    sign-off, PASS         +19.0 ps    0         +5.8 ps     0         0 / 0       3,490 um2
-`eco1_func`_ 1.1 ECO     sign-off, PASS         +18.4 ps    0         +5.8 ps     0         0 / 0       3,491 um2
-`release2`_ 1.1 layout   release, PASS          +18.4 ps    0         +5.8 ps     0         0 / 0       3,491 um2
-`gated1`_ first gated    sign-off, FAIL record  +9.5 ps     0         +6.1 ps     0         0 / 0       3,503 um2
-`signoff9`_ 2.0 layout   sign-off, PASS         +2.1 ps     0         +5.1 ps     0         0 / 0       3,585 um2
-`release3`_ clean clone  release, PASS          +2.1 ps     0         +5.1 ps     0         0 / 0       3,585 um2
-`tree1`_ a 2.0 places    sign-off slack only    +24.8 ps    0         +6.9 ps     0         0 / n/a     3,477 um2
-`tree1`_ b 2.0 places    sign-off slack only    +26.4 ps    0         +8.3 ps     0         0 / n/a     3,448 um2
-`rebuild20`_ 2.0 commit  release, PASS          +2.1 ps     0         +5.1 ps     0         0 / 0       3,585 um2
-`tree2`_ a with spares   sign-off slack only    +19.5 ps    0         +8.0 ps     0         0 / n/a     3,500 um2
-`tree2`_ d 2.1 layout    sign-off slack only    +17.3 ps    0         +2.3 ps     0         0 / n/a     3,514 um2
-`signoff10`_ 2.1 layout  sign-off, PASS         +17.3 ps    0         +2.3 ps     0         0 / 0       3,514 um2
-`release4`_ clean clone  release, PASS          +17.3 ps    0         +2.3 ps     0         0 / 0       3,514 um2
-`spares1`_ 252 spares    sign-off, 7 groups     +20.6 ps    0         +7.5 ps     0         0 / n/a     3,562 um2
-`metal1`_ spare trial    sign-off, 4 groups     +18.4 ps    0         +8.0 ps     n/a       0 / n/a     3,500 um2
-`eco2_patch`_ 2.2 patch  sign-off, 5 groups     +16.9 ps    0         +2.3 ps     n/a       0 / n/a     3,514 um2
-`base22`_ 2.1 trial      sign-off, frozen only  +14.6 flow  0         +10.1 flow  n/a       0 / n/a     3,514 um2
-`rebuild21`_ 2.1 commit  release, PASS          +17.3 ps    0         +2.3 ps     0         0 / 0       3,514 um2
-`signoff11`_ 2.2 layout  sign-off, PASS         +16.9 ps    0         +2.3 ps     0         0 / 0       3,514 um2
-`drc22`_ 2.2, 4 draws     DRC only, PASS         n/a         n/a       n/a         n/a       n/a / 0     3,514 um2
-`release5`_ clean clone  release, PASS          +16.9 ps    0         +2.3 ps     0         0 / 0       3,514 um2
-`faults1`_ 10 faults     bench, faults, PASS    n/a         n/a       n/a         n/a       n/a         n/a
-`rebuild22`_ 2.2 commit  release, PASS          +16.9 ps    0         +2.3 ps     0         0 / 0       3,514 um2
-`sram_lock`_ 833 ps      sign-off slack only    -70.9 ps    -12,250   +5.5 ps     0         0 / n/a     3,736 um2
-`fill_branch`_ slices    detailed route (flow)  -1.1 ps     -2.1      -2.8 ps     0         0 / n/a     n/a
-`closure3`_ 833 ps        ECO (flow), 14 runs    -22.9 ps    n/a       +4.0 ps     0         0 / n/a     n/a
-`trial30`_ 3.0 trial     metal-only, frozen     -22.9 ps    n/a       +4.0 ps     0         n/a         n/a
-`signoff12`_ 3.0 layout  sign-off, OPEN         -22.0 ps    -1,461    +1.6 ps     0         0 / 0       3,949 um2
-`handoff7`_ 3.0 views     hand-off read-back     -22.0 ps    n/a       +1.6 ps     n/a       n/a         n/a
-`release6`_ clean clone  release, FAIL          -22.0 ps    -1,461    +1.6 ps     0         0 / 0       3,949 um2
-`clockcheck`_ 3.0 final  final stage report     -24.6 flow  -1,969    +5.0 flow   n/a       n/a         3,949 um2
-`shift_window`_ tester  sign-off, 4 checks     -22.0 ps    -1,461    +1.6 ps     n/a       n/a         3,949 um2
-`sram_taps`_ 3.0 route   sign-off, 3 groups     -31.4 ps    -1,675    +1.8 ps     0         0 / n/a     3,936 um2
-`sram_taps`_ rebuild     sign-off, 3 groups     -20.3 ps    -1,406    +1.8 ps     0         0 / n/a     3,885 um2
-`skew31`_ tree levels    ECO stage (flow)       +3.3 flow   0         +3.6 flow   0         0 / n/a     4,075 um2
-=======================  =====================  ==========  ========  ==========  ========  ==========  ==========
+========================  =======================  ==========  =======  ==========  ========  =======  =========
+Run                       Stage reached            Setup WNS   TNS      Hold WNS    Overflow  DRC      Cell area
+========================  =======================  ==========  =======  ==========  ========  =======  =========
+`place1`_ first           placement (estimate)     -58.2 ps    -512.6   n/a         n/a       n/a      n/a
+`place1`_ second          placement (estimate)     -28.9 ps    -160.7   n/a         n/a       n/a      n/a
+`place1`_ at 7eaa7ef      placement (estimate)     -6.5 ps     -21.3    n/a         n/a       n/a      3,059 um2
+`cts1`_ first build       clock tree (estimate)    +7.2 ps     0        -76.4 ps    n/a       n/a      n/a
+`cts1`_ as kept           clock tree (estimate)    +8.1 ps     0        +5.4 ps     n/a       n/a      n/a
+`route1`_                 detailed route (flow)    +17.2 ps    0        +12.1 ps    0         0 / n/a  n/a
+`eco1`_                   GDS (flow)               +27.7 ps    0        +0.7 ps     0         0 / n/a  3,686 um2
+`signoff1`_               sign-off                 +37.5 ps    0        -64.8 ps    0         0 / 363  3,500 um2
+`signoff2`_               sign-off                 +4.1 ps     0        +1.4 ps     0         0 / 0    3,646 um2
+`eco2`_                   GDS (flow)               +15.5 ps    0        +5.1 ps     0         0 / n/a  n/a
+`signoff3`_               sign-off                 +19.1 ps    0        -0.02 ps    0         0 / 0    3,663 um2
+`eco3`_                   GDS (flow)               +10.8 ps    0        +5.3 ps     0         0 / n/a  n/a
+`signoff4`_               sign-off                 +13.2 ps    0        +2.1 ps     0         0 / 0    3,544 um2
+`signoff5`_               sign-off, PASS           +11.4 ps    0        +2.1 ps     0         0 / 0    3,544 um2
+`signoff6`_ clean clone   sign-off, PASS           +11.4 ps    0        +2.1 ps     0         0 / 0    3,544 um2
+`util1`_ 47% floorplan    global route (stop)      +23.0 ps    0        +1.3 ps     4         n/a      n/a
+`util2`_ 47% floorplan    sign-off (shift hold)    +14.9 ps    0        -10.8 ps    0         n/a      n/a
+`util3`_ 47% floorplan    sign-off slack only      +7.9 ps     0        +7.0 ps     0         n/a      n/a
+`signoff7`_ 47% outline   sign-off, PASS           +19.0 ps    0        +5.8 ps     0         0 / 0    3,490 um2
+`release1`_ clean clone   release, PASS            +19.0 ps    0        +5.8 ps     0         0 / 0    3,490 um2
+`signoff8`_ new build     sign-off, PASS           +19.0 ps    0        +5.8 ps     0         0 / 0    3,490 um2
+`eco1_func`_ 1.1 ECO      sign-off, PASS           +18.4 ps    0        +5.8 ps     0         0 / 0    3,491 um2
+`release2`_ 1.1 layout    release, PASS            +18.4 ps    0        +5.8 ps     0         0 / 0    3,491 um2
+`gated1`_ first gated     sign-off, FAIL record    +9.5 ps     0        +6.1 ps     0         0 / 0    3,503 um2
+`signoff9`_ 2.0 layout    sign-off, PASS           +2.1 ps     0        +5.1 ps     0         0 / 0    3,585 um2
+`release3`_ clean clone   release, PASS            +2.1 ps     0        +5.1 ps     0         0 / 0    3,585 um2
+`tree1`_ a 2.0 places     sign-off slack only      +24.8 ps    0        +6.9 ps     0         0 / n/a  3,477 um2
+`tree1`_ b 2.0 places     sign-off slack only      +26.4 ps    0        +8.3 ps     0         0 / n/a  3,448 um2
+`rebuild20`_ 2.0 commit   release, PASS            +2.1 ps     0        +5.1 ps     0         0 / 0    3,585 um2
+`tree2`_ a with spares    sign-off slack only      +19.5 ps    0        +8.0 ps     0         0 / n/a  3,500 um2
+`tree2`_ d 2.1 layout     sign-off slack only      +17.3 ps    0        +2.3 ps     0         0 / n/a  3,514 um2
+`signoff10`_ 2.1 layout   sign-off, PASS           +17.3 ps    0        +2.3 ps     0         0 / 0    3,514 um2
+`release4`_ clean clone   release, PASS            +17.3 ps    0        +2.3 ps     0         0 / 0    3,514 um2
+`spares1`_ 252 spares     sign-off, 7 groups       +20.6 ps    0        +7.5 ps     0         0 / n/a  3,562 um2
+`metal1`_ spare trial     sign-off, 4 groups       +18.4 ps    0        +8.0 ps     n/a       0 / n/a  3,500 um2
+`eco2_patch`_ 2.2 patch   sign-off, 5 groups       +16.9 ps    0        +2.3 ps     n/a       0 / n/a  3,514 um2
+`base22`_ 2.1 trial       sign-off, frozen only    +14.6 flow  0        +10.1 flow  n/a       0 / n/a  3,514 um2
+`rebuild21`_ 2.1 commit   release, PASS            +17.3 ps    0        +2.3 ps     0         0 / 0    3,514 um2
+`signoff11`_ 2.2 layout   sign-off, PASS           +16.9 ps    0        +2.3 ps     0         0 / 0    3,514 um2
+`drc22`_ 2.2, 4 draws     DRC only, PASS           n/a         n/a      n/a         n/a       n/a / 0  3,514 um2
+`release5`_ clean clone   release, PASS            +16.9 ps    0        +2.3 ps     0         0 / 0    3,514 um2
+`faults1`_ 10 faults      bench, faults, PASS      n/a         n/a      n/a         n/a       n/a      n/a
+`rebuild22`_ 2.2 commit   release, PASS            +16.9 ps    0        +2.3 ps     0         0 / 0    3,514 um2
+`sram_lock`_ 833 ps       sign-off slack only      -70.9 ps    -12,250  +5.5 ps     0         0 / n/a  3,736 um2
+`fill_branch`_ slices     detailed route (flow)    -1.1 ps     -2.1     -2.8 ps     0         0 / n/a  n/a
+`closure3`_ 833 ps        ECO (flow), 14 runs      -22.9 ps    n/a      +4.0 ps     0         0 / n/a  n/a
+`trial30`_ 3.0 trial      metal-only, frozen       -22.9 ps    n/a      +4.0 ps     0         n/a      n/a
+`signoff12`_ 3.0 layout   sign-off, OPEN           -22.0 ps    -1,461   +1.6 ps     0         0 / 0    3,949 um2
+`handoff7`_ 3.0 views     hand-off read-back       -22.0 ps    n/a      +1.6 ps     n/a       n/a      n/a
+`release6`_ clean clone   release, FAIL            -22.0 ps    -1,461   +1.6 ps     0         0 / 0    3,949 um2
+`clockcheck`_ 3.0 final   final stage report       -24.6 flow  -1,969   +5.0 flow   n/a       n/a      3,949 um2
+`shift_window`_ tester    sign-off, 4 checks       -22.0 ps    -1,461   +1.6 ps     n/a       n/a      3,949 um2
+`sram_taps`_ 3.0 route    sign-off, 3 groups       -31.4 ps    -1,675   +1.8 ps     0         0 / n/a  3,936 um2
+`sram_taps`_ rebuild      sign-off, 3 groups       -20.3 ps    -1,406   +1.8 ps     0         0 / n/a  3,885 um2
+`skew31`_ tree levels     ECO stage (flow)         +3.3 flow   0        +3.6 flow   0         0 / n/a  4,075 um2
+`window31`_ 3.0 layout    fill window, 9 sessions  -22.0 ps    n/a      +1.6 ps     n/a       n/a      3,949 um2
+`cells31`_ 1f             sign-off, 2 groups       +3.8 ps     0        +0.7 ps     0         n/a      n/a
+`cells31`_ 1k             sign-off, 3 groups       +1.2 ps     0        +1.8 ps     0         n/a      4,049 um2
+`signoff13`_ 3.1 layout   sign-off, PASS           +1.2 ps     0        +1.8 ps     0         0 / 0    4,049 um2
+`rebuild22b`_ 2.2 commit  release, PASS            +16.9 ps    0        +2.3 ps     0         0 / 0    3,514 um2
+========================  =======================  ==========  =======  ==========  ========  =======  =========
 
 .. _place1: 2026-12-21_place1.rst
 .. _cts1: 2026-12-21_cts1.rst
@@ -138,6 +143,9 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _clockcheck: 2026-12-22_clockcheck.rst
 .. _shift_window: 2026-12-22_shift_window.rst
 .. _window31: 2026-12-22_window31.rst
+.. _cells31: 2026-12-22_cells31.rst
+.. _signoff13: 2026-12-23_signoff13.rst
+.. _rebuild22b: 2026-12-22_rebuild22b.rst
 .. _skew31: 2026-12-22_skew31.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
@@ -200,10 +208,11 @@ the layout on the fill inputs in `closure3`_, the trial metal-only change on the
 Release 3.1, the fill port at 833 ps: the fill input window measured on the release 3.0 layout and the
 first attempt's budget are in `window31`_, the clock tree check by branch and its figures on the
 release 3.0 layout in `clockcheck`_, and the tester's window in scan shift, judged on that layout with
-the new shift constraints, in `shift_window`_.
-Why the SRAM clock taps of release 3.0 left A0, A1, B1 and Q0 outside their band, and the delay
-buffers at the tap that bring all eight into it, are recorded in `sram_taps`_. The band of advance
-that the sign-off timing of release 3.0 allows each SRAM is derived in `sram_band`_.
-the new shift constraints, in `shift_window`_. The buffer levels that the clock tree stage adds above the
-early leaves, which bring the skew outside the port branches within 47 ps at every corner, are in
-`skew31`_.
+the new shift constraints, in `shift_window`_. Why the SRAM clock taps of release 3.0 left A0, A1, B1
+and Q0 outside their band, and the delay buffers at the tap that bring all eight into it, are recorded
+in `sram_taps`_, and the band of advance that the sign-off timing of release 3.0 allows each SRAM is
+derived in `sram_band`_. The buffer levels that the clock tree stage adds above the early leaves,
+which bring the skew outside the port branches within 47 ps at every corner, are in `skew31`_. The
+builds that closed the fill inputs with delay cells of least ratio, and aimed the port branches again
+on extracted wires, are in `cells31`_. The sign-off of the release 3.1 layout with the record renewed
+is in `signoff13`_, and the rebuild of release 2.2 for release 3.1 in `rebuild22b`_.
