@@ -10,7 +10,7 @@ one blend weight. The sampler reads a window of each frame at the pixel's
 position moved by that frame's offset, filters it separably and blends the two
 results into one 10-bit pixel.
 
-The block is hardened flat on ASAP7 with eight SRAM macros. Release 3.0 runs on
+The block is hardened flat on ASAP7 with eight SRAM macros. Release 3.1 runs on
 core_clk at 1.2 GHz (833 ps) and delivers one pixel every two cycles, so a 3840
 by 2160 frame takes 13.8 ms against the input period of 16.7 ms. It is the
 faster speed grade of release 2.2, which runs at 1.0625 GHz (see Speed grades).
@@ -548,16 +548,17 @@ Speed grades
 ------------
 
 The block comes in two speed grades for the processor's two bins. Release 2.2
-is the 1.0625 GHz part and release 3.0 the 1.2 GHz part. Both have the same
+is the 1.0625 GHz part and release 3.1 the 1.2 GHz part. Both have the same
 function, registers and ID (0x46524302), the same ports on the same edges in
 the same order, and the same outline of 283.9 by 179.0 um, so either fits the
-same slot of the chip. Release 3.0 is laid out anew, with the filters, the
-blender and the address unit re-timed within their stages (see Pipeline and
-latency). Release 2.2 is a metal-only change of the release 2.1 layout, and
+same slot of the chip. Release 3.0 laid the function out anew, with the
+filters, the blender and the address unit re-timed within their stages (see
+Pipeline and latency), and release 3.1 is a new layout of the same sources that
+closes the fill port (see Port budgets). Release 2.2 is a metal-only change of the release 2.1 layout, and
 ``make release-2.2`` rebuilds it from its commit a5a86a1.
 
 ==================================  ===================  ===================
-Figure                              Release 2.2          Release 3.0
+Figure                              Release 2.2          Release 3.1
 ==================================  ===================  ===================
 core_clk                            941 ps (1.0625 GHz)  833 ps (1.2 GHz)
 cfg_clk                             1,882 ps             1,666 ps
