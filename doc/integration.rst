@@ -21,8 +21,10 @@ against the insertion delays given here (see Clocks).
 Every figure in these notes that comes from a layout is generated into
 ``doc/integration_figures.rst`` by ``make integration-figures``. The script
 reads the final DEF, the sign-off report, the hand-off netlist, the read-back
-and the list of used spares of a metal-only change. For release 3.0, the main
-line's layout, you run it as ``make integration-figures``. The first table
+and the list of used spares of a metal-only change. The figures given here are
+those of release 3.1's layout, the main line's layout of commit 06d3bd2, with
+its sign-off of run signoff13 and the hand-off views of run handoff8. For the
+main line's layout you run it as ``make integration-figures``. The first table
 below names the layout and the sign-off that the figures come from, so check
 that it is the release you integrate.
 
@@ -64,10 +66,10 @@ These change, and you must take them up at the chip:
   the new timing models or with the netlist and SPEF.
 * The insertion delays, the skew range between the clock pins and the scan
   chain lengths come from the new views. Balance the chip's clock tree against
-  the figures that ``make integration-figures`` writes from the release 3.0
-  layout (see Clocks). The registers of the fill, kernel and pixel output
-  ports take branches of the block's clock tree of their own, clocked a little
-  ahead of the mean arrival.
+  the figures that ``make integration-figures`` writes from the layout that you
+  integrate, which are release 3.1's in these notes (see Clocks). The
+  registers of the fill, kernel and pixel output ports take branches of the
+  block's clock tree of their own, clocked a little ahead of the mean arrival.
 * The power rises with the clock. Release 2.2 draws 31.03 mW in the power
   run's workload, which scales to an estimated 35 mW at 1.2 GHz. The release
   notes give the measured power of release 3.0.
@@ -512,12 +514,13 @@ spare has its inputs tied and its outputs open, takes no clock, stands in no
 scan chain and draws leakage only. The spares are part of the hand-off
 netlist, LEF and GDS. Every logic cell stands within 40 um of an unused spare.
 
-Release 3.0 holds the frame-done flag in its RTL, so none of its spares is in
-use. Release 2.2 is a metal-only change of release 2.1 that uses 17 spares of
-four islands. Its three used flops take their clock from a leaf of the tree
-beside them and stand in scan chains 11, 14 and 15 between two flops of the
-same clock. The first table below lists the used spares of the layout that the
-figures come from, and the second every island with the cells left in it.
+Releases 3.0 and 3.1 hold the frame-done flag in their RTL, so none of their
+spares is in use. Release 2.2 is a metal-only change of release 2.1 that uses
+17 spares of four islands. Its three used flops take their clock from a leaf
+of the tree beside them and stand in scan chains 11, 14 and 15 between two
+flops of the same clock. The first table below lists the used spares of the
+layout that the figures come from, and the second every island with the cells
+left in it.
 
 .. include:: integration_figures.rst
    :start-after: .. part spares_used
