@@ -65,6 +65,8 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 `sram_taps`_ 3.0 route   sign-off, 3 groups     -31.4 ps    -1,675    +1.8 ps     0         0 / n/a     3,936 um2
 `sram_taps`_ rebuild     sign-off, 3 groups     -20.3 ps    -1,406    +1.8 ps     0         0 / n/a     3,885 um2
 `skew31`_ tree levels    ECO stage (flow)       +3.3 flow   0         +3.6 flow   0         0 / n/a     4,075 um2
+`trial31`_ 3.1 trial     metal-only, 2 groups   +1.4 flow   0         +4.2 flow   n/a       0 / n/a     n/a
+`handoff8`_ 3.1 views    hand-off read-back     +1.2 ps     n/a       +1.8 ps     n/a       n/a         n/a
 =======================  =====================  ==========  ========  ==========  ========  ==========  ==========
 
 .. _place1: 2026-12-21_place1.rst
@@ -139,6 +141,8 @@ Run                      Stage reached          Setup WNS   TNS       Hold WNS  
 .. _shift_window: 2026-12-22_shift_window.rst
 .. _window31: 2026-12-22_window31.rst
 .. _skew31: 2026-12-22_skew31.rst
+.. _trial31: 2026-12-23_trial31.rst
+.. _handoff8: 2026-12-23_handoff8.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -206,4 +210,6 @@ buffers at the tap that bring all eight into it, are recorded in `sram_taps`_. T
 that the sign-off timing of release 3.0 allows each SRAM is derived in `sram_band`_.
 the new shift constraints, in `shift_window`_. The buffer levels that the clock tree stage adds above the
 early leaves, which bring the skew outside the port branches within 47 ps at every corner, are in
-`skew31`_.
+`skew31`_. The trial patch of release 3.0 on the release 3.1 layout, with the frozen and equiv groups
+and the equivalence proof, is in `trial31`_, and the hand-off views of that layout, their read-back
+and the integration figures in `handoff8`_.
