@@ -70,6 +70,8 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 `cells31`_ 1k             sign-off, 3 groups       +1.2 ps     0        +1.8 ps     0         n/a      4,049 um2
 `signoff13`_ 3.1 layout   sign-off, PASS           +1.2 ps     0        +1.8 ps     0         0 / 0    4,049 um2
 `rebuild22b`_ 2.2 commit  release, PASS            +16.9 ps    0        +2.3 ps     0         0 / 0    3,514 um2
+`trial31`_ 3.1 trial      metal-only, 2 groups     +1.4 flow   0        +4.2 flow   n/a       0 / n/a  n/a
+`handoff8`_ 3.1 views     hand-off read-back       +1.2 ps     n/a      +1.8 ps     n/a       n/a      n/a
 ========================  =======================  ==========  =======  ==========  ========  =======  =========
 
 .. _place1: 2026-12-21_place1.rst
@@ -146,6 +148,8 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 .. _cells31: 2026-12-22_cells31.rst
 .. _signoff13: 2026-12-23_signoff13.rst
 .. _rebuild22b: 2026-12-22_rebuild22b.rst
+.. _trial31: 2026-12-23_trial31.rst
+.. _handoff8: 2026-12-23_handoff8.rst
 .. _skew31: 2026-12-22_skew31.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
@@ -215,4 +219,6 @@ derived in `sram_band`_. The buffer levels that the clock tree stage adds above 
 which bring the skew outside the port branches within 47 ps at every corner, are in `skew31`_. The
 builds that closed the fill inputs with delay cells of least ratio, and aimed the port branches again
 on extracted wires, are in `cells31`_. The sign-off of the release 3.1 layout with the record renewed
-is in `signoff13`_, and the rebuild of release 2.2 for release 3.1 in `rebuild22b`_.
+is in `signoff13`_, and the rebuild of release 2.2 for release 3.1 in `rebuild22b`_. The trial patch of release 3.0 on the release 3.1 layout, with the
+frozen and equiv groups and the equivalence proof, is in `trial31`_, and the hand-off views of that
+layout, their read-back and the integration figures in `handoff8`_.
