@@ -933,3 +933,115 @@ of the findings J2 to J4 of release 2.1.
        the sign-off. The gap's cause is the flow's own extraction, which was
        not removed.
      - ``make sram-hold-gap`` (run sram_lock) and the sign-off's hold at FF
+
+Findings of release 3.0 and review of release 3.1
+=================================================
+
+Rows N1 to N5 are the findings of the release 3.0 layout as released, read from its sign-off
+reports, its closure records and its layout picture. Rows T1 to T5 come from the review of the
+plan for release 3.1, made before the work with the sign-off's timing rules, the kit's SS and FF
+Liberty files and the flow's layer RC. The fix and coverage columns give the state of release 3.1.
+Row J3 of release 2.1, left open in release 3.0, closes with N1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Setup at SS misses by 22.0 ps on 165 fill-input ends, with 332 hold
+       cells on the fill inputs, because the delay cells and the earlier
+       branches used cost two to three times as much at SS as they gain at FF.
+     - High
+     - Fixed. The window was measured first (58.6 ps of setup at SS, 24.5 ps
+       of hold short at FF and 27.6 ps at SS), the entries stand at the mean,
+       and hold on the fill inputs is repaired last on extracted wires with
+       BUFx6f_ASAP7_75t_SL alone to a 2 ps margin, then trimmed by the
+       variant of an end's driving cell. The target of no hold cell on a fill
+       input is withdrawn, and the cells are counted.
+     - The sign-off's slack group on each build (run cells31) and the
+       release sign-off (run signoff13)
+   * - N2
+     - The clock tree check fails on skew, 73.2 ps against 47 ps, because it
+       takes the port registers that stand ahead by design into one figure.
+     - Medium
+     - Fixed. The check judges the registers outside the port branches, and
+       each branch against its offset and the 41.7 ps bound, at SS, TT and FF.
+       The tree's own spread outside the branches, 73.2 ps at SS, came from
+       ungated registers on early leaves, which now take delay levels, and
+       the ECO stage aims the branches again on extracted wires.
+     - ``make check-clock-tree`` and its self-test with 15 bad inputs (runs
+       clockcheck, skew31 and signoff13)
+   * - N3
+     - SRAM clock advances of A0 -2.6, A1 77.3, B1 78.2 and Q0 27.2 ps lie
+       outside the 50 +- 20 ps band.
+     - Medium
+     - Fixed. No tap arrived at the time four SRAMs needed. Each SRAM clock
+       now takes up to two delay buffers at its tap, the reach is 220 um, and
+       all eight land in the band. The band was also derived at 833 ps from
+       the SRAM paths (-6.7 to 128.6 ps on setup) and stated.
+     - The clock tree check's SRAM items (runs sram_taps, sram_band and
+       signoff13)
+   * - N4
+     - The shift constraints say that the tester drives the data ports 1.5
+       ns after the shift edge, but give those inputs a minimum delay of 0.
+     - Low
+     - Fixed. The specification's test procedure states the tester's window
+       (inputs driven 1.25 to 1.75 ns after the shift edge, outputs strobed
+       3.25 to 3.75 ns after it), and the shift constraints and the sign-off
+       configuration follow it.
+     - The sign-off's sdc, constrained and exceptions groups and shift hold
+       (runs shift_window and signoff13)
+   * - N5
+     - The integration figures are release 2.2's, and the metal-only trial on
+       the new layout ran only its frozen check.
+     - Low
+     - Fixed. The figures are made from the 1.2 GHz layout, and the trial
+       runs with the frozen check and equivalence of its netlist.
+     - ``make integration-figures``, ``make handoff-check`` and the trial
+       record (runs handoff8 and trial31)
+   * - T1
+     - The plan's wire delay of 2.8 fs/um2 is an average; half of r times c
+       is 4.27 fs/um2 on M2, 1.66 on M5 and 0.92 on M7, so a designed wire
+       needs its layer and length fixed.
+     - High
+     - Not used. The delay cells closed the fill inputs in the first attempt,
+       so no designed wire was built.
+     - The window record's budget (run window31)
+   * - T2
+     - The plan's two starting figures disagree: 70 ps of setup at SS should
+       leave hold at FF about 10 ps short, not 24.
+     - High
+     - Measured on the same ends on the sign-off's parasitics: 58.6 ps of
+       setup at SS and 24.5 ps of hold short at FF on the data. The reference
+       register's early and late arrival lie 26.9 ps apart at FF, more than
+       the derates of the mean alone, so the 10 ps figure did not hold. The
+       flow's extraction reads these ends within 1.2 ps of the sign-off, and
+       the fill hold margin is 2 ps.
+     - The window record (run window31)
+   * - T3
+     - Most of the north edge lies over the banks, so entries cannot stand a
+       set distance from their pins toward the channels.
+     - Medium
+     - Not used, as T1. The entries stay in the fill band at their pins.
+     - The window record (run window31)
+   * - T4
+     - The shift minimum frees at most the margin difference, and each ps of
+       insertion delay gains only 0.1 ps of setup at SS.
+     - Medium
+     - Followed. The shift window was a constraint fix alone, and insertion
+       delay was not used as a means.
+     - Runs shift_window and cells31
+   * - T5
+     - Hold at SS was left out of the plan: its un-credited derate is about
+       29 ps, against 15 ps at FF.
+     - Medium
+     - Measured: hold at SS is 27.6 ps short on the data, 3 ps more than at
+       FF. The delay cells grow at SS, so two of them cover SS where FF needs
+       two or three, and the repair times both corners.
+     - Sign-off hold at SS and FF on the fill inputs (runs window31, cells31
+       and signoff13)

@@ -9,11 +9,12 @@ carries two instances, one for luma and one for the chroma planes, and each
 needs its own 256-byte window in the register map. The ports and registers are
 defined in the interface document, and the design in the specification.
 
-These notes describe release 3.0, the 1.2 GHz speed grade of release 2.2 for
+These notes describe release 3.1, the 1.2 GHz speed grade of release 2.2 for
 the processor's faster bin. It has the function, registers, ID, ports and
 outline of release 2.2 and is laid out anew with core_clk at 1.2 GHz, and it
 takes the slot of release 2.2 at the chip (see Swapping release 2.2 for
-release 3.0). Release 2.2 remains the 1.0625 GHz part, and ``make
+release 3.1). Release 3.0 was the first layout at 1.2 GHz and is not signed
+off. Release 2.2 remains the 1.0625 GHz part, and ``make
 release-2.2`` rebuilds it from its commit a5a86a1. Inside, every SRAM macro has
 its own clock gate, which scan_en opens in test. Balance the chip's clock tree
 against the insertion delays given here (see Clocks).
@@ -37,10 +38,10 @@ that it is the release you integrate.
    :end-before: .. part pins
 
 
-Swapping release 2.2 for release 3.0
+Swapping release 2.2 for release 3.1
 ====================================
 
-Release 3.0 drops into the slot of release 2.2 without any change to the
+Release 3.1 drops into the slot of release 2.2 without any change to the
 chip's floorplan or routing. The hand-off read-back fails unless its LEF
 equals release 1.1's, as for release 2.2. These stay as they are:
 
@@ -72,7 +73,7 @@ These change, and you must take them up at the chip:
   block's clock tree of their own, clocked a little ahead of the mean arrival.
 * The power rises with the clock. Release 2.2 draws 31.03 mW in the power
   run's workload, which scales to an estimated 35 mW at 1.2 GHz. The release
-  notes give the measured power of release 3.0.
+  notes give the measured power of release 3.1.
 * The static IR drop of the block is measured with each macro counted at no
   less than 5.08 mW for a bank and 1.69 mW for a queue macro, the
   specification's figures scaled to 1.2 GHz (see Power).
@@ -80,7 +81,7 @@ These change, and you must take them up at the chip:
   spare islands are placed anew.
 
 =============  ==============  ===========  ===========
-Interface      External delay  Release 2.2  Release 3.0
+Interface      External delay  Release 2.2  Release 3.1
 =============  ==============  ===========  ===========
 Tile fill      612 ps          329 ps       221 ps
 Kernel         376 ps          565 ps       457 ps
@@ -96,11 +97,11 @@ Release 2.2
 ===========
 
 Release 2.2 brought the two changes that software sees against release 2.1,
-and release 3.0 keeps them. The interface document describes them under
+and release 3.1 keeps them. The interface document describes them under
 Registers and Frame done:
 
 =======  ======  ===============  =================  ========================================
-Address  Name    Release 2.1      Releases 2.2, 3.0  Change
+Address  Name    Release 2.1      Releases 2.2, 3.1  Change
 =======  ======  ===============  =================  ========================================
 0x00     ID      0x46524301       0x46524302         Metal revision in bits 7:0 is 0x02
 0x0C     STATUS  Bit 9 reads 0    Bit 9 FRAME_DONE   Set by the closing beat of every frame,
@@ -131,7 +132,7 @@ SDC                    Unchanged
 Views
 =====
 
-``make handoff`` builds every view of release 3.0, the main line's layout,
+``make handoff`` builds every view of release 3.1, the main line's layout,
 into ``build/handoff`` from its final database, and each file is also a make
 target of its own. The views of release 2.2 come from its rebuild. ``make
 release-2.2`` rebuilds it in ``build/release-2.2/src``, where ``make handoff
@@ -206,7 +207,7 @@ and fails on any mismatch:
 
 The target also runs each check on bad copies of the views, which must fail.
 
-The views of release 3.0 are built and read back with::
+The views of release 3.1 are built and read back with::
 
    make handoff handoff-check
 
@@ -232,7 +233,7 @@ west edges are horizontal M4 pins. The LEF gives each pin's shape.
 Clocks
 ======
 
-core_clk runs at 1.2 GHz (833 ps) in release 3.0 and at 1.0625 GHz (941 ps) in
+core_clk runs at 1.2 GHz (833 ps) in release 3.1 and at 1.0625 GHz (941 ps) in
 release 2.2. cfg_clk runs at half that rate (1,666 ps, or 1,882 ps in release
 2.2) and must be divided from core_clk outside the block and phase-aligned, so
 that its rising edges coincide with every second rising edge of core_clk. The
@@ -536,7 +537,7 @@ project's own checks of the changed layout and ``make integration-figures``
 read the list and hold it to the layout, and each fails when the list names a
 spare that is not in use or leaves out one that is. Give the list to ``make
 integration-figures`` with ``INTEGRATION_USED_SPARES``. A metal-only change of
-release 3.0 starts a list of its own.
+release 3.1 starts a list of its own.
 
 
 Known limitations

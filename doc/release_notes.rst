@@ -9,13 +9,111 @@ function in which every SRAM macro has its own clock gate. Release 2.1 is a
 new layout of the 2.0 RTL with a shallower clock tree and islands of spare
 cells. Release 2.2 adds a frame-done flag and a new ID in the metal layers of
 the 2.1 layout alone. Release 3.0 is a new layout of the 2.2 function for
-core_clk at 1.2 GHz. Every figure below names the run that made it, and each run name links
+core_clk at 1.2 GHz, and release 3.1 closes its fill port on the same function,
+outline, macros and pins. Every figure below names the run that made it, and each run name links
 to its record.
 
 Each release can be rebuilt and signed off from its release commit with
 ``make release-1.0``, ``make release-1.1``, ``make release-2.0``,
 ``make release-2.1`` or ``make release-2.2``. The export
 does not stand beside the lock, so its lock check has nothing to compare.
+
+Release 3.1
+===========
+
+Status
+------
+
+Release 3.1 is the part of the processor's faster bin: the function,
+registers, ID (0x46524302), ports, pin order and outline of releases 2.2 and
+3.0, with core_clk at 833 ps and cfg_clk at 1,666 ps. ``make signoff`` with
+``SIGNOFF_FLAGS=--record`` gave **SIGNOFF PASS frc_sampler** with 29 checks
+passed, and every own check of the layout passed (run `signoff13`_, sources of
+commit ``06d3bd2``, final DEF fdf8fda6). The pending list is empty. The
+hand-off views read back equal to the sign-off, the integration figures come
+from this layout, and the trial metal-only change passes its frozen check and
+equivalence (runs `handoff8`_ and `trial31`_).
+
+Release 2.2 stays the 1.0625 GHz part. ``make release-2.2`` exported its
+commit, rebuilt both its layouts and gave SIGNOFF PASS for frc_sampler_eco2,
+with both final DEFs equal to the released ones (run `rebuild22b`_).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Change
+     - Why
+     - Where
+   * - The fill input window measured on release 3.0's layout, per class of
+       fill end, on the sign-off's parasitics and the flow's extraction
+     - Every means is budgeted from measured figures (N1, T2, T5)
+     - ``make fill-window``, flow/fill_window.tcl
+   * - Fill entries at the register mean, their hold repaired last on
+       extracted wires with BUFx6f_ASAP7_75t_SL alone to 2 ps, ends left
+       under the margin trimmed by their driving cell's variant
+     - Setup at SS on the fill inputs (N1)
+     - flow/port_hold.tcl, flow/eco.tcl
+   * - Delay levels above the tree's early leaves
+     - Skew outside the port branches (N2)
+     - flow/cts.tcl
+   * - Port branches aimed again on extracted wires at the ECO stage, by a
+       tree buffer at the branch buffer's input
+     - Branches landed up to 33 ps off their offset once routed (N2)
+     - flow/port_aim.tcl
+   * - Clock tree check over the registers outside the port branches and
+       each branch against its offset, at SS, TT and FF
+     - N2
+     - scripts/check_clock_tree.py, flow/clock_tree.tcl
+   * - SRAM clocks take up to two delay buffers at their tap, 220 um reach
+     - Four SRAM advances outside 50 +- 20 ps (N3)
+     - flow/sram_clocks.tcl
+   * - The specification's test procedure states the tester's window, and
+       the shift constraints follow it
+     - N4
+     - constraints/frc_sampler.shift.sdc, signoff/frc_sampler.toml
+   * - Integration figures from the 1.2 GHz layout, metal-only trial with
+       equivalence
+     - N5
+     - doc/integration_figures.rst, runs handoff8 and trial31
+
+Figures
+-------
+
+=========================================  =====================  =====================
+Figure                                     Release 3.0            Release 3.1
+=========================================  =====================  =====================
+Setup WNS func SS / TT / FF                -22.0 / +48.2 / +82.2  +1.2 / +62.4 / +90.2
+Hold WNS func SS / TT / FF                 +23.7 / +13.0 / +1.6   +15.6 / +8.2 / +1.8
+Hold WNS shift SS / TT / FF                +23.7 / +13.0 / +1.6   +20.4 / +17.4 / +7.0
+Hold cells on the fill inputs              332                    1,092
+Skew outside the port branches, SS         73.2 ps                30.6 ps
+SRAM clock advance                         -2.6 to 78.2 ps        40.3 to 63.2 ps
+SLVT share                                 14.0%                  15.4%
+Placed cells, cell area                    26,089, 3,949 um2      26,049, 4,049 um2
+Utilization                                49.1%                  49.3%
+IR drop                                    1.34%                  1.03%
+Workload / idle power (power run)          37.400 / 3.443 mW      38.572 / 3.917 mW
+Sign-off power                             56.78 mW               57.95 mW
+=========================================  =====================  =====================
+
+Release 3.0's figures are those of run `signoff12`_, release 3.1's those of run
+`signoff13`_. Times are in ps.
+
+Open
+----
+
+Setup at SS passes by 1.2 ps, on fill_tvalid to the valid register, so a new
+layout of these sources can miss by a few picoseconds: the fill inputs take
+whole delay cells, and the handshake branch is aimed on estimates and lands
+within about 10 ps of its offset. The designed wire of the plan (rows T1 and
+T3) was budgeted but not built. The SRAM-input hold margin still covers the
+flow's extraction gap without removing its cause. The tester's accuracy of
++-0.25 ns is the project's figure for the test floor. DRC is sampled, and the
+SRAM figures rest on typical-only abstract models.
 
 Release 3.0
 ===========
@@ -1339,3 +1437,9 @@ timing, against a derived tolerance of 2 ps.
 .. _rebuild22: ../runs/2026-12-22_rebuild22.rst
 .. _handoff7: ../runs/2026-12-22_handoff7.rst
 .. _release6: ../runs/2026-12-22_release6.rst
+.. _signoff13: ../runs/2026-12-23_signoff13.rst
+.. _rebuild22b: ../runs/2026-12-22_rebuild22b.rst
+.. _window31: ../runs/2026-12-22_window31.rst
+.. _cells31: ../runs/2026-12-22_cells31.rst
+.. _handoff8: ../runs/2026-12-23_handoff8.rst
+.. _trial31: ../runs/2026-12-23_trial31.rst
