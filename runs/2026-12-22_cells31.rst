@@ -81,3 +81,16 @@ adds about 19 ps at SS and 10 ps at FF in place (the Liberty figure at 1.5 fF an
 worst entry kept +3.8 ps instead of +11. The fill_tvalid ends bind: their branch is ungated and
 runs ahead of the gated mean by 2.7 times as much at SS as at FF, and their logic leaves less setup,
 so a whole delay cell was too coarse there and the trim by cell variant carried the last few ps.
+
+Entries and their nets in the release layout
+--------------------------------------------
+
+``python3 scripts/fill_nets.py --def build/flow/final.def`` on the layout of run signoff13 (build
+1k rebuilt, final DEF fdf8fda6) gives the entries by the clock net of their slice's gate and the
+layer and length of every net from a fill input through its input buffer and delay cells to the
+entries' D pins (generated file ``2026-12-23_cells31_nets.txt``). The 488 entries stand in the
+fill band in 16 groups of 30 to 34 registers, two for each of the eight slices, from x 31.4 um to
+247.6 um and y 171.4 um to 176.6 um, along the north edge. The 244 inputs reach
+their 488 D pins through 1,331 buffers (the input buffers and the delay cells), with 6.8 to 43.2
+um of wire an input (mean 14.4 um). That wire lies 27% on M2, 37% on M3, 20% on M4 and 16% on M5
+and M6: the delay comes from the cells, and no net was given a layer or length of its own.
