@@ -32,7 +32,11 @@ passed, and every own check of the layout passed (run `signoff13`_, sources of
 commit ``06d3bd2``, final DEF fdf8fda6). The pending list is empty. The
 hand-off views read back equal to the sign-off, the integration figures come
 from this layout, and the trial metal-only change passes its frozen check and
-equivalence (runs `handoff8`_ and `trial31`_).
+equivalence (runs `handoff8`_ and `trial31`_). Release 3.1 is commit
+``ba41836``. A fresh clone of it beside the lock, with an empty build folder,
+gave **SIGNOFF PASS frc_sampler** with ``make signoff SIGNOFF_FLAGS=--release``
+(30 passed, lock and record among them), the same final DEF and every own
+check passing, and CI passed 11 of 11 steps (run `release7`_).
 
 Release 2.2 stays the 1.0625 GHz part. ``make release-2.2`` exported its
 commit, rebuilt both its layouts and gave SIGNOFF PASS for frc_sampler_eco2,
@@ -1443,3 +1447,4 @@ timing, against a derived tolerance of 2 ps.
 .. _cells31: ../runs/2026-12-22_cells31.rst
 .. _handoff8: ../runs/2026-12-23_handoff8.rst
 .. _trial31: ../runs/2026-12-23_trial31.rst
+.. _release7: ../runs/2026-12-23_release7.rst

@@ -40,8 +40,12 @@ frc_sampler** with 29 checks passed, and every own check of the layout passed
 hand-off views read back equal to the sign-off at every end, the integration
 figures come from this layout, and the trial metal-only change on it passes
 its frozen check and equivalence (runs [handoff8](runs/2026-12-23_handoff8.rst)
-and [trial31](runs/2026-12-23_trial31.rst)). The figures below come from
-signoff13.
+and [trial31](runs/2026-12-23_trial31.rst)). Release 3.1 is commit `ba41836`. A
+fresh clone of it beside the lock, with an empty build folder, gave **SIGNOFF
+PASS frc_sampler** with `make signoff SIGNOFF_FLAGS=--release` (30 passed, lock
+and record among them), the same final DEF and every own check passing, and CI
+passed 11 of 11 steps (run [release7](runs/2026-12-23_release7.rst)). The
+figures below come from signoff13.
 
 | Target | Required | Release 3.1 | Run |
 |---|---|---|---|
