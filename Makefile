@@ -255,6 +255,13 @@ gated-share: $(FLOW_BUILD)/final.v
 check-macro-power:
 	$(PYTHON) scripts/check_macro_power.py --report $(BUILD)/signoff/$(TOP)/power/instances.tsv
 
+# Compare points of the sign-off's RTL check, proved or left to random cycles, by register family
+.PHONY: rtl-points
+RTL_POINTS_FLAGS ?=
+
+rtl-points:
+	$(PYTHON) scripts/rtl_points.py $(BUILD)/signoff/$(TOP) $(RTL_POINTS_FLAGS)
+
 # Each check must fail on its committed bad inputs
 check-selftest: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/fourstate_reset.py --selftest --work $(CHECKS)/fourstate

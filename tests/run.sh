@@ -39,6 +39,7 @@ verdict() {
 
 step model      python3 -m model.test_model
 step cases      python3 -m model.gen_cases --check
+step rtl-points python3 scripts/rtl_points.py --selftest
 step docs       make docs
 step function   verdict build/ci/function.verdict \
                 signoff run signoff/frc_sampler.toml -j 8 --only lock,design,bench,coverage,mutants \
