@@ -140,3 +140,24 @@ integration-figures: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/$(TOP).v $(INTEGRATI
 		--netlist $(HANDOFF)/$(TOP).v --readback $(HANDOFF_CHECK) --settings flow/settings \
 		--limits signoff/$(TOP).limits.toml --sdc $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC) \
 		$(INTEGRATION_USED_SPARES:%=--used-spares %) --out doc/integration_figures.rst
+
+# Two parts of the block at one chip, the standard part and the compact part: both parts' LEF and
+# Liberty in one session of the layout tool, and both GDS merged into one layout
+TWO_PARTS_STANDARD ?= $(BUILD)/handoff
+TWO_PARTS_STANDARD_CELL ?= $(TOP)
+TWO_PARTS_COMPACT ?= $(BUILD)/compact/handoff
+TWO_PARTS_COMPACT_CELL ?= $(TOP)_compact
+TWO_PARTS_WORK ?= $(BUILD)/two_parts
+TWO_PARTS_CHECK = $(KLAYOUT_PYTHON) scripts/two_parts.py --layout-run "$(LAYOUT_RUN)" \
+	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: two-parts two-parts-selftest
+
+two-parts:
+	$(TWO_PARTS_CHECK) --part $(TWO_PARTS_STANDARD) $(TWO_PARTS_STANDARD_CELL) \
+		--part $(TWO_PARTS_COMPACT) $(TWO_PARTS_COMPACT_CELL) --work $(TWO_PARTS_WORK)
+
+# Renamed copies of the standard views in the work folder: the pair with the renamed copy must pass,
+# and the standard views twice, a wrong LEF size, another SRAM abstract and a missing view must fail
+two-parts-selftest:
+	$(TWO_PARTS_CHECK) --selftest --part $(TWO_PARTS_STANDARD) $(TWO_PARTS_STANDARD_CELL) --work $(TWO_PARTS_WORK)/selftest
