@@ -55,9 +55,11 @@ all                                     401          212
 ======================================  ===========  ===========  ================
 
 Release 3.1 leaves 212 points to random cycles, about half of release 2.2's 401, out of 1,503
-more points. All but the blender's lie behind the radix-4 products that release 3.1 brought into
-both filters and the blender for 833 ps, where a proof of a restructured multiplier is hard. Every
-bit of ``u_blender.rounded`` rests on random cycles in both releases. The release notes of release
+more points. Every family on random cycles holds products or sums of products of the filters and
+the blender, which release 3.1 rebuilt as radix-4 products for 833 ps, and the sign-off's own
+description names a restructured multiplier as the usual case for such points. Every bit of
+``u_blender.rounded`` rests on random cycles in both releases, and the address unit's request
+registers of release 2.2 are proved in release 3.1. The release notes of release
 2.2 list its 401 of 14,467. Those of release 3.1 do not list the 212. The count can move by one
 between runs on the same netlist (run signoff8).
 
