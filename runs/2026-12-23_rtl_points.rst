@@ -100,7 +100,8 @@ It does not prove that each such flop holds the value of the RTL register of its
 The second job pairs by name all 4,642 stores of the synthesized netlist (4,581 flops, these
 families included, and 61 clock gates), and proves their inputs. The placed and final netlists hold
 38 more flops, the spares, which nothing reads. The job drops the 5,405 tap cells of the placed
-netlist and the 100,798 fill, decap and tap cells of the final one. The sign-off's own equiv check proves the same pair, 4,589 of 4,589 registers.
+netlist and the 100,798 fill, decap and tap cells of the final one. The sign-off's own equiv check
+proves the same pair, 4,589 of 4,589 registers.
 
 Together, the final netlist's flops of these families equal the synthesized netlist's by a
 register-by-register proof, and the synthesized netlist equals the RTL at every output and macro
@@ -119,5 +120,5 @@ Not checked
   glitches and crossings between the clocks are not covered. Every x of the RTL is free.
 - CI proves the placed netlist. The final netlist was proved in this run and by the sign-off's
   equiv check, not by CI.
-- The review's figure of 760 points on random cycles was not found. Release 3.1's sign-off output
-  gives 212. The sign-off output of run release7 was not read.
+- A figure of 760 points on random cycles was not found. Release 3.1's sign-off output gives 212.
+  The sign-off output of run release7 was not read.
