@@ -247,6 +247,28 @@ port-branches: $(PORT_DB) flow/port_branches.tcl flow/port_clocks.tcl
 		{ grep -E '^(flow:|Error)' || true; }
 	@cat $(FLOW_BUILD)/reports/port_branches.txt
 
+# Hold buffers of the final layout by class, and the clock arrivals at the registers on either side of
+# the register-to-register ones, at FF and SS in func and shift, one session each
+HOLD_SESSIONS := func_FF func_SS shift_FF shift_SS
+
+.PHONY: hold-classes
+hold-classes:
+	@for file in final.v final.odb reports/final_timing.txt; do \
+		test -f $(FLOW_BUILD)/$$file || { echo "make: no $(FLOW_BUILD)/$$file"; exit 1; }; done
+	@mkdir -p $(FLOW_BUILD)/reports/hold_paths $(LOG_DIR)
+	@for session in $(HOLD_SESSIONS); do \
+		mode=$${session%_*}; corner=$${session#*_}; \
+		case $$corner in SS) name=slow;; FF) name=fast;; esac; \
+		echo "make: hold paths $$session, log in $(LOG_DIR)/hold_classes_$$session.log"; \
+		HOLD_DB=$(FLOW_BUILD)/final.odb HOLD_CORNER=$$name HOLD_SDC=constraints/$(TOP).$$mode.sdc \
+			HOLD_OUT=$(FLOW_BUILD)/reports/hold_paths/$$session.txt $(LAYOUT_RUN) flow/hold_classes.tcl \
+			> $(LOG_DIR)/hold_classes_$$session.log 2>&1 || { tail -n 20 $(LOG_DIR)/hold_classes_$$session.log; exit 1; }; \
+		grep '^flow:' $(LOG_DIR)/hold_classes_$$session.log; \
+	done
+	$(PYTHON) scripts/hold_classes.py --netlist $(FLOW_BUILD)/final.v --lef $(LEF_FILES) \
+		--stage $(FLOW_BUILD)/reports/final_timing.txt --paths $(FLOW_BUILD)/reports/hold_paths \
+		--out $(FLOW_BUILD)/reports/hold_classes.txt
+
 # Share of flops behind a clock gate of the final layout
 gated-share: $(FLOW_BUILD)/final.v
 	$(PYTHON) scripts/gated_share.py $<
@@ -263,6 +285,7 @@ check-selftest: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/clock_tree_cases.py --check
 	$(PYTHON) scripts/check_clock_tree.py --selftest --netlist $(FLOW_BUILD)/final.v
 	$(PYTHON) scripts/check_macro_power.py --selftest
+	$(PYTHON) scripts/hold_classes.py --selftest
 	$(PYTHON) scripts/gated_share.py --selftest
 	$(MAKE) --no-print-directory power-run-selftest
 	$(PYTHON) scripts/channel_registers.py --selftest
