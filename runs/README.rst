@@ -73,6 +73,7 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 `trial31`_ 3.1 trial      metal-only, 2 groups     +1.4 flow   0        +4.2 flow   n/a       0 / n/a  n/a
 `handoff8`_ 3.1 views     hand-off read-back       +1.2 ps     n/a      +1.8 ps     n/a       n/a      n/a
 `release7`_ clean clone   release, PASS            +1.2 ps     0        +1.8 ps     0         0 / 0    4,049 um2
+`holds31`_ 3.1 layout     hold classes, 4 runs     n/a         n/a      +4.4 flow   n/a       n/a      4,049 um2
 ========================  =======================  ==========  =======  ==========  ========  =======  =========
 
 .. _place1: 2026-12-21_place1.rst
@@ -153,6 +154,7 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 .. _handoff8: 2026-12-23_handoff8.rst
 .. _release7: 2026-12-23_release7.rst
 .. _skew31: 2026-12-22_skew31.rst
+.. _holds31: 2026-12-23_holds31.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -224,4 +226,5 @@ on extracted wires, are in `cells31`_. The sign-off of the release 3.1 layout wi
 is in `signoff13`_, and the rebuild of release 2.2 for release 3.1 in `rebuild22b`_. The trial patch of release 3.0 on the release 3.1 layout, with the
 frozen and equiv groups and the equivalence proof, is in `trial31`_, and the hand-off views of that
 layout, their read-back and the integration figures in `handoff8`_. The release run of a fresh clone of
-release 3.1's commit is in `release7`_.
+release 3.1's commit is in `release7`_. The hold buffers of the release 3.1 layout are counted by
+class, and those between registers traced to the clock offsets at their ends, in `holds31`_.
