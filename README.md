@@ -96,6 +96,7 @@ and scan check.
 | `make sram-hold` | Hold buffers in front of the SRAM inputs of a layout (`SRAM_HOLD_LAYOUT`), and the hold slack of each SRAM input at FF on the flow's extraction in `build/sram_hold/` |
 | `make sram-hold-gap` | The hold slack of each SRAM input at FF in the flow against the sign-off's (`make sram-hold`, then `make signoff-slack`), failing where the gap exceeds the SRAM hold margin less the 5 ps kept for the chip |
 | `make port-branches` | The arrival of each port's registers against the register mean at SS, TT and FF, the hold cells on each port's inputs and the port slacks (`PORT_DB`, by default the clock tree stage's database) |
+| `make hold-classes` | The hold buffers of the final layout in `$(FLOW_BUILD)` by class (port group, SRAM input, register to register by launch and capture unit), and the clock arrivals at the registers on either side of the register-to-register ones at FF and SS, in `reports/hold_classes.txt` |
 | `make release-2.2` and the other release targets | See Rebuilding a release |
 | `make sram-gates` | The distance of each SRAM clock gate from its macro's clock pin in `build/flow/reports/sram_gates.txt`, failing beyond 3 um (`SRAM_GATES_DB` for another database than the final one) |
 | `make handoff`, `make handoff-check` | The views for chip integration in `build/handoff/`, and their read-back against the block, its sign-off and release 1.1's LEF |
