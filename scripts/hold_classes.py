@@ -381,18 +381,18 @@ def hold_buffers(design):
 # figures count the fill inputs' cells so. SRAM inputs come next, whose hold the SRAM clock advance
 # sets whatever launches them.
 def rules_met(starts, ends):
-    """Every class that a buffer's cones fit, in the order of precedence."""
+    """Every rule that a buffer's cones meet, with its class, in the order of precedence."""
     met = []
 
     # Data ports behind or ahead
     groups = sorted({port_group(port) for kind, port, _ in starts | ends if kind == "port" and is_data_port(port)})
     if groups:
-        met.append("port " + "+".join(groups))
+        met.append(("data port", "port " + "+".join(groups)))
 
     # SRAM inputs ahead
     macros = sorted({name for kind, name, _ in ends if kind == "sram"})
     if macros:
-        met.append("sram " + "+".join(macros))
+        met.append(("SRAM input", "sram " + "+".join(macros)))
 
     # Registers behind and ahead
     launches = sorted({unit(name) for kind, name, _ in starts if kind in ("register", "sram")})
@@ -400,12 +400,13 @@ def rules_met(starts, ends):
     if launches and captures:
         data = any(pin not in SCAN_INPUT_PINS for _, pin in captures)
         mode = "data" if data else "scan"
-        met.append(f"register {mode} {'+'.join(launches)} > {'+'.join(sorted({unit(name) for name, _ in captures}))}")
+        captured = "+".join(sorted({unit(name) for name, _ in captures}))
+        met.append(("register", f"register {mode} {'+'.join(launches)} > {captured}"))
 
     # Test and reset ports
     tests = sorted({port_group(port) for kind, port, _ in starts | ends if kind == "port" and not is_data_port(port)})
     if tests:
-        met.append("port " + "+".join(tests))
+        met.append(("test port", "port " + "+".join(tests)))
     return met
 
 
@@ -424,9 +425,9 @@ def classify(design):
             reached = sorted({kind for kind, _, _ in starts}) + ["to"] + sorted({kind for kind, _, _ in ends})
             unclassified.append(f"{name} ({' '.join(reached) or 'nothing'})")
             continue
-        classes[name] = met[0]
+        classes[name] = met[0][1]
         for other in met[1:]:
-            also[(met[0].split()[0], other.split()[0])] += 1
+            also[(met[0][0], other[0])] += 1
     if unclassified:
         raise HoldError(f"{len(unclassified)} hold buffers fit no class: {', '.join(unclassified[:5])}")
     return classes, also, cones
@@ -889,7 +890,7 @@ def selftest_in(folder):
         if classes != TEST_CLASSES:
             say(f"wrong classes: {classes}")
             failures += 1
-        elif also != Counter({("port", "sram"): 1}):
+        elif also != Counter({("data port", "SRAM input"): 1}):
             say(f"wrong rules met besides the class: {dict(also)}")
             failures += 1
         elif causes != {"hold2": "port branch + delay levels", "hold5": "none"}:
