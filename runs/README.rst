@@ -74,6 +74,7 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 `handoff8`_ 3.1 views     hand-off read-back       +1.2 ps     n/a      +1.8 ps     n/a       n/a      n/a
 `release7`_ clean clone   release, PASS            +1.2 ps     0        +1.8 ps     0         0 / 0    4,049 um2
 `rtl_points`_ 3.1 points  RTL check, equivalence   n/a         n/a      n/a         n/a       n/a      n/a
+`holds31`_ 3.1 layout     hold classes, 4 runs     n/a         n/a      +4.4 flow   n/a       n/a      4,049 um2
 ========================  =======================  ==========  =======  ==========  ========  =======  =========
 
 .. _place1: 2026-12-21_place1.rst
@@ -155,6 +156,7 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 .. _release7: 2026-12-23_release7.rst
 .. _skew31: 2026-12-22_skew31.rst
 .. _rtl_points: 2026-12-23_rtl_points.rst
+.. _holds31: 2026-12-23_holds31.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -228,4 +230,6 @@ frozen and equiv groups and the equivalence proof, is in `trial31`_, and the han
 layout, their read-back and the integration figures in `handoff8`_. The release run of a fresh clone of
 release 3.1's commit is in `release7`_. The compare points that the sign-off's RTL check of
 release 3.1 leaves to random cycles, by register family against release 2.2's, and what the
-project's equivalence proof covers of them, are in `rtl_points`_.
+project's equivalence proof covers of them, are in `rtl_points`_. The hold buffers of the release
+3.1 layout are counted by class, and those between registers traced to the clock offsets at their
+ends, in `holds31`_.
