@@ -7,11 +7,27 @@ SHELL := bash
 
 NUM_THREADS ?= 4
 LONG_THREADS ?= 8
-BUILD ?= build
 PYTHON ?= python3
 OPENROAD ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOP := frc_sampler
+
+# Part of the design: the standard die or the lower compact one. The part chooses its name, its
+# settings folder, its sign-off configuration and limits, and its build folder. TOP stays the RTL's
+# top module for both.
+PART ?= standard
+ifneq ($(words $(PART)) $(filter $(PART),standard compact),1 $(PART))
+$(error PART must be standard or compact, not '$(PART)')
+endif
+PART_NAME_standard := frc_sampler
+PART_NAME_compact := frc_sampler_compact
+PART_NAME := $(PART_NAME_$(PART))
+PART_BUILD_standard := build
+PART_BUILD_compact := build/compact
+BUILD ?= $(PART_BUILD_$(PART))
+FLOW_SETTINGS := flow/settings/$(PART)
+SIGNOFF_CONFIG := signoff/$(PART_NAME).toml
+PART_LIMITS := signoff/$(PART_NAME).limits.toml
 
 FLOW_BUILD := $(BUILD)/flow
 
@@ -28,14 +44,14 @@ SHIFT_SDC ?= constraints/frc_sampler.shift.sdc
 
 LOG_DIR := $(FLOW_BUILD)/logs
 export FLOW_DIR := flow
-export FLOW_BUILD PLATFORM_DIR NUM_THREADS
+export FLOW_BUILD PLATFORM_DIR NUM_THREADS FLOW_SETTINGS
 export NETLIST := $(SYNTH_NETLIST)
 export SDC := $(FLOW_SDC)
 export FUNC_SDC SHIFT_SDC
 
 .PHONY: synth floorplan place timing cts route eco gds layout signoff-slack picture check-floorplan early equiv docs \
 	clean-flow checks check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree check-macro-power \
-	check-selftest check-spares gated-share sram-hold sram-hold-gap sram-gates port-branches FORCE
+	check-selftest check-spares gated-share sram-hold sram-hold-gap sram-gates port-branches settings-selftest FORCE
 
 # Kit views that the floorplan script and the check read
 LEF_FILES := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -45,17 +61,18 @@ TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Flow sources by stage
 LAYOUT_HOOKS ?= tools/hooks/layout.tcl
 export LAYOUT_HOOKS
-COMMON := flow/load.tcl flow/settings/common.tcl $(LAYOUT_HOOKS)
-FLOORPLAN_SOURCES := flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
-	flow/settings/floorplan.tcl flow/settings/pdn.tcl flow/settings/scan.tcl $(COMMON)
-PLACE_SOURCES := flow/place.tcl flow/settings/place.tcl $(COMMON)
-STITCH_SOURCES := flow/stitch.tcl flow/scan_stitch.tcl flow/spares.tcl flow/settings/place.tcl flow/settings/scan.tcl \
-	flow/settings/spares.tcl flow/settings/floorplan.tcl $(COMMON)
-TIMING_SOURCES := flow/timing.tcl flow/settings/timing.tcl $(COMMON)
-CTS_SOURCES := flow/cts.tcl flow/sram_clocks.tcl flow/port_clocks.tcl flow/channel_regions.tcl flow/settings/cts.tcl flow/settings/place.tcl $(COMMON)
-ROUTE_SOURCES := flow/route.tcl flow/sram_clocks.tcl flow/channel_regions.tcl flow/settings/route.tcl flow/settings/place.tcl $(COMMON)
-ECO_SOURCES := flow/eco.tcl flow/port_hold.tcl flow/port_aim.tcl flow/final.tcl flow/sram_clocks.tcl flow/channel_regions.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/place.tcl flow/scan_listing.tcl \
-	flow/settings/scan.tcl flow/clock_tree.tcl flow/port_clocks.tcl flow/settings/cts.tcl $(COMMON)
+SETTINGS := $(FLOW_SETTINGS)
+COMMON := flow/load.tcl flow/read_settings.tcl $(SETTINGS)/common.tcl $(LAYOUT_HOOKS)
+FLOORPLAN_SOURCES := flow/floorplan.py scripts/flow_settings.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
+	$(SETTINGS)/floorplan.tcl $(SETTINGS)/pdn.tcl $(SETTINGS)/scan.tcl $(COMMON)
+PLACE_SOURCES := flow/place.tcl $(SETTINGS)/place.tcl $(COMMON)
+STITCH_SOURCES := flow/stitch.tcl flow/scan_stitch.tcl flow/spares.tcl $(SETTINGS)/place.tcl $(SETTINGS)/scan.tcl \
+	$(SETTINGS)/spares.tcl $(SETTINGS)/floorplan.tcl $(COMMON)
+TIMING_SOURCES := flow/timing.tcl $(SETTINGS)/timing.tcl $(COMMON)
+CTS_SOURCES := flow/cts.tcl flow/sram_clocks.tcl flow/port_clocks.tcl flow/channel_regions.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl $(COMMON)
+ROUTE_SOURCES := flow/route.tcl flow/sram_clocks.tcl flow/channel_regions.tcl $(SETTINGS)/route.tcl $(SETTINGS)/place.tcl $(COMMON)
+ECO_SOURCES := flow/eco.tcl flow/port_hold.tcl flow/port_aim.tcl flow/final.tcl flow/sram_clocks.tcl flow/channel_regions.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/route.tcl $(SETTINGS)/place.tcl flow/scan_listing.tcl \
+	$(SETTINGS)/scan.tcl flow/clock_tree.tcl flow/port_clocks.tcl $(SETTINGS)/cts.tcl $(COMMON)
 
 # Rewrite a stage's stamp only when its inputs' content or the commands change, so that
 # dates alone never rerun a stage
@@ -88,7 +105,7 @@ $(FLOW_BUILD)/floorplan.stamp: $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOORPLAN_SOURCES)
 
 $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.def &: $(FLOW_BUILD)/floorplan.stamp
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --top $(TOP) --lef $(LEF_FILES) --tracks $(TRACKS) \
-		--settings flow/settings/floorplan.tcl flow/settings/scan.tcl \
+		--settings $(SETTINGS)/floorplan.tcl $(SETTINGS)/scan.tcl \
 		--tcl $(FLOW_BUILD)/floorplan_plan.tcl --json $(FLOW_BUILD)/floorplan.json
 	$(call layout_stage,floorplan)
 
@@ -165,7 +182,7 @@ layout: $(FLOW_BUILD)/final.gds
 # Picture of the final layout for the README
 PICTURE ?= doc/layout.png
 
-$(PICTURE): $(FLOW_BUILD)/final.def flow/picture.tcl flow/settings/common.tcl
+$(PICTURE): $(FLOW_BUILD)/final.def flow/picture.tcl flow/read_settings.tcl $(SETTINGS)/common.tcl
 	@mkdir -p $(@D) $(LOG_DIR)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 FLOW_DIR=flow QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	@echo "make: picture in $@"
@@ -175,11 +192,11 @@ picture: $(PICTURE)
 # Floorplan and scan targets on the placed design and the flow's settings
 check-floorplan: $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def \
-		--lef $(LEF_FILES) --settings flow/settings
+		--lef $(LEF_FILES) --settings $(SETTINGS) --part $(PART_NAME) --limits $(PART_LIMITS)
 
 # Constraints and taps of the placed design before routing
 early: $(FLOW_BUILD)/placed.def
-	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/placed.def --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def --out $(BUILD)/signoff_early
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(EQUIV_NETLIST)
@@ -199,17 +216,17 @@ check-scan: $(FLOW_BUILD)/final.v
 	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(CHAINS) --work $(CHECKS)/scan
 
 check-slvt: $(FLOW_BUILD)/final.def
-	$(PYTHON) scripts/check_slvt.py $<
+	$(PYTHON) scripts/check_slvt.py --settings $(SETTINGS) $<
 
 # Spare islands of the final layout: mix, ties, places and the reach of every logic cell
 check-spares: $(FLOW_BUILD)/final.def
-	$(PYTHON) scripts/check_spares.py --def $< --lef $(LEF_FILES)
+	$(PYTHON) scripts/check_spares.py --def $< --lef $(LEF_FILES) --settings $(SETTINGS)
 
 # Clock trees outside the port branches, each port branch against its advance, and the SRAM clocks,
 # at every corner of the final stage's report
 check-clock-tree: $(FLOW_BUILD)/final.odb
 	$(PYTHON) scripts/check_clock_tree.py --report $(FLOW_BUILD)/reports/final_clock_tree.txt \
-		--sram-report $(FLOW_BUILD)/reports/final_sram_advance.txt
+		--sram-report $(FLOW_BUILD)/reports/final_sram_advance.txt --settings $(SETTINGS)
 
 # Hold buffers in front of the SRAM inputs of a layout, by default the final one, and the hold slack
 # of each SRAM input at FF on the flow's extraction
@@ -249,26 +266,32 @@ port-branches: $(PORT_DB) flow/port_branches.tcl flow/port_clocks.tcl
 
 # Share of flops behind a clock gate of the final layout
 gated-share: $(FLOW_BUILD)/final.v
-	$(PYTHON) scripts/gated_share.py $<
+	$(PYTHON) scripts/gated_share.py --settings $(SETTINGS) $<
 
 # Macro power of the sign-off run, each with its adder, against the specified power
 check-macro-power:
-	$(PYTHON) scripts/check_macro_power.py --report $(BUILD)/signoff/$(TOP)/power/instances.tsv
+	$(PYTHON) scripts/check_macro_power.py --report $(BUILD)/signoff/$(PART_NAME)/power/instances.tsv \
+		--configuration $(SIGNOFF_CONFIG)
 
 # Each check must fail on its committed bad inputs
 check-selftest: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/fourstate_reset.py --selftest --work $(CHECKS)/fourstate
 	$(PYTHON) scripts/scan_shift.py --selftest --netlist $(FLOW_BUILD)/final.v --chains $(CHAINS) --work $(CHECKS)/scan
-	$(PYTHON) scripts/check_slvt.py --selftest $(FLOW_BUILD)/final.def
+	$(PYTHON) scripts/check_slvt.py --selftest --settings $(SETTINGS) $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/clock_tree_cases.py --check
-	$(PYTHON) scripts/check_clock_tree.py --selftest --netlist $(FLOW_BUILD)/final.v
+	$(PYTHON) scripts/check_clock_tree.py --selftest --netlist $(FLOW_BUILD)/final.v --settings $(SETTINGS)
 	$(PYTHON) scripts/check_macro_power.py --selftest
-	$(PYTHON) scripts/gated_share.py --selftest
+	$(PYTHON) scripts/gated_share.py --selftest --settings $(SETTINGS)
 	$(MAKE) --no-print-directory power-run-selftest
 	$(PYTHON) scripts/channel_registers.py --selftest
-	$(PYTHON) scripts/check_spares.py --selftest --def $(FLOW_BUILD)/final.def --lef $(LEF_FILES)
+	$(PYTHON) scripts/check_spares.py --selftest --def $(FLOW_BUILD)/final.def --lef $(LEF_FILES) --settings $(SETTINGS)
 	$(PYTHON) scripts/check_floorplan.py --selftest --floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def \
-		--lef $(LEF_FILES) --settings flow/settings
+		--lef $(LEF_FILES) --settings $(SETTINGS) --part $(PART_NAME) --limits $(PART_LIMITS)
+	$(MAKE) --no-print-directory settings-selftest
+
+# Both settings readers must stop on each bad input at its line and read the parts' folders alike
+settings-selftest:
+	$(PYTHON) scripts/settings_selftest.py --bad tests/settings --good flow/settings/standard flow/settings/compact
 
 # Checks of the layout, run one after the other so that every result is printed
 checks: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
@@ -278,7 +301,7 @@ checks: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
 
 # Setup, hold and limits of the final layout alone, between layouts
 signoff-slack: $(FLOW_BUILD)/final.def
-	signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff_slack
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD)/signoff_slack
 
 # Documents, rendered with warnings as errors
 docs:
@@ -310,10 +333,10 @@ include mk/bench.mk
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	echo "make: sign-off of $(TOP), log in $(BUILD)/signoff/$(TOP).log"; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) \
-		2>&1 | tee $(BUILD)/signoff/$(TOP).log || status=1; \
-	grep -E '^(FAIL|ERROR|SIGNOFF)' $(BUILD)/signoff/$(TOP).log || status=1; \
+	echo "make: sign-off of $(PART_NAME), log in $(BUILD)/signoff/$(PART_NAME).log"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PART_NAME) \
+		2>&1 | tee $(BUILD)/signoff/$(PART_NAME).log || status=1; \
+	grep -E '^(FAIL|ERROR|SIGNOFF)' $(BUILD)/signoff/$(PART_NAME).log || status=1; \
 	$(MAKE) --no-print-directory -k checks check-macro-power || status=1; \
-	if [ $$status -ne 0 ]; then echo "make: sign-off failed"; else echo "make: sign-off passed for $(TOP)"; fi; \
+	if [ $$status -ne 0 ]; then echo "make: sign-off failed"; else echo "make: sign-off passed for $(PART_NAME)"; fi; \
 	exit $$status

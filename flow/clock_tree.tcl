@@ -31,11 +31,12 @@ proc value_figures {values} {
     return [list [llength $values] [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
-# Read the port branches from the tree stage's settings in an interpreter of their own. Sourced
+# Read the port branches from the tree stage's settings in an interpreter of their own. Read
 # here, they would replace this stage's corners and repair margins with the tree stage's.
 proc tree_stage_branches {} {
     set settings [interp create]
-    $settings eval [list source $::env(FLOW_DIR)/settings/cts.tcl]
+    $settings eval [list source $::env(FLOW_DIR)/read_settings.tcl]
+    $settings eval [list read_settings cts $::env(FLOW_SETTINGS)]
     set branches [$settings eval {set port_branches}]
     set early_ports [$settings eval {set port_early_gates}]
     interp delete $settings

@@ -1,8 +1,9 @@
 # Clock tree stage
 
-source $::env(FLOW_DIR)/settings/cts.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings cts
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/settings/place.tcl
+read_settings place
 
 # Time the tree as built, with clock wires estimated on their layer
 proc time_tree {} {
@@ -241,7 +242,7 @@ report_spares
 # session. Only they time the paths from scan_in to the chain heads.
 set before [llength [$block getInsts]]
 set_mode shift
-read_constraints $shift_sdc
+read_constraints $::env(SHIFT_SDC)
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_stage_timing cts_shift

@@ -1,9 +1,11 @@
 # Timing ECO stage
 
-source $::env(FLOW_DIR)/settings/eco.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings route
+read_settings eco
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/settings/place.tcl
-source $::env(FLOW_DIR)/settings/scan.tcl
+read_settings place
+read_settings scan
 source $::env(FLOW_DIR)/sram_clocks.tcl
 source $::env(FLOW_DIR)/channel_regions.tcl
 source $::env(FLOW_DIR)/port_hold.tcl
@@ -138,7 +140,7 @@ route_edits trim
 # functional one, with its corners, for the rest of the session.
 open_edits
 set_mode shift
-read_constraints $shift_sdc
+read_constraints $::env(SHIFT_SDC)
 extract_for_timing
 
 # Give the SRAM inputs their own hold margin in shift too

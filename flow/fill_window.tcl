@@ -1,11 +1,12 @@
 # Fill input window
 
 # Time one corner of one mode in this session, as the sign-off does
-source $::env(FLOW_DIR)/settings/common.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings common
 set corner $::env(WINDOW_CORNER)
 set typical_liberty_patterns [string map {_SS_ _TT_} $slow_liberty_patterns]
 set macro_typical_liberty $macro_slow_liberty
-source $::env(FLOW_DIR)/settings/route.tcl
+read_settings route
 set timing_corners [list $corner]
 source $::env(FLOW_DIR)/load.tcl
 

@@ -1,15 +1,17 @@
 # Final timing and clock reports
 
-source $::env(FLOW_DIR)/settings/eco.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings route
+read_settings eco
 
 # Time TT as well, for the clock tree report, the SRAMs' one view serving all three corners
-source $::env(FLOW_DIR)/settings/common.tcl
+read_settings common
 set timing_corners {slow typical fast}
 set typical_liberty_patterns [string map {_SS_ _TT_} $slow_liberty_patterns]
 set macro_typical_liberty $macro_slow_liberty
 
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/settings/place.tcl
+read_settings place
 source $::env(FLOW_DIR)/sram_clocks.tcl
 source $::env(FLOW_DIR)/port_clocks.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl

@@ -8,6 +8,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+import flow_settings  # noqa: E402
+
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 
@@ -19,24 +22,6 @@ def log(message):
 def fail(message):
     print(f"floorplan: error: {message}", file=sys.stderr, flush=True)
     sys.exit(1)
-
-
-def read_settings(*paths):
-    settings = {}
-    pattern = re.compile(r"^\s*set\s+(\w+)\s+(\{.*?\}|\S+)\s*$")
-    for path in paths:
-        text = Path(path).read_text()
-        # join braced values that run over several lines
-        text = re.sub(r"\{[^{}]*\}", lambda m: " ".join(m.group(0).split()), text)
-        for line in text.splitlines():
-            match = pattern.match(line)
-            if not match:
-                continue
-            value = match.group(2)
-            if value.startswith("{"):
-                value = value[1:-1].strip()
-            settings[match.group(1)] = value
-    return settings
 
 
 def number(settings, name):
@@ -262,7 +247,10 @@ def main():
     parser.add_argument("--json", required=True, help="figures for the floorplan check")
     args = parser.parse_args()
 
-    settings = read_settings(*args.settings)
+    try:
+        settings = flow_settings.read_files(args.settings)
+    except flow_settings.SettingsError as error:
+        fail(str(error))
     lef = read_lef(args.lef)
 
     # Read the netlist

@@ -1,7 +1,8 @@
 # Floorplan stage
 
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/settings/floorplan.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings floorplan
 
 # Read the netlist
 read_views

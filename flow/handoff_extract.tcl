@@ -1,7 +1,8 @@
 # Hand-off extraction
 
-source $::env(FLOW_DIR)/settings/common.tcl
-source $::env(FLOW_DIR)/settings/route.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings common
+read_settings route
 set platform_dir $::env(PLATFORM_DIR)
 
 # Read the views and the final layout

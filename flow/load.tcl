@@ -1,6 +1,7 @@
 # Libraries, constraints and checks of every stage
 
-source $::env(FLOW_DIR)/settings/common.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings common
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(FLOW_BUILD)
 set report_dir $build_dir/reports

@@ -2,8 +2,9 @@
 
 source $::env(FLOW_DIR)/eco_change/settings.tcl
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/settings/place.tcl
-source $::env(FLOW_DIR)/settings/scan.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings place
+read_settings scan
 source $::env(FLOW_DIR)/eco_change/edit.tcl
 source $::env(METAL_EDITS)
 

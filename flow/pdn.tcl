@@ -1,6 +1,7 @@
 # Power grid
 
-source $::env(FLOW_DIR)/settings/pdn.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings pdn
 
 # Join every supply pin to its net
 add_global_connection -net $supply_net -pin_pattern {^VDD$} -power

@@ -1,6 +1,7 @@
 # Layout picture
 
-source $::env(FLOW_DIR)/settings/common.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings common
 set platform_dir $::env(PLATFORM_DIR)
 
 # Read the views and the layout

@@ -1,7 +1,8 @@
 # Global placement stage
 
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/settings/place.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings place
 
 # Read the floorplan
 read_db $build_dir/floorplan.odb

@@ -3,7 +3,8 @@
 # Tree cells of the tree stage's settings, read apart as the clock tree report reads the branches
 proc tree_stage_buffers {} {
     set settings [interp create]
-    $settings eval [list source $::env(FLOW_DIR)/settings/cts.tcl]
+    $settings eval [list source $::env(FLOW_DIR)/read_settings.tcl]
+    $settings eval [list read_settings cts $::env(FLOW_SETTINGS)]
     set buffers [$settings eval {set clock_buffers}]
     interp delete $settings
     return $buffers

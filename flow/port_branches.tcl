@@ -1,12 +1,13 @@
 # Port branch report
 
 # Time SS, TT and FF in one session, the SRAMs' one view serving all three
-source $::env(FLOW_DIR)/settings/common.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings common
 set timing_corners {slow typical fast}
 set typical_liberty_patterns [string map {_SS_ _TT_} $slow_liberty_patterns]
 set macro_typical_liberty $macro_slow_liberty
-source $::env(FLOW_DIR)/settings/cts.tcl
-source $::env(FLOW_DIR)/settings/route.tcl
+read_settings cts
+read_settings route
 set timing_corners {slow typical fast}
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/port_clocks.tcl
@@ -84,7 +85,7 @@ proc port_slack {delay corner options} {
 }
 
 # Write the branches' arrivals against the register mean, their hold cells and the port slacks
-source $::env(FLOW_DIR)/settings/scan.tcl
+read_settings scan
 set means [port_means]
 set report [open $report_dir/port_branches.txt w]
 puts $report "# Port registers against the core_clk register mean, midway between early and late, in ps"

@@ -1,8 +1,9 @@
 # Routing stage
 
-source $::env(FLOW_DIR)/settings/route.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings route
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/settings/place.tcl
+read_settings place
 
 # Count the gcell edges of the last global route whose usage exceeds their tracks. The report
 # gives capacity after the layer adjustment, which only reserves room for the detailed router.

@@ -1,6 +1,7 @@
 # Scan chain listing from the database
 
-source $::env(FLOW_DIR)/settings/scan.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings scan
 
 # Follow a net through the buffers and inverter pairs that repairs put on it, and through the
 # scan_out gates, which pass it while scan enable is 1, and return the nets that carry its value

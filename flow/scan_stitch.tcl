@@ -1,6 +1,7 @@
 # Scan chain stitch by location
 
-source $::env(FLOW_DIR)/settings/scan.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings scan
 set block [ord::get_db_block]
 set source_cache [dict create]
 

@@ -1,6 +1,7 @@
 # Scan flop swap
 
-source $::env(FLOW_DIR)/settings/scan.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings scan
 set block [ord::get_db_block]
 set db [ord::get_db]
 

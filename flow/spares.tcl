@@ -1,8 +1,9 @@
 # Spare cell islands
 
-source $::env(FLOW_DIR)/settings/spares.tcl
-source $::env(FLOW_DIR)/settings/scan.tcl
-source $::env(FLOW_DIR)/settings/floorplan.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings spares
+read_settings scan
+read_settings floorplan
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

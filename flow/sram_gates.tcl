@@ -1,6 +1,7 @@
 # SRAM clock gates of a layout
 
-source $::env(FLOW_DIR)/settings/common.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings common
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/sram_clocks.tcl
 

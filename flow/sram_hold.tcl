@@ -1,8 +1,9 @@
 # SRAM input hold of a layout
 
-source $::env(FLOW_DIR)/settings/route.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings route
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/settings/place.tcl
+read_settings place
 source $::env(FLOW_DIR)/sram_clocks.tcl
 
 read_db $::env(SRAM_HOLD_DB)

@@ -1,8 +1,9 @@
 # Scan stitch stage
 
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/settings/place.tcl
-source $::env(FLOW_DIR)/settings/floorplan.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings place
+read_settings floorplan
 
 # Read the global placement
 read_db $build_dir/place.odb

@@ -1,7 +1,8 @@
 # Placed timing stage
 
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/settings/timing.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings timing
 
 # Read the placed design and the functional constraints, with their derates and uncertainty
 read_db $build_dir/placed.odb

@@ -7,8 +7,8 @@ import sys
 import tempfile
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
-SETTINGS = ROOT / "flow" / "settings" / "floorplan.tcl"
+import flow_settings
+
 MACRO_NAME = re.compile(r"^(?P<scope>.*?)u_frame_(?P<frame>[ab])\.u_macro$")
 TOLERANCE = 1e-3
 CLOCK_PIN = "clk"
@@ -25,11 +25,10 @@ def plain(name):
 
 def read_channel_cells(path):
     """Names of the cells bound to a pair's channel, from the floorplan settings."""
-    text = re.sub(r"\{[^{}]*\}", lambda match: " ".join(match.group(0).split()), Path(path).read_text())
-    match = re.search(r"^\s*set\s+channel_cells\s+\{(.*?)\}\s*$", text, flags=re.M)
-    if not match or not match.group(1).split():
+    cells = flow_settings.require(flow_settings.read_file(path), ["channel_cells"], path)["channel_cells"].split()
+    if not cells:
         raise ValueError(f"{path} sets no channel_cells")
-    return match.group(1).split()
+    return cells
 
 
 def read_lef(paths):
@@ -464,15 +463,15 @@ def main():
                                                  "and the nets across pairs that stand back to back")
     parser.add_argument("--def", dest="layout", help="placed or final DEF")
     parser.add_argument("--lef", nargs="+", help="LEF of the macros and cells")
-    parser.add_argument("--settings", default=str(SETTINGS), help="floorplan settings that list channel_cells")
+    parser.add_argument("--settings", help="floorplan settings of the part, which list channel_cells")
     parser.add_argument("--max-crossing", type=int, help="fail over this many nets across back-to-back pairs")
     parser.add_argument("--selftest", action="store_true", help="run built-in bad inputs, which must fail")
     args = parser.parse_args()
 
     if args.selftest:
         return selftest()
-    if not args.layout or not args.lef:
-        parser.error("--def and --lef are required")
+    if not args.layout or not args.lef or not args.settings:
+        parser.error("--def, --lef and --settings are required")
     try:
         passed = run(args.layout, args.lef, read_channel_cells(args.settings), args.max_crossing)
     except (OSError, ValueError, KeyError, IndexError) as error:

@@ -12,7 +12,7 @@ import used_spares
 ROOT = Path(__file__).resolve().parent.parent
 REPORT = ROOT / "build" / "flow" / "reports" / "final_clock_tree.txt"
 SRAM_REPORT = ROOT / "build" / "flow" / "reports" / "final_sram_advance.txt"
-SETTINGS = ROOT / "flow" / "settings"
+READER = ROOT / "flow" / "read_settings.tcl"
 CLOCKS = ("core_clk", "cfg_clk")
 REFERENCE_CLOCK = "core_clk"
 
@@ -82,11 +82,8 @@ def run_tcl(script):
 def read_branch_settings(folder):
     """Branches of the tree stage's settings: {name: (kind, {corner: advance or None})}."""
     text = run_tcl(f"""
-        # The settings name the shift constraints, which play no part here
-        if {{![info exists ::env(SHIFT_SDC)]}} {{
-            set ::env(SHIFT_SDC) {{}}
-        }}
-        source {{{Path(folder) / "cts.tcl"}}}
+        source {{{READER}}}
+        read_settings cts {{{folder}}}
         foreach {{port groups registers gate_advance register_advance}} $port_branches {{
             set kind [expr {{$port in $port_early_gates ? "least" : "aim"}}]
             for {{set index 0}} {{$index < [llength $groups]}} {{incr index}} {{
@@ -113,7 +110,7 @@ def read_branch_settings(folder):
 
 def read_sram_band(folder):
     """Centre and half-width of the SRAM advance band, from the checks' settings."""
-    values = run_tcl(f"source {{{Path(folder) / 'checks.tcl'}}}\nputs $sram_advance_band\n").split()
+    values = run_tcl(f"source {{{READER}}}\nread_settings checks {{{folder}}}\nputs $sram_advance_band\n").split()
     if len(values) != 2:
         raise ValueError(f"sram_advance_band is {values}, not a centre and a half-width")
     return float(values[0]), float(values[1])
@@ -358,7 +355,7 @@ def main():
                                      "from the final stage's report")
     parser.add_argument("--report", default=str(REPORT))
     parser.add_argument("--sram-report", default=str(SRAM_REPORT))
-    parser.add_argument("--settings", default=str(SETTINGS), help="folder of the flow settings, which give the port "
+    parser.add_argument("--settings", required=True, help="settings folder of the part, which gives the port "
                         "branches and the SRAM advance band")
     parser.add_argument("--netlist", help="netlist of the layout, which the list of used spares is held to")
     parser.add_argument("--used-spares", help="spares that a metal-only change put to use, one "

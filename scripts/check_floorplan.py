@@ -9,11 +9,11 @@ import tomllib
 from pathlib import Path
 
 import channel_registers
+import flow_settings
 import used_spares
 
-# Targets of the specification's sections Floorplan and Clocks and modes
-UTILIZATION = (0.47, 0.015)
-ASPECT = (1.6, 0.05)
+# Targets of the specification's sections Floorplan and Clocks and modes. The outline's targets are
+# the part's, in its checks settings.
 BANK_CHANNEL = (20.0, 0.25)
 PAIR_GAP = (18.0, 2.5)
 PAIR_GAP_MIN = 14.0
@@ -22,6 +22,7 @@ QUEUE_CHANNEL = (20.0, 0.25)
 KERN_BAND_MIN = 14.0
 CLOCK_GATE_REACH = 10.0
 EDGE_TOLERANCE = 0.06
+OUTLINE_TOLERANCE = 0.001
 ROW_SELECT = "u_row_select."
 PIN_SIDES = (
     ("fill_", "N"), ("kern_", "W"), ("out_", "E"), ("axil_", "S"), ("core_clk", "S"), ("cfg_clk", "S"),
@@ -34,41 +35,47 @@ FACING = {("W", "N"): "W", ("W", "FN"): "E", ("W", "S"): "E", ("W", "FS"): "W",
 
 results = []
 pending = set()
+part = {"name": "", "pending": "signoff/pending"}
 
 
 def check(name, passed, detail):
-    key = "floorplan_" + re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_")
+    key = f"{part['name']}.floorplan_" + re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_")
     if key in pending:
         state = "FAIL" if passed else "open"
-        detail += f" (row {key} of signoff/pending)" if not passed else f"; remove the row {key} of signoff/pending"
+        detail += f" (row {key} of {part['pending']})" if not passed else f"; remove the row {key} of {part['pending']}"
     else:
         state = "pass" if passed else "FAIL"
     results.append(state)
     print(f"check: {state:4}  {name}: {detail}", flush=True)
 
 
-def read_pending(path):
+def read_pending(path, name):
+    """Own rows of one part in the pending list, each keyed NAME.ITEM. Rows with a colon are the
+    sign-off's, and rows of the other part are left alone."""
     if not Path(path).exists():
         return set()
     keys = set()
     for line in Path(path).read_text().splitlines():
         fields = line.split()
-        if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+        if fields and not fields[0].startswith("#") and ":" not in fields[0] and fields[0].startswith(f"{name}."):
             keys.add(fields[0])
     return keys
 
 
-def read_settings(folder):
-    settings = {}
-    pattern = re.compile(r"^\s*set\s+(\w+)\s+(\{.*?\}|\S+)\s*$")
-    for path in sorted(Path(folder).glob("*.tcl")):
-        text = re.sub(r"\{[^{}]*\}", lambda m: " ".join(m.group(0).split()), path.read_text())
-        for line in text.splitlines():
-            match = pattern.match(line)
-            if match:
-                value = match.group(2)
-                settings[match.group(1)] = value[1:-1].strip() if value.startswith("{") else value
-    return settings
+def pair(settings, name):
+    """A setting of two numbers, such as a target and its tolerance."""
+    values = [float(value) for value in settings[name].split()]
+    if len(values) != 2:
+        raise ValueError(f"{name} is {settings[name]!r}, not two numbers")
+    return tuple(values)
+
+
+def die_goal(limits, figure):
+    """Largest value of a figure that the limits' goals allow."""
+    bounds = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == figure and "max" in goal]
+    if len(bounds) != 1:
+        raise ValueError(f"the limits give {len(bounds)} maxima of {figure}, not one")
+    return float(bounds[0])
 
 
 def read_lef(paths):
@@ -195,7 +202,10 @@ def within(value, target):
     return abs(value - target[0]) <= target[1]
 
 
-def check_utilization(design, masters):
+def check_utilization(design, masters, settings, limits):
+    """The part's outline targets: utilization and aspect, or a fixed core and the die goal."""
+    if not any(name in settings for name in ("floorplan_utilization", "floorplan_aspect", "floorplan_core")):
+        raise ValueError("the checks settings give no outline target")
     core = core_box(design)
     area = (core[2] - core[0]) * (core[3] - core[1])
     cells = macros = 0.0
@@ -207,12 +217,31 @@ def check_utilization(design, masters):
         elif master["class"] == "CORE":
             cells += size
     utilization = (cells + macros) / area
-    check("utilization", within(utilization, UTILIZATION),
-          f"{100 * utilization:.1f}% of the core (cells {cells:.0f} um2, macros {macros:.0f} um2, core {area:.0f} um2), "
-          f"target {100 * UTILIZATION[0]:.0f} +- {100 * UTILIZATION[1]:.1f}%")
+    figures = f"{100 * utilization:.1f}% of the core (cells {cells:.0f} um2, macros {macros:.0f} um2, core {area:.0f} um2)"
+    if "floorplan_utilization" in settings:
+        target = pair(settings, "floorplan_utilization")
+        check("utilization", within(utilization, target),
+              f"{figures}, target {100 * target[0]:.0f} +- {100 * target[1]:.1f}%")
+    else:
+        print(f"check: note  utilization: {figures}, not a target of this part", flush=True)
     width, height = core[2] - core[0], core[3] - core[1]
-    check("outline", within(width / height, ASPECT) and width > height,
-          f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} with the long side north, target {ASPECT[0]}")
+    if "floorplan_aspect" in settings:
+        target = pair(settings, "floorplan_aspect")
+        check("outline", within(width / height, target) and width > height,
+              f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} with the long side north, target {target[0]}")
+    if "floorplan_core" in settings:
+        target = pair(settings, "floorplan_core")
+        check("outline", abs(width - target[0]) <= OUTLINE_TOLERANCE and abs(height - target[1]) <= OUTLINE_TOLERANCE
+              and width > height,
+              f"core {width:.3f} x {height:.3f} um, aspect {width / height:.3f} with the long side north, "
+              f"target {target[0]} x {target[1]} um")
+    if "floorplan_die_goal" in settings:
+        die = design["die"]
+        die_area = (die[2] - die[0]) * (die[3] - die[1])
+        bound = die_goal(limits, settings["floorplan_die_goal"])
+        check("die", die_area <= bound,
+              f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {die_area:.0f} um2, "
+              f"at most {bound:.0f} um2 ({settings['floorplan_die_goal']} of the limits)")
     return core
 
 
@@ -582,7 +611,7 @@ def rewired(text, owner, pin, net):
 
 def selftest(args):
     """Run the channel checks on the given layout and on bad copies of it, each of which must fail."""
-    settings = read_settings(args.settings)
+    settings = flow_settings.read_folder(args.settings)
     masters = channel_registers.read_lef(args.lef)
     floorplan_text = Path(args.floorplan).read_text()
     placed_text = Path(args.placed).read_text()
@@ -684,7 +713,8 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed and stitched design")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True, help="folder of the flow's settings")
-    parser.add_argument("--limits", default="signoff/frc_sampler.limits.toml")
+    parser.add_argument("--part", required=True, help="name of the part, which keys its rows of the pending list")
+    parser.add_argument("--limits", required=True, help="limits of the part, with its die goal")
     parser.add_argument("--pending", default="signoff/pending", help="open items, one row each")
     parser.add_argument("--used-spares", help="spares that a metal-only change put to use, one "
                         "'instance master island use' line each")
@@ -703,9 +733,10 @@ def main():
             return 1
 
     try:
-        pending.update(read_pending(args.pending))
+        part.update(name=args.part, pending=args.pending)
+        pending.update(read_pending(args.pending, args.part))
         masters = read_lef(args.lef)
-        settings = read_settings(args.settings)
+        settings = flow_settings.read_folder(args.settings)
         limits = tomllib.loads(Path(args.limits).read_text())
         print(f"check: reading {args.floorplan}", flush=True)
         floorplan = read_def(args.floorplan)
@@ -715,7 +746,7 @@ def main():
         if unknown:
             raise ValueError(f"no LEF for {sorted(unknown)[:5]}")
 
-        core = check_utilization(floorplan, masters)
+        core = check_utilization(floorplan, masters, settings, limits)
         check_macros(placed, masters, settings, core_box(placed))
         check_keepouts(placed, masters, settings)
         lef_views = channel_registers.read_lef(args.lef)
@@ -733,7 +764,7 @@ def main():
     passed = results.count("pass")
     failed = results.count("FAIL")
     if "open" in results:
-        print(f"check: {results.count('open')} open, listed in signoff/pending")
+        print(f"check: {results.count('open')} open, listed in {args.pending}")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
 

@@ -111,10 +111,10 @@ def check(path, prefix, listed=None):
     return passed
 
 
-def list_selftest(layout, used_path):
+def list_selftest(layout, used_path, settings):
     """The layout passes with its list, and fails with a list that names an unused spare too or
     leaves out a listed one."""
-    prefix = spare_prefix()
+    prefix = spare_prefix(settings)
     try:
         listed = used_spares.read_list(used_path, prefix)
         path = Path(layout)
@@ -143,6 +143,7 @@ def list_selftest(layout, used_path):
 def main():
     parser = argparse.ArgumentParser(description="SLVT share of the standard cells of a DEF or a Verilog netlist")
     parser.add_argument("layout", nargs="?", help="DEF (by its suffix) or Verilog netlist")
+    parser.add_argument("--settings", required=True, help="settings folder of the part")
     parser.add_argument("--used-spares", help="spares that a metal-only change put to use, one "
                         "'instance master island use' line each")
     parser.add_argument("--selftest", action="store_true", help="run the committed bad inputs, which must fail, and "
@@ -164,14 +165,14 @@ def main():
                 print(f"SLVT {'PASS' if passed else 'FAIL'} (bad input: {label})")
                 caught &= not passed
             if args.layout:
-                caught &= list_selftest(args.layout, args.used_spares)
+                caught &= list_selftest(args.layout, args.used_spares, args.settings)
         print("SELFTEST PASS: every bad input fails" if caught else "SELFTEST FAIL: a bad input passed")
         return 0 if caught else 1
 
     if not args.layout:
         parser.error("a DEF or netlist is required")
     try:
-        prefix = spare_prefix()
+        prefix = spare_prefix(args.settings)
         passed = check(args.layout, prefix, used_spares.read_list(args.used_spares, prefix))
     except (OSError, ValueError) as error:
         say(f"cannot run: {error}")

@@ -10,12 +10,12 @@ from collections import Counter
 from pathlib import Path
 
 import channel_registers
+import flow_settings
 import used_spares
 from check_floorplan import read_lef
 
 ROOT = Path(__file__).resolve().parent.parent
 LAYOUT = ROOT / "build" / "flow" / "final.def"
-SETTINGS = ROOT / "flow" / "settings"
 
 # Every logic cell stands within this distance of an island: from the cell's centre to the centre
 # of the nearest cell of an island, spares and their ties alike, in a straight line
@@ -36,26 +36,16 @@ def say(text):
     print(f"spares: {text}", flush=True)
 
 
-def spare_prefix(folder=SETTINGS):
-    """The name prefix of the spare cells and their ties, from the flow's settings."""
-    for path in sorted(Path(folder).glob("*.tcl")):
-        match = re.search(r"^\s*set\s+spare_prefix\s+(\S+)\s*$", path.read_text(), flags=re.M)
-        if match:
-            return match.group(1)
-    raise ValueError(f"the settings in {folder} set no spare_prefix")
+def spare_prefix(folder):
+    """The name prefix of the spare cells and their ties, from the part's settings."""
+    return flow_settings.require(flow_settings.read_folder(folder), ["spare_prefix"], folder)["spare_prefix"]
 
 
 def read_settings(folder):
     """The spare prefix, the mix of every island by master, the widest spread of an island and the
-    narrowest gap between bank pairs that holds one, from the flow's settings."""
-    text = "\n".join(path.read_text() for path in sorted(Path(folder).glob("*.tcl")))
-    text = re.sub(r"\{[^{}]*\}", lambda match: " ".join(match.group(0).split()), text)
-    found = {}
-    for name in ("spare_prefix", "spare_mix", "spare_spread", "spare_gap_min"):
-        match = re.search(rf"^\s*set\s+{name}\s+(\{{.*?\}}|\S+)\s*$", text, flags=re.M)
-        if not match:
-            raise ValueError(f"the settings in {folder} set no {name}")
-        found[name] = match.group(1).strip("{}")
+    narrowest gap between bank pairs that holds one, from the part's settings."""
+    found = flow_settings.require(flow_settings.read_folder(folder),
+                                  ["spare_prefix", "spare_mix", "spare_spread", "spare_gap_min"], folder)
     words = found["spare_mix"].split()
     if not words or len(words) % 2:
         raise ValueError(f"spare_mix is not a list of masters and counts: {found['spare_mix']!r}")
@@ -363,7 +353,7 @@ def main():
     parser = argparse.ArgumentParser(description="Spare islands of a DEF: mix, ties, places and reach of every logic cell")
     parser.add_argument("--def", dest="layout", default=str(LAYOUT))
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of the cells and macros")
-    parser.add_argument("--settings", default=str(SETTINGS), help="folder of the flow's settings")
+    parser.add_argument("--settings", required=True, help="settings folder of the part")
     parser.add_argument("--used-spares", help="spares that a metal-only change put to use, one "
                         "'instance master island use' line each")
     parser.add_argument("--selftest", action="store_true",

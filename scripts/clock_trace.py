@@ -9,8 +9,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
-SETTINGS = ROOT / "flow" / "settings" / "floorplan.tcl"
+from channel_registers import read_channel_cells
+
 CLOCKS = ("core_clk", "cfg_clk")
 BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
 GATE = re.compile(r"^ICG")
@@ -20,14 +20,6 @@ MACRO = re.compile(r"u_macro$")
 
 def say(text):
     print(f"clock trace: {text}", flush=True)
-
-
-def read_channel_cells(path):
-    text = re.sub(r"\{[^{}]*\}", lambda match: " ".join(match.group(0).split()), Path(path).read_text())
-    match = re.search(r"^\s*set\s+channel_cells\s+\{(.*?)\}\s*$", text, flags=re.M)
-    if not match:
-        raise ValueError(f"{path} sets no channel_cells")
-    return match.group(1).split()
 
 
 def plain(name):
@@ -174,9 +166,10 @@ def main():
     parser = argparse.ArgumentParser(description="Trace the register clock tree of layouts")
     parser.add_argument("--layout", nargs=3, action="append", metavar=("LABEL", "DEF", "SIGNOFF"), required=True)
     parser.add_argument("--regions", required=True, help="a DEF whose REGIONS section gives the channel strips")
+    parser.add_argument("--settings", required=True, help="floorplan settings of the part, which list channel_cells")
     parser.add_argument("--json", help="write the figures here")
     args = parser.parse_args()
-    cells = read_channel_cells(SETTINGS)
+    cells = read_channel_cells(args.settings)
     figures = {}
     try:
         boxes = read_regions(args.regions)

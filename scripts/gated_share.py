@@ -324,7 +324,7 @@ endmodule
 CLOCKED_SPARE = GOOD_NETLIST.replace("spare_north1_8 (.CLK(tied), .D(tied)", "spare_north1_8 (.CLK(gated), .D(data)")
 
 
-def selftest():
+def selftest(settings):
     bad_inputs = {
         "a flop clocked by a logic gate": GOOD_NETLIST.replace(
             "BUFx2_ASAP7_75t_R tree_buffer (.A(clock), .Y(tree));",
@@ -372,17 +372,17 @@ def selftest():
     with tempfile.TemporaryDirectory() as folder:
         missing = Path(folder) / "missing.v"
         say("self-test on a missing file")
-        if run(missing, None, None) == 0:
+        if run(missing, None, None, settings) == 0:
             failures += 1
     print("SELFTEST PASS" if failures == 0 else f"SELFTEST FAIL: {failures} cases")
     return 0 if failures == 0 else 1
 
 
-def run(path, top, list_path):
+def run(path, top, list_path, settings):
     try:
         say(f"reading {path}")
         text = Path(path).read_text()
-        prefix = spare_prefix()
+        prefix = spare_prefix(settings)
         counts = measure(text, top, prefix, used_spares.read_list(list_path, prefix))
     except (OSError, UnicodeDecodeError, ValueError, NetlistError) as error:
         say(f"FAIL: {error}")
@@ -395,15 +395,16 @@ def main():
     parser = argparse.ArgumentParser(description="Count the flops clocked through a clock gate, per clock")
     parser.add_argument("netlist", nargs="?", help="flat gate-level Verilog netlist")
     parser.add_argument("--top", help="top module, if the file holds several")
+    parser.add_argument("--settings", required=True, help="settings folder of the part")
     parser.add_argument("--used-spares", help="spares that a metal-only change put to use, one "
                         "'instance master island use' line each")
     parser.add_argument("--selftest", action="store_true", help="show that bad netlists and lists fail")
     args = parser.parse_args()
     if args.selftest:
-        return selftest()
+        return selftest(args.settings)
     if not args.netlist:
         parser.error("give a netlist or --selftest")
-    return run(args.netlist, args.top, args.used_spares)
+    return run(args.netlist, args.top, args.used_spares, args.settings)
 
 
 if __name__ == "__main__":

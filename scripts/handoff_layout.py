@@ -11,6 +11,8 @@ from pathlib import Path
 
 import klayout.db as db
 
+import flow_settings
+
 TOP = "frc_sampler"
 EDGES = {"north": "north_ports", "south": "south_ports", "east": "east_ports", "west": "west_ports"}
 PIN_DATATYPE = 251
@@ -33,15 +35,8 @@ def check(name, passed, detail):
 # Inputs
 
 def read_settings(path):
-    text = re.sub(r"\{[^{}]*\}", lambda match: " ".join(match.group(0).split()), Path(path).read_text())
-    settings = {}
-    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{.*?\}|\S+)\s*$", text, re.M):
-        value = match.group(2)
-        settings[match.group(1)] = value[1:-1].strip() if value.startswith("{") else value
-    for key in list(EDGES.values()) + ["vertical_pin_layer", "horizontal_pin_layer"]:
-        if key not in settings:
-            raise ValueError(f"{path} does not set {key}")
-    return settings
+    return flow_settings.require(flow_settings.read_file(path),
+                                 list(EDGES.values()) + ["vertical_pin_layer", "horizontal_pin_layer"], path)
 
 
 def expected_side(name, settings):

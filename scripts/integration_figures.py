@@ -9,6 +9,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+import flow_settings
 import used_spares
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -41,16 +42,8 @@ def table(header, rows):
 # Layout
 
 def read_settings(folder):
-    text = re.sub(r"\{[^{}]*\}", lambda match: " ".join(match.group(0).split()),
-                  (Path(folder) / "floorplan.tcl").read_text())
-    settings = {}
-    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{.*?\}|\S+)\s*$", text, re.M):
-        value = match.group(2)
-        settings[match.group(1)] = value[1:-1].strip() if value.startswith("{") else value
-    for key in list(EDGE_NAMES) + ["vertical_pin_layer", "horizontal_pin_layer"]:
-        if key not in settings:
-            raise ValueError(f"{folder}/floorplan.tcl does not set {key}")
-    return settings
+    return flow_settings.require(flow_settings.read_folder(folder, ["floorplan"]),
+                                 list(EDGE_NAMES) + ["vertical_pin_layer", "horizontal_pin_layer"], f"{folder}/floorplan.tcl")
 
 
 def read_def(path):
@@ -446,10 +439,8 @@ def main():
                                 [(index, chain["clock"], str(chain["length"])) for index, chain in chains.items()])
 
         # Spare islands, each with its centre, the cells in use and the cells left
-        found = re.search(r"^\s*set\s+spare_prefix\s+(\S+)\s*$", (Path(args.settings) / "common.tcl").read_text(), re.M)
-        if not found:
-            raise ValueError(f"{args.settings}/common.tcl sets no spare_prefix")
-        spare_prefix = found.group(1)
+        spare_prefix = flow_settings.require(flow_settings.read_folder(args.settings, ["common"]), ["spare_prefix"],
+                                             f"{args.settings}/common.tcl")["spare_prefix"]
         islands = read_spares(args.def_file, spare_prefix)
 
         # Hold the list of used spares to the DEF, and stop on any fault of the list

@@ -2,8 +2,9 @@
 
 source $::env(FLOW_DIR)/eco_change/settings.tcl
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/settings/place.tcl
-source $::env(FLOW_DIR)/settings/scan.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings place
+read_settings scan
 source $::env(FLOW_DIR)/eco_change/edit.tcl
 source $::env(ECO_CONE)
 
@@ -128,7 +129,7 @@ mend_broken_ends $before_func func
 # Time scan shift, whose constraints take the place of the functional ones, and mend what the
 # change broke
 set_mode shift
-read_constraints $shift_sdc
+read_constraints $::env(SHIFT_SDC)
 extract_for_timing
 report_stage_timing ${eco_name}_shift
 mend_broken_ends $before_shift shift

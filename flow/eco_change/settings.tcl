@@ -1,7 +1,9 @@
 # Functional ECO settings
 
 # Layers, fillers, extraction and margins as in the timing ECO stage
-source $::env(FLOW_DIR)/settings/eco.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings route
+read_settings eco
 
 # Name of the change, which starts the names of its reports, cells and nets
 set eco_name $::env(ECO_NAME)

@@ -2,7 +2,8 @@
 
 source $::env(FLOW_DIR)/eco_change/settings.tcl
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/settings/place.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings place
 source $::env(FLOW_DIR)/eco_change/edit.tcl
 
 # Read the layout and time it on extracted wires in func
@@ -18,7 +19,7 @@ write_ends [failing_ends] $report_dir/${label}_func_ends.txt
 
 # Time scan shift, whose constraints take the place of the functional ones
 set_mode shift
-read_constraints $shift_sdc
+read_constraints $::env(SHIFT_SDC)
 extract_for_timing
 report_stage_timing ${label}_shift
 write_ends [failing_ends] $report_dir/${label}_shift_ends.txt

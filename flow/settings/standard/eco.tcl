@@ -1,7 +1,7 @@
 # ECO settings
 
-# Layers, fillers, slew margin and extraction rules as in routing
-source $::env(FLOW_DIR)/settings/route.tcl
+# Every stage that reads these settings reads the routing settings first, for the layers, fillers,
+# slew margin and extraction rules, and the margins here replace the router's.
 
 # Repair margins on the extracted layout, in ps. Setup keeps 10 ps for the sign-off's own
 # extraction, which read the fill port paths 1 ps worse than the flow did. Hold keeps 10 ps, of
@@ -26,8 +26,7 @@ set port_hold_margin 2
 set port_trim_margin 2
 set port_trim_setup 3
 
-# Scan shift constraints and the hold margin of the chains and scan_en
-set shift_sdc $::env(SHIFT_SDC)
+# Hold margin of the chains and scan_en in scan shift
 set shift_hold_margin 10
 
 # Hold buffers that the cell budget allows

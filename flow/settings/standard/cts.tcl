@@ -48,10 +48,9 @@ set hold_margin 0
 set hold_buffer_budget 4000
 set hold_buffer_percent 30
 
-# Scan shift constraints, whose hold misses are repaired after the functional repair. The tester
+# Hold margin in scan shift, whose misses are repaired after the functional repair. The tester
 # drives the data inputs no earlier than 1.25 ns after the shift edge, so in shift only the
 # chains' scan inputs and scan_en miss hold, and func does not time either.
-set shift_sdc $::env(SHIFT_SDC)
 set shift_hold_margin 5
 
 # Port branches: for each port, the groups of clock gates, the registers that take its pins and

@@ -13,10 +13,16 @@ set slow_liberty_patterns {
     lib/NLDM/asap7sc7p5t_SEQ_@VT_SS_nldm_220123.lib
 }
 set macro_slow_liberty {lib/NLDM/fakeram7_256x256.lib lib/NLDM/fakeram7_64x256.lib}
-set fast_liberty_patterns [string map {_SS_ _FF_} $slow_liberty_patterns]
+set fast_liberty_patterns {
+    lib/NLDM/asap7sc7p5t_AO_@VT_FF_nldm_211120.lib.gz
+    lib/NLDM/asap7sc7p5t_INVBUF_@VT_FF_nldm_220122.lib.gz
+    lib/NLDM/asap7sc7p5t_OA_@VT_FF_nldm_211120.lib.gz
+    lib/NLDM/asap7sc7p5t_SIMPLE_@VT_FF_nldm_211120.lib.gz
+    lib/NLDM/asap7sc7p5t_SEQ_@VT_FF_nldm_220123.lib
+}
 
 # The SRAMs have one timing view, which serves both corners
-set macro_fast_liberty $macro_slow_liberty
+set macro_fast_liberty {lib/NLDM/fakeram7_256x256.lib lib/NLDM/fakeram7_64x256.lib}
 set rc_script setRC.tcl
 set tracks_script openRoad/make_tracks.tcl
 
