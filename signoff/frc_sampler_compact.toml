@@ -1,0 +1,8 @@
+# Sign-off of the compact part
+
+include = ["signoff/frc_sampler_compact.limits.toml", "signoff/frc_sampler_shared.toml"]
+
+[files]
+synth = "build/compact/synth/frc_sampler.v"
+def = "build/compact/flow/final.def"
+gds = "build/compact/flow/final.gds"
