@@ -88,8 +88,8 @@ eco-change-cone: $(ECO_BUILD)/cone.json
 ECO_START := $(FLOW_BUILD)/final.odb
 ECO_SCAN_EN_DELAY ?=
 ECO_STAGE_SOURCES := $(wildcard flow/eco_change/*.tcl) flow/final.tcl flow/scan_listing.tcl flow/sram_clocks.tcl \
-	flow/settings/eco.tcl flow/settings/route.tcl flow/settings/place.tcl flow/settings/scan.tcl flow/clock_tree.tcl \
-	flow/port_clocks.tcl flow/settings/cts.tcl $(COMMON)
+	$(SETTINGS)/eco.tcl $(SETTINGS)/route.tcl $(SETTINGS)/place.tcl $(SETTINGS)/scan.tcl flow/clock_tree.tcl \
+	flow/port_clocks.tcl $(SETTINGS)/cts.tcl $(COMMON)
 
 # Run one step of the ECO in the layout tool with its own settings
 define eco_stage
@@ -141,7 +141,7 @@ eco-change: $(ECO_BUILD)/final.gds $(ECO_BUILD)/figures.json $(ECO_BUILD)/design
 # Sign-off configuration of the change, written once from the template and the cone. It is
 # never written over, because it is checked and committed with the bounds of the change.
 $(ECO_CONFIG): | eco-change-patches $(ECO_BUILD)/cone.json
-	$(PYTHON) scripts/eco_design.py --template signoff/eco_template.toml.in --cone $(ECO_BUILD)/cone.json \
+	$(PYTHON) scripts/eco_design.py --template signoff/eco_template.toml.in --main $(SIGNOFF_CONFIG) --cone $(ECO_BUILD)/cone.json \
 		--eco $(ECO) $(if $(ECO_SCAN_EN_DELAY),--scan-en-delay) --out $@
 	signoff validate $@
 
@@ -185,18 +185,18 @@ eco-change-check-scan: $(ECO_SCRIPTS) $(ECO_BUILD)/final.v
 		--work $(ECO_CHECKS)/scan
 
 eco-change-check-slvt: $(ECO_BUILD)/final.def
-	$(PYTHON) scripts/check_slvt.py $<
+	$(PYTHON) scripts/check_slvt.py --settings $(SETTINGS) $<
 
 eco-change-check-clock-tree: $(ECO_BUILD)/final.odb
 	$(PYTHON) scripts/check_clock_tree.py --report $(ECO_REPORTS)/final_clock_tree.txt \
-		--sram-report $(ECO_REPORTS)/final_sram_advance.txt
+		--sram-report $(ECO_REPORTS)/final_sram_advance.txt --settings $(SETTINGS)
 
 # The floorplan check reads connections from a placed DEF, where a routed one would give it wire
 # points as pins, so it gets the ECO's final DEF without its wiring
 eco-change-check-floorplan: $(FLOW_BUILD)/floorplan.def $(ECO_BUILD)/final.def
 	$(PYTHON) scripts/def_placement.py --def $(ECO_BUILD)/final.def --out $(ECO_CHECKS)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/floorplan.def --placed $(ECO_CHECKS)/placed.def \
-		--lef $(LEF_FILES) --settings flow/settings
+		--lef $(LEF_FILES) --settings $(SETTINGS) --part $(PART_NAME) --limits $(PART_LIMITS)
 
 eco-change-check-macro-power: | eco-change-patches
 	$(PYTHON) scripts/check_macro_power.py --report $(BUILD)/signoff/$(TOP)_$(ECO)/power/instances.tsv \

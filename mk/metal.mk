@@ -53,9 +53,9 @@ $(METAL_OUT)/patch.tcl $(METAL_OUT)/patch.json &: $(METAL_PATCH) $(METAL_BASE)/f
 # Time the start in both modes, reconnect and route, report as the main flow does, and time the
 # change in both modes
 METAL_STAGE_SOURCES := flow/metal_change.tcl flow/eco_change/settings.tcl flow/eco_change/edit.tcl \
-	flow/eco_change/time.tcl flow/final.tcl flow/scan_listing.tcl flow/sram_clocks.tcl flow/settings/eco.tcl \
-	flow/settings/route.tcl flow/settings/place.tcl flow/settings/scan.tcl flow/clock_tree.tcl flow/port_clocks.tcl \
-	flow/settings/cts.tcl $(COMMON)
+	flow/eco_change/time.tcl flow/final.tcl flow/scan_listing.tcl flow/sram_clocks.tcl $(SETTINGS)/eco.tcl \
+	$(SETTINGS)/route.tcl $(SETTINGS)/place.tcl $(SETTINGS)/scan.tcl flow/clock_tree.tcl flow/port_clocks.tcl \
+	$(SETTINGS)/cts.tcl $(COMMON)
 
 $(METAL_OUT)/final.odb $(METAL_OUT)/final.def $(METAL_OUT)/final.v &: $(METAL_OUT)/patch.tcl $(METAL_BASE)/final.odb \
 		$(FLOW_SDC) $(SHIFT_SDC) $(METAL_STAGE_SOURCES)
@@ -90,8 +90,9 @@ metal-change: $(METAL_OUT)/final.gds $(METAL_OUT)/figures.json
 METAL_DESIGN ?= design.json
 METAL_SYNTH ?= $(SYNTH_NETLIST)
 
-$(METAL_CONFIG): $(METAL_OUT)/patch.json signoff/metal_template.toml.in signoff/$(TOP).toml scripts/metal_config.py
+$(METAL_CONFIG): $(METAL_OUT)/patch.json signoff/metal_template.toml.in $(SIGNOFF_CONFIG) scripts/metal_config.py
 	$(PYTHON) scripts/metal_config.py --summary $(METAL_OUT)/patch.json --name $(METAL_NAME) --base $(METAL_BASE) \
+		--main $(SIGNOFF_CONFIG) --part $(PART_NAME) \
 		--folder $(METAL_OUT) --design $(METAL_DESIGN) --synth $(METAL_SYNTH) --out $@
 	signoff validate $@
 

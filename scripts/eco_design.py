@@ -6,6 +6,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 
 def say(text):
@@ -27,13 +28,25 @@ SCAN_EN_CELLS = 2
 SCAN_EN_NETS = 3
 
 
+def main_includes(path):
+    """The include list of the part's configuration, as a TOML array for a change's configuration."""
+    with open(path, "rb") as handle:
+        includes = tomllib.load(handle).get("include", [])
+    includes = [includes] if isinstance(includes, str) else includes
+    if not includes:
+        raise ValueError(f"{path} includes no limits")
+    return "[" + ", ".join(json.dumps(name) for name in includes) + "]"
+
+
 def main_configuration(path):
-    """The main line's configuration without its include, design and files, which the ECO's own."""
+    """The main line's configuration without its title, include, design and files, which the ECO's own."""
     with open(path) as handle:
         blocks = handle.read().strip().split("\n\n")
     kept = []
     dropped = {"include": 0, "design": 0, "[files]": 0}
     for block in blocks:
+        if all(line.startswith("#") for line in block.split("\n")):
+            continue
         if block.startswith("[files]"):
             dropped["[files]"] += 1
             continue
@@ -61,9 +74,10 @@ def write_configuration(args):
             cone = json.load(handle)
         counts = cone["counts"]
         main = main_configuration(args.main)
+        includes = main_includes(args.main)
         with open(args.template) as handle:
             text = handle.read()
-    except (OSError, ValueError, KeyError) as error:
+    except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         say(f"FAILED: {error}")
         return 1
 
@@ -77,6 +91,7 @@ def write_configuration(args):
     values = {
         "ECO": args.eco,
         "MAIN": main,
+        "INCLUDE": includes,
         "EXCEPT": ",\n          ".join(rows),
         "DEAD": str(len(names)),
         "CELLS_ADDED": str(cells_added),

@@ -5,9 +5,10 @@ import argparse
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
-from eco_design import main_configuration
+from eco_design import main_configuration, main_includes
 
 
 def say(text):
@@ -18,7 +19,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the sign-off configuration of a metal-only change from the "
                                      "template and the patch's summary.")
     parser.add_argument("--template", default="signoff/metal_template.toml.in")
-    parser.add_argument("--main", default="signoff/frc_sampler.toml", help="the main line's configuration")
+    parser.add_argument("--main", required=True, help="the part's configuration, whose includes the change keeps")
+    parser.add_argument("--part", required=True, help="name of the part, which starts the change's name")
     parser.add_argument("--summary", required=True, help="patch.json of the change")
     parser.add_argument("--name", required=True, help="name of the change")
     parser.add_argument("--base", required=True, help="folder of the start layout")
@@ -34,14 +36,15 @@ def main():
         pins = len(summary["pins_changed"])
         text = Path(args.template).read_text()
         main_text = main_configuration(args.main)
-    except (OSError, ValueError, KeyError) as error:
+        includes = main_includes(args.main)
+    except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         say(f"FAILED: {error}")
         return 1
     if nets == 0 or pins == 0:
         say(f"FAILED: {args.summary} changes no net")
         return 1
 
-    values = {"NAME": args.name, "MAIN": main_text, "BASE": args.base, "OUT": args.folder, "DESIGN": args.design,
+    values = {"NAME": args.name, "PART": args.part, "INCLUDE": includes, "MAIN": main_text, "BASE": args.base, "OUT": args.folder, "DESIGN": args.design,
               "SYNTH": args.synth, "NETS_REROUTED": str(nets + pins)}
     for key, value in values.items():
         text = text.replace(f"@{key}@", value)

@@ -1,6 +1,7 @@
 # Sign-off of the standard part
 
 include = ["signoff/frc_sampler.limits.toml", "signoff/frc_sampler_shared.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/frc_sampler.v"

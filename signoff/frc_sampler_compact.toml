@@ -1,6 +1,7 @@
 # Sign-off of the compact part
 
 include = ["signoff/frc_sampler_compact.limits.toml", "signoff/frc_sampler_shared.toml"]
+design = "design.json"
 
 [files]
 synth = "build/compact/synth/frc_sampler.v"

@@ -1,7 +1,5 @@
 # Sign-off settings of both parts
 
-design = "design.json"
-
 # core_clk and cfg_clk rise together, since cfg_clk is divided from core_clk outside the block
 related_clocks = [["core_clk", "cfg_clk"]]
 
