@@ -10,9 +10,41 @@ read_db $build_dir/final.odb
 # signal and switch together gave axil_rready a hold arc 12.6 ps above the block's worst path.
 time_inputs_singly
 
+# The views carry the part's name, which the database cannot take, so the abstract and the netlist
+# are renamed from the block's name after they are written
+set cell $::env(HANDOFF_CELL)
+
+# Rename the block in the lines of a written view that match a pattern of the block's name
+proc rename_view {path pattern} {
+    global top cell
+    if {$cell eq $top} {
+        return
+    }
+    set channel [open $path]
+    set lines [split [read -nonewline $channel] \n]
+    close $channel
+    set count 0
+    set renamed {}
+    foreach line $lines {
+        if {[regexp [string map [list @ $top] $pattern] $line]} {
+            set line [regsub [string map [list @ $top] {\m@\M}] $line $cell]
+            incr count
+        }
+        lappend renamed $line
+    }
+    if {$count == 0} {
+        error "handoff: no line of $path names $top"
+    }
+    set channel [open $path w]
+    puts $channel [join $renamed \n]
+    close $channel
+    puts "flow: $count lines of $path renamed from $top to $cell"
+}
+
 # Write the abstract, which is the same at every corner
 if {[info exists ::env(HANDOFF_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+    rename_view $::env(HANDOFF_LEF) {^\s*(MACRO|FOREIGN|END)\s+@(\s|;|$)}
     puts "flow: abstract written to $::env(HANDOFF_LEF)"
 }
 
@@ -36,7 +68,7 @@ foreach {check delay} {setup max hold min} {
 
 # Write the timing model
 set library [file rootname [file tail $::env(HANDOFF_LIBERTY)]]
-write_timing_model -library_name $library -cell_name $top $::env(HANDOFF_LIBERTY)
+write_timing_model -library_name $library -cell_name $cell $::env(HANDOFF_LIBERTY)
 puts "flow: timing model $library written to $::env(HANDOFF_LIBERTY)"
 
 # Write the netlist without fill, decap and tap cells, which have no timing view. They are taken
@@ -50,5 +82,6 @@ if {[info exists ::env(HANDOFF_NETLIST)]} {
         }
     }
     write_verilog $::env(HANDOFF_NETLIST)
+    rename_view $::env(HANDOFF_NETLIST) {^\s*module\s+@\s*\(}
     puts "flow: netlist written to $::env(HANDOFF_NETLIST) without $removed fill, decap and tap cells"
 }

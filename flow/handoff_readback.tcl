@@ -22,13 +22,13 @@ if {$role eq "block"} {
     }
     close $masters
     read_verilog $::env(HANDOFF_NETLIST)
-    set design $top
+    set design $::env(HANDOFF_CELL)
 } else {
     read_lef $platform_dir/$tech_lef
     read_lef $::env(HANDOFF_LEF)
     read_liberty $::env(HANDOFF_LIBERTY)
     read_verilog $::env(HANDOFF_WRAPPER)
-    set design ${top}_model
+    set design $::env(HANDOFF_CELL)_model
 }
 if {[catch {link_design $design} message]} {
     puts $summary "link failed"

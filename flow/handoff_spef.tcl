@@ -10,7 +10,7 @@ file delete $out $out.ends
 # Link the hand-off netlist
 read_views
 read_verilog $::env(HANDOFF_NETLIST)
-link_design $top
+link_design $::env(HANDOFF_CELL)
 puts "spef: [llength [get_cells *]] instances linked"
 
 # Read the parasitics ahead of the constraints, because the port budgets count from the clock

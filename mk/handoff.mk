@@ -3,38 +3,45 @@
 # listing the views come from.
 HANDOFF_LAYOUT ?= $(FLOW_BUILD)
 
+# Cell name of every view: the part's name, whatever the RTL's top module is called
+HANDOFF_CELL ?= $(PART_NAME)
+
 # Name the views of another layout after its folder, or after the folder above for the layout of a
 # change (build/NAME/layout is NAME), and read them back against that layout's sign-off
 HANDOFF_NAME ?= $(if $(filter $(abspath $(FLOW_BUILD)),$(abspath $(HANDOFF_LAYOUT))),,$(notdir \
 	$(patsubst %/layout,%,$(abspath $(HANDOFF_LAYOUT)))))
 HANDOFF ?= $(BUILD)/handoff$(HANDOFF_NAME:%=_%)
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)$(HANDOFF_NAME:%=_%)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(PART_NAME)$(HANDOFF_NAME:%=_%)
 HANDOFF_FUNC_SDC ?= $(FUNC_SDC)
 HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC)
-HANDOFF_REFERENCE_LEF ?= tests/handoff/frc_sampler_1.1.lef
+# The standard part keeps release 1.1's outline and pins. The compact part has no earlier release
+# to compare with.
+HANDOFF_REFERENCE_LEF_standard := tests/handoff/frc_sampler_1.1.lef
+HANDOFF_REFERENCE_LEF ?= $(HANDOFF_REFERENCE_LEF_$(PART))
 HANDOFF_CHAINS := $(HANDOFF_LAYOUT)/reports/scan_chains.txt
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHECK := $(HANDOFF)/check
-HANDOFF_EXTRACTION := $(HANDOFF_WORK)/$(TOP).spef
+HANDOFF_EXTRACTION := $(HANDOFF_WORK)/$(HANDOFF_CELL).spef
 HANDOFF_SOURCES := flow/handoff.tcl $(COMMON)
-HANDOFF_EXTRACT_SOURCES := flow/handoff_extract.tcl flow/settings/common.tcl flow/settings/route.tcl
-HANDOFF_MODELS := $(addprefix $(HANDOFF)/$(TOP),_SS.lib _FF.lib _shift_SS.lib _shift_FF.lib)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _SS.spef _FF.spef .func.sdc .shift.sdc) $(HANDOFF_MODELS)
+HANDOFF_EXTRACT_SOURCES := flow/handoff_extract.tcl flow/read_settings.tcl $(SETTINGS)/common.tcl $(SETTINGS)/route.tcl
+HANDOFF_MODELS := $(addprefix $(HANDOFF)/$(HANDOFF_CELL),_SS.lib _FF.lib _shift_SS.lib _shift_FF.lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(HANDOFF_CELL),.gds .lef .v _SS.spef _FF.spef .func.sdc .shift.sdc) $(HANDOFF_MODELS)
 MACRO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeram7_64x256.lef)
 
 .PHONY: handoff handoff-check integration-figures
 
 # Draw the kit's LEF abstract into the SRAM cells, which the layout stream leaves empty
-$(HANDOFF)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds scripts/handoff_gds.py
+$(HANDOFF)/$(HANDOFF_CELL).gds: $(HANDOFF_LAYOUT)/final.gds scripts/handoff_gds.py
 	@mkdir -p $(@D)
-	$(KLAYOUT_PYTHON) scripts/handoff_gds.py --gds $< --lyt $(LAYER_TECH) --macro-lef $(MACRO_LEFS) --out $@
+	$(KLAYOUT_PYTHON) scripts/handoff_gds.py --gds $< --lyt $(LAYER_TECH) --macro-lef $(MACRO_LEFS) --cell $(HANDOFF_CELL) \
+		--out $@
 
 # Copy each mode's constraints as the sign-off read them
-$(HANDOFF)/$(TOP).func.sdc: $(HANDOFF_FUNC_SDC)
+$(HANDOFF)/$(HANDOFF_CELL).func.sdc: $(HANDOFF_FUNC_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP).shift.sdc: $(HANDOFF_SHIFT_SDC)
+$(HANDOFF)/$(HANDOFF_CELL).shift.sdc: $(HANDOFF_SHIFT_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -46,10 +53,10 @@ define model_sdc
 	@! grep -n set_driving_cell $@
 endef
 
-$(HANDOFF_WORK)/$(TOP).func.model.sdc: $(HANDOFF_FUNC_SDC)
+$(HANDOFF_WORK)/$(HANDOFF_CELL).func.model.sdc: $(HANDOFF_FUNC_SDC)
 	$(model_sdc)
 
-$(HANDOFF_WORK)/$(TOP).shift.model.sdc: $(HANDOFF_SHIFT_SDC)
+$(HANDOFF_WORK)/$(HANDOFF_CELL).shift.model.sdc: $(HANDOFF_SHIFT_SDC)
 	$(model_sdc)
 
 # Extract the final layout with the sign-off's extractor, rules and via resistance. The layout
@@ -64,7 +71,7 @@ $(HANDOFF_EXTRACTION): $(HANDOFF_LAYOUT)/final.def $(HANDOFF_EXTRACT_SOURCES)
 		{ grep --line-buffered -E '^(extract:|Error|\[ERROR)' || true; }
 	@test -s $@
 
-$(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP)_FF.spef: $(HANDOFF_EXTRACTION)
+$(HANDOFF)/$(HANDOFF_CELL)_SS.spef $(HANDOFF)/$(HANDOFF_CELL)_FF.spef: $(HANDOFF_EXTRACTION)
 	cp $< $@
 
 # Write one mode's timing model at one corner in a session of its own, because with several
@@ -73,26 +80,26 @@ $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP)_FF.spef: $(HANDOFF_EXTRACTION)
 define handoff_model
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "make: $(1) model at $(3), log in $(HANDOFF_WORK)/$(1)_$(3).log"
-	@FLOW_BUILD=$(HANDOFF_LAYOUT) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_WORK)/$(TOP).$(1).model.sdc \
-		HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(3).spef HANDOFF_LIBERTY=$(4) $(5) $(LAYOUT_RUN) flow/handoff.tcl 2>&1 | \
+	@FLOW_BUILD=$(HANDOFF_LAYOUT) HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_WORK)/$(HANDOFF_CELL).$(1).model.sdc \
+		HANDOFF_SPEF=$(HANDOFF)/$(HANDOFF_CELL)_$(3).spef HANDOFF_LIBERTY=$(4) $(5) $(LAYOUT_RUN) flow/handoff.tcl 2>&1 | \
 		tee $(HANDOFF_WORK)/$(1)_$(3).log | { grep --line-buffered -E '^(flow:|Error|\[ERROR)' || true; }
 endef
 
 # The abstract and the netlist come from the func session at SS
-$(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(HANDOFF_LAYOUT)/final.odb \
-		$(HANDOFF)/$(TOP)_SS.spef $(HANDOFF_WORK)/$(TOP).func.model.sdc $(HANDOFF_SOURCES)
-	$(call handoff_model,func,slow,SS,$(HANDOFF)/$(TOP)_SS.lib,HANDOFF_LEF=$(HANDOFF)/$(TOP).lef HANDOFF_NETLIST=$(HANDOFF)/$(TOP).v)
+$(HANDOFF)/$(HANDOFF_CELL)_SS.lib $(HANDOFF)/$(HANDOFF_CELL).lef $(HANDOFF)/$(HANDOFF_CELL).v &: $(HANDOFF_LAYOUT)/final.odb \
+		$(HANDOFF)/$(HANDOFF_CELL)_SS.spef $(HANDOFF_WORK)/$(HANDOFF_CELL).func.model.sdc $(HANDOFF_SOURCES)
+	$(call handoff_model,func,slow,SS,$(HANDOFF)/$(HANDOFF_CELL)_SS.lib,HANDOFF_LEF=$(HANDOFF)/$(HANDOFF_CELL).lef HANDOFF_NETLIST=$(HANDOFF)/$(HANDOFF_CELL).v)
 
-$(HANDOFF)/$(TOP)_FF.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF)/$(TOP)_FF.spef $(HANDOFF_WORK)/$(TOP).func.model.sdc \
+$(HANDOFF)/$(HANDOFF_CELL)_FF.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF)/$(HANDOFF_CELL)_FF.spef $(HANDOFF_WORK)/$(HANDOFF_CELL).func.model.sdc \
 		$(HANDOFF_SOURCES)
 	$(call handoff_model,func,fast,FF,$@)
 
-$(HANDOFF)/$(TOP)_shift_SS.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF)/$(TOP)_SS.spef \
-		$(HANDOFF_WORK)/$(TOP).shift.model.sdc $(HANDOFF_SOURCES)
+$(HANDOFF)/$(HANDOFF_CELL)_shift_SS.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF)/$(HANDOFF_CELL)_SS.spef \
+		$(HANDOFF_WORK)/$(HANDOFF_CELL).shift.model.sdc $(HANDOFF_SOURCES)
 	$(call handoff_model,shift,slow,SS,$@)
 
-$(HANDOFF)/$(TOP)_shift_FF.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF)/$(TOP)_FF.spef \
-		$(HANDOFF_WORK)/$(TOP).shift.model.sdc $(HANDOFF_SOURCES)
+$(HANDOFF)/$(HANDOFF_CELL)_shift_FF.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF)/$(HANDOFF_CELL)_FF.spef \
+		$(HANDOFF_WORK)/$(HANDOFF_CELL).shift.model.sdc $(HANDOFF_SOURCES)
 	$(call handoff_model,shift,fast,FF,$@)
 
 handoff: $(HANDOFF_VIEWS)
@@ -101,10 +108,10 @@ handoff: $(HANDOFF_VIEWS)
 
 # Read every view back with the tool that consumes it, and run each check on bad copies of the
 # views, which must fail. Every check runs even when one before it fails.
-LAYOUT_CHECK = $(KLAYOUT_PYTHON) scripts/handoff_layout.py --def $(HANDOFF_LAYOUT)/final.def --lef $(HANDOFF)/$(TOP).lef \
-	--gds $(HANDOFF)/$(TOP).gds --lyt $(LAYER_TECH) --macro-lef $(MACRO_LEFS) --settings flow/settings/floorplan.tcl \
-	--limits signoff/$(TOP).limits.toml --reference-lef $(HANDOFF_REFERENCE_LEF)
-TIMING_CHECK = $(PYTHON) scripts/handoff_timing.py --layout-run "$(LAYOUT_RUN)" --views $(HANDOFF) \
+LAYOUT_CHECK = $(KLAYOUT_PYTHON) scripts/handoff_layout.py --def $(HANDOFF_LAYOUT)/final.def --lef $(HANDOFF)/$(HANDOFF_CELL).lef \
+	--gds $(HANDOFF)/$(HANDOFF_CELL).gds --lyt $(LAYER_TECH) --macro-lef $(MACRO_LEFS) --settings $(SETTINGS)/floorplan.tcl \
+	--limits $(PART_LIMITS) --cell $(HANDOFF_CELL) $(HANDOFF_REFERENCE_LEF:%=--reference-lef %)
+TIMING_CHECK = $(PYTHON) scripts/handoff_timing.py --layout-run "$(LAYOUT_RUN)" --views $(HANDOFF) --cell $(HANDOFF_CELL) \
 	--sdc func=$(HANDOFF_FUNC_SDC) shift=$(HANDOFF_SHIFT_SDC) --def $(HANDOFF_LAYOUT)/final.def --chains $(HANDOFF_CHAINS)
 
 # Time the block on the hand-off SPEF with the sign-off's timer. The layout tool's timer gives a net
@@ -113,8 +120,9 @@ TIMING_CHECK = $(PYTHON) scripts/handoff_timing.py --layout-run "$(LAYOUT_RUN)" 
 # 29.7 ps of output slew against the sign-off's 40.3 ps, and the shift setup of spare_read[0] and
 # [1] 3.2 ps more slack.
 HANDOFF_TIMER_RUN ?= $(OPENROAD) -no_splash -no_init -threads $(NUM_THREADS) -exit
-SPEF_CHECK = $(PYTHON) scripts/handoff_spef.py --timer-run "$(HANDOFF_TIMER_RUN)" --netlist $(HANDOFF)/$(TOP).v \
-	--spef SS=$(HANDOFF)/$(TOP)_SS.spef FF=$(HANDOFF)/$(TOP)_FF.spef --sdc func=$(HANDOFF_FUNC_SDC) shift=$(HANDOFF_SHIFT_SDC) \
+SPEF_CHECK = $(PYTHON) scripts/handoff_spef.py --timer-run "$(HANDOFF_TIMER_RUN)" --netlist $(HANDOFF)/$(HANDOFF_CELL).v \
+	--cell $(HANDOFF_CELL) \
+	--spef SS=$(HANDOFF)/$(HANDOFF_CELL)_SS.spef FF=$(HANDOFF)/$(HANDOFF_CELL)_FF.spef --sdc func=$(HANDOFF_FUNC_SDC) shift=$(HANDOFF_SHIFT_SDC) \
 	--signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT)/final.def
 
 handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_REFERENCE_LEF) flow/handoff_readback.tcl \
@@ -135,8 +143,8 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_REFERENCE_
 # when the list does not match the DEF, so give the list of any other changed layout.
 INTEGRATION_USED_SPARES ?=
 
-integration-figures: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/$(TOP).v $(INTEGRATION_USED_SPARES)
+integration-figures: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/$(HANDOFF_CELL).v $(INTEGRATION_USED_SPARES)
 	$(PYTHON) scripts/integration_figures.py --def $(HANDOFF_LAYOUT)/final.def --signoff $(HANDOFF_SIGNOFF) \
-		--netlist $(HANDOFF)/$(TOP).v --readback $(HANDOFF_CHECK) --settings flow/settings \
-		--limits signoff/$(TOP).limits.toml --sdc $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC) \
+		--netlist $(HANDOFF)/$(HANDOFF_CELL).v --readback $(HANDOFF_CHECK) --settings $(SETTINGS) \
+		--limits $(PART_LIMITS) --cell $(HANDOFF_CELL) --sdc $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC) \
 		$(INTEGRATION_USED_SPARES:%=--used-spares %) --out doc/integration_figures.rst

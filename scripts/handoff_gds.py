@@ -17,12 +17,25 @@ def main():
     parser.add_argument("--gds", required=True, help="final GDS, with the SRAMs as empty cells")
     parser.add_argument("--lyt", required=True, help="technology file with the kit's LEF/DEF layer map")
     parser.add_argument("--macro-lef", nargs="+", required=True)
+    parser.add_argument("--cell", required=True, help="name of the top cell in the hand-off GDS: the part's name")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     layout = db.Layout()
     say(f"reading {args.gds}")
     layout.read(args.gds)
+
+    # Give the top cell the part's name
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        say(f"{args.gds} has {len(tops)} top cells, not one")
+        return 1
+    if tops[0].name != args.cell:
+        if layout.cell(args.cell) is not None:
+            say(f"{args.gds} already holds a cell {args.cell}")
+            return 1
+        say(f"top cell {tops[0].name} renamed {args.cell}")
+        tops[0].name = args.cell
 
     # Read each SRAM's LEF as KLayout draws an abstract: pins on the pin purpose (251), labels
     # (2), obstructions on the blockage purpose (4) and the outline on BOUNDARY. The kit has no

@@ -481,12 +481,16 @@ def main():
     parser.add_argument("--macro-lef", nargs="+", required=True, help="the kit's macro LEFs")
     parser.add_argument("--settings", required=True, help="floorplan settings with the port table")
     parser.add_argument("--limits", required=True, help="the specification's limits, for the supply layer")
-    parser.add_argument("--reference-lef", required=True,
-                        help="LEF of the release that this one replaces, whose outline and pins it must keep")
+    parser.add_argument("--cell", required=True, help="cell name of the views: the part's name")
+    parser.add_argument("--reference-lef",
+                        help="LEF of the release that this one replaces, whose outline and pins it must keep. A part "
+                        "without an earlier release has none, and the comparison is left out with a note.")
     parser.add_argument("--work", required=True)
     parser.add_argument("--json", help="results file")
     parser.add_argument("--selftest", action="store_true", help="run bad copies of the views, which must fail")
     args = parser.parse_args()
+    global TOP
+    TOP = args.cell
 
     work = Path(args.work)
     if work.exists():
@@ -495,8 +499,10 @@ def main():
     try:
         for path in (args.def_file, args.lef, args.gds, args.lyt, args.settings, args.limits, args.reference_lef,
                      *args.macro_lef):
-            if not Path(path).exists():
+            if path is not None and not Path(path).exists():
                 raise ValueError(f"{path} is missing")
+        if args.reference_lef is None:
+            say(f"note: {TOP} has no reference LEF, so its outline and pins are not compared with an earlier release")
         if not args.selftest:
             passed = run(args, args.lef, args.gds, args.reference_lef)
             if args.json:
@@ -506,18 +512,18 @@ def main():
 
         # Check that the good LEF passes against the reference, so that the altered references fail
         # only on their change
-        say("good LEF against the reference")
+        say("good LEF" + (" against the reference" if args.reference_lef else ""))
         passed = run(args, args.lef, None, args.reference_lef)
-        print(f"HANDOFF LAYOUT {'PASS' if passed else 'FAIL'} (good LEF and reference)")
+        print(f"HANDOFF LAYOUT {'PASS' if passed else 'FAIL'} (good LEF)")
         if not passed:
-            print("SELFTEST FAIL: the good LEF fails against the reference")
+            print("SELFTEST FAIL: the good LEF fails")
             return 1
 
         cases = []
         for maker in (bad_lef_moved, bad_lef_layer, bad_lef_twice, bad_lef_size, bad_lef_supply):
             bad = work / f"{maker.__name__}.lef"
             cases.append((maker(args.lef, bad), bad, None, args.reference_lef))
-        for maker in (bad_reference_pin, bad_reference_supply, bad_reference_size):
+        for maker in (bad_reference_pin, bad_reference_supply, bad_reference_size) if args.reference_lef else ():
             bad = work / f"{maker.__name__}.lef"
             cases.append((maker(args.reference_lef, bad), args.lef, None, bad))
         for maker in (bad_gds_macro, bad_gds_label):

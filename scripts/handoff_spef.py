@@ -598,6 +598,7 @@ def main():
                                      "slack with the sign-off's")
     parser.add_argument("--timer-run", required=True, help="command that runs a timing script in the sign-off's timer")
     parser.add_argument("--netlist", required=True, type=Path, help="hand-off netlist")
+    parser.add_argument("--cell", required=True, help="module of the hand-off netlist: the part's name")
     parser.add_argument("--spef", required=True, nargs="+", help="hand-off SPEF of each corner, as SS=FILE FF=FILE")
     parser.add_argument("--sdc", required=True, nargs="+", help="constraints of each mode, as MODE=FILE")
     parser.add_argument("--signoff", required=True, type=Path, help="sign-off folder of the same layout")
@@ -606,6 +607,7 @@ def main():
     parser.add_argument("--json", help="results file")
     parser.add_argument("--selftest", action="store_true", help="run bad inputs, which must fail")
     args = parser.parse_args()
+    os.environ["HANDOFF_CELL"] = args.cell
 
     started = time.monotonic()
     work = Path(args.work).resolve()

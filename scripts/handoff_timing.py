@@ -546,6 +546,7 @@ def main():
                                      "model against the block")
     parser.add_argument("--layout-run", required=True, help="command that runs a layout tool script")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--cell", required=True, help="cell name of the views: the part's name")
     parser.add_argument("--sdc", required=True, nargs="+", help="constraints of each mode, as MODE=FILE")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--chains", required=True, help="the flow's scan chain listing")
@@ -554,6 +555,9 @@ def main():
     parser.add_argument("--json", help="results file")
     parser.add_argument("--selftest", action="store_true", help="run bad copies of the views, which must fail")
     args = parser.parse_args()
+    global TOP
+    TOP = args.cell
+    os.environ["HANDOFF_CELL"] = TOP
 
     work = Path(args.work).resolve()
     if work.exists():
