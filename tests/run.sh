@@ -46,6 +46,7 @@ step function   verdict build/ci/function.verdict \
 step bench-runs  make bench-sim NUM_THREADS=8
 step bench-sim   make bench-sim-selftest
 step fourstate  make check-fourstate
+step settings   make settings-selftest
 step place      make place
 step equiv      make equiv
 step early      verdict build/ci/early.verdict make early

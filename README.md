@@ -81,9 +81,9 @@ installing what it needs. It runs the model self-test and case check, the
 documents, the sign-off's lock, design, bench, coverage and mutants checks,
 the bench's twelve runs in the project's simulator with the self-test of
 those runs,
-the four-state reset check, the flow through global placement, equivalence of
-the placed netlist, the early sign-off on the placed DEF, and the floorplan
-and scan check.
+the four-state reset check, the self-test of the settings readers, the flow
+through global placement, equivalence of the placed netlist, the early
+sign-off on the placed DEF, and the floorplan and scan check.
 
 | Command | What it does |
 |---|---|
@@ -106,6 +106,37 @@ and scan check.
 | `make fill-window` | Each fill end's slack, hold cells and clock against the reference register of a layout (`WINDOW_LAYOUT`) per corner and mode, on the sign-off's parasitics and the flow's extraction, and their summary by class in `build/window/summary.txt` |
 | `make docs` | Renders the documents in `doc/`, with warnings as errors |
 | `python3 -m model.test_model` | The reference model's self-test |
+
+## Parts
+
+The block comes in two parts with the same RTL, testbench, constraints and
+flow scripts. They differ in the core's height and the floorplan check's
+outline targets. The make variable `PART` chooses the part, and `standard` is
+the default, so every command above builds the standard part as before.
+
+| | `PART=standard` | `PART=compact` |
+|---|---|---|
+| Part name (configuration, record, hand-off cell) | `frc_sampler` | `frc_sampler_compact` |
+| Core, die | 279.612 x 174.690 um, 283.932 x 179.010 um | 279.612 x 152.82 um, 283.932 x 157.14 um (566 rows) |
+| Settings | `flow/settings/standard/` | `flow/settings/compact/` |
+| Sign-off configuration | `signoff/frc_sampler.toml` | `signoff/frc_sampler_compact.toml` |
+| Build folder | `build/` | `build/compact/` |
+
+For example, `make signoff PART=compact` synthesizes in `build/compact/`,
+lays out the compact part and signs it off with its own configuration and
+checks. Each settings folder is complete, and the stages read no other. The
+two configurations share `signoff/frc_sampler_shared.toml` and include their
+own locked limits. The floorplan check reads its outline targets from the
+part's `checks.tcl`, and keys its rows of `signoff/pending` by the part's name
+(for example `frc_sampler_compact.floorplan_utilization`), so that a row of
+one part never affects the other.
+
+Settings files hold only comments, blank lines and plain assignments
+`set NAME VALUE`, with one braced or plain word as the value. The flow reads
+them with `read_settings` in `flow/read_settings.tcl` from the folder in
+`FLOW_SETTINGS`, and the scripts with `scripts/flow_settings.py`. Both stop
+with the file and line on anything else, and `make settings-selftest` shows
+both failing on the bad inputs in `tests/settings/`.
 
 ## Open
 
@@ -155,10 +186,10 @@ its lock check is not applicable.
 | `tb/` | Self-checking testbench of release 2.2, locked (twelve runs), and the open list `tb/pending` |
 | `tests/` | Generated cases (locked), the sign-off's fault patches, benches of the own checks, the power run's benches and bounds, the hand-off reference LEF of release 1.1 and the checks' bad inputs |
 | `constraints/` | SDC of the func and shift modes |
-| `flow/` | Floorplan, grid, placement, scan, spare islands, clock tree, routing, ECO and GDS stages, hand-off views, the metal-only change, and in `eco_change/` the functional ECO |
+| `flow/` | Floorplan, grid, placement, scan, spare islands, clock tree, routing, ECO and GDS stages, hand-off views, the metal-only change, in `eco_change/` the functional ECO and in `settings/` the settings of each part |
 | `mk/` | Make fragments of the hand-off views, the ECO, the metal-only change, the power run, the fill window, the simulator runs of the bench and the release rebuilds |
 | `scripts/` | The project's own checks, the power run, the changed-cone and design-description scripts of the ECO, and the patch check of the metal-only change |
-| `signoff/` | Sign-off configuration of the main flow, the specification's limits and the templates of the configurations of an ECO and of a metal-only change |
+| `signoff/` | Sign-off configurations of both parts with their shared include, the specification's limits and the templates of the configurations of an ECO and of a metal-only change |
 | `doc/` | Specification, interface, integration notes, design review, release notes and layout pictures |
 | `runs/` | Table and records of the layout runs, and `signoff.csv` |
 | `tools/` | Everything that names a particular tool |
