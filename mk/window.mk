@@ -6,7 +6,7 @@
 .PHONY: fill-window
 
 WINDOW_LAYOUT ?= $(FLOW_BUILD)
-WINDOW_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+WINDOW_SIGNOFF ?= $(BUILD)/signoff/$(PART_NAME)
 WINDOW_OUT ?= $(BUILD)/window
 WINDOW_SESSIONS := func_SS_spef func_SS_flow shift_SS_spef func_TT_spef func_TT_flow shift_TT_spef \
 	func_FF_spef func_FF_flow shift_FF_spef
