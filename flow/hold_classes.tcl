@@ -1,14 +1,15 @@
 # Hold buffer paths and clock arrivals
 
 # Time one corner of one mode in this session
-source $::env(FLOW_DIR)/settings/common.tcl
+source $::env(FLOW_DIR)/read_settings.tcl
+read_settings common
 set corner $::env(HOLD_CORNER)
 set typical_liberty_patterns [string map {_SS_ _TT_} $slow_liberty_patterns]
 set macro_typical_liberty $macro_slow_liberty
-source $::env(FLOW_DIR)/settings/route.tcl
+read_settings route
 set timing_corners [list $corner]
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/settings/place.tcl
+read_settings place
 source $::env(FLOW_DIR)/port_clocks.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 
