@@ -49,7 +49,7 @@ export NETLIST := $(SYNTH_NETLIST)
 export SDC := $(FLOW_SDC)
 export FUNC_SDC SHIFT_SDC
 
-.PHONY: synth floorplan place timing cts route eco gds layout signoff-slack picture check-floorplan early equiv docs \
+.PHONY: congestion synth floorplan place timing cts route eco gds layout signoff-slack picture check-floorplan early equiv docs \
 	clean-flow checks check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree check-macro-power \
 	check-selftest check-spares gated-share sram-hold sram-hold-gap sram-gates port-branches settings-selftest FORCE
 
@@ -130,6 +130,16 @@ $(FLOW_BUILD)/timing.stamp: $(FLOW_BUILD)/placed.odb $(FUNC_SDC) $(TIMING_SOURCE
 $(FLOW_BUILD)/reports/placed_timing.txt: $(FLOW_BUILD)/timing.stamp
 	$(call layout_stage,timing)
 	@cat $@
+
+# Global route of the placed design without repair, to judge a floorplan: the crowded places, the use
+# of each region's tracks by layer, the nets across the queue columns, a map and where each unit stands
+CONGESTION := $(FLOW_BUILD)/reports/congestion
+
+congestion: $(FLOW_BUILD)/placed.odb flow/congestion.tcl scripts/congestion_map.py scripts/unit_places.py
+	$(call layout_stage,congestion,$(LONG_THREADS))
+	$(PYTHON) scripts/congestion_map.py --def $(CONGESTION)/placed.def --guides $(CONGESTION)/route.guide --lef $(LEF_FILES) \
+		--settings $(SETTINGS) --png $(CONGESTION)/map.png | tee $(CONGESTION)/regions.txt
+	$(PYTHON) scripts/unit_places.py $(FLOW_BUILD)/placed.def | tee $(CONGESTION)/units.txt
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/reports/placed_timing.txt

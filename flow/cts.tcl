@@ -212,10 +212,19 @@ set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 puts "flow: $hold_buffers hold buffers, against a budget of $hold_buffer_budget"
 puts "flow: [restore_channel_regions $channel_regions] tree and repair cells joined to a channel"
 
-# Free the SRAM clock gates for legalization alone, then lock them again for the rest of the flow
-set_sram_gate_status $srams PLACED
-detailed_placement
-set_sram_gate_status $srams LOCKED
+# Free the SRAM clock gates for legalization alone, then lock them again for the rest of the flow.
+# Where the channel registers crowd a pin, the gates are stood on their sites first instead.
+if {$sram_gate_sites_first} {
+    foreach entry $srams {
+        stand_gate_on_site [sram_gate [lindex $entry 0]] [lindex $entry 0]
+    }
+    detailed_placement
+} else {
+    set_sram_gate_status $srams PLACED
+    detailed_placement
+    set_sram_gate_status $srams LOCKED
+}
+
 
 # Check the placement
 check_placement

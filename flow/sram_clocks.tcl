@@ -284,6 +284,68 @@ proc place_beside_pin {gate inst} {
     $gate setPlacementStatus PLACED
 }
 
+# Stand an SRAM's clock gate on the free site of the pin's row nearest the pin and lock it there,
+# so that legalization moves the channel registers out of its way rather than the gate off its pin
+proc stand_gate_on_site {gate inst} {
+    global sram_clock_pin
+    set block [ord::get_db_block]
+    set pin [[$inst findITerm $sram_clock_pin] getBBox]
+    set macro [$inst getBBox]
+    set middle [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width [[$gate getMaster] getWidth]
+    set row ""
+    set nearest inf
+    set gate_x [lindex [$gate getLocation] 0]
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {[$box yMin] <= $middle && $middle < [$box yMax]} {
+            set distance [expr {max([$box xMin] - $gate_x, $gate_x - [$box xMax], 0)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set row $candidate
+            }
+        }
+    }
+    if {$row eq ""} {
+        error "no row under the clock pin of [$inst getName]"
+    }
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set y [$box yMin]
+    set blocked {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other getPlacementStatus] in {FIXED LOCKED FIRM} && $other ne $gate && [$other_box yMin] < [$box yMax] &&
+            [$other_box yMax] > $y} {
+            lappend blocked [list [$other_box xMin] [$other_box xMax]]
+        }
+    }
+    set east [expr {[lindex [$gate getLocation] 0] >= [$macro xMax]}]
+    set step [expr {$east ? 1 : -1}]
+    set index [expr {$east ? int(ceil(double(max($gate_x, [$box xMin]) - [$box xMin]) / $site)) :
+        int(floor(double(min($gate_x + $width, [$box xMax]) - $width - [$box xMin]) / $site))}]
+    for {set tries 0} {$tries < 200} {incr tries} {
+        set x [expr {[$box xMin] + $index * $site}]
+        set free 1
+        foreach span $blocked {
+            if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+                set free 0
+            }
+        }
+        if {$free} {
+            break
+        }
+        incr index $step
+    }
+    if {!$free} {
+        error "no free site beside the clock pin of [$inst getName]"
+    }
+    $gate setPlacementStatus PLACED
+    $gate setOrient [$row getOrient]
+    $gate setLocation $x $y
+    $gate setPlacementStatus LOCKED
+}
+
 # Count the hold buffers that the repairs, which name them hold*, put in front of each SRAM's
 # inputs, walking back from every input pin but the clock through the chain of them
 proc report_sram_hold_buffers {file} {

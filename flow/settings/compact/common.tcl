@@ -62,8 +62,9 @@ set sram_clock_advance 50
 # SRAM clocks, tapped from the register tree through a buffer at the tap and the SRAM's clock
 # gate at the pin. The gate is sized up from the synthesized one and stands in the channel, the gap
 # from the macro's edge. Until the tree is built, the gate's clock is taken sram_gate_delay ahead of
-# the SRAM's.
-set sram_clock_buffer BUFx8_ASAP7_75t_R
+# the SRAM's. On the lower tree every bank taps the root net about 170 um from its pin, and a BUFx8
+# at the tap clocked pair 2 only 32 ps ahead, which cost its inputs 423 hold buffers.
+set sram_clock_buffer BUFx12_ASAP7_75t_R
 set sram_gate_cell ICGx4_ASAP7_75t_R
 set sram_gate_clock_pin CLK
 set sram_gate_gap 0.5

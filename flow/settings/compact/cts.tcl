@@ -100,3 +100,8 @@ set port_tap_trials 24
 set port_buffer_delay {slow 45.0 fast 22.0}
 set port_wire_rc 0.0018
 set port_tap_reach 260.0
+
+# Stand the SRAM clock gates on their sites beside the pins before the registers are legalized.
+# The channel registers crowd the pins, and legalizing the gates with them took A2's gate
+# 3.45 um from its pin.
+set sram_gate_sites_first 1

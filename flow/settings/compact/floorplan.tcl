@@ -37,7 +37,10 @@ set channel_min_width 10.0
 # Queue pair and kernel port
 set kern_band 16.0
 set queue_channel 20.0
-set queue_height_fraction 0.5
+
+# The queue pair stands 5 um off the core's south edge, so that the scan and axil pins under it
+# reach their cells in rows
+set queue_height_fraction 0.42
 
 # Port registers bound to a region at their pins, each with the pins whose gates between pin and
 # register join them, and the box's width along the edge and depth into the core in um. A region

@@ -100,3 +100,6 @@ set port_tap_trials 24
 set port_buffer_delay {slow 45.0 fast 22.0}
 set port_wire_rc 0.0018
 set port_tap_reach 260.0
+
+# Legalize the SRAM clock gates with the other cells
+set sram_gate_sites_first 0
