@@ -49,7 +49,7 @@ export NETLIST := $(SYNTH_NETLIST)
 export SDC := $(FLOW_SDC)
 export FUNC_SDC SHIFT_SDC
 
-.PHONY: congestion synth floorplan place timing cts route eco gds layout signoff-slack picture check-floorplan early equiv docs \
+.PHONY: parts-picture congestion synth floorplan place timing cts route eco gds layout signoff-slack picture check-floorplan early equiv docs \
 	clean-flow checks check-fourstate check-fourstate-netlist check-scan check-slvt check-clock-tree check-macro-power \
 	check-selftest check-spares gated-share sram-hold sram-hold-gap sram-gates port-branches settings-selftest FORCE
 
@@ -190,7 +190,9 @@ gds: $(FLOW_BUILD)/final.gds
 layout: $(FLOW_BUILD)/final.gds
 
 # Picture of the final layout for the README
-PICTURE ?= doc/layout.png
+PICTURE_standard := doc/layout.png
+PICTURE_compact := doc/layout_compact.png
+PICTURE ?= $(PICTURE_$(PART))
 
 $(PICTURE): $(FLOW_BUILD)/final.def flow/picture.tcl flow/read_settings.tcl $(SETTINGS)/common.tcl
 	@mkdir -p $(@D) $(LOG_DIR)
@@ -198,6 +200,13 @@ $(PICTURE): $(FLOW_BUILD)/final.def flow/picture.tcl flow/read_settings.tcl $(SE
 	@echo "make: picture in $@"
 
 picture: $(PICTURE)
+
+# Both parts side by side at one scale for the README, from each part's picture. Both pictures are
+# drawn 1200 pixels wide, and the parts are equally wide.
+parts-picture: $(PICTURE_standard) $(PICTURE_compact)
+	convert $(PICTURE_standard) \( $(PICTURE_compact) -background black -gravity west -splice 24x0 \) \
+		-background black -gravity south +append -resize 960x doc/parts.png
+	@echo "make: picture of both parts in doc/parts.png"
 
 # Floorplan and scan targets on the placed design and the flow's settings
 check-floorplan: $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/placed.def

@@ -5,68 +5,98 @@ For every output pixel it takes one kernel beat from the NPU, reads a window
 of each of the two neighbor frames at the pixel's offset position from six
 on-chip SRAM banks, filters each window separably, and blends the two results
 into one 10-bit pixel, at one pixel every two cycles. It is one flat block on
-ASAP7 with eight SRAM macros. Release 3.1, the part of the faster bin, runs
-core_clk at 1.2 GHz (833 ps) and its AXI4-Lite registers on cfg_clk at half
-that rate. Release 2.2 is the 1.0625 GHz (941 ps) part, with the same function,
-registers, ID, ports and outline, and `make release-2.2` rebuilds it from its
-commit.
+ASAP7 with eight SRAM macros, with core_clk at 1.2 GHz (833 ps) and its
+AXI4-Lite registers on cfg_clk at half that rate.
 
-![Routed layout of release 3.1](doc/layout.png)
+Release 4.0 builds the block in two parts from the same RTL, testbench,
+constraints and flow. The standard part, `frc_sampler`, is release 3.1's
+layout, 283.9 by 179.0 um. The compact part, `frc_sampler_compact`, is the
+same design on a die of the same width and 157.1 um height (44,617 um²), for a
+slot of at most 157.4 um. Release 2.2 remains the 1.0625 GHz (941 ps) part,
+and `make release-2.2` rebuilds it from its commit.
 
-The block is 283.9 by 179.0 um, with the macros and pins of release 2.2. The
-six bank macros stand in a row under the fill port on the north edge, in three
-pairs facing 20 um channels, and the two kernel-queue macros face each other
-at the west end of the south band. The fill, kernel and output handshake
-registers with their reset copies stand in regions at their pins, and each
-port's registers ride clock branches of their own. Signals route on M2 to M7,
-and the supply mesh is on M8 and M9. `make picture` draws the picture from the
-final DEF.
+![Routed layouts of the standard part (left) and the compact part (right), at one scale](doc/parts.png)
+
+In both parts the six bank macros stand in a row under the fill port on the
+north edge, in three pairs facing 20 um channels, and the two kernel-queue
+macros face each other at the west end of the south band. Everything from the
+north edge to the bank row's south edge, and every pin's edge and order, is
+the same in both. The compact part's south band is 58.8 um high instead of
+80.7 um, its queue pair stands 5 um off the south edge, and its west and east
+pins are spread over the lower band. Signals route on M2 to M7, and the supply
+mesh is on M8 and M9. `make picture` draws a part's picture from its final
+DEF, and `make parts-picture` puts both side by side.
 
 ## Current release
 
-Release 3.1 closes the fill port of release 3.0 at 833 ps on the same function,
-outline, macros and pins. The fill entries stand at the register mean and their
-inputs' hold is repaired last, on extracted wires, with the SLVT buffer of least
-SS to FF delay ratio to a 2 ps margin measured from the flow-to-sign-off gap
-(runs [window31](runs/2026-12-22_window31.rst) and
-[cells31](runs/2026-12-22_cells31.rst)). The tree's early leaves take delay
-levels, the port branches are aimed again on extracted wires, the SRAM clocks
-take delay buffers at their taps, and the scan shift constraints follow the
-tester's stated window. `make signoff` builds the layout from the committed
-sources and signs it off. With `SIGNOFF_FLAGS=--record` it gave **SIGNOFF PASS
-frc_sampler** with 29 checks passed, and every own check of the layout passed
-(run [signoff13](runs/2026-12-23_signoff13.rst), on the sources of commit
-`06d3bd2`, final DEF fdf8fda6). The pending list `tb/pending` is empty. The
-hand-off views read back equal to the sign-off at every end, the integration
-figures come from this layout, and the trial metal-only change on it passes
-its frozen check and equivalence (runs [handoff8](runs/2026-12-23_handoff8.rst)
-and [trial31](runs/2026-12-23_trial31.rst)). Release 3.1 is commit `ba41836`. A
-fresh clone of it beside the lock, with an empty build folder, gave **SIGNOFF
-PASS frc_sampler** with `make signoff SIGNOFF_FLAGS=--release` (30 passed, lock
-and record among them), the same final DEF and every own check passing, and CI
-passed 11 of 11 steps (run [release7](runs/2026-12-23_release7.rst)). The
-figures below come from signoff13.
+Release 4.0 adds the compact part and keeps release 3.1 as the standard part.
+Both parts were signed off from the committed sources with
+`SIGNOFF_FLAGS=--record`, and every own check of each layout passed. The
+pending lists are empty.
 
-| Target | Required | Release 3.1 | Run |
+- The compact part gave **SIGNOFF PASS frc_sampler_compact** with 29 checks
+  passed (run [signoff14](runs/2026-12-23_signoff14.rst), on the sources of
+  commit `af5964d`, final DEF 071a731c). Its floorplan was judged at global
+  route first (run [compact_fp](runs/2026-12-23_compact_fp.rst)), and four
+  attempts at its tree, routing and ECO are in
+  [compact_attempts](runs/2026-12-23_compact_attempts.rst).
+- The standard part's floorplan, placed and final DEFs are release 3.1's
+  (7b2f0896, 6d11efd0, fdf8fda6) after every change of release 4.0 (run
+  [standard40](runs/2026-12-23_standard40.rst)), so its figures are those of
+  release 3.1's sign-off, run [signoff13](runs/2026-12-23_signoff13.rst).
+
+| Target | Required | Standard part (signoff13) | Compact part (signoff14) |
 |---|---|---|---|
-| Setup WNS at SS, func, OCV and uncertainty | >= 0 at 833 ps | +1.2 ps (TT +62.4, FF +90.2) | [signoff13](runs/2026-12-23_signoff13.rst) |
-| Hold WNS at SS, TT, FF, func / shift | >= 0 | +15.6, +8.2, +1.8 / +20.4, +17.4, +7.0 ps | signoff13 |
-| Hold cells on fill input paths | counted and reported | 1,092 (1,091 BUFx6f_ASAP7_75t_SL) | signoff13 |
-| fill_tready at SS, both launch points | >= 0 | +60.0 ps at the sign-off (flow: +30.3 from the ready register, +26.8 from the reset copy) | signoff13 |
-| Port registers from the core_clk mean, every corner | within 41.7 ps, each branch near its offset | every branch within 15 ps of its offset; fill entries -9.2 to +1.8 ps at SS | signoff13 |
-| Skew outside the port branches; insertion delay | 47 ps, 330 ps | 30.6 / 24.5 / 24.9 ps at SS / TT / FF; 320.9 ps at SS | signoff13 |
-| SRAM clock advance | 50 +- 20 ps | 40.3 to 63.2 ps | signoff13 |
-| Latency, throughput | <= 26 cycles, 2.0 cycles per pixel | 23, 2.0 | signoff13 |
-| SLVT share | <= 28% | 15.4% | signoff13 |
-| Static IR drop, macros at 5.08 / 1.69 mW | <= 3% | 1.03% | signoff13 |
-| Die, outline and pins | 2.2's outline, <= 51,000 um2, same edges and order | 50,827 um2, outline and pins of 2.2 | signoff13 |
-| SRAM clock gates | within 3 um of the clock pin | 1.74 to 2.91 um | signoff13 |
-| Workload power at 1.2 GHz | reported | 38.572 mW (idle 3.917 mW) | signoff13 |
-| DRC, LVS, routing | clean | clean (DRC on sampled windows) | signoff13 |
+| Die | standard: 2.2's outline, <= 51,000 um²; compact: <= 44,700 um², 283.9 um wide | 50,827 um², 283.9 x 179.0 um | 44,617 um², 283.9 x 157.1 um |
+| Pins | 2.2's edges and order; compact: north and south pins at 3.1's x | 2.2's pins | 3.1's edges, order and north/south x |
+| Setup WNS at SS, func, OCV and uncertainty | >= 0 at 833 ps | +1.2 ps (TT +62.4, FF +90.2) | +0.7 ps (TT +62.2, FF +92.3) |
+| Hold WNS at SS, TT, FF, func / shift | >= 0 | +15.6, +8.2, +1.8 / +20.4, +17.4, +7.0 ps | +20.9, +8.3, +2.0 / +16.5, +15.7, +8.3 ps |
+| Port registers from the core_clk mean, every corner | within 41.7 ps, each branch near its offset | every branch within 15 ps of its offset | every branch within 15 ps of its offset |
+| Skew outside the port branches; insertion delay | 47 ps; 330 ps | 30.6 / 24.5 / 24.9 ps; 320.9 ps | 27.8 / 24.7 / 23.5 ps; 316.9 ps |
+| SRAM clock advance; SRAM clock gates | 50 +- 20 ps; within 3 um | 40.3 to 63.2 ps; 1.74 to 2.91 um | 36.9 to 51.7 ps; 1.76 to 1.83 um |
+| Latency, throughput | <= 26 cycles, 2.0 cycles per pixel | 23, 2.0 | 23, 2.0 |
+| SLVT share | <= 28% | 15.4% | 15.8% |
+| Static IR drop, macros at 5.08 / 1.69 mW | <= 3% | 1.03% | 1.77% |
+| Hold buffers by class | counted; compact <= 2,352 | 2,352 (run [holds31](runs/2026-12-23_holds31.rst)) | 2,025 |
+| Utilization of the core by cells and macros | measured | 49.3% | 56.2% |
+| Workload power at 1.2 GHz (idle) | reported | 38.572 mW (3.917 mW) | 38.100 mW (3.553 mW) |
+| DRC, LVS, routing | clean | clean (DRC on sampled windows) | clean (DRC on sampled windows) |
 
-Release 3.0 (commit `9d2a46b`) is the first layout at 833 ps and is not signed
-off: setup at SS missed by 22.0 ps on the fill inputs. The release notes give
-every release.
+The hold buffers are counted by class from each final netlist with `make
+hold-classes`. A hold buffer is a cell that hold repair added (named `hold*`),
+counted under the first of these that its fan-in and fan-out cones meet: a
+data port, an SRAM input, a register on either side, a test port.
+
+| Class | Standard | Compact |
+|---|---|---|
+| fill inputs | 1,092 | 1,013 |
+| kern inputs | 174 | 167 |
+| axil inputs | 32 | 32 |
+| out_tready | 2 | 4 |
+| scan_en | 6 | 0 |
+| SRAM inputs | 434 | 310 |
+| register to register, data | 202 | 195 |
+| register to register, scan inputs only | 410 | 304 |
+| Total | 2,352 | 2,025 |
+
+Most register-to-register data buffers stand between the fill entries and the
+tile loader: the fill entries' branches are aimed at the register mean, and
+the tile loader's registers stand a few picoseconds after it. The rest follow
+plain skew of a few picoseconds, and a few follow the delay levels above early
+leaves. No SRAM tap makes any of them.
+
+The sign-off's RTL check leaves 212 of its 15,970 compare points on the
+standard part and 199 on the compact part to 20,000 random cycles instead of a
+proof, all of them next states of registers that hold products or sums in the
+filters and the blender (401 of 14,467 in release 2.2). The project's
+equivalence proves the RTL equal to the synthesized netlist at every output and
+macro input, and that netlist equal to the final one register by register, but
+no full proof pairs these registers with the RTL registers of their names (run
+[rtl_points](runs/2026-12-23_rtl_points.rst), `make rtl-points`).
+
+Release 3.1 (commit `ba41836`) is the first signed-off layout at 833 ps, and
+release 3.0 (commit `9d2a46b`) missed setup at SS by 22.0 ps. The release notes
+give every release.
 
 ## Building and testing
 
@@ -105,14 +135,22 @@ sign-off on the placed DEF, and the floorplan and scan check.
 | `make metal-change` | Applies the pin reconnections of a metal-only change (`METAL_PATCH`) to a copy of a routed layout (`METAL_BASE`) in `METAL_OUT`, with no cell added, removed, moved or resized. `make metal-change-config` writes its sign-off configuration from `signoff/metal_template.toml.in`. |
 | `make bench-sim`, `make eco-change-bench-sim` | The testbench's runs in the project's simulator, from the main line's sources or from the patched copy of a change (`ECO`), with `make bench-sim-selftest` for the check's bad inputs |
 | `make fill-window` | Each fill end's slack, hold cells and clock against the reference register of a layout (`WINDOW_LAYOUT`) per corner and mode, on the sign-off's parasitics and the flow's extraction, and their summary by class in `build/window/summary.txt` |
+| `make congestion` | Global route of the placed design without repair, to judge a floorplan: crowded places, each region's track use by layer, the nets across the queue columns, a map of M2 and M4 use and where each unit stands, in `reports/congestion/` |
+| `make rtl-points` | The sign-off RTL check's compare points of a part, proved or left to random cycles, by register family |
+| `make two-parts` | Both parts' hand-off LEF and Liberty read into one session and both GDS merged, failing unless they stay two cells |
+| `make settings-selftest` | Both settings readers on the bad inputs in `tests/settings/` and on both parts' folders |
+| `make parts-picture` | The picture of both parts at one scale in `doc/parts.png` |
 | `make docs` | Renders the documents in `doc/`, with warnings as errors |
 | `python3 -m model.test_model` | The reference model's self-test |
 
 ## Parts
 
 The block comes in two parts with the same RTL, testbench, constraints and
-flow scripts. They differ in the core's height and the floorplan check's
-outline targets. The make variable `PART` chooses the part, and `standard` is
+flow scripts. Their settings differ in the core's height, the queue pair's
+height in the south band, the buffer at each SRAM clock tap (BUFx8 on the
+standard part, BUFx12 on the compact part, whose taps are about 170 um from
+the SRAMs), whether the SRAM clock gates are stood on their sites before the
+other cells are legalized, and the floorplan check's outline targets. The make variable `PART` chooses the part, and `standard` is
 the default, so every command above builds the standard part as before.
 
 | | `PART=standard` | `PART=compact` |
@@ -141,13 +179,16 @@ both failing on the bad inputs in `tests/settings/`.
 
 ## Open
 
-- Setup at SS passes by 1.2 ps, on fill_tvalid to the valid register. The
-  fill inputs take whole delay cells, and the handshake registers' branch is
-  aimed on estimates and lands within about 10 ps of its offset, so a new
-  layout can miss by a few picoseconds. The designed wire of the plan, whose
-  delay grows less at SS, was budgeted but not built (runs
-  [window31](runs/2026-12-22_window31.rst) and
-  [cells31](runs/2026-12-22_cells31.rst)).
+- Setup at SS passes by 1.2 ps on the standard part (fill_tvalid to the valid
+  register) and by 0.7 ps on the compact part (fill_tdata[2] to its entry).
+  The fill inputs take whole delay cells, and the port branches are aimed on
+  estimates and land within about 10 ps of their offsets, so a new layout can
+  miss by a few picoseconds. On the compact part the first fill entry branch
+  stands 13.3 ps after the mean, within 1.7 ps of the clock tree check's
+  tolerance. The designed wire of the plan, whose delay grows less at SS, was
+  budgeted but not built (runs [window31](runs/2026-12-22_window31.rst),
+  [cells31](runs/2026-12-22_cells31.rst) and
+  [compact_attempts](runs/2026-12-23_compact_attempts.rst)).
 - The SRAM-input hold margin of 14 ps covers the widest gap of 6.78 ps measured
   between the flow and the sign-off, whose cause is the flow's own extraction
   and was not removed (run [sram_lock](runs/2026-12-22_sram_lock.rst)).
@@ -157,6 +198,9 @@ both failing on the bad inputs in `tests/settings/`.
 - The sign-off's DRC reads a sample of the die's windows, so a zero covers that
   sample only. The SRAM figures rest on the kit's typical-only abstract models
   and are estimates. The release rebuilds cannot compare the lock.
+- The compare points that the sign-off's RTL check leaves to random cycles
+  (212 on the standard part, 199 on the compact part) are matched to the RTL
+  registers of their names by those cycles only.
 
 The release notes give each item with its figures and runs.
 
