@@ -75,6 +75,10 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 `release7`_ clean clone   release, PASS            +1.2 ps     0        +1.8 ps     0         0 / 0    4,049 um2
 `rtl_points`_ 3.1 points  RTL check, equivalence   n/a         n/a      n/a         n/a       n/a      n/a
 `holds31`_ 3.1 layout     hold classes, 4 runs     n/a         n/a      +4.4 flow   n/a       n/a      4,049 um2
+`compact_fp`_ placement   global route, probe      -10.7 ps    n/a      n/a         0         n/a      3,436 um2
+`compact_attempts`_ c4    sign-off, 4 groups       +0.7 ps     0        +2.0 ps     0         n/a      4,002 um2
+`signoff14`_ compact      sign-off, PASS           +0.7 ps     0        +2.0 ps     0         0 / 0    4,002 um2
+`standard40`_ 3.1 DEFs    GDS, DEFs compared       n/a         n/a      n/a         0         n/a      4,049 um2
 ========================  =======================  ==========  =======  ==========  ========  =======  =========
 
 .. _place1: 2026-12-21_place1.rst
@@ -157,6 +161,10 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 .. _skew31: 2026-12-22_skew31.rst
 .. _rtl_points: 2026-12-23_rtl_points.rst
 .. _holds31: 2026-12-23_holds31.rst
+.. _compact_fp: 2026-12-23_compact_fp.rst
+.. _compact_attempts: 2026-12-23_compact_attempts.rst
+.. _signoff14: 2026-12-23_signoff14.rst
+.. _standard40: 2026-12-23_standard40.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -232,4 +240,7 @@ release 3.1's commit is in `release7`_. The compare points that the sign-off's R
 release 3.1 leaves to random cycles, by register family against release 2.2's, and what the
 project's equivalence proof covers of them, are in `rtl_points`_. The hold buffers of the release
 3.1 layout are counted by class, and those between registers traced to the clock offsets at their
-ends, in `holds31`_.
+ends, in `holds31`_. The compact part's floorplan is judged at global route in
+`compact_fp`_, its tree, routing and ECO attempts are in `compact_attempts`_, and its sign-off with
+the record is `signoff14`_. The standard part's DEFs after the part switch are compared with
+release 3.1's in `standard40`_.
