@@ -17,7 +17,9 @@ faster speed grade of release 2.2, which runs at 1.0625 GHz (see Speed grades).
 The picture processor carries two instances, one for luma and one for the two
 quarter-size chroma planes in turn. The ports, beat formats and registers are
 defined in the interface document, and the hand-off to the chip in the
-integration notes.
+integration notes. From release 4.0 the block comes in two parts, the
+standard part of release 3.1 and a compact part for a lower slot, with the
+same function and ports (see Parts).
 
 
 Tiles and the fill
@@ -550,8 +552,8 @@ Speed grades
 The block comes in two speed grades for the processor's two bins. Release 2.2
 is the 1.0625 GHz part and release 3.1 the 1.2 GHz part. Both have the same
 function, registers and ID (0x46524302), the same ports on the same edges in
-the same order, and the same outline of 283.9 by 179.0 um, so either fits the
-same slot of the chip. Release 3.0 laid the function out anew, with the
+the same order, and the standard part's outline of 283.9 by 179.0 um, so
+either fits the same slot of the chip. Release 3.0 laid the function out anew, with the
 filters, the blender and the address unit re-timed within their stages (see
 Pipeline and latency), and release 3.1 is a new layout of the same sources that
 closes the fill port (see Port budgets). Release 2.2 is a metal-only change of the release 2.1 layout, and
@@ -759,11 +761,79 @@ on a doctored copy of the 2.0 run's figures (``make power-check-selftest``, run
 power2).
 
 
+Parts
+=====
+
+The block comes in two parts of one design. The standard part is release
+3.1's layout, and the compact part is a layout of the same sources for a slot
+of the chip that is as wide as the standard part's die and at most 157.4 um
+high. Both parts have the same RTL, top module (frc_sampler), testbench,
+constraints of each mode and flow scripts. They differ in their outline and in
+the few settings listed below. You choose the part with the make variable
+``PART``, which is ``standard`` by default, so that ``make signoff
+PART=compact`` lays out and signs off the compact part.
+
+==========================  ===============================  ======================================
+Item                        Standard part                    Compact part
+==========================  ===============================  ======================================
+Part name, hand-off cell    frc_sampler                      frc_sampler_compact
+Settings                    ``flow/settings/standard/``      ``flow/settings/compact/``
+Sign-off configuration      ``signoff/frc_sampler.toml``     ``signoff/frc_sampler_compact.toml``
+Locked limits               ``frc_sampler.limits.toml``,     ``frc_sampler_compact.limits.toml``,
+                            die at most 51,000 um²           die at most 44,700 um²
+Build folder                ``build/``                       ``build/compact/``
+==========================  ===============================  ======================================
+
+Each settings folder is complete, and no stage falls back to the other part's.
+Both configurations include ``signoff/frc_sampler_shared.toml`` and then their
+own limits. The compact part's limits are the standard part's with the lower
+die goal. The part name is the cell name of every hand-off view (the GDS
+top, the LEF macro, the Liberty cell and the netlist module), so that one chip
+can hold both parts. ``make two-parts`` reads both parts' LEF and Liberty
+views in one layout tool session and merges both GDS, and fails unless they
+give two cells.
+
+The compact part's settings differ from the standard part's in these items:
+
+==========================  =======================  ==============================  ==============================
+Setting                     File                     Standard part                   Compact part
+==========================  =======================  ==============================  ==============================
+``core_size``               ``floorplan.tcl``        279.612 by 174.690 um           279.612 by 152.82 um
+``queue_height_fraction``   ``floorplan.tcl``        queue pair centered in the      0.42, queue pair 5 um off the
+                                                     south band                      south edge
+``sram_clock_buffer``       ``common.tcl``           BUFx8                           BUFx12
+``sram_gate_sites_first``   ``cts.tcl``              0, gates legalized with the     1, gates stood on their sites
+                                                     other cells                     first
+Floorplan check targets     ``checks.tcl``           utilization 47% ± 1.5%,         core 279.612 by 152.82 um,
+                                                     aspect 1.6 ± 0.05               die at most the limits' goal
+==========================  =======================  ==============================  ==============================
+
+Settings files hold only comments, blank lines and plain assignments
+(``set NAME VALUE``, with one braced or bare word as the value). The flow reads
+them with ``read_settings`` and the scripts with ``scripts/flow_settings.py``,
+and both stop with the file and line on anything else. A reader that skipped
+Tcl control flow would give the flow and the scripts different values, for
+example the compact core from an ``if`` with no part set. ``make
+settings-selftest`` shows both readers failing on seven bad inputs: that
+``if``, a ``source``, a command in brackets, a variable, an ``lappend``, an
+unclosed brace and a trailing word.
+
+The project's own checks read their targets from the part's settings and
+configuration. Their rows in the pending list are keyed by the part name, for
+example ``frc_sampler_compact.floorplan_utilization``, so that a row of one
+part never affects the other. After the part switch and every other change of
+release 4.0, the standard part's flow in a fresh build gave floorplan DEF
+7b2f0896, placed DEF 6d11efd0 and final DEF fdf8fda6, which are release 3.1's
+(run parts).
+
+
 Floorplan
 =========
 
-The core is a rectangle of 1.6 to 1 with its long side north, sized for a
-starting utilization of 47% of cells and macros. The cell area is that of the
+The requirements' outline is the standard part's. Its core is a rectangle of
+1.6 to 1 with its long side north, sized for a starting utilization of 47% of
+cells and macros. The compact part's outline is derived from its slot instead
+(see Compact part below). The cell area is that of the
 synthesis that sized the outline (run util1), and the core and die are those of
 the release 1.0 layout (run signoff7). Release 1.1 keeps them, and release 2.0
 must keep them to replace 1.1 in the chip. At the target utilization the
@@ -771,7 +841,8 @@ smaller synthesis of release 2.0 would have made the core 0.162 um narrower and
 moved four bank macros and 400 pins, so the floorplan of release 2.0 takes the
 core size of release 1.1 as fixed (run signoff9). Release 2.1 keeps the
 floorplan of release 2.0 unchanged. Release 3.0 keeps the core, the die and
-the pins of release 2.2, and its cells are placed anew.
+the pins of release 2.2, and its cells are placed anew. The table, the sketch
+and the paragraphs up to Compact part describe the standard part.
 
 =============================================  ===================
 Item                                           Size
@@ -853,6 +924,106 @@ West   kern_*                                                 198
 East   out_*                                                  45
 South  axil_* (98), clocks and resets (4), scan (34)          136
 =====  =====================================================  ====
+
+Compact part
+------------
+
+The compact part's outline is derived from its slot, which is as wide as the
+standard part's die and at most 157.4 um high. The core keeps the standard
+part's width of 279.612 um and takes as many whole rows of 0.27 um as the slot
+allows with the 2.16 um around the core: 566 rows give a core 152.82 um high
+and a die 157.14 um high, and a 567th row would make the die 157.41 um. The
+outline is therefore about 1.83 to 1, and cells and macros take 54.5% of the
+core at the floorplan, so the requirements' 47% and 1.6 to 1 do not apply to
+this part. The floorplan check of the compact part judges the core's size and
+the die against the goal of its limits instead.
+
+=============================================  ===================================
+Item                                           Size
+=============================================  ===================================
+Rows                                           566
+Core                                           279.612 by 152.82 um
+Die, with 2.16 um around the core              283.932 by 157.14 um, 44,617 um²
+Die goal of the compact part's limits          at most 44,700 um²
+Cells and macros in the core                   54.5% at the floorplan, 56.2% at
+                                               sign-off (standard part 47.7% and
+                                               49.3%)
+Fill band, bank row, south band                10.02, 84 and 58.80 um
+=============================================  ===================================
+
+::
+
+   north: fill pins, at release 3.1's x
+   +---------------------------------------------------------------+
+   | fill skid buffer and fill registers                   (10 um) |
+   | [A0 >] ch0 [< B0]   gap   [A1 >] ch1 [< B1][A2 >] ch2 [< B2]  |
+   |                                                       (84 um) |
+   | kern [KQ0 >] ch [< KQ1]  row       filters   blender   output |
+   | port   queue logic and   select    sequencer           packer | out
+   |        address unit      (under A1) (under ch1)               |
+   | registers and AXI4-Lite along the south edge        (58.8 um) |
+   +---------------------------------------------------------------+
+   south: AXI4-Lite, clocks, resets, scan, at release 3.1's x
+
+Everything from the north edge down to the bank row's south edge stays as in
+the standard part, measured from the north edge. The fill pins keep their x,
+the fill band is 10.02 um deep, and the six bank macros stand at the same x in
+the same row, with channels of 19.994, 20.008 and 19.994 um, a gap of
+20.102 um between pairs 0 and 1, and pairs 1 and 2 abutted. The bank row
+stands on the M4 track grid, so its south edge lies 94.02 um below the top of
+the core, against 94.00 um in the standard part.
+
+The south band is 58.80 um deep, against 80.69 um in the standard part, and
+is laid out from the data flow. The queue macros still face each other across
+their channel at the west end, at x 18.198 and 71.496, but stand 5.04 um above
+the core's south edge, with 6.96 um of rows above them. Twenty scan and
+AXI4-Lite pins of the south edge lie under the queue pair, and their wires run
+in the rows below it. Against the south edge those pins would stand under a
+macro.
+
+The queue columns, x 17 to 106 with 1 um either side of the pair, are budgeted
+on their own, because over the macros M1 to M4 carry no signals. About 330
+nets cross the columns eastward. At the columns' west edge, middle and east
+edge the router carries 115 to 191 of them on M6 over the macros, and the rest
+on M2 and M4 in the rows below and above the macros and in the queue channel,
+which stay at 13% to 29% of their tracks (run compact_fp).
+
+Timing-driven placement puts the band's units in the order of the data flow
+without guides, and the datapath spans about 85 um of the band's width:
+
+=================================  ============================================
+Unit                               Place in the south band
+=================================  ============================================
+Kernel port registers              At the west pins, x 15
+Queue logic, address unit          In the queue channel, x 65 to 67
+Row select                         Under pair 1, x 116
+Vertical and horizontal filters    x 134 and 140
+Sequencer                          Under channel 1, x 152
+Blender                            x 171
+Output packer                      At the east pins, x 276
+Registers (AXI4-Lite)              Along the south edge at the axil pins, y 3.8
+=================================  ============================================
+
+East of the blender the band carries only the output bus. The compact part
+holds 18 spare islands of 12 cells (216 cells), one fewer than the standard
+part, and its farthest logic cell stands 37.0 um from an island.
+
+The pins keep the standard part's edges and order, and the north and south
+pins keep their x. The west and east pins stand beside the lower band, at a
+closer pitch:
+
+=====  ====================  ============================  ============================
+Edge   Ports                 Standard part                 Compact part
+=====  ====================  ============================  ============================
+West   kern_* (198)          y 7.36 to 77.68, 0.357 um     y 7.26 to 55.84, 0.247 um
+East   out_* (45)            y 7.93 to 77.05, 1.571 um     y 7.69 to 55.40, 1.084 um
+=====  ====================  ============================  ============================
+
+At global route the placed compact part has no overflow, its tightest place
+is 107% at the fill port, and 0.2% of the die is above 100%, as in the
+standard part. Below M5 the horizontal tracks of the south band are 23% used
+(16% in the standard part) and those of the queue columns 26% (14%), and the
+exit of channel 1, the busiest region, is at 71% (58%) (run compact_fp).
 
 
 Clocking
