@@ -1055,9 +1055,10 @@ and repaired (see Floorplan). The clock tree stage repairs func hold only
 where it misses, because the placement estimates read the fill band's clock
 about 14 ps later at FF than extraction does, and a margin there gave each
 fill input a second delay cell (run tree1). The ECO stage repairs hold on
-extracted wires with a 10 ps margin. In scan shift the tester drives the data
-inputs no earlier than 1.25 ns after the shift edge (see Test procedure), so
-shift hold is repaired only on the chains' scan inputs and on scan_en.
+extracted wires with a 10 ps margin (see Hold buffers). In scan shift the
+tester drives the data inputs no earlier than 1.25 ns after the shift edge
+(see Test procedure), so shift hold is repaired only on the chains' scan
+inputs and on scan_en.
 
 The tree builder balances gated branches against ungated registers only as far
 as its 70 ps limit asks. In release 3.0 the registers outside the port branches
@@ -1160,6 +1161,23 @@ the eight SRAMs are clocked 38.9 to 52.8 ps ahead. From the sign-off timing of
 release 3.0, setup with its 10 ps margin allows an advance of -6.7 to 128.6 ps.
 Below about 55 ps the ECO stage's hold repair adds delay cells in front of the
 inputs of some banks, which their input setup covers (run sram_band).
+
+The compact part changes two settings of the SRAM clocks, and the standard
+part's flow is unchanged. On the compact part's tree every bank taps the root
+net about 170 um from its clock pin. The standard part's BUFx8 at the tap
+drives that long wire slowly: the macros were clocked only 32.4 to 47.4 ps
+ahead, and hold repair put 715 buffers on the SRAM inputs, 423 of them at
+pair 2, and 2,375 in all, more than release 3.1's 2,352 (see Hold buffers). A
+BUFx16f at the tap took every hold buffer off the SRAM inputs, but clocked A2
+70.0 ps ahead, at the edge of the band, and B0 67.3 ps. The compact part
+therefore drives its taps with BUFx12, which clocks the eight macros 36.9 to
+51.7 ps ahead with 310 hold buffers on their inputs (run compact_attempts).
+
+The compact part's channel registers crowd the SRAM clock pins. Legalized with
+them, A2's clock gate stood 3.45 um from its pin, beyond the 3 um bound. The
+compact part therefore stands its SRAM clock gates on their sites beside the
+pins and locks them before the other cells are legalized, so that the channel
+registers move instead. Its eight gates stand 1.76 to 1.83 um from their pins.
 
 
 Power grid
@@ -1525,6 +1543,64 @@ release 2.1 figures those of run signoff10. The release 1.1 count is taken
 from its final netlist, which holds the same 1,410 hold buffers as that of
 release 1.0. The release 2.1 count includes its 252 spare and tie cells,
 which the SLVT share leaves out (see Spare cells).
+
+Hold buffers
+------------
+
+A hold buffer is a cell whose name begins with ``hold``, the name that hold
+repair gives every cell it adds, in the clock tree stage, the ECO stage, the
+scan shift repair and the late repair of the fill inputs. ``make
+hold-classes`` counts the hold buffers of a final netlist by class. Each
+buffer's chain is followed back from its input and on from its output, through
+hold buffers and logic, to registers, clock gates, SRAMs and ports, and the
+buffer is counted under the first of these rules that its chain meets:
+
+1. a data port (fill, kern, axil, out) behind or ahead of it,
+2. an SRAM input ahead of it,
+3. a register or SRAM behind and a register or clock gate ahead, as data if
+   any end is a data pin and as scan if every end is a scan input or scan
+   enable,
+4. a test port.
+
+The count fails on a buffer that meets no rule and on a total that differs
+from the final stage's count. The compact part must hold no more hold buffers
+than release 3.1's 2,352.
+
+==========================================  ==========================  ==========================
+Class                                       Standard part (3.1)         Compact part
+==========================================  ==========================  ==========================
+Fill inputs                                 1,092                       1,013
+Kernel inputs                               174                         167
+AXI4-Lite inputs                            32                          32
+out_tready                                  2                           4
+scan_en                                     6                           0
+SRAM inputs                                 434 (A0 242, B0 135,        310 (A0 55, B0 34, A1 16,
+                                            Q0 27, Q1 29, both queue    B1 16, A2 50, B2 134, Q0 5)
+                                            macros 1)
+Register to register, data                  202                         195
+Register to register, scan inputs only      410                         304
+Total                                       2,352                       2,025
+==========================================  ==========================  ==========================
+
+The standard part's figures are those of run holds31 and the compact part's
+those of run signoff14.
+
+The target also traces every register-to-register buffer to the clock offset
+behind it. It times the worst hold path through each buffer at FF and SS, and
+takes the skew between the late clock arrivals of its launch and capture
+registers. A positive skew is put down to a port branch, to delay levels above
+early leaves, to an SRAM tap, or otherwise to plain skew. Most data buffers
+lie between the fill entries (``entry_0`` and ``entry_1`` of u_fill_port) and
+the tile loader's write data (``wr_data``): 194 of 202 in the standard part
+and 186 of 195 in the compact part. The entries stand on the fill_gates
+branches, which are aimed at the register mean, and the tile loader's
+registers stand a few picoseconds after it, so these paths see an average skew
+of about +4 to +8 ps. Most other register-to-register buffers stand on direct
+paths from a register's output to the next scan input, with plain skew of a
+few picoseconds. There the 8 ps hold uncertainty, the derates and the 10 ps
+repair margin decide more than the skew. Delay levels make the capture late
+for 21 buffers at FF in the standard part and 7 in the compact part, and no
+buffer in either part follows from an SRAM tap.
 
 
 Verification
