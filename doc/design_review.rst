@@ -1045,3 +1045,89 @@ Row J3 of release 2.1, left open in release 3.0, closes with N1.
        two or three, and the repair times both corners.
      - Sign-off hold at SS and FF on the fill inputs (runs window31, cells31
        and signoff13)
+
+Findings of release 3.1 and review of release 4.0
+=================================================
+
+Rows U1 and U2 are the findings of the release 3.1 layout as released. Rows X1 to X5 come from the
+review of release 4.0, which adds the compact part and the switch between the two parts. The fix
+and coverage columns give the state of release 4.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The release 3.1 layout holds 2,352 hold buffers, and its README and
+       release notes report only the 1,092 on the fill inputs. No record
+       gives the clock offsets behind the 612 buffers between registers.
+     - Medium
+     - Fixed. ``make hold-classes`` counts the hold buffers of a final
+       netlist by class, fails on a buffer that fits no class and on a count
+       unequal to the final stage's, and traces the register-to-register
+       buffers to their clock offsets.
+     - Runs holds31 and signoff14 (the compact part), and the self-test of
+       the count in ``make check-selftest``
+   * - U2
+     - The sign-off's RTL check leaves some compare points to random cycles,
+       and release 3.1's README and notes do not list them. The review gave
+       760 such points, a figure that no output read shows. Run signoff13's
+       output gives 212 of 15,970 (401 of 14,467 in release 2.2).
+     - Low
+     - Fixed. ``make rtl-points`` lists the points on random cycles by
+       register family, and the release notes state what the project's
+       equivalence proves of them.
+     - Run rtl_points and the self-test of ``scripts/rtl_points.py``
+   * - X1
+     - The floorplan check held every layout to 47% utilization and an
+       aspect ratio of 1.6, which the compact part fails on both (54.5% and
+       1.83). Its rows in the pending list carried no part name.
+     - High
+     - Fixed. The check takes its targets from the part's settings (for the
+       compact part, the core size and the die goal of its limits), and keys
+       its pending rows by the part name (PART_NAME.item).
+     - The floorplan check on both parts: 47.7% and 1.60 on the standard
+       part, core 279.612 by 152.82 um and die 44,617 um² on the compact
+       part (runs parts and compact_fp)
+   * - X2
+     - The flow read its settings from a fixed path, and the scripts read
+       them with regular expressions that ignored Tcl control flow. The
+       metal-only template named the standard part's limits.
+     - Medium
+     - Fixed. ``PART`` chooses each part's settings folder, sign-off
+       configuration, build folder and templates, and both settings readers
+       take plain assignments alone and stop at the file and line of
+       anything else.
+     - ``make settings-selftest``, in which an ``if`` line fails both
+       readers, and the standard part's floorplan, placed and final DEF equal
+       to release 3.1's (7b2f0896, 6d11efd0, fdf8fda6, run parts)
+   * - X3
+     - With the queue macros against the south edge, 20 south pins would
+       stand under a macro, and the queue columns lose two thirds of their
+       tracks below M5 to the macros.
+     - Medium
+     - Fixed. The queue pair stands 5 um off the south edge, the queue
+       columns are budgeted on their own, and the buses that cross them run
+       on M6 over the macros.
+     - Run compact_fp: no overflow at global route, the queue columns at
+       26% of their tracks below M5, 115 to 191 crossing nets on M6
+   * - X4
+     - Both parts' hand-off views were named frc_sampler, so one chip could
+       not hold both.
+     - Medium
+     - Fixed. The compact part's GDS top, LEF macro, Liberty cell and
+       netlist module are named frc_sampler_compact.
+     - ``make two-parts``, which fails unless both parts give two cells
+       (run handoff_compact)
+   * - X5
+     - Figures of the plan for the compact part differed from the floorplan.
+     - Low
+     - Fixed. The documents give the floorplan's figures: a gap of 20.1 um
+       between pairs 0 and 1, a kern pin pitch of 0.25 um, 566 rows and a
+       58.8 um south band.
+     - The compact part's floorplan log (run compact_fp)
