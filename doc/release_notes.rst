@@ -2,21 +2,193 @@
 Futtsu-FRC sampler release notes
 =================================
 
-The sampler has kept one outline, 283.932 by 179.010 um, through five
-releases. Release 1.0 is the first full layout. Release 1.1 is an ECO of one
-RTL change on the routed 1.0 database. Release 2.0 is a new layout of the 1.1
-function in which every SRAM macro has its own clock gate. Release 2.1 is a
-new layout of the 2.0 RTL with a shallower clock tree and islands of spare
-cells. Release 2.2 adds a frame-done flag and a new ID in the metal layers of
-the 2.1 layout alone. Release 3.0 is a new layout of the 2.2 function for
-core_clk at 1.2 GHz, and release 3.1 closes its fill port on the same function,
-outline, macros and pins. Every figure below names the run that made it, and each run name links
-to its record.
+The sampler's standard part has kept one outline, 283.932 by 179.010 um,
+through every release. Release 1.0 is the first full layout. Release 1.1 is an
+ECO of one RTL change on the routed 1.0 database. Release 2.0 is a new layout
+of the 1.1 function in which every SRAM macro has its own clock gate. Release
+2.1 is a new layout of the 2.0 RTL with a shallower clock tree and islands of
+spare cells. Release 2.2 adds a frame-done flag and a new ID in the metal
+layers of the 2.1 layout alone. Release 3.0 is a new layout of the 2.2
+function for core_clk at 1.2 GHz, and release 3.1 closes its fill port on the
+same function, outline, macros and pins. Release 4.0 keeps release 3.1 as the
+standard part and adds the compact part, a layout of the same sources on a
+die 157.14 um high. Every figure below names the run that made it, and each
+run name whose record is committed links to it.
 
 Each release can be rebuilt and signed off from its release commit with
 ``make release-1.0``, ``make release-1.1``, ``make release-2.0``,
 ``make release-2.1`` or ``make release-2.2``. The export
 does not stand beside the lock, so its lock check has nothing to compare.
+
+Release 4.0
+===========
+
+Status
+------
+
+Release 4.0 makes the block in two parts of one design, chosen with the make
+variable ``PART`` (see the specification, section Parts). The standard part
+is release 3.1. After the part switch and every other change of release 4.0,
+its flow in a fresh build gave floorplan DEF 7b2f0896, placed DEF 6d11efd0 and
+final DEF fdf8fda6, which are release 3.1's (run parts). The compact part is a
+new layout of the same sources for a slot of the chip that is at most 157.4 um
+high: a die of 283.932 by 157.14 um (44,617 um2) with the standard part's
+width, bank row, ports and pin order (run `compact_fp`_). ``make signoff
+PART=compact`` with ``SIGNOFF_FLAGS=--record`` gave **SIGNOFF PASS
+frc_sampler_compact** on final DEF 071a731c (run signoff14). The release
+rebuild from a fresh clone is run release8.
+
+Release 2.2 stays the 1.0625 GHz part, and ``make release-2.2`` rebuilds it
+from its commit (last in run `rebuild22b`_).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Change
+     - Why
+     - Where
+   * - The part switch: ``PART`` chooses the settings folder, the sign-off
+       configuration with the shared include and the part's locked limits,
+       the build folder and the templates, and the hand-off views take the
+       part name
+     - Two parts from one set of sources, the standard part unchanged (X2,
+       X4)
+     - Makefile, flow/settings/, signoff/
+   * - Strict settings readers that take plain assignments alone
+     - A reader that skips Tcl control flow can give the flow and the
+       scripts different values (X2)
+     - flow/read_settings.tcl, scripts/flow_settings.py
+   * - Floorplan check targets from the part's settings, pending rows keyed
+       by part name
+     - The compact part cannot meet 47% and 1.6 (X1)
+     - scripts/check_floorplan.py, checks.tcl of each part
+   * - The compact floorplan: 566 rows, the queue pair 5 um off the south
+       edge, the queue columns budgeted on their own
+     - The 157.4 um slot, the south pins under the queue (X3, X5)
+     - flow/settings/compact/floorplan.tcl
+   * - The compact part's SRAM taps driven by BUFx12, its SRAM clock gates
+       stood on their sites before legalization
+     - Hold buffers on the SRAM inputs, and a gate 3.45 um from its pin
+     - flow/settings/compact/common.tcl and cts.tcl
+   * - Hold buffers counted by class, the register-to-register ones traced
+       to their clock offsets
+     - U1
+     - ``make hold-classes``
+   * - Compare points of the sign-off's RTL check listed by register family
+     - U2
+     - ``make rtl-points``
+   * - The two-part hand-off check
+     - X4
+     - ``make two-parts``
+   * - A floorplan judged at global route: track use by region and layer,
+       nets across the queue columns, the units' places
+     - The compact part's south band and queue columns (X3)
+     - ``make congestion``
+
+Targets
+-------
+
+The figures are those of the compact part's sign-off (run signoff14) unless
+the table names another run.
+
+==========================================  =======================  ==========================================
+Target                                      Bound                    Compact part
+==========================================  =======================  ==========================================
+Setup WNS at SS, func                       at least 0               +0.7 ps, fill inputs
+Setup at TT and FF, func                    at least 0               +62.2 ps, +92.3 ps
+Setup in shift, SS / TT / FF                at least 0               +1,200.3, +1,291.7, +1,339.6 ps
+Hold WNS func, SS / TT / FF                 at least 0               +20.9, +8.3, +2.0 ps
+Hold WNS shift, SS / TT / FF                at least 0               +16.5, +15.7, +8.3 ps
+Hold buffers                                at most 2,352            2,025 (1,013 on the fill inputs)
+SRAM clock advance                          50 +- 20 ps              36.9 to 51.7 ps
+SRAM clock gates                            within 3 um              1.76 to 1.83 um
+Clock tree check                            passes                   passes, core_clk insertion 293.2 ps at
+                                                                     SS by the sign-off
+Latency, throughput                         26 cycles, 2.0           23 cycles, 2.0 cycles per pixel
+SLVT share                                  at most 28%              15.8% of 25,488 cells
+Static IR drop, macros at 5.08 / 1.69 mW    at most 3%               1.77% (12.41 mV)
+Die                                         at most 44,700 um2       44,617 um2, 283.932 by 157.14 um
+Pins                                        release 3.1's edges      the same edges and order, north and
+                                            and order                south pins at release 3.1's x (run
+                                                                     `compact_fp`_)
+Logic cell to the nearest spare island      at most 40 um            37.0 um, 18 islands of 12 cells
+Sign-off power                              reported                 57.48 mW (release 3.1 57.95 mW)
+DRC, LVS, routing                           clean                    0 DRC and 0 router violations, LVS
+                                                                     passes
+==========================================  =======================  ==========================================
+
+The compact part has 20,338 synthesized and 25,704 placed cells (26,049 in
+release 3.1), 4,581 registers, 268,329 um of wire and 56.2% utilization at
+sign-off (49.3% in release 3.1).
+
+Hold buffers
+------------
+
+Release 3.1's notes reported only the 1,092 hold buffers on the fill inputs
+(U1). ``make hold-classes`` counts every hold buffer of a final netlist under
+the first rule that its chain meets: data port, SRAM input, register to
+register, test port (see the specification, section Hold buffers).
+
+==========================================  ==========================  ==========================
+Class                                       Release 3.1, standard part  Compact part
+==========================================  ==========================  ==========================
+Fill inputs                                 1,092                       1,013
+Kernel inputs                               174                         167
+AXI4-Lite inputs                            32                          32
+out_tready                                  2                           4
+scan_en                                     6                           0
+SRAM inputs                                 434                         310
+Register to register, data                  202                         195
+Register to register, scan inputs only      410                         304
+Total                                       2,352                       2,025
+==========================================  ==========================  ==========================
+
+The standard part's figures are those of run `holds31`_ and the compact
+part's those of run signoff14. Most data buffers between registers lie on the
+paths from the fill entries to the tile loader, whose registers stand a few
+picoseconds after the entries' branches, and most scan buffers on direct
+paths to a scan input, where the hold uncertainty, the derates and the repair
+margin decide more than the skew.
+
+RTL compare points
+------------------
+
+The sign-off's RTL check passes while some compare points rest on random
+cycles, and release 3.1's notes did not list them (U2). The review's figure of
+760 was not found in any output read. ``make rtl-points`` reads a sign-off
+output and lists those points by register family. Release 3.1's output (run
+`signoff13`_) leaves 212 of 15,970 points to random cycles, against 401 of
+14,467 in release 2.2, and all 212 are next states of registers that hold
+products or sums: u_blender.rounded (22), u_blender.weighted_a (32),
+u_horizontal_filter.product (54), u_horizontal_filter.filtered_value (24) and
+u_vertical_filter.column_sums (80). The project's equivalence (``make
+equiv``) proves the synthesized netlist against the RTL at the 87 outputs,
+the 2,132 macro inputs and 183 sequential inputs for every input sequence with
+scan_en at 0, and pairs all 4,642 stores of the synthesized netlist by name
+with the placed and the final netlist. Every function of the 212 points that
+reaches a port or a macro is therefore proved, but not the match of those
+flops to the RTL registers of their names (run `rtl_points`_).
+
+Open
+----
+
+* Setup at SS on the compact part passes by 0.7 ps, on the fill inputs, as
+  release 3.1's passes by 1.2 ps, so a new layout of these sources can miss
+  by a few picoseconds. The designed wire of the plan (rows T1 and T3) was
+  budgeted but not built.
+* The SRAM-input hold margin still covers the flow's extraction gap without
+  removing its cause (run `sram_lock`_).
+* The tester's accuracy of +-0.25 ns is the project's stated figure for the
+  test floor, not a tester's data sheet.
+* DRC is sampled, the SRAM figures are estimates on typical-only abstract
+  models, and the release rebuilds cannot compare the lock.
+* No full proof pairs the 212 flops on random cycles with the RTL registers
+  of their names, so a scan read of them matches the RTL on random cycles
+  only.
 
 Release 3.1
 ===========
@@ -1445,6 +1617,9 @@ timing, against a derived tolerance of 2 ps.
 .. _rebuild22b: ../runs/2026-12-22_rebuild22b.rst
 .. _window31: ../runs/2026-12-22_window31.rst
 .. _cells31: ../runs/2026-12-22_cells31.rst
+.. _compact_fp: ../runs/2026-12-23_compact_fp.rst
+.. _holds31: ../runs/2026-12-23_holds31.rst
+.. _rtl_points: ../runs/2026-12-23_rtl_points.rst
 .. _handoff8: ../runs/2026-12-23_handoff8.rst
 .. _trial31: ../runs/2026-12-23_trial31.rst
 .. _release7: ../runs/2026-12-23_release7.rst
