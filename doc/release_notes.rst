@@ -32,7 +32,7 @@ is release 3.1. After the part switch and every other change of release 4.0,
 its flow in a fresh build gave floorplan DEF 7b2f0896, placed DEF 6d11efd0 and
 final DEF fdf8fda6, which are release 3.1's (run parts). The compact part is a
 new layout of the same sources for a slot of the chip that is at most 157.4 um
-high: a die of 283.932 by 157.14 um (44,617 um2) with the standard part's
+high. Its die is 283.932 by 157.14 um (44,617 um2), with the standard part's
 width, bank row, ports and pin order (run `compact_fp`_). ``make signoff
 PART=compact`` with ``SIGNOFF_FLAGS=--record`` gave **SIGNOFF PASS
 frc_sampler_compact** on final DEF 071a731c (run signoff14). The release

@@ -931,12 +931,12 @@ Compact part
 The compact part's outline is derived from its slot, which is as wide as the
 standard part's die and at most 157.4 um high. The core keeps the standard
 part's width of 279.612 um and takes as many whole rows of 0.27 um as the slot
-allows with the 2.16 um around the core: 566 rows give a core 152.82 um high
-and a die 157.14 um high, and a 567th row would make the die 157.41 um. The
+allows with the 2.16 um around the core. Its 566 rows give a core 152.82 um
+high and a die 157.14 um high, and a 567th row would make the die 157.41 um. The
 outline is therefore about 1.83 to 1, and cells and macros take 54.5% of the
 core at the floorplan, so the requirements' 47% and 1.6 to 1 do not apply to
-this part. The floorplan check of the compact part judges the core's size and
-the die against the goal of its limits instead.
+this part. The floorplan check of the compact part checks its core size
+instead, and holds its die to the die goal of its limits.
 
 =============================================  ===================================
 Item                                           Size
@@ -1165,7 +1165,7 @@ inputs of some banks, which their input setup covers (run sram_band).
 The compact part changes two settings of the SRAM clocks, and the standard
 part's flow is unchanged. On the compact part's tree every bank taps the root
 net about 170 um from its clock pin. The standard part's BUFx8 at the tap
-drives that long wire slowly: the macros were clocked only 32.4 to 47.4 ps
+drives that long wire slowly. The macros were clocked only 32.4 to 47.4 ps
 ahead, and hold repair put 715 buffers on the SRAM inputs, 423 of them at
 pair 2, and 2,375 in all, more than release 3.1's 2,352 (see Hold buffers). A
 BUFx16f at the tap took every hold buffer off the SRAM inputs, but clocked A2
@@ -1590,9 +1590,9 @@ behind it. It times the worst hold path through each buffer at FF and SS, and
 takes the skew between the late clock arrivals of its launch and capture
 registers. A positive skew is put down to a port branch, to delay levels above
 early leaves, to an SRAM tap, or otherwise to plain skew. Most data buffers
-lie between the fill entries (``entry_0`` and ``entry_1`` of u_fill_port) and
-the tile loader's write data (``wr_data``): 194 of 202 in the standard part
-and 186 of 195 in the compact part. The entries stand on the fill_gates
+(194 of 202 in the standard part and 186 of 195 in the compact part) lie
+between the fill entries (``entry_0`` and ``entry_1`` of u_fill_port) and the
+tile loader's write data (``wr_data``). The entries stand on the fill_gates
 branches, which are aimed at the register mean, and the tile loader's
 registers stand a few picoseconds after it, so these paths see an average skew
 of about +4 to +8 ps. Most other register-to-register buffers stand on direct
