@@ -30,12 +30,12 @@ Release 4.0 makes the block in two parts of one design, chosen with the make
 variable ``PART`` (see the specification, section Parts). The standard part
 is release 3.1. After the part switch and every other change of release 4.0,
 its flow in a fresh build gave floorplan DEF 7b2f0896, placed DEF 6d11efd0 and
-final DEF fdf8fda6, which are release 3.1's (run parts). The compact part is a
+final DEF fdf8fda6, which are release 3.1's (run `standard40`_). The compact part is a
 new layout of the same sources for a slot of the chip that is at most 157.4 um
 high. Its die is 283.932 by 157.14 um (44,617 um2), with the standard part's
 width, bank row, ports and pin order (run `compact_fp`_). ``make signoff
 PART=compact`` with ``SIGNOFF_FLAGS=--record`` gave **SIGNOFF PASS
-frc_sampler_compact** on final DEF 071a731c (run signoff14). The release
+frc_sampler_compact** on final DEF 071a731c (run `signoff14`_). The release
 rebuild from a fresh clone is run release8.
 
 Release 2.2 stays the 1.0625 GHz part, and ``make release-2.2`` rebuilds it
@@ -92,7 +92,7 @@ Changes
 Targets
 -------
 
-The figures are those of the compact part's sign-off (run signoff14) unless
+The figures are those of the compact part's sign-off (run `signoff14`_) unless
 the table names another run.
 
 ==========================================  =======================  ==========================================
@@ -117,6 +117,9 @@ Pins                                        release 3.1's edges      the same ed
                                                                      `compact_fp`_)
 Logic cell to the nearest spare island      at most 40 um            37.0 um, 18 islands of 12 cells
 Sign-off power                              reported                 57.48 mW (release 3.1 57.95 mW)
+Power run, workload (idle)                  reported                 38.100 mW (3.553), release 3.1 38.572
+                                                                     (3.917)
+Utilization of the core                     measured                 56.2% (release 3.1 49.3%)
 DRC, LVS, routing                           clean                    0 DRC and 0 router violations, LVS
                                                                      passes
 ==========================================  =======================  ==========================================
@@ -148,7 +151,7 @@ Total                                       2,352                       2,025
 ==========================================  ==========================  ==========================
 
 The standard part's figures are those of run `holds31`_ and the compact
-part's those of run signoff14. Most data buffers between registers lie on the
+part's those of run `signoff14`_. Most data buffers between registers lie on the
 paths from the fill entries to the tile loader, whose registers stand a few
 picoseconds after the entries' branches, and most scan buffers on direct
 paths to a scan input, where the hold uncertainty, the derates and the repair
@@ -1618,6 +1621,9 @@ timing, against a derived tolerance of 2 ps.
 .. _window31: ../runs/2026-12-22_window31.rst
 .. _cells31: ../runs/2026-12-22_cells31.rst
 .. _compact_fp: ../runs/2026-12-23_compact_fp.rst
+.. _standard40: ../runs/2026-12-23_standard40.rst
+.. _signoff14: ../runs/2026-12-23_signoff14.rst
+.. _compact_attempts: ../runs/2026-12-23_compact_attempts.rst
 .. _holds31: ../runs/2026-12-23_holds31.rst
 .. _rtl_points: ../runs/2026-12-23_rtl_points.rst
 .. _handoff8: ../runs/2026-12-23_handoff8.rst
