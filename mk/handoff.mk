@@ -14,10 +14,13 @@ HANDOFF ?= $(BUILD)/handoff$(HANDOFF_NAME:%=_%)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(PART_NAME)$(HANDOFF_NAME:%=_%)
 HANDOFF_FUNC_SDC ?= $(FUNC_SDC)
 HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC)
-# The standard part keeps release 1.1's outline and pins. The compact part has no earlier release
-# to compare with.
-HANDOFF_REFERENCE_LEF_standard := tests/handoff/frc_sampler_1.1.lef
-HANDOFF_REFERENCE_LEF ?= $(HANDOFF_REFERENCE_LEF_$(PART))
+# Both parts are compared with release 1.1's LEF. The standard part keeps its outline and every pin
+# shape. The compact part keeps its width, pin edges, layers and order, with the north and south pins
+# at the same x, on the lower die of its settings.
+HANDOFF_REFERENCE_LEF ?= tests/handoff/frc_sampler_1.1.lef
+HANDOFF_REFERENCE_RULE_standard := exact
+HANDOFF_REFERENCE_RULE_compact := order
+HANDOFF_REFERENCE_RULE ?= $(HANDOFF_REFERENCE_RULE_$(PART))
 HANDOFF_CHAINS := $(HANDOFF_LAYOUT)/reports/scan_chains.txt
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHECK := $(HANDOFF)/check
@@ -110,7 +113,8 @@ handoff: $(HANDOFF_VIEWS)
 # views, which must fail. Every check runs even when one before it fails.
 LAYOUT_CHECK = $(KLAYOUT_PYTHON) scripts/handoff_layout.py --def $(HANDOFF_LAYOUT)/final.def --lef $(HANDOFF)/$(HANDOFF_CELL).lef \
 	--gds $(HANDOFF)/$(HANDOFF_CELL).gds --lyt $(LAYER_TECH) --macro-lef $(MACRO_LEFS) --settings $(SETTINGS)/floorplan.tcl \
-	--limits $(PART_LIMITS) --cell $(HANDOFF_CELL) $(HANDOFF_REFERENCE_LEF:%=--reference-lef %)
+	--limits $(PART_LIMITS) --cell $(HANDOFF_CELL) --reference-lef $(HANDOFF_REFERENCE_LEF) \
+	--reference-rule $(HANDOFF_REFERENCE_RULE)
 TIMING_CHECK = $(PYTHON) scripts/handoff_timing.py --layout-run "$(LAYOUT_RUN)" --views $(HANDOFF) --cell $(HANDOFF_CELL) \
 	--sdc func=$(HANDOFF_FUNC_SDC) shift=$(HANDOFF_SHIFT_SDC) --def $(HANDOFF_LAYOUT)/final.def --chains $(HANDOFF_CHAINS)
 

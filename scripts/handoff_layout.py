@@ -36,7 +36,14 @@ def check(name, passed, detail):
 
 def read_settings(path):
     return flow_settings.require(flow_settings.read_file(path),
-                                 list(EDGES.values()) + ["vertical_pin_layer", "horizontal_pin_layer"], path)
+                                 list(EDGES.values()) + ["vertical_pin_layer", "horizontal_pin_layer", "core_size",
+                                                         "core_margin"], path)
+
+
+def settings_die(settings):
+    width, height = (float(value) for value in settings["core_size"].split())
+    margin = float(settings["core_margin"])
+    return round((width + 2 * margin) * 1000), round((height + 2 * margin) * 1000)
 
 
 def expected_side(name, settings):
@@ -277,6 +284,88 @@ def check_reference(lef, reference):
               else f"{len(faults)} differences: " + "; ".join(faults[:6]))
 
 
+def pin_edge(shapes, size):
+    edges = set()
+    for _, (left, bottom, right, top) in shapes:
+        touched = [edge for edge, hit in (("south", bottom == 0), ("north", top == size[1]), ("west", left == 0),
+                                          ("east", right == size[0])) if hit]
+        edges.add(touched[0] if len(touched) == 1 else None)
+    return edges.pop() if len(edges) == 1 else None
+
+
+def bottom_up(names, pins):
+    return sorted(names, key=lambda name: min(rect[1] for _, rect in pins[name]["shapes"]))
+
+
+def check_reference_order(lef, reference, die):
+    built, given = read_abstract(lef), read_abstract(reference)
+    for abstract in (built, given):
+        abstract.setdefault("origin", (0, 0))
+    lowered = given["size"][1] - die[1]
+    faults = []
+    if built["size"][0] != given["size"][0]:
+        faults.append(f"width {built['size'][0] / 1000} um against the reference's {given['size'][0] / 1000} um")
+    if built["size"][1] != die[1]:
+        faults.append(f"height {built['size'][1] / 1000} um against the part's die height {die[1] / 1000} um")
+    if built["origin"] != given["origin"]:
+        faults.append(f"origin {built['origin']} against {given['origin']}")
+    check("LEF outline against the reference", not faults,
+          f"width {built['size'][0] / 1000} um as in {reference}, height {built['size'][1] / 1000} um as the part's "
+          f"die, {lowered / 1000} um under the reference's" if not faults else "; ".join(faults))
+
+    def kind(entry):
+        return "supply" if entry["use"] in ("POWER", "GROUND") else "signal"
+
+    for label in ("signal", "supply"):
+        mine = {name: entry for name, entry in built["pins"].items() if kind(entry) == label}
+        theirs = {name: entry for name, entry in given["pins"].items() if kind(entry) == label}
+        faults = [f"{name} only in the built LEF" for name in sorted(set(mine) - set(theirs))]
+        faults += [f"{name} only in the reference" for name in sorted(set(theirs) - set(mine))]
+        edges = {edge: [] for edge in EDGES}
+        for name in sorted(set(mine) & set(theirs)):
+            for part in ("direction", "use"):
+                if mine[name][part] != theirs[name][part]:
+                    faults.append(f"{name} {part} {mine[name][part]} against {theirs[name][part]}")
+            built_layers = sorted({layer for layer, _ in mine[name]["shapes"]})
+            reference_layers = sorted({layer for layer, _ in theirs[name]["shapes"]})
+            if built_layers != reference_layers:
+                faults.append(f"{name} on {' '.join(built_layers)} against {' '.join(reference_layers)}")
+                continue
+            if label == "supply":
+                continue
+            edge = pin_edge(theirs[name]["shapes"], given["size"])
+            built_edge = pin_edge(mine[name]["shapes"], built["size"])
+            if edge is None:
+                faults.append(f"{name} stands on no single edge of the reference")
+            elif built_edge != edge:
+                faults.append(f"{name} on {f'the {built_edge} edge' if built_edge else 'no single edge'} against the "
+                              f"reference's {edge} edge")
+            elif edge in ("north", "south"):
+                shift = lowered if edge == "north" else 0
+                wanted = sorted((layer, (left, bottom - shift, right, top - shift))
+                                for layer, (left, bottom, right, top) in theirs[name]["shapes"])
+                if mine[name]["shapes"] != wanted:
+                    faults.append(f"{name} at {mine[name]['shapes'][0]} against {wanted[0]}")
+                edges[edge].append(name)
+            else:
+                edges[edge].append(name)
+
+        # Compare the west and east pins by rank from the bottom, since their y may differ
+        for edge in ("west", "east"):
+            built_order, reference_order = bottom_up(edges[edge], mine), bottom_up(edges[edge], theirs)
+            for place, (built_name, reference_name) in enumerate(zip(built_order, reference_order), 1):
+                if built_name != reference_name:
+                    faults.append(f"{edge} pin {place} from the bottom is {built_name}, the reference's is {reference_name}")
+                    break
+        layers = sorted({layer for entry in mine.values() for layer, _ in entry["shapes"]})
+        summary = (f"{len(mine)} pins on {', '.join(layers)} with the reference's name, direction, use and layer"
+                   + (f", north {len(edges['north'])} and south {len(edges['south'])} at its x and shape, west "
+                      f"{len(edges['west'])} and east {len(edges['east'])} in its order" if label == "signal"
+                      else ", straps not compared"))
+        check(f"LEF {label} pins against the reference", not faults and bool(mine),
+              summary if not faults else f"{len(faults)} differences: " + "; ".join(faults[:6]))
+
+
 def macro_abstracts(technology, macro_lefs):
     abstracts = {}
     for path in macro_lefs:
@@ -431,6 +520,38 @@ def bad_reference_size(good, bad):
     return "the reference 1 um taller"
 
 
+def bad_reference_south(good, bad):
+    text = Path(good).read_text()
+    block = re.search(r"(  PIN axil_araddr\[0\]\n.*?RECT\s+)([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", text, re.S)
+    x0, x1 = float(block.group(2)), float(block.group(4))
+    Path(bad).write_text(text[:block.start(2)] + f"{x0 - 0.096:.3f} {block.group(3)} {x1 - 0.096:.3f} {block.group(5)}"
+                         + text[block.end(5):])
+    return "the reference's axil_araddr[0] one M5 track west"
+
+
+def bad_reference_order(good, bad):
+    text = Path(good).read_text()
+    west = sorted(re.finditer(r"  PIN (\S+)\n(?:(?!  END).*\n)*?\s+RECT\s+(0 ([\d.]+) [\d.]+ [\d.]+) ;", text),
+                  key=lambda match: float(match.group(3)))
+    first, second = sorted(west[:2], key=lambda match: match.start())
+    Path(bad).write_text(text[:first.start(2)] + second.group(2) + text[first.end(2):second.start(2)] + first.group(2)
+                         + text[second.end(2):])
+    return f"the reference's two lowest west pins {west[0].group(1)} and {west[1].group(1)} swapped"
+
+
+def bad_reference_extra(good, bad):
+    text = Path(good).read_text()
+    block = re.search(r"  PIN out_tvalid\n.*?  END out_tvalid\n", text, re.S)
+    Path(bad).write_text(text[:block.end()] + block.group(0).replace("out_tvalid", "out_tvalid_copy") + text[block.end():])
+    return "a reference pin that the built LEF lacks"
+
+
+def bad_reference_width(good, bad):
+    text = Path(good).read_text()
+    Path(bad).write_text(re.sub(r"SIZE ([\d.]+) BY", lambda match: f"SIZE {float(match.group(1)) + 1:.3f} BY", text, count=1))
+    return "the reference 1 um wider"
+
+
 def bad_gds_macro(good, bad):
     layout = db.Layout()
     layout.read(str(good))
@@ -463,9 +584,14 @@ def run(args, lef, gds, reference=None):
     if lef is not None:
         say(f"reading {lef}")
         check_lef(lef, technology, layers, design, settings, supply_layer)
-        if reference is not None:
-            say(f"comparing {lef} with the reference {reference}")
+        if reference is not None and args.reference_rule == "exact":
+            say(f"comparing {lef} with the reference {reference}, every pin exactly")
             check_reference(lef, reference)
+        elif reference is not None:
+            die = settings_die(settings)
+            say(f"comparing {lef} with the reference {reference} on a die {die[1] / 1000} um high, west and east "
+                "pins by order")
+            check_reference_order(lef, reference, die)
     if gds is not None:
         say(f"reading {gds}")
         check_gds(gds, technology, layers, design, settings, supply_layer, macro_abstracts(technology, args.macro_lef))
@@ -482,9 +608,12 @@ def main():
     parser.add_argument("--settings", required=True, help="floorplan settings with the port table")
     parser.add_argument("--limits", required=True, help="the specification's limits, for the supply layer")
     parser.add_argument("--cell", required=True, help="cell name of the views: the part's name")
-    parser.add_argument("--reference-lef",
-                        help="LEF of the release that this one replaces, whose outline and pins it must keep. A part "
-                        "without an earlier release has none, and the comparison is left out with a note.")
+    parser.add_argument("--reference-lef", required=True,
+                        help="LEF of the release whose outline and pins the part keeps")
+    parser.add_argument("--reference-rule", required=True, choices=("exact", "order"),
+                        help="exact: the reference's outline and every pin shape. order: its width, the part's die "
+                        "height, north and south pins at the reference's x (north pins lowered with the top edge), "
+                        "west and east pins in the reference's order, supply straps free")
     parser.add_argument("--work", required=True)
     parser.add_argument("--json", help="results file")
     parser.add_argument("--selftest", action="store_true", help="run bad copies of the views, which must fail")
@@ -499,10 +628,8 @@ def main():
     try:
         for path in (args.def_file, args.lef, args.gds, args.lyt, args.settings, args.limits, args.reference_lef,
                      *args.macro_lef):
-            if path is not None and not Path(path).exists():
+            if not Path(path).exists():
                 raise ValueError(f"{path} is missing")
-        if args.reference_lef is None:
-            say(f"note: {TOP} has no reference LEF, so its outline and pins are not compared with an earlier release")
         if not args.selftest:
             passed = run(args, args.lef, args.gds, args.reference_lef)
             if args.json:
@@ -512,18 +639,32 @@ def main():
 
         # Check that the good LEF passes against the reference, so that the altered references fail
         # only on their change
-        say("good LEF" + (" against the reference" if args.reference_lef else ""))
+        say("good LEF against the reference")
         passed = run(args, args.lef, None, args.reference_lef)
         print(f"HANDOFF LAYOUT {'PASS' if passed else 'FAIL'} (good LEF)")
         if not passed:
             print("SELFTEST FAIL: the good LEF fails")
             return 1
 
+        # Show that the order rule leaves the supply straps free
+        if args.reference_rule == "order":
+            loose = work / "reference_strap.lef"
+            text = bad_reference_supply(args.reference_lef, loose)
+            say(f"allowed difference: {text}")
+            passed = run(args, args.lef, None, loose)
+            print(f"HANDOFF LAYOUT {'PASS' if passed else 'FAIL'} (allowed difference: {text})")
+            if not passed:
+                print("SELFTEST FAIL: the order rule compares supply straps")
+                return 1
+
         cases = []
         for maker in (bad_lef_moved, bad_lef_layer, bad_lef_twice, bad_lef_size, bad_lef_supply):
             bad = work / f"{maker.__name__}.lef"
             cases.append((maker(args.lef, bad), bad, None, args.reference_lef))
-        for maker in (bad_reference_pin, bad_reference_supply, bad_reference_size) if args.reference_lef else ():
+        makers = {"exact": (bad_reference_pin, bad_reference_supply, bad_reference_size),
+                  "order": (bad_reference_pin, bad_reference_south, bad_reference_order, bad_reference_extra,
+                            bad_reference_width)}
+        for maker in makers[args.reference_rule]:
             bad = work / f"{maker.__name__}.lef"
             cases.append((maker(args.reference_lef, bad), args.lef, None, bad))
         for maker in (bad_gds_macro, bad_gds_label):
