@@ -143,15 +143,19 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_REFERENCE_
 	exit $$status
 
 # Figures of the integration notes, from the final DEF, the sign-off report, the hand-off
-# netlist, the read-back and the spares that a metal-only change put to use. The figures stop
-# when the list does not match the DEF, so give the list of any other changed layout.
+# netlist, the read-back and the spares that a metal-only change put to use, in a file for each
+# part. The figures stop when the list does not match the DEF, so give the list of any other
+# changed layout.
 INTEGRATION_USED_SPARES ?=
+INTEGRATION_FIGURES_standard := doc/integration_figures.rst
+INTEGRATION_FIGURES_compact := doc/integration_figures_compact.rst
+INTEGRATION_FIGURES ?= $(INTEGRATION_FIGURES_$(PART))
 
 integration-figures: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/$(HANDOFF_CELL).v $(INTEGRATION_USED_SPARES)
 	$(PYTHON) scripts/integration_figures.py --def $(HANDOFF_LAYOUT)/final.def --signoff $(HANDOFF_SIGNOFF) \
 		--netlist $(HANDOFF)/$(HANDOFF_CELL).v --readback $(HANDOFF_CHECK) --settings $(SETTINGS) \
 		--limits $(PART_LIMITS) --cell $(HANDOFF_CELL) --sdc $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC) \
-		$(INTEGRATION_USED_SPARES:%=--used-spares %) --out doc/integration_figures.rst
+		--part $(PART) $(INTEGRATION_USED_SPARES:%=--used-spares %) --out $(INTEGRATION_FIGURES)
 
 # Two parts of the block at one chip, the standard part and the compact part: both parts' LEF and
 # Liberty in one session of the layout tool, and both GDS merged into one layout

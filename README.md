@@ -99,8 +99,8 @@ sign-off on the placed DEF, and the floorplan and scan check.
 | `make hold-classes` | The hold buffers of the final layout in `$(FLOW_BUILD)` by class (port group, SRAM input, register to register by launch and capture unit), and the clock arrivals at the registers on either side of the register-to-register ones at FF and SS, in `reports/hold_classes.txt` |
 | `make release-2.2` and the other release targets | See Rebuilding a release |
 | `make sram-gates` | The distance of each SRAM clock gate from its macro's clock pin in `build/flow/reports/sram_gates.txt`, failing beyond 3 um (`SRAM_GATES_DB` for another database than the final one) |
-| `make handoff`, `make handoff-check` | The views for chip integration in `build/handoff/`, and their read-back against the block, its sign-off and release 1.1's LEF |
-| `make integration-figures` | Writes the layout's figures into `doc/integration_figures.rst`, with the spares in use and left (`INTEGRATION_USED_SPARES` for a changed layout) |
+| `make handoff`, `make handoff-check` | The views for chip integration in `build/handoff/`, and their read-back against the block, its sign-off and release 1.1's LEF (for the compact part its width, pin edges, layers and order) |
+| `make integration-figures` | Writes the layout's figures into `doc/integration_figures.rst` (`doc/integration_figures_compact.rst` for the compact part), with the spares in use and left (`INTEGRATION_USED_SPARES` for a changed layout) |
 | `make eco-change` | A functional ECO on the routed layout from the patches `eco/$(ECO)_*.patch` (see Functional ECO in `flow/eco_change/`) |
 | `make metal-change` | Applies the pin reconnections of a metal-only change (`METAL_PATCH`) to a copy of a routed layout (`METAL_BASE`) in `METAL_OUT`, with no cell added, removed, moved or resized. `make metal-change-config` writes its sign-off configuration from `signoff/metal_template.toml.in`. |
 | `make bench-sim`, `make eco-change-bench-sim` | The testbench's runs in the project's simulator, from the main line's sources or from the patched copy of a change (`ECO`), with `make bench-sim-selftest` for the check's bad inputs |
