@@ -3,7 +3,8 @@ Futtsu-FRC sampler integration notes
 =======================================
 
 The sampler is handed over as one hard block, frc_sampler, on ASAP7, with
-eight SRAM macros inside. Its signals route on M2 to M7, and its power grid
+eight SRAM macros inside. It also comes as a lower compact part,
+frc_sampler_compact, with the same function and pins (see Compact part). Its signals route on M2 to M7, and its power grid
 uses M1 and M2 rails, M5 straps and a mesh on M8 and M9. The picture processor
 carries two instances, one for luma and one for the chroma planes, and each
 needs its own 256-byte window in the register map. The ports and registers are
@@ -20,7 +21,9 @@ its own clock gate, which scan_en opens in test. Balance the chip's clock tree
 against the insertion delays given here (see Clocks).
 
 Every figure in these notes that comes from a layout is generated into
-``doc/integration_figures.rst`` by ``make integration-figures``. The script
+``doc/integration_figures.rst`` by ``make integration-figures``, and those of
+the compact part into ``doc/integration_figures_compact.rst`` by ``make
+integration-figures PART=compact``. The script
 reads the final DEF, the sign-off report, the hand-off netlist, the read-back
 and the list of used spares of a metal-only change. The figures given here are
 those of release 3.1's layout, the main line's layout of commit 06d3bd2, with
@@ -191,6 +194,8 @@ and fails on any mismatch:
 * The LEF must equal release 1.1's in its outline and in the name, direction,
   use, layer and shape of every signal and supply pin. The reference is
   ``tests/handoff/frc_sampler_1.1.lef``, whose README says how it was made.
+  The compact part's LEF is held to the same reference under its own rules
+  (see Compact part).
 * The layout tool links the netlist with the kit's Liberty, reads the SPEF
   into it, traces the 16 chains and times the block in each mode at each
   corner. It then times each model in a netlist of one instance with the same
@@ -226,6 +231,71 @@ on the north and south edges are vertical M5 pins, and those on the east and
 west edges are horizontal M4 pins. The LEF gives each pin's shape.
 
 .. include:: integration_figures.rst
+   :start-after: .. part pins
+   :end-before: .. part port_budgets
+
+The pitch is the least and the greatest distance between the centers of
+neighbouring pins of a group. The AXI4-Lite and scan groups have wider gaps
+where other south pins stand between their pins.
+
+
+Compact part
+============
+
+The compact part, frc_sampler_compact, is the same block on a die 21.87 um
+lower. It has the RTL, function, registers, ID, ports and constraints of the
+standard part, and its own layout, sign-off and views. Every view carries the cell name
+frc_sampler_compact (``frc_sampler_compact.lef``, ``frc_sampler_compact.v``,
+``frc_sampler_compact_SS.lib`` and so on). You build and read back its views
+in ``build/compact/handoff`` with::
+
+   make handoff handoff-check PART=compact
+   make integration-figures PART=compact
+
+=============  =========================  =========================
+Figure         frc_sampler                frc_sampler_compact
+=============  =========================  =========================
+Die            283.932 by 179.010 um      283.932 by 157.140 um
+Core           279.612 by 174.690 um      279.612 by 152.820 um
+Rows           647                        566
+Core margin    2.16 um                    2.16 um
+M9 straps      y = 2.151 to 176.859 um    y = 2.151 to 154.989 um
+Spare islands  19, 228 cells              18, 216 cells
+=============  =========================  =========================
+
+The core keeps the standard part's width and margin, and the die loses the
+height of 81 rows. The pins keep the standard part's edges, layers and order
+on each edge:
+
+* The north and south pins keep their x and their shape. The north pins stand
+  on the lower top edge, 21.87 um below their place on the standard part.
+* The west (kern_*) and east (out_*) pins keep their order from the bottom, at
+  other y. Both groups start near the same y and end lower, at 55.8 um and
+  55.4 um against 77.7 um and 77.1 um, so their pins stand closer together.
+* The supply pins are the same 26 VDD and 26 VSS straps on M9 at the same x,
+  shortened to the lower die.
+
+The hand-off read-back compares the compact LEF with release 1.1's. It must
+have the reference's width, a height equal to the die of the compact part's
+floorplan settings, every pin of the reference with the same direction, use
+and layer, and every signal pin on the reference's edge. The north and south
+pins must keep the reference's x and shape, lowered with the top edge on the
+north, and the west and east pins its order. The supply straps are not
+compared.
+
+The compact part's figures come from its own layout and sign-off:
+
+.. include:: integration_figures_compact.rst
+   :start-after: .. part source
+   :end-before: .. part outline
+
+Note that the compact part is not signed off. Its sign-off run passed 28
+checks and failed only the record check, because the sign-off record holds no
+row of frc_sampler_compact yet. Every other figure of these notes, the clocks,
+budgets and models included, is the standard part's, and the compact part's
+are in its figures file.
+
+.. include:: integration_figures_compact.rst
    :start-after: .. part pins
    :end-before: .. part port_budgets
 
