@@ -75,6 +75,8 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 `release7`_ clean clone   release, PASS            +1.2 ps     0        +1.8 ps     0         0 / 0    4,049 um2
 `rtl_points`_ 3.1 points  RTL check, equivalence   n/a         n/a      n/a         n/a       n/a      n/a
 `holds31`_ 3.1 layout     hold classes, 4 runs     n/a         n/a      +4.4 flow   n/a       n/a      4,049 um2
+`handoff_compact`_ views  hand-off read-back       +0.7 ps     n/a      +2.0 ps     n/a       n/a      n/a
+`trial_compact`_ trial    metal-only, 2 groups     +0.4 flow   0        +2.7 flow   n/a       0 / n/a  n/a
 ========================  =======================  ==========  =======  ==========  ========  =======  =========
 
 .. _place1: 2026-12-21_place1.rst
@@ -157,6 +159,8 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 .. _skew31: 2026-12-22_skew31.rst
 .. _rtl_points: 2026-12-23_rtl_points.rst
 .. _holds31: 2026-12-23_holds31.rst
+.. _handoff_compact: 2026-12-23_handoff_compact.rst
+.. _trial_compact: 2026-12-23_trial_compact.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -232,4 +236,6 @@ release 3.1's commit is in `release7`_. The compare points that the sign-off's R
 release 3.1 leaves to random cycles, by register family against release 2.2's, and what the
 project's equivalence proof covers of them, are in `rtl_points`_. The hold buffers of the release
 3.1 layout are counted by class, and those between registers traced to the clock offsets at their
-ends, in `holds31`_.
+ends, in `holds31`_. The compact part's hand-off views, their read-back against its sign-off and
+release 1.1's LEF, the two-part read and its integration figures are in `handoff_compact`_, and
+the trial metal-only change on its layout in `trial_compact`_.
