@@ -14,10 +14,13 @@ HANDOFF ?= $(BUILD)/handoff$(HANDOFF_NAME:%=_%)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(PART_NAME)$(HANDOFF_NAME:%=_%)
 HANDOFF_FUNC_SDC ?= $(FUNC_SDC)
 HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC)
-# The standard part keeps release 1.1's outline and pins. The compact part has no earlier release
-# to compare with.
-HANDOFF_REFERENCE_LEF_standard := tests/handoff/frc_sampler_1.1.lef
-HANDOFF_REFERENCE_LEF ?= $(HANDOFF_REFERENCE_LEF_$(PART))
+# Both parts are compared with release 1.1's LEF. The standard part keeps its outline and every pin
+# shape. The compact part keeps its width, pin edges, layers and order, with the north and south pins
+# at the same x, on the lower die of its settings.
+HANDOFF_REFERENCE_LEF ?= tests/handoff/frc_sampler_1.1.lef
+HANDOFF_REFERENCE_RULE_standard := exact
+HANDOFF_REFERENCE_RULE_compact := order
+HANDOFF_REFERENCE_RULE ?= $(HANDOFF_REFERENCE_RULE_$(PART))
 HANDOFF_CHAINS := $(HANDOFF_LAYOUT)/reports/scan_chains.txt
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHECK := $(HANDOFF)/check
@@ -110,7 +113,8 @@ handoff: $(HANDOFF_VIEWS)
 # views, which must fail. Every check runs even when one before it fails.
 LAYOUT_CHECK = $(KLAYOUT_PYTHON) scripts/handoff_layout.py --def $(HANDOFF_LAYOUT)/final.def --lef $(HANDOFF)/$(HANDOFF_CELL).lef \
 	--gds $(HANDOFF)/$(HANDOFF_CELL).gds --lyt $(LAYER_TECH) --macro-lef $(MACRO_LEFS) --settings $(SETTINGS)/floorplan.tcl \
-	--limits $(PART_LIMITS) --cell $(HANDOFF_CELL) $(HANDOFF_REFERENCE_LEF:%=--reference-lef %)
+	--limits $(PART_LIMITS) --cell $(HANDOFF_CELL) --reference-lef $(HANDOFF_REFERENCE_LEF) \
+	--reference-rule $(HANDOFF_REFERENCE_RULE)
 TIMING_CHECK = $(PYTHON) scripts/handoff_timing.py --layout-run "$(LAYOUT_RUN)" --views $(HANDOFF) --cell $(HANDOFF_CELL) \
 	--sdc func=$(HANDOFF_FUNC_SDC) shift=$(HANDOFF_SHIFT_SDC) --def $(HANDOFF_LAYOUT)/final.def --chains $(HANDOFF_CHAINS)
 
@@ -139,15 +143,19 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_REFERENCE_
 	exit $$status
 
 # Figures of the integration notes, from the final DEF, the sign-off report, the hand-off
-# netlist, the read-back and the spares that a metal-only change put to use. The figures stop
-# when the list does not match the DEF, so give the list of any other changed layout.
+# netlist, the read-back and the spares that a metal-only change put to use, in a file for each
+# part. The figures stop when the list does not match the DEF, so give the list of any other
+# changed layout.
 INTEGRATION_USED_SPARES ?=
+INTEGRATION_FIGURES_standard := doc/integration_figures.rst
+INTEGRATION_FIGURES_compact := doc/integration_figures_compact.rst
+INTEGRATION_FIGURES ?= $(INTEGRATION_FIGURES_$(PART))
 
 integration-figures: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/$(HANDOFF_CELL).v $(INTEGRATION_USED_SPARES)
 	$(PYTHON) scripts/integration_figures.py --def $(HANDOFF_LAYOUT)/final.def --signoff $(HANDOFF_SIGNOFF) \
 		--netlist $(HANDOFF)/$(HANDOFF_CELL).v --readback $(HANDOFF_CHECK) --settings $(SETTINGS) \
 		--limits $(PART_LIMITS) --cell $(HANDOFF_CELL) --sdc $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC) \
-		$(INTEGRATION_USED_SPARES:%=--used-spares %) --out doc/integration_figures.rst
+		--part $(PART) $(INTEGRATION_USED_SPARES:%=--used-spares %) --out $(INTEGRATION_FIGURES)
 
 # Two parts of the block at one chip, the standard part and the compact part: both parts' LEF and
 # Liberty in one session of the layout tool, and both GDS merged into one layout
