@@ -1105,7 +1105,7 @@ and coverage columns give the state of release 4.0.
        anything else.
      - ``make settings-selftest``, in which an ``if`` line fails both
        readers, and the standard part's floorplan, placed and final DEF equal
-       to release 3.1's (7b2f0896, 6d11efd0, fdf8fda6, run parts)
+       to release 3.1's (7b2f0896, 6d11efd0, fdf8fda6, run standard40)
    * - X3
      - With the queue macros against the south edge, 20 south pins would
        stand under a macro, and the queue columns lose two thirds of their

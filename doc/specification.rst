@@ -824,7 +824,7 @@ example ``frc_sampler_compact.floorplan_utilization``, so that a row of one
 part never affects the other. After the part switch and every other change of
 release 4.0, the standard part's flow in a fresh build gave floorplan DEF
 7b2f0896, placed DEF 6d11efd0 and final DEF fdf8fda6, which are release 3.1's
-(run parts).
+(run standard40).
 
 
 Floorplan
