@@ -9,12 +9,12 @@ its full sign-off run and release 1.1's reference LEF under the compact part's r
     make handoff handoff-check PART=compact NUM_THREADS=4
 
 The views took about a minute and the read-back about 14 minutes, which ended with ``make:
-hand-off check passed``.
-
-The sign-off run that the views were read against gave ``SIGNOFF FAIL frc_sampler_compact (not
-signed off): 28 passed; failed: record``. The record check failed because the sign-off record has
-no row of frc_sampler_compact, and every other check passed, with setup at +0.68 ps and hold at
-+1.99 ps. The compact part is therefore not signed off.
+hand-off check passed``. The views were first read back in a build folder of their own against a
+full sign-off run of the same DEF made before the sign-off record held the part's rows, which
+failed only the record check. They were then written and read back again in the main build folder
+against the sign-off with the record, run ``signoff14`` (``SIGNOFF PASS frc_sampler_compact``),
+with the same results: every worst slack and every end equal to the sign-off's, and ``make:
+hand-off check passed``. The figures below are the same in both.
 
 Views
 -----
@@ -117,16 +117,15 @@ Integration figures
 -------------------
 
 ``make integration-figures PART=compact`` wrote ``doc/integration_figures_compact.rst`` from the
-compact layout, its sign-off, the hand-off netlist and the read-back::
+compact layout, its sign-off (run ``signoff14``), the hand-off netlist and the read-back::
 
-   integration figures: no sign-off input is named build/compact/flow/final.def, so its 1 inputs named final.def are compared
-   integration figures: sign-off verdict FAIL on this DEF
+   integration figures: reading build/compact/signoff/frc_sampler_compact/timing/shift/FF/sta.tsv
    integration figures: 0 of 216 spare and tie cells in use in final.def, 0 listed
    integration figures: wrote doc/integration_figures_compact.rst
 
-The sign-off run named the DEF ``build/flow/final.def``, so the figures now find a sign-off's DEF
-by its file name when no input has its path, and still compare its digest. Given the standard
-part's sign-off with the compact DEF, the figures stopped with ``the sign-off report in
+When a sign-off run names its DEF by another path, as the first read-back's did, the figures find
+the sign-off's DEF by its file name and still compare its digest. Given the standard part's
+sign-off with the compact DEF, the figures stopped with ``the sign-off report in
 build/signoff/frc_sampler was made on another final DEF``.
 
 ``make integration-figures`` then wrote the standard part's figures again from the release 3.1
@@ -139,5 +138,5 @@ Not checked
 The layout tool's sessions that write the compact part's models, which drop the SDC's driving
 cell, gave a worst hold of -0.2 ps in func at FF and -11.1 ps in shift at SS, against +0.7 and
 +20.7 ps for the standard part. These session figures are not checked, and their paths were not
-traced. The compact part's own checks (``make checks PART=compact``) and its power run were not
-run here.
+traced. The compact part's own checks and its power run are recorded with its sign-off (run
+``signoff14``).
