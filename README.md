@@ -44,6 +44,16 @@ pending lists are empty.
   (7b2f0896, 6d11efd0, fdf8fda6) after every change of release 4.0 (run
   [standard40](runs/2026-12-23_standard40.rst)), so its figures are those of
   release 3.1's sign-off, run [signoff13](runs/2026-12-23_signoff13.rst).
+- The compact part's hand-off views carry the cell name
+  `frc_sampler_compact` and read back equal to its sign-off at every end.
+  Both parts' LEF and Liberty read into one session, and both GDS merged,
+  stay two cells (`make two-parts`). The integration figures of each part
+  come from its own layout, and the integration notes give the compact
+  part's outline and pins. The trial metal-only change passes its frozen
+  check and equivalence on the compact layout, with its clock gate moved to
+  the clock leaf beside the spare island (runs
+  [handoff_compact](runs/2026-12-23_handoff_compact.rst) and
+  [trial_compact](runs/2026-12-23_trial_compact.rst)).
 
 | Target | Required | Standard part (signoff13) | Compact part (signoff14) |
 |---|---|---|---|
