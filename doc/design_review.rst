@@ -1093,7 +1093,7 @@ and coverage columns give the state of release 4.0.
        its pending rows by the part name (PART_NAME.item).
      - The floorplan check on both parts: 47.7% and 1.60 on the standard
        part, core 279.612 by 152.82 um and die 44,617 um² on the compact
-       part (runs parts and compact_fp)
+       part (runs standard40 and compact_fp)
    * - X2
      - The flow read its settings from a fixed path, and the scripts read
        them with regular expressions that ignored Tcl control flow. The
