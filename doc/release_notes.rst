@@ -35,8 +35,11 @@ new layout of the same sources for a slot of the chip that is at most 157.4 um
 high. Its die is 283.932 by 157.14 um (44,617 um2), with the standard part's
 width, bank row, ports and pin order (run `compact_fp`_). ``make signoff
 PART=compact`` with ``SIGNOFF_FLAGS=--record`` gave **SIGNOFF PASS
-frc_sampler_compact** on final DEF 071a731c (run `signoff14`_). The release
-rebuild from a fresh clone is run release8.
+frc_sampler_compact** on final DEF 071a731c (run `signoff14`_). Release 4.0 is commit e148408. Two fresh clones of
+it beside the lock, with empty build folders, gave **SIGNOFF PASS
+frc_sampler** and **SIGNOFF PASS frc_sampler_compact** with ``make signoff
+SIGNOFF_FLAGS=--release``, the same final DEFs and every own check passing
+(run `release8`_).
 
 Release 2.2 stays the 1.0625 GHz part, and ``make release-2.2`` rebuilds it
 from its commit (last in run `rebuild22b`_).
@@ -1623,6 +1626,7 @@ timing, against a derived tolerance of 2 ps.
 .. _compact_fp: ../runs/2026-12-23_compact_fp.rst
 .. _standard40: ../runs/2026-12-23_standard40.rst
 .. _signoff14: ../runs/2026-12-23_signoff14.rst
+.. _release8: ../runs/2026-12-23_release8.rst
 .. _compact_attempts: ../runs/2026-12-23_compact_attempts.rst
 .. _holds31: ../runs/2026-12-23_holds31.rst
 .. _rtl_points: ../runs/2026-12-23_rtl_points.rst

@@ -81,6 +81,7 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 `standard40`_ 3.1 DEFs    GDS, DEFs compared       n/a         n/a      n/a         0         n/a      4,049 um2
 `handoff_compact`_ views  hand-off read-back       +0.7 ps     n/a      +2.0 ps     n/a       n/a      n/a
 `trial_compact`_ trial    metal-only, 2 groups     +0.4 flow   0        +2.7 flow   n/a       0 / n/a  n/a
+`release8`_ clean clones   release, PASS x2         +0.7 ps     0        +1.8 ps     0         0 / 0    4,002 um2
 ========================  =======================  ==========  =======  ==========  ========  =======  =========
 
 .. _place1: 2026-12-21_place1.rst
@@ -169,6 +170,7 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 .. _standard40: 2026-12-23_standard40.rst
 .. _handoff_compact: 2026-12-23_handoff_compact.rst
 .. _trial_compact: 2026-12-23_trial_compact.rst
+.. _release8: 2026-12-23_release8.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -249,4 +251,5 @@ ends, in `holds31`_. The compact part's floorplan is judged at global route in
 the record is `signoff14`_. The standard part's DEFs after the part switch are compared with
 release 3.1's in `standard40`_. The compact part's hand-off views, their read-back against its sign-off and
 release 1.1's LEF, the two-part read and its integration figures are in `handoff_compact`_, and
-the trial metal-only change on its layout in `trial_compact`_.
+the trial metal-only change on its layout in `trial_compact`_. The release run of both parts
+from clean checkouts of release 4.0 is `release8`_.

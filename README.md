@@ -104,6 +104,14 @@ macro input, and that netlist equal to the final one register by register, but
 no full proof pairs these registers with the RTL registers of their names (run
 [rtl_points](runs/2026-12-23_rtl_points.rst), `make rtl-points`).
 
+Release 4.0 is commit `e148408`. Two fresh clones of it beside the lock, each
+with an empty build folder, gave **SIGNOFF PASS frc_sampler** and **SIGNOFF
+PASS frc_sampler_compact** with `make signoff SIGNOFF_FLAGS=--release` (30
+passed each, lock and record among them), the final DEFs fdf8fda6 and
+071a731c, and every own check of both parts passing. CI passed 13 of 13 steps
+on that commit (run [release8](runs/2026-12-23_release8.rst)). The figures
+above come from signoff13 and signoff14.
+
 Release 3.1 (commit `ba41836`) is the first signed-off layout at 833 ps, and
 release 3.0 (commit `9d2a46b`) missed setup at SS by 22.0 ps. The release notes
 give every release.
