@@ -11,6 +11,8 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOP := frc_sampler
+empty :=
+space := $(empty) $(empty)
 
 # Part of the design: the standard die or the lower compact one. The part chooses its name, its
 # settings folder, its sign-off configuration and limits, and its build folder. TOP stays the RTL's
@@ -374,12 +376,12 @@ include mk/handoff.mk mk/eco.mk mk/power.mk mk/metal.mk mk/window.mk
 include mk/release.mk
 include mk/bench.mk
 
-# Sign-off of the main flow's layout: the layout to GDS, the sign-off run, then the own checks of
-# the layout. Every check goes ahead when another fails, and the target fails if any did.
-# SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
-.PHONY: signoff
+# Sign-off of one part's layout: the layout to GDS, the sign-off run, then the own checks of the
+# layout. Every check goes ahead when another fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews the part's figures in runs/signoff.csv.
+.PHONY: signoff signoff-part
 
-signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
+signoff-part: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	echo "make: sign-off of $(PART_NAME), log in $(BUILD)/signoff/$(PART_NAME).log"; \
@@ -388,4 +390,38 @@ signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
 	grep -E '^(FAIL|ERROR|SIGNOFF)' $(BUILD)/signoff/$(PART_NAME).log || status=1; \
 	$(MAKE) --no-print-directory -k checks check-macro-power || status=1; \
 	if [ $$status -ne 0 ]; then echo "make: sign-off failed"; else echo "make: sign-off passed for $(PART_NAME)"; fi; \
+	exit $$status
+
+# The project's sign-off: every part from synthesis to its own checks, in its own build folder, one
+# part after the other. Each part keeps the thread counts that its released DEF was built with, and
+# two parts side by side would need twice the long stages' threads. PART on the command line signs
+# off that part alone.
+ifeq ($(origin PART),command line)
+SIGNOFF_PARTS ?= $(PART)
+else
+SIGNOFF_PARTS ?= standard compact
+endif
+ifneq ($(filter-out standard compact,$(SIGNOFF_PARTS)),)
+$(error SIGNOFF_PARTS holds only standard and compact, not '$(SIGNOFF_PARTS)')
+endif
+SIGNOFF_NAMES := $(foreach part,$(SIGNOFF_PARTS),$(PART_NAME_$(part)))
+part_folder = $(if $(filter command line,$(origin BUILD)),$(BUILD),$(PART_BUILD_$(1)))
+
+signoff:
+	@if [ $(words $(SIGNOFF_PARTS)) -gt 1 ] && [ "$(origin BUILD)" = "command line" ]; then \
+		echo "make: BUILD names one part's folder, so give PART with it"; exit 1; fi
+	@status=0; passed=(); failed=(); \
+	for entry in $(foreach part,$(SIGNOFF_PARTS),$(part):$(PART_NAME_$(part)):$(call part_folder,$(part))); do \
+		IFS=: read -r part name folder <<< "$$entry"; \
+		echo "make: part $$part ($$name) in $$folder"; \
+		rm -f $$folder/signoff/$$name.log; \
+		if $(MAKE) --no-print-directory signoff-part PART=$$part; then passed+=($$name); else failed+=($$name); status=1; fi; \
+	done; \
+	echo "make: verdicts of $(SIGNOFF_NAMES)"; \
+	for entry in $(foreach part,$(SIGNOFF_PARTS),$(PART_NAME_$(part)):$(call part_folder,$(part))); do \
+		IFS=: read -r name folder <<< "$$entry"; \
+		grep -E '^SIGNOFF ' $$folder/signoff/$$name.log 2>/dev/null || { echo "make: no verdict line for $$name"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "make: sign-off passed for $(subst $(space), and ,$(SIGNOFF_NAMES))"; \
+	else echo "make: sign-off failed for $${failed[*]:-no part}; passed for $${passed[*]:-no part}"; fi; \
 	exit $$status
