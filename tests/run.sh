@@ -52,6 +52,10 @@ step place      make place
 step equiv      make equiv
 step early      verdict build/ci/early.verdict make early
 step floorplan  make check-floorplan
+step place-compact     make place PART=compact
+step equiv-compact     make equiv PART=compact
+step early-compact     verdict build/ci/early-compact.verdict make early PART=compact
+step floorplan-compact make check-floorplan PART=compact
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
