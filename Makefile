@@ -332,6 +332,7 @@ check-selftest: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/check_clock_tree.py --selftest --netlist $(FLOW_BUILD)/final.v --settings $(SETTINGS)
 	$(PYTHON) scripts/check_macro_power.py --selftest
 	$(PYTHON) scripts/hold_classes.py --selftest
+	$(PYTHON) scripts/model_hold.py --selftest
 	$(PYTHON) scripts/gated_share.py --selftest --settings $(SETTINGS)
 	$(MAKE) --no-print-directory power-run-selftest
 	$(PYTHON) scripts/channel_registers.py --selftest

@@ -177,3 +177,46 @@ two-parts:
 # and the standard views twice, a wrong LEF size, another SRAM abstract and a missing view must fail
 two-parts-selftest:
 	$(TWO_PARTS_CHECK) --selftest --part $(TWO_PARTS_STANDARD) $(TWO_PARTS_STANDARD_CELL) --work $(TWO_PARTS_WORK)/selftest
+
+# Input hold of the timing model sessions: each mode at SS and FF, once with the SDC's stated driving
+# cells and once without them, as the models are written, on the hand-off extraction. Each session
+# times one corner alone. The figures of both parts go into the integration notes.
+MODEL_HOLD := $(HANDOFF)/model_hold
+MODEL_HOLD_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach drivers,stated none,$(mode)_$(corner)_$(drivers))))
+MODEL_HOLD_INPUTS := $(HANDOFF_LAYOUT)/final.odb $(HANDOFF)/$(HANDOFF_CELL)_SS.spef $(HANDOFF)/$(HANDOFF_CELL)_FF.spef \
+	$(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC) $(HANDOFF_WORK)/$(HANDOFF_CELL).func.model.sdc \
+	$(HANDOFF_WORK)/$(HANDOFF_CELL).shift.model.sdc flow/model_hold.tcl $(COMMON)
+INPUT_HOLD_FIGURES := doc/integration_input_hold.rst
+
+.PHONY: model-hold input-hold model-hold-selftest
+
+$(MODEL_HOLD)/%.txt: $(MODEL_HOLD_INPUTS)
+	@mkdir -p $(@D)
+	@session=$*; mode=$${session%%_*}; rest=$${session#*_}; label=$${rest%_*}; drivers=$${rest#*_}; \
+	case $$label in SS) corner=slow;; FF) corner=fast;; *) echo "make: no corner $$label"; exit 1;; esac; \
+	case $$mode:$$drivers in \
+		func:stated) sdc=$(HANDOFF_FUNC_SDC);; shift:stated) sdc=$(HANDOFF_SHIFT_SDC);; \
+		func:none|shift:none) sdc=$(HANDOFF_WORK)/$(HANDOFF_CELL).$$mode.model.sdc;; \
+		*) echo "make: no session $$session"; exit 1;; esac; \
+	echo "make: input hold $$session, log in $(@D)/$$session.log"; \
+	FLOW_BUILD=$(HANDOFF_LAYOUT) NUM_THREADS=1 MODEL_HOLD_CORNER=$$corner MODEL_HOLD_DB=$(HANDOFF_LAYOUT)/final.odb \
+		MODEL_HOLD_SPEF=$(HANDOFF)/$(HANDOFF_CELL)_$$label.spef MODEL_HOLD_SDC=$$sdc MODEL_HOLD_MODE=$$mode MODEL_HOLD_OUT=$@ \
+		$(LAYOUT_RUN) flow/model_hold.tcl > $(@D)/$$session.log 2>&1 || { tail -n 20 $(@D)/$$session.log; exit 1; }; \
+	test -s $@
+
+$(MODEL_HOLD)/def.sha256: $(HANDOFF_LAYOUT)/final.def
+	@mkdir -p $(@D)
+	sha256sum < $< | cut -d' ' -f1 > $@
+
+model-hold: $(MODEL_HOLD_SESSIONS:%=$(MODEL_HOLD)/%.txt) $(MODEL_HOLD)/def.sha256
+	@grep -h '^group' $(MODEL_HOLD_SESSIONS:%=$(MODEL_HOLD)/%.txt) | grep -v registers | sort -k4 -g | head -n 3
+
+# Both parts' sessions, four at a time, then their table in the integration notes
+input-hold:
+	$(MAKE) --no-print-directory -j 4 model-hold PART=standard
+	$(MAKE) --no-print-directory -j 4 model-hold PART=compact
+	$(PYTHON) scripts/model_hold.py --part $(PART_NAME_standard) $(PART_BUILD_standard)/handoff/model_hold \
+		--part $(PART_NAME_compact) $(PART_BUILD_compact)/handoff/model_hold --out $(INPUT_HOLD_FIGURES)
+
+model-hold-selftest:
+	$(PYTHON) scripts/model_hold.py --selftest
