@@ -11,7 +11,8 @@ needs its own 256-byte window in the register map. The ports and registers are
 defined in the interface document, and the design in the specification.
 
 These notes describe release 3.1, the 1.2 GHz speed grade of release 2.2 for
-the processor's faster bin. It has the function, registers, ID, ports and
+the processor's faster bin, which releases 4.0 and 4.1 hand over unchanged as
+the standard part, beside the compact part. It has the function, registers, ID, ports and
 outline of release 2.2 and is laid out anew with core_clk at 1.2 GHz, and it
 takes the slot of release 2.2 at the chip (see Swapping release 2.2 for
 release 3.1). Release 3.0 was the first layout at 1.2 GHz and is not signed
@@ -289,11 +290,11 @@ The compact part's figures come from its own layout and sign-off:
    :start-after: .. part source
    :end-before: .. part outline
 
-Note that the compact part is not signed off. Its sign-off run passed 28
-checks and failed only the record check, because the sign-off record holds no
-row of frc_sampler_compact yet. Every other figure of these notes, the clocks,
-budgets and models included, is the standard part's, and the compact part's
-are in its figures file.
+The compact part is signed off (run signoff14, and again from a fresh clone
+in release 4.0's release run release8). Every other figure of these notes, the
+clocks, budgets and models included, is the standard part's, and the compact
+part's are in its figures file. The input hold without the stated drivers is
+given for both parts (see Input hold and the stated drivers).
 
 .. include:: integration_figures_compact.rst
    :start-after: .. part pins
@@ -417,6 +418,65 @@ tester's timing at the chip pins against these figures.
 .. include:: integration_figures.rst
    :start-after: .. part shift_models
    :end-before: .. part end
+
+
+Input hold and the stated drivers
+---------------------------------
+
+The models are written from the SDC without its driving cells, because a
+timing model counts a clock pin's driver into every arc. Their sessions
+therefore time every input pin, the clock pins included, with an ideal edge.
+The table gives each input group's worst hold slack in ps inside the block,
+with the sign-off's derates and hold uncertainty on the hand-off SPEF, once
+with the stated BUFx4 drivers ("stated", as the sign-off times the block) and
+once without any ("none", as the model sessions do). The last column is the
+largest share of the slack at either corner that rests on the drivers. Run
+``make input-hold`` after ``make handoff`` of both parts to write the table.
+
+.. include:: integration_input_hold.rst
+   :start-after: .. part frc_sampler
+   :end-before: .. part frc_sampler_compact
+
+The compact part:
+
+.. include:: integration_input_hold.rst
+   :start-after: .. part frc_sampler_compact
+   :end-before: .. part end
+
+An input timed against its own clock's registers keeps 1.6 to 4.4 ps on the
+drivers, which is its own driver's delay and edge. Without the clock pin's
+driver, the registers that the input delay counts from and those that capture
+the input move together.
+
+scan_en is timed against both clocks, so its hold at the cfg_clk registers
+counts from the mean arrival of core_clk. Without drivers, core_clk reaches
+its registers 29.8 ps earlier at SS on the compact part, because its pin and
+the root buffer behind it load the driver with 9.4 fF, and cfg_clk only 6.7 ps
+earlier, because its pin meets one delay buffer (0.8 fF). The cfg_clk
+registers then stand 23.1 ps later against core_clk's, and scan_en's own
+driver takes 4.1 ps more. On the compact part, scan_en reaches
+u_registers.status[5] through its input buffer alone (58.6 ps at SS), so that
+path keeps +16.1 ps at SS and +9.9 ps at FF with the stated drivers, and
+-11.1 ps and +2.7 ps without them. On the standard part, scan_en passes three
+hold buffers (81.3 ps at SS without drivers) ahead of its input buffer, and its worst hold is
+at core_clk registers. Its worst hold in the model sessions at SS (+20.7 ps)
+is a register-to-register shift path from u_tile_loader.wr_valid to
+u_tile_loader.wr_addr[1], which the drivers do not move. The two parts' worst
+model-session holds in shift at SS therefore differ by 31.8 ps on different
+paths.
+
+At the chip, the models give these arcs for whatever drives the pins. Two
+cases need care:
+
+* If the chip drives the clock pins faster than a BUFx4 does and keeps the
+  pins aligned, or lets cfg_clk's pin rise later than core_clk's, the shift
+  mode's scan_en hold at the compact part's cfg_clk registers keeps less than
+  the crossings table gives for func. It absorbs cfg_clk's pin late by 16.1 ps
+  at SS and 9.9 ps at FF with BUFx4 drivers. Delay scan_en at the chip, whose
+  shift setup slack exceeds 1,100 ps, or time the block flat.
+* The fill inputs keep +1.7 ps (standard) and +1.9 ps (compact) at FF, of
+  which 1.0 and 2.1 ps rest on the driver. A fill driver faster than a BUFx4
+  takes that, so time the fill route at the chip with its own driver.
 
 
 Data rates and frame numbers
