@@ -1131,3 +1131,72 @@ and coverage columns give the state of release 4.0.
        between pairs 0 and 1, a kern pin pitch of 0.25 um, 566 rows and a
        58.8 um south band.
      - The compact part's floorplan log (run compact_fp)
+
+
+Findings of release 4.0
+=======================
+
+Rows Y1 to Y4 are the findings of release 4.0 as released, read from its sign-off, hand-off and
+release records, the layout pictures, the Makefile, the README and the integration notes. Release
+4.1 fixes them without changing either layout. The fix and coverage columns give the state of
+release 4.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - ``make signoff`` from a clean checkout signed off the standard part
+       alone. The compact part has its own locked limits and is a level of
+       the project, so showing every level signed off took a second command.
+     - Medium
+     - Fixed. ``make signoff`` builds and signs off the standard part and
+       then the compact part, each in its own build folder with its own
+       configuration, limits and own checks at the pinned thread counts,
+       prints each part's verdict and a last line naming both, and fails
+       when either fails. ``make signoff-part PART=compact`` signs off one
+       part. CI runs the early sign-off, equivalence and floorplan check of
+       both parts.
+     - A fresh clone's ``make signoff SIGNOFF_FLAGS=--release`` with both
+       verdict lines and DEFs fdf8fda6 and 071a731c
+   * - Y2
+     - The README was 19.4 kB with the full command table, the parts'
+       settings, the rebuild table and every open item in full, and gave the
+       target table only after the release paragraphs.
+     - Low
+     - Fixed. The README holds the design, the picture, the target table of
+       both parts, the status and one line per open item. The command table,
+       the parts, the settings readers and the rebuilds are in the user
+       guide.
+     - The README as released, and ``make docs``
+   * - Y3
+     - The compact part's model sessions, which time the inputs without the
+       SDC's driving cells, gave a worst hold of -0.2 ps in func at FF and
+       -11.1 ps in shift at SS, against +0.7 and +20.7 ps on the standard
+       part, and no record traced them.
+     - Low
+     - Traced, no fault of the layout. The shift figures are different
+       paths. On the compact part scan_en reaches the cfg_clk register
+       u_registers.status[5] through its input buffer alone, and that hold
+       counts from core_clk's mean arrival, which the stated driver delays
+       23.1 ps more than cfg_clk's at SS. On the standard part three hold
+       buffers stand ahead of scan_en's input buffer, and the worst path is
+       register to register. The func figures are the fill inputs' thin hold
+       at FF on both parts. The integration notes give every input group's
+       hold with and without the drivers.
+     - ``make input-hold`` and its self-test in ``make check-selftest``
+       (run model_hold)
+   * - Y4
+     - The rebuild table stopped at release 2.2.
+     - Low
+     - Fixed. ``make release-3.0``, ``make release-3.1`` and ``make
+       release-4.0`` rebuild those releases and compare their DEFs, and the
+       main line's build gives the DEFs of releases 3.1 and 4.0.
+     - The user guide's rebuild table, with runs release6, release7 and
+       release8
+

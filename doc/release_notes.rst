@@ -12,13 +12,86 @@ layers of the 2.1 layout alone. Release 3.0 is a new layout of the 2.2
 function for core_clk at 1.2 GHz, and release 3.1 closes its fill port on the
 same function, outline, macros and pins. Release 4.0 keeps release 3.1 as the
 standard part and adds the compact part, a layout of the same sources on a
-die 157.14 um high. Every figure below names the run that made it, and each
+die 157.14 um high. Release 4.1 signs off both parts with one command and
+changes neither layout. Every figure below names the run that made it, and each
 run name whose record is committed links to it.
 
 Each release can be rebuilt and signed off from its release commit with
-``make release-1.0``, ``make release-1.1``, ``make release-2.0``,
-``make release-2.1`` or ``make release-2.2``. The export
-does not stand beside the lock, so its lock check has nothing to compare.
+``make release-1.0`` to ``make release-4.0`` (see the user guide, section
+Rebuilding a release). The export does not stand beside the lock, so its lock
+check has nothing to compare.
+
+Release 4.1
+===========
+
+Status
+------
+
+``make signoff`` now builds and signs off both
+parts, the standard part and then the compact part, each in its own build
+folder with its own configuration, locked limits and own checks, and fails when
+either fails (row Y1 of the design review). Neither layout's sources changed,
+so the figures of both parts are those of release 4.0 (runs `signoff13`_ and
+`signoff14`_).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Change
+     - Why
+     - Where
+   * - ``make signoff`` signs off both parts, one after the other, with each
+       part's verdict and a last line naming both. ``make signoff-part``
+       signs off one part.
+     - The compact part is a level with its own limits (Y1)
+     - Makefile
+   * - CI places the compact part, proves its placed netlist and runs its
+       early sign-off and floorplan check
+     - Every level in CI (Y1)
+     - tests/run.sh
+   * - A short README, and the user guide with the commands, the parts, the
+       settings readers and the rebuilds
+     - Y2
+     - README.md, doc/user_guide.rst
+   * - Each input group's hold with and without the stated drivers, in both
+       modes at SS and FF, in the integration notes
+     - The model sessions' hold figures, traced (Y3)
+     - ``make input-hold``, doc/integration.rst
+   * - Rebuild targets of releases 3.0, 3.1 and 4.0
+     - Y4
+     - mk/release.mk
+
+Input hold of the timing models
+-------------------------------
+
+The model sessions time the inputs without the SDC's driving cells. They gave
+a worst hold of -0.2 ps in func at FF and -11.1 ps in shift at SS on the
+compact part, and +0.7 and +20.7 ps on the standard part (run `model_hold`_).
+The shift figures belong to different paths. On the compact part scan_en
+reaches the cfg_clk register u_registers.status[5] through its input buffer
+alone, and that hold counts from core_clk's mean arrival, which the stated
+driver delays 23.1 ps more than cfg_clk's at SS, so 27.2 ps of its +16.1 ps
+rest on the drivers. On the standard part three hold buffers stand ahead of
+scan_en's input buffer, and the worst path at SS is register to register. The
+func figures are the fill inputs' hold at FF, which keeps +1.9 and +1.7 ps with
+the stated driver. No fault of the compact layout was found, and neither layout
+changed.
+
+Open
+----
+
+The open items of release 4.0 stay open: the thin setup margin at SS, the SRAM
+input hold margin over the flow's extraction gap, the compare points matched
+by random cycles, the tester's figure, sampled DRC and the SRAM estimates. The
+compact part's scan_en hold at its cfg_clk registers rests 27.2 ps on the
+stated drivers at SS, which the integration notes give (section Input hold and
+the stated drivers). The rebuild targets of releases 3.0, 3.1 and 4.0 were not
+run themselves. Runs release6, release7 and release8 ran those commits' own
+sign-off in fresh clones.
 
 Release 4.0
 ===========
@@ -1627,6 +1700,7 @@ timing, against a derived tolerance of 2 ps.
 .. _standard40: ../runs/2026-12-23_standard40.rst
 .. _signoff14: ../runs/2026-12-23_signoff14.rst
 .. _release8: ../runs/2026-12-23_release8.rst
+.. _model_hold: ../runs/2026-12-23_model_hold.rst
 .. _compact_attempts: ../runs/2026-12-23_compact_attempts.rst
 .. _holds31: ../runs/2026-12-23_holds31.rst
 .. _rtl_points: ../runs/2026-12-23_rtl_points.rst

@@ -770,8 +770,9 @@ of the chip that is as wide as the standard part's die and at most 157.4 um
 high. Both parts have the same RTL, top module (frc_sampler), testbench,
 constraints of each mode and flow scripts. They differ in their outline and in
 the few settings listed below. You choose the part with the make variable
-``PART``, which is ``standard`` by default, so that ``make signoff
-PART=compact`` lays out and signs off the compact part.
+``PART``, which is ``standard`` by default, so that ``make signoff-part
+PART=compact`` lays out and signs off the compact part alone. ``make signoff``
+signs off both parts, one after the other.
 
 ==========================  ===============================  ======================================
 Item                        Standard part                    Compact part
