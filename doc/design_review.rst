@@ -1162,8 +1162,8 @@ release 4.1.
        when either fails. ``make signoff-part PART=compact`` signs off one
        part. CI runs the early sign-off, equivalence and floorplan check of
        both parts.
-     - A fresh clone's ``make signoff SIGNOFF_FLAGS=--release`` with both
-       verdict lines and DEFs fdf8fda6 and 071a731c
+     - Run release9, a fresh clone's ``make signoff SIGNOFF_FLAGS=--release``
+       with both verdict lines and DEFs fdf8fda6 and 071a731c
    * - Y2
      - The README was 19.4 kB with the full command table, the parts'
        settings, the rebuild table and every open item in full, and gave the
@@ -1197,6 +1197,6 @@ release 4.1.
      - Fixed. ``make release-3.0``, ``make release-3.1`` and ``make
        release-4.0`` rebuild those releases and compare their DEFs, and the
        main line's build gives the DEFs of releases 3.1 and 4.0.
-     - The user guide's rebuild table, with runs release6, release7 and
-       release8
+     - The user guide's rebuild table, with runs release6, release7,
+       release8 and release9
 

@@ -30,8 +30,13 @@ Status
 ``make signoff`` now builds and signs off both
 parts, the standard part and then the compact part, each in its own build
 folder with its own configuration, locked limits and own checks, and fails when
-either fails (row Y1 of the design review). Neither layout's sources changed,
-so the figures of both parts are those of release 4.0 (runs `signoff13`_ and
+either fails (row Y1 of the design review). Release 4.1 is commit 0f6ecca. In
+a fresh clone of it beside the lock, with an empty build folder, one ``make
+signoff SIGNOFF_FLAGS=--release`` gave **SIGNOFF PASS frc_sampler** and
+**SIGNOFF PASS frc_sampler_compact**, final DEFs fdf8fda6 and 071a731c, which
+are release 4.0's, and every own check of both parts passing (run
+`release9`_). CI passed 17 of 17 steps on that commit. The figures of both
+parts are therefore those of release 4.0 (runs `signoff13`_ and
 `signoff14`_).
 
 Changes
@@ -91,7 +96,8 @@ compact part's scan_en hold at its cfg_clk registers rests 27.2 ps on the
 stated drivers at SS, which the integration notes give (section Input hold and
 the stated drivers). The rebuild targets of releases 3.0, 3.1 and 4.0 were not
 run themselves. Runs release6, release7 and release8 ran those commits' own
-sign-off in fresh clones.
+sign-off in fresh clones, and run release9 shows the main line's build giving
+the DEFs of releases 3.1 and 4.0.
 
 Release 4.0
 ===========
@@ -1700,6 +1706,7 @@ timing, against a derived tolerance of 2 ps.
 .. _standard40: ../runs/2026-12-23_standard40.rst
 .. _signoff14: ../runs/2026-12-23_signoff14.rst
 .. _release8: ../runs/2026-12-23_release8.rst
+.. _release9: ../runs/2026-12-23_release9.rst
 .. _model_hold: ../runs/2026-12-23_model_hold.rst
 .. _compact_attempts: ../runs/2026-12-23_compact_attempts.rst
 .. _holds31: ../runs/2026-12-23_holds31.rst

@@ -399,12 +399,13 @@ release's sign-off fails, or when a DEF is missing or differs.
      - ``ba41836``
      - Not run. A fresh clone of the commit gave SIGNOFF PASS frc_sampler
        with DEF fdf8fda6 (run `release7`_). The main line's standard build
-       gives the same DEF (run `standard40`_).
+       gives the same DEF (runs `standard40`_ and `release9`_).
    * - ``make release-4.0``
      - ``e148408``
      - Not run. Two fresh clones of the commit, one for each part, gave
        SIGNOFF PASS frc_sampler and SIGNOFF PASS frc_sampler_compact with
-       DEFs fdf8fda6 and 071a731c (run `release8`_).
+       DEFs fdf8fda6 and 071a731c (run `release8`_). The main line's build
+       of both parts gives both DEFs (run `release9`_).
 
 
 Contents
@@ -466,4 +467,5 @@ Contents
 .. _release6: ../runs/2026-12-22_release6.rst
 .. _release7: ../runs/2026-12-23_release7.rst
 .. _release8: ../runs/2026-12-23_release8.rst
+.. _release9: ../runs/2026-12-23_release9.rst
 .. _standard40: ../runs/2026-12-23_standard40.rst

@@ -31,16 +31,18 @@ in two parts from the same sources: the standard part `frc_sampler` (283.9 by
 The figures come from the sign-off runs [signoff13](runs/2026-12-23_signoff13.rst)
 (standard, sources of commit `06d3bd2`) and
 [signoff14](runs/2026-12-23_signoff14.rst) (compact, sources of commit
-`af5964d`) with `--record`, and release 4.0's release run [release8](runs/2026-12-23_release8.rst)
-gave the same final DEFs and figures from fresh clones. DRC reads sampled
-windows of the die.
+`af5964d`) with `--record`, and the release run of release 4.1,
+[release9](runs/2026-12-23_release9.rst), gave the same final DEFs and figures.
+DRC reads sampled windows of the die.
 
 ## Status
 
-Both parts are signed off: **SIGNOFF PASS frc_sampler** (signoff13, final DEF
-fdf8fda6) and **SIGNOFF PASS frc_sampler_compact** (signoff14, final DEF
-071a731c), and every own check of both parts passed. The pending lists are
-empty. Release 4.1 changes neither layout. It signs off both parts with one
+Release 4.1 is commit `0f6ecca`. In a fresh clone of it beside the lock, with
+an empty build folder, one `make signoff SIGNOFF_FLAGS=--release` gave
+**SIGNOFF PASS frc_sampler** and **SIGNOFF PASS frc_sampler_compact**, final
+DEFs fdf8fda6 and 071a731c, and every own check of both parts passing (run
+[release9](runs/2026-12-23_release9.rst)). CI passed 17 of 17 steps on that
+commit. Both parts are signed off, and the pending lists are empty. Release 4.1 changes neither layout. It signs off both parts with one
 command, cuts this README, traces the input hold of the timing
 models ([model_hold](runs/2026-12-23_model_hold.rst)) and adds the rebuilds of
 releases 3.0 to 4.0. The release notes give every release.
@@ -48,6 +50,7 @@ releases 3.0 to 4.0. The release notes give every release.
 Open:
 
 - Setup at SS passes by 1.2 and 0.7 ps, with port branches aimed on estimates ([cells31](runs/2026-12-22_cells31.rst), [compact_attempts](runs/2026-12-23_compact_attempts.rst)).
+- Hold at FF on the fill inputs passes by 1.8 and 2.0 ps, little for a chip's flat timing ([release9](runs/2026-12-23_release9.rst)).
 - The SRAM-input hold margin covers the flow's extraction gap without removing its cause ([sram_lock](runs/2026-12-22_sram_lock.rst)).
 - 212 and 199 RTL compare points are matched by random cycles, not proved ([rtl_points](runs/2026-12-23_rtl_points.rst)).
 - On the compact part, scan_en's hold at a cfg_clk register rests 27.2 ps on the stated drivers ([model_hold](runs/2026-12-23_model_hold.rst)).
