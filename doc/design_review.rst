@@ -1198,5 +1198,6 @@ release 4.1.
        release-4.0`` rebuild those releases and compare their DEFs, and the
        main line's build gives the DEFs of releases 3.1 and 4.0.
      - The user guide's rebuild table, with runs release6, release7,
-       release8 and release9
+       release8 and release9, and ``make release-4.0`` passing with both
+       DEFs compared (run rebuild40)
 

@@ -94,9 +94,10 @@ input hold margin over the flow's extraction gap, the compare points matched
 by random cycles, the tester's figure, sampled DRC and the SRAM estimates. The
 compact part's scan_en hold at its cfg_clk registers rests 27.2 ps on the
 stated drivers at SS, which the integration notes give (section Input hold and
-the stated drivers). The rebuild targets of releases 3.0, 3.1 and 4.0 were not
-run themselves. Runs release6, release7 and release8 ran those commits' own
-sign-off in fresh clones, and run release9 shows the main line's build giving
+the stated drivers). ``make release-4.0`` signed off both parts of release 4.0
+again and gave both of its DEFs (run `rebuild40`_). The targets of releases
+3.0 and 3.1 were not run themselves. Runs release6 and release7 ran those
+commits' own sign-off in fresh clones, and run release9 shows the main line's build giving
 the DEFs of releases 3.1 and 4.0.
 
 Release 4.0
@@ -1707,6 +1708,7 @@ timing, against a derived tolerance of 2 ps.
 .. _signoff14: ../runs/2026-12-23_signoff14.rst
 .. _release8: ../runs/2026-12-23_release8.rst
 .. _release9: ../runs/2026-12-23_release9.rst
+.. _rebuild40: ../runs/2026-12-23_rebuild40.rst
 .. _model_hold: ../runs/2026-12-23_model_hold.rst
 .. _compact_attempts: ../runs/2026-12-23_compact_attempts.rst
 .. _holds31: ../runs/2026-12-23_holds31.rst

@@ -402,10 +402,11 @@ release's sign-off fails, or when a DEF is missing or differs.
        gives the same DEF (runs `standard40`_ and `release9`_).
    * - ``make release-4.0``
      - ``e148408``
-     - Not run. Two fresh clones of the commit, one for each part, gave
-       SIGNOFF PASS frc_sampler and SIGNOFF PASS frc_sampler_compact with
-       DEFs fdf8fda6 and 071a731c (run `release8`_). The main line's build
-       of both parts gives both DEFs (run `release9`_).
+     - SIGNOFF PASS for both parts, DEFs fdf8fda6 and 071a731c as
+       released, both compared by the target (run `rebuild40`_). Two fresh
+       clones of the commit beside the lock had given the same (run
+       `release8`_), and the main line's build of both parts gives both DEFs
+       (run `release9`_).
 
 
 Contents
@@ -468,4 +469,5 @@ Contents
 .. _release7: ../runs/2026-12-23_release7.rst
 .. _release8: ../runs/2026-12-23_release8.rst
 .. _release9: ../runs/2026-12-23_release9.rst
+.. _rebuild40: ../runs/2026-12-23_rebuild40.rst
 .. _standard40: ../runs/2026-12-23_standard40.rst

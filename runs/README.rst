@@ -84,6 +84,7 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 `release8`_ clean clones   release, PASS x2         +0.7 ps     0        +1.8 ps     0         0 / 0    4,002 um2
 `model_hold`_ both parts  model sessions, 16 runs  n/a         n/a      -11.1 none  n/a       n/a      n/a
 `release9`_ clean clone   release, PASS x2         +0.7 ps     0        +1.8 ps     0         0 / 0    4,002 um2
+`rebuild40`_ 4.0 commit    release, PASS x2         +0.7 ps     0        +1.8 ps     0         0 / 0    4,002 um2
 ========================  =======================  ==========  =======  ==========  ========  =======  =========
 
 .. _place1: 2026-12-21_place1.rst
@@ -175,6 +176,7 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 .. _release8: 2026-12-23_release8.rst
 .. _model_hold: 2026-12-23_model_hold.rst
 .. _release9: 2026-12-23_release9.rst
+.. _rebuild40: 2026-12-23_rebuild40.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
