@@ -42,10 +42,14 @@ an empty build folder, one `make signoff SIGNOFF_FLAGS=--release` gave
 **SIGNOFF PASS frc_sampler** and **SIGNOFF PASS frc_sampler_compact**, final
 DEFs fdf8fda6 and 071a731c, and every own check of both parts passing (run
 [release9](runs/2026-12-23_release9.rst)). CI passed 17 of 17 steps on that
-commit. Both parts are signed off, and the pending lists are empty. Release 4.1 changes neither layout. It signs off both parts with one
-command, cuts this README, traces the input hold of the timing
-models ([model_hold](runs/2026-12-23_model_hold.rst)) and adds the rebuilds of
-releases 3.0 to 4.0. The release notes give every release.
+commit. Both parts are signed off, and the pending lists are empty.
+
+Release 4.1 changes neither layout. It signs off both parts with one command,
+cuts this README, traces the input hold of the timing models
+([model_hold](runs/2026-12-23_model_hold.rst)) and adds the rebuilds of
+releases 3.0 to 4.0, of which `make release-4.0` passed
+([rebuild40](runs/2026-12-23_rebuild40.rst)). The release notes give every
+release.
 
 Open:
 
