@@ -114,6 +114,15 @@ module frc_sampler #(
     logic [1:0]   tile_frame_0;
     logic [1:0]   tile_frame_1;
 
+    // Frame-start rule of the ports
+    logic       resync;
+    logic       kernel_held;
+    logic       tile_held;
+    logic       fill_known;
+    logic [1:0] fill_next;
+    logic       kernel_known;
+    logic [1:0] kernel_next;
+
     frc_fill_port u_fill_port (
         .clock       (core_clk),
         .rst_n       (core_rst_logic),
@@ -124,6 +133,12 @@ module frc_sampler #(
         .fill_tdata  (fill_tdata[239:0]),
         .fill_tlast  (fill_tlast),
         .fill_tuser  (fill_tuser),
+        .resync      (resync),
+        .other_held  (kernel_held),
+        .other_known (kernel_known),
+        .other_next  (kernel_next),
+        .own_known   (fill_known),
+        .own_next    (fill_next),
         .head_valid  (fill_valid),
         .head_data   (fill_data),
         .head_last   (fill_last),
@@ -176,6 +191,12 @@ module frc_sampler #(
         .kern_tdata    (kern_tdata),
         .kern_tlast    (kern_tlast),
         .kern_tuser    (kern_tuser),
+        .resync        (resync),
+        .other_held    (tile_held),
+        .other_known   (fill_known),
+        .other_next    (fill_next),
+        .own_known     (kernel_known),
+        .own_next      (kernel_next),
         .beat_valid    (kernel_valid),
         .beat_data     (kernel_data),
         .in_ready_next (kernel_ready_next)
@@ -229,6 +250,9 @@ module frc_sampler #(
         .rst_n              (core_rst_logic),
         .scan_en            (scan_en),
         .phase              (phase),
+        .resync             (resync),
+        .kernel_held        (kernel_held),
+        .tile_held          (tile_held),
         .queue_not_empty    (queue_not_empty),
         .queue_rd_en        (queue_rd_en),
         .queue_pop          (queue_pop),

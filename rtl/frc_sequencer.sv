@@ -4,6 +4,9 @@ module frc_sequencer (
     input  logic       rst_n,
     input  logic       scan_en,
     output logic       phase,
+    output logic       resync,
+    output logic       kernel_held,
+    output logic       tile_held,
 
     // Kernel queue
     input  logic       queue_not_empty,
@@ -184,9 +187,9 @@ module frc_sequencer (
     logic [3:0] sampled_seq;
     logic       sampled_tile0_short;
 
-    // Refuse frames of fewer than three tiles as well. Two tile buffers and the fill port's
-    // skid can then hold the first beats of a later frame, and a core reset can leave the fill
-    // stream so far ahead that the 2-bit frame numbers no longer realign the streams exactly.
+    // Refuse frames of fewer than three tiles as well
+    // The tile buffers and the fill port's skid then never hold a second frame start behind the
+    // one that waits here, which the ports' start rule in RESYNC relies on.
     logic cfg_tiles_ok;
 
     assign cfg_tiles_ok = (cfg_width >= 7'd3) || (cfg_height >= 9'd5)
@@ -389,6 +392,20 @@ module frc_sequencer (
                     end
                 end
             end
+        end
+    end
+
+    // Tell the ports which heads wait to start a frame
+    assign resync = (state == RESYNC);
+
+    always_ff @(posedge clock) begin
+        if (!rst_n) begin
+            kernel_held <= 1'b0;
+            tile_held   <= 1'b0;
+        end
+        else if (phase) begin
+            kernel_held <= candidate_kernel && (state != RUN);
+            tile_held   <= candidate_tile && (state != RUN);
         end
     end
 

@@ -62,7 +62,7 @@ set port_branches {
     fill {
         {u_fill_port.g_slice[0]} {u_fill_port.g_slice[1]} {u_fill_port.g_slice[2]} {u_fill_port.g_slice[3]}
         {u_fill_port.g_slice[4]} {u_fill_port.g_slice[5]} {u_fill_port.g_slice[6]} {u_fill_port.g_slice[7]}
-    } {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_core_reset.copy[1]} 0.0 {slow 26.0 fast 14.0}
+    } {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_fill_port.offered u_core_reset.copy[1]} 0.0 {slow 26.0 fast 14.0}
     kern {u_kernel_port.u_gate} {u_kernel_port.ready u_kernel_port.beat_valid u_core_reset.copy[2]} 8.0 8.0
     out {u_output_packer.u_head_gate} {u_output_packer.head_valid u_core_reset.copy[3]} 8.0 8.0
 }

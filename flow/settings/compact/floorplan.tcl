@@ -46,7 +46,7 @@ set queue_height_fraction 0.42
 # register join them, and the box's width along the edge and depth into the core in um. A region
 # stops the floorplan if it would take more than port_gate_limit gates.
 set port_regions {
-    {fill {fill_tready fill_tvalid} {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_core_reset.copy[1]} 6.0 2.16}
+    {fill {fill_tready fill_tvalid} {u_fill_port.ready u_fill_port.write_pointer u_fill_port.valid u_fill_port.offered u_core_reset.copy[1]} 6.0 2.16}
     {kern {kern_tready kern_tvalid} {u_kernel_port.ready u_kernel_port.beat_valid u_core_reset.copy[2]} 6.0 2.16}
     {out {out_tvalid} {u_output_packer.head_valid u_core_reset.copy[3]} 6.0 2.16}
 }
