@@ -188,6 +188,7 @@ module frc_sampler_tb;
   int fill_valid_percent = 100;
   int kern_valid_percent = 100;
   int kern_gap_cycles = 0;
+  int fill_gap_cycles = 0;
   int kern_slip_at [$];
   int out_ready_percent = 100;
   int out_ready_on = 0;
@@ -223,6 +224,7 @@ module frc_sampler_tb;
   kernel_job kern_current;
   bit kern_presenting = 0;
   int kern_gap_left = 0;
+  int fill_gap_left = 0;
   int out_burst_count = 0;
 
   // Coverage of the limits
@@ -245,6 +247,14 @@ module frc_sampler_tb;
   int terminators_seen = 0;
   int latency_max = 0;
   int latency_first_max = 0;
+
+  // Frames at the output and the sources' next frame starts at each core reset
+  output_frame output_frames [$];
+  output_frame open_frame;
+  bit frame_notes = 0;
+  int reset_count_base = 0;
+  int resume_fill [$];
+  int resume_kernel [$];
 
   // Kernel beat for one pixel
   function automatic void smooth_taps(output int taps [5]);
@@ -388,7 +398,11 @@ module frc_sampler_tb;
     if (fill_current == null && fill_jobs.size() > 0) begin
       if (!fill_jobs[0].hold) fill_current = fill_jobs.pop_front();
     end
-    if (fill_current != null && chance(fill_valid_percent)) begin
+    if (fill_gap_left > 0) begin
+      fill_gap_left--;
+      fill_tvalid = 0;
+    end
+    else if (fill_current != null && chance(fill_valid_percent)) begin
       int k = fill_current.sent;
       fill_tvalid = 1;
       fill_tdata = fill_data(fill_current, k);
@@ -397,14 +411,15 @@ module frc_sampler_tb;
       else fill_tuser = fill_user_junk ? 3'(random32()) : 3'b000;
       fill_beat_plan = (k == 0) ? fill_current.plan : null;
       fill_presenting = 1;
+      return;
     end
     else begin
       fill_tvalid = 0;
-      fill_tdata = {random32(), random32(), random32(), random32(), random32(), random32(),
-                    random32(), random32()};
-      fill_tlast = random32() % 2 == 1;
-      fill_tuser = 3'(random32());
     end
+    fill_tdata = {random32(), random32(), random32(), random32(), random32(), random32(),
+                  random32(), random32()};
+    fill_tlast = random32() % 2 == 1;
+    fill_tuser = 3'(random32());
   endfunction
 
   function automatic void drive_kernel();
@@ -625,6 +640,14 @@ module frc_sampler_tb;
   int cfg_resets_seen = 0;
   longint core_reset_end_edge = -1;
   longint cfg_reset_end_edge = -1;
+  int cycles_out_of_reset = 0;
+
+  // Positions that each stream has shown since the last core reset
+  bit fill_fresh = 1;
+  bit fill_boundary = 1;
+  bit kern_boundary = 1;
+  bit fill_shown = 0;
+  bit kern_shown = 0;
 
   // Streams that replace the sources when the next core reset acts
   bit switch_on_reset = 0;
@@ -641,6 +664,7 @@ module frc_sampler_tb;
       replay_fill_index++;
       return;
     end
+    fill_gap_left = fill_gap_cycles;
     fill_current.sent++;
     if (fill_current.sent == fill_current.beats) begin
       fill_current.done = 1;
@@ -670,6 +694,7 @@ module frc_sampler_tb;
 
   function automatic void take_output(longint clock_edge);
     expected_beat beat;
+    bit exact;
     beats_taken++;
     last_activity_edge = clock_edge;
     if (out_tuser[0]) frames_begun++;
@@ -697,6 +722,7 @@ module frc_sampler_tb;
     end
     beat = model.beats.pop_front();
     if (beat.terminator) terminators_seen++;
+    exact = out_tdata === beat.data && out_tlast === beat.last && out_tuser === beat.user;
 
     // Report a wrong pairing once for each frame of pixels
     if (beat.mispaired && beat.pixel_frame != mispaired_frame) begin
@@ -706,7 +732,7 @@ module frc_sampler_tb;
       fail($sformatf("%s: kernel beats of frame %0d paired with the pixels of frame %0d", place,
                      beat.kernel_frame, beat.pixel_frame));
     end
-    if (out_tdata !== beat.data || out_tlast !== beat.last || out_tuser !== beat.user) begin
+    if (!exact) begin
       string pixels = "";
       string seen = $sformatf("data %h last %0d user %b", out_tdata, out_tlast, out_tuser);
       string expected = $sformatf("data %h last %0d user %b", beat.data, beat.last, beat.user);
@@ -722,11 +748,83 @@ module frc_sampler_tb;
     if (beat.first_pixel == 0 && !beat.terminator) begin
       first_beat_edge[1000 * beat.frame_serial + beat.tile] = clock_edge;
     end
+    record_output_frame(beat, exact, clock_edge);
     for (int k = 0; k < beat.pixels; k++) begin
       int latency = int'(clock_edge - beat.accept_edge[k]);
       if (latency > latency_max) latency_max = latency;
       if (k == 0 && latency > latency_first_max) latency_first_max = latency;
     end
+  endfunction
+
+  // Follow each frame from its first beat to its last, or to a closing beat or a core reset
+  function automatic void record_output_frame(expected_beat beat, bit exact, longint clock_edge);
+    if (beat.user[0] && !beat.terminator) begin
+      open_frame = new();
+      open_frame.pixel_source = beat.pixel_source;
+      open_frame.kernel_source = beat.kernel_source;
+      open_frame.resets = core_resets_seen;
+      open_frame.start_edge = clock_edge;
+      output_frames.push_back(open_frame);
+      if (frame_notes) begin
+        note($sformatf("output frame begins: pictures of frame %0d, kernels of frame %0d",
+                       beat.pixel_source, beat.kernel_source));
+      end
+    end
+    if (open_frame == null) return;
+    open_frame.beats++;
+    if (!exact || beat.mispaired || beat.terminator ||
+        beat.pixel_source != open_frame.pixel_source ||
+        beat.kernel_source != open_frame.kernel_source) begin
+      open_frame.broken = 1;
+    end
+    if (beat.user[1]) begin
+      open_frame.closed = !beat.terminator;
+      if (frame_notes) begin
+        note($sformatf("output frame of frame %0d ends after %0d beats%s",
+                       open_frame.pixel_source, open_frame.beats,
+                       beat.terminator ? " with a closing beat" : ""));
+      end
+      open_frame = null;
+    end
+  endfunction
+
+  // First frame start that the block has not taken from each source, -1 with none left
+  function automatic int next_fill_start();
+    if (fill_current != null && fill_current.start && fill_current.sent == 0) begin
+      return fill_current.source_frame;
+    end
+    foreach (fill_jobs[i]) if (fill_jobs[i].start) return fill_jobs[i].source_frame;
+    return -1;
+  endfunction
+
+  function automatic int next_kernel_start();
+    if (kern_current != null && kern_current.first_tile && kern_current.sent == 0) begin
+      return kern_current.source_frame;
+    end
+    foreach (kern_jobs[i]) if (kern_jobs[i].first_tile) return kern_jobs[i].source_frame;
+    return -1;
+  endfunction
+
+  function automatic string fill_position();
+    if (fill_current != null) begin
+      return $sformatf("frame %0d tile %0d beat %0d", fill_current.source_frame,
+                       fill_current.tile, fill_current.sent);
+    end
+    if (fill_jobs.size() > 0) begin
+      return $sformatf("frame %0d tile %0d beat 0", fill_jobs[0].source_frame, fill_jobs[0].tile);
+    end
+    return "its end";
+  endfunction
+
+  function automatic string kernel_position();
+    if (kern_current != null) begin
+      return $sformatf("frame %0d tile %0d beat %0d", kern_current.source_frame,
+                       kern_current.tile, kern_current.sent);
+    end
+    if (kern_jobs.size() > 0) begin
+      return $sformatf("frame %0d tile %0d beat 0", kern_jobs[0].source_frame, kern_jobs[0].tile);
+    end
+    return "its end";
   endfunction
 
   function automatic void apply_switch();
@@ -741,6 +839,34 @@ module frc_sampler_tb;
     switch_fill.delete();
     switch_kernels.delete();
     switch_on_reset = 0;
+  endfunction
+
+  // After a core reset neither port takes a frame start before the other stream has shown
+  // where it is: any kernel beat, or a fill beat with fill_tuser[0] or after a fill_tlast.
+  function automatic void check_start_rule(bit in_reset);
+    if (in_reset) begin
+      fill_fresh = 1;
+      fill_boundary = 1;
+      kern_boundary = 1;
+      fill_shown = 0;
+      kern_shown = 0;
+      return;
+    end
+    if (fill_tvalid && fill_tready && fill_boundary && fill_tuser[0] && !kern_shown) begin
+      fail($sformatf("fill frame start of frame %0d taken after a core reset %s", fill_tuser[2:1],
+                     "before any kernel beat was offered"));
+    end
+    if (kern_tvalid && kern_tready && kern_boundary && kern_tuser[0] && !fill_shown) begin
+      fail($sformatf("kernel frame start of frame %0d taken after a core reset %s", kern_tuser[2:1],
+                     "before the fill showed its position"));
+    end
+    if (kern_tvalid) kern_shown = 1;
+    if (fill_tvalid && fill_boundary && (!fill_fresh || fill_tuser[0])) fill_shown = 1;
+    if (fill_tvalid && fill_tready) begin
+      fill_boundary = fill_tlast;
+      fill_fresh = 0;
+    end
+    if (kern_tvalid && kern_tready) kern_boundary = kern_tlast;
   endfunction
 
   function automatic void sample_core(longint clock_edge);
@@ -781,14 +907,20 @@ module frc_sampler_tb;
     out_held_last = out_tlast;
     out_held_user = out_tuser;
 
+    check_start_rule(in_reset);
     if (fill_tvalid && fill_tready) take_fill(clock_edge);
     if (kern_tvalid && kern_tready) take_kernel(clock_edge);
     if (out_tvalid && out_tready) take_output(clock_edge);
 
-    // The first edge out of reset takes a transfer
-    if (!in_reset && core_was_in_reset && (!fill_tready || !kern_tready || out_tvalid)) begin
-      fail($sformatf("after the core reset: fill_tready %0d kern_tready %0d out_tvalid %0d",
-                     fill_tready, kern_tready, out_tvalid));
+    // Check that both stream readies stay low for the first two cycles out of reset
+    // Each port looks at its first beat for one cycle before it decides on it, so no beat is
+    // taken before the third cycle.
+    if (in_reset) cycles_out_of_reset = 0;
+    else if (cycles_out_of_reset < 3) cycles_out_of_reset++;
+    if ((cycles_out_of_reset == 1 || cycles_out_of_reset == 2) &&
+        (fill_tready || kern_tready || out_tvalid)) begin
+      fail($sformatf("cycle %0d after the core reset: fill_tready %0d kern_tready %0d %s %0d",
+                     cycles_out_of_reset, fill_tready, kern_tready, "out_tvalid", out_tvalid));
     end
     if (!in_reset && core_was_in_reset) core_reset_end_edge = clock_edge;
 
@@ -796,6 +928,15 @@ module frc_sampler_tb;
       core_resets_seen++;
       model.core_reset();
       out_held = 0;
+      open_frame = null;
+      if (!replay_mode) begin
+        resume_fill.push_back(next_fill_start());
+        resume_kernel.push_back(next_kernel_start());
+        if (frame_notes) begin
+          note($sformatf("core reset %0d acts: fill goes on at %s, kernels at %s",
+                         core_resets_seen - reset_count_base, fill_position(), kernel_position()));
+        end
+      end
       if (switch_on_reset) apply_switch();
       if (jump_on_reset) begin
         fill_presenting = 0;
@@ -1458,6 +1599,8 @@ module frc_sampler_tb;
       fill_job fill = new();
       kernel_job kernels = new();
       bit short_tile = (t / across == rows - 1) && (plan.height % 16 == 8);
+      fill.tile = t;
+      kernels.tile = t;
       fill.origin_x = TILE_WIDTH * (t % across);
       fill.origin_y = 16 * (t / across);
       fill.width = plan.width;
@@ -1544,21 +1687,28 @@ module frc_sampler_tb;
     expect_frame_done(0, "FRAME_DONE after its last clear");
   endtask
 
+  // The measured frame follows a whole frame, because after a core reset the block takes no
+  // tile 0 before the NPU offers a kernel beat. Between frames the fill loads tiles 0 and 1.
   task automatic run_latency();
     frame_plan plan;
-    note("96x16 frame, tiles 0 and 1 resident before the kernels, one kernel per two cycles");
+    note({"96x16 frame after a whole one, tiles 0 and 1 resident before the kernels, ",
+          "one kernel per two cycles"});
     cycle_limit = 30000;
     set_rates(100, 100, 100);
     kern_gap_cycles = 1;
-    kern_slip_at = '{301, 777};
     configure(96, 16);
-    plan = new(0, 96, 16);
+    send_frame(0, 96, 16, CONTENT_RANDOM, KERNEL_SMOOTH);
+    wait_idle("frame ahead of the latency frame");
+    plan = new(1, 96, 16);
     build_frame(plan, CONTENT_RANDOM, KERNEL_SMOOTH);
     frame_kernels[0].hold = 1;
     push_frame();
     while (!frame_fill[1].done) tick();
     tick(40);
-    note("tiles 0 and 1 resident, kernels start");
+    note("tiles 0 and 1 of frame 1 resident, queue empty, kernels start");
+    latency_max = 0;
+    latency_first_max = 0;
+    kern_slip_at = '{kern_accepted + 301, kern_accepted + 777};
     frame_kernels[0].hold = 0;
     wait_idle("latency frame");
     note($sformatf("largest latency %0d cycles, %0d for the first pixel of a beat", latency_max,
@@ -2738,6 +2888,198 @@ module frc_sampler_tb;
       wait_idle($sformatf("%0dx%0d frame", widths[i], heights[i]));
       check_quiet_registers($sformatf("after a %0dx%0d frame", widths[i], heights[i]), 0);
     end
+
+    // Repeat core resets with either stream ahead, each case from both resets
+    resets_ahead(1);
+    resets_ahead(0);
+  endtask
+
+  // Push frames on demand, so that neither source runs dry before the last one
+  int feed_number = 0;
+  int feed_last = 1 << 30;
+  int feed_width = 96;
+  int feed_height = 16;
+
+  function automatic void feed_frames();
+    while ((fill_jobs.size() < 3 || kern_jobs.size() < 3) && feed_number <= feed_last) begin
+      send_frame(feed_number++, feed_width, feed_height);
+    end
+  endfunction
+
+  // Check that the sources' next frame starts stay within one frame of each other
+  bit distance_check = 0;
+  bit distance_failed = 0;
+
+  task automatic tick_feeding(int count = 1);
+    repeat (count) begin
+      feed_frames();
+      tick();
+      if (distance_check && !distance_failed) begin
+        int fill_next = next_fill_start();
+        int kernel_next = next_kernel_start();
+        if (fill_next >= 0 && kernel_next >= 0 &&
+            (fill_next - kernel_next > 1 || kernel_next - fill_next > 1)) begin
+          distance_failed = 1;
+          fail($sformatf("next frame starts two or more frames apart: fill %0d, %s %0d, %s %0d",
+                         fill_next, "kernels", kernel_next, "after core reset",
+                         core_resets_seen - reset_count_base));
+        end
+      end
+    end
+  endtask
+
+  // Repeated core resets while one stream runs ahead of the other
+  // A block that takes a frame start without knowing where the other stream is drops the leading
+  // stream's start at each reset and moves that stream on by one frame, until a distance of four
+  // frames reads as none.
+  task automatic resets_ahead(bit fill_ahead);
+    int resets = 5;
+    int spacing = fill_ahead ? 1600 : 2000;
+    int frame_beats;
+    int frames_before;
+    int resets_before;
+    int positions_before;
+    int resume;
+    int last;
+    int expected;
+    int found = 0;
+    longint start;
+    string what = fill_ahead ? "fill ahead" : "kernels ahead";
+
+    // Start from both resets with empty sources, as a run of its own or behind another
+    fill_jobs.delete();
+    kern_jobs.delete();
+    fill_current = null;
+    kern_current = null;
+    fill_presenting = 0;
+    kern_presenting = 0;
+    fill_gap_left = 0;
+    kern_gap_left = 0;
+    mispaired_frame = -1;
+    reset_both();
+    feed_number = 0;
+    feed_last = 1 << 30;
+    feed_width = 96;
+    feed_height = fill_ahead ? 16 : 8;
+    frame_beats = feed_width * feed_height / 4;
+    frames_before = frames_begun;
+    resets_before = core_resets_seen;
+    reset_count_base = resets_before;
+    positions_before = resume_fill.size();
+    cycle_limit = cycle + (fill_ahead ? 160000 : 240000);
+    set_rates(100, 100, 100);
+    fill_gap_cycles = fill_ahead ? 0 : 7;
+    kern_gap_cycles = fill_ahead ? 3 : 0;
+    frame_notes = 1;
+    distance_check = 1;
+    distance_failed = 0;
+    note($sformatf("%0dx%0d frames, %s, a fill beat every %0d cycles and a kernel beat every %0d",
+                   feed_width, feed_height, what, fill_gap_cycles + 1, kern_gap_cycles + 1));
+    configure(feed_width, feed_height);
+
+    // Run frame 0 and wait for frame 1 at the output
+    start = cycle;
+    while (frames_begun < frames_before + 2) begin
+      tick_feeding();
+      if (cycle - start > 40000) begin
+        fail($sformatf("%s: frame 1 never began at the output", what));
+        finish_run();
+      end
+    end
+    note($sformatf("%s: frame 1 begins at the output, %0d frames sent so far", what, feed_number));
+    tick_feeding(99);
+
+    // Space the resets from the release before (fill ahead) or from the assertion before
+    for (int r = 1; r <= resets; r++) begin
+      note($sformatf("%s: core_rst_n low for 3 cycles, reset %0d of %0d", what, r, resets));
+      core_reset_request = 1;
+      tick_feeding(3);
+      core_reset_request = 0;
+      if (r < resets) tick_feeding(fill_ahead ? spacing : spacing - 3);
+    end
+    start = cycle;
+    while (core_resets_seen < resets_before + resets) begin
+      tick_feeding();
+      if (cycle - start > 20) begin
+        fail($sformatf("%s: %0d of %0d core resets acted", what, core_resets_seen - resets_before,
+                       resets));
+        finish_run();
+      end
+    end
+
+    // Expect output to resume at the later of the two next frame starts at the last reset
+    if (resume_fill.size() != positions_before + resets || resume_fill[$] < 0 ||
+        resume_kernel[$] < 0) begin
+      fail($sformatf("%s: no frame start left in a source at the last reset", what));
+      finish_run();
+    end
+    resume = (resume_fill[$] > resume_kernel[$]) ? resume_fill[$] : resume_kernel[$];
+    last = (resume + 1 > feed_number - 1) ? resume + 1 : feed_number - 1;
+    feed_last = last;
+    note($sformatf("%s: next frame starts after the last reset: fill %0d, %s %0d, %s %0d %s %0d",
+                   what, resume_fill[$], "kernels", resume_kernel[$],
+                   "so output must resume with frame", resume, "and go on to frame", last));
+
+    // Wait for both streams to drain within the limit
+    start = cycle;
+    while (!(sources_empty() && feed_number > feed_last && model.beats.size() == 0 &&
+             cycle + 1 - last_activity_edge > 400)) begin
+      tick_feeding();
+      if (cycle - start > 120000) begin
+        fail($sformatf("%s: the streams did not drain, fill at %s, kernels at %s, %0d %s", what,
+                       fill_position(), kernel_position(), model.beats.size(),
+                       "expected beats left"));
+        break;
+      end
+    end
+
+    // Check the frames after the last reset, in order from the resume frame and each whole
+    expected = resume;
+    foreach (output_frames[i]) begin
+      output_frame frame = output_frames[i];
+      if (frame.resets != resets_before + resets) continue;
+      if (found == 0) begin
+        note($sformatf("%s: output resumed at edge %0d with the pictures of frame %0d and %s %0d",
+                       what, frame.start_edge, frame.pixel_source, "the kernels of frame",
+                       frame.kernel_source));
+      end
+      if (frame.pixel_source != expected || frame.kernel_source != expected) begin
+        fail($sformatf("%s: output frame %0d after the last reset %s %0d %s %0d, %s %0d", what,
+                       found, "has the pictures of frame", frame.pixel_source,
+                       "and the kernels of frame", frame.kernel_source, "expected frame",
+                       expected));
+      end
+      else if (!frame.closed || frame.broken || frame.beats != frame_beats) begin
+        fail($sformatf("%s: frame %0d came out with %0d of %0d beats%s%s", what, expected,
+                       frame.beats, frame_beats, frame.closed ? "" : ", not closed",
+                       frame.broken ? ", not exact" : ""));
+      end
+      else begin
+        note($sformatf("%s: frame %0d came out whole, %0d beats", what, expected, frame.beats));
+      end
+      found++;
+      expected = frame.pixel_source + 1;
+    end
+    if (found < 2 || expected != last + 1) begin
+      fail($sformatf("%s: frames %0d to %0d expected after the last reset, %0d %s %0d", what,
+                     resume, last, found, "came out, the last with the pictures of frame",
+                     expected - 1));
+    end
+    check_quiet_registers($sformatf("%s, after the frames", what), 0);
+    note($sformatf("%s: %0d frames sent, %0d began at the output, %0d after the last reset", what,
+                   feed_number, frames_begun - frames_before, found));
+    frame_notes = 0;
+    distance_check = 0;
+    fill_gap_cycles = 0;
+    kern_gap_cycles = 0;
+  endtask
+
+  task automatic run_resets_fill_ahead();
+    resets_ahead(1);
+  endtask
+
+  task automatic run_resets_kernels_ahead();
+    resets_ahead(0);
   endtask
 
   // Main
@@ -2765,6 +3107,8 @@ module frc_sampler_tb;
       "cfg_reset": run_cfg_reset();
       "framing": run_framing();
       "realign": run_realign();
+      "resets_fill_ahead": run_resets_fill_ahead();
+      "resets_kernels_ahead": run_resets_kernels_ahead();
       "cases": run_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -152,10 +152,24 @@ package frc_tb_pkg;
     bit mispaired = 0;
     int kernel_frame = -1;
     int pixel_frame = -1;
+    int pixel_source = -1;
+    int kernel_source = -1;
     longint accept_edge [4] = '{default: 0};
   endclass
 
+  // Frame as it came out of the block
+  class output_frame;
+    int pixel_source = -1;
+    int kernel_source = -1;
+    int beats = 0;
+    int resets = 0;
+    bit closed = 0;
+    bit broken = 0;
+    longint start_edge = 0;
+  endclass
+
   class fill_job;
+    int tile = 0;
     int origin_x = 0;
     int origin_y = 0;
     int width = 0;
@@ -173,6 +187,7 @@ package frc_tb_pkg;
   endclass
 
   class kernel_job;
+    int tile = 0;
     int pixels = 0;
     bit first_tile = 0;
     bit [1:0] frame_tag = 0;
@@ -646,6 +661,10 @@ package frc_tb_pkg;
         partial.first_pixel = 32 * y + x;
       end
       slot = partial.pixels;
+      if (slot == 0) begin
+        partial.pixel_source = current.source_frame;
+        partial.kernel_source = kernel.source_frame;
+      end
       if (kernel.source_frame != current.source_frame && !partial.mispaired) begin
         partial.mispaired = 1;
         partial.kernel_frame = kernel.source_frame;
