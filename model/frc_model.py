@@ -1,7 +1,7 @@
 # Sampler reference model
 
 from collections import deque
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 TILE_WIDTH = 32
 TILE_HEIGHT = 16
@@ -16,6 +16,9 @@ OFFSET_LIMIT = 16
 MAX_WIDTH = 3840
 MAX_HEIGHT = 2160
 MIN_TILES = 3
+TILE_HALVES = 2
+SKID_BEATS = 2
+KERNEL_BEATS_HELD = 129
 
 ERR_FILL_COUNT = 1 << 0
 ERR_FILL_USER = 1 << 1
@@ -45,6 +48,7 @@ WRITE_FRAME_SIZE = 1
 CFG_RESET = 2
 CORE_RESET = 3
 CORE_RESET_IN_TRAFFIC = 4
+CORE_RESET_RESUME = 5
 
 
 def flag_text(flags):
@@ -358,15 +362,26 @@ class ErrorRecord:
     fill_index: int
 
 
+@dataclass(frozen=True)
+class FrameStart:
+    output_index: int
+    kernel_index: int
+    fill_index: int
+
+
+# With arithmetic off every pixel is sent as 0, which keeps long framing runs short.
 class Sampler:
-    def __init__(self, taps=5, trace=None):
+    def __init__(self, taps=5, trace=None, gate=True, arithmetic=True):
         assert taps in (4, 5)
         self.taps = taps
         self.trace = trace
+        self.gate = gate
+        self.arithmetic = arithmetic
         self.memory = BankMemory()
         self.outputs = []
         self.errors = []
         self.frame_starts = []
+        self.pixel_sources = []
         self.kernel_pushed = 0
         self.fill_pushed = 0
         self.reset_cfg()
@@ -398,6 +413,12 @@ class Sampler:
         self.pixel_in_tile = 0
         self.issued = 0
         self.tile_check = False
+        self.skid = deque()
+        self.fill_boundary = True
+        self.fill_fresh = True
+        self.kernel_boundary = True
+        self.fill_next_start = None
+        self.kernel_next_start = None
 
     # Register side
 
@@ -434,13 +455,93 @@ class Sampler:
 
     def push_fill(self, beats):
         for beat in beats:
-            if not self.partial:
-                self.partial_index = self.fill_pushed
-            self.partial.append(beat)
+            self._append_fill(self.fill_pushed, beat)
             self.fill_pushed += 1
-            if beat.last:
-                self.tiles.append(Tile(self.partial, self.partial_index))
-                self.partial = []
+
+    def _append_fill(self, index, beat):
+        if not self.partial:
+            self.partial_index = index
+        self.partial.append(beat)
+        if beat.last:
+            self.tiles.append(Tile(self.partial, self.partial_index))
+            self.partial = []
+
+    # Paced intake
+
+    def _halves_held(self):
+        return len(self.tiles) + (self.current_tile is not None)
+
+    def _load_skid(self):
+        loaded = False
+        while self.skid and self._halves_held() < TILE_HALVES:
+            self._append_fill(*self.skid.popleft())
+            loaded = True
+        return loaded
+
+    # Hold a frame start at a stream boundary in RESYNC unless the other
+    # stream's head waits to start a frame or the other stream's next start
+    # shows that this one is not a frame ahead of it.
+    def _gated(self, boundary, start, frame, other_held, other_next):
+        if not (self.gate and self.state == RESYNC and boundary and start):
+            return False
+        if other_held:
+            return False
+        return other_next is None or frame == (other_next + 1) % 4
+
+    def offer_fill(self, index, beat):
+        self._load_skid()
+        start = bool(beat.user & 1)
+        frame = (beat.user >> 1) & 3
+        kernel_held = bool(self.kernels) and self.kernels[0][1].start and self.state != RUN
+        taken = (len(self.skid) < SKID_BEATS
+                 and not self._gated(self.fill_boundary, start, frame, kernel_held,
+                                     self.kernel_next_start))
+
+        # follow the next start from the first beat of a tile
+        # The first beat after a core reset may lie inside a tile, so it gives
+        # a position only when it starts a frame.
+        if self.fill_boundary and (start or not self.fill_fresh):
+            self.fill_next_start = frame if start and not taken else (frame + 1) % 4
+
+        if taken:
+            self.skid.append((index, beat))
+            self.fill_boundary = beat.last
+            self.fill_fresh = False
+            self.fill_pushed = index + 1
+            self._load_skid()
+        return taken
+
+    def offer_kernel(self, index, beat):
+        tile_held = bool(self.tiles) and self.tiles[0].start and self.state != RUN
+        taken = (len(self.kernels) < KERNEL_BEATS_HELD
+                 and not self._gated(self.kernel_boundary, beat.start, beat.frame, tile_held,
+                                     self.fill_next_start))
+
+        # follow the next start from every beat
+        self.kernel_next_start = beat.frame if beat.start and not taken else (beat.frame + 1) % 4
+
+        if taken:
+            self.kernels.append((index, beat))
+            self.kernel_boundary = beat.last
+            self.kernel_pushed = index + 1
+        return taken
+
+    # Offer one beat of each stream in turn until nothing moves
+    def feed(self, fill, fill_position, fill_limit, kernels, kernel_position, kernel_limit):
+        while True:
+            self.run()
+            before = (fill_position, kernel_position, self.fill_next_start,
+                      self.kernel_next_start)
+            if fill_position < fill_limit and self.offer_fill(fill_position, fill[fill_position]):
+                fill_position += 1
+                if fill[fill_position - 1].last:
+                    self.run()
+            if kernel_position < kernel_limit and self.offer_kernel(kernel_position,
+                                                                    kernels[kernel_position]):
+                kernel_position += 1
+            if before == (fill_position, kernel_position, self.fill_next_start,
+                          self.kernel_next_start):
+                return fill_position, kernel_position
 
     # Heads
 
@@ -499,8 +600,11 @@ class Sampler:
     # Processing
 
     def run(self):
-        while self._step():
-            pass
+        while True:
+            while self._step():
+                pass
+            if not self._load_skid():
+                return
 
     def _step(self):
         if self.state == RUN:
@@ -555,7 +659,8 @@ class Sampler:
             return
 
         # count the start and commit the pending size
-        self.frame_starts.append(len(self.outputs))
+        self.frame_starts.append(FrameStart(len(self.outputs), self.kernels[0][0],
+                                            tile.first_index))
         self.frame_count = min(self.frame_count + 1, 0xFFFF_FFFF)
         if self.dirty or self.first_after_reset:
             width, height = size_fields(self.pending)
@@ -640,8 +745,11 @@ class Sampler:
         # issue the pixel
         x = self.pixel_in_tile % TILE_WIDTH
         y = self.pixel_in_tile // TILE_WIDTH
-        pixel = sample_pixel(self.memory, self.current_tile.half, x, y,
-                             decode_kernel(kernel.data), self.taps, self.trace)
+        pixel = 0
+        if self.arithmetic:
+            pixel = sample_pixel(self.memory, self.current_tile.half, x, y,
+                                 decode_kernel(kernel.data), self.taps, self.trace)
+        self.pixel_sources.append((self.kernels[0][0], self.current_tile.first_index))
         self._pop_kernel()
         self._emit(self.packer.push(pixel, first, last_of_tile, last_of_frame))
         self.issued += 1
@@ -669,6 +777,8 @@ class Event:
     data: int = 0
     strobe: int = 0
     output_index: int = 0
+    kernel_resume: int = None
+    fill_resume: int = None
 
 
 @dataclass
@@ -681,10 +791,17 @@ class CaseResult:
     frame_count_min: int
     frame_count_max: int
     registers: dict
+    frame_starts: list = field(default_factory=list)
+    pixel_sources: list = field(default_factory=list)
 
 
-def run_case(fill, kernels, events, taps=5, trace=None):
-    sampler = Sampler(taps, trace)
+# A case with a kind 5 event is fed one beat at a time throughout, so that the
+# block takes only what its buffers and the start gate let in. Other cases are
+# fed all beats before each event at once.
+def run_case(fill, kernels, events, taps=5, trace=None, gate=True, arithmetic=True, paced=None):
+    if paced is None:
+        paced = any(event.kind == CORE_RESET_RESUME for event in events)
+    sampler = Sampler(taps, trace, gate, arithmetic)
     kernel_position = 0
     fill_position = 0
     errors_counted = 0
@@ -699,11 +816,16 @@ def run_case(fill, kernels, events, taps=5, trace=None):
         assert event.kernel_index >= kernel_position and event.fill_index >= fill_position
 
         # feed the beats before the event and run dry
-        sampler.push_kernel(kernels[kernel_position:event.kernel_index])
-        sampler.push_fill(fill[fill_position:event.fill_index])
-        kernel_position = event.kernel_index
-        fill_position = event.fill_index
-        sampler.run()
+        if paced:
+            fill_position, kernel_position = sampler.feed(
+                fill, fill_position, event.fill_index, kernels, kernel_position,
+                event.kernel_index)
+        else:
+            sampler.push_kernel(kernels[kernel_position:event.kernel_index])
+            sampler.push_fill(fill[fill_position:event.fill_index])
+            kernel_position = event.kernel_index
+            fill_position = event.fill_index
+            sampler.run()
         placed.append(Event(event.kind, event.kernel_index, event.fill_index,
                             event.data, event.strobe, len(sampler.outputs)))
 
@@ -716,20 +838,32 @@ def run_case(fill, kernels, events, taps=5, trace=None):
             starts_counted = len(sampler.frame_starts)
             uncertain_errors.clear()
             uncertain_starts = 0
-        elif event.kind in (CORE_RESET, CORE_RESET_IN_TRAFFIC):
+        elif event.kind in (CORE_RESET, CORE_RESET_IN_TRAFFIC, CORE_RESET_RESUME):
             if event.kind == CORE_RESET_IN_TRAFFIC:
                 first_error = max(segment_errors, errors_counted)
                 uncertain_errors.update(range(first_error, len(sampler.errors)))
                 uncertain_starts += len(sampler.frame_starts) - max(segment_starts, starts_counted)
             sampler.reset_core()
+
+            # resume after the beats taken, or drop the rest up to the event
+            if event.kind != CORE_RESET_RESUME:
+                kernel_position = event.kernel_index
+                fill_position = event.fill_index
+            sampler.kernel_pushed = kernel_position
+            sampler.fill_pushed = fill_position
+            placed[-1].kernel_resume = kernel_position
+            placed[-1].fill_resume = fill_position
         else:
             raise ValueError(f"unknown event kind {event.kind}")
         segment_errors = len(sampler.errors)
         segment_starts = len(sampler.frame_starts)
 
-    sampler.push_kernel(kernels[kernel_position:])
-    sampler.push_fill(fill[fill_position:])
-    sampler.run()
+    if paced:
+        sampler.feed(fill, fill_position, len(fill), kernels, kernel_position, len(kernels))
+    else:
+        sampler.push_kernel(kernels[kernel_position:])
+        sampler.push_fill(fill[fill_position:])
+        sampler.run()
 
     # collect flags and frame starts since the last cfg reset
     required = 0
@@ -743,4 +877,5 @@ def run_case(fill, kernels, events, taps=5, trace=None):
             optional |= record.optional
     starts = len(sampler.frame_starts) - starts_counted
     return CaseResult(sampler.outputs, sampler.errors, placed, required, optional & ~required,
-                      starts - uncertain_starts, starts, sampler.registers())
+                      starts - uncertain_starts, starts, sampler.registers(),
+                      sampler.frame_starts, sampler.pixel_sources)

@@ -1,15 +1,16 @@
 # Reference model self-test
 
 import sys
-from dataclasses import replace
+from dataclasses import dataclass, replace
 
 from model import gen_cases
-from model.frc_model import (CFG_RESET, CORE_RESET, ERR_CONFIG, ERR_FILL_COUNT,
-                             ERR_FILL_USER, ERR_FRAME_NUMBER, ERR_KERN_LAST, ERR_KERN_USER,
-                             FRAME_DONE, WRITE_FRAME_SIZE, BankMemory, Event, Geometry, Kernel, Sampler,
-                             blend_frames, clamp_offset, decode_kernel, encode_kernel,
-                             fill_location, filter_window, flag_text, pack_rows, read_window,
-                             round_pixel, run_case, sample_pixel, size_word, to_signed)
+from model.frc_model import (CFG_RESET, CORE_RESET, CORE_RESET_RESUME, ERR_CONFIG,
+                             ERR_FILL_COUNT, ERR_FILL_USER, ERR_FRAME_NUMBER, ERR_KERN_LAST,
+                             ERR_KERN_USER, FRAME_DONE, RUN, WRITE_FRAME_SIZE, BankMemory, Event,
+                             Geometry, Kernel, Sampler, blend_frames, clamp_offset, decode_kernel,
+                             encode_kernel, fill_location, filter_window, flag_text, pack_rows,
+                             read_window, round_pixel, run_case, sample_pixel, size_word,
+                             to_signed)
 from model.stimulus import (IDENTITY, Random, fill_beats, hashed_image, identity_kernel,
                             kernel_beats, random_kernel, tile_beats)
 
@@ -36,8 +37,8 @@ def frame(geometry, number, kernel_for, seed=5):
             kernel_beats(geometry, number, kernel_for), pictures)
 
 
-def run(fill, kernels, events=(), taps=5):
-    return run_case(fill, kernels, list(events), taps)
+def run(fill, kernels, events=(), taps=5, **options):
+    return run_case(fill, kernels, list(events), taps, **options)
 
 
 def write(width, height, kernel_index=0, fill_index=0):
@@ -482,6 +483,318 @@ def frame_done_flag():
         sampler.run()
         expect(len(sampler.outputs), 0, "no closing beat")
         expect(bool(sampler.registers()["STATUS"] & FRAME_DONE), before, "flag as it was")
+
+
+# Paced intake and core resets
+
+def note(text):
+    print(f"  {text}", flush=True)
+
+
+@dataclass
+class Streams:
+    fill: list
+    kernels: list
+    fill_frame_beats: int
+    kernel_frame_beats: int
+
+    def frames(self, kernel_index, fill_index):
+        return kernel_index // self.kernel_frame_beats, fill_index // self.fill_frame_beats
+
+    def next_starts(self, kernel_index, fill_index):
+        return (-(-kernel_index // self.kernel_frame_beats),
+                -(-fill_index // self.fill_frame_beats))
+
+
+TEMPLATES = {}
+
+
+# Repeat four frames, so that long streams are cheap and a beat's frame
+# follows from its index alone.
+def reset_streams(geometry, count):
+    if geometry not in TEMPLATES:
+        random = Random(8)
+        TEMPLATES[geometry] = [frame(geometry, number,
+                                     lambda *position: random_kernel(random))[:2]
+                               for number in range(4)]
+    templates = TEMPLATES[geometry]
+    fill = []
+    kernels = []
+    for number in range(count):
+        fill += templates[number % 4][0]
+        kernels += templates[number % 4][1]
+    return Streams(fill, kernels, len(templates[0][0]), len(templates[0][1]))
+
+
+def mispairs(result, streams):
+    pairs = [(start.kernel_index, start.fill_index) for start in result.frame_starts]
+    pairs += result.pixel_sources
+    found = set()
+    for kernel_index, fill_index in pairs:
+        kernel_frame, tile_frame = streams.frames(kernel_index, fill_index)
+        if kernel_frame != tile_frame:
+            found.add((kernel_frame, tile_frame))
+    return sorted(found)
+
+
+# Every frame from the later of the two next starts on must start and run to
+# its end after the last reset, and no other output may be sent.
+def resume_problems(result, streams, count):
+    last = [event for event in result.events if event.kind == CORE_RESET_RESUME][-1]
+    resumed = max(streams.next_starts(last.kernel_resume, last.fill_resume))
+    started = [streams.frames(start.kernel_index, start.fill_index)
+               for start in result.frame_starts if start.kernel_index >= last.kernel_resume]
+    wanted = [(number, number) for number in range(resumed, count)]
+    problems = []
+    if started != wanted:
+        problems.append(f"frames {started} started after the last reset, expected {wanted}")
+    beats = len(result.outputs) - last.output_index
+    if beats != (count - resumed) * streams.kernel_frame_beats // 4:
+        problems.append(f"{beats} output beats after the last reset")
+    return resumed, problems
+
+
+def resumes(result):
+    return [(event.kernel_resume, event.fill_resume) for event in result.events
+            if event.kind == CORE_RESET_RESUME]
+
+
+@check
+def intake_capacity():
+    streams = reset_streams(Geometry(96, 8), 2)
+    fill, kernels = streams.fill, streams.kernels
+
+    # take two tiles and two skid beats, or 129 kernel beats, with one stream alone
+    sampler = Sampler(gate=False, arithmetic=False)
+    expect(sampler.feed(fill, 0, len(fill), kernels, 0, 0), (2 * 396 + 2, 0), "fill alone")
+    sampler = Sampler(gate=False, arithmetic=False)
+    expect(sampler.feed(fill, 0, 0, kernels, 0, len(kernels)), (0, 129), "kernels alone")
+
+    # take no frame start with the gate while the other stream shows no position
+    sampler = Sampler(arithmetic=False)
+    expect(sampler.feed(fill, 0, len(fill), kernels, 0, 0), (0, 0), "fill alone, gate on")
+    sampler = Sampler(arithmetic=False)
+    expect(sampler.feed(fill, 0, 0, kernels, 0, len(kernels)), (0, 0), "kernels alone, gate on")
+
+    for gate in (True, False):
+        what = f"gate {'on' if gate else 'off'}"
+
+        # hold the tile in use, the next tile and two skid beats in RUN
+        sampler = Sampler(gate=gate, arithmetic=False)
+        sampler.write_frame_size(size_word(96, 8))
+        expect(sampler.feed(fill, 0, len(fill), kernels, 0, 1), (2 * 396 + 2, 1),
+               f"{what}, first pixel")
+        expect(sampler.state, RUN, f"{what}, state")
+
+        # free the half of tile 0 at its last pixel
+        expect(sampler.feed(fill, 2 * 396 + 2, len(fill), kernels, 1, 256), (3 * 396 + 2, 256),
+               f"{what}, after tile 0")
+
+        # hold 129 kernel beats from the head while tile 1 is missing
+        sampler = Sampler(gate=gate, arithmetic=False)
+        sampler.write_frame_size(size_word(96, 8))
+        expect(sampler.feed(fill, 0, 396, kernels, 0, len(kernels)), (396, 256 + 129),
+               f"{what}, kernels without tile 1")
+
+
+@check
+def start_gate_rules():
+    streams = reset_streams(Geometry(96, 8), 4)
+    fill, kernels = streams.fill, streams.kernels
+    frame_beats = streams.fill_frame_beats
+
+    # learn no fill position from a first beat inside a tile
+    sampler = Sampler(arithmetic=False)
+    expect(sampler.offer_fill(5, fill[5]), True, "fill beat inside a tile")
+    expect(sampler.fill_next_start, None, "fill position")
+    expect(sampler.offer_kernel(0, kernels[0]), False, "kernel start, fill position unknown")
+    expect(sampler.kernel_next_start, 0, "waiting kernel start")
+
+    # refuse a fill start one frame ahead of the kernels' next start
+    expect(sampler.feed(fill, 6, frame_beats + 1, kernels, 0, 0), (frame_beats, 0),
+           "fill up to frame 1")
+    expect(sampler.fill_next_start, 1, "waiting fill start")
+
+    # take the kernel start by rule (b), then the fill start
+    expect(sampler.offer_kernel(0, kernels[0]), True, "kernel start of frame 0")
+    expect(sampler.kernel_next_start, 1, "kernel position after its start")
+    expect(sampler.feed(fill, frame_beats, frame_beats + 396, kernels, 1, 1),
+           (frame_beats + 396, 1), "tile 0 of frame 1")
+    expect(flags_of(sampler), named(ERR_FRAME_NUMBER), "kernel start dropped")
+
+    # take a fill start that rule (b) refuses while a kernel start waits in the sequencer
+    # The fill skips from the start of frame 2 to that of frame 3, as only a
+    # source that breaks the framing can.
+    sampler = Sampler(arithmetic=False)
+    expect(sampler.feed(fill, 0, 0, kernels, 255, 256), (0, 256), "kernel tlast of frame 0")
+    expect(sampler.offer_kernel(768, kernels[768]), False, "kernel start of frame 1")
+    expect(sampler.offer_fill(2 * frame_beats, fill[2 * frame_beats]), False,
+           "fill start of frame 2")
+    expect(sampler.offer_kernel(768, kernels[768]), True, "kernel start by rule (b)")
+    sampler.run()
+    expect(sampler.kernel_next_start, 2, "kernel position")
+    expect(sampler.offer_fill(3 * frame_beats, fill[3 * frame_beats]), True,
+           "fill start of frame 3 by rule (a)")
+
+
+@check
+def case_a_resets():
+    # stop the kernels 100 pixels into frame 1 and 400 beats later at each reset
+    streams = reset_streams(Geometry(96, 16), 10)
+    fill, kernels = streams.fill, streams.kernels
+    kernel_frame, fill_frame = streams.kernel_frame_beats, streams.fill_frame_beats
+    events = [write(96, 16)]
+    events += [Event(CORE_RESET_RESUME, kernel_frame + 100 + 400 * n, len(fill))
+               for n in range(5)]
+
+    # mispair the frames without the gate
+    old = run(fill, kernels, events, gate=False, arithmetic=False)
+    expect(mispairs(old, streams), [(2, 6), (3, 7), (4, 8), (5, 9)], "gate off, frames paired")
+    expect(flags_of(old), named(ERR_FRAME_NUMBER), "gate off, errors")
+    expect(resumes(old)[-1], (3236, 6 * fill_frame + 2 * 468 + 2), "gate off, last resume")
+    resumed, problems = resume_problems(old, streams, 10)
+    expect(bool(problems), True, "gate off, resume check fails")
+    note(f"gate off: kernels of frames 2 to 5 on the tiles of frames 6 to 9, "
+         f"next starts {streams.next_starts(*resumes(old)[-1])} after the last reset")
+
+    # resume with frame 4 and pair every frame with the gate
+    result = run(fill, kernels, events)
+    expect(mispairs(result, streams), [], "gate on, frames paired")
+    expect(resumes(result),
+           [(1636, fill_frame + 2 * 468 + 2), (2036, 2 * fill_frame + 2 * 468 + 2),
+            (2436, 3 * fill_frame), (2836, 3 * fill_frame), (3236, 3 * fill_frame + 2 * 468 + 2)],
+           "gate on, resumes")
+    expect(resume_problems(result, streams, 10), (4, []), "gate on, resumed frame")
+    alone = run(fill[4 * fill_frame:], kernels[4 * kernel_frame:], [write(96, 16)])
+    expect(result.outputs[result.events[-1].output_index:] == alone.outputs, True,
+           "gate on, output after the last reset")
+    note("gate on: no frame mispaired, frames 4 to 9 sent after the last reset")
+
+
+@check
+def case_b_resets():
+    # offer every kernel beat and move the fill 200 beats on at each reset
+    streams = reset_streams(Geometry(96, 8), 10)
+    fill, kernels = streams.fill, streams.kernels
+    kernel_frame, fill_frame = streams.kernel_frame_beats, streams.fill_frame_beats
+    events = [write(96, 8)]
+    events += [Event(CORE_RESET_RESUME, len(kernels), fill_frame + 100 + 200 * n)
+               for n in range(5)]
+
+    # mispair the frames without the gate
+    old = run(fill, kernels, events, gate=False, arithmetic=False)
+    expect(mispairs(old, streams), [(6, 2), (7, 3), (8, 4), (9, 5)], "gate off, frames paired")
+    expect(flags_of(old), [], "gate off, errors")
+    expect(resumes(old)[-1], (5 * kernel_frame + 129, 2088), "gate off, last resume")
+    resumed, problems = resume_problems(old, streams, 10)
+    expect(bool(problems), True, "gate off, resume check fails")
+    note(f"gate off: kernels of frames 6 to 9 on the tiles of frames 2 to 5, "
+         f"next starts {streams.next_starts(*resumes(old)[-1])} after the last reset")
+
+    # resume with frame 3 and pair every frame with the gate
+    result = run(fill, kernels, events)
+    expect(mispairs(result, streams), [], "gate on, frames paired")
+    expect(resumes(result),
+           [(kernel_frame + 129, 1288), (2 * kernel_frame, 1488), (2 * kernel_frame + 129, 1688),
+            (3 * kernel_frame, 1888), (3 * kernel_frame, 2088)], "gate on, resumes")
+    expect(resume_problems(result, streams, 10), (3, []), "gate on, resumed frame")
+    alone = run(fill[3 * fill_frame:], kernels[3 * kernel_frame:], [write(96, 8)])
+    expect(result.outputs[result.events[-1].output_index:] == alone.outputs, True,
+           "gate on, output after the last reset")
+    note("gate on: no frame mispaired, frames 3 to 9 sent after the last reset")
+
+
+RESET_GEOMETRIES = (Geometry(96, 8), Geometry(128, 8), Geometry(64, 24), Geometry(96, 16))
+RESET_TRIALS = 200
+RESET_FRAMES = 16
+
+
+# Draw one to six resets in which the fill runs ahead, the kernels run ahead
+# or both move by up to a frame. The streams end six frames after the slower
+# stream's last index, enough for a source to run four frames ahead.
+def reset_trial(seed):
+    random = Random(seed)
+    geometry = RESET_GEOMETRIES[random.below(len(RESET_GEOMETRIES))]
+    streams = reset_streams(geometry, RESET_FRAMES)
+    fill_frame, kernel_frame = streams.fill_frame_beats, streams.kernel_frame_beats
+    fill_index = random.below(2 * fill_frame)
+    kernel_index = random.below(2 * kernel_frame)
+    style = random.below(3)
+    indices = []
+    for reset in range(random.between(1, 6)):
+        indices.append((kernel_index, fill_index))
+        if style == 0:
+            fill_index += random.between(fill_frame, 2 * fill_frame)
+            kernel_index += random.below(kernel_frame // 2)
+        elif style == 1:
+            kernel_index += random.between(kernel_frame, 2 * kernel_frame)
+            fill_index += random.below(fill_frame // 2)
+        else:
+            fill_index += random.below(fill_frame)
+            kernel_index += random.below(kernel_frame)
+
+    count = min(min(streams.next_starts(*indices[-1])) + 6, RESET_FRAMES)
+    streams = replace(streams, fill=streams.fill[:count * fill_frame],
+                      kernels=streams.kernels[:count * kernel_frame])
+    events = [write(geometry.width, geometry.height)]
+    events += [Event(CORE_RESET_RESUME, min(kernel_index, len(streams.kernels)),
+                     min(fill_index, len(streams.fill)))
+               for kernel_index, fill_index in indices]
+    return streams, events, count
+
+
+@check
+def random_resets():
+    failures = []
+    old_trials = 0
+    old_mispaired = 0
+    old_resumed = 0
+    for seed in range(RESET_TRIALS):
+        streams, events, count = reset_trial(seed)
+
+        # check every trial with the gate
+        result = run(streams.fill, streams.kernels, events, arithmetic=False)
+        found = mispairs(result, streams)
+        resumed, problems = resume_problems(result, streams, count)
+        if found:
+            problems.append(f"kernel and tile frames {found}")
+        if problems:
+            failures.append(f"seed {seed}: " + ", ".join(problems))
+
+        # run every fourth trial without the gate to see both checks fail
+        if seed % 4 == 0:
+            old = run(streams.fill, streams.kernels, events, gate=False, arithmetic=False)
+            old_trials += 1
+            old_mispaired += bool(mispairs(old, streams))
+            old_resumed += bool(resume_problems(old, streams, count)[1])
+
+    note(f"{RESET_TRIALS} trials with the gate, {len(failures)} failed")
+    note(f"{old_trials} trials without: {old_mispaired} mispaired, {old_resumed} resumed wrongly")
+    if failures:
+        raise AssertionError("; ".join(failures[:3]))
+    expect(old_mispaired > 0 and old_resumed > 0, True, "checks failing without the gate")
+
+
+@check
+def paced_committed_cases():
+    # feed every case one beat at a time and compare all but the error records' indices
+    for name, build in gen_cases.CASES.items():
+        script = build()
+        reference = run_case(script.fill, script.kernels, script.events)
+        for gate in (True, False):
+            result = run_case(script.fill, script.kernels, script.events, gate=gate,
+                              paced=True)
+            what = f"{name}, gate {'on' if gate else 'off'}"
+            expect(result.outputs == reference.outputs, True, f"{what}, output")
+            expect([(record.required, record.optional, record.output_index)
+                    for record in result.errors],
+                   [(record.required, record.optional, record.output_index)
+                    for record in reference.errors], f"{what}, errors")
+            expect((result.status_required, result.status_optional, result.frame_count_min,
+                    result.frame_count_max, result.registers),
+                   (reference.status_required, reference.status_optional,
+                    reference.frame_count_min, reference.frame_count_max,
+                    reference.registers), f"{what}, end state")
 
 
 @check
