@@ -69,13 +69,13 @@ modes = ["func"]
 reason = "Each port reset enters only the two flops of its domain's frc_reset_sync, whose copies reset the logic synchronously"
 
 # Power and IR drop in functional mode, on the workload run's steady state: the window from the
-# first beat of frame 1 tile 1 (edge 1542) to that of tile 5 (edge 4614), the same 3,072 cycles
+# first beat of frame 1 tile 1 (edge 1550) to that of tile 5 (edge 4622), the same 3,072 cycles
 # that give cycles_per_pixel. Rising edge n comes at (n - 0.5) x 0.833 ns.
 [power]
 mode = "func"
 workload = "+test=workload"
-from_ns = 1284.09
-to_ns = 3843.05
+from_ns = 1290.75
+to_ns = 3849.71
 
 # Faults of the frame-done flag
 # frame_end_held left out of the event
