@@ -495,19 +495,31 @@ Tile 0 of a frame after a short tile row           468 in about 512  0.91
 =================================================  ================  =============
 
 A slower fill of tile 0 after a short row only delays the first pixels of the
-new frame. The kernel port takes one beat every two cycles. The latency bound
-of 26 cycles from a kernel beat to its output beat, which the specification
-sets, holds when the NPU sends kernel beats at that rate.
+new frame. The rates count every cycle, also those in which fill_tready held
+the frame cache, which must make up such a cycle (see the interface document,
+section Tile fill). The kernel port takes one beat every two cycles. The
+latency bound of 26 cycles from a kernel beat to its output beat, which the
+specification sets, holds when the NPU sends kernel beats at that rate.
 
 Both streams carry the frame number modulo 4, fill_tuser[2:1] on the first beat
-of each tile and kern_tuser[2:1] on every kernel beat. When the two streams
-offer different frames at a frame start, the block discards the older head
-until the numbers match and sets ERR_FRAME_NUMBER. The realignment is exact
-only while the fill stream is at most two frames ahead of the kernel stream
-or one frame behind it. The frame cache and the NPU must therefore count
-frames from the same start. Frames of fewer than three tiles can end up three
-frames apart after core resets, so the block refuses those sizes, as the
-interface document gives under FRAME_SIZE.
+of each tile and kern_tuser[2:1] on every kernel beat, and the frame cache and
+the NPU must count frames from the same start. When the two streams offer
+different frames at a frame start, the block discards the older head until the
+numbers match and sets ERR_FRAME_NUMBER. After a core reset or a framing error,
+each port takes a frame start only when the other stream has shown that the
+start does not put its own stream two frames ahead (see the interface
+document, section Frame starts while resynchronizing). With sources that go on
+after a core reset with the beats that follow the ones the block took, the
+kernels of a frame therefore only ever meet the tiles of the same frame, after
+any sequence of core resets and at any source rates. A frame that one stream
+has lost is discarded from the other, and output resumes with the first frame
+that both deliver.
+
+After a core reset the fill does not load tile 0 of the first frame before the
+NPU offers a kernel beat, so neither source may wait for the block to take the
+other's beats before it offers its own. The exact pairing also needs frames of
+at least three tiles, and the block refuses smaller sizes, as the interface
+document gives under FRAME_SIZE.
 
 
 Resets
@@ -682,5 +694,8 @@ Known limitations
 * The LEF obstructs every metal layer over the whole block, so no chip-level
   wire can cross it. The supply straps on M9 are pins within that obstruction.
 * The func models hold no reset or scan_in bound (see Timing models).
-* Frame-number realignment is exact only while the fill and kernel streams are
-  less than three frames apart, because the numbers are taken modulo 4.
+* Frame-number realignment rests on the sources. Both must count frames from
+  the same start, deliver every frame in order and go on after a core reset
+  with the beats that follow the ones the block took. The numbers are taken
+  modulo 4, so a source that skips frames of its own can have its beats paired
+  with those of another frame.

@@ -10,8 +10,13 @@ cfg_clk at the south edge. This document gives what you see at the ports, in
 enough detail to verify the block from it. The design behind it is described
 in the specification.
 
-Everything here holds for both speed grades, release 3.0 at 1.2 GHz and release
-2.2 at 1.0625 GHz. They differ only in their clock periods.
+Everything here holds for release 5.0 at 1.2 GHz, in both its parts. Release
+2.2 at 1.0625 GHz, which is not built with the frame-start rule of Frame
+starts while resynchronizing, differs in its clock periods and at core resets.
+It takes beats while resynchronizing as it does otherwise, its fill_tready and
+kern_tready are high in the first cycle after a core reset, and repeated core
+resets can pair the kernels of one frame with the tiles of another without a
+flag.
 
 
 Ports
@@ -67,7 +72,9 @@ Ports
      - 3
      - core_clk
      - [0] first tile of a frame, [2:1] frame number modulo 4, both read on
-       the first beat of each tile only
+       the first beat of each tile only. fill_tuser[0] must be 0 on every
+       other beat of a tile, because after a core reset the block takes the
+       first beat it receives as the first beat of a tile
    * - kern_tvalid, kern_tready
      - in, out
      - 1, 1
@@ -235,15 +242,21 @@ in the first cycle after a core reset ends and toggles every cycle.
 Tile fill
 ---------
 
-The fill port is a two-entry skid buffer. fill_tready is 0 in a cycle exactly
-when both entries hold a beat, so the port can take a beat in every cycle while
-the block keeps up. It falls when the loader waits for a free tile buffer, which
-happens when the frame cache runs a whole tile ahead, and briefly when the
-loader waits one cycle to fall into step with the phase.
+The fill port is a two-entry skid buffer. Outside resynchronization (see
+Frame starts while resynchronizing), fill_tready is 0 in a cycle exactly when
+both entries hold a beat, so the port can take a beat in every cycle while the
+block keeps up. Both entries fill in two cases:
+
+* The loader waits for a free tile buffer, which happens when the frame cache
+  runs a whole tile ahead.
+* The loader writes frame A in phase 1 and frame B in phase 0, so after an odd
+  number of cycles without a beat it waits one cycle to fall into step with the
+  phase. When beats then come back to back, fill_tready is 0 for one cycle.
 
 Tile n+1 is filled while tile n is read, and it must be complete before the
 first pixel of tile n+1 is issued. To keep two cycles per pixel, the frame
-cache must therefore sustain these rates:
+cache must therefore sustain the rates below. They count every cycle, the
+cycles with fill_tready at 0 included.
 
 ==================  ======================================  ==================
 Tile being filled   Beats and time                          Rate
@@ -253,6 +266,12 @@ Short tile          396 beats in 512 cycles, less the       0.78 beats a cycle
                     release and write cycles
 ==================  ======================================  ==================
 
+The frame cache must make up a cycle in which fill_tready held it by sending
+two beats back to back later. A frame cache that offers more than 0.78 beats a
+cycle in the cycles in which it is free, but loses every cycle in which it is
+held, can fall below the short tile's rate, and the output then stops at every
+short tile.
+
 Note that tile 0 of a frame that follows a short tile row is filled while the
 last, short tile of the previous frame is read, so it needs its 468 beats in
 about 512 cycles. A slower fill there only delays the first pixels of the new
@@ -261,14 +280,57 @@ frame.
 Kernel
 ------
 
-kern_tready is 0 in a cycle exactly when the port register holds a beat at the
-start of that cycle and either the cycle is in phase 0 or the kernel queue
-holds 128 beats. The queue takes the register's beat only in phase-1 cycles.
+Outside resynchronization, kern_tready is 0 in a cycle exactly when the port
+register holds a beat at the start of that cycle and either the cycle is in
+phase 0 or the kernel queue holds 128 beats. The queue takes the register's
+beat only in phase-1 cycles.
 As a result, a beat taken at the end of a phase-1 cycle is always followed by a
 cycle with kern_tready low, and the port takes at most one beat in each
 phase-1 cycle and the phase-0 cycle after it. From an idle port, a beat can be
 taken in a phase-0 cycle and another in the next cycle. The sequencer uses one
 beat every two cycles.
+
+Frame starts while resynchronizing
+----------------------------------
+
+From a core reset or a framing error up to the next frame start, the block
+discards the beats of one stream while it keeps the other's frame start (see
+Framing errors). In that time each port holds its tready at 0 in front of every
+beat that could start a frame, which is the first beat after a core reset and
+the beat after every beat with tlast. The port looks at the offered beat for
+one cycle and then decides, and it decides again in every cycle while the beat
+waits. A beat without the frame-start flag is taken, so it is taken in the
+third cycle in which it is offered at the earliest, after at least two cycles
+with tready at 0. A frame start of frame s is taken only when one of these
+holds:
+
+* The other stream's frame start already waits in the block for a partner.
+* The other stream's next start N is known, and s is not N + 1 (modulo 4).
+
+Otherwise tready stays at 0. The next start of a stream is the frame number of
+the first frame start that the block has not taken from it, and the port
+follows it from the last beat that it has seen, taken or waiting. A beat of
+frame p without the frame-start flag, or a taken frame start of frame p, gives
+p + 1. A frame start of frame s that waits gives s. Every kernel beat shows the
+kernels' next start. The fill shows its own on the first beat of a tile only,
+and after a core reset only on a beat with fill_tuser[0] = 1 or on a beat after
+fill_tlast, because the first beat that the block receives may lie inside a
+tile. After a core reset a stream's next start is unknown until it has shown
+it.
+
+The rule never lets a stream take a start that would put it two frames ahead
+of the other (see Core reset alone). For the frame cache and the NPU it means:
+
+* After a core reset, fill_tready stays at 0 in front of tile 0 of a frame until
+  the NPU has offered a kernel beat, so tile 0 of the first frame after a core
+  reset is not loaded before that.
+* After a core reset, kern_tready stays at 0 in front of the first kernel beat
+  of a frame until the frame cache has offered the first beat of tile 0 of a
+  frame or the first beat after a fill_tlast.
+* A frame start one frame ahead of the other stream's next start waits until
+  the other stream's start has been taken.
+* Each source must offer its beats without waiting for the block to take the
+  other's.
 
 Pixel output
 ------------
@@ -482,9 +544,12 @@ changes).
   transfer at edge 3 or earlier is taken and then dropped by the reset.
 * When the reset is released, the handshake outputs follow their flops again
   from edge 3. In the cycle after edge 3, the first cycle after the reset,
-  fill_tready and kern_tready are high in the core domain, and awready, wready
-  and arready in the cfg domain. A transfer offered in that cycle is taken at
-  edge 4.
+  awready, wready and arready are high in the cfg domain, and an access
+  offered in that cycle is taken at edge 4. In the core domain fill_tready and
+  kern_tready are 0 in that cycle and the next, because each port looks at its
+  first beat before it takes it (see Frame starts while resynchronizing). A
+  beat offered from the first cycle after the reset is taken at edge 6 at the
+  earliest.
 
 A reset acts only while its clock runs.
 
@@ -499,12 +564,18 @@ their values. ACTIVE_SIZE reads 3840 by 2160 from the reset until the first
 frame start after it, which commits FRAME_SIZE even when PENDING is 0.
 
 After the reset the block discards kernel beats and tiles until both streams
-offer the start of a frame. If they offer different frames, the older start is
-discarded and ERR_FRAME_NUMBER is set, and output resumes with the first frame
-that both deliver. No output beat is sent for a frame that began before the
-reset. Because every frame that is taken holds at least three tiles (see
-Registers), a core reset cannot leave the two streams three frames apart, so
-the realignment is exact after any sequence of core resets.
+offer the start of a frame, and a tile whose first beats the reset dropped is
+discarded. Each port takes a frame start only under the rule of Frame starts
+while resynchronizing, so no frame start is taken from a stream until the
+other stream has shown its position. If the streams offer different frames,
+the older start is discarded and ERR_FRAME_NUMBER is set. No output beat is
+sent for a frame that began before the reset.
+
+When both sources go on after the reset with the beats that follow the ones
+the block took, the kernels of a frame only ever meet the tiles of the same
+frame, after any sequence of core resets and at any source rates. A frame that
+one stream has lost is discarded from the other, and output resumes with the
+first frame that both deliver.
 
 An event decided in the last cycle before the core logic enters reset (a frame
 start or a framing error) may be missed by FRAME_COUNT and STATUS, because its
@@ -517,10 +588,13 @@ Configuration reset alone
 
 awready, wready, arready, bvalid and rvalid are 0 from edge 3 of the assertion
 to edge 3 of the release, and an access in progress is dropped without a
-response. FRAME_SIZE, STATUS, PENDING and FRAME_COUNT return to their reset
-values. The stream ports keep running, and the frame size in use does not
-change, because no commit follows from the reset. Events during the reset are
-not recorded.
+response. A write is in progress once its address or its data has been taken.
+The block forgets both halves, so the master must withdraw the half that it
+still offers and issue the whole write again after the release. A half that
+is still offered is taken after the release and joined to the next access.
+FRAME_SIZE, STATUS, PENDING and FRAME_COUNT return to their reset values. The
+stream ports keep running, and the frame size in use does not change, because
+no commit follows from the reset. Events during the reset are not recorded.
 
 
 Framing errors
@@ -537,8 +611,16 @@ issuing. An error is seen at the ports in three ways:
 The closing beat completes the partial beat with zero pixels, or is four zero
 pixels if no beat was partial. It has out_tlast = 1 and out_tuser[1] = 1, and
 out_tuser[0] = 1 if it holds the frame's first pixel, and it sets FRAME_DONE
-like the last beat of a whole frame. While discarding, the block keeps taking
-beats, so neither source is held up.
+like the last beat of a whole frame.
+
+While discarding, the block goes on taking beats, but a tile costs time however
+few beats it has. Every tile that fill_tlast closes holds a tile buffer until 4
+cycles after it is discarded, about 10 cycles in all, and the two buffers take
+turns, so the block takes at most one discarded tile every 5 cycles. fill_tready
+is also 0 for two cycles in front of the first beat of every tile (see Frame
+starts while resynchronizing). Tiles of their planned length are therefore
+taken at full rate but for those two cycles, and only tiles of one or two beats
+also wait for a tile buffer.
 
 =================  ==============================================================
 STATUS flag        Set when

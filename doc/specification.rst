@@ -54,13 +54,16 @@ Units
 =====================  ========================  ================================================
 Unit                   Module                    Function
 =====================  ========================  ================================================
-Fill port              frc_fill_port             Two-entry skid buffer at the north edge
+Fill port              frc_fill_port             Two-entry skid buffer at the north edge, the
+                                                 fill's next start and its frame-start rule
 Tile loader            frc_tile_loader           Counts fill beats, writes each block into its
                                                  bank, closes a tile buffer at fill_tlast with its
                                                  beat count, frame-start flag and frame number
 Bank pairs (3)         frc_bank_pair             Banks Ai and Bi, frame select,
                                                  column shift and channel register
-Kernel port            frc_kernel_port           Input register and kern_tready at the west edge
+Kernel port            frc_kernel_port           Input register and kern_tready at the west edge,
+                                                 the kernels' next start and their frame-start
+                                                 rule
 Kernel queue           frc_kernel_queue          128 kernel beats in two 64x256 macros, even
                                                  entries in one and odd entries in the other
 Sequencer              frc_sequencer             Pixel, tile and frame position, issue of one pixel
@@ -243,48 +246,46 @@ every kernel beat and every tile against the number of the running frame. At a
 frame start it compares the number of the kernel beat with that of the tile.
 When they differ, the older stream's head is discarded. With
 d = (tile number − kernel number) mod 4, the kernel beat is discarded when d is
-1 or 2 and the tile when d is 3. The two streams therefore meet again at the
-next frame that both deliver, and after a reset or an error the kernels of one
-frame are not paired with the pixels of another.
+1 or 2 and the tile when d is 3. The rule is exact because the two heads are
+never more than one frame apart (see Distance between the streams), so d is 3,
+0 or 1. The two streams therefore meet again at the next frame that both
+deliver, and after a reset or an error the kernels of one frame are not paired
+with the pixels of another.
 
 Distance between the streams
 ----------------------------
 
-The rule is exact only while the fill's next frame start is at most two frames
-ahead of the kernels' or one frame behind. A fill start three frames ahead reads
-as one behind. Its tile is discarded, and the next one, four frames ahead, is
-paired with the waiting kernels without an error.
+The next start of a stream is the frame number of the first frame start that
+the block has not taken from that source. After a core reset both sources go
+on with the beats that follow the ones the block took, so a reset does not move
+either next start. RESYNC discards the rest of a frame whose start a reset
+dropped, and that frame is lost to its stream.
 
-The distance is bounded by what the block holds when a core reset drops it. The
-kernel stream can run ahead by 129 beats (128 in the queue and one in the
-kernel port register), fewer than the 256 pixels of the smallest frame, so its
-next start is never more than one frame ahead. The fill stream can run ahead by
-two tiles (both tile buffers, resident or loading) and two beats (the fill
-port's skid buffer). After a reset both sources go on with the beats that
-follow the dropped ones, so a tile whose first beats were dropped is discarded
-in RESYNC and the fill's next start is that of the tile after it.
+In RUN and WAIT_FRAME each stream holds at most one frame start beyond the
+running frame, so the two next starts differ by at most one frame:
 
-Take a frame of N tiles, frame F done, and the NPU not yet sending frame F+1
-while the frame cache runs ahead until the block stops taking fill beats. A
-reset at that point leaves the fill's next start at:
+========  ==========================================  ===========================
+Stream    What the block holds                        Smallest frame taken
+========  ==========================================  ===========================
+Fill      Two tile buffers and the two skid beats     Three tiles
+Kernel    129 beats, 128 in the queue and one in the  768 beats (96 by 8)
+          port register
+========  ==========================================  ===========================
 
-============  ======================  =================  ========================
-Tiles (N)     Tile buffers            Skid buffer        Fill's next start
-============  ======================  =================  ========================
-1             F+1 and F+2             F+3                F+4, three ahead of F+1
-2             F+1, tiles 0 and 1      F+2, tile 0        F+3, two ahead
-3 or more     F+1, tiles 0 and 1      F+1, tile 2        F+2, one ahead
-============  ======================  =================  ========================
+In RESYNC the ports take a frame start only under the rule of Sequencer
+states, which never lets a stream take a start that would put its next start
+two frames ahead of the other's. The two next starts therefore differ by at
+most one frame at every moment, and any core reset leaves them so. The heads
+that the sequencer compares differ by at most one frame as well, which the rule
+of Frame numbers decides exactly. With sources that go on after a reset with
+the beats that follow the ones the block took, the kernels of a frame only ever
+meet the tiles of the same frame, after any sequence of core resets and at any
+source rates. A frame that one stream has lost is discarded from the other, and
+output resumes with the first frame that both deliver after the last reset.
 
-A second reset can come while the block discards the kernel beats of an older
-frame K and holds tiles 0 and 1 of frame T with the first beats of the next
-tile in the skid. With N = 2 and K = T − 2 the fill's next start is T + 2 and
-the kernels' is K + 1 = T − 1, three ahead. With three tiles or more the fill's
-next start is at most T + 1 while the kernels' is at least K + 1, so no reset
-moves the streams further apart than they were, whichever stream is ahead.
-Release 1.1 therefore takes only frames of three tiles or more. Release 1.0 took
-frames of one and two tiles, and the realign run of Verification shows both
-failures on it.
+The bound for the fill needs frames of at least three tiles. With frames of
+one or two tiles, the tile buffers and the skid can hold the starts of two
+later frames, so the block refuses those sizes (see Configuration).
 
 Sequencer states
 ----------------
@@ -304,6 +305,32 @@ credit is free, whether or not its first kernel beat has arrived. In WAIT_FRAME
 the next kernel beat and the next tile must each carry the frame-start flag,
 and each is checked as soon as it is present. In RESYNC, kernel beats and
 tiles without the frame-start flag are discarded without an error.
+
+In RUN and WAIT_FRAME the ports take beats as their buffers allow. In RESYNC
+each port stops in front of every beat that could start a frame, which is the
+first beat after a core reset and the beat after every beat with tlast
+(kern_tlast or fill_tlast). There it holds tready low, registers the offered
+beat's tvalid and tuser, and decides in the next cycle and in every cycle after
+it while the beat waits:
+
+* A beat without the frame-start flag is taken.
+* A frame start of frame s is taken if the other stream's head in the
+  sequencer is a frame-start candidate that waits for a partner, or if the
+  other stream's next start N is known and s ≠ N + 1 (mod 4).
+
+A beat in front of which a port stops is taken in the third cycle in which it
+is offered at the earliest, after two cycles with tready low. Each port follows
+its stream's next start from the last beat that it has seen, taken or waiting
+at the port. A beat of frame p without the frame-start flag, or a taken frame
+start of frame p, gives p + 1, and a waiting frame start of frame s gives s.
+Kernel beats carry the frame number on every beat. Fill beats carry it only on
+the first beat of a tile, and the first fill beat after a core reset may lie
+inside a tile, so that beat gives the position only when it carries the
+frame-start flag. After a core reset the next start is unknown until the stream
+has shown it, and no frame start is taken from the other stream before then.
+The first condition only matters for sources that break the framing. It keeps
+the block from waiting without end when one stream's start is held in the
+sequencer and the other's would be refused by the second.
 
 When both the kernel head and the tile head carry the frame-start flag, in
 WAIT_FRAME or RESYNC, their frame numbers are compared. When they differ,
@@ -471,12 +498,20 @@ beat, and the sequencer restarts in RESYNC. The configuration registers,
 STATUS and FRAME_COUNT keep their values, and the AXI4-Lite port goes on
 working. ACTIVE_SIZE returns to 3840 by 2160 until the first frame start after
 the reset, which commits the pending set whether or not PENDING is set. If
-that size is refused, ERR_CONFIG is set and the frame runs at 3840 by 2160. If
-the sources are at different frames when the reset ends, the frame numbers
-realign them and ERR_FRAME_NUMBER is set. A start refused in this way
-does not use up the commit after the reset. SRAM contents are kept, which has
-no effect at the ports, because a tile is never read beyond the words it
-wrote.
+that size is refused, ERR_CONFIG is set and the frame runs at 3840 by 2160.
+SRAM contents are kept, which has no effect at the ports, because a tile is
+never read beyond the words it wrote.
+
+RESYNC discards a tile whose first beats the reset dropped and the kernel beats
+of a frame whose first beat it dropped, and the ports take no frame start from
+a stream until the other stream has shown its position (see Sequencer states).
+The fill therefore does not load tile 0 of the first frame after the reset
+before the NPU offers a kernel beat. If the sources then offer different
+frames, the older start is discarded with ERR_FRAME_NUMBER. A start refused in
+this way does not use up the commit after the reset. With sources that go on
+with the beats that follow the ones the block took, the kernels of a frame meet
+only the tiles of the same frame after any sequence of core resets (see
+Distance between the streams).
 
 Configuration reset alone
 -------------------------
@@ -1626,12 +1661,13 @@ workload             Six-tile frames of 96 by 24 back to back, across a short ti
                      every cycle. Prints ``FIGURE cycles_per_pixel`` from the
                      first output beat of the second tile to the first output
                      beat of the last one, and gives the activity for power
-latency              Largest kernel-to-output latency of a 96 by 16 frame under
-                     the conditions of Pipeline and latency, except for one
-                     extra cycle between kernel beats after the 301st and the
-                     777th beat, which moves the acceptances from one phase to
-                     the other. The only run that prints
-                     ``FIGURE latency_cycles``
+latency              Largest kernel-to-output latency of the second of two 96 by
+                     16 frames, whose tiles 0 and 1 load while the block waits
+                     after the first, under the conditions of Pipeline and
+                     latency, except for one extra cycle between kernel beats
+                     after the 301st and the 777th beat, which moves the
+                     acceptances from one phase to the other. The only run that
+                     prints ``FIGURE latency_cycles``
 backpressure         out_tready low for long and short spells and in bursts, gaps
                      in fill_tvalid and kern_tvalid
 limits               Offsets and coefficients at and past their limits, weights 0
@@ -1668,14 +1704,36 @@ realign              Core resets in WAIT_FRAME while the NPU holds back the next
                      refused first and the frames go on at the running size,
                      and a size of three tiles is taken. The other sizes of
                      fewer than three tiles are refused, and the smallest
-                     sizes of widths 32 and 64 are taken
+                     sizes of widths 32 and 64 are taken. Ends with the two
+                     runs below
+resets_fill_ahead    96 by 16 frames, the fill offered in every cycle, a kernel
+                     beat every four cycles. Five 3-cycle core resets, the first
+                     100 cycles after frame 1 begins at the output and each
+                     further one 1,600 cycles after the release of the one
+                     before. Output must resume after the last reset with the
+                     later of the two sources' next frame starts, and every
+                     later frame must come out whole and bit-exact. The two
+                     next starts must never differ by more than one frame.
+                     Runs at the end of realign, and alone with
+                     ``+test=resets_fill_ahead``
+resets_kernels_ahead The same with 96 by 8 frames, a fill beat every eighth
+                     cycle, kernel beats in every cycle that kern_tready allows
+                     and five resets 2,000 cycles apart
 ===================  ============================================================
+
+Every run also checks that fill_tready and kern_tready are 0 in the first two
+cycles after a core reset, and that no frame start is taken from one stream
+after a core reset before the other stream has shown its next start (see
+Sequencer states).
 
 Every run passes on the RTL of its release, and in sign-off also on the
 synthesized and the final netlist of its release (runs release2, signoff9 and
 signoff10).
 The bench of release 1.1 fails its realign and cases runs on the RTL of release
-1.0, so it tells the two apart. ``make release-1.1`` rebuilds release 1.1 from
+1.0, so it tells the two apart. On the RTL of release 4.1, resets_fill_ahead
+pairs the kernels of frame 3 with the pictures of frame 7 and
+resets_kernels_ahead the kernels of frame 7 with tile 0 of frame 3, and both
+fail. ``make release-1.1`` rebuilds release 1.1 from
 its commit and runs that check with its sign-off (run rebuild11).
 
 =====================  ===========  =============  =============  =============
@@ -1691,9 +1749,9 @@ those of run signoff9 and the release 2.1 figures those of run signoff10.
 The measured latency is one cycle more than the 22 cycles of Pipeline and
 latency because the first extra cycle of the latency run falls inside an output
 beat, between pixels 300 and 301 of the frame. Pixel 300 is accepted at edge
-1605 of the run in a phase-0 cycle. Pixel 303, the last of its beat, is
-accepted 7 cycles later instead of 6, at edge 1612 in a phase-1 cycle, and
-takes 16 cycles, so the beat is taken at edge 1628. Every other pixel of the
+5563 of the run in a phase-0 cycle. Pixel 303, the last of its beat, is
+accepted 7 cycles later instead of 6, at edge 5570 in a phase-1 cycle, and
+takes 16 cycles, so the beat is taken at edge 5586. Every other pixel of the
 run reaches the output within 22 cycles of its kernel beat (run latency1).
 
 These runs pass under the simulator that sign-off uses. Under the project's own
