@@ -1653,9 +1653,9 @@ follow a wrong pairing. Its runs together must stay under 40 seconds. Every
 frame that a run sends holds at least three tiles, except where a run checks
 that a smaller size is refused.
 
-===================  ============================================================
+==================== ============================================================
 Run                  Covers
-===================  ============================================================
+==================== ============================================================
 workload             Six-tile frames of 96 by 24 back to back, across a short tile
                      row, with the fill at full rate and kernel beats offered in
                      every cycle. Prints ``FIGURE cycles_per_pixel`` from the
@@ -1719,7 +1719,7 @@ resets_fill_ahead    96 by 16 frames, the fill offered in every cycle, a kernel
 resets_kernels_ahead The same with 96 by 8 frames, a fill beat every eighth
                      cycle, kernel beats in every cycle that kern_tready allows
                      and five resets 2,000 cycles apart
-===================  ============================================================
+==================== ============================================================
 
 Every run also checks that fill_tready and kern_tready are 0 in the first two
 cycles after a core reset, and that no frame start is taken from one stream
