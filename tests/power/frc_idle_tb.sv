@@ -118,6 +118,8 @@ module frc_idle_tb;
         repeat (SETTLE_CYCLES) @(negedge core_clk);
 
         // Open the window a quarter period after a falling edge, clear of every clock edge
+        // With no beat offered since the reset, both ports wait in front of the first beat, so
+        // idle means both readies low.
         @(negedge core_clk);
         #(PERIOD / 4.0);
         $dumpfile(dump);
@@ -125,7 +127,7 @@ module frc_idle_tb;
         start = $realtime;
         repeat (cycles) begin
             @(negedge core_clk);
-            if (out_tvalid !== 1'b0 || fill_tready !== 1'b1 || kern_tready !== 1'b1) begin
+            if (out_tvalid !== 1'b0 || fill_tready !== 1'b0 || kern_tready !== 1'b0) begin
                 $error("power_run: not idle at %0t: out_tvalid=%b fill_tready=%b kern_tready=%b",
                        $realtime, out_tvalid, fill_tready, kern_tready);
             end
