@@ -1201,3 +1201,71 @@ release 4.1.
        release8 and release9, and ``make release-4.0`` passing with both
        DEFs compared (run rebuild40)
 
+
+
+Findings of release 4.1
+=======================
+
+Rows Z1 to Z5 are the findings of release 4.1 as released. Release 5.0 fixes
+them. Z1 changes the RTL and both layouts, and Z2 to Z5 the interface document
+alone. The fix and coverage columns give the state of release 5.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Core resets moved the two streams apart until the kernels of one frame
+       were paired with the tiles of another, with no flag: with the fill
+       ahead and slow kernels, five resets applied the kernels of frame 3 to
+       the pictures of frame 7, and with the kernels ahead those of frame 7
+       to tile 0 of frame 3. A reset dropped the frame start that the
+       sequencer kept in WAIT_FRAME or RESYNC while it discarded the other
+       stream's older heads, so that stream's next start moved on by one frame
+       at every such reset.
+     - High
+     - Fixed. In RESYNC each port stops in front of every beat that could
+       start a frame and takes a frame start only when the other stream's
+       start waits in the sequencer or the other stream's next start is known
+       and the start is not one frame beyond it, so the two next starts never
+       differ by more than one frame. The reference model follows the rule.
+       New layouts of both parts.
+     - Testbench runs resets_fill_ahead and resets_kernels_ahead, which fail
+       on the RTL of release 4.1, and the model's self-test of event kind 5
+       (run reset_distance). Sign-off of both parts (runs signoff15 and
+       signoff16)
+   * - Z2
+     - The interface document let a frame cache drive fill_tuser[0] on every
+       beat of tile 0, which after a core reset makes a partial tile a
+       frame-start candidate that fails its beat count.
+     - Low
+     - Fixed. fill_tuser[0] must be 0 on every beat of a tile but the first
+       (Ports).
+     - The interface document
+   * - Z3
+     - A configuration reset in the middle of a write did not say what
+       happens to the half of the write that was not yet taken.
+     - Low
+     - Fixed. The block forgets both halves, and the master must withdraw the
+       other half and repeat the write (Configuration reset alone).
+     - The interface document
+   * - Z4
+     - "While discarding, the block keeps taking beats" was false for tiles
+       of one or two beats, which each hold a tile buffer for about 10
+       cycles.
+     - Low
+     - Fixed in Framing errors.
+     - The interface document
+   * - Z5
+     - The fill rates did not say that they count the cycles in which
+       fill_tready holds the frame cache, nor when it falls after an odd
+       number of idle cycles.
+     - Low
+     - Fixed in Tile fill. The frame cache must make up a held cycle with two
+       beats back to back.
+     - The interface document

@@ -13,13 +13,98 @@ function for core_clk at 1.2 GHz, and release 3.1 closes its fill port on the
 same function, outline, macros and pins. Release 4.0 keeps release 3.1 as the
 standard part and adds the compact part, a layout of the same sources on a
 die 157.14 um high. Release 4.1 signs off both parts with one command and
-changes neither layout. Every figure below names the run that made it, and each
+changes neither layout. Release 5.0 mends the realignment of the input streams
+after core resets in the RTL, with new layouts of both parts on the same
+outlines and pins. Every release before 5.0, release 2.2 among them, carries
+that fault (row Z1 of the design review). Every figure below names the run that made it, and each
 run name whose record is committed links to it.
 
 Each release can be rebuilt and signed off from its release commit with
 ``make release-1.0`` to ``make release-4.0`` (see the user guide, section
 Rebuilding a release). The export does not stand beside the lock, so its lock
 check has nothing to compare.
+
+Release 5.0
+===========
+
+Status
+------
+
+Repeated core resets could move the two input streams apart until the kernels
+of one frame were paired with the tiles of another, with no flag (row Z1 of
+the design review). In release 5.0 each port takes a frame start in RESYNC only
+when it cannot put its stream two frames ahead of the other, so the kernels of
+a frame only ever meet its own tiles after any sequence of core resets at any
+source rates (run `reset_distance`_). Both parts are new layouts of the mended
+RTL, and both gave SIGNOFF PASS with the record renewed: the standard part in
+run `signoff15`_ (final DEF be6d9887) and the compact part in run
+`signoff16`_ (final DEF 0e28bfdf), on the sources of commit 5407370.
+
+Releases 1.0 to 4.1, release 2.2 among them, are not rebuilt with the mend and
+carry the fault. ``make release-2.2`` and the other release targets rebuild
+them as they were released.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Change
+     - Why
+     - Where
+   * - In RESYNC each port stops in front of every beat that could start a
+       frame, registers the beat on offer and takes a frame start only under
+       the rule of Frame starts while resynchronizing
+     - A core reset moved one stream's next start on by a frame while the
+       other's stayed (Z1)
+     - rtl/frc_fill_port.sv, rtl/frc_kernel_port.sv, rtl/frc_sequencer.sv
+   * - fill_tready and kern_tready are 0 for two cycles after a core reset,
+       and tile 0 of the first frame after a core reset is not loaded before
+       the NPU offers a kernel beat
+     - The ports must see a beat before they take it, and no frame start can
+       be taken before the other stream has shown its position (Z1)
+     - Interface document, Resets and Frame starts while resynchronizing
+   * - The fill port reads the beat on offer back from its free skid entry,
+       and the new flop of fill_tvalid stands with the handshake registers
+     - Flops of their own on the fill pins missed hold at FF by 2.4 ps
+       (run reset_distance)
+     - rtl/frc_fill_port.sv, flow/settings/\*/floorplan.tcl and cts.tcl
+   * - Testbench runs resets_fill_ahead and resets_kernels_ahead, new checks
+       of the reset exit in every run, the latency run measured on a second
+       frame
+     - Cover Z1, which both runs show on the RTL of release 4.1
+     - tb/frc_sampler_tb.sv
+   * - The reference model's event kind 5 and the frame-start rule
+     - Show the fault and its mend at transaction level
+     - model/frc_model.py
+   * - The power window at edges 1550 to 4622, and the idle bench's idle with
+       both readies low
+     - The workload's steady state comes two cycles later
+     - signoff/frc_sampler_shared.toml, tests/power/frc_idle_tb.sv
+   * - The interface document on fill_tuser, half-taken writes at a
+       configuration reset, discarded short tiles and the fill rates
+     - Z2 to Z5
+     - Interface document
+
+Figures
+-------
+
+=======================================  ==============  ==============
+Figure                                   Standard        Compact
+=======================================  ==============  ==============
+Setup WNS at SS, func                    +10.2 ps        +1.3 ps
+Hold WNS, func, worst corner             +2.0 ps (TT)    +1.7 ps (FF)
+Hold WNS, shift, worst corner            +7.9 ps         +8.4 ps
+Mean clock insertion at SS               328.8 ps        323.3 ps
+Skew outside the port branches at SS     36.0 ps         31.6 ps
+IR drop                                  1.58%           2.26%
+Hold buffers                             1,823           2,095
+Workload power (idle)                    38.333 mW       38.241 mW
+                                         (3.332 mW)      (3.135 mW)
+Synthesized cells                        20,583          20,583
+=======================================  ==============  ==============
 
 Release 4.1
 ===========
@@ -1716,3 +1801,6 @@ timing, against a derived tolerance of 2 ps.
 .. _handoff8: ../runs/2026-12-23_handoff8.rst
 .. _trial31: ../runs/2026-12-23_trial31.rst
 .. _release7: ../runs/2026-12-23_release7.rst
+.. _reset_distance: ../runs/2026-12-23_reset_distance.rst
+.. _signoff15: ../runs/2026-12-23_signoff15.rst
+.. _signoff16: ../runs/2026-12-23_signoff16.rst

@@ -85,6 +85,10 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 `model_hold`_ both parts  model sessions, 16 runs  n/a         n/a      -11.1 none  n/a       n/a      n/a
 `release9`_ clean clone   release, PASS x2         +0.7 ps     0        +1.8 ps     0         0 / 0    4,002 um2
 `rebuild40`_ 4.0 commit    release, PASS x2         +0.7 ps     0        +1.8 ps     0         0 / 0    4,002 um2
+`reset_distance`_ first     sign-off, timing only    -0.9 ps     n/a      -2.4 ps     n/a       n/a      n/a
+`reset_distance`_ kept      sign-off, timing only    +10.2 ps    0        +2.0 ps     n/a       n/a      n/a
+`signoff15`_ standard       sign-off, PASS           +10.2 ps    0        +2.0 ps     0         0 / 0    4,026 um2
+`signoff16`_ compact        sign-off, PASS           +1.3 ps     0        +1.7 ps     0         0 / 0    4,043 um2
 ========================  =======================  ==========  =======  ==========  ========  =======  =========
 
 .. _place1: 2026-12-21_place1.rst
@@ -177,6 +181,9 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 .. _model_hold: 2026-12-23_model_hold.rst
 .. _release9: 2026-12-23_release9.rst
 .. _rebuild40: 2026-12-23_rebuild40.rst
+.. _reset_distance: 2026-12-23_reset_distance.rst
+.. _signoff15: 2026-12-23_signoff15.rst
+.. _signoff16: 2026-12-23_signoff16.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -259,3 +266,7 @@ release 3.1's in `standard40`_. The compact part's hand-off views, their read-ba
 release 1.1's LEF, the two-part read and its integration figures are in `handoff_compact`_, and
 the trial metal-only change on its layout in `trial_compact`_. The release run of both parts
 from clean checkouts of release 4.0 is `release8`_.
+
+Release 5.0, the realignment after core resets: the two cases, the first layout's hold miss on the
+fill pins and the timing of both kept layouts are in `reset_distance`_, and the sign-off of the
+standard and the compact part with the record renewed in `signoff15`_ and `signoff16`_.

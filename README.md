@@ -16,48 +16,56 @@ in two parts from the same sources: the standard part `frc_sampler` (283.9 by
 |---|---|---|---|
 | Die | standard <= 51,000 um²; compact <= 44,700 um² | 50,827 um² | 44,617 um² |
 | Pins | 2.2's edges and order; compact: north and south at 3.1's x | 2.2's pins | 3.1's edges, order and x |
-| Setup WNS at SS, func | >= 0 at 833 ps | +1.2 ps | +0.7 ps |
-| Hold WNS, func / shift, worst corner | >= 0 | +1.8 / +7.0 ps | +2.0 / +8.3 ps |
+| Setup WNS at SS, func | >= 0 at 833 ps | +10.2 ps | +1.3 ps |
+| Hold WNS, func / shift, worst corner | >= 0 | +2.0 / +7.9 ps | +1.7 / +8.4 ps |
 | Port registers from the core_clk mean | within 41.7 ps, each branch near its offset | within 15 ps of each offset | within 15 ps of each offset |
-| Skew outside port branches; insertion | 47 ps; 330 ps | 30.6 ps; 320.9 ps | 27.8 ps; 316.9 ps |
-| SRAM clock advance; clock gates | 50 +- 20 ps; within 3 um | 40.3 to 63.2 ps; 2.91 um at most | 36.9 to 51.7 ps; 1.83 um at most |
+| Skew outside port branches; insertion | 47 ps; 330 ps | 36.0 ps; 328.8 ps | 31.6 ps; 323.3 ps |
+| SRAM clock advance; clock gates | 50 +- 20 ps; within 3 um | 46.9 to 62.2 ps; 1.97 um at most | 30.1 to 63.3 ps; 1.83 um at most |
 | Latency, throughput | <= 26 cycles, 2.0 cycles per pixel | 23, 2.0 | 23, 2.0 |
-| SLVT share | <= 28% | 15.4% | 15.8% |
-| Static IR drop | <= 3% | 1.03% | 1.77% |
-| Hold buffers | counted; compact <= 2,352 | 2,352 | 2,025 |
-| Workload power (idle) | reported | 38.572 mW (3.917 mW) | 38.100 mW (3.553 mW) |
+| SLVT share | <= 28% | 16.9% | 13.7% |
+| Static IR drop | <= 3% | 1.58% | 2.26% |
+| Hold buffers | counted; compact <= 2,352 | 1,823 | 2,095 |
+| Workload power (idle) | reported | 38.333 mW (3.332 mW) | 38.241 mW (3.135 mW) |
 | DRC, LVS, routing | clean | clean | clean |
 
-The figures come from the sign-off runs [signoff13](runs/2026-12-23_signoff13.rst)
-(standard, sources of commit `06d3bd2`) and
-[signoff14](runs/2026-12-23_signoff14.rst) (compact, sources of commit
-`af5964d`) with `--record`, and the release run of release 4.1,
-[release9](runs/2026-12-23_release9.rst), gave the same final DEFs and figures.
-DRC reads sampled windows of the die.
+The figures come from the sign-off runs [signoff15](runs/2026-12-23_signoff15.rst)
+(standard) and [signoff16](runs/2026-12-23_signoff16.rst) (compact), both on
+the sources of commit `5407370` with `--record`, and the power figures from
+`make power-run` on the same layouts at commit `5fada25`. DRC reads sampled
+windows of the die.
 
 ## Status
 
-Release 4.1 is commit `0f6ecca`. In a fresh clone of it beside the lock, with
-an empty build folder, one `make signoff SIGNOFF_FLAGS=--release` gave
-**SIGNOFF PASS frc_sampler** and **SIGNOFF PASS frc_sampler_compact**, final
-DEFs fdf8fda6 and 071a731c, and every own check of both parts passing (run
-[release9](runs/2026-12-23_release9.rst)). CI passed 17 of 17 steps on that
-commit. Both parts are signed off, and the pending lists are empty.
+Release 5.0 mends the realignment of the two input streams after core resets.
+Repeated core resets could move the streams apart until the kernels of one
+frame were paired with the tiles of another, with no flag. In RESYNC each port
+now takes a frame start only when it cannot put its stream two frames ahead of
+the other, so the kernels of a frame only ever meet its own tiles, after any
+sequence of core resets at any source rates
+([reset_distance](runs/2026-12-23_reset_distance.rst)). At a core reset the
+ports now differ from earlier releases: both readies are 0 for two cycles
+after it, and tile 0 of the first frame is not loaded before the NPU offers a
+kernel beat (interface document, section Frame starts while
+resynchronizing). Both parts are new layouts, and both gave SIGNOFF PASS
+(signoff15, signoff16). The pending lists are empty.
 
-Release 4.1 changes neither layout. It signs off both parts with one command,
-cuts this README, traces the input hold of the timing models
-([model_hold](runs/2026-12-23_model_hold.rst)) and adds the rebuilds of
-releases 3.0 to 4.0, of which `make release-4.0` passed
-([rebuild40](runs/2026-12-23_rebuild40.rst)). The release notes give every
-release.
+Releases 1.0 to 4.1, release 2.2 (the 1.0625 GHz part) among them, are not
+rebuilt with the mend and carry the fault.
+
+The metal-only trial patches in `tests/metal` and the functional ECO stage
+(`flow/eco_change`) are kept outside the build and CI. They run on the layouts
+they were made for: `trial_2.1.patch` at commit `f1f4201` (release 2.1), and
+`trial_3.0.patch` and `trial_compact.patch` at commit `0f6ecca` (release
+4.1, whose layouts are release 4.0's). They are not run on the layouts of
+release 5.0.
 
 Open:
 
-- Setup at SS passes by 1.2 and 0.7 ps, with port branches aimed on estimates ([cells31](runs/2026-12-22_cells31.rst), [compact_attempts](runs/2026-12-23_compact_attempts.rst)).
-- Hold at FF on the fill inputs passes by 1.8 and 2.0 ps, little for a chip's flat timing ([release9](runs/2026-12-23_release9.rst)).
+- Setup at SS on the compact part passes by 1.3 ps, and hold on the fill inputs by 2.0 ps (standard, TT) and 1.7 ps (compact, FF), little for a chip's flat timing ([signoff15](runs/2026-12-23_signoff15.rst), [signoff16](runs/2026-12-23_signoff16.rst)).
+- The standard part's mean clock insertion is 328.8 ps against 330 ([signoff15](runs/2026-12-23_signoff15.rst)).
 - The SRAM-input hold margin covers the flow's extraction gap without removing its cause ([sram_lock](runs/2026-12-22_sram_lock.rst)).
-- 212 and 199 RTL compare points are matched by random cycles, not proved ([rtl_points](runs/2026-12-23_rtl_points.rst)).
-- On the compact part, scan_en's hold at a cfg_clk register rests 27.2 ps on the stated drivers ([model_hold](runs/2026-12-23_model_hold.rst)).
+- 212 and 200 RTL compare points are matched by random cycles, not proved (signoff15, signoff16; traced for release 3.1 in [rtl_points](runs/2026-12-23_rtl_points.rst)).
+- The frame-start rule is not checked with sources that break the framing beyond the framing and cases runs ([reset_distance](runs/2026-12-23_reset_distance.rst)).
 - The tester's ±0.25 ns is the project's own figure ([shift_window](runs/2026-12-22_shift_window.rst)).
 - DRC is sampled, the SRAM figures are estimates from typical-only models, and release rebuilds cannot compare the lock ([release8](runs/2026-12-23_release8.rst)).
 
