@@ -1727,8 +1727,8 @@ after a core reset before the other stream has shown its next start (see
 Sequencer states).
 
 Every run passes on the RTL of its release, and in sign-off also on the
-synthesized and the final netlist of its release (runs release2, signoff9 and
-signoff10).
+synthesized and the final netlist of its release (runs release2, signoff9,
+signoff10, and signoff15 and signoff16 for release 5.0).
 The bench of release 1.1 fails its realign and cases runs on the RTL of release
 1.0, so it tells the two apart. On the RTL of release 4.1, resets_fill_ahead
 pairs the kernels of frame 3 with the pictures of frame 7 and
@@ -1751,8 +1751,9 @@ latency because the first extra cycle of the latency run falls inside an output
 beat, between pixels 300 and 301 of the frame. Pixel 300 is accepted at edge
 5563 of the run in a phase-0 cycle. Pixel 303, the last of its beat, is
 accepted 7 cycles later instead of 6, at edge 5570 in a phase-1 cycle, and
-takes 16 cycles, so the beat is taken at edge 5586. Every other pixel of the
-run reaches the output within 22 cycles of its kernel beat (run latency1).
+takes 16 cycles, so the beat is taken at edge 5586. In run latency1, on the
+release 1.1 bench, every other pixel reached the output within 22 cycles of its
+kernel beat. The edges above are those of run reset_distance.
 
 These runs pass under the simulator that sign-off uses. Under the project's own
 simulator the limits run fails with ``offset -32 never sent``, although it
