@@ -10,12 +10,14 @@ carries two instances, one for luma and one for the chroma planes, and each
 needs its own 256-byte window in the register map. The ports and registers are
 defined in the interface document, and the design in the specification.
 
-These notes describe release 3.1, the 1.2 GHz speed grade of release 2.2 for
-the processor's faster bin, which releases 4.0 and 4.1 hand over unchanged as
-the standard part, beside the compact part. It has the function, registers, ID, ports and
-outline of release 2.2 and is laid out anew with core_clk at 1.2 GHz, and it
-takes the slot of release 2.2 at the chip (see Swapping release 2.2 for
-release 3.1). Release 3.0 was the first layout at 1.2 GHz and is not signed
+These notes describe release 5.0, the 1.2 GHz speed grade of release 2.2 for
+the processor's faster bin, in its standard part and its compact part. The
+standard part has the registers, ID, ports and outline of release 2.2, is laid
+out with core_clk at 1.2 GHz, and takes the slot of release 2.2 at the chip
+(see Swapping release 2.2 for release 3.1, which holds for release 5.0 as
+well). Release 5.0 differs from releases 2.2 to 4.1 in what the stream ports
+do at core resets (see Data rates and frame numbers), and both of its parts
+are new layouts. Release 3.0 was the first layout at 1.2 GHz and is not signed
 off. Release 2.2 remains the 1.0625 GHz part, and ``make
 release-2.2`` rebuilds it from its commit a5a86a1. Inside, every SRAM macro has
 its own clock gate, which scan_en opens in test. Balance the chip's clock tree
@@ -27,8 +29,8 @@ the compact part into ``doc/integration_figures_compact.rst`` by ``make
 integration-figures PART=compact``. The script
 reads the final DEF, the sign-off report, the hand-off netlist, the read-back
 and the list of used spares of a metal-only change. The figures given here are
-those of release 3.1's layout, the main line's layout of commit 06d3bd2, with
-its sign-off of run signoff13 and the hand-off views of run handoff8. For the
+those of release 5.0's layouts, the main line's layouts of commit 5407370,
+with their sign-off of runs signoff15 and signoff16. For the
 main line's layout you run it as ``make integration-figures``. The first table
 below names the layout and the sign-off that the figures come from, so check
 that it is the release you integrate.
@@ -72,12 +74,12 @@ These change, and you must take them up at the chip:
 * The insertion delays, the skew range between the clock pins and the scan
   chain lengths come from the new views. Balance the chip's clock tree against
   the figures that ``make integration-figures`` writes from the layout that you
-  integrate, which are release 3.1's in these notes (see Clocks). The
+  integrate, which are release 5.0's in these notes (see Clocks). The
   registers of the fill, kernel and pixel output ports take branches of the
   block's clock tree of their own, clocked a little ahead of the mean arrival.
 * The power rises with the clock. Release 2.2 draws 31.03 mW in the power
   run's workload, which scales to an estimated 35 mW at 1.2 GHz. The release
-  notes give the measured power of release 3.1.
+  notes give the measured power of release 5.0.
 * The static IR drop of the block is measured with each macro counted at no
   less than 5.08 mW for a bank and 1.69 mW for a queue macro, the
   specification's figures scaled to 1.2 GHz (see Power).
@@ -85,7 +87,7 @@ These change, and you must take them up at the chip:
   spare islands are placed anew.
 
 =============  ==============  ===========  ===========
-Interface      External delay  Release 2.2  Release 3.1
+Interface      External delay  Release 2.2  Release 5.0
 =============  ==============  ===========  ===========
 Tile fill      612 ps          329 ps       221 ps
 Kernel         376 ps          565 ps       457 ps
@@ -101,11 +103,11 @@ Release 2.2
 ===========
 
 Release 2.2 brought the two changes that software sees against release 2.1,
-and release 3.1 keeps them. The interface document describes them under
+and releases 3.1 to 5.0 keep them. The interface document describes them under
 Registers and Frame done:
 
 =======  ======  ===============  =================  ========================================
-Address  Name    Release 2.1      Releases 2.2, 3.1  Change
+Address  Name    Release 2.1      From release 2.2   Change
 =======  ======  ===============  =================  ========================================
 0x00     ID      0x46524301       0x46524302         Metal revision in bits 7:0 is 0x02
 0x0C     STATUS  Bit 9 reads 0    Bit 9 FRAME_DONE   Set by the closing beat of every frame,
@@ -136,7 +138,7 @@ SDC                    Unchanged
 Views
 =====
 
-``make handoff`` builds every view of release 3.1, the main line's layout,
+``make handoff`` builds every view of release 5.0, the main line's layout,
 into ``build/handoff`` from its final database, and each file is also a make
 target of its own. The views of release 2.2 come from its rebuild. ``make
 release-2.2`` rebuilds it in ``build/release-2.2/src``, where ``make handoff
@@ -213,7 +215,7 @@ and fails on any mismatch:
 
 The target also runs each check on bad copies of the views, which must fail.
 
-The views of release 3.1 are built and read back with::
+The views of release 5.0 are built and read back with::
 
    make handoff handoff-check
 
@@ -290,8 +292,7 @@ The compact part's figures come from its own layout and sign-off:
    :start-after: .. part source
    :end-before: .. part outline
 
-The compact part is signed off (run signoff14, and again from a fresh clone
-in release 4.0's release run release8). Every other figure of these notes, the
+The compact part is signed off (run signoff16). Every other figure of these notes, the
 clocks, budgets and models included, is the standard part's, and the compact
 part's are in its figures file. The input hold without the stated drivers is
 given for both parts (see Input hold and the stated drivers).
@@ -304,7 +305,7 @@ given for both parts (see Input hold and the stated drivers).
 Clocks
 ======
 
-core_clk runs at 1.2 GHz (833 ps) in release 3.1 and at 1.0625 GHz (941 ps) in
+core_clk runs at 1.2 GHz (833 ps) in release 5.0 and at 1.0625 GHz (941 ps) in
 release 2.2. cfg_clk runs at half that rate (1,666 ps, or 1,882 ps in release
 2.2) and must be divided from core_clk outside the block and phase-aligned, so
 that its rising edges coincide with every second rising edge of core_clk. The
@@ -443,40 +444,31 @@ The compact part:
    :start-after: .. part frc_sampler_compact
    :end-before: .. part end
 
-An input timed against its own clock's registers keeps 1.6 to 4.4 ps on the
+An input timed against its own clock's registers keeps 0.9 to 4.4 ps on the
 drivers, which is its own driver's delay and edge. Without the clock pin's
 driver, the registers that the input delay counts from and those that capture
-the input move together.
+the input move together. The sessions read the hand-off SPEF, so their figures
+can differ by a few ps from the sign-off's.
 
 scan_en is timed against both clocks, so its hold at the cfg_clk registers
-counts from the mean arrival of core_clk. Without drivers, core_clk reaches
-its registers 29.8 ps earlier at SS on the compact part, because its pin and
-the root buffer behind it load the driver with 9.4 fF, and cfg_clk only 6.7 ps
-earlier, because its pin meets one delay buffer (0.8 fF). The cfg_clk
-registers then stand 23.1 ps later against core_clk's, and scan_en's own
-driver takes 4.1 ps more. On the compact part, scan_en reaches
-u_registers.status[5] through its input buffer alone (58.6 ps at SS), so that
-path keeps +16.1 ps at SS and +9.9 ps at FF with the stated drivers, and
--11.1 ps and +2.7 ps without them. On the standard part, scan_en passes three
-hold buffers (81.3 ps at SS without drivers) ahead of its input buffer, and its worst hold is
-at core_clk registers. Its worst hold in the model sessions at SS (+20.7 ps)
-is a register-to-register shift path from u_tile_loader.wr_valid to
-u_tile_loader.wr_addr[1], which the drivers do not move. The two parts' worst
-model-session holds in shift at SS therefore differ by 31.8 ps on different
-paths.
+counts from the mean arrival of core_clk, and the clock pins' drivers delay
+core_clk's registers more than cfg_clk's. That is why 28.7 ps (standard) and
+32.3 ps (compact) of scan_en's hold rest on the drivers. Without them scan_en
+keeps +40.1 and +54.8 ps at SS and +22.0 and +35.6 ps at FF.
 
 At the chip, the models give these arcs for whatever drives the pins. Two
 cases need care:
 
 * If the chip drives the clock pins faster than a BUFx4 does and keeps the
   pins aligned, or lets cfg_clk's pin rise later than core_clk's, the shift
-  mode's scan_en hold at the compact part's cfg_clk registers keeps less than
-  the crossings table gives for func. It absorbs cfg_clk's pin late by 16.1 ps
-  at SS and 9.9 ps at FF with BUFx4 drivers. Delay scan_en at the chip, whose
-  shift setup slack exceeds 1,100 ps, or time the block flat.
-* The fill inputs keep +1.7 ps (standard) and +1.9 ps (compact) at FF, of
-  which 1.0 and 2.1 ps rest on the driver. A fill driver faster than a BUFx4
-  takes that, so time the fill route at the chip with its own driver.
+  mode's scan_en hold at the cfg_clk registers keeps less than the table
+  gives with the stated drivers. Delay scan_en at the chip, whose shift setup
+  slack exceeds 1,100 ps, or time the block flat.
+* The fill inputs keep +3.2 ps (standard) and +0.9 ps (compact) at FF in these
+  sessions, of which 0.9 and 1.9 ps rest on the driver, and without the
+  drivers the compact part's fill_tvalid to u_fill_port.ready keeps -0.6 ps.
+  A fill driver faster than a BUFx4 takes that, so time the fill route at the
+  chip with its own driver.
 
 
 Data rates and frame numbers
@@ -679,7 +671,7 @@ project's own checks of the changed layout and ``make integration-figures``
 read the list and hold it to the layout, and each fails when the list names a
 spare that is not in use or leaves out one that is. Give the list to ``make
 integration-figures`` with ``INTEGRATION_USED_SPARES``. A metal-only change of
-release 3.1 starts a list of its own.
+release 5.0 starts a list of its own.
 
 
 Known limitations

@@ -11,11 +11,12 @@ flat layout on ASAP7 with eight SRAM macros. core_clk runs at 1.2 GHz (833 ps),
 and the AXI4-Lite registers run on cfg_clk at half that rate.
 
 Since release 4.0 the block comes in two parts from the same RTL, testbench,
-constraints and flow. The standard part, ``frc_sampler``, is release 3.1's
-layout on a die of 283.9 by 179.0 um (run `signoff13`_). The compact part,
+constraints and flow. The standard part, ``frc_sampler``, is laid out on a die
+of 283.9 by 179.0 um (run `signoff15`_). The compact part,
 ``frc_sampler_compact``, is the same design on a die of the same width and
-157.1 um height (44,617 um², run `signoff14`_), for a slot of at most
-157.4 um. Release 2.2 remains the 1.0625 GHz (941 ps) part, and
+157.1 um height (44,617 um², run `signoff16`_), for a slot of at most
+157.4 um. Release 5.0 lays out both parts anew with the ports' frame-start
+rule. Release 2.2 remains the 1.0625 GHz (941 ps) part, and
 ``make release-2.2`` rebuilds it from its commit.
 
 .. figure:: parts.png
@@ -399,14 +400,14 @@ release's sign-off fails, or when a DEF is missing or differs.
      - ``ba41836``
      - Not run. A fresh clone of the commit gave SIGNOFF PASS frc_sampler
        with DEF fdf8fda6 (run `release7`_). The main line's standard build
-       gives the same DEF (runs `standard40`_ and `release9`_).
+       of release 4.1 gave the same DEF (runs `standard40`_ and `release9`_).
    * - ``make release-4.0``
      - ``e148408``
      - SIGNOFF PASS for both parts, DEFs fdf8fda6 and 071a731c as
        released, both compared by the target (run `rebuild40`_). Two fresh
        clones of the commit beside the lock had given the same (run
-       `release8`_), and the main line's build of both parts gives both DEFs
-       (run `release9`_).
+       `release8`_), and the main line's build of both parts at release 4.1
+       gave both DEFs (run `release9`_).
 
 
 Contents
@@ -471,3 +472,5 @@ Contents
 .. _release9: ../runs/2026-12-23_release9.rst
 .. _rebuild40: ../runs/2026-12-23_rebuild40.rst
 .. _standard40: ../runs/2026-12-23_standard40.rst
+.. _signoff15: ../runs/2026-12-23_signoff15.rst
+.. _signoff16: ../runs/2026-12-23_signoff16.rst

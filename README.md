@@ -62,6 +62,7 @@ release 5.0.
 Open:
 
 - Setup at SS on the compact part passes by 1.3 ps, and hold on the fill inputs by 2.0 ps (standard, TT) and 1.7 ps (compact, FF), little for a chip's flat timing ([signoff15](runs/2026-12-23_signoff15.rst), [signoff16](runs/2026-12-23_signoff16.rst)).
+- Without the stated BUFx4 drivers, the compact part's fill_tvalid hold at FF is -0.6 ps in the timing model sessions (integration notes, section Input hold and the stated drivers).
 - The standard part's mean clock insertion is 328.8 ps against 330 ([signoff15](runs/2026-12-23_signoff15.rst)).
 - The SRAM-input hold margin covers the flow's extraction gap without removing its cause ([sram_lock](runs/2026-12-22_sram_lock.rst)).
 - 212 and 200 RTL compare points are matched by random cycles, not proved (signoff15, signoff16; traced for release 3.1 in [rtl_points](runs/2026-12-23_rtl_points.rst)).
