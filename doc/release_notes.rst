@@ -40,6 +40,12 @@ RTL, and both gave SIGNOFF PASS with the record renewed: the standard part in
 run `signoff15`_ (final DEF be6d9887) and the compact part in run
 `signoff16`_ (final DEF 0e28bfdf), on the sources of commit 5407370.
 
+Release 5.0 is commit f0dcf8a. In a fresh clone of it beside the lock, with an
+empty build folder, one ``make signoff SIGNOFF_FLAGS=--release`` gave **SIGNOFF
+PASS frc_sampler** and **SIGNOFF PASS frc_sampler_compact** with the same final
+DEFs and every own check of both parts passing (run `release10`_). CI passed 17
+of 17 steps on that commit.
+
 Releases 1.0 to 4.1, release 2.2 among them, are not rebuilt with the mend and
 carry the fault. ``make release-2.2`` and the other release targets rebuild
 them as they were released.
@@ -1804,3 +1810,4 @@ timing, against a derived tolerance of 2 ps.
 .. _reset_distance: ../runs/2026-12-23_reset_distance.rst
 .. _signoff15: ../runs/2026-12-23_signoff15.rst
 .. _signoff16: ../runs/2026-12-23_signoff16.rst
+.. _release10: ../runs/2026-12-24_release10.rst

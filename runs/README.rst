@@ -89,6 +89,7 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 `reset_distance`_ kept      sign-off, timing only    +10.2 ps    0        +2.0 ps     n/a       n/a      n/a
 `signoff15`_ standard       sign-off, PASS           +10.2 ps    0        +2.0 ps     0         0 / 0    4,026 um2
 `signoff16`_ compact        sign-off, PASS           +1.3 ps     0        +1.7 ps     0         0 / 0    4,043 um2
+`release10`_ clean clone    release, PASS x2         +1.3 ps     0        +1.7 ps     0         0 / 0    4,043 um2
 ========================  =======================  ==========  =======  ==========  ========  =======  =========
 
 .. _place1: 2026-12-21_place1.rst
@@ -184,6 +185,7 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 .. _reset_distance: 2026-12-23_reset_distance.rst
 .. _signoff15: 2026-12-23_signoff15.rst
 .. _signoff16: 2026-12-23_signoff16.rst
+.. _release10: 2026-12-24_release10.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -269,4 +271,5 @@ from clean checkouts of release 4.0 is `release8`_.
 
 Release 5.0, the realignment after core resets: the two cases, the first layout's hold miss on the
 fill pins and the timing of both kept layouts are in `reset_distance`_, and the sign-off of the
-standard and the compact part with the record renewed in `signoff15`_ and `signoff16`_.
+standard and the compact part with the record renewed in `signoff15`_ and `signoff16`_. The release run
+of both parts from a clean checkout of release 5.0 is `release10`_.

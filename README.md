@@ -36,6 +36,13 @@ windows of the die.
 
 ## Status
 
+Release 5.0 is commit `f0dcf8a`. In a fresh clone of it beside the lock, with
+an empty build folder, one `make signoff SIGNOFF_FLAGS=--release` gave
+**SIGNOFF PASS frc_sampler** and **SIGNOFF PASS frc_sampler_compact**, the
+final DEFs be6d9887 and 0e28bfdf of signoff15 and signoff16, and every own
+check of both parts passing (run [release10](runs/2026-12-24_release10.rst)).
+CI passed 17 of 17 steps on that commit.
+
 Release 5.0 mends the realignment of the two input streams after core resets.
 Repeated core resets could move the streams apart until the kernels of one
 frame were paired with the tiles of another, with no flag. In RESYNC each port
