@@ -73,7 +73,7 @@ Open:
 - The standard part's mean clock insertion is 328.8 ps against 330 ([signoff15](runs/2026-12-23_signoff15.rst)).
 - The SRAM-input hold margin covers the flow's extraction gap without removing its cause ([sram_lock](runs/2026-12-22_sram_lock.rst)).
 - 212 and 200 RTL compare points are matched by random cycles, not proved (signoff15, signoff16; traced for release 3.1 in [rtl_points](runs/2026-12-23_rtl_points.rst)).
-- The frame-start rule is not checked with sources that break the framing beyond the framing and cases runs ([reset_distance](runs/2026-12-23_reset_distance.rst)).
+- The frame-start rule is not checked with sources that break the framing beyond the framing and cases runs, and a port judges a beat offered just as the sequencer enters RESYNC by the state of the cycle before, which only such sources can reach (found by reading, [reset_distance](runs/2026-12-23_reset_distance.rst)).
 - The tester's ±0.25 ns is the project's own figure ([shift_window](runs/2026-12-22_shift_window.rst)).
 - DRC is sampled, the SRAM figures are estimates from typical-only models, and release rebuilds cannot compare the lock ([release8](runs/2026-12-23_release8.rst)).
 
