@@ -17,7 +17,8 @@ module frc_kernel_port (
     output logic [1:0]   own_next,
     output logic         beat_valid,
     output logic [195:0] beat_data,
-    input  logic         in_ready_next
+    input  logic         in_ready_next,
+    input  logic         beat_written
 );
 
     logic       ready;
@@ -99,8 +100,11 @@ module frc_kernel_port (
 
     // Raise ready when the register will be empty or drained next cycle
     // Ready is only set when the register is empty or is written to the queue
-    // in this cycle, so a new beat never overwrites one still waiting.
-    assign valid_next = ready ? kern_tvalid : beat_valid;
+    // in this cycle, so a new beat never overwrites one still waiting. The
+    // frame-start rule can also hold ready low in a cycle in which the queue
+    // writes the register; the register is then empty after that cycle, so
+    // each beat enters the queue once.
+    assign valid_next = ready ? kern_tvalid : beat_valid & ~beat_written;
 
     always_ff @(posedge clock) begin
         if (!rst_n) begin

@@ -7,6 +7,7 @@ module frc_kernel_queue (
     input  logic         beat_valid,
     input  logic [195:0] beat_data,
     output logic         in_ready_next,
+    output logic         beat_written,
     input  logic         rd_en,
     output logic [195:0] rd_data,
     input  logic         pop,
@@ -35,6 +36,8 @@ module frc_kernel_queue (
 
     // Write in phase 1, read in phase 0
     assign write = beat_valid & phase & ~full;
+
+    assign beat_written = write;
 
     assign address = phase ? write_pointer[6:1] : read_pointer[6:1];
 

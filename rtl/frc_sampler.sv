@@ -175,6 +175,7 @@ module frc_sampler #(
     logic         kernel_valid;
     logic [195:0] kernel_data;
     logic         kernel_ready_next;
+    logic         kernel_written;
     logic         queue_rd_en;
     logic [195:0] queue_rd_data;
     logic         queue_pop;
@@ -199,7 +200,8 @@ module frc_sampler #(
         .own_next      (kernel_next),
         .beat_valid    (kernel_valid),
         .beat_data     (kernel_data),
-        .in_ready_next (kernel_ready_next)
+        .in_ready_next (kernel_ready_next),
+        .beat_written  (kernel_written)
     );
 
     frc_kernel_queue u_kernel_queue (
@@ -210,6 +212,7 @@ module frc_sampler #(
         .beat_valid    (kernel_valid),
         .beat_data     (kernel_data),
         .in_ready_next (kernel_ready_next),
+        .beat_written  (kernel_written),
         .rd_en         (queue_rd_en),
         .rd_data       (queue_rd_data),
         .pop           (queue_pop),
