@@ -1692,7 +1692,18 @@ framing              Every framing error, the closing beat, discards under a
                      realignment by frame numbers, failing tile starts with a
                      wrong first kernel beat or before any kernel beat, and
                      both heads without the frame-start flag after a frame,
-                     checked together and one well ahead of the other
+                     checked together and one well ahead of the other. Ends
+                     with the run below
+kernel_hold          96 by 16 frames after a 3-cycle core reset, the first kernel
+                     beat of the next frame with kern_tlast and the fill 0 to 3
+                     cycles behind, so that the kernel frame start falls in
+                     either phase. Only ERR_KERN_LAST is set, that frame puts
+                     out nothing and the frame after it comes out whole and
+                     bit-exact. With the fill held back, the kernel port must
+                     take 129 beats before it stalls, behind an ordinary frame
+                     start, one with kern_tlast, and a beat with kern_tuser[0]
+                     inside a frame that waits at the queue head. Runs at the
+                     end of framing, and alone with ``+test=kernel_hold``
 cases                The reference model's generated cases (small_frame,
                      extremes, framing, commit and tile_start) with their
                      register writes and resets, compared beat by beat and in

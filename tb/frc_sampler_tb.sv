@@ -778,6 +778,7 @@ module frc_sampler_tb;
       open_frame.broken = 1;
     end
     if (beat.user[1]) begin
+      open_frame.ended = 1;
       open_frame.closed = !beat.terminator;
       if (frame_notes) begin
         note($sformatf("output frame of frame %0d ends after %0d beats%s",
@@ -2739,6 +2740,330 @@ module frc_sampler_tb;
     if (frame_done_reads_set == 0 || frame_done_reads_before_end == 0) begin
       fail("FRAME_DONE was not read on both sides of the frame ends");
     end
+
+    kernel_hold(number);
+  endtask
+
+  // Empty the sources, as a run of its own or behind another
+  function automatic void drop_sources();
+    fill_jobs.delete();
+    kern_jobs.delete();
+    fill_current = null;
+    kern_current = null;
+    fill_presenting = 0;
+    kern_presenting = 0;
+    fill_gap_left = 0;
+    kern_gap_left = 0;
+  endfunction
+
+  // Wait until the kernel port has refused an offered beat for a number of cycles in a row
+  task automatic wait_kernel_stalled(string what, int quiet = 60, int limit = 20000);
+    longint start = cycle;
+    int refused = 0;
+    while (refused < quiet) begin
+      tick();
+      refused = (kern_tvalid && !kern_tready) ? refused + 1 : 0;
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("%s: the kernel port never stalled", what));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Check the frames that began at the output after an edge, in order of their pictures
+  // Every frame must come out whole and exact, except the one named as cut, which must end early
+  // with a closing beat.
+  task automatic expect_output_frames(string what, longint since, int sources [$],
+                                      int frame_beats, int cut = -1);
+    int found = 0;
+    foreach (output_frames[i]) begin
+      output_frame frame = output_frames[i];
+      int expected;
+      if (frame.start_edge <= since) continue;
+      expected = (found < sources.size()) ? sources[found] : -1;
+      found++;
+      if (frame.pixel_source != expected || frame.kernel_source != expected) begin
+        fail($sformatf("%s: output frame %0d has the pictures of frame %0d and the %s %0d, %s %0d",
+                       what, found, frame.pixel_source, "kernels of frame", frame.kernel_source,
+                       "expected frame", expected));
+      end
+      else if (expected == cut) begin
+        if (!frame.ended || frame.closed || frame.beats >= frame_beats) begin
+          fail($sformatf("%s: frame %0d came out with %0d beats and no closing beat", what,
+                         expected, frame.beats));
+        end
+      end
+      else if (!frame.closed || frame.broken || frame.beats != frame_beats) begin
+        fail($sformatf("%s: frame %0d came out with %0d of %0d beats%s%s", what, expected,
+                       frame.beats, frame_beats, frame.closed ? "" : ", not closed",
+                       frame.broken ? ", not exact" : ""));
+      end
+    end
+    if (found != sources.size()) begin
+      fail($sformatf("%s: %0d frames began at the output, expected %0d", what, found,
+                     sources.size()));
+    end
+  endtask
+
+  // First kernel beat of a frame with kern_tlast, taken while the block resynchronizes
+  // The port holds kern_tready low for two cycles behind that beat, and the queue writes the beat
+  // in one of them. Holding the fill back 0 to 3 cycles moves the frame start between the phases.
+  task automatic kernel_last_start(ref int number);
+    int frame_beats = 96 * 16 / 4;
+    bit [1:0] parities = 0;
+
+    for (int variant = 0; variant < 6; variant++) begin
+      bit last_start = variant != 4;
+      bit stall = variant >= 4;
+      int delay = stall ? 0 : variant;
+      string what;
+      frame_plan plan;
+      fill_job first_tile;
+      kernel_job first_kernels;
+      longint reset_end;
+      longint beats_before;
+      longint kernels_before;
+      int terminators_before;
+      int outputs [$];
+      bit [5:0] expected;
+
+      if (stall) begin
+        what = $sformatf("%s frame %0d, fill stopped after its first beat",
+                         last_start ? "kern_tlast on the start of" : "ordinary start of",
+                         number + 1);
+      end
+      else begin
+        what = $sformatf("kern_tlast on the start of frame %0d, fill %0d cycles behind",
+                         number + 1, delay);
+      end
+
+      // Frame 0 from both resets
+      drop_sources();
+      reset_both();
+      set_rates(100, 100, 100);
+      configure(96, 16);
+      send_frame(number, 96, 16);
+      wait_idle({what, ", frame before the reset"});
+      clear_frame_done();
+
+      // Frames 1 and 2 wait while core_rst_n is low for 3 cycles
+      plan = new(number + 1, 96, 16);
+      build_frame(plan);
+      first_tile = frame_fill[0];
+      first_kernels = frame_kernels[0];
+      first_tile.hold = 1;
+      first_kernels.hold = 1;
+      if (last_start) begin
+        first_kernels.override_pixel = 0;
+        first_kernels.override_last_enable = 1;
+        first_kernels.override_last = 1;
+      end
+      push_frame();
+      send_frame(number + 2, 96, 16);
+      note($sformatf("%s: core_rst_n low for 3 cycles", what));
+      core_reset_request = 1;
+      tick(3);
+      core_reset_request = 0;
+      tick(3);
+      beats_before = beats_taken;
+      kernels_before = kern_accepted;
+      terminators_before = model.terminators;
+
+      // Offer the kernels from the first cycle out of reset and the fill after the delay
+      first_kernels.hold = 0;
+      first_tile.hold = delay > 0;
+      tick();
+      reset_end = core_reset_end_edge;
+      if (cycles_out_of_reset != 1 || !kern_tvalid) begin
+        fail($sformatf("%s: first kernel beat offered %0d cycles after the core reset", what,
+                       cycles_out_of_reset));
+      end
+      if (delay > 0) begin
+        tick(delay - 1);
+        first_tile.hold = 0;
+      end
+
+      // Stop the fill after the first beat of tile 0 until the kernel port stalls
+      // The kernel port takes no frame start before the fill has shown its own, so the frame
+      // cache offers that one beat.
+      if (stall) begin
+        longint start = cycle;
+        int taken;
+        while (first_tile.sent == 0) begin
+          tick();
+          if (cycle - start > 200) begin
+            fail($sformatf("%s: the first fill beat was not taken", what));
+            finish_run();
+          end
+        end
+        fill_valid_percent = 0;
+        wait_kernel_stalled(what);
+        taken = int'(kern_accepted - kernels_before);
+        note($sformatf("%s: the kernel port stalled after %0d beats", what, taken));
+        if (taken != 129) begin
+          fail($sformatf("%s: the kernel port took %0d beats before kern_tready stayed low, %s",
+                         what, taken, "expected 129"));
+        end
+        fill_valid_percent = 100;
+      end
+
+      // Frame 1 ends without output
+      if (last_start) begin
+        longint start = cycle;
+        while (!model.errors[ERR_KERN_LAST]) begin
+          tick();
+          if (cycle - start > 20000) begin
+            fail($sformatf("%s: frame %0d never started", what, number + 1));
+            finish_run();
+          end
+        end
+        note($sformatf("%s: kernel frame start taken %0d cycles after the core reset, %s", what,
+                       first_kernels.first_accept_edge - reset_end, "pixel 0 failed"));
+        if (!stall) parities[(first_kernels.first_accept_edge - reset_end) % 2] = 1;
+        tick(50);
+        expect_frame_done(0, {what, ": FRAME_DONE after the failed frame start"});
+        if (beats_taken != beats_before) begin
+          fail($sformatf("%s: %0d output beats for a frame whose pixel 0 failed", what,
+                         beats_taken - beats_before));
+        end
+      end
+      wait_idle(what);
+
+      // Flags, frame count and the frames at the output
+      expected = last_start ? 6'(1 << ERR_KERN_LAST) : 6'b0;
+      if (model.errors !== expected || model.frame_count != 3) begin
+        fail($sformatf("%s: the scenario should raise %s and count 3 frame starts, %s %s and %0d",
+                       what, error_names(expected), "the reference gives",
+                       error_names(model.errors), model.frame_count));
+      end
+      expect_register(ADDR_STATUS, 32'(expected), {what, ": STATUS"});
+      check_quiet_registers(what, 0);
+      if (model.terminators != terminators_before) begin
+        fail($sformatf("%s: %0d closing beats, expected none", what,
+                       model.terminators - terminators_before));
+      end
+      outputs.delete();
+      if (!last_start) outputs.push_back(number + 1);
+      outputs.push_back(number + 2);
+      expect_output_frames(what, reset_end, outputs, frame_beats);
+      if (beats_taken - beats_before != longint'(outputs.size() * frame_beats)) begin
+        fail($sformatf("%s: %0d output beats after the core reset, expected %0d", what,
+                       beats_taken - beats_before, outputs.size() * frame_beats));
+      end
+      note($sformatf("%s: %0d output beats after the core reset", what,
+                     beats_taken - beats_before));
+      number += 3;
+    end
+    if (parities != 2'b11) begin
+      fail("the kernel frame start with kern_tlast was taken in one phase only");
+    end
+  endtask
+
+  // Beat with kern_tuser[0] inside a frame, kept at the queue head as a frame-start candidate
+  // The NPU sends a beat every four cycles so that the error is found before the end of tile 1,
+  // and then pauses, so that the port waits in front of tile 2 with the kern_tlast beat in its
+  // register.
+  task automatic kernel_user_start(ref int number);
+    int frame_beats = 96 * 16 / 4;
+    int pixel = 500;
+    string what = $sformatf("kern_tuser[0] at tile 1 pixel %0d of frame %0d, NPU pausing after %s",
+                            pixel, number + 1, "the tile");
+    frame_plan plan;
+    kernel_job flagged_tile;
+    kernel_job next_tile;
+    fill_job next_start;
+    longint since;
+    longint kernels_before;
+    longint start;
+    int taken;
+    int terminators_before;
+
+    // Frame 0 from both resets
+    drop_sources();
+    reset_both();
+    set_rates(100, 100, 100);
+    configure(96, 16);
+    send_frame(number, 96, 16);
+    wait_idle({what, ", frame before"});
+    since = cycle;
+    terminators_before = model.terminators;
+
+    // Frame 1 with the flagged beat, frame 2 held at tile 0
+    kern_gap_cycles = 3;
+    plan = new(number + 1, 96, 16);
+    build_frame(plan);
+    flagged_tile = frame_kernels[1];
+    next_tile = frame_kernels[2];
+    flagged_tile.override_pixel = pixel;
+    flagged_tile.override_user_enable = 1;
+    flagged_tile.override_user = {2'(plan.number), 1'b1};
+    next_tile.hold = 1;
+    push_frame();
+    plan = new(number + 2, 96, 16);
+    build_frame(plan);
+    next_start = frame_fill[0];
+    next_start.hold = 1;
+    push_frame();
+    start = cycle;
+    while (flagged_tile.sent < pixel) begin
+      tick();
+      if (cycle - start > 20000) begin
+        fail($sformatf("%s: the flagged beat was never offered", what));
+        finish_run();
+      end
+    end
+    kernels_before = kern_accepted;
+    while (!flagged_tile.done) begin
+      tick();
+      if (cycle - start > 20000) begin
+        fail($sformatf("%s: tile 1 of the kernels was not taken", what));
+        finish_run();
+      end
+    end
+    if (!model.errors[ERR_KERN_USER]) begin
+      fail($sformatf("%s: the reference raised no error before the end of tile 1", what));
+    end
+    note($sformatf("%s: kernels of tile 1 taken, NPU pauses for 200 cycles", what));
+    tick(200);
+    next_tile.hold = 0;
+    wait_kernel_stalled(what);
+    taken = int'(kern_accepted - kernels_before);
+    note($sformatf("%s: the kernel port stalled after %0d beats", what, taken));
+    if (taken != 129) begin
+      fail($sformatf("%s: the kernel port took %0d beats before kern_tready stayed low, %s", what,
+                     taken, "expected 129"));
+    end
+    next_start.hold = 0;
+    kern_gap_cycles = 0;
+    wait_idle(what);
+
+    // Flags, the closing beat and the frames at the output
+    if (model.errors !== 6'b011000 || model.terminators - terminators_before != 1) begin
+      fail($sformatf("%s: the scenario should raise %s with one closing beat, %s %s and %0d", what,
+                     error_names(6'b011000), "the reference gives", error_names(model.errors),
+                     model.terminators - terminators_before));
+    end
+    expect_register(ADDR_STATUS, 32'b011000, {what, ": STATUS"});
+    check_quiet_registers(what, 0);
+    expect_output_frames(what, since, {number + 1, number + 2}, frame_beats, number + 1);
+    number += 3;
+  endtask
+
+  // Kernel beats behind which the port holds kern_tready low while it resynchronizes
+  task automatic kernel_hold(int number);
+    bit running_notes = frame_notes;
+    note("kernel beats held in the port register while the block resynchronizes, 96x16 frames");
+    cycle_limit = cycle + 120000;
+    status_poll = 0;
+    frame_done_autoclear = 0;
+    frame_notes = 1;
+    kernel_last_start(number);
+    kernel_user_start(number);
+    frame_notes = running_notes;
+  endtask
+
+  task automatic run_kernel_hold();
+    kernel_hold(0);
   endtask
 
   // Wait until the fill source offers a beat that the block has not taken for a while
@@ -2947,14 +3272,7 @@ module frc_sampler_tb;
     string what = fill_ahead ? "fill ahead" : "kernels ahead";
 
     // Start from both resets with empty sources, as a run of its own or behind another
-    fill_jobs.delete();
-    kern_jobs.delete();
-    fill_current = null;
-    kern_current = null;
-    fill_presenting = 0;
-    kern_presenting = 0;
-    fill_gap_left = 0;
-    kern_gap_left = 0;
+    drop_sources();
     mispaired_frame = -1;
     reset_both();
     feed_number = 0;
@@ -3109,6 +3427,7 @@ module frc_sampler_tb;
       "realign": run_realign();
       "resets_fill_ahead": run_resets_fill_ahead();
       "resets_kernels_ahead": run_resets_kernels_ahead();
+      "kernel_hold": run_kernel_hold();
       "cases": run_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

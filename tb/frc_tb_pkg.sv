@@ -163,6 +163,7 @@ package frc_tb_pkg;
     int kernel_source = -1;
     int beats = 0;
     int resets = 0;
+    bit ended = 0;
     bit closed = 0;
     bit broken = 0;
     longint start_edge = 0;
