@@ -311,10 +311,10 @@ proc placeable {x y inside} {
 # Find the point of a box, on a 5 um grid, where an island can stand and reach the most of the
 # given cells. The cells are counted by 5 um bins first, and then one by one at the best points
 # of the bin count.
-proc best_point {cells box inside} {
+proc best_point {cells box inside {margin 0.0}} {
     global spare_plan_reach dbu
     set bin [expr {5 * $dbu}]
-    set reach [expr {$spare_plan_reach * $dbu}]
+    set reach [expr {round(($spare_plan_reach - $margin) * $dbu)}]
     array set counts {}
     foreach cell $cells {
         incr counts([expr {[lindex $cell 0] / $bin}],[expr {[lindex $cell 1] / $bin}])
@@ -383,15 +383,18 @@ foreach region [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
 }
 
 # Add islands where they reach the most of the remaining cells, until every logic cell is reached.
-# These look for room only within 1 um, so that they keep what their grid point reaches.
+# These look for room only within 1 um. The spot found can stand that far from the grid point,
+# plus half a site, so the grid points count only the cells within the reach less that distance.
 set core [$block getCoreArea]
+set added_search 1.0
+set added_margin [expr {hypot($added_search + 0.5 * $site_width / double($dbu), $added_search)}]
 set left [uncovered]
 while {[llength $left] > 0} {
     if {[llength $islands] >= $spare_islands_max} {
         error "[llength $left] logic cells are still out of reach with $spare_islands_max islands"
     }
-    lassign [best_point $left [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] ""] x y
-    plan_island "" $x $y 1.0
+    lassign [best_point $left [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] "" $added_margin] x y
+    plan_island "" $x $y $added_search
     set before [llength $left]
     set left [uncovered]
     if {[llength $left] >= $before} {
@@ -418,8 +421,8 @@ for {set round 0} {$round < 2} {incr round} {
             incr index -1
             continue
         }
-        lassign [best_point $left [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] ""] x y
-        plan_island "" $x $y 1.0
+        lassign [best_point $left [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] "" $added_margin] x y
+        plan_island "" $x $y $added_search
         set islands [linsert [lrange $islands 0 end-1] $index [lindex $islands end]]
         if {[llength [uncovered]] > 0} {
             set islands $kept
