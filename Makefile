@@ -73,8 +73,11 @@ STITCH_SOURCES := flow/stitch.tcl flow/scan_stitch.tcl flow/spares.tcl $(SETTING
 TIMING_SOURCES := flow/timing.tcl $(SETTINGS)/timing.tcl $(COMMON)
 CTS_SOURCES := flow/cts.tcl flow/sram_clocks.tcl flow/port_clocks.tcl flow/channel_regions.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/place.tcl $(COMMON)
 ROUTE_SOURCES := flow/route.tcl flow/sram_clocks.tcl flow/channel_regions.tcl $(SETTINGS)/route.tcl $(SETTINGS)/place.tcl $(COMMON)
-ECO_SOURCES := flow/eco.tcl flow/port_hold.tcl flow/port_aim.tcl flow/final.tcl flow/sram_clocks.tcl flow/channel_regions.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/route.tcl $(SETTINGS)/place.tcl flow/scan_listing.tcl \
+ECO_SOURCES := flow/eco.tcl flow/edits.tcl flow/port_hold.tcl flow/port_aim.tcl flow/sram_clocks.tcl flow/channel_regions.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/route.tcl $(SETTINGS)/place.tcl \
 	$(SETTINGS)/scan.tcl flow/clock_tree.tcl flow/port_clocks.tcl $(SETTINGS)/cts.tcl $(COMMON)
+CLOSE_SOURCES := flow/close.tcl flow/edits.tcl flow/port_hold.tcl flow/handoff_extract.tcl flow/final.tcl flow/sram_clocks.tcl \
+	flow/channel_regions.tcl flow/scan_listing.tcl flow/clock_tree.tcl flow/port_clocks.tcl $(SETTINGS)/eco.tcl \
+	$(SETTINGS)/route.tcl $(SETTINGS)/place.tcl $(SETTINGS)/scan.tcl $(SETTINGS)/cts.tcl $(COMMON)
 
 # Rewrite a stage's stamp only when its inputs' content or the commands change, so that
 # dates alone never rerun a stage
@@ -161,12 +164,21 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.odb $(FLOW_SDC) $(ROUTE_SOURCES) FO
 $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def $(FLOW_BUILD)/route.v &: $(FLOW_BUILD)/route.stamp
 	$(call layout_stage,route,$(LONG_THREADS))
 
-# Timing ECO on the routed design, which gives the final database, netlist and chain listing
+# Timing ECO on the routed design
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.odb $(FLOW_SDC) $(SHIFT_SDC) $(ECO_SOURCES) FORCE
 	$(stamp)
 
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/eco.stamp
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(call layout_stage,eco,$(LONG_THREADS))
+
+# Closing round of the fill inputs on the sign-off's kind of extraction, which gives the final
+# database, netlist and chain listing, and the final timing reports
+export EXTRACT_RUN := $(OPENROAD) -no_splash -no_init -threads $(NUM_THREADS) -exit
+$(FLOW_BUILD)/close.stamp: $(FLOW_BUILD)/eco.odb $(FLOW_SDC) $(CLOSE_SOURCES) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/close.stamp
+	$(call layout_stage,close)
 	$(call layout_stage,final)
 
 # Layout stream: the kit's cell layouts merged into the final DEF. The SRAMs have no layout in
@@ -368,7 +380,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 
 clean-flow:
-	rm -rf $(LOG_DIR) $(FLOW_BUILD)/reports $(addprefix $(FLOW_BUILD)/,*.stamp *.odb *.def *.v *.gds *.png floorplan.json \
+	rm -rf $(LOG_DIR) $(FLOW_BUILD)/reports $(addprefix $(FLOW_BUILD)/,*.stamp *.odb *.def *.v *.spef *.gds *.png floorplan.json \
 		floorplan_plan.tcl)
 
 # Hand-off views and their read-back, the ECO machinery, the metal-only change, and the rebuilds of

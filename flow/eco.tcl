@@ -12,28 +12,7 @@ source $::env(FLOW_DIR)/port_hold.tcl
 source $::env(FLOW_DIR)/port_clocks.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/port_aim.tcl
-
-# Open an incremental route for a round of edits, with the channel regions lifted as in the clock
-# tree stage
-proc open_edits {} {
-    remove_fillers
-    global_route -start_incremental
-    set ::channel_regions [lift_channel_regions]
-}
-
-# Legalize, fill, route the edits and extract them again
-proc route_edits {round} {
-    global filler_cells report_dir signal_layer_min signal_layer_max
-    puts "flow: [restore_channel_regions $::channel_regions] cells of round $round joined to a channel"
-    detailed_placement
-    filler_placement $filler_cells
-    global_connect
-    check_placement
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-    detailed_route -output_drc $report_dir/eco_${round}_drc.rpt -bottom_routing_layer $signal_layer_min \
-        -top_routing_layer $signal_layer_max
-    extract_for_timing
-}
+source $::env(FLOW_DIR)/edits.tcl
 
 # Read the routed design and time it on extracted wires. The constraints are read after the
 # extraction, because the port budgets take the mean clock arrival of the tree as they are read.
@@ -165,8 +144,5 @@ check_supply
 # Measure the SRAM clock gates against their pins
 puts "flow: [report_sram_gates [sram_clock_pins] $report_dir/eco_sram_gates.txt] SRAM clock gates beyond $sram_gate_reach um of their clock pin"
 
-# Save. The final layout is timed in a session of its own, with the functional constraints.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [get_lib_cells $physical_cells] $build_dir/final.v
-source $::env(FLOW_DIR)/scan_listing.tcl
+# Save for the closing round
+write_db $build_dir/eco.odb

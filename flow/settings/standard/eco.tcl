@@ -45,3 +45,11 @@ set sram_wire_rc 0.00098
 # advance than this, in up to this many passes
 set port_aim_tolerance 10.0
 set port_aim_passes 3
+
+# Closing round of the late-repaired inputs, timed on the sign-off's kind of extraction. Their
+# ends under either margin, in ps, take the variant of their driver that leaves the most over
+# both, in up to this many passes. With that extraction the layout tool's timer read these ends
+# within 0.5 ps of the sign-off's.
+set close_hold_margin 2
+set close_setup_margin 2
+set close_passes 2
