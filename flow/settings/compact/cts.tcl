@@ -16,6 +16,11 @@ set clock_wire_layer M5
 set clock_max_skew 70
 set clock_slew_ratio 1.5
 
+# Slew that the leaves' aim is scaled from, in ps, so that they aim at 82.8 ps. Up to release 5.0
+# the builder took this from the libraries, but on the compact part's layout of release 5.1 it
+# took 37.5 ps, aimed at 93.8 ps and built a tree a level deeper and 7.7 ps later at SS.
+set clock_base_slew 33.1
+
 # Early leaves, in ps against the register mean at SS on placement estimates. A group of registers
 # on one tree net whose mean is more than clock_early_limit ahead gets up to clock_delay_levels
 # buffer levels, aimed clock_delay_aim ahead of the mean. A level that would put the group's latest
