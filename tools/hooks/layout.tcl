@@ -1,9 +1,11 @@
 # Layout tool hooks
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. Its -load_ratio scales
-# the leaves' slew aim by the ratio over 0.6.
-proc build_clock_trees {buffers root_buffer max_skew slew_ratio} {
-    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -load_ratio $slew_ratio
+# the leaves' slew aim by the ratio over 0.6, from -max_slew where that is given and else from a
+# pace that it takes from the libraries and the design.
+proc build_clock_trees {buffers root_buffer max_skew slew_ratio base_slew} {
+    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -load_ratio $slew_ratio \
+        -max_slew $base_slew
 }
 
 # Pad only the ends that miss the margin. Without -hold_missed_only laypnr also pads ends that
