@@ -151,33 +151,15 @@ foreach clock_port [list $reference_clock $matched_clock] {
     }
 }
 
-# Split the load of core_clk's root buffer between it and a copy beside it, by the loads' x. The
-# root drives long wires across the die, and the SRAM taps and port branches hang on it later
-# too. The split took 6.4 ps (standard) and 4.5 ps (compact) off the mean insertion at SS on the
-# layouts of release 5.1.
+# Make core_clk's root buffer LVT. The root drives long wires across the die, and the SRAM taps
+# and port branches hang on it later too. Of the trials that brought the mean insertion at SS
+# under 330 ps on the layouts of release 5.1, this one cost the fewest hold buffers, and the
+# power run gave both parts less power with it than with an RVT root split in two (run tree51).
 set port_net [[$block findBTerm $reference_clock] getNet]
 set root [[lindex [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
-set loads [lmap iterm [[[$root findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set copy [odb::dbInst_create $block [$root getMaster] clkbuf_split_$reference_clock]
-lassign [$root getLocation] root_x root_y
-$copy setLocation [expr {$root_x + [[$root getMaster] getWidth]}] $root_y
-$copy setPlacementStatus PLACED
-set copy_net [odb::dbNet_create $block clknet_split_$reference_clock]
-$copy_net setSigType CLOCK
-[$copy findITerm A] connect $port_net
-[$copy findITerm Y] connect $copy_net
-set ordered [lsort -integer -index 1 [lmap iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    list $iterm [expr {([$box xMin] + [$box xMax]) / 2}]
-}]]
-set half [expr {[llength $ordered] / 2}]
-foreach entry [lrange $ordered $half end] {
-    set iterm [lindex $entry 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-}
-global_connect
-puts "flow: [$root getName] split, [expr {[llength $ordered] - $half}] of its [llength $ordered] loads on [$copy getName]"
+set root_master [[$root getMaster] getName]
+replace_cell [get_cells [$root getName]] $clock_root_fast_buffer
+puts "flow: [$root getName] $root_master made $clock_root_fast_buffer"
 time_tree
 
 # Delay the leaves that the tree left early, before anything is aimed at the register mean. The

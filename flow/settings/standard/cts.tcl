@@ -21,6 +21,9 @@ set clock_slew_ratio 1.5
 # took 37.5 ps, aimed at 93.8 ps and built a tree a level deeper and 7.7 ps later at SS.
 set clock_base_slew 33.1
 
+# Cell of core_clk's root buffer, the one LVT cell of the tree
+set clock_root_fast_buffer BUFx24_ASAP7_75t_L
+
 # Early leaves, in ps against the register mean at SS on placement estimates. A group of registers
 # on one tree net whose mean is more than clock_early_limit ahead gets up to clock_delay_levels
 # buffer levels, aimed clock_delay_aim ahead of the mean. A level that would put the group's latest
