@@ -13,8 +13,9 @@ source $::env(FLOW_DIR)/edits.tcl
 # Extract the layout as the sign-off does, with the kit's rules and via resistance in the
 # extraction script of the hand-off, and time it on that. The layout tool's own extraction read
 # the fill port's ends up to 4 ps off the sign-off's, mostly in the clock arrival of the
-# handshake registers, and with the sign-off's parasitics it came within 0.5 ps. Each corner
-# reads the file for itself, and the constraints are read after it for the mean arrival.
+# handshake registers, and with the sign-off's parasitics it came within 0.5 ps on that layout
+# (run close1). Each corner reads the file for itself, and the constraints are read after it for
+# the mean arrival.
 proc time_like_signoff {pass} {
     global build_dir timing_corners
     set def $build_dir/close_$pass.def

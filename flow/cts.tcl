@@ -154,7 +154,8 @@ foreach clock_port [list $reference_clock $matched_clock] {
 # Make core_clk's root buffer LVT. The root drives long wires across the die, and the SRAM taps
 # and port branches hang on it later too. Of the trials that brought the mean insertion at SS
 # under 330 ps on the layouts of release 5.1, this one cost the fewest hold buffers, and the
-# power run gave both parts less power with it than with an RVT root split in two (run tree51).
+# power run gave both parts less workload power with it than with an RVT root split in two
+# (run tree51).
 set port_net [[$block findBTerm $reference_clock] getNet]
 set root [[lindex [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
 set root_master [[$root getMaster] getName]

@@ -49,7 +49,8 @@ set port_aim_passes 3
 # Closing round of the late-repaired inputs, timed on the sign-off's kind of extraction. Their
 # ends under either margin, in ps, take the variant of their driver that leaves the most over
 # both, in up to this many passes. With that extraction the layout tool's timer read these ends
-# within 0.5 ps of the sign-off's.
+# of the first standard layout of release 5.1 within 0.5 ps of the sign-off's, but two ends of the
+# final one at least 1.9 ps above it (run close1).
 set close_hold_margin 2
 set close_setup_margin 2
 set close_passes 2
