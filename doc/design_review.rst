@@ -1269,3 +1269,59 @@ alone. The fix and coverage columns give the state of release 5.0.
      - Fixed in Tile fill. The frame cache must make up a held cycle with two
        beats back to back.
      - The interface document
+
+
+Findings of release 5.0
+=======================
+
+Row Z6 is a fault of release 5.0 as released, and rows Z7 and Z8 weaknesses of
+its flow that the first layouts of the mend showed. Release 5.1 fixes all
+three, Z6 in the RTL and Z7 and Z8 in the flow, with new layouts of both parts.
+The fix and coverage columns give the state of release 5.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z6
+     - The frame-start rule could hold kern_tready low in a phase-1 cycle in
+       which the kernel queue wrote the port register, and the beat then
+       entered the queue again at every phase-1 cycle while ready stayed low.
+       A kernel frame start with kern_tlast taken after a core reset raised
+       ERR_FRAME_NUMBER besides ERR_KERN_LAST, and a kern_tuser[0] beat inside
+       a frame that waited at the queue head with a slow NPU filled the queue
+       with copies, so the port took 28 beats instead of 129.
+     - Medium
+     - Fixed. The register empties in every cycle in which the queue writes
+       it, whatever ready does. The fill port's skid sets an entry valid only
+       on a handshake, so it takes no beat twice.
+     - Testbench run kernel_hold, which fails on the RTL of release 5.0 (run
+       kernel_hold). Sign-off of both parts (runs signoff17 and signoff18)
+   * - Z7
+     - The flow's extraction read the fill inputs' ends up to 4 ps off the
+       sign-off's, and its 2 ps margin no longer covered the gap: the first
+       layout of the mended RTL missed hold at FF by 2.1 ps and setup at SS
+       by 0.1 ps at the fill port, while the flow read both as met.
+     - Medium
+     - Fixed. A closing stage times those ends on the sign-off's kind of
+       extraction and trims each end under 2 ps of hold or setup.
+     - Run close1, and the sign-off of both parts (runs signoff17 and
+       signoff18)
+   * - Z8
+     - The clock tree's depth rested on choices of the builder that a small
+       change of the netlist moved: on the first layouts of the mend it put a
+       repeater at the core_clk pin of the standard part and took a larger
+       leaf slew aim on the compact part, and the mean insertion at SS rose to
+       339.1 and 341.0 ps against the bound of 330 ps.
+     - Medium
+     - Fixed. The flow sets the leaf slew aim, takes out a buffer that only
+       repeats a clock pin's wire and makes core_clk's root buffer LVT, with
+       which the power run gives both parts less workload power than with an
+       RVT root split in two.
+     - Run tree51 and the clock tree check of both parts (runs signoff17 and
+       signoff18)

@@ -10,14 +10,14 @@ carries two instances, one for luma and one for the chroma planes, and each
 needs its own 256-byte window in the register map. The ports and registers are
 defined in the interface document, and the design in the specification.
 
-These notes describe release 5.0, the 1.2 GHz speed grade of release 2.2 for
+These notes describe release 5.1, the 1.2 GHz speed grade of release 2.2 for
 the processor's faster bin, in its standard part and its compact part. The
 standard part has the registers, ID, ports and outline of release 2.2, is laid
 out with core_clk at 1.2 GHz, and takes the slot of release 2.2 at the chip
-(see Swapping release 2.2 for release 3.1, which holds for release 5.0 as
-well). Release 5.0 differs from releases 2.2 to 4.1 in what the stream ports
-do at core resets (see Data rates and frame numbers), and both of its parts
-are new layouts. Release 3.0 was the first layout at 1.2 GHz and is not signed
+(see Swapping release 2.2 for release 3.1, which holds for release 5.1 as
+well). Releases 5.0 and 5.1 differ from releases 2.2 to 4.1 in what the stream
+ports do at core resets (see Data rates and frame numbers), and both parts of
+release 5.1 are new layouts. Release 3.0 was the first layout at 1.2 GHz and is not signed
 off. Release 2.2 remains the 1.0625 GHz part, and ``make
 release-2.2`` rebuilds it from its commit a5a86a1. Inside, every SRAM macro has
 its own clock gate, which scan_en opens in test. Balance the chip's clock tree
@@ -29,8 +29,8 @@ the compact part into ``doc/integration_figures_compact.rst`` by ``make
 integration-figures PART=compact``. The script
 reads the final DEF, the sign-off report, the hand-off netlist, the read-back
 and the list of used spares of a metal-only change. The figures given here are
-those of release 5.0's layouts, the main line's layouts of commit 5407370,
-with their sign-off of runs signoff15 and signoff16. For the
+those of release 5.1's layouts, the main line's layouts of commit b192f2a,
+with their sign-off of runs signoff17 and signoff18. For the
 main line's layout you run it as ``make integration-figures``. The first table
 below names the layout and the sign-off that the figures come from, so check
 that it is the release you integrate.
@@ -74,12 +74,12 @@ These change, and you must take them up at the chip:
 * The insertion delays, the skew range between the clock pins and the scan
   chain lengths come from the new views. Balance the chip's clock tree against
   the figures that ``make integration-figures`` writes from the layout that you
-  integrate, which are release 5.0's in these notes (see Clocks). The
+  integrate, which are release 5.1's in these notes (see Clocks). The
   registers of the fill, kernel and pixel output ports take branches of the
   block's clock tree of their own, clocked a little ahead of the mean arrival.
 * The power rises with the clock. Release 2.2 draws 31.03 mW in the power
   run's workload, which scales to an estimated 35 mW at 1.2 GHz. The release
-  notes give the measured power of release 5.0.
+  notes give the measured power of release 5.1.
 * The static IR drop of the block is measured with each macro counted at no
   less than 5.08 mW for a bank and 1.69 mW for a queue macro, the
   specification's figures scaled to 1.2 GHz (see Power).
@@ -87,7 +87,7 @@ These change, and you must take them up at the chip:
   spare islands are placed anew.
 
 =============  ==============  ===========  ===========
-Interface      External delay  Release 2.2  Release 5.0
+Interface      External delay  Release 2.2  Release 5.1
 =============  ==============  ===========  ===========
 Tile fill      612 ps          329 ps       221 ps
 Kernel         376 ps          565 ps       457 ps
@@ -103,7 +103,7 @@ Release 2.2
 ===========
 
 Release 2.2 brought the two changes that software sees against release 2.1,
-and releases 3.1 to 5.0 keep them. The interface document describes them under
+and releases 3.1 to 5.1 keep them. The interface document describes them under
 Registers and Frame done:
 
 =======  ======  ===============  =================  ========================================
@@ -138,7 +138,7 @@ SDC                    Unchanged
 Views
 =====
 
-``make handoff`` builds every view of release 5.0, the main line's layout,
+``make handoff`` builds every view of release 5.1, the main line's layout,
 into ``build/handoff`` from its final database, and each file is also a make
 target of its own. The views of release 2.2 come from its rebuild. ``make
 release-2.2`` rebuilds it in ``build/release-2.2/src``, where ``make handoff
@@ -215,7 +215,7 @@ and fails on any mismatch:
 
 The target also runs each check on bad copies of the views, which must fail.
 
-The views of release 5.0 are built and read back with::
+The views of release 5.1 are built and read back with::
 
    make handoff handoff-check
 
@@ -292,7 +292,7 @@ The compact part's figures come from its own layout and sign-off:
    :start-after: .. part source
    :end-before: .. part outline
 
-The compact part is signed off (run signoff16). Every other figure of these notes, the
+The compact part is signed off (run signoff18). Every other figure of these notes, the
 clocks, budgets and models included, is the standard part's, and the compact
 part's are in its figures file. The input hold without the stated drivers is
 given for both parts (see Input hold and the stated drivers).
@@ -305,7 +305,7 @@ given for both parts (see Input hold and the stated drivers).
 Clocks
 ======
 
-core_clk runs at 1.2 GHz (833 ps) in release 5.0 and at 1.0625 GHz (941 ps) in
+core_clk runs at 1.2 GHz (833 ps) in release 5.1 and at 1.0625 GHz (941 ps) in
 release 2.2. cfg_clk runs at half that rate (1,666 ps, or 1,882 ps in release
 2.2) and must be divided from core_clk outside the block and phase-aligned, so
 that its rising edges coincide with every second rising edge of core_clk. The
@@ -444,7 +444,7 @@ The compact part:
    :start-after: .. part frc_sampler_compact
    :end-before: .. part end
 
-An input timed against its own clock's registers keeps 0.9 to 4.4 ps on the
+An input timed against its own clock's registers keeps 1.6 to 4.3 ps on the
 drivers, which is its own driver's delay and edge. Without the clock pin's
 driver, the registers that the input delay counts from and those that capture
 the input move together. The sessions read the hand-off SPEF, so their figures
@@ -452,9 +452,11 @@ can differ by a few ps from the sign-off's.
 
 scan_en is timed against both clocks, so its hold at the cfg_clk registers
 counts from the mean arrival of core_clk, and the clock pins' drivers delay
-core_clk's registers more than cfg_clk's. That is why 28.7 ps (standard) and
-32.3 ps (compact) of scan_en's hold rest on the drivers. Without them scan_en
-keeps +40.1 and +54.8 ps at SS and +22.0 and +35.6 ps at FF.
+core_clk's registers more than cfg_clk's. That is why 29.2 ps of scan_en's
+hold rest on the drivers in the standard part, which without them keeps +19.4
+ps at SS and +19.5 ps at FF. In the compact part scan_en keeps more without
+the drivers (+64.0 and +28.0 ps) than with them, so none of its hold rests on
+them.
 
 At the chip, the models give these arcs for whatever drives the pins. Two
 cases need care:
@@ -464,9 +466,10 @@ cases need care:
   mode's scan_en hold at the cfg_clk registers keeps less than the table
   gives with the stated drivers. Delay scan_en at the chip, whose shift setup
   slack exceeds 1,100 ps, or time the block flat.
-* The fill inputs keep +3.2 ps (standard) and +0.9 ps (compact) at FF in these
-  sessions, of which 0.9 and 1.9 ps rest on the driver, and without the
-  drivers the compact part's fill_tvalid to u_fill_port.ready keeps -0.6 ps.
+* The fill inputs keep +1.0 ps (standard) and +2.5 ps (compact) at FF in these
+  sessions, of which 2.2 and 2.0 ps rest on the driver, and without the
+  drivers the standard part's fill_tlast to u_fill_port.ready keeps -0.0 ps,
+  a miss of less than 0.05 ps.
   A fill driver faster than a BUFx4 takes that, so time the fill route at the
   chip with its own driver.
 
@@ -671,7 +674,7 @@ project's own checks of the changed layout and ``make integration-figures``
 read the list and hold it to the layout, and each fails when the list names a
 spare that is not in use or leaves out one that is. Give the list to ``make
 integration-figures`` with ``INTEGRATION_USED_SPARES``. A metal-only change of
-release 5.0 starts a list of its own.
+release 5.1 starts a list of its own.
 
 
 Known limitations
@@ -691,3 +694,9 @@ Known limitations
   with the beats that follow the ones the block took. The numbers are taken
   modulo 4, so a source that skips frames of its own can have its beats paired
   with those of another frame.
+* Release 5.0 writes a kernel beat into its queue more than once when the
+  frame-start rule holds kern_tready at 0 in a cycle that moves the beat into
+  the queue. After a core reset, a kernel frame start with kern_tlast then
+  raises ERR_FRAME_NUMBER besides ERR_KERN_LAST, and with a slow NPU the port
+  can take fewer than its 129 beats. Release 5.1 mends it (row Z6 of the
+  design review).

@@ -307,7 +307,12 @@ holds:
 * The other stream's frame start already waits in the block for a partner.
 * The other stream's next start N is known, and s is not N + 1 (modulo 4).
 
-Otherwise tready stays at 0. The next start of a stream is the frame number of
+Otherwise tready stays at 0. While tready is held at 0 in this way, a kernel
+beat already in the port register still moves into the queue at the next
+phase-1 cycle in which the queue has room, and each beat that a port takes
+enters the block once, so the kernel stream holds 129 beats here as well.
+
+The next start of a stream is the frame number of
 the first frame start that the block has not taken from it, and the port
 follows it from the last beat that it has seen, taken or waiting. A beat of
 frame p without the frame-start flag, or a taken frame start of frame p, gives

@@ -16,13 +16,101 @@ die 157.14 um high. Release 4.1 signs off both parts with one command and
 changes neither layout. Release 5.0 mends the realignment of the input streams
 after core resets in the RTL, with new layouts of both parts on the same
 outlines and pins. Every release before 5.0, release 2.2 among them, carries
-that fault (row Z1 of the design review). Every figure below names the run that made it, and each
+that fault (row Z1 of the design review). Release 5.1 mends the kernel port,
+which in release 5.0 could write a beat into its queue twice (row Z6), with new
+layouts of both parts. Every figure below names the run that made it, and each
 run name whose record is committed links to it.
 
 Each release can be rebuilt and signed off from its release commit with
 ``make release-1.0`` to ``make release-4.0`` (see the user guide, section
 Rebuilding a release). The export does not stand beside the lock, so its lock
 check has nothing to compare.
+
+Release 5.1
+===========
+
+Status
+------
+
+Release 5.0's frame-start rule could hold kern_tready low in a cycle in which
+the kernel queue took the port register's beat, and the beat then entered the
+queue again in every phase-1 cycle while ready stayed low (row Z6 of the design
+review). After a core reset a kernel frame start with kern_tlast raised
+ERR_FRAME_NUMBER besides ERR_KERN_LAST, and a kern_tuser[0] beat inside a frame
+with a slow NPU filled the queue with copies, so the port took 28 beats where
+129 are specified (run `kernel_hold`_). In release 5.1 the port register
+empties in every cycle in which the queue writes it. Both parts are new
+layouts of the mended RTL, and both gave SIGNOFF PASS with every own check
+passing and the record renewed: the standard part in run `signoff17`_ (final
+DEF 0e4ae4bf) and the compact part in run `signoff18`_ (final DEF bf639824),
+on the sources of commit b192f2a.
+
+The first layouts of the mend needed two flow changes. The standard part missed
+the sign-off's timing at the fill inputs by 2.1 ps of hold and 0.1 ps of setup,
+which the flow's own extraction had read as met, so a closing stage now times
+those ends on the sign-off's kind of extraction and trims them (row Z7, run
+`close1`_). The clock tree then came out a level deeper on both parts, over the
+330 ps bound on the mean insertion, so the flow now sets the leaves' slew aim,
+takes out a buffer that only repeats a clock pin's wire and makes core_clk's
+root buffer LVT (row Z8, run `tree51`_).
+
+The release run of release 5.1 from a clean checkout has not yet been made.
+
+Release 5.0 is not rebuilt with the mend and carries the fault. Releases 1.0 to
+4.1, release 2.2 among them, carry the fault of row Z1; they do not have the
+frame-start rule, so their kernel port never holds ready low in such a cycle.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Change
+     - Why
+     - Where
+   * - The kernel queue tells the port when it writes the register, and the
+       register empties in that cycle whatever kern_tready does
+     - A held beat entered the queue more than once (Z6)
+     - rtl/frc_kernel_port.sv, rtl/frc_kernel_queue.sv, rtl/frc_sampler.sv
+   * - Testbench run kernel_hold, at the end of framing and alone
+     - Covers Z6, which it shows on the RTL of release 5.0
+     - tb/frc_sampler_tb.sv
+   * - Closing stage of the fill inputs on the sign-off's kind of extraction
+     - The flow's extraction read the fill ends up to 4 ps off (Z7)
+     - flow/close.tcl, flow/edits.tcl, Makefile
+   * - Fixed leaf slew aim, no pin repeater, LVT root buffer of core_clk
+     - The tree came out a level deeper and over the insertion bound (Z8)
+     - flow/cts.tcl, flow/settings/\*/cts.tcl
+   * - Added spare islands count the cells that they reach from where they
+       can stand
+     - The compact part's scan stage stopped on an island that reached none
+       of its last cells
+     - flow/spares.tcl
+   * - The interface document on the kernel register while tready is held
+     - States Z6's rule
+     - Interface document, Frame starts while resynchronizing
+
+Figures
+-------
+
+=======================================  ==============  ==============
+Figure                                   Standard        Compact
+=======================================  ==============  ==============
+Setup WNS at SS, func                    +0.1 ps         +9.2 ps
+Hold WNS, func, worst corner             +0.9 ps (FF)    +2.6 ps (FF)
+Hold WNS, shift, worst corner            +7.8 ps         +2.6 ps
+Mean clock insertion at SS               312.7 ps        317.2 ps
+Skew outside the port branches at SS     31.7 ps         36.0 ps
+SRAM clock advance                       38.9-48.0 ps    42.4-56.6 ps
+IR drop                                  1.78%           1.38%
+Hold buffers                             1,770           1,979
+Workload power (idle)                    38.285 mW       38.373 mW
+                                         (3.078 mW)      (3.187 mW)
+SLVT share                               15.3%           15.3%
+Synthesized cells                        20,794          20,794
+=======================================  ==============  ==============
 
 Release 5.0
 ===========
@@ -1811,3 +1899,8 @@ timing, against a derived tolerance of 2 ps.
 .. _signoff15: ../runs/2026-12-23_signoff15.rst
 .. _signoff16: ../runs/2026-12-23_signoff16.rst
 .. _release10: ../runs/2026-12-24_release10.rst
+.. _kernel_hold: ../runs/2026-12-24_kernel_hold.rst
+.. _close1: ../runs/2026-12-24_close1.rst
+.. _tree51: ../runs/2026-12-24_tree51.rst
+.. _signoff17: ../runs/2026-12-24_signoff17.rst
+.. _signoff18: ../runs/2026-12-24_signoff18.rst

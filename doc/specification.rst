@@ -1096,6 +1096,17 @@ tester drives the data inputs no earlier than 1.25 ns after the shift edge
 (see Test procedure), so shift hold is repaired only on the chains' scan
 inputs and on scan_en.
 
+From release 5.1 the flow sets the leaves' slew aim of 82.8 ps itself, which
+the builder had taken from the libraries up to release 5.0 and then took as
+93.8 ps on the compact part. After the tree is built, a buffer that only
+repeats a clock pin's wire into its tree is taken out, and core_clk's root
+buffer is made LVT, the one LVT cell of the tree. On the first layouts of the
+mended kernel port the builder had put a repeater at the core_clk pin of the
+standard part, and the mean insertion at SS stood at 339.1 ps (standard) and
+341.0 ps (compact), over the 330 ps bound. An RVT root split in two also met
+the bound but added about 1,300 and 450 hold buffers, and the power run gave
+both parts less workload power with the LVT root (run tree51).
+
 The tree builder balances gated branches against ungated registers only as far
 as its 70 ps limit asks. In release 3.0 the registers outside the port branches
 spread over 73.2 ps at SS, with ungated registers on leaves four buffers from
@@ -1430,6 +1441,19 @@ it costs about 2 ps of setup at SS for each ps of hold at FF, against about 2.7
 for an earlier branch. The margin is 2 ps, the measured gap between the flow's
 extraction and the sign-off's on these ends. An end left under the margin
 takes the variant of its driving cell that best balances its hold and setup.
+
+That gap is not fixed. On the standard part's first layout of release 5.1 the
+flow's extraction put the handshake registers' clock up to 7 ps earlier than
+the sign-off's, and the sign-off found fill_tvalid 2.1 ps short of hold at FF
+and fill_tdata[28] 0.1 ps short of setup at SS (run close1). A closing stage
+after the ECO stage therefore extracts the layout as the sign-off does and
+times the fill inputs' ends on that. This read the ends of that layout within
+0.5 ps of the sign-off, but on the final standard layout two ends that it read
+at 2 ps or more stood at +0.1 ps of setup and +0.9 ps of hold. Each end
+under 2 ps of hold or setup takes, on its worst path from the pin, the one
+cell and variant that leaves the most over both margins at every end that the
+cell reaches, and the stage routes the edits and measures again, in up to two
+passes.
 The reset copy's flop drives the fill_tready AND gate directly beside the pin,
 so that neither input of the gate crosses the die on its way to the output.
 The kernel and pixel output ports are built the same way at their edges, with
@@ -1561,7 +1585,8 @@ Cells and threshold voltages
 The planned size is 36,000 cells, about twice what synthesis gives at
 TAPS = 5. The first estimate of about 50,000 cells is not reached at any
 setting, because TAPS = 5, the highest, gives the most cells. Up to 4,000 hold
-buffers are budgeted on top. Flops and the clock tree use RVT cells, LVT is
+buffers are budgeted on top. Flops and the clock tree use RVT cells, but for
+core_clk's root buffer, which is LVT from release 5.1 (see Clock tree). LVT is
 used where timing needs it, and SLVT cells are at most 28% of all cells.
 
 ===============================================  ===========  ===========  ===========  ===========
@@ -1739,12 +1764,15 @@ Sequencer states).
 
 Every run passes on the RTL of its release, and in sign-off also on the
 synthesized and the final netlist of its release (runs release2, signoff9,
-signoff10, and signoff15 and signoff16 for release 5.0).
+signoff10, signoff15 and signoff16 for release 5.0, and signoff17 and
+signoff18 for release 5.1).
 The bench of release 1.1 fails its realign and cases runs on the RTL of release
 1.0, so it tells the two apart. On the RTL of release 4.1, resets_fill_ahead
 pairs the kernels of frame 3 with the pictures of frame 7 and
 resets_kernels_ahead the kernels of frame 7 with tile 0 of frame 3, and both
-fail. ``make release-1.1`` rebuilds release 1.1 from
+fail. On the RTL of release 5.0, kernel_hold and framing fail, with STATUS
+reading ERR_FRAME_NUMBER besides ERR_KERN_LAST and the kernel port taking 128
+and 28 beats where 129 are specified. ``make release-1.1`` rebuilds release 1.1 from
 its commit and runs that check with its sign-off (run rebuild11).
 
 =====================  ===========  =============  =============  =============

@@ -12,11 +12,12 @@ and the AXI4-Lite registers run on cfg_clk at half that rate.
 
 Since release 4.0 the block comes in two parts from the same RTL, testbench,
 constraints and flow. The standard part, ``frc_sampler``, is laid out on a die
-of 283.9 by 179.0 um (run `signoff15`_). The compact part,
+of 283.9 by 179.0 um (run `signoff17`_). The compact part,
 ``frc_sampler_compact``, is the same design on a die of the same width and
-157.1 um height (44,617 um², run `signoff16`_), for a slot of at most
-157.4 um. Release 5.0 lays out both parts anew with the ports' frame-start
-rule. Release 2.2 remains the 1.0625 GHz (941 ps) part, and
+157.1 um height (44,617 um², run `signoff18`_), for a slot of at most
+157.4 um. Release 5.0 laid out both parts anew with the ports' frame-start
+rule, and release 5.1 lays them out again with the kernel port's mend and a
+closing stage for the fill inputs. Release 2.2 remains the 1.0625 GHz (941 ps) part, and
 ``make release-2.2`` rebuilds it from its commit.
 
 .. figure:: parts.png
@@ -186,7 +187,8 @@ give ``PART=compact`` (see `Parts`_).
      - Synthesis, floorplan, global placement, scan stitching and placed
        timing
    * - ``make layout``
-     - Clock tree, routing, ECO and the GDS of the main line's layout in
+     - Clock tree, routing, ECO, the closing stage of the fill inputs and the
+       GDS of the main line's layout in
        ``build/flow/`` (``build/compact/flow/`` for the compact part)
    * - ``make signoff``
      - Both parts from a clean checkout, one after the other: synthesis, the
@@ -437,7 +439,7 @@ Contents
      - SDC of the func and shift modes
    * - ``flow/``
      - Floorplan, grid, placement, scan, spare islands, clock tree, routing,
-       ECO and GDS stages, hand-off views, the metal-only change, in
+       ECO, closing and GDS stages, hand-off views, the metal-only change, in
        ``eco_change/`` the functional ECO and in ``settings/`` the settings of
        each part
    * - ``mk/``
@@ -472,5 +474,5 @@ Contents
 .. _release9: ../runs/2026-12-23_release9.rst
 .. _rebuild40: ../runs/2026-12-23_rebuild40.rst
 .. _standard40: ../runs/2026-12-23_standard40.rst
-.. _signoff15: ../runs/2026-12-23_signoff15.rst
-.. _signoff16: ../runs/2026-12-23_signoff16.rst
+.. _signoff17: ../runs/2026-12-24_signoff17.rst
+.. _signoff18: ../runs/2026-12-24_signoff18.rst

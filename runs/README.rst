@@ -90,6 +90,12 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 `signoff15`_ standard       sign-off, PASS           +10.2 ps    0        +2.0 ps     0         0 / 0    4,026 um2
 `signoff16`_ compact        sign-off, PASS           +1.3 ps     0        +1.7 ps     0         0 / 0    4,043 um2
 `release10`_ clean clone    release, PASS x2         +1.3 ps     0        +1.7 ps     0         0 / 0    4,043 um2
+`close1`_ first             sign-off, timing only    -0.1 ps     n/a      -2.1 ps     n/a       n/a      n/a
+`close1`_ closed            sign-off, PASS           +1.1 ps     0        +2.4 ps     0         0 / 0    4,017 um2
+`tree51`_ split std         sign-off, PASS           +1.4 ps     0        +4.0 ps     0         0 / 0    4,151 um2
+`tree51`_ split cmp         sign-off, PASS           +2.1 ps     0        +3.3 ps     0         0 / 0    4,076 um2
+`signoff17`_ standard       sign-off, PASS           +0.1 ps     0        +0.9 ps     0         0 / 0    4,043 um2
+`signoff18`_ compact        sign-off, PASS           +9.2 ps     0        +2.6 ps     0         0 / 0    4,050 um2
 ========================  =======================  ==========  =======  ==========  ========  =======  =========
 
 .. _place1: 2026-12-21_place1.rst
@@ -186,6 +192,11 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 .. _signoff15: 2026-12-23_signoff15.rst
 .. _signoff16: 2026-12-23_signoff16.rst
 .. _release10: 2026-12-24_release10.rst
+.. _kernel_hold: 2026-12-24_kernel_hold.rst
+.. _close1: 2026-12-24_close1.rst
+.. _tree51: 2026-12-24_tree51.rst
+.. _signoff17: 2026-12-24_signoff17.rst
+.. _signoff18: 2026-12-24_signoff18.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -273,3 +284,8 @@ Release 5.0, the realignment after core resets: the two cases, the first layout'
 fill pins and the timing of both kept layouts are in `reset_distance`_, and the sign-off of the
 standard and the compact part with the record renewed in `signoff15`_ and `signoff16`_. The release run
 of both parts from a clean checkout of release 5.0 is `release10`_.
+
+Release 5.1, the kernel port's mend: the case and its testbench run are in `kernel_hold`_, the
+first layout's miss at the fill inputs and the closing stage in `close1`_, the clock insertion
+of the new layouts and the trials that brought it under its bound in `tree51`_, and the sign-off
+of the standard and the compact part with the record renewed in `signoff17`_ and `signoff18`_.

@@ -1,34 +1,34 @@
 name,figure,value
 frc_sampler,bench_cycles_per_pixel,2
 frc_sampler,bench_latency_cycles,23
-frc_sampler,cell_area_um2,4026.06
+frc_sampler,cell_area_um2,4042.7
 frc_sampler,core_area_um2,48845.4
 frc_sampler,die_area_um2,50826.7
 frc_sampler,excepted_endpoints,46
 frc_sampler,exceptions,11
-frc_sampler,hold_slack_ns,0.001988
+frc_sampler,hold_slack_ns,0.000887
 frc_sampler,max_delays_ns,0.833
 frc_sampler,period_ns,0.833
-frc_sampler,power_mw,57.7183
-frc_sampler,setup_slack_ns,0.010198
-frc_sampler,synth_cells,20583
+frc_sampler,power_mw,57.6591
+frc_sampler,setup_slack_ns,0.000117
+frc_sampler,synth_cells,20794
 frc_sampler,timed_endpoints,27185
-frc_sampler,wire_length_um,276408
+frc_sampler,wire_length_um,278997
 frc_sampler_compact,bench_cycles_per_pixel,2
 frc_sampler_compact,bench_latency_cycles,23
-frc_sampler_compact,cell_area_um2,4042.55
+frc_sampler_compact,cell_area_um2,4049.78
 frc_sampler_compact,core_area_um2,42730.3
 frc_sampler_compact,die_area_um2,44617.1
 frc_sampler_compact,excepted_endpoints,46
 frc_sampler_compact,exceptions,11
-frc_sampler_compact,hold_slack_ns,0.001708
+frc_sampler_compact,hold_slack_ns,0.002614
 frc_sampler_compact,max_delays_ns,0.833
 frc_sampler_compact,period_ns,0.833
-frc_sampler_compact,power_mw,57.6271
-frc_sampler_compact,setup_slack_ns,0.001302
-frc_sampler_compact,synth_cells,20583
+frc_sampler_compact,power_mw,57.7602
+frc_sampler_compact,setup_slack_ns,0.00919
+frc_sampler_compact,synth_cells,20794
 frc_sampler_compact,timed_endpoints,27185
-frc_sampler_compact,wire_length_um,268919
+frc_sampler_compact,wire_length_um,272408
 frc_sampler_eco2,bench_cycles_per_pixel,2
 frc_sampler_eco2,bench_latency_cycles,23
 frc_sampler_eco2,cell_area_um2,3513.79

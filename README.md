@@ -16,64 +16,66 @@ in two parts from the same sources: the standard part `frc_sampler` (283.9 by
 |---|---|---|---|
 | Die | standard <= 51,000 um²; compact <= 44,700 um² | 50,827 um² | 44,617 um² |
 | Pins | 2.2's edges and order; compact: north and south at 3.1's x | 2.2's pins | 3.1's edges, order and x |
-| Setup WNS at SS, func | >= 0 at 833 ps | +10.2 ps | +1.3 ps |
-| Hold WNS, func / shift, worst corner | >= 0 | +2.0 / +7.9 ps | +1.7 / +8.4 ps |
+| Setup WNS at SS, func | >= 0 at 833 ps | +0.1 ps | +9.2 ps |
+| Hold WNS, func / shift, worst corner | >= 0 | +0.9 / +7.8 ps | +2.6 / +2.6 ps |
 | Port registers from the core_clk mean | within 41.7 ps, each branch near its offset | within 15 ps of each offset | within 15 ps of each offset |
-| Skew outside port branches; insertion | 47 ps; 330 ps | 36.0 ps; 328.8 ps | 31.6 ps; 323.3 ps |
-| SRAM clock advance; clock gates | 50 +- 20 ps; within 3 um | 46.9 to 62.2 ps; 1.97 um at most | 30.1 to 63.3 ps; 1.83 um at most |
+| Skew outside port branches; insertion | 47 ps; 330 ps | 31.7 ps; 312.7 ps | 36.0 ps; 317.2 ps |
+| SRAM clock advance; clock gates | 50 +- 20 ps; within 3 um | 38.9 to 48.0 ps; 2.38 um at most | 42.4 to 56.6 ps; 1.83 um at most |
 | Latency, throughput | <= 26 cycles, 2.0 cycles per pixel | 23, 2.0 | 23, 2.0 |
-| SLVT share | <= 28% | 16.9% | 13.7% |
-| Static IR drop | <= 3% | 1.58% | 2.26% |
-| Hold buffers | counted; compact <= 2,352 | 1,823 | 2,095 |
-| Workload power (idle) | reported | 38.333 mW (3.332 mW) | 38.241 mW (3.135 mW) |
+| SLVT share | <= 28% | 15.3% | 15.3% |
+| Static IR drop | <= 3% | 1.78% | 1.38% |
+| Hold buffers | counted; compact <= 2,352 | 1,770 | 1,979 |
+| Workload power (idle) | reported | 38.285 mW (3.078 mW) | 38.373 mW (3.187 mW) |
 | DRC, LVS, routing | clean | clean | clean |
 
-The figures come from the sign-off runs [signoff15](runs/2026-12-23_signoff15.rst)
-(standard) and [signoff16](runs/2026-12-23_signoff16.rst) (compact), both on
-the sources of commit `5407370` with `--record`, and the power figures from
-`make power-run` on the same layouts at commit `5fada25`. DRC reads sampled
-windows of the die.
+The figures come from the sign-off runs [signoff17](runs/2026-12-24_signoff17.rst)
+(standard) and [signoff18](runs/2026-12-24_signoff18.rst) (compact), both on
+the sources of commit `b192f2a` with `--record`, their own checks and power
+runs included. DRC reads sampled windows of the die.
 
 ## Status
 
-Release 5.0 is commit `f0dcf8a`. In a fresh clone of it beside the lock, with
-an empty build folder, one `make signoff SIGNOFF_FLAGS=--release` gave
-**SIGNOFF PASS frc_sampler** and **SIGNOFF PASS frc_sampler_compact**, the
-final DEFs be6d9887 and 0e28bfdf of signoff15 and signoff16, and every own
-check of both parts passing (run [release10](runs/2026-12-24_release10.rst)).
-CI passed 17 of 17 steps on that commit.
+Release 5.1 is on the main line. Its layouts are those of the sign-off runs
+signoff17 and signoff18 on the sources of commit `b192f2a`: **SIGNOFF PASS
+frc_sampler** and **SIGNOFF PASS frc_sampler_compact**, final DEFs 0e4ae4bf
+and bf639824, and every own check of both parts passing. Its release run
+from a clean checkout has not yet been made.
 
-Release 5.0 mends the realignment of the two input streams after core resets.
-Repeated core resets could move the streams apart until the kernels of one
-frame were paired with the tiles of another, with no flag. In RESYNC each port
-now takes a frame start only when it cannot put its stream two frames ahead of
-the other, so the kernels of a frame only ever meet its own tiles, after any
-sequence of core resets at any source rates
-([reset_distance](runs/2026-12-23_reset_distance.rst)). At a core reset the
-ports now differ from earlier releases: both readies are 0 for two cycles
-after it, and tile 0 of the first frame is not loaded before the NPU offers a
-kernel beat (interface document, section Frame starts while
-resynchronizing). Both parts are new layouts, and both gave SIGNOFF PASS
-(signoff15, signoff16). The pending lists are empty.
+Release 5.1 mends the kernel port. In release 5.0 the frame-start rule could
+hold kern_tready low in a cycle in which the kernel queue took the port
+register's beat, and the beat then entered the queue again, so a kernel frame
+start with kern_tlast after a core reset raised ERR_FRAME_NUMBER besides
+ERR_KERN_LAST and a slow NPU could leave the port with fewer than its 129
+beats ([kernel_hold](runs/2026-12-24_kernel_hold.rst)). The register now
+empties in every cycle in which the queue writes it. Both parts are new
+layouts, and both gave SIGNOFF PASS with every own check passing (signoff17,
+signoff18). Two flow changes came with them: a closing stage that times the
+fill inputs on the sign-off's kind of extraction
+([close1](runs/2026-12-24_close1.rst)), and a clock tree with a fixed leaf
+slew aim, no pin repeater and an LVT root buffer for core_clk
+([tree51](runs/2026-12-24_tree51.rst)). The pending lists are empty.
 
-Releases 1.0 to 4.1, release 2.2 (the 1.0625 GHz part) among them, are not
-rebuilt with the mend and carry the fault.
+Release 5.0 is not rebuilt with the mend and carries this fault. Releases 1.0
+to 4.1, release 2.2 (the 1.0625 GHz part) among them, carry the fault that
+release 5.0 mended, the realignment of the input streams after core resets;
+they lack the frame-start rule and so this one.
 
 The metal-only trial patches in `tests/metal` and the functional ECO stage
 (`flow/eco_change`) are kept outside the build and CI. They run on the layouts
 they were made for: `trial_2.1.patch` at commit `f1f4201` (release 2.1), and
 `trial_3.0.patch` and `trial_compact.patch` at commit `0f6ecca` (release
 4.1, whose layouts are release 4.0's). They are not run on the layouts of
-release 5.0.
+releases 5.0 and 5.1.
 
 Open:
 
-- Setup at SS on the compact part passes by 1.3 ps, and hold on the fill inputs by 2.0 ps (standard, TT) and 1.7 ps (compact, FF), little for a chip's flat timing ([signoff15](runs/2026-12-23_signoff15.rst), [signoff16](runs/2026-12-23_signoff16.rst)).
-- Without the stated BUFx4 drivers, the compact part's fill_tvalid hold at FF is -0.6 ps in the timing model sessions (integration notes, section Input hold and the stated drivers).
-- The standard part's mean clock insertion is 328.8 ps against 330 ([signoff15](runs/2026-12-23_signoff15.rst)).
+- The standard part passes setup at SS by 0.1 ps (fill_tvalid to u_fill_port.valid[1]) and hold at FF by 0.9 ps (fill_tlast to u_fill_port.ready), and the compact part hold at FF by 2.6 ps, little for a chip's flat timing. The closing stage read the two standard ends at 2 ps or more, so its timer and the sign-off's differ there by at least 1.9 ps on the same parasitics ([close1](runs/2026-12-24_close1.rst)).
+- Without the stated BUFx4 drivers, the standard part's fill_tlast hold at FF is -0.0 ps (a miss of less than 0.05 ps) in the timing model sessions, and +1.0 ps with them (integration notes, section Input hold and the stated drivers).
+- In idle the compact part draws 0.019 mW more with the LVT root than with an RVT root split in two; in the workload both parts draw less ([tree51](runs/2026-12-24_tree51.rst)).
 - The SRAM-input hold margin covers the flow's extraction gap without removing its cause ([sram_lock](runs/2026-12-22_sram_lock.rst)).
-- 212 and 200 RTL compare points are matched by random cycles, not proved (signoff15, signoff16; traced for release 3.1 in [rtl_points](runs/2026-12-23_rtl_points.rst)).
-- The frame-start rule is not checked with sources that break the framing beyond the framing and cases runs, and a port judges a beat offered just as the sequencer enters RESYNC by the state of the cycle before, which only such sources can reach (found by reading, [reset_distance](runs/2026-12-23_reset_distance.rst)).
+- 201 and 193 RTL compare points are matched by random cycles, not proved (signoff17, signoff18; traced for release 3.1 in [rtl_points](runs/2026-12-23_rtl_points.rst)).
+- The frame-start rule is not checked with sources that break the framing beyond the framing, cases and kernel_hold runs, and a port judges a beat offered just as the sequencer enters RESYNC by the state of the cycle before, which only such sources can reach (found by reading, [reset_distance](runs/2026-12-23_reset_distance.rst)).
+- The kernel_hold run judges the phase of the kernel frame start by the cycle count from the reset, and its kern_tuser[0] case relies on the sequencer finding the error before the tile's last kernel beat is taken ([kernel_hold](runs/2026-12-24_kernel_hold.rst)).
 - The tester's ±0.25 ns is the project's own figure ([shift_window](runs/2026-12-22_shift_window.rst)).
 - DRC is sampled, the SRAM figures are estimates from typical-only models, and release rebuilds cannot compare the lock ([release8](runs/2026-12-23_release8.rst)).
 
