@@ -54,7 +54,11 @@ those ends on the sign-off's kind of extraction and trims them (row Z7, run
 takes out a buffer that only repeats a clock pin's wire and makes core_clk's
 root buffer LVT (row Z8, run `tree51`_).
 
-The release run of release 5.1 from a clean checkout has not yet been made.
+Release 5.1 is commit c5588f8. In a fresh clone of it beside the lock, with an
+empty build folder, one ``make signoff SIGNOFF_FLAGS=--release`` gave **SIGNOFF
+PASS frc_sampler** and **SIGNOFF PASS frc_sampler_compact** with the same final
+DEFs and every own check of both parts passing (run `release11`_). CI passed 17
+of 17 steps on that commit.
 
 Release 5.0 is not rebuilt with the mend and carries the fault. Releases 1.0 to
 4.1, release 2.2 among them, carry the fault of row Z1; they do not have the
@@ -1904,3 +1908,4 @@ timing, against a derived tolerance of 2 ps.
 .. _tree51: ../runs/2026-12-24_tree51.rst
 .. _signoff17: ../runs/2026-12-24_signoff17.rst
 .. _signoff18: ../runs/2026-12-24_signoff18.rst
+.. _release11: ../runs/2026-12-24_release11.rst

@@ -96,6 +96,7 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 `tree51`_ split cmp         sign-off, PASS           +2.1 ps     0        +3.3 ps     0         0 / 0    4,076 um2
 `signoff17`_ standard       sign-off, PASS           +0.1 ps     0        +0.9 ps     0         0 / 0    4,043 um2
 `signoff18`_ compact        sign-off, PASS           +9.2 ps     0        +2.6 ps     0         0 / 0    4,050 um2
+`release11`_ clean clone    release, PASS x2         +0.1 ps     0        +0.9 ps     0         0 / 0    4,043 um2
 ========================  =======================  ==========  =======  ==========  ========  =======  =========
 
 .. _place1: 2026-12-21_place1.rst
@@ -197,6 +198,7 @@ Run                       Stage reached            Setup WNS   TNS      Hold WNS
 .. _tree51: 2026-12-24_tree51.rst
 .. _signoff17: 2026-12-24_signoff17.rst
 .. _signoff18: 2026-12-24_signoff18.rst
+.. _release11: 2026-12-24_release11.rst
 
 The release run of both configurations is `release2`_, whose 1.0 layout gave the figures of `release1`_.
 The hand-off views and their read-back are recorded in `handoff1`_, and the comparison of the hand-off
@@ -289,3 +291,4 @@ Release 5.1, the kernel port's mend: the case and its testbench run are in `kern
 first layout's miss at the fill inputs and the closing stage in `close1`_, the clock insertion
 of the new layouts and the trials that brought it under its bound in `tree51`_, and the sign-off
 of the standard and the compact part with the record renewed in `signoff17`_ and `signoff18`_.
+The release run of both parts from a clean checkout of release 5.1 is `release11`_.

@@ -35,11 +35,12 @@ runs included. DRC reads sampled windows of the die.
 
 ## Status
 
-Release 5.1 is on the main line. Its layouts are those of the sign-off runs
-signoff17 and signoff18 on the sources of commit `b192f2a`: **SIGNOFF PASS
-frc_sampler** and **SIGNOFF PASS frc_sampler_compact**, final DEFs 0e4ae4bf
-and bf639824, and every own check of both parts passing. Its release run
-from a clean checkout has not yet been made.
+Release 5.1 is commit `c5588f8`. In a fresh clone of it beside the lock, with
+an empty build folder, one `make signoff SIGNOFF_FLAGS=--release` gave
+**SIGNOFF PASS frc_sampler** and **SIGNOFF PASS frc_sampler_compact**, the
+final DEFs 0e4ae4bf and bf639824 of signoff17 and signoff18, and every own
+check of both parts passing (run [release11](runs/2026-12-24_release11.rst)).
+CI passed 17 of 17 steps on that commit.
 
 Release 5.1 mends the kernel port. In release 5.0 the frame-start rule could
 hold kern_tready low in a cycle in which the kernel queue took the port
